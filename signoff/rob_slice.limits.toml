@@ -1,0 +1,22 @@
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 0.4
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "mbist"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
