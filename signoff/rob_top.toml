@@ -1,0 +1,78 @@
+include = "signoff/rob_top.limits.toml"
+design = "designs/rob_top.json"
+patience = 3
+
+[files]
+synth = "build/rob_top/synth.v"
+odb = "build/rob_top/final.odb"
+gds = "build/rob_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rob_top.sdc"]
+vars = { sdc_mode = "func" }
+
+[[mode]]
+name = "slices_off"
+sdc = ["flow/constraints/rob_top.sdc"]
+vars = { sdc_mode = "slices_off" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["flow/constraints/rob_top.sdc"]
+vars = { sdc_mode = "scan_shift" }
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/rob_top.sdc"]
+vars = { sdc_mode = "mbist" }
+
+# arrival and release keep their budgets while patterns shift
+[[timing.port]]
+name = ["arr_*", "rel*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.445]
+
+# scan and the rail request leave 40% of their clock's period outside
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "pwr_vddr_en"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[macro]]
+name = "fakeram7_2048x39"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib" }
+model = ["models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "rob_slice"
+lef = "build/rob_slice/rob_slice.lef"
+gds = "build/rob_slice/final.gds"
+lib = { slow = "build/rob_slice/rob_slice_slow.lib", fast = "build/rob_slice/rob_slice_fast.lib", typical = "build/rob_slice/rob_slice_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after floorplan, and test_mode only opens clock gates and clamps"
+
+[power]
+workload = "test=workload"
+mode = "func"
+# The bypass buffer is nearly idle in the peak workload, where its Liberty figure is its 0.129 mW of leakage. The peer
+# table is read on every arrival, which the Liberty already puts above 2.5 mW.
+macro_mw = { fakeregfile_32x46 = 0.371 }
