@@ -1,0 +1,117 @@
+Integration
+===========
+
+Dziggetai-ROB is delivered as one hard block, rob_top, which contains four placed instances of the hardened partition
+rob_slice. The chip sees only rob_top. The rob_slice views are handed over as well, because the top is built from its
+abstract and timed with its Liberty. The ports and registers are given in the interface specification.
+
+Hand-off views
+--------------
+
+Every view is built by the Makefile from a clean checkout into build/, which is not part of the repository.
+
+======== ====================================================== ======================================================
+View     rob_slice                                              rob_top
+======== ====================================================== ======================================================
+GDS      build/rob_slice/final.gds                              build/rob_top/final.gds
+LEF      build/rob_slice/rob_slice.lef (abstract for the top)   not built yet
+Liberty  build/rob_slice/rob_slice_slow.lib, _fast.lib,         not built yet
+         _typical.lib
+Netlist  build/rob_slice/synth.v after synthesis; final netlist build/rob_top/synth.v after synthesis; final netlist
+         not built yet                                          not built yet
+SPEF     not built yet                                          not built yet
+SDC      flow/constraints/rob_slice.sdc                         flow/constraints/rob_top.sdc
+======== ====================================================== ======================================================
+
+The SDC files hold every mode. The mode is chosen by the Tcl variable ::sdc_mode or the environment variable
+SIGNOFF_MODE (func, slices_off, scan_shift, mbist), and func is the default. Figures that rest on the SRAM macros'
+typical-only views are estimates.
+
+Supplies
+--------
+
+======= ======= ==================================================================================================
+Net     Voltage Use
+======= ======= ==================================================================================================
+VDD     0.7 V   always on; the top logic, its macros, the clamps and rob_power
+VDDR    0.7 V   the four slices; switched by the package regulator
+VSS     0 V     common ground
+======= ======= ==================================================================================================
+
+The regulator takes pwr_vddr_en and returns pwr_vddr_good. pwr_vddr_en is high in scan shift. pwr_vddr_good is
+sampled through a two-flop synchronizer and may change at any time. The regulator must switch VDDR off and lower
+pwr_vddr_good whenever pwr_vddr_en is low, however briefly, because rob_power raises pwr_vddr_en again only after it
+has seen pwr_vddr_good low. No level shifter is needed, because both rails are at 0.7 V.
+
+Bump sites
+----------
+
+The block's bump sites lie on a 50 um grid over the die, with power and ground alternating in a checkerboard. Five rows
+of sites cross the 205 um die height: three over the slice row and one over each strip. Power sites over the slice row,
+channels included, carry VDDR and all other power sites carry VDD. The top mesh uses M7, M8 and M9, and the bumps land
+on M9. scripts/bumps.py writes the site list for the IR analysis (signoff/rob_top.bumps.toml) and counts the sites of
+each net over each slice. The chip's bump map must place its VDD, VDDR and VSS bumps on exactly these sites. The
+block's static IR share is 2.4% of the supply at the workload's own power, from the bump to the cell, so the package
+and the chip's own distribution come on top of it.
+
+TAP and tdo timing
+------------------
+
+tdo is launched on the falling edge of tck. Its 20 ns output delay is timed against the falling edge, as a probe that
+samples TDO on the falling edge sees it. The block therefore guarantees tdo at its pin only by the end of the next half
+period, which leaves no setup margin for a device that samples on the next rising edge. The chip's TAP chain must take
+this into account, for example by sampling this tdo on the falling edge or by retiming it before the next device.
+
+trst_n resets the TAP asynchronously, so the TAP is defined at power-up without any tck edge. The rule for tms at the
+release of trst_n is given in the specification, section Resets.
+
+Software sequences
+------------------
+
+Bring-up after core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Hold rst_n for at least its minimum length. arr_ready stays low, and headers are not accepted, until the peer table
+   has been cleared.
+2. Poll STATUS until bit 4 (peer table cleared) is set. This takes 2,048 core_clk cycles.
+3. Program every ordered peer through PEER_INDEX and PEER_DATA, with its slice, local index and initial sequence. Peers
+   left at zero are unordered.
+4. Set CTRL.SLICES_ON and poll STATUS until bits 1:0 read 3 (on). Ordered headers go to the slices from then on.
+
+Headers may arrive from step 2 on. Until step 4 completes, ordered headers pass through the bypass and are counted in
+ORDERED_OFF.
+
+Taking the slices out of service
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Stop ordered traffic at its source.
+2. Poll STATUS bit 3 (all slices idle) and USED_SLOTS0 to USED_SLOTS3 until every slot count reads 0.
+3. Clear CTRL.SLICES_ON. STATUS bit 5 is set while the slices stop, and ordered headers still arriving go to the bypass
+   and are counted in ORDERED_OFF.
+4. Poll STATUS until bits 1:0 read 0 (off). pwr_vddr_en is then low. LOST reads 0 when step 2 was completed.
+
+Unordered traffic continues through the bypass throughout.
+
+Returning to service after a rail cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rail cycle loses every expected sequence, and the slices restart from the initial sequences in the peer table.
+
+1. Set CTRL.SLICES_ON and poll STATUS until bits 1:0 read 3.
+2. Before ordered traffic resumes, rewrite the PEER_DATA entry of every ordered peer with the sequence that the peer
+   will send next as its initial sequence. Each write also resets the peer's slice entry.
+3. Resume ordered traffic.
+
+MBIST
+~~~~~
+
+MBIST runs from the TAP and overwrites every table, so a core reset and a full bring-up must follow it.
+
+1. For the slices to be tested, bring them into service first (STATUS bits 1:0 read 3). Slices out of service are
+   reported as not run.
+2. Load the instruction MBIST_RUN. The run starts on the request's rising edge, and from then on arrivals and PEER_DATA
+   accesses are refused.
+3. Load MBIST_STATUS, which ends the request without stopping the run, and repeat Capture-DR and Shift-DR until the
+   done bit is set, or read the MBIST register over APB. The run time is to be measured.
+4. Assert rst_n for at least its minimum length and repeat the bring-up. A request still loaded across the core reset
+   starts no second run.

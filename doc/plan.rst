@@ -1,0 +1,638 @@
+Dziggetai-ROB specification
+===========================
+
+Dziggetai-ROB is the per-peer message sequencing and reorder unit of an HPC NIC. It accepts one 96-bit header per
+core_clk cycle, looks up the sending peer in a 2,048-entry peer table and releases the headers of every ordered peer in
+sequence order on two 96-bit release lanes. Headers of unordered peers, and every header while the slices are out of
+service, pass through an in-order bypass. The unit is built in ASAP7 for 900 MHz at the slow corner. The top level,
+rob_top, holds four copies of one hardened partition, rob_slice (u_slice0 to u_slice3), and each slice serves 512
+ordered peers. The slices are on the switchable rail VDDR and everything else is on the always-on rail VDD, both at
+0.7 V.
+
+The ports, registers, header layout, reset effects and TAP instructions are given in the interface specification and
+are not repeated here.
+
+Structure
+---------
+
+========= ========== ==================== ====== ========================= =========================================
+Level     Module     Instances            Rail   Own cells (estimate)      Macros
+========= ========== ==================== ====== ========================= =========================================
+top       rob_top    1                    VDD    14,000                    peer table 2048x39, bypass 3 x 32x46
+slice     rob_slice  u_slice0 to u_slice3 VDDR   24,000 each               9 x 128x64 with two insertion engines
+========= ========== ==================== ====== ========================= =========================================
+
+With two insertion engines the unit holds 40 macros and about 110,000 placed cells. rob_slice has the parameter
+ENGINES (default 2, and 1 to 3 must elaborate). A slice holds 7 + ENGINES macros.
+
+Top units
+~~~~~~~~~
+
+================ =================================================================================================
+Unit             Function
+================ =================================================================================================
+rob_arrival      skid buffer and arrival register at the arrival pins
+rob_peer_table   peer table wrapper, lookup of every accepted header, APB access and the clear after core reset
+rob_distributor  routes each header to its slice or the bypass, one queue per slice, one registered bus to the
+                 slices, per-slice input credit counters
+rob_bypass       32-entry elastic buffer in three 32x46 macros
+rob_iso          clamp gates on every slice output
+rob_merge        per-slice 6-entry queues and the bypass onto two lanes, round robin, lane registers at the pins
+rob_apb          APB3 slave and the two dual-clock FIFOs
+rob_regs         control, status, peer-table access, drop and loss counters
+rob_power        VDDR sequencer, pwr_vddr_en, slice_rst_n and both clamp enables
+rob_tap          IEEE 1149.1 TAP
+rob_mbist        March C- on the four top macros, start and collection of the slices' controllers
+================ =================================================================================================
+
+Slice units
+~~~~~~~~~~~
+
+================ =================================================================================================
+Unit             Function
+================ =================================================================================================
+rob_slice_in     8-place input queue, issue, hold and replay of ops, in_credit
+rob_seq_bank     one expected-sequence bank and its loop (four instances)
+rob_slot_alloc   256-bit free map, two allocations and two frees per cycle
+rob_insert       insertion engine, walk and link (ENGINES instances)
+rob_release      release engine and its four-place release queue
+rob_link_write   record write queue and the single write port of the record copies
+rob_slice_out    output queue in push order, out_valid, out_hdr, output credit counter
+rob_slice_init   clears the banks and frees every slot after slice_rst_n
+rob_slice_mbist  March C- on the slice macros
+================ =================================================================================================
+
+Data flow
+~~~~~~~~~
+
+The arrival register looks up each header in the peer table. The distributor sends a header of an ordered peer whose
+slice is in service to that slice as a header op, with the local index and the initial sequence from the table. Every
+other header goes to the bypass. A PEER_DATA write sends peer-reset ops to the slices as described in the interface
+specification, in arrival order with the headers. Each slice keeps per-peer state in its banks and chains early headers
+in its early-header buffer. Released headers leave the slice in push order, pass the clamps and reach the merge, which
+places at most one header of each source on the lanes at a time.
+
+Flow control between top and slice uses credits in both directions. The distributor holds a counter of 8 input places
+per slice, decremented for every op sent and incremented by every in_credit pulse. The slice holds a counter of 6 merge
+places, decremented for every header sent and incremented by every out_credit pulse. Both counters reset with
+slice_rst_n. in_credit pulses for one cycle, from a flop, each time an op retires from the input queue.
+
+Per-peer state
+--------------
+
+Peer table
+~~~~~~~~~~
+
+The peer table holds one 39-bit word per peer, in the layout of the PEER_DATA register, with bits 38:28 stored as zero.
+It has one port. Every accepted header reads it in the cycle after its handshake. A PEER_DATA read takes one arrival
+cycle, and a PEER_DATA write takes two (a read of the old entry, then the write), during which arr_ready is low. After a
+core reset, hardware writes zero to every word, one per cycle, in 2,048 cycles.
+
+Expected-sequence entry
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice peer has a 64-bit entry. Bank = local index bits 1:0, word address = local index bits 8:2.
+
+====== ============= ==============================================================================
+Bits   Field         Content
+====== ============= ==============================================================================
+15:0   expected      next sequence to release
+31:16  tail_seq      sequence of the last header in the chain
+39:32  head          slot of the first header in the chain
+47:40  tail          reserved slot at the end of the chain
+56:48  count         headers in the chain, reserved slot not included
+57     valid         entry in use; cleared by init and by a peer reset
+63:58  head_tag      bits 5:0 of the first header's sequence
+====== ============= ==============================================================================
+
+An entry with valid 0 is read as expected = in_init_seq of the op and count = 0. head, tail, tail_seq and head_tag have
+no meaning while count is 0. Every header op sets valid.
+
+Early-header buffer
+~~~~~~~~~~~~~~~~~~~
+
+The buffer has 256 slots. The 64 match bits of slot s are stored whole in match macro s[0] at address s[7:1]. The slot
+record is the upper half (bits 63:32) of word s[7:1] when s[0] is 1 and the lower half otherwise, and the write mask
+selects the half.
+
+====== ======== ================================================================================
+Bits   Field    Content
+====== ======== ================================================================================
+15:0   seq      header sequence
+23:16  next     next slot in the chain
+28:24  flags    header flags (hdr[95:91])
+31:29  spare    written as zero
+====== ======== ================================================================================
+
+Records are kept in 1 + ENGINES identical copies, written together through one write port. Each insertion engine and
+the release engine reads its own copy. The peer field of a released header does not live in the buffer. It travels with
+the release queue entry.
+
+Sequence order
+~~~~~~~~~~~~~~
+
+For a header of sequence s on a peer with expected sequence e, d = (s - e) mod 2^16. The header is in order for d = 0,
+early for 1 <= d <= 32767 and late otherwise. Two sequences a and b of one peer are compared by (a - e) mod 2^16 against
+(b - e) mod 2^16. For example, with e = 65530 and chain {65534, 2}, a header with s = 0 is linked between 65534 and 2.
+
+Operations
+----------
+
+A slice op is either a header op or a peer-reset op. Every op makes one read-modify-write of its entry in its bank loop.
+The loop takes the first row of the table below that matches.
+
+============================== ============================================ ========= ========= ===============
+Case                           Action                                       Slots     Record    Owner after
+                                                                            taken     writes
+============================== ============================================ ========= ========= ===============
+in order, count 0              release; expected + 1                        0         0         none
+in order, count > 0            release; expected + 1; hand the peer to the  0         0         release queue
+                               release queue if head_tag equals bits 5:0                        if handed
+                               of the new expected
+early, equal to tail_seq       drop, drop_dup                               0         0         unchanged
+early, too few free slots      drop, drop_full                              0         0         unchanged
+early, count 0                 new chain                                    2         1         none
+early, above tail_seq          append into the reserved slot                1         1         unchanged
+early, below tail_seq          hand to a free insertion engine              1         1 or 2    insertion engine
+late                           drop, drop_late                              0         0         unchanged
+peer reset, count 0            clear the entry                              0         0         none
+peer reset, count > 0          clear the entry; hand the chain to the       0         0         none
+                               release queue for a flush
+============================== ============================================ ========= ========= ===============
+
+The rows that compare with tail_seq apply only when count is above 0. A release from the loop pushes the op's own
+header into the output queue. An early header takes its slots in its loop cycle and writes its match bits there. A new
+chain needs two slots and an append or a walk one, and an early header that cannot have them is dropped as full. A new
+chain or an append queues its record write in its loop cycle. The drop counts of a cycle leave the slice on drop_late, drop_dup, drop_full and
+drop_flush as 2-bit counts, from flops.
+
+Reserved-slot chains
+--------------------
+
+Every non-empty chain ends in a reserved slot that holds nothing yet. The entry's tail names it, and tail_seq is the
+sequence of the header before it. A chain of n headers therefore takes n + 1 slots, and used_slots counts reserved slots.
+
+With expected 5 and chain {7, 9} in slots a and b, the entry holds head = a, tail = r, tail_seq = 9, count = 2 and
+head_tag = 7. The records are a = {7, next b} and b = {9, next r}, and r is unwritten.
+
+* An append of 12 takes a new slot r2, writes the header into r (match bits, record {12, next r2}) and sets tail = r2,
+  tail_seq = 12, count = 3. It costs one record write, so one peer can take an append every cycle.
+* A new chain for header 7 on an empty peer takes a and r, writes a = {7, next r} and sets head = a, tail = r,
+  tail_seq = 7, count = 1, head_tag = 7.
+* A walk insert of 8 takes slot n, reads a and finds 7 < 8 < 9, then writes n = {8, next b} and a = {7, next n}, and
+  its write-back adds 1 to count. A header below the head is linked as the new head with one record write (n = {s,
+  next a}), and the write-back sets head and head_tag as well.
+* A walk that meets a header of equal sequence drops the new one as a duplicate and frees its slot.
+
+A walk passes at most the headers before the tail header, so it never reads the reserved slot, which an append may be
+writing at the same time. When a chain empties, its reserved slot is freed in the loop cycle that sets count to 0.
+
+Release engine
+--------------
+
+Each slice has one release engine and a release queue of four places. A place holds the kind (drain or flush), the
+local index, the 11-bit peer (hdr[90:80] of the header that queued the peer), the head, the snapshot of the tail, and,
+for a drain, the expected sequence. All are taken from the entry in the loop cycle that hands the peer over.
+
+A drain reads the record copy and the match macro of the head slot, one slot per cycle, following next straight from
+the record read data. While the slot's seq equals the expected sequence, it pushes the header {flags, peer, seq,
+match} into the output queue, frees the slot after both reads, and adds 1 to the expected sequence. It stops at the
+first slot whose seq differs (a gap) or at the snapshot tail. It waits while the output queue is full.
+
+After its last push has entered the output queue, the engine sends a write-back to the bank loop. The write-back is a
+change applied to the current entry: expected + n, count - n, head set to the slot where the drain stopped and, at a
+gap, head_tag set from that slot's seq. Appends that arrived during the drain are kept because the change does not
+touch tail or tail_seq. In the loop cycle of the write-back:
+
+* count - n = 0 frees the reserved slot and ends ownership.
+* count - n > 0 at a gap ends ownership.
+* count - n > 0 at the snapshot tail means appends arrived during the drain. The peer is queued again in the same
+  place, with the new head, expected and tail, and stays owned.
+
+A head_tag match can be false, because the tag holds only six bits. Such a drain stops at the head with n = 0 and its
+write-back sets head_tag from the head's seq.
+
+A flush walks the detached chain from its head to its tail, frees every slot (the reserved one included) after reading
+it, and counts every header on drop_flush. It pushes nothing and writes nothing back, because the peer reset has already
+cleared the entry. Later ops for the peer start from the initial sequence.
+
+The engine serves the oldest place first. A place is freed in the loop cycle that ends the peer's ownership (the flush's
+last free, for a flush).
+
+Hazard rules
+------------
+
+1. Every change to an entry is a read-modify-write in its bank loop, and engines write back changes, never snapshots.
+   Each bank does one per cycle. Ops on different banks proceed together. On one bank an engine write-back goes first,
+   and no op issues to that bank in that cycle. The loop closes on its own write register, which also drives the
+   macro's write pins, so hold buffers on those pins stay off the loop.
+2. The write lags the read by two cycles. Ops on one peer in consecutive cycles take the entry from the loop's write
+   registers (the newest matching stage of two), not from the stale read data.
+3. A peer handed to an insertion engine or to the release queue is owned from the loop cycle that hands it over until
+   the loop cycle of the owner's write-back. An owned peer has one owner. An op on an owned peer that is not an append,
+   a late header or a duplicate of the tail is cancelled in its loop cycle and stays in the input queue. From then on
+   every younger op of the same peer is held as well, and is cancelled if it has already issued. These ops are
+   issued again after ownership ends. An op cancelled for want of a release-queue place, an insertion engine or an
+   output-queue place holds the younger ops of its peer in the same way until it is issued again.
+4. An engine starts on a peer only once every record write queued before the hand-over has reached the copies.
+5. A slot is freed only after its match bits and record have been read, or, for a slot dropped by a walk, after its
+   match write.
+6. Free slots plus used slots (chain headers and reserved slots) equal 256 in every cycle.
+
+rob_slice_in issues every cycle the oldest op that is not held, including ops of owned peers, so appends, late headers
+and duplicates of the tail complete while a drain or a walk runs. Ops of one peer complete in arrival order. Ops of
+different peers have no order between them.
+
+A peer, or the chain of a peer reset, is handed to the release queue only when a place is free. Otherwise the op is
+cancelled and issued again. The peer being drained keeps its place until its write-back, and a requeue at the write-back reuses it, so a write-back
+never waits for a place. A walk is handed over only when an insertion engine is free. Otherwise the op is cancelled and
+issued again.
+
+A slice accepts one op per cycle, appends included. It returns no credit, and the distributor then stops for that slice
+alone, only in these cases:
+
+* every queued op is held for an owned peer,
+* a walk finds every insertion engine busy,
+* the release queue is full,
+* the output queue is full,
+* the record write queue is full.
+
+Pipelines
+---------
+
+In-order path
+~~~~~~~~~~~~~
+
+Edges are counted from the arrival handshake at edge 0. The table gives the path of an in-order header of a peer with
+an empty chain, on an unloaded unit with both lanes ready.
+
+==== ===============================================================================================
+Edge Register or event
+==== ===============================================================================================
+0    arrival handshake; header into the arrival register
+1    peer table read, address straight from the arrival register
+2    distributor register (per-slice queue bypassed when empty)
+3    slice input register
+4    bank read, address from the input register through the issue logic (input queue empty)
+5    bank loop register, which is also the write register
+6    slice output register (output queue bypassed when empty); bank macro written
+7    merge input register in the top, after the clamp
+8    lane register
+9    release handshake
+==== ===============================================================================================
+
+The limit is 11 edges, so at most two wire stages may be added. The testbench checks the bound for a peer in every
+slice.
+
+Bank loop
+~~~~~~~~~
+
+The bank's read data is valid about 0.24 ns after edge 4 (218 ps clock to output and the 10% derate). The in-flight
+peer compare, sequence compare, increment and select close between the read data and edge 5. The write register
+drives the write pins at edge 6. A read at edge 5 or 6 for the same entry returns the old word, so two forwarding
+stages cover it. Back-to-back in-order headers for one peer are accepted every cycle.
+
+Engines
+~~~~~~~
+
+A walk passes one chain header per cycle, and a drain or flush handles one slot per cycle, in both cases after the
+engine has started (rule 4). A walk insert queues one or two record writes and then sends its write-back. With one
+engine, walks are served one at a time per slice.
+
+Bypass and merge
+~~~~~~~~~~~~~~~~
+
+The bypass path has no latency limit, and its latency is to be measured. The merge offers each lane to the sources round robin. A source is offered only when
+no lane register holds one of its headers, so one source never has headers on both lanes.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After core reset the peer table is cleared in 2,048 cycles. After slice_rst_n releases, rob_slice_init clears the four
+banks in parallel in 128 cycles and frees all 256 slots, then raises init_done. Ops are not served before init_done.
+
+Clocks and crossings
+--------------------
+
+========= ==================================== ================================ =====================
+Clock     Period                               Uncertainty (hold, setup)        Modes
+========= ==================================== ================================ =====================
+core_clk  1.111 ns, 10 ns in scan_shift        8 ps, 30 ps                      all
+apb_clk   10 ns, asynchronous                  8 ps, 30 ps                      all
+tck       40 ns, asynchronous                  8 ps, 30 ps                      all
+========= ==================================== ================================ =====================
+
+The hold uncertainty also applies at the fast corner. Macro ports are clocked through the wrappers' clock gates, which
+test_mode forces on.
+
+=========================== ========================= ====================================================
+Crossing                    From, to                  Method
+=========================== ========================= ====================================================
+APB requests                apb_clk, core_clk         dual-clock FIFO, Gray pointers, two-flop synchronizers
+APB responses               core_clk, apb_clk         dual-clock FIFO, as above
+FIFO reset handshake        both ways                 one level per side, two-flop synchronizer
+rst_n                       async, core_clk, apb_clk  rob_sync in each domain, asynchronous assertion
+apb_rst_n                   async, apb_clk, core_clk  rob_sync in each domain, asynchronous assertion
+MBIST request               tck, core_clk             level, two-flop synchronizer, start on its rising edge
+MBIST status                core_clk, tck             data held stable behind a synchronized done
+pwr_vddr_good               async, core_clk           two-flop synchronizer
+=========================== ========================= ====================================================
+
+The FIFOs follow the method of the case study "Proving a dual-clock FIFO safe": binary pointers address the memory,
+Gray pointers cross, and each flag is computed on its own side. Each FIFO holds two entries, because APB3 carries one
+transfer at a time. Every crossing is constrained with set_max_delay of at most 1.0 ns and set_false_path -hold.
+
+Requests and responses carry an epoch bit that flips at each APB reset, and the APB side discards a response of an older
+epoch. When an APB reset reaches the core side, the access in progress there is also marked abandoned. It completes but
+never pushes its response, however many APB resets follow. The epoch bit alone is not enough, because two resets during
+one access bring it back to the same value.
+
+Resets
+------
+
+The effect of each reset alone is given in the interface specification, section Resets. Functional flops take a
+synchronous reset from a synchronizer, because no ASAP7 scan flop has an asynchronous reset. The synchronizers' flops
+and the TAP (state, instruction register, MBIST request) use DFFASRHQN with asynchronous reset and stay off the scan
+chains. Clock gates are open while reset is asserted. Between a synchronizer and the flops that it resets, the reset
+passes at most four register stages.
+
+APB FIFO reset handshake
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of either side puts both sides of both FIFOs into a held state. The side in reset sees it at once, and the
+other side sees it through its synchronized copy of that reset. A held side stops reading and writing and raises a
+level that crosses to the other side through a two-flop synchronizer. It keeps its FIFO pointers unchanged until it sees
+the other side's level, and only then resets them. A side leaves the held state when its synchronized reset releases.
+No side therefore resets a Gray pointer that the other side is still sampling.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A two-flop synchronizer passes a level within three edges of its clock. The longest chain that each reset must complete
+while it is asserted is:
+
+=========== ======================================================================= =========== ======== =======
+Reset       Longest chain while asserted                                            Needed      Minimum  Margin
+=========== ======================================================================= =========== ======== =======
+rst_n       core side held after the reset stages and its level flop                 46 ns       200 ns   4.3 x
+            (5 x 1.111 ns); the level crosses to apb_clk (3 x 10 ns); APB side
+            resets its pointers (10 ns); the core side's own wait (about 15 ns)
+            runs in parallel
+apb_rst_n   core side held through its synchronizer copy, the reset stages and its    46 ns       100 ns   2.2 x
+            level flop (5 x 1.111 ns); the level crosses to apb_clk (3 x 10 ns);
+            APB side resets its pointers (10 ns)
+trst_n      TAP flops reset asynchronously; request level crosses to core_clk         9 ns        100 ns   11 x
+            (3 x 1.111 ns); rob_mbist stops and drops mbist_run (1 edge); the
+            slices capture it and stop (4 edges)
+=========== ======================================================================= =========== ======== =======
+
+These hold for any phase of the reset against every clock. rst_n covers at least 20 apb_clk edges and trst_n at least
+two tck periods. tms must be high when trst_n is released.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* After rst_n, arr_ready stays low until the peer table is cleared. An APB transfer that starts before the APB side's
+  copy of rst_n has released (within three apb_clk edges of the release) ends with apb_pslverr and no effect. Register
+  accesses after that complete normally, and PEER_DATA accesses end with apb_pslverr until the table is cleared.
+* After apb_rst_n, a transfer that starts in the first apb_clk cycle is held with apb_pready low until the APB side
+  leaves reset, and then completes normally.
+* After trst_n, the TAP is in Test-Logic-Reset with IDCODE selected and follows tms from the next rising edge of tck.
+
+Modes
+-----
+
+=========== ======= =========================================================================================
+Mode        Levels  Held
+=========== ======= =========================================================================================
+func        both    scan_en 0, test_mode 0, clamps as set by rob_power, MBIST idle
+slices_off  top     both clamp enables 1, so the slice outputs are constant and paths from them are not timed
+scan_shift  both    scan_en 1, test_mode 1, core_clk and apb_clk at 10 ns, clamps open, pwr_vddr_en high
+mbist       both    the MBIST controllers own the macro ports
+=========== ======= =========================================================================================
+
+Power sequencing and isolation
+------------------------------
+
+rob_power leaves core reset in off and steps through the states below. Each state is shown in STATUS bits 1:0.
+
+============= ==== =========== =========== ============ ========== ==================================================
+State         Code pwr_vddr_en slice_rst_n Status clamp Data clamp Leaves when
+============= ==== =========== =========== ============ ========== ==================================================
+off           0    low         asserted    closed       closed     SLICES_ON is 1 and synchronized pwr_vddr_good is low
+restoring     1    high        asserted    closed       closed     pwr_vddr_good is high, then 16 cycles of reset
+initializing  2    high        released    open         closed     every slice reports init_done
+on            3    high        released    open         open       SLICES_ON is 0 and the stop conditions hold
+============= ==== =========== =========== ============ ========== ==================================================
+
+SLICES_ON is acted on in off and on. A change during restoring or initializing takes effect once the unit is on, and a
+stop, once begun, completes in off.
+
+pwr_vddr_en stays low in off until the synchronized pwr_vddr_good is low, even when SLICES_ON is already set. A short
+off would otherwise leave the regulator's rail up, and the sequencer would wait forever for pwr_vddr_good to fall.
+
+While SLICES_ON is 0 in state on, STATUS bit 5 is set, the distributor sends nothing more to the slices, and ordered
+headers go to the bypass and are counted in ORDERED_OFF. The stop conditions are: the distributor holds nothing for a
+slice, every slice reports idle, and the merge queue and credit counters of every slice are back at their reset values.
+rob_power then closes both clamps, asserts slice_rst_n and lowers pwr_vddr_en in one cycle. Headers still buffered in
+the slices are counted in LOST. A slice reports idle when its input queue is empty, nothing is in a loop, the engines
+are idle, the release queue, record write queue and output queue are empty and all 6 output credits are home.
+
+Isolation is made with ordinary kit AND gates in VDD, placed beside the slice pins, because the library has no
+isolation cell. Every slice output is clamped to 0, which is the inactive value of all of them. The status clamp covers
+init_done and idle, whose flops are reset by the time it opens. The data clamp covers every other slice output. Both
+clamp enables are flops in rob_power and reach the clamps through a kit gate with NOT test_mode. pwr_vddr_en leaves
+through a kit OR with test_mode. Scan patterns therefore never close a clamp or drop the rail. Slice inputs need no
+isolation and no level shifter is needed, because both rails are at 0.7 V.
+
+flow/rob.upf declares PD_TOP on VDD, PD_SLICE on VDDR with the four slice instances, and the isolation strategy with
+the clamp enables and the clamp value 0. The flow reads it at floorplan.
+
+Test
+----
+
+Scan
+~~~~
+
+Scan flops are kit mux-D flops (SDFH) swapped in by a scripted stage after synthesis, and chains are stitched by
+location with one clock domain per chain.
+
+========== ====== ================== ===============================
+Level      Chains scan_in, scan_out  Clock
+========== ====== ================== ===============================
+slice s    4      4s to 4s + 3       core_clk
+top        3      16 to 18           core_clk
+top        1      19                 apb_clk
+========== ====== ================== ===============================
+
+Chain lengths are to be set from the scan stage. The TAP and the synchronizer flops are not on chains. Clock gates take
+test_mode on their test enable. Shift runs at 100 MHz. A scan shift simulation passes 0011 and all-zero patterns
+through every chain with the rail modelled.
+
+MBIST
+~~~~~
+
+Every macro is tested with March C-, which makes ten accesses per word. Writes replicate one data bit over the word
+with the mask all ones. The run starts on a rising edge of the synchronized MBIST request from the TAP. The flop that
+holds the request's previous value resets to 1, so a request still loaded after a reset starts nothing. rob_mbist runs
+the four top macros and, when the slices are in service, raises mbist_run on every slice. A slice not in service is
+reported as not run. The run continues when the request falls, and only trst_n or rst_n stops it. mbist_done and
+mbist_fail are held until mbist_run falls. From its start, the unit refuses
+arrivals and PEER_DATA accesses until the next core reset, because the tables have been overwritten. The run time is to
+be measured. If all macros run in parallel it is set by the peer table at about 20,480 core_clk cycles.
+
+TAP
+~~~
+
+The TAP instructions and data registers are given in the interface specification, section TAP. The TAP is defined
+after trst_n without any tck edge. EXTEST and SAMPLE/PRELOAD select the bypass register, because the boundary register
+belongs to the chip's pad ring.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a rectangle of width to height 1:1.6 at 56% utilization, counting cells, taps and macros over the core
+area.
+
+   core area = (synthesized cell area x 1.25 + (7 + ENGINES) x 280.9 um2) / 0.56
+
+   width = sqrt(core area / 1.6), height = 1.6 x width
+
+The factor 1.25 covers scan flops, macro hold buffers, taps, the clock tree and repair, and 280.9 um2 is one 128x64
+macro (8.36 x 33.6 um).
+
+======================== ====================== ====================================================================
+Item                     First estimate         Status
+======================== ====================== ====================================================================
+synthesized cell area    2,640 um2              to be set from the first synthesis (24,000 cells at about 0.11 um2)
+macro area               2,528 um2              9 macros with two engines, 24% of the core
+core area                10,400 um2             to be set from the formula
+width x height           80.6 x 129 um          to be set from the formula
+======================== ====================== ====================================================================
+
+Signal routing uses M1 to M6, supply pins are on M6 and M7 stays free for the top. Inputs enter at the south end of
+the west edge and outputs leave at the north end of the east edge. The four banks stand in two facing pairs (one
+mirrored) near the input corner, and each pair shares a pin channel that holds its two bank loops, so that every loop
+stays beside its macro. The record copies face the insertion and release engines across a channel in the east half.
+The match macros sit beside the release engine and the output queue near the output corner. Macro pins are on one long
+edge of each macro, so orientation decides which channel a macro faces.
+
+Top
+~~~
+
+The four slices stand in one row, west to east, each R0, with channels of at most 10 um. Each clamp sits beside its
+slice pin, in the channel at the north end for the release outputs and status outputs and in the south strip for
+in_credit. The west region holds the peer table, mirrored so its pins face east with its lower end on the south core edge where its read
+data pins are, together with the APB slave and FIFOs, registers, TAP, rob_mbist and rob_power. The south strip holds
+the arrival registers and the distributor bus. The north strip holds the clamps at the channel tops, the merge, the
+bypass macros and the lane registers. Arrival pins are on the south edge at the west end, release pins on the north
+edge centred on the merge, and APB, TAP, clocks, resets, scan and rail control on the west edge. Signal routing uses M1
+to M7, and M8 and M9 carry power only.
+
+The die height is set by the bump rows. Five rows of sites at 50 um pitch span 200 um, and the die is 205 um tall with
+the outer rows 2.5 um inside its south and north edges. The slices stand from y = 37.5 to 166.5 um, so the three
+middle rows (52.5, 102.5 and 152.5 um) cross them 15 um inside their edges, and the outer rows lie over the south strip
+(37.5 um) and the north strip (38.5 um). This holds for slice heights up to about 140 um. A taller slice needs the next
+bump row and a 255 um die.
+
+The die width is the slice row, a margin east of slice 3 and the west region.
+
+======================== ====================== ====================================================================
+Item                     First estimate         Derivation
+======================== ====================== ====================================================================
+slice row                352.4 um               4 x 80.6 + 3 x 10 um channels
+east margin              10 um                  room for slice 3's output clamps, as a channel
+west region              47.6 um                peer table 20.3 um and its halo, west logic; to be set from the
+                                                first synthesis as 20.3 um + halo + west cell area / (0.56 x 205 um)
+die                      410 x 205 um           sum of the above; height from the bump rows
+======================== ====================== ====================================================================
+
+Power grid and bumps
+--------------------
+
+Bump sites lie on a 50 um grid, with power and ground alternating in a checkerboard. Power sites over the slice row,
+channels included, carry VDDR and all others carry VDD. Each slice is 80.6 um wide at a 90.6 um pitch, so one slice
+can have a single column of sites over it. The VDDR mesh therefore runs continuously over the whole row and every VDDR
+bump serves every slice. VDD straps cover the strips and the west region, whose only VDD bumps are the rows over them.
+
+The top grid is a mesh on M7, M8 and M9 over the stock M1, M2, M5 and M6 grid. The sources for the IR analysis are
+the bump footprints, written by a script from the outline, which also counts the sites of each net over each slice.
+The count is to be measured. With seven columns over the slice row, three rows give 21 sites, of which about 10 carry
+VDDR.
+
+The limit is 3% at 1.25 times the peak-workload power. Static drop is proportional to current, so this is 2.4% at the
+workload's own power. It is shared between the levels because their drops add.
+
+============ ======= ==========
+Level        Share   At 0.7 V
+============ ======= ==========
+top          2.0%    14.0 mV
+slice        0.4%    2.8 mV
+sum          2.4%    16.8 mV
+============ ======= ==========
+
+The peak workload runs at the full arrival rate with mostly out-of-order headers and long chains draining. Its power is
+to be measured.
+
+Timing budgets
+--------------
+
+Top ports are registered next to their pins.
+
+======================= ================= ============================================================
+Interface               Budget            Left inside the block
+======================= ================= ============================================================
+arrival, lane ready     input 500 ps      611 ps less setup and 30 ps uncertainty
+arr_ready, lanes        output 445 ps     666 ps less 30 ps uncertainty, clock to pin
+APB                     5 ns in and out   5 ns of the 10 ns period
+tms, tdi                input 20 ns       20 ns to the rising edge of tck
+tdo                     output 20 ns      20 ns from the falling edge of tck, timed against the falling edge
+crossings               max delay 1.0 ns  set_false_path -hold
+======================= ================= ============================================================
+
+Partition ports are driven or captured by flops on the slice side. The first split gives 60% of the period (667 ps)
+to the top side, flop to pin through the bus or the clamp and the 10 um channel, and 40% (444 ps) to the slice side.
+The split is set finally from flat timing, with the top's clock tree balanced to the slice's insertion delay from its
+abstract.
+
+Every macro input gets about 50 ps of hold buffers at every corner, and macro setup is 50 ps. Macro address, enable
+and data are driven from flops or very short logic after flops, and each macro's pin edge keeps room for the buffers.
+The bank loop closes on its own write register for the same reason. The macros have typical-only views and carry a 10%
+derate, so figures that rest on them are estimates.
+
+SLVT cells are at most 28% of cells, counted by the project's own script over each level and the whole design.
+
+Memories and power estimates
+----------------------------
+
+================ =================== ===== ======= ===========================================
+Wrapper          Kit macro           Count Floor   Content
+================ =================== ===== ======= ===========================================
+rob_sram_128x64  fakeregfile_128x64  36    1.2 mW  per slice 4 banks, 2 match, 3 record copies
+rob_sram_2048x39 fakeram7_2048x39    1     2.5 mW  peer table
+rob_sram_32x46   fakeregfile_32x46   3     0.5 mW  bypass, 32 header bits per macro
+================ =================== ===== ======= ===========================================
+
+Each wrapper gates its port clocks with the port enable, because the kit Liberty charges 1.345 pJ on every edge of
+rclk and wclk (4.8 mW for a free-running 128x64). The estimates are floors for the power and IR runs. Where the
+workload's Liberty figure for a macro is lower, the configuration adds the difference with power.macro_mw. The floors
+are 10.8 mW per slice and 4.0 mW for the top macros.
+
+Size and the engine count
+-------------------------
+
+ENGINES is set once, from the first synthesis, on the projected placed count:
+
+   placed = 1.1 x (synthesized cells + 4.5 x timed macro inputs)
+
+With two engines there are about 3,060 timed macro inputs (36 x 80 + 52 + 3 x 44), which add about 13,800 hold
+buffers. Each engine per slice adds four macros and 320 macro inputs to the unit. ENGINES is the value from 1 to 3
+whose projection lies nearest to 110,000 placed cells. With one engine, walks are serialized per slice.
+
+Model findings
+--------------
+
+The sequencing protocol is model-checked with Murphi (make model, outside CI). No model result is recorded yet.
