@@ -6,9 +6,7 @@
     "rtl/slice/*.sv"
   ],
   "inc": [],
-  "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}
-  ],
+  "clocks": [{"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}],
   "reset": {"port": "slice_rst_n", "active": "low", "sync": true},
   "more_resets": [],
   "bench": {
@@ -19,21 +17,30 @@
       "rtl/common/rob_sram_32x46.sv",
       "rtl/top/*.sv",
       "tb/rob_tb_pkg.sv",
+      "tb/rob_tb_regulator.sv",
       "tb/rob_tb.sv"
     ],
     "inc": [],
     "data": [],
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=peers",
+      "+test=power",
+      "+test=tap_mbist",
+      "+test=resets",
+      "+test=apb_resets"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rob_model.py",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {
-    "config": "flow/rob_slice/config.mk",
-    "sdc": ["flow/constraints/rob_slice.sdc"]
-  },
+  "flow": {"config": "flow/rob_slice/config.mk", "sdc": ["flow/constraints/rob_slice.sdc"]},
   "goal": {"figure": "placed_cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -22,19 +22,27 @@
   ],
   "bench": {
     "top": "rob_tb",
-    "files": ["tb/rob_tb_pkg.sv", "tb/rob_tb.sv"],
+    "files": ["tb/rob_tb_pkg.sv", "tb/rob_tb_regulator.sv", "tb/rob_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=peers",
+      "+test=power",
+      "+test=tap_mbist",
+      "+test=resets",
+      "+test=apb_resets"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rob_model.py",
   "macros": ["fakeregfile_128x64", "fakeram7_2048x39", "fakeregfile_32x46", "rob_slice"],
   "platform": "asap7",
-  "flow": {
-    "config": "flow/rob_top/config.mk",
-    "sdc": ["flow/constraints/rob_top.sdc"]
-  },
+  "flow": {"config": "flow/rob_top/config.mk", "sdc": ["flow/constraints/rob_top.sdc"]},
   "goal": {"figure": "bench_in_rate_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Proving a dual-clock FIFO safe"]}
 }
