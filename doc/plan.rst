@@ -163,14 +163,15 @@ peer reset, count > 0          clear the entry; hand the chain to the       0   
 The rows that compare with tail_seq apply only when count is above 0. A release from the loop pushes the op's own
 header into the output queue. An early header takes its slots in its loop cycle and writes its match bits there. A new
 chain needs two slots and an append or a walk one, and an early header that cannot have them is dropped as full. A new
-chain or an append queues its record write in its loop cycle. The drop counts of a cycle leave the slice on drop_late, drop_dup, drop_full and
-drop_flush as 2-bit counts, from flops.
+chain or an append queues its record write in its loop cycle. The drop counts of a cycle leave the slice on drop_late,
+drop_dup, drop_full and drop_flush as 2-bit counts, from flops.
 
 Reserved-slot chains
 --------------------
 
 Every non-empty chain ends in a reserved slot that holds nothing yet. The entry's tail names it, and tail_seq is the
-sequence of the header before it. A chain of n headers therefore takes n + 1 slots, and used_slots counts reserved slots.
+sequence of the header before it. A chain of n headers therefore takes n + 1 slots, and used_slots counts reserved
+slots.
 
 With expected 5 and chain {7, 9} in slots a and b, the entry holds head = a, tail = r, tail_seq = 9, count = 2 and
 head_tag = 7. The records are a = {7, next b} and b = {9, next r}, and r is unwritten.
@@ -244,9 +245,9 @@ and duplicates of the tail complete while a drain or a walk runs. Ops of one pee
 different peers have no order between them.
 
 A peer, or the chain of a peer reset, is handed to the release queue only when a place is free. Otherwise the op is
-cancelled and issued again. The peer being drained keeps its place until its write-back, and a requeue at the write-back reuses it, so a write-back
-never waits for a place. A walk is handed over only when an insertion engine is free. Otherwise the op is cancelled and
-issued again.
+cancelled and issued again. The peer being drained keeps its place until its write-back, and a requeue at the
+write-back reuses it, so a write-back never waits for a place. A walk is handed over only when an insertion engine is
+free. Otherwise the op is cancelled and issued again.
 
 A slice accepts one op per cycle, appends included. It returns no credit, and the distributor then stops for that slice
 alone, only in these cases:
@@ -302,8 +303,9 @@ engine, walks are served one at a time per slice.
 Bypass and merge
 ~~~~~~~~~~~~~~~~
 
-The bypass path has no latency limit, and its latency is to be measured. The merge offers each lane to the sources round robin. A source is offered only when
-no lane register holds one of its headers, so one source never has headers on both lanes.
+The bypass path has no latency limit, and its latency is to be measured. The merge offers each lane to the sources
+round robin. A source is offered only when no lane register holds one of its headers, so one source never has headers
+on both lanes.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -363,7 +365,8 @@ A reset of either side puts both sides of both FIFOs into a held state. The side
 other side sees it through its synchronized copy of that reset. A held side stops reading and writing and raises a
 level that crosses to the other side through a two-flop synchronizer. It keeps its FIFO pointers unchanged until it sees
 the other side's level, and only then resets them. A side leaves the held state when its synchronized reset releases.
-No side therefore resets a Gray pointer that the other side is still sampling.
+A pointer that jumps at reset is therefore sampled only by a held side, which ignores it, and it has settled through
+that side's synchronizer long before the minimum reset length has passed.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -474,12 +477,12 @@ MBIST
 
 Every macro is tested with March C-, which makes ten accesses per word. Writes replicate one data bit over the word
 with the mask all ones. The run starts on a rising edge of the synchronized MBIST request from the TAP. The flop that
-holds the request's previous value resets to 1, so a request still loaded after a reset starts nothing. rob_mbist runs
-the four top macros and, when the slices are in service, raises mbist_run on every slice. A slice not in service is
-reported as not run. The run continues when the request falls, and only trst_n or rst_n stops it. mbist_done and
-mbist_fail are held until mbist_run falls. From its start, the unit refuses
-arrivals and PEER_DATA accesses until the next core reset, because the tables have been overwritten. The run time is to
-be measured. If all macros run in parallel it is set by the peer table at about 20,480 core_clk cycles.
+holds the request's previous value resets to 1, so a request still loaded after a reset starts nothing. rob_mbist
+runs the four top macros and, when the slices are in service, raises mbist_run on every slice. A slice not in service
+is reported as not run. The run continues when the request falls, and only trst_n or rst_n stops it. mbist_done and
+mbist_fail are held until mbist_run falls. From its start, the unit refuses arrivals and PEER_DATA accesses until the
+next core reset, because the tables have been overwritten. The run time is to be measured. If all macros run in
+parallel it is set by the peer table at about 20,480 core_clk cycles.
 
 TAP
 ~~~
@@ -525,12 +528,12 @@ Top
 
 The four slices stand in one row, west to east, each R0, with channels of at most 10 um. Each clamp sits beside its
 slice pin, in the channel at the north end for the release outputs and status outputs and in the south strip for
-in_credit. The west region holds the peer table, mirrored so its pins face east with its lower end on the south core edge where its read
-data pins are, together with the APB slave and FIFOs, registers, TAP, rob_mbist and rob_power. The south strip holds
-the arrival registers and the distributor bus. The north strip holds the clamps at the channel tops, the merge, the
-bypass macros and the lane registers. Arrival pins are on the south edge at the west end, release pins on the north
-edge centred on the merge, and APB, TAP, clocks, resets, scan and rail control on the west edge. Signal routing uses M1
-to M7, and M8 and M9 carry power only.
+in_credit. The west region holds the peer table, mirrored so its pins face east with its lower end on the south core
+edge where its read data pins are, together with the APB slave and FIFOs, registers, TAP, rob_mbist and rob_power.
+The south strip holds the arrival registers and the distributor bus. The north strip holds the clamps at the channel
+tops, the merge, the bypass macros and the lane registers. Arrival pins are on the south edge at the west end,
+release pins on the north edge centred on the merge, and APB, TAP, clocks, resets, scan and rail control on the west
+edge. Signal routing uses M1 to M7, and M8 and M9 carry power only.
 
 The die height is set by the bump rows. Five rows of sites at 50 um pitch span 200 um, and the die is 205 um tall with
 the outer rows 2.5 um inside its south and north edges. The slices stand from y = 37.5 to 166.5 um, so the three
@@ -617,9 +620,9 @@ rob_sram_32x46   fakeregfile_32x46   3     0.5 mW  bypass, 32 header bits per ma
 ================ =================== ===== ======= ===========================================
 
 Each wrapper gates its port clocks with the port enable, because the kit Liberty charges 1.345 pJ on every edge of
-rclk and wclk (4.8 mW for a free-running 128x64). The estimates are floors for the power and IR runs. Where the
-workload's Liberty figure for a macro is lower, the configuration adds the difference with power.macro_mw. The floors
-are 10.8 mW per slice and 4.0 mW for the top macros.
+rclk and wclk (4.8 mW from the clock pins alone for a free-running 128x64). The estimates are floors for the power
+and IR runs. Where the workload's Liberty figure for a macro is lower, the configuration adds the difference with
+power.macro_mw. The floors are 10.8 mW per slice and 4.0 mW for the top macros.
 
 Size and the engine count
 -------------------------
