@@ -116,8 +116,8 @@ gave R1 to R5. Every fix below is part of the specification. Tests marked planne
      - planned: that count in the CI floorplan check; signoff IR at rob_top with the bump footprints as sources
    * - B2
      - serious
-     - The fakeregfile Liberty charges 1.345 pJ per edge of rclk and wclk, about 5 mW per free-running 128x64 against 1.2
-       mW planned (0.5 mW for a 32x46). Sign-off counts it, and power.macro_mw would add to it.
+     - The fakeregfile Liberty charges 1.345 pJ per edge of rclk and wclk, about 5 mW per free-running 128x64 against
+       1.2 mW planned (0.5 mW for a 32x46). Sign-off counts it, and power.macro_mw would add to it.
      - The wrappers gate each port clock with its enable. No macro power is in the locked limits. The estimates are
        floors, and the difference is added with power.macro_mw where the Liberty figure is lower.
      - signoff power at rob_slice; per-macro figures from its instance report against the floors, marked as estimates
