@@ -1,0 +1,247 @@
+module rob_release (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  input  logic            push,
+  input  logic            push_flush,
+  input  logic [8:0]      push_local,
+  input  logic [10:0]     push_peer,
+  input  logic [7:0]      push_head,
+  input  logic [15:0]     push_expected,
+  input  logic [7:0]      push_tail,
+  input  logic [4:0]      write_mark,
+  input  logic [4:0]      written_total,
+
+  input  logic            wb_end,
+  input  logic            wb_requeue,
+  input  logic [7:0]      requeue_head,
+  input  logic [15:0]     requeue_expected,
+  input  logic [7:0]      requeue_tail,
+
+  output logic [2:0]      queue_count,
+  output logic [3:0]      owner_valid,
+  output logic [3:0][8:0] owner_local,
+  output logic            busy,
+
+  input  logic            output_room,
+  output logic            read_enable,
+  output logic [6:0]      read_address,
+  input  logic [63:0]     record_data,
+  output logic [1:0]      match_read,
+  input  logic [63:0]     match_data0,
+  input  logic [63:0]     match_data1,
+
+  output logic            push_out,
+  output logic [95:0]     push_hdr,
+  output logic            push_pending,
+  output logic            free_valid,
+  output logic [7:0]      free_slot,
+  output logic            drop_flush,
+
+  output logic            wb_request,
+  output logic [8:0]      wb_local,
+  output logic [8:0]      wb_count,
+  output logic [15:0]     wb_expected,
+  output logic [7:0]      wb_head,
+  output logic [5:0]      wb_tag,
+  output logic            wb_at_tail,
+  input  logic            wb_grant
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT_WRITES,
+    RUN,
+    WRITE_BACK,
+    WAIT_LOOP
+  } state_t;
+
+  // release queue
+  logic [1:0]      first;
+  logic [3:0]      place_flush;
+  logic [8:0]      place_local [4];
+  logic [10:0]     place_peer [4];
+  logic [7:0]      place_head [4];
+  logic [15:0]     place_expected [4];
+  logic [7:0]      place_tail [4];
+  logic [4:0]      place_mark [4];
+  logic [3:0]      place_valid;
+  logic            pop;
+  logic            leave;
+  logic [1:0]      requeue_place;
+  logic [1:0]      push_place;
+
+  // engine
+  state_t          state;
+  logic            flush;
+  logic [10:0]     peer;
+  logic [7:0]      current;
+  logic [7:0]      tail;
+  logic [15:0]     expected;
+  logic [8:0]      drained;
+  logic [4:0]      mark;
+  logic            in_flight;
+  logic            stop_tag_valid;
+
+  logic [31:0]     record;
+  logic [15:0]     record_seq;
+  logic [7:0]      record_next;
+  logic [4:0]      record_flags;
+  logic            current_is_tail;
+  logic            take;
+  logic            stop;
+  logic            room;
+  logic [7:0]      read_slot;
+  logic [4:0]      writes_behind;
+  logic            record_unused;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      place_valid[q] = {1'b0, 2'(q) - first} < queue_count;
+      owner_valid[q] = place_valid[q] & ~place_flush[q];
+      owner_local[q] = place_local[q];
+    end
+  end
+
+  // a requeue reuses the place of the drained peer
+  assign pop           = (state == WAIT_LOOP && (wb_end || wb_requeue)) || (state == RUN && flush && stop);
+  assign leave         = pop & ~wb_requeue;
+  assign requeue_place = first + queue_count[1:0];
+  assign push_place    = first + queue_count[1:0] + 2'(wb_requeue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first       <= '0;
+      queue_count <= '0;
+    end else begin
+      first       <= first + 2'(pop);
+      queue_count <= queue_count + 3'(push) - 3'(leave);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_requeue) begin
+      place_flush[requeue_place]    <= 1'b0;
+      place_local[requeue_place]    <= place_local[first];
+      place_peer[requeue_place]     <= place_peer[first];
+      place_head[requeue_place]     <= requeue_head;
+      place_expected[requeue_place] <= requeue_expected;
+      place_tail[requeue_place]     <= requeue_tail;
+      place_mark[requeue_place]     <= write_mark;
+    end
+    if (push) begin
+      place_flush[push_place]    <= push_flush;
+      place_local[push_place]    <= push_local;
+      place_peer[push_place]     <= push_peer;
+      place_head[push_place]     <= push_head;
+      place_expected[push_place] <= push_expected;
+      place_tail[push_place]     <= push_tail;
+      place_mark[push_place]     <= write_mark;
+    end
+  end
+
+  // record and match bits of the slot read last edge
+  assign record          = current[0] ? record_data[63:32] : record_data[31:0];
+  assign record_seq      = record[15:0];
+  assign record_next     = record[23:16];
+  assign record_flags    = record[28:24];
+  assign record_unused   = ^record[31:29];
+  assign current_is_tail = current == tail;
+  assign take            = in_flight & ~current_is_tail & (flush | (record_seq == expected));
+  assign stop            = in_flight & ~take;
+  assign room            = flush | output_room;
+  assign writes_behind   = mark - written_total;
+
+  // next straight from the read data
+  assign read_slot    = in_flight ? record_next : current;
+  assign read_enable  = (state == RUN) & room;
+  assign read_address = read_slot[7:1];
+  assign match_read   = {2{read_enable & ~flush}} & {read_slot[0], ~read_slot[0]};
+
+  assign push_out     = take & ~flush;
+  assign push_hdr     = {record_flags, peer, record_seq, current[0] ? match_data1 : match_data0};
+  assign push_pending = in_flight & ~flush;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      in_flight  <= 1'b0;
+      free_valid <= 1'b0;
+      drop_flush <= 1'b0;
+    end else begin
+      free_valid <= take | (flush & stop);
+      drop_flush <= take & flush;
+      case (state)
+        IDLE: begin
+          in_flight <= 1'b0;
+          if (queue_count != 3'd0) begin
+            state <= WAIT_WRITES;
+          end
+        end
+
+        WAIT_WRITES: begin
+          if (writes_behind[4] || writes_behind == 5'd0) begin
+            state <= RUN;
+          end
+        end
+
+        RUN: begin
+          in_flight <= read_enable & ~stop;
+          if (stop) begin
+            state <= flush ? IDLE : WRITE_BACK;
+          end
+        end
+
+        WRITE_BACK: begin
+          if (wb_grant) begin
+            state <= WAIT_LOOP;
+          end
+        end
+
+        WAIT_LOOP: begin
+          if (wb_end || wb_requeue) begin
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_slot <= current;
+    if (state == IDLE) begin
+      flush    <= place_flush[first];
+      wb_local <= place_local[first];
+      peer     <= place_peer[first];
+      current  <= place_head[first];
+      expected <= place_expected[first];
+      tail     <= place_tail[first];
+      mark     <= place_mark[first];
+      drained  <= '0;
+    end else if (state == RUN) begin
+      if (take) begin
+        current  <= record_next;
+        expected <= expected + 16'd1;
+        drained  <= drained + 9'd1;
+      end
+      if (stop) begin
+        stop_tag_valid <= ~current_is_tail;
+        wb_tag         <= record_seq[5:0];
+      end
+    end
+  end
+
+  // write-back of the drain as a change to the entry
+  assign wb_request  = state == WRITE_BACK;
+  assign wb_count    = drained;
+  assign wb_expected = expected;
+  assign wb_head     = current;
+  assign wb_at_tail  = ~stop_tag_valid;
+
+  assign busy = state != IDLE;
+
+endmodule
