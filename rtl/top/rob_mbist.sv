@@ -2,6 +2,7 @@ module rob_mbist (
   input  logic         clk,
   input  logic         reset,
   input  logic         rst_n,
+  input  logic         trst_n,
 
   input  logic         tap_request,
   input  logic         slices_in_service,
@@ -34,6 +35,8 @@ module rob_mbist (
   localparam logic [2:0] PHASE_END    = 3'd5;
 
   logic        request;
+  logic        tap_running;
+  logic        stop;
   logic        request_previous;
   logic        start;
   logic [2:0]  phase;
@@ -51,8 +54,6 @@ module rob_mbist (
   logic        element_end;
   logic        target_end;
   logic        marching;
-  logic        read_pending;
-  logic        read_pending_table;
   logic        read_expected;
   logic        compare_valid;
   logic        compare_table;
@@ -69,6 +70,16 @@ module rob_mbist (
     .sync_out (request)
   );
 
+  // the run continues when the request falls, and only a tap reset or a core reset stops it
+  rob_sync u_tap_reset_sync (
+    .clk      (clk),
+    .rst_n    (trst_n),
+    .async_in (1'b1),
+    .sync_out (tap_running)
+  );
+
+  assign stop = !tap_running;
+
   // a request still loaded in the tap after a core reset must not start a run, so the previous value resets to 1
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -78,7 +89,7 @@ module rob_mbist (
     end
   end
 
-  assign start = request & !request_previous;
+  assign start = request & !request_previous & !stop;
 
   always_ff @(posedge clk) begin
     slice_done_q <= slice_done;
@@ -115,7 +126,7 @@ module rob_mbist (
       done      <= 1'b0;
       slice_run <= 4'd0;
       not_run   <= slices_in_service ? 4'd0 : 4'hF;
-    end else if (!request) begin
+    end else if (stop) begin
       phase     <= (phase == PHASE_IDLE) ? PHASE_IDLE : PHASE_END;
       slice_run <= 4'd0;
     end else begin
@@ -151,8 +162,9 @@ module rob_mbist (
         end
         PHASE_SLICES: begin
           if (!compare_valid && ((slice_done_q | not_run) == 4'hF)) begin
-            phase <= PHASE_END;
-            done  <= 1'b1;
+            phase     <= PHASE_END;
+            done      <= 1'b1;
+            slice_run <= 4'd0;
           end
         end
         default: begin
@@ -169,10 +181,10 @@ module rob_mbist (
       bypass_read  <= 1'b0;
       bypass_write <= 1'b0;
     end else begin
-      table_read   <= issue_read & (phase == PHASE_TABLE) & request;
-      table_write  <= issue_write & (phase == PHASE_TABLE) & request;
-      bypass_read  <= issue_read & (phase == PHASE_BYPASS) & request;
-      bypass_write <= issue_write & (phase == PHASE_BYPASS) & request;
+      table_read   <= issue_read & (phase == PHASE_TABLE) & !stop;
+      table_write  <= issue_write & (phase == PHASE_TABLE) & !stop;
+      bypass_read  <= issue_read & (phase == PHASE_BYPASS) & !stop;
+      bypass_write <= issue_write & (phase == PHASE_BYPASS) & !stop;
     end
   end
 
@@ -182,20 +194,17 @@ module rob_mbist (
     read_expected <= read_value;
   end
 
-  assign read_pending       = table_read | bypass_read;
-  assign read_pending_table = table_read;
-
   // compare one cycle after the macro read
   always_ff @(posedge clk) begin
     if (reset) begin
       compare_valid <= 1'b0;
     end else begin
-      compare_valid <= read_pending;
+      compare_valid <= table_read | bypass_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    compare_table    <= read_pending_table;
+    compare_table    <= table_read;
     compare_expected <= read_expected;
   end
 

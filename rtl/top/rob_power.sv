@@ -76,7 +76,7 @@ module rob_power (
     end
   end
 
-  // sequencer
+  // sequencer: SLICES_ON is acted on in off and on only, and a stop once begun ends in off
   always_ff @(posedge clk) begin
     if (reset) begin
       state          <= STATE_OFF;
@@ -99,10 +99,7 @@ module rob_power (
           end
         end
         STATE_RESTORING: begin
-          if (!slices_on) begin
-            vddr_en_q <= 1'b0;
-            state     <= STATE_OFF;
-          end else if (!vddr_good) begin
+          if (!vddr_good) begin
             hold_count <= 5'd0;
           end else if (hold_count == RESET_HOLD - 5'd1) begin
             slice_rst_n    <= 1'b1;
@@ -113,12 +110,7 @@ module rob_power (
           end
         end
         STATE_INITIALIZING: begin
-          if (!slices_on) begin
-            vddr_en_q      <= 1'b0;
-            slice_rst_n    <= 1'b0;
-            status_clamp_q <= 1'b1;
-            state          <= STATE_OFF;
-          end else if (all_init_done) begin
+          if (all_init_done) begin
             data_clamp_q <= 1'b0;
             state        <= STATE_ON;
           end
@@ -157,13 +149,13 @@ module rob_power (
   // scan patterns load these flops, so test_mode holds the clamps open and the rail on
   assign test_mode_n = !test_mode;
 
-  AND2x2_ASAP7_75t_R u_data_enable (
+  AND2x2_ASAP7_75t_R u_data_clamp_gate (
     .A (data_clamp_q),
     .B (test_mode_n),
     .Y (data_isolate)
   );
 
-  AND2x2_ASAP7_75t_R u_status_enable (
+  AND2x2_ASAP7_75t_R u_status_clamp_gate (
     .A (status_clamp_q),
     .B (test_mode_n),
     .Y (status_isolate)
@@ -171,7 +163,7 @@ module rob_power (
 
   assign vddr_en_gated = vddr_en_q & reset_sync_n;
 
-  OR2x2_ASAP7_75t_R u_vddr_enable (
+  OR2x2_ASAP7_75t_R u_vddr_gate (
     .A (vddr_en_gated),
     .B (test_mode),
     .Y (pwr_vddr_en)

@@ -667,6 +667,7 @@ module rob_top (
     .clk               (core_clk),
     .reset             (core_reset),
     .rst_n             (rst_n),
+    .trst_n            (trst_n),
     .tap_request       (mbist_request),
     .slices_in_service (route_to_slices),
     .top_quiet         (top_quiet),
