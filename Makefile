@@ -1,0 +1,91 @@
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 4
+BUILD     := $(CURDIR)/build
+
+-include model/model.mk
+-include flow/ci.mk
+
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+SLICE_RTL  := $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL    := $(sort $(wildcard rtl/top/*.sv))
+
+# ORFS runs synthesis, and every later stage runs one of our own scripts
+# through its "run" target, so that the platform's variables are set.
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/orfs/$(1) NUM_CORES=$(THREADS) $(ORFS_ARGS)
+netlist = $(BUILD)/orfs/$(1)/results/asap7/$(1)/base/1_2_yosys.v
+stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl \
+	RUN_LOG_NAME_STEM=$(2) LEVEL_DIR=$(BUILD)/$(1) SIGNOFF_MODE=func
+
+STAGE_SCRIPTS := flow/scripts/load.tcl
+
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract
+.PHONY: top-synth top-floorplan top-place
+.PHONY: synth floorplan place check-floorplan clean-slice clean-top
+
+synth: slice-synth top-synth
+floorplan: slice-floorplan top-floorplan
+place: slice-place top-place
+
+# rob_slice
+slice-synth: $(BUILD)/rob_slice/synth.v
+slice-floorplan: $(BUILD)/rob_slice/floorplan.odb
+slice-place: $(BUILD)/rob_slice/placed.odb
+slice-abstract: $(BUILD)/rob_slice/rob_slice.lef
+
+$(BUILD)/rob_slice/synth.v: $(COMMON_RTL) $(SLICE_RTL) flow/rob_slice/config.mk flow/constraints/rob_slice.sdc
+	$(call orfs,rob_slice) $(call netlist,rob_slice)
+	mkdir -p $(@D)
+	cp $(call netlist,rob_slice) $@
+
+$(BUILD)/rob_slice/floorplan.odb: $(BUILD)/rob_slice/synth.v flow/scripts/floorplan_slice.tcl \
+		flow/scripts/pdn_slice.tcl $(STAGE_SCRIPTS) flow/constraints/rob_slice.sdc
+	$(call stage,rob_slice,floorplan_slice)
+
+$(BUILD)/rob_slice/scan.odb: $(BUILD)/rob_slice/floorplan.odb flow/scripts/scan.tcl
+	$(call stage,rob_slice,scan)
+
+$(BUILD)/rob_slice/global_place.odb: $(BUILD)/rob_slice/scan.odb flow/scripts/global_place.tcl
+	$(call stage,rob_slice,global_place)
+
+$(BUILD)/rob_slice/placed.odb: $(BUILD)/rob_slice/global_place.odb flow/scripts/detail_place.tcl
+	$(call stage,rob_slice,detail_place)
+
+$(BUILD)/rob_slice/rob_slice.lef: $(BUILD)/rob_slice/placed.odb flow/scripts/abstract.tcl
+	$(call stage,rob_slice,abstract)
+
+# rob_top
+top-synth: $(BUILD)/rob_top/synth.v
+top-floorplan: $(BUILD)/rob_top/floorplan.odb
+top-place: $(BUILD)/rob_top/placed.odb
+
+$(BUILD)/rob_top/synth.v: $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) flow/rob_top/config.mk flow/constraints/rob_top.sdc
+	$(call orfs,rob_top) $(call netlist,rob_top)
+	mkdir -p $(@D)
+	cp $(call netlist,rob_top) $@
+
+$(BUILD)/rob_top/floorplan.odb: $(BUILD)/rob_top/synth.v $(BUILD)/rob_slice/rob_slice.lef \
+		flow/scripts/floorplan_top.tcl flow/scripts/pdn_top.tcl $(STAGE_SCRIPTS) \
+		flow/constraints/rob_top.sdc scripts/bumps.py
+	$(call stage,rob_top,floorplan_top)
+
+$(BUILD)/rob_top/scan.odb: $(BUILD)/rob_top/floorplan.odb flow/scripts/scan.tcl
+	$(call stage,rob_top,scan)
+
+$(BUILD)/rob_top/global_place.odb: $(BUILD)/rob_top/scan.odb flow/scripts/global_place.tcl
+	$(call stage,rob_top,global_place)
+
+$(BUILD)/rob_top/placed.odb: $(BUILD)/rob_top/global_place.odb flow/scripts/detail_place.tcl
+	$(call stage,rob_top,detail_place)
+
+# floorplan and scan targets
+check-floorplan: $(BUILD)/rob_slice/placed.odb
+	python3 scripts/check_floorplan.py --level rob_slice
+	if [ -f $(BUILD)/rob_top/placed.odb ]; then python3 scripts/check_floorplan.py --level rob_top; fi
+
+clean-slice:
+	rm -rf $(BUILD)/rob_slice $(BUILD)/orfs/rob_slice
+
+clean-top:
+	rm -rf $(BUILD)/rob_top $(BUILD)/orfs/rob_top

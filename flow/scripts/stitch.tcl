@@ -1,0 +1,119 @@
+set block [ord::get_db_block]
+
+# Chains are cut from one serpentine walk over 10 um bands, so each chain stays local.
+proc serpentine_order { flops } {
+  set keyed {}
+  foreach flop $flops {
+    set box [$flop getBBox]
+    set band [expr { int([$box yMin] / 10000) }]
+    set x [$box xMin]
+    if { $band % 2 } {
+      set x [expr { -$x }]
+    }
+    lappend keyed [list $band $x $flop]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  return $order
+}
+
+proc port_net { block name } {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block chain_$name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net { flop } {
+  set pin [$flop findITerm QN]
+  set net [$pin getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] [$flop getName]_qn]
+    $pin connect $net
+  }
+  return $net
+}
+
+# scan_out ports are tied low in the netlist until they are stitched here
+proc drive_scan_out { block name net } {
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  if { $old != "NULL" } {
+    $bterm disconnect
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads == 0 && [llength [$old getBTerms]] == 0 } {
+      foreach iterm [$old getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $net
+}
+
+proc stitch_chain { block flops in_port out_port } {
+  set previous [port_net $block $in_port]
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set previous [output_net $flop]
+  }
+  drive_scan_out $block $out_port $previous
+  return [llength $flops]
+}
+
+proc scan_flops { cells } {
+  set flops {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc stitch_group { block flops chains } {
+  set order [serpentine_order $flops]
+  set count [llength $chains]
+  set length [expr { ([llength $order] + $count - 1) / $count }]
+  set start 0
+  foreach chain $chains {
+    set segment [lrange $order $start [expr { $start + $length - 1 }]]
+    set stitched [stitch_chain $block $segment scan_in\[$chain\] scan_out\[$chain\]]
+    puts "chain $chain: $stitched flops"
+    incr start $length
+  }
+}
+
+if { $::env(DESIGN_NAME) == "rob_slice" } {
+  stitch_group $block [scan_flops [all_registers -cells]] {0 1 2 3}
+} else {
+  stitch_group $block [scan_flops [all_registers -clock core_clk -cells]] {16 17 18}
+  stitch_group $block [scan_flops [all_registers -clock apb_clk -cells]] {19}
+
+  # slice chains pass straight through the top
+  foreach slice {0 1 2 3} {
+    set inst [$block findInst u_slice$slice]
+    for {set chain 0} {$chain < 4} {incr chain} {
+      set net [[$inst findITerm scan_out\[$chain\]] getNet]
+      if { $net == "NULL" } {
+        set net [odb::dbNet_create $block slice${slice}_scan_out_$chain]
+        [$inst findITerm scan_out\[$chain\]] connect $net
+      }
+      set port scan_out\[[expr { 4 * $slice + $chain }]\]
+      if { [[$block findBTerm $port] getNet] != $net } {
+        drive_scan_out $block $port $net
+      }
+    }
+  }
+}
