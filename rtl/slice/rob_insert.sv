@@ -8,8 +8,8 @@ module rob_insert (
   input  logic [4:0]  start_flags,
   input  logic [7:0]  start_head,
   input  logic [7:0]  start_slot,
-  input  logic [4:0]  write_mark,
-  input  logic [4:0]  written_total,
+  input  logic [4:0]  pending_writes,
+  input  logic        write_done,
 
   output logic        busy,
   output logic [8:0]  owner_local,
@@ -47,7 +47,7 @@ module rob_insert (
   logic [15:0] seq;
   logic [4:0]  flags;
   logic [7:0]  new_slot;
-  logic [4:0]  mark;
+  logic [4:0]  writes_ahead;
   logic [7:0]  current;
   logic        in_flight;
   logic [7:0]  previous;
@@ -59,7 +59,6 @@ module rob_insert (
   logic [7:0]  record_next;
   logic        equal;
   logic        after;
-  logic [4:0]  writes_behind;
   logic [8:0]  peer_local;
   logic        record_unused;
 
@@ -75,9 +74,6 @@ module rob_insert (
 
   // the engine writes its own flags, so only seq and next are read
   assign record_unused = ^{record[31:24], read_data[31:24], read_data[63:56]};
-
-  // every write queued before the hand-over must be in the copies
-  assign writes_behind = mark - written_total;
 
   // each read follows next from the previous read data
   assign read_enable  = state == WALK;
@@ -101,7 +97,7 @@ module rob_insert (
           previous_valid <= 1'b0;
           duplicate      <= 1'b0;
           in_flight      <= 1'b0;
-          if (writes_behind[4] || writes_behind == 5'd0) begin
+          if (writes_ahead == 5'd0) begin
             state <= WALK;
           end
         end
@@ -160,8 +156,12 @@ module rob_insert (
       flags            <= start_flags;
       new_slot         <= start_slot;
       current          <= start_head;
-      mark             <= write_mark;
-    end else if (state == WALK && in_flight && !equal && !after) begin
+      writes_ahead     <= pending_writes - 5'(write_done);
+    end else if (writes_ahead != 5'd0 && write_done) begin
+      writes_ahead <= writes_ahead - 5'd1;
+    end
+
+    if (state == WALK && in_flight && !equal && !after) begin
       previous <= current;
       current  <= record_next;
     end

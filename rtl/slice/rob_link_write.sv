@@ -14,8 +14,8 @@ module rob_link_write (
 
   output logic [3:0]  queue_count,
   output logic        loop_room,
-  output logic [4:0]  enqueued_total,
-  output logic [4:0]  written_total,
+  output logic [4:0]  pending_writes,
+  output logic        write_done,
 
   output logic        write_enable,
   output logic [6:0]  write_address,
@@ -33,6 +33,8 @@ module rob_link_write (
   logic [2:0]  write_pointer;
   logic        pop;
   logic [3:0]  count_after_loop;
+  logic [4:0]  enqueued_total;
+  logic [4:0]  written_total;
 
   logic        port_valid;
   logic [7:0]  port_slot;
@@ -92,5 +94,9 @@ module rob_link_write (
   assign write_data    = {port_record, port_record};
   assign write_mask    = port_slot[0] ? {field_mask, 32'h0000_0000} : {32'h0000_0000, field_mask};
   assign write_slot    = port_slot;
+
+  // writes queued and not yet in the copies, for engines starting on a peer
+  assign pending_writes = enqueued_total - written_total;
+  assign write_done     = port_valid;
 
 endmodule

@@ -9,8 +9,8 @@ module rob_release (
   input  logic [7:0]      push_head,
   input  logic [15:0]     push_expected,
   input  logic [7:0]      push_tail,
-  input  logic [4:0]      write_mark,
-  input  logic [4:0]      written_total,
+  input  logic [4:0]      pending_writes,
+  input  logic            write_done,
 
   input  logic            wb_end,
   input  logic            wb_requeue,
@@ -64,7 +64,7 @@ module rob_release (
   logic [7:0]      place_head [4];
   logic [15:0]     place_expected [4];
   logic [7:0]      place_tail [4];
-  logic [4:0]      place_mark [4];
+  logic [4:0]      place_wait [4];
   logic [3:0]      place_valid;
   logic            pop;
   logic            leave;
@@ -79,7 +79,6 @@ module rob_release (
   logic [7:0]      tail;
   logic [15:0]     expected;
   logic [8:0]      drained;
-  logic [4:0]      mark;
   logic            in_flight;
   logic            stop_tag_valid;
 
@@ -92,7 +91,6 @@ module rob_release (
   logic            stop;
   logic            room;
   logic [7:0]      read_slot;
-  logic [4:0]      writes_behind;
   logic            record_unused;
 
   always_comb begin
@@ -127,7 +125,6 @@ module rob_release (
       place_head[requeue_place]     <= requeue_head;
       place_expected[requeue_place] <= requeue_expected;
       place_tail[requeue_place]     <= requeue_tail;
-      place_mark[requeue_place]     <= write_mark;
     end
     if (push) begin
       place_flush[push_place]    <= push_flush;
@@ -136,7 +133,17 @@ module rob_release (
       place_head[push_place]     <= push_head;
       place_expected[push_place] <= push_expected;
       place_tail[push_place]     <= push_tail;
-      place_mark[push_place]     <= write_mark;
+    end
+  end
+
+  // an engine starts on a peer once the record writes queued before its hand-over are in the copies
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if ((wb_requeue && requeue_place == 2'(q)) || (push && push_place == 2'(q))) begin
+        place_wait[q] <= pending_writes - 5'(write_done);
+      end else if (place_wait[q] != 5'd0 && write_done) begin
+        place_wait[q] <= place_wait[q] - 5'd1;
+      end
     end
   end
 
@@ -150,7 +157,6 @@ module rob_release (
   assign take            = in_flight & ~current_is_tail & (flush | (record_seq == expected));
   assign stop            = in_flight & ~take;
   assign room            = flush | output_room;
-  assign writes_behind   = mark - written_total;
 
   // next straight from the read data
   assign read_slot    = in_flight ? record_next : current;
@@ -180,7 +186,7 @@ module rob_release (
         end
 
         WAIT_WRITES: begin
-          if (writes_behind[4] || writes_behind == 5'd0) begin
+          if (place_wait[first] == 5'd0) begin
             state <= RUN;
           end
         end
@@ -220,7 +226,6 @@ module rob_release (
       current  <= place_head[first];
       expected <= place_expected[first];
       tail     <= place_tail[first];
-      mark     <= place_mark[first];
       drained  <= '0;
     end else if (state == RUN) begin
       if (take) begin

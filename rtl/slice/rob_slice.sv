@@ -99,6 +99,7 @@ module rob_slice #(
   logic [8:0]  op_local;
   logic [15:0] op_seq;
   logic [15:0] op_init_seq;
+  logic [7:0]  op_older;
   logic [95:0] stage_hdr;
   logic        in_empty;
 
@@ -138,7 +139,7 @@ module rob_slice #(
   logic        stage_wb_release;
   logic [1:0]  stage_wb_engine;
   logic        history_cancel;
-  logic [8:0]  history_local;
+  logic [2:0]  history_index;
   logic        stage_handoff_owned;
 
   logic        release_place;
@@ -163,6 +164,7 @@ module rob_slice #(
     .op_local        (op_local),
     .op_seq          (op_seq),
     .op_init_seq     (op_init_seq),
+    .op_older        (op_older),
     .stage_done      (stage_done),
     .stage_cancel    (stage_cancel),
     .stage_reason    (stage_reason),
@@ -303,7 +305,7 @@ module rob_slice #(
 
     idle_engines = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      idle_engines = idle_engines + 3'(~insert_busy[e]);
+      idle_engines = idle_engines + 3'(insert_busy[e] == 1'b0);
     end
   end
 
@@ -311,9 +313,8 @@ module rob_slice #(
   assign owned = (owner_match & ~(stage_wb_end & (stage_wb_local == op_local)))
                | (stage_handoff_owned & (stage_op_local == op_local));
 
-  // younger ops of a cancelled op that issued before the cancel was seen
-  assign chain_cancel = (stage_cancel & (stage_op_local == op_local))
-                      | (history_cancel & (history_local == op_local));
+  // a younger op of the same peer that issued before the cancel reached the input queue
+  assign chain_cancel = (stage_cancel & op_older[stage_index]) | (history_cancel & op_older[history_index]);
 
   assign release_room = release_count + 3'(stage_handoff | stage_flush) < 3'(RELEASE_PLACES);
   assign engine_room  = idle_engines > 3'(stage_walk);
@@ -448,7 +449,7 @@ module rob_slice #(
     stage_wb_local   <= wb_stage_local;
     stage_wb_release <= wb_release;
     stage_wb_engine  <= wb_stage_engine;
-    history_local    <= stage_op_local;
+    history_index    <= stage_index;
   end
 
   // only the op's bank and the write-back's bank report
@@ -517,8 +518,8 @@ module rob_slice #(
   logic [ENGINES-1:0] insert_write_next_only;
   logic [ENGINES-1:0] insert_write_accept;
   logic [3:0]         link_count;
-  logic [4:0]         enqueued_total;
-  logic [4:0]         written_total;
+  logic [4:0]         pending_writes;
+  logic               write_done;
   logic [6:0]         link_write_address;
   logic [63:0]        link_write_data;
   logic [63:0]        link_write_mask;
@@ -553,8 +554,8 @@ module rob_slice #(
     .engine_accept    (engine_write_accept),
     .queue_count      (link_count),
     .loop_room        (record_room),
-    .enqueued_total   (enqueued_total),
-    .written_total    (written_total),
+    .pending_writes   (pending_writes),
+    .write_done       (write_done),
     .write_enable     (link_write_enable),
     .write_address    (link_write_address),
     .write_data       (link_write_data),
@@ -611,8 +612,8 @@ module rob_slice #(
       .start_flags     (stage_hdr[95:91]),
       .start_head      (stage_head),
       .start_slot      (stage_buffer_slot),
-      .write_mark      (enqueued_total),
-      .written_total   (written_total),
+      .pending_writes  (pending_writes),
+      .write_done      (write_done),
       .busy            (insert_busy[e]),
       .owner_local     (insert_local[e]),
       .read_enable     (record_read_enable[e]),
@@ -677,8 +678,8 @@ module rob_slice #(
     .push_head        (stage_head),
     .push_expected    (stage_expected),
     .push_tail        (stage_tail),
-    .write_mark       (enqueued_total),
-    .written_total    (written_total),
+    .pending_writes   (pending_writes),
+    .write_done       (write_done),
     .wb_end           (stage_wb_end & stage_wb_release),
     .wb_requeue       (stage_wb_requeue),
     .requeue_head     (stage_wb_head),

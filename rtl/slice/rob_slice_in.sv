@@ -20,6 +20,7 @@ module rob_slice_in (
   output logic [8:0]  op_local,
   output logic [15:0] op_seq,
   output logic [15:0] op_init_seq,
+  output logic [7:0]  op_older,
 
   input  logic        stage_done,
   input  logic        stage_cancel,
@@ -171,6 +172,7 @@ module rob_slice_in (
   end
 
   assign stage_hdr = place_hdr[stage_index];
+  assign op_older  = older_same_peer[op_index];
 
   // place state
   always_ff @(posedge clk) begin
