@@ -29,11 +29,11 @@ module rob_bypass (
   logic [45:0] read_data [3];
   logic [95:0] read_hdr;
 
-  assign stored     = write_pointer - read_pointer;
   assign read_move  = read_valid & (!head_valid | head_take);
   assign read_issue = (stored != 6'd0) & (!read_valid | read_move);
 
-  // three writes can still land after a header is let into the peer table stage
+  // room comes from a count register rather than a pointer difference, because it gates the peer table enable.
+  // Three writes can still land after a header is let into the peer table stage.
   assign room = stored <= 6'd29;
 
   for (genvar m = 0; m < 3; m++) begin : g_macro
@@ -64,6 +64,7 @@ module rob_bypass (
     if (reset) begin
       write_pointer <= 6'd0;
       read_pointer  <= 6'd0;
+      stored        <= 6'd0;
       read_valid    <= 1'b0;
       head_valid    <= 1'b0;
     end else begin
@@ -73,6 +74,7 @@ module rob_bypass (
       if (read_issue) begin
         read_pointer <= read_pointer + 6'd1;
       end
+      stored <= stored + 6'(in_valid) - 6'(read_issue);
       if (read_issue) begin
         read_valid <= 1'b1;
       end else if (read_move) begin
