@@ -56,7 +56,7 @@ pwr_vddr_good       in    1      async     VDDR is within range
 scan_en             in    1      core_clk  scan shift enable
 test_mode           in    1      static    test mode; opens every clamp and clock gate
 scan_in             in    20     core_clk  scan chain inputs
-scan_out            out   20     core_clk  scan chain outputs
+scan_out            out   20     core_clk  scan chain outputs; slice chains pass the data clamps
 =================== ===== ====== ========= ===============================================================
 
 Scan chains 0 to 15 run through the slices (slice s holds chains 4s to 4s+3), chains 16 to 18 through the top's
@@ -68,8 +68,9 @@ Arrival and release
 
 A transfer takes place on a rising edge of core_clk at which valid and ready are both high. Valid never waits for ready.
 Once raised, valid and the header are held until the transfer. arr_ready is low while rst_n is asserted, while the peer
-table is being cleared after a core reset (2,048 core_clk cycles), for the two cycles of each APB peer-table write and
-the one cycle of each read, and from the start of MBIST until the next core reset.
+table is being cleared after a core reset (2,048 core_clk cycles), during each APB peer-table access, and from the
+start of MBIST until the next core reset. Around a peer-table access the arrival register is drained first, so that
+earlier headers see the old entry, and arr_ready stays low for up to four cycles per write.
 
 Each accepted header is looked up in the peer table by its peer field. A header of an ordered peer whose slice is in
 service goes to that slice. Every other header goes to the in-order bypass and is released in acceptance order
@@ -127,7 +128,8 @@ Offset Name           Kind Content
 0x050  DROP_FULL0-3   RC   early headers dropped for want of a slot in slice s, at 0x050 + 4s
 0x060  DROP_FLUSH0-3  RC   buffered headers discarded by peer resets in slice s, at 0x060 + 4s
 0x070  ORDERED_OFF    RC   headers of ordered peers sent to the bypass while the slices were out of service
-0x074  LOST           RC   headers buffered in the slices or bound for them when the rail was switched off
+0x074  LOST           RC   slots in use in the slices (a non-empty chain also holds its reserved slot) and ops
+                           bound for them when the rail was switched off
 ====== ============== ==== ==========================================================================
 
 RC counters are 32 bits wide, wrap, and are cleared by a write of any value. When a clear and an increment fall in the
