@@ -84,9 +84,10 @@ Peer table
 ~~~~~~~~~~
 
 The peer table holds one 39-bit word per peer, in the layout of the PEER_DATA register, with bits 38:28 stored as zero.
-It has one port. Every accepted header reads it in the cycle after its handshake. A PEER_DATA read takes one arrival
-cycle, and a PEER_DATA write takes two (a read of the old entry, then the write), during which arr_ready is low. After a
-core reset, hardware writes zero to every word, one per cycle, in 2,048 cycles.
+It has one port. Every accepted header reads it in the cycle after its handshake. A PEER_DATA read uses the port for
+one cycle and a write for two (a read of the old entry, then the write). The arrival stall around these accesses is
+given in the interface specification, section Arrival and release. After a core reset, hardware writes zero to every
+word, one per cycle, in 2,048 cycles.
 
 Expected-sequence entry
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,8 +208,8 @@ touch tail or tail_seq. In the loop cycle of the write-back:
 
 * count - n = 0 frees the reserved slot and ends ownership.
 * count - n > 0 at a gap ends ownership.
-* count - n > 0 at the snapshot tail means appends arrived during the drain. The peer is queued again in the same
-  place, with the new head, expected and tail, and stays owned.
+* count - n > 0 at the snapshot tail means appends arrived during the drain. The peer is queued again at the back of
+  the queue in the place that it leaves, with the new head, expected and tail, and stays owned.
 
 A head_tag match can be false, because the tag holds only six bits. Such a drain stops at the head with n = 0 and its
 write-back sets head_tag from the head's seq.
@@ -248,6 +249,17 @@ A peer, or the chain of a peer reset, is handed to the release queue only when a
 cancelled and issued again. The peer being drained keeps its place until its write-back, and a requeue at the
 write-back reuses it, so a write-back never waits for a place. A walk is handed over only when an insertion engine is
 free. Otherwise the op is cancelled and issued again.
+
+The slice queues have these depths:
+
+======================= ====== ======================================================
+Queue                   Places Full means
+======================= ====== ======================================================
+input queue             8      no in_credit until an op retires
+release queue           4      hand-overs and flushes are cancelled
+record write queue      8      new chains, appends and engine links wait
+output queue            4      loop releases are cancelled and the engine waits
+======================= ====== ======================================================
 
 A slice accepts one op per cycle, appends included. It returns no credit, and the distributor then stops for that slice
 alone, only in these cases:
@@ -304,8 +316,8 @@ Bypass and merge
 ~~~~~~~~~~~~~~~~
 
 The bypass path has no latency limit, and its latency is to be measured. The merge offers each lane to the sources
-round robin. A source is offered only when no lane register holds one of its headers, so one source never has headers
-on both lanes.
+round robin. A source whose header waits in one lane register is offered only that lane, so one source never has
+headers on both lanes.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -355,48 +367,61 @@ Resets
 The effect of each reset alone is given in the interface specification, section Resets. Functional flops take a
 synchronous reset from a synchronizer, because no ASAP7 scan flop has an asynchronous reset. The synchronizers' flops
 and the TAP (state, instruction register, MBIST request) use DFFASRHQN with asynchronous reset and stay off the scan
-chains. Clock gates are open while reset is asserted. Between a synchronizer and the flops that it resets, the reset
-passes at most four register stages.
+chains. Clock gates are open while reset is asserted. The core reset passes one register at the root of its tree, and
+reaches the slices through the slice_rst_n flop in rob_power and the slice's own capture flop, so every core_clk flop
+is reset by the fourth core_clk edge after rst_n falls. apb_rst_n passes one register after its synchronizer on the
+APB side.
 
 APB FIFO reset handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A reset of either side puts both sides of both FIFOs into a held state. The side in reset sees it at once, and the
-other side sees it through its synchronized copy of that reset. A held side stops reading and writing and raises a
-level that crosses to the other side through a two-flop synchronizer. It keeps its FIFO pointers unchanged until it sees
-the other side's level, and only then resets them. A side leaves the held state when its synchronized reset releases.
-A pointer that jumps at reset is therefore sampled only by a held side, which ignores it, and it has settled through
-that side's synchronizer long before the minimum reset length has passed.
+Each side of the crossing has a link state, Gray coded and passed to the other side through a two-flop synchronizer.
+Either reset reaches both sides, directly on one and through a synchronized copy on the other.
+
+======= ==============================================================================================
+State   Leaves for the next state when
+======= ==============================================================================================
+RUN     a reset is seen, or the other side is in STOP or ZERO (to STOP)
+STOP    the other side is in STOP or ZERO; the side zeroes its pointers on this step (to ZERO)
+ZERO    the other side is in ZERO or WAIT (to WAIT)
+WAIT    the reset has ended and the other side is not in ZERO, or the other side is in STOP (to RUN)
+======= ==============================================================================================
+
+A side pushes and pops only in RUN while the other side is in RUN or WAIT. A side therefore keeps its pointers until
+the other side has stopped, and no side uses a pointer while the other side may be zeroing it. The core side also
+answers the APB side with apb_pslverr while it sees the core reset.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A two-flop synchronizer passes a level within three edges of its clock. The longest chain that each reset must complete
-while it is asserted is:
+Each reset must last until every flop that it clears has seen it and both link states of the APB crossing have
+reached WAIT. The figures below take the worst phase, with the reset asserted just after an edge of each clock. A state
+change crosses a two-flop synchronizer in at most two edges of the receiving clock.
 
-=========== ======================================================================= =========== ======== =======
-Reset       Longest chain while asserted                                            Needed      Minimum  Margin
-=========== ======================================================================= =========== ======== =======
-rst_n       core side held after the reset stages and its level flop                 46 ns       200 ns   4.3 x
-            (5 x 1.111 ns); the level crosses to apb_clk (3 x 10 ns); APB side
-            resets its pointers (10 ns); the core side's own wait (about 15 ns)
-            runs in parallel
-apb_rst_n   core side held through its synchronizer copy, the reset stages and its    46 ns       100 ns   2.2 x
-            level flop (5 x 1.111 ns); the level crosses to apb_clk (3 x 10 ns);
-            APB side resets its pointers (10 ns)
-trst_n      TAP flops reset asynchronously; request level crosses to core_clk         9 ns        100 ns   11 x
-            (3 x 1.111 ns); rob_mbist stops and drops mbist_run (1 edge); the
-            slices capture it and stop (4 edges)
-=========== ======================================================================= =========== ======== =======
+=========== ======================================================================= ======== ======== ======
+Reset       Longest chain while asserted                                            Needed   Minimum  Margin
+=========== ======================================================================= ======== ======== ======
+rst_n       APB side to STOP at its first edge (10 ns); core side to STOP after      40 ns    200 ns   5 x
+            its reset register (2.2 ns); core STOP seen at apb_clk, APB side
+            zeroes (30 ns); core side zeroes (13.3 ns), which the APB side sees
+            and goes to WAIT (40 ns). Every core_clk flop is reset by 4.4 ns.
+apb_rst_n   APB reset register (10 ns), APB side to STOP (20 ns) and to ZERO after  50 ns    100 ns   2 x
+            seeing the core's STOP (30 ns); core side to ZERO (23.3 ns), which the
+            APB side sees two edges later and goes to WAIT (50 ns)
+trst_n      TAP flops and the core side's copy of trst_n reset at once; rob_mbist    3.3 ns   100 ns   30 x
+            stops and drops mbist_run at the next core_clk edge; each slice
+            captures it and stops within two more edges
+=========== ======================================================================= ======== ======== ======
 
-These hold for any phase of the reset against every clock. rst_n covers at least 20 apb_clk edges and trst_n at least
-two tck periods. tms must be high when trst_n is released.
+These hold for any phase of the reset against every clock. rst_n covers 20 apb_clk edges and trst_n two and a half tck
+periods. tms must be high when trst_n is released, so that the TAP stays in Test-Logic-Reset whatever the phase of the
+release.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * After rst_n, arr_ready stays low until the peer table is cleared. An APB transfer that starts before the APB side's
-  copy of rst_n has released (within three apb_clk edges of the release) ends with apb_pslverr and no effect. Register
+  copy of rst_n has released (within two apb_clk edges of the release) ends with apb_pslverr and no effect. Register
   accesses after that complete normally, and PEER_DATA accesses end with apb_pslverr until the table is cleared.
 * After apb_rst_n, a transfer that starts in the first apb_clk cycle is held with apb_pready low until the APB side
   leaves reset, and then completes normally.
@@ -423,7 +448,7 @@ rob_power leaves core reset in off and steps through the states below. Each stat
 State         Code pwr_vddr_en slice_rst_n Status clamp Data clamp Leaves when
 ============= ==== =========== =========== ============ ========== ==================================================
 off           0    low         asserted    closed       closed     SLICES_ON is 1 and synchronized pwr_vddr_good is low
-restoring     1    high        asserted    closed       closed     pwr_vddr_good is high, then 16 cycles of reset
+restoring     1    high        asserted    closed       closed     pwr_vddr_good has been high for 16 cycles
 initializing  2    high        released    open         closed     every slice reports init_done
 on            3    high        released    open         open       SLICES_ON is 0 and the stop conditions hold
 ============= ==== =========== =========== ============ ========== ==================================================
@@ -434,11 +459,13 @@ stop, once begun, completes in off.
 pwr_vddr_en stays low in off until the synchronized pwr_vddr_good is low, even when SLICES_ON is already set. A short
 off would otherwise leave the regulator's rail up, and the sequencer would wait forever for pwr_vddr_good to fall.
 
-While SLICES_ON is 0 in state on, STATUS bit 5 is set, the distributor sends nothing more to the slices, and ordered
-headers go to the bypass and are counted in ORDERED_OFF. The stop conditions are: the distributor holds nothing for a
-slice, every slice reports idle, and the merge queue and credit counters of every slice are back at their reset values.
-rob_power then closes both clamps, asserts slice_rst_n and lowers pwr_vddr_en in one cycle. Headers still buffered in
-the slices are counted in LOST. A slice reports idle when its input queue is empty, nothing is in a loop, the engines
+When SLICES_ON is cleared in state on, the unit enters stopping, which STATUS shows as state 3 with bit 5 set. The
+distributor sends nothing more to the slices, and ordered headers go to the bypass and are counted in ORDERED_OFF. The
+stop conditions are: the distributor holds nothing for a slice, every slice reports idle, and the merge queue and
+credit counters of every slice are back at their reset values. Once they have held for five consecutive cycles, which
+covers status flops one stage behind, rob_power closes both clamps, asserts slice_rst_n and lowers pwr_vddr_en in one
+cycle, and adds the sum of the four used_slots counts to LOST. pwr_vddr_en also falls at once when rst_n is
+asserted. A slice reports idle when its input queue is empty, nothing is in a loop, the engines
 are idle, the release queue, record write queue and output queue are empty and all 6 output credits are home.
 
 Isolation is made with ordinary kit AND gates in VDD, placed beside the slice pins, because the library has no
@@ -475,14 +502,19 @@ through every chain with the rail modelled.
 MBIST
 ~~~~~
 
-Every macro is tested with March C-, which makes ten accesses per word. Writes replicate one data bit over the word
-with the mask all ones. The run starts on a rising edge of the synchronized MBIST request from the TAP. The flop that
-holds the request's previous value resets to 1, so a request still loaded after a reset starts nothing. rob_mbist
-runs the four top macros and, when the slices are in service, raises mbist_run on every slice. A slice not in service
-is reported as not run. The run continues when the request falls, and only trst_n or rst_n stops it. mbist_done and
-mbist_fail are held until mbist_run falls. From its start, the unit refuses arrivals and PEER_DATA accesses until the
-next core reset, because the tables have been overwritten. The run time is to be measured. If all macros run in
-parallel it is set by the peer table at about 20,480 core_clk cycles.
+Every macro is tested with March C-, which makes ten accesses per word. The top makes each access in its own cycle.
+The slice macros have separate read and write ports, so a slice makes the read and the write of one element in one
+cycle. Writes replicate one data bit over the word with the mask all ones. The run starts on a rising edge of the
+synchronized MBIST request from the TAP. The flop that holds the request's previous value resets to 1, so a request
+still loaded after a reset starts nothing. From its start, the unit refuses arrivals and PEER_DATA accesses until the
+next core reset, because the tables will be overwritten.
+
+rob_mbist waits until the top holds no header, then tests the three bypass macros together and the peer table after
+them. When the slices are in service it raises mbist_run on every slice at the same time, and each slice tests its
+macros in parallel with the top. A slice not in service is reported as not run. The run takes about 20,800 core_clk
+cycles after the drain (320 for the bypass and 20,480 for the peer table), about 23 us, and is to be measured. It
+continues when the request falls, and only trst_n or rst_n stops it. mbist_done and mbist_fail are held until
+mbist_run falls.
 
 TAP
 ~~~
