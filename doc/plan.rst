@@ -18,12 +18,13 @@ Structure
 ========= ========== ==================== ====== ========================= =========================================
 Level     Module     Instances            Rail   Own cells (estimate)      Macros
 ========= ========== ==================== ====== ========================= =========================================
-top       rob_top    1                    VDD    14,000                    peer table 2048x39, bypass 3 x 32x46
-slice     rob_slice  u_slice0 to u_slice3 VDDR   24,000 each               9 x 128x64 with two insertion engines
+top       rob_top    1                    VDD    14,000 (35,418)           peer table 2048x39, bypass 3 x 32x46
+slice     rob_slice  u_slice0 to u_slice3 VDDR   24,000 each (28,239)      9 x 128x64 with two insertion engines
 ========= ========== ==================== ====== ========================= =========================================
 
-With two insertion engines the unit holds 40 macros and about 110,000 placed cells. rob_slice has the parameter
-ENGINES (default 2, and 1 to 3 must elaborate). A slice holds 7 + ENGINES macros.
+Figures in parentheses are from the first synthesis. With two insertion engines the unit holds 40 macros, and about
+110,000 placed cells were planned. rob_slice has the parameter ENGINES (default 2, and 1 to 3 must elaborate). A slice
+holds 7 + ENGINES macros.
 
 Top units
 ~~~~~~~~~
@@ -537,16 +538,19 @@ area.
    width = sqrt(core area / 1.6), height = 1.6 x width
 
 The factor 1.25 covers scan flops, macro hold buffers, taps, the clock tree and repair, and 280.9 um2 is one 128x64
-macro (8.36 x 33.6 um).
+macro (8.36 x 33.6 um). The flow rounds the width to the 0.432 um site grid and the height to the 2.16 um row grid, and
+adds 0.54 um from core to die on each side.
 
-======================== ====================== ====================================================================
-Item                     First estimate         Status
-======================== ====================== ====================================================================
-synthesized cell area    2,640 um2              to be set from the first synthesis (24,000 cells at about 0.11 um2)
-macro area               2,528 um2              9 macros with two engines, 24% of the core
-core area                10,400 um2             to be set from the formula
-width x height           80.6 x 129 um          to be set from the formula
-======================== ====================== ====================================================================
+======================== ====================== ==========================================
+Item                     First estimate         First synthesis, two engines
+======================== ====================== ==========================================
+synthesized cells        24,000                 28,239
+synthesized cell area    2,640 um2              3,470 um2
+macro area               2,528 um2              2,528 um2
+core area                10,400 um2             12,260 um2
+core width x height      80.6 x 129 um          87.7 x 140.4 um
+die width x height       81.7 x 130 um          88.8 x 141.5 um
+======================== ====================== ==========================================
 
 Signal routing uses M1 to M6, supply pins are on M6 and M7 stays free for the top. Inputs enter at the south end of
 the west edge and outputs leave at the north end of the east edge. The four banks stand in two facing pairs (one
@@ -568,35 +572,46 @@ release pins on the north edge centred on the merge, and APB, TAP, clocks, reset
 edge. Signal routing uses M1 to M7, and M8 and M9 carry power only.
 
 The die height is set by the bump rows. Five rows of sites at 50 um pitch span 200 um, and the die is 205 um tall with
-the outer rows 2.5 um inside its south and north edges. The slices stand from y = 37.5 to 166.5 um, so the three
-middle rows (52.5, 102.5 and 152.5 um) cross them 15 um inside their edges, and the outer rows lie over the south strip
-(37.5 um) and the north strip (38.5 um). This holds for slice heights up to about 140 um. A taller slice needs the next
-bump row and a 255 um die.
+the outer rows 2.5 um inside its south and north edges. The slices stand in the middle, so that the three middle rows
+(52.5, 102.5 and 152.5 um) cross them and the outer rows lie over the strips, which are (205 um - slice height) / 2
+tall each. For the first synthesis that is 31.8 um, enough for the bypass macros (16.8 um tall) and the strip logic.
+A slice taller than about 165 um leaves too little for the strips and needs the next bump row and a 255 um die.
 
 The die width is the slice row, a margin east of slice 3 and the west region.
 
-======================== ====================== ====================================================================
-Item                     First estimate         Derivation
-======================== ====================== ====================================================================
-slice row                352.4 um               4 x 80.6 + 3 x 10 um channels
-east margin              10 um                  room for slice 3's output clamps, as a channel
-west region              47.6 um                peer table 20.3 um and its halo, west logic; to be set from the
-                                                first synthesis as 20.3 um + halo + west cell area / (0.56 x 205 um)
-die                      410 x 205 um           sum of the above; height from the bump rows
-======================== ====================== ====================================================================
+   die width = 4 x slice die width + 3 x 10 um + 10 um + west region
+
+   west region = 20.3 um + halo + west cell area x 1.25 / (0.56 x 205 um)
+
+The west logic (rob_regs, rob_apb, rob_tap, rob_mbist, rob_power and the peer table's own logic) had about 7,000 cells
+and 930 um2 at the first synthesis.
+
+======================== ====================== ==========================================
+Item                     First estimate         First synthesis
+======================== ====================== ==========================================
+slice row                352.4 um               385.1 um
+east margin              10 um                  10 um
+west region              47.6 um                30.4 um and the table's halo
+die                      410 x 205 um           about 430 x 205 um
+======================== ====================== ==========================================
+
+The top's own logic synthesized to 35,418 cells (4,700 um2), 2.5 times the estimate, mostly the merge queues (14,214
+cells) and the distributor queues (11,467 cells), which are flops. At 1.25 x and 56% it needs about 10,500 um2, and
+the two strips offer about 25,000 um2 beside the west region.
 
 Power grid and bumps
 --------------------
 
 Bump sites lie on a 50 um grid, with power and ground alternating in a checkerboard. Power sites over the slice row,
-channels included, carry VDDR and all others carry VDD. Each slice is 80.6 um wide at a 90.6 um pitch, so one slice
-can have a single column of sites over it. The VDDR mesh therefore runs continuously over the whole row and every VDDR
-bump serves every slice. VDD straps cover the strips and the west region, whose only VDD bumps are the rows over them.
+channels included, carry VDDR and all others carry VDD. Each slice is about 88.8 um wide at a 98.8 um pitch, so one
+slice can have a single column of sites over it. The VDDR mesh therefore runs continuously over the whole row and
+every VDDR bump serves every slice. VDD straps cover the strips and the west region, whose only VDD bumps are the
+rows over them.
 
 The top grid is a mesh on M7, M8 and M9 over the stock M1, M2, M5 and M6 grid. The sources for the IR analysis are
 the bump footprints, written by a script from the outline, which also counts the sites of each net over each slice.
-The count is to be measured. With seven columns over the slice row, three rows give 21 sites, of which about 10 carry
-VDDR.
+The count is to be measured. The slice row spans seven or eight columns, so three rows give 21 to 24 sites, of which
+about half carry VDDR.
 
 The limit is 3% at 1.25 times the peak-workload power. Static drop is proportional to current, so this is 2.4% at the
 workload's own power. It is shared between the levels because their drops add.
@@ -663,9 +678,21 @@ ENGINES is set once, from the first synthesis, on the projected placed count:
 
    placed = 1.1 x (synthesized cells + 4.5 x timed macro inputs)
 
-With two engines there are about 3,060 timed macro inputs (36 x 80 + 52 + 3 x 44), which add about 13,800 hold
-buffers. Each engine per slice adds four macros and 320 macro inputs to the unit. ENGINES is the value from 1 to 3
-whose projection lies nearest to 110,000 placed cells. With one engine, walks are serialized per slice.
+A 128x64 has 80 timed inputs and the top macros 184 together (52 + 3 x 44), so two engines give about 3,060 timed
+inputs and about 13,800 hold buffers. Each engine per slice adds four macros and 320 timed inputs to the unit.
+ENGINES is the value from 1 to 3 whose projection lies nearest to 110,000 placed cells.
+
+========= ================== ================== ========== ============
+ENGINES   Slice synthesized  Slice projected    Top        Unit
+========= ================== ================== ========== ============
+1         27,375             33,281             39,871     172,993
+2         28,239             34,627             39,871     178,379
+3         about 29,100       about 35,970       39,871     about 183,800
+========= ================== ================== ========== ============
+
+Every count is far above 110,000, because the top's own logic is 2.5 times its estimate, and one engine moves the unit
+by only about 3%. The rule selects one engine, with which walks are served one at a time per slice. The three-engine
+row is extrapolated from the difference between the other two.
 
 Model findings
 --------------
