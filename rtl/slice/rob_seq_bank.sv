@@ -79,13 +79,15 @@ module rob_seq_bank (
   logic        write_enable;
   logic [6:0]  write_address;
   logic [63:0] write_data;
-  logic        delayed_enable;
-  logic [6:0]  delayed_address;
   logic [63:0] delayed_data;
 
   logic [6:0]  loop_address;
-  logic        forward_write;
-  logic        forward_delayed;
+  logic        write_loaded;
+  logic        delayed_loaded;
+  logic        match_write;
+  logic        match_delayed;
+  logic        forward;
+  logic [63:0] forward_data;
   logic [63:0] entry;
 
   logic [15:0] entry_expected;
@@ -154,10 +156,26 @@ module rob_seq_bank (
   );
 
   // newest copy of the entry
-  assign loop_address    = wb_valid ? wb_address : op_address;
-  assign forward_write   = write_enable & (write_address == loop_address);
-  assign forward_delayed = delayed_enable & (delayed_address == loop_address);
-  assign entry           = forward_write ? write_data : forward_delayed ? delayed_data : read_data;
+  assign loop_address = wb_valid ? wb_address : op_address;
+  assign forward      = (write_loaded & match_write) | (delayed_loaded & match_delayed);
+  assign forward_data = (write_loaded & match_write) ? write_data : delayed_data;
+  assign entry        = forward ? forward_data : read_data;
+
+  // forwarding selects are decided at the read edge, so only one mux follows the read data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_loaded   <= 1'b0;
+      delayed_loaded <= 1'b0;
+    end else begin
+      write_loaded   <= init_active | op_valid | wb_valid;
+      delayed_loaded <= write_loaded;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    match_write   <= read_address == (init_active ? init_address : loop_address);
+    match_delayed <= read_address == write_address;
+  end
 
   assign entry_expected = entry[15:0];
   assign entry_tail_seq = entry[31:16];
@@ -167,15 +185,30 @@ module rob_seq_bank (
   assign entry_valid    = entry[57];
   assign entry_tag      = entry[63:58];
 
+  // a < b as a four-level prefix tree, which is the borrow into bit 15 of a - b
+  function automatic logic below(input logic [14:0] a, input logic [14:0] b);
+    logic [15:0] less;
+    logic [15:0] same;
+    less = {1'b0, ~a & b};
+    same = {1'b1, ~(a ^ b)};
+    for (int width = 1; width < 16; width = width * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * width) begin
+        less[i] = less[i + width] | (same[i + width] & less[i]);
+        same[i] = same[i + width] & same[i];
+      end
+    end
+    return less[0];
+  endfunction
+
   // sequence compares, all relative to the expected sequence
   assign count_up   = entry_count + 9'd1;
   assign count_down = entry_count - wb_count;
 
   assign in_order    = entry_valid ? (op_seq == entry_expected) : init_in_order;
-  assign late        = entry_valid ? 16'(op_seq - entry_expected) > 16'd32767 : init_late;
+  assign late        = entry_valid ? (op_seq[15] ^ entry_expected[15] ^ below(op_seq[14:0], entry_expected[14:0])) : init_late;
   assign chain_empty = ~entry_valid | (entry_count == 9'd0);
   assign at_tail     = op_seq == entry_tail_seq;
-  assign above_tail  = ~at_tail & (16'(op_seq - entry_tail_seq) < 16'd32768);
+  assign above_tail  = ~at_tail & ~(op_seq[15] ^ entry_tail_seq[15] ^ below(op_seq[14:0], entry_tail_seq[14:0]));
   assign head_ready  = entry_tag == op_seq_next[5:0];
   assign slot_short  = chain_empty ? ~(slot_a_valid & slot_b_valid) : ~slot_a_valid;
 
@@ -359,16 +392,7 @@ module rob_seq_bank (
 
   // the macro writes one edge after the loop register, so a second stage is forwarded
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      delayed_enable <= 1'b0;
-    end else begin
-      delayed_enable <= write_enable;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    delayed_address <= write_address;
-    delayed_data    <= write_data;
+    delayed_data <= write_data;
   end
 
   assign entry_expected_written = write_data[15:0];

@@ -24,28 +24,47 @@ module rob_slot_alloc (
   logic         parity;
   logic [1:0]   pair_valid [2];
   logic [7:0]   pair_slot [2][2];
-
-  logic [15:0]  group_any;
-  logic [15:0]  low_group_bits;
-  logic [15:0]  high_group_bits;
-  logic [3:0]   low_group;
-  logic [3:0]   high_group;
-  logic [3:0]   low_bit;
-  logic [3:0]   high_bit;
-  logic [7:0]   lowest;
-  logic [7:0]   highest;
-  logic         map_any;
-  logic         map_two;
+  logic [1:0]   spare_valid;
+  logic [7:0]   spare_slot [2];
 
   logic         refill;
   logic         need_first;
   logic         need_second;
   logic         fill_first;
   logic         fill_second;
-  logic [7:0]   first_slot;
-  logic [7:0]   second_slot;
+  logic         first_from;
+  logic         second_from;
+  logic [1:0]   spare_used;
+  logic [1:0]   spare_left;
+  logic [8:0]   lowest;
+  logic [8:0]   highest;
+  logic         take_low;
+  logic         take_high;
+  logic [7:0]   high_slot;
   logic [255:0] taken_map;
   logic [255:0] freed_map;
+
+  // lowest and highest set bit as binary trees, {found, index}
+  function automatic logic [8:0] find_free(input logic [255:0] map, input logic prefer_high);
+    logic [255:0] found;
+    logic [7:0]   index [256];
+    found = map;
+    for (int i = 0; i < 256; i++) begin
+      index[i] = '0;
+    end
+    for (int level = 0; level < 8; level++) begin
+      for (int i = 0; i < (128 >> level); i++) begin
+        if (prefer_high ? found[2*i+1] : !found[2*i]) begin
+          index[i]        = index[2*i+1];
+          index[i][level] = 1'b1;
+        end else begin
+          index[i] = index[2*i];
+        end
+        found[i] = found[2*i] | found[2*i+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
 
   // the loop uses the pair of its cycle parity while the other pair is refilled
   assign refill       = ~parity;
@@ -54,63 +73,31 @@ module rob_slot_alloc (
   assign slot_a       = pair_slot[parity][0];
   assign slot_b       = pair_slot[parity][1];
 
-  // lowest and highest free slot, in two levels of sixteen
-  always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |free_map[16*g +: 16];
-    end
-
-    low_group  = '0;
-    high_group = '0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        low_group = 4'(g);
-      end
-    end
-    for (int g = 0; g < 16; g++) begin
-      if (group_any[g]) begin
-        high_group = 4'(g);
-      end
-    end
-
-    low_group_bits  = free_map[16*low_group +: 16];
-    high_group_bits = free_map[16*high_group +: 16];
-
-    low_bit  = '0;
-    high_bit = '0;
-    for (int b = 15; b >= 0; b--) begin
-      if (low_group_bits[b]) begin
-        low_bit = 4'(b);
-      end
-    end
-    for (int b = 0; b < 16; b++) begin
-      if (high_group_bits[b]) begin
-        high_bit = 4'(b);
-      end
-    end
-  end
-
-  assign lowest  = {low_group, low_bit};
-  assign highest = {high_group, high_bit};
-  assign map_any = |group_any;
-  assign map_two = map_any & (lowest != highest);
-
-  // refill of the pair used in the previous cycle
+  // refill of the pair used in the previous cycle from two spare slots
   assign need_first  = ~pair_valid[refill][0] | use_a;
   assign need_second = ~pair_valid[refill][1] | use_b;
-  assign fill_first  = need_first & map_any;
-  assign fill_second = need_second & (need_first ? map_two : map_any);
-  assign first_slot  = lowest;
-  assign second_slot = need_first ? highest : lowest;
+  assign fill_first  = need_first & (|spare_valid);
+  assign first_from  = ~spare_valid[0];
+  assign fill_second = need_second & (need_first ? &spare_valid : |spare_valid);
+  assign second_from = need_first | ~spare_valid[0];
+  assign spare_used  = ({first_from, ~first_from} & {2{fill_first}}) | ({second_from, ~second_from} & {2{fill_second}});
+  assign spare_left  = spare_valid & ~spare_used;
+
+  // spares are taken from the map one cycle ahead, so the search has a cycle of its own
+  assign lowest    = find_free(free_map, 1'b0);
+  assign highest   = find_free(free_map, 1'b1);
+  assign take_low  = ~spare_left[0] & lowest[8];
+  assign take_high = ~spare_left[1] & (take_low ? lowest[7:0] != highest[7:0] : highest[8]);
+  assign high_slot = take_low ? highest[7:0] : lowest[7:0];
 
   always_comb begin
     taken_map = '0;
     freed_map = '0;
-    if (fill_first) begin
-      taken_map[first_slot] = 1'b1;
+    if (take_low) begin
+      taken_map[lowest[7:0]] = 1'b1;
     end
-    if (fill_second) begin
-      taken_map[second_slot] = 1'b1;
+    if (take_high) begin
+      taken_map[high_slot] = 1'b1;
     end
     if (free0_valid) begin
       freed_map[free0_slot] = 1'b1;
@@ -122,25 +109,34 @@ module rob_slot_alloc (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_map   <= '1;
-      parity     <= 1'b0;
-      pair_valid <= '{default: '0};
-      used_slots <= '0;
+      free_map    <= '1;
+      parity      <= 1'b0;
+      pair_valid  <= '{default: '0};
+      spare_valid <= '0;
+      used_slots  <= '0;
     end else begin
-      free_map                 <= (free_map & ~taken_map) | freed_map;
-      parity                   <= ~parity;
-      pair_valid[refill][0]    <= fill_first | (pair_valid[refill][0] & ~use_a);
-      pair_valid[refill][1]    <= fill_second | (pair_valid[refill][1] & ~use_b);
-      used_slots               <= used_slots + 9'(use_a) + 9'(use_b) - 9'(free0_valid) - 9'(free1_valid);
+      free_map              <= (free_map & ~taken_map) | freed_map;
+      parity                <= ~parity;
+      pair_valid[refill][0] <= fill_first | (pair_valid[refill][0] & ~use_a);
+      pair_valid[refill][1] <= fill_second | (pair_valid[refill][1] & ~use_b);
+      spare_valid[0]        <= spare_left[0] | take_low;
+      spare_valid[1]        <= spare_left[1] | take_high;
+      used_slots            <= used_slots + 9'(use_a) + 9'(use_b) - 9'(free0_valid) - 9'(free1_valid);
     end
   end
 
   always_ff @(posedge clk) begin
     if (fill_first) begin
-      pair_slot[refill][0] <= first_slot;
+      pair_slot[refill][0] <= spare_slot[first_from];
     end
     if (fill_second) begin
-      pair_slot[refill][1] <= second_slot;
+      pair_slot[refill][1] <= spare_slot[second_from];
+    end
+    if (take_low) begin
+      spare_slot[0] <= lowest[7:0];
+    end
+    if (take_high) begin
+      spare_slot[1] <= high_slot;
     end
   end
 
@@ -149,7 +145,7 @@ module rob_slot_alloc (
   logic       record_in_pair;
 
   assign free_count = 10'($countones(free_map)) + 10'(pair_valid[0][0]) + 10'(pair_valid[0][1])
-                    + 10'(pair_valid[1][0]) + 10'(pair_valid[1][1]);
+                    + 10'(pair_valid[1][0]) + 10'(pair_valid[1][1]) + 10'(spare_valid[0]) + 10'(spare_valid[1]);
 
   always_comb begin
     record_in_pair = 1'b0;
@@ -157,6 +153,7 @@ module rob_slot_alloc (
       for (int k = 0; k < 2; k++) begin
         record_in_pair = record_in_pair | (pair_valid[p][k] & (pair_slot[p][k] == record_slot));
       end
+      record_in_pair = record_in_pair | (spare_valid[p] & (spare_slot[p] == record_slot));
     end
   end
 
