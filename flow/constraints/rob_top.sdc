@@ -39,16 +39,18 @@ if {$::sdc_mode eq "scan_shift"} {
 
 # slices out of service
 if {$::sdc_mode eq "slices_off"} {
-  set clamp_enables [get_pins {u_power.u_data_clamp_gate/Y u_power.u_status_clamp_gate/Y}]
+  set clamp_enables [get_pins {u_power/u_data_clamp_gate/Y u_power/u_status_clamp_gate/Y}]
   # both clamps stay closed while VDDR is off, so nothing from a slice reaches the merge or the status logic
   set_case_analysis 1 $clamp_enables
 }
 
 # mbist
 if {$::sdc_mode eq "mbist"} {
-  set mbist_enable [get_pins -of_objects [get_nets u_mbist.mbist_enable] -filter "direction == output"]
+  set mbist_enable [get_pins -of_objects [get_cells {u_mbist/mbist_enable$*}] -filter "direction == output"]
+  # the enable register maps to a flop with only QN, which is low while MBIST runs
+  set mbist_level [expr {[get_property $mbist_enable lib_pin_name] eq "QN" ? 0 : 1}]
   # the top controller owns the peer table and bypass macro ports for the whole March C- run
-  set_case_analysis 1 $mbist_enable
+  set_case_analysis $mbist_level $mbist_enable
 }
 
 # port electrical
