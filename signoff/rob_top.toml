@@ -64,6 +64,58 @@ lef = "build/rob_slice/rob_slice.lef"
 gds = "build/rob_slice/final.gds"
 lib = { slow = "build/rob_slice/rob_slice_slow.lib", fast = "build/rob_slice/rob_slice_fast.lib", typical = "build/rob_slice/rob_slice_typical.lib" }
 
+# resets and the rail status
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func", "slices_off", "mbist"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap/state*", "u_tap/instruction*", "u_tap/mbist_request*", "u_tap/tdo*"]
+reason = "IEEE 1149.1 resets the TAP controller directly; trst_n is released with tms high, which holds Test-Logic-Reset on the next tck edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+modes = ["func", "slices_off", "mbist"]
+reason = "the TAP reset reaches the core clock and the status capture only through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_vddr_good"]
+reason = "the regulator's good signal is an outside pin with no clock"
+
+# apb fifos
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb/request_write_gray[*", "u_apb/request_read_gray[*", "u_apb/response_write_gray[*", "u_apb/response_read_gray[*", "u_apb/apb_link[*", "u_apb/core_link[*"]
+reason = "Gray-coded FIFO pointers and link states, one bit changing per step, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb/request_storage*", "u_apb/response_storage*"]
+reason = "FIFO words are written a cycle before their pointer moves and read only once the synchronized pointer shows them"
+
+# mbist between the tap and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap/mbist_request*"]
+reason = "the TAP's MBIST request is a level that stays until the instruction changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist/started*", "u_mbist/done*"]
+to = ["u_tap/u_status_sync*"]
+reason = "started and done are levels that hold until the next core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist/done*", "u_mbist/not_run*", "u_mbist/slice_fail_q*", "u_mbist/top_fail*"]
+reason = "the status bits are fixed before done rises and are captured only behind the synchronized done"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
