@@ -83,9 +83,8 @@ module rob_seq_bank (
 
   logic [6:0]  loop_address;
   logic        write_loaded;
-  logic        delayed_loaded;
   logic        match_write;
-  logic        match_delayed;
+  logic        select_write;
   logic        forward;
   logic [63:0] forward_data;
   logic [63:0] entry;
@@ -157,24 +156,21 @@ module rob_seq_bank (
 
   // newest copy of the entry
   assign loop_address = wb_valid ? wb_address : op_address;
-  assign forward      = (write_loaded & match_write) | (delayed_loaded & match_delayed);
-  assign forward_data = (write_loaded & match_write) ? write_data : delayed_data;
+  assign match_write  = (init_active | op_valid | wb_valid) & (read_address == (init_active ? init_address : loop_address));
+  assign forward_data = select_write ? write_data : delayed_data;
   assign entry        = forward ? forward_data : read_data;
 
-  // forwarding selects are decided at the read edge, so only one mux follows the read data
+  // forwarding selects are registered at the read edge, so one mux follows the read data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_loaded   <= 1'b0;
-      delayed_loaded <= 1'b0;
+      write_loaded <= 1'b0;
+      select_write <= 1'b0;
+      forward      <= 1'b0;
     end else begin
-      write_loaded   <= init_active | op_valid | wb_valid;
-      delayed_loaded <= write_loaded;
+      write_loaded <= init_active | op_valid | wb_valid;
+      select_write <= match_write;
+      forward      <= match_write | (write_loaded & (read_address == write_address));
     end
-  end
-
-  always_ff @(posedge clk) begin
-    match_write   <= read_address == (init_active ? init_address : loop_address);
-    match_delayed <= read_address == write_address;
   end
 
   assign entry_expected = entry[15:0];
