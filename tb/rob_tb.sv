@@ -1,0 +1,1972 @@
+module rob_tb;
+
+  import rob_tb_pkg::*;
+
+  localparam real APB_PERIOD = 10.0;
+  localparam real TCK_PERIOD = 40.0;
+  localparam real CORE_RESET_NS = 200.0;
+  localparam real APB_RESET_NS = 100.0;
+  localparam real TAP_RESET_NS = 100.0;
+  localparam int TABLE_CLEAR_CYCLES = 2048;
+
+  localparam int KIND_NORMAL = 0;
+  localparam int KIND_BURST = 1;
+  localparam int KIND_RATE = 2;
+
+  localparam int LANES_READY = 0;
+  localparam int LANES_STOPPED = 1;
+  localparam int LANES_RANDOM = 2;
+
+  // clocks
+  real core_period = 1.111;
+  logic core_clk = 0;
+  logic apb_clk = 0;
+  logic tck = 0;
+  bit tck_running = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 1.111;
+    end
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #(APB_PERIOD / 2.0);
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  always begin
+    if (tck_running) begin
+      #(TCK_PERIOD / 2.0);
+      tck = 1;
+      #(TCK_PERIOD / 2.0);
+      tck = 0;
+    end else begin
+      @(posedge tck_running);
+    end
+  end
+
+  // design ports
+  logic rst_n = 0;
+  logic arr_valid = 0;
+  logic [95:0] arr_hdr = '0;
+  logic arr_ready;
+  logic rel0_valid;
+  logic [95:0] rel0_hdr;
+  logic rel0_ready = 0;
+  logic rel1_valid;
+  logic [95:0] rel1_hdr;
+  logic rel1_ready = 0;
+  logic apb_rst_n = 0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic trst_n = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  logic tdo;
+  logic pwr_vddr_en;
+  logic pwr_vddr_good;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  int regulator_rise_ns = 300;
+  int regulator_fall_ns = 400;
+
+  rob_top dut (
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .arr_valid     (arr_valid),
+    .arr_hdr       (arr_hdr),
+    .arr_ready     (arr_ready),
+    .rel0_valid    (rel0_valid),
+    .rel0_hdr      (rel0_hdr),
+    .rel0_ready    (rel0_ready),
+    .rel1_valid    (rel1_valid),
+    .rel1_hdr      (rel1_hdr),
+    .rel1_ready    (rel1_ready),
+    .apb_clk       (apb_clk),
+    .apb_rst_n     (apb_rst_n),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .pwr_vddr_en   (pwr_vddr_en),
+    .pwr_vddr_good (pwr_vddr_good),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  rob_tb_regulator u_regulator (
+    .enable  (pwr_vddr_en),
+    .rise_ns (regulator_rise_ns),
+    .fall_ns (regulator_fall_ns),
+    .good    (pwr_vddr_good)
+  );
+
+  // bench state
+  rob_scoreboard model = new;
+  string test_name = "";
+  int seed = 1;
+  int errors = 0;
+  int shown = 0;
+  real deadline_ns = 100000.0;
+  bit monitor_on = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (shown < 40) begin
+      $display("ERROR at %0.1f ns: %s", $realtime, text);
+      shown++;
+    end
+  endfunction
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > deadline_ns) begin
+        $display("ERROR watchdog: %s still running at %0.1f ns", test_name, $realtime);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+      if (errors + model.errors > 200) begin
+        $display("BENCH FAIL too many errors");
+        $finish;
+      end
+    end
+  end
+
+  // arrival driver and release monitor, both on the falling edge
+  logic [95:0] send_header[$];
+  int send_kind[$];
+  int arr_kind = KIND_NORMAL;
+  bit arr_taken = 0;
+  bit arrival_hold = 0;
+  int arrival_gap_pct = 0;
+  int queued_for[PEERS] = '{default: 0};
+  longint valid_cycles = 0;
+  longint accepted_cycles = 0;
+  longint rate_valid = 0;
+  longint rate_accepted = 0;
+  int burst_stalls = 0;
+  longint last_accept_cycle = 0;
+  longint last_release_cycle = 0;
+  int lane_mode = LANES_STOPPED;
+  int lane_ready_pct = 50;
+  int out_peak = 0;
+  bit track_latency = 0;
+  longint accept_cycle_of[logic [63:0]];
+  int latency_last = 0;
+  bit rel_waiting[2] = '{0, 0};
+  logic [95:0] rel_held[2] = '{'0, '0};
+  int core_reset_edges = 0;
+  int apb_reset_edges = 0;
+  bit directed_mode = 0;
+  logic [15:0] file_expect[int][$];
+
+  always @(posedge core_clk) begin
+    core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
+  end
+
+  always @(posedge apb_clk) begin
+    apb_reset_edges <= apb_rst_n ? 0 : apb_reset_edges + 1;
+    if (monitor_on && !apb_rst_n && apb_reset_edges >= 2 && apb_pready === 1'b1) begin
+      fail("apb_pready high during apb_rst_n");
+    end
+  end
+
+  always @(negedge rst_n) begin
+    if (monitor_on) begin
+      model.core_reset();
+      model.maybe_mode = 1;
+    end
+    rel_waiting = '{0, 0};
+  end
+
+  always @(posedge rst_n) begin
+    if (monitor_on) begin
+      model.purge_maybe();
+      model.maybe_mode = 0;
+    end
+  end
+
+  function automatic void note_release(logic [95:0] hdr, int lane);
+    int peer;
+    peer = int'(hdr[90:80]);
+    if (track_latency && accept_cycle_of.exists(hdr[63:0])) begin
+      latency_last = int'(cycle - accept_cycle_of[hdr[63:0]]);
+      accept_cycle_of.delete(hdr[63:0]);
+    end
+    if (directed_mode && file_expect.exists(peer)) begin
+      if (file_expect[peer].size() == 0) begin
+        fail($sformatf("peer %0d released seq %0d, which the case file does not list", peer, hdr[79:64]));
+      end else begin
+        if (file_expect[peer][0] != hdr[79:64]) begin
+          fail($sformatf("peer %0d released seq %0d where the case file expects %0d", peer, hdr[79:64], file_expect[peer][0]));
+        end
+        void'(file_expect[peer].pop_front());
+      end
+    end
+    void'(model.release_seen(hdr, lane, cycle));
+    last_release_cycle = cycle;
+  endfunction
+
+  always @(negedge core_clk) begin
+    int released;
+    int route0;
+    int route1;
+    cycle++;
+
+    // next header once the last one was taken
+    if (arr_taken || !arr_valid) begin
+      arr_taken = 0;
+      if (send_header.size() > 0 && !arrival_hold && (arrival_gap_pct == 0 || $urandom_range(99) >= arrival_gap_pct)) begin
+        arr_hdr = send_header.pop_front();
+        arr_kind = send_kind.pop_front();
+        arr_valid = 1;
+      end else begin
+        arr_valid = 0;
+      end
+    end
+
+    // lane readiness
+    if (lane_mode == LANES_READY) begin
+      rel0_ready = 1;
+      rel1_ready = 1;
+    end else if (lane_mode == LANES_STOPPED) begin
+      rel0_ready = 0;
+      rel1_ready = 0;
+    end else begin
+      rel0_ready = $urandom_range(99) < lane_ready_pct;
+      rel1_ready = $urandom_range(99) < lane_ready_pct;
+    end
+
+    if (monitor_on) begin
+      // nothing moves once reset has reached the port flops
+      if (!rst_n && core_reset_edges >= 2) begin
+        if (arr_ready === 1'b1) begin
+          fail("arr_ready high during rst_n");
+        end
+        if (rel0_valid === 1'b1 || rel1_valid === 1'b1) begin
+          fail("release valid high during rst_n");
+        end
+      end
+
+      // held until taken
+      if (rst_n && rel_waiting[0] && (rel0_valid !== 1'b1 || rel0_hdr !== rel_held[0])) begin
+        fail("rel0 dropped or changed its header before the handshake");
+      end
+      if (rst_n && rel_waiting[1] && (rel1_valid !== 1'b1 || rel1_hdr !== rel_held[1])) begin
+        fail("rel1 dropped or changed its header before the handshake");
+      end
+      rel_waiting[0] = rst_n && rel0_valid === 1'b1 && !rel0_ready;
+      rel_waiting[1] = rst_n && rel1_valid === 1'b1 && !rel1_ready;
+      rel_held[0] = rel0_hdr;
+      rel_held[1] = rel1_hdr;
+
+      // one source never drives both lanes
+      if (rel0_valid === 1'b1 && rel1_valid === 1'b1) begin
+        route0 = model.route_of(rel0_hdr[63:0]);
+        route1 = model.route_of(rel1_hdr[63:0]);
+        if (route0 >= 0 && route0 == route1 && route0 != ROUTE_UNSURE) begin
+          fail($sformatf("source %0d has headers on both lanes (peers %0d and %0d)", route0, rel0_hdr[90:80], rel1_hdr[90:80]));
+        end
+      end
+
+      // arrival handshake on the coming edge
+      if (arr_valid) begin
+        valid_cycles++;
+        if (arr_kind == KIND_RATE) begin
+          rate_valid++;
+        end
+      end
+      if (arr_valid && arr_ready === 1'b1) begin
+        arr_taken = 1;
+        accepted_cycles++;
+        if (arr_kind == KIND_RATE) begin
+          rate_accepted++;
+        end
+        queued_for[arr_hdr[90:80]]--;
+        if (track_latency) begin
+          accept_cycle_of[arr_hdr[63:0]] = cycle;
+        end
+        model.accept(arr_hdr, cycle);
+        last_accept_cycle = cycle;
+      end else if (arr_valid && arr_kind == KIND_BURST) begin
+        burst_stalls++;
+      end
+
+      // release handshakes on the coming edge
+      released = 0;
+      if (rel0_valid === 1'b1 && rel0_ready) begin
+        note_release(rel0_hdr, 0);
+        released++;
+      end
+      if (rel1_valid === 1'b1 && rel1_ready) begin
+        note_release(rel1_hdr, 1);
+        released++;
+      end
+      if (released > out_peak) begin
+        out_peak = released;
+      end
+    end
+  end
+
+  // clock helpers
+  task automatic cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic apb_cycles(input int count);
+    repeat (count) @(negedge apb_clk);
+  endtask
+
+  // APB master
+  bit apb_abort = 0;
+  bit apb_busy = 0;
+  real apb_end_ns = 0.0;
+
+  always @(negedge apb_rst_n) begin
+    apb_abort = 1;
+  end
+
+  always @(posedge apb_rst_n) begin
+    apb_abort = 0;
+  end
+
+  // at_once starts the setup phase in the current cycle; the caller stands on a falling edge
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, input bit at_once,
+                              output logic [31:0] read_data, output bit error, output bit ended);
+    int waited;
+    read_data = '0;
+    error = 0;
+    ended = 0;
+    if (apb_busy) begin
+      fail("bench started two APB transfers at once");
+    end
+    apb_busy = 1;
+    if (!at_once) begin
+      @(negedge apb_clk);
+    end
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge apb_clk);
+    apb_penable = 1;
+    waited = 0;
+    forever begin
+      #(APB_PERIOD / 2.0 - 0.2);
+      if (apb_abort) begin
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        ended = 1;
+        break;
+      end
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("APB %s of %h never ended", write ? "write" : "read", address));
+        break;
+      end
+      @(negedge apb_clk);
+    end
+    apb_end_ns = $realtime;
+    @(negedge apb_clk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    bit ended;
+    apb_transfer(1, address, data, 0, unused, error, ended);
+    if (!ended || error) begin
+      fail($sformatf("APB write of %h to %h: ended %0d, pslverr %0d", data, address, ended, error));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit ended;
+    apb_transfer(0, address, 0, 0, data, error, ended);
+    if (!ended || error) begin
+      fail($sformatf("APB read of %h: ended %0d, pslverr %0d", address, ended, error));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, data, value, mask));
+    end
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] address, input logic [31:0] data, input string what);
+    logic [31:0] read_data;
+    bit error;
+    bit ended;
+    apb_transfer(write, address, data, 0, read_data, error, ended);
+    if (!ended || !error) begin
+      fail($sformatf("%s: %s of %h ended %0d with pslverr %0d, expected an error", what, write ? "write" : "read", address, ended, error));
+    end
+  endtask
+
+  // TAP master: tms and tdi change on the falling edge, tdo is taken on the rising edge
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle(input int count);
+    bit unused;
+    repeat (count) tap_step(0, 0, unused);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    bit unused;
+    repeat (5) tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  // from Run-Test/Idle back to Run-Test/Idle
+  task automatic tap_shift_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    bit unused;
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int index = 0; index < 4; index++) begin
+      tap_step(index == 3, instruction[index], captured[index]);
+    end
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  task automatic tap_shift_dr(input int bits, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit unused;
+    data_out = '0;
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int index = 0; index < bits; index++) begin
+      tap_step(index == bits - 1, data_in[index], data_out[index]);
+    end
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  task automatic tap_load(input logic [3:0] instruction);
+    logic [3:0] captured;
+    tap_shift_ir(instruction, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("IR captured %b, expected 0001", captured));
+    end
+  endtask
+
+  task automatic tap_expect_idcode(input string what);
+    logic [63:0] data;
+    tap_shift_dr(32, 64'h0, data);
+    if (data[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("%s: IDCODE reads %h", what, data[31:0]));
+    end
+  endtask
+
+  // a bypass register delays tdi by one bit and captures 0
+  task automatic tap_expect_bypass(input string what);
+    logic [63:0] data;
+    logic [7:0] pattern;
+    pattern = 8'($urandom);
+    tap_shift_dr(9, {56'h0, pattern}, data);
+    if (data[0] !== 1'b0 || data[8:1] !== pattern) begin
+      fail($sformatf("%s: bypass register returned %b for %b", what, data[8:0], pattern));
+    end
+  endtask
+
+  // traffic
+  int unsigned tag_next = 1;
+  logic [15:0] peer_next[PEERS];
+  logic [15:0] plan[int][$];
+  int mixer_peers[$];
+
+  function automatic void send(input int peer, input logic [15:0] seq, input int kind);
+    logic [63:0] match;
+    match = {$urandom, tag_next};
+    tag_next++;
+    send_header.push_back(make_header(peer[10:0], seq, match, 5'($urandom)));
+    send_kind.push_back(kind);
+    queued_for[peer]++;
+  endfunction
+
+  function automatic void plan_block(input int peer, input int length, input int style, input bit extras);
+    logic [15:0] base;
+    logic [15:0] seqs[$];
+    base = peer_next[peer];
+    peer_next[peer] = base + 16'(length);
+    if (style == 1) begin
+      for (int index = 1; index < length; index++) begin
+        seqs.push_back(base + 16'(index));
+      end
+      seqs.push_back(base);
+    end else if (style == 2 && length >= 3) begin
+      seqs.push_back(base + 16'd2);
+      seqs.push_back(base + 16'd1);
+      for (int index = 3; index < length; index++) begin
+        seqs.push_back(base + 16'(index));
+      end
+      seqs.push_back(base);
+    end else if (style == 3) begin
+      for (int index = 0; index < length; index++) begin
+        seqs.push_back(base + 16'(index));
+      end
+      for (int index = length - 1; index > 0; index--) begin
+        int other;
+        logic [15:0] keep;
+        other = $urandom_range(index);
+        keep = seqs[index];
+        seqs[index] = seqs[other];
+        seqs[other] = keep;
+      end
+    end else begin
+      for (int index = 0; index < length; index++) begin
+        seqs.push_back(base + 16'(index));
+      end
+    end
+    foreach (seqs[index]) begin
+      plan[peer].push_back(seqs[index]);
+      if (extras && $urandom_range(99) < 8) begin
+        plan[peer].push_back(seqs[$urandom_range(index)]);
+      end
+      if (extras && $urandom_range(99) < 4) begin
+        plan[peer].push_back(base - 16'($urandom_range(40, 1)));
+      end
+    end
+  endfunction
+
+  function automatic int planned(input int peer);
+    if (!plan.exists(peer)) begin
+      return 0;
+    end
+    return plan[peer].size();
+  endfunction
+
+  function automatic void send_planned(input int peer, input int kind);
+    send(peer, plan[peer].pop_front(), kind);
+  endfunction
+
+  // unit bring-up
+  task automatic wait_arrival_ready(input int limit, output int waited);
+    waited = 0;
+    while (arr_ready !== 1'b1 && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (arr_ready !== 1'b1) begin
+      fail($sformatf("arr_ready still low %0d cycles after reset", limit));
+    end
+  endtask
+
+  task automatic start_unit(input bit slices_on);
+    int waited;
+    rst_n = 0;
+    apb_rst_n = 0;
+    trst_n = 0;
+    tck_running = 1;
+    #(CORE_RESET_NS + 23.0);
+    monitor_on = 1;
+    model.core_reset();
+    trst_n = 1;
+    apb_rst_n = 1;
+    @(negedge core_clk);
+    rst_n = 1;
+    tap_idle(1);
+    wait_arrival_ready(TABLE_CLEAR_CYCLES + 400, waited);
+    apb_expect(REG_STATUS, 32'h10, 32'h3F, "after reset");
+    if (slices_on) begin
+      power_up();
+    end
+  endtask
+
+  task automatic wait_status(input logic [31:0] value, input logic [31:0] mask, input int limit_ns, input string what);
+    logic [31:0] data;
+    real start;
+    start = $realtime;
+    forever begin
+      apb_read(REG_STATUS, data);
+      if ((data & mask) == (value & mask)) begin
+        break;
+      end
+      if ($realtime - start > real'(limit_ns)) begin
+        fail($sformatf("%s: STATUS reads %h, waiting for %h under mask %h", what, data, value, mask));
+        break;
+      end
+    end
+  endtask
+
+  task automatic power_up();
+    apb_write(REG_CTRL, 32'h1);
+    wait_status(32'h7, 32'h7, 20000, "power-up");
+    model.in_service = 1;
+  endtask
+
+  task automatic power_down();
+    apb_write(REG_CTRL, 32'h0);
+    model.power_off();
+    wait_status(32'h0, 32'h23, 40000, "power-down");
+  endtask
+
+  task automatic configure_peer(input int peer, input bit ordered, input int slice, input int local_index, input logic [15:0] init_seq);
+    logic [27:0] value;
+    int waited;
+    waited = 0;
+    while (queued_for[peer] != 0 && waited < 20000) begin
+      cycles(1);
+      waited++;
+    end
+    if (queued_for[peer] != 0) begin
+      fail($sformatf("peer %0d still has headers to send before its rewrite", peer));
+    end
+    value = peer_entry(ordered, slice, local_index, init_seq);
+    apb_write(REG_PEER_INDEX, 32'(peer));
+    apb_write(REG_PEER_DATA, 32'(value));
+    model.peer_write(peer, value);
+    peer_next[peer] = init_seq;
+  endtask
+
+  // wait until every header has been sent and every expected release seen
+  task automatic quiesce(input string where, input int limit);
+    int waited;
+    int quiet;
+    waited = 0;
+    while ((send_header.size() > 0 || arr_valid) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    quiet = 0;
+    while (waited < limit && quiet < 40) begin
+      cycles(1);
+      waited++;
+      if (model.pending() == 0 && cycle - last_release_cycle > 2) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: traffic did not settle in %0d cycles (%0d headers queued, %0d releases owed)",
+                     where, limit, send_header.size(), model.pending()));
+      model.report_missing(where);
+    end
+  endtask
+
+  // late and duplicate counts of one slice; their split is open for copies of a tail being drained
+  task automatic check_drops(input int slice, input longint late, input longint duplicate, input longint either,
+                             input longint full, input longint flush, input string where);
+    logic [31:0] counts[4];
+    for (int which = 0; which < 4; which++) begin
+      apb_read(12'h030 + 12'(which * 16 + slice * 4), counts[which]);
+    end
+    if (longint'(counts[0]) < late || longint'(counts[0]) > late + either ||
+        longint'(counts[0]) + longint'(counts[1]) != late + duplicate + either) begin
+      fail($sformatf("%s: DROP_LATE%0d and DROP_DUP%0d read %0d and %0d, expected %0d and %0d with %0d either way",
+                     where, slice, slice, counts[0], counts[1], late, duplicate, either));
+    end
+    if (counts[2] !== 32'(full)) begin
+      fail($sformatf("%s: DROP_FULL%0d reads %0d, expected %0d", where, slice, counts[2], full));
+    end
+    if (counts[3] !== 32'(flush)) begin
+      fail($sformatf("%s: DROP_FLUSH%0d reads %0d, expected %0d", where, slice, counts[3], flush));
+    end
+    for (int which = 0; which < 4; which++) begin
+      if (counts[which] != 0) begin
+        apb_write(12'h030 + 12'(which * 16 + slice * 4), $urandom);
+      end
+    end
+    model.drop_late[slice] = 0;
+    model.drop_dup[slice] = 0;
+    model.drop_late_or_dup[slice] = 0;
+    model.drop_full[slice] = 0;
+    model.drop_flush[slice] = 0;
+  endtask
+
+  task automatic check_counters(input string where);
+    logic [31:0] data;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      check_drops(slice, model.drop_late[slice], model.drop_dup[slice], model.drop_late_or_dup[slice],
+                  model.drop_full[slice], model.drop_flush[slice], where);
+      if (model.in_service) begin
+        apb_read(REG_USED_SLOTS + 12'(slice * 4), data);
+        if (data !== 32'(model.used[slice])) begin
+          fail($sformatf("%s: USED_SLOTS%0d reads %0d, expected %0d", where, slice, data, model.used[slice]));
+        end
+      end
+    end
+    apb_read(REG_ORDERED_OFF, data);
+    if (data !== 32'(model.ordered_off)) begin
+      fail($sformatf("%s: ORDERED_OFF reads %0d, expected %0d", where, data, model.ordered_off));
+    end
+    if (data != 0) begin
+      apb_write(REG_ORDERED_OFF, 0);
+    end
+    apb_read(REG_LOST, data);
+    if (data !== 32'(model.lost)) begin
+      fail($sformatf("%s: LOST reads %0d, expected %0d", where, data, model.lost));
+    end
+    if (data != 0) begin
+      apb_write(REG_LOST, 0);
+    end
+    model.clear_counters();
+  endtask
+
+  task automatic settle_and_check(input string where);
+    lane_mode = LANES_READY;
+    quiesce(where, 60000);
+    if (model.in_service) begin
+      apb_expect(REG_STATUS, 32'h8, 32'h8, {where, ": idle"});
+    end
+    check_counters(where);
+  endtask
+
+  task automatic finish_run(input int least_accepted);
+    int total;
+    if (model.accepted_total < least_accepted) begin
+      fail($sformatf("the run accepted only %0d headers, expected at least %0d", model.accepted_total, least_accepted));
+    end
+    if (least_accepted > 0 && model.released_total == 0) begin
+      fail("the run released nothing");
+    end
+    total = errors + model.errors;
+    $display("INFO %s: %0d headers accepted (%0d ordered, %0d bypass), %0d released, %0d cycles",
+             test_name, model.accepted_total, model.ordered_accepted, model.bypass_accepted, model.released_total, cycle);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, total);
+    end
+    $finish;
+  endtask
+
+  // peak workload: arrivals every cycle, mostly early headers, long chains draining
+  task automatic test_workload();
+    int stream_peer[16];
+    int spare_peer[16];
+    int stream;
+    int peer;
+    int style;
+    int total;
+    real rate;
+    deadline_ns = 200000.0;
+    start_unit(1);
+    for (int index = 0; index < 32; index++) begin
+      configure_peer(64 + index, 1, index % 4, (index / 4) * 13 + index % 4, 16'($urandom));
+    end
+    for (stream = 0; stream < 16; stream++) begin
+      stream_peer[stream] = 64 + stream;
+      spare_peer[stream] = 80 + stream;
+    end
+    lane_mode = LANES_READY;
+    cycles(20);
+
+    total = 16000;
+    stream = 0;
+    for (int count = 0; count < total; count++) begin
+      if (count % 10 == 9) begin
+        peer = 1600 + int'($urandom_range(15));
+        send(peer, peer_next[peer], KIND_NORMAL);
+        peer_next[peer]++;
+        continue;
+      end
+      stream = (stream + 1) % 16;
+      peer = stream_peer[stream];
+      if (planned(peer) == 0) begin
+        stream_peer[stream] = spare_peer[stream];
+        spare_peer[stream] = peer;
+        peer = stream_peer[stream];
+        style = int'($urandom_range(99));
+        plan_block(peer, int'($urandom_range(32, 12)), style < 50 ? 1 : style < 85 ? 2 : 0, 0);
+      end
+      send_planned(peer, KIND_NORMAL);
+    end
+
+    valid_cycles = 0;
+    accepted_cycles = 0;
+    out_peak = 0;
+    while (send_header.size() > 0 || arr_valid) begin
+      cycles(1);
+    end
+    rate = 100.0 * real'(accepted_cycles) / real'(valid_cycles);
+    $display("INFO workload: %0d headers in %0d cycles with arr_valid high, %0d early", accepted_cycles, valid_cycles, model.early_total);
+    settle_and_check("workload");
+    $display("FIGURE in_rate_pct %0.2f", rate);
+    $display("FIGURE out_peak %0d", out_peak);
+    $display("FIGURE cycles %0d", cycle);
+    if (rate < 99.0) begin
+      fail($sformatf("arrival rate %0.2f%% under full load, the specification asks for 99", rate));
+    end
+    if (out_peak < 2) begin
+      fail("never released two headers in one cycle");
+    end
+    finish_run(total);
+  endtask
+
+  // in-order header to an empty chain, unloaded, lanes ready
+  task automatic test_latency();
+    int peer;
+    int worst;
+    logic [15:0] init_seq;
+    deadline_ns = 80000.0;
+    start_unit(1);
+    lane_mode = LANES_READY;
+    track_latency = 1;
+    worst = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        peer = 300 + slice * 4 + bank;
+        init_seq = 16'($urandom);
+        configure_peer(peer, 1, slice, 100 + slice * 8 + bank, init_seq);
+        for (int index = 0; index < 2; index++) begin
+          cycles(30);
+          latency_last = -1;
+          send(peer, init_seq + 16'(index), KIND_NORMAL);
+          quiesce("latency", 2000);
+          if (latency_last < 0) begin
+            fail($sformatf("no latency measured for slice %0d", slice));
+          end
+          $display("INFO latency slice %0d bank %0d entry %s: %0d cycles", slice, bank, index ? "valid" : "new", latency_last);
+          if (latency_last > worst) begin
+            worst = latency_last;
+          end
+        end
+      end
+    end
+    cycles(30);
+    latency_last = -1;
+    send(1700, 0, KIND_NORMAL);
+    quiesce("bypass latency", 2000);
+    $display("INFO latency bypass: %0d cycles", latency_last);
+    $display("FIGURE inorder_latency_cycles %0d", worst);
+    if (worst > 11) begin
+      fail($sformatf("in-order latency %0d cycles, limit 11", worst));
+    end
+    if (worst != 9) begin
+      $display("NOTE in-order latency is %0d cycles where the interface gives 9", worst);
+    end
+    track_latency = 0;
+    settle_and_check("latency");
+    finish_run(33);
+  endtask
+
+  // cases written by model/rob_model.py
+  logic [63:0] case_words[0:16383];
+
+  task automatic check_slice(input int slice, input int used, input logic [31:0] counts, input string where);
+    logic [31:0] data;
+    longint from_model[4];
+    from_model[0] = model.drop_late[slice];
+    from_model[1] = model.drop_dup[slice];
+    from_model[2] = model.drop_full[slice];
+    from_model[3] = model.drop_flush[slice];
+    for (int which = 0; which < 4; which++) begin
+      if (from_model[which] != longint'(counts[31 - which * 8 -: 8])) begin
+        fail($sformatf("%s: bench model counts %0d for counter %0d of slice %0d, case file %0d",
+                       where, from_model[which], which, slice, counts[31 - which * 8 -: 8]));
+      end
+    end
+    if (model.drop_late_or_dup[slice] != 0) begin
+      fail($sformatf("%s: case leaves late and duplicate drops open", where));
+    end
+    check_drops(slice, longint'(counts[31:24]), longint'(counts[23:16]), 0, longint'(counts[15:8]), longint'(counts[7:0]), where);
+    if (model.used[slice] != used) begin
+      fail($sformatf("%s: bench model holds %0d slots in slice %0d, case file %0d", where, model.used[slice], slice, used));
+    end
+    apb_read(REG_USED_SLOTS + 12'(slice * 4), data);
+    if (data !== 32'(used)) begin
+      fail($sformatf("%s: USED_SLOTS%0d reads %0d, expected %0d", where, slice, data, used));
+    end
+  endtask
+
+  task automatic test_directed();
+    logic [63:0] word;
+    int kind;
+    int first;
+    int second;
+    logic [31:0] third;
+    string where;
+    real rate;
+    int cases;
+    deadline_ns = 300000.0;
+    for (int index = 0; index < 16384; index++) begin
+      case_words[index] = '0;
+    end
+    $readmemh("tests/cases/directed.mem", case_words);
+    start_unit(1);
+    model.exact_slots = 1;
+    directed_mode = 1;
+    lane_mode = LANES_READY;
+    where = "directed";
+    cases = 0;
+    for (int index = 0; index < 16384; index++) begin
+      word = case_words[index];
+      kind = int'(word[63:60]);
+      first = int'(word[59:48]);
+      second = int'(word[47:32]);
+      third = word[31:0];
+      if (kind == 15 || kind == 0) begin
+        break;
+      end
+      case (kind)
+        1: configure_peer(first, third[0], int'(third[2:1]), int'(third[11:3]), third[27:12]);
+        2: send(first, 16'(second), int'(third[1:0]));
+        3: begin
+          quiesce(where, 60000);
+          foreach (file_expect[peer]) begin
+            if (file_expect[peer].size() != 0) begin
+              fail($sformatf("%s: peer %0d never released seq %0d listed in the case file", where, peer, file_expect[peer][0]));
+              file_expect[peer].delete();
+            end
+          end
+        end
+        4: begin
+          lane_mode = int'(third[1:0]);
+          lane_ready_pct = int'(third[15:8]);
+        end
+        5: file_expect[first].push_back(16'(second));
+        6: check_slice(first, second, third, where);
+        7: begin
+          where = $sformatf("case %0d", third);
+          cases++;
+          burst_stalls = 0;
+          rate_valid = 0;
+          rate_accepted = 0;
+          $display("INFO %s", where);
+        end
+        8: cycles(int'(third));
+        9: begin
+          if (burst_stalls != 0) begin
+            fail($sformatf("%s: arr_ready dropped %0d times inside a back-to-back burst", where, burst_stalls));
+          end
+          if (rate_valid > 0) begin
+            rate = 100.0 * real'(rate_accepted) / real'(rate_valid);
+            $display("INFO %s: %0d headers accepted in %0d cycles (%0.1f%%)", where, rate_accepted, rate_valid, rate);
+            if (rate < real'(third)) begin
+              fail($sformatf("%s: arrival rate %0.1f%%, expected at least %0d%%", where, rate, third));
+            end
+          end
+        end
+        default: fail($sformatf("case file word %0d has kind %0d", index, kind));
+      endcase
+    end
+    if (cases < 10) begin
+      fail($sformatf("the case file held only %0d cases", cases));
+    end
+    directed_mode = 0;
+    settle_and_check("directed");
+    finish_run(2000);
+  endtask
+
+  // random traffic, independent lane readiness and peer rewrites
+  int ordered_set[$];
+  int unordered_set[$];
+  int location_owner[PEERS];
+
+  function automatic void clear_owners();
+    for (int location = 0; location < PEERS; location++) begin
+      location_owner[location] = -1;
+    end
+  endfunction
+
+  task automatic map_peers(input int count, input int first_peer, input int stride);
+    int peer;
+    int local_index;
+    ordered_set.delete();
+    for (int index = 0; index < count; index++) begin
+      peer = (first_peer + index * stride) % PEERS;
+      do begin
+        local_index = int'($urandom_range(LOCALS - 1));
+      end while (location_owner[(index % 4) * LOCALS + local_index] >= 0);
+      location_owner[(index % 4) * LOCALS + local_index] = peer;
+      configure_peer(peer, 1, index % 4, local_index, 16'($urandom));
+      ordered_set.push_back(peer);
+    end
+  endtask
+
+  function automatic void random_traffic(input int count, input int unordered_pct, input bit extras);
+    int peer;
+    for (int index = 0; index < count; index++) begin
+      if (ordered_set.size() == 0 || int'($urandom_range(99)) < unordered_pct) begin
+        peer = unordered_set[$urandom_range(unordered_set.size() - 1)];
+        send(peer, peer_next[peer], KIND_NORMAL);
+        peer_next[peer]++;
+      end else begin
+        peer = ordered_set[$urandom_range(ordered_set.size() - 1)];
+        if (planned(peer) == 0) begin
+          plan_block(peer, int'($urandom_range(12, 1)), int'($urandom_range(3)), extras);
+        end
+        send_planned(peer, KIND_NORMAL);
+      end
+    end
+  endfunction
+
+  // takes a peer out of the traffic, rewrites it, and puts it back
+  task automatic rewrite_peer(input int peer, input bit ordered);
+    int slice;
+    int local_index;
+    int found;
+    found = -1;
+    foreach (ordered_set[index]) begin
+      if (ordered_set[index] == peer) begin
+        found = index;
+      end
+    end
+    if (found >= 0) begin
+      ordered_set.delete(found);
+    end
+    if (plan.exists(peer)) begin
+      plan[peer].delete();
+    end
+    for (int location = 0; location < PEERS; location++) begin
+      if (location_owner[location] == peer) begin
+        location_owner[location] = -1;
+      end
+    end
+    slice = int'($urandom_range(3));
+    do begin
+      local_index = int'($urandom_range(LOCALS - 1));
+    end while (location_owner[slice * LOCALS + local_index] >= 0);
+    if (ordered) begin
+      location_owner[slice * LOCALS + local_index] = peer;
+    end
+    configure_peer(peer, ordered, slice, local_index, 16'($urandom));
+    if (ordered) begin
+      ordered_set.push_back(peer);
+    end
+  endtask
+
+  task automatic test_random();
+    int lane_pct[8] = '{100, 60, 30, 90, 10, 75, 50, 100};
+    int gap_pct[8] = '{0, 10, 30, 0, 50, 0, 20, 0};
+    logic [31:0] data;
+    int action;
+    deadline_ns = 200000.0;
+    start_unit(1);
+    clear_owners();
+    map_peers(24, 128, 61);
+    for (int index = 0; index < 12; index++) begin
+      unordered_set.push_back(1900 + index);
+    end
+    for (int phase = 0; phase < 8; phase++) begin
+      lane_mode = LANES_RANDOM;
+      lane_ready_pct = lane_pct[phase];
+      arrival_gap_pct = gap_pct[phase];
+      for (int step = 0; step < 200; step++) begin
+        if (send_header.size() < 32) begin
+          random_traffic(32, 12, 1);
+        end
+        cycles(8);
+        if (step % 50 == 25) begin
+          action = int'($urandom_range(3));
+          if (action == 0) begin
+            apb_expect(REG_STATUS, 32'h7, 32'h7, "STATUS under traffic");
+          end else if (action == 1) begin
+            rewrite_peer(ordered_set[$urandom_range(ordered_set.size() - 1)], $urandom_range(3) != 0);
+          end else if (action == 2) begin
+            apb_read(REG_USED_SLOTS + 12'($urandom_range(3) * 4), data);
+          end else if (ordered_set.size() < 28) begin
+            rewrite_peer(int'($urandom_range(1023, 512)), 1);
+          end
+        end
+      end
+      $display("INFO random phase %0d: lanes ready %0d%%, %0d accepted, %0d released so far", phase, lane_ready_pct,
+               model.accepted_total, model.released_total);
+    end
+    arrival_gap_pct = 0;
+    settle_and_check("random");
+    finish_run(5000);
+  endtask
+
+  // register map, peer table and the peer-write hazards
+  task automatic test_peers();
+    logic [27:0] value;
+    logic [31:0] data;
+    int peers[$];
+    logic [11:0] invalid[7] = '{12'h018, 12'h01C, 12'h078, 12'h07C, 12'h080, 12'h100, 12'hFFC};
+    deadline_ns = 150000.0;
+    start_unit(0);
+    clear_owners();
+
+    // register map
+    apb_expect(REG_ID, ID_VALUE, '1, "ID");
+    apb_expect_error(1, REG_ID, 32'h0, "write to ID");
+    apb_expect(REG_ID, ID_VALUE, '1, "ID after a write");
+    apb_expect_error(1, REG_STATUS, '1, "write to STATUS");
+    apb_expect_error(1, REG_MBIST, '1, "write to MBIST");
+    apb_expect_error(1, REG_USED_SLOTS + 12'h8, '1, "write to USED_SLOTS2");
+    apb_expect(REG_STATUS, 32'h10, '1, "STATUS after the failed write");
+    foreach (invalid[index]) begin
+      apb_expect_error(0, invalid[index], 0, "read of an unused offset");
+      apb_expect_error(1, invalid[index], '1, "write to an unused offset");
+    end
+    apb_write(REG_CTRL, 32'hFFFF_FFFE);
+    apb_expect(REG_CTRL, 32'h0, '1, "CTRL reserved bits");
+    apb_write(REG_PEER_INDEX, 32'hFFFF_FFFF);
+    apb_expect(REG_PEER_INDEX, 32'h7FF, '1, "PEER_INDEX width");
+    apb_write(REG_PEER_DATA, 32'hFFFF_FFFF);
+    apb_expect(REG_PEER_DATA, 32'h0FFF_FFFF, '1, "PEER_DATA width");
+    model.peer_write(2047, 28'hFFF_FFFF);
+    apb_write(REG_PEER_DATA, 32'h0);
+    model.peer_write(2047, 28'h0);
+    apb_expect(REG_PEER_INDEX, 32'h7FF, '1, "PEER_INDEX after a PEER_DATA write");
+
+    // table contents, slices out of service
+    for (int index = 0; index < 40; index++) begin
+      int peer;
+      peer = int'($urandom_range(2046));
+      peers.push_back(peer);
+      value = 28'($urandom);
+      apb_write(REG_PEER_INDEX, 32'(peer));
+      apb_write(REG_PEER_DATA, {4'hF, value});
+      model.peer_write(peer, value);
+    end
+    foreach (peers[index]) begin
+      apb_write(REG_PEER_INDEX, 32'(peers[index]));
+      apb_expect(REG_PEER_DATA, 32'(model.table_entry[peers[index]]), '1, "peer table read-back");
+      apb_write(REG_PEER_DATA, 32'h0);
+      model.peer_write(peers[index], 28'h0);
+    end
+
+    // unmapping a peer with a two-entry chain touches nothing else
+    power_up();
+    lane_mode = LANES_READY;
+    configure_peer(7, 1, 1, 5, 16'd100);
+    configure_peer(300, 1, 0, 0, 16'd200);
+    configure_peer(8, 1, 2, 6, 16'd50);
+    configure_peer(9, 1, 1, 4, 16'd70);
+    location_owner[0 * LOCALS + 0] = 300;
+    location_owner[2 * LOCALS + 6] = 8;
+    location_owner[1 * LOCALS + 4] = 9;
+    location_owner[2 * LOCALS + 9] = 400;
+    location_owner[3 * LOCALS + 17] = 401;
+    send(7, 16'd100, KIND_NORMAL);
+    send(7, 16'd102, KIND_NORMAL);
+    send(7, 16'd103, KIND_NORMAL);
+    send(300, 16'd200, KIND_NORMAL);
+    send(300, 16'd201, KIND_NORMAL);
+    send(300, 16'd203, KIND_NORMAL);
+    for (int seq = 50; seq < 56; seq++) begin
+      send(8, 16'(seq), KIND_NORMAL);
+    end
+    send(8, 16'd57, KIND_NORMAL);
+    send(9, 16'd70, KIND_NORMAL);
+    send(9, 16'd71, KIND_NORMAL);
+    quiesce("before unmap", 4000);
+    check_counters("before unmap");
+    configure_peer(7, 0, 0, 0, 16'd0);
+    if (model.used[1] != 0 || model.drop_flush[1] != 2) begin
+      fail("bench model disagrees on the unmap");
+    end
+    check_counters("after unmap");
+    send(300, 16'd202, KIND_NORMAL);
+    send(8, 16'd56, KIND_NORMAL);
+    send(9, 16'd72, KIND_NORMAL);
+    send(7, 16'd101, KIND_NORMAL);
+    send(7, 16'd104, KIND_NORMAL);
+    settle_and_check("after unmap traffic");
+
+    // swapping two live peers under traffic
+    map_peers(12, 900, 5);
+    unordered_set.delete();
+    for (int index = 0; index < 6; index++) begin
+      unordered_set.push_back(1800 + index);
+    end
+    configure_peer(400, 1, 2, 9, 16'd1000);
+    configure_peer(401, 1, 3, 17, 16'd2000);
+    lane_mode = LANES_RANDOM;
+    lane_ready_pct = 70;
+    for (int seq = 1000; seq < 1010; seq++) begin
+      send(400, 16'(seq), KIND_NORMAL);
+    end
+    for (int seq = 1011; seq < 1015; seq++) begin
+      send(400, 16'(seq), KIND_NORMAL);
+    end
+    for (int seq = 2000; seq < 2006; seq++) begin
+      send(401, 16'(seq), KIND_NORMAL);
+    end
+    for (int seq = 2007; seq < 2010; seq++) begin
+      send(401, 16'(seq), KIND_NORMAL);
+    end
+    random_traffic(300, 20, 0);
+    configure_peer(400, 1, 3, 17, 16'd5000);
+    configure_peer(401, 1, 2, 9, 16'd6000);
+    random_traffic(200, 20, 0);
+    for (int seq = 5001; seq < 5005; seq++) begin
+      send(400, 16'(seq), KIND_NORMAL);
+    end
+    send(400, 16'd5000, KIND_NORMAL);
+    for (int seq = 6000; seq < 6008; seq++) begin
+      send(401, 16'(seq), KIND_NORMAL);
+    end
+    random_traffic(200, 20, 0);
+    settle_and_check("after the swap");
+    finish_run(700);
+  endtask
+
+  // rail control
+  always @(posedge pwr_vddr_en) begin
+    if (monitor_on && test_mode == 0 && pwr_vddr_good === 1'b1) begin
+      fail("pwr_vddr_en rose while pwr_vddr_good was still high");
+    end
+  end
+
+  function automatic void send_in_order(input int peer, input int count);
+    for (int index = 0; index < count; index++) begin
+      send(peer, peer_next[peer], KIND_NORMAL);
+      peer_next[peer]++;
+    end
+  endfunction
+
+  task automatic rewrite_all(input int first_peer, input int count, input int first_local);
+    for (int index = 0; index < count; index++) begin
+      configure_peer(first_peer + index, 1, index % 4, first_local + index, 16'($urandom));
+    end
+  endtask
+
+  function automatic void ordered_blocks(input int first_peer, input int count, input int blocks);
+    for (int block = 0; block < blocks; block++) begin
+      for (int index = 0; index < count; index++) begin
+        plan_block(first_peer + index, int'($urandom_range(10, 2)), int'($urandom_range(3)), 0);
+        while (planned(first_peer + index) > 0) begin
+          send_planned(first_peer + index, KIND_NORMAL);
+        end
+        send_in_order(1950 + index % 8, 2);
+      end
+    end
+  endfunction
+
+  task automatic test_power();
+    logic [31:0] data;
+    bit seen_restoring;
+    bit seen_initializing;
+    real start;
+    deadline_ns = 250000.0;
+    regulator_rise_ns = 600;
+    regulator_fall_ns = 400;
+    start_unit(1);
+    lane_mode = LANES_READY;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      configure_peer(500 + slice, 1, slice, 20 + slice, 16'($urandom));
+      configure_peer(504 + slice, 1, slice, 40 + slice, 16'($urandom));
+    end
+
+    // chains that the rail cycle will lose
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int offset = 1; offset <= 4; offset++) begin
+        send(500 + slice, peer_next[500 + slice] + 16'(offset), KIND_NORMAL);
+      end
+      send_in_order(504 + slice, 10);
+      send_in_order(1950 + slice, 10);
+    end
+    quiesce("before power-down", 10000);
+    check_counters("before power-down");
+
+    // slices-on cleared with ordered traffic running and both lanes held
+    lane_mode = LANES_STOPPED;
+    for (int index = 0; index < 80; index++) begin
+      send_in_order(504 + index % 4, 1);
+      send_in_order(1950 + index % 8, 1);
+    end
+    cycles(12);
+    model.unsure_begin();
+    apb_write(REG_CTRL, 32'h0);
+    model.power_off();
+    cycles(300);
+    apb_expect(REG_STATUS, 32'h20, 32'h20, "slices stopping while the lanes are held");
+    lane_mode = LANES_RANDOM;
+    lane_ready_pct = 60;
+    wait_status(32'h0, 32'h23, 40000, "power-down under traffic");
+    if (pwr_vddr_en !== 1'b0) begin
+      fail("pwr_vddr_en still high with the slices off");
+    end
+    quiesce("after power-down", 20000);
+    apb_read(REG_ORDERED_OFF, data);
+    model.unsure_check(longint'(data));
+    check_counters("after power-down");
+
+    // slices off: everything goes through the bypass, and peers are rewritten
+    for (int index = 0; index < 200; index++) begin
+      send_in_order(500 + index % 8, 1);
+      send_in_order(1950 + index % 8, 1);
+    end
+    rewrite_all(500, 4, 20);
+    rewrite_all(504, 4, 40);
+    settle_and_check("slices off");
+
+    // back on with bypass traffic running and peer writes on the way
+    regulator_rise_ns = 1500;
+    lane_mode = LANES_RANDOM;
+    lane_ready_pct = 80;
+    send_in_order(1950, 600);
+    send_in_order(1951, 600);
+    apb_write(REG_CTRL, 32'h1);
+    seen_restoring = 0;
+    seen_initializing = 0;
+    start = $realtime;
+    forever begin
+      apb_read(REG_STATUS, data);
+      if (data[1:0] == 2'd3) begin
+        break;
+      end
+      if (data[1:0] == 2'd1 && !seen_restoring) begin
+        seen_restoring = 1;
+        configure_peer(504, 1, 0, 40, 16'($urandom));
+      end
+      if (data[1:0] == 2'd2 && !seen_initializing) begin
+        seen_initializing = 1;
+        configure_peer(505, 1, 1, 41, 16'($urandom));
+      end
+      if ($realtime - start > 30000.0) begin
+        fail($sformatf("power-up stuck, STATUS %h", data));
+        break;
+      end
+    end
+    if (!seen_restoring) begin
+      fail("no STATUS read saw the restoring state");
+    end
+    $display("INFO peer writes during power-up: restoring %0d, initializing %0d", seen_restoring, seen_initializing);
+    wait_status(32'h7, 32'h7, 20000, "power-up");
+    model.in_service = 1;
+    rewrite_all(500, 8, 60);
+    ordered_blocks(500, 8, 6);
+    settle_and_check("after power-up");
+
+    // off and straight back on while the rail is still good
+    regulator_rise_ns = 300;
+    regulator_fall_ns = 4000;
+    power_down();
+    if (pwr_vddr_good !== 1'b1) begin
+      fail("the rail dropped before the quick return, so the case was not exercised");
+    end
+    send_in_order(1952, 300);
+    apb_write(REG_CTRL, 32'h1);
+    wait_status(32'h7, 32'h7, 30000, "return to service with the rail still good");
+    model.in_service = 1;
+    regulator_fall_ns = 400;
+    rewrite_all(500, 8, 80);
+    ordered_blocks(500, 8, 4);
+    settle_and_check("after the quick return");
+    finish_run(2000);
+  endtask
+
+  // MBIST through the TAP, and the TAP with tck parked at power-up
+  task automatic wait_mbist_apb(input int limit_ns, output logic [31:0] data);
+    real start;
+    start = $realtime;
+    forever begin
+      apb_read(REG_MBIST, data);
+      if (data[1]) begin
+        break;
+      end
+      if ($realtime - start > real'(limit_ns)) begin
+        fail($sformatf("MBIST not done after %0d ns, register %h", limit_ns, data));
+        break;
+      end
+      apb_cycles(50);
+    end
+  endtask
+
+  task automatic expect_arrival_refused(input int count, input string what);
+    for (int index = 0; index < count; index++) begin
+      @(negedge core_clk);
+      if (arr_ready === 1'b1) begin
+        fail($sformatf("%s: arr_ready high", what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic pulse_core_reset();
+    rst_n = 0;
+    #(CORE_RESET_NS);
+    rst_n = 1;
+  endtask
+
+  task automatic test_tap_mbist();
+    logic [31:0] data;
+    logic [63:0] status;
+    int waited;
+    bit error;
+    bit ended;
+    deadline_ns = 260000.0;
+
+    // power-up with tck parked at 0
+    tck_running = 0;
+    tck = 0;
+    tms = 1;
+    #(TAP_RESET_NS + 7.0);
+    trst_n = 1;
+    #(CORE_RESET_NS);
+    monitor_on = 1;
+    model.core_reset();
+    apb_rst_n = 1;
+    @(negedge core_clk);
+    rst_n = 1;
+    wait_arrival_ready(TABLE_CLEAR_CYCLES + 400, waited);
+    apb_expect(REG_MBIST, 32'h0, '1, "MBIST after power-up with tck parked");
+    send_in_order(1990, 20);
+    lane_mode = LANES_READY;
+    quiesce("tck parked", 4000);
+    apb_expect(REG_MBIST, 32'h0, '1, "MBIST later with tck parked");
+
+    // instructions
+    tck_running = 1;
+    tap_idle(1);
+    tap_expect_idcode("first scan after trst_n with tck parked");
+    tap_load(IR_BYPASS);
+    tap_expect_bypass("BYPASS");
+    tap_load(IR_IDCODE);
+    tap_expect_idcode("IDCODE");
+    tap_load(IR_EXTEST);
+    tap_expect_bypass("EXTEST");
+    tap_load(IR_SAMPLE);
+    tap_expect_bypass("SAMPLE/PRELOAD");
+    tap_load(4'b0101);
+    tap_expect_bypass("unlisted code");
+    tap_load(IR_MBIST_STATUS);
+    tap_shift_dr(13, 64'h0, status);
+    if (status[12:0] !== 13'h0) begin
+      fail($sformatf("MBIST_STATUS before any run reads %h", status[12:0]));
+    end
+    tap_reset_by_tms();
+    tap_expect_idcode("after a reset by TMS");
+
+    // run with the slices in service, instruction left loaded
+    power_up();
+    tap_load(IR_MBIST_RUN);
+    apb_read(REG_MBIST, data);
+    if (!data[0]) begin
+      cycles(200);
+      apb_read(REG_MBIST, data);
+    end
+    if (!data[0]) begin
+      fail($sformatf("MBIST not started after MBIST_RUN, register %h", data));
+    end
+    send(1991, 16'd0, KIND_NORMAL);
+    expect_arrival_refused(500, "during MBIST");
+    apb_write(REG_PEER_INDEX, 32'd5);
+    apb_expect_error(0, REG_PEER_DATA, 0, "PEER_DATA read during MBIST");
+    apb_expect_error(1, REG_PEER_DATA, 32'h1, "PEER_DATA write during MBIST");
+    wait_mbist_apb(80000, data);
+    if (data[12:0] !== 13'h0003) begin
+      fail($sformatf("MBIST with the slices in service ends with %h, expected 0003", data[12:0]));
+    end
+    expect_arrival_refused(200, "after MBIST before rst_n");
+
+    // core reset with MBIST_RUN still current: no second run, the table reads zero
+    pulse_core_reset();
+    wait_arrival_ready(TABLE_CLEAR_CYCLES + 400, waited);
+    cycles(3000);
+    apb_expect(REG_MBIST, 32'h0, '1, "MBIST after rst_n with MBIST_RUN loaded");
+    for (int index = 0; index < 16; index++) begin
+      int peer;
+      peer = index == 0 ? 0 : index == 1 ? 2047 : int'($urandom_range(2047));
+      apb_write(REG_PEER_INDEX, 32'(peer));
+      apb_expect(REG_PEER_DATA, 32'h0, '1, "peer table after MBIST and rst_n");
+    end
+    quiesce("after MBIST", 4000);
+
+    // second run through MBIST_STATUS, slices out of service
+    tap_load(IR_BYPASS);
+    tap_load(IR_MBIST_RUN);
+    tap_load(IR_MBIST_STATUS);
+    waited = 0;
+    forever begin
+      tap_shift_dr(13, 64'h0, status);
+      if (status[1]) begin
+        break;
+      end
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("MBIST_STATUS never showed done, last %h", status[12:0]));
+        break;
+      end
+      tap_idle(20);
+    end
+    if (status[12:0] !== 13'h1E03) begin
+      fail($sformatf("MBIST with the slices off ends with %h, expected 1E03", status[12:0]));
+    end
+    apb_expect(REG_MBIST, 32'h1E03, 32'h1FFF, "MBIST register after the second run");
+
+    // trst_n stops a run, and the unit still refuses arrivals until rst_n
+    pulse_core_reset();
+    wait_arrival_ready(TABLE_CLEAR_CYCLES + 400, waited);
+    tap_load(IR_BYPASS);
+    tap_load(IR_MBIST_RUN);
+    cycles(300);
+    apb_expect(REG_MBIST, 32'h1, 32'h1, "MBIST started again");
+    trst_n = 0;
+    #(TAP_RESET_NS);
+    trst_n = 1;
+    tap_idle(1);
+    tap_expect_idcode("first scan after trst_n stopped MBIST");
+    send(1992, 16'd0, KIND_NORMAL);
+    expect_arrival_refused(3000, "after trst_n stopped MBIST");
+    pulse_core_reset();
+    wait_arrival_ready(TABLE_CLEAR_CYCLES + 400, waited);
+    apb_expect(REG_MBIST, 32'h0, '1, "MBIST after the final rst_n");
+    send_in_order(1993, 20);
+    quiesce("after MBIST stop", 4000);
+    check_counters("tap_mbist");
+    finish_run(40);
+  endtask
+
+  // resets alone, together, at minimum length and across the clock crossings
+  bit tap_abort = 0;
+
+  always @(negedge trst_n) begin
+    tap_abort = 1;
+  end
+
+  task automatic tap_step_guarded(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    tap_step(tap_abort ? 1'b1 : tms_value, tdi_value, tdo_value);
+  endtask
+
+  task automatic tap_scan_guarded(input logic [3:0] instruction);
+    bit unused;
+    tap_step_guarded(1, 0, unused);
+    tap_step_guarded(1, 0, unused);
+    tap_step_guarded(0, 0, unused);
+    tap_step_guarded(0, 0, unused);
+    for (int index = 0; index < 4; index++) begin
+      tap_step_guarded(index == 3, instruction[index], unused);
+    end
+    tap_step_guarded(1, 0, unused);
+    tap_step_guarded(0, 0, unused);
+  endtask
+
+  // after trst_n the TAP must sit in Test-Logic-Reset with IDCODE selected
+  task automatic tap_after_reset(input string what);
+    bit unused;
+    tap_abort = 0;
+    tap_step(0, 0, unused);
+    tap_expect_idcode(what);
+  endtask
+
+  task automatic bring_up_traffic();
+    power_up();
+    clear_owners();
+    map_peers(8, 700, 3);
+    unordered_set.delete();
+    for (int index = 0; index < 8; index++) begin
+      unordered_set.push_back(1980 + index);
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    bit error;
+    bit ended;
+    int waited;
+    real asserted_ns;
+    real released_ns;
+    logic [31:0] value;
+    deadline_ns = 300000.0;
+    start_unit(1);
+    bring_up_traffic();
+    tap_load(IR_BYPASS);
+
+    // rst_n alone, mid-traffic, with an APB write crossing
+    lane_mode = LANES_RANDOM;
+    lane_ready_pct = 70;
+    random_traffic(600, 15, 1);
+    cycles(int'($urandom_range(400, 150)));
+    fork
+      apb_transfer(1, REG_PEER_INDEX, 32'h155, 0, data, error, ended);
+      begin
+        apb_cycles(int'($urandom_range(4, 2)));
+        rst_n = 0;
+        asserted_ns = $realtime;
+        #(CORE_RESET_NS);
+        rst_n = 1;
+        released_ns = $realtime;
+      end
+    join
+    if (!ended) begin
+      fail("APB write in flight at rst_n never ended");
+    end
+    if (ended && !error && apb_end_ns > asserted_ns + 3.0 * APB_PERIOD) begin
+      fail("APB write ended without an error during rst_n");
+    end
+    waited = 0;
+    while (arr_ready !== 1'b1 && waited < TABLE_CLEAR_CYCLES + 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited < TABLE_CLEAR_CYCLES) begin
+      fail($sformatf("arr_ready rose %0d cycles after rst_n, before the peer table was cleared", waited));
+    end
+    $display("INFO arr_ready rose %0d cycles after rst_n", waited);
+    apb_expect(REG_CTRL, 32'h0, '1, "CTRL after rst_n");
+    apb_expect(REG_PEER_INDEX, 32'h0, '1, "PEER_INDEX after rst_n");
+    apb_expect(REG_STATUS, 32'h10, 32'h3F, "STATUS after rst_n");
+    tap_expect_bypass("TAP kept BYPASS through rst_n");
+    quiesce("after rst_n mid-traffic", 20000);
+    check_counters("after rst_n mid-traffic");
+
+    // an APB write during rst_n fails and does nothing; a read in the first cycle after works
+    @(negedge apb_clk);
+    rst_n = 0;
+    asserted_ns = $realtime;
+    apb_cycles(4);
+    apb_transfer(1, REG_CTRL, 32'h1, 1, data, error, ended);
+    if (!ended || !error) begin
+      fail($sformatf("CTRL write during rst_n: ended %0d, pslverr %0d", ended, error));
+    end
+    while ($realtime - asserted_ns < CORE_RESET_NS - 0.01) begin
+      @(negedge apb_clk);
+    end
+    rst_n = 1;
+    apb_transfer(0, REG_ID, 0, 1, data, error, ended);
+    if (!ended || error || data !== ID_VALUE) begin
+      fail($sformatf("ID read in the first cycle after rst_n: %h, pslverr %0d", data, error));
+    end
+    apb_expect(REG_CTRL, 32'h0, '1, "CTRL written during rst_n");
+    wait_arrival_ready(TABLE_CLEAR_CYCLES + 400, waited);
+
+    // apb_rst_n alone, mid-traffic, with a write crossing; the first read after returns its own register
+    bring_up_traffic();
+    apb_write(REG_PEER_INDEX, 32'h0AA);
+    lane_mode = LANES_RANDOM;
+    random_traffic(500, 15, 1);
+    cycles(200);
+    fork
+      apb_transfer(1, REG_PEER_INDEX, 32'h2AA, 0, data, error, ended);
+      begin
+        apb_cycles(int'($urandom_range(5, 2)));
+        apb_rst_n = 0;
+        #(APB_RESET_NS);
+        apb_rst_n = 1;
+      end
+    join
+    apb_transfer(0, REG_CTRL, 0, 1, data, error, ended);
+    if (!ended || error || data !== 32'h1) begin
+      fail($sformatf("CTRL read in the first cycle after apb_rst_n: %h, pslverr %0d", data, error));
+    end
+    apb_read(REG_PEER_INDEX, data);
+    if (data !== 32'h0AA && data !== 32'h2AA) begin
+      fail($sformatf("PEER_INDEX reads %h after apb_rst_n", data));
+    end
+    quiesce("after apb_rst_n mid-traffic", 20000);
+    check_counters("after apb_rst_n mid-traffic");
+
+    // trst_n alone, mid-traffic, in the middle of an instruction scan
+    random_traffic(300, 15, 1);
+    fork
+      tap_scan_guarded(IR_MBIST_RUN);
+      begin
+        #(real'($urandom_range(300, 60)));
+        trst_n = 0;
+        #(TAP_RESET_NS);
+        trst_n = 1;
+      end
+    join
+    tap_after_reset("first scan after trst_n mid-traffic");
+    apb_expect(REG_MBIST, 32'h0, '1, "MBIST after trst_n cut the MBIST_RUN scan");
+    quiesce("after trst_n mid-traffic", 20000);
+
+    // all three together at minimum length, from a random state
+    random_traffic(500, 15, 1);
+    cycles(int'($urandom_range(300, 50)));
+    fork
+      apb_transfer(1, REG_PEER_INDEX, 32'h3C3, 0, data, error, ended);
+      tap_scan_guarded(IR_IDCODE);
+      begin
+        apb_cycles(int'($urandom_range(3, 1)));
+        #(real'($urandom_range(40)) / 10.0);
+        rst_n = 0;
+        apb_rst_n = 0;
+        trst_n = 0;
+        fork
+          begin
+            #(APB_RESET_NS);
+            apb_rst_n = 1;
+          end
+          begin
+            #(TAP_RESET_NS);
+            trst_n = 1;
+          end
+          begin
+            #(CORE_RESET_NS);
+            rst_n = 1;
+          end
+        join
+      end
+    join
+    tap_after_reset("first scan after all three resets");
+    apb_read(REG_ID, data);
+    wait_arrival_ready(TABLE_CLEAR_CYCLES + 400, waited);
+    apb_expect(REG_PEER_INDEX, 32'h0, '1, "PEER_INDEX after all three resets");
+    quiesce("after all three resets", 20000);
+    check_counters("after all three resets");
+
+    // rst_n at minimum length in each cycle of an APB write crossing
+    for (int offset = 0; offset < 16; offset++) begin
+      value = 32'(offset + 1);
+      fork
+        apb_transfer(1, REG_PEER_INDEX, value, 0, data, error, ended);
+        begin
+          @(negedge apb_clk);
+          #(real'(offset) * 5.0 + real'($urandom_range(49)) / 10.0);
+          rst_n = 0;
+          asserted_ns = $realtime;
+          #(CORE_RESET_NS);
+          rst_n = 1;
+          released_ns = $realtime;
+        end
+      join
+      apb_read(REG_PEER_INDEX, data);
+      if (!ended) begin
+        fail($sformatf("offset %0d: APB write never ended", offset));
+      end else if (error) begin
+        if (data !== 32'h0) begin
+          fail($sformatf("offset %0d: write failed but PEER_INDEX reads %h", offset, data));
+        end
+      end else if (apb_end_ns < asserted_ns + 3.0 * APB_PERIOD) begin
+        if (data !== 32'h0) begin
+          fail($sformatf("offset %0d: write ended before rst_n but PEER_INDEX reads %h", offset, data));
+        end
+      end else if (apb_end_ns > released_ns) begin
+        if (data !== value) begin
+          fail($sformatf("offset %0d: PEER_INDEX write started at %0.1f ns ended without pslverr at %0.1f ns, after rst_n (%0.1f to %0.1f ns), yet PEER_INDEX reads %h",
+                         offset, asserted_ns - real'(offset) * 5.0, apb_end_ns, asserted_ns, released_ns, data));
+        end
+      end else begin
+        fail($sformatf("offset %0d: write ended without an error during rst_n", offset));
+      end
+    end
+    wait_arrival_ready(TABLE_CLEAR_CYCLES + 400, waited);
+
+    // apb_rst_n at minimum length in each cycle of an APB read crossing
+    apb_write(REG_PEER_INDEX, 32'h5A5);
+    for (int offset = 0; offset < 16; offset++) begin
+      fork
+        apb_transfer(0, REG_ID, 0, 0, data, error, ended);
+        begin
+          @(negedge apb_clk);
+          #(real'(offset) * 5.0 + real'($urandom_range(49)) / 10.0);
+          apb_rst_n = 0;
+          #(APB_RESET_NS);
+          apb_rst_n = 1;
+        end
+      join
+      if (ended && (error || data !== ID_VALUE)) begin
+        fail($sformatf("offset %0d: read cut by apb_rst_n returned %h, pslverr %0d", offset, data, error));
+      end
+      apb_expect(REG_PEER_INDEX, 32'h5A5, '1, $sformatf("offset %0d: first read after apb_rst_n", offset));
+    end
+
+    // trst_n at minimum length in each cycle of an instruction scan
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        tap_scan_guarded(IR_BYPASS);
+        begin
+          @(negedge tck);
+          #(real'(offset) * TCK_PERIOD + real'($urandom_range(39)));
+          trst_n = 0;
+          #(TAP_RESET_NS);
+          trst_n = 1;
+        end
+      join
+      tap_after_reset($sformatf("offset %0d: first scan after trst_n", offset));
+    end
+
+    // the unit still works
+    bring_up_traffic();
+    lane_mode = LANES_RANDOM;
+    random_traffic(600, 15, 1);
+    settle_and_check("resets");
+    finish_run(1000);
+  endtask
+
+  // L5 and the FIFO reset fixes: apb_rst_n while a peer write waits behind held lanes
+  task automatic block_slice_zero(input int peer);
+    int low;
+    lane_mode = LANES_STOPPED;
+    send_in_order(peer, 120);
+    low = 0;
+    for (int waited = 0; waited < 3000 && low < 30; waited++) begin
+      cycles(1);
+      low = arr_ready === 1'b1 ? 0 : low + 1;
+    end
+    if (low < 30) begin
+      fail("held lanes did not stop the arrivals");
+    end
+  endtask
+
+  task automatic test_apb_resets();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    bit error;
+    bit ended;
+    bit read_error;
+    bit read_ended;
+    logic [27:0] old_value;
+    logic [27:0] new_value;
+    int filler;
+    int target;
+    int resets;
+    real delta;
+    deadline_ns = 300000.0;
+    start_unit(1);
+    filler = 600;
+    target = 601;
+    configure_peer(filler, 1, 0, 3, 16'($urandom));
+    configure_peer(target, 1, 0, 7, 16'($urandom));
+
+    for (int iteration = 0; iteration < 26; iteration++) begin
+      block_slice_zero(filler);
+      apb_write(REG_PEER_INDEX, 32'(target));
+      old_value = model.table_entry[target];
+      new_value = peer_entry(1, 0, 7, 16'($urandom));
+      resets = iteration >= 10 && iteration < 13 ? 2 : 1;
+      fork
+        apb_transfer(1, REG_PEER_DATA, 32'(new_value), 0, data, error, ended);
+        begin
+          @(negedge apb_clk);
+          if (iteration < 13) begin
+            #(real'(iteration % 10) * APB_PERIOD + real'($urandom_range(99)) / 10.0);
+          end else begin
+            apb_cycles(20);
+            lane_mode = LANES_READY;
+            #(real'(iteration - 13) * APB_PERIOD + real'($urandom_range(99)) / 10.0);
+          end
+          repeat (resets) begin
+            apb_rst_n = 0;
+            #(APB_RESET_NS);
+            apb_rst_n = 1;
+            apb_cycles(int'($urandom_range(3)));
+          end
+        end
+      join
+
+      // the first read must answer for itself, whatever became of the write
+      @(negedge apb_clk);
+      fork
+        apb_transfer(0, REG_ID, 0, 1, read_data, read_error, read_ended);
+        begin
+          apb_cycles(int'($urandom_range(60, 20)));
+          lane_mode = LANES_READY;
+        end
+      join
+      if (!read_ended || read_error || read_data !== ID_VALUE) begin
+        fail($sformatf("iteration %0d: first read after apb_rst_n returned %h, pslverr %0d", iteration, read_data, read_error));
+      end
+      quiesce($sformatf("iteration %0d", iteration), 20000);
+      apb_read(REG_PEER_INDEX, data);
+      if (data !== 32'(target)) begin
+        fail($sformatf("iteration %0d: PEER_INDEX reads %h", iteration, data));
+      end
+      apb_read(REG_PEER_DATA, data);
+      if (data === 32'(new_value)) begin
+        model.peer_write(target, new_value);
+      end else if (data !== 32'(old_value)) begin
+        fail($sformatf("iteration %0d: PEER_DATA reads %h, neither old %h nor new %h", iteration, data, old_value, new_value));
+      end
+    end
+    send_in_order(target, 0);
+    peer_next[target] = model.table_entry[target][27:12];
+    configure_peer(target, 1, 0, 7, model.table_entry[target][27:12]);
+    send_in_order(target, 20);
+    settle_and_check("after the APB reset sweep");
+
+    // apb_rst_n just before an apb_clk edge with old writes in the FIFO: nothing runs twice
+    configure_peer(610, 1, 1, 33, 16'd500);
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      logic [15:0] base;
+      base = 16'(1000 * (iteration + 1));
+      configure_peer(610, 1, 1, 33, base);
+      for (int index = 0; index < iteration; index++) begin
+        apb_write(REG_PEER_INDEX, 32'(16'h100 + index));
+      end
+      send(610, base, KIND_NORMAL);
+      send(610, base + 16'd2, KIND_NORMAL);
+      quiesce("before the edge reset", 4000);
+      delta = iteration % 4 == 0 ? 0.05 : iteration % 4 == 1 ? 0.3 : iteration % 4 == 2 ? 1.0 : 2.5;
+      @(posedge apb_clk);
+      #(APB_PERIOD - delta);
+      apb_rst_n = 0;
+      #(APB_RESET_NS);
+      apb_rst_n = 1;
+      apb_expect(REG_PEER_INDEX, iteration == 0 ? 32'd610 : 32'(16'h100 + iteration - 1), '1, "PEER_INDEX after the edge reset");
+      cycles(200);
+      send(610, base + 16'd1, KIND_NORMAL);
+      settle_and_check($sformatf("edge reset %0d", iteration));
+    end
+    finish_run(2000);
+  endtask
+
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "directed";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    for (int peer = 0; peer < PEERS; peer++) begin
+      peer_next[peer] = '0;
+    end
+    $display("INFO test %s seed %0d core_clk period %0.3f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "directed": test_directed();
+      "random": test_random();
+      "peers": test_peers();
+      "power": test_power();
+      "tap_mbist": test_tap_mbist();
+      "resets": test_resets();
+      "apb_resets": test_apb_resets();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run(0);
+      end
+    endcase
+  end
+
+endmodule
