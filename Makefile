@@ -3,7 +3,6 @@ THREADS   ?= 4
 BUILD     := $(CURDIR)/build
 
 -include model/model.mk
--include flow/ci.mk
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 SLICE_RTL  := $(sort $(wildcard rtl/slice/*.sv))
@@ -21,7 +20,7 @@ stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl \
 STAGE_SCRIPTS := flow/scripts/load.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place bumps
 .PHONY: synth floorplan place check-floorplan clean-slice clean-top
 
 synth: slice-synth top-synth
@@ -52,13 +51,17 @@ $(BUILD)/rob_slice/global_place.odb: $(BUILD)/rob_slice/scan.odb flow/scripts/gl
 $(BUILD)/rob_slice/placed.odb: $(BUILD)/rob_slice/global_place.odb flow/scripts/detail_place.tcl
 	$(call stage,rob_slice,detail_place)
 
+# one corner a session, so that each view keeps its own clock-to-output
 $(BUILD)/rob_slice/rob_slice.lef: $(BUILD)/rob_slice/placed.odb flow/scripts/abstract.tcl
-	$(call stage,rob_slice,abstract)
+	for corner in fast typical slow; do \
+		$(call stage,rob_slice,abstract) CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
 
 # rob_top
 top-synth: $(BUILD)/rob_top/synth.v
 top-floorplan: $(BUILD)/rob_top/floorplan.odb
 top-place: $(BUILD)/rob_top/placed.odb
+bumps: $(BUILD)/rob_top/floorplan.odb
 
 $(BUILD)/rob_top/synth.v: $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) flow/rob_top/config.mk flow/constraints/rob_top.sdc
 	$(call orfs,rob_top) $(call netlist,rob_top)
@@ -67,8 +70,10 @@ $(BUILD)/rob_top/synth.v: $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) flow/rob_top/con
 
 $(BUILD)/rob_top/floorplan.odb: $(BUILD)/rob_top/synth.v $(BUILD)/rob_slice/rob_slice.lef \
 		flow/scripts/floorplan_top.tcl flow/scripts/pdn_top.tcl $(STAGE_SCRIPTS) \
-		flow/constraints/rob_top.sdc scripts/bumps.py
+		flow/constraints/rob_top.sdc flow/rob.upf scripts/bumps.py
 	$(call stage,rob_top,floorplan_top)
+	python3 scripts/bumps.py $(BUILD)/rob_top/outline.json --toml signoff/rob_top.bumps.toml \
+		--counts $(BUILD)/rob_top/bump_counts.json
 
 $(BUILD)/rob_top/scan.odb: $(BUILD)/rob_top/floorplan.odb flow/scripts/scan.tcl
 	$(call stage,rob_top,scan)
@@ -89,3 +94,5 @@ clean-slice:
 
 clean-top:
 	rm -rf $(BUILD)/rob_top $(BUILD)/orfs/rob_top
+
+include flow/ci.mk

@@ -32,6 +32,7 @@ export GDS_ALLOW_EMPTY  = fake.*
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 export TARGET_UTILIZATION = 56
@@ -44,6 +45,7 @@ export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
 
 # placement
+export SUPPLY_NETS        = VDD VSS
 export PLACE_DENSITY      = 0.62
 export HOLD_SLACK_MARGIN  = 0.010
 export SETUP_SLACK_MARGIN = 0.000

@@ -12,6 +12,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+check_stage_rules $::env(SUPPLY_NETS)
 
 estimate_parasitics -placement
 report_stage placed

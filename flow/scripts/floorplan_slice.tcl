@@ -28,6 +28,11 @@ set die_height [expr { $core_height + 2 * $margin }]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (target %.0f um2)" \
   $cell_area $macro_area $core_width $core_height $core_area]
 
+set derivation [open $level_dir/outline.json w]
+puts $derivation [format {{"cell_area": %.3f, "macro_area": %.3f, "core_area": %.3f}} \
+  $cell_area $macro_area $core_area]
+close $derivation
+
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr { $margin + $core_width }] [expr { $margin + $core_height }]]

@@ -18,7 +18,13 @@ proc open_stage { input } {
     read_db $input
   }
 
+  # a constraint that names nothing is an error here, not a warning
+  utl::teeStringBegin
   read_sdc $::env(SDC_FILE)
+  set sdc_log [utl::teeStringEnd]
+  if { [regexp -line {^\[WARNING STA-[0-9]+\].*not found.*$} $sdc_log line] } {
+    error "constraints: $line"
+  }
 
   source $::env(PLATFORM_DIR)/setRC.tcl
   # the platform's clock wire estimate is M3-like; clock trunks are routed on M5
@@ -42,5 +48,34 @@ proc report_stage { name } {
   report_worst_slack -max -digits 1 >> $report
   report_worst_slack -min -digits 1 >> $report
   report_design_area >> $report
-  puts "stage $name: wns [format %.1f [sta::worst_slack_cmd max]] tns [format %.1f [sta::total_negative_slack_cmd max]]"
+
+  # cell count and threshold mix, taps and fill left out
+  set count 0
+  set flavours {R 0 L 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour] && ![string match TAPCELL* $master] } {
+      incr count
+      dict incr flavours $flavour
+    }
+  }
+  set mix {}
+  dict for {flavour number} $flavours {
+    lappend mix [format "%s %.1f%%" $flavour [expr { 100.0 * $number / max($count, 1) }]]
+  }
+  set channel [open $report a]
+  puts $channel "cells $count, [join $mix {, }]"
+  close $channel
+  puts "stage $name: setup [format %.1f [expr { 1e12 * [sta::worst_slack_cmd max] }]] ps, tns [format %.1f [expr { 1e12 * [sta::total_negative_slack_cmd max] }]] ps, hold [format %.1f [expr { 1e12 * [sta::worst_slack_cmd min] }]] ps, cells $count, [join $mix {, }]"
+}
+
+proc check_stage_rules { nets } {
+  set report $::level_dir/check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock > $report
+  if { [file size $report] > 0 } {
+    error "timing setup is incomplete, see $report"
+  }
+  foreach net $nets {
+    check_power_grid -net $net -error_file $::level_dir/grid_$net.rpt
+  }
 }

@@ -1,0 +1,56 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SLICE_DIR   := $(PROJECT_DIR)/build/rob_slice
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = rob_top
+export DESIGN_NICKNAME  = rob_top
+
+# synthesis, with the slice as a black box
+export VERILOG_FILES   ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                          $(sort $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv)) \
+                          $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SDC_FILE        ?= $(PROJECT_DIR)/flow/constraints/rob_top.sdc
+export SYNTH_BLACKBOXES         = rob_slice
+export SYNTH_HDL_FRONTEND       = slang
+export SYNTH_HIERARCHICAL       = 1
+export SYNTH_MINIMUM_KEEP_SIZE  = 0
+export ADDER_MAP_FILE           =
+export CORNER                   = WC
+export ASAP7_USE_VT            ?= RVT LVT SLVT
+
+# The platform assigns DONT_USE_CELLS unconditionally after this file is read.
+# DFFHQx4 is barred because it has no scan twin, so every flop maps to DFFHQN.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# macros, and the slice as placed
+# The slice's register file is listed too, because the black-boxed slice is
+# still parsed and names it.
+MACRO_DIR = $(PLATFORM_DIR)
+export ADDITIONAL_LEFS  = $(MACRO_DIR)/lef/fakeram7_2048x39.lef \
+                          $(MACRO_DIR)/lef/fakeregfile_32x46.lef \
+                          $(MACRO_DIR)/lef/fakeregfile_128x64.lef \
+                          $(SLICE_DIR)/rob_slice.lef
+export ADDITIONAL_LIBS  = $(MACRO_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                          $(MACRO_DIR)/lib/NLDM/fakeregfile_32x46.lib \
+                          $(MACRO_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+# corners
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_DIR)/rob_slice_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_DIR)/rob_slice_fast.lib
+
+# floorplan
+export UPF_FILE           = $(PROJECT_DIR)/flow/rob.upf
+export CHANNEL_WIDTH      = 8.64
+export BUMP_PITCH         = 50
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 1.08
+
+# placement
+export SUPPLY_NETS        = VDD VDDR VSS
+export PLACE_DENSITY      = 0.60
+export HOLD_SLACK_MARGIN  = 0.010
+export SETUP_SLACK_MARGIN = 0.000

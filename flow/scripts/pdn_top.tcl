@@ -1,0 +1,49 @@
+set vddr [$block findNet VDDR]
+if { $vddr == "NULL" } {
+  set vddr [odb::dbNet_create $block VDDR]
+}
+$vddr setSpecial
+$vddr setSigType POWER
+
+# the slices' own VDD pins are on the switched rail
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VDDR -inst_pattern {u_slice[0-3]} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDR
+
+# always-on grid: cell rails, the stock M5/M6 straps and a mesh up to M9
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# the stock via arrays between these layers break the cut spacing rules
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# switched mesh over the slice row: each slice's halo reaches the middle of
+# its channels, so the four grids join into one VDDR mesh
+set half_channel [expr { $::env(CHANNEL_WIDTH) / 2 }]
+define_pdn_grid -name slice_row -macro -instances {u_slice0 u_slice1 u_slice2 u_slice3} \
+  -voltage_domains CORE -halo [list $half_channel 0 $half_channel 0] -grid_over_boundary
+add_pdn_stripe -grid slice_row -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDDR VSS}
+add_pdn_stripe -grid slice_row -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -nets {VDDR VSS}
+add_pdn_stripe -grid slice_row -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -nets {VDDR VSS}
+add_pdn_connect -grid slice_row -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slice_row -layers {M7 M8}
+add_pdn_connect -grid slice_row -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# memories: supply lines on M4 meet the M5 straps
+define_pdn_grid -name memories -macro -cells {fakeram7_2048x39 fakeregfile_32x46} \
+  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
