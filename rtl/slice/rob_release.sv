@@ -52,12 +52,14 @@ module rob_release (
     IDLE,
     WAIT_WRITES,
     RUN,
-    WRITE_BACK,
-    WAIT_LOOP
+    HAND_OVER
   } state_t;
 
   // release queue
   logic [1:0]      first;
+  logic [1:0]      active;
+  logic            active_valid;
+  logic            active_ready;
   logic [3:0]      place_flush;
   logic [8:0]      place_local [4];
   logic [10:0]     place_peer [4];
@@ -81,6 +83,10 @@ module rob_release (
   logic [8:0]      drained;
   logic            in_flight;
   logic            stop_tag_valid;
+  logic [8:0]      pass_local;
+  logic [5:0]      pass_tag;
+  logic            wb_busy;
+  logic            wb_waiting;
 
   logic [31:0]     record;
   logic [15:0]     record_seq;
@@ -89,6 +95,8 @@ module rob_release (
   logic            current_is_tail;
   logic            take;
   logic            stop;
+  logic            reach_tail;
+  logic            finish;
   logic            room;
   logic [7:0]      read_slot;
   logic            record_unused;
@@ -101,8 +109,13 @@ module rob_release (
     end
   end
 
+  // the next place may run while the previous drain waits for its write-back, except a flush,
+  // which frees its place at its end and so must be the oldest
+  assign active_valid = {1'b0, active - first} < queue_count;
+  assign active_ready = active_valid & (~place_flush[active] | (active == first & ~wb_busy));
+
   // a requeue reuses the place of the drained peer
-  assign pop           = (state == WAIT_LOOP && (wb_end || wb_requeue)) || (state == RUN && flush && stop);
+  assign pop           = (wb_waiting && (wb_end || wb_requeue)) || (state == RUN && flush && finish);
   assign leave         = pop & ~wb_requeue;
   assign requeue_place = first + queue_count[1:0];
   assign push_place    = first + queue_count[1:0] + 2'(wb_requeue);
@@ -156,6 +169,10 @@ module rob_release (
   assign current_is_tail = current == tail;
   assign take            = in_flight & ~current_is_tail & (flush | (record_seq == expected));
   assign stop            = in_flight & ~take;
+
+  // a drain ends with the header before the snapshot tail, without reading the reserved slot
+  assign reach_tail      = take & ~flush & (record_next == tail);
+  assign finish          = stop | reach_tail;
   assign room            = flush | output_room;
 
   // next straight from the read data
@@ -171,42 +188,44 @@ module rob_release (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= IDLE;
+      active     <= '0;
       in_flight  <= 1'b0;
       free_valid <= 1'b0;
       drop_flush <= 1'b0;
+      wb_busy    <= 1'b0;
+      wb_waiting <= 1'b0;
     end else begin
       free_valid <= take | (flush & stop);
       drop_flush <= take & flush;
       case (state)
         IDLE: begin
           in_flight <= 1'b0;
-          if (queue_count != 3'd0) begin
-            state <= WAIT_WRITES;
+          if (active_ready) begin
+            state <= place_wait[active] == 5'd0 ? RUN : WAIT_WRITES;
           end
         end
 
         WAIT_WRITES: begin
-          if (place_wait[first] == 5'd0) begin
+          if (place_wait[active] == 5'd0) begin
             state <= RUN;
           end
         end
 
         RUN: begin
-          in_flight <= read_enable & ~stop;
-          if (stop) begin
-            state <= flush ? IDLE : WRITE_BACK;
+          in_flight <= read_enable & ~finish;
+          if (finish && flush) begin
+            state  <= IDLE;
+            active <= active + 2'd1;
+          end else if (finish) begin
+            state <= HAND_OVER;
           end
         end
 
-        WRITE_BACK: begin
-          if (wb_grant) begin
-            state <= WAIT_LOOP;
-          end
-        end
-
-        WAIT_LOOP: begin
-          if (wb_end || wb_requeue) begin
-            state <= IDLE;
+        HAND_OVER: begin
+          if (!wb_busy) begin
+            state   <= IDLE;
+            active  <= active + 2'd1;
+            wb_busy <= 1'b1;
           end
         end
 
@@ -214,39 +233,53 @@ module rob_release (
           state <= IDLE;
         end
       endcase
+
+      if (wb_busy && !wb_waiting && wb_grant) begin
+        wb_waiting <= 1'b1;
+      end else if (wb_waiting && (wb_end || wb_requeue)) begin
+        wb_waiting <= 1'b0;
+        wb_busy    <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     free_slot <= current;
     if (state == IDLE) begin
-      flush    <= place_flush[first];
-      wb_local <= place_local[first];
-      peer     <= place_peer[first];
-      current  <= place_head[first];
-      expected <= place_expected[first];
-      tail     <= place_tail[first];
-      drained  <= '0;
+      flush      <= place_flush[active];
+      pass_local <= place_local[active];
+      peer       <= place_peer[active];
+      current    <= place_head[active];
+      expected   <= place_expected[active];
+      tail       <= place_tail[active];
+      drained    <= '0;
     end else if (state == RUN) begin
       if (take) begin
         current  <= record_next;
         expected <= expected + 16'd1;
         drained  <= drained + 9'd1;
       end
-      if (stop) begin
-        stop_tag_valid <= ~current_is_tail;
-        wb_tag         <= record_seq[5:0];
+      if (finish) begin
+        stop_tag_valid <= stop & ~current_is_tail;
+        pass_tag       <= record_seq[5:0];
       end
     end
   end
 
-  // write-back of the drain as a change to the entry
-  assign wb_request  = state == WRITE_BACK;
-  assign wb_count    = drained;
-  assign wb_expected = expected;
-  assign wb_head     = current;
-  assign wb_at_tail  = ~stop_tag_valid;
+  // write-back of the drain as a change to the entry, held while the next place runs
+  always_ff @(posedge clk) begin
+    if (state == HAND_OVER && !wb_busy) begin
+      wb_local    <= pass_local;
+      wb_count    <= drained;
+      wb_expected <= expected;
+      wb_head     <= current;
+      wb_tag      <= pass_tag;
+      wb_at_tail  <= ~stop_tag_valid;
+    end
+  end
 
-  assign busy = state != IDLE;
+  assign wb_request = wb_busy & ~wb_waiting;
+
+  assign busy = (state != IDLE) | wb_busy;
 
 endmodule
