@@ -44,6 +44,11 @@ model = ["models/fakeram7_2048x39.v"]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
 
+[[allow]]
+what = "constant_output"
+names = ["drop_late[1]", "drop_full[1]", "drop_flush[1]"]
+reason = "a slice decides one op per cycle, so at most one late, full or flush drop is counted in a cycle and the upper bit is tied low"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -68,7 +68,6 @@ lib = { slow = "build/rob_slice/rob_slice_slow.lib", fast = "build/rob_slice/rob
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
-modes = ["func", "slices_off", "mbist"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it clears"
 
 [[crossing]]
@@ -80,7 +79,6 @@ reason = "IEEE 1149.1 resets the TAP controller directly; trst_n is released wit
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]
-modes = ["func", "slices_off", "mbist"]
 reason = "the TAP reset reaches the core clock and the status capture only through two-flop synchronizers"
 
 [[crossing]]
@@ -88,11 +86,22 @@ scheme = "synchroniser"
 from = ["pwr_vddr_good"]
 reason = "the regulator's good signal is an outside pin with no clock"
 
+# the slice ties the upper bit of these counts low, so its view gives them no clock
+[[crossing]]
+scheme = "static"
+from = ["u_slice*/drop_late[1]", "u_slice*/drop_full[1]", "u_slice*/drop_flush[1]"]
+reason = "at most one late, full or flush drop can happen in a slice per cycle, so the upper count bit is constant"
+
 # apb fifos
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb/request_write_gray[*", "u_apb/request_read_gray[*", "u_apb/response_write_gray[*", "u_apb/response_read_gray[*", "u_apb/apb_link[*", "u_apb/core_link[*"]
 reason = "Gray-coded FIFO pointers and link states, one bit changing per step, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb/request_write_binary[1]", "u_apb/request_read_binary[1]", "u_apb/response_write_binary[1]", "u_apb/response_read_binary[1]"]
+reason = "the top bit of a two-bit Gray pointer equals that of its binary count, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "qualified"
@@ -115,6 +124,11 @@ reason = "started and done are levels that hold until the next core reset"
 scheme = "qualified"
 from = ["u_mbist/done*", "u_mbist/not_run*", "u_mbist/slice_fail_q*", "u_mbist/top_fail*"]
 reason = "the status bits are fixed before done rises and are captured only behind the synchronized done"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned and the APB byte address bits are ignored"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
