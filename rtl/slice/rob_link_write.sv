@@ -39,8 +39,10 @@ module rob_link_write (
   logic        port_valid;
   logic [7:0]  port_slot;
   logic [31:0] port_record;
-  logic        port_next_only;
-  logic [31:0] field_mask;
+  logic        port_lower_next;
+  logic        port_lower_rest;
+  logic        port_upper_next;
+  logic        port_upper_rest;
 
   // the loop write always has a place, engines take what is left
   assign count_after_loop = queue_count + 4'(loop_write);
@@ -82,17 +84,21 @@ module rob_link_write (
   end
 
   // write port, shared by every record copy
+  // the mask is kept as four flops, one per half and field group, so the macro pins see flops
   always_ff @(posedge clk) begin
-    port_slot      <= queue_slot[read_pointer];
-    port_record    <= queue_record[read_pointer];
-    port_next_only <= queue_next_only[read_pointer];
+    port_slot       <= queue_slot[read_pointer];
+    port_record     <= queue_record[read_pointer];
+    port_lower_next <= ~queue_slot[read_pointer][0];
+    port_lower_rest <= ~queue_slot[read_pointer][0] & ~queue_next_only[read_pointer];
+    port_upper_next <= queue_slot[read_pointer][0];
+    port_upper_rest <= queue_slot[read_pointer][0] & ~queue_next_only[read_pointer];
   end
 
-  assign field_mask    = port_next_only ? 32'h00FF_0000 : 32'hFFFF_FFFF;
   assign write_enable  = port_valid;
   assign write_address = port_slot[7:1];
   assign write_data    = {port_record, port_record};
-  assign write_mask    = port_slot[0] ? {field_mask, 32'h0000_0000} : {32'h0000_0000, field_mask};
+  assign write_mask    = {{8{port_upper_rest}}, {8{port_upper_next}}, {16{port_upper_rest}},
+                          {8{port_lower_rest}}, {8{port_lower_next}}, {16{port_lower_rest}}};
   assign write_slot    = port_slot;
 
   // writes queued and not yet in the copies, for engines starting on a peer
