@@ -21,7 +21,7 @@
       "tb/rob_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/directed.mem"],
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",

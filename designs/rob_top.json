@@ -24,7 +24,7 @@
     "top": "rob_tb",
     "files": ["tb/rob_tb_pkg.sv", "tb/rob_tb_regulator.sv", "tb/rob_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/directed.mem"],
     "plusargs": [
       "+test=workload",
       "+test=latency",
