@@ -73,7 +73,7 @@ gave R1 to R5. Every fix below is part of the specification. Tests marked planne
      - A peer-reset op or a header held in the distributor for a slice when its clamps close never leaves, because its
        ready is clamped to 0. arr_ready stays 0 and bypass traffic stops.
      - Nothing is sent to a slice out of service and its peer-reset ops are dropped. The stop waits until no slice-bound
-       item or credit is outstanding. Per-slice flow-control state resets with slice_rst_n. Buffered headers lost at
+       item or credit is outstanding. Per-slice flow-control state resets with slice_rst_n. Slots still in use at
        power-down are counted in LOST.
      - planned: power-cycle run with peer writes while off and while initializing; SLICES_ON cleared with ordered
        traffic running and both lanes not ready

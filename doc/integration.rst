@@ -8,20 +8,23 @@ abstract and timed with its Liberty. The ports and registers are given in the in
 Hand-off views
 --------------
 
-Every view is built by the Makefile from a clean checkout into build/, which is not part of the repository.
+The views are built by the Makefile into build/, which is not part of the repository. The file names below are those
+that sign-off reads.
 
 ======== ====================================================== ======================================================
 View     rob_slice                                              rob_top
 ======== ====================================================== ======================================================
 GDS      build/rob_slice/final.gds                              build/rob_top/final.gds
-LEF      build/rob_slice/rob_slice.lef (abstract for the top)   not built yet
-Liberty  build/rob_slice/rob_slice_slow.lib, _fast.lib,         not built yet
+LEF      build/rob_slice/rob_slice.lef (abstract for the top)   not defined yet
+Liberty  build/rob_slice/rob_slice_slow.lib, _fast.lib and       not defined yet
          _typical.lib
-Netlist  build/rob_slice/synth.v after synthesis; final netlist build/rob_top/synth.v after synthesis; final netlist
-         not built yet                                          not built yet
-SPEF     not built yet                                          not built yet
+Netlist  build/rob_slice/synth.v after synthesis                build/rob_top/synth.v after synthesis
+SPEF     not defined yet                                        not defined yet
 SDC      flow/constraints/rob_slice.sdc                         flow/constraints/rob_top.sdc
 ======== ====================================================== ======================================================
+
+At present the Makefile builds the netlists, and the slice abstract and Liberty from the placed slice. Routing, the
+GDS, the SPEF, the final netlists and the top's abstract and Liberty are not built yet.
 
 The SDC files hold every mode. The mode is chosen by the Tcl variable ::sdc_mode or the environment variable
 SIGNOFF_MODE (func, slices_off, scan_shift, mbist), and func is the default. Figures that rest on the SRAM macros'
@@ -46,13 +49,13 @@ has seen pwr_vddr_good low. No level shifter is needed, because both rails are a
 Bump sites
 ----------
 
-The block's bump sites lie on a 50 um grid over the die, with power and ground alternating in a checkerboard. Five rows
-of sites cross the 205 um die height: three over the slice row and one over each strip. Power sites over the slice row,
-channels included, carry VDDR and all other power sites carry VDD. The top mesh uses M7, M8 and M9, and the bumps land
-on M9. scripts/bumps.py writes the site list for the IR analysis (signoff/rob_top.bumps.toml) and counts the sites of
-each net over each slice. The chip's bump map must place its VDD, VDDR and VSS bumps on exactly these sites. The
-block's static IR share is 2.4% of the supply at the workload's own power, from the bump to the cell, so the package
-and the chip's own distribution come on top of it.
+The block's bump sites are 16 um square on a 50 um grid over the die, with power and ground alternating in a
+checkerboard. Five rows of sites cross the 218.16 um die height: three over the slice row and one over each strip.
+Power sites over the slice row, channels included, carry VDDR and all other power sites carry VDD. The top mesh uses
+M7, M8 and M9, and the bumps land on M9. scripts/bumps.py writes the site list for the IR analysis
+(signoff/rob_top.bumps.toml) and counts the sites of each net over each slice. The chip's bump map must place its
+VDD, VDDR and VSS bumps on exactly these sites. The block's static IR share is 2.4% of the supply at the workload's
+own power, from the bump to the cell, so the package and the chip's own distribution come on top of it.
 
 TAP and tdo timing
 ------------------

@@ -200,7 +200,8 @@ for a drain, the expected sequence. All are taken from the entry in the loop cyc
 A drain reads the record copy and the match macro of the head slot, one slot per cycle, following next straight from
 the record read data. While the slot's seq equals the expected sequence, it pushes the header {flags, peer, seq,
 match} into the output queue, frees the slot after both reads, and adds 1 to the expected sequence. It stops at the
-first slot whose seq differs (a gap) or at the snapshot tail. It waits while the output queue is full.
+first slot whose seq differs (a gap), or after the header whose next is the snapshot tail, so it never reads the
+reserved slot. It waits while the output queue is full.
 
 After its last push has entered the output queue, the engine sends a write-back to the bank loop. The write-back is a
 change applied to the current entry: expected + n, count - n, head set to the slot where the drain stopped and, at a
@@ -219,8 +220,10 @@ A flush walks the detached chain from its head to its tail, frees every slot (th
 it, and counts every header on drop_flush. It pushes nothing and writes nothing back, because the peer reset has already
 cleared the entry. Later ops for the peer start from the initial sequence.
 
-The engine serves the oldest place first. A place is freed in the loop cycle that ends the peer's ownership (the flush's
-last free, for a flush).
+The engine serves the places in queue order. While a drain waits for its write-back, the engine already runs the next
+place, and one write-back is outstanding at a time. A flush runs only from the oldest place with no write-back
+outstanding, because it frees its place when it ends. A drain's place is freed in the loop cycle that ends the peer's
+ownership.
 
 Hazard rules
 ------------
@@ -562,56 +565,63 @@ edge of each macro, so orientation decides which channel a macro faces.
 Top
 ~~~
 
-The four slices stand in one row, west to east, each R0, with channels of at most 10 um. Each clamp sits beside its
-slice pin, in the channel at the north end for the release outputs and status outputs and in the south strip for
-in_credit. The west region holds the peer table, mirrored so its pins face east with its lower end on the south core
-edge where its read data pins are, together with the APB slave and FIFOs, registers, TAP, rob_mbist and rob_power.
-The south strip holds the arrival registers and the distributor bus. The north strip holds the clamps at the channel
-tops, the merge, the bypass macros and the lane registers. Arrival pins are on the south edge at the west end,
-release pins on the north edge centred on the merge, and APB, TAP, clocks, resets, scan and rail control on the west
-edge. Signal routing uses M1 to M7, and M8 and M9 carry power only.
+The four slices stand in one row, west to east, each R0, with channels of 8.64 um (at most 10 um). Each clamp sits
+beside its slice pin, in the channel at the north end for the release outputs and status outputs and in the south
+strip for in_credit. The west region holds the peer table, mirrored so its pins face east with its lower end on the
+south core edge where its read data pins are, together with the APB slave and FIFOs, registers, TAP, rob_mbist and
+rob_power. The south strip holds the arrival registers and the distributor bus. The north strip holds the clamps at
+the channel tops, the merge, the bypass macros and the lane registers. Arrival pins are on the south edge at the west
+end, release pins on the north edge centred on the merge, and APB, TAP, clocks, resets, scan and rail control on the
+west edge. Signal routing uses M1 to M7, and M8 and M9 carry power only.
 
-The die height is set by the bump rows. Five rows of sites at 50 um pitch span 200 um, and the die is 205 um tall with
-the outer rows 2.5 um inside its south and north edges. The slices stand in the middle, so that the three middle rows
-(52.5, 102.5 and 152.5 um) cross them and the outer rows lie over the strips, which are (205 um - slice height) / 2
-tall each. For the first synthesis that is 31.8 um, enough for the bypass macros (16.8 um tall) and the strip logic.
-A slice taller than about 165 um leaves too little for the strips and needs the next bump row and a 255 um die.
+The die height is set by the bump rows. Bump sites are 16 um square on a 50 um pitch. The slice row stands at y =
+34.56 um and the lowest row of sites half a pitch below it (y = 9.56 um), over the south strip. The next three rows
+(59.56, 109.56 and 159.56 um) cross the slices and the fifth (209.56 um) lies over the north strip.
 
-The die width is the slice row, a margin east of slice 3 and the west region.
+   die height = slice row y - 25 um + 4 x 50 um + 8 um, rounded up to the 2.16 um row grid
 
-   die width = 4 x slice die width + 3 x 10 um + 10 um + west region
+This gives 218.16 um whatever the slice height, as long as the third row's footprint stays inside the slices and the
+fifth row's footprint stays above them, which holds for slice heights from 133 to 167 um. The south strip is then
+34.56 um tall and the north strip 218.16 um - 34.56 um - slice height (42.1 um for the first synthesis), enough for the
+bypass macros (16.8 um tall) and the strip logic. The first estimate was 205 um, with the outer rows 2.5 um inside the
+die edges and no room for the footprints.
 
-   west region = 20.3 um + halo + west cell area x 1.25 / (0.56 x 205 um)
+The die width is the west region, the slice row and a margin east of slice 3 for its clamps, rounded up to the 0.432 um
+site grid.
 
-The west logic (rob_regs, rob_apb, rob_tap, rob_mbist, rob_power and the peer table's own logic) had about 7,000 cells
-and 930 um2 at the first synthesis.
+   die width = 38.88 um + 4 x slice die width + 3 x 8.64 um + 10.8 um
+
+The west region holds the peer table (20.33 um wide, 1.3 um from the core edge, with a 1.08 um halo) and leaves about
+15 um for the west logic. That logic (rob_regs, rob_apb, rob_tap, rob_mbist, rob_power and the peer table's own logic)
+had about 7,000 cells and 930 um2 at the first synthesis, which need about 2,080 um2, or 10.1 um over the die height,
+at 1.25 x and 56%.
 
 ======================== ====================== ==========================================
 Item                     First estimate         First synthesis
 ======================== ====================== ==========================================
-slice row                352.4 um               385.1 um
-east margin              10 um                  10 um
-west region              47.6 um                30.4 um and the table's halo
-die                      410 x 205 um           about 430 x 205 um
+west region              47.6 um                38.88 um
+slice row                352.4 um               381.0 um
+east margin              10 um                  10.8 um
+die                      410 x 205 um           430.7 x 218.16 um
 ======================== ====================== ==========================================
 
 The top's own logic synthesized to 35,418 cells (4,700 um2), 2.5 times the estimate, mostly the merge queues (14,214
 cells) and the distributor queues (11,467 cells), which are flops. At 1.25 x and 56% it needs about 10,500 um2, and
-the two strips offer about 25,000 um2 beside the west region.
+the two strips offer about 30,000 um2 east of the west region.
 
 Power grid and bumps
 --------------------
 
 Bump sites lie on a 50 um grid, with power and ground alternating in a checkerboard. Power sites over the slice row,
-channels included, carry VDDR and all others carry VDD. Each slice is about 88.8 um wide at a 98.8 um pitch, so one
+channels included, carry VDDR and all others carry VDD. Each slice is about 88.8 um wide at a 97.4 um pitch, so one
 slice can have a single column of sites over it. The VDDR mesh therefore runs continuously over the whole row and
 every VDDR bump serves every slice. VDD straps cover the strips and the west region, whose only VDD bumps are the
 rows over them.
 
 The top grid is a mesh on M7, M8 and M9 over the stock M1, M2, M5 and M6 grid. The sources for the IR analysis are
 the bump footprints, written by a script from the outline, which also counts the sites of each net over each slice.
-The count is to be measured. The slice row spans seven or eight columns, so three rows give 21 to 24 sites, of which
-about half carry VDDR.
+With the columns at x = 25 + 50k um, seven columns and three rows give 21 sites over the slice row, 11 of them VDDR.
+The floorplan check requires at least one VDDR and one VSS site and no VDD site over every slice.
 
 The limit is 3% at 1.25 times the peak-workload power. Static drop is proportional to current, so this is 2.4% at the
 workload's own power. It is shared between the levels because their drops add.
