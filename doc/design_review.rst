@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by readers who had no part in it, each working concrete cases through
 ordinary operation (O), limits, errors and mode changes (L) and the budgets (B). A second review of the unit contracts
-gave R1 to R5. Every fix below is part of the specification. Tests marked planned do not exist yet.
+gave R1 to R5. Every fix below is part of the specification. Testbench runs are named by their plusargs, and tests
+marked planned do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +22,8 @@ gave R1 to R5. Every fix below is part of the specification. Tests marked planne
        freed slot.
      - Ownership starts in the hand-over cycle. An op that issued before it is cancelled and replayed from the input
        queue, which holds every op until it retires. Engines write back changes, not snapshots.
-     - planned: pipeline model with back-to-back ops on one peer; directed runs {7, 9} + 8, 6 and {7, 10} + 8, 9 and
-       {6, 8} + 5, 7; assertions of one owner per peer, no record write to a free slot, free + used = 256
+     - ``+test=directed`` (the three O1 cases, every header once and in order); the cycle-by-cycle pipeline model is
+       planned
    * - O2
      - serious
      - Expected 5, chain {9}, in-order 5, 6, 7, 8. Each one queued the release engine and owned the peer, the input
@@ -30,7 +31,7 @@ gave R1 to R5. Every fix below is part of the specification. Tests marked planne
        gave about 0.15 headers per cycle.
      - A head tag in the entry, so only a filled gap queues the release engine. Appends complete on an owned peer. One
        distributor queue per slice.
-     - planned: sustained runs of both cases and of two slices' engines busy, acceptance rate measured
+     - ``+test=directed`` (the three O2 cases, acceptance rate checked); ``+test=workload`` measures the rate
    * - O3, B3
      - serious
      - Header 1000 lost, then 1001 to 1200 of one peer back to back. Each append cost two record writes through one
@@ -38,20 +39,19 @@ gave R1 to R5. Every fix below is part of the specification. Tests marked planne
        wait list.
      - A reserved empty slot ends every chain, so an append is one record write. The record write queue is on the wait
        list.
-     - planned: one peer, one gap, 200 back-to-back early headers; arr_ready stays high, rate 1.0, chain intact after
-       the drain
+     - ``+test=directed`` (the O3 case: 200 early headers, rate checked, chain released in order)
    * - O4
      - serious
      - Expected 5, chain {6, 7, 8}, lanes not ready. The engine wrote back expected 9 before pushing 6 to 8, header 9
        was released by the loop ahead of them, and the slice sent 5, 9, 6, 7, 8.
      - One output queue in push order. The engine writes back only after its last push.
-     - planned: drain with the lanes held not ready, then the peer's next header, with the per-peer order checker
+     - ``+test=directed`` (the O4 case: drain with the lanes held, then the peer's next header)
    * - O5
      - serious
      - rel0 takes a slice 1 header while rel1 holds slice 0's P#6. In the next cycle lane 0 takes P#7, which is
        accepted before P#6.
      - A source never has headers on both lanes at once.
-     - planned: random independent rel0_ready and rel1_ready with the per-peer order checker
+     - ``+test=random`` (independent rel0_ready and rel1_ready with the per-peer order scoreboard)
    * - L1
      - serious
      - In scan shift the clamp-enable flops and the pwr_vddr_en flop take pattern bits. Slice chains unload through
@@ -66,8 +66,8 @@ gave R1 to R5. Every fix below is part of the specification. Tests marked planne
      - TAP state, instruction register and MBIST request reset asynchronously by trst_n, off the chains. MBIST starts
        on a rising edge, with the previous-value flop reset to 1. Arrivals and PEER_DATA accesses are refused from an
        MBIST start until core reset.
-     - planned: four-state run with tck held at 0 through trst_n and rst_n; MBIST then rst_n with the instruction
-       still loaded: no second run, peer table reads zero
+     - ``+test=tap_mbist`` (power-up with tck parked, MBIST then rst_n with the instruction still loaded, trst_n during a
+       run)
    * - L3
      - serious
      - A peer-reset op or a header held in the distributor for a slice when its clamps close never leaves, because its
@@ -75,37 +75,36 @@ gave R1 to R5. Every fix below is part of the specification. Tests marked planne
      - Nothing is sent to a slice out of service and its peer-reset ops are dropped. The stop waits until no slice-bound
        item or credit is outstanding. Per-slice flow-control state resets with slice_rst_n. Slots still in use at
        power-down are counted in LOST.
-     - planned: power-cycle run with peer writes while off and while initializing; SLICES_ON cleared with ordered
-       traffic running and both lanes not ready
+     - ``+test=power`` (SLICES_ON cleared with ordered traffic and both lanes held, peer writes while off and while
+       initializing)
    * - L4
      - serious
      - Unmapping peer 7 (slice 1, local 5, chain {103, 104}) by writing zeros reset slice 0 local 0, which belongs to
        live peer 300, and leaked peer 7's two slots.
      - A PEER_DATA write is a read then a write. Peer-reset ops go to the old location if it was ordered and to the new
        one if it is ordered and different.
-     - planned: unmap a peer with a two-header chain (used_slots back to 0, DROP_FLUSH up by 2, no other entry
-       changes); swap two live peers under traffic
+     - ``+test=peers`` (unmapping a peer with a two-header chain, swapping two live peers under traffic)
    * - L5
      - serious
      - apb_rst_n while a core-side PEER_DATA write waits behind arr_ready low. The write completes later and its
        response answers the next transfer, and every later transfer returns its predecessor's result.
      - An epoch bit on requests and responses, flipped at each APB reset. Responses of an older epoch are discarded.
        R4 completes this fix.
-     - planned: apb_rst_n at its minimum length in each cycle of the request and response crossing with a PEER_DATA
-       write waiting; the first read after it returns its own register
+     - ``+test=apb_resets`` (apb_rst_n while a PEER_DATA write waits behind held lanes, the first read answers for
+       itself)
    * - L6
      - decision
      - tdo launches on the falling edge of tck. Against a rising-edge capture, a 20 ns output delay leaves nothing
        inside the block.
      - tdo's 20 ns is timed against the falling edge of tck, as a probe that samples TDO on the falling edge sees it.
        The integration notes state it for the chip's TAP chain.
-     - tdo path in every mode at both corners (signoff timing)
+     - sign-off timing of the tdo path in every mode at both corners (signoff/rob_top.toml)
    * - L7
      - decision
      - The status outputs must be read to know that initialization has ended, while isolation is on.
      - init_done and idle have their own clamp, opened after slice_rst_n has been held for its 16 cycles. Data and
        handshake outputs stay clamped until every slice reports init_done.
-     - planned: isolation four-state netlist simulation
+     - ``+test=power`` at RTL; planned: isolation four-state netlist simulation
    * - B1
      - serious
      - Slices 80 um wide at a 90 um pitch on a 50 um bump grid. For every offset at least one slice has one column of
@@ -113,27 +112,29 @@ gave R1 to R5. Every fix below is part of the specification. Tests marked planne
        6% drop against a 2.0% share.
      - The VDDR mesh runs over the whole row, channels included. Three rows of sites cross the slices and one lies over
        each strip. A script counts each net's sites over each slice and writes the IR sources.
-     - planned: that count in the CI floorplan check; signoff IR at rob_top with the bump footprints as sources
+     - scripts/bumps.py and scripts/check_floorplan.py (sites of each net over each slice); sign-off IR at rob_top
+       with the bump footprints as sources, not run yet
    * - B2
      - serious
      - The fakeregfile Liberty charges 1.345 pJ per edge of rclk and wclk, about 5 mW per free-running 128x64 against
        1.2 mW planned (0.5 mW for a 32x46). Sign-off counts it, and power.macro_mw would add to it.
      - The wrappers gate each port clock with its enable. No macro power is in the locked limits. The estimates are
        floors, and the difference is added with power.macro_mw where the Liberty figure is lower.
-     - signoff power at rob_slice; per-macro figures from its instance report against the floors, marked as estimates
+     - sign-off power at rob_slice and rob_top with power.macro_mw set from the floors (signoff/rob_slice.toml,
+       signoff/rob_top.toml), not run yet
    * - B4
      - moderate
      - The latency count left out the arrival register. Handshake to handshake is 9 edges, so three added wire stages
        would give 12.
      - Latency is counted handshake to handshake, with at most two added stages.
-     - planned: testbench assertion for a peer in each slice (slice 3 is the farthest)
+     - ``+test=latency`` (an in-order header for a peer in every slice and bank)
    * - B5
      - moderate
      - About 4.5 hold buffers per timed macro input (about 3,060 inputs) add 12,000 to 15,000 placed cells, so an
        engine count chosen on synthesis alone overshoots 110,000.
      - The engine count is chosen on the projected placed count. The outline growth factor is 1.25. The bank loop
        closes on its own register, so write-pin hold buffers stay off it.
-     - planned: CI placement check of placed cells and utilization against the limits
+     - scripts/check_floorplan.py (utilization from synthesis and placed utilization)
    * - R1
      - serious
      - Release queue full with four peers. The engine drains peer A, whose write-back finds appends at the snapshot
@@ -141,7 +142,7 @@ gave R1 to R5. Every fix below is part of the specification. Tests marked planne
        engine, and the slice deadlocks.
      - The peer being drained keeps its place until its write-back, and a requeue reuses it. The bank loop hands a
        peer to the release queue only when a place is free, and otherwise the op waits.
-     - planned: pipeline model with a full release queue and appends during a drain; directed run of the same case
+     - ``+test=directed`` (release queue full while the drained peer must be requeued); the pipeline model is planned
    * - R2
      - serious
      - apb_rst_n resets the request FIFO's write pointer from Gray 11 to 00 while the core side samples it. The core
@@ -149,26 +150,27 @@ gave R1 to R5. Every fix below is part of the specification. Tests marked planne
        PEER_DATA write).
      - On either reset, the resetting side keeps its FIFO pointers until the other side has stopped reading and is
        held, then resets them. The handshake fits inside each reset's minimum length.
-     - planned: each reset at its minimum length, alone and together, in each cycle of a transfer between the clocks
+     - ``+test=resets`` and ``+test=apb_resets`` (each reset at its minimum length in each cycle of an APB crossing, and
+       apb_rst_n just before an apb_clk edge with old writes in the FIFO)
    * - R3
      - serious
      - SLICES_ON cleared and set again at once. pwr_vddr_en is low for a few cycles only, the regulator keeps the rail
        up, pwr_vddr_good never falls and the sequencer waits for it forever.
      - In off, pwr_vddr_en stays low until the synchronized pwr_vddr_good is low. Only then does it rise, and the
        sequencer waits for pwr_vddr_good high.
-     - planned: power-cycle run with SLICES_ON toggled back at once, against the testbench's regulator model
+     - ``+test=power`` (off and straight back on while the rail is still good, against the testbench's regulator
+       model)
    * - R4
      - serious
      - Two APB resets during one waiting core-side access. The epoch bit flips twice and is back at the access's value,
        so its late response answers the next transfer.
      - When an APB reset reaches the core side, the access in progress there is marked abandoned. It completes but never
        pushes its response, however many resets follow.
-     - planned: two apb_rst_n pulses at minimum length during one waiting PEER_DATA write; the next read returns its
-       own register
+     - ``+test=apb_resets`` (two apb_rst_n pulses during one waiting PEER_DATA write)
    * - R5
      - serious
      - The issue rule took only ops of peers that were not owned. Appends of a peer being drained waited in the input
        queue, filled its 8 places and stopped the slice, so the O2 fix (appends on an owned peer) never applied.
      - rob_slice_in issues ops of owned peers too, so appends, late headers and duplicates of the tail complete. Only an
        op cancelled by its loop, and younger ops of the same peer, are held until ownership ends.
-     - planned: pipeline model; sustained run of one peer's stream behind a long drain, acceptance rate measured
+     - ``+test=directed`` (long drain while its peer keeps appending); ``+test=workload``
