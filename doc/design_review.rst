@@ -66,8 +66,8 @@ marked planned do not exist yet.
      - TAP state, instruction register and MBIST request reset asynchronously by trst_n, off the chains. MBIST starts
        on a rising edge, with the previous-value flop reset to 1. Arrivals and PEER_DATA accesses are refused from an
        MBIST start until core reset.
-     - ``+test=tap_mbist`` (power-up with tck parked, MBIST then rst_n with the instruction still loaded, trst_n during a
-       run)
+     - ``+test=tap_mbist`` (power-up with tck parked, MBIST then rst_n with the instruction still loaded, trst_n
+       during a run)
    * - L3
      - serious
      - A peer-reset op or a header held in the distributor for a slice when its clamps close never leaves, because its
