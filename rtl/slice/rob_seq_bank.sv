@@ -82,7 +82,6 @@ module rob_seq_bank (
   logic [63:0] delayed_data;
 
   logic [6:0]  loop_address;
-  logic        write_loaded;
   logic        match_write;
   logic        select_write;
   logic        forward;
@@ -106,6 +105,8 @@ module rob_seq_bank (
   logic        above_tail;
   logic        head_ready;
   logic        slot_short;
+  logic        new_chain;
+  logic        append;
 
   logic [15:0] next_expected;
   logic [15:0] next_tail_seq;
@@ -156,20 +157,19 @@ module rob_seq_bank (
 
   // newest copy of the entry
   assign loop_address = wb_valid ? wb_address : op_address;
-  assign match_write  = (init_active | op_valid | wb_valid) & (read_address == (init_active ? init_address : loop_address));
   assign forward_data = select_write ? write_data : delayed_data;
   assign entry        = forward ? forward_data : read_data;
 
   // forwarding selects are registered at the read edge, so one mux follows the read data
+  assign match_write = (init_active | next_write) & (read_address == (init_active ? init_address : loop_address));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_loaded <= 1'b0;
       select_write <= 1'b0;
       forward      <= 1'b0;
     end else begin
-      write_loaded <= init_active | op_valid | wb_valid;
       select_write <= match_write;
-      forward      <= match_write | (write_loaded & (read_address == write_address));
+      forward      <= match_write | (write_enable & (read_address == write_address));
     end
   end
 
@@ -208,15 +208,60 @@ module rob_seq_bank (
   assign head_ready  = entry_tag == op_seq_next[5:0];
   assign slot_short  = chain_empty ? ~(slot_a_valid & slot_b_valid) : ~slot_a_valid;
 
-  // case table
+  // next entry by the sequence case alone; a cancelled op or one that changes nothing
+  // does not write, so its data is never used and the cancel terms stay off this path
+  assign new_chain = ~in_order & ~late & chain_empty & slot_a_valid & slot_b_valid;
+  assign append    = ~in_order & ~late & ~chain_empty & above_tail & slot_a_valid;
+
   always_comb begin
-    next_expected   = entry_valid ? entry_expected : op_init_seq;
-    next_tail_seq   = entry_tail_seq;
-    next_head       = entry_head;
-    next_tail       = entry_tail;
-    next_count      = entry_valid ? entry_count : 9'd0;
-    next_valid      = entry_valid;
-    next_tag        = entry_tag;
+    next_expected = entry_valid ? entry_expected : op_init_seq;
+    next_tail_seq = entry_tail_seq;
+    next_head     = entry_head;
+    next_tail     = entry_tail;
+    next_count    = entry_valid ? entry_count : 9'd0;
+    next_valid    = entry_valid;
+    next_tag      = entry_tag;
+
+    if (wb_valid) begin
+      if (wb_release) begin
+        next_count    = count_down;
+        next_expected = wb_expected;
+        next_head     = wb_head;
+        if (!wb_at_tail) begin
+          next_tag = wb_tag;
+        end
+      end else begin
+        next_count = count_up;
+        if (wb_head_insert) begin
+          next_head = wb_head;
+          next_tag  = wb_tag;
+        end
+      end
+    end else if (op_reset) begin
+      next_valid = 1'b0;
+      next_count = 9'd0;
+    end else begin
+      next_valid = 1'b1;
+      if (in_order) begin
+        next_expected = op_seq_next;
+      end
+      if (new_chain) begin
+        next_head     = slot_a;
+        next_tail     = slot_b;
+        next_tail_seq = op_seq;
+        next_count    = 9'd1;
+        next_tag      = op_seq[5:0];
+      end
+      if (append) begin
+        next_tail     = slot_a;
+        next_tail_seq = op_seq;
+        next_count    = count_up;
+      end
+    end
+  end
+
+  // case table: completion, cancel and hand-over
+  always_comb begin
     next_write      = 1'b0;
     set_done        = 1'b0;
     set_cancel      = 1'b0;
@@ -246,20 +291,11 @@ module rob_seq_bank (
           set_free = 1'b1;
         end else begin
           next_write = 1'b1;
-          next_count = count_up;
-          if (wb_head_insert) begin
-            next_head = wb_head;
-            next_tag  = wb_tag;
-          end
         end
       end else begin
         next_write    = 1'b1;
-        next_count    = count_down;
-        next_expected = wb_expected;
-        next_head     = wb_head;
         set_free_slot = entry_tail;
         if (!wb_at_tail) begin
-          next_tag = wb_tag;
           set_end  = 1'b1;
         end else if (count_down == 9'd0) begin
           set_free = 1'b1;
@@ -282,14 +318,11 @@ module rob_seq_bank (
           set_done   = 1'b1;
           set_flush  = ~chain_empty;
           next_write = 1'b1;
-          next_valid = 1'b0;
-          next_count = 9'd0;
         end
       end else if (late) begin
         set_done   = 1'b1;
         set_late   = 1'b1;
         next_write = ~entry_valid;
-        next_valid = 1'b1;
       end else if (in_order) begin
         if (owned) begin
           set_cancel = 1'b1;
@@ -304,8 +337,6 @@ module rob_seq_bank (
           set_release   = 1'b1;
           set_handoff   = ~chain_empty & head_ready;
           next_write    = 1'b1;
-          next_valid    = 1'b1;
-          next_expected = op_seq_next;
         end
       end else if (!chain_empty && at_tail) begin
         set_done = 1'b1;
@@ -314,7 +345,6 @@ module rob_seq_bank (
         set_done   = 1'b1;
         set_full   = 1'b1;
         next_write = ~entry_valid;
-        next_valid = 1'b1;
       end else if (chain_empty) begin
         if (owned) begin
           set_cancel = 1'b1;
@@ -329,12 +359,6 @@ module rob_seq_bank (
           set_use_a       = 1'b1;
           set_use_b       = 1'b1;
           next_write      = 1'b1;
-          next_valid      = 1'b1;
-          next_head       = slot_a;
-          next_tail       = slot_b;
-          next_tail_seq   = op_seq;
-          next_count      = 9'd1;
-          next_tag        = op_seq[5:0];
         end
       end else if (above_tail) begin
         if (!record_room) begin
@@ -346,9 +370,6 @@ module rob_seq_bank (
           set_record      = 1'b1;
           set_use_a       = 1'b1;
           next_write      = 1'b1;
-          next_tail       = slot_a;
-          next_tail_seq   = op_seq;
-          next_count      = count_up;
         end
       end else begin
         if (owned) begin
