@@ -119,8 +119,10 @@ module rob_insert (
         end
 
         WRITE_NEW: begin
-          if (write_accept) begin
-            state <= previous_valid ? WRITE_PREVIOUS : WRITE_BACK;
+          if (write_accept && previous_valid) begin
+            state <= WRITE_PREVIOUS;
+          end else if (write_accept) begin
+            state <= WRITE_BACK;
           end
         end
 

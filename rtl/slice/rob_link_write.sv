@@ -83,8 +83,8 @@ module rob_link_write (
     end
   end
 
-  // write port, shared by every record copy
-  // the mask is kept as four flops, one per half and field group, so the macro pins see flops
+  // write port of every record copy, with the mask kept as four flops (one per half and field group)
+  // so the macro pins see flops
   always_ff @(posedge clk) begin
     port_slot       <= queue_slot[read_pointer];
     port_record     <= queue_record[read_pointer];

@@ -200,8 +200,10 @@ module rob_release (
       case (state)
         IDLE: begin
           in_flight <= 1'b0;
-          if (active_ready) begin
-            state <= place_wait[active] == 5'd0 ? RUN : WAIT_WRITES;
+          if (active_ready && place_wait[active] == 5'd0) begin
+            state <= RUN;
+          end else if (active_ready) begin
+            state <= WAIT_WRITES;
           end
         end
 

@@ -16,7 +16,7 @@ module rob_slice_mbist #(
   input  logic [MACROS*64-1:0] read_data
 );
 
-  // March C-: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
+  // March C- elements in order: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   localparam int ELEMENTS = 6;
 
   logic       run_sample;

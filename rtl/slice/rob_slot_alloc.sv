@@ -111,7 +111,8 @@ module rob_slot_alloc (
     if (!rst_n) begin
       free_map    <= '1;
       parity      <= 1'b0;
-      pair_valid  <= '{default: '0};
+      pair_valid[0] <= '0;
+      pair_valid[1] <= '0;
       spare_valid <= '0;
       used_slots  <= '0;
     end else begin
@@ -141,11 +142,11 @@ module rob_slot_alloc (
   end
 
   // slot accounting
-  logic [9:0] free_count;
+  logic [9:0] held_count;
   logic       record_in_pair;
 
-  assign free_count = 10'($countones(free_map)) + 10'(pair_valid[0][0]) + 10'(pair_valid[0][1])
-                    + 10'(pair_valid[1][0]) + 10'(pair_valid[1][1]) + 10'(spare_valid[0]) + 10'(spare_valid[1]);
+  assign held_count = 10'(pair_valid[0][0]) + 10'(pair_valid[0][1]) + 10'(pair_valid[1][0])
+                    + 10'(pair_valid[1][1]) + 10'(spare_valid[0]) + 10'(spare_valid[1]);
 
   always_comb begin
     record_in_pair = 1'b0;
@@ -159,8 +160,8 @@ module rob_slot_alloc (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (free_count + 10'(used_slots) == 10'd256)
-        else $error("free plus used slots is %0d", free_count + 10'(used_slots));
+      assert (10'($countones(free_map)) + held_count + 10'(used_slots) == 10'd256)
+        else $error("free plus used slots is not 256");
       assert (!free0_valid || !free_map[free0_slot])
         else $error("slot %0d freed twice", free0_slot);
       assert (!free1_valid || !free_map[free1_slot])
