@@ -1,5 +1,5 @@
 module rob_slice #(
-  parameter int ENGINES = 2
+  parameter int ENGINES = 1
 ) (
   input  logic        core_clk,
   input  logic        slice_rst_n,
