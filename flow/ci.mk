@@ -1,7 +1,7 @@
 CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CI_DIR     := $(BUILD)/ci
 CI_CHECKS  := lock,design,bench,mutants
-CI_SIGNOFF := signoff run -j 3
+CI_SIGNOFF := signoff run -j 5
 CI_STEPS   := signoff-slice signoff-top place-slice early-slice floorplan-slice synth-top early-top
 
 # Each step logs to build/ci/STEP.log and leaves STEP.pass behind only when it passed.
