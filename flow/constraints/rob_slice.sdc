@@ -39,7 +39,7 @@ if {$::sdc_mode eq "mbist"} {
   set mbist_enable [get_pins -of_objects [get_cells {u_mbist/mbist_enable$*}] -filter "direction == output"]
   # the enable register maps to a flop with only QN, which is low while MBIST runs
   set mbist_level [expr {[get_property $mbist_enable lib_pin_name] eq "QN" ? 0 : 1}]
-  # the slice controller owns all nine macro ports for the whole March C- run
+  # the slice controller owns every macro port for the whole March C- run
   set_case_analysis $mbist_level $mbist_enable
 }
 
