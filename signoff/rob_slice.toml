@@ -58,6 +58,6 @@ reason = "scan flops are swapped in and stitched after floorplan, and test_mode 
 [power]
 workload = "test=workload"
 mode = "func"
-# The Liberty figure of a mostly idle register file is its 0.129 mW of leakage, so the difference to the
-# specification's 1.2 mW is added until the workload's per-macro figures are known.
+# Each register file gets the specification's 1.2 mW less its 0.129 mW of Liberty leakage. Clock gating leaves most
+# of them idle in the workload, so this slightly overstates the busy ones.
 macro_mw = { fakeregfile_128x64 = 1.071 }

@@ -139,6 +139,6 @@ reason = "scan flops are swapped in and stitched after floorplan, and test_mode 
 [power]
 workload = "test=workload"
 mode = "func"
-# The bypass buffer is nearly idle in the peak workload, where its Liberty figure is its 0.129 mW of leakage. The peer
-# table is read on every arrival, which the Liberty already puts above 2.5 mW.
+# The bypass buffer is nearly idle in the peak workload, so it gets the specification's 0.5 mW less its 0.129 mW of
+# leakage. The peer table is read on every arrival, which already puts its Liberty figure above 2.5 mW.
 macro_mw = { fakeregfile_32x46 = 0.371 }
