@@ -692,6 +692,9 @@ module rob_tb;
       fail($sformatf("%s: traffic did not settle in %0d cycles (%0d headers queued, %0d releases owed)",
                      where, limit, send_header.size(), model.pending()));
       model.report_missing(where);
+      model.mark_all_maybe();
+      model.purge_maybe();
+      file_expect.delete();
     end
   endtask
 
@@ -954,7 +957,7 @@ module rob_tb;
         1: configure_peer(first, third[0], int'(third[2:1]), int'(third[11:3]), third[27:12]);
         2: send(first, 16'(second), int'(third[1:0]));
         3: begin
-          quiesce(where, 60000);
+          quiesce(where, 20000);
           foreach (file_expect[peer]) begin
             if (file_expect[peer].size() != 0) begin
               fail($sformatf("%s: peer %0d never released seq %0d listed in the case file", where, peer, file_expect[peer][0]));
@@ -1603,6 +1606,8 @@ module rob_tb;
     int waited;
     real asserted_ns;
     real released_ns;
+    real transfer_start_ns;
+    real transfer_end_ns;
     logic [31:0] value;
     deadline_ns = 300000.0;
     start_unit(1);
@@ -1615,7 +1620,10 @@ module rob_tb;
     random_traffic(600, 15, 1);
     cycles(int'($urandom_range(400, 150)));
     fork
-      apb_transfer(1, REG_PEER_INDEX, 32'h155, 0, data, error, ended);
+      begin
+        apb_transfer(1, REG_PEER_INDEX, 32'h155, 0, data, error, ended);
+        transfer_end_ns = apb_end_ns;
+      end
       begin
         apb_cycles(int'($urandom_range(4, 2)));
         rst_n = 0;
@@ -1628,7 +1636,7 @@ module rob_tb;
     if (!ended) begin
       fail("APB write in flight at rst_n never ended");
     end
-    if (ended && !error && apb_end_ns > asserted_ns + 3.0 * APB_PERIOD) begin
+    if (ended && !error && transfer_end_ns > asserted_ns + 3.0 * APB_PERIOD) begin
       fail("APB write ended without an error during rst_n");
     end
     waited = 0;
@@ -1747,9 +1755,13 @@ module rob_tb;
     for (int offset = 0; offset < 16; offset++) begin
       value = 32'(offset + 1);
       fork
-        apb_transfer(1, REG_PEER_INDEX, value, 0, data, error, ended);
+        begin
+          apb_transfer(1, REG_PEER_INDEX, value, 0, data, error, ended);
+          transfer_end_ns = apb_end_ns;
+        end
         begin
           @(negedge apb_clk);
+          transfer_start_ns = $realtime;
           #(real'(offset) * 5.0 + real'($urandom_range(49)) / 10.0);
           rst_n = 0;
           asserted_ns = $realtime;
@@ -1761,21 +1773,11 @@ module rob_tb;
       apb_read(REG_PEER_INDEX, data);
       if (!ended) begin
         fail($sformatf("offset %0d: APB write never ended", offset));
-      end else if (error) begin
-        if (data !== 32'h0) begin
-          fail($sformatf("offset %0d: write failed but PEER_INDEX reads %h", offset, data));
-        end
-      end else if (apb_end_ns < asserted_ns + 3.0 * APB_PERIOD) begin
-        if (data !== 32'h0) begin
-          fail($sformatf("offset %0d: write ended before rst_n but PEER_INDEX reads %h", offset, data));
-        end
-      end else if (apb_end_ns > released_ns) begin
-        if (data !== value) begin
-          fail($sformatf("offset %0d: PEER_INDEX write started at %0.1f ns ended without pslverr at %0.1f ns, after rst_n (%0.1f to %0.1f ns), yet PEER_INDEX reads %h",
-                         offset, asserted_ns - real'(offset) * 5.0, apb_end_ns, asserted_ns, released_ns, data));
-        end
-      end else begin
-        fail($sformatf("offset %0d: write ended without an error during rst_n", offset));
+      end else if (error ? data !== 32'h0 :
+                   transfer_end_ns < asserted_ns + 3.0 * APB_PERIOD ? data !== 32'h0 :
+                   transfer_end_ns > released_ns ? data !== value : 1'b1) begin
+        fail($sformatf("offset %0d: PEER_INDEX write from %0.1f ns ended at %0.1f ns with pslverr %0d around rst_n (%0.1f to %0.1f ns), then reads %h",
+                       offset, transfer_start_ns, transfer_end_ns, error, asserted_ns, released_ns, data));
       end
     end
     wait_arrival_ready(TABLE_CLEAR_CYCLES + 400, waited);
@@ -1886,14 +1888,14 @@ module rob_tb;
       // the first read must answer for itself, whatever became of the write
       @(negedge apb_clk);
       fork
-        apb_transfer(0, REG_ID, 0, 1, read_data, read_error, read_ended);
+        apb_transfer(0, REG_STATUS, 0, 1, read_data, read_error, read_ended);
         begin
           apb_cycles(int'($urandom_range(60, 20)));
           lane_mode = LANES_READY;
         end
       join
-      if (!read_ended || read_error || read_data !== ID_VALUE) begin
-        fail($sformatf("iteration %0d: first read after apb_rst_n returned %h, pslverr %0d", iteration, read_data, read_error));
+      if (!read_ended || read_error || (read_data & 32'h37) !== 32'h17) begin
+        fail($sformatf("iteration %0d: first STATUS read after apb_rst_n returned %h, pslverr %0d", iteration, read_data, read_error));
       end
       quiesce($sformatf("iteration %0d", iteration), 20000);
       apb_read(REG_PEER_INDEX, data);

@@ -52,6 +52,7 @@ package rob_tb_pkg;
     int route;
     bit maybe;
     longint accepted;
+    int location;
   } expect_t;
 
   typedef logic [63:0] tag_queue_t[$];
@@ -81,13 +82,11 @@ package rob_tb_pkg;
     longint ordered_off;
     longint lost;
 
-    // The entry's expected sequence moves only when a drain writes back, so a
-    // copy of the last drained header that arrives before then finds it still
-    // as the tail and is dropped as a duplicate rather than as late.
-    logic [15:0] drained_tail[PEERS];
-    bit drained_tail_open[PEERS];
-    longint drained_tail_seen[PEERS];
-    int drained_tail_of[logic [63:0]];
+    // The entry's expected sequence moves only when a drain writes back, and a
+    // header that the model releases at once may still sit at the tail of the
+    // unit's chain, so a copy of a header that has not yet left can be dropped
+    // as a duplicate rather than as late. Keyed by location and sequence.
+    longint recent_release[int];
 
     expect_t book[logic [63:0]];
     tag_queue_t order[PEERS * ROUTES];
@@ -143,10 +142,8 @@ package rob_tb_pkg;
         entry_valid[location] = 0;
         entry_expected[location] = '0;
         chain[location].delete();
-        drained_tail_open[location] = 0;
-        drained_tail_seen[location] = 0;
       end
-      drained_tail_of.delete();
+      recent_release.delete();
       for (int slice = 0; slice < SLICES; slice++) begin
         used[slice] = 0;
       end
@@ -168,7 +165,7 @@ package rob_tb_pkg;
       return int'(value[2:1]) * LOCALS + int'(value[11:3]);
     endfunction
 
-    function void expect_release(logic [95:0] hdr, int route, longint cycle);
+    function void expect_release(logic [95:0] hdr, int route, longint cycle, int location = -1);
       expect_t item;
       int peer;
       peer = int'(hdr[90:80]);
@@ -179,6 +176,10 @@ package rob_tb_pkg;
       item.route = route;
       item.maybe = maybe_mode;
       item.accepted = cycle;
+      item.location = location;
+      if (location >= 0) begin
+        recent_release[location * 65536 + int'(hdr[79:64])] = 0;
+      end
       if (!maybe_mode) begin
         outstanding++;
       end
@@ -237,20 +238,12 @@ package rob_tb_pkg;
       if (d == 0) begin
         bit had_chain;
         had_chain = chain[location].size() > 0;
-        expect_release(hdr, slice, cycle);
+        expect_release(hdr, slice, cycle, location);
         expected = expected + 16'd1;
         while (chain[location].size() > 0 && chain[location][0][79:64] == expected) begin
-          logic [95:0] drained;
-          drained = chain[location].pop_front();
-          expect_release(drained, slice, cycle);
+          expect_release(chain[location].pop_front(), slice, cycle, location);
           used[slice]--;
           expected = expected + 16'd1;
-          if (chain[location].size() == 0) begin
-            drained_tail[location] = drained[79:64];
-            drained_tail_open[location] = 1;
-            drained_tail_seen[location] = 0;
-            drained_tail_of[drained[63:0]] = location;
-          end
         end
         if (had_chain && chain[location].size() == 0) begin
           used[slice]--;
@@ -261,8 +254,8 @@ package rob_tb_pkg;
 
       // late
       if (d[15]) begin
-        if (drained_tail_open[location] && seq == drained_tail[location] &&
-            (drained_tail_seen[location] == 0 || cycle <= drained_tail_seen[location] + 16)) begin
+        if (recent_release.exists(location * 65536 + int'(seq)) &&
+            (recent_release[location * 65536 + int'(seq)] == 0 || cycle <= recent_release[location * 65536 + int'(seq)] + 16)) begin
           drop_late_or_dup[slice]++;
         end else begin
           drop_late[slice]++;
@@ -316,7 +309,6 @@ package rob_tb_pkg;
       end
       chain[location].delete();
       entry_valid[location] = 0;
-      drained_tail_open[location] = 0;
     endfunction
 
     // PEER_DATA write, applied once the bench knows it has taken effect
@@ -408,9 +400,8 @@ package rob_tb_pkg;
       tag = hdr[63:0];
       release_serial++;
       released_total++;
-      if (drained_tail_of.exists(tag)) begin
-        drained_tail_seen[drained_tail_of[tag]] = cycle;
-        drained_tail_of.delete(tag);
+      if (book.exists(tag) && book[tag].location >= 0) begin
+        recent_release[book[tag].location * 65536 + int'(hdr[79:64])] = cycle;
       end
       if (!book.exists(tag)) begin
         fail($sformatf("cycle %0d lane %0d released an unexpected header %h (peer %0d seq %0d)",
