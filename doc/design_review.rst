@@ -22,8 +22,7 @@ marked planned do not exist yet.
        freed slot.
      - Ownership starts in the hand-over cycle. An op that issued before it is cancelled and replayed from the input
        queue, which holds every op until it retires. Engines write back changes, not snapshots.
-     - ``+test=directed`` (the three O1 cases, every header once and in order); the cycle-by-cycle pipeline model is
-       planned
+     - ``+test=directed`` (cases 4 to 6); the cycle-by-cycle pipeline model (model/slice_pipeline.m)
    * - O2
      - serious
      - Expected 5, chain {9}, in-order 5, 6, 7, 8. Each one queued the release engine and owned the peer, the input
@@ -31,7 +30,7 @@ marked planned do not exist yet.
        gave about 0.15 headers per cycle.
      - A head tag in the entry, so only a filled gap queues the release engine. Appends complete on an owned peer. One
        distributor queue per slice.
-     - ``+test=directed`` (the three O2 cases, acceptance rate checked); ``+test=workload`` measures the rate
+     - ``+test=directed`` (cases 12 to 15, acceptance rate checked); ``+test=workload`` measures the rate
    * - O3, B3
      - serious
      - Header 1000 lost, then 1001 to 1200 of one peer back to back. Each append cost two record writes through one
@@ -39,19 +38,20 @@ marked planned do not exist yet.
        wait list.
      - A reserved empty slot ends every chain, so an append is one record write. The record write queue is on the wait
        list.
-     - ``+test=directed`` (the O3 case: 200 early headers, rate checked, chain released in order)
+     - ``+test=directed`` (case 7: 200 early headers with arr_ready high, then the chain drained)
    * - O4
      - serious
      - Expected 5, chain {6, 7, 8}, lanes not ready. The engine wrote back expected 9 before pushing 6 to 8, header 9
        was released by the loop ahead of them, and the slice sent 5, 9, 6, 7, 8.
      - One output queue in push order. The engine writes back only after its last push.
-     - ``+test=directed`` (the O4 case: drain with the lanes held, then the peer's next header)
+     - ``+test=directed`` (case 8: {6, 7, 8} drained with both lanes held, then 9)
    * - O5
      - serious
      - rel0 takes a slice 1 header while rel1 holds slice 0's P#6. In the next cycle lane 0 takes P#7, which is
        accepted before P#6.
      - A source never has headers on both lanes at once.
-     - ``+test=random`` (independent rel0_ready and rel1_ready with the per-peer order scoreboard)
+     - ``+test=random +seed=1`` and ``+seed=2`` (rel0_ready and rel1_ready drawn independently, per-peer order
+       scoreboard)
    * - L1
      - serious
      - In scan shift the clamp-enable flops and the pwr_vddr_en flop take pattern bits. Slice chains unload through
@@ -66,8 +66,8 @@ marked planned do not exist yet.
      - TAP state, instruction register and MBIST request reset asynchronously by trst_n, off the chains. MBIST starts
        on a rising edge, with the previous-value flop reset to 1. Arrivals and PEER_DATA accesses are refused from an
        MBIST start until core reset.
-     - ``+test=tap_mbist`` (power-up with tck parked, MBIST then rst_n with the instruction still loaded, trst_n
-       during a run)
+     - ``+test=tap_mbist`` (tck held at 0 through trst_n and rst_n, MBIST then rst_n with the instruction still
+       loaded, trst_n during a run); planned: the four-state part, which the two-state bench cannot see
    * - L3
      - serious
      - A peer-reset op or a header held in the distributor for a slice when its clamps close never leaves, because its
@@ -142,7 +142,8 @@ marked planned do not exist yet.
        engine, and the slice deadlocks.
      - The peer being drained keeps its place until its write-back, and a requeue reuses it. The bank loop hands a
        peer to the release queue only when a place is free, and otherwise the op waits.
-     - ``+test=directed`` (release queue full while the drained peer must be requeued); the pipeline model is planned
+     - ``+test=directed`` (case 11: five drains queued with held lanes while the drained peer takes appends and must
+       requeue); the pipeline model
    * - R2
      - serious
      - apb_rst_n resets the request FIFO's write pointer from Gray 11 to 00 while the core side samples it. The core
@@ -150,8 +151,8 @@ marked planned do not exist yet.
        PEER_DATA write).
      - On either reset, the resetting side keeps its FIFO pointers until the other side has stopped reading and is
        held, then resets them. The handshake fits inside each reset's minimum length.
-     - ``+test=resets`` and ``+test=apb_resets`` (each reset at its minimum length in each cycle of an APB crossing, and
-       apb_rst_n just before an apb_clk edge with old writes in the FIFO)
+     - ``+test=resets`` and ``+test=apb_resets`` (each reset at its minimum length in each cycle of an APB crossing,
+       and apb_rst_n just before an apb_clk edge after old writes: no old write runs again)
    * - R3
      - serious
      - SLICES_ON cleared and set again at once. pwr_vddr_en is low for a few cycles only, the regulator keeps the rail
@@ -173,4 +174,5 @@ marked planned do not exist yet.
        queue, filled its 8 places and stopped the slice, so the O2 fix (appends on an owned peer) never applied.
      - rob_slice_in issues ops of owned peers too, so appends, late headers and duplicates of the tail complete. Only an
        op cancelled by its loop, and younger ops of the same peer, are held until ownership ends.
-     - ``+test=directed`` (long drain while its peer keeps appending); ``+test=workload``
+     - ``+test=directed`` (case 12: a 100-header drain while its peer appends 200 more at full rate, at least
+       95%); the pipeline model

@@ -19,12 +19,13 @@ Structure
 Level     Module     Instances            Rail   Own cells (estimate)      Macros
 ========= ========== ==================== ====== ========================= =========================================
 top       rob_top    1                    VDD    14,000 (35,418)           peer table 2048x39, bypass 3 x 32x46
-slice     rob_slice  u_slice0 to u_slice3 VDDR   24,000 each (28,239)      9 x 128x64 with two insertion engines
+slice     rob_slice  u_slice0 to u_slice3 VDDR   24,000 each (27,600)      8 x 128x64 with one insertion engine
 ========= ========== ==================== ====== ========================= =========================================
 
-Figures in parentheses are from the first synthesis. With two insertion engines the unit holds 40 macros, and about
-110,000 placed cells were planned. rob_slice has the parameter ENGINES (default 2, and 1 to 3 must elaborate). A slice
-holds 7 + ENGINES macros.
+Figures in parentheses are from synthesis. rob_slice has the parameter ENGINES, the number of insertion
+engines, which is 1 by default, and 1 to 3 must elaborate. A slice holds 7 + ENGINES macros, so the unit holds 36
+macros with one engine. The estimates of 40 macros and about 110,000 placed cells assumed two engines. The choice of
+ENGINES is given in the section Size and the engine count.
 
 Top units
 ~~~~~~~~~
@@ -544,16 +545,19 @@ The factor 1.25 covers scan flops, macro hold buffers, taps, the clock tree and 
 macro (8.36 x 33.6 um). The flow rounds the width to the 0.432 um site grid and the height to the 2.16 um row grid, and
 adds 0.54 um from core to die on each side.
 
-======================== ====================== ==========================================
-Item                     First estimate         First synthesis, two engines
-======================== ====================== ==========================================
-synthesized cells        24,000                 28,239
-synthesized cell area    2,640 um2              3,470 um2
-macro area               2,528 um2              2,528 um2
-core area                10,400 um2             12,260 um2
-core width x height      80.6 x 129 um          87.7 x 140.4 um
-die width x height       81.7 x 130 um          88.8 x 141.5 um
-======================== ====================== ==========================================
+======================== ======================= ==========================================
+Item                     First estimate, two     Synthesis, one engine
+                         engines
+======================== ======================= ==========================================
+synthesized cells        24,000                  27,600
+synthesized cell area    2,640 um2               3,361 um2
+macro area               2,528 um2 (9 macros)    2,247 um2 (8 macros)
+core area                10,400 um2              11,516 um2
+core width x height      80.6 x 129 um           84.67 x 136.08 um
+die width x height       81.7 x 130 um           85.75 x 137.16 um
+======================== ======================= ==========================================
+
+With two engines the first synthesis gave 28,239 cells and 3,470 um2, and a die of 88.8 x 141.5 um.
 
 Signal routing uses M1 to M6, supply pins are on M6 and M7 stays free for the top. Inputs enter at the south end of
 the west edge and outputs leave at the north end of the east edge. The four banks stand in two facing pairs (one
@@ -582,7 +586,7 @@ The die height is set by the bump rows. Bump sites are 16 um square on a 50 um p
 
 This gives 218.16 um whatever the slice height, as long as the third row's footprint stays inside the slices and the
 fifth row's footprint stays above them, which holds for slice heights from 133 to 167 um. The south strip is then
-34.56 um tall and the north strip 218.16 um - 34.56 um - slice height (42.1 um for the first synthesis), enough for the
+34.56 um tall and the north strip 218.16 um - 34.56 um - slice height (46.4 um with one engine), enough for the
 bypass macros (16.8 um tall) and the strip logic. The first estimate was 205 um, with the outer rows 2.5 um inside the
 die edges and no room for the footprints.
 
@@ -597,23 +601,23 @@ had about 7,000 cells and 930 um2 at the first synthesis, which need about 2,080
 at 1.25 x and 56%.
 
 ======================== ====================== ==========================================
-Item                     First estimate         First synthesis
+Item                     First estimate         Synthesis, one engine
 ======================== ====================== ==========================================
 west region              47.6 um                38.88 um
-slice row                352.4 um               381.0 um
+slice row                352.4 um               368.9 um
 east margin              10 um                  10.8 um
-die                      410 x 205 um           430.7 x 218.16 um
+die                      410 x 205 um           418.6 x 218.16 um
 ======================== ====================== ==========================================
 
 The top's own logic synthesized to 35,418 cells (4,700 um2), 2.5 times the estimate, mostly the merge queues (14,214
 cells) and the distributor queues (11,467 cells), which are flops. At 1.25 x and 56% it needs about 10,500 um2, and
-the two strips offer about 30,000 um2 east of the west region.
+the two strips offer about 30,000 um2 east of the west region. With two engines the die was 430.7 x 218.16 um.
 
 Power grid and bumps
 --------------------
 
 Bump sites lie on a 50 um grid, with power and ground alternating in a checkerboard. Power sites over the slice row,
-channels included, carry VDDR and all others carry VDD. Each slice is about 88.8 um wide at a 97.4 um pitch, so one
+channels included, carry VDDR and all others carry VDD. Each slice is about 85.8 um wide at a 94.4 um pitch, so one
 slice can have a single column of sites over it. The VDDR mesh therefore runs continuously over the whole row and
 every VDDR bump serves every slice. VDD straps cover the strips and the west region, whose only VDD bumps are the
 rows over them.
@@ -671,7 +675,7 @@ Memories and power estimates
 ================ =================== ===== ======= ===========================================
 Wrapper          Kit macro           Count Floor   Content
 ================ =================== ===== ======= ===========================================
-rob_sram_128x64  fakeregfile_128x64  36    1.2 mW  per slice 4 banks, 2 match, 3 record copies
+rob_sram_128x64  fakeregfile_128x64  32    1.2 mW  per slice 4 banks, 2 match, 2 record copies
 rob_sram_2048x39 fakeram7_2048x39    1     2.5 mW  peer table
 rob_sram_32x46   fakeregfile_32x46   3     0.5 mW  bypass, 32 header bits per macro
 ================ =================== ===== ======= ===========================================
@@ -679,7 +683,7 @@ rob_sram_32x46   fakeregfile_32x46   3     0.5 mW  bypass, 32 header bits per ma
 Each wrapper gates its port clocks with the port enable, because the kit Liberty charges 1.345 pJ on every edge of
 rclk and wclk (4.8 mW from the clock pins alone for a free-running 128x64). The estimates are floors for the power
 and IR runs. Where the workload's Liberty figure for a macro is lower, the configuration adds the difference with
-power.macro_mw. The floors are 10.8 mW per slice and 4.0 mW for the top macros.
+power.macro_mw. The floors are 9.6 mW per slice with one engine and 4.0 mW for the top macros.
 
 Size and the engine count
 -------------------------
@@ -688,9 +692,9 @@ ENGINES is set once, from the first synthesis, on the projected placed count:
 
    placed = 1.1 x (synthesized cells + 4.5 x timed macro inputs)
 
-A 128x64 has 80 timed inputs and the top macros 184 together (52 + 3 x 44), so two engines give about 3,060 timed
-inputs and about 13,800 hold buffers. Each engine per slice adds four macros and 320 timed inputs to the unit.
-ENGINES is the value from 1 to 3 whose projection lies nearest to 110,000 placed cells.
+A 128x64 has 80 timed inputs and the top macros 184 together (52 + 3 x 44), so one engine gives 2,744 timed inputs
+and about 12,350 hold buffers, and two engines about 3,060 and 13,800. Each engine per slice adds four macros and 320
+timed inputs to the unit. ENGINES is the value from 1 to 3 whose projection lies nearest to 110,000 placed cells.
 
 ========= ================== ================== ========== ============
 ENGINES   Slice synthesized  Slice projected    Top        Unit
@@ -701,7 +705,8 @@ ENGINES   Slice synthesized  Slice projected    Top        Unit
 ========= ================== ================== ========== ============
 
 Every count is far above 110,000, because the top's own logic is 2.5 times its estimate, and one engine moves the unit
-by only about 3%. The rule selects one engine, with which walks are served one at a time per slice. The three-engine
+by only about 3%. The rule selects one engine, which is the RTL default. Walks are then served one at a time per
+slice. The three-engine
 row is extrapolated from the difference between the other two.
 
 Model findings
