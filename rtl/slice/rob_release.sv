@@ -40,7 +40,7 @@ module rob_release (
 
   output logic            wb_request,
   output logic [8:0]      wb_local,
-  output logic [8:0]      wb_count,
+  output logic [7:0]      wb_count,
   output logic [15:0]     wb_expected,
   output logic [7:0]      wb_head,
   output logic [5:0]      wb_tag,
@@ -48,9 +48,8 @@ module rob_release (
   input  logic            wb_grant
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    WAIT_WRITES,
     RUN,
     HAND_OVER
   } state_t;
@@ -72,6 +71,8 @@ module rob_release (
   logic            leave;
   logic [1:0]      requeue_place;
   logic [1:0]      push_place;
+  logic [1:0]      next_place;
+  logic            next_ready;
 
   // engine
   state_t          state;
@@ -80,13 +81,15 @@ module rob_release (
   logic [7:0]      current;
   logic [7:0]      tail;
   logic [15:0]     expected;
-  logic [8:0]      drained;
+  logic [7:0]      drained;
   logic            in_flight;
   logic            stop_tag_valid;
   logic [8:0]      pass_local;
   logic [5:0]      pass_tag;
   logic            wb_busy;
   logic            wb_waiting;
+  logic            wb_free;
+  logic            wb_load;
 
   logic [31:0]     record;
   logic [15:0]     record_seq;
@@ -95,11 +98,19 @@ module rob_release (
   logic            current_is_tail;
   logic            take;
   logic            stop;
+  logic            last;
   logic            reach_tail;
   logic            finish;
   logic            room;
+  logic            start;
+  logic            chain;
+  logic            read_flush;
   logic [7:0]      read_slot;
   logic            record_unused;
+
+  logic [7:0]      finish_count;
+  logic [15:0]     finish_expected;
+  logic [7:0]      finish_head;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -113,6 +124,10 @@ module rob_release (
   // which frees its place at its end and so must be the oldest
   assign active_valid = {1'b0, active - first} < queue_count;
   assign active_ready = active_valid & (~place_flush[active] | (active == first & ~wb_busy));
+
+  assign next_place = active + 2'd1;
+  assign next_ready = ({1'b0, next_place - first} < queue_count) & ~place_flush[next_place]
+                    & (place_wait[next_place] == 5'd0);
 
   // a requeue reuses the place of the drained peer
   assign pop           = (wb_waiting && (wb_end || wb_requeue)) || (state == RUN && flush && finish);
@@ -171,15 +186,33 @@ module rob_release (
   assign stop            = in_flight & ~take;
 
   // a drain ends with the header before the snapshot tail, without reading the reserved slot
-  assign reach_tail      = take & ~flush & (record_next == tail);
+  assign last            = in_flight & ~flush & (record_next == tail);
+  assign reach_tail      = take & last;
   assign finish          = stop | reach_tail;
   assign room            = flush | output_room;
 
+  // a pass reads its head in the cycle it starts, and the next drain starts in the last cycle of
+  // this one, so passes follow each other without an idle cycle; the choice waits only for the
+  // tail compare, not for the sequence compare
+  assign start = (state == IDLE) & active_ready & (place_wait[active] == 5'd0) & (place_flush[active] | output_room);
+  assign chain = last & wb_free & next_ready & output_room;
+
   // next straight from the read data
-  assign read_slot    = in_flight ? record_next : current;
-  assign read_enable  = (state == RUN) & room;
+  always_comb begin
+    read_slot  = in_flight ? record_next : current;
+    read_flush = flush;
+    if (start) begin
+      read_slot  = place_head[active];
+      read_flush = place_flush[active];
+    end else if (chain) begin
+      read_slot  = place_head[next_place];
+      read_flush = 1'b0;
+    end
+  end
+
+  assign read_enable  = start | chain | ((state == RUN) & room & ~last);
   assign read_address = read_slot[7:1];
-  assign match_read   = {2{read_enable & ~flush}} & {read_slot[0], ~read_slot[0]};
+  assign match_read   = {2{read_enable & ~read_flush}} & {read_slot[0], ~read_slot[0]};
 
   assign push_out     = take & ~flush;
   assign push_hdr     = {record_flags, peer, record_seq, current[0] ? match_data1 : match_data0};
@@ -199,35 +232,31 @@ module rob_release (
       drop_flush <= take & flush;
       case (state)
         IDLE: begin
-          in_flight <= 1'b0;
-          if (active_ready && place_wait[active] == 5'd0) begin
-            state <= RUN;
-          end else if (active_ready) begin
-            state <= WAIT_WRITES;
-          end
-        end
-
-        WAIT_WRITES: begin
-          if (place_wait[active] == 5'd0) begin
+          in_flight <= start;
+          if (start) begin
             state <= RUN;
           end
         end
 
         RUN: begin
-          in_flight <= read_enable & ~finish;
+          in_flight <= chain | (read_enable & ~finish);
           if (finish && flush) begin
             state  <= IDLE;
             active <= active + 2'd1;
+          end else if (finish && wb_free) begin
+            active <= active + 2'd1;
+            if (!chain) begin
+              state <= IDLE;
+            end
           end else if (finish) begin
             state <= HAND_OVER;
           end
         end
 
         HAND_OVER: begin
-          if (!wb_busy) begin
-            state   <= IDLE;
-            active  <= active + 2'd1;
-            wb_busy <= 1'b1;
+          if (wb_free) begin
+            state  <= IDLE;
+            active <= active + 2'd1;
           end
         end
 
@@ -236,7 +265,10 @@ module rob_release (
         end
       endcase
 
-      if (wb_busy && !wb_waiting && wb_grant) begin
+      if (wb_load) begin
+        wb_busy    <= 1'b1;
+        wb_waiting <= 1'b0;
+      end else if (wb_busy && !wb_waiting && wb_grant) begin
         wb_waiting <= 1'b1;
       end else if (wb_waiting && (wb_end || wb_requeue)) begin
         wb_waiting <= 1'b0;
@@ -255,11 +287,19 @@ module rob_release (
       expected   <= place_expected[active];
       tail       <= place_tail[active];
       drained    <= '0;
+    end else if (chain) begin
+      flush      <= 1'b0;
+      pass_local <= place_local[next_place];
+      peer       <= place_peer[next_place];
+      current    <= place_head[next_place];
+      expected   <= place_expected[next_place];
+      tail       <= place_tail[next_place];
+      drained    <= '0;
     end else if (state == RUN) begin
       if (take) begin
-        current  <= record_next;
-        expected <= expected + 16'd1;
-        drained  <= drained + 9'd1;
+        current  <= finish_head;
+        expected <= finish_expected;
+        drained  <= finish_count;
       end
       if (finish) begin
         stop_tag_valid <= stop & ~current_is_tail;
@@ -268,15 +308,30 @@ module rob_release (
     end
   end
 
-  // write-back of the drain as a change to the entry, held while the next place runs
+  // write-back of the drain as a change to the entry, held while the next place runs; the previous
+  // one may complete in the same cycle
+  assign wb_free = ~wb_busy | (wb_waiting & (wb_end | wb_requeue));
+  assign wb_load = wb_free & (((state == RUN) & finish & ~flush) | (state == HAND_OVER));
+
+  assign finish_count    = drained + 8'(take);
+  assign finish_expected = expected + 16'(take);
+  assign finish_head     = take ? record_next : current;
+
   always_ff @(posedge clk) begin
-    if (state == HAND_OVER && !wb_busy) begin
+    if (wb_load && state == HAND_OVER) begin
       wb_local    <= pass_local;
       wb_count    <= drained;
       wb_expected <= expected;
       wb_head     <= current;
       wb_tag      <= pass_tag;
       wb_at_tail  <= ~stop_tag_valid;
+    end else if (wb_load) begin
+      wb_local    <= pass_local;
+      wb_count    <= finish_count;
+      wb_expected <= finish_expected;
+      wb_head     <= finish_head;
+      wb_tag      <= record_seq[5:0];
+      wb_at_tail  <= ~stop | current_is_tail;
     end
   end
 

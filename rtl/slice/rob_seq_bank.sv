@@ -35,7 +35,7 @@ module rob_seq_bank (
   input  logic        wb_head_insert,
   input  logic [7:0]  wb_head,
   input  logic [5:0]  wb_tag,
-  input  logic [8:0]  wb_count,
+  input  logic [7:0]  wb_count,
   input  logic [15:0] wb_expected,
   input  logic        wb_at_tail,
 
@@ -92,12 +92,13 @@ module rob_seq_bank (
   logic [15:0] entry_tail_seq;
   logic [7:0]  entry_head;
   logic [7:0]  entry_tail;
-  logic [8:0]  entry_count;
+  logic [7:0]  entry_count;
+  logic        entry_tag_open;
   logic        entry_valid;
   logic [5:0]  entry_tag;
 
-  logic [8:0]  count_up;
-  logic [8:0]  count_down;
+  logic [7:0]  count_up;
+  logic [7:0]  count_down;
   logic        in_order;
   logic        late;
   logic        chain_empty;
@@ -107,12 +108,14 @@ module rob_seq_bank (
   logic        slot_short;
   logic        new_chain;
   logic        append;
+  logic        requeue_ready;
 
   logic [15:0] next_expected;
   logic [15:0] next_tail_seq;
   logic [7:0]  next_head;
   logic [7:0]  next_tail;
-  logic [8:0]  next_count;
+  logic [7:0]  next_count;
+  logic        next_tag_open;
   logic        next_valid;
   logic [5:0]  next_tag;
   logic        next_write;
@@ -177,7 +180,8 @@ module rob_seq_bank (
   assign entry_tail_seq = entry[31:16];
   assign entry_head     = entry[39:32];
   assign entry_tail     = entry[47:40];
-  assign entry_count    = entry[56:48];
+  assign entry_count    = entry[55:48];
+  assign entry_tag_open = entry[56];
   assign entry_valid    = entry[57];
   assign entry_tag      = entry[63:58];
 
@@ -197,15 +201,18 @@ module rob_seq_bank (
   endfunction
 
   // sequence compares, all relative to the expected sequence
-  assign count_up   = entry_count + 9'd1;
+  assign count_up   = entry_count + 8'd1;
   assign count_down = entry_count - wb_count;
 
   assign in_order    = entry_valid ? (op_seq == entry_expected) : init_in_order;
   assign late        = entry_valid ? (op_seq[15] ^ entry_expected[15] ^ below(op_seq[14:0], entry_expected[14:0])) : init_late;
-  assign chain_empty = ~entry_valid | (entry_count == 9'd0);
+  assign chain_empty = ~entry_valid | (entry_count == 8'd0);
   assign at_tail     = op_seq == entry_tail_seq;
   assign above_tail  = ~at_tail & ~(op_seq[15] ^ entry_tail_seq[15] ^ below(op_seq[14:0], entry_tail_seq[14:0]));
   assign head_ready  = entry_tag == op_seq_next[5:0];
+
+  // appends during a drain have already written the new head's tag
+  assign requeue_ready = entry_tag == wb_expected[5:0];
   assign slot_short  = chain_empty ? ~(slot_a_valid & slot_b_valid) : ~slot_a_valid;
 
   // next entry by the sequence case alone; a cancelled op or one that changes nothing
@@ -218,7 +225,8 @@ module rob_seq_bank (
     next_tail_seq = entry_tail_seq;
     next_head     = entry_head;
     next_tail     = entry_tail;
-    next_count    = entry_valid ? entry_count : 9'd0;
+    next_count    = entry_valid ? entry_count : 8'd0;
+    next_tag_open = entry_tag_open;
     next_valid    = entry_valid;
     next_tag      = entry_tag;
 
@@ -227,6 +235,7 @@ module rob_seq_bank (
         next_count    = count_down;
         next_expected = wb_expected;
         next_head     = wb_head;
+        next_tag_open = wb_at_tail & (count_down != 8'd0) & requeue_ready;
         if (!wb_at_tail) begin
           next_tag = wb_tag;
         end
@@ -238,24 +247,31 @@ module rob_seq_bank (
         end
       end
     end else if (op_reset) begin
-      next_valid = 1'b0;
-      next_count = 9'd0;
+      next_valid    = 1'b0;
+      next_count    = 8'd0;
+      next_tag_open = 1'b0;
     end else begin
       next_valid = 1'b1;
       if (in_order) begin
         next_expected = op_seq_next;
+        next_tag_open = ~chain_empty & head_ready;
       end
       if (new_chain) begin
         next_head     = slot_a;
         next_tail     = slot_b;
         next_tail_seq = op_seq;
-        next_count    = 9'd1;
+        next_count    = 8'd1;
+        next_tag_open = 1'b0;
         next_tag      = op_seq[5:0];
       end
       if (append) begin
         next_tail     = slot_a;
         next_tail_seq = op_seq;
         next_count    = count_up;
+        next_tag_open = 1'b0;
+        if (entry_tag_open) begin
+          next_tag = op_seq[5:0];
+        end
       end
     end
   end
@@ -296,10 +312,12 @@ module rob_seq_bank (
         next_write    = 1'b1;
         set_free_slot = entry_tail;
         if (!wb_at_tail) begin
-          set_end  = 1'b1;
-        end else if (count_down == 9'd0) begin
+          set_end = 1'b1;
+        end else if (count_down == 8'd0) begin
           set_free = 1'b1;
           set_end  = 1'b1;
+        end else if (!requeue_ready) begin
+          set_end = 1'b1;
         end else begin
           set_requeue = 1'b1;
         end
@@ -403,7 +421,7 @@ module rob_seq_bank (
       write_data    <= '0;
     end else begin
       write_address <= loop_address;
-      write_data    <= {next_tag, next_valid, next_count, next_tail, next_head, next_tail_seq, next_expected};
+      write_data    <= {next_tag, next_valid, next_tag_open, next_count, next_tail, next_head, next_tail_seq, next_expected};
     end
   end
 

@@ -144,6 +144,8 @@ module rob_slice #(
 
   logic        release_place;
   logic        engine_free;
+  logic        wb_go;
+  logic [8:0]  wb_local;
 
   rob_slice_in u_in (
     .clk             (clk),
@@ -172,6 +174,8 @@ module rob_slice #(
     .stage_hdr       (stage_hdr),
     .owner_end       (stage_wb_end),
     .owner_end_local (stage_wb_local),
+    .owner_wb        (wb_go),
+    .owner_wb_local  (wb_local),
     .release_place   (release_place),
     .engine_free     (engine_free),
     .empty           (in_empty)
@@ -180,7 +184,7 @@ module rob_slice #(
   // write-back choice, release engine first
   logic               release_wb_request;
   logic [8:0]         release_wb_local;
-  logic [8:0]         release_wb_count;
+  logic [7:0]         release_wb_count;
   logic [15:0]        release_wb_expected;
   logic [7:0]         release_wb_head;
   logic [5:0]         release_wb_tag;
@@ -196,8 +200,6 @@ module rob_slice #(
   logic [5:0]         insert_wb_tag [ENGINES];
   logic [ENGINES-1:0] insert_wb_grant;
 
-  logic               wb_go;
-  logic [8:0]         wb_local;
   logic               wb_dup;
   logic               wb_head_insert;
   logic [7:0]         wb_head;
@@ -241,7 +243,7 @@ module rob_slice #(
   logic        wb_stage_head_insert;
   logic [7:0]  wb_stage_head;
   logic [5:0]  wb_stage_tag;
-  logic [8:0]  wb_stage_count;
+  logic [7:0]  wb_stage_count;
   logic [15:0] wb_stage_expected;
   logic        wb_stage_at_tail;
 
@@ -287,6 +289,9 @@ module rob_slice #(
   logic [RELEASE_PLACES-1:0][8:0] release_owner_local;
   logic                    release_push_pending;
   logic [2:0]              output_count;
+  logic [2:0]              output_credits;
+  logic                    output_send;
+  logic                    output_sure;
   logic [2:0]              idle_engines;
 
 
@@ -318,7 +323,12 @@ module rob_slice #(
 
   assign release_room = release_count + 3'(stage_handoff | stage_flush) < 3'(RELEASE_PLACES);
   assign engine_room  = idle_engines > 3'(stage_walk);
-  assign output_room  = output_count + 3'(stage_release) + 3'(release_push_pending) + 3'd2 <= 3'(OUTPUT_PLACES);
+  // both pushes decided now land a cycle later, so the queue is counted one cycle ahead; a send
+  // now and, with two credits or more, a send next cycle are certain
+  assign output_send  = (output_credits != 3'd0) & ((output_count != 3'd0) | stage_release);
+  assign output_sure  = output_credits > 3'd1;
+  assign output_room  = 4'(output_count) + 4'(stage_release) + 4'(release_push_pending) + 4'd2
+                     <= 4'(OUTPUT_PLACES) + 4'(output_send) + 4'(output_sure);
 
   assign release_place = release_count < 3'(RELEASE_PLACES);
   assign engine_free   = idle_engines != 3'd0;
@@ -726,6 +736,7 @@ module rob_slice #(
     .out_valid   (out_valid),
     .out_hdr     (out_hdr),
     .queue_count (output_count),
+    .credits     (output_credits),
     .idle        (out_idle)
   );
 

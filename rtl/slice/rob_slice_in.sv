@@ -30,6 +30,8 @@ module rob_slice_in (
 
   input  logic        owner_end,
   input  logic [8:0]  owner_end_local,
+  input  logic        owner_wb,
+  input  logic [8:0]  owner_wb_local,
   input  logic        release_place,
   input  logic        engine_free,
 
@@ -207,8 +209,12 @@ module rob_slice_in (
             issued[i] <= 1'b1;
           end
 
+          // a held op goes again as soon as its owner's write-back takes the bank, so that it reaches
+          // the loop one cycle behind it; a requeue cancels it once more
           if (cancel[i] & (stage_reason == REASON_OWNER)) begin
             held_owner[i] <= 1'b1;
+          end else if (owner_wb & (place_local[i] == owner_wb_local)) begin
+            held_owner[i] <= 1'b0;
           end else if (owner_end & (place_local[i] == owner_end_local)) begin
             held_owner[i] <= 1'b0;
           end

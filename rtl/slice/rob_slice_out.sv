@@ -12,17 +12,17 @@ module rob_slice_out (
   output logic [95:0] out_hdr,
 
   output logic [2:0]  queue_count,
+  output logic [2:0]  credits,
   output logic        idle
 );
 
   localparam int DEPTH = 4;
-  localparam logic [2:0] CREDITS = 3'd6;
+  localparam logic [2:0] CREDITS = 3'd5;
 
   logic [95:0] queue_hdr [DEPTH];
   logic [1:0]  read_pointer;
   logic [1:0]  write_pointer;
   logic        credit_in;
-  logic [2:0]  credits;
   logic        send;
   logic        from_queue;
   logic        first_valid;
