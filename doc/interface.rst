@@ -216,7 +216,7 @@ in_init_seq     in    16     initial sequence from the peer table
 in_credit       out   1      one input-queue place freed (8 places after reset)
 out_valid       out   1      header released
 out_hdr         out   96     released header
-out_credit      in    1      one merge-queue place freed (6 places after reset)
+out_credit      in    1      one merge-queue place freed (5 places after reset)
 init_done       out   1      tables cleared after slice_rst_n
 idle            out   1      no op queued or in flight, no engine busy, output queue empty
 used_slots      out   9      slots in use, reserved ones included

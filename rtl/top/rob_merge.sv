@@ -21,7 +21,7 @@ module rob_merge (
   output logic        slices_quiet
 );
 
-  localparam int DEPTH = 6;
+  localparam int DEPTH = 5;
 
   logic [95:0] queue_entry [4][DEPTH];
   logic [2:0]  queue_count [4];
@@ -42,13 +42,27 @@ module rob_merge (
   logic [1:0]  lane_load;
 
   logic [4:0]  priority_mask;
-  logic [4:0]  eligible [2];
+  logic [4:0]  allowed [2];
+  logic [4:0]  first_pick;
+  logic        first_only [2];
+  logic [4:0]  second_after_lane0;
+  logic [4:0]  second_after_lane1;
+  logic        first_to_lane1;
   logic [4:0]  grant [2];
-  logic [4:0]  first_grant;
   logic [4:0]  last_grant;
   logic [4:0]  pop;
   logic [1:0]  push;
   logic [95:0] push_hdr [2];
+
+  function automatic logic [4:0] round_robin_first(input logic [4:0] request, input logic [4:0] mask);
+    logic [4:0] upper;
+    upper = request & mask;
+    if (upper != 5'd0) begin
+      round_robin_first = upper & (~upper + 5'd1);
+    end else begin
+      round_robin_first = request & (~request + 5'd1);
+    end
+  endfunction
 
   // slice queues
   for (genvar s = 0; s < 4; s++) begin : g_queue
@@ -90,52 +104,34 @@ module rob_merge (
     assign lane_ready[l] = !skid_valid[l];
   end
 
-  assign eligible[0] = source_valid & ~on_lane[1] & {5{lane_ready[0]}};
-  assign eligible[1] = source_valid & ~on_lane[0] & {5{lane_ready[1]}};
+  assign allowed[0] = source_valid & ~on_lane[1] & {5{lane_ready[0]}};
+  assign allowed[1] = source_valid & ~on_lane[0] & {5{lane_ready[1]}};
 
-  // lane 0 takes the first eligible source at or above the pointer, lane 1 the last one below it
-  always_comb begin
-    logic [4:0] upper;
-    logic [4:0] lower;
-    upper       = eligible[0] & priority_mask;
-    first_grant = 5'd0;
-    for (int i = 4; i >= 0; i--) begin
-      if (eligible[0][i]) begin
-        first_grant = 5'd1 << i;
-      end
-    end
-    for (int i = 4; i >= 0; i--) begin
-      if (upper[i]) begin
-        first_grant = 5'd1 << i;
-      end
-    end
-    lower      = eligible[1] & ~priority_mask;
-    last_grant = 5'd0;
-    for (int i = 0; i < 5; i++) begin
-      if (eligible[1][i]) begin
-        last_grant = 5'd1 << i;
-      end
-    end
-    for (int i = 0; i < 5; i++) begin
-      if (lower[i]) begin
-        last_grant = 5'd1 << i;
-      end
-    end
-  end
+  // two grants in round-robin order
+  // The first source takes lane 1 only when it must, or when that lets a lane-0-only source use lane 0.
+  assign first_pick    = round_robin_first(allowed[0] | allowed[1], priority_mask);
+  assign first_only[0] = (first_pick & allowed[1]) == 5'd0;
+  assign first_only[1] = (first_pick & allowed[0]) == 5'd0;
 
-  assign grant[0] = first_grant;
-  assign grant[1] = last_grant & ~first_grant;
-  assign pop      = grant[0] | grant[1];
+  assign second_after_lane0 = round_robin_first(allowed[1] & ~first_pick, priority_mask);
+  assign second_after_lane1 = round_robin_first(allowed[0] & ~first_pick, priority_mask);
+
+  assign first_to_lane1 = first_only[1]
+                        | (!first_only[0] & (second_after_lane0 == 5'd0) & (second_after_lane1 != 5'd0));
+
+  assign grant[0]   = first_to_lane1 ? second_after_lane1 : first_pick;
+  assign grant[1]   = first_to_lane1 ? first_pick : second_after_lane0;
+  assign pop        = grant[0] | grant[1];
+  assign last_grant = first_to_lane1 ? ((second_after_lane1 != 5'd0) ? second_after_lane1 : first_pick)
+                                     : ((second_after_lane0 != 5'd0) ? second_after_lane0 : first_pick);
 
   assign bypass_take = pop[4];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       priority_mask <= 5'b11111;
-    end else if (|grant[0]) begin
-      priority_mask <= ~((grant[0] << 1) - 5'd1);
-    end else if (|grant[1]) begin
-      priority_mask <= ~((grant[1] << 1) - 5'd1);
+    end else if (last_grant != 5'd0) begin
+      priority_mask <= ~((last_grant << 1) - 5'd1);
     end
   end
 
