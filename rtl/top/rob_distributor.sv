@@ -28,7 +28,6 @@ module rob_distributor (
   output logic        empty
 );
 
-  localparam int DEPTH = 4;
   localparam int WIDTH = 122;
 
   localparam logic [1:0] KIND_HEADER    = 2'd0;
@@ -50,26 +49,22 @@ module rob_distributor (
   logic [1:0]       target_slice;
   logic [WIDTH-1:0] item;
 
-  logic [WIDTH-1:0] queue_entry [4][DEPTH];
-  logic [2:0]       queue_count [4];
-  logic [1:0]       write_pointer [4];
-  logic [1:0]       read_pointer [4];
-  logic [WIDTH-1:0] queue_head [4];
+  logic [1:0]       hold_valid;
+  logic [1:0]       hold_slice [2];
+  logic [WIDTH-1:0] hold_item [2];
+  logic             hold_older;
+  logic [3:0]       held_for;
   logic [3:0]       credit_count [4];
-
-  logic [3:0]       waiting;
   logic [3:0]       credit_ok;
-  logic [3:0]       sendable;
-  logic [3:0]       pick;
+
+  logic [1:0]       hold_ready;
+  logic [1:0]       hold_send;
+  logic             send_held;
+  logic             push;
+  logic             push_place;
   logic [3:0]       direct;
-  logic [3:0]       push;
-  logic [3:0]       pop;
   logic [3:0]       send;
-  logic             send_queue;
-  logic [1:0]       round_robin;
-  logic [WIDTH-1:0] picked_head;
   logic [WIDTH-1:0] bus_next;
-  logic [3:0]       queue_room;
 
   // entry decode
   assign entry_ordered  = lookup_entry[0];
@@ -97,77 +92,9 @@ module rob_distributor (
   assign target_slice = use_new ? new_slice : entry_slice;
   assign item         = {!is_header, lookup_hdr, use_new ? new_local : entry_local, entry_init_seq};
 
-  // queue heads and credits
-  for (genvar s = 0; s < 4; s++) begin : g_state
-    assign queue_head[s] = queue_entry[s][read_pointer[s]];
-    assign waiting[s]    = queue_count[s] != 3'd0;
-    assign credit_ok[s]  = credit_count[s] != 4'd0;
-    assign sendable[s]   = waiting[s] & credit_ok[s] & slices_accept;
-    assign queue_room[s] = queue_count[s] <= 3'(DEPTH - 2);
-  end
-
-  // round robin over the waiting queues
-  always_comb begin
-    logic       found;
-    logic [1:0] index;
-    pick  = 4'd0;
-    found = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      index = round_robin + 2'(k);
-      if (!found && sendable[index]) begin
-        pick[index] = 1'b1;
-        found       = 1'b1;
-      end
-    end
-  end
-
-  assign send_queue = |sendable;
-
-  // a new op goes straight onto the bus only when no queue is sending and its own queue is empty
-  for (genvar s = 0; s < 4; s++) begin : g_route
-    assign direct[s] = !send_queue & slices_accept & target_valid & (target_slice == 2'(s)) & credit_ok[s] & !waiting[s];
-    assign push[s]   = target_valid & (target_slice == 2'(s)) & !direct[s];
-    assign pop[s]    = pick[s];
-    assign send[s]   = pop[s] | direct[s];
-  end
-
-  always_comb begin
-    picked_head = '0;
-    for (int s = 0; s < 4; s++) begin
-      if (pick[s]) begin
-        picked_head = picked_head | queue_head[s];
-      end
-    end
-  end
-
-  assign bus_next = send_queue ? picked_head : item;
-
-  // queues
-  for (genvar s = 0; s < 4; s++) begin : g_queue
-    always_ff @(posedge clk) begin
-      if (reset || slice_reset) begin
-        queue_count[s]   <= 3'd0;
-        write_pointer[s] <= 2'd0;
-        read_pointer[s]  <= 2'd0;
-      end else begin
-        queue_count[s] <= queue_count[s] + 3'(push[s]) - 3'(pop[s]);
-        if (push[s]) begin
-          write_pointer[s] <= write_pointer[s] + 2'd1;
-        end
-        if (pop[s]) begin
-          read_pointer[s] <= read_pointer[s] + 2'd1;
-        end
-      end
-    end
-
-    // the free entry at the write pointer takes every cycle's item, so the push decision stays off the data enables
-    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-      always_ff @(posedge clk) begin
-        if ((write_pointer[s] == 2'(i)) && (queue_count[s] != 3'(DEPTH))) begin
-          queue_entry[s][i] <= item;
-        end
-      end
-    end
+  // credits
+  for (genvar s = 0; s < 4; s++) begin : g_credit
+    assign credit_ok[s] = credit_count[s] != 4'd0;
 
     always_ff @(posedge clk) begin
       if (reset || slice_reset) begin
@@ -178,17 +105,64 @@ module rob_distributor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      round_robin <= 2'd0;
-    end else begin
-      for (int s = 0; s < 4; s++) begin
-        if (pick[s]) begin
-          round_robin <= 2'(s + 1);
-        end
+  // held ops
+  // Two places are enough because room admits an op only while both are empty, so at most the op in the
+  // lookup stage and the one taken with it can be held. A held op keeps the order of its own slice.
+  always_comb begin
+    held_for = 4'd0;
+    for (int h = 0; h < 2; h++) begin
+      if (hold_valid[h]) begin
+        held_for[hold_slice[h]] = 1'b1;
       end
     end
   end
+
+  for (genvar h = 0; h < 2; h++) begin : g_ready
+    assign hold_ready[h] = hold_valid[h] & credit_ok[hold_slice[h]] & slices_accept
+                         & !(hold_valid[1-h] & (hold_slice[1-h] == hold_slice[h]) & (hold_older == 1'(1-h)));
+  end
+
+  assign hold_send[0] = hold_ready[0] & !(hold_ready[1] & hold_older);
+  assign hold_send[1] = hold_ready[1] & !(hold_ready[0] & !hold_older);
+  assign send_held    = |hold_ready;
+
+  // a new op goes straight onto the bus when the bus is free and nothing is held for its slice
+  for (genvar s = 0; s < 4; s++) begin : g_route
+    assign direct[s] = !send_held & slices_accept & target_valid & (target_slice == 2'(s)) & credit_ok[s] & !held_for[s];
+    assign send[s]   = direct[s] | (hold_send[0] & (hold_slice[0] == 2'(s))) | (hold_send[1] & (hold_slice[1] == 2'(s)));
+  end
+
+  assign push       = target_valid & !(|direct);
+  assign push_place = hold_valid[0];
+
+  always_ff @(posedge clk) begin
+    if (reset || slice_reset) begin
+      hold_valid <= 2'd0;
+      hold_older <= 1'b0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (push && push_place == 1'(h)) begin
+          hold_valid[h] <= 1'b1;
+        end else if (hold_send[h]) begin
+          hold_valid[h] <= 1'b0;
+        end
+      end
+      if (push) begin
+        hold_older <= (hold_valid[!push_place] & !hold_send[!push_place]) ? !push_place : push_place;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (push && push_place == 1'(h)) begin
+        hold_slice[h] <= target_slice;
+        hold_item[h]  <= item;
+      end
+    end
+  end
+
+  assign bus_next = hold_send[1] ? hold_item[1] : (hold_send[0] ? hold_item[0] : item);
 
   // header bus to the slices
   always_ff @(posedge clk) begin
@@ -222,14 +196,20 @@ module rob_distributor (
   end
 
   // status
-  assign room = (&queue_room) & bypass_room;
+  assign room  = (hold_valid == 2'd0) & bypass_room;
+  assign empty = (bus_valid == 4'd0) & (hold_valid == 2'd0) & !bypass_valid;
 
   always_comb begin
-    slices_quiet = bus_valid == 4'd0;
-    empty        = (bus_valid == 4'd0) & !bypass_valid;
+    slices_quiet = (bus_valid == 4'd0) & (hold_valid == 2'd0);
     for (int s = 0; s < 4; s++) begin
-      slices_quiet = slices_quiet & !waiting[s] & (credit_count[s] == 4'd8);
-      empty        = empty & !waiting[s];
+      slices_quiet = slices_quiet & (credit_count[s] == 4'd8);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && (hold_valid == 2'b11)))
+        else $error("distributor op held with both places full");
     end
   end
 
