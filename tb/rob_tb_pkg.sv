@@ -459,7 +459,7 @@ package rob_tb_pkg;
       foreach (book[tag]) begin
         if (!book[tag].maybe) begin
           if (count < 8) begin
-            fail($sformatf("%s: peer %0d seq %0d (source %0d, accepted in cycle %0d) was never released",
+            fail($sformatf("%s: peer %0d seq %0d (source %0d, owed since cycle %0d) was never released",
                            where, book[tag].hdr[90:80], book[tag].hdr[79:64], book[tag].route, book[tag].accepted));
           end else begin
             errors++;
