@@ -386,7 +386,7 @@ def directed_cases():
     w.idle()
     w.send(42, range(9000, 9700), kind=SEND_RATE)
     w.idle()
-    w.rate(95)
+    w.rate(99)
     w.check(1)
 
     w.case("O2: two slices' release engines busy under a full-rate stream")
