@@ -9,6 +9,7 @@ module rob_release (
   input  logic [7:0]      push_head,
   input  logic [15:0]     push_expected,
   input  logic [7:0]      push_tail,
+  input  logic [7:0]      push_count,
   input  logic [4:0]      pending_writes,
   input  logic            write_done,
 
@@ -17,6 +18,7 @@ module rob_release (
   input  logic [7:0]      requeue_head,
   input  logic [15:0]     requeue_expected,
   input  logic [7:0]      requeue_tail,
+  input  logic [7:0]      requeue_count,
 
   output logic [2:0]      queue_count,
   output logic [3:0]      owner_valid,
@@ -65,6 +67,7 @@ module rob_release (
   logic [7:0]      place_head [4];
   logic [15:0]     place_expected [4];
   logic [7:0]      place_tail [4];
+  logic [7:0]      place_count [4];
   logic [4:0]      place_wait [4];
   logic [3:0]      place_valid;
   logic            pop;
@@ -82,6 +85,8 @@ module rob_release (
   logic [7:0]      tail;
   logic [15:0]     expected;
   logic [7:0]      drained;
+  logic [7:0]      left;
+  logic            final_read;
   logic            in_flight;
   logic            stop_tag_valid;
   logic [8:0]      pass_local;
@@ -90,6 +95,13 @@ module rob_release (
   logic            wb_waiting;
   logic            wb_free;
   logic            wb_load;
+  logic            wb_now;
+  logic [8:0]      saved_local;
+  logic [7:0]      saved_count;
+  logic [15:0]     saved_expected;
+  logic [7:0]      saved_head;
+  logic [5:0]      saved_tag;
+  logic            saved_at_tail;
 
   logic [31:0]     record;
   logic [15:0]     record_seq;
@@ -103,6 +115,8 @@ module rob_release (
   logic            finish;
   logic            room;
   logic            start;
+  logic            start_queued;
+  logic            start_direct;
   logic            chain;
   logic            read_flush;
   logic [7:0]      read_slot;
@@ -153,6 +167,7 @@ module rob_release (
       place_head[requeue_place]     <= requeue_head;
       place_expected[requeue_place] <= requeue_expected;
       place_tail[requeue_place]     <= requeue_tail;
+      place_count[requeue_place]    <= requeue_count;
     end
     if (push) begin
       place_flush[push_place]    <= push_flush;
@@ -161,6 +176,7 @@ module rob_release (
       place_head[push_place]     <= push_head;
       place_expected[push_place] <= push_expected;
       place_tail[push_place]     <= push_tail;
+      place_count[push_place]    <= push_count;
     end
   end
 
@@ -185,23 +201,32 @@ module rob_release (
   assign take            = in_flight & ~current_is_tail & (flush | (record_seq == expected));
   assign stop            = in_flight & ~take;
 
-  // a drain ends with the header before the snapshot tail, without reading the reserved slot
-  assign last            = in_flight & ~flush & (record_next == tail);
+  // a drain reads at most the count taken at the hand-over and so ends with the header before the
+  // snapshot tail, without reading the reserved slot
+  assign last            = in_flight & ~flush & final_read;
   assign reach_tail      = take & last;
   assign finish          = stop | reach_tail;
   assign room            = flush | output_room;
 
   // a pass reads its head in the cycle it starts, and the next drain starts in the last cycle of
-  // this one, so passes follow each other without an idle cycle; the choice waits only for the
-  // tail compare, not for the sequence compare
-  assign start = (state == IDLE) & active_ready & (place_wait[active] == 5'd0) & (place_flush[active] | output_room);
+  // this one, so passes follow each other without an idle cycle
+  assign start_queued = (state == IDLE) & active_ready & (place_wait[active] == 5'd0) & (place_flush[active] | output_room);
+
+  // with nothing queued, a drain handed over now starts at once from the hand-over itself; a record
+  // write landing on this edge would be read old, so every queued write must already be in
+  assign start_direct = (state == IDLE) & ~active_valid & push & ~push_flush & ~wb_requeue
+                      & (pending_writes == 5'd0) & output_room;
+  assign start        = start_queued | start_direct;
   assign chain = last & wb_free & next_ready & output_room;
 
   // next straight from the read data
   always_comb begin
     read_slot  = in_flight ? record_next : current;
     read_flush = flush;
-    if (start) begin
+    if (start_direct) begin
+      read_slot  = push_head;
+      read_flush = 1'b0;
+    end else if (start) begin
       read_slot  = place_head[active];
       read_flush = place_flush[active];
     end else if (chain) begin
@@ -210,7 +235,7 @@ module rob_release (
     end
   end
 
-  assign read_enable  = start | chain | ((state == RUN) & room & ~last);
+  assign read_enable  = start | chain | ((state == RUN) & room & (flush | (left != 8'd0)));
   assign read_address = read_slot[7:1];
   assign match_read   = {2{read_enable & ~read_flush}} & {read_slot[0], ~read_slot[0]};
 
@@ -230,6 +255,20 @@ module rob_release (
     end else begin
       free_valid <= take | (flush & stop);
       drop_flush <= take & flush;
+      if (start_direct) begin
+        left       <= push_count - 8'd1;
+        final_read <= push_count == 8'd1;
+      end else if (start) begin
+        left       <= place_count[active] - 8'd1;
+        final_read <= place_count[active] == 8'd1;
+      end else if (chain) begin
+        left       <= place_count[next_place] - 8'd1;
+        final_read <= place_count[next_place] == 8'd1;
+      end else if (read_enable) begin
+        left       <= left - 8'd1;
+        final_read <= left == 8'd1;
+      end
+
       case (state)
         IDLE: begin
           in_flight <= start;
@@ -265,7 +304,10 @@ module rob_release (
         end
       endcase
 
-      if (wb_load) begin
+      if (wb_now) begin
+        wb_busy    <= 1'b1;
+        wb_waiting <= 1'b1;
+      end else if (wb_load) begin
         wb_busy    <= 1'b1;
         wb_waiting <= 1'b0;
       end else if (wb_busy && !wb_waiting && wb_grant) begin
@@ -279,7 +321,15 @@ module rob_release (
 
   always_ff @(posedge clk) begin
     free_slot <= current;
-    if (state == IDLE) begin
+    if (start_direct) begin
+      flush      <= 1'b0;
+      pass_local <= push_local;
+      peer       <= push_peer;
+      current    <= push_head;
+      expected   <= push_expected;
+      tail       <= push_tail;
+      drained    <= '0;
+    end else if (state == IDLE) begin
       flush      <= place_flush[active];
       pass_local <= place_local[active];
       peer       <= place_peer[active];
@@ -311,7 +361,11 @@ module rob_release (
   // write-back of the drain as a change to the entry, held while the next place runs; the previous
   // one may complete in the same cycle
   assign wb_free = ~wb_busy | (wb_waiting & (wb_end | wb_requeue));
-  assign wb_load = wb_free & (((state == RUN) & finish & ~flush) | (state == HAND_OVER));
+  assign wb_load = wb_free & ~wb_now & (((state == RUN) & finish & ~flush) | (state == HAND_OVER));
+
+  // the last read of a drain is known a cycle ahead, so its write-back takes the bank in the cycle of
+  // the last header and reaches the loop one cycle after that header entered the output queue
+  assign wb_now = wb_free & last;
 
   assign finish_count    = drained + 8'(take);
   assign finish_expected = expected + 16'(take);
@@ -319,24 +373,40 @@ module rob_release (
 
   always_ff @(posedge clk) begin
     if (wb_load && state == HAND_OVER) begin
-      wb_local    <= pass_local;
-      wb_count    <= drained;
-      wb_expected <= expected;
-      wb_head     <= current;
-      wb_tag      <= pass_tag;
-      wb_at_tail  <= ~stop_tag_valid;
+      saved_local    <= pass_local;
+      saved_count    <= drained;
+      saved_expected <= expected;
+      saved_head     <= current;
+      saved_tag      <= pass_tag;
+      saved_at_tail  <= ~stop_tag_valid;
     end else if (wb_load) begin
-      wb_local    <= pass_local;
-      wb_count    <= finish_count;
-      wb_expected <= finish_expected;
-      wb_head     <= finish_head;
-      wb_tag      <= record_seq[5:0];
-      wb_at_tail  <= ~stop | current_is_tail;
+      saved_local    <= pass_local;
+      saved_count    <= finish_count;
+      saved_expected <= finish_expected;
+      saved_head     <= finish_head;
+      saved_tag      <= record_seq[5:0];
+      saved_at_tail  <= ~stop | current_is_tail;
     end
   end
 
-  assign wb_request = wb_busy & ~wb_waiting;
+  assign wb_local    = wb_now ? pass_local : saved_local;
+  assign wb_count    = wb_now ? finish_count : saved_count;
+  assign wb_expected = wb_now ? finish_expected : saved_expected;
+  assign wb_head     = wb_now ? finish_head : saved_head;
+  assign wb_tag      = wb_now ? record_seq[5:0] : saved_tag;
+  assign wb_at_tail  = wb_now ? ~stop | current_is_tail : saved_at_tail;
+
+  assign wb_request = wb_now | (wb_busy & ~wb_waiting);
 
   assign busy = (state != IDLE) | wb_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!last || record_next == tail)
+        else $error("drain count and snapshot tail disagree at slot %0d", current);
+      assert (!wb_now || wb_grant)
+        else $error("drain write-back not granted in its last cycle");
+    end
+  end
 
 endmodule

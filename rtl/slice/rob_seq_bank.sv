@@ -62,6 +62,7 @@ module rob_seq_bank (
   output logic [15:0] entry_expected_written,
   output logic [7:0]  entry_head_written,
   output logic [7:0]  entry_tail_written,
+  output logic [7:0]  entry_count_written,
 
   input  logic        mbist_enable,
   input  logic        mbist_read,
@@ -433,6 +434,7 @@ module rob_seq_bank (
   assign entry_expected_written = write_data[15:0];
   assign entry_head_written     = write_data[39:32];
   assign entry_tail_written     = write_data[47:40];
+  assign entry_count_written    = write_data[55:48];
 
   // outcome
   always_ff @(posedge clk) begin

@@ -122,6 +122,7 @@ module rob_slice #(
   logic [15:0] stage_expected;
   logic [7:0]  stage_head;
   logic [7:0]  stage_tail;
+  logic [7:0]  stage_count;
   logic        stage_wb_end;
   logic        stage_wb_requeue;
   logic        stage_free;
@@ -129,6 +130,7 @@ module rob_slice #(
   logic [15:0] stage_wb_expected;
   logic [7:0]  stage_wb_head;
   logic [7:0]  stage_wb_tail;
+  logic [7:0]  stage_wb_count;
 
   logic        stage_op_valid;
   logic [2:0]  stage_index;
@@ -146,6 +148,8 @@ module rob_slice #(
   logic        engine_free;
   logic        wb_go;
   logic [8:0]  wb_local;
+  logic        wb_valid;
+  logic [8:0]  wb_stage_local;
 
   rob_slice_in u_in (
     .clk             (clk),
@@ -176,6 +180,8 @@ module rob_slice #(
     .owner_end_local (stage_wb_local),
     .owner_wb        (wb_go),
     .owner_wb_local  (wb_local),
+    .owner_loop      (wb_valid),
+    .owner_loop_local (wb_stage_local),
     .release_place   (release_place),
     .engine_free     (engine_free),
     .empty           (in_empty)
@@ -235,8 +241,6 @@ module rob_slice #(
   // an engine write-back takes its bank first
   assign bank_busy = {4{wb_go}} & (4'b0001 << wb_local[1:0]);
 
-  logic        wb_valid;
-  logic [8:0]  wb_stage_local;
   logic        wb_release;
   logic [1:0]  wb_stage_engine;
   logic        wb_stage_dup;
@@ -361,6 +365,7 @@ module rob_slice #(
   logic [15:0]       bank_expected [4];
   logic [7:0]        bank_head [4];
   logic [7:0]        bank_tail [4];
+  logic [7:0]        bank_count [4];
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic wb_here;
@@ -430,6 +435,7 @@ module rob_slice #(
       .entry_expected_written (bank_expected[b]),
       .entry_head_written     (bank_head[b]),
       .entry_tail_written     (bank_tail[b]),
+      .entry_count_written    (bank_count[b]),
       .mbist_enable    (mbist_enable),
       .mbist_read      (mbist_read),
       .mbist_write     (mbist_write),
@@ -481,6 +487,7 @@ module rob_slice #(
   assign stage_expected      = bank_expected[stage_op_bank];
   assign stage_head          = bank_head[stage_op_bank];
   assign stage_tail          = bank_tail[stage_op_bank];
+  assign stage_count         = bank_count[stage_op_bank];
   assign stage_dup           = 2'(bank_dup[0]) + 2'(bank_dup[1]) + 2'(bank_dup[2]) + 2'(bank_dup[3]);
   assign stage_wb_end        = stage_wb_valid & bank_wb_end[stage_wb_local[1:0]];
   assign stage_wb_requeue    = stage_wb_valid & bank_wb_requeue[stage_wb_local[1:0]];
@@ -489,6 +496,7 @@ module rob_slice #(
   assign stage_wb_expected   = bank_expected[stage_wb_local[1:0]];
   assign stage_wb_head       = bank_head[stage_wb_local[1:0]];
   assign stage_wb_tail       = bank_tail[stage_wb_local[1:0]];
+  assign stage_wb_count      = bank_count[stage_wb_local[1:0]];
 
   assign stage_handoff_owned = stage_walk | stage_handoff;
 
@@ -688,6 +696,7 @@ module rob_slice #(
     .push_head        (stage_head),
     .push_expected    (stage_expected),
     .push_tail        (stage_tail),
+    .push_count       (stage_count),
     .pending_writes   (pending_writes),
     .write_done       (write_done),
     .wb_end           (stage_wb_end & stage_wb_release),
@@ -695,6 +704,7 @@ module rob_slice #(
     .requeue_head     (stage_wb_head),
     .requeue_expected (stage_wb_expected),
     .requeue_tail     (stage_wb_tail),
+    .requeue_count    (stage_wb_count),
     .queue_count      (release_count),
     .owner_valid      (release_owner_valid),
     .owner_local      (release_owner_local),

@@ -32,6 +32,8 @@ module rob_slice_in (
   input  logic [8:0]  owner_end_local,
   input  logic        owner_wb,
   input  logic [8:0]  owner_wb_local,
+  input  logic        owner_loop,
+  input  logic [8:0]  owner_loop_local,
   input  logic        release_place,
   input  logic        engine_free,
 
@@ -63,6 +65,7 @@ module rob_slice_in (
   logic [PLACES-1:0] older_same_peer [PLACES];
 
   logic [PLACES-1:0] waiting;
+  logic [PLACES-1:0] blocking;
   logic [PLACES-1:0] candidate;
   logic [PLACES-1:0] pick;
   logic              queue_issue;
@@ -78,6 +81,9 @@ module rob_slice_in (
   logic [PLACES-1:0] retire;
   logic [PLACES-1:0] cancel;
   logic [PLACES-1:0] same_as_input;
+  logic [PLACES-1:0] owner_wb_match;
+  logic [PLACES-1:0] owner_loop_match;
+  logic [PLACES-1:0] owner_end_match;
 
   // input register
   always_ff @(posedge clk) begin
@@ -97,13 +103,16 @@ module rob_slice_in (
 
   // issue choice
   always_comb begin
+    // an op whose cancel shows now still blocks the younger ops of its peer, or they would issue
+    // beside it and be cancelled in turn
     for (int i = 0; i < PLACES; i++) begin
-      waiting[i] = valid[i] & ~issued[i];
+      waiting[i]  = valid[i] & ~issued[i];
+      blocking[i] = waiting[i] | (stage_cancel & (stage_index == 3'(i)));
     end
 
     for (int i = 0; i < PLACES; i++) begin
       candidate[i] = enable & waiting[i] & ~held_owner[i] & ~held_release[i] & ~held_engine[i]
-                   & ~bank_busy[place_local[i][1:0]] & ~|(older_same_peer[i] & waiting);
+                   & ~bank_busy[place_local[i][1:0]] & ~|(older_same_peer[i] & blocking);
     end
 
     for (int i = 0; i < PLACES; i++) begin
@@ -170,6 +179,9 @@ module rob_slice_in (
       retire[i]        = stage_done & (stage_index == 3'(i));
       cancel[i]        = stage_cancel & (stage_index == 3'(i));
       same_as_input[i] = valid[i] & ~retire[i] & (place_local[i] == input_local);
+      owner_wb_match[i]   = owner_wb & (place_local[i] == owner_wb_local);
+      owner_loop_match[i] = owner_loop & (place_local[i] == owner_loop_local);
+      owner_end_match[i]  = owner_end & (place_local[i] == owner_end_local);
     end
   end
 
@@ -210,12 +222,11 @@ module rob_slice_in (
           end
 
           // a held op goes again as soon as its owner's write-back takes the bank, so that it reaches
-          // the loop one cycle behind it; a requeue cancels it once more
-          if (cancel[i] & (stage_reason == REASON_OWNER)) begin
+          // the loop right behind it, and an op cancelled while that write-back is on its way is not
+          // held at all; a requeue cancels it once more
+          if (cancel[i] & (stage_reason == REASON_OWNER) & ~owner_wb_match[i] & ~owner_loop_match[i]) begin
             held_owner[i] <= 1'b1;
-          end else if (owner_wb & (place_local[i] == owner_wb_local)) begin
-            held_owner[i] <= 1'b0;
-          end else if (owner_end & (place_local[i] == owner_end_local)) begin
+          end else if (owner_wb_match[i] | owner_end_match[i]) begin
             held_owner[i] <= 1'b0;
           end
 
