@@ -1673,7 +1673,17 @@ module rob_tb;
       fail($sformatf("ID read in the first cycle after rst_n: %h, pslverr %0d", data, error));
     end
     apb_expect(REG_CTRL, 32'h0, '1, "CTRL written during rst_n");
+
+    // the peer table refuses PEER_DATA while it is being cleared
+    apb_expect(REG_STATUS, 32'h0, 32'h10, "STATUS while the peer table is cleared");
+    apb_write(REG_PEER_INDEX, 32'd77);
+    apb_expect_error(1, REG_PEER_DATA, 32'h1, "PEER_DATA write while the peer table is cleared");
+    apb_expect_error(0, REG_PEER_DATA, 32'h0, "PEER_DATA read while the peer table is cleared");
+    if (arr_ready === 1'b1) begin
+      fail("arr_ready high while the peer table is cleared");
+    end
     wait_arrival_ready(TABLE_CLEAR_CYCLES + 400, waited);
+    apb_expect(REG_PEER_DATA, 32'h0, '1, "PEER_DATA written while the peer table was cleared");
 
     // apb_rst_n alone, mid-traffic, with a write crossing; the first read after returns its own register
     bring_up_traffic();
