@@ -68,6 +68,14 @@ this into account, for example by sampling this tdo on the falling edge or by re
 trst_n resets the TAP asynchronously, so the TAP is defined at power-up without any tck edge. The rule for tms at the
 release of trst_n is given in the specification, section Resets.
 
+Transport
+---------
+
+Every ordered peer's sender must keep its window of unreleased sequence numbers below the limit given in the
+specification, section Sequence order. A larger window lets a header be taken for late while a drain is under way.
+Dropped headers (late, duplicate, no free slot, flushed) are not reported per header, so the transport must resend
+any header that it does not see acknowledged by the matching engine.
+
 Software sequences
 ------------------
 

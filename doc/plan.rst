@@ -138,6 +138,10 @@ For a header of sequence s on a peer with expected sequence e, d = (s - e) mod 2
 early for 1 <= d <= 32767 and late otherwise. Two sequences a and b of one peer are compared by (a - e) mod 2^16 against
 (b - e) mod 2^16. For example, with e = 65530 and chain {65534, 2}, a header with s = 0 is linked between 65534 and 2.
 
+While a drain runs, the entry lags the released sequence by up to the number of headers drained (at most 255). A
+header more than 32767 ahead of the entry is taken for late, so a sender must keep its window of unreleased sequences
+below 32,512 (32767 - 255).
+
 Operations
 ----------
 
@@ -163,11 +167,14 @@ peer reset, count > 0          clear the entry; hand the chain to the       0   
                                release queue for a flush
 ============================== ============================================ ========= ========= ===============
 
-The rows that compare with tail_seq apply only when count is above 0. A release from the loop pushes the op's own
-header into the output queue. An early header takes its slots in its loop cycle and writes its match bits there. A new
-chain needs two slots and an append or a walk one, and an early header that cannot have them is dropped as full. A new
-chain or an append queues its record write in its loop cycle. The drop counts of a cycle leave the slice on drop_late,
-drop_dup, drop_full and drop_flush as 2-bit counts, from flops.
+The rows that compare with tail_seq apply only when count is above 0. During a drain the entry still holds the
+expected sequence of the hand-over, so a duplicate of the tail is counted in DROP_DUP even when the drain has already
+released the original, and a resend of a drained header below the tail waits for the write-back and is then dropped
+as late. A
+release from the loop pushes the op's own header into the output queue. An early header takes its slots in its loop
+cycle and writes its match bits there. A new chain needs two slots and an append or a walk one, and an early header
+that cannot have them is dropped as full. A new chain or an append queues its record write in its loop cycle. The
+drop counts of a cycle leave the slice on drop_late, drop_dup, drop_full and drop_flush as 2-bit counts, from flops.
 
 Reserved-slot chains
 --------------------
@@ -195,31 +202,36 @@ Release engine
 --------------
 
 Each slice has one release engine and a release queue of four places. A place holds the kind (drain or flush), the
-local index, the 11-bit peer (hdr[90:80] of the header that queued the peer), the head, the snapshot of the tail, and,
-for a drain, the expected sequence. All are taken from the entry in the loop cycle that hands the peer over.
+local index, the 11-bit peer (hdr[90:80] of the header that queued the peer), the head, the snapshot of the tail, the
+count and, for a drain, the expected sequence. All are taken from the entry in the loop cycle that hands the peer over.
+The engine cannot read the entry outside the loop, and only appends change it while the peer is owned, so a stale
+tail only ends the drain early.
 
 A drain reads the record copy and the match macro of the head slot, one slot per cycle, following next straight from
 the record read data. While the slot's seq equals the expected sequence, it pushes the header {flags, peer, seq,
 match} into the output queue, frees the slot after both reads, and adds 1 to the expected sequence. It stops at the
-first slot whose seq differs (a gap), or after the header whose next is the snapshot tail, so it never reads the
-reserved slot. It waits while the output queue is full.
+first slot whose seq differs (a gap), or after count headers, the last of which is the header before the snapshot
+tail, so it never reads the reserved slot. It waits while the output queue is full.
 
-After its last push has entered the output queue, the engine sends a write-back to the bank loop. The write-back is a
-change applied to the current entry: expected + n, count - n, head set to the slot where the drain stopped and, at a
-gap, head_tag set from that slot's seq. Appends that arrived during the drain are kept because the change does not
-touch tail or tail_seq. In the loop cycle of the write-back:
+The write-back reaches the bank loop one cycle after the last header has entered the output queue, never before. The
+write-back is a change applied to the current entry: expected + n, count - n, head set to the slot where the drain
+stopped and, at a gap, head_tag set from that slot's seq. Appends that arrived during the drain are kept because the
+change does not touch tail or tail_seq. In the loop cycle of the write-back:
 
 * count - n = 0 frees the reserved slot and ends ownership.
 * count - n > 0 at a gap ends ownership.
 * count - n > 0 at the snapshot tail means appends arrived during the drain. The peer is queued again at the back of
-  the queue in the place that it leaves, with the new head, expected and tail, and stays owned.
+  the queue in the place that it leaves, with the new head, expected, tail and count, and stays owned. head_tag is
+  left for the requeued drain to set. A requeue is a hand-over, so the requeued drain also waits for the record
+  writes queued before it (rule 4).
 
 A head_tag match can be false, because the tag holds only six bits. Such a drain stops at the head with n = 0 and its
 write-back sets head_tag from the head's seq.
 
 A flush walks the detached chain from its head to its tail, frees every slot (the reserved one included) after reading
 it, and counts every header on drop_flush. It pushes nothing and writes nothing back, because the peer reset has already
-cleared the entry. Later ops for the peer start from the initial sequence.
+cleared the entry. A flush place owns no peer, so later ops for the peer proceed at once from the initial sequence,
+beside the flush.
 
 The engine serves the places in queue order. While a drain waits for its write-back, the engine already runs the next
 place, and one write-back is outstanding at a time. A flush runs only from the oldest place with no write-back
@@ -230,8 +242,9 @@ Hazard rules
 ------------
 
 1. Every change to an entry is a read-modify-write in its bank loop, and engines write back changes, never snapshots.
-   Each bank does one per cycle. Ops on different banks proceed together. On one bank an engine write-back goes first,
-   and no op issues to that bank in that cycle. The loop closes on its own write register, which also drives the
+   Each bank does one per cycle. Ops on different banks proceed together. On one bank a release-engine write-back
+   goes first, then an insertion-engine write-back, then an op, and no op issues to a bank in a cycle that a
+   write-back takes. The loop closes on its own write register, which also drives the
    macro's write pins, so hold buffers on those pins stay off the loop.
 2. The write lags the read by two cycles. Ops on one peer in consecutive cycles take the entry from the loop's write
    registers (the newest matching stage of two), not from the stale read data.
@@ -239,9 +252,11 @@ Hazard rules
    the loop cycle of the owner's write-back. An owned peer has one owner. An op on an owned peer that is not an append,
    a late header or a duplicate of the tail is cancelled in its loop cycle and stays in the input queue. From then on
    every younger op of the same peer is held as well, and is cancelled if it has already issued. These ops are
-   issued again after ownership ends. An op cancelled for want of a release-queue place, an insertion engine or an
-   output-queue place holds the younger ops of its peer in the same way until it is issued again.
+   issued again after ownership ends. An op cancelled for want of a release-queue place, an insertion engine, an
+   output-queue place or a record-write place is issued again as soon as the resource is free, and holds the younger
+   ops of its peer until then.
 4. An engine starts on a peer only once every record write queued before the hand-over has reached the copies.
+   Record writes reach the copies in the order in which they entered the queue.
 5. A slot is freed only after its match bits and record have been read, or, for a slot dropped by a walk, after its
    match write.
 6. Free slots plus used slots (chain headers and reserved slots) equal 256 in every cycle.
@@ -712,4 +727,43 @@ row is extrapolated from the difference between the other two.
 Model findings
 --------------
 
-The sequencing protocol is model-checked with Murphi (make model, outside CI). No model result is recorded yet.
+The sequencing protocol is checked by two Murphi models, run with rumur by make model outside CI. The message model
+takes every header, peer reset and engine write-back as one atomic step, with two peers, four slots, sequences modulo 8,
+two insertion engines and two release places. The pipeline model advances every register of one bank and its engines
+on each core_clk edge, with two peers, five slots, sequences modulo 16 and one release place, and has only the stalls
+that this specification states. Both check one owner per peer, release order and data, slot conservation, no loss and
+deadlock.
+
+============== ========== ========= =============================
+Model          States     Run time  Result
+============== ========== ========= =============================
+message        997,241    35 s      no error, liveness proved
+pipeline       6,560,095  63 s      no error, no stuttering deadlock
+============== ========== ========= =============================
+
+Run times are with four threads.
+
+The models leave out the aliasing of the 6-bit head tag, more than one bank, more than one release place in the
+pipeline model, credits, throughput, and runs longer than six ops. At that size two walks never run at once and no
+engine waits for queued record writes, so the second engine and rule 4 are exercised only by the testbench.
+
+The rules that the models decided are part of this specification: ownership seen in the loop cycle of the hand-over,
+forwarding from both write stages, the contents of a release place, the requeue as a hand-over (rule 4), the order of
+write-backs and ops on a bank, the replay of cancelled ops, the counting of tail duplicates during a drain, and the
+sender's window. One decision differs from the RTL. The message model keeps the entry of a peer under a flush until the
+flush's write-back and holds every op of the peer until then, while the RTL clears the entry in the loop cycle of the
+peer reset and flushes a detached chain. The outcome at the ports is the same, but the detached flush is checked only
+by the testbench.
+
+==================================================== =================================================================
+Counterexample                                       Test
+==================================================== =================================================================
+late header compared with the old entry during a     planned: peer reset of a peer with a chain, then a header just
+flush (message model)                                above the new initial sequence while the flush is queued
+ownership seen one cycle after the hand-over: a      ``+test=directed`` cases 4 to 6 exercise the same hand-over;
+resent 1 behind 0 on chain {1, 3} released twice     planned: the resend itself
+forwarding from the loop register only: header 1,    planned: header, one idle cycle, the same header again
+an idle cycle, header 1 again starts a second chain
+issue holding every op of an owned peer (no error,   ``+test=directed`` case 12 (acceptance rate)
+rate only)
+==================================================== =================================================================
