@@ -22,7 +22,7 @@ marked planned do not exist yet.
        freed slot.
      - Ownership starts in the hand-over cycle. An op that issued before it is cancelled and replayed from the input
        queue, which holds every op until it retires. Engines write back changes, not snapshots.
-     - ``+test=directed`` (cases 4 to 6); the cycle-by-cycle pipeline model (model/slice_pipeline.m)
+     - ``+test=directed`` (cases 4 to 6), the cycle-by-cycle pipeline model (model/slice_pipeline.m)
    * - O2
      - serious
      - Expected 5, chain {9}, in-order 5, 6, 7, 8. Each one queued the release engine and owned the peer, the input
@@ -30,7 +30,7 @@ marked planned do not exist yet.
        gave about 0.15 headers per cycle.
      - A head tag in the entry, so only a filled gap queues the release engine. Appends complete on an owned peer. One
        distributor queue per slice.
-     - ``+test=directed`` (cases 12 to 15, acceptance rate checked); ``+test=workload`` measures the rate
+     - ``+test=directed`` (cases 12 to 15, acceptance rate checked), ``+test=workload`` measures the rate
    * - O3, B3
      - serious
      - Header 1000 lost, then 1001 to 1200 of one peer back to back. Each append cost two record writes through one
@@ -67,7 +67,7 @@ marked planned do not exist yet.
        on a rising edge, with the previous-value flop reset to 1. Arrivals and PEER_DATA accesses are refused from an
        MBIST start until core reset.
      - ``+test=tap_mbist`` (tck held at 0 through trst_n and rst_n, MBIST then rst_n with the instruction still
-       loaded, trst_n during a run); planned: the four-state part, which the two-state bench cannot see
+       loaded, trst_n during a run). Planned: the four-state part, which the two-state bench cannot see
    * - L3
      - serious
      - A peer-reset op or a header held in the distributor for a slice when its clamps close never leaves, because its
@@ -104,7 +104,7 @@ marked planned do not exist yet.
      - The status outputs must be read to know that initialization has ended, while isolation is on.
      - init_done and idle have their own clamp, opened after slice_rst_n has been held for its 16 cycles. Data and
        handshake outputs stay clamped until every slice reports init_done.
-     - ``+test=power`` at RTL; planned: isolation four-state netlist simulation
+     - ``+test=power`` at RTL. Planned: isolation four-state netlist simulation
    * - B1
      - serious
      - Slices 80 um wide at a 90 um pitch on a 50 um bump grid. For every offset at least one slice has one column of
@@ -112,7 +112,7 @@ marked planned do not exist yet.
        6% drop against a 2.0% share.
      - The VDDR mesh runs over the whole row, channels included. Three rows of sites cross the slices and one lies over
        each strip. A script counts each net's sites over each slice and writes the IR sources.
-     - scripts/bumps.py and scripts/check_floorplan.py (sites of each net over each slice); sign-off IR at rob_top
+     - scripts/bumps.py and scripts/check_floorplan.py (sites of each net over each slice), sign-off IR at rob_top
        with the bump footprints as sources, not run yet
    * - B2
      - serious
@@ -143,7 +143,7 @@ marked planned do not exist yet.
      - The peer being drained keeps its place until its write-back, and a requeue reuses it. The bank loop hands a
        peer to the release queue only when a place is free, and otherwise the op waits.
      - ``+test=directed`` (case 11: five drains queued with held lanes while the drained peer takes appends and must
-       requeue); the pipeline model
+       requeue), the pipeline model
    * - R2
      - serious
      - apb_rst_n resets the request FIFO's write pointer from Gray 11 to 00 while the core side samples it. The core
@@ -175,4 +175,4 @@ marked planned do not exist yet.
      - rob_slice_in issues ops of owned peers too, so appends, late headers and duplicates of the tail complete. Only an
        op cancelled by its loop, and younger ops of the same peer, are held until ownership ends.
      - ``+test=directed`` (case 12: a 100-header drain while its peer appends 200 more at full rate, at least
-       95%); the pipeline model
+       95%), the pipeline model

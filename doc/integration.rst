@@ -73,8 +73,8 @@ Transport
 
 Every ordered peer's sender must keep its window of unreleased sequence numbers below the limit given in the
 specification, section Sequence order. A larger window lets a header be taken for late while a drain is under way.
-Dropped headers (late, duplicate, no free slot, flushed) are not reported per header, so the transport must resend
-any header that it does not see acknowledged by the matching engine.
+A header dropped for want of a slot is counted but not reported, and the transport retransmits it, so arrival
+never waits for a slot.
 
 Software sequences
 ------------------

@@ -104,7 +104,7 @@ Bits   Field         Content
 39:32  head          slot of the first header in the chain
 47:40  tail          reserved slot at the end of the chain
 56:48  count         headers in the chain, reserved slot not included
-57     valid         entry in use; cleared by init and by a peer reset
+57     valid         entry in use, cleared by init and by a peer reset
 63:58  head_tag      bits 5:0 of the first header's sequence
 ====== ============= ==============================================================================
 
@@ -152,8 +152,8 @@ The loop takes the first row of the table below that matches.
 Case                           Action                                       Slots     Record    Owner after
                                                                             taken     writes
 ============================== ============================================ ========= ========= ===============
-in order, count 0              release; expected + 1                        0         0         none
-in order, count > 0            release; expected + 1; hand the peer to the  0         0         release queue
+in order, count 0              release, expected + 1                        0         0         none
+in order, count > 0            release, expected + 1, hand the peer to the  0         0         release queue
                                release queue if head_tag equals bits 5:0                        if handed
                                of the new expected
 early, equal to tail_seq       drop, drop_dup                               0         0         unchanged
@@ -163,7 +163,7 @@ early, above tail_seq          append into the reserved slot                1   
 early, below tail_seq          hand to a free insertion engine              1         1 or 2    insertion engine
 late                           drop, drop_late                              0         0         unchanged
 peer reset, count 0            clear the entry                              0         0         none
-peer reset, count > 0          clear the entry; hand the chain to the       0         0         none
+peer reset, count > 0          clear the entry, hand the chain to the       0         0         none
                                release queue for a flush
 ============================== ============================================ ========= ========= ===============
 
@@ -302,13 +302,13 @@ an empty chain, on an unloaded unit with both lanes ready.
 ==== ===============================================================================================
 Edge Register or event
 ==== ===============================================================================================
-0    arrival handshake; header into the arrival register
+0    arrival handshake, header into the arrival register
 1    peer table read, address straight from the arrival register
 2    distributor register (per-slice queue bypassed when empty)
 3    slice input register
 4    bank read, address from the input register through the issue logic (input queue empty)
 5    bank loop register, which is also the write register
-6    slice output register (output queue bypassed when empty); bank macro written
+6    slice output register (output queue bypassed when empty), bank macro written
 7    merge input register in the top, after the clamp
 8    lane register
 9    release handshake
@@ -760,8 +760,8 @@ Counterexample                                       Test
 ==================================================== =================================================================
 late header compared with the old entry during a     planned: peer reset of a peer with a chain, then a header just
 flush (message model)                                above the new initial sequence while the flush is queued
-ownership seen one cycle after the hand-over: a      ``+test=directed`` cases 4 to 6 exercise the same hand-over;
-resent 1 behind 0 on chain {1, 3} released twice     planned: the resend itself
+ownership seen one cycle after the hand-over: a      ``+test=directed`` cases 4 to 6 exercise the same hand-over,
+resent 1 behind 0 on chain {1, 3} released twice     and the resend itself is planned
 forwarding from the loop register only: header 1,    planned: header, one idle cycle, the same header again
 an idle cycle, header 1 again starts a second chain
 issue holding every op of an owned peer (no error,   ``+test=directed`` case 12 (acceptance rate)
