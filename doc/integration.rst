@@ -36,8 +36,8 @@ Supplies
 ======= ======= ==================================================================================================
 Net     Voltage Use
 ======= ======= ==================================================================================================
-VDD     0.7 V   always on; the top logic, its macros, the clamps and rob_power
-VDDR    0.7 V   the four slices; switched by the package regulator
+VDD     0.7 V   always on, for the top logic, its macros, the clamps and rob_power
+VDDR    0.7 V   the four slices, switched by the package regulator
 VSS     0 V     common ground
 ======= ======= ==================================================================================================
 
