@@ -58,6 +58,7 @@ module rob_release (
 
   // release queue
   logic [1:0]      first;
+  logic [1:0]      back;
   logic [1:0]      active;
   logic            active_valid;
   logic            active_ready;
@@ -128,7 +129,6 @@ module rob_release (
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      place_valid[q] = {1'b0, 2'(q) - first} < queue_count;
       owner_valid[q] = place_valid[q] & ~place_flush[q];
       owner_local[q] = place_local[q];
     end
@@ -136,26 +136,36 @@ module rob_release (
 
   // the next place may run while the previous drain waits for its write-back, except a flush,
   // which frees its place at its end and so must be the oldest
-  assign active_valid = {1'b0, active - first} < queue_count;
+  assign active_valid = place_valid[active];
   assign active_ready = active_valid & (~place_flush[active] | (active == first & ~wb_busy));
 
   assign next_place = active + 2'd1;
-  assign next_ready = ({1'b0, next_place - first} < queue_count) & ~place_flush[next_place]
-                    & (place_wait[next_place] == 5'd0);
+  assign next_ready = place_valid[next_place] & ~place_flush[next_place] & (place_wait[next_place] == 5'd0);
 
-  // a requeue reuses the place of the drained peer
+  // a requeue reuses the place of the drained peer; the back of the queue is kept in a register
+  // so that the place enables are decoded from flops
   assign pop           = (wb_waiting && (wb_end || wb_requeue)) || (state == RUN && flush && finish);
   assign leave         = pop & ~wb_requeue;
-  assign requeue_place = first + queue_count[1:0];
-  assign push_place    = first + queue_count[1:0] + 2'(wb_requeue);
+  assign requeue_place = back;
+  assign push_place    = back + 2'(wb_requeue);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first       <= '0;
+      back        <= '0;
       queue_count <= '0;
+      place_valid <= '0;
     end else begin
       first       <= first + 2'(pop);
+      back        <= back + 2'(push) + 2'(wb_requeue);
       queue_count <= queue_count + 3'(push) - 3'(leave);
+      for (int q = 0; q < 4; q++) begin
+        if ((wb_requeue && requeue_place == 2'(q)) || (push && push_place == 2'(q))) begin
+          place_valid[q] <= 1'b1;
+        end else if (pop && first == 2'(q)) begin
+          place_valid[q] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -404,6 +414,8 @@ module rob_release (
     if (rst_n) begin
       assert (!last || record_next == tail)
         else $error("drain count and snapshot tail disagree at slot %0d", current);
+      assert (3'($countones(place_valid)) == queue_count)
+        else $error("release places and count disagree");
       assert (!wb_now || wb_grant)
         else $error("drain write-back not granted in its last cycle");
     end

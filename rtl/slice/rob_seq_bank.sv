@@ -84,8 +84,9 @@ module rob_seq_bank (
 
   logic [6:0]  loop_address;
   logic        match_write;
-  logic        select_write;
-  logic        forward;
+  logic        match_any;
+  logic [3:0]  select_write;
+  logic [3:0]  forward;
   logic [63:0] forward_data;
   logic [63:0] entry;
 
@@ -161,20 +162,27 @@ module rob_seq_bank (
 
   // newest copy of the entry
   assign loop_address = wb_valid ? wb_address : op_address;
-  assign forward_data = select_write ? write_data : delayed_data;
-  assign entry        = forward ? forward_data : read_data;
 
   // forwarding selects are registered at the read edge, so one mux follows the read data
   assign match_write = (init_active | next_write) & (read_address == (init_active ? init_address : loop_address));
+  assign match_any   = match_write | (write_enable & (read_address == write_address));
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      select_write <= 1'b0;
-      forward      <= 1'b0;
-    end else begin
-      select_write <= match_write;
-      forward      <= match_write | (write_enable & (read_address == write_address));
+  // one copy of each select per 16-bit group, so that no select flop drives more than 16 muxes;
+  // keep stops synthesis from merging the copies
+  for (genvar g = 0; g < 4; g++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_write[g] <= 1'b0;
+        forward[g]      <= 1'b0;
+      end else begin
+        select_write[g] <= match_write;
+        forward[g]      <= match_any;
+      end
     end
+
+    assign forward_data[16*g +: 16] = select_write[g] ? write_data[16*g +: 16] : delayed_data[16*g +: 16];
+    assign entry[16*g +: 16]        = forward[g] ? forward_data[16*g +: 16] : read_data[16*g +: 16];
   end
 
   assign entry_expected = entry[15:0];

@@ -468,30 +468,31 @@ module rob_slice #(
     history_index    <= stage_index;
   end
 
-  // only the op's bank and the write-back's bank report
-  assign stage_done          = stage_op_valid & bank_done[stage_op_bank];
-  assign stage_cancel        = stage_op_valid & bank_cancel[stage_op_bank];
+  // only the op's bank and the write-back's bank raise their flags, so the flags are ORed rather
+  // than selected, which keeps the release queue and input queue enables short
+  assign stage_done          = |bank_done;
+  assign stage_cancel        = |bank_cancel;
   assign stage_reason        = bank_reason[stage_op_bank];
-  assign stage_release       = stage_op_valid & bank_release[stage_op_bank];
-  assign stage_buffer        = stage_op_valid & bank_buffer[stage_op_bank];
+  assign stage_release       = |bank_release;
+  assign stage_buffer        = |bank_buffer;
   assign stage_buffer_slot   = bank_buffer_slot[stage_op_bank];
-  assign stage_record        = stage_op_valid & bank_record[stage_op_bank];
+  assign stage_record        = |bank_record;
   assign stage_record_next   = bank_record_next[stage_op_bank];
-  assign stage_walk          = stage_op_valid & bank_walk[stage_op_bank];
-  assign stage_handoff       = stage_op_valid & bank_handoff[stage_op_bank];
-  assign stage_flush         = stage_op_valid & bank_flush[stage_op_bank];
-  assign stage_late          = stage_op_valid & bank_late[stage_op_bank];
-  assign stage_full          = stage_op_valid & bank_full[stage_op_bank];
-  assign stage_use_a         = stage_op_valid & bank_use_a[stage_op_bank];
-  assign stage_use_b         = stage_op_valid & bank_use_b[stage_op_bank];
+  assign stage_walk          = |bank_walk;
+  assign stage_handoff       = |bank_handoff;
+  assign stage_flush         = |bank_flush;
+  assign stage_late          = |bank_late;
+  assign stage_full          = |bank_full;
+  assign stage_use_a         = |bank_use_a;
+  assign stage_use_b         = |bank_use_b;
   assign stage_expected      = bank_expected[stage_op_bank];
   assign stage_head          = bank_head[stage_op_bank];
   assign stage_tail          = bank_tail[stage_op_bank];
   assign stage_count         = bank_count[stage_op_bank];
   assign stage_dup           = 2'(bank_dup[0]) + 2'(bank_dup[1]) + 2'(bank_dup[2]) + 2'(bank_dup[3]);
-  assign stage_wb_end        = stage_wb_valid & bank_wb_end[stage_wb_local[1:0]];
-  assign stage_wb_requeue    = stage_wb_valid & bank_wb_requeue[stage_wb_local[1:0]];
-  assign stage_free          = stage_wb_valid & bank_free[stage_wb_local[1:0]];
+  assign stage_wb_end        = |bank_wb_end;
+  assign stage_wb_requeue    = |bank_wb_requeue;
+  assign stage_free          = |bank_free;
   assign stage_free_slot     = bank_free_slot[stage_wb_local[1:0]];
   assign stage_wb_expected   = bank_expected[stage_wb_local[1:0]];
   assign stage_wb_head       = bank_head[stage_wb_local[1:0]];
