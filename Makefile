@@ -63,7 +63,8 @@ top-floorplan: $(BUILD)/rob_top/floorplan.odb
 top-place: $(BUILD)/rob_top/placed.odb
 bumps: $(BUILD)/rob_top/floorplan.odb
 
-$(BUILD)/rob_top/synth.v: $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) flow/rob_top/config.mk flow/constraints/rob_top.sdc
+$(BUILD)/rob_top/synth.v: $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) flow/rob_top/config.mk flow/constraints/rob_top.sdc \
+		flow/scripts/synth_blackbox.tcl
 	$(call orfs,rob_top) $(call netlist,rob_top)
 	mkdir -p $(@D)
 	cp $(call netlist,rob_top) $@
@@ -83,6 +84,17 @@ $(BUILD)/rob_top/global_place.odb: $(BUILD)/rob_top/scan.odb flow/scripts/global
 
 $(BUILD)/rob_top/placed.odb: $(BUILD)/rob_top/global_place.odb flow/scripts/detail_place.tcl
 	$(call stage,rob_top,detail_place)
+
+# layout pictures
+.PHONY: slice-image top-image
+slice-image: $(BUILD)/rob_slice/placed.png
+top-image: $(BUILD)/rob_top/floorplan.png $(BUILD)/rob_top/placed.png
+
+$(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/scripts/image.tcl flow/scripts/layout_image.py
+	$(call stage,$*,image) IMAGE_STAGE=placed
+
+$(BUILD)/%/floorplan.png: $(BUILD)/%/floorplan.odb flow/scripts/image.tcl flow/scripts/layout_image.py
+	$(call stage,$*,image) IMAGE_STAGE=floorplan LAYERS="OUTLINE M4 M7 M9"
 
 # floorplan and scan targets
 check-floorplan: $(BUILD)/rob_slice/placed.odb

@@ -11,6 +11,7 @@ export VERILOG_FILES   ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
                           $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
 export SDC_FILE        ?= $(PROJECT_DIR)/flow/constraints/rob_top.sdc
 export SYNTH_BLACKBOXES         = rob_slice
+export SYNTH_CANONICALIZE_TCL   = $(PROJECT_DIR)/flow/scripts/synth_blackbox.tcl
 export SYNTH_HDL_FRONTEND       = slang
 export SYNTH_HIERARCHICAL       = 1
 export SYNTH_MINIMUM_KEEP_SIZE  = 0

@@ -97,6 +97,55 @@ set_io_pin_constraint -pin_names $release -region top:[expr { $centre - 45 }]-[e
 set_io_pin_constraint -pin_names $west -region left:[expr { $die_height - 46 }]-[expr { $die_height - 2 }]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# The channels hold wires only: without rows there, the switched mesh can
+# cover them without leaving cell rails that no always-on strap reaches.
+set channels {}
+foreach slice {0 1 2} {
+  set west_box [[$block findInst u_slice$slice] getBBox]
+  set east_box [[$block findInst u_slice[expr { $slice + 1 }]] getBBox]
+  lappend channels [list [$west_box xMax] [$east_box xMin]]
+}
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMax] <= [um $row_y] || [$box yMin] >= [um $row_top] } {
+    continue
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set spans [list [list [$box xMin] [$box xMax]]]
+  foreach channel $channels {
+    set kept {}
+    foreach span $spans {
+      lassign $span low high
+      lassign $channel cut_low cut_high
+      if { $cut_high <= $low || $cut_low >= $high } {
+        lappend kept $span
+        continue
+      }
+      if { $cut_low > $low } {
+        lappend kept [list $low $cut_low]
+      }
+      if { $cut_high < $high } {
+        lappend kept [list $cut_high $high]
+      }
+    }
+    set spans $kept
+  }
+  odb::dbRow_destroy $row
+  set part 0
+  foreach span $spans {
+    lassign $span low high
+    set low [expr { $site_width * int(ceil(double($low) / $site_width)) }]
+    set sites [expr { ($high - $low) / $site_width }]
+    if { $sites > 0 } {
+      odb::dbRow_create $block ${name}_$part $site $low [$box yMin] $orient HORIZONTAL $sites $site_width
+      incr part
+    }
+  }
+}
+
 # keep-outs and taps
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \

@@ -47,16 +47,17 @@ proc report_stage { name } {
   report_wns -digits 1 >> $report
   report_worst_slack -max -digits 1 >> $report
   report_worst_slack -min -digits 1 >> $report
-  report_design_area >> $report
 
-  # cell count and threshold mix, taps and fill left out
+  # cell count, area and threshold mix, taps left out
   set count 0
+  set area 0.0
   set flavours {R 0 L 0 SL 0}
   foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if { [regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour] && ![string match TAPCELL* $master] } {
+    set master [$inst getMaster]
+    if { [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour] && ![string match TAPCELL* [$master getName]] } {
       incr count
       dict incr flavours $flavour
+      set area [expr { $area + [$master getWidth] * [$master getHeight] / 1e6 }]
     }
   }
   set mix {}
@@ -64,9 +65,9 @@ proc report_stage { name } {
     lappend mix [format "%s %.1f%%" $flavour [expr { 100.0 * $number / max($count, 1) }]]
   }
   set channel [open $report a]
-  puts $channel "cells $count, [join $mix {, }]"
+  puts $channel [format "cells %d, area %.1f um2, %s" $count $area [join $mix {, }]]
   close $channel
-  puts "stage $name: setup [format %.1f [expr { 1e12 * [sta::worst_slack_cmd max] }]] ps, tns [format %.1f [expr { 1e12 * [sta::total_negative_slack_cmd max] }]] ps, hold [format %.1f [expr { 1e12 * [sta::worst_slack_cmd min] }]] ps, cells $count, [join $mix {, }]"
+  puts "stage $name: setup [format %.1f [expr { 1e12 * [sta::worst_slack_cmd max] }]] ps, tns [format %.1f [expr { 1e12 * [sta::total_negative_slack_cmd max] }]] ps, hold [format %.1f [expr { 1e12 * [sta::worst_slack_cmd min] }]] ps, cells $count, area [format %.1f $area] um2, [join $mix {, }]"
 }
 
 proc check_stage_rules { nets } {

@@ -5,9 +5,9 @@ if { $vddr == "NULL" } {
 $vddr setSpecial
 $vddr setSigType POWER
 
-# the slices' own VDD pins are on the switched rail
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+# the first rule that matches a pin wins, so the slices' switched rail comes first
 add_global_connection -net VDDR -inst_pattern {u_slice[0-3]} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDR
@@ -47,3 +47,38 @@ define_pdn_grid -name memories -macro -cells {fakeram7_2048x39 fakeregfile_32x46
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+
+# Each slice's grid stops short of its own edge, so its M8 straps are carried
+# across the channels to make one switched mesh over the row.
+foreach name {VDDR VSS} {
+  set ends {}
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] != "M8" } {
+        continue
+      }
+      foreach slice {0 1 2 3} {
+        set outline [[$block findInst u_slice$slice] getBBox]
+        if { [$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax] } {
+          set key "$slice [$box yMin] [$box yMax]"
+          set west [$box xMin]
+          set east [$box xMax]
+          if { [dict exists $ends $key] } {
+            set west [expr { min($west, [lindex [dict get $ends $key] 0]) }]
+            set east [expr { max($east, [lindex [dict get $ends $key] 1]) }]
+          }
+          dict set ends $key [list $west $east $wire [$box getTechLayer]]
+        }
+      }
+    }
+  }
+  dict for {key strap} $ends {
+    lassign $key slice y_min y_max
+    set next "[expr { $slice + 1 }] $y_min $y_max"
+    if { [dict exists $ends $next] } {
+      lassign $strap - x_max wire layer
+      set x_next [lindex [dict get $ends $next] 0]
+      odb::dbSBox_create $wire $layer $x_max $y_min $x_next $y_max STRIPE
+    }
+  }
+}
