@@ -123,6 +123,8 @@ module rob_release (
   logic [7:0]      read_slot;
   logic            record_unused;
 
+  logic [7:0]      drained_next;
+  logic [15:0]     expected_next;
   logic [7:0]      finish_count;
   logic [15:0]     finish_expected;
   logic [7:0]      finish_head;
@@ -377,8 +379,11 @@ module rob_release (
   // the last header and reaches the loop one cycle after that header entered the output queue
   assign wb_now = wb_free & last;
 
-  assign finish_count    = drained + 8'(take);
-  assign finish_expected = expected + 16'(take);
+  // the sums are formed from flops, so take only selects them
+  assign drained_next    = drained + 8'd1;
+  assign expected_next   = expected + 16'd1;
+  assign finish_count    = take ? drained_next : drained;
+  assign finish_expected = take ? expected_next : expected;
   assign finish_head     = take ? record_next : current;
 
   always_ff @(posedge clk) begin
