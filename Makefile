@@ -45,7 +45,7 @@ $(BUILD)/rob_slice/floorplan.odb: $(BUILD)/rob_slice/synth.v flow/scripts/floorp
 $(BUILD)/rob_slice/scan.odb: $(BUILD)/rob_slice/floorplan.odb flow/scripts/scan.tcl
 	$(call stage,rob_slice,scan)
 
-$(BUILD)/rob_slice/global_place.odb: $(BUILD)/rob_slice/scan.odb flow/scripts/global_place.tcl
+$(BUILD)/rob_slice/global_place.odb: $(BUILD)/rob_slice/scan.odb flow/scripts/global_place.tcl flow/scripts/stitch.tcl
 	$(call stage,rob_slice,global_place)
 
 $(BUILD)/rob_slice/placed.odb: $(BUILD)/rob_slice/global_place.odb flow/scripts/detail_place.tcl
@@ -79,7 +79,7 @@ $(BUILD)/rob_top/floorplan.odb: $(BUILD)/rob_top/synth.v $(BUILD)/rob_slice/rob_
 $(BUILD)/rob_top/scan.odb: $(BUILD)/rob_top/floorplan.odb flow/scripts/scan.tcl
 	$(call stage,rob_top,scan)
 
-$(BUILD)/rob_top/global_place.odb: $(BUILD)/rob_top/scan.odb flow/scripts/global_place.tcl
+$(BUILD)/rob_top/global_place.odb: $(BUILD)/rob_top/scan.odb flow/scripts/global_place.tcl flow/scripts/stitch.tcl
 	$(call stage,rob_top,global_place)
 
 $(BUILD)/rob_top/placed.odb: $(BUILD)/rob_top/global_place.odb flow/scripts/detail_place.tcl

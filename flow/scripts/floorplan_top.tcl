@@ -3,6 +3,19 @@ open_stage $level_dir/synth.v
 read_upf -file $::env(UPF_FILE)
 
 set block [ord::get_db_block]
+
+# The slice domain holds hard blocks only, so read_upf leaves it an empty
+# placement group, on which the global placer diverges. The group and its
+# region are removed and the domain itself is kept.
+foreach group [$block getGroups] {
+  if { [$group getType] == "POWER_DOMAIN" && [llength [$group getInsts]] == 0 } {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if { $region != "NULL" } {
+      odb::dbRegion_destroy $region
+    }
+  }
+}
 set dbu [$block getDefUnits]
 set db [ord::get_db]
 

@@ -39,10 +39,25 @@ proc output_net { flop } {
   return $net
 }
 
+proc tied_off { net } {
+  if { $net == "NULL" } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # scan_out ports are tied low in the netlist until they are stitched here
 proc drive_scan_out { block name net } {
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
+  if { ![tied_off $old] } {
+    error "$name is already driven by logic"
+  }
   if { $old != "NULL" } {
     $bterm disconnect
     set loads 0
@@ -85,9 +100,9 @@ proc scan_flops { cells } {
 proc stitch_group { block flops chains } {
   set order [serpentine_order $flops]
   set count [llength $chains]
-  set length [expr { ([llength $order] + $count - 1) / $count }]
   set start 0
   foreach chain $chains {
+    set length [expr { [llength $order] / $count + ([lsearch $chains $chain] < [llength $order] % $count) }]
     set segment [lrange $order $start [expr { $start + $length - 1 }]]
     set stitched [stitch_chain $block $segment scan_in\[$chain\] scan_out\[$chain\]]
     puts "chain $chain: $stitched flops"
@@ -101,18 +116,12 @@ if { $::env(DESIGN_NAME) == "rob_slice" } {
   stitch_group $block [scan_flops [all_registers -clock core_clk -cells]] {16 17 18}
   stitch_group $block [scan_flops [all_registers -clock apb_clk -cells]] {19}
 
-  # slice chains pass straight through the top
+  # slice chains leave through their clamps, which the netlist already has
   foreach slice {0 1 2 3} {
-    set inst [$block findInst u_slice$slice]
     for {set chain 0} {$chain < 4} {incr chain} {
-      set net [[$inst findITerm scan_out\[$chain\]] getNet]
-      if { $net == "NULL" } {
-        set net [odb::dbNet_create $block slice${slice}_scan_out_$chain]
-        [$inst findITerm scan_out\[$chain\]] connect $net
-      }
       set port scan_out\[[expr { 4 * $slice + $chain }]\]
-      if { [[$block findBTerm $port] getNet] != $net } {
-        drive_scan_out $block $port $net
+      if { [tied_off [[$block findBTerm $port] getNet]] } {
+        error "$port does not reach u_slice$slice"
       }
     }
   }
