@@ -1,4 +1,4 @@
-include = "signoff/rob_top.limits.toml"
+include = ["signoff/rob_top.limits.toml", "signoff/rob_top.bumps.toml"]
 design = "designs/rob_top.json"
 patience = 3
 
