@@ -187,9 +187,7 @@ class CaseWriter:
             for seq in seqs[self.seen.get(peer, 0):]:
                 expects.append(word(KIND_EXPECT, peer, seq))
             self.seen[peer] = len(seqs)
-        peers = [item for item in self.segment if item >> 60 == KIND_PEER]
-        rest = [item for item in self.segment if item >> 60 != KIND_PEER]
-        self.words += peers + expects + rest + [word(KIND_IDLE)]
+        self.words += expects + self.segment + [word(KIND_IDLE)]
         self.segment = []
 
     def rate(self, percent):
@@ -419,6 +417,29 @@ def directed_cases():
     w.send(46, [70, 71, 73, 72])
     w.idle()
     w.check(3)
+
+    w.case("peer reset held behind a drain with the lanes held")
+    w.peer(47, 0, 47, 600)
+    w.peer(48, 1, 48, 800)
+    w.idle()
+    w.send(47, range(601, 631))
+    w.send(48, list(range(801, 811)) + list(range(820, 826)))
+    w.idle()
+    w.check(0, 1)
+    w.lanes(LANES_STOPPED)
+    w.send(47, [600])
+    w.send(48, [800])
+    w.wait(20)
+    w.peer(47, 0, 47, 900)
+    w.peer(48, 1, 48, 950)
+    w.wait(100)
+    w.lanes(LANES_READY)
+    w.idle()
+    w.check(0, 1)
+    w.send(47, [900, 901])
+    w.send(48, [951, 950])
+    w.idle()
+    w.check(0, 1)
 
     return writer
 

@@ -492,6 +492,30 @@ module rob_tb;
     tap_step(0, 0, unused);
   endtask
 
+  // the same scans with a stop in Pause after bit pause_at - 1
+  task automatic tap_shift_paused(input bit instruction, input int bits, input int pause_at, input logic [63:0] data_in,
+                                  output logic [63:0] data_out);
+    bit unused;
+    data_out = '0;
+    tap_step(1, 0, unused);
+    if (instruction) begin
+      tap_step(1, 0, unused);
+    end
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int index = 0; index < bits; index++) begin
+      tap_step(index == bits - 1 || index == pause_at - 1, data_in[index], data_out[index]);
+      if (index == pause_at - 1 && index != bits - 1) begin
+        tap_step(0, 0, unused);
+        tap_step(0, 0, unused);
+        tap_step(1, 0, unused);
+        tap_step(0, 0, unused);
+      end
+    end
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
   task automatic tap_load(input logic [3:0] instruction);
     logic [3:0] captured;
     tap_shift_ir(instruction, captured);
@@ -1473,6 +1497,14 @@ module rob_tb;
     tap_shift_dr(13, 64'h0, status);
     if (status[12:0] !== 13'h0) begin
       fail($sformatf("MBIST_STATUS before any run reads %h", status[12:0]));
+    end
+    tap_shift_paused(1, 4, 2, {60'h0, IR_IDCODE}, status);
+    if (status[3:0] !== 4'b0001) begin
+      fail($sformatf("IR captured %b in a scan through Pause-IR", status[3:0]));
+    end
+    tap_shift_paused(0, 32, 13, 64'h0, status);
+    if (status[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE reads %h in a scan through Pause-DR", status[31:0]));
     end
     tap_reset_by_tms();
     tap_expect_idcode("after a reset by TMS");
