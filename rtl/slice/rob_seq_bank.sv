@@ -168,17 +168,14 @@ module rob_seq_bank (
   assign match_any   = match_write | (write_enable & (read_address == write_address));
 
   // one copy of each select per 16-bit group, so that no select flop drives more than 16 muxes;
-  // keep stops synthesis from merging the copies
+  // keep stops synthesis from merging the copies. They take no reset, because a reset term would
+  // be kept as a gate on the tie cell. Both are loaded every cycle from reset flops and so are
+  // defined one edge into reset.
   for (genvar g = 0; g < 4; g++) begin : g_select
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        select_write[g] <= 1'b0;
-        forward[g]      <= 1'b0;
-      end else begin
-        select_write[g] <= match_write;
-        forward[g]      <= match_any;
-      end
+      select_write[g] <= match_write;
+      forward[g]      <= match_any;
     end
 
     assign forward_data[16*g +: 16] = select_write[g] ? write_data[16*g +: 16] : delayed_data[16*g +: 16];
