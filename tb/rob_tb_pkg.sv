@@ -382,10 +382,12 @@ package rob_tb_pkg;
       clear_all();
     endfunction
 
-    // rail switched off: buffered headers are lost and every entry is forgotten
+    // rail switched off: LOST counts slots in use, so a non-empty chain adds its reserved slot
     function void power_off();
       for (int location = 0; location < PEERS; location++) begin
-        lost += chain[location].size();
+        if (chain[location].size() > 0) begin
+          lost += chain[location].size() + 1;
+        end
       end
       clear_slices();
       in_service = 0;
