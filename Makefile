@@ -107,4 +107,5 @@ clean-slice:
 clean-top:
 	rm -rf $(BUILD)/rob_top $(BUILD)/orfs/rob_top
 
+-include flow/route.mk
 include flow/ci.mk

@@ -1,0 +1,53 @@
+ROUTE_THREADS  ?= 8
+SIGNOFF_JOBS   ?= 6
+
+route_stage = $(call stage,$(1),$(2)) NUM_CORES=$(ROUTE_THREADS) \
+	PROJECT_SDC=$(CURDIR)/flow/constraints/$(1).sdc
+
+.PHONY: slice-cts slice-route slice-final slice-views top-cts top-route top-final signoff
+
+slice-cts: $(BUILD)/rob_slice/cts.odb
+slice-route: $(BUILD)/rob_slice/routed.odb
+slice-final: $(BUILD)/rob_slice/final.gds
+slice-views: $(BUILD)/rob_slice/rob_slice_typical.lib
+
+top-cts: $(BUILD)/rob_top/cts.odb
+top-route: $(BUILD)/rob_top/routed.odb
+top-final: $(BUILD)/rob_top/final.gds
+
+# clock tree, routing and stream-out of either level
+$(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/scripts/cts.tcl
+	$(call route_stage,$*,cts)
+
+$(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb flow/scripts/route.tcl
+	$(call route_stage,$*,route)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/routed.odb flow/scripts/final.tcl
+	$(call route_stage,$*,final)
+
+# The top's tree is balanced to the latency of the routed slice, and its
+# stream takes in the slice's layout.
+$(BUILD)/rob_top/cts.odb: $(BUILD)/rob_slice/rob_slice_typical.lib
+
+$(BUILD)/rob_top/final.gds: $(BUILD)/rob_top/routed.odb $(BUILD)/rob_slice/final.gds flow/scripts/final.tcl
+	$(call route_stage,rob_top,final) SLICE_GDS=$(BUILD)/rob_slice/final.gds
+
+# slice views from the routed slice, one corner a session
+$(BUILD)/rob_slice/rob_slice_typical.lib: $(BUILD)/rob_slice/final.gds flow/scripts/views.tcl \
+		flow/constraints/rob_slice.sdc
+	for corner in fast slow typical; do \
+		$(call route_stage,rob_slice,views) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+# Every level is judged in full, and every check runs even when an earlier
+# one has failed.
+signoff:
+	$(MAKE) --no-print-directory slice-views
+	status=0; \
+	signoff run signoff/rob_slice.toml --out $(BUILD)/signoff/rob_slice -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory top-final || status=1; \
+	signoff run signoff/rob_top.toml --out $(BUILD)/signoff/rob_top -j $(SIGNOFF_JOBS) || status=1; \
+	python3 scripts/check_floorplan.py --level rob_slice || status=1; \
+	python3 scripts/check_floorplan.py --level rob_top || status=1; \
+	python3 scripts/scan_shift.py --level both || status=1; \
+	exit $$status

@@ -1,0 +1,65 @@
+set ::clock_tree_built 1
+source [file dirname [info script]]/load.tcl
+open_stage $level_dir/cts.odb
+set_propagated_clock [all_clocks]
+
+# layers
+set bottom $::env(MIN_ROUTING_LAYER)
+set top $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $bottom-$top -clock M4-$top
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$top 0.20
+
+# global route
+pin_access
+if { [catch { global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $level_dir/congestion.rpt } message] } {
+  save_stage groute
+  error "global route: $message, see $level_dir/congestion.rpt"
+}
+
+# repair on global-route parasitics
+set setup_margin 5
+set hold_margin 10
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# the kit's technology LEF has no antenna rules, so both steps are checks here
+repair_antennas -iterations 3
+check_antennas -report_file $level_dir/groute_antennas.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage groute
+write_guides $level_dir/route.guide
+save_stage groute
+
+# Detailed routing takes most of an hour, so a design far from timing stops
+# here, with its report and the congestion map to read.
+set setup_floor -40
+set setup [expr { 1e12 * [sta::worst_slack_cmd max] }]
+if { $setup < $setup_floor } {
+  error [format "global route: setup %.1f ps, so detailed routing is not started" $setup]
+}
+
+# detailed route
+detailed_route -output_drc $level_dir/route_drc.rpt -output_maze $level_dir/route_maze.log \
+  -bottom_routing_layer $bottom -top_routing_layer $top -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file $level_dir/route_antennas.rpt
+if { ![design_is_routed] } {
+  error "detailed route left nets unrouted"
+}
+
+global_connect
+save_stage routed
