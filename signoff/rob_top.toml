@@ -68,7 +68,14 @@ lib = { slow = "build/rob_slice/rob_slice_slow.lib", fast = "build/rob_slice/rob
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["slices_off", "scan_shift", "mbist"]
+reason = "test_mode bypasses no synchronizer, so the resets keep their functional structure in the test and power modes"
 
 [[crossing]]
 scheme = "other"
