@@ -1,0 +1,422 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = os.path.join(ROOT, "build")
+WORK = os.path.join(BUILD, "checks")
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
+THREADS = 4
+
+SLICES = 4
+SLICE_CHAINS = 4
+TOP_CHAINS = 20
+MACROS = ["fakeregfile_128x64", "fakeram7_2048x39", "fakeregfile_32x46"]
+KIT_LIBRARIES = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
+FLAVOURS = ["RVT", "LVT", "SLVT"]
+
+
+class CheckError(Exception):
+    pass
+
+
+def run(command, log, timeout, cwd=ROOT):
+    try:
+        result = subprocess.run(command, cwd=cwd, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                text=True, timeout=timeout)
+    except FileNotFoundError:
+        raise CheckError(f"{command[0]} is not installed")
+    except subprocess.TimeoutExpired as expired:
+        output = expired.stdout or ""
+        if isinstance(output, bytes):
+            output = output.decode(errors="replace")
+        with open(log, "w") as handle:
+            handle.write(output)
+        raise CheckError(f"{os.path.basename(command[0])} ran past {timeout} s, see {log}")
+    with open(log, "w") as handle:
+        handle.write(result.stdout)
+    if result.returncode != 0:
+        tail = "\n".join(result.stdout.splitlines()[-15:])
+        raise CheckError(f"{os.path.basename(command[0])} exited with {result.returncode}, see {log}\n{tail}")
+    return result.stdout
+
+
+def require(path, what):
+    if not os.path.isfile(path):
+        raise CheckError(f"no {what} ({os.path.relpath(path, ROOT)})")
+    return path
+
+
+# cell models
+
+def kit_liberty():
+    files = []
+    for library in KIT_LIBRARIES:
+        for flavour in FLAVOURS:
+            found = sorted(glob.glob(os.path.join(PLATFORM, "lib", "NLDM",
+                                                  f"asap7sc7p5t_{library}_{flavour}_SS_nldm_*.lib*")))
+            if not found:
+                raise CheckError(f"no slow Liberty for {library} {flavour} under {PLATFORM}")
+            files.append(found[0])
+    return files
+
+
+def module_names(path):
+    with open(path) as handle:
+        return set(re.findall(r"^\s*module\s+\\?(\S+?)\s*[(#;]", handle.read(), re.M))
+
+
+def cell_models(work, netlists):
+    """Simulation models for every cell and macro that the netlists use."""
+    os.makedirs(work, exist_ok=True)
+    kit_cells = require(os.path.join(ROOT, "models", "kit_cells.v"), "kit cell models")
+    own = module_names(kit_cells)
+    generated = os.path.join(work, "asap7_cells.v")
+
+    # yosys builds gates and flops from each Liberty function; the clock gate has none
+    script = [f"read_liberty -ignore_miss_func {path}" for path in kit_liberty()]
+    script.append("delete " + " ".join(sorted(own)))
+    script.append(f"write_verilog -noattr {generated}")
+    run(["yosys", "-q", "-p", "; ".join(script)], os.path.join(work, "models.log"), 300)
+
+    models = [kit_cells, generated]
+    for macro in MACROS:
+        models.append(require(os.path.join(ROOT, "models", f"{macro}.v"), f"model of {macro}"))
+
+    known = set(own) | module_names(generated) | set(MACROS)
+    used = set()
+    defined = set()
+    for netlist in netlists:
+        with open(netlist) as handle:
+            text = handle.read()
+        used |= set(re.findall(r"^\s*([A-Za-z]\w*_ASAP7_75t_\w+)\s", text, re.M))
+        defined |= module_names(netlist)
+
+    # physical-only cells have no function and no pins
+    empty = os.path.join(work, "physical_cells.v")
+    with open(empty, "w") as handle:
+        for cell in sorted(used - known - defined):
+            if not re.match(r"(TAPCELL|FILLER|DECAP)", cell):
+                raise CheckError(f"no simulation model for {cell}")
+            handle.write(f"module {cell}; endmodule\n")
+    models.append(empty)
+    return models
+
+
+# netlists
+
+def openroad(script, work, name, timeout=900):
+    path = os.path.join(work, f"{name}.tcl")
+    with open(path, "w") as handle:
+        handle.write(script)
+    run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(THREADS), path],
+        os.path.join(work, f"{name}.log"), timeout)
+
+
+def lef_files(level):
+    files = [os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")]
+    files += [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
+    files += [os.path.join(PLATFORM, "lef", f"{macro}.lef") for macro in MACROS]
+    if level == "rob_top":
+        files.append(require(os.path.join(BUILD, "rob_slice", "rob_slice.lef"), "slice abstract"))
+    return files
+
+
+def flat_netlist(level, work, allow_synth=False):
+    """The most advanced netlist of a level, written flat: final, placed, or synthesized if allowed."""
+    os.makedirs(work, exist_ok=True)
+    level_dir = os.path.join(BUILD, level)
+    final = os.path.join(level_dir, "final.v")
+    if os.path.isfile(final):
+        return final, "final"
+
+    out = os.path.join(work, f"{level}.v")
+    placed = os.path.join(level_dir, "placed.odb")
+    if os.path.isfile(placed):
+        copy = os.path.join(work, f"{level}_placed.odb")
+        shutil.copyfile(placed, copy)
+        openroad(f"read_db {copy}\nwrite_verilog {out}\n", work, f"{level}_netlist")
+        return out, "placed"
+
+    synth = os.path.join(level_dir, "synth.v")
+    if allow_synth and os.path.isfile(synth):
+        reads = "".join(f"read_lef {path}\n" for path in lef_files(level))
+        openroad(f"{reads}read_verilog {synth}\nlink_design {level}\nwrite_verilog {out}\n", work, f"{level}_netlist")
+        return out, "synthesized"
+
+    raise CheckError(f"no placed or final netlist of {level}")
+
+
+def bits(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        result = []
+        for part in re.findall(r"\\\S+|[^,\s{}]+(?:\s*\[\d+\])?", expression[1:-1]):
+            result.extend(bits(part))
+        return result
+    return [expression.lstrip("\\").replace(" ", "")]
+
+
+def read_flat(path, module):
+    """Instances, assigns and ports of one flat module."""
+    with open(path) as handle:
+        text = handle.read()
+    start = re.search(rf"^module\s+\\?{re.escape(module)}\s*\(", text, re.M)
+    if not start:
+        raise CheckError(f"{path} has no module {module}")
+    body = text[start.end():text.index("endmodule", start.end())]
+    body = re.sub(r"//[^\n]*", "", body)
+
+    instances = []
+    aliases = {}
+    widths = {}
+    for statement in body.split(";")[1:]:
+        statement = statement.strip()
+        if not statement:
+            continue
+        declaration = re.match(r"(input|output|inout|wire)\s*(\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
+        if declaration:
+            if declaration.group(1) != "wire":
+                for name in declaration.group(5).split(","):
+                    high = int(declaration.group(3)) if declaration.group(2) else None
+                    widths[name.strip().lstrip("\\")] = (declaration.group(1), high)
+            continue
+        assign = re.match(r"assign\s+(.+?)\s*=\s*(.+)$", statement, re.S)
+        if assign:
+            for left, right in zip(bits(assign.group(1)), bits(assign.group(2))):
+                aliases[left] = right
+            continue
+        instance = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+        if not instance:
+            raise CheckError(f"unparsed statement in {path}: {statement[:120]}")
+        pins = {}
+        for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", instance.group(3)):
+            if expression.strip():
+                connected = bits(expression)
+                if len(connected) == 1:
+                    pins[pin] = connected[0]
+                else:
+                    for index, net in enumerate(reversed(connected)):
+                        pins[f"{pin}[{index}]"] = net
+        instances.append((instance.group(1), instance.group(2).lstrip("\\"), pins))
+    return instances, aliases, widths
+
+
+class Graph:
+    def __init__(self, instances, aliases):
+        self.loads = {}
+        self.instances = instances
+        self.alias = {}
+        for left, right in aliases.items():
+            self.alias[left] = right
+        for master, name, pins in instances:
+            for pin, net in pins.items():
+                self.loads.setdefault(self.net(net), []).append((master, name, pin, pins))
+        self.port_nets = {}
+        for left, right in aliases.items():
+            self.port_nets.setdefault(self.net(right), []).append(left)
+
+    def net(self, name):
+        seen = 0
+        while name in self.alias and seen < 10:
+            name = self.alias[name]
+            seen += 1
+        return name
+
+
+# A step of a chain: scan flops and block pins count, buffers and clamps pass through.
+def next_steps(graph, net, slice_chains):
+    found = []
+    stack = [(graph.net(net), 0)]
+    visited = set()
+    while stack:
+        current, inversions = stack.pop()
+        if (current, inversions) in visited:
+            continue
+        visited.add((current, inversions))
+        for port in graph.port_nets.get(current, []):
+            found.append(("port", port, inversions, None))
+        if re.match(r"scan_out\[\d+\]$", current):
+            found.append(("port", current, inversions, None))
+        for master, name, pin, pins in graph.loads.get(current, []):
+            if master.startswith("SDFH") and pin == "SI":
+                found.append(("flop", name, inversions + 1, pins.get("QN")))
+            elif master == "rob_slice" and pin.startswith("scan_in["):
+                chain = int(pin[8:-1])
+                length, inverting = slice_chains[chain]
+                found.append(("slice", f"{name}/{chain}", inversions + inverting, pins.get(f"scan_out[{chain}]"),
+                              length))
+            elif re.match(r"(BUF|HB|INV)", master) and pin == "A" and "Y" in pins:
+                stack.append((graph.net(pins["Y"]), inversions + (1 if master.startswith("INV") else 0)))
+            elif re.match(r"AND2", master) and "clamp" in name and pin == "A" and "Y" in pins:
+                stack.append((graph.net(pins["Y"]), inversions))
+    return found
+
+
+def trace_chains(path, module, chains, slice_chains=None):
+    """Length and inversion of each chain from scan_in[c] to scan_out[c]."""
+    instances, aliases, _ = read_flat(path, module)
+    graph = Graph(instances, aliases)
+    result = {}
+    for chain in chains:
+        length = 0
+        inversions = 0
+        net = f"scan_in[{chain}]"
+        steps = 0
+        while True:
+            found = [step for step in next_steps(graph, net, slice_chains) if step[0] != "port"
+                     or step[1] == f"scan_out[{chain}]"]
+            if len(found) != 1:
+                where = f"after {length} flops"
+                names = ", ".join(step[1] for step in found[:4]) or "nothing"
+                raise CheckError(f"{module} chain {chain}: {where} the chain reaches {names}")
+            kind, name, step_inversions, output = found[0][:4]
+            inversions += step_inversions
+            if kind == "port":
+                break
+            length += found[0][4] if kind == "slice" else 1
+            if output is None:
+                raise CheckError(f"{module} chain {chain}: {name} has no scan output connected")
+            net = output
+            steps += 1
+            if steps > 100000:
+                raise CheckError(f"{module} chain {chain} does not end")
+        result[chain] = (length, inversions % 2)
+    return result
+
+
+# simulation
+
+def icarus(benches, netlists, models, work, name, plusargs=(), timeout=1800):
+    binary = os.path.join(work, f"{name}.vvp")
+    command = ["iverilog", "-g2012", "-o", binary, "-I", work, "-s", os.path.splitext(os.path.basename(benches[0]))[0]]
+    command += list(benches) + list(netlists) + list(models)
+    run(command, os.path.join(work, f"{name}_compile.log"), 900)
+    return run(["vvp", "-n", binary] + list(plusargs), os.path.join(work, f"{name}.log"), timeout)
+
+
+def bench_path(name):
+    return require(os.path.join(ROOT, "tests", "sim", f"{name}.sv"), f"bench {name}")
+
+
+def judge(output, chains, word):
+    failures = [line for line in output.splitlines() if "FAIL" in line or "ERROR" in line.upper()]
+    passed = set(int(number) for number in re.findall(r"^chain (\d+): .*intact$", output, re.M))
+    missing = sorted(set(chains) - passed)
+    if missing:
+        failures.append(f"no result for chains {missing}")
+    if f"{word} PASS" not in output.splitlines():
+        failures.append(f"the bench did not end with {word} PASS")
+    return failures
+
+
+def probe(path, instance, pin):
+    """A bench path to a pin of one instance, for flat and hierarchical netlists alike."""
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*\S+\s+(\\\S+|\S+)\s*\(", line)
+            if match and re.fullmatch(instance, match.group(1).lstrip("\\")):
+                name = match.group(1)
+                return f"dut.{name} .{pin}" if name.startswith("\\") else f"dut.{name}.{pin}"
+    raise CheckError(f"{path} has no instance {instance}")
+
+
+def plant_fault(netlist, work):
+    """A copy of the netlist with the first chain cut after its fifth flop."""
+    with open(netlist) as handle:
+        text = handle.read()
+    flops = list(re.finditer(r"(SDFH\w+\s+\S+\s*\([^;]*?\.SI\()([^)]*)(\))", text))
+    if len(flops) < 6:
+        raise CheckError("too few scan flops to plant a fault")
+    target = flops[5]
+    faulty = text[:target.start(2)] + "1'b0" + text[target.end(2):]
+    copy = os.path.join(work, "faulty_" + os.path.basename(netlist))
+    with open(copy, "w") as handle:
+        handle.write(faulty)
+    return copy, target.group(1).split()[1]
+
+
+def check_slice(args, work):
+    netlist, stage = flat_netlist("rob_slice", work)
+    print(f"rob_slice: {stage} netlist {os.path.relpath(netlist, ROOT)}")
+    chains = trace_chains(netlist, "rob_slice", range(SLICE_CHAINS))
+    if args.plant_fault:
+        # the trace above was taken on the good netlist, so the simulation must find the cut
+        netlist, flop = plant_fault(netlist, work)
+        print(f"rob_slice: planted a constant on the scan input of {flop}")
+    models = cell_models(work, [netlist])
+    plusargs = [f"+length{chain}={length}" for chain, (length, _) in chains.items()]
+    plusargs += [f"+invert{chain}={inverting}" for chain, (_, inverting) in chains.items()]
+    for chain, (length, inverting) in chains.items():
+        print(f"rob_slice chain {chain}: {length} flops, {'inverting' if inverting else 'not inverting'}")
+    output = icarus([bench_path("slice_scan_tb"), bench_path("scan_driver")], [netlist], models, work, "slice_scan", plusargs=plusargs)
+    print(output.strip())
+    return chains, judge(output, chains, "SCAN")
+
+
+def check_top(args, work, slice_chains):
+    failures = []
+    netlist, stage = flat_netlist("rob_top", work, allow_synth=args.allow_synth)
+    print(f"rob_top: {stage} netlist {os.path.relpath(netlist, ROOT)}")
+    slice_netlist, _ = flat_netlist("rob_slice", os.path.join(work, "slice"))
+
+    chains = {}
+    for chain in range(TOP_CHAINS):
+        try:
+            chains.update(trace_chains(netlist, "rob_top", [chain], slice_chains))
+        except CheckError as error:
+            failures.append(str(error))
+    for chain, (length, inverting) in chains.items():
+        print(f"rob_top chain {chain}: {length} flops, {'inverting' if inverting else 'not inverting'}")
+    if not chains:
+        return failures
+
+    models = cell_models(work, [netlist, slice_netlist])
+    # iverilog drops escaped names given with -D, so the probes go in through an include file
+    with open(os.path.join(work, "probes.svh"), "w") as handle:
+        handle.write(f"`define DATA_CLAMP {probe(netlist, 'u_power.u_data_clamp_gate', 'Y')}\n")
+        handle.write(f"`define STATUS_CLAMP {probe(netlist, 'u_power.u_status_clamp_gate', 'Y')}\n")
+    plusargs = [f"+length{chain}={chains.get(chain, (0, 0))[0]}" for chain in range(TOP_CHAINS)]
+    plusargs += [f"+invert{chain}={chains.get(chain, (0, 0))[1]}" for chain in range(TOP_CHAINS)]
+    try:
+        output = icarus([bench_path("top_scan_tb"), bench_path("scan_driver")], [netlist, slice_netlist], models,
+                        work, "top_scan", plusargs=plusargs, timeout=3600)
+    except CheckError as error:
+        return failures + [str(error)]
+    print(output.strip())
+    return failures + judge(output, chains, "SCAN")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Flushes every scan chain of both levels through their netlists.")
+    parser.add_argument("--level", choices=["rob_slice", "rob_top", "both"], default="both")
+    parser.add_argument("--allow-synth", action="store_true",
+                        help="take the top's synthesized netlist while it has no placed one")
+    parser.add_argument("--plant-fault", action="store_true",
+                        help="cut the first slice chain in a copy of the netlist; the check must fail")
+    args = parser.parse_args()
+
+    failures = []
+    try:
+        slice_chains, slice_failures = check_slice(args, os.path.join(WORK, "scan", "rob_slice"))
+        failures += [f"rob_slice: {failure}" for failure in slice_failures]
+        if args.level != "rob_slice":
+            top_failures = check_top(args, os.path.join(WORK, "scan", "rob_top"), slice_chains)
+            failures += [f"rob_top: {failure}" for failure in top_failures]
+    except CheckError as error:
+        failures.append(str(error))
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("scan_shift: " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+from scan_shift import ROOT, BUILD, WORK, CheckError, bench_path, cell_models, icarus, require
+
+
+def netlists(use_rtl):
+    if use_rtl:
+        files = []
+        for folder in ("common", "slice", "top"):
+            folder_path = os.path.join(ROOT, "rtl", folder)
+            files += sorted(os.path.join(folder_path, name) for name in os.listdir(folder_path) if name.endswith(".sv"))
+        return files, "RTL"
+    final_top = os.path.join(BUILD, "rob_top", "final.v")
+    final_slice = os.path.join(BUILD, "rob_slice", "final.v")
+    if os.path.isfile(final_top) and os.path.isfile(final_slice):
+        return [final_top, final_slice], "final"
+    return [require(os.path.join(BUILD, "rob_top", "synth.v"), "synthesized top netlist"),
+            require(os.path.join(BUILD, "rob_slice", "synth.v"), "synthesized slice netlist")], "synthesized"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Four-state reset of the top with tck parked.")
+    parser.add_argument("--rtl", action="store_true", help="simulate the RTL instead of the netlists")
+    parser.add_argument("--plant-fault", action="store_true",
+                        help="leave trst_n high from the start, so the TAP never resets; the check must fail")
+    args = parser.parse_args()
+
+    work = os.path.join(WORK, "xcheck")
+    os.makedirs(work, exist_ok=True)
+    failures = []
+    try:
+        files, stage = netlists(args.rtl)
+        print(f"rob_top: {stage} " + ", ".join(os.path.relpath(path, ROOT) for path in files))
+        models = cell_models(work, files) if not args.rtl else cell_models(work, [])
+        plusargs = ["+skip_trst"] if args.plant_fault else []
+        output = icarus([bench_path("xcheck_tb")], files, models, work, "xcheck", plusargs=plusargs)
+        print(output.strip())
+        failures += [line for line in output.splitlines() if line.startswith("FAIL")]
+        if not re.search(r"^\d+ core_clk cycles watched after reset$", output, re.M):
+            failures.append("the bench did not report its watch")
+        if "XCHECK PASS" not in output.splitlines():
+            failures.append("the bench did not end with XCHECK PASS")
+    except CheckError as error:
+        failures.append(str(error))
+
+    for failure in failures:
+        print(f"FAIL {failure}" if not failure.startswith("FAIL") else failure)
+    print("xcheck: " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
