@@ -85,6 +85,14 @@ def cell_models(work, netlists):
     script.append(f"write_verilog -noattr {generated}")
     run(["yosys", "-q", "-p", "; ".join(script)], os.path.join(work, "models.log"), 300)
 
+    # with RANDOM_START every flop and latch powers up at a random value instead of X
+    with open(generated) as handle:
+        text = handle.read()
+    text = re.sub(r"^(\s*)reg (\S+);$", r"\1reg \2;\n`ifdef RANDOM_START\n\1initial \2 = $random;\n`endif", text,
+                  flags=re.M)
+    with open(generated, "w") as handle:
+        handle.write(text)
+
     models = [kit_cells, generated]
     for macro in MACROS:
         models.append(require(os.path.join(ROOT, "models", f"{macro}.v"), f"model of {macro}"))
@@ -293,9 +301,10 @@ def trace_chains(path, module, chains, slice_chains=None):
 
 # simulation
 
-def icarus(benches, netlists, models, work, name, plusargs=(), timeout=1800):
+def icarus(benches, netlists, models, work, name, plusargs=(), defines=(), timeout=1800):
     binary = os.path.join(work, f"{name}.vvp")
     command = ["iverilog", "-g2012", "-o", binary, "-I", work, "-s", os.path.splitext(os.path.basename(benches[0]))[0]]
+    command += [f"-D{define}" for define in defines]
     command += list(benches) + list(netlists) + list(models)
     run(command, os.path.join(work, f"{name}_compile.log"), 900)
     return run(["vvp", "-n", binary] + list(plusargs), os.path.join(work, f"{name}.log"), timeout)

@@ -101,6 +101,9 @@ module top_scan_tb;
     errors = rail_errors + clamp_errors;
     for (int chain = 0; chain < 20; chain++) begin
       errors += u_driver.errors[chain];
+      if (u_driver.lengths[chain] == 0) begin
+        errors++;
+      end
     end
     if (rail_errors == 0 && clamp_errors == 0) begin
       $display("rail held and clamps open for %0d cycles", u_driver.cycle - 1);

@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+
+from scan_shift import ROOT, BUILD, WORK, PLATFORM, THREADS, KIT_LIBRARIES, FLAVOURS, MACROS, CheckError, run
+
+MODES = ["func", "slices_off", "scan_shift", "mbist"]
+CORNERS = {"slow": "SS", "fast": "FF"}
+LEVELS = ["rob_slice", "rob_top"]
+
+
+def level_file(level, names, what):
+    for name in names:
+        for path in (os.path.join(BUILD, level, name), os.path.join(BUILD, "signoff", level, "layout", name)):
+            if os.path.isfile(path):
+                return path
+    raise CheckError(f"no {what} of {level}")
+
+
+def spef(level, corner):
+    for path in (os.path.join(BUILD, "signoff", level, "parasitics", f"{corner}.spef"),
+                 os.path.join(BUILD, level, f"{corner}.spef")):
+        if os.path.isfile(path):
+            return path
+    raise CheckError(f"no {corner} SPEF of {level}")
+
+
+def liberty(corner):
+    files = []
+    for library in KIT_LIBRARIES:
+        for flavour in FLAVOURS:
+            found = sorted(glob.glob(os.path.join(PLATFORM, "lib", "NLDM",
+                                                  f"asap7sc7p5t_{library}_{flavour}_{CORNERS[corner]}_nldm_*.lib*")))
+            if not found:
+                raise CheckError(f"no {corner} Liberty for {library} {flavour}")
+            files.append(found[0])
+    # the macros have a typical view only, used at every corner
+    files += [os.path.join(PLATFORM, "lib", "NLDM", f"{macro}.lib") for macro in MACROS]
+    return files
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Times both levels flat in sta, every mode at the slow and fast corners.")
+    parser.add_argument("--modes", default=",".join(MODES))
+    parser.add_argument("--corners", default=",".join(CORNERS))
+    parser.add_argument("--margin-ps", type=float, default=0.0,
+                        help="fail below this slack instead of below zero")
+    args = parser.parse_args()
+
+    work = os.path.join(WORK, "flat_timing")
+    os.makedirs(work, exist_ok=True)
+    failures = []
+    results = []
+    try:
+        netlists = {level: level_file(level, ["final.v"], "final netlist") for level in LEVELS}
+        for corner in args.corners.split(","):
+            parasitics = {level: spef(level, corner) for level in LEVELS}
+            for mode in args.modes.split(","):
+                environment = {
+                    "FLAT_MODE": mode, "FLAT_CORNER": corner,
+                    "FLAT_LIBS": " ".join(liberty(corner)),
+                    "FLAT_SLICE_NETLIST": netlists["rob_slice"], "FLAT_TOP_NETLIST": netlists["rob_top"],
+                    "FLAT_SLICE_SPEF": parasitics["rob_slice"], "FLAT_TOP_SPEF": parasitics["rob_top"],
+                    "FLAT_SDC": os.path.join(ROOT, "flow", "constraints", "rob_top.sdc"),
+                }
+                os.environ.update(environment)
+                log = os.path.join(work, f"{mode}_{corner}.log")
+                output = run(["sta", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit",
+                              os.path.join(ROOT, "scripts", "flat_timing.tcl")],
+                             log, 3600)
+                match = re.search(r"^flat (\S+) (\S+) setup_wns_ps (\S+) setup_tns_ps (\S+) hold_wns_ps (\S+) "
+                                  r"hold_tns_ps (\S+)$", output, re.M)
+                if not match:
+                    raise CheckError(f"no slack line in {log}")
+                if re.search(r"^(Error|\[ERROR)", output, re.M):
+                    raise CheckError(f"sta reported an error, see {log}")
+                figures = [float(value) for value in match.groups()[2:]]
+                results.append((mode, corner, *figures))
+                if figures[0] < args.margin_ps:
+                    failures.append(f"{mode} {corner}: setup slack {figures[0]:.1f} ps")
+                if figures[2] < args.margin_ps:
+                    failures.append(f"{mode} {corner}: hold slack {figures[2]:.1f} ps")
+    except CheckError as error:
+        failures.append(str(error))
+
+    if results:
+        print(f"{'mode':<12} {'corner':<6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>10}  (ps)")
+        for mode, corner, setup, setup_total, hold, hold_total in results:
+            print(f"{mode:<12} {corner:<6} {setup:>10.1f} {setup_total:>11.1f} {hold:>10.1f} {hold_total:>10.1f}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("flat_timing: " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
