@@ -108,4 +108,5 @@ clean-top:
 	rm -rf $(BUILD)/rob_top $(BUILD)/orfs/rob_top
 
 -include flow/route.mk
+-include flow/checks.mk
 include flow/ci.mk
