@@ -376,8 +376,9 @@ module rob_release (
   assign wb_load = wb_free & ~wb_now & (((state == RUN) & finish & ~flush) | (state == HAND_OVER));
 
   // the last read of a drain is known a cycle ahead, so its write-back takes the bank in the cycle of
-  // the last header and reaches the loop one cycle after that header entered the output queue
-  assign wb_now = wb_free & last;
+  // the last header and reaches the loop one cycle after that header entered the output queue; the
+  // request is made from flops only, because it selects the bank address ahead of the issue choice
+  assign wb_now = ~wb_busy & last;
 
   // the sums are formed from flops, so take only selects them
   assign drained_next    = drained + 8'd1;

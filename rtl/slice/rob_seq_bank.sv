@@ -107,6 +107,8 @@ module rob_seq_bank (
   logic        at_tail;
   logic        above_tail;
   logic        head_ready;
+  logic        single_valid;
+  logic [7:0]  single_slot;
   logic        slot_short;
   logic        new_chain;
   logic        append;
@@ -215,16 +217,21 @@ module rob_seq_bank (
   assign chain_empty = ~entry_valid | (entry_count == 8'd0);
   assign at_tail     = op_seq == entry_tail_seq;
   assign above_tail  = ~at_tail & ~(op_seq[15] ^ entry_tail_seq[15] ^ below(op_seq[14:0], entry_tail_seq[14:0]));
-  assign head_ready  = entry_tag == op_seq_next[5:0];
+  // a one-header chain compares its full sequence, so a far outlier never wakes the release engine
+  assign head_ready  = (entry_count == 8'd1) ? (entry_tail_seq == op_seq_next) : (entry_tag == op_seq_next[5:0]);
+
+  // an op that needs one slot takes either of the pair, so no free slot is stranded in the b place
+  assign single_valid = slot_a_valid | slot_b_valid;
+  assign single_slot  = slot_a_valid ? slot_a : slot_b;
 
   // appends during a drain have already written the new head's tag
   assign requeue_ready = entry_tag == wb_expected[5:0];
-  assign slot_short  = chain_empty ? ~(slot_a_valid & slot_b_valid) : ~slot_a_valid;
+  assign slot_short  = chain_empty ? ~(slot_a_valid & slot_b_valid) : ~single_valid;
 
   // next entry by the sequence case alone; a cancelled op or one that changes nothing
   // does not write, so its data is never used and the cancel terms stay off this path
   assign new_chain = ~in_order & ~late & chain_empty & slot_a_valid & slot_b_valid;
-  assign append    = ~in_order & ~late & ~chain_empty & above_tail & slot_a_valid;
+  assign append    = ~in_order & ~late & ~chain_empty & above_tail & single_valid;
 
   always_comb begin
     next_expected = entry_valid ? entry_expected : op_init_seq;
@@ -271,7 +278,7 @@ module rob_seq_bank (
         next_tag      = op_seq[5:0];
       end
       if (append) begin
-        next_tail     = slot_a;
+        next_tail     = single_slot;
         next_tail_seq = op_seq;
         next_count    = count_up;
         next_tag_open = 1'b0;
@@ -290,9 +297,9 @@ module rob_seq_bank (
     set_reason      = REASON_RETRY;
     set_release     = 1'b0;
     set_buffer      = 1'b0;
-    set_buffer_slot = slot_a;
+    set_buffer_slot = single_slot;
     set_record      = 1'b0;
-    set_record_next = slot_a;
+    set_record_next = single_slot;
     set_walk        = 1'b0;
     set_handoff     = 1'b0;
     set_flush       = 1'b0;
@@ -392,7 +399,8 @@ module rob_seq_bank (
           set_buffer      = 1'b1;
           set_buffer_slot = entry_tail;
           set_record      = 1'b1;
-          set_use_a       = 1'b1;
+          set_use_a       = slot_a_valid;
+          set_use_b       = ~slot_a_valid;
           next_write      = 1'b1;
         end
       end else begin
@@ -405,7 +413,8 @@ module rob_seq_bank (
         end else begin
           set_done   = 1'b1;
           set_buffer = 1'b1;
-          set_use_a  = 1'b1;
+          set_use_a  = slot_a_valid;
+          set_use_b  = ~slot_a_valid;
           set_walk   = 1'b1;
         end
       end
