@@ -5,7 +5,8 @@ import os
 import re
 import sys
 
-from scan_shift import ROOT, BUILD, WORK, PLATFORM, THREADS, KIT_LIBRARIES, FLAVOURS, MACROS, CheckError, run
+from scan_shift import (ROOT, BUILD, WORK, PLATFORM, THREADS, KIT_LIBRARIES, FLAVOURS, MACROS, CheckError, run,
+                        flat_netlist)
 
 MODES = ["func", "slices_off", "scan_shift", "mbist"]
 CORNERS = {"slow": "SS", "fast": "FF"}
@@ -48,6 +49,8 @@ def main():
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--margin-ps", type=float, default=0.0,
                         help="fail below this slack instead of below zero")
+    parser.add_argument("--trial", action="store_true",
+                        help="time the placed or synthesized netlists without parasitics (no sign-off figure)")
     args = parser.parse_args()
 
     work = os.path.join(WORK, "flat_timing")
@@ -55,9 +58,12 @@ def main():
     failures = []
     results = []
     try:
-        netlists = {level: level_file(level, ["final.v"], "final netlist") for level in LEVELS}
+        if args.trial:
+            netlists = {level: flat_netlist(level, os.path.join(work, level), allow_synth=True)[0] for level in LEVELS}
+        else:
+            netlists = {level: level_file(level, ["final.v"], "final netlist") for level in LEVELS}
         for corner in args.corners.split(","):
-            parasitics = {level: spef(level, corner) for level in LEVELS}
+            parasitics = {level: "" if args.trial else spef(level, corner) for level in LEVELS}
             for mode in args.modes.split(","):
                 environment = {
                     "FLAT_MODE": mode, "FLAT_CORNER": corner,
@@ -77,6 +83,9 @@ def main():
                     raise CheckError(f"no slack line in {log}")
                 if re.search(r"^(Error|\[ERROR)", output, re.M):
                     raise CheckError(f"sta reported an error, see {log}")
+                unannotated = re.search(r"^Found (\d+) unannotated drivers", output, re.M)
+                if not args.trial and (not unannotated or int(unannotated.group(1)) > 0):
+                    raise CheckError(f"{mode} {corner}: nets left without parasitics, see {log}")
                 figures = [float(value) for value in match.groups()[2:]]
                 results.append((mode, corner, *figures))
                 if figures[0] < args.margin_ps:
@@ -90,6 +99,8 @@ def main():
         print(f"{'mode':<12} {'corner':<6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>10}  (ps)")
         for mode, corner, setup, setup_total, hold, hold_total in results:
             print(f"{mode:<12} {corner:<6} {setup:>10.1f} {setup_total:>11.1f} {hold:>10.1f} {hold_total:>10.1f}")
+    if args.trial:
+        print("note: a trial without parasitics or a top clock tree gives no sign-off figure")
     for failure in failures:
         print(f"FAIL {failure}")
     print("flat_timing: " + ("FAIL" if failures else "PASS"))

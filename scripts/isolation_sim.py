@@ -30,7 +30,7 @@ def main():
                         help="hold every clamp open in a copy of the top netlist; the check must fail")
     args = parser.parse_args()
 
-    work = os.path.join(WORK, "isolation")
+    work = os.path.join(WORK, "isolation" + ("_rtl" if args.rtl else "") + ("_fault" if args.plant_fault else ""))
     os.makedirs(work, exist_ok=True)
     failures = []
     try:

@@ -73,7 +73,6 @@ def module_names(path):
 
 
 def cell_models(work, netlists):
-    """Simulation models for every cell and macro that the netlists use."""
     os.makedirs(work, exist_ok=True)
     kit_cells = require(os.path.join(ROOT, "models", "kit_cells.v"), "kit cell models")
     own = module_names(kit_cells)
@@ -137,20 +136,21 @@ def lef_files(level):
 
 
 def flat_netlist(level, work, allow_synth=False):
-    """The most advanced netlist of a level, written flat: final, placed, or synthesized if allowed."""
     os.makedirs(work, exist_ok=True)
     level_dir = os.path.join(BUILD, level)
     final = os.path.join(level_dir, "final.v")
     if os.path.isfile(final):
         return final, "final"
 
+    # the database is copied first because the flow may be rewriting it
     out = os.path.join(work, f"{level}.v")
-    placed = os.path.join(level_dir, "placed.odb")
-    if os.path.isfile(placed):
-        copy = os.path.join(work, f"{level}_placed.odb")
-        shutil.copyfile(placed, copy)
-        openroad(f"read_db {copy}\nwrite_verilog {out}\n", work, f"{level}_netlist")
-        return out, "placed"
+    for stage in ("final", "placed"):
+        database = os.path.join(level_dir, f"{stage}.odb")
+        if os.path.isfile(database):
+            copy = os.path.join(work, f"{level}_{stage}.odb")
+            shutil.copyfile(database, copy)
+            openroad(f"read_db {copy}\nwrite_verilog {out}\n", work, f"{level}_netlist")
+            return out, stage
 
     synth = os.path.join(level_dir, "synth.v")
     if allow_synth and os.path.isfile(synth):
@@ -172,7 +172,6 @@ def bits(expression):
 
 
 def read_flat(path, module):
-    """Instances, assigns and ports of one flat module."""
     with open(path) as handle:
         text = handle.read()
     start = re.search(rf"^module\s+\\?{re.escape(module)}\s*\(", text, re.M)
@@ -183,17 +182,9 @@ def read_flat(path, module):
 
     instances = []
     aliases = {}
-    widths = {}
     for statement in body.split(";")[1:]:
         statement = statement.strip()
-        if not statement:
-            continue
-        declaration = re.match(r"(input|output|inout|wire)\s*(\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
-        if declaration:
-            if declaration.group(1) != "wire":
-                for name in declaration.group(5).split(","):
-                    high = int(declaration.group(3)) if declaration.group(2) else None
-                    widths[name.strip().lstrip("\\")] = (declaration.group(1), high)
+        if not statement or re.match(r"(input|output|inout|wire)\b", statement):
             continue
         assign = re.match(r"assign\s+(.+?)\s*=\s*(.+)$", statement, re.S)
         if assign:
@@ -213,16 +204,13 @@ def read_flat(path, module):
                     for index, net in enumerate(reversed(connected)):
                         pins[f"{pin}[{index}]"] = net
         instances.append((instance.group(1), instance.group(2).lstrip("\\"), pins))
-    return instances, aliases, widths
+    return instances, aliases
 
 
 class Graph:
     def __init__(self, instances, aliases):
         self.loads = {}
-        self.instances = instances
-        self.alias = {}
-        for left, right in aliases.items():
-            self.alias[left] = right
+        self.alias = dict(aliases)
         for master, name, pins in instances:
             for pin, net in pins.items():
                 self.loads.setdefault(self.net(net), []).append((master, name, pin, pins))
@@ -231,10 +219,10 @@ class Graph:
             self.port_nets.setdefault(self.net(right), []).append(left)
 
     def net(self, name):
-        seen = 0
-        while name in self.alias and seen < 10:
+        for _ in range(10):
+            if name not in self.alias:
+                break
             name = self.alias[name]
-            seen += 1
         return name
 
 
@@ -264,12 +252,12 @@ def next_steps(graph, net, slice_chains):
                 stack.append((graph.net(pins["Y"]), inversions + (1 if master.startswith("INV") else 0)))
             elif re.match(r"AND2", master) and "clamp" in name and pin == "A" and "Y" in pins:
                 stack.append((graph.net(pins["Y"]), inversions))
-    return found
+    return list(dict.fromkeys(found))
 
 
 def trace_chains(path, module, chains, slice_chains=None):
     """Length and inversion of each chain from scan_in[c] to scan_out[c]."""
-    instances, aliases, _ = read_flat(path, module)
+    instances, aliases = read_flat(path, module)
     graph = Graph(instances, aliases)
     result = {}
     for chain in chains:
@@ -315,7 +303,8 @@ def bench_path(name):
 
 
 def judge(output, chains, word):
-    failures = [line for line in output.splitlines() if "FAIL" in line or "ERROR" in line.upper()]
+    failures = [re.sub(r"^FAIL ", "", line) for line in output.splitlines()
+                if "FAIL" in line or "ERROR" in line.upper()]
     passed = set(int(number) for number in re.findall(r"^chain (\d+): .*intact$", output, re.M))
     missing = sorted(set(chains) - passed)
     if missing:
@@ -353,6 +342,7 @@ def plant_fault(netlist, work):
 
 def check_slice(args, work):
     netlist, stage = flat_netlist("rob_slice", work)
+    good_netlist = netlist
     print(f"rob_slice: {stage} netlist {os.path.relpath(netlist, ROOT)}")
     chains = trace_chains(netlist, "rob_slice", range(SLICE_CHAINS))
     if args.plant_fault:
@@ -366,14 +356,13 @@ def check_slice(args, work):
         print(f"rob_slice chain {chain}: {length} flops, {'inverting' if inverting else 'not inverting'}")
     output = icarus([bench_path("slice_scan_tb"), bench_path("scan_driver")], [netlist], models, work, "slice_scan", plusargs=plusargs)
     print(output.strip())
-    return chains, judge(output, chains, "SCAN")
+    return chains, good_netlist, judge(output, chains, "SCAN")
 
 
-def check_top(args, work, slice_chains):
+def check_top(args, work, slice_chains, slice_netlist):
     failures = []
     netlist, stage = flat_netlist("rob_top", work, allow_synth=args.allow_synth)
     print(f"rob_top: {stage} netlist {os.path.relpath(netlist, ROOT)}")
-    slice_netlist, _ = flat_netlist("rob_slice", os.path.join(work, "slice"))
 
     chains = {}
     for chain in range(TOP_CHAINS):
@@ -404,7 +393,8 @@ def check_top(args, work, slice_chains):
 
 def main():
     parser = argparse.ArgumentParser(description="Flushes every scan chain of both levels through their netlists.")
-    parser.add_argument("--level", choices=["rob_slice", "rob_top", "both"], default="both")
+    parser.add_argument("--level", choices=["both", "rob_slice"], default="both",
+                        help="rob_slice flushes the slice alone; the top needs the slice's chains first")
     parser.add_argument("--allow-synth", action="store_true",
                         help="take the top's synthesized netlist while it has no placed one")
     parser.add_argument("--plant-fault", action="store_true",
@@ -413,10 +403,11 @@ def main():
 
     failures = []
     try:
-        slice_chains, slice_failures = check_slice(args, os.path.join(WORK, "scan", "rob_slice"))
+        scan_work = os.path.join(WORK, "scan_fault" if args.plant_fault else "scan")
+        slice_chains, slice_netlist, slice_failures = check_slice(args, os.path.join(scan_work, "rob_slice"))
         failures += [f"rob_slice: {failure}" for failure in slice_failures]
         if args.level != "rob_slice":
-            top_failures = check_top(args, os.path.join(WORK, "scan", "rob_top"), slice_chains)
+            top_failures = check_top(args, os.path.join(scan_work, "rob_top"), slice_chains, slice_netlist)
             failures += [f"rob_top: {failure}" for failure in top_failures]
     except CheckError as error:
         failures.append(str(error))

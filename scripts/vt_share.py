@@ -11,7 +11,7 @@ STAGES = ["synthesized", "placed", "final"]
 
 
 def count(netlist, module):
-    instances, _, _ = read_flat(netlist, module)
+    instances, _ = read_flat(netlist, module)
     counts = {"R": 0, "L": 0, "SL": 0}
     for master, _, _ in instances:
         match = re.match(r"(\w+)_ASAP7_75t_(R|L|SL)$", master)

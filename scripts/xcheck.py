@@ -29,7 +29,7 @@ def main():
                         help="leave trst_n high from the start, so the TAP never resets; the check must fail")
     args = parser.parse_args()
 
-    work = os.path.join(WORK, "xcheck")
+    work = os.path.join(WORK, "xcheck" + ("_rtl" if args.rtl else "") + ("_fault" if args.plant_fault else ""))
     os.makedirs(work, exist_ok=True)
     failures = []
     try:
