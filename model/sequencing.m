@@ -57,6 +57,9 @@ type
   place_rec_t: record
     peer: peer_t;
     kind: owner_t;
+    head: slot_t;
+    tail: slot_t;
+    epoch: boolean;
   end;
 
   drainer_t: record
@@ -156,6 +159,7 @@ function buffered(p: peer_t; q: seq_t): boolean;
 begin
   return exists s: slot_t do
     slot[s].state = used & slot[s].hdr_peer = p & slot[s].hdr_seq = q
+    & slot[s].hdr_epoch = sender[p].epoch
   endexists;
 end;
 
@@ -169,12 +173,23 @@ begin
   return depth < PLACES;
 end;
 
-procedure enqueue(p: peer_t; kind: owner_t);
+procedure enqueue(p: peer_t);
 begin
   place[depth].peer := p;
-  place[depth].kind := kind;
+  place[depth].kind := drain;
   depth := depth + 1;
-  entry[p].owner := kind;
+  entry[p].owner := drain;
+end;
+
+-- the chain leaves the entry, and the place owns only its slots
+procedure detach(p: peer_t);
+begin
+  place[depth].peer := p;
+  place[depth].kind := flush;
+  place[depth].head := entry[p].head;
+  place[depth].tail := entry[p].tail;
+  place[depth].epoch := sender[p].epoch;
+  depth := depth + 1;
 end;
 
 procedure pop_place();
@@ -203,8 +218,6 @@ begin
   if e.valid then base := e.expected; else base := sender[p].init; endif;
   d := dist(q, base);
 
-  -- the entry under a flush belongs to the old peer, so even late headers wait
-  if e.owner = flush then return true; endif;
   if d >= HALF then return false; endif;
   if !e.valid | e.count = 0 then return false; endif;
   if d = 0 then
@@ -220,8 +233,6 @@ begin
   alias e: entry[p] do
     if e.valid then base := e.expected; else base := sender[p].init; endif;
     d := dist(q, base);
-
-    if e.owner = flush then error "header on a peer being flushed"; endif;
 
     if d >= HALF then
       if !released(p, q) then error "late drop of a header never released"; endif;
@@ -241,7 +252,7 @@ begin
       deliver(p, q, sender[p].epoch);
       e.expected := plus(base, 1);
       if e.count > 0 & e.head_tag = e.expected then
-        enqueue(p, drain);
+        enqueue(p);
       endif;
       return;
     endif;
@@ -316,12 +327,11 @@ begin
   alias e: entry[p] do
     if e.owner != none then error "peer reset on an owned peer"; endif;
     if e.valid & e.count > 0 then
-      enqueue(p, flush);
-    else
-      undefine e;
-      e.valid := false;
-      e.owner := none;
+      detach(p);
     endif;
+    undefine e;
+    e.valid := false;
+    e.owner := none;
   endalias;
   sender[p].init := plus(sender[p].init, HALF);
   sender[p].next := sender[p].init;
@@ -345,7 +355,7 @@ begin
   for p: peer_t do
     if entry[p].valid & entry[p].count > 0 then
       s := entry[p].head;
-      if drainer.state != r_idle & depth > 0 & place[0].peer = p then
+      if drainer.state != r_idle & depth > 0 & place[0].peer = p & place[0].kind = drain then
         s := drainer.cur;
       endif;
       for w: engine_t do
@@ -355,9 +365,6 @@ begin
         endif;
       endfor;
       n := 0;
-      if entry[p].owner = flush & drainer.state = r_writeback & place[0].peer = p then
-        n := SLOTS;
-      endif;
       while s != entry[p].tail & n < SLOTS do
         if mark[s] | slot[s].state != used then return false; endif;
         mark[s] := true;
@@ -368,6 +375,26 @@ begin
         if s != entry[p].tail | mark[s] | slot[s].state != reserved then return false; endif;
         mark[s] := true;
       endif;
+    endif;
+  endfor;
+
+  -- detached chains keep their slots until the flush frees them
+  for i: place_t do
+    if i < depth & place[i].kind = flush then
+      s := place[i].head;
+      if i = 0 & drainer.state != r_idle then
+        s := drainer.cur;
+      endif;
+      n := 0;
+      while s != place[i].tail & n < SLOTS do
+        if mark[s] | slot[s].state != used then return false; endif;
+        if slot[s].hdr_peer != place[i].peer | slot[s].hdr_epoch != place[i].epoch then return false; endif;
+        mark[s] := true;
+        s := slot[s].next;
+        n := n + 1;
+      endwhile;
+      if n = SLOTS | mark[s] | slot[s].state != reserved then return false; endif;
+      mark[s] := true;
     endif;
   endfor;
 
@@ -423,7 +450,7 @@ ruleset p: peer_t do
     !sender[p].reset_pending
     & sender[p].sent < BUDGET
     & dist(sender[p].next, next_out[p]) < WINDOW
-    & (!entry[p].valid | entry[p].owner = flush | dist(sender[p].next, entry[p].expected) < WINDOW)
+    & (!entry[p].valid | dist(sender[p].next, entry[p].expected) < WINDOW)
     & !sender[p].in_flight[dist(sender[p].next, WINDOW)]
   ==>
   begin
@@ -548,15 +575,21 @@ rule "release engine starts"
   drainer.state = r_idle & depth > 0
 ==>
 begin
-  alias e: entry[place[0].peer] do
-    if e.owner != place[0].kind then error "release queue place for a peer it does not own"; endif;
+  if place[0].kind = flush then
     drainer.state := r_running;
-    drainer.cur := e.head;
-    drainer.stop := e.tail;
-    drainer.expected := e.expected;
-    drainer.drained := 0;
-    drainer.at_stop := false;
-  endalias;
+    drainer.cur := place[0].head;
+    drainer.stop := place[0].tail;
+  else
+    alias e: entry[place[0].peer] do
+      if e.owner != drain then error "release queue place for a peer it does not own"; endif;
+      drainer.state := r_running;
+      drainer.cur := e.head;
+      drainer.stop := e.tail;
+      drainer.expected := e.expected;
+      drainer.drained := 0;
+      drainer.at_stop := false;
+    endalias;
+  endif;
 end;
 
 rule "release engine step"
@@ -567,15 +600,22 @@ begin
   p := place[0].peer;
   c := drainer.cur;
 
-  if c = drainer.stop then
-    if place[0].kind = flush then
-      release_slot(c);
-    endif;
+  if c = drainer.stop & place[0].kind = flush then
+    -- a flush writes nothing back, because the peer reset cleared the entry
+    if slot[c].state != reserved then error "flush ended on a slot that is not reserved"; endif;
+    release_slot(c);
+    pop_place();
+    undefine drainer;
+    drainer.state := r_idle;
+  elsif c = drainer.stop then
     drainer.at_stop := true;
     drainer.state := r_writeback;
   elsif slot[c].state != used then
     error "release engine read a slot that is not in use";
   elsif place[0].kind = flush then
+    if slot[c].hdr_peer != p | slot[c].hdr_epoch != place[0].epoch then
+      error "flush reached a header of another peer or epoch";
+    endif;
     drainer.cur := slot[c].next;
     release_slot(c);
   elsif slot[c].seq = plus(drainer.expected, drainer.drained) then
@@ -601,14 +641,6 @@ begin
   p := place[0].peer;
   alias e: entry[p] do
     switch e.owner
-    case flush:
-      undefine e;
-      e.valid := false;
-      e.owner := none;
-      pop_place();
-      undefine drainer;
-      drainer.state := r_idle;
-
     case drain:
       e.expected := plus(e.expected, drainer.drained);
       e.count := e.count - drainer.drained;
@@ -648,8 +680,9 @@ invariant "one owner per peer"
   forall p: peer_t do
     (entry[p].owner = walk) =
       (exists w: engine_t do walker[w].state != w_idle & walker[w].peer = p endexists)
-    & ((entry[p].owner = drain | entry[p].owner = flush) =
-      (exists i: place_t do i < depth & place[i].peer = p endexists))
+    & ((entry[p].owner = drain) =
+      (exists i: place_t do i < depth & place[i].peer = p & place[i].kind = drain endexists))
+    & entry[p].owner != flush
     & (forall w: engine_t do forall x: engine_t do
          (w != x & walker[w].state != w_idle & walker[x].state != w_idle)
          -> walker[w].peer != walker[x].peer endforall endforall)

@@ -6,7 +6,7 @@ const
   INIT: 0;
   ENGINES: 2;
   QUEUE: 2;
-  PLACES: 1;
+  PLACES: 2;
   WRITES: 2;
   OUTQ: 2;
   BUDGET: 6;
@@ -20,6 +20,7 @@ type
   count_t: 0..SLOTS;
   qidx_t: 0..QUEUE-1;
   qcount_t: 0..QUEUE;
+  pidx_t: 0..PLACES-1;
 
   op_kind_t: enum { op_header, op_reset };
   loop_kind_t: enum { l_op, l_insert_wb, l_release_wb };
@@ -75,20 +76,21 @@ type
   end;
 
   place_t: record
-    valid: boolean;
     kind: place_kind_t;
     peer: peer_t;
+    head: slot_t;
+    tail: slot_t;
+    expected: seq_t;
+    epoch: boolean;
+    wait: 0..WRITES;
   end;
 
   drainer_t: record
     state: drainer_state_t;
     cur: slot_t;
-    stop: slot_t;
-    expected: seq_t;
     drained: count_t;
     at_stop: boolean;
     gap_tag: seq_t;
-    wait: 0..WRITES;
   end;
 
   record_t: record
@@ -116,7 +118,8 @@ var
   bank: array [peer_t] of entry_t;
 
   walker: array [engine_t] of walker_t;
-  place: place_t;
+  place: array [pidx_t] of place_t;
+  places: 0..PLACES;
   drainer: drainer_t;
 
   writes: array [0..WRITES-1] of rwrite_t;
@@ -150,17 +153,12 @@ begin
   return dist(next_out[p], q) >= 1 & dist(next_out[p], q) <= HALF;
 end;
 
--- ownership seen by the loop
+-- ownership seen by the loop, where a flush place owns no peer
 
 function owned(p: peer_t): boolean;
 begin
-  return (place.valid & place.peer = p)
+  return (exists i: pidx_t do i < places & place[i].kind = drain & place[i].peer = p endexists)
     | exists w: engine_t do walker[w].state != w_idle & walker[w].peer = p endexists;
-end;
-
-function in_flush(p: peer_t): boolean;
-begin
-  return place.valid & place.peer = p & place.kind = flush;
 end;
 
 function walker_idle(): boolean;
@@ -233,19 +231,31 @@ begin
   queued := queued - 1;
 end;
 
-procedure start_drain(p: peer_t; kind: place_kind_t; e: entry_t);
+-- release queue
+procedure hand_over(p: peer_t; kind: place_kind_t; e: entry_t);
 begin
-  place.valid := true;
-  place.kind := kind;
-  place.peer := p;
-  drainer.state := r_running;
-  drainer.cur := e.head;
-  drainer.stop := e.tail;
-  drainer.expected := e.expected;
-  drainer.drained := 0;
-  drainer.at_stop := false;
-  undefine drainer.gap_tag;
-  if writes_queued > 0 then drainer.wait := writes_queued - 1; else drainer.wait := 0; endif;
+  place[places].kind := kind;
+  place[places].peer := p;
+  place[places].head := e.head;
+  place[places].tail := e.tail;
+  if kind = drain then
+    place[places].expected := e.expected;
+  else
+    place[places].epoch := epoch[p];
+  endif;
+  if writes_queued > 0 then place[places].wait := writes_queued - 1; else place[places].wait := 0; endif;
+  places := places + 1;
+end;
+
+procedure pop_place();
+begin
+  for i: pidx_t do
+    if i < PLACES - 1 then place[i] := place[i + 1]; endif;
+  endfor;
+  undefine place[PLACES - 1];
+  places := places - 1;
+  undefine drainer;
+  drainer.state := r_idle;
 end;
 
 -- bank loop, one read-modify-write per edge
@@ -289,40 +299,28 @@ begin
 
   -- release engine write-back
   if loop.kind = l_release_wb then
-    if drainer.state != r_wb_sent | !place.valid | place.peer != p then error "release write-back from an engine that does not own the peer"; endif;
-    if place.kind = flush then
-      undefine e;
-      e.valid := false;
-      undefine place;
-      place.valid := false;
-      undefine drainer;
-      drainer.state := r_idle;
+    if drainer.state != r_wb_sent | places = 0 | place[0].kind != drain | place[0].peer != p then
+      error "release write-back from an engine that does not own the peer";
+    endif;
+    e.expected := plus(e.expected, drainer.drained);
+    e.count := e.count - drainer.drained;
+    e.head := drainer.cur;
+    if e.count = 0 then
+      if drainer.cur != e.tail then error "empty chain does not end at its reserved slot"; endif;
+      free_slot(e.tail);
+      undefine e.head;
+      undefine e.tail;
+      undefine e.tail_seq;
+      undefine e.head_tag;
+      pop_place();
+    elsif drainer.at_stop then
+      -- appends landed behind the snapshot, so the peer goes to the back of the queue
+      undefine e.head_tag;
+      pop_place();
+      hand_over(p, drain, e);
     else
-      e.expected := plus(e.expected, drainer.drained);
-      e.count := e.count - drainer.drained;
-      e.head := drainer.cur;
-      if e.count = 0 then
-        if drainer.cur != e.tail then error "empty chain does not end at its reserved slot"; endif;
-        free_slot(e.tail);
-        undefine e.head;
-        undefine e.tail;
-        undefine e.tail_seq;
-        undefine e.head_tag;
-        undefine place;
-        place.valid := false;
-        undefine drainer;
-        drainer.state := r_idle;
-      elsif drainer.at_stop then
-        -- appends landed behind the snapshot, so drain again from the same place
-        undefine e.head_tag;
-        start_drain(p, drain, e);
-      else
-        e.head_tag := drainer.gap_tag;
-        undefine place;
-        place.valid := false;
-        undefine drainer;
-        drainer.state := r_idle;
-      endif;
+      e.head_tag := drainer.gap_tag;
+      pop_place();
     endif;
     next.valid := true;
     next.peer := p;
@@ -341,23 +339,23 @@ begin
     if j < i & queue[j].peer = p then cancel := true; endif;
   endfor;
 
+  -- peer reset clears the entry at once and detaches any chain for a flush
   if !cancel & queue[i].kind = op_reset then
     if owned(p) then
       cancel := true;
       hold := true;
-    elsif e.valid & e.count > 0 then
-      if place.valid then
-        cancel := true;
-      else
-        start_drain(p, flush, e);
-        epoch[p] := !epoch[p];
-        next_out[p] := INIT;
-      endif;
+    elsif e.valid & e.count > 0 & places = PLACES then
+      cancel := true;
     else
+      if e.valid & e.count > 0 then
+        hand_over(p, flush, e);
+      endif;
       undefine e;
       e.valid := false;
       epoch[p] := !epoch[p];
       next_out[p] := INIT;
+      -- the flush place checks the detached headers from here on
+      for x: seq_t do buffered[p][x] := false; endfor;
     endif;
     done := true;
   endif;
@@ -367,12 +365,8 @@ begin
     if e.valid then base := e.expected; else base := INIT; endif;
     d := dist(q, base);
 
-    if in_flush(p) then
-      cancel := true;
-      hold := true;
-
     -- late
-    elsif d >= HALF then
+    if d >= HALF then
       if !released(p, q) then error "late drop of a header never released"; endif;
 
     -- in order
@@ -382,7 +376,7 @@ begin
         hold := true;
       elsif out_queued = OUTQ then
         cancel := true;
-      elsif e.valid & e.count > 0 & e.head_tag = plus(base, 1) & place.valid then
+      elsif e.valid & e.count > 0 & e.head_tag = plus(base, 1) & places = PLACES then
         cancel := true;
       else
         if buffered[p][q] then error "in-order header already buffered"; endif;
@@ -393,7 +387,7 @@ begin
         endif;
         e.expected := plus(base, 1);
         if e.count > 0 & e.head_tag = e.expected then
-          start_drain(p, drain, e);
+          hand_over(p, drain, e);
         endif;
       endif;
 
@@ -540,27 +534,40 @@ end;
 -- release engine, one header per edge
 
 procedure drainer_edge(writes_before: 0..WRITES);
-var c: slot_t; p: peer_t;
+var c: slot_t; p: peer_t; ready: boolean;
 begin
-  if drainer.state != r_running then return; endif;
-  if drainer.wait > 0 then
-    if writes_before > 0 then drainer.wait := drainer.wait - 1; endif;
-    return;
+  -- the oldest place starts once the record writes queued before it are in
+  ready := places > 0 & place[0].wait = 0;
+  if writes_before > 0 then
+    for i: pidx_t do
+      if i < places & place[i].wait > 0 then place[i].wait := place[i].wait - 1; endif;
+    endfor;
   endif;
-  p := place.peer;
+  if drainer.state = r_idle & ready then
+    drainer.state := r_running;
+    drainer.cur := place[0].head;
+    undefine place[0].head;
+    drainer.drained := 0;
+    drainer.at_stop := false;
+  endif;
+  if drainer.state != r_running then return; endif;
+  p := place[0].peer;
   c := drainer.cur;
 
-  if c = drainer.stop then
-    if place.kind = flush then free_slot(c); endif;
+  -- a flush frees its place at the reserved slot and writes nothing back
+  if c = place[0].tail & place[0].kind = flush then
+    free_slot(c);
+    pop_place();
+  elsif c = place[0].tail then
     drainer.at_stop := true;
     drainer.state := r_wb_req;
   elsif is_free[c] then
     error "release engine read a free slot";
-  elsif place.kind = flush then
-    buffered[p][records[c].seq] := false;
+  elsif place[0].kind = flush then
+    if match[c].peer != p | match[c].epoch != place[0].epoch then error "flush reached a header of another peer or epoch"; endif;
     drainer.cur := records[c].next;
     free_slot(c);
-  elsif records[c].seq = plus(drainer.expected, drainer.drained) then
+  elsif records[c].seq = plus(place[0].expected, drainer.drained) then
     if out_queued < OUTQ then
       if match[c].peer != p | match[c].seq != records[c].seq then error "match bits do not belong to the record"; endif;
       if !buffered[p][match[c].seq] then error "released a header that is not buffered"; endif;
@@ -589,8 +596,8 @@ begin
     drainer.state := r_wb_sent;
     next.valid := true;
     next.kind := l_release_wb;
-    next.peer := place.peer;
-    next.read := bank[place.peer];
+    next.peer := place[0].peer;
+    next.read := bank[place[0].peer];
     return;
   endif;
 
@@ -628,7 +635,7 @@ end;
 
 function quiet(): boolean;
 begin
-  return queued = 0 & !loop.valid & !wreg1.valid & !place.valid & drainer.state = r_idle
+  return queued = 0 & !loop.valid & !wreg1.valid & places = 0 & drainer.state = r_idle
     & writes_queued = 0 & out_queued = 0
     & forall w: engine_t do walker[w].state = w_idle endforall;
 end;
@@ -697,6 +704,72 @@ begin
   return n;
 end;
 
+-- every slot in use lies on one live or detached chain, or is held by a walk
+function chains_hold_slots(): boolean;
+var mark: array [slot_t] of boolean; e: entry_t; s: slot_t; n: 0..SLOTS;
+begin
+  -- records still queued for the copies would hide links
+  if writes_queued > 0 then return true; endif;
+  for i: slot_t do mark[i] := false; endfor;
+
+  -- live chains, from the newest copy of each entry
+  for p: peer_t do
+    if wreg1.valid & wreg1.peer = p then e := wreg1.entry; else e := bank[p]; endif;
+    if e.valid & e.count > 0 then
+      s := e.head;
+      if drainer.state != r_idle & place[0].kind = drain & place[0].peer = p then
+        s := drainer.cur;
+      endif;
+      for w: engine_t do
+        if (walker[w].state = w_wb_req | walker[w].state = w_wb_sent)
+           & walker[w].peer = p & walker[w].linked & walker[w].new_head then
+          s := walker[w].slot;
+        endif;
+      endfor;
+      n := 0;
+      while s != e.tail & n < SLOTS do
+        if mark[s] | is_free[s] | match[s].peer != p | match[s].epoch != epoch[p] then return false; endif;
+        mark[s] := true;
+        s := records[s].next;
+        n := n + 1;
+      endwhile;
+      if n = SLOTS | mark[s] | is_free[s] then return false; endif;
+      mark[s] := true;
+    endif;
+  endfor;
+
+  -- detached chains, counted as used until the flush frees them
+  for i: pidx_t do
+    if i < places & place[i].kind = flush then
+      if i = 0 & drainer.state != r_idle then s := drainer.cur; else s := place[i].head; endif;
+      n := 0;
+      while s != place[i].tail & n < SLOTS do
+        if mark[s] | is_free[s] | match[s].peer != place[i].peer | match[s].epoch != place[i].epoch then
+          return false;
+        endif;
+        mark[s] := true;
+        s := records[s].next;
+        n := n + 1;
+      endwhile;
+      if n = SLOTS | mark[s] | is_free[s] then return false; endif;
+      mark[s] := true;
+    endif;
+  endfor;
+
+  -- slots of walks not yet linked
+  for w: engine_t do
+    if walker[w].state = w_walking | walker[w].state = w_link_new | walker[w].state = w_link_prev then
+      if mark[walker[w].slot] | is_free[walker[w].slot] then return false; endif;
+      mark[walker[w].slot] := true;
+    endif;
+  endfor;
+
+  for i: slot_t do
+    if mark[i] = is_free[i] then return false; endif;
+  endfor;
+  return true;
+end;
+
 startstate "reset"
 begin
   undefine queue;
@@ -719,7 +792,7 @@ begin
     walker[w].state := w_idle;
   endfor;
   undefine place;
-  place.valid := false;
+  places := 0;
   undefine drainer;
   drainer.state := r_idle;
   undefine writes;
@@ -779,13 +852,19 @@ invariant "one owner per peer"
   forall p: peer_t do
     forall w: engine_t do
       (walker[w].state != w_idle & walker[w].peer = p)
-        -> (!(place.valid & place.peer = p)
+        -> (!(exists i: pidx_t do i < places & place[i].kind = drain & place[i].peer = p endexists)
             & forall x: engine_t do (x != w & walker[x].state != w_idle) -> walker[x].peer != p endforall)
     endforall
+    & forall i: pidx_t do forall j: pidx_t do
+        (i < j & j < places & place[i].kind = drain & place[j].kind = drain) -> place[i].peer != place[j].peer
+      endforall endforall
   endforall;
 
 invariant "free plus used equals slots"
   free_count() + used_slots = SLOTS;
+
+invariant "every slot in use is on one chain"
+  chains_hold_slots();
 
 invariant "quiet chains hold exactly the buffered headers"
   quiet() ->
