@@ -90,20 +90,20 @@ module isolation_tb;
   // every slice output is unknown while VDDR is requested off or not yet good
   wire rail_off = pwr_vddr_en !== 1'b1 || pwr_vddr_good !== 1'b1;
 
-  `define SLICE_OUTPUTS(force_or_release, slice) \
-    force_or_release dut.slice.in_credit; \
-    force_or_release dut.slice.out_valid; \
-    force_or_release dut.slice.out_hdr; \
-    force_or_release dut.slice.init_done; \
-    force_or_release dut.slice.idle; \
-    force_or_release dut.slice.used_slots; \
-    force_or_release dut.slice.drop_late; \
-    force_or_release dut.slice.drop_dup; \
-    force_or_release dut.slice.drop_full; \
-    force_or_release dut.slice.drop_flush; \
-    force_or_release dut.slice.mbist_done; \
-    force_or_release dut.slice.mbist_fail; \
-    force_or_release dut.slice.scan_out;
+  `define RELEASE_OUTPUTS(slice) \
+    release dut.slice.in_credit; \
+    release dut.slice.out_valid; \
+    release dut.slice.out_hdr; \
+    release dut.slice.init_done; \
+    release dut.slice.idle; \
+    release dut.slice.used_slots; \
+    release dut.slice.drop_late; \
+    release dut.slice.drop_dup; \
+    release dut.slice.drop_full; \
+    release dut.slice.drop_flush; \
+    release dut.slice.mbist_done; \
+    release dut.slice.mbist_fail; \
+    release dut.slice.scan_out;
 
   `define FORCE_X(slice) \
     force dut.slice.in_credit = 'x; \
@@ -133,10 +133,10 @@ module isolation_tb;
       `FORCE_X(u_slice2)
       `FORCE_X(u_slice3)
     end else begin
-      `SLICE_OUTPUTS(release, u_slice0)
-      `SLICE_OUTPUTS(release, u_slice1)
-      `SLICE_OUTPUTS(release, u_slice2)
-      `SLICE_OUTPUTS(release, u_slice3)
+      `RELEASE_OUTPUTS(u_slice0)
+      `RELEASE_OUTPUTS(u_slice1)
+      `RELEASE_OUTPUTS(u_slice2)
+      `RELEASE_OUTPUTS(u_slice3)
     end
   end
 
@@ -349,7 +349,6 @@ module isolation_tb;
 
   initial begin
     logic [31:0] value;
-    int off_start;
 
     // resets at their minimum lengths, asserted by an edge so that asynchronous resets act
     rst_n = 0;
@@ -381,7 +380,6 @@ module isolation_tb;
     $display("before power-down: %0d sent, %0d released", sent, released);
 
     // rail off mid-traffic: ordered traffic stops, bypass traffic runs on
-    off_start = released;
     apb_write(REG_CTRL, 32'h0);
     wait_status(32'h0, 32'h23, 400, "power-down");
     wait (pwr_vddr_good === 1'b0);
