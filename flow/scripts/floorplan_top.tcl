@@ -3,19 +3,6 @@ open_stage $level_dir/synth.v
 read_upf -file $::env(UPF_FILE)
 
 set block [ord::get_db_block]
-
-# The slice domain holds hard blocks only, so read_upf leaves it an empty
-# placement group, on which the global placer diverges. The group and its
-# region are removed and the domain itself is kept.
-foreach group [$block getGroups] {
-  if { [$group getType] == "POWER_DOMAIN" && [llength [$group getInsts]] == 0 } {
-    set region [$group getRegion]
-    odb::dbGroup_destroy $group
-    if { $region != "NULL" } {
-      odb::dbRegion_destroy $region
-    }
-  }
-}
 set dbu [$block getDefUnits]
 set db [ord::get_db]
 
@@ -53,6 +40,19 @@ initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr { $die_width - $margin }] [expr { $die_height - $margin }]]
 source $::env(MAKE_TRACKS)
+
+# The slice domain holds hard blocks only, so the floorplan makes it an empty
+# placement group, on which the global placer diverges. The group and its
+# region are removed and the domain itself is kept.
+foreach group [$block getGroups] {
+  if { [$group getType] == "POWER_DOMAIN" && [llength [$group getInsts]] == 0 } {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if { $region != "NULL" } {
+      odb::dbRegion_destroy $region
+    }
+  }
+}
 
 proc place_at { inst x y orient } {
   $inst setOrient $orient

@@ -51,33 +51,81 @@ proc tied_off { net } {
   return 1
 }
 
-# scan_out ports are tied low in the netlist until they are stitched here
+proc driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc remove_if_unloaded { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return
+    }
+  }
+  if { [llength [$net getBTerms]] == 0 } {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# scan_out ports are tied low in the netlist until they are stitched here; a
+# port buffer stays at the pin and takes the chain as its input
 proc drive_scan_out { block name net } {
   set bterm [$block findBTerm $name]
-  set old [$bterm getNet]
-  if { ![tied_off $old] } {
+  set port_net [$bterm getNet]
+  if { $port_net == "NULL" } {
+    $bterm connect $net
+    return
+  }
+  set source [driver $port_net]
+  set master [expr { $source == "NULL" ? "" : [[[$source getInst] getMaster] getName] }]
+  if { [string match BUF* $master] } {
+    set input [[$source getInst] findITerm A]
+    set old [$input getNet]
+    if { ![tied_off $old] } {
+      error "$name is already driven by logic"
+    }
+    $input disconnect
+    $input connect $net
+  } elseif { [tied_off $port_net] } {
+    set old $port_net
+    $bterm disconnect
+    $bterm connect $net
+  } else {
     error "$name is already driven by logic"
   }
   if { $old != "NULL" } {
-    $bterm disconnect
-    set loads 0
-    foreach iterm [$old getITerms] {
-      if { [$iterm isInputSignal] } {
-        incr loads
-      }
-    }
-    if { $loads == 0 && [llength [$old getBTerms]] == 0 } {
-      foreach iterm [$old getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $old
-    }
+    remove_if_unloaded $old
   }
-  $bterm connect $net
+}
+
+# the chain inputs had no load when the ports were buffered, so each gets its
+# own buffer beside the pin
+proc input_buffer { block name } {
+  set bterm [$block findBTerm $name]
+  set port_net [port_net $block $name]
+  set base [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${base}_buffer]
+  set chain_net [odb::dbNet_create $block ${base}_buffered]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $chain_net
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 1000) }]
+  set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 1000) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $chain_net
 }
 
 proc stitch_chain { block flops in_port out_port } {
-  set previous [port_net $block $in_port]
+  set previous [input_buffer $block $in_port]
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
     set previous [output_net $flop]
