@@ -27,24 +27,20 @@ class CheckError(Exception):
 
 
 def run(command, log, timeout, cwd=ROOT):
+    # output goes straight to the log, so a long simulation can be followed while it runs
     try:
-        result = subprocess.run(command, cwd=cwd, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                text=True, timeout=timeout)
+        with open(log, "w") as handle:
+            result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
     except FileNotFoundError:
         raise CheckError(f"{command[0]} is not installed")
-    except subprocess.TimeoutExpired as expired:
-        output = expired.stdout or ""
-        if isinstance(output, bytes):
-            output = output.decode(errors="replace")
-        with open(log, "w") as handle:
-            handle.write(output)
+    except subprocess.TimeoutExpired:
         raise CheckError(f"{os.path.basename(command[0])} ran past {timeout} s, see {log}")
-    with open(log, "w") as handle:
-        handle.write(result.stdout)
+    with open(log, errors="replace") as handle:
+        output = handle.read()
     if result.returncode != 0:
-        tail = "\n".join(result.stdout.splitlines()[-15:])
+        tail = "\n".join(output.splitlines()[-15:])
         raise CheckError(f"{os.path.basename(command[0])} exited with {result.returncode}, see {log}\n{tail}")
-    return result.stdout
+    return output
 
 
 def require(path, what):
