@@ -222,7 +222,7 @@ class Graph:
         return name
 
 
-# A step of a chain: scan flops and block pins count, buffers and clamps pass through.
+# scan flops and slice pins add to a chain, buffers and clamps pass it through
 def next_steps(graph, net, slice_chains):
     found = []
     stack = [(graph.net(net), 0)]
