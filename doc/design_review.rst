@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements by readers who had no part in it, each working concrete cases through
 ordinary operation (O), limits, errors and mode changes (L) and the budgets (B). A second review of the unit contracts
-gave R1 to R5. Every fix below is part of the specification. Testbench runs are named by their plusargs, and tests
-marked planned do not exist yet.
+gave R1 to R5. Every fix below is part of the specification. Testbench runs are named by their plusargs and directed
+cases by their number in tests/cases/directed.mem. The project's own checks are named by their script, and the models
+by their file. Tests marked planned do not exist yet, and checks marked not run have no result yet.
 
 .. list-table::
    :header-rows: 1
@@ -22,15 +23,17 @@ marked planned do not exist yet.
        freed slot.
      - Ownership starts in the hand-over cycle. An op that issued before it is cancelled and replayed from the input
        queue, which holds every op until it retires. Engines write back changes, not snapshots.
-     - ``+test=directed`` (cases 4 to 6), the cycle-by-cycle pipeline model (model/slice_pipeline.m)
+     - ``+test=directed`` cases 4 to 6, model/slice_pipeline.m. The testbench runs ENGINES = 1, so two engines on
+       one peer are reached only in the models
    * - O2
      - serious
      - Expected 5, chain {9}, in-order 5, 6, 7, 8. Each one queued the release engine and owned the peer, the input
        queue filled and the single distributor bus stopped the unit. A 31-entry drain with the peer's stream behind it
        gave about 0.15 headers per cycle.
      - A head tag in the entry, so only a filled gap queues the release engine. Appends complete on an owned peer. One
-       distributor queue per slice.
-     - ``+test=directed`` (cases 12 to 15, acceptance rate checked), ``+test=workload`` measures the rate
+       distributor queue per slice, since replaced by two shared hold places (change C1 below).
+     - ``+test=directed`` cases 12 to 15 (acceptance of at least 95 or 99% checked), ``+test=workload``
+       (in_rate_pct 100)
    * - O3, B3
      - serious
      - Header 1000 lost, then 1001 to 1200 of one peer back to back. Each append cost two record writes through one
@@ -38,26 +41,27 @@ marked planned do not exist yet.
        wait list.
      - A reserved empty slot ends every chain, so an append is one record write. The record write queue is on the wait
        list.
-     - ``+test=directed`` (case 7: 200 early headers with arr_ready high, then the chain drained)
+     - ``+test=directed`` case 7 (200 early headers with arr_ready high, then the chain drained) and case 2
    * - O4
      - serious
      - Expected 5, chain {6, 7, 8}, lanes not ready. The engine wrote back expected 9 before pushing 6 to 8, header 9
        was released by the loop ahead of them, and the slice sent 5, 9, 6, 7, 8.
      - One output queue in push order. The engine writes back only after its last push.
-     - ``+test=directed`` (case 8: {6, 7, 8} drained with both lanes held, then 9)
+     - ``+test=directed`` case 8 ({6, 7, 8} drained with both lanes held, then 9)
    * - O5
      - serious
      - rel0 takes a slice 1 header while rel1 holds slice 0's P#6. In the next cycle lane 0 takes P#7, which is
        accepted before P#6.
      - A source never has headers on both lanes at once.
-     - ``+test=random +seed=1`` and ``+seed=2`` (rel0_ready and rel1_ready drawn independently, per-peer order
-       scoreboard)
+     - ``+test=random +seed=1`` and ``+test=random +seed=2`` (rel0_ready and rel1_ready drawn independently,
+       per-peer order scoreboard)
    * - L1
      - serious
      - In scan shift the clamp-enable flops and the pwr_vddr_en flop take pattern bits. Slice chains unload through
        closed clamps (0011 reads 0001) and an all-zero flush drops the rail.
      - The clamp enables pass AND NOT test_mode, pwr_vddr_en passes OR test_mode, and scan_shift holds test_mode at 1.
-     - planned: scan shift simulation through every chain with 0011 and all-zero patterns, rail modelled
+     - scripts/scan_shift.py (0011 and all-zero patterns through every chain, rail and clamp enables watched). The
+       four chains of the placed slice unload intact. No result for the top's chains is recorded yet
    * - L2
      - serious
      - At power-up with tck parked, the TAP and MBIST request flops never see an edge, which gives X in simulation and
@@ -67,7 +71,9 @@ marked planned do not exist yet.
        on a rising edge, with the previous-value flop reset to 1. Arrivals and PEER_DATA accesses are refused from an
        MBIST start until core reset.
      - ``+test=tap_mbist`` (tck held at 0 through trst_n and rst_n, MBIST then rst_n with the instruction still
-       loaded, trst_n during a run). Planned: the four-state part, which the two-state bench cannot see
+       loaded, trst_n during a run). scripts/xcheck.py covers the four-state part, which the two-state bench cannot
+       see. It passes on the RTL. On the synthesized netlists pwr_vddr_en is unknown after reset and a STATUS read
+       does not end, which is open
    * - L3
      - serious
      - A peer-reset op or a header held in the distributor for a slice when its clamps close never leaves, because its
@@ -76,14 +82,15 @@ marked planned do not exist yet.
        item or credit is outstanding. Per-slice flow-control state resets with slice_rst_n. Slots still in use at
        power-down are counted in LOST.
      - ``+test=power`` (SLICES_ON cleared with ordered traffic and both lanes held, peer writes while off and while
-       initializing)
+       initializing), scripts/isolation_sim.py (rail cycled under traffic)
    * - L4
      - serious
      - Unmapping peer 7 (slice 1, local 5, chain {103, 104}) by writing zeros reset slice 0 local 0, which belongs to
        live peer 300, and leaked peer 7's two slots.
      - A PEER_DATA write is a read then a write. Peer-reset ops go to the old location if it was ordered and to the new
        one if it is ordered and different.
-     - ``+test=peers`` (unmapping a peer with a two-header chain, swapping two live peers under traffic)
+     - ``+test=peers`` (unmapping a peer with a two-header chain, swapping two live peers under traffic),
+       ``+test=directed`` cases 16 and 17
    * - L5
      - serious
      - apb_rst_n while a core-side PEER_DATA write waits behind arr_ready low. The write completes later and its
@@ -98,13 +105,15 @@ marked planned do not exist yet.
        inside the block.
      - tdo's 20 ns is timed against the falling edge of tck, as a probe that samples TDO on the falling edge sees it.
        The integration notes state it for the chip's TAP chain.
-     - sign-off timing of the tdo path in every mode at both corners (signoff/rob_top.toml)
+     - sign-off timing of the tdo path in every mode at both corners (signoff/rob_top.toml), not run yet because
+       the top is not routed
    * - L7
      - decision
      - The status outputs must be read to know that initialization has ended, while isolation is on.
      - init_done and idle have their own clamp, opened after slice_rst_n has been held for its 16 cycles. Data and
        handshake outputs stay clamped until every slice reports init_done.
-     - ``+test=power`` at RTL. Planned: isolation four-state netlist simulation
+     - ``+test=power``, scripts/isolation_sim.py (four-state, slice outputs unknown while the rail is off). The RTL
+       run passes with 1,500 bypass headers in 1,500 cycles while off. The netlist run has no result yet
    * - B1
      - serious
      - Slices 80 um wide at a 90 um pitch on a 50 um bump grid. For every offset at least one slice has one column of
@@ -112,8 +121,8 @@ marked planned do not exist yet.
        6% drop against a 2.0% share.
      - The VDDR mesh runs over the whole row, channels included. Three rows of sites cross the slices and one lies over
        each strip. A script counts each net's sites over each slice and writes the IR sources.
-     - scripts/bumps.py and scripts/check_floorplan.py (sites of each net over each slice), sign-off IR at rob_top
-       with the bump footprints as sources, not run yet
+     - scripts/bumps.py and scripts/check_floorplan.py (sites of each net over each slice). Sign-off IR at rob_top
+       with the bump footprints as sources is not run yet
    * - B2
      - serious
      - The fakeregfile Liberty charges 1.345 pJ per edge of rclk and wclk, about 5 mW per free-running 128x64 against
@@ -121,20 +130,22 @@ marked planned do not exist yet.
      - The wrappers gate each port clock with its enable. No macro power is in the locked limits. The estimates are
        floors, and the difference is added with power.macro_mw where the Liberty figure is lower.
      - sign-off power at rob_slice and rob_top with power.macro_mw set from the floors (signoff/rob_slice.toml,
-       signoff/rob_top.toml), not run yet
+       signoff/rob_top.toml) and scripts/macro_power.py (each macro against its estimate). Neither is run yet,
+       since the workload power needs the final netlist
    * - B4
      - moderate
      - The latency count left out the arrival register. Handshake to handshake is 9 edges, so three added wire stages
        would give 12.
      - Latency is counted handshake to handshake, with at most two added stages.
-     - ``+test=latency`` (an in-order header for a peer in every slice and bank)
+     - ``+test=latency`` (an in-order header for a peer in every slice and bank, inorder_latency_cycles 9)
    * - B5
      - moderate
      - About 4.5 hold buffers per timed macro input (about 3,060 inputs) add 12,000 to 15,000 placed cells, so an
        engine count chosen on synthesis alone overshoots 110,000.
      - The engine count is chosen on the projected placed count. The outline growth factor is 1.25. The bank loop
        closes on its own register, so write-pin hold buffers stay off it.
-     - scripts/check_floorplan.py (utilization from synthesis and placed utilization)
+     - scripts/check_floorplan.py (utilization from synthesis and placed utilization). The projection is in
+       runs/first_synthesis.rst
    * - R1
      - serious
      - Release queue full with four peers. The engine drains peer A, whose write-back finds appends at the snapshot
@@ -142,8 +153,8 @@ marked planned do not exist yet.
        engine, and the slice deadlocks.
      - The peer being drained keeps its place until its write-back, and a requeue reuses it. The bank loop hands a
        peer to the release queue only when a place is free, and otherwise the op waits.
-     - ``+test=directed`` (case 11: five drains queued with held lanes while the drained peer takes appends and must
-       requeue), the pipeline model
+     - ``+test=directed`` case 11 (five drains queued with held lanes while the drained peer takes appends and must
+       requeue), model/slice_pipeline.m
    * - R2
      - serious
      - apb_rst_n resets the request FIFO's write pointer from Gray 11 to 00 while the core side samples it. The core
@@ -174,5 +185,66 @@ marked planned do not exist yet.
        queue, filled its 8 places and stopped the slice, so the O2 fix (appends on an owned peer) never applied.
      - rob_slice_in issues ops of owned peers too, so appends, late headers and duplicates of the tail complete. Only an
        op cancelled by its loop, and younger ops of the same peer, are held until ownership ends.
-     - ``+test=directed`` (case 12: a 100-header drain while its peer appends 200 more at full rate, at least
-       95%), the pipeline model
+     - ``+test=directed`` case 12 (a 100-header drain while its peer appends 200 more at full rate, at least 95%).
+       model/slice_pipeline.m passes without this fix, so only the rate shows it
+
+Changes after the review
+------------------------
+
+The changes below were made in the RTL after both reviews and are part of the specification. No review of the kind
+above is recorded for them yet. C1 departs from the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - Id
+     - Change and reason
+     - Consequence
+     - Covered by
+   * - C1
+     - The distributor's four slice queues are replaced by two hold places shared by the slices, which keep each
+       slice's order. Room admits an op only while nothing is held. The queues took 10,800 cells and the hold places
+       take 1,788, in a plain ASAP7 synthesis.
+     - The first held op stops arrivals for the whole unit, bypass included. A slice that waits long for credits
+       therefore stops the others, which the O2 fix had avoided.
+     - ``+test=workload`` (in_rate_pct 100), ``+test=directed`` case 15 (two slices' release engines busy, at least
+       95%), ``+test=power``. No test measures the other slices' rate while one slice stalls
+   * - C2
+     - The merge keeps 5 places per slice instead of 6, the credit loop's round trip. The first grant takes lane 1
+       when that lets a source limited to lane 0 use lane 0. The merge went from 12,164 to 9,903 cells in a plain
+       ASAP7 synthesis.
+     - out_credit returns 5 places after reset. One slice can still send every cycle, and two draining slices leave
+       two headers per cycle.
+     - ``+test=workload`` (out_peak 2), ``+test=random +seed=1`` and ``+test=random +seed=2``
+   * - C3
+     - One insertion engine per slice (ENGINES = 1). Every engine count projects far above 110,000 placed cells
+       (173,000, 178,000 and 184,000 for 1, 2 and 3), and one comes nearest.
+     - Walks are served one at a time per slice. A slice holds 8 macros and the unit 36.
+     - Every testbench run, at ENGINES = 1 only. ENGINES = 2 and 3 are not run by the top testbench
+   * - C4
+     - A peer reset clears the entry in its loop cycle and flushes the detached chain from a release place that owns
+       no peer.
+     - New ops of the peer proceed at once from the new initial sequence, beside the flush.
+     - model/sequencing.m and model/slice_pipeline.m, ``+test=directed`` cases 16 and 17, ``+test=peers``.
+       Planned: a header right behind the reset, and a header just above the new initial sequence while the flush
+       is queued
+   * - C5
+     - Drains without pass overhead: tag_open, the count in each release place, the write-back in the cycle of the
+       last header, drains chained without idle cycles, the start straight from a hand-over, held ops issued at the
+       owner's write-back and the output room counted from certain sends. Single-slice acceptance rose from 74% to
+       100% with four peers and from 71% to 92.6% with one.
+     - One peer in blocks of 32 stays at 92.6%, because four cycles pass between drains of one peer (rule 3).
+     - ``+test=directed`` cases 11 to 15, ``+test=workload``. The models do not contain these changes
+   * - C6
+     - Found by the testbench. Case 10 dropped early headers as full with 254 slots used, because an append took
+       only slot a of the allocator's pair. Case 14 accepted its 700-header stream at 96%, because the 6-bit head
+       tag matched every 64 headers. An append or a walk now takes either slot, and a one-header chain compares its
+       whole tail_seq.
+     - All 256 slots can be used. A chain of two or more headers whose tail lies 64 or more past the expected
+       sequence can still be woken by a false tag match, which costs one pass with n = 0.
+     - ``+test=directed`` case 10 (DROP_FULL 3 with all slots used) and case 14 (at least 99%)
+   * - C7
+     - A copy of the tail header is counted in DROP_DUP before the drain writes back and in DROP_LATE after it.
+     - Only the sum of the two counts is defined for such copies.
+     - The testbench's scoreboard checks the sum in every run

@@ -76,6 +76,15 @@ specification, section Sequence order. A larger window lets a header be taken fo
 A header dropped for want of a slot is counted but not reported, and the transport retransmits it, so arrival
 never waits for a slot.
 
+Back-pressure
+-------------
+
+Ordered and unordered headers share the arrival port, the distributor and the release lanes. When an op for a slice
+must wait for that slice's input credit, arr_ready falls for every header, unordered ones included, until the op has
+been sent. This happens when the release lanes are held long enough to fill the merge and the slice, and when one
+slice stalls on its own (the cases are listed in the specification, section Hazard rules). The receive pipeline
+therefore cannot rely on the bypass to keep unordered traffic moving while ordered traffic waits.
+
 Software sequences
 ------------------
 

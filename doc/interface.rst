@@ -88,6 +88,11 @@ d = 0                 released; expected becomes seq + 1; buffered headers that 
 d >= 32768            dropped as late, counted in DROP_LATE
 ===================== ======================================================================
 
+A copy of the last header buffered for a peer is dropped whether it arrives before or after the original has been
+released. It is counted in DROP_DUP until the slice has written the release back to the peer's entry and in DROP_LATE
+afterwards. That moment is not visible at the ports, so for such copies only the sum of DROP_DUP and DROP_LATE is
+defined.
+
 The expected sequence of a peer whose entry is not valid is taken from the peer table's initial sequence. An entry
 becomes valid at the first header that reaches its slice and is cleared by a peer reset.
 
@@ -193,7 +198,7 @@ BYPASS          1111   bypass; also every code not listed
 =============== ====== ======================================================================
 
 MBIST starts on a rising edge of the synchronized request and runs March C- on the top's four macros and, when the
-slices are in service, on every slice's nine. From its start the unit refuses arrivals and PEER_DATA accesses until the
+slices are in service, on every slice's eight. From its start the unit refuses arrivals and PEER_DATA accesses until the
 next core reset, because the tables have been overwritten.
 
 Slice ports (rob_slice)

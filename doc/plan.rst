@@ -35,11 +35,11 @@ Unit             Function
 ================ =================================================================================================
 rob_arrival      skid buffer and arrival register at the arrival pins
 rob_peer_table   peer table wrapper, lookup of every accepted header, APB access and the clear after core reset
-rob_distributor  routes each header to its slice or the bypass, one queue per slice, one registered bus to the
-                 slices, per-slice input credit counters
+rob_distributor  routes each header to its slice or the bypass, two hold places shared by the slices, one
+                 registered bus to the slices, per-slice input credit counters
 rob_bypass       32-entry elastic buffer in three 32x46 macros
 rob_iso          clamp gates on every slice output
-rob_merge        per-slice 6-entry queues and the bypass onto two lanes, round robin, lane registers at the pins
+rob_merge        per-slice 5-place queues and the bypass onto two lanes, round robin, lane registers at the pins
 rob_apb          APB3 slave and the two dual-clock FIFOs
 rob_regs         control, status, peer-table access, drop and loss counters
 rob_power        VDDR sequencer, pwr_vddr_en, slice_rst_n and both clamp enables
@@ -75,9 +75,31 @@ in its early-header buffer. Released headers leave the slice in push order, pass
 places at most one header of each source on the lanes at a time.
 
 Flow control between top and slice uses credits in both directions. The distributor holds a counter of 8 input places
-per slice, decremented for every op sent and incremented by every in_credit pulse. The slice holds a counter of 6 merge
+per slice, decremented for every op sent and incremented by every in_credit pulse. The slice holds a counter of 5 merge
 places, decremented for every header sent and incremented by every out_credit pulse. Both counters reset with
 slice_rst_n. in_credit pulses for one cycle, from a flop, each time an op retires from the input queue.
+
+A merge credit spent in one cycle is back in the slice's counter five cycles later. The header passes the slice output
+register and enters the merge queue, the pop sets the out_credit flop, the slice captures the pulse in a flop and the
+counter adds it. Five places are therefore the fewest that let one slice send a header every cycle, and the merge
+keeps no more.
+
+Distributor
+~~~~~~~~~~~
+
+The distributor puts an op from the lookup stage straight into the slice bus register when its slice has an input
+credit and nothing is held. Otherwise the op goes into one of two hold places, which the four slices share. A held op
+is sent as soon as its slice has a credit, and the held ops of one slice leave in their arrival order. The distributor
+admits a new op from the lookup stage only while both hold places are empty, so at most the op in the lookup stage
+and the one admitted with it can be held.
+
+This departs from the architecture, which gave every slice its own queue so that a slice waiting for credits would not
+stop the others. With the shared hold places, the first held op stops arrivals for the whole unit, bypass headers
+included, until it has been sent. A slice that returns no credit for a long time (the cases are listed in section
+Hazard rules) therefore stops the other slices too. The change was made for area: the four queues synthesized to
+10,800 cells and the hold places to 1,788, in a plain ASAP7 synthesis, while the top was already 2.5 times its cell
+estimate. The 8 input places of a slice cover its credit round trip, so one slice takes an op every cycle without a
+held op.
 
 Per-peer state
 --------------
@@ -103,13 +125,15 @@ Bits   Field         Content
 31:16  tail_seq      sequence of the last header in the chain
 39:32  head          slot of the first header in the chain
 47:40  tail          reserved slot at the end of the chain
-56:48  count         headers in the chain, reserved slot not included
+55:48  count         headers in the chain, reserved slot not included
+56     tag_open      a drain is under way and no header has been appended since its hand-over
 57     valid         entry in use, cleared by init and by a peer reset
 63:58  head_tag      bits 5:0 of the first header's sequence
 ====== ============= ==============================================================================
 
 An entry with valid 0 is read as expected = in_init_seq of the op and count = 0. head, tail, tail_seq and head_tag have
-no meaning while count is 0. Every header op sets valid.
+no meaning while count is 0. Every header op sets valid. Eight bits of count are enough, because a chain of n headers
+holds n + 1 of the 256 slots. The use of tag_open is described in section Release engine.
 
 Early-header buffer
 ~~~~~~~~~~~~~~~~~~~
@@ -154,8 +178,8 @@ Case                           Action                                       Slot
 ============================== ============================================ ========= ========= ===============
 in order, count 0              release, expected + 1                        0         0         none
 in order, count > 0            release, expected + 1, hand the peer to the  0         0         release queue
-                               release queue if head_tag equals bits 5:0                        if handed
-                               of the new expected
+                               release queue if the head can be the new                         if handed
+                               expected (see below)
 early, equal to tail_seq       drop, drop_dup                               0         0         unchanged
 early, too few free slots      drop, drop_full                              0         0         unchanged
 early, count 0                 new chain                                    2         1         none
@@ -167,14 +191,23 @@ peer reset, count > 0          clear the entry, hand the chain to the       0   
                                release queue for a flush
 ============================== ============================================ ========= ========= ===============
 
-The rows that compare with tail_seq apply only when count is above 0. During a drain the entry still holds the
-expected sequence of the hand-over, so a duplicate of the tail is counted in DROP_DUP even when the drain has already
-released the original, and a resend of a drained header below the tail waits for the write-back and is then dropped
-as late. A
-release from the loop pushes the op's own header into the output queue. An early header takes its slots in its loop
-cycle and writes its match bits there. A new chain needs two slots and an append or a walk one, and an early header
-that cannot have them is dropped as full. A new chain or an append queues its record write in its loop cycle. The
-drop counts of a cycle leave the slice on drop_late, drop_dup, drop_full and drop_flush as 2-bit counts, from flops.
+The rows that compare with tail_seq apply only when count is above 0. An in-order header hands the peer to the
+release queue when head_tag equals bits 5:0 of the new expected sequence. With count = 1 the head is the tail header,
+so the loop compares the whole tail_seq with the new expected sequence instead, and a single header far ahead never
+wakes the release engine by a false tag match.
+
+A release from the loop pushes the op's own header into the output queue. An early header takes its slots in its loop
+cycle and writes its match bits there. A new chain needs two slots and an append or a walk one. An append or a walk
+takes either slot of the allocator's pair, so all 256 slots can be used, and an early header that cannot have its
+slots is dropped as full. A new chain or an append queues its record write in its loop cycle. The drop counts of a
+cycle leave the slice on drop_late, drop_dup, drop_full and drop_flush as 2-bit counts, from flops.
+
+Late headers, duplicates of the tail, drops for want of a slot and appends complete on an owned peer. Every other op
+of an owned peer is cancelled and waits (rule 3 in section Hazard rules). The entry keeps the expected sequence of the
+hand-over until the drain writes back. A copy of the tail header is therefore dropped as a duplicate before the
+drain's write-back and as late after it, which is why the interface specification defines only the sum of the two
+counts for such copies. A resend of a drained header below the tail is cancelled, waits for the write-back
+and is then dropped as late.
 
 Reserved-slot chains
 --------------------
@@ -203,27 +236,45 @@ Release engine
 
 Each slice has one release engine and a release queue of four places. A place holds the kind (drain or flush), the
 local index, the 11-bit peer (hdr[90:80] of the header that queued the peer), the head, the snapshot of the tail, the
-count and, for a drain, the expected sequence. All are taken from the entry in the loop cycle that hands the peer over.
-The engine cannot read the entry outside the loop, and only appends change it while the peer is owned, so a stale
-tail only ends the drain early.
+count, for a drain the expected sequence, and the number of queued record writes to wait for (rule 4). All are taken
+from the entry in the loop cycle that hands the peer over, and a requeue stores count - n. The engine cannot read the
+entry outside the loop, and only appends change it while the peer is owned, so a stale tail only ends the drain early.
 
 A drain reads the record copy and the match macro of the head slot, one slot per cycle, following next straight from
 the record read data. While the slot's seq equals the expected sequence, it pushes the header {flags, peer, seq,
 match} into the output queue, frees the slot after both reads, and adds 1 to the expected sequence. It stops at the
-first slot whose seq differs (a gap), or after count headers, the last of which is the header before the snapshot
-tail, so it never reads the reserved slot. It waits while the output queue is full.
+first slot whose seq differs (a gap), or after reading count slots, the last of which holds the header before the
+snapshot tail, so it never reads the reserved slot. It waits while the output queue has no room.
 
-The write-back reaches the bank loop one cycle after the last header has entered the output queue, never before. The
-write-back is a change applied to the current entry: expected + n, count - n, head set to the slot where the drain
+Drains follow each other without idle cycles:
+
+* A pass reads its head in the cycle in which it starts.
+* In the last cycle of a drain, the next queued drain reads its head.
+* When the release queue holds nothing and no record write is pending, a drain starts in the cycle of its hand-over,
+  from the hand-over itself.
+
+The write-back is a change applied to the current entry: expected + n, count - n, head set to the slot where the drain
 stopped and, at a gap, head_tag set from that slot's seq. Appends that arrived during the drain are kept because the
-change does not touch tail or tail_seq. In the loop cycle of the write-back:
+change does not touch tail or tail_seq. The last read of a drain that reaches its snapshot tail is known one cycle
+ahead, so its write-back takes the bank in the cycle of the last header. That header enters the output queue at the
+end of the same cycle, and the write-back reaches the loop one cycle later, never before the last push. In the loop
+cycle of the write-back:
 
 * count - n = 0 frees the reserved slot and ends ownership.
 * count - n > 0 at a gap ends ownership.
-* count - n > 0 at the snapshot tail means appends arrived during the drain. The peer is queued again at the back of
-  the queue in the place that it leaves, with the new head, expected, tail and count, and stays owned. head_tag is
-  left for the requeued drain to set. A requeue is a hand-over, so the requeued drain also waits for the record
-  writes queued before it (rule 4).
+* count - n > 0 at the snapshot tail means appends arrived during the drain. The first of them is the new head. If
+  head_tag equals bits 5:0 of the new expected sequence, the peer is queued again at the back of the queue, in the
+  place that it leaves, with the new head, expected, tail and count, and stays owned. Otherwise ownership ends, as at
+  a gap. A requeue is a hand-over, so the requeued drain also waits for the record writes queued before it (rule 4).
+
+tag_open lets the first append of a drain record the new head's tag, so that a write-back at the snapshot tail
+requeues only a real continuation. Without it every such write-back had to requeue, and the extra pass usually found
+a gap at once (expected 16, first append 17) while the peer stayed owned and its next in-order header waited.
+
+* tag_open is set in the loop cycle that hands a peer to the release queue for a drain, and again at a requeue.
+* An append that finds tag_open set writes head_tag from bits 5:0 of its own sequence and clears tag_open. Later
+  appends leave head_tag alone.
+* A new chain, a peer reset and every release write-back that does not requeue clear tag_open.
 
 A head_tag match can be false, because the tag holds only six bits. Such a drain stops at the head with n = 0 and its
 write-back sets head_tag from the head's seq.
@@ -250,11 +301,15 @@ Hazard rules
    registers (the newest matching stage of two), not from the stale read data.
 3. A peer handed to an insertion engine or to the release queue is owned from the loop cycle that hands it over until
    the loop cycle of the owner's write-back. An owned peer has one owner. An op on an owned peer that is not an append,
-   a late header or a duplicate of the tail is cancelled in its loop cycle and stays in the input queue. From then on
-   every younger op of the same peer is held as well, and is cancelled if it has already issued. These ops are
-   issued again after ownership ends. An op cancelled for want of a release-queue place, an insertion engine, an
-   output-queue place or a record-write place is issued again as soon as the resource is free, and holds the younger
-   ops of its peer until then.
+   a late header, a duplicate of the tail or a drop for want of a slot is cancelled in its loop cycle and stays in the
+   input queue. It is held until the owner's write-back takes the bank, or until ownership ends, and then reaches the
+   loop in the cycle after the write-back's loop cycle. An op cancelled while the owner's write-back is taking the bank
+   or is in its loop cycle is not held. It is issued again at once and is cancelled once more if the write-back
+   requeued the peer. Every younger op of the same peer waits behind a cancelled op and is cancelled if it has already
+   issued. No younger op of the peer issues in the cycle in which the cancel shows, because the two ops would
+   otherwise be cancelled in turn and complete at half rate. An op cancelled for want of a release-queue place, an
+   insertion engine, an output-queue place or a record-write place is issued again as soon as the resource is free,
+   and holds the younger ops of its peer until then.
 4. An engine starts on a peer only once every record write queued before the hand-over has reached the copies.
    Record writes reach the copies in the order in which they entered the queue.
 5. A slot is freed only after its match bits and record have been read, or, for a slot dropped by a walk, after its
@@ -281,8 +336,8 @@ record write queue      8      new chains, appends and engine links wait
 output queue            4      loop releases are cancelled and the engine waits
 ======================= ====== ======================================================
 
-A slice accepts one op per cycle, appends included. It returns no credit, and the distributor then stops for that slice
-alone, only in these cases:
+A slice accepts one op per cycle, appends included. It stops returning credits only in the cases below, and the
+distributor then holds the next op for it, which stops arrivals for the whole unit (section Distributor):
 
 * every queued op is held for an owned peer,
 * a walk finds every insertion engine busy,
@@ -304,7 +359,7 @@ Edge Register or event
 ==== ===============================================================================================
 0    arrival handshake, header into the arrival register
 1    peer table read, address straight from the arrival register
-2    distributor register (per-slice queue bypassed when empty)
+2    distributor register (nothing held)
 3    slice input register
 4    bank read, address from the input register through the issue logic (input queue empty)
 5    bank loop register, which is also the write register
@@ -332,12 +387,43 @@ A walk passes one chain header per cycle, and a drain or flush handles one slot 
 engine has started (rule 4). A walk insert queues one or two record writes and then sends its write-back. With one
 engine, walks are served one at a time per slice.
 
+Throughput
+~~~~~~~~~~
+
+These rates were measured on the slice alone with ENGINES = 1 and its output credits returned every cycle.
+
+=========================================== ============================
+Pattern                                     Accepted
+=========================================== ============================
+four peers, blocks of 16, first header last 2,560 in 2,560 cycles (100%)
+one peer, blocks of 32, first header last   640 in 691 cycles (92.6%)
+200 appends after a gap                     100%
+300 in-order headers of one peer            100%
+=========================================== ============================
+
+One peer in blocks stays below full rate because each block's in-order header must wait for the previous drain's
+write-back (rule 3). Four cycles pass between the last header of one drain and the first header of the next: the
+write-back's loop cycle, the in-order header's loop cycle, its hand-over and the read of the new head. A block of 32
+then takes 35 cycles (91.4%), and the input queue absorbs part of this. Two or more peers per slice hide the four
+cycles.
+
+The unit's rates are measured by the testbench. On commit 692daf8, signoff run --only design,bench gave these figures:
+
+====================== ======== ========== =========================================================
+Figure                 Measured Limit      Run
+====================== ======== ========== =========================================================
+in_rate_pct            100      99 or more ``+test=workload``, headers accepted per 100 cycles
+out_peak               2        2 or more  ``+test=workload``, most releases in one cycle
+inorder_latency_cycles 9        11 or less ``+test=latency``, worst case over every slice and bank
+====================== ======== ========== =========================================================
+
 Bypass and merge
 ~~~~~~~~~~~~~~~~
 
 The bypass path has no latency limit, and its latency is to be measured. The merge offers each lane to the sources
 round robin. A source whose header waits in one lane register is offered only that lane, so one source never has
-headers on both lanes.
+headers on both lanes. The first grant takes lane 1 when that lets a source limited to lane 0 use lane 0, so two
+draining slices leave two headers per cycle.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -486,7 +572,7 @@ credit counters of every slice are back at their reset values. Once they have he
 covers status flops one stage behind, rob_power closes both clamps, asserts slice_rst_n and lowers pwr_vddr_en in one
 cycle, and adds the sum of the four used_slots counts to LOST. pwr_vddr_en also falls at once when rst_n is
 asserted. A slice reports idle when its input queue is empty, nothing is in a loop, the engines
-are idle, the release queue, record write queue and output queue are empty and all 6 output credits are home.
+are idle, the release queue, record write queue and output queue are empty and all 5 output credits are home.
 
 Isolation is made with ordinary kit AND gates in VDD, placed beside the slice pins, because the library has no
 isolation cell. Every slice output is clamped to 0, which is the inactive value of all of them. The status clamp covers
@@ -515,9 +601,9 @@ top        3      16 to 18           core_clk
 top        1      19                 apb_clk
 ========== ====== ================== ===============================
 
-Chain lengths are to be set from the scan stage. The TAP and the synchronizer flops are not on chains. Clock gates take
-test_mode on their test enable. Shift runs at 100 MHz. A scan shift simulation passes 0011 and all-zero patterns
-through every chain with the rail modelled.
+Each slice chain holds 966 to 968 flops in the placed slice, and the top's chain lengths are to be measured. The TAP
+and the synchronizer flops are not on chains. Clock gates take test_mode on their test enable. Shift runs at 100 MHz.
+A scan shift simulation passes 0011 and all-zero patterns through every chain with the rail modelled.
 
 MBIST
 ~~~~~
@@ -626,7 +712,9 @@ die                      410 x 205 um           418.6 x 218.16 um
 
 The top's own logic synthesized to 35,418 cells (4,700 um2), 2.5 times the estimate, mostly the merge queues (14,214
 cells) and the distributor queues (11,467 cells), which are flops. At 1.25 x and 56% it needs about 10,500 um2, and
-the two strips offer about 30,000 um2 east of the west region. With two engines the die was 430.7 x 218.16 um.
+the two strips offer about 30,000 um2 east of the west region. With two engines the die was 430.7 x 218.16 um. Since
+then the distributor queues have given way to two hold places and the merge queues have lost a place (section Data
+flow), and the top's new cell count is to be measured.
 
 Power grid and bumps
 --------------------
@@ -721,8 +809,9 @@ ENGINES   Slice synthesized  Slice projected    Top        Unit
 
 Every count is far above 110,000, because the top's own logic is 2.5 times its estimate, and one engine moves the unit
 by only about 3%. The rule selects one engine, which is the RTL default. Walks are then served one at a time per
-slice. The three-engine
-row is extrapolated from the difference between the other two.
+slice. The three-engine row is extrapolated from the difference between the other two. The top column is from the
+first synthesis. The later cuts to the distributor (10,800 to 1,788 cells) and the merge (12,164 to 9,903 cells), both
+from a plain ASAP7 synthesis, lower every row by the same amount, so the choice stands.
 
 Model findings
 --------------
@@ -730,30 +819,41 @@ Model findings
 The sequencing protocol is checked by two Murphi models, run with rumur by make model outside CI. The message model
 takes every header, peer reset and engine write-back as one atomic step, with two peers, four slots, sequences modulo 8,
 two insertion engines and two release places. The pipeline model advances every register of one bank and its engines
-on each core_clk edge, with two peers, five slots, sequences modulo 16 and one release place, and has only the stalls
-that this specification states. Both check one owner per peer, release order and data, slot conservation, no loss and
-deadlock.
+on each core_clk edge, with two peers, five slots, sequences modulo 16, two insertion engines and two release places,
+and has only the stalls that this specification states. Both check one owner per peer, release order and data, slot
+conservation, no loss and deadlock.
 
-============== ========== ========= =============================
+============== ========== ========= ================================
 Model          States     Run time  Result
-============== ========== ========= =============================
-message        997,241    35 s      no error, liveness proved
-pipeline       6,560,095  63 s      no error, no stuttering deadlock
-============== ========== ========= =============================
+============== ========== ========= ================================
+message        5,143,313  208 s     no error, liveness proved
+pipeline       5,885,343  93 s      no error, no stuttering deadlock
+============== ========== ========= ================================
 
-Run times are with four threads.
+Run times are with four threads. The message model spends 87 s on the search and the rest on the liveness proof,
+which rumur runs on one thread.
 
-The models leave out the aliasing of the 6-bit head tag, more than one bank, more than one release place in the
-pipeline model, credits, throughput, and runs longer than six ops. At that size two walks never run at once and no
-engine waits for queued record writes, so the second engine and rule 4 are exercised only by the testbench.
+Both models build the peer reset as the RTL does. The entry is cleared in the loop cycle of the reset, and the
+detached chain is flushed from a release place that owns no peer, so new ops of the peer proceed at once under the new
+epoch. The pipeline model counts the detached slots as used until the flush frees them. No fault of this scheme was
+found.
+
+The models leave out the aliasing of the 6-bit head tag, more than one bank, two of the four release places, credits,
+throughput and runs longer than six ops. At that size two walks never run at once and no engine waits for queued
+record writes, so rule 4 is exercised only by the testbench. The models also predate these RTL changes, which the
+testbench alone checks:
+
+* tag_open, and the requeue at the snapshot tail only on a head_tag match (the models always requeue),
+* the drain length taken from the place's count, with the write-back in the cycle of the last header,
+* the next drain starting in the last cycle of the current one, and the start straight from a hand-over,
+* the release of a held op when its owner's write-back takes the bank, and the immediate replay of an op cancelled
+  while that write-back is under way,
+* the block on younger ops of a peer while a cancel shows.
 
 The rules that the models decided are part of this specification: ownership seen in the loop cycle of the hand-over,
 forwarding from both write stages, the contents of a release place, the requeue as a hand-over (rule 4), the order of
-write-backs and ops on a bank, the replay of cancelled ops, the counting of tail duplicates during a drain, and the
-sender's window. One decision differs from the RTL. The message model keeps the entry of a peer under a flush until the
-flush's write-back and holds every op of the peer until then, while the RTL clears the entry in the loop cycle of the
-peer reset and flushes a detached chain. The outcome at the ports is the same, but the detached flush is checked only
-by the testbench.
+write-backs and ops on a bank, the replay of cancelled ops, the entry cleared at a peer reset with a detached flush,
+and the sender's window.
 
 ==================================================== =================================================================
 Counterexample                                       Test
@@ -764,6 +864,8 @@ ownership seen one cycle after the hand-over: a      ``+test=directed`` cases 4 
 resent 1 behind 0 on chain {1, 3} released twice     and the resend itself is planned
 forwarding from the loop register only: header 1,    planned: header, one idle cycle, the same header again
 an idle cycle, header 1 again starts a second chain
+entry cleared one edge after the reset: header 1     planned: header 1, an idle cycle, a peer reset and the new
+of the new epoch dropped as a tail duplicate         epoch's header 1 back to back
 issue holding every op of an owned peer (no error,   ``+test=directed`` case 12 (acceptance rate)
 rate only)
 ==================================================== =================================================================
