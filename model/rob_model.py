@@ -87,8 +87,8 @@ class RobModel:
         entry.valid = False
 
     def power_off(self):
-        for location, entry in enumerate(self.entries):
-            self.lost += len(entry.chain)
+        self.lost += sum(self.used)
+        for location in range(len(self.entries)):
             self.entries[location] = Entry()
         self.used = [0] * SLICES
         self.in_service = False
@@ -520,12 +520,12 @@ def self_test():
     expect("full drained", model.used[1], 0)
     expect("full release", model.released[1], list(range(0, 258)))
 
-    # power-off counts buffered headers, not the reserved slots
+    # power-off counts slots in use, the reserved slot included
     model = fresh(10)
     for seq in (12, 13, 14):
         model.accept(1, seq)
     model.power_off()
-    expect("lost", model.lost, 3)
+    expect("lost", model.lost, 4)
     model.accept(1, 11)
     expect("ordered while off", model.ordered_off, 1)
 
