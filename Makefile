@@ -85,6 +85,14 @@ $(BUILD)/rob_top/global_place.odb: $(BUILD)/rob_top/scan.odb flow/scripts/global
 $(BUILD)/rob_top/placed.odb: $(BUILD)/rob_top/global_place.odb flow/scripts/detail_place.tcl
 	$(call stage,rob_top,detail_place)
 
+# congestion map of the placed database
+.PHONY: slice-congestion top-congestion
+slice-congestion: $(BUILD)/rob_slice/congestion.rpt
+top-congestion: $(BUILD)/rob_top/congestion.rpt
+
+$(BUILD)/%/congestion.rpt: $(BUILD)/%/placed.odb flow/scripts/congestion.tcl
+	$(call stage,$*,congestion)
+
 # layout pictures
 .PHONY: slice-image top-image
 slice-image: $(BUILD)/rob_slice/placed.png

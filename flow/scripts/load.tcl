@@ -26,6 +26,15 @@ proc open_stage { input } {
     error "constraints: $line"
   }
 
+  # Scan enable is held by case analysis in every mode, which hides its fanout
+  # from repair. The flow leaves it free, so that it gets a buffer tree and the
+  # shift paths get hold repair, and gives it the nine cycles of one 10 ns
+  # shift clock to settle.
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock core_clk 0 [get_ports scan_en]
+  set_multicycle_path -setup 9 -from [get_ports scan_en]
+  set_multicycle_path -hold 8 -from [get_ports scan_en]
+
   source $::env(PLATFORM_DIR)/setRC.tcl
   # the platform's clock wire estimate is M3-like; clock trunks are routed on M5
   set_wire_rc -clock -layer M5
@@ -72,10 +81,32 @@ proc report_stage { name } {
 
 proc check_stage_rules { nets } {
   set report $::level_dir/check_setup.rpt
-  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock > $report
+  check_setup -verbose -no_clock -multiple_clock > $report
   if { [file size $report] > 0 } {
     error "timing setup is incomplete, see $report"
   }
+
+  # check_setup also lists pins from unclocked inputs that a set_max_delay
+  # bounds, so an endpoint counts as unconstrained only when it has no slack
+  check_setup -verbose -unconstrained_endpoints > $report.endpoints
+  set unconstrained {}
+  set channel [open $report.endpoints]
+  foreach line [split [read $channel] "\n"] {
+    set name [string trim $line]
+    if { $name == "" || [string match Warning* $name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    set slack [expr { $pin == "" ? "INF" : [get_property $pin slack_max] }]
+    if { ![string is double -strict $slack] || abs($slack) > 1e20 } {
+      lappend unconstrained $name
+    }
+  }
+  close $channel
+  if { [llength $unconstrained] > 0 } {
+    error "[llength $unconstrained] unconstrained endpoints, first [lindex $unconstrained 0]"
+  }
+
   foreach net $nets {
     check_power_grid -net $net -error_file $::level_dir/grid_$net.rpt
   }

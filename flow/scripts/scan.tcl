@@ -4,11 +4,14 @@ open_stage $level_dir/floorplan.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# flops left off the chains: the tap's own registers run on tck
-set excluded {}
-if { [llength [get_clocks -quiet tck]] } {
-  foreach cell [all_registers -clock tck -cells] {
-    dict set excluded [get_full_name $cell] 1
+# only the chain clocks' flops are swapped: the tap's own registers on tck and
+# the synchronizers (asynchronous reset, no scan twin) stay off the chains
+set chained {}
+foreach clock {core_clk apb_clk} {
+  if { [llength [get_clocks -quiet $clock]] } {
+    foreach cell [all_registers -clock $clock -cells] {
+      dict set chained [[sta::sta_to_db_inst $cell] getName] 1
+    }
   }
 }
 
@@ -20,12 +23,14 @@ if { $scan_enable == "NULL" } {
 
 # mux-D swap: each DFFHQN becomes the SDFH of its drive and threshold
 set swapped 0
+set excluded 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if { ![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $master_name -> drive flavour] } {
     continue
   }
-  if { [dict exists $excluded [$inst getName]] } {
+  if { ![dict exists $chained [$inst getName]] } {
+    incr excluded
     continue
   }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
@@ -48,7 +53,7 @@ foreach inst [$block getInsts] {
   [$flop findITerm SE] connect $scan_enable
   incr swapped
 }
-puts "scan: $swapped flops swapped, [dict size $excluded] left off the chains"
+puts "scan: $swapped flops swapped, $excluded left off the chains"
 
 global_connect
 save_stage scan
