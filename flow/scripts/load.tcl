@@ -107,7 +107,12 @@ proc check_stage_rules { nets } {
     error "[llength $unconstrained] unconstrained endpoints, first [lindex $unconstrained 0]"
   }
 
+  # the top has no supply pins, since signoff feeds it at its bumps
   foreach net $nets {
-    check_power_grid -net $net -error_file $::level_dir/grid_$net.rpt
+    set feed {}
+    if { [llength [[[ord::get_db_block] findNet $net] getBTerms]] == 0 } {
+      set feed -dont_require_terminals
+    }
+    check_power_grid -net $net -error_file $::level_dir/grid_$net.rpt {*}$feed
   }
 }
