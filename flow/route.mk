@@ -4,32 +4,37 @@ SIGNOFF_JOBS   ?= 6
 route_stage = $(call stage,$(1),$(2)) NUM_CORES=$(ROUTE_THREADS) \
 	PROJECT_SDC=$(CURDIR)/flow/constraints/$(1).sdc
 
-.PHONY: slice-cts slice-route slice-final slice-views top-cts top-route top-final signoff
+.PHONY: slice-cts slice-route slice-eco slice-final slice-views top-cts top-route top-eco top-final signoff
 
 slice-cts: $(BUILD)/rob_slice/cts.odb
 slice-route: $(BUILD)/rob_slice/routed.odb
+slice-eco: $(BUILD)/rob_slice/eco.odb
 slice-final: $(BUILD)/rob_slice/final.gds
 slice-views: $(BUILD)/rob_slice/rob_slice_typical.lib
 
 top-cts: $(BUILD)/rob_top/cts.odb
 top-route: $(BUILD)/rob_top/routed.odb
+top-eco: $(BUILD)/rob_top/eco.odb
 top-final: $(BUILD)/rob_top/final.gds
 
-# clock tree, routing and stream-out of either level
+# clock tree, routing, timing ECO and stream-out of either level
 $(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/scripts/cts.tcl
 	$(call route_stage,$*,cts)
 
 $(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb flow/scripts/route.tcl
 	$(call route_stage,$*,route)
 
-$(BUILD)/%/final.gds: $(BUILD)/%/routed.odb flow/scripts/final.tcl
+$(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb flow/scripts/eco.tcl
+	$(call route_stage,$*,eco)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/eco.odb flow/scripts/final.tcl
 	$(call route_stage,$*,final)
 
 # The top's tree is balanced to the latency of the routed slice, and its
 # stream takes in the slice's layout.
 $(BUILD)/rob_top/cts.odb: $(BUILD)/rob_slice/rob_slice_typical.lib
 
-$(BUILD)/rob_top/final.gds: $(BUILD)/rob_top/routed.odb $(BUILD)/rob_slice/final.gds flow/scripts/final.tcl
+$(BUILD)/rob_top/final.gds: $(BUILD)/rob_top/eco.odb $(BUILD)/rob_slice/final.gds flow/scripts/final.tcl
 	$(call route_stage,rob_top,final) SLICE_GDS=$(BUILD)/rob_slice/final.gds
 
 # slice views from the routed slice, one corner a session
@@ -49,5 +54,9 @@ signoff:
 	signoff run signoff/rob_top.toml --out $(BUILD)/signoff/rob_top -j $(SIGNOFF_JOBS) || status=1; \
 	python3 scripts/check_floorplan.py --level rob_slice || status=1; \
 	python3 scripts/check_floorplan.py --level rob_top || status=1; \
-	python3 scripts/scan_shift.py --level both || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# layout pictures of the routed levels
+$(BUILD)/%/final.png: $(BUILD)/%/final.gds flow/scripts/image.tcl flow/scripts/layout_image.py
+	$(call stage,$*,image) IMAGE_STAGE=final LAYERS="M4 M5 M6 M7" WIDTH=1000 HEIGHT=1000

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
-open_stage $level_dir/routed.odb
+open_stage $level_dir/eco.odb
 set_propagated_clock [all_clocks]
 
 # Fill takes only the plain filler cells, because decap cells dropped between

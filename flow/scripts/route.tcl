@@ -55,7 +55,7 @@ if { $setup < $setup_floor } {
 
 # detailed route
 detailed_route -output_drc $level_dir/route_drc.rpt -output_maze $level_dir/route_maze.log \
-  -bottom_routing_layer $bottom -top_routing_layer $top -drc_report_iter_step 10 -verbose 1
+  -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $level_dir/route_antennas.rpt
 if { ![design_is_routed] } {
   error "detailed route left nets unrouted"
@@ -63,3 +63,14 @@ if { ![design_is_routed] } {
 
 global_connect
 save_stage routed
+
+# The parasitics are extracted after the database is written, because
+# extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $level_dir/routed.spef
+file delete $design.totCap
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $level_dir/routed.spef
+}
+report_stage routed

@@ -1,0 +1,76 @@
+set ::clock_tree_built 1
+source [file dirname [info script]]/load.tcl
+open_stage $level_dir/routed.odb
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $level_dir/routed.spef
+}
+
+set block [ord::get_db_block]
+set setup_margin 5
+set hold_margin 5
+set setup [expr { 1e12 * [sta::worst_slack_cmd max] }]
+set hold [expr { 1e12 * [sta::worst_slack_cmd min] }]
+puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup $hold]
+if { $setup >= 0 && $hold >= 0 } {
+  save_stage eco
+  return
+}
+
+# Existing cells are locked, so that legalization moves only the cells that
+# the repair adds or resizes.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+if { $setup < 0 } {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName] } {
+    $inst setPlacementStatus PLACED
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+# the router rebuilds every net that touches a changed cell
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $level_dir/eco_drc.rpt -verbose 1
+check_antennas -report_file $level_dir/eco_antennas.rpt
+if { ![design_is_routed] } {
+  error "the ECO left nets unrouted"
+}
+check_placement -verbose
+global_connect
+save_stage eco
