@@ -36,7 +36,8 @@ define_pdn_grid -name slice_row -macro -instances {u_slice0 u_slice1 u_slice2 u_
   -voltage_domains CORE -halo [list $half_channel 0 $half_channel 0] -grid_over_boundary
 add_pdn_stripe -grid slice_row -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDDR VSS}
 add_pdn_stripe -grid slice_row -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -nets {VDDR VSS}
-add_pdn_stripe -grid slice_row -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -nets {VDDR VSS}
+# VSS leads here, so that its M9 straps line up with the always-on grid's VSS straps
+add_pdn_stripe -grid slice_row -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -nets {VSS VDDR}
 add_pdn_connect -grid slice_row -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid slice_row -layers {M7 M8}
 add_pdn_connect -grid slice_row -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -79,6 +80,28 @@ foreach name {VDDR VSS} {
       lassign $strap - x_max wire layer
       set x_next [lindex [dict get $ends $next] 0]
       odb::dbSBox_create $wire $layer $x_max $y_min $x_next $y_max STRIPE
+    }
+  }
+}
+
+# The row's VSS straps on M9 stop short of the strips' VSS straps in the same
+# columns; joining them makes one ground.
+set columns {}
+foreach wire [[$block findNet VSS] getSWires] {
+  foreach box [$wire getWires] {
+    if { ![$box isVia] && [[$box getTechLayer] getName] == "M9" } {
+      dict lappend columns "[$box xMin] [$box xMax]" [list [$box yMin] [$box yMax] $wire [$box getTechLayer]]
+    }
+  }
+}
+dict for {column segments} $columns {
+  lassign $column x_min x_max
+  set segments [lsort -integer -index 0 $segments]
+  for {set k 1} {$k < [llength $segments]} {incr k} {
+    lassign [lindex $segments [expr { $k - 1 }]] - below_top wire layer
+    set above_bottom [lindex [lindex $segments $k] 0]
+    if { $above_bottom > $below_top && $above_bottom - $below_top < [um 20] } {
+      odb::dbSBox_create $wire $layer $x_min $below_top $x_max $above_bottom STRIPE
     }
   }
 }
