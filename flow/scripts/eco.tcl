@@ -6,13 +6,19 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $level_dir/routed.spef
 }
 
+# Scan enable changes only while the shift clock is stopped, so its hold
+# check at the capture edge is not a real one. It is left out here, where the
+# flow's own load step leaves the port free.
+set_false_path -hold -from [get_ports scan_en]
+
 set block [ord::get_db_block]
 set setup_margin 5
 set hold_margin 5
 set setup [expr { 1e12 * [sta::worst_slack_cmd max] }]
 set hold [expr { 1e12 * [sta::worst_slack_cmd min] }]
-puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup $hold]
-if { $setup >= 0 && $hold >= 0 } {
+set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+puts [format "eco: extracted setup %.1f ps, hold %.1f ps, %d slew or load misses" $setup $hold $electrical]
+if { $setup >= 0 && $hold >= 0 && $electrical == 0 } {
   save_stage eco
   return
 }
@@ -28,6 +34,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design
 if { $setup < 0 } {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }

@@ -3,6 +3,11 @@ source [file dirname [info script]]/load.tcl
 open_stage $level_dir/cts.odb
 set_propagated_clock [all_clocks]
 
+# Scan enable changes only while the shift clock is stopped, so its hold
+# check at the capture edge is not a real one. It is left out here, where the
+# flow's own load step leaves the port free.
+set_false_path -hold -from [get_ports scan_en]
+
 # layers
 set bottom $::env(MIN_ROUTING_LAYER)
 set top $::env(MAX_ROUTING_LAYER)
@@ -14,16 +19,18 @@ set_global_routing_layer_adjustment M4-$top 0.20
 # global route
 pin_access
 if { [catch { global_route -congestion_iterations 100 -verbose \
-    -congestion_report_file $level_dir/congestion.rpt } message] } {
+    -congestion_report_file $level_dir/groute_congestion.rpt } message] } {
   save_stage groute
-  error "global route: $message, see $level_dir/congestion.rpt"
+  error "global route: $message, see $level_dir/groute_congestion.rpt"
 }
 
-# repair on global-route parasitics
+# Repair on global-route parasitics. Extracted slews on the scan enable tree
+# came out up to 60% above this estimate, so a fifth of each limit is kept
+# spare.
 set setup_margin 5
 set hold_margin 10
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

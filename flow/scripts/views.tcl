@@ -21,6 +21,14 @@ set corner [lindex $::env(CORNERS) 0]
 read_spef $level_dir/final_$corner.spef
 report_clock_latency -digits 1 > $level_dir/views_$corner.rpt
 write_timing_model -library_name ${design}_$corner -cell_name $design $level_dir/${design}_$corner.lib
+
+# The top is rebuilt from its floorplan whenever the abstract is newer, so an
+# abstract that has not changed keeps its date.
 if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $level_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $level_dir/$design.lef.new
+  if { [catch { exec cmp -s $level_dir/$design.lef.new $level_dir/$design.lef }] } {
+    file rename -force $level_dir/$design.lef.new $level_dir/$design.lef
+  } else {
+    file delete $level_dir/$design.lef.new
+  }
 }
