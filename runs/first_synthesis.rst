@@ -31,3 +31,8 @@ engine count is changed in the RTL.
 SLVT was 32.8% of the slice's synthesized cells and 17.7% of the top's. Placement brings the slice under the
 limit of 28% (24 to 26% in the placed runs), because the timing-driven placer removes and resizes much of what
 ABC chose. The three-engine row is an estimate from the cell difference of one engine, not a run.
+
+The RTL has since been set to one engine, and the top's own logic was reduced. With the netlists that the
+current placements use, the slice has 29,243 synthesized cells and the top 25,406, which projects to
+4 x 35,335 + 28,857 = 170,199 placed cells. The placed databases hold 28,202 cells per slice and 25,447 at the
+top before the clock tree and hold repair, 138,255 in all.

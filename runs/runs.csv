@@ -9,3 +9,8 @@ floorplan_top_1,rob_top,floorplan (PDN-0224),,,,,,,,top_floorplan.rst
 floorplan_top_2,rob_top,floorplan (PDN-0179),,,,,,,,top_floorplan.rst
 floorplan_top_3,rob_top,floorplan (3 bumps off straps),,,,,,,,top_floorplan.rst
 place_top_1,rob_top,global placement (GPL-0304),,,,,,,,top_floorplan.rst
+place_top_2,rob_top,detailed placement (stopped),-2062.0,,-1953.1,1.1373,,,,top_placement.rst
+place_top_3,rob_top,detailed placement (check failed),-225.7,-107459.4,-33.9,,,3609.4,25539,top_placement.rst
+place_top_4,rob_top,detailed placement (grid check failed),0.2,0.0,-35.0,0.4963,,3589.3,25452,top_placement.rst
+place_slice_4,rob_slice,detailed placement,6.9,0.0,3.2,,,3752.5,28202,slice_placement.rst
+place_top_5,rob_top,detailed placement,0.2,0.0,-34.3,0.3992,,3589.2,25447,top_placement.rst
