@@ -37,6 +37,7 @@ class Counters:
         self.dup = 0
         self.full = 0
         self.flush = 0
+        self.open = 0
 
     def packed(self):
         for value in (self.late, self.dup, self.full, self.flush):
@@ -136,8 +137,8 @@ class RobModel:
 
 
 # directed case file: one 64-bit word a line, kind 63:60, peer or slice 59:48, seq or slot count 47:32, value 31:0
-KIND_PEER, KIND_SEND, KIND_IDLE, KIND_LANES, KIND_EXPECT, KIND_CHECK, KIND_CASE, KIND_WAIT, KIND_RATE, KIND_END = \
-    1, 2, 3, 4, 5, 6, 7, 8, 9, 15
+KIND_PEER, KIND_SEND, KIND_IDLE, KIND_LANES, KIND_EXPECT, KIND_CHECK, KIND_CASE, KIND_WAIT, KIND_RATE, KIND_OPEN, \
+    KIND_END = 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 15
 SEND_NORMAL, SEND_BURST, SEND_RATE = 0, 1, 2
 LANES_READY, LANES_STOPPED = 0, 1
 
@@ -168,11 +169,23 @@ class CaseWriter:
         self.segment.append(word(KIND_PEER, peer, 0, value))
         self.model.write_peer(peer, value)
 
-    def send(self, peer, seqs, kind=SEND_NORMAL, burst=False):
-        for index, seq in enumerate(seqs):
+    def send(self, peer, seqs, kind=SEND_NORMAL, burst=False, open_split=False):
+        self.stream([(peer, seq) for seq in seqs], kind, burst, open_split)
+
+    def stream(self, pairs, kind=SEND_NORMAL, burst=False, open_split=False):
+        """Headers of several peers in one arrival order. open_split marks copies of a tail that may be drained
+        when they arrive, which the interface counts in DROP_DUP or DROP_LATE."""
+        for index, (peer, seq) in enumerate(pairs):
             this = SEND_BURST if burst and index > 0 else kind
             self.segment.append(word(KIND_SEND, peer, seq % WRAP, this))
-            self.model.accept(peer, seq % WRAP)
+            outcome = self.model.accept(peer, seq % WRAP)
+            if open_split and outcome in ("late", "dup"):
+                counters = self.model.counters[(self.model.table[peer] >> 1) & 3]
+                if outcome == "late":
+                    counters.late -= 1
+                else:
+                    counters.dup -= 1
+                counters.open += 1
 
     def lanes(self, mode, percent=100):
         self.segment.append(word(KIND_LANES, third=(mode & 3) | (percent << 8)))
@@ -196,6 +209,8 @@ class CaseWriter:
     def check(self, *slices):
         for slice_number in slices:
             counters = self.model.counters[slice_number]
+            if counters.open:
+                self.words.append(word(KIND_OPEN, slice_number, 0, counters.open))
             self.words.append(word(KIND_CHECK, slice_number, self.model.used[slice_number], counters.packed()))
             self.model.counters[slice_number] = Counters()
 
@@ -440,6 +455,165 @@ def directed_cases():
     w.send(48, [951, 950])
     w.idle()
     w.check(0, 1)
+
+    w.case("late-looking header of the new epoch while the flush waits behind a drain")
+    w.peer(50, 0, 110, 100)
+    w.peer(51, 0, 111, 5000)
+    w.idle()
+    w.send(50, [102, 100])
+    w.send(51, range(5001, 5021))
+    w.idle()
+    w.check(0)
+    w.lanes(LANES_STOPPED)
+    w.send(51, [5000])
+    w.wait(30)
+    w.peer(50, 0, 110, 100 + HALF + 1)
+    w.send(50, [100 + HALF + 2, 100 + HALF + 1], burst=True)
+    w.wait(60)
+    w.lanes(LANES_READY)
+    w.idle()
+    w.check(0)
+
+    w.case("resend back to back behind the in-order header that starts a drain")
+    w.peer(52, 1, 112, 10)
+    w.idle()
+    w.send(52, [11, 13])
+    w.idle()
+    w.check(1)
+    w.send(52, [10, 11], burst=True)
+    w.idle()
+    w.check(1)
+    w.send(52, [12])
+    w.idle()
+    w.check(1)
+
+    w.case("same header twice, zero to two cycles apart, with other ops of the bank between")
+    w.peer(53, 2, 120, 10)
+    w.peer(54, 2, 124, 500)
+    w.idle()
+    w.stream([(53, 11), (53, 11)], burst=True)
+    w.idle()
+    w.check(2)
+    w.stream([(53, 13), (1990, 0), (53, 13)], burst=True)
+    w.idle()
+    w.check(2)
+    w.stream([(53, 15), (1990, 1), (1991, 0), (53, 15)], burst=True)
+    w.idle()
+    w.check(2)
+    w.stream([(53, 17), (54, 502), (53, 17)], burst=True)
+    w.idle()
+    w.check(2)
+    w.stream([(53, 19), (54, 500), (53, 19), (54, 501)], burst=True)
+    w.idle()
+    w.check(2)
+    w.send(53, [10, 12, 14, 16, 18])
+    w.idle()
+    w.check(2)
+
+    w.case("copy of the tail while the drain that takes it waits for the lanes")
+    w.peer(55, 3, 130, 0)
+    w.peer(56, 3, 131, 10)
+    w.idle()
+    w.send(56, [11, 12])
+    w.idle()
+    w.check(3)
+    w.lanes(LANES_STOPPED)
+    w.send(55, range(0, 8), burst=True)
+    w.send(56, [10])
+    w.wait(20)
+    w.send(56, [12], open_split=True)
+    w.wait(40)
+    w.lanes(LANES_READY)
+    w.idle()
+    w.check(3)
+
+    w.case("new epoch's header right behind a peer reset held by the peer's own drain")
+    w.peer(57, 1, 140, 0)
+    w.peer(58, 1, 141, 0)
+    w.peer(59, 1, 142, 100)
+    w.idle()
+    w.send(57, [1, 3])
+    w.send(58, [1, 3])
+    w.idle()
+    w.check(1)
+    w.lanes(LANES_STOPPED)
+    w.send(59, range(100, 108), burst=True)
+    w.send(57, [0])
+    w.wait(20)
+    w.peer(57, 1, 140, 0)
+    w.send(57, [3])
+    w.wait(60)
+    w.lanes(LANES_READY)
+    w.idle()
+    w.check(1)
+    w.send(57, [0, 1, 2])
+    w.idle()
+    w.check(1)
+    w.lanes(LANES_STOPPED)
+    w.send(59, range(108, 116), burst=True)
+    w.send(58, [0])
+    w.wait(20)
+    w.peer(58, 1, 141, 0)
+    w.send(58, [0])
+    w.wait(60)
+    w.lanes(LANES_READY)
+    w.idle()
+    w.check(1)
+
+    w.case("input queue full of first headers of new peers")
+    # the later peers differ from the earlier ones in bit 5, so that a sequence taken from the wrong place shows
+    starts = [((0x1357 * (index + 1) + 0x0F0F * (index % 3)) & 0xFFDF) | (0x20 if index >= 13 else 0)
+              for index in range(20)]
+    for index in range(20):
+        w.peer(60 + index, 1, 200 + index, starts[index])
+    w.idle()
+    w.lanes(LANES_STOPPED)
+    w.stream([(60 + index, starts[index]) for index in range(20)], burst=True)
+    w.wait(80)
+    w.lanes(LANES_READY)
+    w.idle()
+    w.check(1)
+
+    for slice_number, peer in ((0, 80), (2, 82)):
+        w.case(f"slots full in slice {slice_number}")
+        w.peer(peer, slice_number, 150, 3000)
+        w.peer(peer + 1, slice_number, 151, 7000)
+        w.idle()
+        w.send(peer, [3002, 3004])
+        w.send(peer, range(3005, 3258), burst=True)
+        w.idle()
+        w.check(slice_number)
+        w.send(peer, [3258, 3003])
+        w.send(peer + 1, [7005])
+        w.idle()
+        w.check(slice_number)
+        w.send(peer, [3000, 3001])
+        w.idle()
+        w.check(slice_number)
+        w.send(peer, [3003])
+        w.idle()
+        w.check(slice_number)
+
+    w.case("new chains back to back into slots freed in the low half")
+    w.peer(84, 0, 160, 1000)
+    w.peer(85, 0, 161, 2000)
+    for index in range(24):
+        w.peer(90 + index, 0, 170 + index, 4000 + index * 10)
+    w.idle()
+    w.send(84, range(1001, 1121), burst=True)
+    w.send(85, range(2001, 2135), burst=True)
+    w.idle()
+    w.check(0)
+    w.send(84, [1000])
+    w.idle()
+    w.check(0)
+    w.stream([(90 + index, 4001 + index * 10) for index in range(24)], burst=True)
+    w.idle()
+    w.check(0)
+    w.send(85, [2000])
+    w.stream([(90 + index, 4000 + index * 10) for index in range(24)])
+    w.idle()
+    w.check(0)
 
     return writer
 

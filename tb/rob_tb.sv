@@ -922,23 +922,30 @@ module rob_tb;
   // cases written by model/rob_model.py
   logic [63:0] case_words[0:16383];
 
-  task automatic check_slice(input int slice, input int used, input logic [31:0] counts, input string where);
+  // The case file knows which copies were of a tail being drained, so it can be exact where the
+  // scoreboard leaves the late and duplicate split open. The two must still agree on the sum.
+  task automatic check_slice(input int slice, input int used, input logic [31:0] counts, input int open_split,
+                             input string where);
     logic [31:0] data;
-    longint from_model[4];
-    from_model[0] = model.drop_late[slice];
-    from_model[1] = model.drop_dup[slice];
-    from_model[2] = model.drop_full[slice];
-    from_model[3] = model.drop_flush[slice];
-    for (int which = 0; which < 4; which++) begin
-      if (from_model[which] != longint'(counts[31 - which * 8 -: 8])) begin
-        fail($sformatf("%s: bench model counts %0d for counter %0d of slice %0d, case file %0d",
-                       where, from_model[which], which, slice, counts[31 - which * 8 -: 8]));
-      end
+    longint late;
+    longint duplicate;
+    longint either;
+    late = longint'(counts[31:24]);
+    duplicate = longint'(counts[23:16]);
+    either = longint'(open_split);
+    if (model.drop_full[slice] != longint'(counts[15:8]) || model.drop_flush[slice] != longint'(counts[7:0])) begin
+      fail($sformatf("%s: bench model counts full %0d and flush %0d in slice %0d, case file %0d and %0d",
+                     where, model.drop_full[slice], model.drop_flush[slice], slice, counts[15:8], counts[7:0]));
     end
-    if (model.drop_late_or_dup[slice] != 0) begin
-      fail($sformatf("%s: case leaves late and duplicate drops open", where));
+    if (model.drop_late[slice] + model.drop_dup[slice] + model.drop_late_or_dup[slice] != late + duplicate + either ||
+        model.drop_late[slice] > late + either || model.drop_dup[slice] > duplicate + either ||
+        late > model.drop_late[slice] + model.drop_late_or_dup[slice] ||
+        duplicate > model.drop_dup[slice] + model.drop_late_or_dup[slice]) begin
+      fail($sformatf("%s: bench model counts late %0d, duplicate %0d and %0d either way in slice %0d, case file %0d, %0d and %0d",
+                     where, model.drop_late[slice], model.drop_dup[slice], model.drop_late_or_dup[slice], slice,
+                     late, duplicate, either));
     end
-    check_drops(slice, longint'(counts[31:24]), longint'(counts[23:16]), 0, longint'(counts[15:8]), longint'(counts[7:0]), where);
+    check_drops(slice, late, duplicate, either, longint'(counts[15:8]), longint'(counts[7:0]), where);
     if (model.used[slice] != used) begin
       fail($sformatf("%s: bench model holds %0d slots in slice %0d, case file %0d", where, model.used[slice], slice, used));
     end
@@ -957,6 +964,7 @@ module rob_tb;
     string where;
     real rate;
     int cases;
+    int open_split[SLICES] = '{default: 0};
     deadline_ns = 300000.0;
     for (int index = 0; index < 16384; index++) begin
       case_words[index] = '0;
@@ -994,7 +1002,10 @@ module rob_tb;
           lane_ready_pct = int'(third[15:8]);
         end
         5: file_expect[first].push_back(16'(second));
-        6: check_slice(first, second, third, where);
+        6: begin
+          check_slice(first, second, third, open_split[first], where);
+          open_split[first] = 0;
+        end
         7: begin
           where = $sformatf("case %0d", third);
           cases++;
@@ -1016,6 +1027,7 @@ module rob_tb;
             end
           end
         end
+        10: open_split[first] = int'(third);
         default: fail($sformatf("case file word %0d has kind %0d", index, kind));
       endcase
     end
