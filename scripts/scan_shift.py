@@ -83,14 +83,30 @@ def cell_models(work, netlists):
     # with RANDOM_START every flop and latch powers up at a random value instead of X
     with open(generated) as handle:
         text = handle.read()
-    text = re.sub(r"^(\s*)reg (\S+);$", r"\1reg \2;\n`ifdef RANDOM_START\n\1initial \2 = $random;\n`endif", text,
+    text = re.sub(r"^([ \t]*)reg (\S+);$", r"\1reg \2;\n`ifdef RANDOM_START\n\1initial \2 = $random;\n`endif", text,
                   flags=re.M)
     with open(generated, "w") as handle:
         handle.write(text)
 
+    # with RANDOM_START the macros also power up holding random words, as the silicon does
     models = [kit_cells, generated]
     for macro in MACROS:
-        models.append(require(os.path.join(ROOT, "models", f"{macro}.v"), f"model of {macro}"))
+        source = require(os.path.join(ROOT, "models", f"{macro}.v"), f"model of {macro}")
+        with open(source) as handle:
+            text = handle.read()
+        memory = re.search(r"^([ \t]*)reg\s*\[\d+:0\]\s*(\w+)\s*\[0:(\d+)\];$", text, re.M)
+        if not memory:
+            raise CheckError(f"no memory array found in {source}")
+        indent, name, last = memory.groups()
+        outputs = re.findall(r"output\s+reg\s*\[\d+:0\]\s*(\w+)", text)
+        fill = (f"\n`ifdef RANDOM_START\n{indent}initial begin\n{indent}  for (int index = 0; index <= {last}; index++) begin\n"
+                f"{indent}    {name}[index] = {{$random, $random}};\n{indent}  end\n")
+        fill += "".join(f"{indent}  {output} = {{$random, $random}};\n" for output in outputs)
+        fill += f"{indent}end\n`endif"
+        copy = os.path.join(work, f"{macro}.v")
+        with open(copy, "w") as handle:
+            handle.write(text[:memory.end()] + fill + text[memory.end():])
+        models.append(copy)
 
     known = set(own) | module_names(generated) | set(MACROS)
     used = set()
