@@ -73,10 +73,41 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $level_dir/eco_drc.rpt -verbose 1
+
+# The router can stop on a pin whose access points the wires around it have
+# taken (DRT-1231), on a net that the repair never touched. Every net of that
+# cell is then unrouted as well, and the route is run again.
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $level_dir/eco_drc.rpt -verbose 1 } message]
+  set log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempt == 4 || ![regexp {Pin (\S+)/(\w+) does not have access point} $log -> name pin] } {
+    error $message
+  }
+  set cell [$block findInst [string map {\\ {}} $name]]
+  if { $cell == "NULL" } {
+    set cell [$block findInst $name]
+  }
+  puts "eco: unrouting the nets of $name for another route"
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 check_antennas -report_file $level_dir/eco_antennas.rpt
 if { ![design_is_routed] } {
   error "the ECO left nets unrouted"
+}
+set channel [open $level_dir/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+if { $markers > 0 } {
+  error "the ECO route ended with $markers router violations, see $level_dir/eco_drc.rpt"
 }
 check_placement -verbose
 global_connect

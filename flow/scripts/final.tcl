@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 open_stage $level_dir/eco.odb
 set_propagated_clock [all_clocks]
+set_false_path -hold -from [get_ports scan_en]
 
 # Fill takes only the plain filler cells, because decap cells dropped between
 # routed wires can break their spacing.
