@@ -154,7 +154,9 @@ module isolation_tb;
   // no unknown at any top output once reset has settled
   always @(negedge core_clk) begin
     if (watching) begin
-      if ($isunknown({arr_ready, rel0_valid, rel0_hdr, rel1_valid, rel1_hdr, pwr_vddr_en, scan_out})) begin
+      // each signal is tested alone because iverilog's $isunknown can report a known concatenation as unknown
+      if ($isunknown(arr_ready) || $isunknown(rel0_valid) || $isunknown(rel0_hdr) || $isunknown(rel1_valid) ||
+          $isunknown(rel1_hdr) || $isunknown(pwr_vddr_en) || $isunknown(scan_out)) begin
         if (x_errors < 10) begin
           $display("FAIL unknown at a core output at %0.3f ns: arr_ready %b rel0_valid %b rel1_valid %b pwr_vddr_en %b",
                    $realtime, arr_ready, rel0_valid, rel1_valid, pwr_vddr_en);
@@ -165,8 +167,17 @@ module isolation_tb;
     end
   end
 
+  // a run that has gone unknown stops early instead of running into the watchdog
+  always @(negedge core_clk) begin
+    if (x_errors > 2000) begin
+      $display("FAIL %0d unknown samples, the run stops at %0.1f ns", x_errors, $realtime);
+      $display("ISOLATION FAIL");
+      $finish;
+    end
+  end
+
   always @(negedge apb_clk) begin
-    if (watching && $isunknown({apb_prdata, apb_pready, apb_pslverr, tdo})) begin
+    if (watching && ($isunknown(apb_prdata) || $isunknown(apb_pready) || $isunknown(apb_pslverr) || $isunknown(tdo))) begin
       if (x_errors < 10) begin
         $display("FAIL unknown at an APB or TAP output at %0.3f ns: prdata %h pready %b pslverr %b tdo %b",
                  $realtime, apb_prdata, apb_pready, apb_pslverr, tdo);
