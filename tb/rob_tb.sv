@@ -1464,9 +1464,33 @@ module rob_tb;
     rst_n = 1;
   endtask
 
+  // MBIST_RUN takes effect at the tck edge that ends the scan, so the core sees the request a fixed
+  // number of core_clk edges later. One bypass header is offered offset edges after that tck edge,
+  // and the edges from the offer to arr_ready falling tell which stage held it when the run started:
+  // 3 the arrival register, 4 the peer table stage, 5 the distributor.
+  task automatic mbist_start_race(input int offset, output int stage);
+    int waited;
+    pulse_core_reset();
+    wait_arrival_ready(TABLE_CLEAR_CYCLES + 400, waited);
+    lane_mode = LANES_READY;
+    tap_load(IR_BYPASS);
+    tap_load(IR_MBIST_RUN);
+    repeat (offset) @(posedge core_clk);
+    send(1994, 16'(offset), KIND_NORMAL);
+    stage = 0;
+    while (arr_ready === 1'b1 && stage < 40) begin
+      @(negedge core_clk);
+      stage++;
+    end
+    $display("INFO MBIST start: header offered %0d edges before arr_ready fell", stage);
+    quiesce($sformatf("header offered %0d edges before arr_ready fell at the MBIST start", stage), 400);
+  endtask
+
   task automatic test_tap_mbist();
     logic [31:0] data;
     logic [63:0] status;
+    logic [39:0] seen_stage;
+    int stage;
     int waited;
     bit error;
     bit ended;
@@ -1577,6 +1601,16 @@ module rob_tb;
       fail($sformatf("MBIST with the slices off ends with %h, expected 1E03", status[12:0]));
     end
     apb_expect(REG_MBIST, 32'h1E03, 32'h1FFF, "MBIST register after the second run");
+
+    // headers accepted up to the MBIST start leave before the bypass macros are tested
+    seen_stage = 0;
+    for (int offset = 0; offset < 3; offset++) begin
+      mbist_start_race(offset, stage);
+      seen_stage[stage] = 1'b1;
+    end
+    if (!seen_stage[4]) begin
+      fail($sformatf("no header was in the peer table stage at the MBIST start (stages seen %b)", seen_stage));
+    end
 
     // trst_n stops a run, and the unit still refuses arrivals until rst_n
     pulse_core_reset();
