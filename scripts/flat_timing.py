@@ -23,7 +23,7 @@ def level_file(level, names, what):
 
 def spef(level, corner):
     for path in (os.path.join(BUILD, "signoff", level, "parasitics", f"{corner}.spef"),
-                 os.path.join(BUILD, level, f"{corner}.spef")):
+                 os.path.join(BUILD, level, f"final_{corner}.spef")):
         if os.path.isfile(path):
             return path
     raise CheckError(f"no {corner} SPEF of {level}")
