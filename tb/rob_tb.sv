@@ -1604,7 +1604,7 @@ module rob_tb;
 
     // headers accepted up to the MBIST start leave before the bypass macros are tested
     seen_stage = 0;
-    for (int offset = 0; offset < 3; offset++) begin
+    for (int offset = 0; offset < 4; offset++) begin
       mbist_start_race(offset, stage);
       seen_stage[stage] = 1'b1;
     end

@@ -11,7 +11,6 @@ module rob_arrival (
   output logic        head_valid,
   output logic [95:0] head_hdr,
   input  logic        head_take,
-  output logic        empty,
   output logic        quiet
 );
 
@@ -54,7 +53,6 @@ module rob_arrival (
   // the synchronizer output drops asynchronously, so arr_ready is low from the moment rst_n is asserted
   assign arr_ready = ready_q & reset_sync_n;
 
-  assign empty = !head_valid & !skid_valid;
-  assign quiet = empty & !ready_q;
+  assign quiet = !head_valid & !skid_valid & !ready_q;
 
 endmodule

@@ -93,7 +93,17 @@ module rob_mbist (
 
   always_ff @(posedge clk) begin
     slice_done_q <= slice_done;
-    slice_fail_q <= slice_fail;
+  end
+
+  // a slice clears its fail flag once its run request falls, so each result is kept from its done edge
+  for (genvar s = 0; s < 4; s++) begin : g_slice_fail
+    always_ff @(posedge clk) begin
+      if (start) begin
+        slice_fail_q[s] <= 1'b0;
+      end else if (slice_run[s] && slice_done[s]) begin
+        slice_fail_q[s] <= slice_fail[s];
+      end
+    end
   end
 
   // march c-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0

@@ -48,7 +48,6 @@ module rob_top (
   logic        head_valid;
   logic [95:0] head_hdr;
   logic        head_take;
-  logic        arrival_empty;
   logic        arrival_quiet;
   logic        lookup_valid;
   logic [1:0]  lookup_kind;
@@ -220,7 +219,6 @@ module rob_top (
     .head_valid    (head_valid),
     .head_hdr      (head_hdr),
     .head_take     (head_take),
-    .empty         (arrival_empty),
     .quiet         (arrival_quiet)
   );
 
@@ -649,7 +647,8 @@ module rob_top (
   );
 
   // test
-  assign top_quiet = arrival_empty & table_idle & distributor_empty & bypass_empty;
+  // quiet, not only empty, so that a header taken in the cycle of the start is not stranded
+  assign top_quiet = arrival_quiet & table_idle & distributor_empty & bypass_empty;
 
   rob_tap u_tap (
     .tck           (tck),
