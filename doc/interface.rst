@@ -93,6 +93,11 @@ released. It is counted in DROP_DUP until the slice has written the release back
 afterwards. That moment is not visible at the ports, so for such copies only the sum of DROP_DUP and DROP_LATE is
 defined.
 
+The expected sequence is the one in force when the header reaches its slice. While buffered headers that follow
+without a gap are still being released, it lags them, so a header right behind such a drain is early (d = 1 for
+expected 3002 with 3002 buffered and 3003 arriving) and is dropped as full when no slot is free. The transport's
+retransmission then fills the gap.
+
 The expected sequence of a peer whose entry is not valid is taken from the peer table's initial sequence. An entry
 becomes valid at the first header that reaches its slice and is cleared by a peer reset.
 
