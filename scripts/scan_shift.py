@@ -117,13 +117,17 @@ def cell_models(work, netlists):
         used |= set(re.findall(r"^\s*([A-Za-z]\w*_ASAP7_75t_\w+)\s", text, re.M))
         defined |= module_names(netlist)
 
-    # physical-only cells have no function and no pins
+    # physical-only cells have no function and no pins; the tree's other clock gates behave as the kit's ICGx1
     empty = os.path.join(work, "physical_cells.v")
     with open(empty, "w") as handle:
         for cell in sorted(used - known - defined):
-            if not re.match(r"(TAPCELL|FILLER|DECAP)", cell):
+            if re.match(r"ICGx\w+_ASAP7_75t_\w+$", cell):
+                handle.write(f"module {cell} (output wire GCLK, input wire ENA, input wire SE, input wire CLK);\n"
+                             f"  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\nendmodule\n")
+            elif re.match(r"(TAPCELL|FILLER|DECAP)", cell):
+                handle.write(f"module {cell}; endmodule\n")
+            else:
                 raise CheckError(f"no simulation model for {cell}")
-            handle.write(f"module {cell}; endmodule\n")
     models.append(empty)
     return models
 
