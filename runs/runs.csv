@@ -14,3 +14,17 @@ place_top_3,rob_top,detailed placement (check failed),-225.7,-107459.4,-33.9,,,3
 place_top_4,rob_top,detailed placement (grid check failed),0.2,0.0,-35.0,0.4963,,3589.3,25452,top_placement.rst
 place_slice_4,rob_slice,detailed placement,6.9,0.0,3.2,,,3752.5,28202,slice_placement.rst
 place_top_5,rob_top,detailed placement,0.2,0.0,-34.3,0.3992,,3589.2,25447,top_placement.rst
+cts_slice_1,rob_slice,clock tree (gates on a macro tree),-16.8,-322.1,10.5,,,3945.4,30093,slice_clock_tree.rst
+cts_slice_2,rob_slice,clock tree (gates on register leaves),-3.2,-32.4,9.0,,,3932.8,29880,slice_clock_tree.rst
+route_slice_0,rob_slice,global route (trial),-27.1,-739.5,10.3,0,,3935.6,29903,slice_clock_tree.rst
+route_slice_0,rob_slice,detailed route (trial),-3.8,-22.1,8.1,0,0,3935.6,29903,slice_clock_tree.rst
+cts_slice_3,rob_slice,clock tree,25.7,0.0,10.3,,,3964.6,30034,slice_signoff_1.rst
+route_slice_1,rob_slice,global route,5.2,0.0,10.2,0,,3970.1,30053,slice_signoff_1.rst
+route_slice_1,rob_slice,detailed route,13.8,0.0,1.5,0,0,3970.1,30053,slice_signoff_1.rst
+signoff_slice_1,rob_slice,sign-off (FAIL: electrical; rtl; gatesim; bench; mutants),13.8,0.0,1.5,,0,3970.1,30053,slice_signoff_1.rst
+eco_slice_1,rob_slice,ECO route (16 router markers),,,,,16,,,slice_signoff_1.rst
+cts_top_1,rob_top,clock tree,-64.4,-195.1,7.9,,,3935.0,29018,
+route_top_1,rob_top,global route (stopped: setup),-132.2,-132.2,8.4,0,,4002.0,29676,
+route_slice_2,rob_slice,global route,5.7,0.0,10.3,0,,3980.6,30097,
+route_slice_2,rob_slice,detailed route (37 pins on a tie net over slew),21.9,0.0,1.8,0,0,3980.6,30097,slice_signoff_1.rst
+route_top_2,rob_top,global route,-9.4,-9.4,5.9,0,,4308.3,31197,

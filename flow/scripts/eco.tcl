@@ -34,7 +34,58 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
+
+# Slew and load misses are read from the extracted parasitics, which
+# repair_design does not use, so each driver over a limit takes the next
+# stronger cell of its kind and threshold.
+proc drive_strength { name } {
+  if { [regexp {x([0-9]+)(?:f|DC)?_ASAP7} $name -> strength] } {
+    return $strength
+  }
+  return 0
+}
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set violators [utl::teeStringEnd]
+set drivers {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $violators] {
+  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  if { $net == "" } {
+    continue
+  }
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    lappend masters [$master getName]
+  }
+}
+foreach name [dict keys $drivers] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if { [string match TIE* $master] \
+    || ![regexp {^(\w+?)x[0-9]+(?:f|DC)?(_ASAP7_75t_\w+)$} $master -> kind flavour] } {
+    puts "eco: no stronger cell than $master for $name"
+    continue
+  }
+  set best ""
+  foreach candidate [lsearch -all -inline -regexp $masters "^${kind}x\[0-9\]+f?${flavour}\$"] {
+    set strength [drive_strength $candidate]
+    if { $strength > [drive_strength $master] \
+      && ($best == "" || $strength < [drive_strength $best]) } {
+      set best $candidate
+    }
+  }
+  if { $best == "" } {
+    puts "eco: no stronger cell than $master for $name"
+    continue
+  }
+  replace_cell $cell [lindex [get_lib_cells */$best] 0]
+}
+
 if { $setup < 0 } {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }

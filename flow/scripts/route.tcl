@@ -8,6 +8,16 @@ set_propagated_clock [all_clocks]
 # flow's own load step leaves the port free.
 set_false_path -hold -from [get_ports scan_en]
 
+# Synthesis leaves one tie cell for many constant pins, sometimes across the
+# block, and repair_design leaves tie nets alone (one drove 37 pins at 0.33 ns
+# of slew). Each load gets a tie cell of its own before routing.
+foreach setting {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+  lassign $::env($setting) tie_cell tie_port
+  set library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$tie_cell/$tie_port
+}
+detailed_placement
+
 # layers
 set bottom $::env(MIN_ROUTING_LAYER)
 set top $::env(MAX_ROUTING_LAYER)
