@@ -144,64 +144,74 @@ module rob_apb (
   // and runs again only after it sees the other side zeroed, so neither side ever reads a pointer mid-reset.
   assign apb_reason = apb_reset | !core_reset_at_apb_n;
 
+  // the link flops take their reset from the reason, so both state machines start defined
   always_ff @(posedge apb_clk) begin
-    case (apb_link)
-      LINK_RUN: begin
-        if (apb_reason || core_link_at_apb == LINK_STOP || core_link_at_apb == LINK_ZERO) begin
+    if (apb_reason) begin
+      apb_link <= LINK_STOP;
+    end else begin
+      case (apb_link)
+        LINK_RUN: begin
+          if (core_link_at_apb == LINK_STOP || core_link_at_apb == LINK_ZERO) begin
+            apb_link <= LINK_STOP;
+          end
+        end
+        LINK_STOP: begin
+          if (core_link_at_apb == LINK_STOP || core_link_at_apb == LINK_ZERO) begin
+            apb_link <= LINK_ZERO;
+          end
+        end
+        LINK_ZERO: begin
+          if (core_link_at_apb == LINK_ZERO || core_link_at_apb == LINK_WAIT) begin
+            apb_link <= LINK_WAIT;
+          end
+        end
+        LINK_WAIT: begin
+          if (core_link_at_apb != LINK_ZERO) begin
+            apb_link <= LINK_RUN;
+          end
+        end
+        default: begin
           apb_link <= LINK_STOP;
         end
-      end
-      LINK_STOP: begin
-        if (core_link_at_apb == LINK_STOP || core_link_at_apb == LINK_ZERO) begin
-          apb_link <= LINK_ZERO;
-        end
-      end
-      LINK_ZERO: begin
-        if (core_link_at_apb == LINK_ZERO || core_link_at_apb == LINK_WAIT) begin
-          apb_link <= LINK_WAIT;
-        end
-      end
-      LINK_WAIT: begin
-        if (core_link_at_apb == LINK_STOP || (!apb_reason && core_link_at_apb != LINK_ZERO)) begin
-          apb_link <= LINK_RUN;
-        end
-      end
-      default: begin
-        apb_link <= LINK_STOP;
-      end
-    endcase
+      endcase
+    end
   end
 
   assign apb_active = (apb_link == LINK_RUN) & !apb_reason & (core_link_at_apb == LINK_RUN || core_link_at_apb == LINK_WAIT);
 
   assign core_reason = core_reset | !apb_reset_at_core_n;
 
+  // the link flops take their reset from the reason, so both state machines start defined
   always_ff @(posedge core_clk) begin
-    case (core_link)
-      LINK_RUN: begin
-        if (core_reason || apb_link_at_core == LINK_STOP || apb_link_at_core == LINK_ZERO) begin
+    if (core_reason) begin
+      core_link <= LINK_STOP;
+    end else begin
+      case (core_link)
+        LINK_RUN: begin
+          if (apb_link_at_core == LINK_STOP || apb_link_at_core == LINK_ZERO) begin
+            core_link <= LINK_STOP;
+          end
+        end
+        LINK_STOP: begin
+          if (apb_link_at_core == LINK_STOP || apb_link_at_core == LINK_ZERO) begin
+            core_link <= LINK_ZERO;
+          end
+        end
+        LINK_ZERO: begin
+          if (apb_link_at_core == LINK_ZERO || apb_link_at_core == LINK_WAIT) begin
+            core_link <= LINK_WAIT;
+          end
+        end
+        LINK_WAIT: begin
+          if (apb_link_at_core != LINK_ZERO) begin
+            core_link <= LINK_RUN;
+          end
+        end
+        default: begin
           core_link <= LINK_STOP;
         end
-      end
-      LINK_STOP: begin
-        if (apb_link_at_core == LINK_STOP || apb_link_at_core == LINK_ZERO) begin
-          core_link <= LINK_ZERO;
-        end
-      end
-      LINK_ZERO: begin
-        if (apb_link_at_core == LINK_ZERO || apb_link_at_core == LINK_WAIT) begin
-          core_link <= LINK_WAIT;
-        end
-      end
-      LINK_WAIT: begin
-        if (apb_link_at_core == LINK_STOP || (!core_reason && apb_link_at_core != LINK_ZERO)) begin
-          core_link <= LINK_RUN;
-        end
-      end
-      default: begin
-        core_link <= LINK_STOP;
-      end
-    endcase
+      endcase
+    end
   end
 
   assign core_active = (core_link == LINK_RUN) & !core_reason & (apb_link_at_core == LINK_RUN || apb_link_at_core == LINK_WAIT);
