@@ -1,6 +1,6 @@
 CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CI_DIR     := $(BUILD)/ci
-CI_CHECKS  := lock,design,bench,mutants
+CI_CHECKS  := lock,design,bench,coverage,mutants
 CI_SIGNOFF := signoff run -j 5
 CI_STEPS   := signoff-slice signoff-top place-slice early-slice floorplan-slice synth-top early-top
 
