@@ -266,7 +266,8 @@ def next_steps(graph, net, slice_chains):
                               length))
             elif re.match(r"(BUF|HB|INV)", master) and pin == "A" and "Y" in pins:
                 stack.append((graph.net(pins["Y"]), inversions + (1 if master.startswith("INV") else 0)))
-            elif re.match(r"AND2", master) and "clamp" in name and pin == "A" and "Y" in pins:
+            # repair may swap a clamp's inputs, so the chain can enter on either pin
+            elif re.match(r"AND2", master) and "clamp" in name and pin in ("A", "B") and "Y" in pins:
                 stack.append((graph.net(pins["Y"]), inversions))
     return list(dict.fromkeys(found))
 
