@@ -20,7 +20,7 @@ set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_v
 puts [format "eco: extracted setup %.1f ps, hold %.1f ps, %d slew or load misses" $setup $hold $electrical]
 if { $setup >= 0 && $hold >= 0 && $electrical == 0 } {
   save_stage eco
-  return
+  exit
 }
 
 # Existing cells are locked, so that legalization moves only the cells that
