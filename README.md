@@ -55,8 +55,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The top is not yet routed, so its timing, IR drop, DRC and LVS are not measured, and flat timing has not run.
 - The slice's sign-off failed on slew at one scan-enable leaf (fixed in the flow since, not yet re-run), on
   `rtl` and `gatesim` (the routed slice predates the last RTL changes), and on the record.
-- The four-state reset check failed on the synthesized netlists before the APB link reset was added (90cc382)
-  and has not been re-run on a netlist since. The scan flush passes every chain of both levels (the routed
+- The four-state reset check (`scripts/xcheck.py`) failed on the synthesized netlists until the APB link
+  reset was added and passes on them at 90cc382; it has not run on routed netlists. The scan flush passes every chain of both levels (the routed
   slice and the placed top, 20 chains of 182 to 1,415 flops, rail held and clamps open throughout).
 - The placed cell count (about 149,000) misses the 110,000 estimate.
 - RTL freeze has not been declared.
