@@ -23,8 +23,12 @@ route_slice_1,rob_slice,global route,5.2,0.0,10.2,0,,3970.1,30053,slice_signoff_
 route_slice_1,rob_slice,detailed route,13.8,0.0,1.5,0,0,3970.1,30053,slice_signoff_1.rst
 signoff_slice_1,rob_slice,sign-off (FAIL: electrical; rtl; gatesim; bench; mutants),13.8,0.0,1.5,,0,3970.1,30053,slice_signoff_1.rst
 eco_slice_1,rob_slice,ECO route (16 router markers),,,,,16,,,slice_signoff_1.rst
-cts_top_1,rob_top,clock tree,-64.4,-195.1,7.9,,,3935.0,29018,
-route_top_1,rob_top,global route (stopped: setup),-132.2,-132.2,8.4,0,,4002.0,29676,
-route_slice_2,rob_slice,global route,5.7,0.0,10.3,0,,3980.6,30097,
+cts_top_1,rob_top,clock tree,-64.4,-195.1,7.9,,,3935.0,29018,top_route_1.rst
+route_top_1,rob_top,global route (stopped: setup),-132.2,-132.2,8.4,0,,4002.0,29676,top_route_1.rst
+route_slice_2,rob_slice,global route,5.7,0.0,10.3,0,,3980.6,30097,slice_signoff_1.rst
 route_slice_2,rob_slice,detailed route (37 pins on a tie net over slew),21.9,0.0,1.8,0,0,3980.6,30097,slice_signoff_1.rst
-route_top_2,rob_top,global route,-9.4,-9.4,5.9,0,,4308.3,31197,
+route_top_2,rob_top,global route,-9.4,-9.4,5.9,0,,4308.3,31197,top_route_1.rst
+route_slice_3,rob_slice,global route,6.4,0.0,10.3,0,,4000.3,30513,slice_signoff_1.rst
+route_slice_3,rob_slice,detailed route,16.9,0.0,3.9,0,0,4000.3,30513,slice_signoff_1.rst
+signoff_slice_2,rob_slice,sign-off (FAIL: stale pending rows; rtl; gatesim tap_mbist),16.9,0.0,3.9,,0,4000.3,30513,slice_signoff_1.rst
+route_top_2,rob_top,detailed route,13.9,0.0,-1.0,0,0,4308.3,31197,top_route_1.rst

@@ -73,5 +73,33 @@ route with 16 router markers (clock nets against the M1 and M2 rails, and shorts
 first stop on DRT-1231 at an SE pin next to it. The ECO now unroutes the cell that DRT-1231 names and routes
 again, and fails on any marker left.
 
-Not checked in this pass: the slice views against flat timing at the top, and the scan flush through the final
+Second pass
+-----------
+
+With the tie repair the slice routed again with no router violation, and the ECO round found nothing to repair
+(+16.9 ps setup, +3.9 ps hold, no slew or load miss). The second sign-off run (``--out build/signoff/rob_slice``,
+commit 0a1bff9) still ends in SIGNOFF FAIL, but every layout and timing check now fails only on its stale pending
+row.
+
+=============== =========== ===========
+Figure          First pass  Second pass
+=============== =========== ===========
+setup (ns)      0.0138      0.0169
+hold (ns)       0.0015      0.0039
+slew misses     84          0
+drc_violations  0           0
+ir_drop_pct     0.166       0.169
+placed_cells    30,053      30,513
+cell_area_um2   3,970       4,000
+clock_skew_ns   0.022       0.020
+bench           fail        pass
+mutants (%)     83.3        90.0
+gatesim         all fail    tap_mbist fails (IDCODE reads 0 after trst_n with tck parked)
+rtl             128 regs    128 regs
+=============== =========== ===========
+
+The bench, mutant and gate-simulation changes come from the testbench and RTL work between the two runs, not from
+the layout. The rtl check still fails because the layout is built from a netlist synthesized before ff03433.
+
+Not checked in either pass: the slice views against flat timing at the top, and the scan flush through the final
 netlist.
