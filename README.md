@@ -27,15 +27,16 @@ no level has yet given SIGNOFF PASS.
 | Headers out per cycle | 2 | 2 (`bench_out_peak`) | same |
 | In-order latency, empty chain | at most 11 cycles | 9, every slice | same |
 | One slice alone, one peer in blocks of 32 | one op per cycle | 92.6% (two or more peers: 100%) | slice smoke runs, ff03433 (not in the repository's tests) |
-| Slice setup, func SS | 0 or more | +13.8 ps | `signoff_slice_1`, 11fd980 (RTL c201154) |
-| Slice hold, func FF | 0 or more | +1.5 ps | same |
-| Slice static IR drop (its share) | at most 0.4% | 0.166% | same |
-| Top setup / hold | 0 or more | not routed yet; -9.4 ps at global route | `route_top_2` |
+| Slice setup, every mode and corner | 0 or more | +16.9 ps (func SS) | `signoff_slice_2`, 0a1bff9 (netlist older than ff03433) |
+| Slice hold, every mode and corner | 0 or more | +3.9 ps | same |
+| Slice static IR drop (its share) | at most 0.4% | 0.169% | same |
+| Slice DRC, slew, load, clock skew | clean | 0 DRC, 0 slew or load misses, skew 20 ps | same |
+| Top setup / hold | 0 or more | +13.9 / -1.0 ps in the flow's routed estimate, before its ECO; not signed off | `route_top_2` (RTL older than 6c6b69f) |
 | Top static IR drop (its share) | at most 2.0% | not run | |
 | Slice outline | 1:1.6 at 56% | 86.40 x 138.24 um, 55.8% planned, 52.8% placed | `place_slice_4`, `signoff_slice_1` |
 | Top channels | at most 10 um | 8.64 um | `place_top_5` |
 | SLVT share | at most 28% of cells | slice 24.7%, top 20.2%, unit 23.9% | `scripts/vt_share.py` on the routed slice and placed top |
-| Placed cells | about 110,000 | 4 x 30,053 + about 29,000 = about 149,000 (missed) | `signoff_slice_1`, `route_top_2` |
+| Placed cells | about 110,000 | 4 x 30,513 + 31,197 = 153,249 (missed) | `signoff_slice_2`, `route_top_2` |
 | SRAM macros | 40 | 36 (one insertion engine per slice) | RTL default |
 | Mutants caught | 85% all, 70% control | top 26 of 30, control passed; slice 27 of 30, control passed | `signoff --only mutants`, 6c6b69f |
 | Line and branch coverage | 90% | passed at both levels | `signoff --only coverage`, 692daf8 |
@@ -48,17 +49,17 @@ slice, the count nearest the target, was taken, which leaves 8 macros per slice 
 Closed: the specification, review table and protocol models; the whole RTL at full size with its testbench,
 which passes `signoff run --only lock,design,bench,coverage,mutants` at both levels; both levels placed on their
 designed floorplans with positive placed setup slack; the slice routed, streamed out and run through the whole
-sign-off once (`runs/slice_signoff_1.rst`).
+sign-off twice (`runs/slice_signoff_1.rst`), the second time with every layout and timing check met.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
 - The top is not yet routed, so its timing, IR drop, DRC and LVS are not measured, and flat timing has not run.
-- The slice's sign-off failed on slew at one scan-enable leaf (fixed in the flow since, not yet re-run), on
-  `rtl` and `gatesim` (the routed slice predates the last RTL changes), and on the record.
+- The slice's second sign-off still fails `rtl` (its netlist predates the last slice RTL changes), `gatesim`
+  (the `tap_mbist` run reads IDCODE 0 after `trst_n` from a random start, not diagnosed) and the record.
 - The four-state reset check (`scripts/xcheck.py`) failed on the synthesized netlists until the APB link
   reset was added and passes on them at 90cc382; it has not run on routed netlists. The scan flush passes every chain of both levels (the routed
   slice and the placed top, 20 chains of 182 to 1,415 flops, rail held and clamps open throughout).
-- The placed cell count (about 149,000) misses the 110,000 estimate.
+- The placed cell count (about 153,000) misses the 110,000 estimate.
 - RTL freeze has not been declared.
 
 ## Building
