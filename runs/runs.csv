@@ -32,3 +32,5 @@ route_slice_3,rob_slice,global route,6.4,0.0,10.3,0,,4000.3,30513,slice_signoff_
 route_slice_3,rob_slice,detailed route,16.9,0.0,3.9,0,0,4000.3,30513,slice_signoff_1.rst
 signoff_slice_2,rob_slice,sign-off (FAIL: stale pending rows; rtl; gatesim tap_mbist),16.9,0.0,3.9,,0,4000.3,30513,slice_signoff_1.rst
 route_top_2,rob_top,detailed route,13.9,0.0,-1.0,0,0,4308.3,31197,top_route_1.rst
+eco_top_1,rob_top,ECO route (37 router markers),,,,,37,,,top_route_1.rst
+final_top_1,rob_top,stream-out from routed.odb,13.9,0.0,-1.0,0,0,4308.3,31197,top_route_1.rst

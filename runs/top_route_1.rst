@@ -57,3 +57,9 @@ Two clock leaves are fed over long trunks. Neither is fixed in this pass.
 The first detailed route of the second global route was lost: route.tcl was edited while the stage ran, and
 the running session read the changed file at its end. Detailed routing was run again from groute.odb with the
 same commands.
+
+The ECO route then ended with 37 router markers (35 metal spacing, 28 of them on M2 and 8 on M1, and two
+shorts, one on clknet_5_0_0_core_clk_regs), after one retry on DRT-1231 at u_apb/response_storage[1][25]/SE,
+and the ECO stage failed as it should. The top was streamed from routed.odb instead (eco.odb copied from it),
+so build/rob_top/final.gds carries the -1.0 ps hold miss and the slew misses above. Not run on the top: the
+sign-off command, and the scan flush and flat timing through the final netlists.
