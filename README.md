@@ -31,7 +31,7 @@ no level has yet given SIGNOFF PASS.
 | Slice hold, every mode and corner | 0 or more | +3.9 ps | same |
 | Slice static IR drop (its share) | at most 0.4% | 0.169% | same |
 | Slice DRC, slew, load, clock skew | clean | 0 DRC, 0 slew or load misses, skew 20 ps | same |
-| Top setup / hold | 0 or more | +13.9 / -1.0 ps in the flow's routed estimate, before its ECO; not signed off | `route_top_2` (RTL older than 6c6b69f) |
+| Top setup / hold | 0 or more | +13.9 / -1.0 ps in the flow's routed estimate; not signed off | `route_top_2` (RTL older than 6c6b69f) |
 | Top static IR drop (its share) | at most 2.0% | not run | |
 | Slice outline | 1:1.6 at 56% | 86.40 x 138.24 um, 55.8% planned, 52.8% placed | `place_slice_4`, `signoff_slice_1` |
 | Top channels | at most 10 um | 8.64 um | `place_top_5` |
@@ -53,7 +53,10 @@ sign-off twice (`runs/slice_signoff_1.rst`), the second time with every layout a
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top is not yet routed, so its timing, IR drop, DRC and LVS are not measured, and flat timing has not run.
+- The top is routed and streamed out (`runs/top_route_1.rst`), but its ECO round ended with 37 router markers, so
+  the GDS comes from the routed database with a -1.0 ps hold miss and 31 slew misses (`test_mode` reaches 2.13 ns
+  at clock gates). The sign-off command, flat timing and the top's IR drop have not run on it, and it was
+  synthesized from RTL older than the last top fixes.
 - The slice's second sign-off still fails `rtl` (its netlist predates the last slice RTL changes), `gatesim`
   (the `tap_mbist` run reads IDCODE 0 after `trst_n` from a random start, not diagnosed) and the record.
 - The four-state reset check (`scripts/xcheck.py`) failed on the synthesized netlists until the APB link
