@@ -1500,7 +1500,15 @@ module rob_tb;
     tck_running = 0;
     tck = 0;
     tms = 1;
-    #(TAP_RESET_NS + 7.0);
+    // A simulation model of an asynchronous reset acts on the falling edge
+    // only, so a trst_n that is low from time zero never reaches a TAP flop
+    // while tck is parked, and the flop keeps its random start value. In the
+    // silicon the reset is level-sensitive. The pin's power-up is modelled as
+    // a fall at 0.5 ns; tck still never moves before the first scan.
+    trst_n = 1;
+    #0.5;
+    trst_n = 0;
+    #(TAP_RESET_NS + 6.5);
     trst_n = 1;
     #(CORE_RESET_NS);
     monitor_on = 1;

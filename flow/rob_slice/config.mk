@@ -47,5 +47,6 @@ export MAX_ROUTING_LAYER  = M6
 # placement
 export SUPPLY_NETS        = VDD VSS
 export PLACE_DENSITY      = 0.62
-export HOLD_SLACK_MARGIN  = 0.010
-export SETUP_SLACK_MARGIN = 0.000
+# margins in ps, the platform's time unit
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0

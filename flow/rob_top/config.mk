@@ -53,5 +53,6 @@ export MACRO_ROWS_HALO_Y  = 1.08
 # placement
 export SUPPLY_NETS        = VDD VDDR VSS
 export PLACE_DENSITY      = 0.60
-export HOLD_SLACK_MARGIN  = 0.010
-export SETUP_SLACK_MARGIN = 0.000
+# margins in ps, the platform's time unit
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
