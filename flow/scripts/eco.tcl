@@ -13,7 +13,7 @@ set_false_path -hold -from [get_ports scan_en]
 
 set block [ord::get_db_block]
 set setup_margin 5
-set hold_margin 5
+set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup [expr { 1e12 * [sta::worst_slack_cmd max] }]
 set hold [expr { 1e12 * [sta::worst_slack_cmd min] }]
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
@@ -150,13 +150,27 @@ for { set attempt 1 } { 1 } { incr attempt } {
     }
   }
 }
+
+# The top's first ECO route ended with 37 markers around new buffers. The
+# router is run once more, which takes up only the regions that still hold
+# markers.
+proc marker_count { report } {
+  set channel [open $report]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}
+set markers [marker_count $level_dir/eco_drc.rpt]
+if { $markers > 0 } {
+  puts "eco: $markers router violations, routing again"
+  file copy -force $level_dir/eco_drc.rpt $level_dir/eco_drc_first.rpt
+  detailed_route -output_drc $level_dir/eco_drc.rpt -verbose 1
+  set markers [marker_count $level_dir/eco_drc.rpt]
+}
 check_antennas -report_file $level_dir/eco_antennas.rpt
 if { ![design_is_routed] } {
   error "the ECO left nets unrouted"
 }
-set channel [open $level_dir/eco_drc.rpt]
-set markers [regexp -all {violation type} [read $channel]]
-close $channel
 if { $markers > 0 } {
   error "the ECO route ended with $markers router violations, see $level_dir/eco_drc.rpt"
 }

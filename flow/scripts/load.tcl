@@ -26,14 +26,16 @@ proc open_stage { input } {
     error "constraints: $line"
   }
 
-  # Scan enable is held by case analysis in every mode, which hides its fanout
-  # from repair. The flow leaves it free, so that it gets a buffer tree and the
-  # shift paths get hold repair, and gives it the nine cycles of one 10 ns
-  # shift clock to settle.
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock core_clk 0 [get_ports scan_en]
-  set_multicycle_path -setup 9 -from [get_ports scan_en]
-  set_multicycle_path -hold 8 -from [get_ports scan_en]
+  # Scan enable and test_mode are held by case analysis in every mode, which
+  # hides their fanout from repair (test_mode reached 2.1 ns of slew at the
+  # top's clock gates). The flow leaves both free, so that they get buffer
+  # trees and the shift paths get hold repair, and gives them the nine cycles
+  # of one 10 ns shift clock to settle.
+  set test_pins [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_pins
+  set_input_delay -clock core_clk 0 $test_pins
+  set_multicycle_path -setup 9 -from $test_pins
+  set_multicycle_path -hold 8 -from $test_pins
 
   source $::env(PLATFORM_DIR)/setRC.tcl
   # the platform's clock wire estimate is M3-like; clock trunks are routed on M5

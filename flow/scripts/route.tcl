@@ -37,9 +37,11 @@ if { [catch { global_route -congestion_iterations 100 -verbose \
 # Repair on global-route parasitics. Extracted slews on the scan enable tree
 # came out up to 60% above this estimate, so a fifth of each limit is kept
 # spare. A slice input pin has no slew limit in its view, so the top's long
-# wires into the slices are only cut by their length.
+# wires into the slices are only cut by their length. Detailed routing took
+# 6 to 7 ps of hold slack from this estimate at both levels, so hold is
+# repaired here to that much above the flow's margin.
 set setup_margin 5
-set hold_margin 10
+set hold_margin [expr { $::env(HOLD_SLACK_MARGIN) + 6 }]
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 global_route -start_incremental
