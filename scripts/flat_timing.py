@@ -29,6 +29,11 @@ def spef(level, corner):
     raise CheckError(f"no {corner} SPEF of {level}")
 
 
+def unannotated_drivers(output):
+    match = re.search(r"^unannotated loaded drivers (\d+)$", output, re.M)
+    return None if not match else int(match.group(1))
+
+
 def liberty(corner):
     files = []
     for library in KIT_LIBRARIES:
@@ -83,8 +88,8 @@ def main():
                     raise CheckError(f"no slack line in {log}")
                 if re.search(r"^(Error|\[ERROR)", output, re.M):
                     raise CheckError(f"sta reported an error, see {log}")
-                unannotated = re.search(r"^Found (\d+) unannotated drivers", output, re.M)
-                if not args.trial and (not unannotated or int(unannotated.group(1)) > 0):
+                unannotated = unannotated_drivers(output)
+                if not args.trial and (unannotated is None or unannotated):
                     raise CheckError(f"{mode} {corner}: nets left without parasitics, see {log}")
                 figures = [float(value) for value in match.groups()[2:]]
                 results.append((mode, corner, *figures))

@@ -34,7 +34,32 @@ read_parasitics
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-report_parasitic_annotation
+# A driver without parasitics counts only where its net has a load: the tree's
+# dummy loads and a few dangling buffers drive nets that the SPEF leaves out.
+proc count_unannotated {} {
+  sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+  set missing 0
+  foreach line [split $report "\n"] {
+    if { ![regexp {^ (\S+)$} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet [string map {\\ {}} $name]]
+    if { $pin == "" } {
+      set pin [get_pins -quiet $name]
+    }
+    if { $pin == "" } {
+      incr missing
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net != "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+        + [llength [get_ports -quiet -of_objects $net]] > 0 } {
+      incr missing
+    }
+  }
+  puts "unannotated loaded drivers $missing"
+}
+count_unannotated
 report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 
