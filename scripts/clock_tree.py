@@ -10,7 +10,7 @@ from flat_timing import CORNERS, level_file, spef, liberty, unannotated_drivers
 LEVELS = ["rob_slice", "rob_top", "flat"]
 
 
-def setup(level, corner):
+def setup(level, corner, overrides):
     slice_netlist = level_file("rob_slice", ["final.v"], "final netlist")
     top_netlist = level_file("rob_top", ["final.v"], "final netlist") if level != "rob_slice" else ""
     libraries = liberty(corner)
@@ -25,8 +25,8 @@ def setup(level, corner):
         "CLOCK_LIBS": " ".join(libraries),
         "CLOCK_NETLISTS": " ".join(netlists),
         "CLOCK_DESIGN": "rob_slice" if level == "rob_slice" else "rob_top",
-        "CLOCK_SLICE_SPEF": spef("rob_slice", corner) if level != "rob_top" else "",
-        "CLOCK_TOP_SPEF": spef("rob_top", corner) if level != "rob_slice" else "",
+        "CLOCK_SLICE_SPEF": overrides.get("rob_slice") or spef("rob_slice", corner) if level != "rob_top" else "",
+        "CLOCK_TOP_SPEF": overrides.get("rob_top") or spef("rob_top", corner) if level != "rob_slice" else "",
         "CLOCK_SDC": os.path.join(ROOT, "flow", "constraints",
                                   "rob_slice.sdc" if level == "rob_slice" else "rob_top.sdc"),
     }
@@ -36,7 +36,10 @@ def main():
     parser = argparse.ArgumentParser(description="Reports clock insertion delay and skew of each level alone and flat.")
     parser.add_argument("--levels", default=",".join(LEVELS))
     parser.add_argument("--corners", default=",".join(CORNERS))
+    parser.add_argument("--spef", action="append", default=[], metavar="LEVEL=PATH",
+                        help="read this SPEF for a level at every corner instead of the extracted one")
     args = parser.parse_args()
+    overrides = dict(item.split("=", 1) for item in args.spef)
 
     work = os.path.join(WORK, "clock_tree")
     os.makedirs(work, exist_ok=True)
@@ -46,7 +49,7 @@ def main():
     for level in args.levels.split(","):
         for corner in args.corners.split(","):
             try:
-                os.environ.update(setup(level, corner))
+                os.environ.update(setup(level, corner, overrides))
                 log = os.path.join(work, f"{level}_{corner}.log")
                 output = run(["sta", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit",
                               os.path.join(ROOT, "scripts", "clock_tree.tcl")], log, 3600)
