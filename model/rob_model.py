@@ -138,7 +138,7 @@ class RobModel:
 
 # directed case file: one 64-bit word a line, kind 63:60, peer or slice 59:48, seq or slot count 47:32, value 31:0
 KIND_PEER, KIND_SEND, KIND_IDLE, KIND_LANES, KIND_EXPECT, KIND_CHECK, KIND_CASE, KIND_WAIT, KIND_RATE, KIND_OPEN, \
-    KIND_END = 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 15
+    KIND_GAP, KIND_FROM, KIND_END = 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 15
 SEND_NORMAL, SEND_BURST, SEND_RATE = 0, 1, 2
 LANES_READY, LANES_STOPPED = 0, 1
 
@@ -205,6 +205,11 @@ class CaseWriter:
 
     def rate(self, percent):
         self.words.append(word(KIND_RATE, third=percent))
+
+    def gap(self, earlier_peer, earlier, peer, later, most):
+        """After an idle: the release of later comes at most most cycles after the release of earlier."""
+        self.words.append(word(KIND_FROM, earlier_peer, earlier % WRAP))
+        self.words.append(word(KIND_GAP, peer, later % WRAP, most))
 
     def check(self, *slices):
         for slice_number in slices:
@@ -614,6 +619,47 @@ def directed_cases():
     w.stream([(90 + index, 4000 + index * 10) for index in range(24)])
     w.idle()
     w.check(0)
+
+    # A drain of two headers ends in the cycle in which the write-back of the drain before it completes, and
+    # the third drain must start then without an idle cycle. The chains of the second and third peers are
+    # written last, so the first drain waits for their record writes and the three in-order headers have
+    # left before it starts.
+    w.case("three drains queued back to back, the middle one of two headers")
+    for first_length in (1, 3, 8):
+        w.peer(210, 0, 310, 100)
+        w.peer(211, 0, 311, 200)
+        w.peer(212, 0, 312, 300)
+        w.idle()
+        w.send(210, range(101, 101 + first_length))
+        w.idle()
+        w.stream([(211, 201), (211, 202)] + [(212, seq) for seq in range(301, 305)] + [(210, 100), (211, 200), (212, 300)])
+        w.idle()
+        w.gap(211, 202, 212, 301, 1)
+        w.check(0)
+        for peer, local_index in ((210, 310), (211, 311), (212, 312)):
+            w.peer(peer, 0, local_index, 0, ordered=False)
+        w.idle()
+        w.check(0)
+
+    # 1031 is held while peer 200 drains and must follow 1030 by three cycles: the drain's read of 1032, the
+    # write-back's loop cycle, and its own loop cycle. Peer 201 is queued behind that drain and its walks
+    # wait in the input queue, so that 1031 is held in a later place each round (place 4 with four walks).
+    w.case("op held behind a drain goes again when the drain's write-back takes the bank")
+    for waiting in range(1, 8):
+        w.peer(200, 0, 300, 1000)
+        w.peer(201, 0, 301, 2000)
+        w.idle()
+        w.send(200, list(range(1001, 1031)) + [1032])
+        w.send(201, [2001, 2100])
+        w.idle()
+        w.stream([(200, 1000), (201, 2000)] + [(201, seq) for seq in range(2050, 2050 + waiting)] + [(200, 1031)])
+        w.idle()
+        w.gap(200, 1030, 200, 1031, 3)
+        w.check(0)
+        w.peer(200, 0, 300, 0, ordered=False)
+        w.peer(201, 0, 301, 0, ordered=False)
+        w.idle()
+        w.check(0)
 
     return writer
 

@@ -185,14 +185,11 @@ module rob_tb;
   int latency_last = 0;
   bit rel_waiting[2] = '{0, 0};
   logic [95:0] rel_held[2] = '{'0, '0};
-  int core_reset_edges = 0;
+  bit core_reset_held = 0;
   int apb_reset_edges = 0;
   bit directed_mode = 0;
   logic [15:0] file_expect[int][$];
-
-  always @(posedge core_clk) begin
-    core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
-  end
+  longint released_at[logic [26:0]];
 
   always @(posedge apb_clk) begin
     apb_reset_edges <= apb_rst_n ? 0 : apb_reset_edges + 1;
@@ -209,6 +206,20 @@ module rob_tb;
     rel_waiting = '{0, 0};
   end
 
+  // The port valids fall with rst_n itself, ahead of any core_clk edge, so a header waiting on a lane
+  // is never taken by an edge that comes while rst_n is low.
+  always @(negedge rst_n) begin
+    if (monitor_on) begin
+      #(core_period / 8.0);
+      if (rst_n === 1'b0 && arr_ready === 1'b1) begin
+        fail("arr_ready still high just after rst_n was asserted");
+      end
+      if (rst_n === 1'b0 && (rel0_valid === 1'b1 || rel1_valid === 1'b1)) begin
+        fail($sformatf("release valid still high just after rst_n was asserted (rel0 %b, rel1 %b)", rel0_valid, rel1_valid));
+      end
+    end
+  end
+
   always @(posedge rst_n) begin
     if (monitor_on) begin
       model.purge_maybe();
@@ -222,6 +233,9 @@ module rob_tb;
     if (track_latency && accept_cycle_of.exists(hdr[63:0])) begin
       latency_last = int'(cycle - accept_cycle_of[hdr[63:0]]);
       accept_cycle_of.delete(hdr[63:0]);
+    end
+    if (directed_mode) begin
+      released_at[{hdr[90:80], hdr[79:64]}] = cycle;
     end
     if (directed_mode && file_expect.exists(peer)) begin
       if (file_expect[peer].size() == 0) begin
@@ -268,8 +282,8 @@ module rob_tb;
     end
 
     if (monitor_on) begin
-      // nothing moves once reset has reached the port flops
-      if (!rst_n && core_reset_edges >= 2) begin
+      // arr_ready and both release valids stay low for as long as rst_n is asserted
+      if (!rst_n && core_reset_held) begin
         if (arr_ready === 1'b1) begin
           fail("arr_ready high during rst_n");
         end
@@ -289,6 +303,7 @@ module rob_tb;
       rel_waiting[1] = rst_n && rel1_valid === 1'b1 && !rel1_ready;
       rel_held[0] = rel0_hdr;
       rel_held[1] = rel1_hdr;
+      core_reset_held = !rst_n;
 
       // one source never drives both lanes
       if (rel0_valid === 1'b1 && rel1_valid === 1'b1) begin
@@ -782,10 +797,23 @@ module rob_tb;
   endtask
 
   task automatic settle_and_check(input string where);
+    logic [31:0] data;
+    int polls;
     lane_mode = LANES_READY;
     quiesce(where, 60000);
     if (model.in_service) begin
-      apb_expect(REG_STATUS, 32'h8, 32'h8, {where, ": idle"});
+      // a walk or a flush releases nothing, so it can keep a slice busy for a few hundred cycles after the
+      // last release; idle is polled for about 1,800 cycles
+      polls = 0;
+      do begin
+        apb_read(REG_STATUS, data);
+        polls++;
+      end while (!data[3] && polls < 20);
+      if (!data[3]) begin
+        fail($sformatf("%s: STATUS reads %h, still not idle", where, data));
+      end else if (polls > 1) begin
+        $display("INFO %s: idle at STATUS read %0d", where, polls);
+      end
     end
     check_counters(where);
   endtask
@@ -963,6 +991,8 @@ module rob_tb;
     logic [31:0] third;
     string where;
     real rate;
+    longint gap;
+    logic [26:0] gap_from;
     int cases;
     int open_split[SLICES] = '{default: 0};
     deadline_ns = 300000.0;
@@ -1028,6 +1058,21 @@ module rob_tb;
           end
         end
         10: open_split[first] = int'(third);
+        11: begin
+          if (!released_at.exists({11'(first), 16'(second)}) || !released_at.exists(gap_from)) begin
+            fail($sformatf("%s: peer %0d seq %0d or peer %0d seq %0d was not released", where,
+                           gap_from[26:16], gap_from[15:0], first, second));
+          end else begin
+            gap = released_at[{11'(first), 16'(second)}] - released_at[gap_from];
+            $display("INFO %s: peer %0d seq %0d left %0d cycles after peer %0d seq %0d", where, first, second, gap,
+                     gap_from[26:16], gap_from[15:0]);
+            if (gap > longint'(third)) begin
+              fail($sformatf("%s: peer %0d seq %0d left %0d cycles after peer %0d seq %0d, expected at most %0d",
+                             where, first, second, gap, gap_from[26:16], gap_from[15:0], third));
+            end
+          end
+        end
+        12: gap_from = {11'(first), 16'(second)};
         default: fail($sformatf("case file word %0d has kind %0d", index, kind));
       endcase
     end
@@ -1740,6 +1785,28 @@ module rob_tb;
     tap_expect_bypass("TAP kept BYPASS through rst_n");
     quiesce("after rst_n mid-traffic", 20000);
     check_counters("after rst_n mid-traffic");
+
+    // rst_n between clock edges while both lanes hold a header; the second source waits behind the
+    // first on lane 0, so a third is needed to fill lane 1
+    bring_up_traffic();
+    lane_mode = LANES_STOPPED;
+    send(unordered_set[0], 16'd0, KIND_NORMAL);
+    send_in_order(ordered_set[0], 1);
+    send_in_order(ordered_set[1], 1);
+    waited = 0;
+    while (!(rel0_valid === 1'b1 && rel1_valid === 1'b1) && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (rel0_valid !== 1'b1 || rel1_valid !== 1'b1) begin
+      fail("two headers of different sources did not wait on both lanes");
+    end
+    #(core_period / 4.0);
+    pulse_core_reset();
+    lane_mode = LANES_READY;
+    wait_arrival_ready(TABLE_CLEAR_CYCLES + 400, waited);
+    quiesce("after rst_n with both lanes waiting", 20000);
+    check_counters("after rst_n with both lanes waiting");
 
     // an APB write during rst_n fails and does nothing; a read in the first cycle after works
     @(negedge apb_clk);
