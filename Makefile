@@ -19,6 +19,23 @@ stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl \
 
 STAGE_SCRIPTS := flow/scripts/load.tcl
 
+# A stage is redone when the content of a committed input changes, not its
+# date, since a checkout laid anew over a kept build folder dates every file
+# afresh. Each input stands for a checksum file that is rewritten only when
+# the checksum changes. A checksum file made for the first time gets the
+# oldest date, so that it does not redo stages built before it existed.
+SUMS := $(BUILD)/sums
+sums = $(patsubst %,$(SUMS)/%.sum,$(1))
+
+$(SUMS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sum=$$(md5sum < $*) || exit 1; \
+	if [ ! -f $@ ]; then echo "$$sum" > $@; touch -d @0 $@; \
+	elif [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract
 .PHONY: top-synth top-floorplan top-place bumps
 .PHONY: synth floorplan place check-floorplan clean-slice clean-top
@@ -33,26 +50,28 @@ slice-floorplan: $(BUILD)/rob_slice/floorplan.odb
 slice-place: $(BUILD)/rob_slice/placed.odb
 slice-abstract: $(BUILD)/rob_slice/rob_slice.lef
 
-$(BUILD)/rob_slice/synth.v: $(COMMON_RTL) $(SLICE_RTL) flow/rob_slice/config.mk flow/constraints/rob_slice.sdc
+$(BUILD)/rob_slice/synth.v: $(call sums,$(COMMON_RTL) $(SLICE_RTL) flow/rob_slice/config.mk \
+		flow/constraints/rob_slice.sdc)
 	$(call orfs,rob_slice) $(call netlist,rob_slice)
 	mkdir -p $(@D)
 	cp $(call netlist,rob_slice) $@
 
-$(BUILD)/rob_slice/floorplan.odb: $(BUILD)/rob_slice/synth.v flow/scripts/floorplan_slice.tcl \
-		flow/scripts/pdn_slice.tcl $(STAGE_SCRIPTS) flow/constraints/rob_slice.sdc
+$(BUILD)/rob_slice/floorplan.odb: $(BUILD)/rob_slice/synth.v $(call sums,flow/scripts/floorplan_slice.tcl \
+		flow/scripts/pdn_slice.tcl $(STAGE_SCRIPTS) flow/constraints/rob_slice.sdc)
 	$(call stage,rob_slice,floorplan_slice)
 
-$(BUILD)/rob_slice/scan.odb: $(BUILD)/rob_slice/floorplan.odb flow/scripts/scan.tcl
+$(BUILD)/rob_slice/scan.odb: $(BUILD)/rob_slice/floorplan.odb $(call sums,flow/scripts/scan.tcl)
 	$(call stage,rob_slice,scan)
 
-$(BUILD)/rob_slice/global_place.odb: $(BUILD)/rob_slice/scan.odb flow/scripts/global_place.tcl flow/scripts/stitch.tcl
+$(BUILD)/rob_slice/global_place.odb: $(BUILD)/rob_slice/scan.odb \
+		$(call sums,flow/scripts/global_place.tcl flow/scripts/stitch.tcl)
 	$(call stage,rob_slice,global_place)
 
-$(BUILD)/rob_slice/placed.odb: $(BUILD)/rob_slice/global_place.odb flow/scripts/detail_place.tcl
+$(BUILD)/rob_slice/placed.odb: $(BUILD)/rob_slice/global_place.odb $(call sums,flow/scripts/detail_place.tcl)
 	$(call stage,rob_slice,detail_place)
 
 # one corner a session, so that each view keeps its own clock-to-output
-$(BUILD)/rob_slice/rob_slice.lef: $(BUILD)/rob_slice/placed.odb flow/scripts/abstract.tcl
+$(BUILD)/rob_slice/rob_slice.lef: $(BUILD)/rob_slice/placed.odb $(call sums,flow/scripts/abstract.tcl)
 	for corner in fast typical slow; do \
 		$(call stage,rob_slice,abstract) CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
@@ -63,26 +82,27 @@ top-floorplan: $(BUILD)/rob_top/floorplan.odb
 top-place: $(BUILD)/rob_top/placed.odb
 bumps: $(BUILD)/rob_top/floorplan.odb
 
-$(BUILD)/rob_top/synth.v: $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) flow/rob_top/config.mk flow/constraints/rob_top.sdc \
-		flow/scripts/synth_blackbox.tcl
+$(BUILD)/rob_top/synth.v: $(call sums,$(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) flow/rob_top/config.mk \
+		flow/constraints/rob_top.sdc flow/scripts/synth_blackbox.tcl)
 	$(call orfs,rob_top) $(call netlist,rob_top)
 	mkdir -p $(@D)
 	cp $(call netlist,rob_top) $@
 
 $(BUILD)/rob_top/floorplan.odb: $(BUILD)/rob_top/synth.v $(BUILD)/rob_slice/rob_slice.lef \
-		flow/scripts/floorplan_top.tcl flow/scripts/pdn_top.tcl $(STAGE_SCRIPTS) \
-		flow/constraints/rob_top.sdc flow/rob.upf scripts/bumps.py
+		$(call sums,flow/scripts/floorplan_top.tcl flow/scripts/pdn_top.tcl $(STAGE_SCRIPTS) \
+		flow/constraints/rob_top.sdc flow/rob.upf scripts/bumps.py)
 	$(call stage,rob_top,floorplan_top)
 	python3 scripts/bumps.py $(BUILD)/rob_top/outline.json --toml signoff/rob_top.bumps.toml \
 		--counts $(BUILD)/rob_top/bump_counts.json
 
-$(BUILD)/rob_top/scan.odb: $(BUILD)/rob_top/floorplan.odb flow/scripts/scan.tcl
+$(BUILD)/rob_top/scan.odb: $(BUILD)/rob_top/floorplan.odb $(call sums,flow/scripts/scan.tcl)
 	$(call stage,rob_top,scan)
 
-$(BUILD)/rob_top/global_place.odb: $(BUILD)/rob_top/scan.odb flow/scripts/global_place.tcl flow/scripts/stitch.tcl
+$(BUILD)/rob_top/global_place.odb: $(BUILD)/rob_top/scan.odb \
+		$(call sums,flow/scripts/global_place.tcl flow/scripts/stitch.tcl)
 	$(call stage,rob_top,global_place)
 
-$(BUILD)/rob_top/placed.odb: $(BUILD)/rob_top/global_place.odb flow/scripts/detail_place.tcl
+$(BUILD)/rob_top/placed.odb: $(BUILD)/rob_top/global_place.odb $(call sums,flow/scripts/detail_place.tcl)
 	$(call stage,rob_top,detail_place)
 
 # congestion map of the placed database
@@ -90,7 +110,7 @@ $(BUILD)/rob_top/placed.odb: $(BUILD)/rob_top/global_place.odb flow/scripts/deta
 slice-congestion: $(BUILD)/rob_slice/congestion.rpt
 top-congestion: $(BUILD)/rob_top/congestion.rpt
 
-$(BUILD)/%/congestion.rpt: $(BUILD)/%/placed.odb flow/scripts/congestion.tcl
+$(BUILD)/%/congestion.rpt: $(BUILD)/%/placed.odb $(call sums,flow/scripts/congestion.tcl)
 	$(call stage,$*,congestion)
 
 # layout pictures
@@ -98,10 +118,10 @@ $(BUILD)/%/congestion.rpt: $(BUILD)/%/placed.odb flow/scripts/congestion.tcl
 slice-image: $(BUILD)/rob_slice/placed.png
 top-image: $(BUILD)/rob_top/floorplan.png $(BUILD)/rob_top/placed.png
 
-$(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/scripts/image.tcl flow/scripts/layout_image.py
+$(BUILD)/%/placed.png: $(BUILD)/%/placed.odb $(call sums,flow/scripts/image.tcl flow/scripts/layout_image.py)
 	$(call stage,$*,image) IMAGE_STAGE=placed
 
-$(BUILD)/%/floorplan.png: $(BUILD)/%/floorplan.odb flow/scripts/image.tcl flow/scripts/layout_image.py
+$(BUILD)/%/floorplan.png: $(BUILD)/%/floorplan.odb $(call sums,flow/scripts/image.tcl flow/scripts/layout_image.py)
 	$(call stage,$*,image) IMAGE_STAGE=floorplan LAYERS="OUTLINE M4 M7 M9"
 
 # floorplan and scan targets

@@ -18,28 +18,32 @@ top-eco: $(BUILD)/rob_top/eco.odb
 top-final: $(BUILD)/rob_top/final.gds
 
 # clock tree, routing, timing ECO and stream-out of either level
-$(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/scripts/cts.tcl
+$(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb $(call sums,flow/scripts/cts.tcl)
 	$(call route_stage,$*,cts)
 
-$(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb flow/scripts/route.tcl
+$(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb $(call sums,flow/scripts/route.tcl)
 	$(call route_stage,$*,route)
 
-$(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb flow/scripts/eco.tcl
+$(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb $(call sums,flow/scripts/eco.tcl)
 	$(call route_stage,$*,eco)
 
-$(BUILD)/%/final.gds: $(BUILD)/%/eco.odb flow/scripts/final.tcl
+$(BUILD)/%/final.gds: $(BUILD)/%/eco.odb $(call sums,flow/scripts/final.tcl)
 	$(call route_stage,$*,final)
 
-# The top's tree is balanced to the latency of the routed slice, and its
-# stream takes in the slice's layout.
-$(BUILD)/rob_top/cts.odb: $(BUILD)/rob_slice/rob_slice_typical.lib
+# The top's tree is balanced to the latency of the routed slice, and its port
+# registers are then brought near their mean arrival. Its stream takes in the
+# slice's layout.
+$(BUILD)/rob_top/cts.odb: $(BUILD)/rob_top/placed.odb $(BUILD)/rob_slice/rob_slice_typical.lib \
+		$(call sums,flow/scripts/cts.tcl flow/scripts/port_clock.tcl)
+	$(call route_stage,rob_top,cts)
+	$(call route_stage,rob_top,port_clock) || { rm -f $@; exit 1; }
 
-$(BUILD)/rob_top/final.gds: $(BUILD)/rob_top/eco.odb $(BUILD)/rob_slice/final.gds flow/scripts/final.tcl
+$(BUILD)/rob_top/final.gds: $(BUILD)/rob_top/eco.odb $(BUILD)/rob_slice/final.gds $(call sums,flow/scripts/final.tcl)
 	$(call route_stage,rob_top,final) SLICE_GDS=$(BUILD)/rob_slice/final.gds
 
 # slice views from the routed slice, one corner a session
-$(BUILD)/rob_slice/rob_slice_typical.lib: $(BUILD)/rob_slice/final.gds flow/scripts/views.tcl \
-		flow/constraints/rob_slice.sdc
+$(BUILD)/rob_slice/rob_slice_typical.lib: $(BUILD)/rob_slice/final.gds \
+		$(call sums,flow/scripts/views.tcl flow/constraints/rob_slice.sdc)
 	for corner in fast slow typical; do \
 		$(call route_stage,rob_slice,views) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
@@ -58,5 +62,5 @@ signoff:
 	exit $$status
 
 # layout pictures of the routed levels
-$(BUILD)/%/final.png: $(BUILD)/%/final.gds flow/scripts/image.tcl flow/scripts/layout_image.py
+$(BUILD)/%/final.png: $(BUILD)/%/final.gds $(call sums,flow/scripts/image.tcl flow/scripts/layout_image.py)
 	$(call stage,$*,image) IMAGE_STAGE=final LAYERS="M4 M5 M6 M7" WIDTH=1000 HEIGHT=1000

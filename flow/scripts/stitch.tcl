@@ -145,32 +145,90 @@ proc scan_flops { cells } {
   return $flops
 }
 
+proc pin_center { block name } {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# the flop of the list nearest to a port pin, taken out of the list
+proc take_nearest { block flops_name port } {
+  upvar 1 $flops_name flops
+  lassign [pin_center $block $port] x y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $flops {
+    set box [$flop getBBox]
+    set distance [expr { abs([$box xMin] - $x) + abs([$box yMin] - $y) }]
+    if { $best < 0 || $distance < $best_distance } {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set flop [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+  return $flop
+}
+
+# At the top, each chain starts and ends on the flops nearest its pins, so
+# that the registers on the scan ports sit beside them.
 proc stitch_group { block flops chains } {
+  set ends {}
+  if { $::env(DESIGN_NAME) == "rob_top" } {
+    foreach chain $chains {
+      set first [take_nearest $block flops scan_in\[$chain\]]
+      set last [take_nearest $block flops scan_out\[$chain\]]
+      dict set ends $chain [list $first $last]
+    }
+  }
   set order [serpentine_order $flops]
   set count [llength $chains]
   set start 0
   foreach chain $chains {
     set length [expr { [llength $order] / $count + ([lsearch $chains $chain] < [llength $order] % $count) }]
     set segment [lrange $order $start [expr { $start + $length - 1 }]]
+    if { [dict exists $ends $chain] } {
+      lassign [dict get $ends $chain] first last
+      set segment [concat [list $first] $segment [list $last]]
+    }
     set stitched [stitch_chain $block $segment scan_in\[$chain\] scan_out\[$chain\]]
     puts "chain $chain: $stitched flops"
     incr start $length
   }
 }
 
+# A slice chain leaves the slice through its clamp, which the netlist already
+# has, and ends on a top flop beside its scan_out pin. The port is then
+# registered next to its pin, as every top port is, and the 400 um run from
+# slice 3 is timed flop to flop.
+proc end_slice_chain { block port flop } {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set source [driver $port_net]
+  if { $source == "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]] } {
+    error "$port has no port buffer"
+  }
+  set input [[$source getInst] findITerm A]
+  set chain_net [$input getNet]
+  if { [tied_off $chain_net] } {
+    error "$port does not reach its slice"
+  }
+  $input disconnect
+  [$flop findITerm SI] connect $chain_net
+  $input connect [output_net $flop]
+}
+
 if { $::env(DESIGN_NAME) == "rob_slice" } {
   stitch_group $block [scan_flops [all_registers -cells]] {0 1 2 3}
 } else {
-  stitch_group $block [scan_flops [all_registers -clock core_clk -cells]] {16 17 18}
-  stitch_group $block [scan_flops [all_registers -clock apb_clk -cells]] {19}
-
-  # slice chains leave through their clamps, which the netlist already has
-  foreach slice {0 1 2 3} {
-    for {set chain 0} {$chain < 4} {incr chain} {
-      set port scan_out\[[expr { 4 * $slice + $chain }]\]
-      if { [tied_off [[$block findBTerm $port] getNet]] } {
-        error "$port does not reach u_slice$slice"
-      }
-    }
+  set core_flops [scan_flops [all_registers -clock core_clk -cells]]
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set port scan_out\[$chain\]
+    set flop [take_nearest $block core_flops $port]
+    end_slice_chain $block $port $flop
+    puts "chain $chain: ends on [$flop getName]"
   }
+  stitch_group $block $core_flops {16 17 18}
+  stitch_group $block [scan_flops [all_registers -clock apb_clk -cells]] {19}
 }
