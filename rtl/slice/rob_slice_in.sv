@@ -58,10 +58,10 @@ module rob_slice_in (
   logic [PLACES-1:0] held_release;
   logic [PLACES-1:0] held_engine;
   logic [PLACES-1:0] kind_reset;
-  logic [8:0]        place_local [PLACES];
-  logic [15:0]       place_init [PLACES];
+  logic [PLACES-1:0][8:0]  place_local;
+  logic [PLACES-1:0][15:0] place_init;
   logic [95:0]       place_hdr [PLACES];
-  logic [PLACES-1:0] older [PLACES];
+  logic [PLACES-1:0][PLACES-1:0] older;
   logic [PLACES-1:0] older_same_peer [PLACES];
 
   logic [PLACES-1:0] waiting;

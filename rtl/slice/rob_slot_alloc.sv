@@ -23,7 +23,7 @@ module rob_slot_alloc (
   logic [255:0] free_map;
   logic         parity;
   logic [1:0]   pair_valid [2];
-  logic [7:0]   pair_slot [2][2];
+  logic [1:0][1:0][7:0] pair_slot;
   logic [1:0]   spare_valid;
   logic [7:0]   spare_slot [2];
 

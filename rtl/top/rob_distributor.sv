@@ -50,11 +50,11 @@ module rob_distributor (
   logic [WIDTH-1:0] item;
 
   logic [1:0]       hold_valid;
-  logic [1:0]       hold_slice [2];
-  logic [WIDTH-1:0] hold_item [2];
+  logic [1:0][1:0]       hold_slice;
+  logic [1:0][WIDTH-1:0] hold_item;
   logic             hold_older;
   logic [3:0]       held_for;
-  logic [3:0]       credit_count [4];
+  logic [3:0][3:0]       credit_count;
   logic [3:0]       credit_ok;
 
   logic [1:0]       hold_ready;

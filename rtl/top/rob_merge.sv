@@ -23,7 +23,7 @@ module rob_merge (
 
   localparam int DEPTH = 5;
 
-  logic [95:0] queue_entry [4][DEPTH];
+  logic [3:0][DEPTH-1:0][95:0] queue_entry;
   logic [2:0]  queue_count [4];
   logic [2:0]  write_pointer [4];
   logic [2:0]  read_pointer [4];
@@ -33,11 +33,11 @@ module rob_merge (
 
   logic [1:0]  lane_ready;
   logic [1:0]  out_valid;
-  logic [95:0] out_hdr [2];
-  logic [4:0]  out_source [2];
+  logic [1:0][95:0] out_hdr;
+  logic [1:0][4:0]  out_source;
   logic [1:0]  skid_valid;
-  logic [95:0] skid_hdr [2];
-  logic [4:0]  skid_source [2];
+  logic [1:0][95:0] skid_hdr;
+  logic [1:0][4:0]  skid_source;
   logic [4:0]  on_lane [2];
   logic [1:0]  lane_load;
 
