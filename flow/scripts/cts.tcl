@@ -35,17 +35,9 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $gates] memory clock gates held off the tree"
 
 # tree
-# The top's clock enters at its west edge and reaches slice 3 and the east
-# end of the strips 400 um away. Its first tree fed two leaves over unbuffered
-# trunks (360 ps of slew at a leaf buffer), so the top's trunks are buffered
-# every 80 um.
-set tree_options {}
-if { $design == "rob_top" } {
-  set tree_options {-distance_between_buffers 80}
-}
 repair_clock_inverters
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets {*}$tree_options
+  -sink_clustering_enable -repair_clock_nets
 
 # memory gates onto the register tree
 proc tree_root { net } {

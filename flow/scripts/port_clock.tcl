@@ -4,31 +4,64 @@ open_stage $level_dir/cts.odb
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The tree builder leaves some trunk nets with 340 to 350 ps of slew at their
+# leaf buffers, over the 320 ps limit. Their drivers take the stronger cell
+# before the registers are balanced.
+set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] != "BUFx12_ASAP7_75t_L" } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
+    set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+  }
+  if { $worst > 260.0 } {
+    $inst swapMaster $strong
+    incr upsized
+  }
+}
+if { $upsized > 0 } {
+  estimate_parasitics -placement
+}
+puts "port clock: $upsized clock buffers upsized for slew"
+
 # The registers on core_clk's port paths must see the clock within 5% of the
 # period of their mean arrival. The tree builder balances them only as part
 # of the whole tree, and on the first top the lane registers in the north
 # strip were clocked 90 ps before the arrival registers in the south strip.
-# Early port registers therefore get delay buffers on their leaf, one level a
-# round, until none is more than the band below the mean.
+# Early port registers therefore get delay buffers on their leaf, round by
+# round, until none is more than the band below the mean. The slices' clock
+# pins are left alone, since their own tree sets their registers' arrival.
 proc port_registers {} {
   set clock_pins {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
-    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+    set cell [get_cells -of_objects $pin]
+    if { [string match *_ASAP7_* [get_property $cell ref_name]] } {
+      dict set clock_pins [get_full_name $cell] $pin
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if { [get_name $port] ni {scan_en test_mode} } {
+      lappend inputs $port
+    }
   }
   set cells {}
-  foreach port [all_inputs -no_clocks] {
-    if { [get_name $port] in {scan_en test_mode} } {
-      continue
-    }
-    foreach pin [all_fanout -from $port -endpoints_only -flat] {
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if { [get_ports -quiet [get_full_name $pin]] == "" } {
       dict set cells [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
-  foreach port [all_outputs] {
-    foreach pin [all_fanin -to $port -startpoints_only -flat] {
-      if { [get_ports -quiet [get_full_name $pin]] == "" } {
-        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
-      }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 100] {
+    set pin [get_property $path startpoint]
+    if { [get_ports -quiet [get_full_name $pin]] == "" } {
+      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
   set pins {}
@@ -56,14 +89,80 @@ proc spread { timed } {
 
 set block [ord::get_db_block]
 set band 25.0
-set pins [port_registers]
-if { [llength $pins] == 0 } {
+set pins_all [port_registers]
+if { [llength $pins_all] == 0 } {
   error "no port registers of core_clk were found"
 }
-set timed [arrivals $pins]
+set timed [arrivals $pins_all]
 lassign [spread $timed] mean low high
-puts [format "port clock: %d registers, mean %.1f ps, from %.1f to %.1f ps" [llength $pins] $mean $low $high]
+puts [format "port clock: %d registers, mean %.1f ps, from %.1f to %.1f ps" [llength $pins_all] $mean $low $high]
+foreach item [concat [lrange [lsort -real -index 1 $timed] 0 2] [lrange [lsort -real -index 1 $timed] end-2 end]] {
+  puts [format "port clock: %s %.1f ps" [get_full_name [lindex $item 0]] [lindex $item 1]]
+}
 
+# A late port register moves onto the nearest leaf of the tree whose
+# registers are clocked near the mean, at most four to a leaf. On the first
+# top the west region's registers came out 130 ps after the arrival
+# registers.
+proc register_leaves {} {
+  set result {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] || abs($arrival) > 1e20 } {
+      continue
+    }
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend result [list [get_full_name [get_nets -of_objects $pin]] $arrival [$box xMin] [$box yMin]]
+  }
+  return $result
+}
+
+set moved 0
+set candidates {}
+foreach load [register_leaves] {
+  if { [lindex $load 1] >= $mean - $band && [lindex $load 1] <= $mean + $band / 2 } {
+    lappend candidates $load
+  }
+}
+set taken {}
+foreach item $timed {
+  lassign $item pin arrival
+  if { $arrival <= $mean + $band } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [[$iterm getInst] getBBox]
+  set best ""
+  set best_distance 0
+  foreach candidate $candidates {
+    lassign $candidate name load_arrival x y
+    if { [dict exists $taken $name] && [dict get $taken $name] >= 4 } {
+      continue
+    }
+    set distance [expr { abs($x - [$box xMin]) + abs($y - [$box yMin]) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if { $best == "" || $best_distance > 120 * [$block getDbUnitsPerMicron] } {
+    puts "port clock: no leaf near [get_full_name $pin] is clocked near the mean"
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [$block findNet $best]
+  dict incr taken $best
+  incr moved
+}
+if { $moved > 0 } {
+  estimate_parasitics -placement
+  set timed [arrivals $pins_all]
+  lassign [spread $timed] mean low high
+  puts [format "port clock: %d late registers moved, mean %.1f ps, from %.1f to %.1f ps" $moved $mean $low $high]
+}
+
+# one BUFx2 on a leaf adds about this much at the slow corner
+set step 24.0
 set added 0
 for { set round 1 } { $round <= 6 } { incr round } {
   set leaves {}
@@ -77,6 +176,8 @@ for { set round 1 } { $round <= 6 } { incr round } {
     break
   }
   dict for {net loads} $leaves {
+    set earliest [tcl::mathfunc::min {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
+    set levels [expr { min(4, max(1, int(($mean - $earliest) / $step))) }]
     set x 0
     set y 0
     foreach pin $loads {
@@ -86,12 +187,15 @@ for { set round 1 } { $round <= 6 } { incr round } {
     }
     set scale [expr { double([llength $loads] * [$block getDbUnitsPerMicron]) }]
     set location [list [expr { $x / $scale }] [expr { $y / $scale }]]
-    insert_buffer -net [get_nets $net] -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R \
-      -location $location -buffer_name port_clock_$added -net_name port_clock_net_$added
-    incr added
+    for { set level 0 } { $level < $levels } { incr level } {
+      insert_buffer -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+        -buffer_cell BUFx2_ASAP7_75t_R -location $location -buffer_name port_clock_$added \
+        -net_name port_clock_net_$added
+      incr added
+    }
   }
   estimate_parasitics -placement
-  set timed [arrivals $pins]
+  set timed [arrivals $pins_all]
   lassign [spread $timed] mean low high
   puts [format "port clock: round %d, %d leaves delayed, mean %.1f ps, from %.1f to %.1f ps" \
     $round [dict size $leaves] $mean $low $high]
@@ -109,7 +213,7 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
-set timed [arrivals $pins]
+set timed [arrivals $pins_all]
 lassign [spread $timed] mean low high
 puts [format "port clock: %d buffers added, mean %.1f ps, from %.1f to %.1f ps" $added $mean $low $high]
 report_stage cts
