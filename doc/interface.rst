@@ -173,7 +173,8 @@ trst_n      100 ns              returns the TAP to Test-Logic-Reset with IDCODE 
                                 MBIST run (the unit still refuses arrivals until rst_n).
 =========== =================== ==========================================================================
 
-No port accepts a transfer while the logic behind it is in reset or initializing.
+No port accepts a transfer while the logic behind it is in reset or initializing. arr_ready, rel0_valid and rel1_valid
+fall with rst_n itself, not at the next core_clk edge.
 
 Power sequencing
 ----------------
@@ -204,7 +205,8 @@ BYPASS          1111   bypass; also every code not listed
 
 MBIST starts on a rising edge of the synchronized request and runs March C- on the top's four macros and, when the
 slices are in service, on every slice's eight. From its start the unit refuses arrivals and PEER_DATA accesses until the
-next core reset, because the tables have been overwritten.
+next core reset, because the tables have been overwritten. Software starts MBIST only on an idle unit. What becomes of
+headers still inside the slices when it starts is not defined.
 
 Slice ports (rob_slice)
 -----------------------

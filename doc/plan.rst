@@ -246,12 +246,15 @@ match} into the output queue, frees the slot after both reads, and adds 1 to the
 first slot whose seq differs (a gap), or after reading count slots, the last of which holds the header before the
 snapshot tail, so it never reads the reserved slot. It waits while the output queue has no room.
 
-Drains follow each other without idle cycles:
+Drains of two or more headers follow each other without idle cycles:
 
 * A pass reads its head in the cycle in which it starts.
 * In the last cycle of a drain, the next queued drain reads its head.
 * When the release queue holds nothing and no record write is pending, a drain starts in the cycle of its hand-over,
   from the hand-over itself.
+
+A one-header drain behind a drain whose write-back is still outstanding waits two cycles, since one write-back is in
+flight at a time.
 
 The write-back is a change applied to the current entry: expected + n, count - n, head set to the slot where the drain
 stopped and, at a gap, head_tag set from that slot's seq. Appends that arrived during the drain are kept because the
