@@ -37,6 +37,13 @@ proc open_stage { input } {
   set_multicycle_path -setup 9 -from $test_pins
   set_multicycle_path -hold 8 -from $test_pins
 
+  # At the top both also reach the apb_clk registers, where the core clock's
+  # multicycle gives a false hold requirement that hold repair met with chains
+  # of 20 buffers.
+  if { [llength [get_clocks -quiet apb_clk]] > 0 } {
+    set_false_path -hold -from $test_pins -to [get_clocks apb_clk]
+  }
+
   source $::env(PLATFORM_DIR)/setRC.tcl
   # the platform's clock wire estimate is M3-like; clock trunks are routed on M5
   set_wire_rc -clock -layer M5
