@@ -37,11 +37,13 @@ proc open_stage { input } {
   set_multicycle_path -setup 9 -from $test_pins
   set_multicycle_path -hold 8 -from $test_pins
 
-  # At the top both also reach the apb_clk registers, where the core clock's
-  # multicycle gives a false hold requirement that hold repair met with chains
-  # of 20 buffers.
-  if { [llength [get_clocks -quiet apb_clk]] > 0 } {
-    set_false_path -hold -from $test_pins -to [get_clocks apb_clk]
+  # Both change only while the shift clock is stopped, so their hold checks
+  # are not real ones. The top's core clock reaches its registers about 650 ps
+  # after the port, and hold repair met that with chains of 20 buffers, which
+  # then missed the 1 ns bound into the apb_clk registers. The slice, whose
+  # registers see about 200 ps, keeps the few buffers that its repair added.
+  if { $::env(DESIGN_NAME) == "rob_top" } {
+    set_false_path -hold -from $test_pins
   }
 
   source $::env(PLATFORM_DIR)/setRC.tcl
