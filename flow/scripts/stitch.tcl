@@ -198,10 +198,11 @@ proc stitch_group { block flops chains } {
   }
 }
 
-# A slice chain leaves the slice through its clamp, which the netlist already
-# has, and ends on a top flop beside its scan_out pin. The port is then
-# registered next to its pin, as every top port is, and the 400 um run from
-# slice 3 is timed flop to flop.
+# A slice chain starts on a top flop beside its scan_in pin, leaves the slice
+# through its clamp, which the netlist already has, and ends on a top flop
+# beside its scan_out pin. Both ports are then registered next to their pins,
+# as every top port is, and the 400 um runs to and from slice 3 are timed flop
+# to flop.
 proc end_slice_chain { block port flop } {
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
@@ -219,15 +220,38 @@ proc end_slice_chain { block port flop } {
   $input connect [output_net $flop]
 }
 
+proc start_slice_chain { block port flop } {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set target ""
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] == "rob_slice" } {
+      set target $iterm
+    }
+  }
+  if { $target == "" } {
+    error "$port does not reach a slice"
+  }
+  $target disconnect
+  [$flop findITerm SI] connect $net
+  $target connect [output_net $flop]
+}
+
 if { $::env(DESIGN_NAME) == "rob_slice" } {
   stitch_group $block [scan_flops [all_registers -cells]] {0 1 2 3}
 } else {
   set core_flops [scan_flops [all_registers -clock core_clk -cells]]
   for {set chain 0} {$chain < 16} {incr chain} {
+    set first [take_nearest $block core_flops scan_in\[$chain\]]
+    start_slice_chain $block scan_in\[$chain\] $first
     set port scan_out\[$chain\]
     set flop [take_nearest $block core_flops $port]
     end_slice_chain $block $port $flop
-    puts "chain $chain: ends on [$flop getName]"
+    puts "chain $chain: starts on [$first getName], ends on [$flop getName]"
   }
   stitch_group $block $core_flops {16 17 18}
   stitch_group $block [scan_flops [all_registers -clock apb_clk -cells]] {19}
