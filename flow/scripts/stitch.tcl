@@ -220,17 +220,22 @@ proc end_slice_chain { block port flop } {
   $input connect [output_net $flop]
 }
 
+# the port buffer and any that placement added lie between the pin and the slice
 proc start_slice_chain { block port flop } {
   set net [[$block findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-      set net [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
   set target ""
-  foreach iterm [$net getITerms] {
-    if { [[[$iterm getInst] getMaster] getName] == "rob_slice" } {
-      set target $iterm
+  for { set step 0 } { $step < 8 && $target == "" } { incr step } {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if { $master == "rob_slice" } {
+        set target $iterm
+      } elseif { [$iterm isInputSignal] && [string match BUF* $master] } {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if { $target == "" && $next != "" } {
+      set net $next
     }
   }
   if { $target == "" } {
