@@ -18,7 +18,25 @@ set setup [expr { 1e12 * [sta::worst_slack_cmd max] }]
 set hold [expr { 1e12 * [sta::worst_slack_cmd min] }]
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 puts [format "eco: extracted setup %.1f ps, hold %.1f ps, %d slew or load misses" $setup $hold $electrical]
-if { $setup >= 0 && $hold >= 0 && $electrical == 0 } {
+# Cells named by a DRC marker that the router cannot see are mirrored in
+# place, and their nets are routed again.
+set mirrored {}
+set eco_mirror {}
+set cells_file [file dirname [info script]]/../$design/eco_cells.tcl
+if { [file exists $cells_file] } {
+  source $cells_file
+}
+foreach name $eco_mirror {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    error "eco: no cell $name"
+  }
+  set box [$inst getBBox]
+  $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+  $inst setLocation [$box xMin] [$box yMin]
+  lappend mirrored $inst
+}
+if { $setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $mirrored] == 0 } {
   save_stage eco
   exit
 }
@@ -91,7 +109,7 @@ if { $setup < 0 } {
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
-set changed {}
+set changed $mirrored
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName] } {
