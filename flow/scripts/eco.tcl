@@ -29,6 +29,9 @@ if { [file exists $cells_file] } {
 foreach name $eco_mirror {
   set inst [$block findInst $name]
   if { $inst == "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if { $inst == "NULL" } {
     error "eco: no cell $name"
   }
   set box [$inst getBBox]
