@@ -64,6 +64,3 @@ signoff:
 # layout pictures of the routed levels
 $(BUILD)/%/final.png: $(BUILD)/%/final.gds $(call sums,flow/scripts/image.tcl flow/scripts/layout_image.py)
 	$(call stage,$*,image) IMAGE_STAGE=final LAYERS="M4 M5 M6 M7" WIDTH=1000 HEIGHT=1000
-
-# cells that the slice's ECO mirrors for DRC
-$(BUILD)/rob_slice/eco.odb: $(call sums,flow/rob_slice/eco_cells.tcl)
