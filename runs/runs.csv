@@ -34,3 +34,16 @@ signoff_slice_2,rob_slice,sign-off (FAIL: stale pending rows; rtl; gatesim tap_m
 route_top_2,rob_top,detailed route,13.9,0.0,-1.0,0,0,4308.3,31197,top_route_1.rst
 eco_top_1,rob_top,ECO route (37 router markers),,,,,37,,,top_route_1.rst
 final_top_1,rob_top,stream-out from routed.odb,13.9,0.0,-1.0,0,0,4308.3,31197,top_route_1.rst
+place_slice_5,rob_slice,detailed placement,7.3,0.0,3.2,,,3751.1,28204,full_pass_2.rst
+route_slice_4,rob_slice,clock tree,22.3,0.0,9.5,,,3962.3,30093,full_pass_2.rst
+route_slice_4,rob_slice,global route,14.7,0.0,15.7,0,,4009.7,30798,full_pass_2.rst
+route_slice_4,rob_slice,detailed route,25.3,0.0,8.7,0,0,4009.7,30798,full_pass_2.rst
+signoff_slice_3,rob_slice,sign-off (FAIL: rtl; bench and gatesim resets; coverage),25.3,0.0,8.7,,0,4009.7,30798,full_pass_2.rst
+signoff_top_trial_1,rob_top,sign-off trial of route_top_2 (port skew; scan_out setup; slew),-77.6,-224.6,-1.0,,,4308.3,31197,full_pass_2.rst
+place_top_6,rob_top,detailed placement,0.1,0.0,3.3,,,3487.1,24717,full_pass_2.rst
+cts_top_2,rob_top,clock tree (trunks every 80 um; stopped),-40.7,-40.7,9.8,,,3795.6,27800,full_pass_2.rst
+place_slice_6,rob_slice,detailed placement,6.2,0.0,3.2,,,3760.6,28219,full_pass_2.rst
+route_slice_5,rob_slice,clock tree,18.4,0.0,9.6,,,3967.0,30058,full_pass_2.rst
+route_slice_5,rob_slice,global route,4.5,0.0,16.0,0,,4021.3,30779,full_pass_2.rst
+route_slice_5,rob_slice,detailed route,20.5,0.0,10.1,0,0,4021.3,30779,full_pass_2.rst
+signoff_slice_4,rob_slice,sign-off (FAIL: drc V1.S.2 x1),20.5,0.0,10.1,,0,4021.3,30779,full_pass_2.rst

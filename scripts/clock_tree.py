@@ -57,7 +57,8 @@ def main():
                     raise CheckError(f"sta reported an error, see {log}")
                 unannotated = unannotated_drivers(output)
                 if unannotated is None or unannotated:
-                    raise CheckError(f"{level} {corner}: nets left without parasitics, see {log}")
+                    failures.append(f"{level} {corner}: {unannotated} loaded drivers without parasitics, "
+                                    f"see {log}; its figures below are not sign-off figures")
                 found = re.findall(r"^insertion (\S+) (\S+) (\S+) (\d+) (\S+) (\S+)$", output, re.M)
                 if not any(clock == "core_clk" for clock, *_ in found):
                     raise CheckError(f"{level} {corner}: no core_clk sink was timed, see {log}")

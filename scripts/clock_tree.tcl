@@ -43,12 +43,21 @@ proc count_unannotated {} {
       set pin [get_pins -quiet $name]
     }
     if { $pin == "" } {
+      set pin [get_ports -quiet $name]
+    }
+    if { $pin == "" } {
+      puts "unannotated driver $name (not found)"
       incr missing
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
+    if { [get_ports -quiet $name] != "" } {
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+    }
     if { $net != "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
         + [llength [get_ports -quiet -of_objects $net]] > 0 } {
+      puts "unannotated driver [get_full_name $pin]"
       incr missing
     }
   }

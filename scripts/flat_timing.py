@@ -90,7 +90,8 @@ def main():
                     raise CheckError(f"sta reported an error, see {log}")
                 unannotated = unannotated_drivers(output)
                 if not args.trial and (unannotated is None or unannotated):
-                    raise CheckError(f"{mode} {corner}: nets left without parasitics, see {log}")
+                    failures.append(f"{mode} {corner}: {unannotated} loaded drivers without parasitics, "
+                                    f"see {log}; its figures below are not sign-off figures")
                 figures = [float(value) for value in match.groups()[2:]]
                 results.append((mode, corner, *figures))
                 if figures[0] < args.margin_ps:
