@@ -47,3 +47,9 @@ route_slice_5,rob_slice,clock tree,18.4,0.0,9.6,,,3967.0,30058,full_pass_2.rst
 route_slice_5,rob_slice,global route,4.5,0.0,16.0,0,,4021.3,30779,full_pass_2.rst
 route_slice_5,rob_slice,detailed route,20.5,0.0,10.1,0,0,4021.3,30779,full_pass_2.rst
 signoff_slice_4,rob_slice,sign-off (FAIL: drc V1.S.2 x1),20.5,0.0,10.1,,0,4021.3,30779,full_pass_2.rst
+place_top_7,rob_top,detailed placement,11.9,0.0,3.3,,,3497.5,24671,full_pass_2.rst
+route_top_3,rob_top,clock tree and port_clock,14.6,0.0,9.9,,,3897.8,29007,full_pass_2.rst
+route_top_3,rob_top,global route,7.3,0.0,13.9,0,,4300.4,31792,full_pass_2.rst
+route_top_3,rob_top,detailed route,31.5,0.0,-18.5,0,0,4300.4,31792,full_pass_2.rst
+eco_top_2,rob_top,ECO route (402 cells),30.4,0.0,9.9,,0,4329.8,31792,full_pass_2.rst
+signoff_top_1,rob_top,sign-off (FAIL: gatesim; equiv; rtl; drc; slack; clocks; electrical; levels),-10.8,-24.0,9.9,,0,4329.8,31792,full_pass_2.rst
