@@ -7,7 +7,7 @@ is built in ASAP7 at 900 MHz as a top level (`rob_top`) holding four copies of o
 512 peers each) on the switchable rail VDDR, with clamps, an APB3 register slave, MBIST on every macro and an
 IEEE 1149.1 TAP on the always-on rail VDD.
 
-<img src="runs/top_routed.png" width="480" alt="rob_top placed: peer table west, four slices in a row, north strip with merge and bypass">
+<img src="runs/top_routed.png" width="480" alt="rob_top routed: four slices in a row, peer table and control on the west edge">
 
 The picture is the routed top (run `route_top_3`, M4 to M7): the four slices in one row, the peer table and
 control on the west edge, the strips north and south of the row.
