@@ -243,15 +243,15 @@ class Graph:
 
 
 # scan flops and slice pins add to a chain, buffers and clamps pass it through
-def next_steps(graph, net, slice_chains):
+def next_steps(graph, net, slice_chains, leaves_slice=False):
     found = []
-    stack = [(graph.net(net), 0)]
+    stack = [(graph.net(net), 0, leaves_slice)]
     visited = set()
     while stack:
-        current, inversions = stack.pop()
-        if (current, inversions) in visited:
+        current, inversions, clamp_ahead = stack.pop()
+        if (current, inversions, clamp_ahead) in visited:
             continue
-        visited.add((current, inversions))
+        visited.add((current, inversions, clamp_ahead))
         for port in graph.port_nets.get(current, []):
             found.append(("port", port, inversions, None))
         if re.match(r"scan_out\[\d+\]$", current):
@@ -265,25 +265,44 @@ def next_steps(graph, net, slice_chains):
                 found.append(("slice", f"{name}/{chain}", inversions + inverting, pins.get(f"scan_out[{chain}]"),
                               length))
             elif re.match(r"(BUF|HB|INV)", master) and pin == "A" and "Y" in pins:
-                stack.append((graph.net(pins["Y"]), inversions + (1 if master.startswith("INV") else 0)))
-            # repair may swap a clamp's inputs, so the chain can enter on either pin
-            elif re.match(r"AND2", master) and "clamp" in name and pin in ("A", "B") and "Y" in pins:
-                stack.append((graph.net(pins["Y"]), inversions))
+                stack.append((graph.net(pins["Y"]), inversions + (1 if master.startswith("INV") else 0), clamp_ahead))
+            # a chain meets a clamp only on its way out of a slice, on either pin, since repair swaps an
+            # upsized clamp's inputs. Nowhere else is a clamp followed, because the clamp enable fans
+            # out to every clamped scan_out and would reach the flops that end the slice chains.
+            elif re.match(r"AND2", master) and "clamp" in name and clamp_ahead and pin in ("A", "B") and "Y" in pins:
+                stack.append((graph.net(pins["Y"]), inversions, False))
     return list(dict.fromkeys(found))
 
 
+def clock_root(graph, drivers, net):
+    """The net at the root of a flop's clock, through the tree's buffers, inverters and gates."""
+    net = graph.net(net)
+    for _ in range(100):
+        if net not in drivers:
+            return net
+        master, pins = drivers[net]
+        source = pins.get("CLK") if master.startswith("ICG") else pins.get("A")
+        if source is None:
+            return net
+        net = graph.net(source)
+    return net
+
+
 def trace_chains(path, module, chains, slice_chains=None):
-    """Length and inversion of each chain from scan_in[c] to scan_out[c]."""
+    """Length and inversion of each chain from scan_in[c] to scan_out[c], with its flops in order."""
     instances, aliases = read_flat(path, module)
     graph = Graph(instances, aliases)
     result = {}
+    members = {}
     for chain in chains:
         length = 0
         inversions = 0
         net = f"scan_in[{chain}]"
-        steps = 0
+        leaves_slice = False
+        flops = []
+        seen = set()
         while True:
-            found = [step for step in next_steps(graph, net, slice_chains) if step[0] != "port"
+            found = [step for step in next_steps(graph, net, slice_chains, leaves_slice) if step[0] != "port"
                      or step[1] == f"scan_out[{chain}]"]
             if len(found) != 1:
                 where = f"after {length} flops"
@@ -296,12 +315,49 @@ def trace_chains(path, module, chains, slice_chains=None):
             length += found[0][4] if kind == "slice" else 1
             if output is None:
                 raise CheckError(f"{module} chain {chain}: {name} has no scan output connected")
+            if name in seen:
+                raise CheckError(f"{module} chain {chain} returns to {name} and does not end")
+            seen.add(name)
+            if kind == "flop":
+                flops.append(name)
             net = output
-            steps += 1
-            if steps > 100000:
-                raise CheckError(f"{module} chain {chain} does not end")
+            leaves_slice = kind == "slice"
         result[chain] = (length, inversions % 2)
-    return result
+        members[chain] = flops
+    return result, members
+
+
+def check_membership(path, module, members):
+    """Every scan flop on exactly one chain, and every chain on one clock."""
+    instances, aliases = read_flat(path, module)
+    graph = Graph(instances, aliases)
+    drivers = {}
+    clocks = {}
+    for master, name, pins in instances:
+        for pin in ("Y", "GCLK"):
+            if pin in pins:
+                drivers[graph.net(pins[pin])] = (master, pins)
+        if master.startswith("SDFH"):
+            clocks[name] = pins.get("CLK")
+
+    failures = []
+    chains_of = {}
+    for chain, flops in members.items():
+        for flop in flops:
+            chains_of.setdefault(flop, []).append(chain)
+    shared = sorted(flop for flop, chains in chains_of.items() if len(chains) > 1)
+    if shared:
+        failures.append(f"{len(shared)} flops on more than one chain, first {shared[0]} on {chains_of[shared[0]]}")
+    missing = sorted(set(clocks) - set(chains_of))
+    if missing:
+        failures.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
+    for chain, flops in sorted(members.items()):
+        roots = sorted({clock_root(graph, drivers, clocks[flop]) for flop in flops if clocks.get(flop)})
+        print(f"{module} chain {chain}: {len(flops)} own flops, clock {', '.join(roots) or 'none'}")
+        if len(roots) > 1:
+            failures.append(f"chain {chain} has flops on {len(roots)} clocks: {', '.join(roots)}")
+    print(f"{module}: {len(chains_of)} of {len(clocks)} scan flops on the chains")
+    return failures
 
 
 # simulation
@@ -361,7 +417,8 @@ def check_slice(args, work):
     netlist, stage = flat_netlist("rob_slice", work)
     good_netlist = netlist
     print(f"rob_slice: {stage} netlist {os.path.relpath(netlist, ROOT)}")
-    chains = trace_chains(netlist, "rob_slice", range(SLICE_CHAINS))
+    chains, members = trace_chains(netlist, "rob_slice", range(SLICE_CHAINS))
+    failures = check_membership(netlist, "rob_slice", members)
     if args.plant_fault:
         # the trace above was taken on the good netlist, so the simulation must find the cut
         netlist, flop = plant_fault(netlist, work)
@@ -373,7 +430,7 @@ def check_slice(args, work):
         print(f"rob_slice chain {chain}: {length} flops, {'inverting' if inverting else 'not inverting'}")
     output = icarus([bench_path("slice_scan_tb"), bench_path("scan_driver")], [netlist], models, work, "slice_scan", plusargs=plusargs)
     print(output.strip())
-    return chains, good_netlist, judge(output, chains, "SCAN")
+    return chains, good_netlist, failures + judge(output, chains, "SCAN")
 
 
 def check_top(args, work, slice_chains, slice_netlist):
@@ -382,11 +439,16 @@ def check_top(args, work, slice_chains, slice_netlist):
     print(f"rob_top: {stage} netlist {os.path.relpath(netlist, ROOT)}")
 
     chains = {}
+    members = {}
     for chain in range(TOP_CHAINS):
         try:
-            chains.update(trace_chains(netlist, "rob_top", [chain], slice_chains))
+            lengths, flops = trace_chains(netlist, "rob_top", [chain], slice_chains)
+            chains.update(lengths)
+            members.update(flops)
         except CheckError as error:
             failures.append(str(error))
+    if len(chains) == TOP_CHAINS:
+        failures += check_membership(netlist, "rob_top", members)
     for chain, (length, inverting) in chains.items():
         print(f"rob_top chain {chain}: {length} flops, {'inverting' if inverting else 'not inverting'}")
     if not chains:
