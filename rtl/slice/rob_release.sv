@@ -416,8 +416,17 @@ module rob_release (
 
   assign busy = (state != IDLE) | wb_busy;
 
+  // a random power-up state is no reset, so the checks wait for the first one
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!last || record_next == tail)
         else $error("drain count and snapshot tail disagree at slot %0d", current);
       assert (3'($countones(place_valid)) == queue_count)

@@ -770,9 +770,18 @@ module rob_slice #(
     end
   end
 
+  // a random power-up state is no reset, so the checks wait for the first one
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // one owner per peer
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int e = 0; e < ENGINES; e++) begin
         for (int f = e + 1; f < ENGINES; f++) begin
           assert (!(insert_busy[e] && insert_busy[f] && insert_local[e] == insert_local[f]))

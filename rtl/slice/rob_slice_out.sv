@@ -75,8 +75,17 @@ module rob_slice_out (
 
   assign idle = ~from_queue & (credits == CREDITS);
 
+  // a random power-up state is no reset, so the checks wait for the first one
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (queue_count <= 3'(DEPTH))
         else $error("output queue overflow");
       assert (credits <= CREDITS)

@@ -158,8 +158,17 @@ module rob_slot_alloc (
     end
   end
 
+  // a random power-up state is no reset, so the checks wait for the first one
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (10'($countones(free_map)) + held_count + 10'(used_slots) == 10'd256)
         else $error("free plus used slots is not 256");
       assert (!free0_valid || !free_map[free0_slot])
