@@ -138,7 +138,7 @@ names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word aligned and the APB byte address bits are ignored"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan, and test_mode only opens clock gates and clamps"
