@@ -28,6 +28,67 @@ if { $upsized > 0 } {
 }
 puts "port clock: $upsized clock buffers upsized for slew"
 
+# The tree builder leaves some of its upper buffers 100 um or more from the
+# leaf buffers that they drive. On the second top the west region's leaves
+# hung at the end of such a net, and after routing their registers were
+# clocked 37 ps later against the mean than this stage's estimate. A net
+# whose distant loads are all buffers close to each other gets a repeater at
+# their centre.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set repeater BUFx12_ASAP7_75t_L
+set repeaters 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { [$net getSigType] != "CLOCK" || $driver == "NULL" \
+    || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > 90 * $units } {
+      lappend far $iterm
+    }
+  }
+  if { [llength $far] < 2 } {
+    continue
+  }
+  set centre_x 0
+  set centre_y 0
+  set buffers_only 1
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    set centre_x [expr { $centre_x + $x / double([llength $far]) }]
+    set centre_y [expr { $centre_y + $y / double([llength $far]) }]
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set buffers_only 0
+    }
+  }
+  set reach [expr { abs($centre_x - $driver_x) + abs($centre_y - $driver_y) }]
+  set spread 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    set spread [expr { max($spread, abs($x - $centre_x) + abs($y - $centre_y)) }]
+  }
+  if { !$buffers_only || $spread > $reach / 2 } {
+    continue
+  }
+  set pins [lmap iterm $far { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $repeater \
+    -location [list [expr { $centre_x / $units }] [expr { $centre_y / $units }]] \
+    -buffer_name clock_repeater_$repeaters -net_name clock_repeater_net_$repeaters
+  incr repeaters
+}
+if { $repeaters > 0 } {
+  estimate_parasitics -placement
+}
+puts "port clock: $repeaters repeaters on long tree nets"
+
 # The registers on core_clk's port paths must see the clock within 5% of the
 # period of their mean arrival. The tree builder balances them only as part
 # of the whole tree, and on the first top the lane registers in the north
@@ -87,7 +148,6 @@ proc spread { timed } {
   return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-set block [ord::get_db_block]
 set band 25.0
 set pins_all [port_registers]
 if { [llength $pins_all] == 0 } {
