@@ -872,3 +872,10 @@ of the new epoch dropped as a tail duplicate         epoch's header 1 back to ba
 issue holding every op of an owned peer (no error,   ``+test=directed`` case 12 (acceptance rate)
 rate only)
 ==================================================== =================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c8e21cb. Its last change made the slice assertions wait for the first reset, because
+the top's gate-level runs start from a random state. From the freeze on, an RTL change needs a reason from a report,
+a review finding or a failing test, and is recorded in runs/ with that reason.
