@@ -94,7 +94,7 @@ puts "port clock: $repeaters repeaters on long tree nets"
 # of the whole tree, and on the first top the lane registers in the north
 # strip were clocked 90 ps before the arrival registers in the south strip.
 # Early port registers therefore get delay buffers on their leaf, round by
-# round, until none is more than the band below the mean. The slices' clock
+# round, until none is more than a band below the target further down. The slices' clock
 # pins are left alone, since their own tree sets their registers' arrival.
 proc port_registers {} {
   set clock_pins {}
@@ -221,14 +221,18 @@ if { $moved > 0 } {
   puts [format "port clock: %d late registers moved, mean %.1f ps, from %.1f to %.1f ps" $moved $mean $low $high]
 }
 
-# one BUFx2 on a leaf adds about this much at the slow corner
+# The west region's port registers can't be clocked earlier, and no leaf near
+# them is. The others are then raised to within the band below a target 30 ps
+# under the latest, so that the mean comes near enough to it. One BUFx2 on a
+# leaf adds about a step at the slow corner.
 set step 24.0
 set added 0
 for { set round 1 } { $round <= 6 } { incr round } {
+  set target [expr { max($mean, $high - 30.0) }]
   set leaves {}
   foreach item $timed {
     lassign $item pin arrival
-    if { $arrival < $mean - $band } {
+    if { $arrival < $target - $band } {
       dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
@@ -237,7 +241,7 @@ for { set round 1 } { $round <= 6 } { incr round } {
   }
   dict for {net loads} $leaves {
     set earliest [tcl::mathfunc::min {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
-    set levels [expr { min(4, max(1, int(($mean - $earliest) / $step))) }]
+    set levels [expr { min(4, max(1, int(($target - $earliest) / $step))) }]
     set x 0
     set y 0
     foreach pin $loads {
