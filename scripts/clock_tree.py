@@ -5,19 +5,19 @@ import re
 import sys
 
 from scan_shift import ROOT, BUILD, WORK, PLATFORM, THREADS, MACROS, CheckError, run
-from flat_timing import CORNERS, level_file, spef, liberty, unannotated_drivers
+from flat_timing import CORNERS, final_netlist, spef, liberty, unannotated_drivers, spef_mismatches
 
 LEVELS = ["rob_slice", "rob_top", "flat"]
 
 
-def setup(level, corner, overrides):
-    slice_netlist = level_file("rob_slice", ["final.v"], "final netlist")
-    top_netlist = level_file("rob_top", ["final.v"], "final netlist") if level != "rob_slice" else ""
+def setup(views, level, corner, overrides):
+    slice_netlist = final_netlist(views, "rob_slice")
+    top_netlist = final_netlist(views, "rob_top") if level != "rob_slice" else ""
     libraries = liberty(corner)
     if level == "rob_top":
-        view = os.path.join(BUILD, "rob_slice", f"rob_slice_{corner}.lib")
+        view = os.path.join(views, "rob_slice", f"rob_slice_{corner}.lib")
         if not os.path.isfile(view):
-            raise CheckError(f"no {corner} timing view of rob_slice")
+            raise CheckError(f"no {corner} timing view of rob_slice ({view})")
         libraries.append(view)
     netlists = {"rob_slice": [slice_netlist], "rob_top": [top_netlist], "flat": [slice_netlist, top_netlist]}[level]
     return {
@@ -25,8 +25,9 @@ def setup(level, corner, overrides):
         "CLOCK_LIBS": " ".join(libraries),
         "CLOCK_NETLISTS": " ".join(netlists),
         "CLOCK_DESIGN": "rob_slice" if level == "rob_slice" else "rob_top",
-        "CLOCK_SLICE_SPEF": overrides.get("rob_slice") or spef("rob_slice", corner) if level != "rob_top" else "",
-        "CLOCK_TOP_SPEF": overrides.get("rob_top") or spef("rob_top", corner) if level != "rob_slice" else "",
+        "CLOCK_SLICE_SPEF": (overrides.get("rob_slice") or spef(views, "rob_slice", corner))
+        if level != "rob_top" else "",
+        "CLOCK_TOP_SPEF": (overrides.get("rob_top") or spef(views, "rob_top", corner)) if level != "rob_slice" else "",
         "CLOCK_SDC": os.path.join(ROOT, "flow", "constraints",
                                   "rob_slice.sdc" if level == "rob_slice" else "rob_top.sdc"),
     }
@@ -38,10 +39,13 @@ def main():
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--spef", action="append", default=[], metavar="LEVEL=PATH",
                         help="read this SPEF for a level at every corner instead of the extracted one")
+    parser.add_argument("--views", default=BUILD,
+                        help="folder holding LEVEL/final.v, LEVEL/final_CORNER.spef and the slice's timing views")
+    parser.add_argument("--work", default=os.path.join(WORK, "clock_tree"))
     args = parser.parse_args()
     overrides = dict(item.split("=", 1) for item in args.spef)
 
-    work = os.path.join(WORK, "clock_tree")
+    work = args.work
     os.makedirs(work, exist_ok=True)
     failures = []
     rows = []
@@ -49,7 +53,7 @@ def main():
     for level in args.levels.split(","):
         for corner in args.corners.split(","):
             try:
-                os.environ.update(setup(level, corner, overrides))
+                os.environ.update(setup(args.views, level, corner, overrides))
                 log = os.path.join(work, f"{level}_{corner}.log")
                 output = run(["sta", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit",
                               os.path.join(ROOT, "scripts", "clock_tree.tcl")], log, 3600)
@@ -59,6 +63,10 @@ def main():
                 if unannotated is None or unannotated:
                     failures.append(f"{level} {corner}: {unannotated} loaded drivers without parasitics, "
                                     f"see {log}; its figures below are not sign-off figures")
+                mismatches = spef_mismatches(output)
+                if mismatches:
+                    failures.append(f"{level} {corner}: {mismatches} SPEF lines name no object of the netlists, "
+                                    f"see {log}")
                 found = re.findall(r"^insertion (\S+) (\S+) (\S+) (\d+) (\S+) (\S+)$", output, re.M)
                 if not any(clock == "core_clk" for clock, *_ in found):
                     raise CheckError(f"{level} {corner}: no core_clk sink was timed, see {log}")

@@ -11,17 +11,19 @@ foreach netlist $::env(CLOCK_NETLISTS) {
 }
 link_design $::env(CLOCK_DESIGN)
 
+# Flat, the top SPEF goes first: a top-level read replaces the network of a
+# boundary net, and each -path read then adds the slice's side of it.
 proc read_parasitics {} {
   if { $::level == "rob_slice" } {
     read_spef $::env(CLOCK_SLICE_SPEF)
     return
   }
+  read_spef $::env(CLOCK_TOP_SPEF)
   if { $::level == "flat" } {
     foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
       read_spef -path $instance $::env(CLOCK_SLICE_SPEF)
     }
   }
-  read_spef $::env(CLOCK_TOP_SPEF)
 }
 
 read_parasitics
@@ -29,8 +31,11 @@ set ::clock_tree_built 1
 set ::sdc_mode func
 read_sdc $::env(CLOCK_SDC)
 read_parasitics
+
 # A driver without parasitics counts only where its net has a load: the tree's
 # dummy loads and a few dangling buffers drive nets that the SPEF leaves out.
+# Loads are searched across the hierarchy, because a slice output port net has
+# no load of its own inside the slice.
 proc count_unannotated {} {
   sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated }
   set missing 0
@@ -38,26 +43,26 @@ proc count_unannotated {} {
     if { ![regexp {^ (\S+)$} $line -> name] } {
       continue
     }
-    set pin [get_pins -quiet [string map {\\ {}} $name]]
-    if { $pin == "" } {
-      set pin [get_pins -quiet $name]
-    }
-    if { $pin == "" } {
-      set pin [get_ports -quiet $name]
-    }
-    if { $pin == "" } {
+    set pin [get_pins -quiet $name]
+    if { $pin != "" } {
+      set iterator [$pin connected_pin_iterator]
+    } elseif { [get_ports -quiet $name] != "" } {
+      set iterator [[get_nets $name] connected_pin_iterator]
+    } else {
       puts "unannotated driver $name (not found)"
       incr missing
       continue
     }
-    if { [get_ports -quiet $name] != "" } {
-      set net [get_nets -quiet $name]
-    } else {
-      set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    while { [$iterator has_next] } {
+      set other [$iterator next]
+      if { [$other is_load] && ([$other is_leaf] || [$other is_top_level_port]) } {
+        incr loads
+      }
     }
-    if { $net != "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
-        + [llength [get_ports -quiet -of_objects $net]] > 0 } {
-      puts "unannotated driver [get_full_name $pin]"
+    $iterator finish
+    if { $loads > 0 } {
+      puts "unannotated driver $name"
       incr missing
     }
   }

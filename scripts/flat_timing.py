@@ -13,25 +13,28 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 LEVELS = ["rob_slice", "rob_top"]
 
 
-def level_file(level, names, what):
-    for name in names:
-        for path in (os.path.join(BUILD, level, name), os.path.join(BUILD, "signoff", level, "layout", name)):
-            if os.path.isfile(path):
-                return path
-    raise CheckError(f"no {what} of {level}")
+def final_netlist(views, level):
+    path = os.path.join(views, level, "final.v")
+    if not os.path.isfile(path):
+        raise CheckError(f"no final netlist of {level} ({path})")
+    return path
 
 
-def spef(level, corner):
-    for path in (os.path.join(BUILD, "signoff", level, "parasitics", f"{corner}.spef"),
-                 os.path.join(BUILD, level, f"final_{corner}.spef")):
-        if os.path.isfile(path):
-            return path
-    raise CheckError(f"no {corner} SPEF of {level}")
+def spef(views, level, corner):
+    path = os.path.join(views, level, f"final_{corner}.spef")
+    if not os.path.isfile(path):
+        raise CheckError(f"no {corner} SPEF of {level} ({path})")
+    return path
 
 
 def unannotated_drivers(output):
     match = re.search(r"^unannotated loaded drivers (\d+)$", output, re.M)
     return None if not match else int(match.group(1))
+
+
+# a SPEF line that names no object of the netlist means the two views differ
+def spef_mismatches(output):
+    return len(re.findall(r"^Warning \d+: \S+\.spef line \d+,", output, re.M))
 
 
 def liberty(corner):
@@ -56,19 +59,23 @@ def main():
                         help="fail below this slack instead of below zero")
     parser.add_argument("--trial", action="store_true",
                         help="time the placed or synthesized netlists without parasitics (no sign-off figure)")
+    parser.add_argument("--views", default=BUILD,
+                        help="folder holding LEVEL/final.v and LEVEL/final_CORNER.spef of both levels")
+    parser.add_argument("--work", default=os.path.join(WORK, "flat_timing"))
     args = parser.parse_args()
 
-    work = os.path.join(WORK, "flat_timing")
+    work = args.work
     os.makedirs(work, exist_ok=True)
     failures = []
     results = []
+    boundary = []
     try:
         if args.trial:
             netlists = {level: flat_netlist(level, os.path.join(work, level), allow_synth=True)[0] for level in LEVELS}
         else:
-            netlists = {level: level_file(level, ["final.v"], "final netlist") for level in LEVELS}
+            netlists = {level: final_netlist(args.views, level) for level in LEVELS}
         for corner in args.corners.split(","):
-            parasitics = {level: "" if args.trial else spef(level, corner) for level in LEVELS}
+            parasitics = {level: "" if args.trial else spef(args.views, level, corner) for level in LEVELS}
             for mode in args.modes.split(","):
                 environment = {
                     "FLAT_MODE": mode, "FLAT_CORNER": corner,
@@ -92,8 +99,14 @@ def main():
                 if not args.trial and (unannotated is None or unannotated):
                     failures.append(f"{mode} {corner}: {unannotated} loaded drivers without parasitics, "
                                     f"see {log}; its figures below are not sign-off figures")
+                mismatches = spef_mismatches(output)
+                if mismatches:
+                    failures.append(f"{mode} {corner}: {mismatches} SPEF lines name no object of the netlists, "
+                                    f"see {log}")
                 figures = [float(value) for value in match.groups()[2:]]
-                results.append((mode, corner, *figures))
+                results.append((mode, corner, *figures, unannotated))
+                for side, setup, hold in re.findall(r"^boundary (\S+) setup_ps (\S+) hold_ps (\S+)$", output, re.M):
+                    boundary.append((mode, corner, side.replace("_", " "), float(setup), float(hold)))
                 if figures[0] < args.margin_ps:
                     failures.append(f"{mode} {corner}: setup slack {figures[0]:.1f} ps")
                 if figures[2] < args.margin_ps:
@@ -102,9 +115,18 @@ def main():
         failures.append(str(error))
 
     if results:
-        print(f"{'mode':<12} {'corner':<6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>10}  (ps)")
-        for mode, corner, setup, setup_total, hold, hold_total in results:
-            print(f"{mode:<12} {corner:<6} {setup:>10.1f} {setup_total:>11.1f} {hold:>10.1f} {hold_total:>10.1f}")
+        print(f"{'mode':<12} {'corner':<6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>10} "
+              f"{'unannotated':>12}  (ps)")
+        for mode, corner, setup, setup_total, hold, hold_total, unannotated in results:
+            print(f"{mode:<12} {corner:<6} {setup:>10.1f} {setup_total:>11.1f} {hold:>10.1f} {hold_total:>10.1f} "
+                  f"{str(unannotated):>12}")
+    if boundary:
+        print(f"{'mode':<12} {'corner':<6} {'across':<14} {'setup WNS':>10} {'hold WNS':>10}  "
+              f"(ps, paths through slice pins)")
+        for mode, corner, side, setup, hold in boundary:
+            # no timed path across (slice outputs clamped) reads as a slack of 1e30
+            setup, hold = ("none" if value > 1e29 else f"{value:.1f}" for value in (setup, hold))
+            print(f"{mode:<12} {corner:<6} {side + ' slices':<14} {setup:>10} {hold:>10}")
     if args.trial:
         print("note: a trial without parasitics or a top clock tree gives no sign-off figure")
     for failure in failures:

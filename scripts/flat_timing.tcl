@@ -12,14 +12,18 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 link_design rob_top
 
 # flat_timing.py always passes both; a hand trial on unrouted netlists may leave them empty
+# The top SPEF must be read before the slices. A read at the top level replaces
+# the whole network of a net that crosses a slice boundary, while a read with
+# -path adds the slice's side of its port net to the network that the top net
+# already has, joined at the slice pin.
 proc read_parasitics {} {
   if { $::env(FLAT_TOP_SPEF) eq "" } {
     return
   }
+  read_spef $::env(FLAT_TOP_SPEF)
   foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
     read_spef -path $instance $::env(FLAT_SLICE_SPEF)
   }
-  read_spef $::env(FLAT_TOP_SPEF)
 }
 
 # The SDC measures port budgets from the propagated tree, and set_load is only
@@ -36,6 +40,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # A driver without parasitics counts only where its net has a load: the tree's
 # dummy loads and a few dangling buffers drive nets that the SPEF leaves out.
+# Loads are searched across the hierarchy, because a slice output port net has
+# no load of its own inside the slice.
 proc count_unannotated {} {
   sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated }
   set missing 0
@@ -43,26 +49,26 @@ proc count_unannotated {} {
     if { ![regexp {^ (\S+)$} $line -> name] } {
       continue
     }
-    set pin [get_pins -quiet [string map {\\ {}} $name]]
-    if { $pin == "" } {
-      set pin [get_pins -quiet $name]
-    }
-    if { $pin == "" } {
-      set pin [get_ports -quiet $name]
-    }
-    if { $pin == "" } {
+    set pin [get_pins -quiet $name]
+    if { $pin != "" } {
+      set iterator [$pin connected_pin_iterator]
+    } elseif { [get_ports -quiet $name] != "" } {
+      set iterator [[get_nets $name] connected_pin_iterator]
+    } else {
       puts "unannotated driver $name (not found)"
       incr missing
       continue
     }
-    if { [get_ports -quiet $name] != "" } {
-      set net [get_nets -quiet $name]
-    } else {
-      set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    while { [$iterator has_next] } {
+      set other [$iterator next]
+      if { [$other is_load] && ([$other is_leaf] || [$other is_top_level_port]) } {
+        incr loads
+      }
     }
-    if { $net != "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
-        + [llength [get_ports -quiet -of_objects $net]] > 0 } {
-      puts "unannotated driver [get_full_name $pin]"
+    $iterator finish
+    if { $loads > 0 } {
+      puts "unannotated driver $name"
       incr missing
     }
   }
@@ -71,6 +77,23 @@ proc count_unannotated {} {
 count_unannotated
 report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
+
+# paths across the slice boundary
+proc boundary_slack { pins delay } {
+  set worst 1e30
+  foreach path_end [find_timing_paths -through $pins -path_delay $delay] {
+    set worst [expr { min($worst, [get_property $path_end slack]) }]
+  }
+  return $worst
+}
+
+foreach {side direction} {into input out_of output} {
+  set pins [get_pins -filter "direction == $direction" u_slice*/*]
+  report_checks -through $pins -path_delay max -digits 1
+  report_checks -through $pins -path_delay min -digits 1
+  puts [format "boundary %s setup_ps %.1f hold_ps %.1f" $side \
+    [boundary_slack $pins max] [boundary_slack $pins min]]
+}
 
 puts [format "flat %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $mode $corner \
   [expr { 1e12 * [sta::worst_slack_cmd max] }] [expr { 1e12 * [sta::total_negative_slack_cmd max] }] \
