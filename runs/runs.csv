@@ -53,3 +53,13 @@ route_top_3,rob_top,global route,7.3,0.0,13.9,0,,4300.4,31792,full_pass_2.rst
 route_top_3,rob_top,detailed route,31.5,0.0,-18.5,0,0,4300.4,31792,full_pass_2.rst
 eco_top_2,rob_top,ECO route (402 cells),30.4,0.0,9.9,,0,4329.8,31792,full_pass_2.rst
 signoff_top_1,rob_top,sign-off (FAIL: gatesim; equiv; rtl; drc; slack; clocks; electrical; levels),-10.8,-24.0,9.9,,0,4329.8,31792,full_pass_2.rst
+route_slice_6,rob_slice,detailed placement,7.3,0.0,2.4,,,3766.9,28294,full_pass_3.rst
+route_slice_6,rob_slice,clock tree,22.1,0.0,10.3,,,3970.4,30114,full_pass_3.rst
+route_slice_6,rob_slice,global route,7.2,0.0,15.9,0,,4019.2,30810,full_pass_3.rst
+route_slice_6,rob_slice,detailed route,21.3,0.0,7.9,0,0,4019.2,30810,full_pass_3.rst
+signoff_slice_5,rob_slice,sign-off (FAIL: a pending drc row with nothing under it),21.3,0.0,7.9,,0,4019.2,30810,full_pass_3.rst
+signoff_slice_6,rob_slice,sign-off (PASS),21.3,0.0,7.9,,0,4019.2,30810,full_pass_3.rst
+route_top_4,rob_top,detailed placement,3.4,0.0,3.3,,,3498.8,24680,full_pass_3.rst
+route_top_4,rob_top,clock tree and port_clock,-10.0,-10.0,9.3,,,3866.8,28546,full_pass_3.rst
+route_top_4,rob_top,global route,9.9,0.0,8.8,0,,4246.4,30973,full_pass_3.rst
+route_top_4,rob_top,detailed route,40.7,0.0,-12.2,0,0,4246.4,30973,full_pass_3.rst

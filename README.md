@@ -18,16 +18,16 @@ integration notes in [doc/integration.rst](doc/integration.rst) and the design r
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in runs/, commit 2e6cd4f for the layouts).
-Nothing here is signed off: no level has yet given SIGNOFF PASS.
+Figures come from the runs named in the last column (records in runs/). The slice's come from commit 3f3485a,
+where it gave SIGNOFF PASS; the top is not signed off. The RTL is frozen at c8e21cb.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Arrival rate, peak workload | at least 99% | 100% (`bench_in_rate_pct`) | `signoff_top_1` |
 | Headers out per cycle | 2 | 2 (`bench_out_peak`) | same |
 | In-order latency, empty chain | at most 11 cycles | 9 | same |
-| Slice setup / hold, every mode and corner | 0 or more | +20.5 / +10.1 ps | `signoff_slice_4` |
-| Slice sign-off | SIGNOFF PASS | FAIL on drc only (1 V1.S.2 marker) | `signoff_slice_4` |
+| Slice setup / hold, every mode and corner | 0 or more | +21.3 / +7.9 ps | `signoff_slice_6` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff_slice_6` |
 | Top setup / hold | 0 or more | -10.8 / +9.9 ps | `signoff_top_1` |
 | Top port skew | 55.5 ps | 95 ps, 34 of 441 port registers over | same |
 | Top IR, power, LVS, crossings | pass | pass | same |
@@ -39,16 +39,20 @@ Nothing here is signed off: no level has yet given SIGNOFF PASS.
 
 ## What is closed and what is open
 
-Closed: the specification, review table and protocol models; the RTL at full size with its testbench; both
-levels rebuilt from the current RTL, routed and streamed out; the slice passes every sign-off check but DRC;
-the top passes 21 checks, among them IR, LVS, crossings, power and the goals.
+Closed: the specification, review table and protocol models; the RTL at full size with its testbench, frozen at
+c8e21cb; the slice, which gives SIGNOFF PASS in every mode and corner (`signoff_slice_6`); the top's equivalence
+with the slices' rewired scan inputs held at 0; the scan tracer's chain 16 fault; flat timing and the clock tree
+script, which now annotate every net that crosses a slice edge. The last three were judged on the routed top of
+the second pass.
 
 Open, each with its figure in [signoff/pending](signoff/pending) and its diagnosis in
-[runs/full_pass_2.rst](runs/full_pass_2.rst): V1.S.2 markers at clock-gate pins in both levels (a rule the
-technology LEF lacks); the top's port skew, clock slew and a -10.8 ps setup miss; the top's gate-level runs
-(slice RTL assertions fire from a random start); equivalence and RTL comparison of the slices' rewired scan
-inputs; top scan chain 16, which branches; flat timing, whose boundary nets lack parasitics; the placed cell
-count; RTL freeze, not declared.
+[runs/full_pass_3.rst](runs/full_pass_3.rst) and [runs/full_pass_2.rst](runs/full_pass_2.rst): the top's
+sign-off on its third-pass layout, rebuilt around the signed-off slice with a new clock stage (repeaters on long
+tree nets, port registers raised towards the west region's), which had not finished at this commit; until then
+the top's figures above are those of `signoff_top_1`, with its port skew, clock slew and setup misses, the
+V1.S.2 markers at clock-gate pins and 8 undecided registers in the RTL comparison. Flat hold misses by 0.1 ps at
+the fast corner on the second pass's views. The V1.S.2 mechanism at clock-gate pins is not removed, although the
+slice's deck windows showed none this time. The placed cell count is missed.
 
 ## Building
 
