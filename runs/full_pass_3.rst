@@ -94,5 +94,42 @@ global route                 +9.9          +8.8          30,973, 4,246.4 um2, no
 routed, extracted            +40.7         -12.2         30,973, no router violation
 ============================ ============= ============= ==========================================
 
-The timing ECO on the routed top (117 hold buffers) and the top's sign-off were still running when this record was
-committed, so the top's figures in the README remain those of ``signoff_top_1``.
+The timing ECO added 117 hold buffers and routed clean (setup +34.4 ps, hold +3.5 ps, 31,090 cells). The whole
+sign-off (``signoff_top_2``, run with ``--record``) then failed only on the port skew of core_clk. Slack, rtl,
+electrical and DRC passed and failed only because their rows of the second pass were still pending:
+
+.. code-block:: text
+
+   FAIL  clocks: port_skew/func/SS/core_clk 0.094061 ns (at most 0.05555), u_power/vddr_en_q$_SDFFE_PP0P_/CLK
+         at 0.636, mean 0.542; 168 of 441 port registers over
+   FAIL  slack        84 of 85 items passed, 681 s
+           fail pending/*: nothing fails under the pending row rob_top:slack: remove the row
+   FAIL  drc          3 of 4 items passed, 1692 s
+           note: the deck ran on 194 of the die's 968 windows; --seed draws others
+   SIGNOFF FAIL rob_top (not signed off): 24 passed; failed: rtl, drc, slack, electrical; open: clocks
+
+================================ ============================ ============================
+Figure                           ``signoff_top_1``            ``signoff_top_2``
+================================ ============================ ============================
+setup, worst mode and corner     -10.8 ps                     +35.3 ps
+hold, worst mode and corner      +9.9 ps                      +3.5 ps (FF)
+port skew, core_clk, SS          95 ps, 34 of 441 over        94 ps, 168 of 441 over
+port skew, core_clk, TT / FF     96 / 99 ps                   74.5 / 60.5 ps
+clock-pin slew, TT               86 ps, 6 pins over           51.7 ps
+slew over 0.32 ns                27 pins                      none
+gatesim, equiv, rtl              fail                         pass
+V1.S.2 markers                   2                            0 in the sampled windows
+IR drop                          pass                         1.48%
+================================ ============================ ============================
+
+The repeaters cured the slew misses and the raised target moved the whole port group, but the slow corner spreads
+it more than the stage's estimate: the latest port register, u_power/vddr_en_q in the west region, is 94 ps after
+the mean at SS and 60.5 ps at FF. A likely cause, not yet checked path by path, is that the spread grows with cell
+delay, so the balancing buffers (BUFx2, about 24 ps each at SS) and the repeaters spread the group more at the slow
+corner than the estimate at the stage shows. Balancing with
+the tree's own buffers, or moving the west region's port registers onto an early branch, is the next step; it was
+not tried in this pass.
+
+Own checks on the third pass's final netlists (``make checks``): scan_shift, xcheck and isolation_sim passed;
+macro_power passed on ``signoff_top_2``'s power report. Flat timing, clock_tree and vt_share had not finished when
+this record was committed.

@@ -63,3 +63,5 @@ route_top_4,rob_top,detailed placement,3.4,0.0,3.3,,,3498.8,24680,full_pass_3.rs
 route_top_4,rob_top,clock tree and port_clock,-10.0,-10.0,9.3,,,3866.8,28546,full_pass_3.rst
 route_top_4,rob_top,global route,9.9,0.0,8.8,0,,4246.4,30973,full_pass_3.rst
 route_top_4,rob_top,detailed route,40.7,0.0,-12.2,0,0,4246.4,30973,full_pass_3.rst
+route_top_4,rob_top,ECO route (117 hold buffers),34.4,0.0,3.5,,0,4254.9,31090,full_pass_3.rst
+signoff_top_2,rob_top,sign-off (FAIL: clocks port skew; rtl drc slack electrical only on pending rows),35.3,0.0,3.5,,0,4254.9,31090,full_pass_3.rst

@@ -19,16 +19,16 @@ rob_top,bench_cycles,25432
 rob_top,bench_in_rate_pct,100
 rob_top,bench_inorder_latency_cycles,9
 rob_top,bench_out_peak,2
-rob_top,cell_area_um2,4329.84
+rob_top,cell_area_um2,4254.94
 rob_top,core_area_um2,92472.2
 rob_top,die_area_um2,93868.1
 rob_top,excepted_endpoints,1296
 rob_top,exceptions,16
-rob_top,hold_slack_ns,0.009905
+rob_top,hold_slack_ns,0.003469
 rob_top,max_delays_ns,1
 rob_top,period_ns,1.111
-rob_top,power_mw,105.434
-rob_top,setup_slack_ns,-0.010777
+rob_top,power_mw,105.458
+rob_top,setup_slack_ns,0.035253
 rob_top,synth_cells,24366
 rob_top,timed_endpoints,39932
-rob_top,wire_length_um,343460
+rob_top,wire_length_um,341755

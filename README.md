@@ -9,7 +9,7 @@ IEEE 1149.1 TAP on the always-on rail VDD.
 
 <img src="runs/top_routed.png" width="480" alt="rob_top routed: four slices in a row, peer table and control on the west edge">
 
-The picture is the routed top (run `route_top_3`, M4 to M7): the four slices in one row, the peer table and
+The picture is the routed top (run `route_top_4`, M4 to M7): the four slices in one row, the peer table and
 control on the west edge, the strips north and south of the row.
 
 The specification is [doc/plan.rst](doc/plan.rst), ports and registers are in [doc/interface.rst](doc/interface.rst),
@@ -18,41 +18,39 @@ integration notes in [doc/integration.rst](doc/integration.rst) and the design r
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in runs/). The slice's come from commit 3f3485a,
-where it gave SIGNOFF PASS; the top is not signed off. The RTL is frozen at c8e21cb.
+Figures come from the runs named in the last column (records in runs/), all at commit 3f3485a's flow and RTL.
+The slice gives SIGNOFF PASS; the top is not signed off, failing on port skew only. The RTL is frozen at c8e21cb.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Arrival rate, peak workload | at least 99% | 100% (`bench_in_rate_pct`) | `signoff_top_1` |
+| Arrival rate, peak workload | at least 99% | 100% (`bench_in_rate_pct`) | `signoff_top_2` |
 | Headers out per cycle | 2 | 2 (`bench_out_peak`) | same |
 | In-order latency, empty chain | at most 11 cycles | 9 | same |
 | Slice setup / hold, every mode and corner | 0 or more | +21.3 / +7.9 ps | `signoff_slice_6` |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff_slice_6` |
-| Top setup / hold | 0 or more | -10.8 / +9.9 ps | `signoff_top_1` |
-| Top port skew | 55.5 ps | 95 ps, 34 of 441 port registers over | same |
-| Top IR, power, LVS, crossings | pass | pass | same |
+| Top setup / hold | 0 or more | +35.3 / +3.5 ps | `signoff_top_2` |
+| Top port skew | 55.5 ps | 94 ps at SS, 168 of 441 port registers over (missed) | same |
+| Top IR, power, LVS, crossings, DRC, slew | pass | pass (IR 1.48%) | same |
 | SLVT share | at most 28% of cells | slice 23.9%, top 11.7%, unit 21.4% | `scripts/vt_share.py`, final netlists |
-| Placed cells | about 110,000 | 4 x 30,779 + 31,792 = 154,908 (missed) | `route_slice_5`, `route_top_3` |
+| Placed cells | about 110,000 | 4 x 30,810 + 31,090 = 154,330 (missed) | `route_slice_6`, `route_top_4` |
 | SRAM macros | 40 | 36 (one insertion engine per slice) | RTL default |
-| Mutants caught | 85% all, 70% control | top 27 of 30, 20 of 20; slice 28 of 30, 20 of 20 | `signoff_top_1`, `signoff_slice_4` |
+| Mutants caught | 85% all, 70% control | top 27 of 30, 20 of 20; slice 28 of 30, 20 of 20 | `signoff_top_2`, `signoff_slice_6` |
 | Line and branch coverage | 90% | passed at both levels | same |
 
 ## What is closed and what is open
 
 Closed: the specification, review table and protocol models; the RTL at full size with its testbench, frozen at
-c8e21cb; the slice, which gives SIGNOFF PASS in every mode and corner (`signoff_slice_6`); the top's equivalence
-with the slices' rewired scan inputs held at 0; the scan tracer's chain 16 fault; flat timing and the clock tree
-script, which now annotate every net that crosses a slice edge. The last three were judged on the routed top of
-the second pass.
+c8e21cb; the slice, which gives SIGNOFF PASS in every mode and corner (`signoff_slice_6`); at the top, every
+sign-off check but one (`signoff_top_2`: slack, hold, slew, gatesim, equivalence, RTL comparison, DRC in the
+sampled windows, IR, LVS, crossings, power, mutants and coverage); the scan shift, four-state reset, isolation
+and macro power scripts on the third pass.
 
 Open, each with its figure in [signoff/pending](signoff/pending) and its diagnosis in
-[runs/full_pass_3.rst](runs/full_pass_3.rst) and [runs/full_pass_2.rst](runs/full_pass_2.rst): the top's
-sign-off on its third-pass layout, rebuilt around the signed-off slice with a new clock stage (repeaters on long
-tree nets, port registers raised towards the west region's), which had not finished at this commit; until then
-the top's figures above are those of `signoff_top_1`, with its port skew, clock slew and setup misses, the
-V1.S.2 markers at clock-gate pins and 8 undecided registers in the RTL comparison. Flat hold misses by 0.1 ps at
-the fast corner on the second pass's views. The V1.S.2 mechanism at clock-gate pins is not removed, although the
-slice's deck windows showed none this time. The placed cell count is missed.
+[runs/full_pass_3.rst](runs/full_pass_3.rst): the top's core_clk port skew (94 ps at the slow corner against
+55.5 ps, 168 of 441 port registers over), which keeps the top from SIGNOFF PASS; flat timing and the clock tree
+script on the third pass's views (on the second pass's, flat hold missed by 0.1 ps at the fast corner); the placed
+cell count. The V1.S.2 mechanism at clock-gate pins (a router via beside a V1 inside the cell) is not removed,
+although neither level's sampled DRC windows showed it this time.
 
 ## Building
 
