@@ -130,6 +130,18 @@ corner than the estimate at the stage shows. Balancing with
 the tree's own buffers, or moving the west region's port registers onto an early branch, is the next step; it was
 not tried in this pass.
 
-Own checks on the third pass's final netlists (``make checks``): scan_shift, xcheck and isolation_sim passed;
-macro_power passed on ``signoff_top_2``'s power report. Flat timing, clock_tree and vt_share had not finished when
-this record was committed.
+Own checks on the third pass's final netlists (``make checks``): scan_shift, xcheck, isolation_sim, clock_tree,
+vt_share (slice 22.3%, top 12.1%, unit 20.2% SLVT) and macro_power (on ``signoff_top_2``'s power report) passed.
+flat_timing failed on hold, with every net annotated:
+
+.. code-block:: text
+
+   mode         corner  setup WNS   setup TNS   hold WNS   hold TNS  unannotated  (ps)
+   func         slow         20.9         0.0      -16.6     -142.9            0
+   func         fast        216.4         0.0      -12.0     -488.8            0
+
+The worst hold paths run from the arrival inputs (arr_hdr[41] to u_arrival/skid_hdr[41]). The flat session
+launches them at the constraints' port latency, 327 ps at FF, while the clock stage raised the arrival registers
+to 419 ps. Sign-off times the same ports against the mean of the port registers and passes them. Paths through
+the slice pins meet hold by 11.3 ps or more. The flat insertion of core_clk at the slow corner is 495 to 768 ps
+for the top's sinks and 409 to 669 ps inside the slices.

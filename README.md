@@ -43,13 +43,12 @@ Closed: the specification, review table and protocol models; the RTL at full siz
 c8e21cb; the slice, which gives SIGNOFF PASS in every mode and corner (`signoff_slice_6`); at the top, every
 sign-off check but one (`signoff_top_2`: slack, hold, slew, gatesim, equivalence, RTL comparison, DRC in the
 sampled windows, IR, LVS, crossings, power, mutants and coverage); the scan shift, four-state reset, isolation
-and macro power scripts on the third pass.
+macro power, clock tree and Vt share scripts on the third pass.
 
 Open, each with its figure in [signoff/pending](signoff/pending) and its diagnosis in
 [runs/full_pass_3.rst](runs/full_pass_3.rst): the top's core_clk port skew (94 ps at the slow corner against
-55.5 ps, 168 of 441 port registers over), which keeps the top from SIGNOFF PASS; flat timing and the clock tree
-script on the third pass's views (on the second pass's, flat hold missed by 0.1 ps at the fast corner); the placed
-cell count. The V1.S.2 mechanism at clock-gate pins (a router via beside a V1 inside the cell) is not removed,
+55.5 ps, 168 of 441 port registers over), which keeps the top from SIGNOFF PASS; flat timing, whose hold misses by
+16.6 ps at the slow corner on input paths into the raised arrival registers; the placed cell count. The V1.S.2 mechanism at clock-gate pins (a router via beside a V1 inside the cell) is not removed,
 although neither level's sampled DRC windows showed it this time.
 
 ## Building
