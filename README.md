@@ -31,7 +31,7 @@ The slice gives SIGNOFF PASS; the top is not signed off, failing on port skew on
 | Top setup / hold | 0 or more | +35.3 / +3.5 ps | `signoff_top_2` |
 | Top port skew | 55.5 ps | 94 ps at SS, 168 of 441 port registers over (missed) | same |
 | Top IR, power, LVS, crossings, DRC, slew | pass | pass (IR 1.48%) | same |
-| SLVT share | at most 28% of cells | slice 23.9%, top 11.7%, unit 21.4% | `scripts/vt_share.py`, final netlists |
+| SLVT share | at most 28% of cells | slice 22.3%, top 12.1%, unit 20.2% | `scripts/vt_share.py`, third-pass final netlists |
 | Placed cells | about 110,000 | 4 x 30,810 + 31,090 = 154,330 (missed) | `route_slice_6`, `route_top_4` |
 | SRAM macros | 40 | 36 (one insertion engine per slice) | RTL default |
 | Mutants caught | 85% all, 70% control | top 27 of 30, 20 of 20; slice 28 of 30, 20 of 20 | `signoff_top_2`, `signoff_slice_6` |
