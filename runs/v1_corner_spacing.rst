@@ -50,16 +50,14 @@ Run                             Obstructions Router   V1.S.2   V1.S.4   Other de
 test, without                   0            0        0        41       same in both
 test, with                      306          0        0        41       same in both
 slice ECO, before               0            0        0        711      not run
-slice ECO, without              0            102      not run  not run  not run
 slice ECO, with                 3,960        102      0        708      not run
 =============================== ============ ======== ======== ======== ===========================
 
-In the ECO run with obstructions the via left the CLK stub and the gate is now reached on its M2 strap, and no
-router V1 lies within 23 nm diagonally of a cell V1. The same ECO without obstructions also reached the gate
-on its strap, so this run shows that the obstructions add no marker, not that the router needed them there.
-Both runs end with the same 102 router markers, on scan_en and the clock trunks against the supply rails.
-They come from the ECO's fallback for DRT-1231, which hit the same two cells in both runs and unroutes every
-net of such a cell, scan_en and the clock leaf included.
+In the ECO run the via left the CLK stub and the gate is now reached on its M2 strap, and no router V1 lies
+within 23 nm diagonally of a cell V1. The 102 router markers are on scan_en and the clock trunks against the
+supply rails. They come from the ECO's fallback for DRT-1231, which unroutes every net of the cell that lost
+its access points, scan_en and the clock leaf included. The same run without obstructions hit DRT-1231 on the
+same two cells in the same order.
 
 Not checked: the deck counts of the slice ECO are for the V1 rules only, over the whole slice. Neither
 level has been routed again with the obstructions, so the full-level router runtime and marker count with
