@@ -21,10 +21,10 @@ top-final: $(BUILD)/rob_top/final.gds
 $(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb $(call sums,flow/scripts/cts.tcl)
 	$(call route_stage,$*,cts)
 
-$(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb $(call sums,flow/scripts/route.tcl flow/scripts/via_keepout.tcl)
+$(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb $(call sums,flow/scripts/route.tcl)
 	$(call route_stage,$*,route)
 
-$(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb $(call sums,flow/scripts/eco.tcl flow/scripts/via_keepout.tcl)
+$(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb $(call sums,flow/scripts/eco.tcl)
 	$(call route_stage,$*,eco)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/eco.odb $(call sums,flow/scripts/final.tcl)

@@ -145,8 +145,6 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental
-source [file dirname [info script]]/via_keepout.tcl
-add_via_keepouts
 
 # The router can stop on a pin whose access points the wires around it have
 # taken (DRT-1231), on a net that the repair never touched. Every net of that
@@ -190,7 +188,6 @@ if { $markers > 0 } {
   detailed_route -output_drc $level_dir/eco_drc.rpt -verbose 1
   set markers [marker_count $level_dir/eco_drc.rpt]
 }
-remove_via_keepouts
 check_antennas -report_file $level_dir/eco_antennas.rpt
 if { ![design_is_routed] } {
   error "the ECO left nets unrouted"

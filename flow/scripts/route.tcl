@@ -74,11 +74,8 @@ if { $setup < $setup_floor } {
 }
 
 # detailed route
-source [file dirname [info script]]/via_keepout.tcl
-add_via_keepouts
 detailed_route -output_drc $level_dir/route_drc.rpt -output_maze $level_dir/route_maze.log \
   -drc_report_iter_step 10 -verbose 1
-remove_via_keepouts
 check_antennas -report_file $level_dir/route_antennas.rpt
 if { ![design_is_routed] } {
   error "detailed route left nets unrouted"
