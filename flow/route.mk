@@ -56,8 +56,8 @@ signoff:
 	signoff run signoff/rob_slice.toml --out $(BUILD)/signoff/rob_slice -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory top-final || status=1; \
 	signoff run signoff/rob_top.toml --out $(BUILD)/signoff/rob_top -j $(SIGNOFF_JOBS) || status=1; \
-	python3 scripts/check_floorplan.py --level rob_slice || status=1; \
-	python3 scripts/check_floorplan.py --level rob_top || status=1; \
+	python3 scripts/check_floorplan.py --level rob_slice --final || status=1; \
+	python3 scripts/check_floorplan.py --level rob_top --final || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

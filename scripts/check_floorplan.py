@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed level and its flow settings to the floorplan and scan targets."""
+"""Holds a placed or routed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
 import json
@@ -10,6 +10,31 @@ import sys
 import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# slice outline
+ASPECT = 1.6
+UTILIZATION = 0.56
+UTILIZATION_BAND = (0.55, 0.57)
+
+# top outline, from the specification's floorplan
+SLICE_ROW_Y = 34.56
+WEST_REGION = 38.88
+CHANNEL = 8.64
+CHANNEL_LIMIT = 10.0
+EAST_MARGIN = 10.8
+SITE_WIDTH = 0.432
+DIE_HEIGHT = 218.16
+BUMP_PITCH = 50.0
+BUMP_HALF = 8.0
+
+# The specification gives no width for the west region inside the core, so
+# it is the peer table (1.3 um from the core edge, 20.33 um wide, 1.08 um
+# halo) and the 10.1 um that the west logic needs over the die height.
+WEST_CORE_MINIMUM = 1.3 + 20.33 + 1.08 + 10.1
+
+# The north strip depends on the slice height and has no fixed figure. It
+# must hold the bypass macros, 16.8 um tall, with their halo on both sides.
+BYPASS_HEIGHT = 16.8
 
 DUMP = r"""
 read_db $::env(CHECK_ODB)
@@ -34,7 +59,15 @@ foreach bterm [$block getBTerms] {
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set kind [expr { [$master isBlock] ? "macro" : ([$master getType] == "CORE_WELLTAP" ? "tap" : "cell") }]
+  if { [$master isBlock] } {
+    set kind macro
+  } elseif { [$master getType] == "CORE_WELLTAP" } {
+    set kind tap
+  } elseif { [string match FILLER* [$master getName]] } {
+    set kind fill
+  } else {
+    set kind cell
+  }
   puts $out "inst [$inst getName] [$master getName] $kind [$inst getOrient] [$inst getPlacementStatus] [box [$inst getBBox]]"
   if { [string match SDFH* [$master getName]] } {
     set nets {}
@@ -221,22 +254,40 @@ def check_chains(report, design, chains, minimum):
     return stitched, lengths
 
 
-def check_slice(report, design, settings, derivation):
+def utilization(design):
+    groups = {kind: [0, 0.0] for kind in ("cell", "tap", "macro", "fill")}
+    for inst in design["insts"].values():
+        groups[inst["kind"]][0] += 1
+        groups[inst["kind"]][1] += area(inst["box"])
+    used = sum(groups[kind][1] for kind in ("cell", "tap", "macro"))
+    core = area(design["core"])
+    print(f"counted over the core of {core:,.1f} um2: {groups['cell'][0]:,} standard cells {groups['cell'][1]:,.1f} um2, "
+          f"{groups['tap'][0]:,} taps {groups['tap'][1]:,.1f} um2, {groups['macro'][0]} macros "
+          f"{groups['macro'][1]:,.1f} um2, not counted: {groups['fill'][0]:,} fill cells {groups['fill'][1]:,.1f} um2")
+    return used / core
+
+
+def check_slice(report, design, settings, derivation, final):
     core = design["core"]
     die = design["die"]
     width = core[2] - core[0]
     height = core[3] - core[1]
-    aspect = float(settings["CORE_ASPECT"])
-    report.check(abs(height / width - aspect) <= 0.02 * aspect,
-                 f"outline {width:.2f} x {height:.2f} um, ratio 1:{height / width:.3f} (1:{aspect})")
+    report.check(abs(height / width - ASPECT) <= 0.02 * ASPECT,
+                 f"core {width:.3f} x {height:.3f} um, ratio 1:{height / width:.3f} (1:{ASPECT} within 2%)")
 
     target = float(settings["TARGET_UTILIZATION"]) / 100
     growth = float(settings["GROWTH_FACTOR"])
-    planned = (derivation["cell_area"] * growth + derivation["macro_area"]) / area(core)
-    report.check(abs(target - 0.56) < 1e-9 and abs(planned - target) <= 0.01,
-                 f"utilization from synthesis x {growth}: {100 * planned:.1f}% (target {100 * target:.0f}%)")
-    placed = sum(area(i["box"]) for i in design["insts"].values()) / area(core)
-    report.check(placed <= target + 0.02, f"placed utilization {100 * placed:.1f}% leaves room for the tree and hold")
+    if derivation:
+        planned = (derivation["cell_area"] * growth + derivation["macro_area"]) / area(core)
+        report.check(abs(target - UTILIZATION) < 1e-9 and abs(planned - target) <= 0.01,
+                     f"utilization from synthesis x {growth}: {100 * planned:.1f}% (target {100 * target:.0f}%)")
+    used = utilization(design)
+    if final:
+        low, high = UTILIZATION_BAND
+        report.check(low <= used <= high,
+                     f"final utilization {100 * used:.2f}% ({100 * low:.0f} to {100 * high:.0f}%)")
+    else:
+        report.check(used <= target + 0.02, f"placed utilization {100 * used:.1f}% leaves room for the tree and hold")
 
     macros = {n: i for n, i in design["insts"].items() if i["kind"] == "macro"}
     banks = sorted((i["box"][1], i["box"][0], n) for n, i in macros.items() if re.search(r"bank", n))
@@ -275,15 +326,92 @@ def check_slice(report, design, settings, derivation):
     report.check(not floating, f"every scan enable connected ({len(floating)} not)")
 
 
-def check_top(report, design, settings, counts):
+def read_abstract(path):
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^MACRO\s+rob_slice\s.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.S | re.M)
+    return (float(match.group(1)), float(match.group(2))) if match else None
+
+
+def check_bumps(report, design, settings, abstract, outline, row):
+    width, height = abstract
+    lowest = SLICE_ROW_Y - BUMP_PITCH / 2
+    shortest = lowest + 3 * BUMP_PITCH + BUMP_HALF - SLICE_ROW_Y
+    tallest = lowest + 4 * BUMP_PITCH - BUMP_HALF - SLICE_ROW_Y
+    report.check(shortest - 1e-6 <= height <= tallest + 1e-6,
+                 f"slice abstract {width:.3f} x {height:.3f} um, height within {shortest:.2f} to {tallest:.2f} um "
+                 f"for bump rows at {lowest:.2f} um + {BUMP_PITCH:.0f} um steps")
+    placed = {(round(b[2] - b[0], 3), round(b[3] - b[1], 3))
+              for n, b in ((n, i["box"]) for n, i in design["insts"].items() if re.fullmatch(r"u_slice\d", n))}
+    report.check(placed == {(round(width, 3), round(height, 3))},
+                 f"placed slices {sorted(placed)} um match the abstract")
+
+    pitch = float(settings["BUMP_PITCH"])
+    origin = outline["bump_origin"][1]
+    rows = []
+    while origin + len(rows) * pitch + BUMP_HALF <= design["die"][3] + 1e-6:
+        rows.append(origin + len(rows) * pitch)
+    inside = [y for y in rows if y - BUMP_HALF >= row[1] - 1e-6 and y + BUMP_HALF <= row[3] + 1e-6]
+    clear = [y for y in rows if y + BUMP_HALF <= row[1] + 1e-6 or y - BUMP_HALF >= row[3] - 1e-6]
+    report.check(pitch == BUMP_PITCH and abs(origin - lowest) < 1e-3 and len(inside) == 3
+                 and len(inside) + len(clear) == len(rows),
+                 f"bump rows at {', '.join(f'{y:.2f}' for y in rows)} um: footprints of "
+                 f"{', '.join(f'{y:.2f}' for y in inside)} inside the slice row ({row[1]:.2f} to {row[3]:.2f} um), "
+                 f"{len(clear)} clear of it")
+
+
+def check_channels(report, design, settings, slices, row):
+    die = design["die"]
+    core = design["core"]
+    halo_x = float(settings["MACRO_ROWS_HALO_X"])
+    halo_y = float(settings["MACRO_ROWS_HALO_Y"])
+
+    between = [slices[k + 1][0][0] - slices[k][0][2] for k in range(3)]
+    report.check(all(abs(c - CHANNEL) < 1e-3 and c <= CHANNEL_LIMIT for c in between),
+                 f"channels between the slices {', '.join(f'{c:.3f}' for c in between)} um "
+                 f"({CHANNEL}, at most {CHANNEL_LIMIT:.0f})")
+
+    west = row[0] - die[0]
+    west_core = row[0] - core[0]
+    report.check(abs(west - WEST_REGION) < 1e-3 and west_core >= WEST_CORE_MINIMUM - 1e-3,
+                 f"west region {west:.3f} um to the die edge ({WEST_REGION}), {west_core:.3f} um to the core edge "
+                 f"(at least {WEST_CORE_MINIMUM:.2f})")
+
+    # The floorplan rounds the die width up to the site grid in floating
+    # point, which adds a whole site when the sum is already on the grid.
+    east = die[2] - row[2]
+    east_core = core[2] - row[2]
+    report.check(EAST_MARGIN - 1e-3 <= east <= EAST_MARGIN + SITE_WIDTH + 1e-3 and east_core >= halo_x - 1e-3,
+                 f"east margin {east:.3f} um to the die edge ({EAST_MARGIN} to {EAST_MARGIN + SITE_WIDTH:.3f}), "
+                 f"{east_core:.3f} um to the core edge (at least the {halo_x} um halo)")
+
+    south = row[1] - die[1]
+    south_core = row[1] - core[1]
+    report.check(abs(south - SLICE_ROW_Y) < 1e-3 and south_core >= halo_y - 1e-3,
+                 f"south strip {south:.3f} um to the die edge ({SLICE_ROW_Y}), {south_core:.3f} um to the core edge "
+                 f"(at least the {halo_y} um halo)")
+
+    height = die[3] - die[1]
+    north = die[3] - row[3]
+    north_core = core[3] - row[3]
+    north_minimum = BYPASS_HEIGHT + 2 * halo_y
+    report.check(abs(height - DIE_HEIGHT) < 1e-3 and north_core >= north_minimum - 1e-3,
+                 f"north strip {north:.3f} um to the die edge (die height {height:.2f} um, {DIE_HEIGHT} planned), "
+                 f"{north_core:.3f} um to the core edge (at least {north_minimum:.2f} for the bypass macros)")
+
+
+def check_top(report, design, settings, counts, abstract, outline):
     die = design["die"]
     insts = design["insts"]
     slices = sorted((insts[f"u_slice{s}"]["box"], f"u_slice{s}") for s in range(4))
     report.check([n for _, n in slices] == [f"u_slice{s}" for s in range(4)], "slices west to east")
     report.check(all(insts[n]["orient"] == "R0" for _, n in slices), "slices R0")
     report.check(len({round(b[1], 3) for b, _ in slices}) == 1, "slices in one row")
-    channels = [slices[k + 1][0][0] - slices[k][0][2] for k in range(3)]
-    report.check(all(0 < c <= 10.0 for c in channels), f"channels {[round(c, 3) for c in channels]} um, at most 10")
+    row = [min(b[0] for b, _ in slices), min(b[1] for b, _ in slices),
+           max(b[2] for b, _ in slices), max(b[3] for b, _ in slices)]
+    check_channels(report, design, settings, slices, row)
+    if abstract and outline:
+        check_bumps(report, design, settings, abstract, outline, row)
 
     table = [n for n, i in insts.items() if i["master"] == "fakeram7_2048x39"]
     report.check(len(table) == 1 and insts[table[0]]["orient"] == "MY"
@@ -301,12 +429,13 @@ def check_top(report, design, settings, counts):
                                      "pwr_", "scan_", "test_mode"], "west edge",
                     lambda b: side(b, die) == "west")
 
-    report.check(counts["rows_over_slices"] == 3 and counts["rows"] == 5,
-                 f"{counts['rows_over_slices']} bump rows cross the slices, {counts['rows']} in all")
-    for name in sorted(counts["slices"]):
-        count = counts["slices"][name]
-        report.check(count["VDDR"] >= 1 and count["VSS"] >= 1 and count["VDD"] == 0,
-                     f"{name}: {count['VDDR']} VDDR and {count['VSS']} VSS sites, {count['VDD']} VDD")
+    if counts:
+        report.check(counts["rows_over_slices"] == 3 and counts["rows"] == 5,
+                     f"{counts['rows_over_slices']} bump rows cross the slices, {counts['rows']} in all")
+        for name in sorted(counts["slices"]):
+            count = counts["slices"][name]
+            report.check(count["VDDR"] >= 1 and count["VSS"] >= 1 and count["VDD"] == 0,
+                         f"{name}: {count['VDDR']} VDDR and {count['VSS']} VSS sites, {count['VDD']} VDD")
 
     stitched, lengths = check_chains(report, design, [16, 17, 18, 19], 1)
     report.check(max(lengths[:3]) - min(lengths[:3]) <= 1, f"core_clk chains {lengths[:3]} balanced")
@@ -315,29 +444,49 @@ def check_top(report, design, settings, counts):
         report.check(slice_net != "-", f"scan_out[{number}] driven from its slice")
 
 
+def load(report, path, reader):
+    content = reader(path) if os.path.exists(path) else None
+    if content is None:
+        report.check(False, f"could not read {path}")
+    return content
+
+
+def read_json(path):
+    with open(path) as handle:
+        return json.load(handle)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=["rob_slice", "rob_top"])
-    parser.add_argument("--odb", help="database to check (default: the level's placed.odb)")
+    parser.add_argument("--final", action="store_true",
+                        help="check the routed database, final.odb, and its utilization")
+    parser.add_argument("--odb", help="database to check (default: the level's placed.odb, or final.odb with --final)")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder (default: build)")
+    parser.add_argument("--slice-abstract", help="slice LEF for the top's bump rule (default: the build's rob_slice.lef)")
     args = parser.parse_args()
 
-    build = os.path.join(ROOT, "build", args.level)
-    odb = args.odb or os.path.join(build, "placed.odb")
+    build = os.path.join(args.build, args.level)
+    odb = args.odb or os.path.join(build, "final.odb" if args.final else "placed.odb")
     if not os.path.exists(odb):
         print(f"FAIL no database {odb}")
         return 1
     settings = read_config(os.path.join(ROOT, "flow", args.level, "config.mk"))
     limit_layer = read_limits(os.path.join(ROOT, "signoff", f"{args.level}.limits.toml"))
+    print(f"{args.level}: {odb}")
     design = dump(odb)
 
     report = Report()
     check_common(report, design, settings, limit_layer)
     if args.level == "rob_slice":
-        with open(os.path.join(build, "outline.json")) as handle:
-            check_slice(report, design, settings, json.load(handle))
+        derivation = load(report, os.path.join(build, "outline.json"), read_json)
+        check_slice(report, design, settings, derivation, args.final)
     else:
-        with open(os.path.join(build, "bump_counts.json")) as handle:
-            check_top(report, design, settings, json.load(handle))
+        counts = load(report, os.path.join(build, "bump_counts.json"), read_json)
+        outline = load(report, os.path.join(build, "outline.json"), read_json)
+        lef = args.slice_abstract or os.path.join(args.build, "rob_slice", "rob_slice.lef")
+        abstract = load(report, lef, read_abstract)
+        check_top(report, design, settings, counts, abstract, outline)
     print(f"{args.level}: {report.failures} failed")
     return 1 if report.failures else 0
 
