@@ -641,13 +641,17 @@ Slice
 The slice is a rectangle of width to height 1:1.6 at 56% utilization, counting cells, taps and macros over the core
 area.
 
-   core area = (synthesized cell area x 1.25 + (7 + ENGINES) x 280.9 um2) / 0.56
+   core area = (synthesized cell area x 1.13 + (7 + ENGINES) x 280.9 um2) / 0.56
 
    width = sqrt(core area / 1.6), height = 1.6 x width
 
-The factor 1.25 covers scan flops, macro hold buffers, taps, the clock tree and repair, and 280.9 um2 is one 128x64
-macro (8.36 x 33.6 um). The flow rounds the width to the 0.432 um site grid and the height to the 2.16 um row grid, and
-adds 0.54 um from core to die on each side.
+The growth factor covers scan flops, macro hold buffers, taps, the clock tree and repair, and 280.9 um2 is one 128x64
+macro (8.36 x 33.6 um). The first outline used 1.25. The frozen RTL's routed slice (``route_slice_6``) grew from
+3,552.9 um2 synthesized to 4,019.2 um2 routed, a factor of 1.131, and landed at 52.5% on a core of 86.40 x 138.24 um.
+The factor is now 1.13. The flow rounds the width to the 0.432 um site grid and the height to the 2.16 um row grid, and
+adds 1.08 um from core to die on each side. This gives a core of 83.81 x 133.92 um (1:1.598) and a die of 85.97 x
+136.08 um, 11,698.5 um2, within the specification's die area of 11,700 um2. The routed slice of the fourth pass then
+reached 56.8% (cells, taps and macros over the core, fill not counted).
 
 ======================== ======================= ==========================================
 Item                     First estimate, two     Synthesis, one engine

@@ -20,3 +20,8 @@ uncertainty_ns = [0.008, 0.030]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at 56% utilization: routed cell area of the frozen RTL plus eight 128x64 macros, over the core
+[[goal]]
+figure = "die_area_um2"
+max = 11700

@@ -37,7 +37,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan
 export TARGET_UTILIZATION = 56
 export CORE_ASPECT        = 1.6
-export GROWTH_FACTOR      = 1.25
+export GROWTH_FACTOR      = 1.13
 export MACRO_HALO         = 1.0
 export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 1.08
