@@ -748,6 +748,12 @@ slice        0.4%    2.8 mV
 sum          2.4%    16.8 mV
 ============ ======= ==========
 
+The top's drop on a rail ends at the slice pins and the slice's own drop runs from there to its cells, so a slice cell
+sees the sum of both. scripts/ir_budget.py adds the sign-off figures per rail (the top's VDDR and the slice's VDD, the
+top's VSS and the slice's VSS, and the top's VDD alone, since no slice cell is on it), scales each sum to the limit's
+power and fails above the limit. Sign-off draws each cell's workload power as a fixed current through a resistive
+grid, so the scaling is exact. The two worst points need not coincide, which makes the sum an upper bound.
+
 The peak workload runs at the full arrival rate with mostly out-of-order headers and long chains draining. Its power is
 to be measured.
 
