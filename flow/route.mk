@@ -34,7 +34,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/eco.odb $(call sums,flow/scripts/final.tcl)
 # registers are then brought near their mean arrival. Its stream takes in the
 # slice's layout.
 $(BUILD)/rob_top/cts.odb: $(BUILD)/rob_top/placed.odb $(BUILD)/rob_slice/rob_slice_typical.lib \
-		$(call sums,flow/scripts/cts.tcl flow/scripts/port_clock.tcl)
+		$(call sums,flow/scripts/cts.tcl flow/scripts/slice_clock.tcl flow/scripts/port_clock.tcl)
 	$(call route_stage,rob_top,cts)
 	$(call route_stage,rob_top,port_clock) || { rm -f $@; exit 1; }
 

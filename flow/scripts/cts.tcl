@@ -34,6 +34,21 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $gates] memory clock gates held off the tree"
 
+# The slices carry their own tree, about 300 ps at the slow corner. As plain
+# sinks they were balanced at their pins, so that their registers were
+# clocked that much after the top's and top-to-slice paths took about a
+# thousand hold buffers. They get a branch of their own once the top's tree
+# is built.
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "rob_slice" } {
+    set iterm [$inst findITerm core_clk]
+    lappend slice_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $slice_pins] slice clock pins held off the tree"
+
 # tree
 repair_clock_inverters
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
@@ -94,6 +109,12 @@ foreach pair $gates {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# slice branch
+if { [llength $slice_pins] > 0 } {
+  source [file dirname [info script]]/slice_clock.tcl
+}
+
 detailed_placement
 report_clock_skew -digits 1 > $level_dir/cts_skew.rpt
 report_clock_latency -digits 1 >> $level_dir/cts_skew.rpt

@@ -90,12 +90,13 @@ if { $repeaters > 0 } {
 puts "port clock: $repeaters repeaters on long tree nets"
 
 # The registers on core_clk's port paths must see the clock within 5% of the
-# period of their mean arrival. The tree builder balances them only as part
-# of the whole tree, and on the first top the lane registers in the north
-# strip were clocked 90 ps before the arrival registers in the south strip.
-# Early port registers therefore get delay buffers on their leaf, round by
-# round, until none is more than a band below the target further down. The slices' clock
-# pins are left alone, since their own tree sets their registers' arrival.
+# period of the mean arrival over all of the top's registers, which is where
+# the port budgets count from. The tree builder balances them only as part
+# of the whole tree. The placement estimate put the third top's port
+# registers 90 ps later than extraction did, and the rest of the tree 40 ps
+# later still than global routing, so they are balanced here on global-route
+# parasitics. The slices' clock pins are left alone, since their branch was
+# set by their own insertion delay.
 proc port_registers {} {
   set clock_pins {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -134,6 +135,25 @@ proc port_registers {} {
   return $pins
 }
 
+# the mean over every register of the top, as the constraints measure it
+proc register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { ![string match *_ASAP7_* [get_property $cell ref_name]] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] || abs($arrival) > 1e20 } {
+      continue
+    }
+    set total [expr { $total + $arrival }]
+    incr count
+  }
+  return [expr { $total / $count }]
+}
+
 proc arrivals { pins } {
   set result {}
   foreach pin $pins {
@@ -144,93 +164,152 @@ proc arrivals { pins } {
 
 proc spread { timed } {
   set values [lmap item $timed { lindex $item 1 }]
-  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
-  return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-set band 25.0
+proc report_ports { label pins } {
+  set mean [register_mean]
+  lassign [spread [arrivals $pins]] low high
+  puts [format "port clock: %s, registers at %.1f ps, port registers from %.1f to %.1f ps (%+.1f, %+.1f)" \
+    $label $mean $low $high [expr { $low - $mean }] [expr { $high - $mean }]]
+  foreach item [lrange [lsort -real -decreasing -index 1 [arrivals $pins]] 0 2] {
+    puts [format "port clock:   late %s %+.1f ps" [get_full_name [lindex $item 0]] [expr { [lindex $item 1] - $mean }]]
+  }
+}
+
+proc global_estimate {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+set bottom $::env(MIN_ROUTING_LAYER)
+set top $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $bottom-$top -clock M4-$top
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$top 0.20
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+
+# Repair goes first, so that the balance below is the one that is routed.
+set setup_margin 10
+set hold_margin 12
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30
+global_estimate
+
 set pins_all [port_registers]
 if { [llength $pins_all] == 0 } {
   error "no port registers of core_clk were found"
 }
-set timed [arrivals $pins_all]
-lassign [spread $timed] mean low high
-puts [format "port clock: %d registers, mean %.1f ps, from %.1f to %.1f ps" [llength $pins_all] $mean $low $high]
-foreach item [concat [lrange [lsort -real -index 1 $timed] 0 2] [lrange [lsort -real -index 1 $timed] end-2 end]] {
-  puts [format "port clock: %s %.1f ps" [get_full_name [lindex $item 0]] [lindex $item 1]]
-}
+report_ports "global route, [llength $pins_all] port registers" $pins_all
+set band 20.0
 
-# A late port register moves onto the nearest leaf of the tree whose
-# registers are clocked near the mean, at most four to a leaf. On the first
-# top the west region's registers came out 130 ps after the arrival
-# registers.
-proc register_leaves {} {
-  set result {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if { ![string is double -strict $arrival] || abs($arrival) > 1e20 } {
-      continue
-    }
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-    lappend result [list [get_full_name [get_nets -of_objects $pin]] $arrival [$box xMin] [$box yMin]]
+# Late port registers are moved onto a leaf buffer of their own, fed from
+# the tree net nearest to them whose arrival leaves room for the leaf. In
+# the west region no existing leaf is early enough.
+set tree_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { [$net getSigType] != "CLOCK" || $driver == "NULL" \
+    || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
   }
-  return $result
-}
-
-set moved 0
-set candidates {}
-foreach load [register_leaves] {
-  if { [lindex $load 1] >= $mean - $band && [lindex $load 1] <= $mean + $band / 2 } {
-    lappend candidates $load
+  set name [$net getName]
+  if { [string match slice_clock* $name] } {
+    continue
   }
+  set load [lindex [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] 0]
+  if { $load == "" } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  lappend tree_nets [list $net [get_property $load arrival_max_rise] $x $y]
 }
-set taken {}
-foreach item $timed {
+set leaf_delay 35.0
+set mean [register_mean]
+set groups {}
+foreach item [arrivals $pins_all] {
   lassign $item pin arrival
-  if { $arrival <= $mean + $band } {
+  if { $arrival <= $mean + $band / 2 } {
     continue
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  set box [[$iterm getInst] getBBox]
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  set key [format "%d,%d" [expr { [$box xMin] / (15 * $units) }] [expr { [$box yMin] / (15 * $units) }]]
+  dict lappend groups $key $pin
+}
+# at most 16 registers a tap, as the tree's own clusters
+set split {}
+dict for {key loads} $groups {
+  for { set first 0 } { $first < [llength $loads] } { incr first 16 } {
+    dict set split $key/$first [lrange $loads $first [expr { $first + 15 }]]
+  }
+}
+set groups $split
+# odb edits are made inside the incremental calls, so that the router knows
+# the new nets when the placer moves their cells
+global_route -start_incremental
+set taps 0
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+dict for {key loads} $groups {
+  set x 0
+  set y 0
+  foreach pin $loads {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+  }
+  set x [expr { $x / [llength $loads] }]
+  set y [expr { $y / [llength $loads] }]
   set best ""
-  set best_distance 0
-  foreach candidate $candidates {
-    lassign $candidate name load_arrival x y
-    if { [dict exists $taken $name] && [dict get $taken $name] >= 4 } {
+  set best_landing 0
+  foreach candidate $tree_nets {
+    lassign $candidate net arrival net_x net_y
+    set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
+    set landing [expr { $arrival + $leaf_delay + 0.2 * $distance / $units }]
+    if { $landing > $mean - 5.0 || $landing < $mean - 35.0 || $distance > 160 * $units } {
       continue
     }
-    set distance [expr { abs($x - [$box xMin]) + abs($y - [$box yMin]) }]
-    if { $best == "" || $distance < $best_distance } {
-      set best $name
-      set best_distance $distance
+    if { $best == "" || $landing > $best_landing } {
+      set best $net
+      set best_landing $landing
     }
   }
-  if { $best == "" || $best_distance > 120 * [$block getDbUnitsPerMicron] } {
-    puts "port clock: no leaf near [get_full_name $pin] is clocked near the mean"
+  if { $best == "" } {
+    puts "port clock: no tree net near [llength $loads] late registers at $key is early enough"
     continue
   }
-  $iterm disconnect
-  $iterm connect [$block findNet $best]
-  dict incr taken $best
-  incr moved
+  set leaf [odb::dbInst_create $block $master port_clock_tap_$taps]
+  set leaf_net [odb::dbNet_create $block port_clock_tap_net_$taps]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $best
+  [$leaf findITerm Y] connect $leaf_net
+  foreach pin $loads {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  incr taps
 }
-if { $moved > 0 } {
-  estimate_parasitics -placement
-  set timed [arrivals $pins_all]
-  lassign [spread $timed] mean low high
-  puts [format "port clock: %d late registers moved, mean %.1f ps, from %.1f to %.1f ps" $moved $mean $low $high]
-}
+global_connect
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_ports "$taps early taps for late port registers" $pins_all
 
-# The west region's port registers can't be clocked earlier, and no leaf near
-# them is. The others are then raised to within the band below a target 30 ps
-# under the latest, so that the mean comes near enough to it. One BUFx2 on a
-# leaf adds about a step at the slow corner.
+# Early port registers get delay buffers on their leaf, round by round, until
+# none is more than the band below the mean. One BUFx2 on a leaf adds about
+# 24 ps at the slow corner.
 set step 24.0
 set added 0
-for { set round 1 } { $round <= 6 } { incr round } {
-  set target [expr { max($mean, $high - 30.0) }]
+for { set round 1 } { $round <= 5 } { incr round } {
+  set target [register_mean]
   set leaves {}
-  foreach item $timed {
+  foreach item [arrivals $pins_all] {
     lassign $item pin arrival
     if { $arrival < $target - $band } {
       dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
@@ -239,9 +318,16 @@ for { set round 1 } { $round <= 6 } { incr round } {
   if { [dict size $leaves] == 0 } {
     break
   }
+  # insert_buffer works on placement parasitics only
+  set counts {}
   dict for {net loads} $leaves {
     set earliest [tcl::mathfunc::min {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
-    set levels [expr { min(4, max(1, int(($target - $earliest) / $step))) }]
+    dict set counts $net [expr { min(4, max(1, int(($target - $earliest) / $step))) }]
+  }
+  global_route -start_incremental
+  estimate_parasitics -placement
+  dict for {net loads} $leaves {
+    set levels [dict get $counts $net]
     set x 0
     set y 0
     foreach pin $loads {
@@ -249,7 +335,7 @@ for { set round 1 } { $round <= 6 } { incr round } {
       incr x [$box xMin]
       incr y [$box yMin]
     }
-    set scale [expr { double([llength $loads] * [$block getDbUnitsPerMicron]) }]
+    set scale [expr { double([llength $loads] * $units) }]
     set location [list [expr { $x / $scale }] [expr { $y / $scale }]]
     for { set level 0 } { $level < $levels } { incr level } {
       insert_buffer -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
@@ -258,27 +344,18 @@ for { set round 1 } { $round <= 6 } { incr round } {
       incr added
     }
   }
-  estimate_parasitics -placement
-  set timed [arrivals $pins_all]
-  lassign [spread $timed] mean low high
-  puts [format "port clock: round %d, %d leaves delayed, mean %.1f ps, from %.1f to %.1f ps" \
-    $round [dict size $leaves] $mean $low $high]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_ports "round $round, [dict size $leaves] leaves delayed" $pins_all
 }
-detailed_placement
 
-# repair once more at both corners
-set setup_margin 10
-set hold_margin 12
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30
+global_route -start_incremental
 detailed_placement
 optimize_mirroring
+global_route -end_incremental
+estimate_parasitics -global_routing
 check_placement -verbose
-
-estimate_parasitics -placement
-set timed [arrivals $pins_all]
-lassign [spread $timed] mean low high
-puts [format "port clock: %d buffers added, mean %.1f ps, from %.1f to %.1f ps" $added $mean $low $high]
+report_ports "$taps taps and $added delay buffers" $pins_all
 report_stage cts
 save_stage cts
