@@ -84,6 +84,28 @@ def main():
                     "FLAT_SLICE_SPEF": parasitics["rob_slice"], "FLAT_TOP_SPEF": parasitics["rob_top"],
                     "FLAT_SDC": os.path.join(ROOT, "flow", "constraints", "rob_top.sdc"),
                 }
+                # Port budgets count from the top's own reference registers, as in its own session. A
+                # trial has no slice view and keeps the flat mean.
+                environment["FLAT_REFERENCE"] = ""
+                if args.trial:
+                    os.environ.update(environment)
+                    references = []
+                else:
+                    view = os.path.join(args.views, "rob_slice", f"rob_slice_{corner}.lib")
+                    if not os.path.isfile(view):
+                        raise CheckError(f"no {corner} timing view of rob_slice ({view})")
+                    os.environ.update(environment, FLAT_LIBS=" ".join(liberty(corner) + [view]))
+                    log = os.path.join(work, f"reference_{mode}_{corner}.log")
+                    output = run(["sta", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit",
+                                  os.path.join(ROOT, "scripts", "port_reference.tcl")], log, 1800)
+                    if re.search(r"^(Error|\[ERROR)", output, re.M):
+                        raise CheckError(f"sta reported an error, see {log}")
+                    references = re.findall(r"^reference (\S+) (\S+) mean_ps (\S+)$", output, re.M)
+                    if len(references) != 3:
+                        raise CheckError(f"no reference register for every clock in {log}")
+                for clock, pin, mean in references:
+                    print(f"{mode} {corner}: {clock} budgets count from {pin} (top's mean {float(mean):.1f} ps)")
+                environment["FLAT_REFERENCE"] = " ".join(f"{clock} {pin}" for clock, pin, _ in references)
                 os.environ.update(environment)
                 log = os.path.join(work, f"{mode}_{corner}.log")
                 output = run(["sta", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit",

@@ -31,6 +31,7 @@ proc read_parasitics {} {
 read_parasitics
 set ::clock_tree_built 1
 set ::sdc_mode $mode
+array set ::port_reference $::env(FLAT_REFERENCE)
 read_sdc $::env(FLAT_SDC)
 read_parasitics
 

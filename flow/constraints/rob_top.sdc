@@ -57,8 +57,19 @@ if {$::sdc_mode eq "mbist"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]
 
+# Port budgets count from the mean clock arrival at the top's own registers.
+# A session that times both levels flat would take the slices' registers
+# into that mean, so it names the reference register that the top's own
+# session chose in ::port_reference.
+proc port_reference {clock} {
+  if {[info exists ::port_reference($clock)]} {
+    return [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+  }
+  return [at_mean_arrival $clock]
+}
+
 # arrival and release
-set core_outside [at_mean_arrival core_clk]
+set core_outside [port_reference core_clk]
 set core_inputs [get_ports {arr_valid arr_hdr[*] rel0_ready rel1_ready}]
 set core_outputs [get_ports {arr_ready rel0_valid rel0_hdr[*] rel1_valid rel1_hdr[*]}]
 set_input_delay {*}$core_outside -max 500 $core_inputs
@@ -71,7 +82,7 @@ set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports pw
 set_output_delay {*}$core_outside -min 0 [get_ports pwr_vddr_en]
 
 # scan, chain 19 on apb_clk
-set apb_outside [at_mean_arrival apb_clk]
+set apb_outside [port_reference apb_clk]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
@@ -96,7 +107,7 @@ set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # tap
-set tap_outside [at_mean_arrival tck]
+set tap_outside [port_reference tck]
 set_input_delay {*}$tap_outside -max 20000 [get_ports {tms tdi}]
 set_input_delay {*}$tap_outside -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$tap_outside -clock_fall -max 20000 [get_ports tdo]
