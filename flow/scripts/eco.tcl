@@ -128,49 +128,125 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or resized"
 
-# the router rebuilds every net that touches a changed cell
-set nets {}
+# Every net that touches a changed cell is routed again. The other nets keep
+# their wires, and a print of each is taken so that the nets the router has
+# changed besides them can be listed at the end.
+proc wire_print { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return {}
+  }
+  return [list [$wire length] [$wire count]]
+}
+set prints {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set prints [$net getName] [wire_print $net]
+  }
+}
+set rerouted {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && ![$net isSpecial] } {
-      dict set nets [$net getName] $net
+      dict set rerouted [$net getName] $net
     }
   }
 }
-dict for {name net} $nets {
+dict for {name net} $rerouted {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
+puts "eco: unrouting [dict size $rerouted] nets of the changed cells: [join [lsort [dict keys $rerouted]]]"
 global_route -end_incremental
 
-# The router can stop on a pin whose access points the wires around it have
-# taken (DRT-1231), on a net that the repair never touched. Every net of that
-# cell is then unrouted as well, and the route is run again.
-for { set attempt 1 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $level_dir/eco_drc.rpt -verbose 1 } message]
-  set log [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  if { $attempt == 4 || ![regexp {Pin (\S+)/(\w+) does not have access point} $log -> name pin] } {
-    error $message
-  }
-  set cell [$block findInst [string map {\\ {}} $name]]
-  if { $cell == "NULL" } {
-    set cell [$block findInst $name]
-  }
-  puts "eco: unrouting the nets of $name for another route"
-  foreach iterm [$cell getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+proc wire_near { wire xl yl xh yh } {
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $piece] } {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if { [$shape xMin] <= $xh && [$shape xMax] >= $xl && [$shape yMin] <= $yh && [$shape yMax] >= $yl } {
+        return 1
+      }
     }
   }
+  return 0
 }
+
+# DRT-1231 names a pin that has no access point inside the region the router
+# is working on. Only nets that the ECO changed are unrouted for another try:
+# the pin's own net if it is one, and every such net with a wire within one
+# gcell of the pin's cell. Nets that timing was signed on, among them clock
+# nets and scan enable, keep their wires, so the stage stops when the ECO has
+# routed nothing there.
+proc release_pin { name pin } {
+  global block rerouted
+  set inst [$block findInst [string map {\\ {}} $name]]
+  if { $inst == "NULL" } {
+    set inst [$block findInst $name]
+  }
+  if { $inst == "NULL" || [$inst findITerm $pin] == "NULL" } {
+    error "eco: DRT-1231 names $name/$pin, which is not in the design"
+  }
+  set own [[$inst findITerm $pin] getNet]
+  set own_name [expr { $own == "NULL" ? "no net" : [$own getName] }]
+  set own_changed [dict exists $rerouted $own_name]
+
+  set reach [lindex [[$block getGCellGrid] getGridX] 1]
+  set box [$inst getBBox]
+  set xl [expr { [$box xMin] - $reach }]
+  set yl [expr { [$box yMin] - $reach }]
+  set xh [expr { [$box xMax] + $reach }]
+  set yh [expr { [$box yMax] + $reach }]
+  set cells {}
+  foreach other $::changed {
+    set other_box [$other getBBox]
+    if { $other != $inst && [$other_box xMin] <= $xh && [$other_box xMax] >= $xl \
+      && [$other_box yMin] <= $yh && [$other_box yMax] >= $yl } {
+      lappend cells "[$other getName] ([[$other getMaster] getName])"
+    }
+  }
+  puts "eco: DRT-1231 at $name/$pin ([[$inst getMaster] getName] [$inst getOrient] at [$box xMin] [$box yMin]),\
+    net $own_name [expr { $own_changed ? "changed" : "not changed" }] by the ECO,\
+    [llength $cells] changed cells within a gcell[expr { [llength $cells] ? ": [join $cells {, }]" : "" }]"
+
+  set nets {}
+  dict for {net_name net} $rerouted {
+    set wire [$net getWire]
+    if { $wire != "NULL" && ($net_name == $own_name || [wire_near $wire $xl $yl $xh $yh]) } {
+      dict set nets $net_name $wire
+    }
+  }
+  if { [dict size $nets] == 0 } {
+    error "eco: $name/$pin has no access point for the router, and no net that the ECO changed is routed\
+      near it; $own_name and the other nets that timing was signed on keep their wires"
+  }
+  puts "eco: unrouting [dict size $nets] nets that the ECO changed near $name/$pin: [join [lsort [dict keys $nets]]]"
+  dict for {net_name wire} $nets {
+    odb::dbWire_destroy $wire
+  }
+}
+
+proc route_eco { report } {
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $report -verbose 1 } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    if { $attempt == 4 || ![regexp {Pin (\S+)/(\w+) does not have access point} $log -> name pin] } {
+      error $message
+    }
+    release_pin $name $pin
+  }
+}
+route_eco $level_dir/eco_drc.rpt
 
 # The top's first ECO route ended with 37 markers around new buffers. The
 # router is run once more, which takes up only the regions that still hold
@@ -185,9 +261,26 @@ set markers [marker_count $level_dir/eco_drc.rpt]
 if { $markers > 0 } {
   puts "eco: $markers router violations, routing again"
   file copy -force $level_dir/eco_drc.rpt $level_dir/eco_drc_first.rpt
-  detailed_route -output_drc $level_dir/eco_drc.rpt -verbose 1
+  route_eco $level_dir/eco_drc.rpt
   set markers [marker_count $level_dir/eco_drc.rpt]
 }
+
+# Both passes may rip up other nets where a marker stood, so those are listed.
+# Read back from the database, the clock trunks break their rule's double
+# spacing to the M1 and M2 rails at their buffer pins, so they are usually
+# among them.
+set moved {}
+set clocks 0
+dict for {name print} $prints {
+  set net [$block findNet $name]
+  if { ![dict exists $rerouted $name] && [wire_print $net] != $print } {
+    lappend moved $name
+    if { [$net getSigType] == "CLOCK" } {
+      incr clocks
+    }
+  }
+}
+puts "eco: the router changed [llength $moved] other nets around its markers, $clocks of them clock nets: [join $moved]"
 check_antennas -report_file $level_dir/eco_antennas.rpt
 if { ![design_is_routed] } {
   error "the ECO left nets unrouted"
