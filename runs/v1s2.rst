@@ -1,0 +1,117 @@
+V1 corner spacing at the memory clock gates
+===========================================
+
+Every memory clock pin is driven by an ICGx8DC, which the clock stage swaps in for the wrapper's ICGx1. The
+second full pass found one V1.S.2 marker in the slice (19.98, 37.97) and two in the top, each between a router
+via on the CLK pin of such a gate and a V1 inside the gate. The third pass showed none in the windows that the
+deck checked, so the mechanism was still in the flow.
+
+Cause
+-----
+
+The kit's deck asks 23 nm corner to corner between two V1 cuts that both have an M2 end cap and do not face
+each other within 27 nm:
+
+.. code-block:: text
+
+   m2ovlp5v1 = (m2 & v1.sized(5.nm + 2.dbu) - v1).sized(-2.5.nm).sized(2.5.nm)
+   v1.edges.and(m2ovlp5v1).space(23.nm, euclidian).polygons.not(v1spaceortho).output("V1.S.2", ...)
+
+The technology LEF gives V1 only ``SPACING 0.018``, so the router accepts any cut 18 nm away in any direction.
+The cell's layout hides nothing from the router: the GDS of ICGx8DC holds the same 19 V1 shapes as its LEF (12
+in pins, 7 in OBS). What the router lacks is the rule.
+
+A via on the next M2 track stands 18 nm above or below a cell cut. It is legal when the two cuts overlap in x
+(V1.S.1, 18 nm) or stand at least 14.3 nm apart in x, and it breaks V1.S.2 in between. M1 tracks are 36 nm
+apart and sites 54 nm, so in a cell's own frame every track and half-track lies on an 18 nm grid at 9 nm, and
+cuts drawn on that grid never see a via in the gap. The CLK pin of ICGx8DC has two cuts drawn off it, at both
+ends of its M2 strap, each beside an M1 stub of the pin on the next track (nm, master frame, R0):
+
+=============== ===================== ===================== ================ ==================
+Stub end        Cell cut              Stub (M1)             Access via       Corner distance
+=============== ===================== ===================== ================ ==================
+west            248-266, 144-162      248-317, 171-189      (279, 189)       4 x 18, 18.4 nm
+east            2332-2350, 144-162    2281-2350, 171-189    (2313, 189)      10 x 18, 20.6 nm
+=============== ===================== ===================== ================ ==================
+
+The via of the second pass was the west one, on the R0 gate g_bank[0].u_bank/u_sram/u_write_gate/u_icg. Both
+places exist in all four orientations and at both site parities, so mirroring the gate (the ECO's mirror list)
+moves the fault to the other end. The four other ICG*DC sizes share the layout. In the routings looked at
+here the router reached the gates on their straps unless the tracks over them were blocked, so most routings
+miss it.
+
+Pins that can do it
+-------------------
+
+Pin access was run on the slice's clock-tree database (4 threads, 8 min 27 s), and every access point that
+it kept was compared with the cuts of its own cell. Of 20,234 access points on M1, 12 put a via within 23 nm
+of a cell cut without facing it, all of them on the CLK pin of ICGx8DC_ASAP7_75t_R at the two places above.
+A second scan placed every ICG size (R) at both parities in all four orientations. It found the same places on
+all five ICG*DC sizes and none on ICGx1 to ICGx5. Places where the two cuts just touch in x (exactly 18 nm,
+as on the CLK pins of SDFHx1 and ICGx1 to ICGx5) are not V1.S.2 for the deck: in a test that left ICGx5 only
+such a place, 8 gates were reached there and the deck reported no V1.S.2.
+
+Small case
+----------
+
+The test design holds clock gates with an enable flop, a tie cell for SE and two flops on GCLK each, clocked
+through BUFx12 from one port. It uses the slice's rails (M1 and M2 follow-pins, M5 straps), tracks and routing
+layers (signal M2 to M6, clock M4 to M6), is routed by OpenROAD on 4 threads, streamed with the cells' GDS and
+checked with the flow's KLayout deck. Without help the router reached every CLK pin on its strap, so the
+forced runs put M3 obstructions over each strap and M2 obstructions at its ends, which leaves only the M1
+stubs.
+
+==================== =============== =========== ========= ========= ===========================================
+Run                  Gates           Keep-outs   Router    V1.S.2    Other deck classes
+                                                 markers
+==================== =============== =========== ========= ========= ===========================================
+open, before         48 ICGx8DC      0           0         0         GATE, LIG, V0.S.1, V1.S.4 5, AUX 3
+open, after          48 ICGx8DC      96          0         0         the same counts, 487 um and 1,991 vias
+forced, before       16 ICGx8DC      0           0         14        GATE, LIG, V0.S.1, V1.S.4 2, M4.S.5 4, AUX 3
+forced, after        16 ICGx8DC      32          0         0         the same counts without M4.S.5
+forced, every size   80, 10 sizes    0           0         26        all 26 on ICG*DC gates
+forced, ICGx5        16 ICGx5        0           8         0         markers against the test's own obstructions
+==================== =============== =========== ========= ========= ===========================================
+
+Forced and before, 14 of 16 gates got the marker, for example at (4.316, 1.777) on u_icg1 (R0, via at 279,
+189) and at (3.618, 1.779) on u_icg0 (R0, via at 2313, 189). The other two (MX at odd parity) took the east
+stub on its track, in line with the cut. After, all 16 were reached on the inner stubs (801-954 and 1638-1791),
+wire length went from 301 to 311 um, and the router needed 4 iterations instead of 2. Every class other
+than V1.S.2 is one that stock blocks break.
+
+Fix
+---
+
+flow/scripts/gate_keepout.tcl finds, for each ICG*DC master in the block, the via places on its CLK stubs that
+stand between 0 and 14.3 nm off a cut of the pin, and puts a V1 obstruction of one cut size on each place of
+every such gate. Route.tcl adds them just before detailed routing and takes them out after it, and eco.tcl does
+the same around its two route passes. A cut-sized obstruction keeps router cuts 18 nm away, so the whole stub on
+that track is closed, and the strap and the inner stubs stay open. The slice gets 32 obstructions (16 gates),
+the top 14 (7 gates). Pin access gives the same 26,095 access points with them in place, so they act only in
+detailed routing, and no pin is left without one.
+
+Choosing a non-DC gate also removes the places, but it costs slew and margin at the memories. ICGx5 was swapped
+in on the routed slice of the current rebuild (the gates' own wires kept) and on the top's clock-tree database:
+
+=================================== ============ ============ =================================
+Figure                              ICGx8DC      ICGx5        Notes
+=================================== ============ ============ =================================
+memory clock pin slew, typical      27.9 ps      42.6 ps      clock pin limit 60 ps
+memory clock pin slew, slow         42.4 ps      66.2 ps
+memory clock arrival, typical       186-201 ps   198-212 ps
+setup from the memories, slow       reference    -16.5 ps
+hold into the memories, fast        10.3 ps      3.4 ps
+top memory clock slew, typical      26.6 ps      41.3 ps      placement estimate
+top hold into the memories, fast    12.7 ps      2.8 ps       placement estimate
+cell area                           0.700 um2    0.321 um2
+=================================== ============ ============ =================================
+
+The slacks come from a plain session with one corner's libraries and no derate, so only their differences
+count. The keep-outs change no cell, slew or slack, which is why they were chosen.
+
+Not checked
+-----------
+
+Neither level has been routed with the keep-outs, so their effect on a full route and ECO is known only from
+the small case. The deck was run on the small cases only, not on a whole slice. The top's 14 obstructions are
+counted from its 7 memory gates and were not placed in a run.
