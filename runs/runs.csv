@@ -65,3 +65,9 @@ route_top_4,rob_top,global route,9.9,0.0,8.8,0,,4246.4,30973,full_pass_3.rst
 route_top_4,rob_top,detailed route,40.7,0.0,-12.2,0,0,4246.4,30973,full_pass_3.rst
 route_top_4,rob_top,ECO route (117 hold buffers),34.4,0.0,3.5,,0,4254.9,31090,full_pass_3.rst
 signoff_top_2,rob_top,sign-off (FAIL: clocks port skew; rtl drc slack electrical only on pending rows),35.3,0.0,3.5,,0,4254.9,31090,full_pass_3.rst
+route_slice_7,rob_slice,placement,13.5,0.0,2.8,,,3772.3,28358,full_pass_4.rst
+route_slice_7,rob_slice,clock tree,26.7,0.0,8.9,,,3990.3,30364,full_pass_4.rst
+route_slice_7,rob_slice,global route,6.3,0.0,15.7,0,,4044.7,31089,full_pass_4.rst
+route_slice_7,rob_slice,detailed route,9.4,0.0,9.0,0,0,4044.7,31089,full_pass_4.rst
+signoff_slice_7,rob_slice,sign-off (FAIL: record only; die and core area moved by the new outline),9.4,0.0,9.0,,0,4044.7,31089,full_pass_4.rst
+signoff_slice_8,rob_slice,sign-off with --record (PASS),9.4,0.0,9.0,,0,4044.7,31089,full_pass_4.rst

@@ -18,16 +18,20 @@ integration notes in [doc/integration.rst](doc/integration.rst) and the design r
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in runs/), all at commit 3f3485a's flow and RTL.
-The slice gives SIGNOFF PASS; the top is not signed off, failing on port skew only. The RTL is frozen at c8e21cb.
+Figures come from the runs named in the last column (records in runs/). The slice's come from the fourth pass,
+built at commit 494f180, and the top's from the third pass (commit 3f3485a's flow) until the fourth pass's top has
+been signed off. The slice gives SIGNOFF PASS; the top is not signed off, failing on port skew only. The RTL is
+frozen at c8e21cb.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Arrival rate, peak workload | at least 99% | 100% (`bench_in_rate_pct`) | `signoff_top_2` |
 | Headers out per cycle | 2 | 2 (`bench_out_peak`) | same |
 | In-order latency, empty chain | at most 11 cycles | 9 | same |
-| Slice setup / hold, every mode and corner | 0 or more | +21.3 / +7.9 ps | `signoff_slice_6` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff_slice_6` |
+| Slice setup / hold, every mode and corner | 0 or more | +9.4 / +9.0 ps | `signoff_slice_8` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff_slice_8` |
+| Slice die area | at most 11,700 um2 | 11,698.5 um2 (85.97 x 136.08 um), 56.8% of the core | `signoff_slice_8`, `scripts/check_floorplan.py --final` |
+| Slice IR drop (own share 0.4%) | 3% per rail with the top's, at 1.25 x peak power | VDD 0.112%, VSS 0.124% at 22.11 mW | `signoff_slice_8`; the sum with the top is `scripts/ir_budget.py` |
 | Top setup / hold | 0 or more | +35.3 / +3.5 ps | `signoff_top_2` |
 | Top port skew | 55.5 ps | 94 ps at SS, 168 of 441 port registers over (missed) | same |
 | Top IR, power, LVS, crossings, DRC, slew | pass | pass (IR 1.48%) | same |
@@ -62,7 +66,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs the Deb
 | `make ci` | the test command: sign-off on the sources with mutants at both levels, the slice through placement with its early sign-off and floorplan check, the top's synthesis with its early sign-off |
 | `make slice-place`, `make top-place` | synthesis, floorplan and grid, scan, placement of a level |
 | `make slice-final`, `make top-final` | clock tree, routing, ECO, fill and GDS |
-| `make checks` | the project's own scripts (scan flush, four-state reset, isolation, flat timing, clock tree, Vt share, macro power) |
+| `make checks` | the project's own scripts (scan flush, four-state reset, isolation, flat timing, clock tree, Vt share, macro power, IR sum across the levels) |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command on each, and `make checks` |
 | `make model` | the Murphi models of per-peer sequencing and of the slice pipeline |
 
