@@ -1,0 +1,97 @@
+Slice DRC window coverage
+=========================
+
+On ASAP7 the sign-off drc group does not run the flow's KLayout deck on the whole die. It cuts the final GDS into
+windows of at most 10 um and checks 36 of them, or a fifth when there are more, and ``--seed`` draws another
+sample. The routed slice that gave SIGNOFF PASS (``build/rob_slice/final.gds``, SHA-256 beginning
+97ee3d0856536337, the same file in every run below) was checked again with other seeds from 22:34 to 00:53 UTC,
+to find out how much of its area the deck has seen and whether any window holds a marker outside the stock rules.
+
+Window grid
+-----------
+
+The slice die (85.968 by 136.08 um) gives a grid of 9 columns by 14 rows, so 126 windows of 9.552 by 9.72 um.
+Records of the earlier, larger outline quote 135. A run leaves one clip per drawn window (``drc/windowN.gds``),
+which holds every shape that touches the window grown by 0.6 um. The clips were read back with the KLayout Python
+module: in each one at least 96.7% of the shapes touch one grid window grown by 0.6 um, and at most 54% touch
+any other, so every clip names its window without doubt. Windows are given below by column and row from the
+south-west corner, or by their lower-left corner in um.
+
+The sign-off run, which takes no ``--seed``, draws the same 36 windows as ``--seed 0``.
+
+Runs
+----
+
+Each further seed was run alone, with four threads, as
+
+.. code-block:: text
+
+   signoff run signoff/rob_slice.toml --only drc --seed N --out /var/cache/dziggetai-rob/drcseeds/slice_N -j 4
+
+From seed 7 on, each run was held once its clips were written, and its draw was compared with the windows
+already checked. A run whose draw added no window was stopped before its deck finished and counts for nothing.
+This happened to seeds 0, 10, 13 and 14. The row of seed 0 below is the sign-off run's own deck.
+
+==== ============= ========= ========= ===== ========= =================== ====================
+Seed Time (UTC)    Deck (s)  Windows   New   Covered   Stock markers       Other markers
+==== ============= ========= ========= ===== ========= =================== ====================
+0    21:54--22:25  2,060     36        36    36        22,001 (14 rules)   0
+1    22:34--22:47  773       36        21    57        22,519 (14 rules)   0
+2    22:47--22:57  595       36        19    76        20,884 (15 rules)   0
+3    22:57--23:07  608       36        9     85        21,039 (14 rules)   0
+4    23:07--23:19  724       36        10    95        21,995 (14 rules)   0
+5    23:19--23:28  501       36        7     102       22,335 (15 rules)   0
+6    23:28--23:37  528       36        5     107       21,784 (14 rules)   0
+7    23:37--23:46  540       36        3     110       20,527 (14 rules)   0
+8    23:51--00:03  709       36        2     112       22,143 (14 rules)   0
+9    00:03--00:15  740       36        2     114       21,527 (14 rules)   0
+11   00:17--00:29  690       36        1     115       21,409 (14 rules)   0
+12   00:29--00:39  636       36        3     118       20,369 (14 rules)   0
+15   00:43--00:52  579       36        1     119       21,989 (14 rules)   0
+==== ============= ========= ========= ===== ========= =================== ====================
+
+Every run passed. The lines of seed 1 stand for the others, which differ only in the time and the marker count:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 773 s
+           note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
+           note: the deck ran on 36 of the die's 126 windows; --seed draws others
+           note: 22519 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The draw is not uniform. Windows that are mostly register-file macro, which the deck sees only as LEF pins,
+were drawn seldom, and the east column over the g_match macros least of all.
+
+Markers
+-------
+
+No run found a marker in a rule outside the stock list (``drc_violations`` 0 in all of them), so there is no miss
+to locate. The stock markers fall in 14 rules in every run: V4.M5.AUX.2, V2.M3.AUX.2, V5.M6.AUX.2, M1.S.2,
+LIG.S.4-5, M4.S.5, V1.S.4, LIG.LISD.S.7, M1.S.6, M5.S.5, V0.S.1, GATE.ACTIVE.S.4, M4.S.3 and M4.S.4. Seeds 2 and 5
+add a fifteenth, GATE.S.1, which the tool also counts as stock. Both drew window (4, 3), and its 11 markers lie at
+x 43.507 to 43.595 um, y 36.97 to 37.28 um, where the AO21x1 ``g_bank[1].u_bank/_1956_`` (placed at 43.200,
+36.990) abuts a FILLER_ASAP7_75t_R. No other run drew that window.
+
+The V1.S.2 fault of the second full pass sat at the clock pin of an ICGx8DC. The slice's 16 ICGx8DC cells lie in
+eight windows, (2, 3), (3, 3), (6, 3), (7, 3), (2, 7), (3, 7), (6, 7) and (7, 7), and every one of them was
+checked at least once with no V1.S.2 marker.
+
+Not checked
+-----------
+
+Thirteen draws checked 119 of the 126 windows (94%). The windows that no run drew are these:
+
+====== ====================== ===================================
+Window Lower-left corner (um) Share under macros
+====== ====================== ===================================
+(4, 1) (38.208, 9.720)        45% (g_bank[1])
+(8, 1) (76.416, 9.720)        88% (g_match[1])
+(8, 2) (76.416, 19.440)       88% (g_match[1])
+(8, 4) (76.416, 38.880)       68% (g_match[0])
+(8, 5) (76.416, 48.600)       88% (g_match[0])
+(8, 6) (76.416, 58.320)       88% (g_match[0])
+(8, 7) (76.416, 68.040)       59% (g_match[0])
+====== ====================== ===================================
+
+Their standard cells, wires and the macro pins in them have not been through the deck. The top was not run:
+by 01:00 UTC there was neither a final GDS of the top nor a finished sign-off of it to start from.
