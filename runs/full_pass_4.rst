@@ -1,0 +1,103 @@
+Fourth full pass
+================
+
+The slice was rebuilt at its new outline and signed off (``signoff_slice_8``). The top's clock was designed again
+from the floorplan and the top rebuilt around the new slice (``route_top_5``).
+
+Slice outline
+-------------
+
+The third pass's slice landed at 52.5% of its core, because the outline assumed a growth of 1.25 from synthesized
+to routed cell area where the slice grew by 1.131 (3,552.9 to 4,019.2 um2). With 1.13 the floorplan stage gives a core
+of 83.81 x 133.92 um and a die of 85.97 x 136.08 um, 11,698.5 um2 against the die-area goal of 11,700 um2. The slice
+was rebuilt from its floorplan (``route_slice_7``). Timing closed at every stage and the ECO found nothing to repair.
+
+============================ ============= ============= ==========================================
+Stage                        Setup (ps)    Hold (ps)     Cells, area
+============================ ============= ============= ==========================================
+placed                       +13.5         +2.8          28,358, 3,772.3 um2
+clock tree, repaired         +26.7         +8.9          30,364, 3,990.3 um2
+global route                 +6.3          +15.7         31,089, 4,044.7 um2, no overflow
+routed, extracted            +9.4          +9.0          31,089, no router violation
+============================ ============= ============= ==========================================
+
+scripts/check_floorplan.py now measures the final database: 31,089 cells (4,044.7 um2), 2,940 taps (85.7 um2) and
+eight macros (2,247.2 um2) over a core of 11,223.6 um2 give 56.82%, inside the 55 to 57% band, at 1:1.598. The first
+sign-off (``signoff_slice_7``) passed every check but ``record``, which found the die and core areas 6% below the
+recorded ones:
+
+.. code-block:: text
+
+   FAIL  record       16 of 18 items passed, 0 s
+           fail core_area_um2: 11224, recorded as 11944 (within 239)
+           fail die_area_um2: 11699, recorded as 12434 (within 249)
+
+The move is the intended one, so the whole sign-off was run again with ``--record`` (``signoff_slice_8``):
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS rob_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup fell from +21.3 to +9.4 ps on the denser core, and hold is +9.0 ps at FF. The slice's own IR drop is 0.112%
+on VDD and 0.124% on VSS at 22.11 mW.
+
+The top's clock stage changed cts.tcl, which the slice's tree stage also reads. The slice's tree was built again by
+make during the top's run and gave the same figures (setup +26.7 ps, hold +8.9 ps, 30,364 cells), so its later
+stages were kept.
+
+Top clock
+---------
+
+Two causes lay behind the port skew of the third pass.
+
+* The slices were plain sinks of the stock tree, balanced at their pins. Their registers were then clocked about
+  their insertion delay after the top's (188 ps at SS on the routed slice's view), and paths from the top into the
+  slices took 1,041 hold buffers at global route.
+* The port registers were balanced at the placement estimate, which put them 90 ps later than extraction did and
+  the rest of the tree 40 ps later still than global routing. Sign-off measures port skew against the mean of all of
+  the top's registers, while the stage aimed at 30 ps under the latest port register, so the whole port group sat
+  above the mean.
+
+The slices now leave the stock tree (cts.tcl holds their clock pins off it) and get a branch of their own
+(slice_clock.tcl): a trunk of BUFx16f from the core_clk pin along the south strip, an H of two sub-centres under the
+slice pairs and a BUFx12 leaf beside each pin, so that all four slices see the same cells and lengths. Each pin is
+aimed at the mean of the top's registers less the slice's insertion delay, read from the min and max clock tree paths
+of its slow view. The branch reaches the pins at 381 to 383 ps at SS, later than that aim, so the top's tree takes
+three BUFx4 at its root and its registers move from 477 to 585 ps. At FF the pins come within 16 ps of the aim
+without any tuning there.
+
+The port registers are balanced in port_clock.tcl on global-route parasitics, against the mean of all the top's
+registers. Late ones (over the mean by more than 10 ps) move in groups of at most 16 onto a BUFx12 tap fed from the
+latest tree net that still lands them 5 to 35 ps before the mean, within 160 um. Early ones get BUFx2 on their leaf.
+Repair now runs ahead of the balance, so that the balance is the one that is routed.
+
+============================ ========================== ==========================
+At the clock stage, SS       third pass (placement est.) this pass (global route)
+============================ ========================== ==========================
+top registers' mean          not measured                576.4 ps
+port registers after tree    588 to 705 ps               -57.5 to +79.5 ps
+port registers after stage   667 to 725 ps               -25.9 to +52.5 ps
+taps, delay buffers          none, 65 BUFx2              23 taps, 29 BUFx2
+============================ ========================== ==========================
+
+After the route stage's own global route and repair, the port registers read -23.1 to +41.0 ps against a mean of
+545.4 ps at SS and -26.2 to +37.4 ps against 341.1 ps at FF, with no port register over 55.5 ps; the slice pins
+stood at 415 to 420 ps (SS) and 247 to 251 ps (FF). Global route inserted 794 hold buffers, against 1,041 on the third
+pass (a trial of the branch before the new balance inserted 364).
+
+Flat timing reference
+---------------------
+
+The flat timing script read the constraints in a session that holds both levels, so ``at_mean_arrival`` took the
+mean over the slices' registers as well as the top's, and launched the arrival inputs 92 ps before the port
+registers at FF. The block has one figure for the latency at its ports, the mean arrival at the top's own registers,
+which the top's constraints use and its clock stage balances to. The constraints now take a reference register
+from ``::port_reference`` when it is set, and the flat script sets it to the register that the top's own session
+chooses (scripts/port_reference.tcl, one session per mode and corner, with the slices as their timing views).
+
+Not done in this pass
+---------------------
+
+The V1.S.2 mechanism at the ICG*DC clock pins is understood and removed on a small routed case (runs/v1s2.rst), but
+its keep-outs are not in the flow and neither level was routed with them.
