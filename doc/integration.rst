@@ -57,6 +57,21 @@ M7, M8 and M9, and the bumps land on M9. scripts/bumps.py writes the site list f
 VDD, VDDR and VSS bumps on exactly these sites. The block's static IR share is 2.4% of the supply at the workload's
 own power, from the bump to the cell, so the package and the chip's own distribution come on top of it.
 
+Clock and port timing
+---------------------
+
+core_clk enters on the west edge. Inside the block it reaches every register of the top and, through a branch of its
+own, the four slices. The slices' branch is set so that their registers are clocked with the top's at the slow corner:
+each slice pin is aimed at the mean arrival of the top's registers less the slice's insertion delay, which its slow
+timing view gives (188 ps, midway between its earliest and latest register).
+
+Every port budget of the specification counts from one figure, the mean core_clk arrival at the top's own registers
+(port registers within 55.5 ps of it). The block's constraints state it by reference to the register nearest that
+mean, the clock stage balances the port registers to it, and the flat timing script uses the same reference register.
+For the chip, the block's port registers therefore behave as clock sinks at that latency after the core_clk pin. On
+the routed top of run ``route_top_5`` (extracted, before its timing ECO, not a sign-off figure) it was 512.5 ps at
+the slow corner and 323.5 ps at the fast corner.
+
 TAP and tdo timing
 ------------------
 

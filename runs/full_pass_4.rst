@@ -2,7 +2,8 @@ Fourth full pass
 ================
 
 The slice was rebuilt at its new outline and signed off (``signoff_slice_8``). The top's clock was designed again
-from the floorplan and the top rebuilt around the new slice (``route_top_5``).
+from the floorplan and the top routed around the new slice (``route_top_5``), but its timing ECO stopped, so the top
+was not signed off in this pass.
 
 Slice outline
 -------------
@@ -85,6 +86,58 @@ After the route stage's own global route and repair, the port registers read -23
 545.4 ps at SS and -26.2 to +37.4 ps against 341.1 ps at FF, with no port register over 55.5 ps; the slice pins
 stood at 415 to 420 ps (SS) and 247 to 251 ps (FF). Global route inserted 794 hold buffers, against 1,041 on the third
 pass (a trial of the branch before the new balance inserted 364).
+
+Top route and ECO
+-----------------
+
+The top was routed from this clock stage (``route_top_5``). Global route had no overflow. Detailed routing ended
+with no router violation after seven iterations (8,233, 1,116, 535, 20, 2, 2 and 0 violations), and extraction gave setup +29.1 ps and
+hold -47.9 ps, against -12.2 ps on the third pass.
+
+============================ ============= ============= ==========================================
+Stage                        Setup (ps)    Hold (ps)     Cells, area
+============================ ============= ============= ==========================================
+placed                       +5.2          +3.3          24,629, 3,488.6 um2
+clock tree, branch, balance  -0.7          -27.3         28,590, 3,866.7 um2 (global-route estimate)
+global route                 +8.3          +15.6         30,679, 4,206.9 um2, 794 hold buffers, no overflow
+routed, extracted            +29.1         -47.9         30,679, no router violation
+============================ ============= ============= ==========================================
+
+The timing ECO added or resized 434 cells for hold and unrouted the 865 nets that touch them. Its detailed route
+then stopped on a pin whose access the new cells had taken, and the ECO's new rule (only nets that the ECO changed
+are unrouted; commit 6d4dad1) ended the stage instead of unrouting the scan net on that pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_arrival/head_hdr\[51\]$_DFFE_PP_/SI does not have access point
+   eco: DRT-1231 at u_arrival/head_hdr\[51\]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R R0 at 80352 8100), net net9525
+   not changed by the ECO, 2 changed cells within a gcell: u_arrival/hold10275 (BUFx2_ASAP7_75t_R), hold10320
+   (BUFx2_ASAP7_75t_R)
+
+The top of this pass therefore has no final database, GDS or sign-off, and its last sign-off is still
+``signoff_top_2``. The cause is the placement of the ECO's hold buffers beside that pin. The rule could allow the
+failing pin's own net when it is neither a clock nor a special net, or the legalizer could keep new cells off the
+pins' access points; neither was tried. The hold repair itself, 434 cells against 117 on the third pass, follows
+from the -47.9 ps at extraction, which was not examined path by path.
+
+On the routed database with its extracted parasitics (before the ECO), a probe session that measures as the
+constraints do (the mean over every register of the top, macros left out, each register midway between its early
+and late arrival) gave, with one extraction read at both corners:
+
+============ ================== ============================== ============================
+Corner       Top registers      Port registers against mean    Slice pins
+============ ================== ============================== ============================
+SS           512.5 ps           -27.2 to +43.4 ps, none over   358 to 364 ps
+FF           323.5 ps           -29.6 to +38.0 ps, none over   215 to 217 ps
+============ ================== ============================== ============================
+
+The latest port register is u_apb/request_word[9] at both corners. The typical corner was not measured, and this
+is the probe's figure, not sign-off's. With the slice's insertion of 188 ps (SS) and 120 ps (FF) from its views,
+the slices' registers sit about 37 ps after the top's at SS and 12 ps after at FF. The branch was aimed on the
+placement estimate, which overstates the wire delay of the top's tree more than that of the branch, whose delay is
+mostly in its cells: at the route stage's global route the pins were already about 60 ps late at SS. Aiming the
+branch on global-route parasitics, as the port balance now is, is the next step. The offset makes paths into the
+slices harder to hold, which may account for part of the -47.9 ps; it was not checked path by path.
 
 Flat timing reference
 ---------------------

@@ -71,3 +71,8 @@ route_slice_7,rob_slice,global route,6.3,0.0,15.7,0,,4044.7,31089,full_pass_4.rs
 route_slice_7,rob_slice,detailed route,9.4,0.0,9.0,0,0,4044.7,31089,full_pass_4.rst
 signoff_slice_7,rob_slice,sign-off (FAIL: record only; die and core area moved by the new outline),9.4,0.0,9.0,,0,4044.7,31089,full_pass_4.rst
 signoff_slice_8,rob_slice,sign-off with --record (PASS),9.4,0.0,9.0,,0,4044.7,31089,full_pass_4.rst
+route_top_5,rob_top,placement,5.2,0.0,3.3,,,3488.6,24629,full_pass_4.rst
+route_top_5,rob_top,clock tree and port balance (global-route estimate),-0.7,-0.7,-27.3,,,3866.7,28590,full_pass_4.rst
+route_top_5,rob_top,global route (794 hold buffers),8.3,0.0,15.6,0,,4206.9,30679,full_pass_4.rst
+route_top_5,rob_top,detailed route,29.1,0.0,-47.9,0,0,4206.9,30679,full_pass_4.rst
+route_top_5,rob_top,ECO route (FAIL: DRT-1231 on an unchanged scan net; 434 cells added or resized),,,,,,,,full_pass_4.rst

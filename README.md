@@ -19,9 +19,9 @@ integration notes in [doc/integration.rst](doc/integration.rst) and the design r
 ## Targets and results
 
 Figures come from the runs named in the last column (records in runs/). The slice's come from the fourth pass,
-built at commit 494f180, and the top's from the third pass (commit 3f3485a's flow) until the fourth pass's top has
-been signed off. The slice gives SIGNOFF PASS; the top is not signed off, failing on port skew only. The RTL is
-frozen at c8e21cb.
+built at commit 494f180. The top's signed-off figures are still the third pass's (commit 3f3485a's flow): the fourth
+pass routed the top with a new clock design at commit 9476962, but its timing ECO stopped and it has no sign-off.
+The slice gives SIGNOFF PASS; the top is not signed off. The RTL is frozen at c8e21cb.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -33,27 +33,37 @@ frozen at c8e21cb.
 | Slice die area | at most 11,700 um2 | 11,698.5 um2 (85.97 x 136.08 um), 56.8% of the core | `signoff_slice_8`, `scripts/check_floorplan.py --final` |
 | Slice IR drop (own share 0.4%) | 3% per rail with the top's, at 1.25 x peak power | VDD 0.112%, VSS 0.124% at 22.11 mW | `signoff_slice_8`; the sum with the top is `scripts/ir_budget.py` |
 | Top setup / hold | 0 or more | +35.3 / +3.5 ps | `signoff_top_2` |
-| Top port skew | 55.5 ps | 94 ps at SS, 168 of 441 port registers over (missed) | same |
+| Top port skew | 55.5 ps | 94 ps at SS, 168 of 441 port registers over (missed); fourth pass, routed and extracted, in a probe session: -27.2 to +43.4 ps (SS), -29.6 to +38.0 ps (FF), not a sign-off figure | `signoff_top_2`; `route_top_5` |
 | Top IR, power, LVS, crossings, DRC, slew | pass | pass (IR 1.48%) | same |
 | SLVT share | at most 28% of cells | slice 22.3%, top 12.1%, unit 20.2% | `scripts/vt_share.py`, third-pass final netlists |
 | Placed cells | about 110,000 | 4 x 30,810 + 31,090 = 154,330 (missed) | `route_slice_6`, `route_top_4` |
+| Slice DRC coverage | every window | 119 of 126 windows drawn over 13 seeds, no marker outside the stock rules; 7 windows mostly over macros never drawn | runs/drc_coverage.rst |
 | SRAM macros | 40 | 36 (one insertion engine per slice) | RTL default |
-| Mutants caught | 85% all, 70% control | top 27 of 30, 20 of 20; slice 28 of 30, 20 of 20 | `signoff_top_2`, `signoff_slice_6` |
+| Mutants caught | 85% all, 70% control | top 27 of 30, 20 of 20; slice 28 of 30, 20 of 20 | `signoff_top_2`, `signoff_slice_8` |
 | Line and branch coverage | 90% | passed at both levels | same |
 
 ## What is closed and what is open
 
 Closed: the specification, review table and protocol models; the RTL at full size with its testbench, frozen at
-c8e21cb; the slice, which gives SIGNOFF PASS in every mode and corner (`signoff_slice_6`); at the top, every
-sign-off check but one (`signoff_top_2`: slack, hold, slew, gatesim, equivalence, RTL comparison, DRC in the
-sampled windows, IR, LVS, crossings, power, mutants and coverage); the scan shift, four-state reset, isolation
-macro power, clock tree and Vt share scripts on the third pass.
+c8e21cb; the slice at its 56% outline, which gives SIGNOFF PASS in every mode and corner with its die-area goal met
+(`signoff_slice_8`); the floorplan check on the final database; at the top, in its last sign-off (`signoff_top_2`),
+every check but port skew; the scan shift, four-state reset, isolation, macro power, clock tree and Vt share scripts
+on the third pass.
 
 Open, each with its figure in [signoff/pending](signoff/pending) and its diagnosis in
-[runs/full_pass_3.rst](runs/full_pass_3.rst): the top's core_clk port skew (94 ps at the slow corner against
-55.5 ps, 168 of 441 port registers over), which keeps the top from SIGNOFF PASS; flat timing, whose hold misses by
-16.6 ps at the slow corner on input paths into the raised arrival registers; the placed cell count. The V1.S.2 mechanism at clock-gate pins (a router via beside a V1 inside the cell) is not removed,
-although neither level's sampled DRC windows showed it this time.
+[runs/full_pass_4.rst](runs/full_pass_4.rst):
+
+- the top's sign-off. The fourth pass gave the slices a clock branch of their own and balanced the port registers on
+  global-route parasitics; its routed, extracted port skew is within 55.5 ps at SS and FF in a probe session, but
+  the timing ECO (434 hold cells after -47.9 ps at extraction) stopped on a pin access beside its new buffers, so
+  there is no final top, GDS or sign-off of that pass. The slice branch is still aimed on the placement estimate and
+  lands 37 ps late at SS.
+- flat timing and the IR sum over the levels, which need a final top; the flat script now takes the top's own
+  reference register, which removes the third pass's hold miss at its cause but has not been run on a final top.
+- the V1.S.2 mechanism at the ICG*DC clock pins, reproduced and removed on a small case by cut-sized V1 keep-outs
+  (runs/v1s2.rst); the keep-outs are not in the flow. Seven of the slice's DRC windows and most of the top's have
+  never been drawn.
+- the placed cell count (about 155,000 against about 110,000).
 
 ## Building
 
