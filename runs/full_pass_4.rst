@@ -154,3 +154,8 @@ Not done in this pass
 
 The V1.S.2 mechanism at the ICG*DC clock pins is understood and removed on a small routed case (runs/v1s2.rst), but
 its keep-outs are not in the flow and neither level was routed with them.
+
+With no final top, neither the sign-off of the top nor ``make checks`` was run on this pass: flat timing with the new
+reference register, the clock tree script, the IR sum over the levels (scripts/ir_budget.py), scan shift, the
+four-state reset, isolation, Vt share and macro power. The reference session of the flat script has not yet been
+seen to fail on a bad input. The top's DRC windows were not drawn again (runs/drc_coverage.rst covers the slice).
