@@ -162,7 +162,9 @@ dict for {name net} $rerouted {
 puts "eco: unrouting [dict size $rerouted] nets of the changed cells: [join [lsort [dict keys $rerouted]]]"
 global_route -end_incremental
 
-proc wire_near { wire xl yl xh yh } {
+# wire shapes as {layers xl yl xh yh}, a via on both of its metal layers
+proc wire_shapes { wire } {
+  set shapes {}
   set path [odb::dbWirePath]
   set piece [odb::dbWirePathShape]
   set paths [odb::dbWirePathItr]
@@ -170,20 +172,34 @@ proc wire_near { wire xl yl xh yh } {
   while { [$paths getNextPath $path] } {
     while { [$paths getNextShape $piece] } {
       set shape [odb::dbWirePathShape_shape_get $piece]
-      if { [$shape xMin] <= $xh && [$shape xMax] >= $xl && [$shape yMin] <= $yh && [$shape yMax] >= $yl } {
-        return 1
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
       }
+      lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
   }
-  return 0
+  return $shapes
 }
 
-# DRT-1231 names a pin that has no access point inside the region the router
-# is working on. Only nets that the ECO changed are unrouted for another try:
-# the pin's own net if it is one, and every such net with a wire within one
-# gcell of the pin's cell. Nets that timing was signed on, among them clock
-# nets and scan enable, keep their wires, so the stage stops when the ECO has
-# routed nothing there.
+proc overlaps { xl yl xh yh other_xl other_yl other_xh other_yh } {
+  return [expr { $other_xl <= $xh && $other_xh >= $xl && $other_yl <= $yh && $other_yh >= $yl }]
+}
+
+# The router stops with DRT-1231 where a region it takes up holds a wire end
+# on a pin but none of the pin's access points, for example a signed-on net
+# that meets the pin's M2 shape across a gcell line from its access via. Such
+# a region is only taken up when markers stand in it, as the ECO's new wires
+# can leave. Only nets that the ECO changed are unrouted for another try: the
+# pin's own net if it is one, and every such net with a wire within a gcell of
+# the pin's cell. Signed-on nets, clock nets and scan enable among them, keep
+# their wires, so the stage stops when the ECO has routed nothing there. That
+# is always so in the first pass, because a failed run keeps no wire.
 proc release_pin { name pin } {
   global block rerouted
   set inst [$block findInst [string map {\\ {}} $name]]
@@ -193,10 +209,27 @@ proc release_pin { name pin } {
   if { $inst == "NULL" || [$inst findITerm $pin] == "NULL" } {
     error "eco: DRT-1231 names $name/$pin, which is not in the design"
   }
-  set own [[$inst findITerm $pin] getNet]
+  set iterm [$inst findITerm $pin]
+  set own [$iterm getNet]
   set own_name [expr { $own == "NULL" ? "no net" : [$own getName] }]
   set own_changed [dict exists $rerouted $own_name]
 
+  # where the pin's own wire meets it
+  set contacts {}
+  if { $own != "NULL" && [$own getWire] != "NULL" } {
+    foreach shape [wire_shapes [$own getWire]] {
+      lassign $shape layers xl yl xh yh
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if { [lsearch -exact $layers [$layer getName]] >= 0 \
+          && [overlaps $xl $yl $xh $yh [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] } {
+          lappend contacts "[$layer getName] ($xl $yl) ($xh $yh)"
+        }
+      }
+    }
+  }
+
+  # changed cells and nets within a gcell
   set reach [lindex [[$block getGCellGrid] getGridX] 1]
   set box [$inst getBBox]
   set xl [expr { [$box xMin] - $reach }]
@@ -206,25 +239,36 @@ proc release_pin { name pin } {
   set cells {}
   foreach other $::changed {
     set other_box [$other getBBox]
-    if { $other != $inst && [$other_box xMin] <= $xh && [$other_box xMax] >= $xl \
-      && [$other_box yMin] <= $yh && [$other_box yMax] >= $yl } {
+    if { $other != $inst && [overlaps $xl $yl $xh $yh [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]] } {
       lappend cells "[$other getName] ([[$other getMaster] getName])"
     }
   }
   puts "eco: DRT-1231 at $name/$pin ([[$inst getMaster] getName] [$inst getOrient] at [$box xMin] [$box yMin]),\
     net $own_name [expr { $own_changed ? "changed" : "not changed" }] by the ECO,\
+    wire on the pin at [expr { [llength $contacts] ? [join [lsort -unique $contacts] {, }] : "none" }],\
+    gcell lines every $reach,\
     [llength $cells] changed cells within a gcell[expr { [llength $cells] ? ": [join $cells {, }]" : "" }]"
 
   set nets {}
   dict for {net_name net} $rerouted {
     set wire [$net getWire]
-    if { $wire != "NULL" && ($net_name == $own_name || [wire_near $wire $xl $yl $xh $yh]) } {
+    if { $wire == "NULL" } {
+      continue
+    }
+    if { $net_name == $own_name } {
       dict set nets $net_name $wire
+      continue
+    }
+    foreach shape [wire_shapes $wire] {
+      if { [overlaps $xl $yl $xh $yh {*}[lrange $shape 1 end]] } {
+        dict set nets $net_name $wire
+        break
+      }
     }
   }
   if { [dict size $nets] == 0 } {
-    error "eco: $name/$pin has no access point for the router, and no net that the ECO changed is routed\
-      near it; $own_name and the other nets that timing was signed on keep their wires"
+    error "eco: $name/$pin has no access point in the region the router took up, and no net that the ECO\
+      changed is routed near it; $own_name and the other nets that timing was signed on keep their wires"
   }
   puts "eco: unrouting [dict size $nets] nets that the ECO changed near $name/$pin: [join [lsort [dict keys $nets]]]"
   dict for {net_name wire} $nets {
