@@ -153,15 +153,6 @@ foreach inst $changed {
     }
   }
 }
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: unrouting [dict size $rerouted] nets of the changed cells: [join [lsort [dict keys $rerouted]]]"
-global_route -end_incremental
-
 # wire shapes as {layers xl yl xh yh}, a via on both of its metal layers
 proc wire_shapes { wire } {
   set shapes {}
@@ -191,15 +182,93 @@ proc overlaps { xl yl xh yh other_xl other_yl other_xh other_yh } {
   return [expr { $other_xl <= $xh && $other_xh >= $xl && $other_yl <= $yh && $other_yh >= $yl }]
 }
 
+# Wires that were routed before the new cells were placed can run over their
+# pins, and the router, which keeps such a wire within its old guides, did
+# not clear the shorts in sixty iterations. Signal nets with a wire on M1 to
+# M3 over a changed cell are therefore routed again as well. The clock
+# trunks, which carry a non-default rule, and nets of more than 40 pins keep
+# their wires.
+set cell_boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend cell_boxes [list [expr { [$box xMin] - 36 }] [expr { [$box yMin] - 36 }] \
+    [expr { [$box xMax] + 36 }] [expr { [$box yMax] + 36 }]]
+}
+set bin 5000
+set bins {}
+foreach box $cell_boxes {
+  lassign $box xl yl xh yh
+  for { set i [expr { $xl / $bin }] } { $i <= $xh / $bin } { incr i } {
+    for { set j [expr { $yl / $bin }] } { $j <= $yh / $bin } { incr j } {
+      dict lappend bins "$i $j" $box
+    }
+  }
+}
+set low_layers {M1 M2 M3}
+set crossing {}
+set kept {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net isSpecial] || [dict exists $rerouted $name] || [$net getWire] == "NULL" } {
+    continue
+  }
+  set hit 0
+  foreach shape [wire_shapes [$net getWire]] {
+    lassign $shape layers xl yl xh yh
+    if { [lsearch -exact $low_layers [lindex $layers 0]] < 0 } {
+      continue
+    }
+    for { set i [expr { $xl / $bin }] } { !$hit && $i <= $xh / $bin } { incr i } {
+      for { set j [expr { $yl / $bin }] } { !$hit && $j <= $yh / $bin } { incr j } {
+        if { ![dict exists $bins "$i $j"] } {
+          continue
+        }
+        foreach box [dict get $bins "$i $j"] {
+          if { [overlaps $xl $yl $xh $yh {*}$box] } {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if { $hit } {
+      break
+    }
+  }
+  if { !$hit } {
+    continue
+  }
+  if { [$net getNonDefaultRule] != "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 40 } {
+    lappend kept $name
+  } else {
+    dict set crossing $name $net
+  }
+}
+puts "eco: [dict size $crossing] nets cross a changed cell on M1 to M3 and are routed again;\
+  [llength $kept] clock trunks or wide nets that cross one keep their wires: [join [lsort $kept]]"
+set rerouted [dict merge $rerouted $crossing]
+
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: unrouting [dict size $rerouted] nets: [join [lsort [dict keys $rerouted]]]"
+global_route -end_incremental
+
 # The router stops with DRT-1231 where a region it takes up holds a wire end
 # on a pin but none of the pin's access points, for example a signed-on net
 # that meets the pin's M2 shape across a gcell line from its access via. Such
 # a region is only taken up when markers stand in it, as the ECO's new wires
-# can leave. Only nets that the ECO changed are unrouted for another try: the
-# pin's own net if it is one, and every such net with a wire within a gcell of
-# the pin's cell. Signed-on nets, clock nets and scan enable among them, keep
-# their wires, so the stage stops when the ECO has routed nothing there. That
-# is always so in the first pass, because a failed run keeps no wire.
+# can leave. For another try, the nets that the ECO changed with a wire within
+# a gcell of the pin's cell are unrouted, and so is the pin's own net: always
+# when the ECO changed it, and when it did not, only if it is a short signal
+# net (at most four pins, not a clock), such as a scan chain link, whose new
+# wire the sign-off extraction measures again. A clock net, a special net or
+# a net of wider fanout (scan enable, resets) keeps its wires, and the stage
+# stops when nothing else is near. A failed run keeps none of its own wires,
+# so after a stop in the first pass only the pin's own net can be freed.
 proc release_pin { name pin } {
   global block rerouted
   set inst [$block findInst [string map {\\ {}} $name]]
@@ -250,6 +319,12 @@ proc release_pin { name pin } {
     [llength $cells] changed cells within a gcell[expr { [llength $cells] ? ": [join $cells {, }]" : "" }]"
 
   set nets {}
+  if { !$own_changed && $own != "NULL" && [$own getWire] != "NULL" && ![$own isSpecial] \
+    && [$own getSigType] ni {CLOCK POWER GROUND} \
+    && [llength [$own getITerms]] + [llength [$own getBTerms]] <= 4 } {
+    puts "eco: $own_name is a short signal net that timing was signed on; it is routed again"
+    dict set nets $own_name [$own getWire]
+  }
   dict for {net_name net} $rerouted {
     set wire [$net getWire]
     if { $wire == "NULL" } {
@@ -267,10 +342,10 @@ proc release_pin { name pin } {
     }
   }
   if { [dict size $nets] == 0 } {
-    error "eco: $name/$pin has no access point in the region the router took up, and no net that the ECO\
-      changed is routed near it; $own_name and the other nets that timing was signed on keep their wires"
+    error "eco: $name/$pin has no access point in the region the router took up, no net that the ECO\
+      changed is routed near it, and its own net $own_name is a clock, special or wide net that keeps its wires"
   }
-  puts "eco: unrouting [dict size $nets] nets that the ECO changed near $name/$pin: [join [lsort [dict keys $nets]]]"
+  puts "eco: unrouting [dict size $nets] nets near $name/$pin: [join [lsort [dict keys $nets]]]"
   dict for {net_name wire} $nets {
     odb::dbWire_destroy $wire
   }
@@ -290,6 +365,19 @@ proc route_eco { report } {
     release_pin $name $pin
   }
 }
+# Read back from the database, the clock trunks break their rule's double
+# spacing to the M1 and M2 rails at their buffer pins, markers that the router
+# cannot clear and that hold every later iteration in those regions. The rule
+# only widens spacing (its widths are the layers' own), so it is taken off
+# for the ECO's routing and put back after it.
+set rules {}
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    dict set rules [$net getName] [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco: non-default rule off [dict size $rules] nets for the route"
 route_eco $level_dir/eco_drc.rpt
 
 # The top's first ECO route ended with 37 markers around new buffers. The
@@ -309,10 +397,11 @@ if { $markers > 0 } {
   set markers [marker_count $level_dir/eco_drc.rpt]
 }
 
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+
 # Both passes may rip up other nets where a marker stood, so those are listed.
-# Read back from the database, the clock trunks break their rule's double
-# spacing to the M1 and M2 rails at their buffer pins, so they are usually
-# among them.
 set moved {}
 set clocks 0
 dict for {name print} $prints {
