@@ -115,3 +115,87 @@ Not checked
 Neither level has been routed with the keep-outs, so their effect on a full route and ECO is known only from
 the small case. The deck was run on the small cases only, not on a whole slice. The top's 14 obstructions are
 counted from its 7 memory gates and were not placed in a run.
+
+Slice routed with the keep-outs
+-------------------------------
+
+The slice was routed again from the signed-off slice's clock-tree database with gate_keepout.tcl sourced by
+route.tcl and eco.tcl, on 6 threads, then taken through its ECO, final and views stages and signed off. Synthesis,
+placement and the tree were not redone. The route stage placed the obstructions just before detailed routing:
+
+.. code-block:: text
+
+   stage groute: setup 6.3 ps, tns 0.0 ps, hold 15.7 ps, cells 31089, area 4044.7 um2
+   gate keepouts: 32 V1 obstructions
+   [INFO DRT-0199]   Number of violations = 0.
+   stage routed: setup 9.4 ps, tns 0.0 ps, hold 9.0 ps, cells 31089, area 4044.7 um2
+
+Read back, each gate held its two obstructions at (279, 189) and (2313, 189) in its master frame, R0 and MX
+gates alike, and no obstruction was left in routed.odb, eco.odb or final.odb.
+
+The keep-outs changed nothing in this routing. Pin access found the same access points as before (15,892
+generated, 13,368 valid via access points), every router iteration ended with the same violation count, wire length
+and via count as in ``route_slice_7``, and the final DEF is identical to the signed-off one byte for byte. The GDS
+differs only in the dates of its structures. In both routings the CLK pin of every one of the 16 ICGx8DC gates is
+reached by a V2 on its M2 strap (y = 153 nm in the master frame) and never by a V1 on an M1 stub, so the obstructions
+closed places that the router did not take. The ECO found nothing to repair (setup +9.4 ps, hold +9.0 ps, no slew or
+load miss) and saved the database before its route passes, so the keep-out lines in eco.tcl were not reached.
+
+==================================== ============================ ============================
+Figure                               Signed-off slice             With keep-outs
+==================================== ============================ ============================
+V1 obstructions in detailed routing  none                         32 on 16 gates
+router violations by iteration       8,931 1,337 879 40 1 1 0     the same
+router iterations                    7                            7
+wire length                          230,250 um                   230,250 um
+vias                                 341,343                      341,343
+setup / hold, sign-off               +9.4 / +9.0 ps               +9.4 / +9.0 ps
+detailed routing, elapsed            31 min 06 s on 8 threads     54 min 34 s on 6 threads
+detailed routing, CPU                3 h 47 min                   4 h 48 min
+sign-off                             SIGNOFF PASS, 28 checks      SIGNOFF PASS, 28 checks
+==================================== ============================ ============================
+
+The router did the same work in both runs, so the longer time comes from the thread count and from a top-level ECO
+on 8 threads that shared the machine. Every figure in the sign-off report equals that of ``signoff_slice_8``
+except the RTL simulation time. The sign-off ran from a second checkout where the lock check had nothing to
+compare and was not applicable. It was run alone afterwards with the locked limits in place and passed.
+
+DRC of the gates
+~~~~~~~~~~~~~~~~
+
+Seeds 1, 5, 6 and 2 were drawn on the new GDS. Each drew the same windows as on the signed-off slice, identified
+from its clips as Slice DRC window coverage (Window grid) describes, and together they cover all eight windows that
+hold ICGx8DC gates:
+
+==== ============================= ======================= ============
+Seed Gate windows drawn            Stock markers           Other
+==== ============================= ======================= ============
+1    (2, 3) (3, 7) (6, 3)          22,519 (14 rules)       0
+5    (2, 7) (3, 3) (3, 7)          22,335 (15 rules)       0
+6    (6, 7) (7, 7)                 21,784 (14 rules)       0
+2    (2, 7) (7, 3)                 20,884 (15 rules)       0
+==== ============================= ======================= ============
+
+Every run passed with ``drc_violations`` 0, so there is no marker outside the stock rules to locate. The marker
+counts are those of the same seeds on the signed-off slice.
+
+Each gate was also checked on its own. The final GDS was clipped to the gate's box grown by 1 um, the clip
+flattened, and the flow's KLayout deck run on it. Markers were counted inside the gate's box:
+
+======================= ================== ================== ===========================================
+GDS                     Gates              V1.S.2 in a gate   Other markers in a gate (per gate)
+======================= ================== ================== ===========================================
+signed-off slice        16 ICGx8DC         0                  V0.S.1 1, V2.M3.AUX.2 2 or 3, V4.M5.AUX.2 4
+                                                              to 7, V5.M6.AUX.2 0 to 7, all stock rules
+with keep-outs          16 ICGx8DC         0                  the same, gate for gate
+======================= ================== ================== ===========================================
+
+No clip holds a V1.S.2 marker anywhere. To show that a clip can report the fault, a V1 was added to the clip of
+g_bank[0].u_bank/u_sram/u_read_gate/u_icg (R0) at the west stub place with an M2 wire through it, and the deck
+reported one V1.S.2 marker at (23.650, 34.191). The same V1 with only the 5 nm M2 end cap of VIA12 gave none.
+
+Not checked
+~~~~~~~~~~~
+
+The ECO's keep-out lines have not run on a full level, because the slice needed no repair. The top has not been
+routed with the keep-outs. The seven slice windows that no seed has drawn were not drawn here either.
