@@ -12,25 +12,27 @@ foreach netlist $::env(CLOCK_NETLISTS) {
 link_design $::env(CLOCK_DESIGN)
 
 # Flat, the top SPEF goes first: a top-level read replaces the network of a
-# boundary net, and each -path read then adds the slice's side of it.
-proc read_parasitics {} {
+# boundary net, and each -path read then adds the slice's side of it. A -path
+# read adds to whatever is there, so the slices are read once, after the
+# constraints, where a second read would double every slice net.
+proc read_parasitics { slices } {
   if { $::level == "rob_slice" } {
     read_spef $::env(CLOCK_SLICE_SPEF)
     return
   }
   read_spef $::env(CLOCK_TOP_SPEF)
-  if { $::level == "flat" } {
+  if { $::level == "flat" && $slices } {
     foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
       read_spef -path $instance $::env(CLOCK_SLICE_SPEF)
     }
   }
 }
 
-read_parasitics
+read_parasitics 0
 set ::clock_tree_built 1
 set ::sdc_mode func
 read_sdc $::env(CLOCK_SDC)
-read_parasitics
+read_parasitics 1
 
 # A driver without parasitics counts only where its net has a load: the tree's
 # dummy loads and a few dangling buffers drive nets that the SPEF leaves out.

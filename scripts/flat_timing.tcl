@@ -26,14 +26,18 @@ proc read_parasitics {} {
   }
 }
 
-# The SDC measures port budgets from the propagated tree, and set_load is only
-# taken up by a SPEF read after it, so parasitics are read on both sides of it.
-read_parasitics
+# Parasitics are read once, after the constraints, because set_load is only
+# taken up by a SPEF read after it and a second read with -path adds the
+# slice's wires again, doubling every slice net. The constraints need no tree
+# before them here, since the reference register is named. Naming it also
+# skips at_mean_arrival, which is what propagates the clocks in the top's own
+# sessions, so that is done here.
 set ::clock_tree_built 1
 set ::sdc_mode $mode
 array set ::port_reference $::env(FLAT_REFERENCE)
 read_sdc $::env(FLAT_SDC)
 read_parasitics
+set_propagated_clock [all_clocks]
 
 # the slice's register files have a typical view only, like the top's macros
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
