@@ -27,6 +27,9 @@ $(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb $(call sums,flow/scripts/route.tcl)
 $(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb $(call sums,flow/scripts/eco.tcl)
 	$(call route_stage,$*,eco)
 
+# the top's ECO also reads its list of cells to mirror or move
+$(BUILD)/rob_top/eco.odb: $(call sums,flow/rob_top/eco_cells.tcl)
+
 $(BUILD)/%/final.gds: $(BUILD)/%/eco.odb $(call sums,flow/scripts/final.tcl)
 	$(call route_stage,$*,final)
 

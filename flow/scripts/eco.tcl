@@ -19,14 +19,17 @@ set hold [expr { 1e12 * [sta::worst_slack_cmd min] }]
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 puts [format "eco: extracted setup %.1f ps, hold %.1f ps, %d slew or load misses" $setup $hold $electrical]
 # Cells named by a DRC marker that the router cannot see are mirrored in
-# place, and their nets are routed again.
-set mirrored {}
+# place, and cells named for another reason are moved by a given offset in
+# um. Their nets are routed again.
+set moved {}
 set eco_mirror {}
+set eco_move {}
 set cells_file [file dirname [info script]]/../$design/eco_cells.tcl
 if { [file exists $cells_file] } {
   source $cells_file
 }
-foreach name $eco_mirror {
+proc find_cell { name } {
+  global block
   set inst [$block findInst $name]
   if { $inst == "NULL" } {
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
@@ -34,12 +37,24 @@ foreach name $eco_mirror {
   if { $inst == "NULL" } {
     error "eco: no cell $name"
   }
+  return $inst
+}
+foreach name $eco_mirror {
+  set inst [find_cell $name]
   set box [$inst getBBox]
   $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
   $inst setLocation [$box xMin] [$box yMin]
-  lappend mirrored $inst
+  lappend moved $inst
 }
-if { $setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $mirrored] == 0 } {
+set units [$block getDbUnitsPerMicron]
+foreach {name dx dy} $eco_move {
+  set inst [find_cell $name]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr { $x + round($dx * $units) }] [expr { $y + round($dy * $units) }]
+  puts "eco: $name moved by $dx, $dy um"
+  lappend moved $inst
+}
+if { $setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $moved] == 0 } {
   save_stage eco
   exit
 }
@@ -112,7 +127,10 @@ if { $setup < 0 } {
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
-set changed $mirrored
+set changed $moved
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName] } {
@@ -402,18 +420,18 @@ dict for {name rule} $rules {
 }
 
 # Both passes may rip up other nets where a marker stood, so those are listed.
-set moved {}
+set disturbed {}
 set clocks 0
 dict for {name print} $prints {
   set net [$block findNet $name]
   if { ![dict exists $rerouted $name] && [wire_print $net] != $print } {
-    lappend moved $name
+    lappend disturbed $name
     if { [$net getSigType] == "CLOCK" } {
       incr clocks
     }
   }
 }
-puts "eco: the router changed [llength $moved] other nets around its markers, $clocks of them clock nets: [join $moved]"
+puts "eco: the router changed [llength $disturbed] other nets around its markers, $clocks of them clock nets: [join $disturbed]"
 check_antennas -report_file $level_dir/eco_antennas.rpt
 if { ![design_is_routed] } {
   error "the ECO left nets unrouted"
