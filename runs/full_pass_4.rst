@@ -2,8 +2,9 @@ Fourth full pass
 ================
 
 The slice was rebuilt at its new outline and signed off (``signoff_slice_8``). The top's clock was designed again
-from the floorplan and the top routed around the new slice (``route_top_5``), but its timing ECO stopped, so the top
-was not signed off in this pass.
+from the floorplan and the top routed around the new slice (``route_top_5``). Its timing ECO routed clean on the
+third try, one trunk buffer was moved for IR drop, and the top was signed off (``signoff_top_4``) with port skew
+within its limit at every corner.
 
 Slice outline
 -------------
@@ -103,9 +104,9 @@ global route                 +8.3          +15.6         30,679, 4,206.9 um2, 79
 routed, extracted            +29.1         -47.9         30,679, no router violation
 ============================ ============= ============= ==========================================
 
-The timing ECO added or resized 434 cells for hold and unrouted the 865 nets that touch them. Its detailed route
-then stopped on a pin whose access the new cells had taken, and the ECO's new rule (only nets that the ECO changed
-are unrouted; commit 6d4dad1) ended the stage instead of unrouting the scan net on that pin:
+The timing ECO added 231 hold buffers (434 cells added or resized in all) and unrouted the 865 nets that touch
+them. Its first try stopped on a pin whose access the new cells had taken, because the rule of commit 6d4dad1
+unroutes only nets that the ECO changed:
 
 .. code-block:: text
 
@@ -114,11 +115,39 @@ are unrouted; commit 6d4dad1) ended the stage instead of unrouting the scan net 
    not changed by the ECO, 2 changed cells within a gcell: u_arrival/hold10275 (BUFx2_ASAP7_75t_R), hold10320
    (BUFx2_ASAP7_75t_R)
 
-The top of this pass therefore has no final database, GDS or sign-off, and its last sign-off is still
-``signoff_top_2``. The cause is the placement of the ECO's hold buffers beside that pin. The rule could allow the
-failing pin's own net when it is neither a clock nor a special net, or the legalizer could keep new cells off the
-pins' access points; neither was tried. The hold repair itself, 434 cells against 117 on the third pass, follows
-from the -47.9 ps at extraction, which was not examined path by path.
+With the pin's own net freed when it is a short signal net (net9525, a scan link), the second try passed that
+place but held 92 markers through sixty iterations. They were of two kinds. 39 were clock nets with the tree's
+non-default rule against the M1 and M2 rails or their own cells at the buffer pins, which the router sees only on reading the
+database back. Most of the rest were shorts between a net that the ECO routed again and an unchanged net whose
+M2 wire ran over a new buffer's pin, which the router did not clear within the old net's guides. The stage was
+stopped and eco.tcl changed (commit d409d3c): the rule is taken off the 24 clock nets that carry it for the ECO's
+route and put back after it (its widths are the layers' own, so only the spacing it asks changes), and every signal
+net of at most 40 pins with an M1 to M3 wire over a changed cell is routed again (1,084 nets, 1,949 in all). The
+third try routed clean:
+
+============================ ======================================================================
+ECO try                      Result
+============================ ======================================================================
+first (rule of 6d4dad1)      stopped on DRT-1231 at u_arrival/head_hdr[51]/SI in the third iteration
+second (own net freed)       passed that pin, 92 markers from the fourth to the sixty-fourth iteration, stopped
+third (commit d409d3c)       3,029, 91, 63, 1, 1 and 0 violations, 38 min on 8 threads
+============================ ======================================================================
+
+The final stage then gave setup +29.8 ps and hold +5.5 ps, and the top's sign-off (``signoff_top_3``) passed every
+check but two. Port skew passed at every corner (below). The pending row for it, which no longer had anything
+under it, failed the clocks check until it was removed. The IR check failed on VSS by 0.006%:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 1799 s
+           fail drop/VSS: 2.006 % (at most 2), 14 mV at slice_clock_trunk_24644 (37.098, 105.3)
+
+That trunk buffer of the slice branch stood alone at the east end of a 13.8 um row segment between the peer table
+and the u_slice0 halo. Along the segment the VSS drop was flat at 10.8 mV up to x = 29 um and rose to 14.0 mV at the
+buffer, so most of it was the buffer's own current along the M1 rail. The ECO now reads a list of cells to move
+(flow/rob_top/eco_cells.tcl), and the buffer goes 8.5 um west, into the flat part (commit 8f3ba42). The ECO was run
+again from the routed database with the move, routed clean in 35 min, and the final stage gave setup +29.7 ps and
+hold +5.5 ps. That database was signed off as ``signoff_top_4`` (section Top sign-off).
 
 On the routed database with its extracted parasitics (before the ECO), a probe session that measures as the
 constraints do (the mean over every register of the top, macros left out, each register midway between its early
@@ -149,13 +178,69 @@ which the top's constraints use and its clock stage balances to. The constraints
 from ``::port_reference`` when it is set, and the flat script sets it to the register that the top's own session
 chooses (scripts/port_reference.tcl, one session per mode and corner, with the slices as their timing views).
 
+With the reference register named, the constraints no longer reach ``at_mean_arrival``, which is what
+propagates the clocks, so the first flat run on the final top timed with ideal clocks. It also showed that the
+script read the slices' SPEF twice (before and after the constraints) and that a second read with ``-path`` adds
+every slice net's wires again: u_slice2/op_init_seq[6] carried 27.9 fF against its 13.4 fF, and func at SS missed
+setup by 256.5 ps on paths that the slice's own sign-off meets by 9.4 ps. The flat script now reads the slices once,
+after the constraints, and propagates the clocks itself, and the clock tree script reads the slices once as well
+(commit 4bf6aeb). The reference session was seen to fail on a top netlist without its tck port
+(tests/cases/README.rst).
+
+Top sign-off
+------------
+
+``signoff_top_4`` is the sign-off of the final top after the moved trunk buffer, run with ``--record`` because the
+fourth pass moved the top's main figures.
+
+============================ ============================= =============================
+Figure                       signoff_top_3 (ECO, try 3)    signoff_top_4 (buffer moved)
+============================ ============================= =============================
+verdict                      FAIL: ir, clocks (stale row)  SIGNOFF PASS, 29 checks
+setup / hold                 +30.1 / +5.5 ps               +30.0 / +5.5 ps
+port skew, core_clk          42.0 (SS), 38.8 (TT), 36.7    42.4 (SS), 39.2 (TT), 37.0
+                             (FF) ps, none of 441 over     (FF) ps, none of 441 over
+IR drop, VSS / VDDR / VDD    2.006 / 1.49 / 1.57%          1.85 / 1.49 / 1.43%
+power                        105.9 mW                      105.9 mW
+DRC windows                  185 of 924, no marker         185 of 924, no marker
+                             outside the stock rules       outside the stock rules
+============================ ============================= =============================
+
+The latest port register is u_apb/request_word[9] at every corner, 42.4 ps after the mean of 518.0 ps at SS in
+``signoff_top_4``. The
+port balance was judged at global route (-23.1 to +41.0 ps) and the probe on the routed database read +43.4 ps, so
+the figure held through detailed routing and the ECO.
+
+Flat timing
+-----------
+
+scripts/flat_timing.py was run on the signed-off databases of both levels (``make checks``) and passes:
+
+============ ======= ============ ============ ==================== ====================
+Mode         Corner  Setup (ps)   Hold (ps)    Hold into slices     Hold out of slices
+============ ======= ============ ============ ==================== ====================
+func         SS      +9.4         +8.4         +180.0               +60.9
+func         FF      +223.1       +1.4         +31.8                +1.4
+slices_off   FF      +223.1       +5.9         +31.8                none
+scan_shift   FF      +750.1       +1.4         +31.8                +1.4
+mbist        FF      +223.1       +1.4         +31.8                +1.4
+============ ======= ============ ============ ==================== ====================
+
+slices_off, scan_shift and mbist at SS read as func at SS, except scan_shift (+545.0 ps setup, +34.3 ps hold). The
+worst setup is the slice's own (+9.4 ps). The worst hold lies on paths out of the slices into the top's late
+registers. On the database before the trunk buffer was moved, whose ECO route differed, the same run gave -7.0 ps
+there (u_slice0/u_alloc/used_slots[4] to u_regs/used_slots_q[31], captured at 510.7 ps where the top's registers
+average 327.5 ps at FF), so the margin of +1.4 ps depends on the route and is thin. The top's repair meets hold
+through the slice's timing view, which gives those paths about 12 ps more than the flat session.
+
 Not done in this pass
 ---------------------
 
-The V1.S.2 mechanism at the ICG*DC clock pins is understood and removed on a small routed case (runs/v1s2.rst), but
-its keep-outs are not in the flow and neither level was routed with them.
+The slice branch is still aimed on the placement estimate. Flat hold at FF passes by only 1.4 ps on paths out of
+the slices, and missed by 7.0 ps on the route before the last ECO (section Flat timing). Aiming the branch on
+global-route parasitics, or a hold margin on the slice outputs in the top's repair, would widen it; neither was run.
 
-With no final top, neither the sign-off of the top nor ``make checks`` was run on this pass: flat timing with the new
-reference register, the clock tree script, the IR sum over the levels (scripts/ir_budget.py), scan shift, the
-four-state reset, isolation, Vt share and macro power. The reference session of the flat script has not yet been
-seen to fail on a bad input. The top's DRC windows were not drawn again (runs/drc_coverage.rst covers the slice).
+The V1.S.2 keep-outs were routed on the slice and changed nothing there (runs/v1s2.rst). They are not in the flow,
+because the top has not been routed with them and the signed top must be what the committed flow builds.
+
+The top's DRC windows were drawn only by the sign-off runs; further seeds were not run on the top.

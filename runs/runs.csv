@@ -76,3 +76,9 @@ route_top_5,rob_top,clock tree and port balance (global-route estimate),-0.7,-0.
 route_top_5,rob_top,global route (794 hold buffers),8.3,0.0,15.6,0,,4206.9,30679,full_pass_4.rst
 route_top_5,rob_top,detailed route,29.1,0.0,-47.9,0,0,4206.9,30679,full_pass_4.rst
 route_top_5,rob_top,ECO route (FAIL: DRT-1231 on an unchanged scan net; 434 cells added or resized),,,,,,,,full_pass_4.rst
+route_top_5,rob_top,ECO route with the pin's own net freed (stopped: 92 router violations held for sixty iterations),,,,,,92,,full_pass_4.rst
+route_top_5,rob_top,ECO route with crossing nets rerouted and the clock rule off (231 hold buffers),,,,,,0,,full_pass_4.rst
+route_top_5,rob_top,final,29.8,0.0,5.5,,0,,,full_pass_4.rst
+signoff_top_3,rob_top,sign-off with --record (FAIL: ir VSS 2.006%; clocks only on its stale pending row),30.1,0.0,5.5,,0,4238.5,,full_pass_4.rst
+route_top_5,rob_top,ECO route with slice_clock_trunk_24644 moved 8.5 um west,,,,,,0,,full_pass_4.rst
+route_top_5,rob_top,final after the move,29.7,0.0,5.5,,0,4226.7,30844,full_pass_4.rst
