@@ -244,3 +244,9 @@ The V1.S.2 keep-outs were routed on the slice and changed nothing there (runs/v1
 because the top has not been routed with them and the signed top must be what the committed flow builds.
 
 The top's DRC windows were drawn only by the sign-off runs; further seeds were not run on the top.
+
+``make checks`` on the signed databases passed scan shift, the four-state reset, isolation, flat timing, the clock
+tree, Vt share (slice 22.2%, top 12.0%, unit 20.1% SLVT) and the IR sum (VSS 2.46%, VDDR 2.00%, VDD 1.79% at
+1.25 times the power, against 3%). It failed macro power: the peer table macro counts 2.499 mW (1.886 mW from its
+Liberty at the workload's activity and 0.613 mW added by the sign-off configuration) against its estimate of 2.5 mW.
+The added figure was not raised, because that changes the sign-off configuration and needs the top signed again.
