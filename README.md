@@ -36,9 +36,9 @@ on the same databases. The RTL is frozen at c8e21cb.
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff_top_4` |
 | Top port skew | 55.5 ps | 42.4 ps (SS), 39.2 ps (TT), 37.0 ps (FF), none of 441 port registers over | `signoff_top_4` |
 | Top IR drop | 2% per rail | VSS 1.85%, VDDR 1.49%, VDD 1.43% at 105.9 mW | `signoff_top_4` |
-| IR drop over both levels, 1.25 x | 3% per rail | VSS 2.65%, VDDR 2.00%, VDD 1.96% | `scripts/ir_budget.py` on `signoff_slice_8` and `signoff_top_4` |
+| IR drop over both levels, 1.25 x | 3% per rail | VSS 2.46%, VDDR 2.00%, VDD 1.79% | `scripts/ir_budget.py` on `signoff_slice_8` and `signoff_top_4` |
 | Flat setup / hold, every mode, SS and FF | 0 or more | +9.4 / +1.4 ps (hold at FF, out of the slices) | `scripts/flat_timing.py` on the databases of `signoff_slice_8` and `signoff_top_4` |
-| SLVT share | at most 28% of cells | slice 22.3%, top 12.1%, unit 20.2% | `scripts/vt_share.py`, third-pass final netlists |
+| SLVT share | at most 28% of cells | slice 22.2%, top 12.0%, unit 20.1% | `scripts/vt_share.py`, fourth-pass final netlists |
 | Placed cells | about 110,000 | 4 x 31,089 + 30,844 = 155,200 (missed) | `route_slice_7`, final top of `signoff_top_4` |
 | Slice DRC coverage | every window | 119 of 126 windows drawn over 13 seeds, no marker outside the stock rules; 7 windows mostly over macros never drawn | runs/drc_coverage.rst |
 | SRAM macros | 40 | 36 (one insertion engine per slice) | RTL default |
@@ -51,11 +51,12 @@ Closed: the specification, review table and protocol models; the RTL at full siz
 c8e21cb; the slice at its 56% outline, which gives SIGNOFF PASS in every mode and corner with its die-area goal met
 (`signoff_slice_8`); the top with its designed clock (a branch of its own for the slices, port registers balanced on
 global-route parasitics), which gives SIGNOFF PASS with port skew within 55.5 ps at every corner
-(`signoff_top_4`); the floorplan check on both final databases; the IR sum over the levels; the scan shift,
-four-state reset, isolation, macro power, clock tree and Vt share scripts on the fourth pass.
+(`signoff_top_4`); flat timing of both levels in every mode at SS and FF; the floorplan check on both final
+databases; the IR sum over the levels; the scan shift, four-state reset, isolation, clock tree and Vt share scripts
+on the fourth pass.
 
-Open, each with its figure in [signoff/pending](signoff/pending) and its diagnosis in
-[runs/full_pass_4.rst](runs/full_pass_4.rst):
+Open, with their diagnosis in [runs/full_pass_4.rst](runs/full_pass_4.rst); the two that fail a check or a target
+have their figure in [signoff/pending](signoff/pending):
 
 - the margin of flat hold at FF, +1.4 ps on paths from the slices' outputs into the top's late registers (-7.0 ps
   on the route before the last ECO). The slice's timing view gives those paths about 12 ps more hold than the flat
@@ -65,7 +66,10 @@ Open, each with its figure in [signoff/pending](signoff/pending) and its diagnos
   (runs/v1s2.rst). On the slice the keep-outs give a route identical to the signed-off one, since the router reaches
   every such pin on its strap; they are not in the flow, because the top has not been routed with them. Seven of the
   slice's DRC windows and most of the top's have never been drawn.
-- the placed cell count (about 155,000 against about 110,000).
+- the macro power script (scripts/macro_power.py), which fails on the fourth pass because the peer table macro
+  counts 2.499 mW (1.886 mW from its Liberty at the workload's activity and the 0.613 mW that the sign-off
+  configuration adds) against its estimate of 2.5 mW.
+- the placed cell count (about 155,200 against about 110,000).
 
 ## Building
 
