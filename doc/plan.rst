@@ -798,8 +798,8 @@ rob_sram_32x46   fakeregfile_32x46   3     0.5 mW  bypass, 32 header bits per ma
 
 Each wrapper gates its port clocks with the port enable, because the kit Liberty charges 1.345 pJ on every edge of
 rclk and wclk (4.8 mW from the clock pins alone for a free-running 128x64). The estimates are floors for the power
-and IR runs. Where the workload's Liberty figure for a macro is lower, the configuration adds the difference with
-power.macro_mw. The floors are 9.6 mW per slice with one engine and 4.0 mW for the top macros.
+and IR runs. The sign-off configuration adds each macro's floor less its Liberty leakage with power.macro_mw, so
+every macro counts at least its floor whatever its activity in the workload. The floors are 9.6 mW per slice with one engine and 4.0 mW for the top macros.
 
 Size and the engine count
 -------------------------
@@ -825,6 +825,11 @@ by only about 3%. The rule selects one engine, which is the RTL default. Walks a
 slice. The three-engine row is extrapolated from the difference between the other two. The top column is from the
 first synthesis. The later cuts to the distributor (10,800 to 1,788 cells) and the merge (12,164 to 9,903 cells), both
 from a plain ASAP7 synthesis, lower every row by the same amount, so the choice stands.
+
+The planned size is therefore one insertion engine per slice, 36 macros and about 155,000 placed cells. The routed
+fourth pass holds 4 x 31,089 cells in the slices and 30,844 in the top (155,200). The requirement's estimate of about
+110,000 cells and 40 macros assumed two engines and a top of about 14,000 cells. The difference is mainly the top's
+own logic and the hold buffers on the macros' timed inputs, which no engine count removes.
 
 Model findings
 --------------

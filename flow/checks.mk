@@ -1,4 +1,4 @@
-CHECKS     := scan_shift xcheck isolation_sim flat_timing clock_tree vt_share macro_power ir_budget
+CHECKS     ?= scan_shift xcheck isolation_sim flat_timing clock_tree vt_share macro_power ir_budget
 CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: checks $(CHECKS:%=check-%)

@@ -52,16 +52,28 @@ $(BUILD)/rob_slice/rob_slice_typical.lib: $(BUILD)/rob_slice/final.gds \
 	done
 
 # Every level is judged in full, and every check runs even when an earlier
-# one has failed.
+# one has failed. The slice is judged while the top is routed, and the
+# checks that read no sign-off report run beside the top's sign-off.
+SIGNOFF_FLAGS ?=
+LAYOUT_CHECKS := scan_shift xcheck isolation_sim flat_timing clock_tree vt_share
+REPORT_CHECKS := macro_power ir_budget
+
 signoff:
-	$(MAKE) --no-print-directory slice-views
+	$(MAKE) --no-print-directory -j 2 slice-views top-place
+	mkdir -p $(BUILD)/logs
 	status=0; \
-	signoff run signoff/rob_slice.toml --out $(BUILD)/signoff/rob_slice -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/rob_slice.toml --out $(BUILD)/signoff/rob_slice -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		> $(BUILD)/logs/signoff_rob_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) --no-print-directory top-final || status=1; \
-	signoff run signoff/rob_top.toml --out $(BUILD)/signoff/rob_top -j $(SIGNOFF_JOBS) || status=1; \
+	wait $$slice || status=1; \
+	tail -n 40 $(BUILD)/logs/signoff_rob_slice.log; \
+	$(MAKE) --no-print-directory checks CHECKS="$(LAYOUT_CHECKS)" > $(BUILD)/logs/layout_checks.log 2>&1 & layout=$$!; \
+	signoff run signoff/rob_top.toml --out $(BUILD)/signoff/rob_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$layout || status=1; \
+	cat $(BUILD)/logs/layout_checks.log; \
+	$(MAKE) --no-print-directory checks CHECKS="$(REPORT_CHECKS)" || status=1; \
 	python3 scripts/check_floorplan.py --level rob_slice --final || status=1; \
 	python3 scripts/check_floorplan.py --level rob_top --final || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 # layout pictures of the routed levels
