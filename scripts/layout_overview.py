@@ -386,8 +386,8 @@ view.save_image_with_options(options.output, options.width, height, 0, 1, 0, fra
 
 add_png_text(options.output, [
     ("Software", "scripts/layout_overview.py"),
-    ("Source", f"{os.path.basename(options.top_def)} sha256 {sha256(options.top_def)}, "
-               f"{os.path.basename(options.slice_def)} sha256 {sha256(options.slice_def)}"),
+    ("Source", f"{options.top_def} sha256 {sha256(options.top_def)}, "
+               f"{options.slice_def} sha256 {sha256(options.slice_def)}"),
 ])
 
 print(f"{options.output}: {options.width} x {height} px, {os.path.getsize(options.output)} bytes")
