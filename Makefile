@@ -137,4 +137,5 @@ clean-top:
 
 -include flow/route.mk
 -include flow/checks.mk
+-include flow/views.mk
 include flow/ci.mk

@@ -74,6 +74,7 @@ signoff:
 	$(MAKE) --no-print-directory checks CHECKS="$(REPORT_CHECKS)" || status=1; \
 	python3 scripts/check_floorplan.py --level rob_slice --final || status=1; \
 	python3 scripts/check_floorplan.py --level rob_top --final || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # layout pictures of the routed levels

@@ -1,0 +1,81 @@
+HANDOFF      := $(BUILD)/handoff
+VIEW_CORNERS := slow typical fast
+SLICE_MODES  := func scan_shift mbist
+TOP_MODES    := func slices_off scan_shift mbist
+
+SLICE_VIEWS := $(addprefix $(HANDOFF)/rob_slice/,rob_slice.gds rob_slice.lef rob_slice.v rob_slice_physical.v \
+	$(VIEW_CORNERS:%=rob_slice_%.lib) $(VIEW_CORNERS:%=rob_slice_%.spef) $(SLICE_MODES:%=rob_slice_%.sdc) rob.upf)
+TOP_VIEWS := $(addprefix $(HANDOFF)/rob_top/,rob_top.gds rob_top.lef rob_top.v rob_top_physical.v \
+	$(VIEW_CORNERS:%=rob_top_%.lib) $(VIEW_CORNERS:%=rob_top_%.spef) $(TOP_MODES:%=rob_top_%.sdc) rob.upf)
+
+# Hand-off sessions log under the hand-off folder and only read the stage
+# outputs, apart from the top's timing views, which are new files beside them.
+handoff_stage = $(call stage,$(1),$(2)) WORK_HOME=$(HANDOFF)/orfs/$(1) HANDOFF=$(HANDOFF) \
+	PROJECT_SDC=$(CURDIR)/flow/constraints/$(1).sdc
+fetch = mkdir -p $(@D) && cp $(1) $@.part && mv $@.part $@
+
+.PHONY: views
+
+views: $(SLICE_VIEWS) $(TOP_VIEWS)
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF)
+
+# layout, parasitics and power intent
+$(HANDOFF)/rob_slice/rob_slice.gds: $(BUILD)/rob_slice/final.gds
+	$(call fetch,$<)
+
+$(HANDOFF)/rob_top/rob_top.gds: $(BUILD)/rob_top/final.gds
+	$(call fetch,$<)
+
+$(HANDOFF)/rob_slice/rob_slice_%.spef: $(BUILD)/rob_slice/final.gds
+	$(call fetch,$(BUILD)/rob_slice/final_$*.spef)
+
+$(HANDOFF)/rob_top/rob_top_%.spef: $(BUILD)/rob_top/final.gds
+	$(call fetch,$(BUILD)/rob_top/final_$*.spef)
+
+$(HANDOFF)/%/rob.upf: flow/rob.upf
+	$(call fetch,$<)
+
+# netlists
+$(HANDOFF)/rob_slice/rob_slice.v $(HANDOFF)/rob_slice/rob_slice_physical.v &: $(BUILD)/rob_slice/final.gds \
+		$(call sums,flow/scripts/handoff_netlist.tcl)
+	mkdir -p $(HANDOFF)/rob_slice
+	$(call handoff_stage,rob_slice,handoff_netlist)
+
+$(HANDOFF)/rob_top/rob_top.v $(HANDOFF)/rob_top/rob_top_physical.v &: $(BUILD)/rob_top/final.gds \
+		$(call sums,flow/scripts/handoff_netlist.tcl)
+	mkdir -p $(HANDOFF)/rob_top
+	$(call handoff_stage,rob_top,handoff_netlist)
+
+# timing views and abstracts
+$(HANDOFF)/rob_slice/rob_slice_%.lib: $(BUILD)/rob_slice/rob_slice_typical.lib
+	$(call fetch,$(BUILD)/rob_slice/rob_slice_$*.lib)
+
+$(HANDOFF)/rob_slice/rob_slice.lef: $(BUILD)/rob_slice/rob_slice_typical.lib
+	$(call fetch,$(BUILD)/rob_slice/rob_slice.lef)
+
+# The top is timed with the slice's Liberty of the same corner. Its
+# configuration has no typical corner, so the list is given here and expanded
+# by the flow's own make.
+$(BUILD)/rob_top/rob_top_typical.lib: $(BUILD)/rob_top/final.gds $(BUILD)/rob_slice/rob_slice_typical.lib \
+		$(call sums,flow/scripts/views.tcl flow/constraints/rob_top.sdc)
+	for corner in fast slow typical; do \
+		$(call handoff_stage,rob_top,views) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
+			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(BUILD)/rob_slice/rob_slice_typical.lib' \
+			|| exit 1; \
+	done
+
+$(HANDOFF)/rob_top/rob_top_%.lib: $(BUILD)/rob_top/rob_top_typical.lib
+	$(call fetch,$(BUILD)/rob_top/rob_top_$*.lib)
+
+$(HANDOFF)/rob_top/rob_top.lef: $(BUILD)/rob_top/rob_top_typical.lib
+	$(call fetch,$(BUILD)/rob_top/rob_top.lef)
+
+# constraints by mode, each checked alone against the netlist in a fresh sta
+$(HANDOFF)/rob_slice/rob_slice_%.sdc: $(BUILD)/rob_slice/final.gds $(HANDOFF)/rob_slice/rob_slice.v \
+		$(call sums,flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl flow/constraints/rob_slice.sdc)
+	$(call handoff_stage,rob_slice,handoff_sdc) SIGNOFF_MODE=$* RUN_LOG_NAME_STEM=handoff_sdc_$*
+
+$(HANDOFF)/rob_top/rob_top_%.sdc: $(BUILD)/rob_top/final.gds $(HANDOFF)/rob_top/rob_top.v \
+		$(HANDOFF)/rob_slice/rob_slice_slow.lib \
+		$(call sums,flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl flow/constraints/rob_top.sdc)
+	$(call handoff_stage,rob_top,handoff_sdc) SIGNOFF_MODE=$* RUN_LOG_NAME_STEM=handoff_sdc_$*
