@@ -53,13 +53,15 @@ $(BUILD)/rob_slice/rob_slice_typical.lib: $(BUILD)/rob_slice/final.gds \
 
 # Every level is judged in full, and every check runs even when an earlier
 # one has failed. The slice is judged while the top is routed, and the
-# checks that read no sign-off report run beside the top's sign-off.
+# checks that read no sign-off report run beside the top's sign-off. The top
+# is placed only after the slice's views, because the routed slice's abstract
+# differs from the placed one and would send the top back to its floorplan.
 SIGNOFF_FLAGS ?=
 LAYOUT_CHECKS := scan_shift xcheck isolation_sim flat_timing clock_tree vt_share
 REPORT_CHECKS := macro_power ir_budget
 
 signoff:
-	$(MAKE) --no-print-directory -j 2 slice-views top-place
+	$(MAKE) --no-print-directory slice-views
 	mkdir -p $(BUILD)/logs
 	status=0; \
 	signoff run signoff/rob_slice.toml --out $(BUILD)/signoff/rob_slice -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
