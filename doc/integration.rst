@@ -1,104 +1,384 @@
 Integration
 ===========
 
-Dziggetai-ROB is delivered as one hard block, rob_top, which contains four placed instances of the hardened partition
-rob_slice. The chip sees only rob_top. The rob_slice views are handed over as well, because the top is built from its
-abstract and timed with its Liberty. The ports and registers are given in the interface specification.
+Dziggetai-ROB is delivered as one hard block, rob_top, which holds four placed instances of the hardened partition
+rob_slice in one row. The slices are on the switchable rail VDDR. Everything else, the clamps at the slice outputs
+included, is on the always-on rail VDD. The chip sees only rob_top. The rob_slice views are handed over as well,
+because the top is built from the slice's abstract and timed with its Liberty.
+
+Both levels were signed off on the fourth full pass. The flat figures come from the project's flat timing script on
+the same two databases, with the slices as netlists inside the top, in every mode at SS and FF.
+
+=========== ================= ============== ============ ============ ========================================
+Level       Run               Verdict        Setup        Hold         Die (um)
+=========== ================= ============== ============ ============ ========================================
+rob_slice   signoff_slice_8   SIGNOFF PASS   +9.4 ps      +9.0 ps      85.968 x 136.08
+rob_top     signoff_top_4     SIGNOFF PASS   +30.0 ps     +5.5 ps      419.904 x 218.16
+flat        flat timing       pass           +9.4 ps      +1.4 ps      \
+=========== ================= ============== ============ ============ ========================================
+
+Setup and hold are the worst slack over every mode at the slow and fast corners. The interface specification gives
+the ports and registers in full. This document repeats what chip integration needs from it.
+
+Outline and pins
+----------------
+
+The top is 419.904 x 218.16 um. The slices stand in one row, each in R0, with their lower edge at y = 34.56 um and
+their west edges at x = 38.88, 133.488, 228.096 and 322.704 um, so the channels between them are 8.64 um wide. The
+peer table, APB slave, registers, TAP, MBIST controller and power sequencer sit in the west region, the arrival
+registers and distributor in the south strip, and the merge, bypass buffer and lane registers in the north strip.
+Each clamp is placed beside its slice pin.
+
+============================ ======= ===== ======================================== ======
+Ports                        Count   Edge  Position (um)                            Layer
+============================ ======= ===== ======================================== ======
+arr_valid, arr_hdr,          98      south x = 70.6 to 79.9                         M5
+arr_ready
+rel0_*, rel1_*               196     north x = 197.8 to 216.5                       M5
+every other port             134     west  y = 172.2 to 216.2                       M4
+============================ ======= ===== ======================================== ======
+
+Signals are routed on M2 to M7 and the supply mesh uses M7, M8 and M9 over the whole die, so the abstract obstructs
+every layer over the block. The top's DEF has no supply pins, and its abstract gives VDD, VDDR and VSS as pins on
+their straps. The supplies are taken at the bump sites on the M9 straps (section Bump sites).
+
+The slice keeps its signals on M6 and below and has its supply pins, VDD and VSS, on M6, which leaves M7 free for
+the top. Inside the top the slice's VDD pin is connected to VDDR.
 
 Hand-off views
 --------------
 
-The views are built by the Makefile into build/, which is not part of the repository. The file names below are those
-that sign-off reads.
+``make views`` writes the hand-off views of both levels from their final databases (final.odb, final.gds and the
+final stage's parasitics) into build/handoff/, one folder per level, and ``make signoff`` runs it last. build/ is
+not part of the repository, so the views are rebuilt from a checkout with ``make signoff``, which takes every level
+from RTL to GDS first. For LEVEL = rob_top and rob_slice, the folder build/handoff/LEVEL/ holds the files below.
 
-======== ====================================================== ======================================================
-View     rob_slice                                              rob_top
-======== ====================================================== ======================================================
-GDS      build/rob_slice/final.gds                              build/rob_top/final.gds
-LEF      build/rob_slice/rob_slice.lef (abstract for the top)   not defined yet
-Liberty  build/rob_slice/rob_slice_slow.lib, _fast.lib and       not defined yet
-         _typical.lib
-Netlist  build/rob_slice/synth.v after synthesis                build/rob_top/synth.v after synthesis
-SPEF     not defined yet                                        not defined yet
-SDC      flow/constraints/rob_slice.sdc                         flow/constraints/rob_top.sdc
-======== ====================================================== ======================================================
+=========== ================================= ====================================== =================================
+View        File                              Corner or mode                         Content
+=========== ================================= ====================================== =================================
+layout      LEVEL.gds                         \                                      the top's GDS holds the slice's
+                                                                                     layout
+abstract    LEVEL.lef                         \                                      pins and obstructions
+Liberty     LEVEL_slow.lib,                   slow, typical, fast                    timing model, one corner a
+            LEVEL_typical.lib,                                                       session
+            LEVEL_fast.lib
+netlist     LEVEL.v                           \                                      without fill and tap cells
+netlist     LEVEL_physical.v                  \                                      with fill and tap cells and the
+                                                                                     supply connections
+parasitics  LEVEL_slow.spef,                  slow, typical, fast                    one extraction (section Not
+            LEVEL_typical.spef,                                                      checked)
+            LEVEL_fast.spef
+constraints LEVEL_MODE.sdc                    func, slices_off (top only),           written by the timer
+                                              scan_shift, mbist
+power       rob.upf                           \                                      both domains and the isolation
+=========== ================================= ====================================== =================================
 
-At present the Makefile builds the netlists, and the slice abstract and Liberty from the placed slice. Routing, the
-GDS, the SPEF, the final netlists and the top's abstract and Liberty are not built yet.
+build/handoff/MANIFEST.tsv lists every file with its level, view, corner or mode, the run folder and git commit that
+made it, whether it is an estimate, its size and its SHA-256. scripts/handoff_manifest.py writes it, and fails when a
+view is missing or empty or when the top's GDS does not place the slice's own layout four times.
 
-The SDC files hold every mode. The mode is chosen by the Tcl variable ::sdc_mode or the environment variable
-SIGNOFF_MODE (func, slices_off, scan_shift, mbist), and func is the default. Figures that rest on the SRAM macros'
-typical-only views are estimates.
+============ ================= ============= ===========
+Corner       Kit libraries     Supply        Temperature
+============ ================= ============= ===========
+slow         SS                0.63 V        100 C
+typical      TT                0.70 V        25 C
+fast         FF                0.77 V        0 C
+============ ================= ============= ===========
 
-Supplies
---------
+Each Liberty view was written in a session that held only its own corner's libraries and parasitics, and from
+constraints without set_driving_cell, so that a driving cell on core_clk is not counted into every arc. The top's
+Liberty views time the slices through the slice's Liberty of the same corner. Times are in ps and capacitances in
+fF in the Liberty views and the SDC files alike, as in the kit's libraries.
 
-======= ======= ==================================================================================================
+The SDC files are written by the timer after it has read the mode's constraints on the final database with its
+parasitics. They stand alone. The committed constraints source a Tcl file of the sign-off installation, which places
+each port budget against the register nearest the mean clock arrival, whereas the written files hold the result
+with that register named and refer to no other file. The top's files name u_regs/counter[5][17] for core_clk,
+u_apb/apb_reset_previous for apb_clk and u_tap/state[7] for tck, and the slice's files name u_mbist/element[1],
+each chosen over the slow and fast corners together. Each file was read back in a fresh timer session with only
+itself, the netlist and the slow libraries.
+
+The kit's SRAM macros (fakeram7_2048x39 and fakeregfile_32x46 at the top, fakeregfile_128x64 in the slice) have a
+typical Liberty view only. They are timed at the slow and fast corners from that view with a 10% derate, which the
+constraints set, so the Liberty views and the SDC timing of both levels are estimates, and the manifest marks them so.
+The power and IR figures rest on the same views and are estimates too. The kit has no layout for these macros, so
+the GDS holds each of them as an empty cell of the same name, which the chip's assembly must replace with the
+memory's layout.
+
+Supplies and power domains
+--------------------------
+
+======= ======= ===================================================================================================
 Net     Voltage Use
-======= ======= ==================================================================================================
-VDD     0.7 V   always on, for the top logic, its macros, the clamps and rob_power
+======= ======= ===================================================================================================
+VDD     0.7 V   always on, for the top logic, the peer table and bypass macros, the clamps, the TAP and rob_power
 VDDR    0.7 V   the four slices, switched by the package regulator
 VSS     0 V     common ground
-======= ======= ==================================================================================================
+======= ======= ===================================================================================================
 
-The regulator takes pwr_vddr_en and returns pwr_vddr_good. pwr_vddr_en is high in scan shift. pwr_vddr_good is
-sampled through a two-flop synchronizer and may change at any time. The regulator must switch VDDR off and lower
-pwr_vddr_good whenever pwr_vddr_en is low, however briefly, because rob_power raises pwr_vddr_en again only after it
-has seen pwr_vddr_good low. No level shifter is needed, because both rails are at 0.7 V.
+The workload's power at the typical corner is 105.9 mW (``signoff_top_4``, an estimate), of which the four slices
+draw 4 x 22.11 mW, about 88.4 mW on VDDR, and the rest, about 17.4 mW, is on VDD.
+
+flow/rob.upf describes the domains for both levels. OpenROAD reads only the domains and the data isolation strategy.
+The supplies, the power states and the status isolation are written for tools that know the supply commands.
+
+=========== =================================== ============== ======================================================
+Domain      Elements                            Primary supply States
+=========== =================================== ============== ======================================================
+PD_TOP      the top (``.``)                     VDD, VSS       VDD ON at 0.7 V
+PD_SLICE    u_slice0, u_slice1, u_slice2,       VDDR, VSS      VDDR ON at 0.7 V or OFF
+            u_slice3
+=========== =================================== ============== ======================================================
+
+The power state table rob_pst has two states, all_on (VDD on, VDDR on) and slices_off (VDD on, VDDR off). VDDR must
+never be on while VDD is off. pwr_vddr_en is low while rst_n is asserted and test_mode is low, so holding rst_n until
+VDD is stable keeps VDDR off through power-up.
+
+The library has no isolation cell. The clamps are ordinary kit AND gates (AND2x2_ASAP7_75t_R) in the RTL, in VDD,
+placed beside the slice pins, and the UPF describes them with use_interface_cell, so no cell is inserted. Every slice
+output clamps to 0, which is its inactive value.
+
+================ ======================== ============================ ============ ==========================
+Strategy         Slice outputs            Isolation signal             Sense        Clamps
+================ ======================== ============================ ============ ==========================
+iso_slice_data   all outputs but          u_power/data_isolate         high         121 per slice
+                 init_done and idle
+iso_slice_status init_done, idle          u_power/status_isolate       high         2 per slice
+================ ======================== ============================ ============ ==========================
+
+Both isolation signals come from flops in rob_power, set by the power sequencer, and pass a kit AND gate with NOT
+test_mode (u_power/u_data_clamp_gate and u_power/u_status_clamp_gate). pwr_vddr_en leaves through a kit OR gate with
+test_mode (u_power/u_vddr_gate). While test_mode is high the clamps are open and the rail is requested, so scan
+patterns can never close a clamp or drop the rail. Slice inputs need no isolation, and no level shifter is needed,
+because both rails are at 0.7 V.
 
 Bump sites
 ----------
 
-The block's bump sites are 16 um square on a 50 um grid over the die, with power and ground alternating in a
-checkerboard. Five rows of sites cross the 218.16 um die height: three over the slice row and one over each strip.
-Power sites over the slice row, channels included, carry VDDR and all other power sites carry VDD. The top mesh uses
-M7, M8 and M9, and the bumps land on M9. scripts/bumps.py writes the site list for the IR analysis
-(signoff/rob_top.bumps.toml) and counts the sites of each net over each slice. The chip's bump map must place its
-VDD, VDDR and VSS bumps on exactly these sites. The block's static IR share is 2.4% of the supply at the workload's
-own power, from the bump to the cell, so the package and the chip's own distribution come on top of it.
+The block's bump sites are 16 um square on a 50 um grid, with power and ground alternating in a checkerboard. The
+columns are at x = 48.75 + 50c um (c = 0 to 7) and the rows at y = 9.56 + 50r um (r = 0 to 4), measured at the site
+centres from the die's lower-left corner. The column origin keeps every site off the channels, which carry no M9
+strap, and the three middle rows lie over the slice row. A site is VSS where c + r is odd. Other sites carry VDDR
+over the slice row and VDD over the strips.
 
-Clock and port timing
----------------------
+========= ======== ======== ======== ======== ======== ======== ======== ========
+y (um)    x 48.75  x 98.75  x 148.75 x 198.75 x 248.75 x 298.75 x 348.75 x 398.75
+========= ======== ======== ======== ======== ======== ======== ======== ========
+209.56    VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS
+159.56    VSS      VDDR     VSS      VDDR     VSS      VDDR     VSS      VDDR
+109.56    VDDR     VSS      VDDR     VSS      VDDR     VSS      VDDR     VSS
+59.56     VSS      VDDR     VSS      VDDR     VSS      VDDR     VSS      VDDR
+9.56      VDD      VSS      VDD      VSS      VDD      VSS      VDD      VSS
+over      u_slice0 u_slice0 u_slice1 u_slice1 u_slice2 u_slice2 u_slice3 u_slice3
+========= ======== ======== ======== ======== ======== ======== ======== ========
 
-core_clk enters on the west edge. Inside the block it reaches every register of the top and, through a branch of its
-own, the four slices. The slices' branch is set so that their registers are clocked with the top's at the slow corner:
-each slice pin is aimed at the mean arrival of the top's registers less the slice's insertion delay, which its slow
-timing view gives (188 ps, midway between its earliest and latest register).
+========= ======= ===================================================
+Net       Sites   Where
+========= ======= ===================================================
+VDD       8       rows 0 and 4, over the south and north strips
+VDDR      12      rows 1 to 3, three over each slice
+VSS       20      every row, three over each slice
+========= ======= ===================================================
 
-Every port budget of the specification counts from one figure, the mean core_clk arrival at the top's own registers
-(port registers within 55.5 ps of it). The block's constraints state it by reference to the register nearest that
-mean, the clock stage balances the port registers to it, and the flat timing script uses the same reference register.
-For the chip, the block's port registers therefore behave as clock sinks at that latency after the core_clk pin. On
-the routed top of run ``route_top_5`` (extracted, before its timing ECO, not a sign-off figure) it was 512.5 ps at
-the slow corner and 323.5 ps at the fast corner.
+The west region has no site of its own, and its cells are fed along the M9 to M7 mesh from the first columns. Each
+site lands on the M9 straps of its net (1.6 um wide at a 10.8 um pitch). The chip's bump map must place its VDD, VDDR
+and VSS bumps on exactly these sites. scripts/bumps.py derives the sites from the floorplan, writes the feed points
+inside each footprint (signoff/rob_top.bumps.toml, generated and committed) and counts the sites of each net over
+each slice.
+
+The static IR limit is 3% of the supply at 1.25 times the peak-workload power, which is 2.4% at the workload's own
+power. It is split into 2.0% for the top and 0.4% inside the slice, from the bump to the cell, so the package and the
+chip's own distribution come on top of it.
+
+=========== ================= ================= ============== ==========================================
+Rail        Top               Slice             Sum at 1.25 x  Runs
+=========== ================= ================= ============== ==========================================
+VDD         1.43% (10.0 mV)   \                 1.79%          ``signoff_top_4``
+VDDR        1.49% (10.4 mV)   0.112% (0.78 mV)  2.00%          ``signoff_top_4``, ``signoff_slice_8``
+VSS         1.85% (12.9 mV)   0.124% (0.87 mV)  2.46%          ``signoff_top_4``, ``signoff_slice_8``
+=========== ================= ================= ============== ==========================================
+
+The sum is taken by scripts/ir_budget.py, which adds the two levels' worst drops per rail and scales them to 1.25
+times the power, against 3%.
+
+Clocks
+------
+
+============ ============================= ================= =================== ===============================
+Clock        Period                        Uncertainty       Relation            Port register limit
+============ ============================= ================= =================== ===============================
+core_clk     1.111 ns, 10 ns in scan_shift setup 30 ps,      \                   55.5 ps (5% of the period)
+                                           hold 8 ps
+apb_clk      10 ns                         as core_clk       asynchronous        0.5 ns
+tck          40 ns                         as core_clk       asynchronous        2 ns
+============ ============================= ================= =================== ===============================
+
+The hold uncertainty applies at the fast corner too. Timing carries 5% on-chip variation on cells and nets, early and
+late, and 10% on the SRAM macros. Clock pin slew is at most 60 ps at the typical corner (47.9 ps at
+u_merge/rel1_hdr[55] in ``signoff_top_4``).
+
+Every crossing between the three clocks is a dual-clock FIFO with Gray pointers, a synchronized level or data held
+behind a synchronized flag, constrained with set_max_delay of 1.0 ns and set_false_path -hold. The chip needs no
+relation between the clocks.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The constraints define each clock at its port with no source latency, and every port budget counts from one figure,
+the mean arrival of that clock at the top's own registers. The constraints name the register nearest that mean at
+every corner as the reference of each budget. The clock stage balances the port registers of core_clk to the same
+mean (flow/scripts/port_clock.tcl), and the slices' branch is aimed at that mean less the slice's insertion delay
+(flow/scripts/slice_clock.tcl), so that the slices' registers are clocked with the top's. The chip must therefore
+treat each clock pin of the block as a sink with the insertion delay below, and deliver the clock to that pin this
+much earlier than to its own registers that exchange data with the block.
+
+=========== =========== =========== =========== ====================================================
+Clock       SS          TT          FF          Run
+=========== =========== =========== =========== ====================================================
+core_clk    518.0 ps    396.1 ps    327.7 ps    ``signoff_top_4``, mean over the top's registers
+apb_clk     109.0 ps    80.3 ps     65.0 ps     ``signoff_top_4``
+tck         81.9 ps     60.0 ps     48.3 ps     ``signoff_top_4``
+=========== =========== =========== =========== ====================================================
+
+The core_clk port registers (441 of them) lie within 42.4 ps (SS), 39.2 ps (TT) and 37.0 ps (FF) of that mean in
+``signoff_top_4``, none over the 55.5 ps limit. The latest is u_apb/request_word[9] at every corner, at 560.3 ps at
+SS. The apb_clk port registers lie within 5.8 ps and the tck port registers within 14.7 ps at SS. A probe session on
+the routed database of ``route_top_5``, before its timing ECO, read the mean as 512.5 ps (SS) and 323.5 ps (FF).
+
+The top's Liberty views carry min_clock_tree_path and max_clock_tree_path arcs on core_clk (401.1 and 744.4 ps
+rising at slow, 251.7 and 509.0 ps at fast). They bound the earliest and latest register of the tree and are not
+the reference, so a clock tree tool that balances on them must be given the mean above instead.
+
+Inside the top the slice clock pins are reached at 370.6 to 379.4 ps (SS) and 254.9 to 258.9 ps (FF), as
+scripts/clock_tree.py measured on the signed databases. The slice's own insertion delay, taken midway between the
+rising min and max clock tree paths of its Liberty views, is 188.2 ps (SS), 144.7 ps (TT) and 119.8 ps (FF).
+
+Port timing
+-----------
+
+Every top port is registered next to its pin. Every port is driven in the constraints by a BUFx4_ASAP7_75t_R and
+loaded with 5 fF, and the minimum input and output delay is 0 on every clocked port. The budgets below are the time
+taken outside the block, counted from the reference of the section Clock latency. The arrival and release budgets
+stay at their absolute values in scan_shift, where core_clk runs at 10 ns.
+
+=============================== ===== ========== ===================== ================= ==========================
+Ports                           Dir   Clock      func, slices_off,     scan_shift        Left inside the block in
+                                                 mbist                                   func
+=============================== ===== ========== ===================== ================= ==========================
+arr_valid, arr_hdr,             in    core_clk   500 ps                500 ps            611 ps less setup and
+rel0_ready, rel1_ready                                                                   uncertainty
+arr_ready, rel0_valid,          out   core_clk   445 ps                445 ps            666 ps less uncertainty
+rel0_hdr, rel1_valid, rel1_hdr
+pwr_vddr_en                     out   core_clk   444.4 ps (40%)        4 ns (40%)        666.6 ps
+scan_in[18:0]                   in    core_clk   444.4 ps (40%)        4 ns (40%)        666.6 ps
+scan_out[18:0]                  out   core_clk   444.4 ps (40%)        4 ns (40%)        666.6 ps
+scan_in[19], scan_out[19]       both  apb_clk    4 ns (40%)            4 ns (40%)        6 ns
+apb_psel, apb_penable,          in    apb_clk    5 ns                  5 ns              5 ns
+apb_pwrite, apb_paddr,
+apb_pwdata
+apb_prdata, apb_pready,         out   apb_clk    5 ns                  5 ns              5 ns
+apb_pslverr
+tms, tdi                        in    tck rise   20 ns                 20 ns             20 ns to the rising edge
+tdo                             out   tck fall   20 ns                 20 ns             20 ns from the falling edge
+rst_n, apb_rst_n, trst_n,       in    none       max delay 1.0 ns      as func           to the synchronizer or
+pwr_vddr_good                                    to the first flop,                      asynchronous reset pin
+                                                 no hold check
+scan_en, test_mode              in    none       held at 0 by case     held at 1 by      see section Scan
+                                                 analysis              case analysis
+=============================== ===== ========== ===================== ================= ==========================
+
+The slice view is timed against the same kind of reference inside the slice. Each slice port has 60% of the period
+outside (666.6 ps in func and mbist, 6 ns in scan_shift) with a minimum of 0, against the mean arrival at the slice's
+registers. These budgets matter only to a tool that times the slice on its own.
 
 TAP and tdo timing
-------------------
+~~~~~~~~~~~~~~~~~~
 
 tdo is launched on the falling edge of tck. Its 20 ns output delay is timed against the falling edge, as a probe that
 samples TDO on the falling edge sees it. The block therefore guarantees tdo at its pin only by the end of the next half
 period, which leaves no setup margin for a device that samples on the next rising edge. The chip's TAP chain must take
 this into account, for example by sampling this tdo on the falling edge or by retiming it before the next device.
 
-trst_n resets the TAP asynchronously, so the TAP is defined at power-up without any tck edge. The rule for tms at the
-release of trst_n is given in the specification, section Resets.
+Resets
+------
 
-Transport
+Each reset is asserted asynchronously and released through a two-flop synchronizer in every clock domain that it
+clears. Functional flops take a synchronous reset from the synchronizer, because no ASAP7 scan flop has an
+asynchronous reset, so the clocks named below must run while a reset is asserted. The synchronizers and the TAP use
+flops with an asynchronous reset, which stay off the scan chains.
+
+=========== ========= ================================================= =================== ================
+Reset       Minimum   Effect when asserted alone                        Clocks that must    Needed, margin
+            length                                                      run
+=========== ========= ================================================= =================== ================
+rst_n       200 ns    clears the top, the slices (through slice_rst_n), core_clk, apb_clk   40 ns, 5 x
+                      both sides of both APB FIFOs and every register.
+                      rob_power returns to off, and the peer table is
+                      cleared after the release. APB transfers during
+                      it end with apb_pslverr and no effect.
+apb_rst_n   100 ns    clears the APB side and, through a synchronizer,  apb_clk, core_clk   50 ns, 2 x
+                      the core side of the APB FIFOs. No register
+                      changes. An access that the core had started
+                      completes, but its response is discarded.
+trst_n      100 ns    returns the TAP to Test-Logic-Reset with IDCODE   core_clk, to stop   3.3 ns, 30 x
+                      selected and stops any MBIST run. The unit still  MBIST
+                      refuses arrivals until rst_n.
+=========== ========= ================================================= =================== ================
+
+The minimum lengths hold for any phase of the reset against every clock. tms must be high when trst_n is released,
+so that the TAP stays in Test-Logic-Reset whatever the phase of the release against tck. arr_ready, rel0_valid,
+rel1_valid and pwr_vddr_en fall with rst_n itself, without a clock edge. Every core_clk flop is reset by the fourth
+core_clk edge after rst_n falls, and the clamp enables are set at the second edge.
+
+At power-up the resets are applied in this order.
+
+1. Ramp VDD with rst_n, apb_rst_n and trst_n low, and test_mode and scan_en low. pwr_vddr_en is then low, so VDDR stays
+   off, and the TAP is defined without any tck edge.
+2. Start core_clk and apb_clk. tck may stay parked.
+3. Hold each reset for at least its minimum length with both clocks running.
+4. Release the three resets in any order, trst_n with tms high.
+
+Afterwards each reset may be asserted alone at any time. No port accepts a transfer while the logic behind it is in
+reset or initializing. After rst_n, arr_ready stays low until the peer table has been cleared, and an APB transfer
+that starts within two apb_clk edges of the release ends with apb_pslverr and no effect. After apb_rst_n, a transfer
+that starts in the first apb_clk cycle is held with apb_pready low until the APB side leaves reset and then
+completes. After trst_n, the TAP follows tms from the next rising edge of tck.
+
+Registers
 ---------
 
-Every ordered peer's sender must keep its window of unreleased sequence numbers below the limit given in the
-specification, section Sequence order. A larger window lets a header be taken for late while a drain is under way.
-A header dropped for want of a slot is counted but not reported, and the transport retransmits it, so arrival
-never waits for a slot.
+The APB3 slave answers every access from the core_clk domain, so apb_pready stays low for several apb_clk cycles, and
+a peer-table access can wait longer behind arrival traffic. Registers are 32 bits wide, reserved bits read 0, and
+apb_paddr bits 1:0 are ignored. An access to an offset not listed, or a write to an RO register, ends with
+apb_pslverr and has no effect.
 
-Back-pressure
--------------
+====== ============== ==== ==========================================================================================
+Offset Name           Kind Content
+====== ============== ==== ==========================================================================================
+0x000  ID             RO   0x524F_4201
+0x004  CTRL           RW   bit 0 SLICES_ON, request the slices in service
+0x008  STATUS         RO   bits 1:0 power state (0 off, 1 restoring, 2 initializing, 3 on or stopping), bit 2 all
+                           slices report init_done, bit 3 all slices idle, bit 4 peer table cleared, bit 5 slices
+                           stopping
+0x00C  MBIST          RO   bit 0 started, bit 1 done, bit 2 any fail, bit 4 top macros fail, bits 8:5 fail of slice s,
+                           bits 12:9 slice s not run
+0x010  PEER_INDEX     RW   bits 10:0 peer number for PEER_DATA
+0x014  PEER_DATA      RW   the peer-table entry of PEER_INDEX, with bit 0 ordered, bits 2:1 slice, bits 11:3 local
+                           index, bits 27:12 initial sequence
+0x020  USED_SLOTS0-3  RO   bits 8:0 early-buffer slots in use in slice s, at 0x020 + 4s
+0x030  DROP_LATE0-3   RC   late headers dropped by slice s, at 0x030 + 4s
+0x040  DROP_DUP0-3    RC   duplicate headers dropped by slice s, at 0x040 + 4s
+0x050  DROP_FULL0-3   RC   early headers dropped for want of a slot in slice s, at 0x050 + 4s
+0x060  DROP_FLUSH0-3  RC   buffered headers discarded by peer resets in slice s, at 0x060 + 4s
+0x070  ORDERED_OFF    RC   headers of ordered peers sent to the bypass while the slices were out of service
+0x074  LOST           RC   slots in use in the slices and ops bound for them when the rail was switched off
+====== ============== ==== ==========================================================================================
 
-Ordered and unordered headers share the arrival port, the distributor and the release lanes. When an op for a slice
-must wait for that slice's input credit, arr_ready falls for every header, unordered ones included, until the op has
-been sent. This happens when the release lanes are held long enough to fill the merge and the slice, and when one
-slice stalls on its own (the cases are listed in the specification, section Hazard rules). The receive pipeline
-therefore cannot rely on the bypass to keep unordered traffic moving while ordered traffic waits.
+RC counters are 32 bits wide, wrap, and are cleared by a write of any value. A PEER_DATA write is a read of the old
+entry and a write of the new one. When the slices are in service it also sends a peer-reset op to the old location if
+it was ordered, and to the new one if it is ordered and different, which clears the expected sequence there and
+discards the peer's buffered headers (DROP_FLUSH). PEER_DATA accesses end with apb_pslverr while the table is being
+cleared and after MBIST has started.
 
 Software sequences
 ------------------
@@ -106,12 +386,14 @@ Software sequences
 Bring-up after core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. Hold rst_n for at least its minimum length. arr_ready stays low, and headers are not accepted, until the peer table
-   has been cleared.
-2. Poll STATUS until bit 4 (peer table cleared) is set. This takes 2,048 core_clk cycles.
-3. Program every ordered peer through PEER_INDEX and PEER_DATA, with its slice, local index and initial sequence. Peers
-   left at zero are unordered.
-4. Set CTRL.SLICES_ON and poll STATUS until bits 1:0 read 3 (on). Ordered headers go to the slices from then on.
+1. Hold rst_n for at least its minimum length (section Resets). arr_ready stays low, and headers are not accepted,
+   until the peer table has been cleared.
+2. Poll STATUS until bit 4 (peer table cleared) is set. The clear takes 2,048 core_clk cycles, and ``+test=resets``
+   saw arr_ready rise 2,052 cycles after the release of rst_n.
+3. Program every ordered peer through PEER_INDEX and PEER_DATA, with its slice, local index and initial sequence.
+   Peers left at zero are unordered.
+4. Set CTRL.SLICES_ON and poll STATUS until bits 1:0 read 3 and bit 2 is set. Ordered headers go to the slices from
+   then on. The VDDR power-up behind this step is given in the section VDDR sequencing.
 
 Headers may arrive from step 2 on. Until step 4 completes, ordered headers pass through the bypass and are counted in
 ORDERED_OFF.
@@ -123,30 +405,213 @@ Taking the slices out of service
 2. Poll STATUS bit 3 (all slices idle) and USED_SLOTS0 to USED_SLOTS3 until every slot count reads 0.
 3. Clear CTRL.SLICES_ON. STATUS bit 5 is set while the slices stop, and ordered headers still arriving go to the bypass
    and are counted in ORDERED_OFF.
-4. Poll STATUS until bits 1:0 read 0 (off). pwr_vddr_en is then low. LOST reads 0 when step 2 was completed.
+4. Poll STATUS until bits 1:0 read 0 and bit 5 is clear. pwr_vddr_en is then low. LOST reads 0 when step 2 was
+   completed.
 
 Unordered traffic continues through the bypass throughout.
 
 Returning to service after a rail cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A rail cycle loses every expected sequence, and the slices restart from the initial sequences in the peer table.
+A rail cycle loses every expected sequence, and the slices restart with every entry invalid, so each peer takes its
+expected sequence from the initial sequence in the peer table.
 
-1. Set CTRL.SLICES_ON and poll STATUS until bits 1:0 read 3.
+1. Set CTRL.SLICES_ON and poll STATUS until bits 1:0 read 3 and bit 2 is set.
 2. Before ordered traffic resumes, rewrite the PEER_DATA entry of every ordered peer with the sequence that the peer
-   will send next as its initial sequence. Each write also resets the peer's slice entry.
+   will send next as its initial sequence. The entries may also be rewritten while the slices are off, since no
+   peer-reset op is sent then and the slices' entries are invalid after the power-up.
 3. Resume ordered traffic.
 
+Transport
+---------
+
+Every ordered peer's sender must keep its window of unreleased sequence numbers below 32,512. While a drain runs,
+the peer's expected sequence lags the released headers by up to 255, and a header more than 32,767 ahead of it is
+taken for late, so a larger window can lose a header that is in fact early.
+A header dropped for want of a slot is counted but not reported, and the transport retransmits it, so arrival
+never waits for a slot.
+
+Back-pressure
+-------------
+
+Ordered and unordered headers share the arrival port, the distributor and the release lanes. When an op for a slice
+must wait for that slice's input credit, arr_ready falls for every header, unordered ones included, until the op has
+been sent. This happens when the release lanes are held long enough to fill the merge and the slice, and when one
+slice stops returning credits on its own, which it does while every queued op is held for a peer that an engine
+owns, while a walk finds the insertion engine busy, and while its release queue, output queue or record write queue
+is full. The receive pipeline
+therefore cannot rely on the bypass to keep unordered traffic moving while ordered traffic waits.
+
+VDDR sequencing
+---------------
+
+rob_power sequences the rail from the CTRL.SLICES_ON bit. It drives pwr_vddr_en to the package regulator, reads
+pwr_vddr_good back through a two-flop synchronizer, and drives slice_rst_n and both clamp enables.
+
+============= ==== =========== =========== ============ ========== ===================================================
+State         Code pwr_vddr_en slice_rst_n Status clamp Data clamp Leaves when
+============= ==== =========== =========== ============ ========== ===================================================
+off           0    low         asserted    closed       closed     SLICES_ON is 1 and the synchronized pwr_vddr_good is
+                                                                   low (to restoring)
+restoring     1    high        asserted    closed       closed     the synchronized pwr_vddr_good has been high for 16
+                                                                   cycles in a row (to initializing)
+initializing  2    high        released    open         closed     every slice reports init_done (to on)
+on            3    high        released    open         open       SLICES_ON is 0 (to stopping)
+stopping      3    high        released    open         open       the stop conditions have held for 5 cycles in a row
+                                                                   (to off), with STATUS bit 5 set
+============= ==== =========== =========== ============ ========== ===================================================
+
+SLICES_ON is acted on in off and on only. A change during restoring or initializing takes effect once the unit is on,
+and a stop, once begun, completes in off. In restoring, a low pwr_vddr_good restarts the count of 16 cycles. After
+slice_rst_n is released each slice clears its four banks in 128 cycles and frees its 256 slots before it raises
+init_done. The status clamp opens first, so that init_done can be read, while the data and handshake outputs stay
+clamped.
+
+The stop conditions are that the distributor holds nothing for a slice, every slice reports idle, and the merge queue
+and credit counters of every slice are back at their reset values. When they have held for five cycles, rob_power
+closes both clamps, asserts slice_rst_n and lowers pwr_vddr_en at the same core_clk edge, and adds the sum of the four
+slices' used slots to LOST. The clamps are therefore closed before the rail can start to fall.
+
+The regulator must behave as follows.
+
+* While pwr_vddr_en is high it brings VDDR up and raises pwr_vddr_good once VDDR is within range. The block waits for
+  pwr_vddr_good without a time limit.
+* Whenever pwr_vddr_en is low, however briefly, it switches VDDR off and lowers pwr_vddr_good. rob_power raises
+  pwr_vddr_en only after it has seen pwr_vddr_good low, so a regulator that kept its rail up through a short low would
+  leave the sequencer waiting in off.
+* It keeps VDDR within range while pwr_vddr_en is high. pwr_vddr_good is read only in off and restoring, so a rail
+  fault while the slices are on is not detected, and slice outputs would reach the top unclamped.
+* When rst_n is asserted, pwr_vddr_en falls at once, but the clamps close at the second core_clk edge after it. VDDR
+  must stay within range for at least two core_clk cycles after pwr_vddr_en falls.
+
+pwr_vddr_good may change at any time and needs no relation to any clock. While test_mode is high, pwr_vddr_en is high
+whatever the state, so the regulator supplies VDDR through scan.
+
+Scan
+----
+
+Scan flops are kit mux-D flops (SDFH) swapped in after synthesis, and chains are stitched by location with one clock
+per chain. Every scan port is registered next to its pin. Each slice chain starts on a top flop beside its scan_in pin
+and ends on a top flop beside its scan_out pin, after the slice's data clamp. The figures below were traced through
+the final netlists of both levels by scripts/scan_shift.py, which then shifted 0011 and all-zero patterns through
+every chain in a gate-level simulation with the rail modelled.
+
+================== ============ ========= ======= ========== ==========================================================
+Chains             Ports        Clock     Flops   Inverting  Content
+================== ============ ========= ======= ========== ==========================================================
+4s and 4s + 1      scan_in and  core_clk  971     yes        a top flop, chain 0 or 1 of slice s (969 flops), a top
+(s = 0 to 3)       scan_out of                                flop
+                   the same
+                   index
+4s + 2 and 4s + 3  as above     core_clk  970     no         a top flop, chain 2 or 3 of slice s (968 flops), a top
+(s = 0 to 3)                                                  flop
+16                 as above     core_clk  1,405   yes        the top's core_clk flops
+17, 18             as above     core_clk  1,404   no         the top's core_clk flops
+19                 as above     apb_clk   182     no         the top's apb_clk flops
+================== ============ ========= ======= ========== ==========================================================
+
+A chain inverts when it has an odd number of flops, because the scan flops chain through QN. The top has 4,427 scan
+flops and each slice 3,874. The TAP's flops (on tck) and every synchronizer flop are not on a chain. The scan
+connections are made in the layout, so the RTL ties scan_out low, and the sign-off's equivalence checks compare the
+netlists with scan_en and test_mode at 0 and leave scan_out out. The chains are verified by the shift simulation
+alone.
+
+To shift, test_mode and scan_en are set to 1 and core_clk and apb_clk run at 10 ns. test_mode opens every clock gate
+and clamp and holds pwr_vddr_en high, so the tester must wait for pwr_vddr_good before the first shift, because the
+slice chains do not shift without VDDR. The resets need no particular value, since no chain flop has an
+asynchronous reset.
+
+In scan_shift, ``signoff_top_4`` gives setup slack of +545.0 ps (SS), +682.2 ps (TT) and +750.1 ps (FF) and hold slack
+of +8.4 ps (SS), +19.9 ps (TT) and +5.9 ps (FF). Flat timing gives +545.0 ps setup at SS and +1.4 ps hold at FF.
+The sign-off holds scan_en and test_mode by case analysis in every mode, so it does not time them. The flow times
+both as core_clk inputs with no input delay and a multicycle of nine core_clk cycles (one 10 ns shift cycle), without
+a hold check at the top. The tester must therefore change scan_en and test_mode only while the clocks are stopped,
+and at least 10 ns before the next clock edge. Capture, with scan_en low and test_mode high, is not a mode of the
+constraints and was not timed.
+
 MBIST
-~~~~~
+-----
 
-MBIST runs from the TAP and overwrites every table, so a core reset and a full bring-up must follow it.
+MBIST tests every macro with March C-. At the top these are the peer table and the three bypass macros, and in each
+slice its eight register files, which are tested only while the slices are in service. MBIST is started and read
+through the TAP, runs on core_clk and overwrites every table.
 
-1. For the slices to be tested, bring them into service first (STATUS bits 1:0 read 3). Slices out of service are
-   reported as not run.
-2. Load the instruction MBIST_RUN. The run starts on the request's rising edge, and from then on arrivals and PEER_DATA
-   accesses are refused.
-3. Load MBIST_STATUS, which ends the request without stopping the run, and repeat Capture-DR and Shift-DR until the
-   done bit is set, or read the MBIST register over APB. The run time is to be measured.
-4. Assert rst_n for at least its minimum length and repeat the bring-up. A request still loaded across the core reset
-   starts no second run.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, shifted least significant bit first, which captures
+0001.
+
+=============== ====== ======================================================================
+Instruction     Code   Data register
+=============== ====== ======================================================================
+EXTEST          0000   bypass (the boundary register belongs to the chip's pad ring)
+IDCODE          0001   32 bits, 0x1D2B_0001, selected after Test-Logic-Reset
+SAMPLE/PRELOAD  0010   bypass
+MBIST_RUN       1000   bypass, and requests a run while this instruction is current
+MBIST_STATUS    1001   13 bits, captured in Capture-DR
+BYPASS          1111   bypass, also for every code not listed
+=============== ====== ======================================================================
+
+The MBIST_STATUS register holds started (bit 0) and done (bit 1) as seen through a synchronizer in the tck domain.
+Bits 12:2 are the MBIST register's bits 12:2 once done is set, and read 0 before.
+
+==== ================================================================================
+Bit  Meaning
+==== ================================================================================
+0    started, a run has begun since the last core reset
+1    done, the run has finished
+2    any fail among the macros that were run
+4    a top macro failed
+8:5  slice s failed (bit 5 + s)
+12:9 slice s not run, because the slices were out of service (bit 9 + s)
+==== ================================================================================
+
+A run goes as follows.
+
+1. Bring the slices into service (STATUS bits 1:0 read 3) if they are to be tested, and stop traffic. Slices out of
+   service are reported as not run. What becomes of headers still inside the slices at the start is not defined.
+2. Load MBIST_RUN. The request crosses into core_clk through a synchronizer, and the run starts on its rising edge.
+   From then on arrivals and PEER_DATA accesses are refused until the next core reset. The controller waits until the
+   top holds no header, then tests the three bypass macros together and the peer table after them, while the slices
+   test their macros in parallel.
+3. Load MBIST_STATUS, which ends the request without stopping the run, and repeat Capture-DR and Shift-DR until bit 1
+   is set. The MBIST register at 0x00C over APB gives the same bits.
+4. Read the result. 0x0003 is a pass with the slices in service, and 0x1E03 a pass with them out of service.
+5. Assert rst_n for at least its minimum length and repeat the bring-up.
+
+The run takes about 20,800 core_clk cycles after the drain, about 23 us at 900 MHz (320 cycles for the bypass macros
+and 20,480 for the peer table, which takes each of its ten accesses per word in its own cycle). This figure is counted
+from the controller and has not been measured. The run continues when the request falls, and only trst_n or rst_n
+stops it. The flop that holds the request's previous value resets to 1, so a MBIST_RUN still current across a core
+reset starts no second run. Another instruction must be loaded before MBIST_RUN starts a new one.
+
+Not checked
+-----------
+
+The following was not run or not checked on the signed-off databases.
+
+* DRC windows. The sign-off runs the kit's deck on a sample of windows of at most 10 um. Thirteen draws on the slice
+  (the sign-off's own and seeds 1 to 15, less those that drew nothing new) checked 119 of its 126 windows with no
+  marker outside the rules that stock blocks break. The seven windows never drawn lie mostly over the g_match[0],
+  g_match[1] and g_bank[1] macros, at (38.208, 9.720), (76.416, 9.720), (76.416, 19.440) and (76.416, 38.880) to
+  (76.416, 68.040) um. Each sign-off run of the top drew 185 of its 924 windows, with no marker outside the stock
+  rules, and no other seed was run on the top, so most of its area has not been through the deck.
+* Extraction corners. The kit has one set of extraction rules. The final stage extracts once and copies the result to
+  the slow, typical and fast SPEF files, which are therefore identical, and the sign-off's own extraction uses the
+  same rules. The corners differ only in their cell libraries.
+* SRAM views. The macros have typical-only Liberty views, so every timing figure that passes through a macro, the
+  Liberty and SDC views of both levels, and the power and IR figures are estimates. The macros have no layout, so DRC
+  and LVS take them as their LEF pins.
+* LVS. The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the cells' pins and extracted no
+  device, and at the top the slice was traced to its pins only.
+* Scan. Capture with test_mode high is not timed. scan_en and test_mode are timed only by the flow's multicycle, not
+  by the sign-off. The sign-off's crossing check did not search scan_shift.
+* MBIST run time. It is counted from the controller and has not been measured.
+* Flat hold margin. Flat hold at FF passes by 1.4 ps on paths from the slices' outputs into the top's late registers,
+  and missed by 7.0 ps on the route before the last ECO. The slice branch is still aimed on the placement estimate,
+  so the slices' registers are clocked after the top's. Neither aiming it on global-route parasitics nor a hold margin
+  on the slice outputs in the top's repair has been run.
+* V1.S.2 at the memory clock gates. The cut-sized V1 keep-outs that remove this fault on a small case are not in the
+  flow, and the top has not been routed with them. Its seven memory clock gates were checked only where the
+  sign-off's sample of windows fell.
+* Power configuration. ``signoff_top_4`` counted the peer table macro at 2.499 mW (1.886 mW from its Liberty and
+  0.613 mW added). The sign-off configuration has since added 2.371 mW, its estimate less its leakage, and no sign-off
+  has run with it, so the top's power and IR figures above predate that change.
