@@ -33,7 +33,9 @@
       "+test=power",
       "+test=tap_mbist",
       "+test=resets",
-      "+test=apb_resets"
+      "+test=apb_resets",
+      "+test=blocks",
+      "+test=held_slice"
     ]
   },
   "spec": "doc/plan.rst",

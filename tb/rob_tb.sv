@@ -190,6 +190,10 @@ module rob_tb;
   bit directed_mode = 0;
   logic [15:0] file_expect[int][$];
   longint released_at[logic [26:0]];
+  bit log_accepts = 0;
+  int refused_run = 0;
+  int refused_longest = 0;
+  longint accepted_at[int][$];
 
   always @(posedge apb_clk) begin
     apb_reset_edges <= apb_rst_n ? 0 : apb_reset_edges + 1;
@@ -249,6 +253,25 @@ module rob_tb;
     end
     void'(model.release_seen(hdr, lane, cycle));
     last_release_cycle = cycle;
+  endfunction
+
+  function automatic int route_of_arrival(input logic [95:0] hdr);
+    logic [27:0] entry;
+    entry = model.table_entry[hdr[90:80]];
+    return entry[0] && model.in_service ? int'(entry[2:1]) : ROUTE_BYPASS;
+  endfunction
+
+  function automatic longint accepted_between(input int route, input longint first, input longint last);
+    longint count;
+    count = 0;
+    if (accepted_at.exists(route)) begin
+      foreach (accepted_at[route][index]) begin
+        if (accepted_at[route][index] >= first && accepted_at[route][index] <= last) begin
+          count++;
+        end
+      end
+    end
+    return count;
   endfunction
 
   always @(negedge core_clk) begin
@@ -315,6 +338,10 @@ module rob_tb;
       end
 
       // arrival handshake on the coming edge
+      refused_run = arr_valid && arr_ready !== 1'b1 ? refused_run + 1 : 0;
+      if (refused_run > refused_longest) begin
+        refused_longest = refused_run;
+      end
       if (arr_valid) begin
         valid_cycles++;
         if (arr_kind == KIND_RATE) begin
@@ -330,6 +357,9 @@ module rob_tb;
         queued_for[arr_hdr[90:80]]--;
         if (track_latency) begin
           accept_cycle_of[arr_hdr[63:0]] = cycle;
+        end
+        if (log_accepts) begin
+          accepted_at[route_of_arrival(arr_hdr)].push_back(cycle);
         end
         model.accept(arr_hdr, cycle);
         last_accept_cycle = cycle;
@@ -1327,7 +1357,72 @@ module rob_tb;
     end
     random_traffic(200, 20, 0);
     settle_and_check("after the swap");
+
+    held_reset_order();
+    settle_and_check("held peer resets");
     finish_run(700);
+  endtask
+
+  function automatic int free_local(input int slice, input int peer);
+    int local_index;
+    local_index = 300;
+    while (location_owner[slice * LOCALS + local_index] >= 0) begin
+      local_index++;
+    end
+    location_owner[slice * LOCALS + local_index] = peer;
+    return local_index;
+  endfunction
+
+  // A peer reset that waits for its peer's drain keeps the new epoch's first header behind it, whichever
+  // input-queue place it takes. Ops of a second peer, held behind that peer's own queued drain, fill the
+  // places below it. The new initial sequence lies behind the drained peer's expected sequence, so a
+  // header judged against the old entry would be dropped as late.
+  task automatic held_reset_order();
+    int drained;
+    int other;
+    int drained_local;
+    logic [15:0] first_seq;
+    logic [15:0] other_seq;
+    logic [15:0] next_init;
+    directed_mode = 1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      drained = 1400 + slice * 2;
+      other = drained + 1;
+      drained_local = free_local(slice, drained);
+      configure_peer(drained, 1, slice, drained_local, 16'($urandom));
+      configure_peer(other, 1, slice, free_local(slice, other), 16'($urandom));
+      for (int place = 0; place < 7; place++) begin
+        lane_mode = LANES_READY;
+        first_seq = peer_next[drained];
+        other_seq = peer_next[other];
+        for (int offset = 1; offset <= 30; offset++) begin
+          send(drained, first_seq + 16'(offset), KIND_NORMAL);
+        end
+        send(other, other_seq + 16'd1, KIND_NORMAL);
+        quiesce("held reset, chains", 4000);
+
+        lane_mode = LANES_STOPPED;
+        send(drained, first_seq, KIND_NORMAL);
+        send(other, other_seq, KIND_NORMAL);
+        cycles(30);
+        for (int index = 0; index < place; index++) begin
+          send(other, other_seq + 16'(index + 1), KIND_NORMAL);
+        end
+        peer_next[other] = other_seq + 16'(place > 1 ? place + 1 : 2);
+        cycles(20);
+        next_init = first_seq - 16'd1000;
+        configure_peer(drained, 1, slice, drained_local, next_init);
+        send(drained, next_init, KIND_NORMAL);
+        peer_next[drained] = next_init + 16'd1;
+        cycles(20);
+        if (released_at.exists({11'(drained), first_seq + 16'd30})) begin
+          fail($sformatf("slice %0d place %0d: the drain ended before the peer reset arrived", slice, place));
+        end
+        lane_mode = LANES_READY;
+        quiesce($sformatf("held reset, slice %0d place %0d", slice, place), 4000);
+      end
+    end
+    directed_mode = 0;
   endtask
 
   // rail control
@@ -2105,6 +2200,341 @@ module rob_tb;
   endtask
 
 
+  // one ordered peer in blocks of 32, each block's in-order header last
+  task automatic test_blocks();
+    int peer;
+    real rate;
+    deadline_ns = 100000.0;
+    start_unit(1);
+    peer = 1200;
+    configure_peer(peer, 1, 2, 77, 16'($urandom));
+    lane_mode = LANES_READY;
+    cycles(20);
+    rate_valid = 0;
+    rate_accepted = 0;
+    for (int block = 0; block < 20; block++) begin
+      plan_block(peer, 32, 1, 0);
+      while (planned(peer) > 0) begin
+        send_planned(peer, KIND_RATE);
+      end
+    end
+    while (send_header.size() > 0 || arr_valid) begin
+      cycles(1);
+    end
+    rate = 100.0 * real'(rate_accepted) / real'(rate_valid);
+    $display("INFO blocks: %0d headers accepted in %0d cycles with arr_valid high", rate_accepted, rate_valid);
+    settle_and_check("blocks");
+
+    false_match_behind_drain();
+    settle_and_check("false match behind a drain");
+    $display("FIGURE block_rate_pct %0.2f", rate);
+    finish_run(640);
+  endtask
+
+  // A false head tag match hands a peer over while the drain before it is still writing back, and an
+  // append during that pass takes the head tag. The pass stops at the head with nothing drained, and its
+  // write-back must set the head tag from the head again. With a stale tag a later in-order header of the
+  // peer would wake the release engine once more, and the next one would wait for that pass. Behind drains
+  // of one to four headers, in every slice.
+  task automatic false_match_behind_drain();
+    int first;
+    int second;
+    longint gap;
+    logic [15:0] base;
+    logic [15:0] other;
+    directed_mode = 1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      first = 1220 + slice * 2;
+      second = first + 1;
+      configure_peer(first, 1, slice, 90, 16'($urandom));
+      configure_peer(second, 1, slice, 91, 16'($urandom));
+      for (int length = 1; length <= 4; length++) begin
+        base = peer_next[first];
+        other = peer_next[second];
+        for (int offset = 1; offset <= length; offset++) begin
+          send(first, base + 16'(offset), KIND_NORMAL);
+        end
+        send(second, other + 16'd65, KIND_NORMAL);
+        send(second, other + 16'd66, KIND_NORMAL);
+        quiesce("false match behind a drain, chains", 4000);
+        send(first, base, KIND_NORMAL);
+        send(second, other, KIND_NORMAL);
+        send(second, other + 16'd67, KIND_NORMAL);
+        for (int offset = 1; offset <= 64; offset++) begin
+          send(second, other + 16'(offset), KIND_NORMAL);
+        end
+        peer_next[first] = base + 16'(length + 1);
+        peer_next[second] = other + 16'd68;
+        quiesce($sformatf("false match behind a drain of %0d, slice %0d", length, slice), 4000);
+        for (int offset = 3; offset <= 64; offset++) begin
+          gap = released_at[{11'(second), other + 16'(offset)}] - released_at[{11'(second), other + 16'(offset - 1)}];
+          if (gap > 2) begin
+            fail($sformatf("slice %0d: in-order seq %0d left %0d cycles after the one before it, behind a drain of %0d",
+                           slice, other + 16'(offset), gap, length));
+          end
+        end
+      end
+    end
+    directed_mode = 0;
+  endtask
+
+  // in-order headers for slices 1 to 3 and bypass headers, one of each in turn
+  function automatic void other_traffic(input int count);
+    for (int index = 0; index < count; index++) begin
+      if (index % 4 == 3) begin
+        send(1960 + (index / 4) % 4, peer_next[1960 + (index / 4) % 4], KIND_RATE);
+        peer_next[1960 + (index / 4) % 4]++;
+      end else begin
+        send(1241 + index % 4, peer_next[1241 + index % 4], KIND_RATE);
+        peer_next[1241 + index % 4]++;
+      end
+    end
+  endfunction
+
+  // Four drains fill each slice's release queue, so an in-order header that would hand its peer over as
+  // well is cancelled and leaves only after the first drain has written back. All slices at once, with the
+  // waiting peer in each bank in turn.
+  task automatic release_queue_full();
+    int peer;
+    int waiting;
+    logic [15:0] seq;
+    directed_mode = 1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int role = 0; role < 8; role++) begin
+        configure_peer(1300 + slice * 8 + role, 1, slice, 200 + role, 16'($urandom));
+      end
+    end
+    lane_mode = LANES_READY;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int offset = 1; offset <= 60; offset++) begin
+          send(1300 + slice * 8, peer_next[1300 + slice * 8] + 16'(offset), KIND_NORMAL);
+        end
+        for (int role = 1; role < 4; role++) begin
+          send(1300 + slice * 8 + role, peer_next[1300 + slice * 8 + role] + 16'd1, KIND_NORMAL);
+        end
+        send(1300 + slice * 8 + 4 + bank, peer_next[1300 + slice * 8 + 4 + bank] + 16'd1, KIND_NORMAL);
+      end
+      quiesce("release queue, chains", 4000);
+      for (int role = 0; role < 5; role++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          peer = 1300 + slice * 8 + (role < 4 ? role : 4 + bank);
+          send(peer, peer_next[peer], KIND_NORMAL);
+          peer_next[peer] = peer_next[peer] + 16'(role == 0 ? 61 : 2);
+        end
+      end
+      quiesce($sformatf("release queue full, bank %0d", bank), 4000);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        waiting = 1300 + slice * 8 + 4 + bank;
+        seq = peer_next[1300 + slice * 8] - 16'd1;
+        if (!released_at.exists({11'(waiting), peer_next[waiting] - 16'd2}) ||
+            !released_at.exists({11'(1300 + slice * 8), seq}) ||
+            released_at[{11'(waiting), peer_next[waiting] - 16'd2}] < released_at[{11'(1300 + slice * 8), seq}]) begin
+          fail($sformatf("slice %0d bank %0d: the in-order header did not wait for a release queue place", slice, bank));
+        end
+      end
+    end
+    directed_mode = 0;
+  endtask
+
+  // Walks between appends of another peer. Each walk queues two record writes beside an append, so the
+  // record write queue grows by one with every walk, and the later walks start behind several queued
+  // writes and must wait for all of them.
+  task automatic walk_behind_writes();
+    int walker;
+    int appender;
+    logic [15:0] base;
+    logic [15:0] other;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      walker = 1350 + slice * 2;
+      appender = walker + 1;
+      configure_peer(walker, 1, slice, 120, 16'($urandom));
+      configure_peer(appender, 1, slice, 121, 16'($urandom));
+      base = peer_next[walker];
+      other = peer_next[appender];
+      send(walker, base + 16'd1, KIND_NORMAL);
+      send(walker, base + 16'd10, KIND_NORMAL);
+      send(appender, other + 16'd1, KIND_NORMAL);
+      quiesce("walks behind writes, chains", 4000);
+      for (int index = 0; index < 8; index++) begin
+        send(walker, base + 16'(9 - index), KIND_NORMAL);
+        for (int count = 0; count < 15; count++) begin
+          send(appender, other + 16'(2 + index * 15 + count), KIND_NORMAL);
+        end
+      end
+      quiesce($sformatf("walks behind writes, slice %0d", slice), 4000);
+      send(walker, base, KIND_NORMAL);
+      send(appender, other, KIND_NORMAL);
+      peer_next[walker] = base + 16'd11;
+      peer_next[appender] = other + 16'd122;
+      quiesce("walks behind writes, drains", 4000);
+    end
+  endtask
+
+  // An op held for its owner or for the insertion engine costs no issue cycle, so another peer of the
+  // same slice keeps appending at full rate beside it. The held op takes each input-queue place in turn,
+  // above resends that wait for a drain of their own. Slices 0 and 2 hold an op for its owner's drain,
+  // slices 1 and 3 a walk for the busy engine.
+  task automatic held_op_rate();
+    int first;
+    bit engine;
+    logic [15:0] base[5];
+    real rate;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      first = 1360 + slice * 8;
+      engine = slice % 2 == 1;
+      for (int role = 0; role < 5; role++) begin
+        configure_peer(first + role, 1, slice, 130 + role, 16'($urandom));
+      end
+      for (int place = 0; place < 8; place++) begin
+        lane_mode = LANES_READY;
+        for (int role = 0; role < 5; role++) begin
+          base[role] = peer_next[first + role];
+        end
+        for (int offset = 1; offset <= 20; offset++) begin
+          send(first, base[0] + 16'(offset), KIND_NORMAL);
+        end
+        for (int offset = 1; offset <= (engine ? 90 : 60); offset++) begin
+          send(first + (engine ? 2 : 1), base[engine ? 2 : 1] + 16'(offset), KIND_NORMAL);
+        end
+        if (engine) begin
+          send(first + 2, base[2] + 16'd92, KIND_NORMAL);
+          send(first + 3, base[3] + 16'd1, KIND_NORMAL);
+          send(first + 3, base[3] + 16'd3, KIND_NORMAL);
+        end
+        send(first + 4, base[4] + 16'd1, KIND_NORMAL);
+        quiesce("held op rate, chains", 4000);
+
+        // the first peer's drain waits for the lanes while its resends fill the lower places
+        lane_mode = LANES_STOPPED;
+        send(first, base[0], KIND_NORMAL);
+        if (engine) begin
+          cycles(30);
+          send(first + 2, base[2] + 16'd91, KIND_NORMAL);
+          cycles(3);
+        end else begin
+          send(first + 1, base[1], KIND_NORMAL);
+          cycles(30);
+        end
+        for (int index = 0; index < place; index++) begin
+          send(first, base[0] + 16'(index + 1), KIND_NORMAL);
+        end
+        if (engine) begin
+          send(first + 3, base[3] + 16'd2, KIND_NORMAL);
+        end else begin
+          send(first + 1, base[1] + 16'd1, KIND_NORMAL);
+        end
+        cycles(10);
+        lane_mode = LANES_READY;
+        cycles(30);
+
+        rate_valid = 0;
+        rate_accepted = 0;
+        for (int offset = 2; offset <= 31; offset++) begin
+          send(first + 4, base[4] + 16'(offset), KIND_RATE);
+        end
+        while (send_header.size() > 0 || arr_valid) begin
+          cycles(1);
+        end
+        rate = 100.0 * real'(rate_accepted) / real'(rate_valid);
+        if (rate < 95.0) begin
+          fail($sformatf("slice %0d: appends beside an op held in place %0d went at %0.1f%%", slice, place, rate));
+        end
+        if (engine) begin
+          send(first + 2, base[2], KIND_NORMAL);
+          send(first + 3, base[3], KIND_NORMAL);
+          peer_next[first + 2] = base[2] + 16'd93;
+          peer_next[first + 3] = base[3] + 16'd4;
+        end else begin
+          peer_next[first + 1] = base[1] + 16'd61;
+        end
+        send(first + 4, base[4], KIND_NORMAL);
+        peer_next[first] = base[0] + 16'd21;
+        peer_next[first + 4] = base[4] + 16'd32;
+        quiesce($sformatf("held op rate, slice %0d place %0d", slice, place), 4000);
+      end
+    end
+  endtask
+
+  // Slice 0 drains a chain of 200 while the resends of that peer wait for its write-back and fill the
+  // slice's input queue, so it returns no credit. The other slices and the bypass offer a header in
+  // every cycle meanwhile.
+  task automatic test_held_slice();
+    int held;
+    logic [15:0] base;
+    longint first;
+    longint last;
+    longint window;
+    real others;
+    real bypass;
+    deadline_ns = 200000.0;
+    start_unit(1);
+    held = 1240;
+    base = 16'($urandom);
+    configure_peer(held, 1, 0, 40, base);
+    for (int slice = 1; slice < SLICES; slice++) begin
+      configure_peer(held + slice, 1, slice, 40 + slice, 16'($urandom));
+    end
+    lane_mode = LANES_READY;
+    cycles(20);
+
+    // every slice free
+    rate_valid = 0;
+    rate_accepted = 0;
+    other_traffic(400);
+    quiesce("held slice, no stall", 4000);
+    $display("INFO held slice: with no slice stalled, %0d headers accepted in %0d cycles", rate_accepted, rate_valid);
+    if (rate_accepted != rate_valid) begin
+      fail($sformatf("other slices and bypass alone took %0d headers in %0d cycles", rate_accepted, rate_valid));
+    end
+
+    // slice 0 stalled
+    for (int offset = 1; offset <= 200; offset++) begin
+      send(held, base + 16'(offset), KIND_NORMAL);
+    end
+    quiesce("held slice, chain built", 4000);
+    directed_mode = 1;
+    log_accepts = 1;
+    refused_longest = 0;
+    send(held, base, KIND_NORMAL);
+    for (int offset = 1; offset <= 12; offset++) begin
+      send(held, base + 16'(offset), KIND_NORMAL);
+    end
+    other_traffic(600);
+    quiesce("held slice, stalled", 8000);
+    directed_mode = 0;
+    log_accepts = 0;
+
+    if (!released_at.exists({11'(held), base}) || !released_at.exists({11'(held), base + 16'd200})) begin
+      fail("the drain of slice 0 was not seen on the lanes");
+      first = 0;
+      last = 0;
+    end else begin
+      first = released_at[{11'(held), base}];
+      last = released_at[{11'(held), base + 16'd200}];
+    end
+    window = last - first + 1;
+    others = 100.0 * real'(accepted_between(1, first, last) + accepted_between(2, first, last) +
+                           accepted_between(3, first, last)) / real'(window);
+    bypass = 100.0 * real'(accepted_between(ROUTE_BYPASS, first, last)) / real'(window);
+    $display("INFO held slice: slice 0 drained from cycle %0d to %0d; other slices took %0d headers and the bypass %0d",
+             first, last, accepted_between(1, first, last) + accepted_between(2, first, last) +
+             accepted_between(3, first, last), accepted_between(ROUTE_BYPASS, first, last));
+    if (refused_longest < 100) begin
+      fail($sformatf("arrivals stopped for at most %0d cycles, so slice 0 never ran out of credits", refused_longest));
+    end
+    settle_and_check("held slice");
+
+    release_queue_full();
+    walk_behind_writes();
+    held_op_rate();
+    settle_and_check("slice stalls");
+    $display("FIGURE held_slice_stall_cycles %0d", refused_longest);
+    $display("FIGURE held_slice_other_rate_pct %0.2f", others);
+    $display("FIGURE held_slice_bypass_rate_pct %0.2f", bypass);
+    finish_run(1213);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "directed";
@@ -2127,6 +2557,8 @@ module rob_tb;
       "tap_mbist": test_tap_mbist();
       "resets": test_resets();
       "apb_resets": test_apb_resets();
+      "blocks": test_blocks();
+      "held_slice": test_held_slice();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(0);
