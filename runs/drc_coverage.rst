@@ -93,5 +93,40 @@ Window Lower-left corner (um) Share under macros
 (8, 7) (76.416, 68.040)       59% (g_match[0])
 ====== ====================== ===================================
 
-Their standard cells, wires and the macro pins in them have not been through the deck. The top was not run:
-by 01:00 UTC there was neither a final GDS of the top nor a finished sign-off of it to start from.
+Their standard cells, wires and the macro pins in them have not been through the deck.
+
+Top
+---
+
+The top's die (419.904 by 218.16 um) gives 42 columns by 22 rows, so 924 windows of 9.998 by 9.916 um, and each
+draw takes 185 of them. The routed top of ``signoff_top_4`` (``build/rob_top/final.gds``, the slices merged in)
+was drawn once more with seed 2, alone on three threads:
+
+.. code-block:: text
+
+   signoff run signoff/rob_top.toml --only drc --seed 2 --out /var/cache/dziggetai-rob/topdrc/seed2 -j 3
+
+==== ========= ========= ===== ========= ======================= ======
+Seed Deck (s)  Windows   New   Covered   Stock markers           Other
+==== ========= ========= ===== ========= ======================= ======
+0    3,639     185       185   185       166,435                 0
+2    6,279     185       67    252       164,991 (20 rules)      0
+==== ========= ========= ===== ========= ======================= ======
+
+Seed 0 is the sign-off run's own deck. Its time is on eight threads beside the other checks. The clips were named
+by their window as for the slice, and in all but three clips of each run the best window holds at least 99.98% of
+the shapes and the next at most 60%. The other three are sparse clips over the channels, whose straps reach into
+the next window. The two draws share 118 windows, many more than independent draws would, and 103 of the 252
+lie in rows 17 to 19, where the top's own logic is densest. Further seeds therefore add less and less. A third
+seed was started and stopped after 20 minutes, so that its cores went to the release build, and counts for
+nothing.
+
+Both runs passed with ``drc_violations`` 0. The seven ICGx8DC gates of the top (the peer table's and the six of
+the bypass buffer) lie in windows (2, 16), (19, 19), (21, 19) and (23, 19), which both draws checked. Each gate
+was also clipped with 1 um around it and run through the flow's deck on its own, as runs/v1s2.rst describes for
+the slice. No clip holds a V1.S.2 marker. The other markers inside the gates are stock rules (V0.S.1,
+V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, and V7.M8.AUX.2 under the peer table's M8 straps).
+
+672 of the top's 924 windows (73%) have never been drawn. 402 of them have their centre inside a slice, whose own
+layout the slice's draws checked in 119 of its 126 windows. The other 270 lie in the channels, the strips north and
+south of the row and the west region.
