@@ -101,6 +101,11 @@ Hazard rules) therefore stops the other slices too. The change was made for area
 estimate. The 8 input places of a slice cover its credit round trip, so one slice takes an op every cycle without a
 held op.
 
+While any op waits in a hold place, the unit accepts no header at all, so the other slices and the bypass run at
+zero rather than at a reduced rate. In the testbench run ``+test=held_slice``, slice 0 drains a chain of 200 headers
+while resends of the drained peer fill its input queue, and the other three slices and the bypass take no header in
+the 201 cycles of the drain. With no slice stalled, the same traffic is accepted in every cycle.
+
 Per-peer state
 --------------
 
