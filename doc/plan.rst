@@ -803,8 +803,8 @@ rob_sram_32x46   fakeregfile_32x46   3     0.5 mW  bypass, 32 header bits per ma
 
 Each wrapper gates its port clocks with the port enable, because the kit Liberty charges 1.345 pJ on every edge of
 rclk and wclk (4.8 mW from the clock pins alone for a free-running 128x64). The estimates are floors for the power
-and IR runs. The sign-off configuration adds each macro's floor less its Liberty leakage with power.macro_mw, so
-every macro counts at least its floor whatever its activity in the workload. The floors are 9.6 mW per slice with one engine and 4.0 mW for the top macros.
+and IR runs. Where the workload's Liberty figure for a macro is lower, the sign-off configuration adds the
+difference with power.macro_mw, with some margin for the peer table, whose figure moves with the workload. The floors are 9.6 mW per slice with one engine and 4.0 mW for the top macros.
 
 Size and the engine count
 -------------------------

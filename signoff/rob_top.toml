@@ -146,7 +146,9 @@ reason = "scan flops are swapped in and stitched after floorplan, and test_mode 
 [power]
 workload = "test=workload"
 mode = "func"
-# Each macro gets the specification's estimate less its 0.129 mW of Liberty leakage, so that it counts at no less
-# than the estimate whatever its activity in the workload. The peer table's dynamic power moves from run to run
-# (1.887 mW, then 1.886 mW), and a figure topped up to exactly 2.5 mW fell short by a microwatt.
-macro_mw = { fakeregfile_32x46 = 0.371, fakeram7_2048x39 = 2.371 }
+# Each macro is counted at no less than the specification's estimate. The bypass buffer is nearly idle in the peak
+# workload, so it gets the estimate of 0.5 mW less its 0.129 mW of leakage. The peer table is read on every arrival,
+# and its Liberty gives 1.886 mW in that workload, so it gets 0.65 mW, which brings it 36 uW over its 2.5 mW.
+# Counting its whole estimate on top of the Liberty figure (2.371 mW) raised the top's VSS drop beside it from 1.85%
+# to 2.33%, for power that the estimate does not state.
+macro_mw = { fakeregfile_32x46 = 0.371, fakeram7_2048x39 = 0.65 }
