@@ -1,5 +1,9 @@
 name,figure,value
+rob_slice,bench_block_rate_pct,92.22
 rob_slice,bench_cycles,25432
+rob_slice,bench_held_slice_bypass_rate_pct,0
+rob_slice,bench_held_slice_other_rate_pct,0
+rob_slice,bench_held_slice_stall_cycles,201
 rob_slice,bench_in_rate_pct,100
 rob_slice,bench_inorder_latency_cycles,9
 rob_slice,bench_out_peak,2
@@ -15,7 +19,11 @@ rob_slice,setup_slack_ns,0.009392
 rob_slice,synth_cells,29291
 rob_slice,timed_endpoints,25827
 rob_slice,wire_length_um,230250
+rob_top,bench_block_rate_pct,92.22
 rob_top,bench_cycles,25432
+rob_top,bench_held_slice_bypass_rate_pct,0
+rob_top,bench_held_slice_other_rate_pct,0
+rob_top,bench_held_slice_stall_cycles,201
 rob_top,bench_in_rate_pct,100
 rob_top,bench_inorder_latency_cycles,9
 rob_top,bench_out_peak,2
