@@ -6,14 +6,15 @@ rob_slice in one row. The slices are on the switchable rail VDDR. Everything els
 included, is on the always-on rail VDD. The chip sees only rob_top. The rob_slice views are handed over as well,
 because the top is built from the slice's abstract and timed with its Liberty.
 
-Both levels were signed off on the fourth full pass. The flat figures come from the project's flat timing script on
-the same two databases, with the slices as netlists inside the top, in every mode at SS and FF.
+The views are those of release 1.0 (build ``release_1``, whose databases equal the fourth full pass's), signed off
+under the release bars. The flat figures come from the project's flat timing script on the same two databases,
+with the slices as netlists inside the top, in every mode at SS and FF.
 
 =========== ================= ============== ============ ============ ========================================
 Level       Run               Verdict        Setup        Hold         Die (um)
 =========== ================= ============== ============ ============ ========================================
-rob_slice   signoff_slice_8   SIGNOFF PASS   +9.4 ps      +9.0 ps      85.968 x 136.08
-rob_top     signoff_top_4     SIGNOFF PASS   +30.0 ps     +5.5 ps      419.904 x 218.16
+rob_slice   signoff_slice_11   SIGNOFF PASS   +9.4 ps      +9.0 ps      85.968 x 136.08
+rob_top     signoff_top_8     SIGNOFF PASS   +30.0 ps     +5.5 ps      419.904 x 218.16
 flat        flat timing       pass           +9.4 ps      +1.4 ps      \
 =========== ================= ============== ============ ============ ========================================
 
@@ -116,7 +117,7 @@ VDDR    0.7 V   the four slices, switched by the package regulator
 VSS     0 V     common ground
 ======= ======= ===================================================================================================
 
-The workload's power at the typical corner is 105.9 mW (``signoff_top_4``, an estimate), of which the four slices
+The workload's power at the typical corner is 105.9 mW (``signoff_top_8``, an estimate), of which the four slices
 draw 4 x 22.11 mW, about 88.4 mW on VDDR, and the rest, about 17.4 mW, is on VDD.
 
 flow/rob.upf describes the domains for both levels. OpenROAD reads only the domains and the data isolation strategy.
@@ -193,9 +194,9 @@ chip's own distribution come on top of it.
 =========== ================= ================= ============== ==========================================
 Rail        Top               Slice             Sum at 1.25 x  Runs
 =========== ================= ================= ============== ==========================================
-VDD         1.43% (10.0 mV)   \                 1.79%          ``signoff_top_4``
-VDDR        1.49% (10.4 mV)   0.112% (0.78 mV)  2.00%          ``signoff_top_4``, ``signoff_slice_8``
-VSS         1.85% (12.9 mV)   0.124% (0.87 mV)  2.46%          ``signoff_top_4``, ``signoff_slice_8``
+VDD         1.44% (10.1 mV)   \                 1.80%          ``signoff_top_8``
+VDDR        1.49% (10.4 mV)   0.112% (0.78 mV)  2.00%          ``signoff_top_8``, ``signoff_slice_11``
+VSS         1.86% (13.0 mV)   0.124% (0.87 mV)  2.48%          ``signoff_top_8``, ``signoff_slice_11``
 =========== ================= ================= ============== ==========================================
 
 The sum is taken by scripts/ir_budget.py, which adds the two levels' worst drops per rail and scales them to 1.25
@@ -215,7 +216,7 @@ tck          40 ns                         as core_clk       asynchronous       
 
 The hold uncertainty applies at the fast corner too. Timing carries 5% on-chip variation on cells and nets, early and
 late, and 10% on the SRAM macros. Clock pin slew is at most 60 ps at the typical corner (47.9 ps at
-u_merge/rel1_hdr[55] in ``signoff_top_4``).
+u_merge/rel1_hdr[55] in ``signoff_top_8``).
 
 Every crossing between the three clocks is a dual-clock FIFO with Gray pointers, a synchronized level or data held
 behind a synchronized flag, constrained with set_max_delay of 1.0 ns and set_false_path -hold. The chip needs no
@@ -235,13 +236,13 @@ much earlier than to its own registers that exchange data with the block.
 =========== =========== =========== =========== ====================================================
 Clock       SS          TT          FF          Run
 =========== =========== =========== =========== ====================================================
-core_clk    518.0 ps    396.1 ps    327.7 ps    ``signoff_top_4``, mean over the top's registers
-apb_clk     109.0 ps    80.3 ps     65.0 ps     ``signoff_top_4``
-tck         81.9 ps     60.0 ps     48.3 ps     ``signoff_top_4``
+core_clk    518.0 ps    396.1 ps    327.7 ps    ``signoff_top_8``, mean over the top's registers
+apb_clk     109.0 ps    80.3 ps     65.0 ps     ``signoff_top_8``
+tck         81.9 ps     60.0 ps     48.3 ps     ``signoff_top_8``
 =========== =========== =========== =========== ====================================================
 
 The core_clk port registers (441 of them) lie within 42.4 ps (SS), 39.2 ps (TT) and 37.0 ps (FF) of that mean in
-``signoff_top_4``, none over the 55.5 ps limit. The latest is u_apb/request_word[9] at every corner, at 560.3 ps at
+``signoff_top_8``, none over the 55.5 ps limit. The latest is u_apb/request_word[9] at every corner, at 560.3 ps at
 SS. The apb_clk port registers lie within 5.8 ps and the tck port registers within 14.7 ps at SS. A probe session on
 the routed database of ``route_top_5``, before its timing ECO, read the mean as 512.5 ps (SS) and 323.5 ps (FF).
 
@@ -521,7 +522,7 @@ and clamp and holds pwr_vddr_en high, so the tester must wait for pwr_vddr_good 
 slice chains do not shift without VDDR. The resets need no particular value, since no chain flop has an
 asynchronous reset.
 
-In scan_shift, ``signoff_top_4`` gives setup slack of +545.0 ps (SS), +682.2 ps (TT) and +750.1 ps (FF) and hold slack
+In scan_shift, ``signoff_top_8`` gives setup slack of +545.0 ps (SS), +682.2 ps (TT) and +750.1 ps (FF) and hold slack
 of +8.4 ps (SS), +19.9 ps (TT) and +5.9 ps (FF). Flat timing gives +545.0 ps setup at SS and +1.4 ps hold at FF.
 The sign-off holds scan_en and test_mode by case analysis in every mode, so it does not time them. The flow times
 both as core_clk inputs with no input delay and a multicycle of nine core_clk cycles (one 10 ns shift cycle), without
@@ -592,8 +593,9 @@ The following was not run or not checked on the signed-off databases.
   (the sign-off's own and seeds 1 to 15, less those that drew nothing new) checked 119 of its 126 windows with no
   marker outside the rules that stock blocks break. The seven windows never drawn lie mostly over the g_match[0],
   g_match[1] and g_bank[1] macros, at (38.208, 9.720), (76.416, 9.720), (76.416, 19.440) and (76.416, 38.880) to
-  (76.416, 68.040) um. Each sign-off run of the top drew 185 of its 924 windows, with no marker outside the stock
-  rules, and no other seed was run on the top, so most of its area has not been through the deck.
+  (76.416, 68.040) um. Each sign-off run of the top draws 185 of its 924 windows. Two draws (the sign-off's own and
+  seed 2) checked 252 of them with no marker outside the stock rules. The 672 windows never drawn include 402 over
+  the slices and most of the channels and strips.
 * Extraction corners. The kit has one set of extraction rules. The final stage extracts once and copies the result to
   the slow, typical and fast SPEF files, which are therefore identical, and the sign-off's own extraction uses the
   same rules. The corners differ only in their cell libraries.
@@ -610,8 +612,13 @@ The following was not run or not checked on the signed-off databases.
   so the slices' registers are clocked after the top's. Neither aiming it on global-route parasitics nor a hold margin
   on the slice outputs in the top's repair has been run.
 * V1.S.2 at the memory clock gates. The cut-sized V1 keep-outs that remove this fault on a small case are not in the
-  flow, and the top has not been routed with them. Its seven memory clock gates were checked only where the
-  sign-off's sample of windows fell.
-* Power configuration. ``signoff_top_4`` counted the peer table macro at 2.499 mW (1.886 mW from its Liberty and
-  0.613 mW added). The sign-off configuration has since added 2.371 mW, its estimate less its leakage, and no sign-off
-  has run with it, so the top's power and IR figures above predate that change.
+  flow, and the top has not been routed with them. Every ICGx8DC gate of both levels was run through the deck in a
+  clip of its own (16 in the slice, 7 in the top), and none holds a V1.S.2 marker.
+* Bench rates. One ordered peer in blocks of 32 is accepted at 92.2% of one header per cycle. An op held for one slice
+  in the distributor stops arrivals for the whole unit, the bypass included (runs/bench_rates.rst).
+* Mutants. The sign-off's own draw of mutants passes at both levels. A review draw (seed 2) at the top catches 24 of
+  30, under the 85% bar, and its survivors change nothing at the top ports (tests/cases/README.rst).
+* Top GDS. The stream-out merges the slice's GDS into the top's, and the standard cells and vias used inside the slice
+  get their shapes twice, in cells of the same name (187 cells, for example AO221x1_ASAP7_75t_R with 260 shapes for
+  130). The copies are identical, and DRC and LVS passed on this file, but a merge tool that checks cell contents will
+  report them.

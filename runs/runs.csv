@@ -82,3 +82,13 @@ route_top_5,rob_top,final,29.8,0.0,5.5,,0,,,full_pass_4.rst
 signoff_top_3,rob_top,sign-off with --record (FAIL: ir VSS 2.006%; clocks only on its stale pending row),30.1,0.0,5.5,,0,4238.5,,full_pass_4.rst
 route_top_5,rob_top,ECO route with slice_clock_trunk_24644 moved 8.5 um west,,,,,,0,,full_pass_4.rst
 route_top_5,rob_top,final after the move,29.7,0.0,5.5,,0,4226.7,30844,full_pass_4.rst
+release_1,rob_slice,detailed route (clean clone of 00fb485; equal to route_slice_7),9.4,0.0,9.0,0,0,4044.7,31089,release_1.rst
+release_1,rob_top,detailed route (equal to route_top_5),29.1,0.0,-47.9,0,0,4206.9,30679,release_1.rst
+release_1,rob_top,final (final DEF and netlist equal to the fourth pass's),29.7,0.0,5.5,,0,4226.7,30844,release_1.rst
+signoff_slice_9,rob_slice,sign-off --release at 00fb485 (PASS),9.4,0.0,9.0,,0,4044.7,31089,release_1.rst
+signoff_top_5,rob_top,sign-off --release at 00fb485 (FAIL: ir VSS 2.33% with the peer table counted at 4.257 mW; stopped after ir),,,,,,,,release_1.rst
+signoff_slice_10,rob_slice,sign-off --release at 3d7cd23 (FAIL: record; four new bench figures),9.4,0.0,9.0,,0,4044.7,31089,release_1.rst
+signoff_top_6,rob_top,sign-off --release at 3d7cd23 beside the slice's (stopped after ir; slices counted at no power),,,,,,,,release_1.rst
+signoff_slice_11,rob_slice,sign-off --release at 60dbf64 (PASS),9.4,0.0,9.0,,0,4044.7,31089,release_1.rst
+signoff_top_7,rob_top,sign-off --release at 60dbf64 beside the slice's (FAIL: levels and record; no slice report),30.0,0.0,5.5,,0,4238.5,,release_1.rst
+signoff_top_8,rob_top,sign-off --release at 60dbf64 alone after the slice's PASS (PASS),30.0,0.0,5.5,,0,4238.5,,release_1.rst
