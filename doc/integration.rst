@@ -611,9 +611,11 @@ The following was not run or not checked on the signed-off databases.
   and missed by 7.0 ps on the route before the last ECO. The slice branch is still aimed on the placement estimate,
   so the slices' registers are clocked after the top's. Neither aiming it on global-route parasitics nor a hold margin
   on the slice outputs in the top's repair has been run.
-* V1.S.2 at the memory clock gates. The cut-sized V1 keep-outs that remove this fault on a small case are not in the
-  flow, and the top has not been routed with them. Every ICGx8DC gate of both levels was run through the deck in a
-  clip of its own (16 in the slice, 7 in the top), and none holds a V1.S.2 marker.
+* V1.S.2 at the memory clock gates. The flow puts cut-sized V1 keep-outs on the CLK stubs of every ICG*DC gate while
+  the router runs, which removes this fault on a small case. Both levels were routed with them and came out with the
+  same final databases as the release build, so the keep-outs have not yet been seen to change a route
+  (runs/v1s2.rst). Every ICGx8DC gate of both levels was run through the deck in a clip of its own (16 in the slice,
+  7 in the top), and none holds a V1.S.2 marker.
 * Bench rates. One ordered peer in blocks of 32 is accepted at 92.2% of one header per cycle. An op held for one slice
   in the distributor stops arrivals for the whole unit, the bypass included (runs/bench_rates.rst).
 * Mutants. The sign-off's own draw of mutants passes at both levels. A review draw (seed 2) at the top catches 24 of

@@ -21,10 +21,10 @@ top-final: $(BUILD)/rob_top/final.gds
 $(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb $(call sums,flow/scripts/cts.tcl)
 	$(call route_stage,$*,cts)
 
-$(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb $(call sums,flow/scripts/route.tcl)
+$(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb $(call sums,flow/scripts/route.tcl flow/scripts/gate_keepout.tcl)
 	$(call route_stage,$*,route)
 
-$(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb $(call sums,flow/scripts/eco.tcl)
+$(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb $(call sums,flow/scripts/eco.tcl flow/scripts/gate_keepout.tcl)
 	$(call route_stage,$*,eco)
 
 # the top's ECO also reads its list of cells to mirror or move

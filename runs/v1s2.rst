@@ -194,8 +194,50 @@ No clip holds a V1.S.2 marker anywhere. To show that a clip can report the fault
 g_bank[0].u_bank/u_sram/u_read_gate/u_icg (R0) at the west stub place with an M2 wire through it, and the deck
 reported one V1.S.2 marker at (23.650, 34.191). The same V1 with only the 5 nm M2 end cap of VIA12 gave none.
 
+The seven slice windows that no seed has drawn were not drawn here either.
+
+Top routed with the keep-outs
+-----------------------------
+
+The top was routed again with gate_keepout.tcl sourced by route.tcl and eco.tcl, from the clock-tree database of
+the release build (``release_1``), on the flow's 8 routing threads, in a copy of that build folder. Only the
+top's route, ECO and final stages were run, from 16:53 to 19:05 UTC on 25 December, beside the second release
+build; the slice and the top's placement and tree were not redone. Both route passes placed the 14 obstructions
+of the top's seven ICGx8DC gates:
+
+.. code-block:: text
+
+   gate keepouts: 14 V1 obstructions
+   [INFO DRT-0199]   Number of violations = 0.
+   stage routed: setup 29.1 ps, tns 0.0 ps, hold -47.9 ps, cells 30679, area 4206.9 um2, R 78.4%, L 9.4%, SL 12.2%
+
+The ECO's keep-out lines ran this time, because the top's ECO repairs hold and routes again: its router saw 14 more
+V1 shapes (region query 3,643,628 against 3,643,614) and ended with the same markers as before.
+
+==================================== ============================ ============================
+Figure                               Release build (release_1)    With keep-outs
+==================================== ============================ ============================
+V1 obstructions in detailed routing  none                         14 on 7 gates, route and ECO
+router violations by iteration       8,233 1,116 535 20 2 2 0     the same
+ECO router violations by iteration   2,938 84 46 1 1 0            the same
+wire length                          333,002 um                   333,002 um
+vias                                 300,944                      300,944
+routed SPEF                          reference                    equal apart from its date line
+setup / hold at the final stage      +29.7 / +5.5 ps              +29.7 / +5.5 ps
+final DEF and netlist                reference                    equal, byte for byte
+final SPEF, three corners            reference                    equal apart from their date lines
+final GDS                            reference                    equal in content (KLayout LayoutDiff)
+detailed routing, elapsed            51 min 10 s                  59 min 39 s (niced, beside another build)
+==================================== ============================ ============================
+
+So the keep-outs change no database on either level: a route that had used a closed place would have had to differ
+from the one with the obstructions. Since the final DEF, netlist, parasitics and GDS content of both levels are
+unchanged, the figures of the release build's sign-off hold for a build with the keep-outs.
+A sign-off run on this copy was not made, and ``make signoff`` has not been run from a clean checkout with the
+keep-outs in the flow.
+
 Not checked
 ~~~~~~~~~~~
 
-The ECO's keep-out lines have not run on a full level, because the slice needed no repair. The top has not been
-routed with the keep-outs. The seven slice windows that no seed has drawn were not drawn here either.
+The deck has not been run on the whole of either level. With the keep-outs, a change of placement or tree that
+makes the router want a stub place now gets a longer route instead of a V1.S.2 marker; no such case has been built.

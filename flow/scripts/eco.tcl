@@ -396,6 +396,8 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: non-default rule off [dict size $rules] nets for the route"
+source [file dirname [info script]]/gate_keepout.tcl
+add_gate_keepouts
 route_eco $level_dir/eco_drc.rpt
 
 # The top's first ECO route ended with 37 markers around new buffers. The
@@ -414,6 +416,7 @@ if { $markers > 0 } {
   route_eco $level_dir/eco_drc.rpt
   set markers [marker_count $level_dir/eco_drc.rpt]
 }
+remove_gate_keepouts
 
 dict for {name rule} $rules {
   [$block findNet $name] setNonDefaultRule $rule

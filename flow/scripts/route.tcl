@@ -74,8 +74,11 @@ if { $setup < $setup_floor } {
 }
 
 # detailed route
+source [file dirname [info script]]/gate_keepout.tcl
+add_gate_keepouts
 detailed_route -output_drc $level_dir/route_drc.rpt -output_maze $level_dir/route_maze.log \
   -drc_report_iter_step 10 -verbose 1
+remove_gate_keepouts
 check_antennas -report_file $level_dir/route_antennas.rpt
 if { ![design_is_routed] } {
   error "detailed route left nets unrouted"
