@@ -48,7 +48,17 @@ Seed Time (UTC)    Deck (s)  Windows   New   Covered   Stock markers       Other
 11   00:17--00:29  690       36        1     115       21,409 (14 rules)   0
 12   00:29--00:39  636       36        3     118       20,369 (14 rules)   0
 15   00:43--00:52  579       36        1     119       21,989 (14 rules)   0
+24   20:15--20:29  819       36        1     120       21,979 (15 rules)   0
+25   20:29--20:41  706       36        2     122       20,318 (15 rules)   0
+17   20:41--20:56  865       36        1     123       21,919 (14 rules)   0
+21   20:56--21:10  854       36        1     124       21,293 (14 rules)   0
 ==== ============= ========= ========= ===== ========= =================== ====================
+
+Seeds 24, 25, 17 and 21 were run on 25 December, on three threads each at a low priority beside a release build.
+They were chosen by drawing seeds 16 to 75 first without the deck: each of those runs was held once its clips were
+written, its windows were read from the clips, and it was stopped. Nine of the sixty draws held a window that no
+finished run had checked, and the four above cover all of them. Each of the four drew in its deck the same 36
+windows as in its screening.
 
 Every run passed. The lines of seed 1 stand for the others, which differ only in the time and the marker count:
 
@@ -79,21 +89,17 @@ checked at least once with no V1.S.2 marker.
 Not checked
 -----------
 
-Thirteen draws checked 119 of the 126 windows (94%). The windows that no run drew are these:
+Seventeen draws checked 124 of the 126 windows (98%). The windows that no run drew are these:
 
 ====== ====================== ===================================
 Window Lower-left corner (um) Share under macros
 ====== ====================== ===================================
-(4, 1) (38.208, 9.720)        45% (g_bank[1])
-(8, 1) (76.416, 9.720)        88% (g_match[1])
-(8, 2) (76.416, 19.440)       88% (g_match[1])
-(8, 4) (76.416, 38.880)       68% (g_match[0])
 (8, 5) (76.416, 48.600)       88% (g_match[0])
 (8, 6) (76.416, 58.320)       88% (g_match[0])
-(8, 7) (76.416, 68.040)       59% (g_match[0])
 ====== ====================== ===================================
 
-Their standard cells, wires and the macro pins in them have not been through the deck.
+None of the sixty screened draws (seeds 16 to 75) holds either of them. Their standard cells, wires and the macro
+pins in them have not been through the deck.
 
 Top
 ---
@@ -111,6 +117,8 @@ Seed Deck (s)  Windows   New   Covered   Stock markers           Other
 ==== ========= ========= ===== ========= ======================= ======
 0    3,639     185       185   185       166,435                 0
 2    6,279     185       67    252       164,991 (20 rules)      0
+7    6,225     185       58    310       160,392 (20 rules)      0
+4    6,455     185       45    355       164,156 (20 rules)      0
 ==== ========= ========= ===== ========= ======================= ======
 
 Seed 0 is the sign-off run's own deck. Its time is on eight threads beside the other checks. The clips were named
@@ -121,12 +129,21 @@ lie in rows 17 to 19, where the top's own logic is densest. Further seeds theref
 seed was started and stopped after 20 minutes, so that its cores went to the release build, and counts for
 nothing.
 
-Both runs passed with ``drc_violations`` 0. The seven ICGx8DC gates of the top (the peer table's and the six of
-the bypass buffer) lie in windows (2, 16), (19, 19), (21, 19) and (23, 19), which both draws checked. Each gate
+Seeds 7 and 4 were run on 25 December on the top of the release build (``release_1``), whose final DEF equals that of
+``signoff_top_4``, side by side on three threads each at a low priority beside a second release build. They were
+chosen from seeds 3 to 9, whose windows were first drawn without the deck as for the slice: each of the seven draws
+held 46 to 58 windows that no finished run had checked, and seeds 7 and 4 together added the most. Each drew in its
+deck the same windows as in its screening. In every clip of the two runs the best window holds at least 95.6% of
+the shapes; in six sparse clips over the channels (columns 22 and 24) the next window holds 77 to 89%, because
+their straps reach into it, and in each of those the best window holds all of them (at least 99.99%). Seeds 3, 5, 6, 8 and 9 would
+each add 36 to 39 further windows; their decks were not run, since each takes close to two hours on three threads.
+
+All four runs passed with ``drc_violations`` 0. The seven ICGx8DC gates of the top (the peer table's and the six of
+the bypass buffer) lie in windows (2, 16), (19, 19), (21, 19) and (23, 19), which the first two draws checked. Each gate
 was also clipped with 1 um around it and run through the flow's deck on its own, as runs/v1s2.rst describes for
 the slice. No clip holds a V1.S.2 marker. The other markers inside the gates are stock rules (V0.S.1,
 V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, and V7.M8.AUX.2 under the peer table's M8 straps).
 
-672 of the top's 924 windows (73%) have never been drawn. 402 of them have their centre inside a slice, whose own
-layout the slice's draws checked in 119 of its 126 windows. The other 270 lie in the channels, the strips north and
+569 of the top's 924 windows (62%) have never been drawn. 357 of them have their centre inside a slice, whose own
+layout the slice's draws checked in 124 of its 126 windows. The other 212 lie in the channels, the strips north and
 south of the row and the west region.

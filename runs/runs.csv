@@ -92,3 +92,9 @@ signoff_top_6,rob_top,sign-off --release at 3d7cd23 beside the slice's (stopped 
 signoff_slice_11,rob_slice,sign-off --release at 60dbf64 (PASS),9.4,0.0,9.0,,0,4044.7,31089,release_1.rst
 signoff_top_7,rob_top,sign-off --release at 60dbf64 beside the slice's (FAIL: levels and record; no slice report),30.0,0.0,5.5,,0,4238.5,,release_1.rst
 signoff_top_8,rob_top,sign-off --release at 60dbf64 alone after the slice's PASS (PASS),30.0,0.0,5.5,,0,4238.5,,release_1.rst
+release_2,rob_slice,detailed route (clean clone of 212fbb4 by make signoff; equal to release_1),9.4,0.0,9.0,0,0,4044.7,31089,release_2.rst
+release_2,rob_top,detailed route (equal to release_1),29.1,0.0,-47.9,0,0,4206.9,30679,release_2.rst
+release_2,rob_top,final (final DEF and netlist equal to release_1's),29.7,0.0,5.5,,0,4226.7,30844,release_2.rst
+route_top_keepout,rob_top,route ECO and final with the V1 keep-outs from release_1's tree (final DEF equal to release_1's),29.7,0.0,5.5,0,0,4226.7,30844,v1s2.rst
+signoff_slice_12,rob_slice,sign-off --release by make signoff at 212fbb4 (PASS),9.4,0.0,9.0,,0,4044.7,31089,release_2.rst
+signoff_top_9,rob_top,sign-off --release by make signoff at 212fbb4 after the slice's (PASS),30.0,0.0,5.5,,0,4238.5,,release_2.rst

@@ -26,36 +26,44 @@ first top sign-off failed IR drop on a power setting of that commit, so both lev
 commit 60dbf64, which changes no stage input. It adds that setting (3d7cd23), the record, the hand-off views,
 testbench cases and documents. Both levels give SIGNOFF PASS under the release bars (`signoff run --release`):
 `signoff_slice_11` and, signed alone after it, `signoff_top_8`.
-[runs/release_1.rst](runs/release_1.rst) records the build, the sign-offs and the checks. Release 1.0 is the
-commit that carries this README; the commits after 60dbf64 change only documents and records.
+[runs/release_1.rst](runs/release_1.rst) records the build, the sign-offs and the checks.
+
+The release was then repeated by the make target alone: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+commit 212fbb4 with an empty build folder (run `release_2`) rebuilt both levels to the same final DEF and netlists as
+`release_1`, and its own sign-off calls gave SIGNOFF PASS at both levels (`signoff_slice_12`, `signoff_top_9`),
+followed by `make checks` and `make views` (runs/release_2.rst). Commit e92d374 then puts the V1 keep-outs into
+the flow. Both levels routed with them give the same final databases as the release build (runs/v1s2.rst), but
+`make signoff` has not been run again from a clean checkout since. The commits after e92d374 change only documents
+and records.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The RTL is frozen at c8e21cb.
+Figures come from the runs named in the last column; `release_2` and its sign-offs ran at commit 212fbb4. The RTL is
+frozen at c8e21cb.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Arrival rate, peak workload | at least 99% | 100% (`bench_in_rate_pct`) | `signoff_top_8` |
+| Arrival rate, peak workload | at least 99% | 100% (`bench_in_rate_pct`) | `signoff_top_9` |
 | Arrival rate, one peer in blocks of 32 | one header a cycle | 92.2% (missed) | `+test=blocks`, runs/bench_rates.rst |
-| Headers out per cycle | 2 | 2 (`bench_out_peak`) | `signoff_top_8` |
+| Headers out per cycle | 2 | 2 (`bench_out_peak`) | `signoff_top_9` |
 | In-order latency, empty chain | at most 11 cycles | 9 | same |
-| Slice setup / hold, every mode and corner | 0 or more | +9.4 / +9.0 ps | `signoff_slice_11` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks | `signoff_slice_11` |
-| Slice die area | at most 11,700 um2 | 11,698.5 um2 (85.97 x 136.08 um), 56.8% of the core | `signoff_slice_11`, `scripts/check_floorplan.py --final` |
-| Slice IR drop (own share 0.4%) | 3% per rail with the top's, at 1.25 x peak power | VDD 0.112%, VSS 0.124% at 22.11 mW | `signoff_slice_11` |
-| Top setup / hold | 0 or more | +30.0 / +5.5 ps | `signoff_top_8` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks | `signoff_top_8` |
-| Top port skew | 55.5 ps | 42.4 ps (SS), 39.2 ps (TT), 37.0 ps (FF), none of 441 port registers over | `signoff_top_8` |
-| Top IR drop | 2% per rail | VSS 1.86%, VDDR 1.49%, VDD 1.44% at 105.9 mW | `signoff_top_8` |
-| IR drop over both levels, 1.25 x | 3% per rail | VSS 2.48%, VDDR 2.00%, VDD 1.80% | `scripts/ir_budget.py` on `signoff_slice_11` and `signoff_top_8` |
-| Flat setup / hold, every mode, SS and FF | 0 or more | +9.4 / +1.4 ps (hold at FF, out of the slices) | `scripts/flat_timing.py` on `release_1` |
-| SLVT share | at most 28% of cells | slice 22.2%, top 12.0%, unit 20.1% | `scripts/vt_share.py` on `release_1` |
-| Macro power | each macro at least its estimate | every macro at or over it; peer table 2.536 mW (1.886 Liberty + 0.65 added) against 2.5 mW | `scripts/macro_power.py` on `signoff_top_8`, `signoff_slice_11` |
-| Placed cells | about 110,000 (requirement); about 155,000 (specification, one engine) | 4 x 31,089 + 30,844 = 155,200 | `release_1` |
+| Slice setup / hold, every mode and corner | 0 or more | +9.4 / +9.0 ps | `signoff_slice_12` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks | `signoff_slice_12` |
+| Slice die area | at most 11,700 um2 | 11,698.5 um2 (85.97 x 136.08 um), 56.8% of the core | `signoff_slice_12`, `scripts/check_floorplan.py --final` |
+| Slice IR drop (own share 0.4%) | 3% per rail with the top's, at 1.25 x peak power | VDD 0.112%, VSS 0.124% at 22.11 mW | `signoff_slice_12` |
+| Top setup / hold | 0 or more | +30.0 / +5.5 ps | `signoff_top_9` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks | `signoff_top_9` |
+| Top port skew | 55.5 ps | 42.4 ps (SS), 39.2 ps (TT), 37.0 ps (FF), none of 441 port registers over | `signoff_top_9` |
+| Top IR drop | 2% per rail | VSS 1.86%, VDDR 1.49%, VDD 1.44% at 105.9 mW | `signoff_top_9` |
+| IR drop over both levels, 1.25 x | 3% per rail | VSS 2.48%, VDDR 2.00%, VDD 1.80% | `scripts/ir_budget.py` on `signoff_slice_12` and `signoff_top_9` |
+| Flat setup / hold, every mode, SS and FF | 0 or more | +9.4 / +1.4 ps (hold at FF, out of the slices) | `scripts/flat_timing.py` on `release_2` |
+| SLVT share | at most 28% of cells | slice 22.2%, top 12.0%, unit 20.1% | `scripts/vt_share.py` on `release_2` |
+| Macro power | each macro at least its estimate | every macro at or over it; peer table 2.536 mW (1.886 Liberty + 0.65 added) against 2.5 mW | `scripts/macro_power.py` on `signoff_top_9`, `signoff_slice_12` |
+| Placed cells | about 110,000 (requirement); about 155,000 (specification, one engine) | 4 x 31,089 + 30,844 = 155,200 | `release_2` |
 | SRAM macros | 40 (requirement); 36 (specification, one engine) | 36 | RTL default |
-| Slice DRC coverage | every window | 119 of 126 windows drawn over 13 seeds, no marker outside the stock rules | runs/drc_coverage.rst |
-| Top DRC coverage | every window | 252 of 924 windows drawn over 2 seeds, no marker outside the stock rules | runs/drc_coverage.rst |
-| Mutants caught | 85% all, 70% control | top 28 of 30, 20 of 20; slice 28 of 30, 20 of 20 | `signoff_top_8`, `signoff_slice_11` |
+| Slice DRC coverage | every window | 124 of 126 windows drawn over 17 seeds, no marker outside the stock rules | runs/drc_coverage.rst |
+| Top DRC coverage | every window | 355 of 924 windows drawn over 4 seeds, no marker outside the stock rules | runs/drc_coverage.rst |
+| Mutants caught | 85% all, 70% control | top 28 of 30, 20 of 20; slice 28 of 30, 20 of 20 | `signoff_top_9`, `signoff_slice_12` |
 | Line and branch coverage | 90% | passed at both levels | same |
 
 The requirement estimated about 110,000 placed cells and 40 macros with two insertion engines per slice. The
@@ -69,12 +77,14 @@ and of a review draw (seed 2), has a new case or its reasoning in tests/cases/RE
 ## What is closed and what is open
 
 Closed: the specification, review table and protocol models; the RTL at full size with its testbench, frozen at
-c8e21cb; both levels built by one clean `make signoff` and signed on that build with SIGNOFF PASS under the
-release bars, with the slice at its 56% outline and die-area goal, and the top's port skew within 55.5 ps at every
+c8e21cb; both levels built by one clean `make signoff SIGNOFF_FLAGS=--release` and signed by its own calls with SIGNOFF PASS
+under the release bars (`release_2`), with the slice at its 56% outline and die-area goal, and the top's port skew within 55.5 ps at every
 corner; flat timing of both levels
 in every mode at SS and FF; the floorplan check on both final databases; the IR sum over the levels; the scan
 shift, four-state reset, isolation (a VDDR power cycle in mid-traffic on the final netlists), clock tree, Vt share
-and macro power scripts; the hand-off views of both levels with their manifest (`make views`).
+and macro power scripts; the hand-off views of both levels with their manifest (`make views`); the V1 keep-outs
+at the ICG*DC clock pins in the route and ECO stages, with both levels routed through them to unchanged databases
+(runs/v1s2.rst).
 
 Open, each with its figure and record:
 
@@ -85,10 +95,11 @@ Open, each with its figure and record:
 - the margin of flat hold at FF, +1.4 ps on paths from the slices' outputs into the top's late registers. The
   slice branch is still aimed on the placement estimate, so the slices' registers sit after the top's, and the
   slice's Liberty view gives those paths about 12 ps more hold than the flat session.
-- the V1.S.2 mechanism at the ICG*DC clock pins, reproduced and removed on a small case by cut-sized V1 keep-outs
-  (runs/v1s2.rst). The slice routed with them gives the same route as without; they are not in the flow because
-  the top has not been routed with them. No ICG*DC gate of either level holds a V1.S.2 marker in its own clip.
-- DRC coverage: 7 of the slice's 126 windows and 672 of the top's 924 have never been drawn (runs/drc_coverage.rst).
+- `make signoff` has not been run from a clean checkout with the V1 keep-outs in the flow (e92d374); the level
+  runs with them gave the release build's final databases, and the keep-outs have not yet been seen to change a
+  route (runs/v1s2.rst).
+- DRC coverage: 2 of the slice's 126 windows, both mostly under a g_match macro, and 569 of the top's 924 have
+  never been drawn (runs/drc_coverage.rst).
 - the review draw of mutants (seed 2) at the top catches 24 of 30, under 85%; the six survivors change nothing at the
   top ports (tests/cases/README.rst).
 - the top's GDS holds the shapes of the standard cells used inside the slice twice, because the stream-out merges the
