@@ -4,7 +4,7 @@ SIGNOFF_JOBS   ?= 6
 route_stage = $(call stage,$(1),$(2)) NUM_CORES=$(ROUTE_THREADS) \
 	PROJECT_SDC=$(CURDIR)/flow/constraints/$(1).sdc
 
-.PHONY: slice-cts slice-route slice-eco slice-final slice-views top-cts top-route top-eco top-final signoff
+.PHONY: slice-cts slice-route slice-eco slice-final slice-views top-cts top-route top-eco top-final signoff-1.0
 
 slice-cts: $(BUILD)/rob_slice/cts.odb
 slice-route: $(BUILD)/rob_slice/routed.odb
@@ -51,8 +51,8 @@ $(BUILD)/rob_slice/rob_slice_typical.lib: $(BUILD)/rob_slice/final.gds \
 		$(call route_stage,rob_slice,views) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
-# Every level is judged in full, and every check runs even when an earlier
-# one has failed. The slice is judged while the top is routed, and the
+# Release 1.0's sign-off of the frozen levels. Every level is judged in full,
+# and every check runs even when an earlier one has failed. The slice is judged while the top is routed, and the
 # checks that read no sign-off report run beside the top's sign-off. The top
 # is placed only after the slice's views, because the routed slice's abstract
 # differs from the placed one and would send the top back to its floorplan.
@@ -60,7 +60,7 @@ SIGNOFF_FLAGS ?=
 LAYOUT_CHECKS := scan_shift xcheck isolation_sim flat_timing clock_tree vt_share
 REPORT_CHECKS := macro_power ir_budget
 
-signoff:
+signoff-1.0:
 	$(MAKE) --no-print-directory slice-views
 	mkdir -p $(BUILD)/logs
 	status=0; \

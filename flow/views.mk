@@ -1,4 +1,6 @@
 HANDOFF      := $(BUILD)/handoff
+# the top handed off: release 1.0's, or the ECO's with TOP_BUILD=$(BUILD)/rob_top_eco
+TOP_BUILD    ?= $(BUILD)/rob_top
 VIEW_CORNERS := slow typical fast
 SLICE_MODES  := func scan_shift mbist
 TOP_MODES    := func slices_off scan_shift mbist
@@ -17,20 +19,20 @@ fetch = mkdir -p $(@D) && cp $(1) $@.part && mv $@.part $@
 .PHONY: views
 
 views: $(SLICE_VIEWS) $(TOP_VIEWS)
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF)
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --top-build $(TOP_BUILD)
 
 # layout, parasitics and power intent
 $(HANDOFF)/rob_slice/rob_slice.gds: $(BUILD)/rob_slice/final.gds
 	$(call fetch,$<)
 
-$(HANDOFF)/rob_top/rob_top.gds: $(BUILD)/rob_top/final.gds
+$(HANDOFF)/rob_top/rob_top.gds: $(TOP_BUILD)/final.gds
 	$(call fetch,$<)
 
 $(HANDOFF)/rob_slice/rob_slice_%.spef: $(BUILD)/rob_slice/final.gds
 	$(call fetch,$(BUILD)/rob_slice/final_$*.spef)
 
-$(HANDOFF)/rob_top/rob_top_%.spef: $(BUILD)/rob_top/final.gds
-	$(call fetch,$(BUILD)/rob_top/final_$*.spef)
+$(HANDOFF)/rob_top/rob_top_%.spef: $(TOP_BUILD)/final.gds
+	$(call fetch,$(TOP_BUILD)/final_$*.spef)
 
 $(HANDOFF)/%/rob.upf: flow/rob.upf
 	$(call fetch,$<)
@@ -41,10 +43,10 @@ $(HANDOFF)/rob_slice/rob_slice.v $(HANDOFF)/rob_slice/rob_slice_physical.v &: $(
 	mkdir -p $(HANDOFF)/rob_slice
 	$(call handoff_stage,rob_slice,handoff_netlist)
 
-$(HANDOFF)/rob_top/rob_top.v $(HANDOFF)/rob_top/rob_top_physical.v &: $(BUILD)/rob_top/final.gds \
+$(HANDOFF)/rob_top/rob_top.v $(HANDOFF)/rob_top/rob_top_physical.v &: $(TOP_BUILD)/final.gds \
 		$(call sums,flow/scripts/handoff_netlist.tcl)
 	mkdir -p $(HANDOFF)/rob_top
-	$(call handoff_stage,rob_top,handoff_netlist)
+	$(call handoff_stage,rob_top,handoff_netlist) LEVEL_DIR=$(TOP_BUILD)
 
 # timing views and abstracts
 $(HANDOFF)/rob_slice/rob_slice_%.lib: $(BUILD)/rob_slice/rob_slice_typical.lib
@@ -56,26 +58,26 @@ $(HANDOFF)/rob_slice/rob_slice.lef: $(BUILD)/rob_slice/rob_slice_typical.lib
 # The top is timed with the slice's Liberty of the same corner. Its
 # configuration has no typical corner, so the list is given here and expanded
 # by the flow's own make.
-$(BUILD)/rob_top/rob_top_typical.lib: $(BUILD)/rob_top/final.gds $(BUILD)/rob_slice/rob_slice_typical.lib \
+$(TOP_BUILD)/rob_top_typical.lib: $(TOP_BUILD)/final.gds $(BUILD)/rob_slice/rob_slice_typical.lib \
 		$(call sums,flow/scripts/views.tcl flow/constraints/rob_top.sdc)
 	for corner in fast slow typical; do \
-		$(call handoff_stage,rob_top,views) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
+		$(call handoff_stage,rob_top,views) LEVEL_DIR=$(TOP_BUILD) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
 			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(BUILD)/rob_slice/rob_slice_typical.lib' \
 			|| exit 1; \
 	done
 
-$(HANDOFF)/rob_top/rob_top_%.lib: $(BUILD)/rob_top/rob_top_typical.lib
-	$(call fetch,$(BUILD)/rob_top/rob_top_$*.lib)
+$(HANDOFF)/rob_top/rob_top_%.lib: $(TOP_BUILD)/rob_top_typical.lib
+	$(call fetch,$(TOP_BUILD)/rob_top_$*.lib)
 
-$(HANDOFF)/rob_top/rob_top.lef: $(BUILD)/rob_top/rob_top_typical.lib
-	$(call fetch,$(BUILD)/rob_top/rob_top.lef)
+$(HANDOFF)/rob_top/rob_top.lef: $(TOP_BUILD)/rob_top_typical.lib
+	$(call fetch,$(TOP_BUILD)/rob_top.lef)
 
 # constraints by mode, each checked alone against the netlist in a fresh sta
 $(HANDOFF)/rob_slice/rob_slice_%.sdc: $(BUILD)/rob_slice/final.gds $(HANDOFF)/rob_slice/rob_slice.v \
 		$(call sums,flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl flow/constraints/rob_slice.sdc)
 	$(call handoff_stage,rob_slice,handoff_sdc) SIGNOFF_MODE=$* RUN_LOG_NAME_STEM=handoff_sdc_$*
 
-$(HANDOFF)/rob_top/rob_top_%.sdc: $(BUILD)/rob_top/final.gds $(HANDOFF)/rob_top/rob_top.v \
+$(HANDOFF)/rob_top/rob_top_%.sdc: $(TOP_BUILD)/final.gds $(HANDOFF)/rob_top/rob_top.v \
 		$(HANDOFF)/rob_slice/rob_slice_slow.lib \
 		$(call sums,flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl flow/constraints/rob_top.sdc)
-	$(call handoff_stage,rob_top,handoff_sdc) SIGNOFF_MODE=$* RUN_LOG_NAME_STEM=handoff_sdc_$*
+	$(call handoff_stage,rob_top,handoff_sdc) LEVEL_DIR=$(TOP_BUILD) SIGNOFF_MODE=$* RUN_LOG_NAME_STEM=handoff_sdc_$*
