@@ -3,6 +3,7 @@
 // which connects its ports to the nets and pins named in flow/eco/rail_map.tcl.
 // Inputs ending in _n are the QN outputs of the top's scan flops, and inputs
 // ending in _next are the release's next-state nets, ahead of the flop's D pin.
+// The clamp inputs are the nets at the clamp gates, behind their hold buffers.
 
 module eco_power (
   input  wire        vddr_good_n,
@@ -11,13 +12,17 @@ module eco_power (
   input  wire        merge_quiet,
   input  wire        reset,
   input  wire        slice_reset,
-  input  wire        data_clamp_n,
+  input  wire        data_clamp,
+  input  wire        status_clamp,
   input  wire        status_clamp_n,
   input  wire        reset_sync_n,
   input  wire        slices_on,
   input  wire        rail_fault_n,
   input  wire        fault_seen_n,
+  input  wire        fault_counted_n,
   input  wire        rail_fault_clear,
+  input  wire [10:0] used_total_q_n,
+  input  wire [5:0]  dropped_q_n,
 
   input  wire [2:0]  state_next,
   input  wire        vddr_en_next,
@@ -40,6 +45,9 @@ module eco_power (
   output wire [10:0] lost_amount_d,
   output wire        rail_fault_d,
   output wire        fault_seen_d,
+  output wire        fault_counted_d,
+  output wire [10:0] used_total_d,
+  output wire [5:0]  dropped_d,
   output wire        slices_wanted,
   output wire        data_clamp_hold,
   output wire        status_clamp_hold
@@ -62,24 +70,30 @@ module eco_power (
   assign fault_seen_d = fault & ~reset;
   assign rail_fault_d = ~reset & (fault | (~rail_fault_n & ~rail_fault_clear));
 
-  // LOST at a fault: used slots, ops not yet credited and held ops
-  reg [10:0] fault_lost;
+  // LOST at a fault: used slots, ops not yet credited and held ops, copied a cycle after the fault and summed
+  // at the next
+  reg [5:0] dropped;
   integer s;
   always @* begin
-    fault_lost = {9'd0, ~hold_valid_n[0]} + {10'd0, ~hold_valid_n[1]};
+    dropped = {5'd0, ~hold_valid_n[0]} + {5'd0, ~hold_valid_n[1]};
     for (s = 0; s < 4; s = s + 1) begin
-      fault_lost = fault_lost + {2'd0, used_slots[9 * s +: 9]} + {7'd0, 4'd8 - ~credit_count_n[4 * s +: 4]};
+      dropped = dropped + {2'd0, 4'd8 - ~credit_count_n[4 * s +: 4]};
     end
   end
 
-  wire lost_load = ~fault_seen_n & ~reset;
+  assign used_total_d    = {2'd0, used_slots[8:0]} + {2'd0, used_slots[17:9]} + {2'd0, used_slots[26:18]}
+                         + {2'd0, used_slots[35:27]};
+  assign dropped_d       = dropped;
+  assign fault_counted_d = ~fault_seen_n & ~reset;
+
+  wire lost_load = ~fault_counted_n & ~reset;
 
   assign lost_valid_d  = lost_valid_next | lost_load;
-  assign lost_amount_d = lost_load ? fault_lost : lost_amount_next;
+  assign lost_amount_d = lost_load ? ~used_total_q_n + {5'd0, ~dropped_q_n} : lost_amount_next;
 
   assign slices_wanted     = slices_on & rail_fault_n;
-  assign data_clamp_hold   = ~(data_clamp_n & reset_sync_n);
-  assign status_clamp_hold = ~(status_clamp_n & reset_sync_n);
+  assign data_clamp_hold   = data_clamp | ~reset_sync_n;
+  assign status_clamp_hold = status_clamp | ~reset_sync_n;
 
 endmodule
 

@@ -99,19 +99,22 @@ diff -ruN a/rtl/top/rob_power.sv b/rtl/top/rob_power.sv
  );
  
    localparam logic [2:0] STATE_OFF          = 3'd0;
-@@ -53,6 +58,11 @@
+@@ -53,6 +58,14 @@
    logic        vddr_en_gated;
    logic        unit_quiet;
    logic [10:0] used_total;
 +  logic        fault;
++  logic        fault_counted;
 +  logic        slices_wanted;
 +  logic [5:0]  dropped_ops;
++  logic [5:0]  dropped_q;
++  logic [10:0] used_total_q;
 +  logic        data_clamp_hold;
 +  logic        status_clamp_hold;
  
    rob_sync u_good_sync (
      .clk      (clk),
-@@ -76,6 +86,32 @@
+@@ -76,6 +89,41 @@
      end
    end
  
@@ -127,12 +130,21 @@ diff -ruN a/rtl/top/rob_power.sv b/rtl/top/rob_power.sv
 +  assign fault         = !vddr_good & (state >= STATE_INITIALIZING);
 +  assign slices_wanted = slices_on & !rail_fault;
 +
++  // The counts are copied at the edge after the fault, before slice reset clears the credit counts, and
++  // summed into LOST at the next edge.
++  always_ff @(posedge clk) begin
++    used_total_q <= used_total;
++    dropped_q    <= dropped_ops;
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
-+      rail_fault <= 1'b0;
-+      fault_seen <= 1'b0;
++      rail_fault    <= 1'b0;
++      fault_seen    <= 1'b0;
++      fault_counted <= 1'b0;
 +    end else begin
-+      fault_seen <= fault;
++      fault_seen    <= fault;
++      fault_counted <= fault_seen;
 +      if (fault) begin
 +        rail_fault <= 1'b1;
 +      end else if (rail_fault_clear) begin
@@ -144,7 +156,7 @@ diff -ruN a/rtl/top/rob_power.sv b/rtl/top/rob_power.sv
    // sequencer: SLICES_ON is acted on in off and on only, and a stop once begun ends in off
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -93,7 +129,7 @@
+@@ -93,7 +141,7 @@
        case (state)
          STATE_OFF: begin
            hold_count <= 5'd0;
@@ -153,7 +165,7 @@ diff -ruN a/rtl/top/rob_power.sv b/rtl/top/rob_power.sv
              vddr_en_q <= 1'b1;
              state     <= STATE_RESTORING;
            end
-@@ -102,9 +138,12 @@
+@@ -102,9 +150,12 @@
            if (!vddr_good) begin
              hold_count <= 5'd0;
            end else if (hold_count == RESET_HOLD - 5'd1) begin
@@ -169,7 +181,7 @@ diff -ruN a/rtl/top/rob_power.sv b/rtl/top/rob_power.sv
            end else begin
              hold_count <= hold_count + 5'd1;
            end
-@@ -117,7 +156,7 @@
+@@ -117,7 +168,7 @@
          end
          STATE_ON: begin
            quiet_count <= 3'd0;
@@ -178,7 +190,7 @@ diff -ruN a/rtl/top/rob_power.sv b/rtl/top/rob_power.sv
              state <= STATE_STOPPING;
            end
          end
-@@ -137,6 +176,21 @@
+@@ -137,6 +188,21 @@
            end
          end
        endcase
@@ -192,15 +204,15 @@ diff -ruN a/rtl/top/rob_power.sv b/rtl/top/rob_power.sv
 +        state          <= STATE_OFF;
 +      end
 +
-+      // the used-slot copies still hold the cycle before the fault was seen
-+      if (fault_seen) begin
++      // the used-slot copies held the cycle before the fault was seen when they were summed
++      if (fault_counted) begin
 +        lost_valid  <= 1'b1;
-+        lost_amount <= used_total + 11'(dropped_ops);
++        lost_amount <= used_total_q + 11'(dropped_q);
 +      end
      end
    end
  
-@@ -147,16 +201,19 @@
+@@ -147,16 +213,19 @@
    assign power_state     = stopping ? 2'd3 : state[1:0];
  
    // scan patterns load these flops, so test_mode holds the clamps open and the rail on

@@ -1,6 +1,8 @@
 HANDOFF      := $(BUILD)/handoff
 # the top handed off: release 1.0's, or the ECO's with TOP_BUILD=$(BUILD)/rob_top_eco
 TOP_BUILD    ?= $(BUILD)/rob_top
+# the slice's timing views: release 1.0's, or the corrected ones with SLICE_LIB_DIR=$(BUILD)/rob_slice_views
+SLICE_LIB_DIR ?= $(BUILD)/rob_slice
 VIEW_CORNERS := slow typical fast
 SLICE_MODES  := func scan_shift mbist
 TOP_MODES    := func slices_off scan_shift mbist
@@ -49,8 +51,8 @@ $(HANDOFF)/rob_top/rob_top.v $(HANDOFF)/rob_top/rob_top_physical.v &: $(TOP_BUIL
 	$(call handoff_stage,rob_top,handoff_netlist) LEVEL_DIR=$(TOP_BUILD)
 
 # timing views and abstracts
-$(HANDOFF)/rob_slice/rob_slice_%.lib: $(BUILD)/rob_slice/rob_slice_typical.lib
-	$(call fetch,$(BUILD)/rob_slice/rob_slice_$*.lib)
+$(HANDOFF)/rob_slice/rob_slice_%.lib: $(SLICE_LIB_DIR)/rob_slice_typical.lib
+	$(call fetch,$(SLICE_LIB_DIR)/rob_slice_$*.lib)
 
 $(HANDOFF)/rob_slice/rob_slice.lef: $(BUILD)/rob_slice/rob_slice_typical.lib
 	$(call fetch,$(BUILD)/rob_slice/rob_slice.lef)
@@ -58,11 +60,13 @@ $(HANDOFF)/rob_slice/rob_slice.lef: $(BUILD)/rob_slice/rob_slice_typical.lib
 # The top is timed with the slice's Liberty of the same corner. Its
 # configuration has no typical corner, so the list is given here and expanded
 # by the flow's own make.
-$(TOP_BUILD)/rob_top_typical.lib: $(TOP_BUILD)/final.gds $(BUILD)/rob_slice/rob_slice_typical.lib \
+$(TOP_BUILD)/rob_top_typical.lib: $(TOP_BUILD)/final.gds $(SLICE_LIB_DIR)/rob_slice_typical.lib \
 		$(call sums,flow/scripts/views.tcl flow/constraints/rob_top.sdc)
 	for corner in fast slow typical; do \
 		$(call handoff_stage,rob_top,views) LEVEL_DIR=$(TOP_BUILD) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
-			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(BUILD)/rob_slice/rob_slice_typical.lib' \
+			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(SLICE_LIB_DIR)/rob_slice_typical.lib' \
+			SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(SLICE_LIB_DIR)/rob_slice_slow.lib' \
+			FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(SLICE_LIB_DIR)/rob_slice_fast.lib' \
 			|| exit 1; \
 	done
 

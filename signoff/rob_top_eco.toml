@@ -80,7 +80,8 @@ model = ["models/fakeregfile_128x64.v"]
 name = "rob_slice"
 lef = "build/rob_slice/rob_slice.lef"
 gds = "build/rob_slice/final.gds"
-lib = { slow = "build/rob_slice/rob_slice_slow.lib", fast = "build/rob_slice/rob_slice_fast.lib", typical = "build/rob_slice/rob_slice_typical.lib" }
+# the corrected views: release 1.0's left 14 ps of hold at FF on the paths out of the slices that flat timing lacks
+lib = { slow = "build/rob_slice_views/rob_slice_slow.lib", fast = "build/rob_slice_views/rob_slice_fast.lib", typical = "build/rob_slice_views/rob_slice_typical.lib" }
 
 # resets and the rail status
 [[crossing]]

@@ -87,26 +87,61 @@ proc connect { inst pin net } {
   touch $net
 }
 
+# cells whose outputs drive nothing, so that the edits can be seen to leave none
+proc unloaded_cells { block } {
+  set cells {}
+  foreach inst [$block getInsts] {
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getIoType] != "OUTPUT" || [$iterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if { $net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+        incr loaded
+      }
+    }
+    if { $outputs > 0 && $loaded == 0 } {
+      dict set cells [$inst getName] 1
+    }
+  }
+  return $cells
+}
+
 remove_fillers
+set unloaded_before [unloaded_cells $block]
 global_route -start_incremental
 
 # new registers
-# RAIL_FAULT and the fault delayed a cycle go on the chain of the sequencer,
-# after its rail request flop. Two flops keep the chain's inversion count.
-set neighbour [find_inst {u_power/lost_valid$_SDFF_PP0_}]
-set clock [[$neighbour findITerm CLK] getNet]
-set scan_enable [[$neighbour findITerm SE] getNet]
+# RAIL_FAULT, the fault delayed one and two cycles, and the copies that LOST
+# is summed from go on the chain of the sequencer, after its rail request
+# flop. Their count is even, so the chain's inversion count stays.
+set new_flops [list {u_power/rail_fault$_SDFFE_PP0P_} {u_power/fault_seen$_SDFF_PP0_} \
+  {u_power/fault_counted$_SDFF_PP0_}]
+for { set bit 0 } { $bit < 11 } { incr bit } {
+  lappend new_flops "u_power/used_total_q\\\[$bit\\\]\$_DFF_P_"
+}
+for { set bit 0 } { $bit < 6 } { incr bit } {
+  lappend new_flops "u_power/dropped_q\\\[$bit\\\]\$_DFF_P_"
+}
+if { [llength $new_flops] % 2 != 0 } {
+  error "eco: an odd number of new flops would invert the rest of the chain"
+}
+set scan_enable [[[find_inst {u_power/lost_valid$_SDFF_PP0_}] findITerm SE] getNet]
 set chain_sink [find_iterm {u_mbist/table_write$_SDFF_PP0_} SI]
 set chain_net [$chain_sink getNet]
-foreach name {{u_power/rail_fault$_SDFFE_PP0P_} {u_power/fault_seen$_SDFF_PP0_}} {
+foreach name $new_flops {
   set flop [add_cell $name SDFHx1_ASAP7_75t_R]
-  connect $flop CLK $clock
   connect $flop SE $scan_enable
   connect $flop SI $chain_net
-  set chain_net [named_net [string map {$_SDFFE_PP0P_ _n $_SDFF_PP0_ _n} $name]]
+  regsub {\$_.*$} [string map {\\ {} [ _ ] {}} $name] {_n} net_name
+  set chain_net [named_net $net_name]
   connect $flop QN $chain_net
 }
 connect [find_inst {u_mbist/table_write$_SDFF_PP0_}] SI $chain_net
+puts "eco: [llength $new_flops] flops added to the chain before u_mbist/table_write"
 
 # merge queues
 # Synthesis built one term, !(reset | slice_reset), for the queues and the
@@ -186,7 +221,7 @@ foreach entry $eco_outputs {
         error "eco: no net $first"
       }
       foreach iterm [$loads getITerms] {
-        if { [string first $second [[$iterm getInst] getName]] == 0 } {
+        if { [string first $second [[$iterm getInst] getName]] == 0 && [lsearch -exact $added [$iterm getInst]] < 0 } {
           connect [$iterm getInst] [[$iterm getMTerm] getName] $net
           incr count
         }
@@ -198,6 +233,15 @@ foreach entry $eco_outputs {
   }
 }
 puts "eco: [llength $added] cells added, [dict size $touched] nets changed"
+set unloaded {}
+foreach name [dict keys [unloaded_cells $block]] {
+  if { ![dict exists $unloaded_before $name] } {
+    lappend unloaded $name
+  }
+}
+if { [llength $unloaded] > 0 } {
+  error "eco: the edits leave [llength $unloaded] cells driving nothing: [join $unloaded]"
+}
 
 # Placement
 # Each new cell starts at the mean of the cells that it connects, the new
@@ -256,6 +300,32 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Each new flop takes the clock leaf of the nearest flop of the sequencer, so
+# that no one leaf takes all twenty.
+set leaves {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if { [string first u_power/ [$inst getName]] != 0 || $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" \
+    || [lsearch -exact $added $inst] >= 0 || ![string match clknet_leaf_*_core_clk [[$clock_pin getNet] getName]] } {
+    continue
+  }
+  lappend leaves [list {*}[$inst getLocation] [$clock_pin getNet]]
+}
+foreach name $new_flops {
+  set flop [find_inst $name]
+  lassign [$flop getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $best == "" || $distance < [lindex $best 0] } {
+      set best [list $distance $net]
+    }
+  }
+  connect $flop CLK [lindex $best 1]
+  puts "eco: $name on [[lindex $best 1] getName]"
+}
 global_connect
 
 set moved 0

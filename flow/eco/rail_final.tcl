@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/../scripts/load.tcl
-open_stage $level_dir/routed.odb
+open_stage $level_dir/repaired.odb
 set_propagated_clock [all_clocks]
 set_false_path -hold -from [get_ports scan_en]
 
@@ -38,3 +38,4 @@ foreach corner $::env(CORNERS) {
 }
 report_stage final
 check_antennas -report_file $level_dir/final_antennas.rpt
+source [file dirname [info script]]/stream.tcl

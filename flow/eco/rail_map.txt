@@ -18,13 +18,32 @@ eco_power hold_count_n[4]      pin u_power/hold_count[4]$_SDFFE_PP0P_ QN
 eco_power merge_quiet          net merge_quiet
 eco_power reset                net net3727
 eco_power slice_reset          pin u_power/slice_rst_n$_SDFFE_PP0P_ QN
-eco_power data_clamp_n         pin u_power/data_clamp_q$_SDFFE_PP1P_ QN
+eco_power data_clamp           pin u_power/u_data_clamp_gate A
+eco_power status_clamp         pin u_power/u_status_clamp_gate A
 eco_power status_clamp_n       pin u_power/status_clamp_q$_SDFFE_PP1P_ QN
 eco_power reset_sync_n         net reset_sync_n
 eco_power slices_on            net slices_on
 eco_power rail_fault_n         pin u_power/rail_fault$_SDFFE_PP0P_ QN
 eco_power fault_seen_n         pin u_power/fault_seen$_SDFF_PP0_ QN
 eco_power rail_fault_clear     net rail_fault_clear
+eco_power fault_counted_n      pin u_power/fault_counted$_SDFF_PP0_ QN
+eco_power used_total_q_n[0]    pin u_power/used_total_q[0]$_DFF_P_ QN
+eco_power used_total_q_n[1]    pin u_power/used_total_q[1]$_DFF_P_ QN
+eco_power used_total_q_n[2]    pin u_power/used_total_q[2]$_DFF_P_ QN
+eco_power used_total_q_n[3]    pin u_power/used_total_q[3]$_DFF_P_ QN
+eco_power used_total_q_n[4]    pin u_power/used_total_q[4]$_DFF_P_ QN
+eco_power used_total_q_n[5]    pin u_power/used_total_q[5]$_DFF_P_ QN
+eco_power used_total_q_n[6]    pin u_power/used_total_q[6]$_DFF_P_ QN
+eco_power used_total_q_n[7]    pin u_power/used_total_q[7]$_DFF_P_ QN
+eco_power used_total_q_n[8]    pin u_power/used_total_q[8]$_DFF_P_ QN
+eco_power used_total_q_n[9]    pin u_power/used_total_q[9]$_DFF_P_ QN
+eco_power used_total_q_n[10]   pin u_power/used_total_q[10]$_DFF_P_ QN
+eco_power dropped_q_n[0]       pin u_power/dropped_q[0]$_DFF_P_ QN
+eco_power dropped_q_n[1]       pin u_power/dropped_q[1]$_DFF_P_ QN
+eco_power dropped_q_n[2]       pin u_power/dropped_q[2]$_DFF_P_ QN
+eco_power dropped_q_n[3]       pin u_power/dropped_q[3]$_DFF_P_ QN
+eco_power dropped_q_n[4]       pin u_power/dropped_q[4]$_DFF_P_ QN
+eco_power dropped_q_n[5]       pin u_power/dropped_q[5]$_DFF_P_ QN
 
 eco_power state_next[0]        pin u_power/state[0]$_SDFFE_PP0P_ D
 eco_power state_next[1]        pin u_power/state[1]$_SDFFE_PP0P_ D
@@ -124,6 +143,24 @@ eco_power lost_amount_d[9]     pin u_power/lost_amount[9]$_SDFFE_PP0P_ D
 eco_power lost_amount_d[10]    pin u_power/lost_amount[10]$_SDFFE_PP0P_ D
 eco_power rail_fault_d         pin u_power/rail_fault$_SDFFE_PP0P_ D
 eco_power fault_seen_d         pin u_power/fault_seen$_SDFF_PP0_ D
+eco_power fault_counted_d      pin u_power/fault_counted$_SDFF_PP0_ D
+eco_power used_total_d[0]      pin u_power/used_total_q[0]$_DFF_P_ D
+eco_power used_total_d[1]      pin u_power/used_total_q[1]$_DFF_P_ D
+eco_power used_total_d[2]      pin u_power/used_total_q[2]$_DFF_P_ D
+eco_power used_total_d[3]      pin u_power/used_total_q[3]$_DFF_P_ D
+eco_power used_total_d[4]      pin u_power/used_total_q[4]$_DFF_P_ D
+eco_power used_total_d[5]      pin u_power/used_total_q[5]$_DFF_P_ D
+eco_power used_total_d[6]      pin u_power/used_total_q[6]$_DFF_P_ D
+eco_power used_total_d[7]      pin u_power/used_total_q[7]$_DFF_P_ D
+eco_power used_total_d[8]      pin u_power/used_total_q[8]$_DFF_P_ D
+eco_power used_total_d[9]      pin u_power/used_total_q[9]$_DFF_P_ D
+eco_power used_total_d[10]     pin u_power/used_total_q[10]$_DFF_P_ D
+eco_power dropped_d[0]         pin u_power/dropped_q[0]$_DFF_P_ D
+eco_power dropped_d[1]         pin u_power/dropped_q[1]$_DFF_P_ D
+eco_power dropped_d[2]         pin u_power/dropped_q[2]$_DFF_P_ D
+eco_power dropped_d[3]         pin u_power/dropped_q[3]$_DFF_P_ D
+eco_power dropped_d[4]         pin u_power/dropped_q[4]$_DFF_P_ D
+eco_power dropped_d[5]         pin u_power/dropped_q[5]$_DFF_P_ D
 eco_power slices_wanted        loads slices_on u_power/
 eco_power data_clamp_hold      pin u_power/u_data_clamp_gate A
 eco_power status_clamp_hold    pin u_power/u_status_clamp_gate A
