@@ -212,7 +212,7 @@ diff -ruN a/rtl/top/rob_power.sv b/rtl/top/rob_power.sv
      end
    end
  
-@@ -147,16 +213,19 @@
+@@ -147,22 +213,43 @@
    assign power_state     = stopping ? 2'd3 : state[1:0];
  
    // scan patterns load these flops, so test_mode holds the clamps open and the rail on
@@ -235,6 +235,30 @@ diff -ruN a/rtl/top/rob_power.sv b/rtl/top/rob_power.sv
      .B (test_mode_n),
      .Y (status_isolate)
    );
+ 
+   assign vddr_en_gated = vddr_en_q & reset_sync_n;
+ 
++  // The constraints leave the reset synchronizer's paths through the clamp gates untimed, because its output
++  // rises only at the edge that also sets both clamp registers, while core reset is still high. A random
++  // power-up state is no reset, so the check waits for the first one.
++  logic checks_armed = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      checks_armed <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (checks_armed && reset_sync_n && reset) begin
++      assert (data_clamp_q && status_clamp_q)
++        else $error("core reset released with a clamp register clear");
++    end
++  end
++
+   OR2x2_ASAP7_75t_R u_vddr_gate (
+     .A (vddr_en_gated),
+     .B (test_mode),
 diff -ruN a/rtl/top/rob_regs.sv b/rtl/top/rob_regs.sv
 --- a/rtl/top/rob_regs.sv
 +++ b/rtl/top/rob_regs.sv

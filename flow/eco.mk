@@ -51,11 +51,13 @@ eco_stage = $(call orfs,rob_top) WORK_HOME=$(ECO_SYNTH_HOME) NUM_CORES=$(ECO_THR
 	SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(SLICE_VIEWS)/rob_slice_slow.lib' \
 	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(SLICE_VIEWS)/rob_slice_fast.lib' \
 	FROZEN_DIR=$(BUILD)/rob_top ECO_STITCH=$(ECO_DIR)/stitch.tcl SIGNOFF_MODE=func \
+	ECO_SDC=$(CURDIR)/flow/constraints/rob_top_eco.sdc \
 	PROJECT_SDC=$(CURDIR)/flow/constraints/rob_top.sdc
 
-.PHONY: eco-route eco-final
+.PHONY: eco-route eco-repair eco-final
 
 eco-route: $(ECO_DIR)/routed.odb
+eco-repair: $(ECO_DIR)/repaired.odb
 eco-final: $(ECO_DIR)/final.gds
 
 $(ECO_DIR)/stitch.tcl: $(call sums,eco/rail_protection_logic.v flow/eco/rail_map.txt flow/eco/stitch.py)
@@ -69,11 +71,11 @@ $(ECO_DIR)/routed.odb: $(BUILD)/rob_top/final.gds $(ECO_DIR)/stitch.tcl \
 
 # hold and setup misses left after the route are repaired on its extracted parasitics
 $(ECO_DIR)/repaired.odb: $(ECO_DIR)/routed.odb $(SLICE_VIEWS)/rob_slice_slow.lib $(SLICE_VIEWS)/rob_slice_fast.lib \
-		$(call sums,flow/eco/rail_repair.tcl flow/eco/route_procs.tcl)
+		$(call sums,flow/eco/rail_repair.tcl flow/eco/route_procs.tcl flow/constraints/rob_top_eco.sdc)
 	$(call eco_stage,rail_repair)
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/repaired.odb $(BUILD)/rob_slice/final.gds \
-		$(call sums,flow/eco/rail_final.tcl flow/eco/stream.tcl flow/eco/stream.py)
+		$(call sums,flow/eco/rail_final.tcl flow/eco/stream.tcl flow/eco/stream.py flow/constraints/rob_top_eco.sdc)
 	$(call eco_stage,rail_final) SLICE_GDS=$(BUILD)/rob_slice/final.gds
 
 # Release 1.1: the frozen levels are rebuilt, the slice is judged while the

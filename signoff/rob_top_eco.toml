@@ -27,22 +27,22 @@ max = 2000
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/rob_top.sdc"]
+sdc = ["flow/constraints/rob_top.sdc", "flow/constraints/rob_top_eco.sdc"]
 vars = { sdc_mode = "func" }
 
 [[mode]]
 name = "slices_off"
-sdc = ["flow/constraints/rob_top.sdc"]
+sdc = ["flow/constraints/rob_top.sdc", "flow/constraints/rob_top_eco.sdc"]
 vars = { sdc_mode = "slices_off" }
 
 [[mode]]
 name = "scan_shift"
-sdc = ["flow/constraints/rob_top.sdc"]
+sdc = ["flow/constraints/rob_top.sdc", "flow/constraints/rob_top_eco.sdc"]
 vars = { sdc_mode = "scan_shift" }
 
 [[mode]]
 name = "mbist"
-sdc = ["flow/constraints/rob_top.sdc"]
+sdc = ["flow/constraints/rob_top.sdc", "flow/constraints/rob_top_eco.sdc"]
 vars = { sdc_mode = "mbist" }
 
 # arrival and release keep their budgets while patterns shift

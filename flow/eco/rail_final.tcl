@@ -3,6 +3,7 @@ source [file dirname [info script]]/../scripts/load.tcl
 open_stage $level_dir/repaired.odb
 set_propagated_clock [all_clocks]
 set_false_path -hold -from [get_ports scan_en]
+read_sdc $::env(ECO_SDC)
 
 # Fill takes only the plain filler cells, because decap cells dropped between
 # routed wires can break their spacing.

@@ -4,6 +4,7 @@ source [file dirname [info script]]/route_procs.tcl
 open_stage $level_dir/routed.odb
 set_propagated_clock [all_clocks]
 set_false_path -hold -from [get_ports scan_en]
+read_sdc $::env(ECO_SDC)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $level_dir/routed.spef
 }
