@@ -122,7 +122,7 @@ diff -ruN a/rtl/top/rob_power.sv b/rtl/top/rob_power.sv
 +  always_comb begin
 +    dropped_ops = 6'(held_count);
 +    for (int s = 0; s < 4; s++) begin
-+      dropped_ops = dropped_ops + 6'(4'd8 - credit_count[s]);
++      dropped_ops = dropped_ops + 6'(4'(4'd8 - credit_count[s]));
 +    end
 +  end
 +
