@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements by readers who had no part in it, each working concrete cases through
 ordinary operation (O), limits, errors and mode changes (L) and the budgets (B). A second review of the unit contracts
-gave R1 to R5. Every fix below is part of the specification. Testbench runs are named by their plusargs and directed
-cases by their number in tests/cases/directed.mem. The project's own checks are named by their script, and the models
-by their file. Tests marked planned do not exist yet, and checks marked not run have no result yet.
+gave R1 to R5, and a third, of the rail protection change of release 1.1, gave E1 to E4 (section Review of the rail
+protection change). Every fix below is part of the specification. Testbench runs are named by their plusargs and
+directed cases by their number in tests/cases/directed.mem. The project's own checks are named by their script, and the
+models by their file. Tests marked planned do not exist yet, and checks marked not run have no result yet.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +249,73 @@ above is recorded for them yet. C1 departs from the architecture.
      - A copy of the tail header is counted in DROP_DUP before the drain writes back and in DROP_LATE after it.
      - Only the sum of the two counts is defined for such copies.
      - The testbench's scoreboard checks the sum in every run
+
+Review of the rail protection change
+------------------------------------
+
+The rail protection change of release 1.1 was reviewed in the same way, from the requirements, the plan and the
+released RTL, and gave E1 to E4. Every fix is part of the specification, sections Rail faults and Detection time.
+The review also noted two lesser points, which the specification takes up. Slice 3's clamps close after about 500 um
+of buffering from reset_sync_n, so the reset case gives that timed path instead of "no later than pwr_vddr_en". A
+new flop on a top chain changes that chain between odd and even length, so the scan table follows it, and the change
+adds two flops to chain 16, which keep its inversion. The reset case is covered by ``+test=resets`` (rst_n in each
+power state with core_clk running and stopped) and by the case reset_clock_stopped of scripts/rail_fault_sim.py, and
+the changed chain by scripts/scan_shift.py on the ECO's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - Both lanes not ready. Slice 1 has released headers 100 to 106 of peer 7, with 100 in the lane 0 register, 101
+       in its skid and 102 to 106 in the merge's slice 1 queue. The rail fails and slice_rst_n falls. The merge queue
+       reset with slice reset, so 102 to 106 vanished, and LOST added nothing because their slots had already been
+       freed. The op on the distributor bus and up to 8 ops in the slice's input queue were dropped in the same way,
+       uncounted.
+     - The merge's slice queues reset with core reset only, and restoring waits until the merge is quiet. The ops
+       dropped with slice_rst_n (8 less the credit count of each slice, the bus op included, and the held ops) are
+       added to LOST with the used slots of the last cycle before the fault was seen. Headers in a slice's own output
+       queue or release pipeline are lost uncounted, a stated limit that the testbench measures.
+     - ``+test=power +rail=on`` and ``+rail=stopping`` (slice 1 drains 41 headers behind held lanes with its merge
+       queue full and resends held in the distributor when the rail fails. The drain's delivered headers are
+       checked for a gap, LOST against the used slots and the ops in or held for slice 1, and the headers lost
+       uncounted are reported and held to at most 6). scripts/rail_fault_sim.py, case on (both lanes held, so that the merge
+       queues are full at the fault)
+   * - E2
+     - serious
+     - pwr_vddr_good falls at the pin at 0 ns and reaches the first synchronizer stage at 0.90 ns, inside the
+       aperture of the edge at 0.91 ns, and resolves to 1. Stage 1 reads 0 at 2.02 ns, stage 2 at 3.13 ns, and the
+       sequencer acts at 4.24 ns. A regulator that met the planned 3.4 ns let VDDR fail at 3.4 ns. X entered the
+       merge's counts and grants, priority_mask held X, and rel0_valid and rel1_valid stayed unknown until rst_n.
+     - The regulator's obligation counts the pin bound of 1.0 ns, three core_clk periods (one for a sample inside
+       the aperture) and the timed clamp-enable path, and holds only with core_clk running.
+     - scripts/rail_fault_sim.py (four-state netlist run, slice outputs driven unknown exactly at the bound after
+       pwr_vddr_good falls, in on, initializing, restoring and stopping, at phases of 0.010, 0.25, 0.5, 0.8 and
+       1.1 ns before a core_clk edge, the first inside the aperture, with clamps, top outputs and bypass traffic
+       watched). The script holds an estimate of 0.45 ns for the clamp-enable path until the ECO's timed
+       figure replaces it. Sign-off timing of the ECO (signoff/rob_top_eco.toml) for the pin bound and the path.
+       ``+test=power +rail=pulses`` (low pulses shorter and longer than a cycle, each either missed with nothing
+       changed or seen as a fault)
+   * - E3
+     - moderate
+     - Software clears SLICES_ON and the fault is seen during the stop. RAIL_FAULT is set with SLICES_ON already 0,
+       so a bit cleared by SLICES_ON low is never readable, and a bit cleared by an earlier write of 0 blocks the
+       next bring-up forever.
+     - RAIL_FAULT is write-1-to-clear. The sequencer leaves off only while SLICES_ON is 1 and RAIL_FAULT is 0.
+     - ``+test=power +rail=stopping`` (STATUS and CTRL read after the fault, writes to bits 5:0 and a 0 in bit 6
+       ignored, off held while RAIL_FAULT is set and again after the clear with SLICES_ON at 0, then a bring-up),
+       ``+test=power +rail=race`` (a clearing write against a fault in neighbouring cycles).
+       scripts/rail_fault_sim.py, case stopping
+   * - E4
+     - moderate
+     - MBIST runs with the slices on (not run 0000) and the rail fails in the slice phase. slice_done reads 0
+       through the closed clamp, so (slice_done_q or not_run) never reaches 1111 and done never rises until rst_n.
+     - On a fault, rob_mbist reports every slice as not run, drops every slice run request and lets the run end.
+     - ``+test=tap_mbist`` (a rail fault in the slices' march: the run reaches done with the MBIST register at
+       0x1E03, and STATUS reads 0x50)

@@ -6,20 +6,24 @@ rob_slice in one row. The slices are on the switchable rail VDDR. Everything els
 included, is on the always-on rail VDD. The chip sees only rob_top. The rob_slice views are handed over as well,
 because the top is built from the slice's abstract and timed with its Liberty.
 
-The views are those of release 1.0 (build ``release_1``, whose databases equal the fourth full pass's), signed off
-under the release bars. The flat figures come from the project's flat timing script on the same two databases,
-with the slices as netlists inside the top, in every mode at SS and FF.
+Release 1.1 changes rob_top by one functional ECO, the rail protection change, made on the routed top of release 1.0
+(build ``release_1``, whose databases equal the fourth full pass's). The ECO keeps the top's outline, pins, pin order
+and every placed cell, and the slice and its views are those of release 1.0. The top's views of release 1.1 are
+written from the ECO's final database. The flat figures come from the project's flat timing script on release 1.0's
+two databases, with the slices as netlists inside the top, in every mode at SS and FF.
 
-=========== ================= ============== ============ ============ ========================================
-Level       Run               Verdict        Setup        Hold         Die (um)
-=========== ================= ============== ============ ============ ========================================
-rob_slice   signoff_slice_11   SIGNOFF PASS   +9.4 ps      +9.0 ps      85.968 x 136.08
-rob_top     signoff_top_8     SIGNOFF PASS   +30.0 ps     +5.5 ps      419.904 x 218.16
-flat        flat timing       pass           +9.4 ps      +1.4 ps      \
-=========== ================= ============== ============ ============ ========================================
+============= ================= ============== ============== ============== ======================================
+Level         Run               Verdict        Setup          Hold           Die (um)
+============= ================= ============== ============== ============== ======================================
+rob_slice     signoff_slice_11  SIGNOFF PASS   +9.4 ps        +9.0 ps        85.968 x 136.08
+rob_top 1.0   signoff_top_8     SIGNOFF PASS   +30.0 ps       +5.5 ps        419.904 x 218.16
+rob_top 1.1   TBD-ECO-FIGURE    TBD-ECO-FIGURE TBD-ECO-FIGURE TBD-ECO-FIGURE 419.904 x 218.16
+flat (1.0)    flat timing       pass           +9.4 ps        +1.4 ps        \
+============= ================= ============== ============== ============== ======================================
 
-Setup and hold are the worst slack over every mode at the slow and fast corners. The interface specification gives
-the ports and registers in full. This document repeats what chip integration needs from it.
+Setup and hold are the worst slack over every mode at the slow and fast corners. The figures in the later sections
+are release 1.0's, from ``signoff_top_8``, except where release 1.1 is named. The interface specification gives the
+ports and registers in full. This document repeats what chip integration needs from it.
 
 Outline and pins
 ----------------
@@ -52,7 +56,9 @@ Hand-off views
 ``make views`` writes the hand-off views of both levels from their final databases (final.odb, final.gds and the
 final stage's parasitics) into build/handoff/, one folder per level, and ``make signoff`` runs it last. build/ is
 not part of the repository, so the views are rebuilt from a checkout with ``make signoff``, which takes every level
-from RTL to GDS first. For LEVEL = rob_top and rob_slice, the folder build/handoff/LEVEL/ holds the files below.
+from RTL to GDS first. In release 1.1, ``make signoff`` writes the top's views from the ECO's final database
+(build/rob_top_eco), and ``make views`` alone writes release 1.0's top unless TOP_BUILD names that folder. For LEVEL =
+rob_top and rob_slice, the folder build/handoff/LEVEL/ holds the files below.
 
 =========== ================================= ====================================== =================================
 View        File                              Corner or mode                         Content
@@ -147,11 +153,12 @@ iso_slice_data   all outputs but          u_power/data_isolate         high     
 iso_slice_status init_done, idle          u_power/status_isolate       high         2 per slice
 ================ ======================== ============================ ============ ==========================
 
-Both isolation signals come from flops in rob_power, set by the power sequencer, and pass a kit AND gate with NOT
-test_mode (u_power/u_data_clamp_gate and u_power/u_status_clamp_gate). pwr_vddr_en leaves through a kit OR gate with
-test_mode (u_power/u_vddr_gate). While test_mode is high the clamps are open and the rail is requested, so scan
-patterns can never close a clamp or drop the rail. Slice inputs need no isolation, and no level shifter is needed,
-because both rails are at 0.7 V.
+Both isolation signals come from flops in rob_power, set by the power sequencer. Each flop's output is ORed with the
+inverted output of the core reset synchronizer, so that rst_n closes the clamps without a clock edge, and then passes a
+kit AND gate with NOT test_mode (u_power/u_data_clamp_gate and u_power/u_status_clamp_gate). pwr_vddr_en leaves through
+a kit OR gate with test_mode (u_power/u_vddr_gate). While test_mode is high the clamps are open and the rail is
+requested, so scan patterns can never close a clamp or drop the rail. Slice inputs need no isolation, and no level
+shifter is needed, because both rails are at 0.7 V.
 
 Bump sites
 ----------
@@ -326,10 +333,11 @@ trst_n      100 ns    returns the TAP to Test-Logic-Reset with IDCODE   core_clk
                       refuses arrivals until rst_n.
 =========== ========= ================================================= =================== ================
 
-The minimum lengths hold for any phase of the reset against every clock. tms must be high when trst_n is released,
-so that the TAP stays in Test-Logic-Reset whatever the phase of the release against tck. arr_ready, rel0_valid,
-rel1_valid and pwr_vddr_en fall with rst_n itself, without a clock edge. Every core_clk flop is reset by the fourth
-core_clk edge after rst_n falls, and the clamp enables are set at the second edge.
+The minimum lengths hold for any phase of the reset against every clock. tms must be high when trst_n is released, so
+that the TAP stays in Test-Logic-Reset whatever the phase of the release against tck. arr_ready, rel0_valid, rel1_valid
+and pwr_vddr_en fall with rst_n itself, without a clock edge. Both clamps close with rst_n as well, with core_clk
+running or stopped, once the path from rst_n to the farthest clamp has settled (1.05 ns at SS, 0.63 ns at FF). Every core_clk
+flop is reset by the fourth core_clk edge after rst_n falls, which needs core_clk running.
 
 At power-up the resets are applied in this order.
 
@@ -351,16 +359,17 @@ Registers
 The APB3 slave answers every access from the core_clk domain, so apb_pready stays low for several apb_clk cycles, and
 a peer-table access can wait longer behind arrival traffic. Registers are 32 bits wide, reserved bits read 0, and
 apb_paddr bits 1:0 are ignored. An access to an offset not listed, or a write to an RO register, ends with
-apb_pslverr and has no effect.
+apb_pslverr and has no effect. A write to STATUS ends without apb_pslverr and changes only RAIL_FAULT, which a 1 in
+bit 6 clears (W1C). A rail fault in the same cycle as that write leaves RAIL_FAULT set, and core reset clears it.
 
 ====== ============== ==== ==========================================================================================
 Offset Name           Kind Content
 ====== ============== ==== ==========================================================================================
 0x000  ID             RO   0x524F_4201
 0x004  CTRL           RW   bit 0 SLICES_ON, request the slices in service
-0x008  STATUS         RO   bits 1:0 power state (0 off, 1 restoring, 2 initializing, 3 on or stopping), bit 2 all
+0x008  STATUS         W1C  bits 1:0 power state (0 off, 1 restoring, 2 initializing, 3 on or stopping), bit 2 all
                            slices report init_done, bit 3 all slices idle, bit 4 peer table cleared, bit 5 slices
-                           stopping
+                           stopping, bit 6 RAIL_FAULT (a rail fault was seen, write 1 to clear)
 0x00C  MBIST          RO   bit 0 started, bit 1 done, bit 2 any fail, bit 4 top macros fail, bits 8:5 fail of slice s,
                            bits 12:9 slice s not run
 0x010  PEER_INDEX     RW   bits 10:0 peer number for PEER_DATA
@@ -372,7 +381,8 @@ Offset Name           Kind Content
 0x050  DROP_FULL0-3   RC   early headers dropped for want of a slot in slice s, at 0x050 + 4s
 0x060  DROP_FLUSH0-3  RC   buffered headers discarded by peer resets in slice s, at 0x060 + 4s
 0x070  ORDERED_OFF    RC   headers of ordered peers sent to the bypass while the slices were out of service
-0x074  LOST           RC   slots in use in the slices and ops bound for them when the rail was switched off
+0x074  LOST           RC   slots in use in the slices and ops bound for them when the rail was switched off or
+                           failed
 ====== ============== ==== ==========================================================================================
 
 RC counters are 32 bits wide, wrap, and are cleared by a write of any value. A PEER_DATA write is a read of the old
@@ -407,7 +417,8 @@ Taking the slices out of service
 3. Clear CTRL.SLICES_ON. STATUS bit 5 is set while the slices stop, and ordered headers still arriving go to the bypass
    and are counted in ORDERED_OFF.
 4. Poll STATUS until bits 1:0 read 0 and bit 5 is clear. pwr_vddr_en is then low. LOST reads 0 when step 2 was
-   completed.
+   completed. When bit 6 is set as well, the rail failed during the stop, LOST holds the fault's count, and bit 6
+   must be cleared before the next bring-up.
 
 Unordered traffic continues through the bypass throughout.
 
@@ -422,6 +433,22 @@ expected sequence from the initial sequence in the peer table.
    will send next as its initial sequence. The entries may also be rewritten while the slices are off, since no
    peer-reset op is sent then and the slices' entries are invalid after the power-up.
 3. Resume ordered traffic.
+
+Recovery after a rail fault
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rail fault leaves the unit in off with STATUS bit 6 set and SLICES_ON unchanged (section VDDR sequencing).
+Unordered traffic and ordered headers, which now go to the bypass and count in ORDERED_OFF, continue throughout.
+
+1. Read STATUS, which shows bits 1:0 at 0 and bit 6 set, and read LOST for the slots and ops that the fault lost.
+2. Clear CTRL.SLICES_ON, so that the next step does not start the bring-up before the peers are rewritten.
+3. Write STATUS with bit 6 set, and read it back as 0.
+4. Rewrite the PEER_DATA entry of every ordered peer with the sequence that the peer will send next as its initial
+   sequence. No peer-reset op is sent while the slices are off.
+5. Set CTRL.SLICES_ON and poll STATUS until bits 1:0 read 3 and bit 2 is set.
+
+With SLICES_ON left at 1, the write of step 3 starts the bring-up at once, and step 4 must then come before it.
+After a fault during a stop, SLICES_ON is already 0 and step 2 has nothing to do.
 
 Transport
 ---------
@@ -447,19 +474,23 @@ VDDR sequencing
 ---------------
 
 rob_power sequences the rail from the CTRL.SLICES_ON bit. It drives pwr_vddr_en to the package regulator, reads
-pwr_vddr_good back through a two-flop synchronizer, and drives slice_rst_n and both clamp enables.
+pwr_vddr_good back through a two-flop synchronizer in every state, and drives slice_rst_n and both clamp enables.
 
 ============= ==== =========== =========== ============ ========== ===================================================
 State         Code pwr_vddr_en slice_rst_n Status clamp Data clamp Leaves when
 ============= ==== =========== =========== ============ ========== ===================================================
-off           0    low         asserted    closed       closed     SLICES_ON is 1 and the synchronized pwr_vddr_good is
-                                                                   low (to restoring)
+off           0    low         asserted    closed       closed     SLICES_ON is 1, RAIL_FAULT is 0 and the synchronized
+                                                                   pwr_vddr_good is low (to restoring)
 restoring     1    high        asserted    closed       closed     the synchronized pwr_vddr_good has been high for 16
-                                                                   cycles in a row (to initializing)
-initializing  2    high        released    open         closed     every slice reports init_done (to on)
-on            3    high        released    open         open       SLICES_ON is 0 (to stopping)
+                                                                   cycles in a row and the merge holds no slice header
+                                                                   (to initializing)
+initializing  2    high        released    open         closed     every slice reports init_done (to on), or a rail
+                                                                   fault (to off)
+on            3    high        released    open         open       SLICES_ON is 0 (to stopping), or a rail fault (to
+                                                                   off)
 stopping      3    high        released    open         open       the stop conditions have held for 5 cycles in a row
-                                                                   (to off), with STATUS bit 5 set
+                                                                   (to off), with STATUS bit 5 set, or a rail fault
+                                                                   (to off)
 ============= ==== =========== =========== ============ ========== ===================================================
 
 SLICES_ON is acted on in off and on only. A change during restoring or initializing takes effect once the unit is on,
@@ -473,6 +504,15 @@ and credit counters of every slice are back at their reset values. When they hav
 closes both clamps, asserts slice_rst_n and lowers pwr_vddr_en at the same core_clk edge, and adds the sum of the four
 slices' used slots to LOST. The clamps are therefore closed before the rail can start to fall.
 
+A low synchronized pwr_vddr_good in initializing, on or stopping is a rail fault. At the core_clk edge that sees it,
+rob_power closes both clamps, asserts slice_rst_n, lowers pwr_vddr_en, enters off and sets STATUS bit 6 (RAIL_FAULT).
+One cycle later it adds to LOST the slots in use, the ops sent to the slices whose credits had not come back and the
+ops held for them. Headers already released into a slice's output queue or release pipeline are lost uncounted. The
+headers that the merge had taken from the slices are delivered, and restoring waits until they have left. Ordered
+headers go to the bypass and count in ORDERED_OFF. The interface specification, section Rail faults, gives the rule in
+full. The sequencer leaves off again only when RAIL_FAULT has been cleared and SLICES_ON is 1 (section Recovery after
+a rail fault).
+
 The regulator must behave as follows.
 
 * While pwr_vddr_en is high it brings VDDR up and raises pwr_vddr_good once VDDR is within range. The block waits for
@@ -480,10 +520,18 @@ The regulator must behave as follows.
 * Whenever pwr_vddr_en is low, however briefly, it switches VDDR off and lowers pwr_vddr_good. rob_power raises
   pwr_vddr_en only after it has seen pwr_vddr_good low, so a regulator that kept its rail up through a short low would
   leave the sequencer waiting in off.
-* It keeps VDDR within range while pwr_vddr_en is high. pwr_vddr_good is read only in off and restoring, so a rail
-  fault while the slices are on is not detected, and slice outputs would reach the top unclamped.
-* When rst_n is asserted, pwr_vddr_en falls at once, but the clamps close at the second core_clk edge after it. VDDR
-  must stay within range for at least two core_clk cycles after pwr_vddr_en falls.
+* It lowers pwr_vddr_good at least 5.8 ns (5.77 ns at SS) before VDDR leaves its range, whether the rail fails or is
+  switched off on request. This is the detection time: 1.0 ns from the pin to the synchronizer (the crossing's max
+  delay), three core_clk periods (3.333 ns) for the synchronizer and the sequencer, and the clamp-enable path to the
+  farthest clamp (1.44 ns at SS, from the core_clk edge at the pin, the clock tree's 0.57 ns included). The block sees the fall only while core_clk runs. A low pulse of
+  pwr_vddr_good shorter than a core_clk cycle may be missed, and one that is seen in initializing, on or stopping is
+  taken as a rail fault.
+
+This replaces the two obligations of release 1.0, that VDDR stay within range while the slices were on and for two
+core_clk cycles after pwr_vddr_en fell with rst_n. rst_n now lowers pwr_vddr_en and closes the clamps through the
+reset synchronizer's asynchronous reset, without a clock edge (section Resets). Its path to the farthest clamp has the
+same pin bound as pwr_vddr_good and no core_clk period, so a regulator that keeps VDDR for the detection time after
+pwr_vddr_en falls also covers rst_n, with core_clk running or stopped.
 
 pwr_vddr_good may change at any time and needs no relation to any clock. While test_mode is high, pwr_vddr_en is high
 whatever the state, so the regulator supplies VDDR through scan.
@@ -494,8 +542,13 @@ Scan
 Scan flops are kit mux-D flops (SDFH) swapped in after synthesis, and chains are stitched by location with one clock
 per chain. Every scan port is registered next to its pin. Each slice chain starts on a top flop beside its scan_in pin
 and ends on a top flop beside its scan_out pin, after the slice's data clamp. The figures below were traced through
-the final netlists of both levels by scripts/scan_shift.py, which then shifted 0011 and all-zero patterns through
+the final netlists of release 1.0 by scripts/scan_shift.py, which then shifted 0011 and all-zero patterns through
 every chain in a gate-level simulation with the rail modelled.
+
+Release 1.1 adds twenty flops to chain 16 (u_power/rail_fault, fault_seen, fault_counted, used_total_q[10:0] and
+dropped_q[5:0]), after u_power/vddr_en_q (flop 951 from scan_in[16]) and before u_mbist/table_write. Chain 16 therefore
+holds 1,425 flops and still inverts. This length is release 1.0's trace with the twenty flops added. The trace and shift simulation of the ECO's netlist are not recorded
+yet. The other chains do not change.
 
 ================== ============ ========= ======= ========== ==========================================================
 Chains             Ports        Clock     Flops   Inverting  Content
@@ -506,16 +559,16 @@ Chains             Ports        Clock     Flops   Inverting  Content
                    index
 4s + 2 and 4s + 3  as above     core_clk  970     no         a top flop, chain 2 or 3 of slice s (968 flops), a top
 (s = 0 to 3)                                                  flop
-16                 as above     core_clk  1,405   yes        the top's core_clk flops
+16                 as above     core_clk  1,425   yes        the top's core_clk flops
 17, 18             as above     core_clk  1,404   no         the top's core_clk flops
 19                 as above     apb_clk   182     no         the top's apb_clk flops
 ================== ============ ========= ======= ========== ==========================================================
 
-A chain inverts when it has an odd number of flops, because the scan flops chain through QN. The top has 4,427 scan
-flops and each slice 3,874. The TAP's flops (on tck) and every synchronizer flop are not on a chain. The scan
-connections are made in the layout, so the RTL ties scan_out low, and the sign-off's equivalence checks compare the
-netlists with scan_en and test_mode at 0 and leave scan_out out. The chains are verified by the shift simulation
-alone.
+A chain inverts when it has an odd number of flops, because the scan flops chain through QN. The top has 4,447 scan
+flops in release 1.1 (4,427 in release 1.0) and each slice 3,874. The TAP's flops (on tck) and every synchronizer flop
+are not on a chain. The scan connections are made in the layout, so the RTL ties scan_out low, and the sign-off's
+equivalence checks compare the netlists with scan_en and test_mode at 0 and leave scan_out out. The chains are verified
+by the shift simulation alone.
 
 To shift, test_mode and scan_en are set to 1 and core_clk and apb_clk run at 10 ns. test_mode opens every clock gate
 and clamp and holds pwr_vddr_en high, so the tester must wait for pwr_vddr_good before the first shift, because the
@@ -562,7 +615,8 @@ Bit  Meaning
 2    any fail among the macros that were run
 4    a top macro failed
 8:5  slice s failed (bit 5 + s)
-12:9 slice s not run, because the slices were out of service (bit 9 + s)
+12:9 slice s not run, because the slices were out of service or the rail failed during the run
+     (bit 9 + s)
 ==== ================================================================================
 
 A run goes as follows.
@@ -575,8 +629,12 @@ A run goes as follows.
    test their macros in parallel.
 3. Load MBIST_STATUS, which ends the request without stopping the run, and repeat Capture-DR and Shift-DR until bit 1
    is set. The MBIST register at 0x00C over APB gives the same bits.
-4. Read the result. 0x0003 is a pass with the slices in service, and 0x1E03 a pass with them out of service.
+4. Read the result. 0x0003 is a pass with the slices in service, and 0x1E03 a pass with them out of service or
+   after a rail fault during the run.
 5. Assert rst_n for at least its minimum length and repeat the bring-up.
+
+A rail fault during a run, from its start until done, sets all four not-run bits and stops the slices' runs. The
+top's macros are still tested and the run reaches done with bits 8:5 at 0.
 
 The run takes about 20,800 core_clk cycles after the drain, about 23 us at 900 MHz (320 cycles for the bypass macros
 and 20,480 for the peer table, which takes each of its ten accesses per word in its own cycle). This figure is counted
@@ -620,7 +678,13 @@ The following was not run or not checked on the signed-off databases.
   in the distributor stops arrivals for the whole unit, the bypass included (runs/bench_rates.rst).
 * Mutants. The sign-off's own draw of mutants passes at both levels. A review draw (seed 2) at the top catches 24 of
   30, under the 85% bar, and its survivors change nothing at the top ports (tests/cases/README.rst).
-* Top GDS. The stream-out merges the slice's GDS into the top's, and the standard cells and vias used inside the slice
-  get their shapes twice, in cells of the same name (187 cells, for example AO221x1_ASAP7_75t_R with 260 shapes for
-  130). The copies are identical, and DRC and LVS passed on this file, but a merge tool that checks cell contents will
-  report them.
+* Rail faults. The headers that a rail fault finds in a slice's output queue or release pipeline are lost without
+  being counted in LOST, because the frozen slice has no port that counts them. ``+test=power`` reports how many each
+  of its fault cases loses: 3 in each slice that the fault finds stalled on full lanes, against the bench's bound
+  of 6 (four output-queue places and two release stages). The four-state fault simulation runs on
+  netlists without delays, so it checks the order of events against the detection bound, and the bound itself rests
+  on the ECO's timed paths.
+* Top GDS of release 1.0. Its stream-out merged the slice's GDS into the top's, and the standard cells and vias used
+  inside the slice got their shapes twice, in cells of the same name (187 cells, for example AO221x1_ASAP7_75t_R with
+  260 shapes for 130). Release 1.1's stream-out (flow/eco/stream.py) keeps one definition of each cell, and
+  scripts/gds_cells.py compares every cell of the ECO's GDS with the kit's or the slice's own.

@@ -103,7 +103,8 @@ becomes valid at the first header that reaches its slice and is cleared by a pee
 
 Ordering guarantees:
 
-* The headers of one ordered peer leave in sequence order with no repeat, each exactly once unless dropped.
+* The headers of one ordered peer leave in sequence order with no repeat, each exactly once unless dropped or lost at
+  a rail fault (section Rail faults).
 * The headers of one unordered peer leave in acceptance order.
 * A source (one slice or the bypass) never has headers on both lanes at once, so the order between rel0 and rel1 in one
   cycle carries no meaning and never matters for one peer.
@@ -124,9 +125,10 @@ Offset Name           Kind Content
 ====== ============== ==== ==========================================================================
 0x000  ID             RO   0x524F_4201
 0x004  CTRL           RW   bit 0 SLICES_ON: request the slices in service
-0x008  STATUS         RO   bits 1:0 power state (0 off, 1 restoring, 2 initializing, 3 on); bit 2 all
+0x008  STATUS         W1C  bits 1:0 power state (0 off, 1 restoring, 2 initializing, 3 on); bit 2 all
                            slices report init_done; bit 3 all slices idle; bit 4 peer table cleared;
-                           bit 5 slices stopping
+                           bit 5 slices stopping; bit 6 RAIL_FAULT, a rail fault was seen (write 1 to
+                           clear)
 0x00C  MBIST          RO   bit 0 started; bit 1 done; bit 2 any fail; bit 4 top macros fail;
                            bits 8:5 slice s fail; bits 12:9 slice s not run
 0x010  PEER_INDEX     RW   bits 10:0 peer number for PEER_DATA
@@ -139,12 +141,16 @@ Offset Name           Kind Content
 0x060  DROP_FLUSH0-3  RC   buffered headers discarded by peer resets in slice s, at 0x060 + 4s
 0x070  ORDERED_OFF    RC   headers of ordered peers sent to the bypass while the slices were out of service
 0x074  LOST           RC   slots in use in the slices (a non-empty chain also holds its reserved slot) and ops
-                           bound for them when the rail was switched off
+                           bound for them when the rail was switched off or failed
 ====== ============== ==== ==========================================================================
 
 RC counters are 32 bits wide, wrap, and are cleared by a write of any value. When a clear and an increment fall in the
 same core_clk cycle, the counter holds that cycle's increment afterwards. An access to any other offset ends with
 apb_pslverr and has no effect, and so does a write to an RO register.
+
+A write to STATUS ends without apb_pslverr. It clears RAIL_FAULT when bit 6 of the written value is 1, and bits 5:0
+ignore it. RAIL_FAULT is set by a rail fault and cleared by core reset. When a fault and a clearing write fall in the
+same core_clk cycle, RAIL_FAULT stays set.
 
 A PEER_DATA write is a read of the old entry and a write of the new one, each taking the peer-table port for one
 arrival cycle. Headers accepted before the write are looked up in the old entry, later ones in the new. When the old
@@ -163,9 +169,9 @@ Resets
 Reset       Minimum length      Effect when asserted alone
 =========== =================== ==========================================================================
 rst_n       200 ns              clears the top and the slices, both sides of both APB FIFOs and every
-                                register; rob_power returns to off (clamps closed, slices in reset, rail
-                                off); the peer table is cleared afterwards. APB transfers during it end
-                                with apb_pslverr and no effect.
+                                register, RAIL_FAULT included; rob_power returns to off (clamps closed,
+                                slices in reset, rail off); the peer table is cleared afterwards. APB
+                                transfers during it end with apb_pslverr and no effect.
 apb_rst_n   100 ns              clears the APB side and, through a synchronizer, the core side of the APB
                                 FIFOs; no register changes. An access that the core had started completes
                                 but its response is discarded.
@@ -173,19 +179,58 @@ trst_n      100 ns              returns the TAP to Test-Logic-Reset with IDCODE 
                                 MBIST run (the unit still refuses arrivals until rst_n).
 =========== =================== ==========================================================================
 
-No port accepts a transfer while the logic behind it is in reset or initializing. arr_ready, rel0_valid and rel1_valid
-fall with rst_n itself, not at the next core_clk edge.
+No port accepts a transfer while the logic behind it is in reset or initializing. arr_ready, rel0_valid, rel1_valid
+and pwr_vddr_en fall with rst_n itself, not at the next core_clk edge, and both clamps close with it, whether core_clk
+runs or not. The clamps have closed once the path from rst_n to the farthest clamp has settled (specification,
+section Power sequencing and isolation).
 
 Power sequencing
 ----------------
 
 rob_power leaves core reset in off. Setting CTRL.SLICES_ON starts the return to service: pwr_vddr_en rises once the
 synchronized pwr_vddr_good is low, the sequencer waits for pwr_vddr_good to rise, holds the slices in reset for 16
-cycles, opens the status clamp, waits for every slice's init_done, opens the data clamp and sends ordered headers to
-the slices again (STATUS power state 3). Clearing SLICES_ON stops ordered traffic to the slices at once (later ordered
-headers go to the bypass and count in ORDERED_OFF), waits until nothing is held for or in a slice, closes both clamps,
-asserts the slices' reset and lowers pwr_vddr_en. A rail cycle loses every expected sequence, so software rewrites the
-ordered peers' entries before ordered traffic resumes.
+cycles and until the merge holds no slice header, opens the status clamp, waits for every slice's init_done, opens the
+data clamp and sends ordered headers to the slices again (STATUS power state 3). Clearing SLICES_ON stops ordered
+traffic to the slices at once (later ordered headers go to the bypass and count in ORDERED_OFF), waits until nothing
+is held for or in a slice, closes both clamps, asserts the slices' reset and lowers pwr_vddr_en. A rail cycle loses
+every expected sequence, so software rewrites the ordered peers' entries before ordered traffic resumes.
+
+Rail faults
+~~~~~~~~~~~
+
+pwr_vddr_good is read in every power state.
+
+============= =========================================================================================
+Power state   pwr_vddr_good seen low
+============= =========================================================================================
+off           No effect. The sequencer raises pwr_vddr_en only after it has seen this value.
+restoring     Not a fault. The 16-cycle reset hold starts again.
+initializing  Rail fault.
+on            Rail fault.
+stopping      Rail fault. SLICES_ON is already 0 and stays so.
+============= =========================================================================================
+
+At the core_clk edge that sees a fault, both clamps close, the slices' reset is asserted, pwr_vddr_en falls, STATUS
+bit 6 (RAIL_FAULT) is set and the power state becomes off. The clamps have closed within the detection time of the
+specification, section Detection time, after pwr_vddr_good falls at its pin, provided that core_clk runs. A low
+pulse of pwr_vddr_good shorter than a core_clk cycle may be missed, and one that is seen is a fault.
+
+After a fault:
+
+* Headers that the top had already taken from a slice leave on the lanes in order once the lanes take them. The
+  slices leave reset only after the last of them has left the merge.
+* Two cycles after the fault edge, LOST is increased by the four USED_SLOTS values of the last cycle before the fault
+  was seen, the ops sent to each slice whose input credit had not come back (the op on the bus included) and the ops
+  held in the distributor's two hold places. Headers that a slice had already released into its output queue (up to
+  4) or into its release pipeline are lost with the slice and not counted in LOST.
+* Ordered headers go to the bypass and count in ORDERED_OFF, and bypass traffic and arrivals continue. These headers
+  have no order against headers of the same peer that still wait in the merge.
+* The sequencer leaves off only while SLICES_ON is 1 and RAIL_FAULT is 0, and a fault does not change SLICES_ON.
+  After a fault in initializing or on, the write that clears RAIL_FAULT therefore starts the bring-up. After a fault
+  in stopping, RAIL_FAULT stays set until it is cleared, and a later bring-up needs that clear.
+
+When a stop would complete at the same edge as a fault, LOST takes the stop's count of used slots at that edge and
+the fault's count one cycle later, so slots still in use are counted twice.
 
 TAP
 ---
@@ -207,6 +252,9 @@ MBIST starts on a rising edge of the synchronized request and runs March C- on t
 slices are in service, on every slice's eight. From its start the unit refuses arrivals and PEER_DATA accesses until the
 next core reset, because the tables have been overwritten. Software starts MBIST only on an idle unit. What becomes of
 headers still inside the slices when it starts is not defined.
+
+A rail fault during a run, from its start until done, ends the slices' part of it. MBIST bits 12:9 then read 1111 and
+bits 8:5 read 0, the top's macros are still tested, and the run reaches done.
 
 Slice ports (rob_slice)
 -----------------------

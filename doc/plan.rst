@@ -42,7 +42,7 @@ rob_iso          clamp gates on every slice output
 rob_merge        per-slice 5-place queues and the bypass onto two lanes, round robin, lane registers at the pins
 rob_apb          APB3 slave and the two dual-clock FIFOs
 rob_regs         control, status, peer-table access, drop and loss counters
-rob_power        VDDR sequencer, pwr_vddr_en, slice_rst_n and both clamp enables
+rob_power        VDDR sequencer, rail fault, pwr_vddr_en, slice_rst_n and both clamp enables
 rob_tap          IEEE 1149.1 TAP
 rob_mbist        March C- on the four top macros, start and collection of the slices' controllers
 ================ =================================================================================================
@@ -77,7 +77,9 @@ places at most one header of each source on the lanes at a time.
 Flow control between top and slice uses credits in both directions. The distributor holds a counter of 8 input places
 per slice, decremented for every op sent and incremented by every in_credit pulse. The slice holds a counter of 5 merge
 places, decremented for every header sent and incremented by every out_credit pulse. Both counters reset with
-slice_rst_n. in_credit pulses for one cycle, from a flop, each time an op retires from the input queue.
+slice_rst_n, and so do the top's out_credit flops. in_credit pulses for one cycle, from a flop, each time an op retires
+from the input queue. The merge's slice queues hold top-domain data and reset with core reset only, so that headers
+which the merge took from a slice before a rail fault are still delivered (section Rail faults).
 
 A merge credit spent in one cycle is back in the slice's counter five cycles later. The header passes the slice output
 register and enters the merge queue, the pop sets the out_credit flop, the slice captures the pulse in a flop and the
@@ -486,6 +488,11 @@ reaches the slices through the slice_rst_n flop in rob_power and the slice's own
 is reset by the fourth core_clk edge after rst_n falls. apb_rst_n passes one register after its synchronizer on the
 APB side.
 
+The output of the core reset synchronizer (reset_sync_n, from u_reset/u_sync) falls with rst_n without a clock edge.
+It gates arr_ready, rel0_valid, rel1_valid and pwr_vddr_en, and it closes both clamps, so these act with rst_n whether
+core_clk runs or not (section Power sequencing and isolation). The rest of the core_clk domain still needs core_clk
+running for the reset's minimum length.
+
 APB FIFO reset handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -561,11 +568,15 @@ rob_power leaves core reset in off and steps through the states below. Each stat
 ============= ==== =========== =========== ============ ========== ==================================================
 State         Code pwr_vddr_en slice_rst_n Status clamp Data clamp Leaves when
 ============= ==== =========== =========== ============ ========== ==================================================
-off           0    low         asserted    closed       closed     SLICES_ON is 1 and synchronized pwr_vddr_good is low
-restoring     1    high        asserted    closed       closed     pwr_vddr_good has been high for 16 cycles
+off           0    low         asserted    closed       closed     SLICES_ON is 1, RAIL_FAULT is 0 and synchronized
+                                                                   pwr_vddr_good is low
+restoring     1    high        asserted    closed       closed     pwr_vddr_good has been high for 16 cycles and the
+                                                                   merge is quiet
 initializing  2    high        released    open         closed     every slice reports init_done
 on            3    high        released    open         open       SLICES_ON is 0 and the stop conditions hold
 ============= ==== =========== =========== ============ ========== ==================================================
+
+A rail fault takes initializing, on and stopping straight to off (section Rail faults).
 
 SLICES_ON is acted on in off and on. A change during restoring or initializing takes effect once the unit is on, and a
 stop, once begun, completes in off.
@@ -573,24 +584,106 @@ stop, once begun, completes in off.
 pwr_vddr_en stays low in off until the synchronized pwr_vddr_good is low, even when SLICES_ON is already set. A short
 off would otherwise leave the regulator's rail up, and the sequencer would wait forever for pwr_vddr_good to fall.
 
+In restoring, a low synchronized pwr_vddr_good restarts the count of 16 cycles. When the count ends, the sequencer stays
+in restoring, with the slices in reset and both clamps closed, until the merge is quiet, which means that its four slice
+queues are empty and no out_credit pulse is on its way. Only a rail fault can leave headers in those queues, because a
+stop waits for them to drain.
+
 When SLICES_ON is cleared in state on, the unit enters stopping, which STATUS shows as state 3 with bit 5 set. The
 distributor sends nothing more to the slices, and ordered headers go to the bypass and are counted in ORDERED_OFF. The
 stop conditions are: the distributor holds nothing for a slice, every slice reports idle, and the merge queue and
 credit counters of every slice are back at their reset values. Once they have held for five consecutive cycles, which
 covers status flops one stage behind, rob_power closes both clamps, asserts slice_rst_n and lowers pwr_vddr_en in one
-cycle, and adds the sum of the four used_slots counts to LOST. pwr_vddr_en also falls at once when rst_n is
-asserted. A slice reports idle when its input queue is empty, nothing is in a loop, the engines
-are idle, the release queue, record write queue and output queue are empty and all 5 output credits are home.
+cycle, and adds the sum of the four used_slots counts to LOST. A slice reports idle when its input queue is empty,
+nothing is in a loop, the engines are idle, the release queue, record write queue and output queue are empty and all
+5 output credits are home.
 
 Isolation is made with ordinary kit AND gates in VDD, placed beside the slice pins, because the library has no
 isolation cell. Every slice output is clamped to 0, which is the inactive value of all of them. The status clamp covers
 init_done and idle, whose flops are reset by the time it opens. The data clamp covers every other slice output. Both
-clamp enables are flops in rob_power and reach the clamps through a kit gate with NOT test_mode. pwr_vddr_en leaves
-through a kit OR with test_mode. Scan patterns therefore never close a clamp or drop the rail. Slice inputs need no
-isolation and no level shifter is needed, because both rails are at 0.7 V.
+clamp enables are flops in rob_power. Each is combined with the core reset synchronizer's output and reaches the clamps
+through a kit AND gate with NOT test_mode.
+
+   data_isolate = (data_clamp_q | !reset_sync_n) & !test_mode
+
+   status_isolate = (status_clamp_q | !reset_sync_n) & !test_mode
+
+pwr_vddr_en is vddr_en_q AND reset_sync_n, and leaves through a kit OR with test_mode. Scan patterns therefore never
+close a clamp or drop the rail. Slice inputs need no isolation and no level shifter is needed, because both rails are
+at 0.7 V.
+
+rst_n closes both clamps and lowers pwr_vddr_en at once, with core_clk running or stopped, because reset_sync_n falls
+through the synchronizer's asynchronous reset. The clamps have closed once the path from rst_n to the farthest clamp
+(slice 3's, about 500 um from rob_power) has settled, 1.05 ns at SS and 0.63 ns at FF in the ECO's routed top. VDDR must stay within range for that long
+after pwr_vddr_en falls with rst_n.
 
 flow/rob.upf declares PD_TOP on VDD, PD_SLICE on VDDR with the four slice instances, and the isolation strategy with
 the clamp enables and the clamp value 0. The flow reads it at floorplan.
+
+Rail faults
+~~~~~~~~~~~
+
+rob_power reads the synchronized pwr_vddr_good (the output of u_good_sync) in every state. A low value in
+initializing, on or stopping is a rail fault. At the core_clk edge that sees it, the fault edge, rob_power enters off,
+closes both clamp registers, asserts slice_rst_n, lowers pwr_vddr_en and sets RAIL_FAULT (STATUS bit 6). The rest of
+rob_power does at that edge what it does in its state without a fault.
+
+============= ======================================================================================================
+State         Low synchronized pwr_vddr_good
+============= ======================================================================================================
+off           No effect. The sequencer waits in off for this value before it raises pwr_vddr_en.
+restoring     Not a fault. The count of 16 cycles starts again.
+initializing  Rail fault.
+on            Rail fault.
+stopping      Rail fault. The stop ends in off at the fault edge, and SLICES_ON is already 0.
+============= ======================================================================================================
+
+RAIL_FAULT is sticky. It is cleared by a write to STATUS with bit 6 at 1 and by core reset, and a fault and a
+clearing write in the same cycle leave it set. The sequencer leaves off only while SLICES_ON is 1 and RAIL_FAULT is
+0, and a fault does not change SLICES_ON. After a fault in initializing or on, SLICES_ON is still 1, so the write that
+clears RAIL_FAULT starts the bring-up. After a fault in stopping, RAIL_FAULT stays readable until it is cleared, and a
+later bring-up needs that clear as well as SLICES_ON.
+
+Headers that the top has taken from a slice are kept. The merge's slice queues reset with core reset only, so the
+headers in them and in the lane registers leave in order once the lanes take them, and restoring does not end before
+the merge is quiet. The ops that the distributor holds for a slice or has sent into one are dropped with slice_rst_n,
+together with every chain. At the edge after the fault edge, on fault_seen (the fault delayed by one flop), the
+used-slot sum and the dropped ops are copied into used_total_q and dropped_q, and at the next edge, on fault_counted,
+LOST is increased by
+
+   USED_SLOTS0 + USED_SLOTS1 + USED_SLOTS2 + USED_SLOTS3 + (8 - credit_count[0]) + ... + (8 - credit_count[3]) +
+   held_count
+
+USED_SLOTS0 to USED_SLOTS3 are the registered copies of the slices' used_slots, which at the copying edge still hold
+the last cycle before the fault was seen, since the slices' own outputs may be unknown by then. credit_count[s] is the
+distributor's input credit count for slice s, so 8 less it counts the ops sent to the slice whose credit has not come
+back, the op on the bus included. held_count is the number of ops in the distributor's two hold places.
+
+Headers that a slice had already released into its own output queue (up to 4) or had in its release pipeline when the
+fault was seen are lost with the slice and are not counted in LOST, because the slice exposes no count of them. The
+testbench measures how many a fault loses in this way. When a stop would complete at the fault edge itself, LOST
+takes the stop's sum of used slots at that edge and the fault's count one cycle later, so slots still in use are
+counted twice. The stop procedure waits for every slot count to read 0, so this adds nothing when it is followed.
+
+From the fault edge, ordered headers go to the bypass and are counted in ORDERED_OFF, as after a stop, and bypass
+traffic and arrivals continue. Such a header has no order against headers of its peer that still wait in the merge. A
+rail cycle loses every expected sequence, so software rewrites the ordered peers' entries before it brings the slices
+up again.
+
+Detection time
+~~~~~~~~~~~~~~
+
+A fall of pwr_vddr_good at the pin has closed both clamps within
+
+   1.0 ns + 3 x 1.111 ns + clamp-enable path = 4.333 ns + 1.44 ns = 5.77 ns at SS
+
+The path from the pin to the first synchronizer stage is bounded by the crossing's max delay of 1.0 ns. A fall that
+reaches the first stage inside the aperture of an edge may resolve to the old value. The first stage, the second
+stage and the clamp registers then take it at the next three edges, so the synchronizer and the sequencer need up to
+three core_clk periods. The clamp-enable path runs from the clamp registers through their gates to the farthest clamp
+(slice 3's) and is taken from the ECO's timed paths at SS. The regulator must lower pwr_vddr_good at least this long
+before VDDR leaves its range, and core_clk must be running. A low pulse of pwr_vddr_good shorter than a core_clk cycle
+may be missed. One that is seen is a fault.
 
 Test
 ----
@@ -609,8 +702,11 @@ top        3      16 to 18           core_clk
 top        1      19                 apb_clk
 ========== ====== ================== ===============================
 
-Each slice chain holds 966 to 968 flops in the placed slice, and the top's chain lengths are to be measured. The TAP
-and the synchronizer flops are not on chains. Clock gates take test_mode on their test enable. Shift runs at 100 MHz.
+Each slice chain holds 966 to 968 flops in the placed slice, and the top's chain lengths are to be measured. The
+rail protection change adds twenty flops (u_power/rail_fault, fault_seen, fault_counted, used_total_q and dropped_q)
+to the top chain that holds u_power/vddr_en_q, after it and before u_mbist/table_write. An even count keeps that
+chain's inversion. The TAP and the synchronizer flops are
+not on chains. Clock gates take test_mode on their test enable. Shift runs at 100 MHz.
 A scan shift simulation passes 0011 and all-zero patterns through every chain with the rail modelled.
 
 MBIST
@@ -629,6 +725,11 @@ macros in parallel with the top. A slice not in service is reported as not run. 
 cycles after the drain (320 for the bypass and 20,480 for the peer table), about 23 us, and is to be measured. It
 continues when the request falls, and only trst_n or rst_n stops it. mbist_done and mbist_fail are held until
 mbist_run falls.
+
+A rail fault during a run, at any phase from its start until done, ends the slices' part of it. fault_seen sets all
+four not-run bits (MBIST bits 12:9 read 1111) and drops every mbist_run. The top's own march goes on, and the run
+reaches done with the slice fail bits at 0, since not run masks them. Without this the run would wait for a
+mbist_done that the closed clamp holds at 0.
 
 TAP
 ~~~
@@ -899,3 +1000,12 @@ RTL freeze
 The RTL is frozen at commit c8e21cb. Its last change made the slice assertions wait for the first reset, because
 the top's gate-level runs start from a random state. From the freeze on, an RTL change needs a reason from a report,
 a review finding or a failing test, and is recorded in runs/ with that reason.
+
+Release 1.1 changes the top by one functional ECO, the rail protection change (sections Rail faults and Detection
+time). The frozen RTL and flow scripts stay as they are, so that make rebuilds the top of release 1.0. The RTL change
+is a patch in eco/ that make applies to a copy. The ECO stage edits the routed top of release 1.0. The new logic is
+synthesized alone and stitched to the named nets and pins, its cells are placed in free sites beside rob_power, the
+distributor, the merge and rob_mbist with every start cell locked, and only the changed nets are routed again. The
+merge's queues take the core reset alone through rewired reset buffers. The slice, its database and its views are
+those of release 1.0. The ECO has its own sign-off configuration (signoff/rob_top_eco.toml) with the same limits, and
+equivalence is proved against the patched RTL, synthesized again.

@@ -9,7 +9,7 @@ import subprocess
 import sys
 import tempfile
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+from scan_shift import ROOT, TOP_LEVEL, level_folder
 
 # slice outline
 ASPECT = 1.6
@@ -246,12 +246,19 @@ def trace_chain(design, scan_in, scan_out):
 def check_chains(report, design, chains, minimum):
     stitched = set()
     lengths = []
+    members = []
     for number in chains:
         flops, ok = trace_chain(design, f"scan_in[{number}]", f"scan_out[{number}]")
         report.check(ok and len(flops) >= minimum, f"chain {number}: scan_in to scan_out through {len(flops)} flops")
         stitched.update(flops)
         lengths.append(len(flops))
-    return stitched, lengths
+        members.append(flops)
+    return stitched, lengths, members
+
+
+def frozen_scan_flops(netlist):
+    with open(netlist) as handle:
+        return {name.lstrip("\\") for name in re.findall(r"^\s*SDFH\w+\s+(\\\S+|\S+)\s*\(", handle.read(), re.M)}
 
 
 def utilization(design):
@@ -316,7 +323,7 @@ def check_slice(report, design, settings, derivation, final):
     check_pin_group(report, design, ["out_"], "east edge, north end",
                     lambda b: side(b, die) == "east" and (b[1] + b[3]) / 2 > die[1] + 0.7 * span)
 
-    stitched, lengths = check_chains(report, design, [0, 1, 2, 3], 1)
+    stitched, lengths, _ = check_chains(report, design, [0, 1, 2, 3], 1)
     scan_flops = set(design["scan"])
     report.check(stitched == scan_flops, f"{len(stitched)} of {len(scan_flops)} scan flops on the chains")
     report.check(max(lengths) - min(lengths) <= 1, f"chain lengths {lengths} balanced")
@@ -400,7 +407,7 @@ def check_channels(report, design, settings, slices, row):
                  f"{north_core:.3f} um to the core edge (at least {north_minimum:.2f} for the bypass macros)")
 
 
-def check_top(report, design, settings, counts, abstract, outline):
+def check_top(report, design, settings, counts, abstract, outline, frozen):
     die = design["die"]
     insts = design["insts"]
     slices = sorted((insts[f"u_slice{s}"]["box"], f"u_slice{s}") for s in range(4))
@@ -437,8 +444,17 @@ def check_top(report, design, settings, counts, abstract, outline):
             report.check(count["VDDR"] >= 1 and count["VSS"] >= 1 and count["VDD"] == 0,
                          f"{name}: {count['VDDR']} VDDR and {count['VSS']} VSS sites, {count['VDD']} VDD")
 
-    stitched, lengths = check_chains(report, design, [16, 17, 18, 19], 1)
-    report.check(max(lengths[:3]) - min(lengths[:3]) <= 1, f"core_clk chains {lengths[:3]} balanced")
+    stitched, lengths, members = check_chains(report, design, [16, 17, 18, 19], 1)
+    if frozen is None:
+        report.check(max(lengths[:3]) - min(lengths[:3]) <= 1, f"core_clk chains {lengths[:3]} balanced")
+    else:
+        # An ECO stitches its new flops into chains that the flow balanced, so the balance is that of the frozen
+        # flops, and the new ones are listed per chain as the scan table must show them. The database escapes the
+        # brackets that the netlist's names hold.
+        kept = [sum(flop.replace("\\", "") in frozen for flop in flops) for flops in members]
+        added = [length - count for length, count in zip(lengths, kept)]
+        report.check(max(kept[:3]) - min(kept[:3]) <= 1,
+                     f"core_clk chains {kept[:3]} of frozen flops balanced; the ECO adds {added} to chains 16 to 19")
     for number in range(16):
         slice_net = design["pins"][f"scan_out[{number}]"][0]["net"]
         report.check(slice_net != "-", f"scan_out[{number}] driven from its slice")
@@ -462,11 +478,12 @@ def main():
     parser.add_argument("--final", action="store_true",
                         help="check the routed database, final.odb, and its utilization")
     parser.add_argument("--odb", help="database to check (default: the level's placed.odb, or final.odb with --final)")
-    parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder (default: build)")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"),
+                        help="build folder (default: build); the top's level folder is the one of TOP_LEVEL")
     parser.add_argument("--slice-abstract", help="slice LEF for the top's bump rule (default: the build's rob_slice.lef)")
     args = parser.parse_args()
 
-    build = os.path.join(args.build, args.level)
+    build = os.path.join(args.build, level_folder(args.level))
     odb = args.odb or os.path.join(build, "final.odb" if args.final else "placed.odb")
     if not os.path.exists(odb):
         print(f"FAIL no database {odb}")
@@ -476,17 +493,28 @@ def main():
     print(f"{args.level}: {odb}")
     design = dump(odb)
 
+    # An ECO keeps the frozen top's outline and bumps, so their records come from the frozen top's floorplan.
+    floorplan = build
+    if args.level == "rob_top" and TOP_LEVEL != "rob_top":
+        floorplan = os.path.join(args.build, "rob_top")
+        print(f"{args.level}: outline and bump counts of the frozen top in {floorplan}")
+
     report = Report()
     check_common(report, design, settings, limit_layer)
     if args.level == "rob_slice":
         derivation = load(report, os.path.join(build, "outline.json"), read_json)
         check_slice(report, design, settings, derivation, args.final)
     else:
-        counts = load(report, os.path.join(build, "bump_counts.json"), read_json)
-        outline = load(report, os.path.join(build, "outline.json"), read_json)
+        counts = load(report, os.path.join(floorplan, "bump_counts.json"), read_json)
+        outline = load(report, os.path.join(floorplan, "outline.json"), read_json)
         lef = args.slice_abstract or os.path.join(args.build, "rob_slice", "rob_slice.lef")
         abstract = load(report, lef, read_abstract)
-        check_top(report, design, settings, counts, abstract, outline)
+        frozen = None
+        if TOP_LEVEL != "rob_top":
+            netlist = os.path.join(floorplan, "final.v")
+            frozen = frozen_scan_flops(netlist) if os.path.exists(netlist) else set()
+            report.check(bool(frozen), f"{len(frozen)} scan flops of the frozen top in {netlist}")
+        check_top(report, design, settings, counts, abstract, outline, frozen)
     print(f"{args.level}: {report.failures} failed")
     return 1 if report.failures else 0
 

@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-from scan_shift import ROOT, BUILD, WORK, PLATFORM, THREADS, MACROS, CheckError, run
+from scan_shift import ROOT, BUILD, WORK, PLATFORM, THREADS, MACROS, CheckError, run, top_sdc
 from flat_timing import CORNERS, final_netlist, spef, liberty, unannotated_drivers, spef_mismatches
 
 LEVELS = ["rob_slice", "rob_top", "flat"]
@@ -28,8 +28,7 @@ def setup(views, level, corner, overrides):
         "CLOCK_SLICE_SPEF": (overrides.get("rob_slice") or spef(views, "rob_slice", corner))
         if level != "rob_top" else "",
         "CLOCK_TOP_SPEF": (overrides.get("rob_top") or spef(views, "rob_top", corner)) if level != "rob_slice" else "",
-        "CLOCK_SDC": os.path.join(ROOT, "flow", "constraints",
-                                  "rob_slice.sdc" if level == "rob_slice" else "rob_top.sdc"),
+        "CLOCK_SDC": os.path.join(ROOT, "flow", "constraints", "rob_slice.sdc") if level == "rob_slice" else top_sdc(),
     }
 
 
@@ -40,7 +39,8 @@ def main():
     parser.add_argument("--spef", action="append", default=[], metavar="LEVEL=PATH",
                         help="read this SPEF for a level at every corner instead of the extracted one")
     parser.add_argument("--views", default=BUILD,
-                        help="folder holding LEVEL/final.v, LEVEL/final_CORNER.spef and the slice's timing views")
+                        help="folder holding LEVEL/final.v, LEVEL/final_CORNER.spef and the slice's timing views, "
+                             "the top's under the name in TOP_LEVEL")
     parser.add_argument("--work", default=os.path.join(WORK, "clock_tree"))
     args = parser.parse_args()
     overrides = dict(item.split("=", 1) for item in args.spef)

@@ -31,7 +31,9 @@ proc read_parasitics { slices } {
 read_parasitics 0
 set ::clock_tree_built 1
 set ::sdc_mode func
-read_sdc $::env(CLOCK_SDC)
+foreach constraints $::env(CLOCK_SDC) {
+  read_sdc $constraints
+}
 read_parasitics 1
 
 # A driver without parasitics counts only where its net has a load: the tree's

@@ -6,7 +6,7 @@ import re
 import sys
 
 from scan_shift import (ROOT, BUILD, WORK, PLATFORM, THREADS, KIT_LIBRARIES, FLAVOURS, MACROS, CheckError, run,
-                        flat_netlist)
+                        flat_netlist, level_folder, top_sdc)
 
 MODES = ["func", "slices_off", "scan_shift", "mbist"]
 CORNERS = {"slow": "SS", "fast": "FF"}
@@ -14,14 +14,14 @@ LEVELS = ["rob_slice", "rob_top"]
 
 
 def final_netlist(views, level):
-    path = os.path.join(views, level, "final.v")
+    path = os.path.join(views, level_folder(level), "final.v")
     if not os.path.isfile(path):
         raise CheckError(f"no final netlist of {level} ({path})")
     return path
 
 
 def spef(views, level, corner):
-    path = os.path.join(views, level, f"final_{corner}.spef")
+    path = os.path.join(views, level_folder(level), f"final_{corner}.spef")
     if not os.path.isfile(path):
         raise CheckError(f"no {corner} SPEF of {level} ({path})")
     return path
@@ -60,7 +60,8 @@ def main():
     parser.add_argument("--trial", action="store_true",
                         help="time the placed or synthesized netlists without parasitics (no sign-off figure)")
     parser.add_argument("--views", default=BUILD,
-                        help="folder holding LEVEL/final.v and LEVEL/final_CORNER.spef of both levels")
+                        help="folder holding LEVEL/final.v and LEVEL/final_CORNER.spef of both levels, "
+                             "the top's under the name in TOP_LEVEL")
     parser.add_argument("--work", default=os.path.join(WORK, "flat_timing"))
     args = parser.parse_args()
 
@@ -74,6 +75,9 @@ def main():
             netlists = {level: flat_netlist(level, os.path.join(work, level), allow_synth=True)[0] for level in LEVELS}
         else:
             netlists = {level: final_netlist(args.views, level) for level in LEVELS}
+        constraints = top_sdc()
+        print(f"rob_top: {os.path.relpath(netlists['rob_top'], ROOT)} with "
+              + " ".join(os.path.relpath(path, ROOT) for path in constraints.split()))
         for corner in args.corners.split(","):
             parasitics = {level: "" if args.trial else spef(args.views, level, corner) for level in LEVELS}
             for mode in args.modes.split(","):
@@ -82,7 +86,7 @@ def main():
                     "FLAT_LIBS": " ".join(liberty(corner)),
                     "FLAT_SLICE_NETLIST": netlists["rob_slice"], "FLAT_TOP_NETLIST": netlists["rob_top"],
                     "FLAT_SLICE_SPEF": parasitics["rob_slice"], "FLAT_TOP_SPEF": parasitics["rob_top"],
-                    "FLAT_SDC": os.path.join(ROOT, "flow", "constraints", "rob_top.sdc"),
+                    "FLAT_SDC": constraints,
                 }
                 # Port budgets count from the top's own reference registers, as in its own session. A
                 # trial has no slice view and keeps the flat mean.

@@ -35,7 +35,9 @@ proc read_parasitics {} {
 set ::clock_tree_built 1
 set ::sdc_mode $mode
 array set ::port_reference $::env(FLAT_REFERENCE)
-read_sdc $::env(FLAT_SDC)
+foreach constraints $::env(FLAT_SDC) {
+  read_sdc $constraints
+}
 read_parasitics
 set_propagated_clock [all_clocks]
 

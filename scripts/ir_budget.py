@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+from scan_shift import ROOT, level_folder, signoff_dir
 
 SUPPLY_MV = 700.0
 LIMIT_PCT = 3.0
@@ -44,8 +44,8 @@ def read_level(level, folder):
             report = json.load(handle)
     except json.JSONDecodeError as error:
         raise CheckError(f"{level}: {path} is not JSON ({error})")
-    if report.get("name") != level:
-        raise CheckError(f"{level}: {path} is the report of {report.get('name')!r}")
+    if report.get("name") != level_folder(level):
+        raise CheckError(f"{level}: {path} is the report of {report.get('name')!r}, not of {level_folder(level)}")
 
     checks = report.get("checks", {})
     for check in ("power", "ir"):
@@ -85,10 +85,9 @@ def read_level(level, folder):
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of both levels added per rail, at 1.25 times the "
                                                  "sign-off workload's power.")
-    parser.add_argument("--slice", default=os.path.join(ROOT, "build", "signoff", "rob_slice"),
-                        help="sign-off output folder of rob_slice")
-    parser.add_argument("--top", default=os.path.join(ROOT, "build", "signoff", "rob_top"),
-                        help="sign-off output folder of rob_top")
+    parser.add_argument("--slice", default=signoff_dir("rob_slice"), help="sign-off output folder of rob_slice")
+    parser.add_argument("--top", default=signoff_dir("rob_top"),
+                        help="sign-off output folder of the top (default: the one of TOP_LEVEL)")
     args = parser.parse_args()
 
     failures = []

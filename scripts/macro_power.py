@@ -4,7 +4,7 @@ import os
 import sys
 import tomllib
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+from scan_shift import ROOT, level_folder, signoff_dir
 
 # the specification's estimates in mW, typical-only Liberty, so every figure here is an estimate
 ESTIMATES = {
@@ -19,7 +19,7 @@ class CheckError(Exception):
 
 
 def added_mw(level):
-    path = os.path.join(ROOT, "signoff", f"{level}.toml")
+    path = os.path.join(ROOT, "signoff", f"{level_folder(level)}.toml")
     with open(path, "rb") as handle:
         config = tomllib.load(handle)
     return config.get("power", {}).get("macro_mw", {})
@@ -76,7 +76,7 @@ def main():
 
     failures = []
     for level in ESTIMATES:
-        report = given.get(level, os.path.join(ROOT, "build", "signoff", level, "power", "instances.tsv"))
+        report = given.get(level, os.path.join(signoff_dir(level), "power", "instances.tsv"))
         try:
             failures += check_level(level, report)
         except (CheckError, OSError, tomllib.TOMLDecodeError) as error:

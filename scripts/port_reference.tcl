@@ -12,7 +12,9 @@ if { $::env(FLAT_TOP_SPEF) ne "" } {
 }
 set ::clock_tree_built 1
 set ::sdc_mode $::env(FLAT_MODE)
-read_sdc $::env(FLAT_SDC)
+foreach constraints $::env(FLAT_SDC) {
+  read_sdc $constraints
+}
 if { $::env(FLAT_TOP_SPEF) ne "" } {
   read_spef $::env(FLAT_TOP_SPEF)
 }

@@ -6,13 +6,18 @@ import re
 import shutil
 import subprocess
 import sys
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build")
-WORK = os.path.join(BUILD, "checks")
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
-THREADS = 4
+THREADS = int(os.environ.get("CHECK_THREADS", "4"))
+
+# The top under check is release 1.0's or an ECO of it with its own build and sign-off folders (TOP_LEVEL=rob_top_eco).
+# The slice is always the one in build/rob_slice, and the top's module keeps the name rob_top.
+TOP_LEVEL = os.environ.get("TOP_LEVEL", "rob_top")
+WORK = os.environ.get("CHECKS_WORK") or os.path.join(BUILD, "checks", *([] if TOP_LEVEL == "rob_top" else [TOP_LEVEL]))
 
 SLICES = 4
 SLICE_CHAINS = 4
@@ -24,6 +29,38 @@ FLAVOURS = ["RVT", "LVT", "SLVT"]
 
 class CheckError(Exception):
     pass
+
+
+def level_folder(level):
+    return TOP_LEVEL if level == "rob_top" else level
+
+
+def level_dir(level):
+    return os.path.join(BUILD, level_folder(level))
+
+
+def signoff_dir(level):
+    return os.path.join(BUILD, "signoff", level_folder(level))
+
+
+def rtl_dir():
+    """The top's RTL: the frozen tree, or the patched copy that an ECO's make rule writes."""
+    default = os.path.join(ROOT, "rtl") if TOP_LEVEL == "rob_top" else os.path.join(BUILD, "eco", "src", "rtl")
+    return os.environ.get("TOP_RTL", default)
+
+
+def top_sdc():
+    """The constraint files that the top's sign-off configuration gives its modes, in order, as one Tcl list."""
+    config = os.path.join(ROOT, "signoff", f"{TOP_LEVEL}.toml")
+    if not os.path.isfile(config):
+        raise CheckError(f"no sign-off configuration {os.path.relpath(config, ROOT)}")
+    with open(config, "rb") as handle:
+        modes = tomllib.load(handle).get("mode", [])
+    lists = {tuple(mode.get("sdc", [])) for mode in modes}
+    if len(lists) != 1 or not next(iter(lists)):
+        raise CheckError(f"{os.path.relpath(config, ROOT)} gives its modes {len(lists)} different lists of "
+                         "constraint files, not one")
+    return " ".join(require(os.path.join(ROOT, path), "top constraints") for path in next(iter(lists)))
 
 
 def run(command, log, timeout, cwd=ROOT):
@@ -153,28 +190,28 @@ def lef_files(level):
 
 def flat_netlist(level, work, allow_synth=False):
     os.makedirs(work, exist_ok=True)
-    level_dir = os.path.join(BUILD, level)
-    final = os.path.join(level_dir, "final.v")
+    folder = level_dir(level)
+    final = os.path.join(folder, "final.v")
     if os.path.isfile(final):
         return final, "final"
 
     # the database is copied first because the flow may be rewriting it
     out = os.path.join(work, f"{level}.v")
     for stage in ("final", "placed"):
-        database = os.path.join(level_dir, f"{stage}.odb")
+        database = os.path.join(folder, f"{stage}.odb")
         if os.path.isfile(database):
             copy = os.path.join(work, f"{level}_{stage}.odb")
             shutil.copyfile(database, copy)
             openroad(f"read_db {copy}\nwrite_verilog {out}\n", work, f"{level}_netlist")
             return out, stage
 
-    synth = os.path.join(level_dir, "synth.v")
+    synth = os.path.join(folder, "synth.v")
     if allow_synth and os.path.isfile(synth):
         reads = "".join(f"read_lef {path}\n" for path in lef_files(level))
         openroad(f"{reads}read_verilog {synth}\nlink_design {level}\nwrite_verilog {out}\n", work, f"{level}_netlist")
         return out, "synthesized"
 
-    raise CheckError(f"no placed or final netlist of {level}")
+    raise CheckError(f"no placed or final netlist of {level} in {os.path.relpath(folder, ROOT)}")
 
 
 def bits(expression):

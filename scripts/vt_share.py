@@ -47,6 +47,7 @@ def main():
                 netlist, stage = given[level], "given"
             else:
                 netlist, stage = flat_netlist(level, os.path.join(work, level), allow_synth=True)
+            print(f"{level}: {stage} netlist {os.path.relpath(netlist, ROOT)}")
             if stage != "given" and STAGES.index(stage) < STAGES.index(args.require):
                 raise CheckError(f"{level} has only a {stage} netlist, and {args.require} is required")
             levels[level] = count(netlist, level)

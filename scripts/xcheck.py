@@ -4,22 +4,28 @@ import os
 import re
 import sys
 
-from scan_shift import ROOT, BUILD, WORK, CheckError, bench_path, cell_models, icarus, require
+from scan_shift import ROOT, WORK, CheckError, bench_path, cell_models, icarus, require, level_dir, rtl_dir
+
+
+def rtl_files(folders=("common", "slice", "top")):
+    files = []
+    for folder in folders:
+        folder_path = os.path.join(rtl_dir(), folder)
+        if not os.path.isdir(folder_path):
+            raise CheckError(f"no RTL folder {os.path.relpath(folder_path, ROOT)}")
+        files += sorted(os.path.join(folder_path, name) for name in os.listdir(folder_path) if name.endswith(".sv"))
+    return files
 
 
 def netlists(use_rtl):
     if use_rtl:
-        files = []
-        for folder in ("common", "slice", "top"):
-            folder_path = os.path.join(ROOT, "rtl", folder)
-            files += sorted(os.path.join(folder_path, name) for name in os.listdir(folder_path) if name.endswith(".sv"))
-        return files, "RTL"
-    final_top = os.path.join(BUILD, "rob_top", "final.v")
-    final_slice = os.path.join(BUILD, "rob_slice", "final.v")
+        return rtl_files(), "RTL"
+    final_top = os.path.join(level_dir("rob_top"), "final.v")
+    final_slice = os.path.join(level_dir("rob_slice"), "final.v")
     if os.path.isfile(final_top) and os.path.isfile(final_slice):
         return [final_top, final_slice], "final"
-    return [require(os.path.join(BUILD, "rob_top", "synth.v"), "synthesized top netlist"),
-            require(os.path.join(BUILD, "rob_slice", "synth.v"), "synthesized slice netlist")], "synthesized"
+    return [require(os.path.join(level_dir("rob_top"), "synth.v"), "synthesized top netlist"),
+            require(os.path.join(level_dir("rob_slice"), "synth.v"), "synthesized slice netlist")], "synthesized"
 
 
 def main():
