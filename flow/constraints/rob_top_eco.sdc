@@ -9,9 +9,3 @@ set reset_release [get_pins {u_reset/u_sync/sync_out$_DFF_PN0_/CLK}]
 set clamp_gates [get_pins {u_power/u_data_clamp_gate/Y u_power/u_status_clamp_gate/Y}]
 set_false_path -from $reset_release -through $clamp_gates
 
-# rst_n closes the clamps through the reset synchronizer's asynchronous clear,
-# and what the clamps feed is held in core reset from the next edge on, so
-# those paths have no setup or hold relation to meet. Their length, from rst_n
-# to the farthest clamp, is reported and stated in the integration notes, for
-# the time that VDDR must stay in range after pwr_vddr_en falls.
-set_false_path -from [get_ports rst_n] -through $clamp_gates
