@@ -98,3 +98,10 @@ release_2,rob_top,final (final DEF and netlist equal to release_1's),29.7,0.0,5.
 route_top_keepout,rob_top,route ECO and final with the V1 keep-outs from release_1's tree (final DEF equal to release_1's),29.7,0.0,5.5,0,0,4226.7,30844,v1s2.rst
 signoff_slice_12,rob_slice,sign-off --release by make signoff at 212fbb4 (PASS),9.4,0.0,9.0,,0,4044.7,31089,release_2.rst
 signoff_top_9,rob_top,sign-off --release by make signoff at 212fbb4 after the slice's (PASS),30.0,0.0,5.5,,0,4238.5,,release_2.rst
+eco_route_1,rob_top_eco,ECO stitch and route from release 1.0's final database (LOST summed in one cycle),-469.3,-42547.9,-6.9,,0,4272.3,31397,eco_rail.rst
+eco_route_2,rob_top_eco,ECO stitch and route (LOST over two cycles; before the ECO's constraints),-187.5,-80415.0,8.1,,0,4277.7,31400,eco_rail.rst
+eco_repair,rob_top_eco,repair on extracted parasitics with the ECO's constraints and corrected slice views (11 swaps, 26 hold buffers) and its route,-82.3,-10322.9,1.4,,0,,,eco_rail.rst
+eco_final,rob_top_eco,fill extraction and stream-out (flow report),12.0,0.0,9.6,,0,4279.6,31426,eco_rail.rst
+signoff_eco_1,rob_top_eco,sign-off --record (stopped: equiv failed on dropped_q[4:5]),,,,,,,,eco_rail.rst
+signoff_eco_2,rob_top_eco,sign-off --record (stopped: an exception matched no path),12.0,0.0,9.6,,,,,eco_rail.rst
+signoff_eco_3,rob_top_eco,sign-off --record at fdcaeb9 (PASS),12.0,0.0,9.6,,0,4279.6,31426,eco_rail.rst

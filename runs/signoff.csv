@@ -40,3 +40,24 @@ rob_top,setup_slack_ns,0.030032
 rob_top,synth_cells,24366
 rob_top,timed_endpoints,39932
 rob_top,wire_length_um,333735
+rob_top_eco,bench_block_rate_pct,92.22
+rob_top_eco,bench_cycles,25432
+rob_top_eco,bench_held_slice_bypass_rate_pct,0
+rob_top_eco,bench_held_slice_other_rate_pct,0
+rob_top_eco,bench_held_slice_stall_cycles,201
+rob_top_eco,bench_in_rate_pct,100
+rob_top_eco,bench_inorder_latency_cycles,9
+rob_top_eco,bench_out_peak,2
+rob_top_eco,cell_area_um2,4279.55
+rob_top_eco,core_area_um2,90232.7
+rob_top_eco,die_area_um2,91606.3
+rob_top_eco,excepted_endpoints,5404
+rob_top_eco,exceptions,17
+rob_top_eco,hold_slack_ns,0.009615
+rob_top_eco,max_delays_ns,1
+rob_top_eco,period_ns,1.111
+rob_top_eco,power_mw,105.965
+rob_top_eco,setup_slack_ns,0.01196
+rob_top_eco,synth_cells,25399
+rob_top_eco,timed_endpoints,40092
+rob_top_eco,wire_length_um,336196

@@ -11,12 +11,12 @@ from xcheck import netlists, rtl_files
 
 # The regulator must lower pwr_vddr_good this long before VDDR leaves its range: the pin-to-synchronizer bound,
 # three core_clk cycles and the path from the clamp register to the farthest clamp. After pwr_vddr_en falls with
-# rst_n, it must hold VDDR for the path from rst_n to the farthest clamp. The two path figures are provisional
-# until the ECO's timed paths replace them here.
+# rst_n, it must hold VDDR for the path from rst_n to the farthest clamp. The two path figures are the ECO's timed
+# paths at SS (runs/eco_rail.rst, section Timed paths of the detection time).
 PIN_NS = 1.0
 CORE_PERIOD_NS = 1.111
-CLAMP_PATH_NS = 0.45
-RESET_PATH_NS = 0.45
+CLAMP_PATH_NS = 1.44
+RESET_PATH_NS = 1.05
 
 # A pin change that arrives this close ahead of an edge is taken to resolve to the old value.
 APERTURE_NS = 0.010

@@ -8,4 +8,3 @@
 set reset_release [get_pins {u_reset/u_sync/sync_out$_DFF_PN0_/CLK}]
 set clamp_gates [get_pins {u_power/u_data_clamp_gate/Y u_power/u_status_clamp_gate/Y}]
 set_false_path -from $reset_release -through $clamp_gates
-

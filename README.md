@@ -14,6 +14,10 @@ pass): the four slices with their eight macros each, the peer table on the west 
 the north strip, and the cell density of the slices and of the top. It is drawn by `scripts/layout_overview.py`
 from the final DEFs.
 
+Release 1.1 adds rail protection to the top as a functional ECO on the routed top of release 1.0: the clamps close
+with rst_n, with core_clk running or stopped, and a rail that fails while the slices are initializing, on or
+stopping is seen as a rail fault that takes the slices out of service and is reported in STATUS.
+
 The specification is [doc/plan.rst](doc/plan.rst), ports and registers are in [doc/interface.rst](doc/interface.rst),
 integration notes in [doc/integration.rst](doc/integration.rst) and the design review in
 [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
@@ -36,10 +40,28 @@ the flow. Both levels routed with them give the same final databases as the rele
 `make signoff` has not been run again from a clean checkout since. The commits after e92d374 change only documents
 and records.
 
+## Release 1.1
+
+The rail protection change (doc/plan.rst, section Rail faults) is made as an ECO, with the frozen RTL and flow left as
+they are: eco/rtl.patch and eco/tb.patch are applied to a copy under build/eco/src, the added logic
+(eco/rail_protection_logic.v, synthesized alone) is stitched into the frozen top's final database by
+flow/eco/rail_eco.tcl through the map flow/eco/rail_map.txt, and repair, fill and stream-out follow
+(runs/eco_rail.rst). The ECO has its own sign-off configuration, signoff/rob_top_eco.toml, with release 1.0's locked
+limits, a [frozen] table and goals on the cells it adds and the nets it routes again. Its top is timed with
+corrected slice timing views (flow/eco/views_slice.tcl), and its GDS keeps one definition of each cell
+(flow/eco/stream.py).
+
+`make signoff` now builds both frozen levels, the ECO, signs the slice and the ECO's top, runs `make checks` on the
+ECO's netlists and hands off the ECO's top; release 1.0's top keeps a sign-off target of its own, `make
+signoff-top-1.0`, whose verdict is release 1.0's (`signoff_top_9`). Release 1.1 is not released yet: that
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout has not been run. The ECO's figures below come from a
+build folder that held release 1.0's databases, at commits 9189529 to fdcaeb9.
+
 ## Targets and results
 
-Figures come from the runs named in the last column; `release_2` and its sign-offs ran at commit 212fbb4. The RTL is
-frozen at c8e21cb.
+Figures come from the runs named in the last column; `release_2` and its sign-offs ran at commit 212fbb4, and
+`signoff_eco_3` at commit fdcaeb9 on the ECO built at 2634c7f (the commits between change only constraints that the
+ECO's stages read and the RTL's count width, runs/eco_rail.rst). The RTL is frozen at c8e21cb.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -65,6 +87,13 @@ frozen at c8e21cb.
 | Top DRC coverage | every window | 355 of 924 windows drawn over 4 seeds, no marker outside the stock rules | runs/drc_coverage.rst |
 | Mutants caught | 85% all, 70% control | top 28 of 30, 20 of 20; slice 28 of 30, 20 of 20 | `signoff_top_9`, `signoff_slice_12` |
 | Line and branch coverage | 90% | passed at both levels | same |
+| Top 1.1 (ECO) setup / hold, every mode, SS and FF | 0 or more | +12.0 / +9.6 ps | `signoff_eco_3` |
+| Top 1.1 sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (without the release bars); frozen pins, pin order, outline and placement unchanged; equivalence with the resynthesized patched RTL | `signoff_eco_3` |
+| ECO cells added / nets routed again | at most 350 / 2,000 (goals set before the run) | 313 / 1,172 | `signoff_eco_3` |
+| Top 1.1 IR drop, port skew | 2%, 55.5 ps | VSS 1.87%, VDDR 1.49%, VDD 1.45% at 106.0 mW; 42.5 ps | `signoff_eco_3` |
+| Top 1.1 mutants, coverage | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 98.6%, branches 97.4% | `signoff_eco_3` |
+| Rail fault detection time (stated) | pin bound, three edges, clamp-enable path at SS | 1.0 + 3.333 + 1.44 = 5.77 ns | runs/eco_rail.rst |
+| rst_n to the farthest clamp (stated) | timed | 1.05 ns at SS, 0.63 ns at FF (own sta session; the sign-off does not follow the synchronizer's clear arc) | runs/eco_rail.rst |
 
 The requirement estimated about 110,000 placed cells and 40 macros with two insertion engines per slice. The
 specification uses one engine, which gives 36 macros, and corrects the planned size to about 155,000 cells, because
@@ -84,26 +113,39 @@ in every mode at SS and FF; the floorplan check on both final databases; the IR 
 shift, four-state reset, isolation (a VDDR power cycle in mid-traffic on the final netlists), clock tree, Vt share
 and macro power scripts; the hand-off views of both levels with their manifest (`make views`); the V1 keep-outs
 at the ICG*DC clock pins in the route and ECO stages, with both levels routed through them to unchanged databases
-(runs/v1s2.rst).
+(runs/v1s2.rst). For release 1.1: the rail protection change with its bench cases (each seen to fail on release
+1.0's RTL), the ECO on the routed top signed with SIGNOFF PASS (`signoff_eco_3`), corrected slice timing views, and
+a top GDS with one definition of each cell (runs/eco_rail.rst).
 
 Open, each with its figure and record:
+
+- release 1.1 is not released: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which builds the frozen
+  levels with the V1 keep-outs, the ECO, both sign-offs, `make checks` on the ECO's netlists and `make views`, has
+  not been run. The ECO's sign-off ran without the release bars, on an ECO built in a build folder that held
+  release 1.0's databases (runs/eco_rail.rst).
+- a rail fault loses the headers that a slice has already released into its output queue or release pipeline
+  without counting them in LOST, since the frozen slice has no port that counts them: 3 in each stalled slice of the
+  bench's fault cases, against its bound of 6. The detection time is 5.77 ns at SS, over the plan's estimate of
+  about 4.6 ns, because the clamp register is clocked 0.57 ns after the pin.
+- rst_n's path through the reset synchronizer's clear to the clamps is timed only in a session of its own (1.05 ns
+  at SS), since the sign-off's timing does not follow a clear arc. The ECO's hand-off constraints are written from
+  release 1.0's file and leave out the ECO's one false path (flow/constraints/rob_top_eco.sdc).
 
 - the one-peer pattern in blocks of 32 is accepted at 92.2%, under one header per cycle, because each block's
   in-order header waits for the previous block's drain to write back (runs/bench_rates.rst). When one slice holds
   an op in the distributor's shared hold places, arrivals stop for the whole unit, the bypass included (201 cycles
   in the measured case); the specification states this.
-- the margin of flat hold at FF, +1.4 ps on paths from the slices' outputs into the top's late registers. The
-  slice branch is still aimed on the placement estimate, so the slices' registers sit after the top's, and the
-  slice's Liberty view gives those paths about 12 ps more hold than the flat session.
-- `make signoff` has not been run from a clean checkout with the V1 keep-outs in the flow (e92d374); the level
-  runs with them gave the release build's final databases, and the keep-outs have not yet been seen to change a
-  route (runs/v1s2.rst).
+- the margin of flat hold at FF, +1.4 ps on paths from the slices' outputs into release 1.0's top's late registers.
+  The slice branch is still aimed on the placement estimate, so the slices' registers sit after the top's. Release
+  1.0's slice views gave those paths about 12 ps more hold than flat timing; the corrected views give +0.7 ps on the
+  frozen top (own sta sessions; release 1.0's top was not signed again with them). The top's own views, written by
+  the same release 1.0 script, were not examined for the same faults.
 - DRC coverage: 2 of the slice's 126 windows, both mostly under a g_match macro, and 569 of the top's 924 have
   never been drawn (runs/drc_coverage.rst).
 - the review draw of mutants (seed 2) at the top catches 24 of 30, under 85%; the six survivors change nothing at the
   top ports (tests/cases/README.rst).
-- the top's GDS holds the shapes of the standard cells used inside the slice twice, because the stream-out merges the
-  slice's GDS into cells of the same name; the copies are identical, and DRC and LVS passed on it.
+- release 1.0's top GDS holds the shapes of the standard cells and vias used inside the slice twice (187 of 217
+  cells); release 1.1's stream-out keeps one definition of each, which scripts/gds_cells.py checks.
 
 ## Building
 
@@ -113,12 +155,14 @@ Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs the Deb
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off on the sources with mutants at both levels, the slice through placement with its early sign-off and floorplan check, the top's synthesis with its early sign-off |
+| `make ci` | the test command: sign-off on the sources with mutants at both levels and for the ECO's patched sources, the slice through placement with its early sign-off and floorplan check, the top's and the ECO's synthesis with their early sign-off, and the ECO's stitch map |
 | `make slice-place`, `make top-place` | synthesis, floorplan and grid, scan, placement of a level |
 | `make slice-final`, `make top-final` | clock tree, routing, ECO, fill and GDS |
 | `make checks` | the project's own scripts (scan flush, four-state reset, isolation, flat timing, clock tree, Vt share, macro power, IR sum across the levels) |
 | `make views` | the hand-off views of both levels from their final databases, under build/handoff/ with MANIFEST.tsv |
-| `make signoff` | every level from a clean checkout to GDS, the `signoff` command on each, `make checks` and `make views`; `SIGNOFF_FLAGS=--release` applies the release bars, and `--record` belongs in a run of its own |
+| `make signoff` | release 1.1: both frozen levels from a clean checkout to GDS, the ECO on the top, the `signoff` command on the slice and the ECO's top, `make checks TOP_LEVEL=rob_top_eco` and `make views` of the ECO's top; `SIGNOFF_FLAGS=--release` applies the release bars, and `--record` belongs in a run of its own |
+| `make signoff-top-1.0`, `make signoff-1.0` | release 1.0's sign-off of its top alone, or of both frozen levels with its checks and views |
+| `make eco-src`, `make eco-synth`, `make eco-final` | the patched RTL and bench under build/eco/src, its resynthesized top, and the ECO stages (stitch and route, repair, fill and stream-out) into build/rob_top_eco |
 | `make model` | the Murphi models of per-peer sequencing and of the slice pipeline |
 
 `build/` may be a link to a folder elsewhere; every stage writes there and reads only committed files besides.
