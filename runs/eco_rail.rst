@@ -1,0 +1,200 @@
+Rail protection ECO on the routed top
+=====================================
+
+Release 1.1 changes rob_top's behaviour as a functional ECO on the routed top of release 1.0 (doc/plan.rst, section
+Rail faults): the clamps close with rst_n, a rail fault in initializing, on or stopping takes the sequencer to off
+and sets RAIL_FAULT, the merge keeps its slice queues over a fault, LOST counts the ops lost with the slices, and
+MBIST ends a run whose slices failed with the rail. The frozen RTL and flow are untouched; eco/rtl.patch is the RTL
+change, eco/tb.patch the bench's, and the ECO's stages start from build/rob_top/final.odb as make rebuilds it. The
+runs below ran in one build folder at commits 9189529 to 2634c7f and the commit that adds this record.
+
+How the change is made
+----------------------
+
+The added logic is written as three small modules in eco/rail_protection_logic.v, whose ports flow/eco/rail_map.txt
+ties to pins and nets of the frozen netlist (a register's D pin, its QN, a clamp gate's input). flow/eco/stitch.py
+synthesizes each module alone with the slow RVT cells and checks that every port is mapped exactly once; a map
+missing ``eco_mbist done_n``, and one naming a port ``resets``, both stop it. flow/eco/rail_eco.tcl then adds the
+twenty new flops (RAIL_FAULT, the fault delayed one and two cycles, and the copies that LOST is summed from) to the
+chain of the sequencer, after u_power/vddr_en_q, rewires the merge's queue counters to the core reset alone (one
+inverter and seven pin moves), stitches the logic, places every new cell in free sites with the others locked, and
+routes the changed nets and the nets that cross a new cell on M1 to M3.
+
+.. code-block:: text
+
+   eco: frozen top, setup 29.7 ps, hold 5.5 ps
+   eco: 20 flops added to the chain before u_mbist/table_write
+   eco: 287 cells added, 407 nets changed
+   eco: new cells legalized within 5.4 um of their start
+   eco: 619 nets cross a new cell on M1 to M3 and are routed again
+   eco: unrouting 1029 nets
+   [INFO DRT-0199]   Number of violations = 1563.   (then 77, 21, 0; 34 min on 8 threads)
+
+A repair stage (flow/eco/rail_repair.tcl) reads the extracted parasitics with the corrected slice views (below) and
+the ECO's constraints. It found the clamp register's path through the new gate into the merge queues 82.3 ps short
+(the clamp register is clocked 0.57 ns after the pin at SS) and hold at +1.4 ps, swapped 11 cells to a faster
+threshold, added 26 hold buffers and routed 219 nets again (860 markers, then 0, 32 min). The final stage fills,
+extracts and streams out: setup +12.0 ps, hold +9.6 ps in the flow's own report.
+
+The ECO's cells sit in the top's west strip, between the peer table and slice 0: the sequencer's 258 (x 26 to 47 um,
+y 88 to 172 um), the registers' 22 and MBIST's 6 beside them, and one inverter in the merge. runs/top_eco_overview.png
+shows the routed ECO top, drawn by scripts/layout_overview.py from its final DEF.
+
+What failed on the way
+----------------------
+
+=========== ================================================== ======================================================
+Run         What was seen                                      Cause and fix
+=========== ================================================== ======================================================
+route 1     setup -469.3 ps from u_distributor/credit_count[0] LOST summed 54 bits in one cycle, from credit registers
+            to u_power/lost_amount[10] (20 gates, 1.25 ns)     clocked 0.3 ns late. The counts are now copied a cycle
+                                                               after the fault and summed at the next (used_total_q,
+                                                               dropped_q, fault_counted).
+route 1     hold -6.9 ps into u_regs/used_slots_q[28]          The new clamp term read the clamp register's QN and
+                                                               bypassed its two hold buffers. It now reads the net at
+                                                               the clamp gate.
+route 2     "the edits leave 1 cells driving nothing:          The slices_on rewire also moved the new AND gate's own
+            u_regs/_4331_"                                     input, a loop. The rewire now skips new cells.
+route 2     setup -187.5 ps from u_reset/u_sync/sync_out to    The reset synchronizer's output now reaches the clamp
+            u_merge/queue_entry[1062]                          gates. It rises only at the edge that also sets both
+                                                               clamp registers, so these paths carry no transition: a
+                                                               false path in flow/constraints/rob_top_eco.sdc, with an
+                                                               assertion in rob_power.
+sign-off 1  equiv: u_power.dropped_q[4], dropped_q[5] differ   The RTL took 8 less a credit count in 6 bits, the ECO's
+                                                               logic in 4. They differ only for counts over 8, which
+                                                               never occur. The RTL now wraps in 4 bits; the run was
+                                                               stopped and repeated.
+sign-off 2  exceptions: the false path from rst_n through the  See below. The exception was taken out and the run
+            clamp gates matches no path                        stopped and repeated as sign-off 3.
+=========== ================================================== ======================================================
+
+With the preset and clear arcs enabled in a session of its own, rst_n reaches credit_count[9] through the
+synchronizer's clear and the clamps in 1.24 ns, over the 1.0 ns bound that the constraints give rst_n. What the
+clamps feed is held in core reset from the next edge on, so these paths have no setup or hold relation. A false
+path for them was tried in sign-off 2, whose exceptions check failed because it matched no path: the sign-off's
+timing does not follow a register's clear arc. So these paths are timed only in the session below, which states
+their length to the clamps, and the sign-off neither times nor bounds them.
+
+Timed paths of the detection time
+---------------------------------
+
+From the ECO's final database with its extracted parasitics and the corrected slice views, in sta with the preset
+and clear arcs enabled; the worst arrival at any clamp output of each slice:
+
+=============================================== ========= ========= ========= ========= =========
+Path                                            slice 0   slice 1   slice 2   slice 3   corner
+=============================================== ========= ========= ========= ========= =========
+rst_n to the clamp outputs                      0.944 ns  0.984 ns  1.034 ns  1.047 ns  SS
+rst_n to the clamp outputs                      0.526 ns  0.566 ns  0.581 ns  0.631 ns  FF
+core_clk edge at the pin, through the clamp     1.344 ns  1.380 ns  1.430 ns  1.439 ns  SS
+register, to the clamp outputs
+=============================================== ========= ========= ========= ========= =========
+
+pwr_vddr_good reaches its first synchronizer stage in 38 ps against the 1.0 ns bound. The detection time is
+therefore 1.0 ns + 3 x 1.111 ns + 1.44 ns = 5.77 ns at SS, over the plan's estimate of about 4.6 ns, because the
+clamp register is clocked 0.57 ns after the pin and its enable tree to slice 3 takes 0.87 ns. The integration notes
+state 5.8 ns.
+
+Sign-off
+--------
+
+Sign-off 3 (``signoff run signoff/rob_top_eco.toml --record``, 10 jobs, 08:14 to 09:03 UTC, without the release
+bars) gave SIGNOFF PASS with 30 checks passed. Its [frozen] table keeps pins, pin order, outline and placement of
+the frozen top (0 changes each), equivalence is proved against the resynthesized patched RTL, and the goals set
+before it hold:
+
+.. code-block:: text
+
+   goals: cells_added 313 (at most 350), nets_rerouted 1172 (at most 2000)
+   ir: drop/VSS 1.8694 % (at most 2), 13.1 mV at slice_clock_leaf_04649
+   mutants 28 of 30 and 20 of 20, lines 98.6%, branches 97.4%
+   port skew 42.5 ps, 105.96 mW, 31,426 placed cells
+   SIGNOFF PASS rob_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The worst setup and hold of each mode at SS and FF, from the sign-off's slack check, against release 1.0's
+``signoff_top_9``. Release 1.0 timed the slices with its own views, release 1.1 with the corrected ones:
+
+=========== ====== ====== =========== =========== ================================================================
+Mode        Corner Check  1.0         1.1         1.1's worst path
+=========== ====== ====== =========== =========== ================================================================
+func        SS     setup  +30.0 ps    +12.0 ps    u_power/data_clamp_q/QN to u_merge/queue_count[3][2]/D
+func        SS     hold   +8.4 ps     +11.8 ps    u_peer_table/u_table/u_macro/rd_out[12] to u_distributor/hold_item[0]/D
+func        FF     setup  +223.1 ps   +223.9 ps   scan_in[14] to u_apb/request_word[8]/SI
+func        FF     hold   +5.5 ps     +9.6 ps     u_slice0/out_hdr[45] to u_merge/queue_entry[429]/D
+slices_off  SS     setup  +30.0 ps    +27.5 ps    u_distributor/credit_count[0]/QN to u_power/dropped_q[5]/D
+slices_off  SS     hold   +8.4 ps     +11.8 ps    u_peer_table/u_table/u_macro/rd_out[12] to u_distributor/hold_item[0]/D
+slices_off  FF     setup  +223.1 ps   +223.9 ps   scan_in[14] to u_apb/request_word[8]/SI
+slices_off  FF     hold   +5.9 ps     +10.1 ps    u_regs/counter[6][12]/QN to u_regs/counter[6][15]/D
+scan_shift  SS     setup  +545.0 ps   +544.9 ps   u_apb/response_storage[0][33]/QN to u_apb/apb_prdata[24]/D
+scan_shift  SS     hold   +8.4 ps     +11.8 ps    u_peer_table/u_table/u_macro/rd_out[12] to u_distributor/hold_item[0]/D
+scan_shift  FF     setup  +750.1 ps   +750.1 ps   u_apb/response_storage[0][33]/QN to u_apb/apb_prdata[7]/D
+scan_shift  FF     hold   +5.9 ps     +9.6 ps     u_slice0/out_hdr[45] to u_merge/queue_entry[429]/D
+mbist       SS     setup  +30.0 ps    +12.0 ps    u_power/data_clamp_q/QN to u_merge/queue_count[3][2]/D
+mbist       SS     hold   +8.4 ps     +11.8 ps    u_peer_table/u_table/u_macro/rd_out[12] to u_distributor/hold_item[0]/D
+mbist       FF     setup  +223.1 ps   +223.9 ps   scan_in[14] to u_apb/request_word[8]/SI
+mbist       FF     hold   +5.5 ps     +9.6 ps     u_slice0/out_hdr[45] to u_merge/queue_entry[429]/D
+=========== ====== ====== =========== =========== ================================================================
+
+Corrected slice views
+---------------------
+
+Release 1.0's slice views gave the paths out of the slices about 12 ps more hold than flat timing. Traced in sta on
+the frozen databases: the views' constraints keep ``set_load 5`` on the outputs, and the report written before
+``write_timing_model`` leaves that load cached in the arrivals, so every clocked output drives a 5 fF load twice
+(+6.8 ps at FF, +13.4 ps at SS per arc); and the model keeps only the latest arrival at each output, which the top
+then uses for hold too (+8.8 ps at FF, +17.2 ps at SS). Their input checks also carry no derate and an ideal input
+edge. flow/eco/views_slice.tcl writes the views from the same slice database without port loads or port delays,
+before any report, with an early arc beside each late one, the clock pin's slowest edge from the frozen top
+(54, 56 and 60 ps at FF, TT and SS), and input checks measured with the slice's derates over the input slew; it
+stops if its own margins and arcs disagree with the model's (a copy fed release 1.0's fast view stopped). On the
+frozen top these views give func hold at FF +0.7 ps, against +5.5 ps with release 1.0's views and +1.4 ps flat, and
+leave setup unchanged in every mode. The frozen top was not signed again with them; these figures are from sta
+sessions of their own. The ECO's stages, its sign-off and its hand-off use them.
+
+One definition of each cell
+---------------------------
+
+Release 1.0's top GDS holds 187 of its 217 checked cells twice over: the 178 kit cells that both levels use and 9
+vias named alike in the top's DEF and the slice's GDS (TAPCELL_ASAP7_75t_R 66 shapes against the kit's 33).
+flow/eco/stream.py empties the macro cells that the DEF makes and fills each from the first stream that defines it,
+skipping later copies. scripts/gds_cells.py compares every cell with the kit's GDS or the slice's own and fails on
+release 1.0's GDS (187 of 217 wrong); on the frozen DEF streamed the new way it passed, and so did the sign-off's
+LVS (7 of 7) and DRC on that file. The ECO's GDS is streamed the same way.
+
+The project's checks on the ECO's top
+-------------------------------------
+
+``make checks TOP_LEVEL=rob_top_eco`` reads build/rob_top_eco, the ECO's sign-off folder and the patched RTL:
+
+============== ======== =========================================================================================
+Check          Result   Figure
+============== ======== =========================================================================================
+scan_shift     PASS     every chain shifts 0011 and zero patterns; chain 16 holds 1,425 flops and inverts
+xcheck         PASS     no control output unknown after reset
+isolation_sim  PASS     release 1.0's VDDR power cycle under traffic with the slice outputs unknown
+vt_share       PASS     top 11.9% SLVT, unit 20.1%
+macro_power    PASS     every macro at or over its estimate
+ir_budget      PASS     VSS 2.494%, VDDR 1.997%, VDD 1.804% over both levels at 1.25 times, against 3%
+FLAT_ROW
+CLOCK_ROW
+RAIL_ROW
+GDS_ROW
+FLOOR_ROW
+============== ======== =========================================================================================
+
+Not run or not checked
+----------------------
+
+* ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout has not been run, so release 1.1 is not released.
+  The ECO was built in a build folder that held release 1.0's databases, its route at d5319f6 with release 1.0's
+  slice views (the route itself is not timing-driven), its repair and final stages at 2634c7f with the corrected
+  ones. The sign-off ran without the release bars.
+* The bench cannot see which clamp is closed, since the RTL slices' outputs are never unknown; the clamps under
+  rst_n are covered by the four-state simulation of the netlist only.
+* LOST at a fault leaves out the headers in a slice's output queue and release pipeline: the bench measured 3 in
+  each stalled slice of its fault cases and bounds them at 6.
+* The hand-off constraints of the ECO's top are written from release 1.0's file and leave out the ECO's false path.
+  The top's own Liberty views are written by release 1.0's views script, whose steps gave the slice's views their
+  faults; they were not examined.
+* rst_n's paths through the reset synchronizer's clear are not timed by the sign-off (it does not follow a clear
+  arc); their length is from the session above.
