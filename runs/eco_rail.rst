@@ -176,7 +176,7 @@ vt_share       PASS     top 11.9% SLVT, unit 20.1%
 macro_power    PASS     every macro at or over its estimate
 ir_budget      PASS     VSS 2.494%, VDDR 1.997%, VDD 1.804% over both levels at 1.25 times, against 3%
 flat_timing    open     started on the ECO's netlists, not finished when this record was written
-clock_tree     open     started, not finished when this record was written
+clock_tree     PASS     the tree's latency and skew at both levels and flat, with the ECO's top
 rail_fault_sim open     started with the timed bound (5.77 ns), not finished when this record was written
 gds_cells      open     queued behind the two above
 floorplan      open     check_floorplan.py --final on the ECO's top, queued behind flat_timing

@@ -37,8 +37,8 @@ commit 212fbb4 with an empty build folder (run `release_2`) rebuilt both levels 
 `release_1`, and its own sign-off calls gave SIGNOFF PASS at both levels (`signoff_slice_12`, `signoff_top_9`),
 followed by `make checks` and `make views` (runs/release_2.rst). Commit e92d374 then puts the V1 keep-outs into
 the flow. Both levels routed with them give the same final databases as the release build (runs/v1s2.rst), but
-`make signoff` has not been run again from a clean checkout since. The commits after e92d374 change only documents
-and records.
+`make signoff` has not been run again from a clean checkout since. The commits after e92d374 up to c75bdfc change only
+documents and records; release 1.1's commits follow.
 
 ## Release 1.1
 
