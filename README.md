@@ -94,6 +94,7 @@ ECO's stages read and the RTL's count width, runs/eco_rail.rst). The RTL is froz
 | Top 1.1 mutants, coverage | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 98.6%, branches 97.4% | `signoff_eco_3` |
 | Rail fault detection time (stated) | pin bound, three edges, clamp-enable path at SS | 1.0 + 3.333 + 1.44 = 5.77 ns | runs/eco_rail.rst |
 | rst_n to the farthest clamp (stated) | timed | 1.05 ns at SS, 0.63 ns at FF (own sta session; the sign-off does not follow the synchronizer's clear arc) | runs/eco_rail.rst |
+| Project checks on the ECO's netlists | all pass | scan shift (chain 16 at 1,425 flops), four-state reset, isolation, Vt share (unit 20.1%), macro power, IR sum (VSS 2.49%), clock tree, one definition per GDS cell, floorplan: pass; rail faults: 22 of 22 at a provisional 0.45 ns clamp path; flat timing not finished | runs/eco_rail.rst |
 
 The requirement estimated about 110,000 placed cells and 40 macros with two insertion engines per slice. The
 specification uses one engine, which gives 36 macros, and corrects the planned size to about 155,000 cells, because
@@ -127,6 +128,9 @@ Open, each with its figure and record:
   without counting them in LOST, since the frozen slice has no port that counts them: 3 in each stalled slice of the
   bench's fault cases, against its bound of 6. The detection time is 5.77 ns at SS, over the plan's estimate of
   about 4.6 ns, because the clamp register is clocked 0.57 ns after the pin.
+- on the ECO's netlists, flat timing and the rail fault simulation with the timed 1.44 ns clamp path did not finish
+  in this session, and the DRC windows that hold ECO cells have not been drawn on purpose (the sign-off drew its
+  default sample).
 - rst_n's path through the reset synchronizer's clear to the clamps is timed only in a session of its own (1.05 ns
   at SS), since the sign-off's timing does not follow a clear arc. The ECO's hand-off constraints are written from
   release 1.0's file and leave out the ECO's one false path (flow/constraints/rob_top_eco.sdc).
