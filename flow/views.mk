@@ -81,7 +81,18 @@ $(HANDOFF)/rob_slice/rob_slice_%.sdc: $(BUILD)/rob_slice/final.gds $(HANDOFF)/ro
 		$(call sums,flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl flow/constraints/rob_slice.sdc)
 	$(call handoff_stage,rob_slice,handoff_sdc) SIGNOFF_MODE=$* RUN_LOG_NAME_STEM=handoff_sdc_$*
 
+# The ECO's top is signed with its own exception file after release 1.0's
+# constraints, so its hand-off reads the two as one file.
+TOP_SDCS := flow/constraints/rob_top.sdc $(if $(filter $(BUILD)/rob_top_eco,$(TOP_BUILD)),flow/constraints/rob_top_eco.sdc)
+
+# rewritten only when its content changes, so that a top handed off with
+# the other list of files is written again
+$(TOP_BUILD)/handoff_constraints.sdc: FORCE
+	cat $(TOP_SDCS) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(HANDOFF)/rob_top/rob_top_%.sdc: $(TOP_BUILD)/final.gds $(HANDOFF)/rob_top/rob_top.v \
-		$(HANDOFF)/rob_slice/rob_slice_slow.lib \
-		$(call sums,flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl flow/constraints/rob_top.sdc)
-	$(call handoff_stage,rob_top,handoff_sdc) LEVEL_DIR=$(TOP_BUILD) SIGNOFF_MODE=$* RUN_LOG_NAME_STEM=handoff_sdc_$*
+		$(HANDOFF)/rob_slice/rob_slice_slow.lib $(TOP_BUILD)/handoff_constraints.sdc \
+		$(call sums,flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl)
+	$(call handoff_stage,rob_top,handoff_sdc) LEVEL_DIR=$(TOP_BUILD) SIGNOFF_MODE=$* RUN_LOG_NAME_STEM=handoff_sdc_$* \
+		PROJECT_SDC=$(TOP_BUILD)/handoff_constraints.sdc
