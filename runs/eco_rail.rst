@@ -175,10 +175,11 @@ isolation_sim  PASS     release 1.0's VDDR power cycle under traffic with the sl
 vt_share       PASS     top 11.9% SLVT, unit 20.1%
 macro_power    PASS     every macro at or over its estimate
 ir_budget      PASS     VSS 2.494%, VDDR 1.997%, VDD 1.804% over both levels at 1.25 times, against 3%
-flat_timing    open     on the ECO's netlists with both constraint files; not finished when this record was written
+flat_timing    PASS     both levels' final netlists with both constraint files, every mode: setup +9.4 ps (SS), hold
+                        +11.8 ps (SS) and +9.0 ps (FF); paths out of the slices hold +67.7 ps (SS), +10.8 ps (FF)
 clock_tree     PASS     the tree's latency and skew at both levels and flat, with the ECO's top
-rail_fault_sim PASS     22 of 22 fault cases on the ECO's final netlist with a provisional 0.45 ns clamp path (two runs);
-                        fails on release 1.0's; the run with the timed 1.44 ns was not finished
+rail_fault_sim PASS     22 of 22 fault cases on the ECO's final netlist with the timed 1.44 ns clamp path (bound
+                        5.773 ns); the clamps closed 3.47 to 4.34 ns after pwr_vddr_good fell; fails on release 1.0's
 gds_cells      PASS     217 cells of the ECO's GDS checked against the kit or the slice, 0 wrong
 floorplan      PASS     check_floorplan.py --final on the ECO's top, 61 checks; chains 16 to 18 balanced on the frozen
                         flops (1,405, 1,404, 1,404), the ECO's 20 listed

@@ -94,7 +94,7 @@ ECO's stages read and the RTL's count width, runs/eco_rail.rst). The RTL is froz
 | Top 1.1 mutants, coverage | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 98.6%, branches 97.4% | `signoff_eco_3` |
 | Rail fault detection time (stated) | pin bound, three edges, clamp-enable path at SS | 1.0 + 3.333 + 1.44 = 5.77 ns | runs/eco_rail.rst |
 | rst_n to the farthest clamp (stated) | timed | 1.05 ns at SS, 0.63 ns at FF (own sta session; the sign-off does not follow the synchronizer's clear arc) | runs/eco_rail.rst |
-| Project checks on the ECO's netlists | all pass | scan shift (chain 16 at 1,425 flops), four-state reset, isolation, Vt share (unit 20.1%), macro power, IR sum (VSS 2.49%), clock tree, one definition per GDS cell, floorplan: pass; rail faults: 22 of 22 at a provisional 0.45 ns clamp path; flat timing not finished | runs/eco_rail.rst |
+| Project checks on the ECO's netlists | all pass | scan shift (chain 16 at 1,425 flops), four-state reset, isolation, Vt share (unit 20.1%), macro power, IR sum (VSS 2.49%), clock tree, one definition per GDS cell, floorplan, rail faults (22 of 22 at the timed 1.44 ns clamp path): pass; flat timing every mode setup +9.4 ps (SS), hold +9.0 ps (FF) | runs/eco_rail.rst |
 
 The requirement estimated about 110,000 placed cells and 40 macros with two insertion engines per slice. The
 specification uses one engine, which gives 36 macros, and corrects the planned size to about 155,000 cells, because
@@ -128,9 +128,6 @@ Open, each with its figure and record:
   without counting them in LOST, since the frozen slice has no port that counts them: 3 in each stalled slice of the
   bench's fault cases, against its bound of 6. The detection time is 5.77 ns at SS, over the plan's estimate of
   about 4.6 ns, because the clamp register is clocked 0.57 ns after the pin.
-- on the ECO's netlists, flat timing and the rail fault simulation with the timed 1.44 ns clamp path did not finish
-  in this session, and the DRC windows that hold ECO cells have not been drawn on purpose (the sign-off drew its
-  default sample).
 - rst_n's path through the reset synchronizer's clear to the clamps is timed only in a session of its own (1.05 ns
   at SS), since the sign-off's timing does not follow a clear arc. The ECO's hand-off constraints are written from
   release 1.0's file and leave out the ECO's one false path (flow/constraints/rob_top_eco.sdc).
@@ -139,10 +136,11 @@ Open, each with its figure and record:
   in-order header waits for the previous block's drain to write back (runs/bench_rates.rst). When one slice holds
   an op in the distributor's shared hold places, arrivals stop for the whole unit, the bypass included (201 cycles
   in the measured case); the specification states this.
-- the margin of flat hold at FF, +1.4 ps on paths from the slices' outputs into release 1.0's top's late registers.
+- release 1.0's margin of flat hold at FF, +1.4 ps on paths from the slices' outputs into the top's late registers.
   The slice branch is still aimed on the placement estimate, so the slices' registers sit after the top's. Release
   1.0's slice views gave those paths about 12 ps more hold than flat timing; the corrected views give +0.7 ps on the
-  frozen top (own sta sessions; release 1.0's top was not signed again with them). The top's own views, written by
+  frozen top (own sta sessions; release 1.0's top was not signed again with them). The ECO's repair, timed with the
+  corrected views, leaves these paths at +10.8 ps flat on the ECO's top, whose worst flat hold is +9.0 ps. The top's own views, written by
   the same release 1.0 script, were not examined for the same faults.
 - DRC coverage: 2 of the slice's 126 windows, both mostly under a g_match macro, and 569 of the top's 924 have
   never been drawn (runs/drc_coverage.rst).
