@@ -84,7 +84,7 @@ ECO's stages read and the RTL's count width, runs/eco_rail.rst). The RTL is froz
 | Placed cells | about 110,000 (requirement); about 155,000 (specification, one engine) | 4 x 31,089 + 30,844 = 155,200 | `release_2` |
 | SRAM macros | 40 (requirement); 36 (specification, one engine) | 36 | RTL default |
 | Slice DRC coverage | every window | 124 of 126 windows drawn over 17 seeds, no marker outside the stock rules | runs/drc_coverage.rst |
-| Top DRC coverage | every window | 355 of 924 windows drawn over 4 seeds, no marker outside the stock rules | runs/drc_coverage.rst |
+| Top DRC coverage | every window | 501 of 924 windows drawn over 4 seeds on release 1.0's top and 5 on the ECO's, no marker outside the stock rules; every window holding an ECO cell drawn | runs/drc_coverage.rst |
 | Mutants caught | 85% all, 70% control | top 28 of 30, 20 of 20; slice 28 of 30, 20 of 20 | `signoff_top_9`, `signoff_slice_12` |
 | Line and branch coverage | 90% | passed at both levels | same |
 | Top 1.1 (ECO) setup / hold, every mode, SS and FF | 0 or more | +12.0 / +9.6 ps | `signoff_eco_3` |
@@ -92,8 +92,8 @@ ECO's stages read and the RTL's count width, runs/eco_rail.rst). The RTL is froz
 | ECO cells added / nets routed again | at most 350 / 2,000 (goals set before the run) | 313 / 1,172 | `signoff_eco_3` |
 | Top 1.1 IR drop, port skew | 2%, 55.5 ps | VSS 1.87%, VDDR 1.49%, VDD 1.45% at 106.0 mW; 42.5 ps | `signoff_eco_3` |
 | Top 1.1 mutants, coverage | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 98.6%, branches 97.4% | `signoff_eco_3` |
-| Rail fault detection time (stated) | pin bound, three edges, clamp-enable path at SS | 1.0 + 3.333 + 1.44 = 5.77 ns | runs/eco_rail.rst |
-| rst_n to the farthest clamp (stated) | timed | 1.05 ns at SS, 0.63 ns at FF (own sta session; the sign-off does not follow the synchronizer's clear arc) | runs/eco_rail.rst |
+| Rail fault detection time (stated) | pin bound, three edges, clamp-enable path at SS | 1.0 + 3.333 + 1.45 = 5.78 ns (clamp path 1.442 ns, scripts/clamp_paths.py) | runs/eco_rail.rst |
+| rst_n to the farthest clamp (stated) | timed | 1.05 ns at SS, 0.63 ns at FF (scripts/clamp_paths.py; the sign-off does not follow the synchronizer's clear arc) | runs/eco_rail.rst |
 | Project checks on the ECO's netlists | all pass | scan shift (chain 16 at 1,425 flops), four-state reset, isolation, Vt share (unit 20.1%), macro power, IR sum (VSS 2.49%), clock tree, one definition per GDS cell, floorplan, rail faults (22 of 22 at the timed 1.44 ns clamp path): pass; flat timing every mode setup +9.4 ps (SS), hold +9.0 ps (FF) | runs/eco_rail.rst |
 
 The requirement estimated about 110,000 placed cells and 40 macros with two insertion engines per slice. The
@@ -121,16 +121,18 @@ a top GDS with one definition of each cell (runs/eco_rail.rst).
 Open, each with its figure and record:
 
 - release 1.1 is not released: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which builds the frozen
-  levels with the V1 keep-outs, the ECO, both sign-offs, `make checks` on the ECO's netlists and `make views`, has
-  not been run. The ECO's sign-off ran without the release bars, on an ECO built in a build folder that held
-  release 1.0's databases (runs/eco_rail.rst).
+  levels with the V1 keep-outs, the ECO, both sign-offs, `make checks` on the ECO's netlists and `make views`, was
+  started on a clean clone of 84e6f77 and had not finished when this was written; it takes over seven hours. The
+  ECO's sign-off ran without the release bars, on an ECO built in a build folder that held release 1.0's databases
+  (runs/eco_rail.rst). The commits after 84e6f77 add the clamp path check, the rounded-up clamp path of the fault
+  simulation and the hand-off constraints' false path, which that run does not have.
 - a rail fault loses the headers that a slice has already released into its output queue or release pipeline
   without counting them in LOST, since the frozen slice has no port that counts them: 3 in each stalled slice of the
-  bench's fault cases, against its bound of 6. The detection time is 5.77 ns at SS, over the plan's estimate of
+  bench's fault cases, against its bound of 6. The detection time is 5.78 ns at SS, over the plan's estimate of
   about 4.6 ns, because the clamp register is clocked 0.57 ns after the pin.
-- rst_n's path through the reset synchronizer's clear to the clamps is timed only in a session of its own (1.05 ns
-  at SS), since the sign-off's timing does not follow a clear arc. The ECO's hand-off constraints are written from
-  release 1.0's file and leave out the ECO's one false path (flow/constraints/rob_top_eco.sdc).
+- rst_n's path through the reset synchronizer's clear to the clamps is timed only by the project's
+  scripts/clamp_paths.py (1.046 ns at SS against the stated 1.05 ns), since the sign-off's timing does not follow a
+  clear arc.
 
 - the one-peer pattern in blocks of 32 is accepted at 92.2%, under one header per cycle, because each block's
   in-order header waits for the previous block's drain to write back (runs/bench_rates.rst). When one slice holds
@@ -142,8 +144,9 @@ Open, each with its figure and record:
   frozen top (own sta sessions; release 1.0's top was not signed again with them). The ECO's repair, timed with the
   corrected views, leaves these paths at +10.8 ps flat on the ECO's top, whose worst flat hold is +9.0 ps. The top's own views, written by
   the same release 1.0 script, were not examined for the same faults.
-- DRC coverage: 2 of the slice's 126 windows, both mostly under a g_match macro, and 569 of the top's 924 have
-  never been drawn (runs/drc_coverage.rst).
+- DRC coverage: 2 of the slice's 126 windows, both mostly under a g_match macro, and 423 of the top's 924 (141 of
+  them outside the slices) have never been drawn. 16 windows that hold only the ECO's new routing are among them
+  (runs/drc_coverage.rst).
 - the review draw of mutants (seed 2) at the top catches 24 of 30, under 85%; the six survivors change nothing at the
   top ports (tests/cases/README.rst).
 - release 1.0's top GDS holds the shapes of the standard cells and vias used inside the slice twice (187 of 217
