@@ -298,7 +298,7 @@ the changed chain by scripts/scan_shift.py on the ECO's netlist.
      - scripts/rail_fault_sim.py (four-state netlist run, slice outputs driven unknown exactly at the bound after
        pwr_vddr_good falls, in on, initializing, restoring and stopping, at phases of 0.010, 0.25, 0.5, 0.8 and
        1.1 ns before a core_clk edge, the first inside the aperture, with clamps, top outputs and bypass traffic
-       watched), with the timed clamp-enable path of 1.44 ns, so a bound of 5.773 ns. Sign-off timing of the ECO (signoff/rob_top_eco.toml) for the pin bound and the path.
+       watched), with the clamp-enable path of 1.45 ns (1.442 ns timed by scripts/clamp_paths.py), so a bound of 5.783 ns. Sign-off timing of the ECO (signoff/rob_top_eco.toml) for the pin bound and the path.
        ``+test=power +rail=pulses`` (low pulses shorter and longer than a cycle, each either missed with nothing
        changed or seen as a fault)
    * - E3

@@ -520,10 +520,10 @@ The regulator must behave as follows.
 * Whenever pwr_vddr_en is low, however briefly, it switches VDDR off and lowers pwr_vddr_good. rob_power raises
   pwr_vddr_en only after it has seen pwr_vddr_good low, so a regulator that kept its rail up through a short low would
   leave the sequencer waiting in off.
-* It lowers pwr_vddr_good at least 5.8 ns (5.77 ns at SS) before VDDR leaves its range, whether the rail fails or is
+* It lowers pwr_vddr_good at least 5.8 ns (5.78 ns at SS) before VDDR leaves its range, whether the rail fails or is
   switched off on request. This is the detection time: 1.0 ns from the pin to the synchronizer (the crossing's max
   delay), three core_clk periods (3.333 ns) for the synchronizer and the sequencer, and the clamp-enable path to the
-  farthest clamp (1.44 ns at SS, from the core_clk edge at the pin, the clock tree's 0.57 ns included). The block sees the fall only while core_clk runs. A low pulse of
+  farthest clamp (1.45 ns at SS, from the core_clk edge at the pin, the clock tree's 0.57 ns included). The block sees the fall only while core_clk runs. A low pulse of
   pwr_vddr_good shorter than a core_clk cycle may be missed, and one that is seen in initializing, on or stopping is
   taken as a rail fault.
 

@@ -675,13 +675,13 @@ Detection time
 
 A fall of pwr_vddr_good at the pin has closed both clamps within
 
-   1.0 ns + 3 x 1.111 ns + clamp-enable path = 4.333 ns + 1.44 ns = 5.77 ns at SS
+   1.0 ns + 3 x 1.111 ns + clamp-enable path = 4.333 ns + 1.45 ns = 5.78 ns at SS
 
 The path from the pin to the first synchronizer stage is bounded by the crossing's max delay of 1.0 ns. A fall that
 reaches the first stage inside the aperture of an edge may resolve to the old value. The first stage, the second
 stage and the clamp registers then take it at the next three edges, so the synchronizer and the sequencer need up to
 three core_clk periods. The clamp-enable path runs from the clamp registers through their gates to the farthest clamp
-(slice 3's) and is taken from the ECO's timed paths at SS. The regulator must lower pwr_vddr_good at least this long
+(slice 3's) and is taken from the ECO's timed paths at SS (1.442 ns, rounded up). The regulator must lower pwr_vddr_good at least this long
 before VDDR leaves its range, and core_clk must be running. A low pulse of pwr_vddr_good shorter than a core_clk cycle
 may be missed. One that is seen is a fault.
 

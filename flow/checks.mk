@@ -3,7 +3,7 @@
 # keeps its own work folder, so that the runs of the two do not mix.
 TOP_LEVEL  ?= rob_top
 CHECKS     ?= scan_shift xcheck isolation_sim flat_timing clock_tree vt_share macro_power ir_budget \
-	$(if $(filter rob_top,$(TOP_LEVEL)),,rail_fault_sim)
+	$(if $(filter rob_top,$(TOP_LEVEL)),,rail_fault_sim clamp_paths)
 CHECKS_DIR ?= $(BUILD)/checks$(if $(filter rob_top,$(TOP_LEVEL)),,/$(TOP_LEVEL))
 check_env   = TOP_LEVEL=$(TOP_LEVEL) CHECKS_WORK=$(CHECKS_DIR)
 

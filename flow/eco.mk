@@ -9,7 +9,7 @@ ECO_DIR     := $(BUILD)/rob_top_eco
 include flow/eco/views_slice.mk
 
 # the checks that only the ECO's top has
-ECO_CHECKS ?= rail_fault_sim gds_cells
+ECO_CHECKS ?= rail_fault_sim clamp_paths gds_cells
 
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL))
 

@@ -72,26 +72,36 @@ With the preset and clear arcs enabled in a session of its own, rst_n reaches cr
 synchronizer's clear and the clamps in 1.24 ns, over the 1.0 ns bound that the constraints give rst_n. What the
 clamps feed is held in core reset from the next edge on, so these paths have no setup or hold relation. A false
 path for them was tried in sign-off 2, whose exceptions check failed because it matched no path: the sign-off's
-timing does not follow a register's clear arc. So these paths are timed only in the session below, which states
-their length to the clamps, and the sign-off neither times nor bounds them.
+timing does not follow a register's clear arc. So these paths are timed only by scripts/clamp_paths.py, which states their length to the clamps, and the
+sign-off neither times nor bounds them.
 
 Timed paths of the detection time
 ---------------------------------
 
-From the ECO's final database with its extracted parasitics and the corrected slice views, in sta with the preset
-and clear arcs enabled; the worst arrival at any clamp output of each slice:
+scripts/clamp_paths.py reads the ECO's final netlist with its extracted parasitics and the corrected slice views in
+sta. It cuts the data arc of every clamp and times each source alone, rst_n through the synchronizer's clear with
+the preset and clear arcs enabled, then the core_clk pin through the two clamp registers, with the other sources'
+clock arcs cut. The latest closing edge at each of the 492 clamp outputs is read, and the worst clamp of each slice
+is traced again as a path from its source alone, which must arrive at the same time:
 
-=============================================== ========= ========= ========= ========= =========
-Path                                            slice 0   slice 1   slice 2   slice 3   corner
-=============================================== ========= ========= ========= ========= =========
-rst_n to the clamp outputs                      0.944 ns  0.984 ns  1.034 ns  1.047 ns  SS
-rst_n to the clamp outputs                      0.526 ns  0.566 ns  0.581 ns  0.631 ns  FF
-core_clk edge at the pin, through the clamp     1.344 ns  1.380 ns  1.430 ns  1.439 ns  SS
-register, to the clamp outputs
-=============================================== ========= ========= ========= ========= =========
+.. code-block:: text
+
+   corner  source   slice 0   slice 1   slice 2   slice 3  (ns, closing edge at the farthest clamp output)
+   slow    reset     0.9437    0.9839    1.0335    1.0463
+   slow    clamp     1.3398    1.3800    1.4296    1.4424
+   fast    reset     0.5255    0.5656    0.5809    0.6303
+   fast    clamp     0.7781    0.8181    0.8335    0.8829
+   reset: rst_n through the synchronizer's clear, 1.0463 ns at SS (u_iso3/g_data[55].u_clamp/Y) against 1.050 ns
+   clamp: core_clk pin through the clamp registers, 1.4424 ns at SS (u_iso3/g_data[55].u_clamp/Y) against 1.450 ns
+   clamp_paths: PASS
+
+An earlier session read 1.439 ns for slice 3's clamp path from the 20 worst paths through its clamps to their
+endpoints, which missed the latest clamp output. The fault simulation and the documents took 1.44 ns from it. The
+script fails against 1.44 ns (1.4424 ns is over it), and fails on release 1.0's top, whose clamps rst_n does not
+reach. The figure used is now 1.45 ns.
 
 pwr_vddr_good reaches its first synchronizer stage in 38 ps against the 1.0 ns bound. The detection time is
-therefore 1.0 ns + 3 x 1.111 ns + 1.44 ns = 5.77 ns at SS, over the plan's estimate of about 4.6 ns, because the
+therefore 1.0 ns + 3 x 1.111 ns + 1.45 ns = 5.78 ns at SS, over the plan's estimate of about 4.6 ns, because the
 clamp register is clocked 0.57 ns after the pin and its enable tree to slice 3 takes 0.87 ns. The integration notes
 state 5.8 ns.
 
@@ -178,8 +188,11 @@ ir_budget      PASS     VSS 2.494%, VDDR 1.997%, VDD 1.804% over both levels at 
 flat_timing    PASS     both levels' final netlists with both constraint files, every mode: setup +9.4 ps (SS), hold
                         +11.8 ps (SS) and +9.0 ps (FF); paths out of the slices hold +67.7 ps (SS), +10.8 ps (FF)
 clock_tree     PASS     the tree's latency and skew at both levels and flat, with the ECO's top
-rail_fault_sim PASS     22 of 22 fault cases on the ECO's final netlist with the timed 1.44 ns clamp path (bound
-                        5.773 ns); the clamps closed 3.47 to 4.34 ns after pwr_vddr_good fell; fails on release 1.0's
+rail_fault_sim PASS     22 of 22 fault cases on the ECO's final netlist with the 1.45 ns clamp path (bound 5.783 ns);
+                        the clamps closed 3.47 to 4.34 ns after pwr_vddr_good fell; fails on release 1.0's; also
+                        passed at 1.44 ns
+clamp_paths    PASS     rst_n to the farthest clamp 1.046 ns (SS) against 1.05, clamp path 1.442 ns against 1.45;
+                        fails against 1.44 and on release 1.0's top
 gds_cells      PASS     217 cells of the ECO's GDS checked against the kit or the slice, 0 wrong
 floorplan      PASS     check_floorplan.py --final on the ECO's top, 61 checks; chains 16 to 18 balanced on the frozen
                         flops (1,405, 1,404, 1,404), the ECO's 20 listed

@@ -15,7 +15,7 @@ from xcheck import netlists, rtl_files
 # paths at SS (runs/eco_rail.rst, section Timed paths of the detection time).
 PIN_NS = 1.0
 CORE_PERIOD_NS = 1.111
-CLAMP_PATH_NS = 1.44
+CLAMP_PATH_NS = 1.45
 RESET_PATH_NS = 1.05
 
 # A pin change that arrives this close ahead of an edge is taken to resolve to the old value.

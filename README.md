@@ -94,7 +94,7 @@ ECO's stages read and the RTL's count width, runs/eco_rail.rst). The RTL is froz
 | Top 1.1 mutants, coverage | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 98.6%, branches 97.4% | `signoff_eco_3` |
 | Rail fault detection time (stated) | pin bound, three edges, clamp-enable path at SS | 1.0 + 3.333 + 1.45 = 5.78 ns (clamp path 1.442 ns, scripts/clamp_paths.py) | runs/eco_rail.rst |
 | rst_n to the farthest clamp (stated) | timed | 1.05 ns at SS, 0.63 ns at FF (scripts/clamp_paths.py; the sign-off does not follow the synchronizer's clear arc) | runs/eco_rail.rst |
-| Project checks on the ECO's netlists | all pass | scan shift (chain 16 at 1,425 flops), four-state reset, isolation, Vt share (unit 20.1%), macro power, IR sum (VSS 2.49%), clock tree, one definition per GDS cell, floorplan, rail faults (22 of 22 at the timed 1.44 ns clamp path): pass; flat timing every mode setup +9.4 ps (SS), hold +9.0 ps (FF) | runs/eco_rail.rst |
+| Project checks on the ECO's netlists | all pass | scan shift (chain 16 at 1,425 flops), four-state reset, isolation, Vt share (unit 20.1%), macro power, IR sum (VSS 2.49%), clock tree, one definition per GDS cell, floorplan, rail faults (22 of 22 at a 1.45 ns clamp path), clamp paths (rst_n 1.046 ns, clamp path 1.442 ns at SS): pass; flat timing every mode setup +9.4 ps (SS), hold +9.0 ps (FF) | runs/eco_rail.rst |
 
 The requirement estimated about 110,000 placed cells and 40 macros with two insertion engines per slice. The
 specification uses one engine, which gives 36 macros, and corrects the planned size to about 155,000 cells, because
