@@ -97,6 +97,22 @@ constraints without set_driving_cell, so that a driving cell on core_clk is not 
 Liberty views time the slices through the slice's Liberty of the same corner. Times are in ps and capacitances in
 fF in the Liberty views and the SDC files alike, as in the kit's libraries.
 
+Release 1.1 hands off Liberty views of both levels that are written differently (flow/eco/views_slice.tcl and
+flow/eco/views_top.tcl). Release 1.0's views kept the constraints' 5 fF output load in every clock-to-output arc,
+gave early paths the latest arrival at each output (up to 373 ps too late at the top's arr_ready at SS), and measured
+input checks without the derates (up to 52 ps too little hold at the top's scan inputs at SS). The release 1.1 views
+are written without port loads, drivers or budgets, carry an early arc beside each late one, and hold input checks
+measured with the level's derates over the input transition. At the top they match the timed routed top within
+1.8 ps at 5 fF and within 3.1 ps at 20 fF. A user of the top's views must time them as follows:
+
+* Clocks are propagated. With an ideal clock the timer takes the view's clock tree delay off its arcs.
+* A clock port's edge lies between 0 ps (early) and 68, 44 and 32 ps (late) at SS, TT and FF, the edge that a BUFx4
+  gives. A slower edge adds up to 6.4 ps to core_clk outputs, 14.4 ps to apb_clk outputs and 17.2 ps to tdo at SS.
+* The output arcs carry no derate, so the chip applies its own. The check tables already hold the top's derates and
+  take no further check derate.
+* The resets, pwr_vddr_good, scan_en and test_mode keep the setup checks that the timing model writes (rst_n at
+  -470.8 ps to core_clk at SS), not the 1.0 ns bound of the crossing. The test_mode arc to pwr_vddr_en is late only.
+
 The SDC files are written by the timer after it has read the mode's constraints on the final database with its
 parasitics. They stand alone. The committed constraints source a Tcl file of the sign-off installation, which places
 each port budget against the register nearest the mean clock arrival, whereas the written files hold the result

@@ -7,6 +7,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DIR     := $(BUILD)/rob_top_eco
 
 include flow/eco/views_slice.mk
+include flow/eco/views_top.mk
 
 # the checks that only the ECO's top has
 ECO_CHECKS ?= rail_fault_sim clamp_paths gds_cells
@@ -102,7 +103,8 @@ signoff:
 	$(MAKE) --no-print-directory checks TOP_LEVEL=rob_top_eco CHECKS="$(REPORT_CHECKS)" || status=1; \
 	python3 scripts/check_floorplan.py --level rob_slice --final || status=1; \
 	TOP_LEVEL=rob_top_eco python3 scripts/check_floorplan.py --level rob_top --final || status=1; \
-	$(MAKE) --no-print-directory views TOP_BUILD=$(ECO_DIR) SLICE_LIB_DIR=$(SLICE_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory views TOP_BUILD=$(ECO_DIR) SLICE_LIB_DIR=$(SLICE_VIEWS) \
+		TOP_LIB_DIR=$(TOP_VIEW_DIR) || status=1; \
 	exit $$status
 
 signoff-top-1.0:

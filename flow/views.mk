@@ -70,11 +70,14 @@ $(TOP_BUILD)/rob_top_typical.lib: $(TOP_BUILD)/final.gds $(SLICE_LIB_DIR)/rob_sl
 			|| exit 1; \
 	done
 
-$(HANDOFF)/rob_top/rob_top_%.lib: $(TOP_BUILD)/rob_top_typical.lib
-	$(call fetch,$(TOP_BUILD)/rob_top_$*.lib)
+# the top's timing views and abstract: release 1.0's, or the ECO's with TOP_LIB_DIR=$(BUILD)/rob_top_views
+TOP_LIB_DIR ?= $(TOP_BUILD)
 
-$(HANDOFF)/rob_top/rob_top.lef: $(TOP_BUILD)/rob_top_typical.lib
-	$(call fetch,$(TOP_BUILD)/rob_top.lef)
+$(HANDOFF)/rob_top/rob_top_%.lib: $(TOP_LIB_DIR)/rob_top_typical.lib
+	$(call fetch,$(TOP_LIB_DIR)/rob_top_$*.lib)
+
+$(HANDOFF)/rob_top/rob_top.lef: $(TOP_LIB_DIR)/rob_top_typical.lib
+	$(call fetch,$(TOP_LIB_DIR)/rob_top.lef)
 
 # constraints by mode, each checked alone against the netlist in a fresh sta
 $(HANDOFF)/rob_slice/rob_slice_%.sdc: $(BUILD)/rob_slice/final.gds $(HANDOFF)/rob_slice/rob_slice.v \

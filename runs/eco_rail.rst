@@ -161,6 +161,59 @@ frozen top these views give func hold at FF +0.7 ps, against +5.5 ps with releas
 leave setup unchanged in every mode. The frozen top was not signed again with them; these figures are from sta
 sessions of their own. The ECO's stages, its sign-off and its hand-off use them.
 
+The top's views
+---------------
+
+flow/scripts/views.tcl also writes the top's hand-off views, and they have the same faults. The top's views of
+release 1.0's script, written from the ECO's routed top one corner a session, were timed as one instance in a wrapper
+and compared with the routed top itself under the same port conditions (5% derates, 5 fF loads, no port budgets, the
+clock ports' edges from the constraints' BUFx4): 1,668 rows per corner, 251 clocked outputs with rise and fall, min
+and max, and 166 data inputs with setup and hold. The worst ports, view minus timed, in ps:
+
+======================= ====== ================ ============ ===================================================
+Ports                   Corner Min arc          Max arc      Main cause
+======================= ====== ================ ============ ===================================================
+arr_ready               SS     +373.0           +7.6         late-only arc used for early paths (+379.0), load
+                                                             counted twice (+13.6)
+rel*_hdr, rel*_valid    SS     +275.2           +8.9         late-only arc (+275.7), load twice (+14.0 to +14.9)
+pwr_vddr_en             SS     +197.5           +7.8         late-only arc (+194.2), load twice (+13.7)
+apb_prdata, pready      SS     +44.3            -3.8         late-only arc (+34.7), ideal clock edge (-14.4)
+scan_out                SS     +36.8            +12.1        load twice (+17.9), late-only arc (+20.8)
+arr_hdr, arr_valid      SS     hold -47.7       setup -53.2  input checks without derates (-46.7, -47.5)
+scan_in (core_clk)      SS     hold -52.4                    input checks without derates (-50.8)
+======================= ====== ================ ============ ===================================================
+
+Over all rows the old view misses a 2 ps tolerance in 1,633 rows at SS, 1,593 at TT and 1,602 at FF. The top's
+constraints run timing while they are read (the port reference procedure), so the 5 fF of set_load is fixed in the
+reduced parasitics before write_timing_model runs. write_timing_model also takes each output's load slope from the
+driver cell's table at a lumped load, which leaves out the wire between driver and pin (arrivals up to 17.3 ps too
+early at 20 fF at SS). No port path of the top passes a slice, so the slice's views add nothing to the top's port
+arcs, and the ECO's exception changes no port arc.
+
+flow/eco/views_top.tcl, modelled on the slice's script, reads both constraint files without drivers, loads and port
+delays, gives each clock port an ideal edge for early paths and the BUFx4 edge (68, 44 and 32 ps at SS, TT and FF)
+for late ones, measures data input checks with the top's derates over seven input transitions, adds an early arc to
+each clocked output from its earliest arrival from a register, and corrects the load slope from a second
+measurement at 5 fF after the SPEF is read again. It stops if a late arc at its own load differs from the arrival by
+over 0.5 ps, or a margin of the model from its own measurement by over 0.01 ps. A copy that kept set_load stopped
+("apb_pready rise late arc 147.02 at its own load against an arrival of 153.09", FF). Its views against the timed top:
+
+====== ================ ================= =============== =============== ==================
+Corner Outputs at 5 fF  Outputs at 20 fF  Setup checks    Hold checks     Rows within 2 ps
+====== ================ ================= =============== =============== ==================
+SS     0.0              -1.0 to +3.1      0.0 to +1.4     -1.8 to -0.4    all at 5 fF
+TT     0.0              not run           0.0 to +1.4     -1.5 to -0.3    all at 5 fF
+FF     0.0              -0.7 to +1.9      0.0 to +1.3     -1.3 to -0.2    all at 5 fF
+====== ================ ================= =============== =============== ==================
+
+The 5 fF rows are exact because the slope is fitted there; the 20 fF rows are the independent test. The hold rows
+ask up to 1.8 ps less hold than the timed top, most likely because the wrapper's driver sees a lumped pin load, which
+was not tested. Only the func mode is modelled, as in release 1.0. ``make signoff`` now hands these views off
+(TOP_LIB_DIR, flow/eco/views_top.mk). The clean release run started at 84e6f77 predates them and hands off top views
+of release 1.0's kind. ``make views`` with the ECO's top, the corrected slice views and TOP_LIB_DIR, run into a
+scratch hand-off folder on this build, wrote the three top views byte for byte as in the trial above, every mode's
+SDC with the ECO's false path, and a manifest of 29 views (handoff_manifest PASS).
+
 One definition of each cell
 ---------------------------
 

@@ -115,8 +115,10 @@ shift, four-state reset, isolation (a VDDR power cycle in mid-traffic on the fin
 and macro power scripts; the hand-off views of both levels with their manifest (`make views`); the V1 keep-outs
 at the ICG*DC clock pins in the route and ECO stages, with both levels routed through them to unchanged databases
 (runs/v1s2.rst). For release 1.1: the rail protection change with its bench cases (each seen to fail on release
-1.0's RTL), the ECO on the routed top signed with SIGNOFF PASS (`signoff_eco_3`), corrected slice timing views, and
-a top GDS with one definition of each cell (runs/eco_rail.rst).
+1.0's RTL), the ECO on the routed top signed with SIGNOFF PASS (`signoff_eco_3`), corrected timing views of the
+slice and of the top (release 1.0's views of both levels held the constraints' output load twice and late-only
+clock-to-output arcs), a top GDS with one definition of each cell, hand-off constraints with the ECO's false path,
+and the clamp path check (runs/eco_rail.rst).
 
 Open, each with its figure and record:
 
@@ -142,8 +144,10 @@ Open, each with its figure and record:
   The slice branch is still aimed on the placement estimate, so the slices' registers sit after the top's. Release
   1.0's slice views gave those paths about 12 ps more hold than flat timing; the corrected views give +0.7 ps on the
   frozen top (own sta sessions; release 1.0's top was not signed again with them). The ECO's repair, timed with the
-  corrected views, leaves these paths at +10.8 ps flat on the ECO's top, whose worst flat hold is +9.0 ps. The top's own views, written by
-  the same release 1.0 script, were not examined for the same faults.
+  corrected views, leaves these paths at +10.8 ps flat on the ECO's top, whose worst flat hold is +9.0 ps.
+- release 1.0's hand-off Liberty views of both levels keep their faults (early clock-to-output arcs up to 373 ps
+  late at the top at SS, input hold checks up to 52 ps short); only release 1.1's views are corrected. The corrected
+  top views model the func mode only and ask up to 1.8 ps less hold than the timed top (runs/eco_rail.rst).
 - DRC coverage: 2 of the slice's 126 windows, both mostly under a g_match macro, and 423 of the top's 924 (141 of
   them outside the slices) have never been drawn. 16 windows that hold only the ECO's new routing are among them
   (runs/drc_coverage.rst).
