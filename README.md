@@ -52,10 +52,13 @@ corrected slice timing views (flow/eco/views_slice.tcl), and its GDS keeps one d
 (flow/eco/stream.py).
 
 `make signoff` now builds both frozen levels, the ECO, signs the slice and the ECO's top, runs `make checks` on the
-ECO's netlists and hands off the ECO's top; release 1.0's top keeps a sign-off target of its own, `make
-signoff-top-1.0`, whose verdict is release 1.0's (`signoff_top_9`). Release 1.1 is not released yet: that
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout has not been run. The ECO's figures below come from a
-build folder that held release 1.0's databases, at commits 9189529 to fdcaeb9.
+ECO's netlists (with the clamp path check) and hands off the ECO's top with corrected views of both levels
+(flow/eco/views_top.tcl); release 1.0's top keeps a sign-off target of its own, `make signoff-top-1.0`, whose
+verdict is release 1.0's (`signoff_top_9`). Release 1.1 is not released yet: a `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of 84e6f77 was under way when this was written and is not recorded.
+The ECO's figures below come from a build folder that held release 1.0's databases: the ECO and its sign-off at
+commits 9189529 to fdcaeb9, the flat timing, clamp paths, fault simulation at 1.45 ns, DRC seeds and hand-off views
+at 84e6f77 to 9b9a7de.
 
 ## Targets and results
 
