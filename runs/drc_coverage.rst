@@ -155,9 +155,10 @@ The ECO adds 313 cells and routes 1,172 nets again on release 1.0's top, and its
 windows (``signoff_eco_3``). The die, and so the grid of 924 windows, is unchanged. The draw is weighted by the
 layout's content, so a seed may draw other windows on the ECO's GDS than on release 1.0's. Seeds 1 and 10 to 29 were
 first drawn on release 1.0's top without the deck, as above. The three that added most windows outside the slices,
-25, 16 and 20, and seeds 0, 8 and 15 were then drawn on the ECO's GDS in the same way, and each of the six drew there
-the windows that its deck later checked. The decks ran on the ECO's GDS one after another on three threads at a low
-priority on 26 December, seed 15's beside a release build:
+25, 16 and 20, and seeds 0, 8 and 15 were then drawn on the ECO's GDS in the same way, and later seeds 30 to 37, of
+which 33 and 32 together drew the most windows that hold the ECO's new routing. Every seed whose deck ran drew in it
+the windows of its screening. The decks ran on the ECO's GDS on three threads each at a low priority, all on 26
+December, the last three beside a release build:
 
 .. code-block:: text
 
@@ -170,18 +171,20 @@ Seed Time (UTC)    Deck (s)  New   Covered   Stock markers           Other
 16   09:25--10:21  3,377     43    440       161,755 (20 rules)      0
 20   10:24--11:27  3,722     38    478       164,325 (20 rules)      0
 15   11:55--13:07  4,319     22    501       165,823 (20 rules)      0
+33   15:12--16:15  3,794     28    529       164,637 (19 rules)      0
+32   15:12--16:15  3,759     24    553       162,580 (19 rules)      0
 ==== ============= ========= ===== ========= ======================= ======
 
 Seeds 25, 16 and 20 ran with a configuration that is signoff/rob_top.toml with its [files] pointed at the ECO's
 build. The drc group reads only the layout, and the sign-off run's own sample is the same under both configurations.
-That sample adds window (2, 10), so the covered count includes it. In every clip of the four runs the best window
-holds at least 95.4% of the shapes.
+That sample adds window (2, 10), so the covered count includes it. Seeds 33 and 32 ran side by side. In every clip of
+the six runs the best window holds at least 95.4% of the shapes.
 
-All four runs passed with ``drc_violations`` 0. The stock rules are those of the earlier top runs. GATE.S.1 appears
+All six runs passed with ``drc_violations`` 0. The stock rules are those of the earlier top runs. GATE.S.1 appears
 at the top for the first time, with 11 markers in seeds 25, 16 and 15, in u_slice0 (seed 25) and u_slice3 (seeds 16
 and 15) at the slice's own spot, where the AO21x1 ``g_bank[1].u_bank/_1956_`` abuts a filler (see Markers above).
 
-The top has now been drawn in 501 of its 924 windows, 307 of the 448 outside the slices. 141 windows outside the
+The top has now been drawn in 553 of its 924 windows, 325 of the 448 outside the slices. 123 windows outside the
 slices have never been drawn.
 
 ECO cells and routing
@@ -190,12 +193,12 @@ ECO cells and routing
 The windows that the ECO changed were found by comparing the final DEF of release 1.0's top with the ECO's: 323 new
 or changed instances (moved filler left out) and 50,112 routing statements that the frozen nets did not have. They
 lie in 149 windows, 144 of them outside the slices. The 31 windows that hold an ECO cell have all been drawn on the
-ECO's GDS. 16 windows that hold only new routing have not:
+ECO's GDS. Eight windows that hold only new routing have not:
 
 .. code-block:: text
 
-   (3, 2) (4, 2) (10, 17) (12, 4) (12, 6) (12, 7) (12, 8) (12, 10) (12, 13) (12, 15) (21, 14) (22, 14)
-   (28, 19) (29, 19) (30, 19) (31, 16)
+   (12, 6) (12, 7) (12, 8) (12, 10) (12, 15) (28, 19) (30, 19) (31, 16)
 
-Seven of them lie in column 12, the channel between u_slice0 and u_slice1. Seed 8 draws (4, 2). The other 15 are
-drawn by none of the six seeds drawn on the ECO's GDS, and their new wires have not been through the deck.
+Five of them lie in column 12, the channel between u_slice0 and u_slice1. Seeds 34 and 37 draw (12, 10), (28, 19)
+and (30, 19), and their decks were not run. The other five are drawn by none of the 14 seeds drawn on the ECO's GDS,
+and their new wires have not been through the deck.

@@ -87,7 +87,7 @@ ECO's stages read and the RTL's count width, runs/eco_rail.rst). The RTL is froz
 | Placed cells | about 110,000 (requirement); about 155,000 (specification, one engine) | 4 x 31,089 + 30,844 = 155,200 | `release_2` |
 | SRAM macros | 40 (requirement); 36 (specification, one engine) | 36 | RTL default |
 | Slice DRC coverage | every window | 124 of 126 windows drawn over 17 seeds, no marker outside the stock rules | runs/drc_coverage.rst |
-| Top DRC coverage | every window | 501 of 924 windows drawn over 4 seeds on release 1.0's top and 5 on the ECO's, no marker outside the stock rules; every window holding an ECO cell drawn | runs/drc_coverage.rst |
+| Top DRC coverage | every window | 553 of 924 windows drawn over 4 seeds on release 1.0's top and 7 on the ECO's, no marker outside the stock rules; every window holding an ECO cell drawn | runs/drc_coverage.rst |
 | Mutants caught | 85% all, 70% control | top 28 of 30, 20 of 20; slice 28 of 30, 20 of 20 | `signoff_top_9`, `signoff_slice_12` |
 | Line and branch coverage | 90% | passed at both levels | same |
 | Top 1.1 (ECO) setup / hold, every mode, SS and FF | 0 or more | +12.0 / +9.6 ps | `signoff_eco_3` |
@@ -151,8 +151,8 @@ Open, each with its figure and record:
 - release 1.0's hand-off Liberty views of both levels keep their faults (early clock-to-output arcs up to 373 ps
   late at the top at SS, input hold checks up to 52 ps short); only release 1.1's views are corrected. The corrected
   top views model the func mode only and ask up to 1.8 ps less hold than the timed top (runs/eco_rail.rst).
-- DRC coverage: 2 of the slice's 126 windows, both mostly under a g_match macro, and 423 of the top's 924 (141 of
-  them outside the slices) have never been drawn. 16 windows that hold only the ECO's new routing are among them
+- DRC coverage: 2 of the slice's 126 windows, both mostly under a g_match macro, and 371 of the top's 924 (123 of
+  them outside the slices) have never been drawn. 8 windows that hold only the ECO's new routing are among them
   (runs/drc_coverage.rst).
 - the review draw of mutants (seed 2) at the top catches 24 of 30, under 85%; the six survivors change nothing at the
   top ports (tests/cases/README.rst).
