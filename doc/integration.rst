@@ -8,17 +8,20 @@ because the top is built from the slice's abstract and timed with its Liberty.
 
 Release 1.1 changes rob_top by one functional ECO, the rail protection change, made on the routed top of release 1.0
 (build ``release_1``, whose databases equal the fourth full pass's). The ECO keeps the top's outline, pins, pin order
-and every placed cell, and the slice and its views are those of release 1.0. The top's views of release 1.1 are
-written from the ECO's final database. The flat figures come from the project's flat timing script on release 1.0's
-two databases, with the slices as netlists inside the top, in every mode at SS and FF.
+and every placed cell. The slice's database is release 1.0's; its Liberty views are written again by a corrected
+script (section Hand-off views). The top's views of release 1.1 are written from the ECO's final database. Release
+1.1 was built and signed from a clean checkout by ``make signoff`` (run ``release_3``). The flat figures come from the
+project's flat timing script on each release's two final netlists, with the slices as netlists inside the top, in
+every mode at SS and FF.
 
 ============= ================= ============== ============== ============== ======================================
 Level         Run               Verdict        Setup          Hold           Die (um)
 ============= ================= ============== ============== ============== ======================================
-rob_slice     signoff_slice_11  SIGNOFF PASS   +9.4 ps        +9.0 ps        85.968 x 136.08
-rob_top 1.0   signoff_top_8     SIGNOFF PASS   +30.0 ps       +5.5 ps        419.904 x 218.16
-rob_top 1.1   TBD-ECO-FIGURE    TBD-ECO-FIGURE TBD-ECO-FIGURE TBD-ECO-FIGURE 419.904 x 218.16
+rob_slice     signoff_slice_13  SIGNOFF PASS   +9.4 ps        +9.0 ps        85.968 x 136.08
+rob_top 1.0   signoff_top_9     SIGNOFF PASS   +30.0 ps       +5.5 ps        419.904 x 218.16
+rob_top 1.1   signoff_eco_4     SIGNOFF PASS   +12.0 ps       +9.6 ps        419.904 x 218.16
 flat (1.0)    flat timing       pass           +9.4 ps        +1.4 ps        \
+flat (1.1)    flat timing       pass           +9.4 ps        +9.0 ps        \
 ============= ================= ============== ============== ============== ======================================
 
 Setup and hold are the worst slack over every mode at the slow and fast corners. The figures in the later sections
@@ -563,8 +566,9 @@ every chain in a gate-level simulation with the rail modelled.
 
 Release 1.1 adds twenty flops to chain 16 (u_power/rail_fault, fault_seen, fault_counted, used_total_q[10:0] and
 dropped_q[5:0]), after u_power/vddr_en_q (flop 951 from scan_in[16]) and before u_mbist/table_write. Chain 16 therefore
-holds 1,425 flops and still inverts. This length is release 1.0's trace with the twenty flops added. The trace and shift simulation of the ECO's netlist are not recorded
-yet. The other chains do not change.
+holds 1,425 flops and still inverts. scripts/scan_shift.py traced the ECO's final netlist to these lengths and shifted
+both patterns through every chain in ``make checks`` of the release build (``release_3``). The other chains do not
+change.
 
 ================== ============ ========= ======= ========== ==========================================================
 Chains             Ports        Clock     Flops   Inverting  Content

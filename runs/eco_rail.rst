@@ -254,10 +254,10 @@ floorplan      PASS     check_floorplan.py --final on the ECO's top, 61 checks; 
 Not run or not checked
 ----------------------
 
-* ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout has not been run, so release 1.1 is not released.
-  The ECO was built in a build folder that held release 1.0's databases, its route at d5319f6 with release 1.0's
-  slice views (the route itself is not timing-driven), its repair and final stages at 2634c7f with the corrected
-  ones. The sign-off ran without the release bars.
+* The runs of this record were made in a build folder that held release 1.0's databases: the ECO's route at d5319f6
+  with release 1.0's slice views (the route itself is not timing-driven), its repair and final stages at 2634c7f with
+  the corrected ones, and the sign-off without the release bars. The clean release build (runs/release_3.rst) made
+  the same final DEF and netlist and signed them under the release bars.
 * The bench cannot see which clamp is closed, since the RTL slices' outputs are never unknown; the clamps under
   rst_n are covered by the four-state simulation of the netlist only.
 * LOST at a fault leaves out the headers in a slice's output queue and release pipeline: the bench measured 3 in
@@ -265,8 +265,7 @@ Not run or not checked
   differs, at least 12 and 8 ordered headers of two faults were lost without being counted; that simulation only
   reports LOST and does not judge it.
 * The fault simulation's bound adds no aperture width (10 ps) to pin bound and three periods.
-* The hand-off constraints of the ECO's top are written from release 1.0's file and leave out the ECO's false path.
-  The top's own Liberty views are written by release 1.0's views script, whose steps gave the slice's views their
-  faults; they were not examined.
+* The corrected top views (section The top's views) model the func mode only, and their hold rows ask up to 1.8 ps
+  less hold than the timed top; the cause of that difference has not been traced.
 * rst_n's paths through the reset synchronizer's clear are not timed by the sign-off (it does not follow a clear
-  arc); their length is from the session above.
+  arc); scripts/clamp_paths.py times them (section Timed paths of the detection time).

@@ -234,7 +234,8 @@ So the keep-outs change no database on either level: a route that had used a clo
 from the one with the obstructions. Since the final DEF, netlist, parasitics and GDS content of both levels are
 unchanged, the figures of the release build's sign-off hold for a build with the keep-outs.
 A sign-off run on this copy was not made, and ``make signoff`` has not been run from a clean checkout with the
-keep-outs in the flow.
+keep-outs in the flow. The release 1.1 build later did (``release_3``, runs/release_3.rst): its clean ``make signoff``
+with the keep-outs rebuilt both levels to the same final DEF and netlists and signed the slice again.
 
 Not checked
 ~~~~~~~~~~~

@@ -36,9 +36,9 @@ The release was then repeated by the make target alone: `make signoff SIGNOFF_FL
 commit 212fbb4 with an empty build folder (run `release_2`) rebuilt both levels to the same final DEF and netlists as
 `release_1`, and its own sign-off calls gave SIGNOFF PASS at both levels (`signoff_slice_12`, `signoff_top_9`),
 followed by `make checks` and `make views` (runs/release_2.rst). Commit e92d374 then puts the V1 keep-outs into
-the flow. Both levels routed with them give the same final databases as the release build (runs/v1s2.rst), but
-`make signoff` has not been run again from a clean checkout since. The commits after e92d374 up to c75bdfc change only
-documents and records; release 1.1's commits follow.
+the flow. Both levels routed with them give the same final databases as the release build (runs/v1s2.rst), and the
+clean `make signoff` of release 1.1 (`release_3`) rebuilt both levels with them to the same final DEF and netlists
+again. The commits after e92d374 up to c75bdfc change only documents and records; release 1.1's commits follow.
 
 ## Release 1.1
 
@@ -51,20 +51,29 @@ limits, a [frozen] table and goals on the cells it adds and the nets it routes a
 corrected slice timing views (flow/eco/views_slice.tcl), and its GDS keeps one definition of each cell
 (flow/eco/stream.py).
 
-`make signoff` now builds both frozen levels, the ECO, signs the slice and the ECO's top, runs `make checks` on the
+`make signoff` builds both frozen levels, the ECO, signs the slice and the ECO's top, runs `make checks` on the
 ECO's netlists (with the clamp path check) and hands off the ECO's top with corrected views of both levels
 (flow/eco/views_top.tcl); release 1.0's top keeps a sign-off target of its own, `make signoff-top-1.0`, whose
-verdict is release 1.0's (`signoff_top_9`). Release 1.1 is not released yet: a `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of 84e6f77 was under way when this was written and is not recorded.
-The ECO's figures below come from a build folder that held release 1.0's databases: the ECO and its sign-off at
-commits 9189529 to fdcaeb9, the flat timing, clamp paths, fault simulation at 1.45 ns, DRC seeds and hand-off views
-at 84e6f77 to 9b9a7de.
+verdict is release 1.0's (`signoff_top_9`).
+
+Release 1.1 is commit 111dc85. Its databases were built by `make signoff SIGNOFF_FLAGS=--release` on a clean clone
+of commit 84e6f77 with an empty build folder and HOME (run `release_3`, 7 h 38 min), which gave SIGNOFF PASS at
+rob_slice (`signoff_slice_13`) and at the ECO's top (`signoff_eco_4`, 31 checks under the release bars), passed every
+check of `make checks` on the ECO's netlists and both floorplan checks, and handed off 29 views. Both frozen levels
+came out with the same final DEF and netlists as `release_2`, and the ECO with those that `signoff_eco_3` judged.
+The commits from 84e6f77 to 111dc85 add the clamp path check, the clamp path of 1.45 ns in the fault simulation, the
+ECO's false path in the hand-off constraints and the corrected top views, and change no stage input. `make signoff
+SIGNOFF_FLAGS=--release` at 111dc85 in the same build folder (run `release_3b`) rebuilt no stage, gave SIGNOFF PASS
+again at both levels (`signoff_slice_14`, `signoff_eco_5`), passed every check with the clamp path check, and handed
+off the corrected views; that hand-off is release 1.1's. [runs/release_3.rst](runs/release_3.rst) records both runs.
+The commits after 111dc85 change only documents and records.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `release_2` and its sign-offs ran at commit 212fbb4, and
+Figures come from the runs named in the last column; `release_2` and its sign-offs ran at commit 212fbb4,
 `signoff_eco_3` at commit fdcaeb9 on the ECO built at 2634c7f (the commits between change only constraints that the
-ECO's stages read and the RTL's count width, runs/eco_rail.rst). The RTL is frozen at c8e21cb.
+ECO's stages read and the RTL's count width, runs/eco_rail.rst), `release_3` and its sign-offs at 84e6f77, and
+`release_3b` and its sign-offs at 111dc85 on `release_3`'s build. The RTL is frozen at c8e21cb.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -90,14 +99,14 @@ ECO's stages read and the RTL's count width, runs/eco_rail.rst). The RTL is froz
 | Top DRC coverage | every window | 553 of 924 windows drawn over 4 seeds on release 1.0's top and 7 on the ECO's, no marker outside the stock rules; every window holding an ECO cell drawn | runs/drc_coverage.rst |
 | Mutants caught | 85% all, 70% control | top 28 of 30, 20 of 20; slice 28 of 30, 20 of 20 | `signoff_top_9`, `signoff_slice_12` |
 | Line and branch coverage | 90% | passed at both levels | same |
-| Top 1.1 (ECO) setup / hold, every mode, SS and FF | 0 or more | +12.0 / +9.6 ps | `signoff_eco_3` |
-| Top 1.1 sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (without the release bars); frozen pins, pin order, outline and placement unchanged; equivalence with the resynthesized patched RTL | `signoff_eco_3` |
-| ECO cells added / nets routed again | at most 350 / 2,000 (goals set before the run) | 313 / 1,172 | `signoff_eco_3` |
-| Top 1.1 IR drop, port skew | 2%, 55.5 ps | VSS 1.87%, VDDR 1.49%, VDD 1.45% at 106.0 mW; 42.5 ps | `signoff_eco_3` |
-| Top 1.1 mutants, coverage | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 98.6%, branches 97.4% | `signoff_eco_3` |
+| Top 1.1 (ECO) setup / hold, every mode, SS and FF | 0 or more | +12.0 / +9.6 ps | `signoff_eco_4`, `signoff_eco_5` |
+| Top 1.1 sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks; frozen pins, pin order, outline and placement unchanged; equivalence with the resynthesized patched RTL | `signoff_eco_4` (`release_3`), `signoff_eco_5` (`release_3b`) |
+| ECO cells added / nets routed again | at most 350 / 2,000 (goals set before the run) | 313 / 1,172 | `signoff_eco_4` |
+| Top 1.1 IR drop, port skew | 2%, 55.5 ps | VSS 1.87%, VDDR 1.49%, VDD 1.45% at 106.0 mW; 42.5 ps | `signoff_eco_4` |
+| Top 1.1 mutants, coverage | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 98.6%, branches 97.4% | `signoff_eco_4` |
 | Rail fault detection time (stated) | pin bound, three edges, clamp-enable path at SS | 1.0 + 3.333 + 1.45 = 5.78 ns (clamp path 1.442 ns, scripts/clamp_paths.py) | runs/eco_rail.rst |
 | rst_n to the farthest clamp (stated) | timed | 1.05 ns at SS, 0.63 ns at FF (scripts/clamp_paths.py; the sign-off does not follow the synchronizer's clear arc) | runs/eco_rail.rst |
-| Project checks on the ECO's netlists | all pass | scan shift (chain 16 at 1,425 flops), four-state reset, isolation, Vt share (unit 20.1%), macro power, IR sum (VSS 2.49%), clock tree, one definition per GDS cell, floorplan, rail faults (22 of 22 at a 1.45 ns clamp path), clamp paths (rst_n 1.046 ns, clamp path 1.442 ns at SS): pass; flat timing every mode setup +9.4 ps (SS), hold +9.0 ps (FF) | runs/eco_rail.rst |
+| Project checks on the ECO's netlists | all pass | scan shift (chain 16 at 1,425 flops), four-state reset, isolation, Vt share (unit 20.1%), macro power, IR sum (VSS 2.49%), clock tree, one definition per GDS cell, floorplan, rail faults (22 of 22 at a 1.45 ns clamp path), clamp paths (rst_n 1.046 ns, clamp path 1.442 ns at SS): pass; flat timing every mode setup +9.4 ps (SS), hold +9.0 ps (FF) | `release_3b`, runs/release_3.rst |
 
 The requirement estimated about 110,000 placed cells and 40 macros with two insertion engines per slice. The
 specification uses one engine, which gives 36 macros, and corrects the planned size to about 155,000 cells, because
@@ -118,19 +127,15 @@ shift, four-state reset, isolation (a VDDR power cycle in mid-traffic on the fin
 and macro power scripts; the hand-off views of both levels with their manifest (`make views`); the V1 keep-outs
 at the ICG*DC clock pins in the route and ECO stages, with both levels routed through them to unchanged databases
 (runs/v1s2.rst). For release 1.1: the rail protection change with its bench cases (each seen to fail on release
-1.0's RTL), the ECO on the routed top signed with SIGNOFF PASS (`signoff_eco_3`), corrected timing views of the
-slice and of the top (release 1.0's views of both levels held the constraints' output load twice and late-only
+1.0's RTL), the ECO on the routed top, built from a clean checkout by one `make signoff SIGNOFF_FLAGS=--release`
+and signed by its own calls with SIGNOFF PASS under the release bars at the slice and the ECO's top, with every
+check, both floorplan checks and the hand-off views passing (`release_3`, and `release_3b` at 111dc85), corrected
+timing views of the slice and of the top (release 1.0's views of both levels held the constraints' output load twice and late-only
 clock-to-output arcs), a top GDS with one definition of each cell, hand-off constraints with the ECO's false path,
 and the clamp path check (runs/eco_rail.rst).
 
 Open, each with its figure and record:
 
-- release 1.1 is not released: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which builds the frozen
-  levels with the V1 keep-outs, the ECO, both sign-offs, `make checks` on the ECO's netlists and `make views`, was
-  started on a clean clone of 84e6f77 and had not finished when this was written; it takes over seven hours. The
-  ECO's sign-off ran without the release bars, on an ECO built in a build folder that held release 1.0's databases
-  (runs/eco_rail.rst). The commits after 84e6f77 add the clamp path check, the rounded-up clamp path of the fault
-  simulation and the hand-off constraints' false path, which that run does not have.
 - a rail fault loses the headers that a slice has already released into its output queue or release pipeline
   without counting them in LOST, since the frozen slice has no port that counts them: 3 in each stalled slice of the
   bench's fault cases, against its bound of 6. The detection time is 5.78 ns at SS, over the plan's estimate of
@@ -138,7 +143,11 @@ Open, each with its figure and record:
 - rst_n's path through the reset synchronizer's clear to the clamps is timed only by the project's
   scripts/clamp_paths.py (1.046 ns at SS against the stated 1.05 ns), since the sign-off's timing does not follow a
   clear arc.
-
+- the make rule of the ECO's route stage does not list the ECO's constraints and the corrected slice views, which
+  the stage's own timing report reads, so a build whose route ran before them keeps an older report (hold +8.1 ps
+  where `release_3` reads +1.4 ps before repair); the routed database does not depend on them (runs/release_3.rst).
+  flow/eco/views_top.tcl repeats about 56 lines of flow/eco/views_slice.tcl, left so because sharing them would
+  change the slice views' stage input and rebuild the ECO's repair in every existing build.
 - the one-peer pattern in blocks of 32 is accepted at 92.2%, under one header per cycle, because each block's
   in-order header waits for the previous block's drain to write back (runs/bench_rates.rst). When one slice holds
   an op in the distributor's shared hold places, arrivals stop for the whole unit, the bypass included (201 cycles
