@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by readers who had no part in it, each working concrete cases through
-ordinary operation (O), limits, errors and mode changes (L) and the budgets (B). A second review of the unit contracts
+The findings below come from concrete cases worked through the plan against the requirements, in ordinary
+operation (O), limits, errors and mode changes (L) and the budgets (B). A second review of the unit contracts
 gave R1 to R5, and a third, of the rail protection change of release 1.1, gave E1 to E4 (section Review of the rail
 protection change). Every fix below is part of the specification. Testbench runs are named by their plusargs and
 directed cases by their number in tests/cases/directed.mem. The project's own checks are named by their script, and the
@@ -62,7 +62,8 @@ models by their file. Tests marked planned do not exist yet, and checks marked n
        closed clamps (0011 reads 0001) and an all-zero flush drops the rail.
      - The clamp enables pass AND NOT test_mode, pwr_vddr_en passes OR test_mode, and scan_shift holds test_mode at 1.
      - scripts/scan_shift.py (0011 and all-zero patterns through every chain, rail and clamp enables watched). The
-       four chains of the placed slice unload intact. No result for the top's chains is recorded yet
+       four chains of the placed slice unload intact, and every chain of both levels does on the final netlists of
+       release 1.0 (``release_2``) and of release 1.1 (``release_3``)
    * - L2
      - serious
      - At power-up with tck parked, the TAP and MBIST request flops never see an edge, which gives X in simulation and
@@ -73,8 +74,9 @@ models by their file. Tests marked planned do not exist yet, and checks marked n
        MBIST start until core reset.
      - ``+test=tap_mbist`` (tck held at 0 through trst_n and rst_n, MBIST then rst_n with the instruction still
        loaded, trst_n during a run). scripts/xcheck.py covers the four-state part, which the two-state bench cannot
-       see. It passes on the RTL. On the synthesized netlists pwr_vddr_en is unknown after reset and a STATUS read
-       does not end, which is open
+       see. It passes on the RTL and on the final netlists of both releases (``release_2``, ``release_3``: STATUS reads
+       0 after 7 apb_clk cycles, no control output unknown). The synthesized netlists, on which pwr_vddr_en
+       was unknown after reset and a STATUS read did not end, were not run again
    * - L3
      - serious
      - A peer-reset op or a header held in the distributor for a slice when its clamps close never leaves, because its
@@ -106,15 +108,16 @@ models by their file. Tests marked planned do not exist yet, and checks marked n
        inside the block.
      - tdo's 20 ns is timed against the falling edge of tck, as a probe that samples TDO on the falling edge sees it.
        The integration notes state it for the chip's TAP chain.
-     - sign-off timing of the tdo path in every mode at both corners (signoff/rob_top.toml), not run yet because
-       the top is not routed
+     - sign-off timing of the tdo path in every mode at both corners, passed at the top of both releases
+       (``signoff_top_9``, ``signoff_eco_4``)
    * - L7
      - decision
      - The status outputs must be read to know that initialization has ended, while isolation is on.
      - init_done and idle have their own clamp, opened after slice_rst_n has been held for its 16 cycles. Data and
        handshake outputs stay clamped until every slice reports init_done.
      - ``+test=power``, scripts/isolation_sim.py (four-state, slice outputs unknown while the rail is off). The RTL
-       run passes with 1,500 bypass headers in 1,500 cycles while off. The netlist run has no result yet
+       run passes with 1,500 bypass headers in 1,500 cycles while off, and the final netlists of both releases
+       pass with no unknown sample (``release_3``: 1,811 headers released while the rail was off)
    * - B1
      - serious
      - Slices 80 um wide at a 90 um pitch on a 50 um bump grid. For every offset at least one slice has one column of
@@ -123,7 +126,8 @@ models by their file. Tests marked planned do not exist yet, and checks marked n
      - The VDDR mesh runs over the whole row, channels included. Three rows of sites cross the slices and one lies over
        each strip. A script counts each net's sites over each slice and writes the IR sources.
      - scripts/bumps.py and scripts/check_floorplan.py (sites of each net over each slice). Sign-off IR at rob_top
-       with the bump footprints as sources is not run yet
+       with the bump footprints as sources: VSS 1.86% in ``signoff_top_9``, 1.869% in ``signoff_eco_4``, against
+       2%
    * - B2
      - serious
      - The fakeregfile Liberty charges 1.345 pJ per edge of rclk and wclk, about 5 mW per free-running 128x64 against
@@ -131,8 +135,8 @@ models by their file. Tests marked planned do not exist yet, and checks marked n
      - The wrappers gate each port clock with its enable. No macro power is in the locked limits. The estimates are
        floors, and the difference is added with power.macro_mw where the Liberty figure is lower.
      - sign-off power at rob_slice and rob_top with power.macro_mw set from the floors (signoff/rob_slice.toml,
-       signoff/rob_top.toml) and scripts/macro_power.py (each macro against its estimate). Neither is run yet,
-       since the workload power needs the final netlist
+       signoff/rob_top.toml) and scripts/macro_power.py (each macro against its estimate). Both pass at both levels
+       (``signoff_slice_13``, ``signoff_eco_4``, and macro_power in ``release_3``)
    * - B4
      - moderate
      - The latency count left out the arrival register. Handshake to handshake is 9 edges, so three added wire stages
@@ -253,14 +257,14 @@ above is recorded for them yet. C1 departs from the architecture.
 Review of the rail protection change
 ------------------------------------
 
-The rail protection change of release 1.1 was reviewed in the same way, from the requirements, the plan and the
-released RTL, and gave E1 to E4. Every fix is part of the specification, sections Rail faults and Detection time.
-The review also noted two lesser points, which the specification takes up. Slice 3's clamps close after about 500 um
-of buffering from reset_sync_n, so the reset case gives that timed path instead of "no later than pwr_vddr_en". A
-new flop on a top chain changes that chain between odd and even length, so the scan table follows it, and the change
-adds two flops to chain 16, which keep its inversion. The reset case is covered by ``+test=resets`` (rst_n in each
-power state with core_clk running and stopped) and by the case reset_clock_stopped of scripts/rail_fault_sim.py, and
-the changed chain by scripts/scan_shift.py on the ECO's netlist.
+E1 to E4 come from cases of the same kind worked on the rail protection change of release 1.1, from the requirements,
+the plan and the released RTL. Every fix is part of the specification, sections Rail faults and Detection time. Two
+lesser points came up as well, and the specification takes them up. Slice 3's clamps close after about 500 um of
+buffering from reset_sync_n, so the reset case gives that timed path instead of "no later than pwr_vddr_en". A new
+flop on a top chain changes that chain between odd and even length, so the scan table follows it, and the change adds
+twenty flops to chain 16, which keep its inversion. The reset case is covered by ``+test=resets`` (rst_n in each power
+state with core_clk running and stopped) and by the case reset_clock_stopped of scripts/rail_fault_sim.py, and the
+changed chain by scripts/scan_shift.py on the ECO's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -283,10 +287,10 @@ the changed chain by scripts/scan_shift.py on the ECO's netlist.
        added to LOST with the used slots of the last cycle before the fault was seen. Headers in a slice's own output
        queue or release pipeline are lost uncounted, a stated limit that the testbench measures.
      - ``+test=power +rail=on`` and ``+rail=stopping`` (slice 1 drains 41 headers behind held lanes with its merge
-       queue full and resends held in the distributor when the rail fails. The drain's delivered headers are
-       checked for a gap, LOST against the used slots and the ops in or held for slice 1, and the headers lost
-       uncounted are reported and held to at most 6). scripts/rail_fault_sim.py, case on (both lanes held, so that the merge
-       queues are full at the fault)
+       queue full and resends held in the distributor when the rail fails. The drain's delivered headers are checked
+       for a gap, LOST against the used slots and the ops in or held for slice 1, and the headers lost uncounted are
+       reported and held to at most 6). scripts/rail_fault_sim.py, case on (both lanes held, so that the merge queues
+       are full at the fault)
    * - E2
      - serious
      - pwr_vddr_good falls at the pin at 0 ns and reaches the first synchronizer stage at 0.90 ns, inside the
@@ -296,11 +300,11 @@ the changed chain by scripts/scan_shift.py on the ECO's netlist.
      - The regulator's obligation counts the pin bound of 1.0 ns, three core_clk periods (one for a sample inside
        the aperture) and the timed clamp-enable path, and holds only with core_clk running.
      - scripts/rail_fault_sim.py (four-state netlist run, slice outputs driven unknown exactly at the bound after
-       pwr_vddr_good falls, in on, initializing, restoring and stopping, at phases of 0.010, 0.25, 0.5, 0.8 and
-       1.1 ns before a core_clk edge, the first inside the aperture, with clamps, top outputs and bypass traffic
-       watched), with the clamp-enable path of 1.45 ns (1.442 ns timed by scripts/clamp_paths.py), so a bound of 5.783 ns. Sign-off timing of the ECO (signoff/rob_top_eco.toml) for the pin bound and the path.
-       ``+test=power +rail=pulses`` (low pulses shorter and longer than a cycle, each either missed with nothing
-       changed or seen as a fault)
+       pwr_vddr_good falls, in on, initializing, restoring and stopping, at phases of 0.010, 0.25, 0.5, 0.8 and 1.1 ns
+       before a core_clk edge, the first inside the aperture, with clamps, top outputs and bypass traffic watched),
+       with the clamp-enable path of 1.45 ns (1.442 ns timed by scripts/clamp_paths.py), so a bound of 5.783 ns. The
+       ECO's sign-off (signoff/rob_top_eco.toml) times the pin bound of 1.0 ns. ``+test=power +rail=pulses`` (low
+       pulses shorter and longer than a cycle, each either missed with nothing changed or seen as a fault)
    * - E3
      - moderate
      - Software clears SLICES_ON and the fault is seen during the stop. RAIL_FAULT is set with SLICES_ON already 0,

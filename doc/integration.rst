@@ -9,9 +9,10 @@ because the top is built from the slice's abstract and timed with its Liberty.
 Release 1.1 changes rob_top by one functional ECO, the rail protection change, made on the routed top of release 1.0
 (build ``release_1``, whose databases equal the fourth full pass's). The ECO keeps the top's outline, pins, pin order
 and every placed cell. The slice's database is release 1.0's; its Liberty views are written again by a corrected
-script (section Hand-off views). The top's views of release 1.1 are written from the ECO's final database. Release
-1.1 was built and signed from a clean checkout by ``make signoff`` (run ``release_3``). The flat figures come from the
-project's flat timing script on each release's two final netlists, with the slices as netlists inside the top, in
+script (section Hand-off views). The top's views of release 1.1 are written from the ECO's final database. Release 1.1
+is commit 111dc85. Its databases were built and signed from a clean checkout by ``make signoff`` (run ``release_3``),
+and its hand-off comes from the same target at 111dc85 on that build (run ``release_3b``). The flat figures come from
+the project's flat timing script on each release's two final netlists, with the slices as netlists inside the top, in
 every mode at SS and FF.
 
 ============= ================= ============== ============== ============== ======================================
@@ -24,9 +25,9 @@ flat (1.0)    flat timing       pass           +9.4 ps        +1.4 ps        \
 flat (1.1)    flat timing       pass           +9.4 ps        +9.0 ps        \
 ============= ================= ============== ============== ============== ======================================
 
-Setup and hold are the worst slack over every mode at the slow and fast corners. The figures in the later sections
-are release 1.0's, from ``signoff_top_8``, except where release 1.1 is named. The interface specification gives the
-ports and registers in full. This document repeats what chip integration needs from it.
+Setup and hold are the worst slack over every mode at the slow and fast corners. The figures in the later sections are
+release 1.0's, from ``signoff_top_8`` (equal to ``signoff_top_9``'s), except where release 1.1 is named. The interface
+specification gives the ports and registers in full. This document repeats what chip integration needs from it.
 
 Outline and pins
 ----------------
@@ -60,7 +61,9 @@ Hand-off views
 final stage's parasitics) into build/handoff/, one folder per level, and ``make signoff`` runs it last. build/ is
 not part of the repository, so the views are rebuilt from a checkout with ``make signoff``, which takes every level
 from RTL to GDS first. In release 1.1, ``make signoff`` writes the top's views from the ECO's final database
-(build/rob_top_eco), and ``make views`` alone writes release 1.0's top unless TOP_BUILD names that folder. For LEVEL =
+(build/rob_top_eco) with the corrected views of both levels. ``make views`` alone hands off release 1.0's top and
+views. To hand off release 1.1 it needs TOP_BUILD=build/rob_top_eco, TOP_LIB_DIR=build/rob_top_views and
+SLICE_LIB_DIR=build/rob_slice_views, as ``make signoff`` gives it. For LEVEL =
 rob_top and rob_slice, the folder build/handoff/LEVEL/ holds the files below.
 
 =========== ================================= ====================================== =================================
@@ -84,8 +87,9 @@ power       rob.upf                           \                                 
 =========== ================================= ====================================== =================================
 
 build/handoff/MANIFEST.tsv lists every file with its level, view, corner or mode, the run folder and git commit that
-made it, whether it is an estimate, its size and its SHA-256. scripts/handoff_manifest.py writes it, and fails when a
-view is missing or empty or when the top's GDS does not place the slice's own layout four times.
+made it (for the corrected Liberty views, the level's run folder, not the folder they were written in), whether it is
+an estimate, its size and its SHA-256. scripts/handoff_manifest.py writes it, and fails when a view is missing or
+empty or when the top's GDS does not place the slice's own layout four times.
 
 ============ ================= ============= ===========
 Corner       Kit libraries     Supply        Temperature
@@ -101,12 +105,12 @@ Liberty views time the slices through the slice's Liberty of the same corner. Ti
 fF in the Liberty views and the SDC files alike, as in the kit's libraries.
 
 Release 1.1 hands off Liberty views of both levels that are written differently (flow/eco/views_slice.tcl and
-flow/eco/views_top.tcl). Release 1.0's views kept the constraints' 5 fF output load in every clock-to-output arc,
-gave early paths the latest arrival at each output (up to 373 ps too late at the top's arr_ready at SS), and measured
-input checks without the derates (up to 52 ps too little hold at the top's scan inputs at SS). The release 1.1 views
-are written without port loads, drivers or budgets, carry an early arc beside each late one, and hold input checks
-measured with the level's derates over the input transition. At the top they match the timed routed top within
-1.8 ps at 5 fF and within 3.1 ps at 20 fF. A user of the top's views must time them as follows:
+flow/eco/views_top.tcl). Release 1.0's views kept the constraints' 5 fF output load in every clock-to-output arc, gave
+early paths the latest arrival at each output (up to 373 ps too late at the top's arr_ready at SS), and measured input
+checks without the derates (up to 52 ps too little hold at the top's scan inputs at SS). The release 1.1 views are
+written without port loads, drivers or budgets, carry an early arc beside each late one, and hold input checks
+measured with the level's derates over the input transition. At the top they match the timed routed top within 1.8 ps
+at 5 fF and within 3.1 ps at 20 fF (20 fF at SS and FF only). A user of the top's views must time them as follows:
 
 * Clocks are propagated. With an ideal clock the timer takes the view's clock tree delay off its arcs.
 * A clock port's edge lies between 0 ps (early) and 68, 44 and 32 ps (late) at SS, TT and FF, the edge that a BUFx4
@@ -353,10 +357,10 @@ trst_n      100 ns    returns the TAP to Test-Logic-Reset with IDCODE   core_clk
 =========== ========= ================================================= =================== ================
 
 The minimum lengths hold for any phase of the reset against every clock. tms must be high when trst_n is released, so
-that the TAP stays in Test-Logic-Reset whatever the phase of the release against tck. arr_ready, rel0_valid, rel1_valid
-and pwr_vddr_en fall with rst_n itself, without a clock edge. Both clamps close with rst_n as well, with core_clk
-running or stopped, once the path from rst_n to the farthest clamp has settled (1.05 ns at SS, 0.63 ns at FF). Every core_clk
-flop is reset by the fourth core_clk edge after rst_n falls, which needs core_clk running.
+that the TAP stays in Test-Logic-Reset whatever the phase of the release against tck. arr_ready, rel0_valid,
+rel1_valid and pwr_vddr_en fall with rst_n itself, without a clock edge. Both clamps close with rst_n as well, with
+core_clk running or stopped, once the path from rst_n to the farthest clamp has settled (1.05 ns at SS, 0.63 ns at
+FF). Every core_clk flop is reset by the fourth core_clk edge after rst_n falls, which needs core_clk running.
 
 At power-up the resets are applied in this order.
 
@@ -542,9 +546,9 @@ The regulator must behave as follows.
 * It lowers pwr_vddr_good at least 5.8 ns (5.78 ns at SS) before VDDR leaves its range, whether the rail fails or is
   switched off on request. This is the detection time: 1.0 ns from the pin to the synchronizer (the crossing's max
   delay), three core_clk periods (3.333 ns) for the synchronizer and the sequencer, and the clamp-enable path to the
-  farthest clamp (1.45 ns at SS, from the core_clk edge at the pin, the clock tree's 0.57 ns included). The block sees the fall only while core_clk runs. A low pulse of
-  pwr_vddr_good shorter than a core_clk cycle may be missed, and one that is seen in initializing, on or stopping is
-  taken as a rail fault.
+  farthest clamp (1.45 ns at SS, from the core_clk edge at the pin, the clock tree's 0.57 ns included). The block sees
+  the fall only while core_clk runs. A low pulse of pwr_vddr_good shorter than a core_clk cycle may be missed, and one
+  that is seen in initializing, on or stopping is taken as a rail fault.
 
 This replaces the two obligations of release 1.0, that VDDR stay within range while the slices were on and for two
 core_clk cycles after pwr_vddr_en fell with rst_n. rst_n now lowers pwr_vddr_en and closes the clamps through the
@@ -685,10 +689,11 @@ The following was not run or not checked on the signed-off databases.
 * Scan. Capture with test_mode high is not timed. scan_en and test_mode are timed only by the flow's multicycle, not
   by the sign-off. The sign-off's crossing check did not search scan_shift.
 * MBIST run time. It is counted from the controller and has not been measured.
-* Flat hold margin. Flat hold at FF passes by 1.4 ps on paths from the slices' outputs into the top's late registers,
-  and missed by 7.0 ps on the route before the last ECO. The slice branch is still aimed on the placement estimate,
-  so the slices' registers are clocked after the top's. Neither aiming it on global-route parasitics nor a hold margin
-  on the slice outputs in the top's repair has been run.
+* Flat hold margin. In release 1.0, flat hold at FF passes by 1.4 ps on paths from the slices' outputs into the top's
+  late registers, and missed by 7.0 ps on the route before the last ECO. Release 1.1's repair, timed with the
+  corrected slice views, leaves these paths at +10.8 ps, and the ECO's top at +9.0 ps flat. The slice branch is still
+  aimed on the placement estimate, so the slices' registers are clocked after the top's. Aiming it on global-route
+  parasitics has not been run.
 * V1.S.2 at the memory clock gates. The flow puts cut-sized V1 keep-outs on the CLK stubs of every ICG*DC gate while
   the router runs, which removes this fault on a small case. Both levels were routed with them and came out with the
   same final databases as the release build, so the keep-outs have not yet been seen to change a route
@@ -704,6 +709,11 @@ The following was not run or not checked on the signed-off databases.
   of 6 (four output-queue places and two release stages). The four-state fault simulation runs on
   netlists without delays, so it checks the order of events against the detection bound, and the bound itself rests
   on the ECO's timed paths.
+* Clamp timing. The sign-off does not follow the reset synchronizer's clear arc, so rst_n's path to the clamps is
+  timed only by scripts/clamp_paths.py (1.046 ns at SS). The fault simulation's detection bound adds no aperture
+  width to the pin bound and three periods.
+* Top views of release 1.1. They model the func mode only, and their hold rows ask up to 1.8 ps less hold than the
+  timed top. The cause of that difference has not been traced.
 * Top GDS of release 1.0. Its stream-out merged the slice's GDS into the top's, and the standard cells and vias used
   inside the slice got their shapes twice, in cells of the same name (187 cells, for example AO221x1_ASAP7_75t_R with
   260 shapes for 130). Release 1.1's stream-out (flow/eco/stream.py) keeps one definition of each cell, and

@@ -614,8 +614,8 @@ at 0.7 V.
 
 rst_n closes both clamps and lowers pwr_vddr_en at once, with core_clk running or stopped, because reset_sync_n falls
 through the synchronizer's asynchronous reset. The clamps have closed once the path from rst_n to the farthest clamp
-(slice 3's, about 500 um from rob_power) has settled, 1.05 ns at SS and 0.63 ns at FF in the ECO's routed top. VDDR must stay within range for that long
-after pwr_vddr_en falls with rst_n.
+(slice 3's, about 500 um from rob_power) has settled, 1.05 ns at SS and 0.63 ns at FF in the ECO's routed top. VDDR
+must stay within range for that long after pwr_vddr_en falls with rst_n.
 
 flow/rob.upf declares PD_TOP on VDD, PD_SLICE on VDDR with the four slice instances, and the isolation strategy with
 the clamp enables and the clamp value 0. The flow reads it at floorplan.
@@ -678,12 +678,12 @@ A fall of pwr_vddr_good at the pin has closed both clamps within
    1.0 ns + 3 x 1.111 ns + clamp-enable path = 4.333 ns + 1.45 ns = 5.78 ns at SS
 
 The path from the pin to the first synchronizer stage is bounded by the crossing's max delay of 1.0 ns. A fall that
-reaches the first stage inside the aperture of an edge may resolve to the old value. The first stage, the second
-stage and the clamp registers then take it at the next three edges, so the synchronizer and the sequencer need up to
-three core_clk periods. The clamp-enable path runs from the clamp registers through their gates to the farthest clamp
-(slice 3's) and is taken from the ECO's timed paths at SS (1.442 ns, rounded up). The regulator must lower pwr_vddr_good at least this long
-before VDDR leaves its range, and core_clk must be running. A low pulse of pwr_vddr_good shorter than a core_clk cycle
-may be missed. One that is seen is a fault.
+reaches the first stage inside the aperture of an edge may resolve to the old value. The first stage, the second stage
+and the clamp registers then take it at the next three edges, so the synchronizer and the sequencer need up to three
+core_clk periods. The clamp-enable path runs from the clamp registers through their gates to the farthest clamp (slice
+3's) and is taken from the ECO's timed paths at SS (1.442 ns, rounded up). The regulator must lower pwr_vddr_good at
+least this long before VDDR leaves its range, and core_clk must be running. A low pulse of pwr_vddr_good shorter than
+a core_clk cycle may be missed. One that is seen is a fault.
 
 Test
 ----
@@ -702,11 +702,11 @@ top        3      16 to 18           core_clk
 top        1      19                 apb_clk
 ========== ====== ================== ===============================
 
-Each slice chain holds 966 to 968 flops in the placed slice, and the top's chain lengths are to be measured. The
-rail protection change adds twenty flops (u_power/rail_fault, fault_seen, fault_counted, used_total_q and dropped_q)
-to the top chain that holds u_power/vddr_en_q, after it and before u_mbist/table_write. An even count keeps that
-chain's inversion. The TAP and the synchronizer flops are
-not on chains. Clock gates take test_mode on their test enable. Shift runs at 100 MHz.
+Each slice chain holds 968 or 969 flops in the final slice, and the top's chains 16 to 19 hold 1,405, 1,404, 1,404
+and 182 in release 1.0. The rail protection change adds twenty flops (u_power/rail_fault, fault_seen, fault_counted,
+used_total_q and dropped_q) to the top chain that holds u_power/vddr_en_q, after it and before u_mbist/table_write,
+so chain 16 holds 1,425. An even count keeps that chain's inversion. The TAP and the synchronizer flops are not on
+chains. Clock gates take test_mode on their test enable. Shift runs at 100 MHz.
 A scan shift simulation passes 0011 and all-zero patterns through every chain with the rail modelled.
 
 MBIST
@@ -903,9 +903,10 @@ rob_sram_32x46   fakeregfile_32x46   3     0.5 mW  bypass, 32 header bits per ma
 ================ =================== ===== ======= ===========================================
 
 Each wrapper gates its port clocks with the port enable, because the kit Liberty charges 1.345 pJ on every edge of
-rclk and wclk (4.8 mW from the clock pins alone for a free-running 128x64). The estimates are floors for the power
-and IR runs. Where the workload's Liberty figure for a macro is lower, the sign-off configuration adds the
-difference with power.macro_mw, with some margin for the peer table, whose figure moves with the workload. The floors are 9.6 mW per slice with one engine and 4.0 mW for the top macros.
+rclk and wclk (4.8 mW from the clock pins alone for a free-running 128x64). The estimates are floors for the power and
+IR runs. Where the workload's Liberty figure for a macro is lower, the sign-off configuration adds the difference with
+power.macro_mw, with some margin for the peer table, whose figure moves with the workload. The floors are 9.6 mW per
+slice with one engine and 4.0 mW for the top macros.
 
 Size and the engine count
 -------------------------
@@ -1006,6 +1007,7 @@ time). The frozen RTL and flow scripts stay as they are, so that make rebuilds t
 is a patch in eco/ that make applies to a copy. The ECO stage edits the routed top of release 1.0. The new logic is
 synthesized alone and stitched to the named nets and pins, its cells are placed in free sites beside rob_power, the
 distributor, the merge and rob_mbist with every start cell locked, and only the changed nets are routed again. The
-merge's queues take the core reset alone through rewired reset buffers. The slice, its database and its views are
-those of release 1.0. The ECO has its own sign-off configuration (signoff/rob_top_eco.toml) with the same limits, and
-equivalence is proved against the patched RTL, synthesized again.
+merge's queues take the core reset alone through rewired reset buffers. The slice's database is release 1.0's, and its
+timing views are written again by a corrected script (flow/eco/views_slice.tcl). The ECO has its own sign-off
+configuration (signoff/rob_top_eco.toml) with the same limits, and equivalence is proved against the patched RTL,
+synthesized again.

@@ -133,10 +133,11 @@ Seeds 7 and 4 were run on 25 December on the top of the release build (``release
 ``signoff_top_4``, side by side on three threads each at a low priority beside a second release build. They were
 chosen from seeds 3 to 9, whose windows were first drawn without the deck as for the slice: each of the seven draws
 held 46 to 58 windows that no finished run had checked, and seeds 7 and 4 together added the most. Each drew in its
-deck the same windows as in its screening. In every clip of the two runs the best window holds at least 95.6% of
-the shapes; in six sparse clips over the channels (columns 22 and 24) the next window holds 77 to 89%, because
-their straps reach into it, and in each of those the best window holds all of them (at least 99.99%). Seeds 3, 5, 6, 8 and 9 would
-each add 36 to 39 further windows; their decks were not run, since each takes close to two hours on three threads.
+deck the same windows as in its screening. In every clip of the two runs the best window holds at least 95.6% of the
+shapes; in six sparse clips over the channels (columns 22 and 24) the next window holds 77 to 89%, because their
+straps reach into it, and in each of those the best window holds all of them (at least 99.99%). Seeds 3, 5, 6, 8 and 9
+would each add 36 to 39 further windows; their decks were not run, since each takes close to two hours on three
+threads.
 
 All four runs passed with ``drc_violations`` 0. The seven ICGx8DC gates of the top (the peer table's and the six of
 the bypass buffer) lie in windows (2, 16), (19, 19), (21, 19) and (23, 19), which the first two draws checked. Each gate

@@ -2,11 +2,13 @@ Rail protection ECO on the routed top
 =====================================
 
 Release 1.1 changes rob_top's behaviour as a functional ECO on the routed top of release 1.0 (doc/plan.rst, section
-Rail faults): the clamps close with rst_n, a rail fault in initializing, on or stopping takes the sequencer to off
-and sets RAIL_FAULT, the merge keeps its slice queues over a fault, LOST counts the ops lost with the slices, and
-MBIST ends a run whose slices failed with the rail. The frozen RTL and flow are untouched; eco/rtl.patch is the RTL
-change, eco/tb.patch the bench's, and the ECO's stages start from build/rob_top/final.odb as make rebuilds it. The
-runs below ran in one build folder at commits 9189529 to 2634c7f and the commit that adds this record.
+Rail faults): the clamps close with rst_n, a rail fault in initializing, on or stopping takes the sequencer to off and
+sets RAIL_FAULT, the merge keeps its slice queues over a fault, LOST counts the ops lost with the slices, and MBIST
+ends a run whose slices failed with the rail. The frozen RTL and flow are untouched; eco/rtl.patch is the RTL change,
+eco/tb.patch the bench's, and the ECO's stages start from build/rob_top/final.odb as make rebuilds it. The runs below
+ran in one build folder that held release 1.0's databases: the ECO and its sign-off at commits 9189529 to fdcaeb9, the
+flat timing at 233eca2, the clamp path check and the fault simulation at 1.45 ns at 7f5418d, and the top views at
+9b9a7de. The clean release build is recorded in runs/release_3.rst.
 
 How the change is made
 ----------------------
@@ -40,6 +42,30 @@ The ECO's cells sit in the top's west strip, between the peer table and slice 0:
 y 88 to 172 um), the registers' 22 and MBIST's 6 beside them, and one inverter in the merge. runs/top_eco_overview.png
 shows the routed ECO top, drawn by scripts/layout_overview.py from its final DEF.
 
+Bench cases on release 1.0's RTL
+--------------------------------
+
+The bench cases of eco/tb.patch were run on release 1.0's RTL with the patched bench (Verilator, -O0, one run a
+case) before the RTL change existed. Every case fails there:
+
+=============================== ======================================================================================
+Run                             Failure on release 1.0's RTL
+=============================== ======================================================================================
+``+test=power +rail=on``,       pwr_vddr_en still high three edges after pwr_vddr_good fell (8, 4, 1 and 1 errors)
+``stopping``, ``initializing``,
+``restoring``
+``+test=power +rail=pulses``    the low pulse of 3.336 ns is missed (missing the four shorter ones is allowed)
+``+test=power +rail=race``      the STATUS write ends with pslverr, and no fault is seen
+``+test=peers``                 a write to STATUS ends with pslverr
+``+test=tap_mbist``             MBIST ends with 0003 where 1E03 is expected
+``+test=resets``                a fault before rst_n is not seen; the reset checks themselves pass on release 1.0
+=============================== ======================================================================================
+
+The same bench (eco/tb.patch has not changed since) passes every run on the patched RTL in each sign-off's bench check
+(``signoff_eco_4``: bench 17 of 17). Five mutated copies of an earlier version of the patched RTL were each caught:
+the merge queues reset with the slice reset again, LOST without the held ops, a clear that wins over a fault in the
+same cycle, restoring that does not wait for the merge, and MBIST without the not-run bits.
+
 What failed on the way
 ----------------------
 
@@ -69,11 +95,11 @@ sign-off 2  exceptions: the false path from rst_n through the  See below. The ex
 =========== ================================================== ======================================================
 
 With the preset and clear arcs enabled in a session of its own, rst_n reaches credit_count[9] through the
-synchronizer's clear and the clamps in 1.24 ns, over the 1.0 ns bound that the constraints give rst_n. What the
-clamps feed is held in core reset from the next edge on, so these paths have no setup or hold relation. A false
-path for them was tried in sign-off 2, whose exceptions check failed because it matched no path: the sign-off's
-timing does not follow a register's clear arc. So these paths are timed only by scripts/clamp_paths.py, which states their length to the clamps, and the
-sign-off neither times nor bounds them.
+synchronizer's clear and the clamps in 1.24 ns, over the 1.0 ns bound that the constraints give rst_n. What the clamps
+feed is held in core reset from the next edge on, so these paths have no setup or hold relation. A false path for them
+was tried in sign-off 2, whose exceptions check failed because it matched no path: the sign-off's timing does not
+follow a register's clear arc. So these paths are timed only by scripts/clamp_paths.py, which states their length to
+the clamps, and the sign-off neither times nor bounds them.
 
 Timed paths of the detection time
 ---------------------------------
@@ -206,13 +232,14 @@ TT     0.0              not run           0.0 to +1.4     -1.5 to -0.3    all at
 FF     0.0              -0.7 to +1.9      0.0 to +1.3     -1.3 to -0.2    all at 5 fF
 ====== ================ ================= =============== =============== ==================
 
-The 5 fF rows are exact because the slope is fitted there; the 20 fF rows are the independent test. The hold rows
-ask up to 1.8 ps less hold than the timed top, most likely because the wrapper's driver sees a lumped pin load, which
-was not tested. Only the func mode is modelled, as in release 1.0. ``make signoff`` now hands these views off
-(TOP_LIB_DIR, flow/eco/views_top.mk). The clean release run started at 84e6f77 predates them and hands off top views
-of release 1.0's kind. ``make views`` with the ECO's top, the corrected slice views and TOP_LIB_DIR, run into a
-scratch hand-off folder on this build, wrote the three top views byte for byte as in the trial above, every mode's
-SDC with the ECO's false path, and a manifest of 29 views (handoff_manifest PASS).
+The 5 fF rows are exact because the slope is fitted there; the 20 fF rows are the independent test. The hold rows ask
+up to 1.8 ps less hold than the timed top, most likely because the wrapper's driver sees a lumped pin load, which was
+not tested. Only the func mode is modelled, as in release 1.0. ``make signoff`` now hands these views off
+(TOP_LIB_DIR, flow/eco/views_top.mk). The clean release build at 84e6f77 predates them and hands off top views of
+release 1.0's kind, and the same target at 111dc85 on that build hands off these (runs/release_3.rst). ``make views``
+with the ECO's top, the corrected slice views and TOP_LIB_DIR, run into a scratch hand-off folder on this build, wrote
+the three top views byte for byte as in the trial above, every mode's SDC with the ECO's false path, and a manifest of
+29 views (handoff_manifest PASS).
 
 One definition of each cell
 ---------------------------

@@ -52,9 +52,11 @@ The ECO's GDS differs from the working build's in 1,404 bytes. Read record by re
 the dates of their 234 BGNLIB and BGNSTR records are left out.
 
 The route stage's own report reads hold +1.4 ps (before repair), where the working build's reads +8.1 ps. The stage
-times with the ECO's constraints and the corrected slice views, which its make rule does not list, and the working
-build's route ran before the ECO's constraints existed and was not run again, since its database would not change.
-The repair stage lists both, and its result is the same in both builds.
+times with the corrected slice views, which its make rule does not list, and the working build's route ran before
+those views existed, with release 1.0's, and was not run again, since its database would not change. The report
+reads the top's constraints without the ECO's false path, so its setup figure (-187.5 ps, from the reset
+synchronizer through the clamp gates) is that path's. The repair stage lists the views and the ECO's constraints,
+and its result is the same in both builds.
 
 Sign-off
 --------

@@ -108,9 +108,10 @@ signoff_eco_3,rob_top_eco,sign-off --record at fdcaeb9 (PASS),12.0,0.0,9.6,,0,42
 release_3,rob_slice,detailed route (clean clone of 84e6f77 by make signoff; equal to release_2),9.4,0.0,9.0,0,0,4044.7,31089,release_3.rst
 release_3,rob_top,detailed route (equal to release_2),29.1,0.0,-47.9,0,0,4206.9,30679,release_3.rst
 release_3,rob_top,final (final DEF and netlist equal to release_2's),29.7,0.0,5.5,,0,4226.7,30844,release_3.rst
-release_3,rob_top_eco,ECO stitch and route (routed SPEF equal to the working build's but for its date; report with the ECO's constraints),-187.5,-80415.0,1.4,,0,4277.7,31400,release_3.rst
+release_3,rob_top_eco,ECO stitch and route (routed SPEF equal to the working build's but for its date; report with the corrected slice views),-187.5,-80415.0,1.4,,0,4277.7,31400,release_3.rst
 release_3,rob_top_eco,fill extraction and stream-out (final DEF and netlist equal to the working build's),12.0,0.0,9.6,,0,4279.6,31426,release_3.rst
 signoff_slice_13,rob_slice,sign-off --release by make signoff at 84e6f77 (PASS),9.4,0.0,9.0,,0,4044.7,31089,release_3.rst
 signoff_eco_4,rob_top_eco,sign-off --release by make signoff at 84e6f77 after the slice's (PASS),12.0,0.0,9.6,,0,4279.6,31426,release_3.rst
 signoff_slice_14,rob_slice,sign-off --release by make signoff at 111dc85 on release_3's build (PASS),9.4,0.0,9.0,,0,4044.7,31089,release_3.rst
 signoff_eco_5,rob_top_eco,sign-off --release by make signoff at 111dc85 on release_3's build (PASS),12.0,0.0,9.6,,0,4279.6,31426,release_3.rst
+release_3b,rob_top_eco,make signoff --release at 111dc85 on release_3's build (no stage rebuilt; PASS at both levels),12.0,0.0,9.6,,0,4279.6,31426,release_3.rst

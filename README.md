@@ -110,8 +110,8 @@ ECO's stages read and the RTL's count width, runs/eco_rail.rst), `release_3` and
 
 The requirement estimated about 110,000 placed cells and 40 macros with two insertion engines per slice. The
 specification uses one engine, which gives 36 macros, and corrects the planned size to about 155,000 cells, because
-the top's own logic is 2.5 times its estimate and the projection counts about 12,350 hold buffers on the macros' timed inputs (doc/plan.rst,
-section Size and the engine count).
+the top's own logic is 2.5 times its estimate and the projection counts about 12,350 hold buffers on the macros' timed
+inputs (doc/plan.rst, section Size and the engine count).
 
 The testbench cases of 69eaf0b catch one more of the top's default draw. Every other survivor, of the default draw
 and of a review draw (seed 2), has a new case or its reasoning in tests/cases/README.rst.
@@ -119,20 +119,19 @@ and of a review draw (seed 2), has a new case or its reasoning in tests/cases/RE
 ## What is closed and what is open
 
 Closed: the specification, review table and protocol models; the RTL at full size with its testbench, frozen at
-c8e21cb; both levels built by one clean `make signoff SIGNOFF_FLAGS=--release` and signed by its own calls with SIGNOFF PASS
-under the release bars (`release_2`), with the slice at its 56% outline and die-area goal, and the top's port skew within 55.5 ps at every
-corner; flat timing of both levels
-in every mode at SS and FF; the floorplan check on both final databases; the IR sum over the levels; the scan
-shift, four-state reset, isolation (a VDDR power cycle in mid-traffic on the final netlists), clock tree, Vt share
-and macro power scripts; the hand-off views of both levels with their manifest (`make views`); the V1 keep-outs
-at the ICG*DC clock pins in the route and ECO stages, with both levels routed through them to unchanged databases
-(runs/v1s2.rst). For release 1.1: the rail protection change with its bench cases (each seen to fail on release
-1.0's RTL), the ECO on the routed top, built from a clean checkout by one `make signoff SIGNOFF_FLAGS=--release`
-and signed by its own calls with SIGNOFF PASS under the release bars at the slice and the ECO's top, with every
-check, both floorplan checks and the hand-off views passing (`release_3`, and `release_3b` at 111dc85), corrected
-timing views of the slice and of the top (release 1.0's views of both levels held the constraints' output load twice and late-only
-clock-to-output arcs), a top GDS with one definition of each cell, hand-off constraints with the ECO's false path,
-and the clamp path check (runs/eco_rail.rst).
+c8e21cb; both levels built by one clean `make signoff SIGNOFF_FLAGS=--release` and signed by its own calls with
+SIGNOFF PASS under the release bars (`release_2`), with the slice at its 56% outline and die-area goal, and the top's
+port skew within 55.5 ps at every corner; flat timing of both levels in every mode at SS and FF; the floorplan check
+on both final databases; the IR sum over the levels; the scan shift, four-state reset, isolation (a VDDR power cycle
+in mid-traffic on the final netlists), clock tree, Vt share and macro power scripts; the hand-off views of both levels
+with their manifest (`make views`); the V1 keep-outs at the ICG*DC clock pins in the route and ECO stages, with both
+levels routed through them to unchanged databases (runs/v1s2.rst). For release 1.1: the rail protection change with
+its bench cases (each seen to fail on release 1.0's RTL, runs/eco_rail.rst), the ECO on the routed top, built from a clean checkout by
+one `make signoff SIGNOFF_FLAGS=--release` and signed by its own calls with SIGNOFF PASS under the release bars at the
+slice and the ECO's top, with every check, both floorplan checks and the hand-off views passing (`release_3`, and
+`release_3b` at 111dc85), corrected timing views of the slice and of the top (release 1.0's views of both levels held
+the constraints' output load twice and late-only clock-to-output arcs), a top GDS with one definition of each cell,
+hand-off constraints with the ECO's false path, and the clamp path check (runs/eco_rail.rst).
 
 Open, each with its figure and record:
 
@@ -143,11 +142,11 @@ Open, each with its figure and record:
 - rst_n's path through the reset synchronizer's clear to the clamps is timed only by the project's
   scripts/clamp_paths.py (1.046 ns at SS against the stated 1.05 ns), since the sign-off's timing does not follow a
   clear arc.
-- the make rule of the ECO's route stage does not list the ECO's constraints and the corrected slice views, which
-  the stage's own timing report reads, so a build whose route ran before them keeps an older report (hold +8.1 ps
-  where `release_3` reads +1.4 ps before repair); the routed database does not depend on them (runs/release_3.rst).
-  flow/eco/views_top.tcl repeats about 56 lines of flow/eco/views_slice.tcl, left so because sharing them would
-  change the slice views' stage input and rebuild the ECO's repair in every existing build.
+- the make rule of the ECO's route stage does not list the corrected slice views, which the stage's own timing
+  report reads, so a build whose route ran before them keeps an older report (hold +8.1 ps where `release_3` reads
+  +1.4 ps before repair). The routed database does not depend on them (runs/release_3.rst).
+- flow/eco/views_top.tcl repeats about 56 lines of flow/eco/views_slice.tcl. They are not shared, because a change
+  to views_slice.tcl rewrites the slice views and so rebuilds the ECO's repair in every existing build.
 - the one-peer pattern in blocks of 32 is accepted at 92.2%, under one header per cycle, because each block's
   in-order header waits for the previous block's drain to write back (runs/bench_rates.rst). When one slice holds
   an op in the distributor's shared hold places, arrivals stop for the whole unit, the bypass included (201 cycles
@@ -179,9 +178,9 @@ Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs the Deb
 | `make ci` | the test command: sign-off on the sources with mutants at both levels and for the ECO's patched sources, the slice through placement with its early sign-off and floorplan check, the top's and the ECO's synthesis with their early sign-off, and the ECO's stitch map |
 | `make slice-place`, `make top-place` | synthesis, floorplan and grid, scan, placement of a level |
 | `make slice-final`, `make top-final` | clock tree, routing, ECO, fill and GDS |
-| `make checks` | the project's own scripts (scan flush, four-state reset, isolation, flat timing, clock tree, Vt share, macro power, IR sum across the levels) |
+| `make checks` | the project's own scripts (scan flush, four-state reset, isolation, flat timing, clock tree, Vt share, macro power, IR sum across the levels); with `TOP_LEVEL=rob_top_eco` also the rail fault simulation, the clamp paths and the GDS cell check |
 | `make views` | the hand-off views of both levels from their final databases, under build/handoff/ with MANIFEST.tsv |
-| `make signoff` | release 1.1: both frozen levels from a clean checkout to GDS, the ECO on the top, the `signoff` command on the slice and the ECO's top, `make checks TOP_LEVEL=rob_top_eco` and `make views` of the ECO's top; `SIGNOFF_FLAGS=--release` applies the release bars, and `--record` belongs in a run of its own |
+| `make signoff` | release 1.1: both frozen levels from a clean checkout to GDS, the ECO on the top, the `signoff` command on the slice and the ECO's top, `make checks TOP_LEVEL=rob_top_eco` and `make views` of both levels with the ECO's top and the corrected views (about 7 h 40 min from a clean checkout); `SIGNOFF_FLAGS=--release` applies the release bars, and `--record` belongs in a run of its own |
 | `make signoff-top-1.0`, `make signoff-1.0` | release 1.0's sign-off of its top alone, or of both frozen levels with its checks and views |
 | `make eco-src`, `make eco-synth`, `make eco-final` | the patched RTL and bench under build/eco/src, its resynthesized top, and the ECO stages (stitch and route, repair, fill and stream-out) into build/rob_top_eco |
 | `make model` | the Murphi models of per-peer sequencing and of the slice pipeline |
