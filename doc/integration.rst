@@ -671,13 +671,11 @@ Not checked
 
 The following was not run or not checked on the signed-off databases.
 
-* DRC windows. The sign-off runs the kit's deck on a sample of windows of at most 10 um. Thirteen draws on the slice
-  (the sign-off's own and seeds 1 to 15, less those that drew nothing new) checked 119 of its 126 windows with no
-  marker outside the rules that stock blocks break. The seven windows never drawn lie mostly over the g_match[0],
-  g_match[1] and g_bank[1] macros, at (38.208, 9.720), (76.416, 9.720), (76.416, 19.440) and (76.416, 38.880) to
-  (76.416, 68.040) um. Each sign-off run of the top draws 185 of its 924 windows. Two draws (the sign-off's own and
-  seed 2) checked 252 of them with no marker outside the stock rules. The 672 windows never drawn include 402 over
-  the slices and most of the channels and strips.
+* DRC windows. The sign-off runs the kit's deck on a sample of windows of at most 10 um, and further seeds draw other
+  samples. The slice's draws checked 124 of its 126 windows. The two never drawn, at (76.416, 48.600) and (76.416,
+  58.320) um, lie 88% over g_match[0]. The top's draws, 4 on release 1.0's GDS and 17 on release 1.1's, checked 723
+  of its 924 windows, 392 of the 448 outside the slices, and every window that the ECO changed. None found a marker
+  outside the rules that stock blocks break (runs/drc_coverage.rst).
 * Extraction corners. The kit has one set of extraction rules. The final stage extracts once and copies the result to
   the slow, typical and fast SPEF files, which are therefore identical, and the sign-off's own extraction uses the
   same rules. The corners differ only in their cell libraries.

@@ -145,21 +145,29 @@ was also clipped with 1 um around it and run through the flow's deck on its own,
 the slice. No clip holds a V1.S.2 marker. The other markers inside the gates are stock rules (V0.S.1,
 V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, and V7.M8.AUX.2 under the peer table's M8 straps).
 
-569 of the top's 924 windows (62%) have never been drawn. 357 of them have their centre inside a slice, whose own
-layout the slice's draws checked in 124 of its 126 windows. The other 212 lie in the channels, the strips north and
-south of the row and the west region.
+After these four runs, 569 of the top's 924 windows (62%) had never been drawn (section Top of release 1.1 gives the
+count after the ECO's runs). 357 of them have their centre inside a slice, whose own layout the slice's draws checked
+in 124 of its 126 windows. The other 212 lie in the channels, the strips north and south of the row and the west
+region.
 
 Top of release 1.1
 ------------------
 
 The ECO adds 313 cells and routes 1,172 nets again on release 1.0's top, and its sign-off drew one sample of 185
 windows (``signoff_eco_3``). The die, and so the grid of 924 windows, is unchanged. The draw is weighted by the
-layout's content, so a seed may draw other windows on the ECO's GDS than on release 1.0's. Seeds 1 and 10 to 29 were
-first drawn on release 1.0's top without the deck, as above. The three that added most windows outside the slices,
-25, 16 and 20, and seeds 0, 8 and 15 were then drawn on the ECO's GDS in the same way, and later seeds 30 to 37, of
-which 33 and 32 together drew the most windows that hold the ECO's new routing. Every seed whose deck ran drew in it
-the windows of its screening. The decks ran on the ECO's GDS on three threads each at a low priority, all on 26
-December, the last three beside a release build:
+layout's content, so a seed may draw other windows on the ECO's GDS than on release 1.0's. Of the twelve seeds drawn
+on both, each drew the same windows, or all but one. Seeds 1 and 10 to 29 were first drawn on release 1.0's top
+without the deck, as above. The decks on the ECO's GDS were chosen in four rounds:
+
+* 25, 16 and 20, which added most windows outside the slices, and 15;
+* 33 and 32, which drew the most windows that hold the ECO's new routing among 30 to 37 drawn on the ECO's GDS,
+  then 34 and 37;
+* 22, 24, 19 and 21, which drew the last five windows of new routing on release 1.0's top and, drawn again on the
+  ECO's GDS, drew them there too;
+* 29, 28, 26 and 13, the four that added most windows outside the slices in release 1.0's screening.
+
+Every seed whose deck ran drew in it the windows of its screening. The decks ran on the ECO's GDS on three threads
+each at a low priority, all on 26 December, one to four side by side:
 
 .. code-block:: text
 
@@ -174,32 +182,38 @@ Seed Time (UTC)    Deck (s)  New   Covered   Stock markers           Other
 15   11:55--13:07  4,319     22    501       165,823 (20 rules)      0
 33   15:12--16:15  3,794     28    529       164,637 (19 rules)      0
 32   15:12--16:15  3,759     24    553       162,580 (19 rules)      0
+34   16:30--17:45  4,500     24    577       164,398 (20 rules)      0
+37   16:30--17:45  4,484     21    598       163,834 (20 rules)      0
+22   20:18--21:22  3,829     18    616       161,057 (20 rules)      0
+24   20:18--21:23  3,869     17    633       166,538 (21 rules)      0
+19   21:25--22:27  3,695     17    650       163,870 (19 rules)      0
+21   21:26--22:28  3,725     17    667       162,379 (20 rules)      0
+29   22:37--23:53  4,532     13    680       162,727 (19 rules)      0
+28   22:37--23:54  4,614     16    696       162,762 (20 rules)      0
+26   22:37--23:51  4,438     14    710       161,358 (19 rules)      0
+13   22:37--23:53  4,574     13    723       162,694 (20 rules)      0
 ==== ============= ========= ===== ========= ======================= ======
 
 Seeds 25, 16 and 20 ran with a configuration that is signoff/rob_top.toml with its [files] pointed at the ECO's
 build. The drc group reads only the layout, and the sign-off run's own sample is the same under both configurations.
-That sample adds window (2, 10), so the covered count includes it. Seeds 33 and 32 ran side by side. In every clip of
-the six runs the best window holds at least 95.4% of the shapes.
+That sample adds window (2, 10), which the Covered count of seed 15 includes. In every clip of the sixteen runs the
+best window holds at least 95.4% of the shapes.
 
-All six runs passed with ``drc_violations`` 0. The stock rules are those of the earlier top runs. GATE.S.1 appears
-at the top for the first time, with 11 markers in seeds 25, 16 and 15, in u_slice0 (seed 25) and u_slice3 (seeds 16
-and 15) at the slice's own spot, where the AO21x1 ``g_bank[1].u_bank/_1956_`` abuts a filler (see Markers above).
+All sixteen runs passed with ``drc_violations`` 0. The stock rules are those of the earlier top runs. GATE.S.1
+appears at the top for the first time, with 11 markers in seeds 25, 16 and 15 and 22 in seed 24, in u_slice0 (seeds
+25 and 24), u_slice2 (seed 24) and u_slice3 (seeds 16 and 15), each time at the slice's own spot, where the AO21x1
+``g_bank[1].u_bank/_1956_`` abuts a filler (see Markers above).
 
-The top has now been drawn in 553 of its 924 windows, 325 of the 448 outside the slices. 123 windows outside the
-slices have never been drawn.
+The top has now been drawn in 723 of its 924 windows, 392 of the 448 outside the slices. 56 windows outside the
+slices and 145 over them have never been drawn. The slices' own layout, which fills those 145, was checked in 124 of
+its 126 windows by the slice's draws.
 
 ECO cells and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The windows that the ECO changed were found by comparing the final DEF of release 1.0's top with the ECO's: 323 new
-or changed instances (moved filler left out) and 50,112 routing statements that the frozen nets did not have. They
-lie in 149 windows, 144 of them outside the slices. The 31 windows that hold an ECO cell have all been drawn on the
-ECO's GDS. Eight windows that hold only new routing have not:
-
-.. code-block:: text
-
-   (12, 6) (12, 7) (12, 8) (12, 10) (12, 15) (28, 19) (30, 19) (31, 16)
-
-Five of them lie in column 12, the channel between u_slice0 and u_slice1. Seeds 34 and 37 draw (12, 10), (28, 19)
-and (30, 19), and their decks were not run. The other five are drawn by none of the 14 seeds drawn on the ECO's GDS,
-and their new wires have not been through the deck.
+The windows that the ECO changed were found by comparing the final DEF of release 1.0's top with the ECO's: 323 new or
+changed instances (moved filler left out) and 50,112 routing statements that the frozen nets did not have. They lie in
+149 windows, 144 of them outside the slices. Every one of them has been drawn on the ECO's GDS. The 31 that hold an
+ECO cell had all been drawn after the first two rounds. Of the eight that hold only new routing and that those rounds
+left out, seed 34 drew (12, 10) and (28, 19), seed 37 (30, 19), seed 22 (12, 6) and (12, 8), seed 24 (31, 16), seed 19
+(12, 7) and seed 21 (12, 15). Five of the eight lie in column 12, the channel between u_slice0 and u_slice1.

@@ -7,12 +7,12 @@ is built in ASAP7 at 900 MHz as a top level (`rob_top`) holding four copies of o
 512 peers each) on the switchable rail VDDR, with clamps, an APB3 register slave, MBIST on every macro and an
 IEEE 1149.1 TAP on the always-on rail VDD.
 
-<img src="runs/top_overview.png" width="640" alt="rob_top: four slices in a row with their macros and cells, the peer table on the west edge, the bypass macros in the north strip">
+<img src="runs/top_eco_overview.png" width="640" alt="rob_top of release 1.1: four slices in a row with their macros and cells, the peer table on the west edge, the bypass macros in the north strip">
 
-The picture shows the routed top of release 1.0 (run `release_1`, whose final databases equal those of the fourth
-pass): the four slices with their eight macros each, the peer table on the west edge, the three bypass macros in
-the north strip, and the cell density of the slices and of the top. It is drawn by `scripts/layout_overview.py`
-from the final DEFs.
+The picture shows the routed top of release 1.1, the ECO's final DEF (equal in `release_3` and in the build that
+`signoff_eco_3` judged): the four slices with their eight macros each, the peer table on the west edge, the three
+bypass macros in the north strip, and the cell density of the slices and of the top. It is drawn by
+`scripts/layout_overview.py` from the final DEFs. runs/top_overview.png shows release 1.0's top in the same way.
 
 Release 1.1 adds rail protection to the top as a functional ECO on the routed top of release 1.0: the clamps close
 with rst_n, with core_clk running or stopped, and a rail that fails while the slices are initializing, on or
@@ -96,7 +96,7 @@ ECO's stages read and the RTL's count width, runs/eco_rail.rst), `release_3` and
 | Placed cells | about 110,000 (requirement); about 155,000 (specification, one engine) | 4 x 31,089 + 30,844 = 155,200 | `release_2` |
 | SRAM macros | 40 (requirement); 36 (specification, one engine) | 36 | RTL default |
 | Slice DRC coverage | every window | 124 of 126 windows drawn over 17 seeds, no marker outside the stock rules | runs/drc_coverage.rst |
-| Top DRC coverage | every window | 553 of 924 windows drawn over 4 seeds on release 1.0's top and 7 on the ECO's, no marker outside the stock rules; every window holding an ECO cell drawn | runs/drc_coverage.rst |
+| Top DRC coverage | every window | 723 of 924 windows drawn (392 of the 448 outside the slices) over 4 seeds on release 1.0's top and 17 on the ECO's, no marker outside the stock rules; every window that the ECO changed drawn on its GDS | runs/drc_coverage.rst |
 | Mutants caught | 85% all, 70% control | top 28 of 30, 20 of 20; slice 28 of 30, 20 of 20 | `signoff_top_9`, `signoff_slice_12` |
 | Line and branch coverage | 90% | passed at both levels | same |
 | Top 1.1 (ECO) setup / hold, every mode, SS and FF | 0 or more | +12.0 / +9.6 ps | `signoff_eco_4`, `signoff_eco_5` |
@@ -159,9 +159,8 @@ Open, each with its figure and record:
 - release 1.0's hand-off Liberty views of both levels keep their faults (early clock-to-output arcs up to 373 ps
   late at the top at SS, input hold checks up to 52 ps short); only release 1.1's views are corrected. The corrected
   top views model the func mode only and ask up to 1.8 ps less hold than the timed top (runs/eco_rail.rst).
-- DRC coverage: 2 of the slice's 126 windows, both mostly under a g_match macro, and 371 of the top's 924 (123 of
-  them outside the slices) have never been drawn. 8 windows that hold only the ECO's new routing are among them
-  (runs/drc_coverage.rst).
+- DRC coverage: 2 of the slice's 126 windows, both mostly under a g_match macro, and 201 of the top's 924 (56 of
+  them outside the slices) have never been drawn (runs/drc_coverage.rst).
 - the review draw of mutants (seed 2) at the top catches 24 of 30, under 85%; the six survivors change nothing at the
   top ports (tests/cases/README.rst).
 - release 1.0's top GDS holds the shapes of the standard cells and vias used inside the slice twice (187 of 217
