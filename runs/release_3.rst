@@ -12,13 +12,13 @@ It rebuilds both frozen levels from RTL to GDS with the V1 keep-outs in the flow
 makes the rail protection ECO on the frozen top's final database, signs the slice and the ECO's top under the release
 bars, runs ``make checks`` on the ECO's netlists, the floorplan check of both final databases and ``make views`` of
 the ECO's top. Release 1.0's top is built on the way but signed only by its own target (``make signoff-top-1.0``),
-whose verdict is release 1.0's (``signoff_top_9``).
+which was run afterwards on this build (section Release 1.0's top in its own target).
 
-It ran with an empty HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, on the flow's 8 routing threads
-and 6 sign-off threads, from 11:54 UTC on 26 December. It ended at 19:32 UTC with exit status 0, after 7 h 38 min.
-The clone stood beside the locked limits, so the lock check compared them. Other runs shared the machine at a lower
-priority: the DRC seeds of runs/drc_coverage.rst, the project's flat timing, clamp path and view sessions on the
-working build, and two CI runs of .ci/run.
+It ran with an empty HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, on the flow's 8 routing threads and 6
+sign-off threads, from 11:54 UTC on 26 December. It ended at 19:32 UTC with exit status 0, after 7 h 38 min. The
+locked limits were in place beside the clone, so the sign-off's lock check ran against them. Other runs shared the
+machine at a lower priority: the DRC seeds of runs/drc_coverage.rst, the project's flat timing, clamp path and view
+sessions on the working build, and two CI runs of .ci/run.
 
 Stages
 ------
@@ -195,11 +195,29 @@ false path from the reset synchronizer through the two clamp gates, four lines m
 run folder and commit 111dc85 for every top view; for the Liberty views of both levels it names the level's run folder,
 not the folder that the corrected views were written in (build/rob_top_views, build/rob_slice_views).
 
+Release 1.0's top in its own target
+-----------------------------------
+
+``make signoff-top-1.0 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`` then ran at 111dc85 in the same build folder, from
+00:02 to 00:59 UTC on 27 December, exit status 0 (``signoff_top_10``). Its ``make top-final`` rebuilt nothing, and
+the sign-off judged the frozen top that release_3 rebuilt:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1063 s
+   PASS  drc          3 of 3 items passed, 3434 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of ``signoff_top_9`` (release_2): setup +30.0 ps, hold +5.5 ps, port skew 42.4 ps at SS,
+105.9 mW, IR drop VSS 1.86%, VDDR 1.49%, VDD 1.44%, mutants 28 of 30 and 20 of 20, lines 98.6%, branches 97.3%, DRC
+0 markers outside the stock rules.
+
 Not run
 -------
 
-* ``make signoff-top-1.0`` was not run in either build; release 1.0's top verdict stays ``signoff_top_9``
-  (runs/release_2.rst), whose final DEF and netlist both builds repeat.
 * No DRC seed beyond the sign-off's own sample was drawn in either build. The seeds of runs/drc_coverage.rst ran on
   the working build's ECO GDS, whose stream equals release_3's but for the record dates.
 * release_3b is not a clean build: its databases are release_3's, judged again at a later commit whose changes lie

@@ -115,3 +115,4 @@ signoff_eco_4,rob_top_eco,sign-off --release by make signoff at 84e6f77 after th
 signoff_slice_14,rob_slice,sign-off --release by make signoff at 111dc85 on release_3's build (PASS),9.4,0.0,9.0,,0,4044.7,31089,release_3.rst
 signoff_eco_5,rob_top_eco,sign-off --release by make signoff at 111dc85 on release_3's build (PASS),12.0,0.0,9.6,,0,4279.6,31426,release_3.rst
 release_3b,rob_top_eco,make signoff --release at 111dc85 on release_3's build (no stage rebuilt; PASS at both levels),12.0,0.0,9.6,,0,4279.6,31426,release_3.rst
+signoff_top_10,rob_top,sign-off --release by make signoff-top-1.0 at 111dc85 on release_3's build (PASS),30.0,0.0,5.5,,0,4238.5,,release_3.rst

@@ -53,8 +53,9 @@ corrected slice timing views (flow/eco/views_slice.tcl), and its GDS keeps one d
 
 `make signoff` builds both frozen levels, the ECO, signs the slice and the ECO's top, runs `make checks` on the
 ECO's netlists (with the clamp path check) and hands off the ECO's top with corrected views of both levels
-(flow/eco/views_top.tcl); release 1.0's top keeps a sign-off target of its own, `make signoff-top-1.0`, whose
-verdict is release 1.0's (`signoff_top_9`).
+(flow/eco/views_top.tcl). Release 1.0's top keeps a sign-off target of its own, `make signoff-top-1.0`, whose
+verdict is release 1.0's (`signoff_top_9`); run at 111dc85 on `release_3`'s build it gave SIGNOFF PASS again under
+the release bars, with the same figures (`signoff_top_10`).
 
 Release 1.1 is commit 111dc85. Its databases were built by `make signoff SIGNOFF_FLAGS=--release` on a clean clone
 of commit 84e6f77 with an empty build folder and HOME (run `release_3`, 7 h 38 min), which gave SIGNOFF PASS at
@@ -126,12 +127,12 @@ on both final databases; the IR sum over the levels; the scan shift, four-state 
 in mid-traffic on the final netlists), clock tree, Vt share and macro power scripts; the hand-off views of both levels
 with their manifest (`make views`); the V1 keep-outs at the ICG*DC clock pins in the route and ECO stages, with both
 levels routed through them to unchanged databases (runs/v1s2.rst). For release 1.1: the rail protection change with
-its bench cases (each seen to fail on release 1.0's RTL, runs/eco_rail.rst), the ECO on the routed top, built from a clean checkout by
-one `make signoff SIGNOFF_FLAGS=--release` and signed by its own calls with SIGNOFF PASS under the release bars at the
-slice and the ECO's top, with every check, both floorplan checks and the hand-off views passing (`release_3`, and
-`release_3b` at 111dc85), corrected timing views of the slice and of the top (release 1.0's views of both levels held
-the constraints' output load twice and late-only clock-to-output arcs), a top GDS with one definition of each cell,
-hand-off constraints with the ECO's false path, and the clamp path check (runs/eco_rail.rst).
+its bench cases (each seen to fail on release 1.0's RTL, runs/eco_rail.rst), the ECO on the routed top, built from a
+clean checkout by one `make signoff SIGNOFF_FLAGS=--release` and signed by its own calls with SIGNOFF PASS under the
+release bars at the slice and the ECO's top, with every check, both floorplan checks and the hand-off views passing
+(`release_3`, and `release_3b` at 111dc85), corrected timing views of the slice and of the top (release 1.0's views of
+both levels held the constraints' output load twice and late-only clock-to-output arcs), a top GDS with one definition
+of each cell, hand-off constraints with the ECO's false path, and the clamp path check (runs/eco_rail.rst).
 
 Open, each with its figure and record:
 
