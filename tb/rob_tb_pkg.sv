@@ -95,6 +95,13 @@ package rob_tb_pkg;
     int unsure_peer[$];
     longint unsure_released[logic [63:0]];
 
+    // Around a rail fault the distributor's cut between slices and bypass is not
+    // seen at the ports, and a slice's headers may be lost with the rail.
+    bit fault_window;
+    logic [63:0] window_tag[$];
+    int window_peer[$];
+    logic [63:0] fault_tag[$];
+
     longint release_serial;
     longint accepted_total;
     longint released_total;
@@ -108,6 +115,7 @@ package rob_tb_pkg;
       clear_all();
       exact_slots = 0;
       maybe_mode = 0;
+      fault_window = 0;
       outstanding = 0;
       errors = 0;
       shown = 0;
@@ -165,7 +173,7 @@ package rob_tb_pkg;
       return int'(value[2:1]) * LOCALS + int'(value[11:3]);
     endfunction
 
-    function void expect_release(logic [95:0] hdr, int route, longint cycle, int location = -1);
+    function void expect_release(logic [95:0] hdr, int route, longint cycle, int location = -1, bit maybe = 0);
       expect_t item;
       int peer;
       peer = int'(hdr[90:80]);
@@ -174,13 +182,13 @@ package rob_tb_pkg;
       end
       item.hdr = hdr;
       item.route = route;
-      item.maybe = maybe_mode;
+      item.maybe = maybe_mode | maybe;
       item.accepted = cycle;
       item.location = location;
       if (location >= 0) begin
         recent_release[location * 65536 + int'(hdr[79:64])] = 0;
       end
-      if (!maybe_mode) begin
+      if (!item.maybe) begin
         outstanding++;
       end
       book[hdr[63:0]] = item;
@@ -194,7 +202,12 @@ package rob_tb_pkg;
       peer = int'(hdr[90:80]);
       entry = table_entry[peer];
       accepted_total++;
-      if (entry[0] && in_service && route_unsure) begin
+      if (entry[0] && fault_window) begin
+        ordered_accepted++;
+        window_tag.push_back(hdr[63:0]);
+        window_peer.push_back(peer);
+        expect_release(hdr, ROUTE_UNSURE, cycle, -1, 1);
+      end else if (entry[0] && in_service && route_unsure) begin
         ordered_accepted++;
         unsure_tag.push_back(hdr[63:0]);
         unsure_peer.push_back(peer);
@@ -391,6 +404,86 @@ package rob_tb_pkg;
       end
       clear_slices();
       in_service = 0;
+    endfunction
+
+    function void window_begin();
+      window_tag.delete();
+      window_peer.delete();
+      unsure_released.delete();
+      fault_window = 1;
+    endfunction
+
+    // rail fault seen: every header still owed by a slice may be lost from here on
+    function void rail_fault();
+      fault_tag.delete();
+      foreach (book[tag]) begin
+        if (book[tag].route < SLICES && !book[tag].maybe) begin
+          book[tag].maybe = 1;
+          outstanding--;
+          fault_tag.push_back(tag);
+        end
+      end
+      clear_slices();
+      in_service = 0;
+    endfunction
+
+    // headers owed by a slice at the fault that never left
+    function int fault_missing();
+      int count;
+      count = 0;
+      foreach (fault_tag[index]) begin
+        if (book.exists(fault_tag[index])) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // The window splits at the fault edge into a prefix sent to the slices, which
+    // may be lost, and a suffix sent to the bypass, which is not. ORDERED_OFF
+    // gives the split. Returns the prefix headers that never left.
+    function int window_check(longint counted_off);
+      int total;
+      int to_slices;
+      int missing;
+      longint sure_off;
+      total = window_tag.size();
+      sure_off = ordered_off;
+      to_slices = total - int'(counted_off - sure_off);
+      fault_window = 0;
+      if (to_slices < 0 || to_slices > total) begin
+        fail($sformatf("ORDERED_OFF %0d does not fit the %0d ordered headers around the rail fault (%0d sure)",
+                       counted_off, total, sure_off));
+        return 0;
+      end
+      missing = 0;
+      for (int index = 0; index < total; index++) begin
+        if (!unsure_released.exists(window_tag[index])) begin
+          if (index >= to_slices) begin
+            fail($sformatf("header %0d of the rail fault window went to the bypass and was never released", index));
+          end else begin
+            missing++;
+          end
+        end
+      end
+      for (int part = 0; part < 2; part++) begin
+        longint last[int];
+        for (int index = part ? to_slices : 0; index < (part ? total : to_slices); index++) begin
+          int peer;
+          peer = window_peer[index];
+          if (!unsure_released.exists(window_tag[index])) begin
+            continue;
+          end
+          if (last.exists(peer) && unsure_released[window_tag[index]] < last[peer]) begin
+            fail($sformatf("peer %0d left out of order around the rail fault", peer));
+          end
+          last[peer] = unsure_released[window_tag[index]];
+        end
+      end
+      $display("INFO rail fault window: %0d ordered headers, %0d went to the slices and %0d of them were lost",
+               total, to_slices, missing);
+      ordered_off = counted_off;
+      return missing;
     endfunction
 
     // release handshake; returns the source, or -1

@@ -7,6 +7,7 @@ module rob_mbist (
   input  logic         tap_request,
   input  logic         slices_in_service,
   input  logic         top_quiet,
+  input  logic         rail_fault_event,
 
   output logic         started,
   output logic         done,
@@ -180,6 +181,12 @@ module rob_mbist (
         default: begin
         end
       endcase
+    end
+
+    // a rail fault ends the slices' part of a run that has started and not yet reached done
+    if (!reset && rail_fault_event && started && !done) begin
+      not_run   <= 4'hF;
+      slice_run <= 4'd0;
     end
   end
 

@@ -65,9 +65,10 @@ module rob_merge (
   endfunction
 
   // slice queues
+  // They hold top-domain data, so a slice reset leaves them to drain and only a core reset clears them.
   for (genvar s = 0; s < 4; s++) begin : g_queue
     always_ff @(posedge clk) begin
-      if (reset || slice_reset) begin
+      if (reset) begin
         queue_count[s]   <= 3'd0;
         write_pointer[s] <= 3'd0;
         read_pointer[s]  <= 3'd0;

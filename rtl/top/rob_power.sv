@@ -6,6 +6,7 @@ module rob_power (
   input  logic        test_mode,
 
   input  logic        slices_on,
+  input  logic        rail_fault_clear,
   input  logic        pwr_vddr_good,
   output logic        pwr_vddr_en,
 
@@ -14,6 +15,8 @@ module rob_power (
   input  logic        distributor_quiet,
   input  logic        merge_quiet,
   input  logic [8:0]  used_slots [4],
+  input  logic [3:0][3:0] credit_count,
+  input  logic [1:0]  held_count,
 
   output logic        slice_rst_n,
   output logic        slice_reset,
@@ -27,7 +30,9 @@ module rob_power (
   output logic        all_init_done,
   output logic        all_idle,
   output logic        lost_valid,
-  output logic [10:0] lost_amount
+  output logic [10:0] lost_amount,
+  output logic        rail_fault,
+  output logic        fault_seen
 );
 
   localparam logic [2:0] STATE_OFF          = 3'd0;
@@ -53,6 +58,14 @@ module rob_power (
   logic        vddr_en_gated;
   logic        unit_quiet;
   logic [10:0] used_total;
+  logic        fault;
+  logic        fault_counted;
+  logic        slices_wanted;
+  logic [5:0]  dropped_ops;
+  logic [5:0]  dropped_q;
+  logic [10:0] used_total_q;
+  logic        data_clamp_hold;
+  logic        status_clamp_hold;
 
   rob_sync u_good_sync (
     .clk      (clk),
@@ -76,6 +89,41 @@ module rob_power (
     end
   end
 
+  // ops sent to a slice and not yet credited, and ops held for one, are lost with slice reset
+  always_comb begin
+    dropped_ops = 6'(held_count);
+    for (int s = 0; s < 4; s++) begin
+      dropped_ops = dropped_ops + 6'(4'(4'd8 - credit_count[s]));
+    end
+  end
+
+  // a low rail in initializing, on or stopping is a fault; a fault blocks the next bring-up until cleared
+  assign fault         = !vddr_good & (state >= STATE_INITIALIZING);
+  assign slices_wanted = slices_on & !rail_fault;
+
+  // The counts are copied at the edge after the fault, before slice reset clears the credit counts, and
+  // summed into LOST at the next edge.
+  always_ff @(posedge clk) begin
+    used_total_q <= used_total;
+    dropped_q    <= dropped_ops;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rail_fault    <= 1'b0;
+      fault_seen    <= 1'b0;
+      fault_counted <= 1'b0;
+    end else begin
+      fault_seen    <= fault;
+      fault_counted <= fault_seen;
+      if (fault) begin
+        rail_fault <= 1'b1;
+      end else if (rail_fault_clear) begin
+        rail_fault <= 1'b0;
+      end
+    end
+  end
+
   // sequencer: SLICES_ON is acted on in off and on only, and a stop once begun ends in off
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -93,7 +141,7 @@ module rob_power (
       case (state)
         STATE_OFF: begin
           hold_count <= 5'd0;
-          if (slices_on && !vddr_good) begin
+          if (slices_wanted && !vddr_good) begin
             vddr_en_q <= 1'b1;
             state     <= STATE_RESTORING;
           end
@@ -102,9 +150,12 @@ module rob_power (
           if (!vddr_good) begin
             hold_count <= 5'd0;
           end else if (hold_count == RESET_HOLD - 5'd1) begin
-            slice_rst_n    <= 1'b1;
-            status_clamp_q <= 1'b0;
-            state          <= STATE_INITIALIZING;
+            // the merge keeps its slice queues over a fault, and they must be empty before a slice sends again
+            if (merge_quiet) begin
+              slice_rst_n    <= 1'b1;
+              status_clamp_q <= 1'b0;
+              state          <= STATE_INITIALIZING;
+            end
           end else begin
             hold_count <= hold_count + 5'd1;
           end
@@ -117,7 +168,7 @@ module rob_power (
         end
         STATE_ON: begin
           quiet_count <= 3'd0;
-          if (!slices_on) begin
+          if (!slices_wanted) begin
             state <= STATE_STOPPING;
           end
         end
@@ -137,6 +188,21 @@ module rob_power (
           end
         end
       endcase
+
+      // rail fault
+      if (fault) begin
+        vddr_en_q      <= 1'b0;
+        slice_rst_n    <= 1'b0;
+        data_clamp_q   <= 1'b1;
+        status_clamp_q <= 1'b1;
+        state          <= STATE_OFF;
+      end
+
+      // the used-slot copies held the cycle before the fault was seen when they were summed
+      if (fault_counted) begin
+        lost_valid  <= 1'b1;
+        lost_amount <= used_total_q + 11'(dropped_q);
+      end
     end
   end
 
@@ -147,21 +213,42 @@ module rob_power (
   assign power_state     = stopping ? 2'd3 : state[1:0];
 
   // scan patterns load these flops, so test_mode holds the clamps open and the rail on
-  assign test_mode_n = !test_mode;
+  // The clamps also close with the reset synchronizer's output, which falls with rst_n without a clock edge.
+  assign test_mode_n       = !test_mode;
+  assign data_clamp_hold   = data_clamp_q | !reset_sync_n;
+  assign status_clamp_hold = status_clamp_q | !reset_sync_n;
 
   AND2x2_ASAP7_75t_R u_data_clamp_gate (
-    .A (data_clamp_q),
+    .A (data_clamp_hold),
     .B (test_mode_n),
     .Y (data_isolate)
   );
 
   AND2x2_ASAP7_75t_R u_status_clamp_gate (
-    .A (status_clamp_q),
+    .A (status_clamp_hold),
     .B (test_mode_n),
     .Y (status_isolate)
   );
 
   assign vddr_en_gated = vddr_en_q & reset_sync_n;
+
+  // The constraints leave the reset synchronizer's paths through the clamp gates untimed, because its output
+  // rises only at the edge that also sets both clamp registers, while core reset is still high. A random
+  // power-up state is no reset, so the check waits for the first one.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && reset_sync_n && reset) begin
+      assert (data_clamp_q && status_clamp_q)
+        else $error("core reset released with a clamp register clear");
+    end
+  end
 
   OR2x2_ASAP7_75t_R u_vddr_gate (
     .A (vddr_en_gated),

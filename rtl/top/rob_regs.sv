@@ -24,6 +24,8 @@ module rob_regs (
   input  logic        stopping,
   input  logic        all_init_done,
   input  logic        all_idle,
+  input  logic        rail_fault,
+  output logic        rail_fault_clear,
   input  logic [12:0] mbist_status,
 
   input  logic [8:0]  used_slots [4],
@@ -99,7 +101,8 @@ module rob_regs (
         read_value = {31'd0, slices_on};
       end
       WORD_STATUS: begin
-        read_value = {26'd0, stopping, table_cleared, all_idle, all_init_done, power_state};
+        writable   = 1'b1;
+        read_value = {25'd0, rail_fault, stopping, table_cleared, all_idle, all_init_done, power_state};
       end
       WORD_MBIST: begin
         read_value = {19'd0, mbist_status};
@@ -126,6 +129,9 @@ module rob_regs (
   end
 
   assign refused = !known | (request_write & !writable) | (peer_access & (!table_cleared | mbist_started));
+
+  // STATUS ignores writes but to RAIL_FAULT, which a 1 clears
+  assign rail_fault_clear = request_valid & request_write & (request_word == WORD_STATUS) & request_wdata[6];
 
   // access engine
   always_ff @(posedge clk) begin

@@ -112,6 +112,11 @@ module rob_top (
   logic        all_idle;
   logic        lost_valid;
   logic [10:0] lost_amount;
+  logic        rail_fault;
+  logic        rail_fault_clear;
+  logic        fault_seen;
+  logic [3:0][3:0] credit_count;
+  logic [1:0]  held_count;
 
   // mbist
   logic        mbist_request;
@@ -275,6 +280,8 @@ module rob_top (
     .bypass_valid    (bypass_in_valid),
     .bypass_hdr      (bypass_in_hdr),
     .bypass_room     (bypass_room),
+    .credit_count    (credit_count),
+    .held_count      (held_count),
     .ordered_off     (ordered_off),
     .slices_quiet    (distributor_quiet),
     .empty           (distributor_empty)
@@ -606,6 +613,8 @@ module rob_top (
     .stopping           (stopping),
     .all_init_done      (all_init_done),
     .all_idle           (all_idle),
+    .rail_fault         (rail_fault),
+    .rail_fault_clear   (rail_fault_clear),
     .mbist_status       (mbist_status),
     .used_slots         (used_slots),
     .drop_late          (drop_late),
@@ -625,6 +634,7 @@ module rob_top (
     .reset_sync_n      (reset_sync_n),
     .test_mode         (test_mode),
     .slices_on         (slices_on),
+    .rail_fault_clear  (rail_fault_clear),
     .pwr_vddr_good     (pwr_vddr_good),
     .pwr_vddr_en       (pwr_vddr_en),
     .init_done         (init_done),
@@ -632,6 +642,8 @@ module rob_top (
     .distributor_quiet (distributor_quiet),
     .merge_quiet       (merge_quiet),
     .used_slots        (used_slots_q),
+    .credit_count      (credit_count),
+    .held_count        (held_count),
     .slice_rst_n       (slice_rst_n),
     .slice_reset       (slice_reset),
     .data_isolate      (data_isolate),
@@ -643,7 +655,9 @@ module rob_top (
     .all_init_done     (all_init_done),
     .all_idle          (all_idle),
     .lost_valid        (lost_valid),
-    .lost_amount       (lost_amount)
+    .lost_amount       (lost_amount),
+    .rail_fault        (rail_fault),
+    .fault_seen        (fault_seen)
   );
 
   // test
@@ -670,6 +684,7 @@ module rob_top (
     .tap_request       (mbist_request),
     .slices_in_service (route_to_slices),
     .top_quiet         (top_quiet),
+    .rail_fault_event  (fault_seen),
     .started           (mbist_started),
     .done              (mbist_done),
     .status            (mbist_status),
