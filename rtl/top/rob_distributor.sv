@@ -23,8 +23,7 @@ module rob_distributor (
   output logic [95:0] bypass_hdr,
   input  logic        bypass_room,
 
-  output logic [3:0][3:0] credit_count,
-  output logic [1:0]  held_count,
+  output logic [1:0]  held_headers,
 
   output logic        ordered_off,
   output logic        slices_quiet,
@@ -57,6 +56,7 @@ module rob_distributor (
   logic [1:0][WIDTH-1:0] hold_item;
   logic             hold_older;
   logic [3:0]       held_for;
+  logic [3:0][3:0] credit_count;
   logic [3:0]       credit_ok;
 
   logic [1:0]       hold_ready;
@@ -198,8 +198,8 @@ module rob_distributor (
   end
 
   // status
-  assign held_count = 2'(hold_valid[0]) + 2'(hold_valid[1]);
-  assign room       = (hold_valid == 2'd0) & bypass_room;
+  assign held_headers = 2'(hold_valid[0] & !hold_item[0][WIDTH-1]) + 2'(hold_valid[1] & !hold_item[1][WIDTH-1]);
+  assign room         = (hold_valid == 2'd0) & bypass_room;
   assign empty = (bus_valid == 4'd0) & (hold_valid == 2'd0) & !bypass_valid;
 
   always_comb begin

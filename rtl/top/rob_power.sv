@@ -14,14 +14,20 @@ module rob_power (
   input  logic [3:0]  idle,
   input  logic        distributor_quiet,
   input  logic        merge_quiet,
-  input  logic [8:0]  used_slots [4],
-  input  logic [3:0][3:0] credit_count,
-  input  logic [1:0]  held_count,
+
+  input  logic [3:0]  bus_valid,
+  input  logic        bus_op,
+  input  logic [1:0]  held_headers,
+  input  logic [3:0]  out_valid,
+  input  logic [1:0]  drop_late [4],
+  input  logic [1:0]  drop_dup [4],
+  input  logic [1:0]  drop_full [4],
+  input  logic [1:0]  drop_flush [4],
 
   output logic        slice_rst_n,
   output logic        slice_reset,
-  output logic        data_isolate,
-  output logic        status_isolate,
+  output logic        data_clamp_next,
+  output logic        status_clamp_next,
   output logic        route_to_slices,
   output logic        slices_accept,
 
@@ -49,23 +55,26 @@ module rob_power (
 
   logic        vddr_good;
   logic [2:0]  state;
+  logic [2:0]  state_next;
   logic [4:0]  hold_count;
+  logic [4:0]  hold_count_next;
   logic [2:0]  quiet_count;
+  logic [2:0]  quiet_count_next;
   logic        vddr_en_q;
-  logic        data_clamp_q;
-  logic        status_clamp_q;
-  logic        test_mode_n;
+  logic        vddr_en_next;
+  logic        slice_rst_next;
   logic        vddr_en_gated;
   logic        unit_quiet;
-  logic [10:0] used_total;
   logic        fault;
-  logic        fault_counted;
   logic        slices_wanted;
-  logic [5:0]  dropped_ops;
-  logic [5:0]  dropped_q;
-  logic [10:0] used_total_q;
-  logic        data_clamp_hold;
-  logic        status_clamp_hold;
+
+  logic [8:0]  slice_headers [4];
+  logic [2:0]  bus_headers;
+  logic [10:0] headers_total;
+  logic        slice_rst_q;
+  logic        slices_closed;
+  logic        lost_pending;
+  logic [10:0] lost_copy;
 
   rob_sync u_good_sync (
     .clk      (clk),
@@ -82,40 +91,16 @@ module rob_power (
 
   assign unit_quiet = all_idle & distributor_quiet & merge_quiet;
 
-  always_comb begin
-    used_total = 11'd0;
-    for (int s = 0; s < 4; s++) begin
-      used_total = used_total + 11'(used_slots[s]);
-    end
-  end
-
-  // ops sent to a slice and not yet credited, and ops held for one, are lost with slice reset
-  always_comb begin
-    dropped_ops = 6'(held_count);
-    for (int s = 0; s < 4; s++) begin
-      dropped_ops = dropped_ops + 6'(4'(4'd8 - credit_count[s]));
-    end
-  end
-
   // a low rail in initializing, on or stopping is a fault; a fault blocks the next bring-up until cleared
   assign fault         = !vddr_good & (state >= STATE_INITIALIZING);
   assign slices_wanted = slices_on & !rail_fault;
 
-  // The counts are copied at the edge after the fault, before slice reset clears the credit counts, and
-  // summed into LOST at the next edge.
-  always_ff @(posedge clk) begin
-    used_total_q <= used_total;
-    dropped_q    <= dropped_ops;
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      rail_fault    <= 1'b0;
-      fault_seen    <= 1'b0;
-      fault_counted <= 1'b0;
+      rail_fault <= 1'b0;
+      fault_seen <= 1'b0;
     end else begin
-      fault_seen    <= fault;
-      fault_counted <= fault_seen;
+      fault_seen <= fault;
       if (fault) begin
         rail_fault <= 1'b1;
       end else if (rail_fault_clear) begin
@@ -125,86 +110,85 @@ module rob_power (
   end
 
   // sequencer: SLICES_ON is acted on in off and on only, and a stop once begun ends in off
-  always_ff @(posedge clk) begin
+  always_comb begin
+    state_next       = state;
+    hold_count_next  = hold_count;
+    quiet_count_next = quiet_count;
+    vddr_en_next     = vddr_en_q;
+    slice_rst_next   = slice_rst_n;
+
+    case (state)
+      STATE_OFF: begin
+        hold_count_next = 5'd0;
+        if (slices_wanted && !vddr_good) begin
+          vddr_en_next = 1'b1;
+          state_next   = STATE_RESTORING;
+        end
+      end
+      STATE_RESTORING: begin
+        if (!vddr_good) begin
+          hold_count_next = 5'd0;
+        end else if (hold_count == RESET_HOLD - 5'd1) begin
+          // the merge keeps its slice queues over a fault, and they must be empty before a slice sends again
+          if (merge_quiet) begin
+            slice_rst_next = 1'b1;
+            state_next     = STATE_INITIALIZING;
+          end
+        end else begin
+          hold_count_next = hold_count + 5'd1;
+        end
+      end
+      STATE_INITIALIZING: begin
+        if (all_init_done) begin
+          state_next = STATE_ON;
+        end
+      end
+      STATE_ON: begin
+        quiet_count_next = 3'd0;
+        if (!slices_wanted) begin
+          state_next = STATE_STOPPING;
+        end
+      end
+      default: begin
+        if (!unit_quiet) begin
+          quiet_count_next = 3'd0;
+        end else if (quiet_count != QUIET_HOLD) begin
+          quiet_count_next = quiet_count + 3'd1;
+        end else begin
+          slice_rst_next = 1'b0;
+          vddr_en_next   = 1'b0;
+          state_next     = STATE_OFF;
+        end
+      end
+    endcase
+
+    if (fault) begin
+      slice_rst_next = 1'b0;
+      vddr_en_next   = 1'b0;
+      state_next     = STATE_OFF;
+    end
+
     if (reset) begin
-      state          <= STATE_OFF;
-      vddr_en_q      <= 1'b0;
-      slice_rst_n    <= 1'b0;
-      data_clamp_q   <= 1'b1;
-      status_clamp_q <= 1'b1;
-      hold_count     <= 5'd0;
-      quiet_count    <= 3'd0;
-      lost_valid     <= 1'b0;
-      lost_amount    <= 11'd0;
-    end else begin
-      lost_valid <= 1'b0;
-      case (state)
-        STATE_OFF: begin
-          hold_count <= 5'd0;
-          if (slices_wanted && !vddr_good) begin
-            vddr_en_q <= 1'b1;
-            state     <= STATE_RESTORING;
-          end
-        end
-        STATE_RESTORING: begin
-          if (!vddr_good) begin
-            hold_count <= 5'd0;
-          end else if (hold_count == RESET_HOLD - 5'd1) begin
-            // the merge keeps its slice queues over a fault, and they must be empty before a slice sends again
-            if (merge_quiet) begin
-              slice_rst_n    <= 1'b1;
-              status_clamp_q <= 1'b0;
-              state          <= STATE_INITIALIZING;
-            end
-          end else begin
-            hold_count <= hold_count + 5'd1;
-          end
-        end
-        STATE_INITIALIZING: begin
-          if (all_init_done) begin
-            data_clamp_q <= 1'b0;
-            state        <= STATE_ON;
-          end
-        end
-        STATE_ON: begin
-          quiet_count <= 3'd0;
-          if (!slices_wanted) begin
-            state <= STATE_STOPPING;
-          end
-        end
-        default: begin
-          if (!unit_quiet) begin
-            quiet_count <= 3'd0;
-          end else if (quiet_count != QUIET_HOLD) begin
-            quiet_count <= quiet_count + 3'd1;
-          end else begin
-            lost_valid     <= 1'b1;
-            lost_amount    <= used_total;
-            data_clamp_q   <= 1'b1;
-            status_clamp_q <= 1'b1;
-            slice_rst_n    <= 1'b0;
-            vddr_en_q      <= 1'b0;
-            state          <= STATE_OFF;
-          end
-        end
-      endcase
-
-      // rail fault
-      if (fault) begin
-        vddr_en_q      <= 1'b0;
-        slice_rst_n    <= 1'b0;
-        data_clamp_q   <= 1'b1;
-        status_clamp_q <= 1'b1;
-        state          <= STATE_OFF;
-      end
-
-      // the used-slot copies held the cycle before the fault was seen when they were summed
-      if (fault_counted) begin
-        lost_valid  <= 1'b1;
-        lost_amount <= used_total_q + 11'(dropped_q);
-      end
+      state_next       = STATE_OFF;
+      hold_count_next  = 5'd0;
+      quiet_count_next = 3'd0;
+      vddr_en_next     = 1'b0;
+      slice_rst_next   = 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    state       <= state_next;
+    hold_count  <= hold_count_next;
+    quiet_count <= quiet_count_next;
+    vddr_en_q   <= vddr_en_next;
+    slice_rst_n <= slice_rst_next;
+  end
+
+  // The clamp registers sit beside each slice and load these values. The data clamp is open in on and
+  // stopping, the status clamp from initializing on.
+  assign data_clamp_next   = !((state_next == STATE_ON) | (state_next == STATE_STOPPING));
+  assign status_clamp_next = (state_next == STATE_OFF) | (state_next == STATE_RESTORING);
 
   assign slice_reset     = !slice_rst_n;
   assign route_to_slices = state == STATE_ON;
@@ -212,43 +196,66 @@ module rob_power (
   assign stopping        = state == STATE_STOPPING;
   assign power_state     = stopping ? 2'd3 : state[1:0];
 
-  // scan patterns load these flops, so test_mode holds the clamps open and the rail on
-  // The clamps also close with the reset synchronizer's output, which falls with rst_n without a clock edge.
-  assign test_mode_n       = !test_mode;
-  assign data_clamp_hold   = data_clamp_q | !reset_sync_n;
-  assign status_clamp_hold = status_clamp_q | !reset_sync_n;
+  // headers inside each slice
+  // The counts take the clamped outputs of their own cycle, so a release in the last cycle before the clamps
+  // close is counted once, and the closed clamps read 0.
+  for (genvar s = 0; s < 4; s++) begin : g_headers
+    always_ff @(posedge clk) begin
+      if (reset || slice_reset) begin
+        slice_headers[s] <= 9'd0;
+      end else begin
+        slice_headers[s] <= slice_headers[s] + 9'(bus_valid[s] & !bus_op) - 9'(out_valid[s])
+                          - 9'(drop_late[s]) - 9'(drop_dup[s]) - 9'(drop_full[s]) - 9'(drop_flush[s]);
+      end
+    end
+  end
 
-  AND2x2_ASAP7_75t_R u_data_clamp_gate (
-    .A (data_clamp_hold),
-    .B (test_mode_n),
-    .Y (data_isolate)
-  );
+  always_ff @(posedge clk) begin
+    if (!reset && !slice_reset) begin
+      for (int s = 0; s < 4; s++) begin
+        assert (10'(slice_headers[s]) + 10'(bus_valid[s] & !bus_op) >= 10'(out_valid[s]) + 10'(drop_late[s])
+                + 10'(drop_dup[s]) + 10'(drop_full[s]) + 10'(drop_flush[s]))
+          else $error("slice %0d released or dropped more headers than it was sent", s);
+      end
+    end
+  end
 
-  AND2x2_ASAP7_75t_R u_status_clamp_gate (
-    .A (status_clamp_hold),
-    .B (test_mode_n),
-    .Y (status_isolate)
-  );
+  // the header ops loaded into the bus registers at the closing edge reach no slice count
+  always_comb begin
+    bus_headers = 3'd0;
+    for (int s = 0; s < 4; s++) begin
+      bus_headers = bus_headers + 3'(bus_valid[s] & !bus_op);
+    end
+    headers_total = 11'(held_headers) + 11'(bus_headers);
+    for (int s = 0; s < 4; s++) begin
+      headers_total = headers_total + 11'(slice_headers[s]);
+    end
+  end
 
-  assign vddr_en_gated = vddr_en_q & reset_sync_n;
-
-  // The constraints leave the reset synchronizer's paths through the clamp gates untimed, because its output
-  // rises only at the edge that also sets both clamp registers, while core reset is still high. A random
-  // power-up state is no reset, so the check waits for the first one.
-  logic checks_armed = 1'b0;
+  // LOST copies the headers of the first cycle of slice reset, then adds them at the next edge
+  assign slices_closed = slice_rst_q & !slice_rst_n;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      checks_armed <= 1'b1;
+      slice_rst_q  <= 1'b0;
+      lost_pending <= 1'b0;
+    end else begin
+      slice_rst_q  <= slice_rst_n;
+      lost_pending <= slices_closed;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (checks_armed && reset_sync_n && reset) begin
-      assert (data_clamp_q && status_clamp_q)
-        else $error("core reset released with a clamp register clear");
+    if (slices_closed) begin
+      lost_copy <= headers_total;
     end
   end
+
+  assign lost_valid  = lost_pending;
+  assign lost_amount = lost_copy;
+
+  // test_mode holds the rail on, and the reset synchronizer drops the request with rst_n
+  assign vddr_en_gated = vddr_en_q & reset_sync_n;
 
   OR2x2_ASAP7_75t_R u_vddr_gate (
     .A (vddr_en_gated),
