@@ -99,7 +99,7 @@ $(BUILD)/rob_top/scan.odb: $(BUILD)/rob_top/floorplan.odb $(call sums,flow/scrip
 	$(call stage,rob_top,scan)
 
 $(BUILD)/rob_top/global_place.odb: $(BUILD)/rob_top/scan.odb \
-		$(call sums,flow/scripts/global_place.tcl flow/scripts/stitch.tcl)
+		$(call sums,flow/scripts/global_place.tcl flow/scripts/stitch.tcl flow/scripts/place_clamps.tcl)
 	$(call stage,rob_top,global_place)
 
 $(BUILD)/rob_top/placed.odb: $(BUILD)/rob_top/global_place.odb $(call sums,flow/scripts/detail_place.tcl)
