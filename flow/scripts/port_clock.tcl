@@ -265,17 +265,34 @@ dict for {key loads} $groups {
   set y [expr { $y / [llength $loads] }]
   set best ""
   set best_landing 0
+  set early ""
+  set early_landing 0
   foreach candidate $tree_nets {
     lassign $candidate net arrival net_x net_y
     set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
     set landing [expr { $arrival + $leaf_delay + 0.2 * $distance / $units }]
-    if { $landing > $mean - 5.0 || $landing < $mean - 35.0 || $distance > 160 * $units } {
+    if { $landing > $mean - 5.0 || $distance > 160 * $units } {
+      continue
+    }
+    if { $landing < $mean - 35.0 } {
+      if { $early == "" || $landing > $early_landing } {
+        set early $net
+        set early_landing $landing
+      }
       continue
     }
     if { $best == "" || $landing > $best_landing } {
       set best $net
       set best_landing $landing
     }
+  }
+  # Near the core_clk port every tree net within reach is far too early, so
+  # the registers there take the latest of them, and the delay buffers below
+  # bring them up to the band.
+  if { $best == "" && $early != "" } {
+    puts [format "port clock: %d late registers at %s tap %s, %.1f ps under the mean" \
+      [llength $loads] $key [$early getName] [expr { $mean - $early_landing }]]
+    set best $early
   }
   if { $best == "" } {
     puts "port clock: no tree net near [llength $loads] late registers at $key is early enough"
