@@ -82,6 +82,7 @@ route_top_5,rob_top,final,29.8,0.0,5.5,,0,,,full_pass_4.rst
 signoff_top_3,rob_top,sign-off with --record (FAIL: ir VSS 2.006%; clocks only on its stale pending row),30.1,0.0,5.5,,0,4238.5,,full_pass_4.rst
 route_top_5,rob_top,ECO route with slice_clock_trunk_24644 moved 8.5 um west,,,,,,0,,full_pass_4.rst
 route_top_5,rob_top,final after the move,29.7,0.0,5.5,,0,4226.7,30844,full_pass_4.rst
+signoff_top_4,rob_top,sign-off with --record of the final top after the moved buffer (PASS; IR VSS 1.85%),30.0,0.0,5.5,,0,,,full_pass_4.rst
 release_1,rob_slice,detailed route (clean clone of 00fb485; equal to route_slice_7),9.4,0.0,9.0,0,0,4044.7,31089,release_1.rst
 release_1,rob_top,detailed route (equal to route_top_5),29.1,0.0,-47.9,0,0,4206.9,30679,release_1.rst
 release_1,rob_top,final (final DEF and netlist equal to the fourth pass's),29.7,0.0,5.5,,0,4226.7,30844,release_1.rst
