@@ -103,8 +103,8 @@ becomes valid at the first header that reaches its slice and is cleared by a pee
 
 Ordering guarantees:
 
-* The headers of one ordered peer leave in sequence order with no repeat, each exactly once unless dropped or lost at
-  a rail fault (section Rail faults).
+* The headers of one ordered peer leave in sequence order with no repeat, and none is lost without being counted
+  (section Lost headers).
 * The headers of one unordered peer leave in acceptance order.
 * A source (one slice or the bypass) never has headers on both lanes at once, so the order between rel0 and rel1 in one
   cycle carries no meaning and never matters for one peer.
@@ -140,8 +140,8 @@ Offset Name           Kind Content
 0x050  DROP_FULL0-3   RC   early headers dropped for want of a slot in slice s, at 0x050 + 4s
 0x060  DROP_FLUSH0-3  RC   buffered headers discarded by peer resets in slice s, at 0x060 + 4s
 0x070  ORDERED_OFF    RC   headers of ordered peers sent to the bypass while the slices were out of service
-0x074  LOST           RC   slots in use in the slices (a non-empty chain also holds its reserved slot) and ops
-                           bound for them when the rail was switched off or failed
+0x074  LOST           RC   headers bound for the slices and neither released nor dropped when the slices were
+                           stopped or the rail failed (section Lost headers)
 ====== ============== ==== ==========================================================================
 
 RC counters are 32 bits wide, wrap, and are cleared by a write of any value. When a clear and an increment fall in the
@@ -180,7 +180,7 @@ trst_n      100 ns              returns the TAP to Test-Logic-Reset with IDCODE 
 =========== =================== ==========================================================================
 
 No port accepts a transfer while the logic behind it is in reset or initializing. arr_ready, rel0_valid, rel1_valid
-and pwr_vddr_en fall with rst_n itself, not at the next core_clk edge, and both clamps close with it, whether core_clk
+and pwr_vddr_en fall with rst_n itself, not at the next core_clk edge, and every clamp closes with it, whether core_clk
 runs or not. The clamps have closed once the path from rst_n to the farthest clamp has settled (specification,
 section Power sequencing and isolation).
 
@@ -192,8 +192,9 @@ synchronized pwr_vddr_good is low, the sequencer waits for pwr_vddr_good to rise
 cycles and until the merge holds no slice header, opens the status clamp, waits for every slice's init_done, opens the
 data clamp and sends ordered headers to the slices again (STATUS power state 3). Clearing SLICES_ON stops ordered
 traffic to the slices at once (later ordered headers go to the bypass and count in ORDERED_OFF), waits until nothing
-is held for or in a slice, closes both clamps, asserts the slices' reset and lowers pwr_vddr_en. A rail cycle loses
-every expected sequence, so software rewrites the ordered peers' entries before ordered traffic resumes.
+is held for or in a slice, closes every clamp, asserts the slices' reset and lowers pwr_vddr_en. The headers still
+buffered in the slices are then added to LOST (section Lost headers). A rail cycle loses every expected sequence, so
+software rewrites the ordered peers' entries before ordered traffic resumes.
 
 Rail faults
 ~~~~~~~~~~~
@@ -210,7 +211,7 @@ on            Rail fault.
 stopping      Rail fault. SLICES_ON is already 0 and stays so.
 ============= =========================================================================================
 
-At the core_clk edge that sees a fault, both clamps close, the slices' reset is asserted, pwr_vddr_en falls, STATUS
+At the core_clk edge that sees a fault, every clamp closes, the slices' reset is asserted, pwr_vddr_en falls, STATUS
 bit 6 (RAIL_FAULT) is set and the power state becomes off. The clamps have closed within the detection time of the
 specification, section Detection time, after pwr_vddr_good falls at its pin, provided that core_clk runs. A low
 pulse of pwr_vddr_good shorter than a core_clk cycle may be missed, and one that is seen is a fault.
@@ -219,18 +220,37 @@ After a fault:
 
 * Headers that the top had already taken from a slice leave on the lanes in order once the lanes take them. The
   slices leave reset only after the last of them has left the merge.
-* Two cycles after the fault edge, LOST is increased by the four USED_SLOTS values of the last cycle before the fault
-  was seen, the ops sent to each slice whose input credit had not come back (the op on the bus included) and the ops
-  held in the distributor's two hold places. Headers that a slice had already released into its output queue (up to
-  4) or into its release pipeline are lost with the slice and not counted in LOST.
+* Every header that the slices held or that the distributor held or had put on the slice bus for them is counted
+  in LOST (section Lost headers).
 * Ordered headers go to the bypass and count in ORDERED_OFF, and bypass traffic and arrivals continue. These headers
   have no order against headers of the same peer that still wait in the merge.
 * The sequencer leaves off only while SLICES_ON is 1 and RAIL_FAULT is 0, and a fault does not change SLICES_ON.
   After a fault in initializing or on, the write that clears RAIL_FAULT therefore starts the bring-up. After a fault
   in stopping, RAIL_FAULT stays set until it is cleared, and a later bring-up needs that clear.
 
-When a stop would complete at the same edge as a fault, LOST takes the stop's count of used slots at that edge and
-the fault's count one cycle later, so slots still in use are counted twice.
+Lost headers
+~~~~~~~~~~~~
+
+LOST counts headers, not slots or ops. A header is bound for a slice from the cycle in which the distributor takes it
+for that slice, onto the slice bus or into a hold place. Every header bound for a slice is released on a lane,
+counted in one DROP register of its slice or counted in LOST, exactly once. A header that its slice passed to the
+merge or dropped by the closing edge is not lost. Peer-reset ops never count in LOST, and neither do headers sent to
+the bypass.
+
+The closing edge is the core_clk edge at which the clamps close and the slices' reset is asserted, at the end of a
+stop or at a rail fault. LOST is increased by the number of headers bound for the slices that were neither passed to
+the merge nor dropped by the closing edge. These are
+
+* the headers inside each slice: queued ops, buffered headers (a reserved slot is not a header), headers in the output
+  queue and in the release pipeline,
+* the header ops in the distributor's two hold places,
+* the header ops that the distributor loaded onto the slice bus at the closing edge.
+
+The sum is added at the second core_clk edge after the closing edge, and LOST holds it from then on. A clearing
+write that reaches LOST in the cycle before that edge leaves the sum in it, as for every RC counter. At the end of a
+stop the slices are idle and the distributor holds nothing for them, so LOST gains only the headers left in chains,
+and nothing when every USED_SLOTS register read 0 before SLICES_ON was cleared. A stop that completes at the fault
+edge is counted once. A core reset adds nothing to LOST and clears it.
 
 TAP
 ---
