@@ -38,11 +38,12 @@ rob_peer_table   peer table wrapper, lookup of every accepted header, APB access
 rob_distributor  routes each header to its slice or the bypass, two hold places shared by the slices, one
                  registered bus to the slices, per-slice input credit counters
 rob_bypass       32-entry elastic buffer in three 32x46 macros
-rob_iso          clamp gates on every slice output
+rob_iso          clamp registers and clamp gates of one slice (u_iso0 to u_iso3)
 rob_merge        per-slice 5-place queues and the bypass onto two lanes, round robin, lane registers at the pins
 rob_apb          APB3 slave and the two dual-clock FIFOs
 rob_regs         control, status, peer-table access, drop and loss counters
-rob_power        VDDR sequencer, rail fault, pwr_vddr_en, slice_rst_n and both clamp enables
+rob_power        VDDR sequencer, rail fault, pwr_vddr_en, slice_rst_n, the clamp registers' next values and the
+                 header counts for LOST
 rob_tap          IEEE 1149.1 TAP
 rob_mbist        March C- on the four top macros, start and collection of the slices' controllers
 ================ =================================================================================================
@@ -489,7 +490,7 @@ is reset by the fourth core_clk edge after rst_n falls. apb_rst_n passes one reg
 APB side.
 
 The output of the core reset synchronizer (reset_sync_n, from u_reset/u_sync) falls with rst_n without a clock edge.
-It gates arr_ready, rel0_valid, rel1_valid and pwr_vddr_en, and it closes both clamps, so these act with rst_n whether
+It gates arr_ready, rel0_valid, rel1_valid and pwr_vddr_en, and it closes every clamp, so these act with rst_n whether
 core_clk runs or not (section Power sequencing and isolation). The rest of the core_clk domain still needs core_clk
 running for the reset's minimum length.
 
@@ -555,7 +556,7 @@ Modes
 Mode        Levels  Held
 =========== ======= =========================================================================================
 func        both    scan_en 0, test_mode 0, clamps as set by rob_power, MBIST idle
-slices_off  top     both clamp enables 1, so the slice outputs are constant and paths from them are not timed
+slices_off  top     every clamp enable 1, so the slice outputs are constant and paths from them are not timed
 scan_shift  both    scan_en 1, test_mode 1, core_clk and apb_clk at 10 ns, clamps open, pwr_vddr_en high
 mbist       both    the MBIST controllers own the macro ports
 =========== ======= =========================================================================================
@@ -576,7 +577,8 @@ initializing  2    high        released    open         closed     every slice r
 on            3    high        released    open         open       SLICES_ON is 0 and the stop conditions hold
 ============= ==== =========== =========== ============ ========== ==================================================
 
-A rail fault takes initializing, on and stopping straight to off (section Rail faults).
+The credit clamp opens and closes with the data clamp. A rail fault takes initializing, on and stopping straight to
+off (section Rail faults).
 
 SLICES_ON is acted on in off and on. A change during restoring or initializing takes effect once the unit is on, and a
 stop, once begun, completes in off.
@@ -585,48 +587,76 @@ pwr_vddr_en stays low in off until the synchronized pwr_vddr_good is low, even w
 off would otherwise leave the regulator's rail up, and the sequencer would wait forever for pwr_vddr_good to fall.
 
 In restoring, a low synchronized pwr_vddr_good restarts the count of 16 cycles. When the count ends, the sequencer stays
-in restoring, with the slices in reset and both clamps closed, until the merge is quiet, which means that its four slice
+in restoring, with the slices in reset and every clamp closed, until the merge is quiet, which means that its four slice
 queues are empty and no out_credit pulse is on its way. Only a rail fault can leave headers in those queues, because a
 stop waits for them to drain.
 
 When SLICES_ON is cleared in state on, the unit enters stopping, which STATUS shows as state 3 with bit 5 set. The
 distributor sends nothing more to the slices, and ordered headers go to the bypass and are counted in ORDERED_OFF. The
-stop conditions are: the distributor holds nothing for a slice, every slice reports idle, and the merge queue and
-credit counters of every slice are back at their reset values. Once they have held for five consecutive cycles, which
-covers status flops one stage behind, rob_power closes both clamps, asserts slice_rst_n and lowers pwr_vddr_en in one
-cycle, and adds the sum of the four used_slots counts to LOST. A slice reports idle when its input queue is empty,
-nothing is in a loop, the engines are idle, the release queue, record write queue and output queue are empty and all
-5 output credits are home.
+stop conditions are: the distributor holds nothing for a slice, every slice reports idle, and the merge queue and credit
+counters of every slice are back at their reset values. Once they have held for five consecutive cycles, which covers
+status flops one stage behind, rob_power closes every clamp, asserts slice_rst_n and lowers pwr_vddr_en in one cycle,
+and adds the headers still buffered in the slices to LOST (section Lost headers). A slice reports idle when its input
+queue is empty, nothing is in a loop, the engines are idle, the release queue, record write queue and output queue are
+empty and all 5 output credits are home.
 
-Isolation is made with ordinary kit AND gates in VDD, placed beside the slice pins, because the library has no
-isolation cell. Every slice output is clamped to 0, which is the inactive value of all of them. The status clamp covers
-init_done and idle, whose flops are reset by the time it opens. The data clamp covers every other slice output. Both
-clamp enables are flops in rob_power. Each is combined with the core reset synchronizer's output and reaches the clamps
-through a kit AND gate with NOT test_mode.
+Isolation
+~~~~~~~~~
+
+Isolation is made with ordinary kit AND gates in VDD, because the library has no isolation cell. Every slice output is
+clamped to 0, which is the inactive value of all of them. Each slice has its own rob_iso (u_iso0 to u_iso3), which
+holds three clamps, each with its own clamp register.
+
+====== ================================================= ===== ============== ================= ====================
+Clamp  Slice outputs                                     Gates Register       Loads             Placed
+====== ================================================= ===== ============== ================= ====================
+data   out_valid, out_hdr, used_slots, drop_late,        120   data_clamp_q   data_clamp_next   channel at the
+       drop_dup, drop_full, drop_flush, mbist_done,                                             slice's north end
+       mbist_fail, scan_out
+status init_done, idle                                   2     status_clamp_q status_clamp_next channel at the
+                                                                                                slice's north end
+credit in_credit                                         1     credit_clamp_q data_clamp_next   south strip, below
+                                                                                                the in_credit pin
+====== ================================================= ===== ============== ================= ====================
+
+The clamp registers are 1-bit core_clk flops, set to 1 (closed) by the core reset. rob_power computes data_clamp_next
+and status_clamp_next from the sequencer's next state, so the clamp registers change at the same edge as the state.
+The data clamp is open in on and stopping, and the status clamp from initializing on. The path from rob_power to the
+clamp registers has the full core_clk period, and each register drives only the clamps of its own slice, beside which
+it is placed. The status clamp covers init_done and idle, whose flops are reset by the time it opens. The credit clamp
+has a register of its own, because its clamp stands in the south strip, at the other end of the slice from the north
+clamps.
+
+Each register reaches its clamps through its own OR with the core reset synchronizer's output and its own kit AND gate
+(u_data_clamp_gate, u_status_clamp_gate and u_credit_clamp_gate in each rob_iso) with NOT test_mode.
 
    data_isolate = (data_clamp_q | !reset_sync_n) & !test_mode
 
-   status_isolate = (status_clamp_q | !reset_sync_n) & !test_mode
+status_isolate and credit_isolate are formed in the same way from status_clamp_q and credit_clamp_q. pwr_vddr_en is
+vddr_en_q AND reset_sync_n, and leaves through a kit OR with test_mode (u_power/u_vddr_gate). Scan patterns load the
+clamp registers, but test_mode holds every clamp open and the rail requested, so they never close a clamp or drop the
+rail. Slice inputs need no isolation and no level shifter is needed, because both rails are at 0.7 V.
 
-pwr_vddr_en is vddr_en_q AND reset_sync_n, and leaves through a kit OR with test_mode. Scan patterns therefore never
-close a clamp or drop the rail. Slice inputs need no isolation and no level shifter is needed, because both rails are
-at 0.7 V.
+rst_n closes every clamp and lowers pwr_vddr_en at once, with core_clk running or stopped, because reset_sync_n falls
+through the synchronizer's asynchronous reset. reset_sync_n rises only at a core_clk edge at which the core reset
+register is still high, and that edge sets every clamp register, so its paths through the clamp gates never open a
+clamp. The constraints give these paths a false path, and an assertion in rob_iso checks that every clamp register is
+set when reset_sync_n is high while core reset is still asserted. The sign-off's timing does not follow the
+synchronizer's clear arc, so scripts/clamp_paths.py times the path from rst_n to the farthest clamp on the final
+netlist. VDDR must stay within range for that long after pwr_vddr_en falls with rst_n. On release 1.1's top, where one
+pair of clamp registers in rob_power drove every clamp, this path was 1.05 ns at SS and 0.63 ns at FF.
 
-rst_n closes both clamps and lowers pwr_vddr_en at once, with core_clk running or stopped, because reset_sync_n falls
-through the synchronizer's asynchronous reset. The clamps have closed once the path from rst_n to the farthest clamp
-(slice 3's, about 500 um from rob_power) has settled, 1.05 ns at SS and 0.63 ns at FF in the ECO's routed top. VDDR
-must stay within range for that long after pwr_vddr_en falls with rst_n.
-
-flow/rob.upf declares PD_TOP on VDD, PD_SLICE on VDDR with the four slice instances, and the isolation strategy with
-the clamp enables and the clamp value 0. The flow reads it at floorplan.
+flow/rob.upf declares PD_TOP on VDD, PD_SLICE on VDDR with the four slice instances, and the isolation strategies
+with the clamp enables of each slice (u_iso0/data_isolate to u_iso3/credit_isolate) and the clamp value 0. The flow
+reads it at floorplan.
 
 Rail faults
 ~~~~~~~~~~~
 
 rob_power reads the synchronized pwr_vddr_good (the output of u_good_sync) in every state. A low value in
 initializing, on or stopping is a rail fault. At the core_clk edge that sees it, the fault edge, rob_power enters off,
-closes both clamp registers, asserts slice_rst_n, lowers pwr_vddr_en and sets RAIL_FAULT (STATUS bit 6). The rest of
-rob_power does at that edge what it does in its state without a fault.
+asserts slice_rst_n, lowers pwr_vddr_en and sets RAIL_FAULT (STATUS bit 6), and every clamp register is set. The rest
+of rob_power does at that edge what it does in its state without a fault.
 
 ============= ======================================================================================================
 State         Low synchronized pwr_vddr_good
@@ -647,43 +677,83 @@ later bring-up needs that clear as well as SLICES_ON.
 Headers that the top has taken from a slice are kept. The merge's slice queues reset with core reset only, so the
 headers in them and in the lane registers leave in order once the lanes take them, and restoring does not end before
 the merge is quiet. The ops that the distributor holds for a slice or has sent into one are dropped with slice_rst_n,
-together with every chain. At the edge after the fault edge, on fault_seen (the fault delayed by one flop), the
-used-slot sum and the dropped ops are copied into used_total_q and dropped_q, and at the next edge, on fault_counted,
-LOST is increased by
-
-   USED_SLOTS0 + USED_SLOTS1 + USED_SLOTS2 + USED_SLOTS3 + (8 - credit_count[0]) + ... + (8 - credit_count[3]) +
-   held_count
-
-USED_SLOTS0 to USED_SLOTS3 are the registered copies of the slices' used_slots, which at the copying edge still hold
-the last cycle before the fault was seen, since the slices' own outputs may be unknown by then. credit_count[s] is the
-distributor's input credit count for slice s, so 8 less it counts the ops sent to the slice whose credit has not come
-back, the op on the bus included. held_count is the number of ops in the distributor's two hold places.
-
-Headers that a slice had already released into its own output queue (up to 4) or had in its release pipeline when the
-fault was seen are lost with the slice and are not counted in LOST, because the slice exposes no count of them. The
-testbench measures how many a fault loses in this way. When a stop would complete at the fault edge itself, LOST
-takes the stop's sum of used slots at that edge and the fault's count one cycle later, so slots still in use are
-counted twice. The stop procedure waits for every slot count to read 0, so this adds nothing when it is followed.
+together with every chain, and the headers among them are counted in LOST (section Lost headers).
 
 From the fault edge, ordered headers go to the bypass and are counted in ORDERED_OFF, as after a stop, and bypass
 traffic and arrivals continue. Such a header has no order against headers of its peer that still wait in the merge. A
 rail cycle loses every expected sequence, so software rewrites the ordered peers' entries before it brings the slices
 up again.
 
+Lost headers
+~~~~~~~~~~~~
+
+LOST and its timing at the register are defined in the interface specification, section Lost headers. rob_power keeps
+the number of headers inside each slice in slice_headers[s]. At every core_clk edge the count of slice s
+
+* adds 1 when bus_valid[s] is high and bus_op is 0, a header op that the slice captures at this edge,
+* subtracts out_valid and the 2-bit counts drop_late, drop_dup, drop_full and drop_flush of the cycle before the edge.
+
+Every header that enters a slice leaves it by exactly one of these, so the count covers the input queue, the bank
+loops and engines, the buffered chains, the output queue and the release pipeline. A reserved slot is not a header,
+and a flush counts only the headers of its chain on drop_flush. A slice holds at most 8 queued ops, 255 buffered
+headers, 4 headers in its output queue and a few in its pipelines, so 9 bits suffice. An assertion in rob_power checks
+that no count would fall below 0.
+
+The counts take the slice outputs after the clamps, in the cycle in which they appear, with no register stage in
+front. The merge takes out_valid at the same edge, so the last release before the clamps close is counted once, as a
+release, and while the clamps are closed the outputs read 0. Before the fault edge the outputs are valid by the
+regulator's obligation (section Detection time), so no unknown enters a count. The counts are cleared by core reset
+and held at 0 while slice_rst_n is asserted.
+
+The closing edge is the edge at which slice_rst_n falls, at the end of a stop or at a rail fault. slice_rst_q holds
+slice_rst_n one cycle late, so slices_closed (slice_rst_q and not slice_rst_n) is high in the cycle after the closing
+edge. At the end of that cycle lost_copy takes
+
+   slice_headers[0] + slice_headers[1] + slice_headers[2] + slice_headers[3] + held_headers + bus_headers
+
+where held_headers is the number of header ops in the distributor's two hold places and bus_headers the number of bus
+registers that the closing edge loaded with a header op. Neither kind of op ever reaches a slice count, because
+slice_rst_n holds the counts at 0 from the edge that copies them. Peer-reset ops are left out of every term. In the
+next cycle lost_pending is high and rob_regs adds lost_copy to LOST, so the 11-bit sum and LOST's 32-bit adder fall in
+different cycles.
+
+================= ===== ======================================= ==================================================
+Register          Width Reset                                   Content
+================= ===== ======================================= ==================================================
+slice_headers[s]  9     0, by core reset and while slice_rst_n  headers inside slice s
+                        is asserted
+slice_rst_q       1     0                                       slice_rst_n one cycle late
+lost_copy         11    none, loaded only on slices_closed      the sum added to LOST
+lost_pending      1     0                                       lost_copy is added to LOST in this cycle
+================= ===== ======================================= ==================================================
+
+A stop waits until every slice is idle and the distributor holds nothing for a slice, so it adds only the headers
+left in chains. A stop that completes at the fault edge lowers slice_rst_n once and is counted once. A core reset
+clears slice_rst_q with slice_rst_n, so it never raises slices_closed.
+
 Detection time
 ~~~~~~~~~~~~~~
 
-A fall of pwr_vddr_good at the pin has closed both clamps within
+A fall of pwr_vddr_good at the pin has closed every clamp within
 
-   1.0 ns + 3 x 1.111 ns + clamp-enable path = 4.333 ns + 1.45 ns = 5.78 ns at SS
+   t_detect = 1.0 ns + 3 x 1.111 ns + t_enable
+
+   t_enable = clamp register's clock insertion - u_good_sync's clock insertion + clock to output + gates and net to
+   the farthest clamp of the register
 
 The path from the pin to the first synchronizer stage is bounded by the crossing's max delay of 1.0 ns. A fall that
 reaches the first stage inside the aperture of an edge may resolve to the old value. The first stage, the second stage
 and the clamp registers then take it at the next three edges, so the synchronizer and the sequencer need up to three
-core_clk periods. The clamp-enable path runs from the clamp registers through their gates to the farthest clamp (slice
-3's) and is taken from the ECO's timed paths at SS (1.442 ns, rounded up). The regulator must lower pwr_vddr_good at
-least this long before VDDR leaves its range, and core_clk must be running. A low pulse of pwr_vddr_good shorter than
-a core_clk cycle may be missed. One that is seen is a fault.
+core_clk periods, counted at the synchronizer's clock pins. t_enable adds how much later the clamp register's edge
+arrives and the register's own path through its OR and AND gates to its farthest clamp. scripts/clamp_paths.py takes
+it at SS over all twelve clamp registers, on the final netlist with its extracted parasitics.
+
+Release 1.1 timed this term from the core_clk pin through one pair of clamp registers in rob_power, which drove all
+492 clamps up to 500 um away: 1.442 ns at SS, of which 0.57 ns was the registers' clock insertion, and a detection time
+of 5.78 ns. With the clamp registers beside the slice pins, the detection time is expected near 4.7 ns at SS.
+
+The regulator must lower pwr_vddr_good at least t_detect before VDDR leaves its range, and core_clk must be running. A
+low pulse of pwr_vddr_good shorter than a core_clk cycle may be missed. One that is seen is a fault.
 
 Test
 ----
@@ -702,12 +772,11 @@ top        3      16 to 18           core_clk
 top        1      19                 apb_clk
 ========== ====== ================== ===============================
 
-Each slice chain holds 968 or 969 flops in the final slice, and the top's chains 16 to 19 hold 1,405, 1,404, 1,404
-and 182 in release 1.0. The rail protection change adds twenty flops (u_power/rail_fault, fault_seen, fault_counted,
-used_total_q and dropped_q) to the top chain that holds u_power/vddr_en_q, after it and before u_mbist/table_write,
-so chain 16 holds 1,425. An even count keeps that chain's inversion. The TAP and the synchronizer flops are not on
-chains. Clock gates take test_mode on their test enable. Shift runs at 100 MHz.
-A scan shift simulation passes 0011 and all-zero patterns through every chain with the rail modelled.
+Each slice chain holds 968 or 969 flops in the final slice. The top's chains are stitched from the top's own netlist,
+and the integration notes, section Scan, give the length of every chain. The clamp registers are on the top's
+core_clk chains like every other functional flop, and test_mode holds every clamp open while they shift. The TAP and
+the synchronizer flops are not on chains. Clock gates take test_mode on their test enable. Shift runs at 100 MHz. A
+scan shift simulation passes 0011 and all-zero patterns through every chain with the rail modelled.
 
 MBIST
 ~~~~~
@@ -784,13 +853,14 @@ Top
 ~~~
 
 The four slices stand in one row, west to east, each R0, with channels of 8.64 um (at most 10 um). Each clamp sits
-beside its slice pin, in the channel at the north end for the release outputs and status outputs and in the south
-strip for in_credit. The west region holds the peer table, mirrored so its pins face east with its lower end on the
-south core edge where its read data pins are, together with the APB slave and FIFOs, registers, TAP, rob_mbist and
-rob_power. The south strip holds the arrival registers and the distributor bus. The north strip holds the clamps at
-the channel tops, the merge, the bypass macros and the lane registers. Arrival pins are on the south edge at the west
-end, release pins on the north edge centred on the merge, and APB, TAP, clocks, resets, scan and rail control on the
-west edge. Signal routing uses M1 to M7, and M8 and M9 carry power only.
+beside its slice pin, in the channel at the north end for the release outputs and status outputs and in the south strip
+for in_credit, and each clamp register sits beside its clamps. A flow script places the clamps and their registers
+there, rather than leaving them to the placer. The west region holds the peer table, mirrored so its pins face east with
+its lower end on the south core edge where its read data pins are, together with the APB slave and FIFOs, registers,
+TAP, rob_mbist and rob_power. The south strip holds the arrival registers and the distributor bus. The north strip holds
+the clamps at the channel tops, the merge, the bypass macros and the lane registers. Arrival pins are on the south edge
+at the west end, release pins on the north edge centred on the merge, and APB, TAP, clocks, resets, scan and rail
+control on the west edge. Signal routing uses M1 to M7, and M8 and M9 carry power only.
 
 The die height is set by the bump rows. Bump sites are 16 um square on a 50 um pitch. The slice row stands at y =
 34.56 um and the lowest row of sites half a pitch below it (y = 9.56 um), over the south strip. The next three rows
@@ -998,16 +1068,18 @@ rate only)
 RTL freeze
 ----------
 
-The RTL is frozen at commit c8e21cb. Its last change made the slice assertions wait for the first reset, because
+Release 1.0's RTL was frozen at commit c8e21cb. Its last change made the slice assertions wait for the first reset, because
 the top's gate-level runs start from a random state. From the freeze on, an RTL change needs a reason from a report,
 a review finding or a failing test, and is recorded in runs/ with that reason.
 
-Release 1.1 changes the top by one functional ECO, the rail protection change (sections Rail faults and Detection
-time). The frozen RTL and flow scripts stay as they are, so that make rebuilds the top of release 1.0. The RTL change
-is a patch in eco/ that make applies to a copy. The ECO stage edits the routed top of release 1.0. The new logic is
-synthesized alone and stitched to the named nets and pins, its cells are placed in free sites beside rob_power, the
-distributor, the merge and rob_mbist with every start cell locked, and only the changed nets are routed again. The
-merge's queues take the core reset alone through rewired reset buffers. The slice's database is release 1.0's, and its
-timing views are written again by a corrected script (flow/eco/views_slice.tcl). The ECO has its own sign-off
-configuration (signoff/rob_top_eco.toml) with the same limits, and equivalence is proved against the patched RTL,
-synthesized again.
+Release 1.1 changed the top by one functional ECO on the routed top of release 1.0, the rail protection change
+(section Rail faults), with the RTL change kept as a patch that make applied to a copy of the frozen RTL.
+
+Release 2.0 folds that change into the top's RTL and adds two changes to it, the exact LOST and the local clamp
+registers (sections Lost headers, Isolation and Detection time). Release 1.1's LOST counted slots instead of headers
+and left the headers in a slice's output queue and release pipeline uncounted, and its clamp-enable term made up a
+quarter of the detection time. The top is laid out anew from the new RTL by the main flow, as release 1.0's was, with
+release 1.1's corrections taken into that flow: the corrected slice timing views, one definition of each cell in the
+top's GDS, and hand-off views written by one script. The top keeps release 1.1's outline, pins, pin order,
+floorplan, power grid and bump plan, so its footprint in the chip does not change. The slice's RTL and database stay
+those of release 1.0, and its timing views are release 1.1's corrected ones.
