@@ -182,7 +182,7 @@ trst_n      100 ns              returns the TAP to Test-Logic-Reset with IDCODE 
 No port accepts a transfer while the logic behind it is in reset or initializing. arr_ready, rel0_valid, rel1_valid
 and pwr_vddr_en fall with rst_n itself, not at the next core_clk edge, and every clamp closes with it, whether core_clk
 runs or not. The clamps have closed once the path from rst_n to the farthest clamp has settled (specification,
-section Power sequencing and isolation).
+section Isolation).
 
 Power sequencing
 ----------------

@@ -489,10 +489,10 @@ reaches the slices through the slice_rst_n flop in rob_power and the slice's own
 is reset by the fourth core_clk edge after rst_n falls. apb_rst_n passes one register after its synchronizer on the
 APB side.
 
-The output of the core reset synchronizer (reset_sync_n, from u_reset/u_sync) falls with rst_n without a clock edge.
-It gates arr_ready, rel0_valid, rel1_valid and pwr_vddr_en, and it closes every clamp, so these act with rst_n whether
-core_clk runs or not (section Power sequencing and isolation). The rest of the core_clk domain still needs core_clk
-running for the reset's minimum length.
+The output of the core reset synchronizer (reset_sync_n, from u_reset/u_sync) falls with rst_n without a clock edge. It
+gates arr_ready, rel0_valid, rel1_valid and pwr_vddr_en, and it closes every clamp, so these act with rst_n whether
+core_clk runs or not (section Isolation). The rest of the core_clk domain still needs core_clk running for the reset's
+minimum length.
 
 APB FIFO reset handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
