@@ -6,14 +6,18 @@ rob_slice in one row. The slices are on the switchable rail VDDR. Everything els
 included, is on the always-on rail VDD. The chip sees only rob_top. The rob_slice views are handed over as well,
 because the top is built from the slice's abstract and timed with its Liberty.
 
-Release 1.1 changes rob_top by one functional ECO, the rail protection change, made on the routed top of release 1.0
-(build ``release_1``, whose databases equal the fourth full pass's). The ECO keeps the top's outline, pins, pin order
-and every placed cell. The slice's database is release 1.0's; its Liberty views are written again by a corrected
-script (section Hand-off views). The top's views of release 1.1 are written from the ECO's final database. Release 1.1
-is commit 111dc85. Its databases were built and signed from a clean checkout by ``make signoff`` (run ``release_3``),
-and its hand-off comes from the same target at 111dc85 on that build (run ``release_3b``). The flat figures come from
-the project's flat timing script on each release's two final netlists, with the slices as netlists inside the top, in
-every mode at SS and FF.
+Release 2.0 lays rob_top out anew from its RTL, which holds release 1.1's rail protection change, a count of the
+headers lost at a stop or a rail fault (LOST) and clamp registers beside each slice's clamps. The top keeps release
+1.1's outline, pins, pin order, floorplan, power grid and bump sites, so its footprint in the chip does not change.
+The slice's database is release 1.0's, and its Liberty views are those written again for release 1.1 by a corrected
+script (section Hand-off views).
+
+Release 1.1 changed rob_top by one functional ECO made on the routed top of release 1.0 (build ``release_1``, whose
+databases equal the fourth full pass's), which kept the top's outline, pins, pin order and every placed cell. Release
+1.1 is commit 111dc85. Its databases were built and signed from a clean checkout by ``make signoff`` (run
+``release_3``), and its hand-off comes from the same target at 111dc85 on that build (run ``release_3b``). The flat
+figures come from the project's flat timing script on each release's two final netlists, with the slices as netlists
+inside the top, in every mode at SS and FF.
 
 ============= ================= ============== ============== ============== ======================================
 Level         Run               Verdict        Setup          Hold           Die (um)
@@ -25,7 +29,9 @@ flat (1.0)    flat timing       pass           +9.4 ps        +1.4 ps        \
 flat (1.1)    flat timing       pass           +9.4 ps        +9.0 ps        \
 ============= ================= ============== ============== ============== ======================================
 
-Setup and hold are the worst slack over every mode at the slow and fast corners. The figures in the later sections are
+Setup and hold are the worst slack over every mode at the slow and fast corners. Release 2.0's top keeps at least
+release 1.1's margins: setup +12.0 ps and hold +9.6 ps at the top, flat hold +9.0 ps at FF, port skew under 55.5 ps
+and the top's IR drop within its 2.0% share. The figures in the later sections are
 release 1.0's, from ``signoff_top_8`` (equal to ``signoff_top_9``'s), except where release 1.1 is named. The interface
 specification gives the ports and registers in full. This document repeats what chip integration needs from it.
 
@@ -166,22 +172,25 @@ VDD is stable keeps VDDR off through power-up.
 
 The library has no isolation cell. The clamps are ordinary kit AND gates (AND2x2_ASAP7_75t_R) in the RTL, in VDD,
 placed beside the slice pins, and the UPF describes them with use_interface_cell, so no cell is inserted. Every slice
-output clamps to 0, which is its inactive value.
+output clamps to 0, which is its inactive value. Each slice has three clamps, each with its own isolation signal in
+that slice's rob_iso (u_iso0 to u_iso3).
 
-================ ======================== ============================ ============ ==========================
-Strategy         Slice outputs            Isolation signal             Sense        Clamps
-================ ======================== ============================ ============ ==========================
-iso_slice_data   all outputs but          u_power/data_isolate         high         121 per slice
-                 init_done and idle
-iso_slice_status init_done, idle          u_power/status_isolate       high         2 per slice
-================ ======================== ============================ ============ ==========================
+====== ================================ ====================== ===== ================ ======================
+Clamp  Slice outputs                    Isolation signal       Sense Clamps per slice Placed
+====== ================================ ====================== ===== ================ ======================
+data   all outputs but init_done, idle  u_isoS/data_isolate    high  120              north end of the slice
+       and in_credit
+status init_done, idle                  u_isoS/status_isolate  high  2                north end of the slice
+credit in_credit                        u_isoS/credit_isolate  high  1                south strip
+====== ================================ ====================== ===== ================ ======================
 
-Both isolation signals come from flops in rob_power, set by the power sequencer. Each flop's output is ORed with the
-inverted output of the core reset synchronizer, so that rst_n closes the clamps without a clock edge, and then passes a
-kit AND gate with NOT test_mode (u_power/u_data_clamp_gate and u_power/u_status_clamp_gate). pwr_vddr_en leaves through
-a kit OR gate with test_mode (u_power/u_vddr_gate). While test_mode is high the clamps are open and the rail is
-requested, so scan patterns can never close a clamp or drop the rail. Slice inputs need no isolation, and no level
-shifter is needed, because both rails are at 0.7 V.
+S is the slice number. Every isolation signal comes from a clamp register of its own slice, placed beside that slice's
+clamps and loaded by the power sequencer. The register's output is ORed with the inverted output of the core reset
+synchronizer, so that rst_n closes the clamps without a clock edge, and then passes a kit AND gate with NOT test_mode
+(u_isoS/u_data_clamp_gate, u_status_clamp_gate and u_credit_clamp_gate). pwr_vddr_en leaves through a kit OR gate with
+test_mode (u_power/u_vddr_gate). While test_mode is high the clamps are open and the rail is requested, so scan patterns
+can never close a clamp or drop the rail. Slice inputs need no isolation, and no level shifter is needed, because both
+rails are at 0.7 V.
 
 Bump sites
 ----------
@@ -358,9 +367,9 @@ trst_n      100 ns    returns the TAP to Test-Logic-Reset with IDCODE   core_clk
 
 The minimum lengths hold for any phase of the reset against every clock. tms must be high when trst_n is released, so
 that the TAP stays in Test-Logic-Reset whatever the phase of the release against tck. arr_ready, rel0_valid,
-rel1_valid and pwr_vddr_en fall with rst_n itself, without a clock edge. Both clamps close with rst_n as well, with
-core_clk running or stopped, once the path from rst_n to the farthest clamp has settled (1.05 ns at SS, 0.63 ns at
-FF). Every core_clk flop is reset by the fourth core_clk edge after rst_n falls, which needs core_clk running.
+rel1_valid and pwr_vddr_en fall with rst_n itself, without a clock edge. Every clamp closes with rst_n as well, with
+core_clk running or stopped, once the path from rst_n to the farthest clamp has settled (specification, section
+Isolation). Every core_clk flop is reset by the fourth core_clk edge after rst_n falls, which needs core_clk running.
 
 At power-up the resets are applied in this order.
 
@@ -404,8 +413,8 @@ Offset Name           Kind Content
 0x050  DROP_FULL0-3   RC   early headers dropped for want of a slot in slice s, at 0x050 + 4s
 0x060  DROP_FLUSH0-3  RC   buffered headers discarded by peer resets in slice s, at 0x060 + 4s
 0x070  ORDERED_OFF    RC   headers of ordered peers sent to the bypass while the slices were out of service
-0x074  LOST           RC   slots in use in the slices and ops bound for them when the rail was switched off or
-                           failed
+0x074  LOST           RC   headers bound for the slices and neither released nor dropped when the slices were
+                           stopped or the rail failed
 ====== ============== ==== ==========================================================================================
 
 RC counters are 32 bits wide, wrap, and are cleared by a write of any value. A PEER_DATA write is a read of the old
@@ -439,9 +448,9 @@ Taking the slices out of service
 2. Poll STATUS bit 3 (all slices idle) and USED_SLOTS0 to USED_SLOTS3 until every slot count reads 0.
 3. Clear CTRL.SLICES_ON. STATUS bit 5 is set while the slices stop, and ordered headers still arriving go to the bypass
    and are counted in ORDERED_OFF.
-4. Poll STATUS until bits 1:0 read 0 and bit 5 is clear. pwr_vddr_en is then low. LOST reads 0 when step 2 was
-   completed. When bit 6 is set as well, the rail failed during the stop, LOST holds the fault's count, and bit 6
-   must be cleared before the next bring-up.
+4. Poll STATUS until bits 1:0 read 0 and bit 5 is clear. pwr_vddr_en is then low. LOST gains nothing when step 2
+   was completed. When bit 6 is set as well, the rail failed during the stop, LOST has gained the headers that the
+   fault lost, and bit 6 must be cleared before the next bring-up.
 
 Unordered traffic continues through the bypass throughout.
 
@@ -463,7 +472,7 @@ Recovery after a rail fault
 A rail fault leaves the unit in off with STATUS bit 6 set and SLICES_ON unchanged (section VDDR sequencing).
 Unordered traffic and ordered headers, which now go to the bypass and count in ORDERED_OFF, continue throughout.
 
-1. Read STATUS, which shows bits 1:0 at 0 and bit 6 set, and read LOST for the slots and ops that the fault lost.
+1. Read STATUS, which shows bits 1:0 at 0 and bit 6 set, and read LOST for the headers that the fault lost.
 2. Clear CTRL.SLICES_ON, so that the next step does not start the bring-up before the peers are rewritten.
 3. Write STATUS with bit 6 set, and read it back as 0.
 4. Rewrite the PEER_DATA entry of every ordered peer with the sequence that the peer will send next as its initial
@@ -497,7 +506,8 @@ VDDR sequencing
 ---------------
 
 rob_power sequences the rail from the CTRL.SLICES_ON bit. It drives pwr_vddr_en to the package regulator, reads
-pwr_vddr_good back through a two-flop synchronizer in every state, and drives slice_rst_n and both clamp enables.
+pwr_vddr_good back through a two-flop synchronizer in every state, drives slice_rst_n and loads the clamp registers of
+every slice. The credit clamp opens and closes with the data clamp.
 
 ============= ==== =========== =========== ============ ========== ===================================================
 State         Code pwr_vddr_en slice_rst_n Status clamp Data clamp Leaves when
@@ -524,17 +534,16 @@ clamped.
 
 The stop conditions are that the distributor holds nothing for a slice, every slice reports idle, and the merge queue
 and credit counters of every slice are back at their reset values. When they have held for five cycles, rob_power
-closes both clamps, asserts slice_rst_n and lowers pwr_vddr_en at the same core_clk edge, and adds the sum of the four
-slices' used slots to LOST. The clamps are therefore closed before the rail can start to fall.
+closes every clamp, asserts slice_rst_n and lowers pwr_vddr_en at the same core_clk edge, and adds the headers still
+buffered in the slices' chains to LOST. The clamps are therefore closed before the rail can start to fall.
 
 A low synchronized pwr_vddr_good in initializing, on or stopping is a rail fault. At the core_clk edge that sees it,
-rob_power closes both clamps, asserts slice_rst_n, lowers pwr_vddr_en, enters off and sets STATUS bit 6 (RAIL_FAULT).
-One cycle later it adds to LOST the slots in use, the ops sent to the slices whose credits had not come back and the
-ops held for them. Headers already released into a slice's output queue or release pipeline are lost uncounted. The
-headers that the merge had taken from the slices are delivered, and restoring waits until they have left. Ordered
-headers go to the bypass and count in ORDERED_OFF. The interface specification, section Rail faults, gives the rule in
-full. The sequencer leaves off again only when RAIL_FAULT has been cleared and SLICES_ON is 1 (section Recovery after
-a rail fault).
+rob_power closes every clamp, asserts slice_rst_n, lowers pwr_vddr_en, enters off and sets STATUS bit 6 (RAIL_FAULT).
+Every header inside the slices, held for them in the distributor or put on the slice bus at that edge is added to LOST
+two cycles later. The headers that the merge had taken from the slices are delivered, and restoring waits until they
+have left. Ordered headers go to the bypass and count in ORDERED_OFF. The interface specification, sections Rail faults
+and Lost headers, gives the rules in full. The sequencer leaves off again only when RAIL_FAULT has been cleared and
+SLICES_ON is 1 (section Recovery after a rail fault).
 
 The regulator must behave as follows.
 
@@ -543,18 +552,18 @@ The regulator must behave as follows.
 * Whenever pwr_vddr_en is low, however briefly, it switches VDDR off and lowers pwr_vddr_good. rob_power raises
   pwr_vddr_en only after it has seen pwr_vddr_good low, so a regulator that kept its rail up through a short low would
   leave the sequencer waiting in off.
-* It lowers pwr_vddr_good at least 5.8 ns (5.78 ns at SS) before VDDR leaves its range, whether the rail fails or is
-  switched off on request. This is the detection time: 1.0 ns from the pin to the synchronizer (the crossing's max
-  delay), three core_clk periods (3.333 ns) for the synchronizer and the sequencer, and the clamp-enable path to the
-  farthest clamp (1.45 ns at SS, from the core_clk edge at the pin, the clock tree's 0.57 ns included). The block sees
-  the fall only while core_clk runs. A low pulse of pwr_vddr_good shorter than a core_clk cycle may be missed, and one
-  that is seen in initializing, on or stopping is taken as a rail fault.
+* It lowers pwr_vddr_good at least the detection time before VDDR leaves its range, whether the rail fails or is
+  switched off on request. The detection time is given in the specification, section Detection time. It is the pin
+  bound of 1.0 ns to the synchronizer (the crossing's max delay), three core_clk periods (3.333 ns) for the
+  synchronizer and the sequencer, and the clamp-enable term, which is timed at SS from the synchronizer's clock edge
+  through the clamp register of each slice to its farthest clamp. The block sees the fall only while core_clk runs. A
+  low pulse of pwr_vddr_good shorter than a core_clk cycle may be missed, and one that is seen in initializing, on or
+  stopping is taken as a rail fault.
 
-This replaces the two obligations of release 1.0, that VDDR stay within range while the slices were on and for two
-core_clk cycles after pwr_vddr_en fell with rst_n. rst_n now lowers pwr_vddr_en and closes the clamps through the
-reset synchronizer's asynchronous reset, without a clock edge (section Resets). Its path to the farthest clamp has the
-same pin bound as pwr_vddr_good and no core_clk period, so a regulator that keeps VDDR for the detection time after
-pwr_vddr_en falls also covers rst_n, with core_clk running or stopped.
+rst_n lowers pwr_vddr_en and closes every clamp through the reset synchronizer's asynchronous reset, without a clock
+edge (section Resets). Its path to the farthest clamp holds no core_clk period and is shorter than the detection
+time, so a regulator that keeps VDDR within range for the detection time after pwr_vddr_en falls also covers rst_n,
+with core_clk running or stopped.
 
 pwr_vddr_good may change at any time and needs no relation to any clock. While test_mode is high, pwr_vddr_en is high
 whatever the state, so the regulator supplies VDDR through scan.
@@ -564,15 +573,14 @@ Scan
 
 Scan flops are kit mux-D flops (SDFH) swapped in after synthesis, and chains are stitched by location with one clock
 per chain. Every scan port is registered next to its pin. Each slice chain starts on a top flop beside its scan_in pin
-and ends on a top flop beside its scan_out pin, after the slice's data clamp. The figures below were traced through
-the final netlists of release 1.0 by scripts/scan_shift.py, which then shifted 0011 and all-zero patterns through
-every chain in a gate-level simulation with the rail modelled.
+and ends on a top flop beside its scan_out pin, after the slice's data clamp. scripts/scan_shift.py traces every
+chain through the final netlists and then shifts 0011 and all-zero patterns through it in a gate-level simulation
+with the rail modelled.
 
-Release 1.1 adds twenty flops to chain 16 (u_power/rail_fault, fault_seen, fault_counted, used_total_q[10:0] and
-dropped_q[5:0]), after u_power/vddr_en_q (flop 951 from scan_in[16]) and before u_mbist/table_write. Chain 16 therefore
-holds 1,425 flops and still inverts. scripts/scan_shift.py traced the ECO's final netlist to these lengths and shifted
-both patterns through every chain in ``make checks`` of the release build (``release_3``). The other chains do not
-change.
+The top's chains are stitched from the top's own netlist. Release 2.0 adds the header counts and the twelve clamp
+registers of the rob_iso instances to it and removes release 1.1's LOST copies and the two clamp registers of
+rob_power, so chains 16 to 19 change length. The slice's own chains do not change. The figures below are release
+1.1's, traced on the ECO's final netlist in ``make checks`` of the release build (``release_3``).
 
 ================== ============ ========= ======= ========== ==========================================================
 Chains             Ports        Clock     Flops   Inverting  Content
@@ -589,7 +597,7 @@ Chains             Ports        Clock     Flops   Inverting  Content
 ================== ============ ========= ======= ========== ==========================================================
 
 A chain inverts when it has an odd number of flops, because the scan flops chain through QN. The top has 4,447 scan
-flops in release 1.1 (4,427 in release 1.0) and each slice 3,874. The TAP's flops (on tck) and every synchronizer flop
+flops in release 1.1 and each slice 3,874. The TAP's flops (on tck) and every synchronizer flop
 are not on a chain. The scan connections are made in the layout, so the RTL ties scan_out low, and the sign-off's
 equivalence checks compare the netlists with scan_en and test_mode at 0 and leave scan_out out. The chains are verified
 by the shift simulation alone.
@@ -701,15 +709,11 @@ The following was not run or not checked on the signed-off databases.
   in the distributor stops arrivals for the whole unit, the bypass included (runs/bench_rates.rst).
 * Mutants. The sign-off's own draw of mutants passes at both levels. A review draw (seed 2) at the top catches 24 of
   30, under the 85% bar, and its survivors change nothing at the top ports (tests/cases/README.rst).
-* Rail faults. The headers that a rail fault finds in a slice's output queue or release pipeline are lost without
-  being counted in LOST, because the frozen slice has no port that counts them. ``+test=power`` reports how many each
-  of its fault cases loses: 3 in each slice that the fault finds stalled on full lanes, against the bench's bound
-  of 6 (four output-queue places and two release stages). The four-state fault simulation runs on
-  netlists without delays, so it checks the order of events against the detection bound, and the bound itself rests
-  on the ECO's timed paths.
+* Rail faults. The four-state fault simulation runs on netlists without delays, so it checks the order of events
+  against the detection bound, and the bound itself rests on the timed paths of scripts/clamp_paths.py.
 * Clamp timing. The sign-off does not follow the reset synchronizer's clear arc, so rst_n's path to the clamps is
-  timed only by scripts/clamp_paths.py (1.046 ns at SS). The fault simulation's detection bound adds no aperture
-  width to the pin bound and three periods.
+  timed only by scripts/clamp_paths.py. The fault simulation's detection bound adds no aperture width to the pin bound
+  and three periods.
 * Top views of release 1.1. They model the func mode only, and their hold rows ask up to 1.8 ps less hold than the
   timed top. The cause of that difference has not been traced.
 * Top GDS of release 1.0. Its stream-out merged the slice's GDS into the top's, and the standard cells and vias used
