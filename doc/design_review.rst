@@ -1,12 +1,14 @@
 Design review
 =============
 
-The findings below come from concrete cases worked through the plan against the requirements, in ordinary
-operation (O), limits, errors and mode changes (L) and the budgets (B). A second review of the unit contracts
-gave R1 to R5, and a third, of the rail protection change of release 1.1, gave E1 to E4 (section Review of the rail
-protection change). Every fix below is part of the specification. Testbench runs are named by their plusargs and
-directed cases by their number in tests/cases/directed.mem. The project's own checks are named by their script, and the
-models by their file. Tests marked planned do not exist yet, and checks marked not run have no result yet.
+The findings below come from concrete cases worked through the plan against the requirements, in ordinary operation (O),
+limits, errors and mode changes (L) and the budgets (B). A second review of the unit contracts gave R1 to R5, a third,
+of the rail protection change of release 1.1, gave E1 to E4 (section Review of the rail protection change), and a
+fourth, of release 2.0, numbered its own findings R1 to R3 (section Review of release 2.0). A finding of the fourth
+review is named with its section. Every fix below is part of the specification. Testbench runs are named by their
+plusargs and directed cases by their number in tests/cases/directed.mem. The project's own checks are named by their
+script, and the models by their file. Tests marked planned do not exist yet, and checks marked not run have no result
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +84,7 @@ models by their file. Tests marked planned do not exist yet, and checks marked n
      - A peer-reset op or a header held in the distributor for a slice when its clamps close never leaves, because its
        ready is clamped to 0. arr_ready stays 0 and bypass traffic stops.
      - Nothing is sent to a slice out of service and its peer-reset ops are dropped. The stop waits until no slice-bound
-       item or credit is outstanding. Per-slice flow-control state resets with slice_rst_n. Slots still in use at
+       item or credit is outstanding. Per-slice flow-control state resets with slice_rst_n. Headers still buffered at
        power-down are counted in LOST.
      - ``+test=power`` (SLICES_ON cleared with ordered traffic and both lanes held, peer writes while off and while
        initializing), scripts/isolation_sim.py (rail cycled under traffic)
@@ -258,7 +260,9 @@ Review of the rail protection change
 ------------------------------------
 
 E1 to E4 come from cases of the same kind worked on the rail protection change of release 1.1, from the requirements,
-the plan and the released RTL. Every fix is part of the specification, sections Rail faults and Detection time. Two
+the plan and the released RTL. Every fix is part of the specification, sections Rail faults and Detection time,
+except E1's count of the lost ops, which release 2.0 replaces with a count of the lost headers (section Review of
+release 2.0, R1). Two
 lesser points came up as well, and the specification takes them up. Slice 3's clamps close after about 500 um of
 buffering from reset_sync_n, so the reset case gives that timed path instead of "no later than pwr_vddr_en". A new
 flop on a top chain changes that chain between odd and even length, so the scan table follows it, and the change adds
@@ -282,15 +286,14 @@ changed chain by scripts/scan_shift.py on the ECO's netlist.
        reset with slice reset, so 102 to 106 vanished, and LOST added nothing because their slots had already been
        freed. The op on the distributor bus and up to 8 ops in the slice's input queue were dropped in the same way,
        uncounted.
-     - The merge's slice queues reset with core reset only, and restoring waits until the merge is quiet. The ops
-       dropped with slice_rst_n (8 less the credit count of each slice, the bus op included, and the held ops) are
-       added to LOST with the used slots of the last cycle before the fault was seen. Headers in a slice's own output
-       queue or release pipeline are lost uncounted, a stated limit that the testbench measures.
+     - The merge's slice queues reset with core reset only, and restoring waits until the merge is quiet. The
+       headers dropped with slice_rst_n are counted in LOST. Release 1.1 counted the ops from the credit counts, with
+       the used slots, and left the headers in a slice's output queue and release pipeline uncounted. Release 2.0
+       counts every header inside the slices (specification, section Lost headers).
      - ``+test=power +rail=on`` and ``+rail=stopping`` (slice 1 drains 41 headers behind held lanes with its merge
        queue full and resends held in the distributor when the rail fails. The drain's delivered headers are checked
-       for a gap, LOST against the used slots and the ops in or held for slice 1, and the headers lost uncounted are
-       reported and held to at most 6). scripts/rail_fault_sim.py, case on (both lanes held, so that the merge queues
-       are full at the fault)
+       for a gap and LOST for the headers lost). scripts/rail_fault_sim.py, case on (both lanes held, so that the
+       merge queues are full at the fault)
    * - E2
      - serious
      - pwr_vddr_good falls at the pin at 0 ns and reaches the first synchronizer stage at 0.90 ns, inside the
@@ -302,9 +305,10 @@ changed chain by scripts/scan_shift.py on the ECO's netlist.
      - scripts/rail_fault_sim.py (four-state netlist run, slice outputs driven unknown exactly at the bound after
        pwr_vddr_good falls, in on, initializing, restoring and stopping, at phases of 0.010, 0.25, 0.5, 0.8 and 1.1 ns
        before a core_clk edge, the first inside the aperture, with clamps, top outputs and bypass traffic watched),
-       with the clamp-enable path of 1.45 ns (1.442 ns timed by scripts/clamp_paths.py), so a bound of 5.783 ns. The
-       ECO's sign-off (signoff/rob_top_eco.toml) times the pin bound of 1.0 ns. ``+test=power +rail=pulses`` (low
-       pulses shorter and longer than a cycle, each either missed with nothing changed or seen as a fault)
+       at the detection time of the specification, section Detection time. Release 1.1 ran it at 5.783 ns, with the
+       clamp-enable path of 1.45 ns (1.442 ns timed by scripts/clamp_paths.py). The top's sign-off times the pin
+       bound of 1.0 ns. ``+test=power +rail=pulses`` (low pulses shorter and longer than a cycle, each either missed
+       with nothing changed or seen as a fault)
    * - E3
      - moderate
      - Software clears SLICES_ON and the fault is seen during the stop. RAIL_FAULT is set with SLICES_ON already 0,
@@ -322,3 +326,63 @@ changed chain by scripts/scan_shift.py on the ECO's netlist.
      - On a fault, rob_mbist reports every slice as not run, drops every slice run request and lets the run end.
      - ``+test=tap_mbist`` (a rail fault in the slices' march: the run reaches done with the MBIST register at
        0x1E03, and STATUS reads 0x50)
+
+Review of release 2.0
+---------------------
+
+R1 to R3 come from cases of the same kind worked on release 2.0 (exact LOST, local clamp registers and the top laid
+out anew), from the requirements, the plan, release 1.1's specification, RTL and patch, and its run records. Every
+fix is part of the specification, sections Lost headers, Isolation and Detection time. In normal traffic the
+per-slice header count was found exact: one op reaches a bank loop per cycle, so no two drops of one kind fall in
+one cycle, and a flush's drop count leaves out the reserved slot. The width of 9 bits, the sum into LOST, the counts
+in off, restoring and initializing, a clear in the cycle of an increment and the top's synthesized cells (25,399 in
+release 1.1, against the ceiling of 28,000) were checked and found correct.
+
+Lesser points came up as well, and the specification takes them up. The UPF, the slices_off case analysis, the reset
+false path and the clamp path script name the new clamp enables, because CI fails on a constraint that matches
+nothing. Each local clamp register has its own gates with reset_sync_n and NOT test_mode on its output side, as L1
+requires. Held peer-reset ops are not counted in LOST. The counts take the slice outputs with no register stage in
+front, so a release at the fault edge is not counted twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Peer 300 on slice 2, expected 41, three credits, nothing held. In cycle n header 41 is in the lookup stage
+       while the synchronized pwr_vddr_good reads 0 in state on. At the fault edge n+1 the distributor loads
+       bus_valid[2] with it and the clamps close. The counts of cycle n+1 do not hold it, the hold places are empty,
+       and at n+2 slice_rst_n holds the count of slice 2 at 0. Header 41 is never released, dropped, counted in
+       ORDERED_OFF or counted in LOST, and without release 1.1's credit term this happens at nearly every fault under
+       load.
+     - LOST adds every header op in the hold places and in the bus registers at the fault edge. Peer-reset ops are
+       not counted.
+     - the top testbench's stop and rail fault cases, with a fault in each cycle of a send to a slice. At every stop
+       and fault the bench checks that every header bound for a slice is released, counted in a DROP register or
+       counted in LOST, exactly once
+   * - R2
+     - moderate
+     - The restated detection time would stay near 5.2 ns, not 4.6 ns. scripts/clamp_paths.py timed the
+       clamp-enable term from the core_clk pin, so it held the clamp register's 0.57 ns of clock insertion, which
+       the synchronizer shares. The placer had left slice 3's clamps about 100 um from its pins, and in_credit's clamp
+       in the south strip 136 um from the north ones.
+     - The term is the clamp register's clock insertion less the synchronizer's, plus the register's own path to
+       its farthest clamp. The clamps and the local clamp registers are placed beside the pins by script, and
+       in_credit has its own register.
+     - scripts/clamp_paths.py on the final netlist of the top, and scripts/rail_fault_sim.py with slice outputs
+       driven unknown at the restated bound (specification, section Detection time)
+   * - R3
+     - moderate
+     - Release 1.0's top flow ended at hold +5.5 ps (+0.7 ps with the corrected slice views), and release 1.1's
+       +9.6 ps came from the ECO's own repair stage. The top's final database came 4 h 05 min into ``release_3``, and
+       sign-off, checks and views add 2 to 2.3 h, so a plain rebuild gives neither the margin nor six hours.
+     - The route and timing ECO stages take a larger hold margin. The layout checks and the views run beside the
+       top's sign-off, and the duration of ``make signoff`` is stated from a measured clean run.
+     - the top's sign-off hold figure (integration notes, first table) and the release build's run record with its
+       stage times
