@@ -1068,9 +1068,9 @@ rate only)
 RTL freeze
 ----------
 
-Release 1.0's RTL was frozen at commit c8e21cb. Its last change made the slice assertions wait for the first reset, because
-the top's gate-level runs start from a random state. From the freeze on, an RTL change needs a reason from a report,
-a review finding or a failing test, and is recorded in runs/ with that reason.
+Release 1.0's RTL was frozen at commit c8e21cb. Its last change made the slice assertions wait for the first reset,
+because the top's gate-level runs start from a random state. From the freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test, and is recorded in runs/ with that reason.
 
 Release 1.1 changed the top by one functional ECO on the routed top of release 1.0, the rail protection change
 (section Rail faults), with the RTL change kept as a patch that make applied to a copy of the frozen RTL.
