@@ -620,12 +620,12 @@ credit in_credit                                         1     credit_clamp_q da
 ====== ================================================= ===== ============== ================= ====================
 
 The clamp registers are 1-bit core_clk flops, set to 1 (closed) by the core reset. rob_power computes data_clamp_next
-and status_clamp_next from the sequencer's next state, so the clamp registers change at the same edge as the state.
-The data clamp is open in on and stopping, and the status clamp from initializing on. The path from rob_power to the
-clamp registers has the full core_clk period, and each register drives only the clamps of its own slice, beside which
-it is placed. The status clamp covers init_done and idle, whose flops are reset by the time it opens. The credit clamp
-has a register of its own, because its clamp stands in the south strip, at the other end of the slice from the north
-clamps.
+and status_clamp_next from the sequencer's next state, so the clamp registers change at the same edge as the state. The
+data clamp is open in on and stopping, and the status clamp in initializing, on and stopping. The path from rob_power to
+the clamp registers has the full core_clk period, and each register drives only the clamps of its own slice, beside
+which it is placed. The status clamp covers init_done and idle, whose flops are reset by the time it opens. The credit
+clamp has a register of its own, because its clamp stands in the south strip, at the other end of the slice from the
+north clamps.
 
 Each register reaches its clamps through its own OR with the core reset synchronizer's output and its own kit AND gate
 (u_data_clamp_gate, u_status_clamp_gate and u_credit_clamp_gate in each rob_iso) with NOT test_mode.
