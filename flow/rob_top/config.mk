@@ -54,5 +54,13 @@ export MACRO_ROWS_HALO_Y  = 1.08
 export SUPPLY_NETS        = VDD VDDR VSS
 export PLACE_DENSITY      = 0.60
 # margins in ps, the platform's time unit
-export HOLD_SLACK_MARGIN  = 10
+# Release 1.0's timing ECO repaired the top's hold to its 10 ps margin and
+# signed at +5.5 ps after routing its own buffers, and the top must keep
+# release 1.1's +9.6 ps hold and +12.0 ps setup. The route stage therefore
+# repairs hold to 22 ps and the ECO to 16 ps, the ECO repairs any routed
+# hold under 10 ps or setup under 15 ps, and its hold repair takes no path
+# under 15 ps of setup.
+export HOLD_SLACK_MARGIN  = 16
+export HOLD_SLACK_FLOOR   = 10
+export SETUP_SLACK_FLOOR  = 15
 export SETUP_SLACK_MARGIN = 0

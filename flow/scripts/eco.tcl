@@ -12,8 +12,13 @@ foreach corner $::env(CORNERS) {
 set_false_path -hold -from [get_ports scan_en]
 
 set block [ord::get_db_block]
-set setup_margin 5
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+# A level may name the slack that it must keep. A routed hold under its
+# floor is repaired up to the margin even where no path fails, and hold
+# repair takes no path under the setup floor.
+set hold_floor [expr { [info exists ::env(HOLD_SLACK_FLOOR)] ? $::env(HOLD_SLACK_FLOOR) : 0 }]
+set setup_floor [expr { [info exists ::env(SETUP_SLACK_FLOOR)] ? $::env(SETUP_SLACK_FLOOR) : 0 }]
+set setup_margin [expr { max(5, $setup_floor) }]
 set setup [expr { 1e12 * [sta::worst_slack_cmd max] }]
 set hold [expr { 1e12 * [sta::worst_slack_cmd min] }]
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
@@ -54,7 +59,7 @@ foreach {name dx dy} $eco_move {
   puts "eco: $name moved by $dx, $dy um"
   lappend moved $inst
 }
-if { $setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $moved] == 0 } {
+if { $setup >= $setup_floor && $hold >= $hold_floor && $electrical == 0 && [llength $moved] == 0 } {
   save_stage eco
   exit
 }
@@ -122,7 +127,7 @@ foreach name [dict keys $drivers] {
   replace_cell $cell [lindex [get_lib_cells */$best] 0]
 }
 
-if { $setup < 0 } {
+if { $setup < $setup_floor } {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
@@ -134,7 +139,10 @@ foreach inst $moved {
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName] } {
-    $inst setPlacementStatus PLACED
+    # held cells keep their place, since they were given room for any size
+    if { [$inst getPlacementStatus] != "FIRM" } {
+      $inst setPlacementStatus PLACED
+    }
     lappend changed $inst
   }
 }
