@@ -138,5 +138,5 @@ clean-top:
 -include flow/route.mk
 -include flow/checks.mk
 -include flow/views.mk
--include flow/eco.mk
+-include flow/signoff.mk
 include flow/ci.mk

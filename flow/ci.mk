@@ -2,8 +2,7 @@ CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CI_DIR     := $(BUILD)/ci
 CI_CHECKS  := lock,design,bench,coverage,mutants
 CI_SIGNOFF := signoff run -j 5
-CI_STEPS   := signoff-slice signoff-top place-slice early-slice floorplan-slice synth-top early-top \
-	signoff-eco eco-stitch synth-eco early-eco
+CI_STEPS   := signoff-slice signoff-top place-slice early-slice floorplan-slice synth-top early-top
 
 # Each step logs to build/ci/STEP.log and leaves STEP.pass behind only when it passed.
 ci_step = @echo "ci: $(1) started"; \
@@ -51,20 +50,3 @@ $(CI_DIR)/synth-top.pass:
 
 $(CI_DIR)/early-top.pass: $(CI_DIR)/synth-top.pass
 	$(call ci_step,early-top,$(CI_SIGNOFF) signoff/rob_top.toml --early $(BUILD)/rob_top/synth.v --out $(CI_DIR)/early_top)
-
-# the release 1.1 ECO: its patched sources, its stitch map and its synthesized top
-$(CI_DIR)/eco-src.pass:
-	$(call ci_step,eco-src,$(MAKE) --no-print-directory eco-src)
-
-$(CI_DIR)/signoff-eco.pass: $(CI_DIR)/eco-src.pass
-	$(call ci_step,signoff-eco,$(CI_SIGNOFF) signoff/rob_top_eco.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff_eco)
-
-$(CI_DIR)/eco-stitch.pass:
-	$(call ci_step,eco-stitch,python3 flow/eco/stitch.py --logic eco/rail_protection_logic.v --map flow/eco/rail_map.txt \
-		--work $(CI_DIR)/eco_stitch --out $(CI_DIR)/eco_stitch/stitch.tcl)
-
-$(CI_DIR)/synth-eco.pass: $(CI_DIR)/eco-src.pass
-	$(call ci_step,synth-eco,$(MAKE) --no-print-directory eco-synth THREADS=4)
-
-$(CI_DIR)/early-eco.pass: $(CI_DIR)/synth-eco.pass
-	$(call ci_step,early-eco,$(CI_SIGNOFF) signoff/rob_top_eco.toml --early $(BUILD)/rob_top_eco/synth.v --out $(CI_DIR)/early_eco)

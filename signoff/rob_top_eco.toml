@@ -1,173 +1,0 @@
-include = ["signoff/rob_top.limits.toml", "signoff/rob_top.bumps.toml"]
-design = "designs/rob_top_eco.json"
-patience = 3
-
-[files]
-synth = "build/rob_top_eco/synth.v"
-odb = "build/rob_top_eco/final.odb"
-gds = "build/rob_top_eco/final.gds"
-
-# The ECO edits the routed top of release 1.0 as make rebuilds it. Logic and netlist change with the function,
-# the clock tree gains the new registers and the router rewires the changed nets, so those classes are not kept.
-[frozen]
-start = "build/rob_top/final.odb"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "a functional change on the released top: pins, outline and every placed cell stay"
-
-# The plan: 281 cells of synthesized rail protection logic, two flops and one inverter, with room for about 60
-# repair buffers. Its 406 changed nets and the 646 that cross a new cell on M1 to M3 are routed again, and the
-# router may rip up about as many again around its markers.
-[[goal]]
-figure = "cells_added"
-max = 350
-
-[[goal]]
-figure = "nets_rerouted"
-max = 2000
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/rob_top.sdc", "flow/constraints/rob_top_eco.sdc"]
-vars = { sdc_mode = "func" }
-
-[[mode]]
-name = "slices_off"
-sdc = ["flow/constraints/rob_top.sdc", "flow/constraints/rob_top_eco.sdc"]
-vars = { sdc_mode = "slices_off" }
-
-[[mode]]
-name = "scan_shift"
-sdc = ["flow/constraints/rob_top.sdc", "flow/constraints/rob_top_eco.sdc"]
-vars = { sdc_mode = "scan_shift" }
-
-[[mode]]
-name = "mbist"
-sdc = ["flow/constraints/rob_top.sdc", "flow/constraints/rob_top_eco.sdc"]
-vars = { sdc_mode = "mbist" }
-
-# arrival and release keep their budgets while patterns shift
-[[timing.port]]
-name = ["arr_*", "rel*"]
-modes = ["scan_shift"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.445]
-
-# scan and the rail request leave 40% of their clock's period outside
-[[timing.port]]
-name = ["scan_in*", "scan_out*", "pwr_vddr_en"]
-input_pct = [0, 40]
-output_pct = [0, 40]
-
-[[macro]]
-name = "fakeram7_2048x39"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib" }
-model = ["models/fakeram7_2048x39.v"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
-model = ["models/fakeregfile_32x46.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-model = ["models/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "rob_slice"
-lef = "build/rob_slice/rob_slice.lef"
-gds = "build/rob_slice/final.gds"
-# the corrected views: release 1.0's left 14 ps of hold at FF on the paths out of the slices that flat timing lacks
-lib = { slow = "build/rob_slice_views/rob_slice_slow.lib", fast = "build/rob_slice_views/rob_slice_fast.lib", typical = "build/rob_slice_views/rob_slice_typical.lib" }
-
-# resets and the rail status
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "apb_rst_n"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it clears"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "apb_rst_n"]
-modes = ["slices_off", "scan_shift", "mbist"]
-reason = "test_mode bypasses no synchronizer, so the resets keep their functional structure in the test and power modes"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-to = ["u_tap/state*", "u_tap/instruction*", "u_tap/mbist_request*", "u_tap/tdo*"]
-reason = "IEEE 1149.1 resets the TAP controller directly; trst_n is released with tms high, which holds Test-Logic-Reset on the next tck edge"
-
-[[crossing]]
-scheme = "reset"
-from = ["trst_n"]
-reason = "the TAP reset reaches the core clock and the status capture only through two-flop synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["pwr_vddr_good"]
-reason = "the regulator's good signal is an outside pin with no clock"
-
-# the slice ties the upper bit of these counts low, so its view gives them no clock
-[[crossing]]
-scheme = "static"
-from = ["u_slice*/drop_late[1]", "u_slice*/drop_full[1]", "u_slice*/drop_flush[1]"]
-reason = "at most one late, full or flush drop can happen in a slice per cycle, so the upper count bit is constant"
-
-# apb fifos
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb/request_write_gray[*", "u_apb/request_read_gray[*", "u_apb/response_write_gray[*", "u_apb/response_read_gray[*", "u_apb/apb_link[*", "u_apb/core_link[*"]
-reason = "Gray-coded FIFO pointers and link states, one bit changing per step, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb/request_write_binary[1]", "u_apb/request_read_binary[1]", "u_apb/response_write_binary[1]", "u_apb/response_read_binary[1]"]
-reason = "the top bit of a two-bit Gray pointer equals that of its binary count, and synthesis keeps one register for both"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb/request_storage*", "u_apb/response_storage*"]
-reason = "FIFO words are written a cycle before their pointer moves and read only once the synchronized pointer shows them"
-
-# mbist between the tap and the core
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap/mbist_request*"]
-reason = "the TAP's MBIST request is a level that stays until the instruction changes"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist/started*", "u_mbist/done*"]
-to = ["u_tap/u_status_sync*"]
-reason = "started and done are levels that hold until the next core reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist/done*", "u_mbist/not_run*", "u_mbist/slice_fail_q*", "u_mbist/top_fail*"]
-reason = "the status bits are fixed before done rises and are captured only behind the synchronized done"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "registers are word aligned and the APB byte address bits are ignored"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after floorplan, and test_mode only opens clock gates and clamps"
-
-[power]
-workload = "test=workload"
-mode = "func"
-# Each macro is counted at no less than the specification's estimate. The bypass buffer is nearly idle in the peak
-# workload, so it gets the estimate of 0.5 mW less its 0.129 mW of leakage. The peer table is read on every arrival,
-# and its Liberty gives 1.886 mW in that workload, so it gets 0.65 mW, which brings it 36 uW over its 2.5 mW.
-# Counting its whole estimate on top of the Liberty figure (2.371 mW) raised the top's VSS drop beside it from 1.85%
-# to 2.33%, for power that the estimate does not state.
-macro_mw = { fakeregfile_32x46 = 0.371, fakeram7_2048x39 = 0.65 }
