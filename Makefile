@@ -88,9 +88,11 @@ $(BUILD)/rob_top/synth.v: $(call sums,$(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL) flow
 	mkdir -p $(@D)
 	cp $(call netlist,rob_top) $@
 
+# The top is laid out with the routed slice's abstract and timed with its
+# views, which the slice's views stage writes.
 $(BUILD)/rob_top/floorplan.odb: $(BUILD)/rob_top/synth.v $(BUILD)/rob_slice/rob_slice.lef \
-		$(call sums,flow/scripts/floorplan_top.tcl flow/scripts/pdn_top.tcl $(STAGE_SCRIPTS) \
-		flow/constraints/rob_top.sdc flow/rob.upf scripts/bumps.py)
+		$(BUILD)/rob_slice/rob_slice_typical.lib $(call sums,flow/scripts/floorplan_top.tcl flow/scripts/pdn_top.tcl \
+		$(STAGE_SCRIPTS) flow/constraints/rob_top.sdc flow/rob.upf scripts/bumps.py)
 	$(call stage,rob_top,floorplan_top)
 	python3 scripts/bumps.py $(BUILD)/rob_top/outline.json --toml signoff/rob_top.bumps.toml \
 		--counts $(BUILD)/rob_top/bump_counts.json

@@ -43,12 +43,23 @@ $(BUILD)/rob_top/cts.odb: $(BUILD)/rob_top/placed.odb $(BUILD)/rob_slice/rob_sli
 $(BUILD)/rob_top/final.gds: $(BUILD)/rob_top/eco.odb $(BUILD)/rob_slice/final.gds $(call sums,flow/scripts/final.tcl)
 	$(call route_stage,rob_top,final) SLICE_GDS=$(BUILD)/rob_slice/final.gds
 
-# slice views from the routed slice, one corner a session
-$(BUILD)/rob_slice/rob_slice_typical.lib: $(BUILD)/rob_slice/final.gds \
-		$(call sums,flow/scripts/views.tcl flow/constraints/rob_slice.sdc)
-	for corner in fast slow typical; do \
-		$(call route_stage,rob_slice,views) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
-	done
+# Slice views from the routed slice, one corner a session. The top is timed
+# with them at every stage, and they are handed off. The slow session also
+# writes the routed slice's abstract, and the other corners follow it.
+SLICE_CLOCK_SLEW_slow    := 60
+SLICE_CLOCK_SLEW_typical := 56
+SLICE_CLOCK_SLEW_fast    := 54
+
+slice_view = $(call route_stage,rob_slice,views) CORNERS=$(1) RUN_LOG_NAME_STEM=views_$(1) \
+	VIEWS_DIR=$(BUILD)/rob_slice VIEW_CLOCK_SLEW=$(SLICE_CLOCK_SLEW_$(1)) VIEW_SLEWS='0 40 80 160 320' \
+	VIEW_LOAD_STEP=0 VIEW_ABSTRACT=$(BUILD)/rob_slice/rob_slice.lef
+
+$(BUILD)/rob_slice/rob_slice_%.lib: $(BUILD)/rob_slice/final.gds $(BUILD)/rob_slice/rob_slice.lef \
+		$(call sums,flow/scripts/views.tcl flow/scripts/load.tcl flow/constraints/rob_slice.sdc)
+	$(call slice_view,$*)
+
+$(BUILD)/rob_slice/rob_slice_fast.lib: $(BUILD)/rob_slice/rob_slice_slow.lib
+$(BUILD)/rob_slice/rob_slice_typical.lib: $(BUILD)/rob_slice/rob_slice_fast.lib
 
 # layout pictures of the routed levels
 $(BUILD)/%/final.png: $(BUILD)/%/final.gds $(call sums,flow/scripts/image.tcl flow/scripts/layout_image.py)

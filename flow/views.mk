@@ -1,8 +1,4 @@
 HANDOFF      := $(BUILD)/handoff
-# the top handed off: release 1.0's, or the ECO's with TOP_BUILD=$(BUILD)/rob_top_eco
-TOP_BUILD    ?= $(BUILD)/rob_top
-# the slice's timing views: release 1.0's, or the corrected ones with SLICE_LIB_DIR=$(BUILD)/rob_slice_views
-SLICE_LIB_DIR ?= $(BUILD)/rob_slice
 VIEW_CORNERS := slow typical fast
 SLICE_MODES  := func scan_shift mbist
 TOP_MODES    := func slices_off scan_shift mbist
@@ -21,20 +17,20 @@ fetch = mkdir -p $(@D) && cp $(1) $@.part && mv $@.part $@
 .PHONY: views
 
 views: $(SLICE_VIEWS) $(TOP_VIEWS)
-	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) --top-build $(TOP_BUILD)
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF)
 
 # layout, parasitics and power intent
 $(HANDOFF)/rob_slice/rob_slice.gds: $(BUILD)/rob_slice/final.gds
 	$(call fetch,$<)
 
-$(HANDOFF)/rob_top/rob_top.gds: $(TOP_BUILD)/final.gds
+$(HANDOFF)/rob_top/rob_top.gds: $(BUILD)/rob_top/final.gds
 	$(call fetch,$<)
 
 $(HANDOFF)/rob_slice/rob_slice_%.spef: $(BUILD)/rob_slice/final.gds
 	$(call fetch,$(BUILD)/rob_slice/final_$*.spef)
 
-$(HANDOFF)/rob_top/rob_top_%.spef: $(TOP_BUILD)/final.gds
-	$(call fetch,$(TOP_BUILD)/final_$*.spef)
+$(HANDOFF)/rob_top/rob_top_%.spef: $(BUILD)/rob_top/final.gds
+	$(call fetch,$(BUILD)/rob_top/final_$*.spef)
 
 $(HANDOFF)/%/rob.upf: flow/rob.upf
 	$(call fetch,$<)
@@ -45,57 +41,63 @@ $(HANDOFF)/rob_slice/rob_slice.v $(HANDOFF)/rob_slice/rob_slice_physical.v &: $(
 	mkdir -p $(HANDOFF)/rob_slice
 	$(call handoff_stage,rob_slice,handoff_netlist)
 
-$(HANDOFF)/rob_top/rob_top.v $(HANDOFF)/rob_top/rob_top_physical.v &: $(TOP_BUILD)/final.gds \
+$(HANDOFF)/rob_top/rob_top.v $(HANDOFF)/rob_top/rob_top_physical.v &: $(BUILD)/rob_top/final.gds \
 		$(call sums,flow/scripts/handoff_netlist.tcl)
 	mkdir -p $(HANDOFF)/rob_top
-	$(call handoff_stage,rob_top,handoff_netlist) LEVEL_DIR=$(TOP_BUILD)
+	$(call handoff_stage,rob_top,handoff_netlist)
 
 # timing views and abstracts
-$(HANDOFF)/rob_slice/rob_slice_%.lib: $(SLICE_LIB_DIR)/rob_slice_typical.lib
-	$(call fetch,$(SLICE_LIB_DIR)/rob_slice_$*.lib)
+$(HANDOFF)/rob_slice/rob_slice_%.lib: $(BUILD)/rob_slice/rob_slice_typical.lib
+	$(call fetch,$(BUILD)/rob_slice/rob_slice_$*.lib)
 
 $(HANDOFF)/rob_slice/rob_slice.lef: $(BUILD)/rob_slice/rob_slice_typical.lib
 	$(call fetch,$(BUILD)/rob_slice/rob_slice.lef)
 
-# The top is timed with the slice's Liberty of the same corner. Its
-# configuration has no typical corner, so the list is given here and expanded
-# by the flow's own make.
-$(TOP_BUILD)/rob_top_typical.lib: $(TOP_BUILD)/final.gds $(SLICE_LIB_DIR)/rob_slice_typical.lib \
-		$(call sums,flow/scripts/views.tcl flow/constraints/rob_top.sdc)
-	for corner in fast slow typical; do \
-		$(call handoff_stage,rob_top,views) LEVEL_DIR=$(TOP_BUILD) CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner \
-			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(SLICE_LIB_DIR)/rob_slice_typical.lib' \
-			SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(SLICE_LIB_DIR)/rob_slice_slow.lib' \
-			FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(SLICE_LIB_DIR)/rob_slice_fast.lib' \
-			|| exit 1; \
-	done
+# The top's views are written by the slice's script, one corner a session,
+# with the slice's views of the same corner. The top's configuration has no
+# typical corner, so its list is given here and expanded by the flow's own
+# make. The slow session also writes the abstract, and the typical view
+# comes last, since the hand-off fetches every corner once it exists.
+TOP_CLOCK_SLEW_slow    := 68
+TOP_CLOCK_SLEW_typical := 44
+TOP_CLOCK_SLEW_fast    := 32
 
-# the top's timing views and abstract: release 1.0's, or the ECO's with TOP_LIB_DIR=$(BUILD)/rob_top_views
-TOP_LIB_DIR ?= $(TOP_BUILD)
+top_view = $(call handoff_stage,rob_top,views) CORNERS=$(1) RUN_LOG_NAME_STEM=views_$(1) \
+	VIEWS_DIR=$(BUILD)/rob_top VIEW_CLOCK_SLEW=$(TOP_CLOCK_SLEW_$(1)) VIEW_SLEWS='0 10 20 40 80 160 320' \
+	VIEW_LOAD_STEP=5 VIEW_ABSTRACT=$(BUILD)/rob_top/rob_top.lef PROJECT_SDC=$(BUILD)/rob_top/handoff_constraints.sdc \
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(BUILD)/rob_slice/rob_slice_typical.lib'
 
-$(HANDOFF)/rob_top/rob_top_%.lib: $(TOP_LIB_DIR)/rob_top_typical.lib
-	$(call fetch,$(TOP_LIB_DIR)/rob_top_$*.lib)
+$(BUILD)/rob_top/rob_top_%.lib: $(BUILD)/rob_top/final.gds $(BUILD)/rob_slice/rob_slice_typical.lib \
+		$(BUILD)/rob_top/handoff_constraints.sdc $(call sums,flow/scripts/views.tcl flow/scripts/load.tcl)
+	$(call top_view,$*)
 
-$(HANDOFF)/rob_top/rob_top.lef: $(TOP_LIB_DIR)/rob_top_typical.lib
-	$(call fetch,$(TOP_LIB_DIR)/rob_top.lef)
+$(BUILD)/rob_top/rob_top_fast.lib: $(BUILD)/rob_top/rob_top_slow.lib
+$(BUILD)/rob_top/rob_top_typical.lib: $(BUILD)/rob_top/rob_top_fast.lib
+
+top-views: $(BUILD)/rob_top/rob_top_typical.lib
+
+$(HANDOFF)/rob_top/rob_top_%.lib: $(BUILD)/rob_top/rob_top_typical.lib
+	$(call fetch,$(BUILD)/rob_top/rob_top_$*.lib)
+
+$(HANDOFF)/rob_top/rob_top.lef: $(BUILD)/rob_top/rob_top_typical.lib
+	$(call fetch,$(BUILD)/rob_top/rob_top.lef)
 
 # constraints by mode, each checked alone against the netlist in a fresh sta
 $(HANDOFF)/rob_slice/rob_slice_%.sdc: $(BUILD)/rob_slice/final.gds $(HANDOFF)/rob_slice/rob_slice.v \
 		$(call sums,flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl flow/constraints/rob_slice.sdc)
 	$(call handoff_stage,rob_slice,handoff_sdc) SIGNOFF_MODE=$* RUN_LOG_NAME_STEM=handoff_sdc_$*
 
-# The ECO's top is signed with its own exception file after release 1.0's
-# constraints, so its hand-off reads the two as one file.
-TOP_SDCS := flow/constraints/rob_top.sdc $(if $(filter $(BUILD)/rob_top_eco,$(TOP_BUILD)),flow/constraints/rob_top_eco.sdc)
+# The top's views and mode constraints read the files that its sign-off
+# gives every mode, as one file. It is rewritten only when its content
+# changes, so that a new list of files writes the views again.
+TOP_SDCS ?= flow/constraints/rob_top.sdc
 
-# rewritten only when its content changes, so that a top handed off with
-# the other list of files is written again
-$(TOP_BUILD)/handoff_constraints.sdc: FORCE
+$(BUILD)/rob_top/handoff_constraints.sdc: FORCE
 	cat $(TOP_SDCS) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(HANDOFF)/rob_top/rob_top_%.sdc: $(TOP_BUILD)/final.gds $(HANDOFF)/rob_top/rob_top.v \
-		$(HANDOFF)/rob_slice/rob_slice_slow.lib $(TOP_BUILD)/handoff_constraints.sdc \
+$(HANDOFF)/rob_top/rob_top_%.sdc: $(BUILD)/rob_top/final.gds $(HANDOFF)/rob_top/rob_top.v \
+		$(HANDOFF)/rob_slice/rob_slice_slow.lib $(BUILD)/rob_top/handoff_constraints.sdc \
 		$(call sums,flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl)
-	$(call handoff_stage,rob_top,handoff_sdc) LEVEL_DIR=$(TOP_BUILD) SIGNOFF_MODE=$* RUN_LOG_NAME_STEM=handoff_sdc_$* \
-		PROJECT_SDC=$(TOP_BUILD)/handoff_constraints.sdc
+	$(call handoff_stage,rob_top,handoff_sdc) SIGNOFF_MODE=$* RUN_LOG_NAME_STEM=handoff_sdc_$* \
+		PROJECT_SDC=$(BUILD)/rob_top/handoff_constraints.sdc

@@ -88,7 +88,6 @@ def main():
     parser = argparse.ArgumentParser(description="Lists the hand-off views of both levels in MANIFEST.tsv.")
     parser.add_argument("--handoff", default=os.path.join(BUILD, "handoff"), help="folder of the views")
     parser.add_argument("--build", default=BUILD, help="folder of the runs that made them")
-    parser.add_argument("--top-build", help="run folder of the top handed off (default: BUILD/rob_top)")
     args = parser.parse_args()
 
     failures = []
@@ -100,8 +99,6 @@ def main():
         revision = "unknown"
     for level in MODES:
         run_folder = os.path.realpath(os.path.join(args.build, level))
-        if level == "rob_top" and args.top_build:
-            run_folder = os.path.realpath(args.top_build)
         for name, view, setting in expected_views(level):
             path = os.path.join(args.handoff, level, name)
             if not os.path.isfile(path):

@@ -58,6 +58,7 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.v"]
 
+# the routed slice's views, with which the top's stages time it
 [[macro]]
 name = "rob_slice"
 lef = "build/rob_slice/rob_slice.lef"
