@@ -33,15 +33,19 @@ $(BUILD)/%/final.gds: $(BUILD)/%/eco.odb $(call sums,flow/scripts/final.tcl)
 	$(call route_stage,$*,final)
 
 # The top's tree is balanced to the latency of the routed slice, and its port
-# registers are then brought near their mean arrival. Its stream takes in the
-# slice's layout.
+# registers are then brought near their mean arrival.
 $(BUILD)/rob_top/cts.odb: $(BUILD)/rob_top/placed.odb $(BUILD)/rob_slice/rob_slice_typical.lib \
 		$(call sums,flow/scripts/cts.tcl flow/scripts/slice_clock.tcl flow/scripts/port_clock.tcl)
 	$(call route_stage,rob_top,cts)
 	$(call route_stage,rob_top,port_clock) || { rm -f $@; exit 1; }
 
-$(BUILD)/rob_top/final.gds: $(BUILD)/rob_top/eco.odb $(BUILD)/rob_slice/final.gds $(call sums,flow/scripts/final.tcl)
-	$(call route_stage,rob_top,final) SLICE_GDS=$(BUILD)/rob_slice/final.gds
+# The top's stream takes in the slice's layout with one definition of each
+# cell. final.tcl streams the top with the slice left empty, and stream.tcl
+# then writes the GDS again from the same DEF.
+$(BUILD)/rob_top/final.gds: $(BUILD)/rob_top/eco.odb $(BUILD)/rob_slice/final.gds \
+		$(call sums,flow/scripts/final.tcl flow/scripts/stream.tcl flow/scripts/stream.py)
+	$(call route_stage,rob_top,final) GDS_ALLOW_EMPTY='fake.*|rob_slice'
+	$(call route_stage,rob_top,stream) SLICE_GDS=$(BUILD)/rob_slice/final.gds || { rm -f $@; exit 1; }
 
 # Slice views from the routed slice, one corner a session. The top is timed
 # with them at every stage, and they are handed off. The slow session also
