@@ -54,9 +54,11 @@ SLICE_CLOCK_SLEW_slow    := 60
 SLICE_CLOCK_SLEW_typical := 56
 SLICE_CLOCK_SLEW_fast    := 54
 
+# The slice's inputs keep the model's one capacitance, since flat timing
+# checks every path into the slice.
 slice_view = $(call route_stage,rob_slice,views) CORNERS=$(1) RUN_LOG_NAME_STEM=views_$(1) \
 	VIEWS_DIR=$(BUILD)/rob_slice VIEW_CLOCK_SLEW=$(SLICE_CLOCK_SLEW_$(1)) VIEW_SLEWS='0 40 80 160 320' \
-	VIEW_LOAD_STEP=0 VIEW_ABSTRACT=$(BUILD)/rob_slice/rob_slice.lef
+	VIEW_LOAD_STEP=0 VIEW_CAPACITANCE_RANGE=0 VIEW_ABSTRACT=$(BUILD)/rob_slice/rob_slice.lef
 
 $(BUILD)/rob_slice/rob_slice_%.lib: $(BUILD)/rob_slice/final.gds $(BUILD)/rob_slice/rob_slice.lef \
 		$(call sums,flow/scripts/views.tcl flow/scripts/load.tcl flow/constraints/rob_slice.sdc)

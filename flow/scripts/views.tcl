@@ -193,6 +193,31 @@ if { $load_step > 0 } {
   set loaded [clocked_arrivals]
 }
 
+# input capacitance
+# The model gives each input one capacitance, the largest of its net. A
+# driver outside sees it on early paths as well, where the routed level
+# loads the driver with its cells' smallest pin capacitance, so the early
+# arrival comes late and hold asks too little (0.4 to 0.7 ps at SS at the
+# top's inputs). Where asked, each input also gets the range of its net's
+# capacitance. The net's resistance has no place in the model, so an input
+# on a long net still asks up to 1.1 ps less hold than the routed level.
+set capacitance_range {}
+if { $::env(VIEW_CAPACITANCE_RANGE) } {
+  foreach port [get_ports -filter "direction == input" *] {
+    set name [get_full_name $port]
+    sta::redirect_string_begin
+    report_net -digits 4 $name
+    set report [sta::redirect_string_end]
+    if { ![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $report -> low high] } {
+      error "views: no capacitance of the net at $name"
+    }
+    if { $high == "" } {
+      set high $low
+    }
+    dict set capacitance_range $name [list $low $high]
+  }
+}
+
 proc table_at { loads values load } {
   set segment 0
   while { $segment < [llength $loads] - 2 && $load > [lindex $loads $segment+1] } {
@@ -213,6 +238,7 @@ set table {}
 set templated 0
 set replaced 0
 set added 0
+set ranged 0
 foreach line $lines {
   if { !$templated && [regexp {^  (type|cell) \(} $line] } {
     lappend result "  lu_table_template(constrained_transition) \{" \
@@ -220,11 +246,20 @@ foreach line $lines {
       "    index_1(\"[join $slews {, }]\");" "  \}"
     set templated 1
   }
-  if { [regexp {^    pin\("([^"]+)"\) \{$} $line -> pin] } {
+  # a bus group carries a capacitance of its own before its pins
+  if { [regexp {^    (pin|bus)\("([^"]+)"\) \{$} $line -> block pin] } {
     set direction {}
   }
   regexp {^      direction : (\w+);$} $line -> direction
-  regexp {^      capacitance : ([0-9.]+);$} $line -> capacitance
+  if { [regexp {^      capacitance : ([0-9.]+);$} $line -> capacitance] && [dict exists $capacitance_range $pin] } {
+    lassign [dict get $capacitance_range $pin] low high
+    if { abs($high - $capacitance) > 0.0002 } {
+      error "views: $pin net capacitance $low to $high against the model's $capacitance"
+    }
+    lappend result $line "      rise_capacitance_range ($low, $high);" "      fall_capacitance_range ($low, $high);"
+    incr ranged
+    continue
+  }
   regexp {^        timing_type : (setup|hold)_rising;$} $line -> check
 
   # scalar checks of the data inputs become tables over the input transition
@@ -320,6 +355,9 @@ if { $replaced != [dict size $derated] } {
 }
 if { $added != [dict size $clocked] } {
   error "views: early arcs for $added of [dict size $clocked] clocked outputs"
+}
+if { $ranged != [dict size $capacitance_range] } {
+  error "views: capacitance ranges for $ranged of [dict size $capacitance_range] inputs"
 }
 set channel [open $library w]
 puts -nonewline $channel [join $result "\n"]
