@@ -50,6 +50,7 @@ $(BUILD)/rob_top/final.gds: $(BUILD)/rob_top/eco.odb $(BUILD)/rob_slice/final.gd
 # Slice views from the routed slice, one corner a session. The top is timed
 # with them at every stage, and they are handed off. The slow session also
 # writes the routed slice's abstract, and the other corners follow it.
+# slowest edge at a slice's core_clk pin in the top, in ps
 SLICE_CLOCK_SLEW_slow    := 60
 SLICE_CLOCK_SLEW_typical := 56
 SLICE_CLOCK_SLEW_fast    := 54

@@ -14,7 +14,7 @@ handoff_stage = $(call stage,$(1),$(2)) WORK_HOME=$(HANDOFF)/orfs/$(1) HANDOFF=$
 	PROJECT_SDC=$(CURDIR)/flow/constraints/$(1).sdc
 fetch = mkdir -p $(@D) && cp $(1) $@.part && mv $@.part $@
 
-.PHONY: views
+.PHONY: views top-views
 
 views: $(SLICE_VIEWS) $(TOP_VIEWS)
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF)
@@ -53,11 +53,12 @@ $(HANDOFF)/rob_slice/rob_slice_%.lib: $(BUILD)/rob_slice/rob_slice_typical.lib
 $(HANDOFF)/rob_slice/rob_slice.lef: $(BUILD)/rob_slice/rob_slice_typical.lib
 	$(call fetch,$(BUILD)/rob_slice/rob_slice.lef)
 
-# The top's views come from the slice's script, one corner a session, timed
+# The top's views come from the same script, one corner a session, timed
 # with the slice's views of the same corner. The top's configuration has no
 # typical corner, so its list is given here and expanded by the flow's own
 # make. The slow session also writes the abstract, and the typical view
 # comes last, since the hand-off fetches every corner once it exists.
+# slowest edge that the constraints' BUFx4 driving cell gives a clock port, in ps
 TOP_CLOCK_SLEW_slow    := 68
 TOP_CLOCK_SLEW_typical := 44
 TOP_CLOCK_SLEW_fast    := 32
