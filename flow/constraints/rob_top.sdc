@@ -37,10 +37,17 @@ if {$::sdc_mode eq "scan_shift"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# clamp enables, three for each slice
+set clamp_enables {}
+foreach slice {0 1 2 3} {
+  foreach clamp {data status credit} {
+    lappend clamp_enables [get_pins "u_iso$slice/u_${clamp}_clamp_gate/Y"]
+  }
+}
+
 # slices out of service
 if {$::sdc_mode eq "slices_off"} {
-  set clamp_enables [get_pins {u_power/u_data_clamp_gate/Y u_power/u_status_clamp_gate/Y}]
-  # both clamps stay closed while VDDR is off, so nothing from a slice reaches the merge or the status logic
+  # every clamp stays closed while VDDR is off, so nothing from a slice reaches the merge or the status logic
   set_case_analysis 1 $clamp_enables
 }
 
@@ -119,6 +126,14 @@ set async_inputs [get_ports {rst_n apb_rst_n trst_n pwr_vddr_good}]
 set_max_delay 1000 -ignore_clock_latency -from $async_inputs
 # a synchronizer has no hold relation with an unclocked pin
 set_false_path -hold -from $async_inputs
+
+# reset release at the clamps
+# The reset synchronizer's output rises at the core_clk edge at which every clamp register loads its reset value
+# again, since core reset is still high in the cycle before. Its rise therefore reaches the clamp gates while the
+# registers hold them closed, and no clamp opens, so its paths through the gates are not timed. rob_iso asserts
+# that every clamp register is set in the cycle after the release.
+set reset_release [get_pins {u_reset/u_sync/sync_out$_DFF_PN0_/CLK}]
+set_false_path -from $reset_release -through $clamp_enables
 
 # clock crossings
 # apb requests and responses cross in dual-clock fifos with gray pointers, bounded to keep the pointer skew under a cycle
