@@ -2,16 +2,9 @@
 create_power_domain PD_TOP -elements {.}
 create_power_domain PD_SLICE -elements {u_slice0 u_slice1 u_slice2 u_slice3}
 
-# isolation
-# The clamps are kit AND gates already in the RTL (rob_iso, u_iso0 to u_iso3) in PD_TOP beside the slice pins, so
-# these strategies describe them and no cell is inserted.
-set_isolation iso_slice_data -domain PD_SLICE -applies_to outputs \
-  -isolation_signal u_power/data_isolate -isolation_sense high -clamp_value 0 -location parent
-
-use_interface_cell iso_slice_data_cell -domain PD_SLICE -strategy iso_slice_data -lib_cells {AND2x2_ASAP7_75t_R}
-
-# supplies, rail states and the status clamp
-# OpenROAD reads only the commands above, so the rest is given to tools that define the supply commands.
+# supplies, rail states and isolation
+# OpenROAD reads only the domains above. Its set_isolation takes one signal for a whole domain and no -elements,
+# while every slice has enables of its own, so the strategies are given to tools that define the supply commands.
 if {[llength [info commands create_supply_net]] > 0} {
   create_supply_port VDD
   create_supply_port VDDR
@@ -38,14 +31,33 @@ if {[llength [info commands create_supply_net]] > 0} {
   add_pst_state all_on -pst rob_pst -state {ON ON GND}
   add_pst_state slices_off -pst rob_pst -state {ON OFF GND}
 
-  set_isolation iso_slice_data -domain PD_SLICE -update -isolation_power_net VDD -isolation_ground_net VSS
+  # isolation
+  # The clamps are kit AND gates already in the RTL, in PD_TOP beside the slice pins, so these strategies describe
+  # them and no cell is inserted. Each slice's rob_iso (u_iso0 to u_iso3) has three enables: the data clamp, the
+  # status clamp on init_done and idle, which opens earlier, and the in_credit clamp in the south strip.
+  foreach slice {0 1 2 3} {
+    set data_outputs {}
+    foreach port {out_valid out_hdr used_slots drop_late drop_dup drop_full drop_flush mbist_done mbist_fail scan_out} {
+      lappend data_outputs u_slice$slice/$port
+    }
+    set_isolation iso_slice${slice}_data -domain PD_SLICE -applies_to outputs -elements $data_outputs \
+      -isolation_power_net VDD -isolation_ground_net VSS \
+      -isolation_signal u_iso$slice/data_isolate -isolation_sense high -clamp_value 0 -location parent
+    use_interface_cell iso_slice${slice}_data_cell -domain PD_SLICE -strategy iso_slice${slice}_data \
+      -lib_cells {AND2x2_ASAP7_75t_R}
 
-  # init_done and idle open earlier than the other outputs, on their own enable
-  set_isolation iso_slice_status -domain PD_SLICE \
-    -elements {u_slice0/init_done u_slice0/idle u_slice1/init_done u_slice1/idle
-               u_slice2/init_done u_slice2/idle u_slice3/init_done u_slice3/idle} \
-    -isolation_power_net VDD -isolation_ground_net VSS \
-    -isolation_signal u_power/status_isolate -isolation_sense high -clamp_value 0 -location parent
+    set_isolation iso_slice${slice}_status -domain PD_SLICE -applies_to outputs \
+      -elements [list u_slice$slice/init_done u_slice$slice/idle] \
+      -isolation_power_net VDD -isolation_ground_net VSS \
+      -isolation_signal u_iso$slice/status_isolate -isolation_sense high -clamp_value 0 -location parent
+    use_interface_cell iso_slice${slice}_status_cell -domain PD_SLICE -strategy iso_slice${slice}_status \
+      -lib_cells {AND2x2_ASAP7_75t_R}
 
-  use_interface_cell iso_slice_status_cell -domain PD_SLICE -strategy iso_slice_status -lib_cells {AND2x2_ASAP7_75t_R}
+    set_isolation iso_slice${slice}_credit -domain PD_SLICE -applies_to outputs \
+      -elements [list u_slice$slice/in_credit] \
+      -isolation_power_net VDD -isolation_ground_net VSS \
+      -isolation_signal u_iso$slice/credit_isolate -isolation_sense high -clamp_value 0 -location parent
+    use_interface_cell iso_slice${slice}_credit_cell -domain PD_SLICE -strategy iso_slice${slice}_credit \
+      -lib_cells {AND2x2_ASAP7_75t_R}
+  }
 }
