@@ -10,12 +10,13 @@ from scan_shift import ROOT, WORK, THREADS, CheckError, bench_path, cell_models,
 from xcheck import netlists, rtl_files
 
 # The regulator must lower pwr_vddr_good this long before VDDR leaves its range: the pin-to-synchronizer bound,
-# three core_clk cycles and the path from the clamp register to the farthest clamp. After pwr_vddr_en falls with
-# rst_n, it must hold VDDR for the path from rst_n to the farthest clamp. The two path figures are the ECO's timed
-# paths at SS (runs/eco_rail.rst, section Timed paths of the detection time).
+# three core_clk cycles and the clamp term, which is a clamp register's clock insertion less the synchronizer's,
+# plus its path to the farthest clamp of its slice. After pwr_vddr_en falls with rst_n, the regulator must hold
+# VDDR for the path from rst_n to the farthest clamp. The two path figures are bounds at SS that
+# scripts/clamp_paths.py holds the final layout to.
 PIN_NS = 1.0
 CORE_PERIOD_NS = 1.111
-CLAMP_PATH_NS = 1.45
+CLAMP_TERM_NS = 0.40
 RESET_PATH_NS = 1.05
 
 # A pin change that arrives this close ahead of an edge is taken to resolve to the old value.
@@ -39,10 +40,13 @@ def instance_names(path):
 
 
 def probes(top, work, rtl):
-    """Bench paths to the two clamp enables and to every clamp output, for RTL, hierarchical or flat netlists."""
-    gates = [f"u_iso{s}/g_data[{bit}].u_clamp" for s in range(4) for bit in range(121)]
+    """Bench paths to every slice's clamp enables and clamp outputs, for RTL, hierarchical or flat netlists."""
+    gates = [f"u_iso{s}/g_data[{bit}].u_clamp" for s in range(4) for bit in range(120)]
     gates += [f"u_iso{s}/g_status[{bit}].u_clamp" for s in range(4) for bit in range(2)]
-    enables = ["u_power/u_data_clamp_gate", "u_power/u_status_clamp_gate"]
+    gates += [f"u_iso{s}/g_credit[0].u_clamp" for s in range(4)]
+    data_enables = [f"u_iso{s}/u_{clamp}_clamp_gate" for s in range(4) for clamp in ("data", "credit")]
+    status_enables = [f"u_iso{s}/u_status_clamp_gate" for s in range(4)]
+    enables = data_enables + status_enables
 
     if rtl:
         def path(name):
@@ -60,10 +64,12 @@ def probes(top, work, rtl):
             missing = [name for name in gates + enables if name not in names and name.split("/", 1)[1] not in names]
             raise CheckError(f"{len(missing)} clamp cells not in {os.path.relpath(top, ROOT)}, first {missing[0]}")
 
-    # iverilog drops escaped names given with -D, so the probes go in through include files
+    # The bench sees one data and one status enable, each high only while every slice's enable of that kind is
+    # high, so that one slice's clamp opening early or staying open is seen. iverilog drops escaped names given
+    # with -D, so the probes go in through include files.
     with open(os.path.join(work, "probes.svh"), "w") as handle:
-        handle.write(f"`define DATA_ISOLATE {path(enables[0])}.Y\n")
-        handle.write(f"`define STATUS_ISOLATE {path(enables[1])}.Y\n")
+        handle.write("`define DATA_ISOLATE (" + " & ".join(f"{path(name)}.Y" for name in data_enables) + ")\n")
+        handle.write("`define STATUS_ISOLATE (" + " & ".join(f"{path(name)}.Y" for name in status_enables) + ")\n")
     with open(os.path.join(work, "clamp_outputs.svh"), "w") as handle:
         for index, name in enumerate(gates):
             handle.write(f"assign clamp_outputs[{index}] = {path(name)}.Y;\n")
@@ -114,7 +120,7 @@ def simulate(binary, work, parts, timeout):
     while pending or running:
         while pending and len(running) < max(1, THREADS):
             part = pending.pop(0)
-            flags = [f"+core_period_ns={CORE_PERIOD_NS}", f"+pin_ns={PIN_NS}", f"+clamp_ns={CLAMP_PATH_NS}",
+            flags = [f"+core_period_ns={CORE_PERIOD_NS}", f"+pin_ns={PIN_NS}", f"+clamp_ns={CLAMP_TERM_NS}",
                      f"+reset_path_ns={RESET_PATH_NS}", f"+aperture_ns={APERTURE_NS}",
                      f"+phases={len(PARTS[part]['phases'])}"]
             flags += [f"+phase{index}={phase}" for index, phase in enumerate(PARTS[part]["phases"])]
@@ -159,8 +165,8 @@ def main():
     parts = args.parts.split(",")
     work = os.path.join(WORK, "rail_fault" + ("_rtl" if args.rtl else ""))
     os.makedirs(work, exist_ok=True)
-    bound = PIN_NS + 3 * CORE_PERIOD_NS + CLAMP_PATH_NS
-    print(f"detection bound {bound:.3f} ns: pin {PIN_NS} + 3 x {CORE_PERIOD_NS} + clamp path {CLAMP_PATH_NS}; "
+    bound = PIN_NS + 3 * CORE_PERIOD_NS + CLAMP_TERM_NS
+    print(f"detection bound {bound:.3f} ns: pin {PIN_NS} + 3 x {CORE_PERIOD_NS} + clamp term {CLAMP_TERM_NS}; "
           f"VDDR held {RESET_PATH_NS} ns after pwr_vddr_en falls")
     failures = []
     results = []

@@ -492,10 +492,14 @@ def check_top(args, work, slice_chains, slice_netlist):
         return failures
 
     models = cell_models(work, [netlist, slice_netlist])
-    # iverilog drops escaped names given with -D, so the probes go in through an include file
+    # Each probe is high while any slice's clamp of its kind is closed. iverilog drops escaped names given with -D,
+    # so the probes go in through an include file.
+    data_enables = [probe(netlist, f"u_iso{s}.u_{clamp}_clamp_gate", "Y") for s in range(SLICES)
+                    for clamp in ("data", "credit")]
+    status_enables = [probe(netlist, f"u_iso{s}.u_status_clamp_gate", "Y") for s in range(SLICES)]
     with open(os.path.join(work, "probes.svh"), "w") as handle:
-        handle.write(f"`define DATA_CLAMP {probe(netlist, 'u_power.u_data_clamp_gate', 'Y')}\n")
-        handle.write(f"`define STATUS_CLAMP {probe(netlist, 'u_power.u_status_clamp_gate', 'Y')}\n")
+        handle.write("`define DATA_CLAMP (" + " | ".join(data_enables) + ")\n")
+        handle.write("`define STATUS_CLAMP (" + " | ".join(status_enables) + ")\n")
     plusargs = [f"+length{chain}={chains.get(chain, (0, 0))[0]}" for chain in range(TOP_CHAINS)]
     plusargs += [f"+invert{chain}={chains.get(chain, (0, 0))[1]}" for chain in range(TOP_CHAINS)]
     try:
