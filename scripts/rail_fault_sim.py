@@ -111,7 +111,7 @@ def scrambled(models, work):
     return result
 
 
-def simulate(binary, work, parts, timeout):
+def simulate(binary, work, parts, timeout, clamp_term):
     """Runs the parts side by side, as many at once as the thread count allows."""
     pending = list(parts)
     running = {}
@@ -120,7 +120,7 @@ def simulate(binary, work, parts, timeout):
     while pending or running:
         while pending and len(running) < max(1, THREADS):
             part = pending.pop(0)
-            flags = [f"+core_period_ns={CORE_PERIOD_NS}", f"+pin_ns={PIN_NS}", f"+clamp_ns={CLAMP_TERM_NS}",
+            flags = [f"+core_period_ns={CORE_PERIOD_NS}", f"+pin_ns={PIN_NS}", f"+clamp_ns={clamp_term}",
                      f"+reset_path_ns={RESET_PATH_NS}", f"+aperture_ns={APERTURE_NS}",
                      f"+phases={len(PARTS[part]['phases'])}"]
             flags += [f"+phase{index}={phase}" for index, phase in enumerate(PARTS[part]["phases"])]
@@ -160,13 +160,16 @@ def main():
                         help="simulate the top's RTL with the slice's final netlist instead of both netlists")
     parser.add_argument("--parts", default=",".join(PARTS), help="runs to make (default: all)")
     parser.add_argument("--timeout", type=int, default=7200, help="seconds for each run")
+    parser.add_argument("--clamp-term-ns", type=float, default=CLAMP_TERM_NS,
+                        help="the clamp term that places the bound at which the slice outputs go unknown")
+    parser.add_argument("--work", default=None)
     args = parser.parse_args()
 
     parts = args.parts.split(",")
-    work = os.path.join(WORK, "rail_fault" + ("_rtl" if args.rtl else ""))
+    work = args.work or os.path.join(WORK, "rail_fault" + ("_rtl" if args.rtl else ""))
     os.makedirs(work, exist_ok=True)
-    bound = PIN_NS + 3 * CORE_PERIOD_NS + CLAMP_TERM_NS
-    print(f"detection bound {bound:.3f} ns: pin {PIN_NS} + 3 x {CORE_PERIOD_NS} + clamp term {CLAMP_TERM_NS}; "
+    bound = PIN_NS + 3 * CORE_PERIOD_NS + args.clamp_term_ns
+    print(f"detection bound {bound:.3f} ns: pin {PIN_NS} + 3 x {CORE_PERIOD_NS} + clamp term {args.clamp_term_ns}; "
           f"VDDR held {RESET_PATH_NS} ns after pwr_vddr_en falls")
     failures = []
     results = []
@@ -197,7 +200,7 @@ def main():
         run(command, os.path.join(work, "rail_fault_compile.log"), 1800)
         print(f"compile: {time.time() - begun:.0f} s")
 
-        outputs = simulate(binary, work, parts, args.timeout)
+        outputs = simulate(binary, work, parts, args.timeout, args.clamp_term_ns)
         for part in parts:
             output = outputs[part]
             lines = output.splitlines()
