@@ -3,8 +3,9 @@
 
 The model follows the interface specification (doc/interface.rst): the peer
 table, the expected-sequence entry of each slice location, the early-header
-chains with their reserved slot, the drop counters and the release order. It
-has no notion of cycles, so a header's fate is decided when it is accepted.
+chains with their reserved slot, the drop counters, LOST and the release order.
+It has no notion of cycles, so a header's fate is decided when it is accepted,
+and a stop or rail fault finds only buffered headers in the slices.
 
 Run with --self-test to check the model against the cases of the design
 review, or with --cases FILE to write the directed case file that the
@@ -63,9 +64,23 @@ class RobModel:
         self.ordered_off = 0
         self.lost = 0
         self.released = {}  # peer -> list of sequence numbers in release order
+        self.sent = [0] * SLICES  # headers accepted for each slice
+        self.left = [0] * SLICES  # headers that each slice released
+        self.dropped = [0] * SLICES  # headers that each slice dropped, of every kind
 
-    def _release(self, peer, seq):
+    def _release(self, peer, seq, slice_number=None):
         self.released.setdefault(peer, []).append(seq)
+        if slice_number is not None:
+            self.left[slice_number] += 1
+
+    def buffered(self, slice_number=None):
+        """Headers held in chains, reserved slots not counted."""
+        return sum(len(entry.chain) for location, entry in enumerate(self.entries)
+                   if slice_number is None or location // LOCALS == slice_number)
+
+    def unaccounted(self):
+        """Headers accepted for the slices and neither released, dropped, lost nor still buffered. Always 0."""
+        return sum(self.sent) - sum(self.left) - sum(self.dropped) - self.lost - self.buffered()
 
     def write_peer(self, peer, value):
         """PEER_DATA write: reset ops go to the old location and to a different new one."""
@@ -82,13 +97,15 @@ class RobModel:
         entry = self.entries[location]
         slice_number = location // LOCALS
         self.counters[slice_number].flush += len(entry.chain)
+        self.dropped[slice_number] += len(entry.chain)
         if entry.chain:
             self.used[slice_number] -= len(entry.chain) + 1
         entry.chain = []
         entry.valid = False
 
     def power_off(self):
-        self.lost += sum(self.used)
+        """A stop or a rail fault: LOST counts the buffered headers, not the slots that hold them."""
+        self.lost += self.buffered()
         for location in range(len(self.entries)):
             self.entries[location] = Entry()
         self.used = [0] * SLICES
@@ -105,16 +122,17 @@ class RobModel:
         slice_number = (value >> 1) & 3
         entry = self.entries[location_of(value)]
         counters = self.counters[slice_number]
+        self.sent[slice_number] += 1
         if not entry.valid:
             entry.valid = True
             entry.expected = (value >> 12) & 0xFFFF
         distance = (seq - entry.expected) % WRAP
         if distance == 0:
             had_chain = bool(entry.chain)
-            self._release(peer, seq)
+            self._release(peer, seq, slice_number)
             entry.expected = (entry.expected + 1) % WRAP
             while entry.chain and entry.chain[0] == entry.expected:
-                self._release(peer, entry.chain.pop(0))
+                self._release(peer, entry.chain.pop(0), slice_number)
                 self.used[slice_number] -= 1
                 entry.expected = (entry.expected + 1) % WRAP
             if had_chain and not entry.chain:
@@ -122,13 +140,16 @@ class RobModel:
             return "release"
         if distance >= HALF:
             counters.late += 1
+            self.dropped[slice_number] += 1
             return "late"
         if seq in entry.chain:
             counters.dup += 1
+            self.dropped[slice_number] += 1
             return "dup"
         need = 1 if entry.chain else 2
         if SLOTS - self.used[slice_number] < need:
             counters.full += 1
+            self.dropped[slice_number] += 1
             return "full"
         self.used[slice_number] += need
         entry.chain.append(seq)
@@ -138,7 +159,7 @@ class RobModel:
 
 # directed case file: one 64-bit word a line, kind 63:60, peer or slice 59:48, seq or slot count 47:32, value 31:0
 KIND_PEER, KIND_SEND, KIND_IDLE, KIND_LANES, KIND_EXPECT, KIND_CHECK, KIND_CASE, KIND_WAIT, KIND_RATE, KIND_OPEN, \
-    KIND_GAP, KIND_FROM, KIND_END = 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 15
+    KIND_GAP, KIND_FROM, KIND_STOP, KIND_START, KIND_END = 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15
 SEND_NORMAL, SEND_BURST, SEND_RATE = 0, 1, 2
 LANES_READY, LANES_STOPPED = 0, 1
 
@@ -210,6 +231,16 @@ class CaseWriter:
         """After an idle: the release of later comes at most most cycles after the release of earlier."""
         self.words.append(word(KIND_FROM, earlier_peer, earlier % WRAP))
         self.words.append(word(KIND_GAP, peer, later % WRAP, most))
+
+    def stop(self):
+        """After an idle: the slices are taken out of service, and LOST must read what the stop adds."""
+        before = self.model.lost
+        self.model.power_off()
+        self.words.append(word(KIND_STOP, third=self.model.lost - before))
+
+    def start(self):
+        self.words.append(word(KIND_START))
+        self.model.in_service = True
 
     def check(self, *slices):
         for slice_number in slices:
@@ -661,6 +692,40 @@ def directed_cases():
         w.idle()
         w.check(0)
 
+    # A stop waits for idle slices, so LOST adds exactly the buffered headers: 24 here, in chains of one to
+    # seven headers, two built by walks, one partly drained and one made after a peer reset had flushed the
+    # chain before it. Afterwards every entry starts again from its initial sequence.
+    w.case("stop with chains of several lengths, then the same peers from their initial sequences")
+    starts = {}
+    for index in range(8):
+        starts[220 + index] = 1000 * (index + 1)
+        w.peer(220 + index, index // 2, 320 + index % 2, starts[220 + index])
+    w.idle()
+    w.send(220, [1002])
+    w.send(221, [2005, 2004, 2003, 2002])
+    w.send(222, [3002, 3003])
+    w.send(223, [4002, 4003] + list(range(4005, 4012)))
+    w.send(224, [5002, 5003, 5004])
+    w.send(225, [6002, 6003])
+    w.send(226, [7006, 7005, 7004, 7003, 7002])
+    w.send(227, [8002])
+    w.idle()
+    w.check(0, 1, 2, 3)
+    w.send(223, [4000, 4001])
+    w.peer(225, 2, 321, 6500)
+    starts[225] = 6500
+    w.idle()
+    w.send(225, [6502])
+    w.idle()
+    w.check(0, 1, 2, 3)
+    w.stop()
+    w.start()
+    w.idle()
+    for peer, init in starts.items():
+        w.send(peer, [init, init + 1])
+    w.idle()
+    w.check(0, 1, 2, 3)
+
     return writer
 
 
@@ -740,18 +805,39 @@ def self_test():
     expect("full drained", model.used[1], 0)
     expect("full release", model.released[1], list(range(0, 258)))
 
-    # power-off counts slots in use, the reserved slot included
+    # a stop counts buffered headers in LOST, not the reserved slot of each chain
     model = fresh(10)
     for seq in (12, 13, 14):
         model.accept(1, seq)
+    model.write_peer(2, peer_entry(True, 2, 7, 500))
+    for seq in (505, 503):
+        model.accept(2, seq)
+    expect("slots before the stop", sum(model.used), 7)
     model.power_off()
-    expect("lost", model.lost, 4)
+    expect("lost", model.lost, 5)
     model.accept(1, 11)
     expect("ordered while off", model.ordered_off, 1)
+
+    # every accepted header is released, dropped, buffered or lost, exactly once
+    model = fresh(100, 3, 9)
+    for seq in (100, 102, 104, 102, 90, 103, 101, 108):
+        model.accept(1, seq)
+    expect("account with chains", model.unaccounted(), 0)
+    model.write_peer(1, peer_entry(True, 3, 9, 200))
+    expect("account after a flush", model.unaccounted(), 0)
+    expect("flushed", model.counters[3].flush, 1)
+    for seq in (202, 203, 200):
+        model.accept(1, seq)
+    model.power_off()
+    expect("account after a stop", model.unaccounted(), 0)
+    expect("lost after a stop", model.lost, 2)
 
     # the generator's own cases replay without a leftover chain outside the ones it checks
     writer = directed_cases()
     expect("case count", writer.number >= 10, True)
+    expect("case file account", writer.model.unaccounted(), 0)
+    stops = [item & 0xFFFFFFFF for item in writer.words if item >> 60 == KIND_STOP]
+    expect("case file stops", stops, [1 + 4 + 2 + 7 + 3 + 1 + 5 + 1])
 
     for line in failures:
         print("FAIL", line)

@@ -144,6 +144,7 @@ module rob_tb;
   real deadline_ns = 100000.0;
   bit monitor_on = 0;
   longint cycle = 0;
+  longint core_edges = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -201,6 +202,8 @@ module rob_tb;
   int refused_run = 0;
   int refused_longest = 0;
   longint accepted_at[int][$];
+  bit track_edges = 0;
+  longint accept_edge_of[logic [63:0]];
 
   always @(posedge apb_clk) begin
     apb_reset_edges <= apb_rst_n ? 0 : apb_reset_edges + 1;
@@ -369,6 +372,9 @@ module rob_tb;
         if (log_accepts) begin
           accepted_at[route_of_arrival(arr_hdr)].push_back(cycle);
         end
+        if (track_edges) begin
+          accept_edge_of[arr_hdr[63:0]] = core_edges + 1;
+        end
         model.accept(arr_hdr, cycle);
         last_accept_cycle = cycle;
       end else if (arr_valid && arr_kind == KIND_BURST) begin
@@ -404,6 +410,7 @@ module rob_tb;
   bit apb_abort = 0;
   bit apb_busy = 0;
   real apb_end_ns = 0.0;
+  longint apb_start_edge = 0;
 
   always @(negedge apb_rst_n) begin
     apb_abort = 1;
@@ -432,6 +439,7 @@ module rob_tb;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
+    apb_start_edge = core_edges;
     @(negedge apb_clk);
     apb_penable = 1;
     waited = 0;
@@ -834,6 +842,61 @@ module rob_tb;
     model.clear_counters();
   endtask
 
+  // At a quiet point after a rail fault, every header accepted for the slices has been released, counted in
+  // a DROP register or counted in LOST, exactly once. The model knows which headers the slices still owed at
+  // the fault, which it had buffered and which drops it expects. A header that the fault met before its
+  // slice had judged it is in LOST instead of its DROP register, so each DROP register may read less than the
+  // model expects, by as much as LOST then reads more. Headers of the window around the fault edge that went
+  // to the slices have no expected outcome, and by_kind is cleared where the model cannot order a drop and
+  // the fault.
+  task automatic check_fault(input string where, input int window_missing, input bit by_kind);
+    logic [31:0] counts[4];
+    logic [31:0] data;
+    longint dropped;
+    longint owed;
+    dropped = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int which = 0; which < 4; which++) begin
+        apb_read(12'h030 + 12'(which * 16 + slice * 4), counts[which]);
+        dropped += longint'(counts[which]);
+      end
+      if (by_kind && window_missing == 0 &&
+          (longint'(counts[0]) + longint'(counts[1]) >
+             model.drop_late[slice] + model.drop_dup[slice] + model.drop_late_or_dup[slice] ||
+           longint'(counts[2]) > model.drop_full[slice] || longint'(counts[3]) > model.drop_flush[slice])) begin
+        fail($sformatf("%s: slice %0d counts late %0d, duplicate %0d, full %0d and flush %0d, more than the %0d, %0d (%0d either way), %0d and %0d expected",
+                       where, slice, counts[0], counts[1], counts[2], counts[3], model.drop_late[slice],
+                       model.drop_dup[slice], model.drop_late_or_dup[slice], model.drop_full[slice], model.drop_flush[slice]));
+      end
+      for (int which = 0; which < 4; which++) begin
+        if (counts[which] != 0) begin
+          apb_write(12'h030 + 12'(which * 16 + slice * 4), 0);
+        end
+      end
+    end
+    apb_read(REG_ORDERED_OFF, data);
+    if (data !== 32'(model.ordered_off)) begin
+      fail($sformatf("%s: ORDERED_OFF reads %0d, expected %0d", where, data, model.ordered_off));
+    end
+    if (data != 0) begin
+      apb_write(REG_ORDERED_OFF, 0);
+    end
+    owed = model.fault_owed() + longint'(window_missing) + model.predicted_drops() + model.lost;
+    apb_read(REG_LOST, data);
+    $display("INFO %s: LOST %0d and %0d drops for %0d never released, %0d buffered, %0d of the window and %0d drops expected",
+             where, data, dropped, model.fault_missing(), model.fault_chained, window_missing, model.predicted_drops());
+    if (longint'(data) + dropped != owed) begin
+      fail($sformatf("%s: LOST reads %0d and the DROP registers %0d, where the slices owed %0d (%0d never released, %0d buffered, %0d of the window around the fault, %0d drops expected, %0d from a stop)",
+                     where, data, dropped, owed, model.fault_missing(), model.fault_chained, window_missing,
+                     model.predicted_drops(), model.lost));
+    end
+    if (data != 0) begin
+      apb_write(REG_LOST, 0);
+    end
+    model.clear_counters();
+    model.fault_chained = 0;
+  endtask
+
   task automatic settle_and_check(input string where);
     logic [31:0] data;
     int polls;
@@ -1111,6 +1174,17 @@ module rob_tb;
           end
         end
         12: gap_from = {11'(first), 16'(second)};
+        13: begin
+          quiesce(where, 20000);
+          power_down();
+          if (model.lost != longint'(third)) begin
+            fail($sformatf("%s: the bench model loses %0d headers at the stop, the case file %0d", where, model.lost, third));
+          end
+          apb_expect(REG_LOST, third, '1, $sformatf("%s: LOST after the stop", where));
+          apb_write(REG_LOST, 0);
+          model.lost = 0;
+        end
+        14: power_up();
         default: fail($sformatf("case file word %0d has kind %0d", index, kind));
       endcase
     end
@@ -1474,6 +1548,7 @@ module rob_tb;
   localparam int CALL_PEER = 4;
   localparam int CALL_POWER_UP = 5;
   localparam int CALL_POWER_DOWN = 6;
+  localparam int CALL_FAULT = 7;
 
   int call_kind;
   string call_where;
@@ -1500,6 +1575,7 @@ module rob_tb;
       CALL_QUIESCE: quiesce(call_where, call_number);
       CALL_PEER: configure_peer(call_number, call_write, call_slice, call_local, call_data[15:0]);
       CALL_POWER_UP: power_up();
+      CALL_FAULT: check_fault(call_where, call_number, call_write);
       default: power_down();
     endcase
     call_busy = 0;
@@ -1564,15 +1640,16 @@ module rob_tb;
     call(CALL_QUIESCE, where);
   endtask
 
+  task automatic fault_counters(input string where, input int window_missing, input bit by_kind);
+    call_number = window_missing;
+    call_write = by_kind;
+    call(CALL_FAULT, where);
+  endtask
+
   // rail faults
   // pwr_vddr_good reaches the sequencer through two synchronizer edges, and it acts at the third
   localparam int FAULT_EDGES = 3;
 
-  // Headers that a slice had released into its own output queue (4 places) or had in its release pipeline
-  // (the release engine's record read and the bank loop's release stage) go with the rail and are not in LOST.
-  localparam int UNCOUNTED_PER_SLICE = 6;
-
-  longint core_edges = 0;
   real core_rise_ns = 0.0;
   longint vddr_en_fell_at = -1;
   longint vddr_en_rose_at = -1;
@@ -1662,30 +1739,50 @@ module rob_tb;
   endtask
 
   // Slice 1 drains a chain of 40 behind held lanes, so the merge queue of slice 1 is full and the slice
-  // stops with headers in its output queue. Resends of the drained peer wait for the drain in the input
-  // queue, and the distributor holds more, which stops every arrival. Slices 0 and 2 keep chains, and
-  // slice 3 and the bypass have headers in the merge. The rail then fails, in on or, after SLICES_ON is
-  // cleared, in stopping.
-  task automatic rail_fault_stalled(input bit stop_first);
+  // stops with headers in its output queue and release pipeline. Resends of the drained peer wait for the
+  // drain in the input queue, and the distributor holds more, which stops every arrival. Slices 0 and 2
+  // keep chains, and slice 3 and the bypass have headers in the merge. The rail then fails, in on or, after
+  // SLICES_ON is cleared, in stopping. LOST must count every header that slice 1 still held.
+  //
+  // With held_resets, seven resends and a peer-reset op of the drained peer fill the input queue of slice 1
+  // (the reset waits for the drain), and a peer write for another peer of slice 1 leaves its reset op held
+  // in the distributor. Neither op is a header, so neither is in LOST.
+  localparam int STALL_ON = 0;
+  localparam int STALL_STOPPING = 1;
+  localparam int STALL_HELD_RESETS = 2;
+
+  localparam int INPUT_PLACES = 8;
+
+  task automatic rail_fault_stalled(input int mode);
     int first_peer;
     int held;
+    int other;
     logic [15:0] base;
     logic [31:0] used[SLICES];
     logic [31:0] data;
     logic [31:0] drain_tag;
     logic [31:0] head_tag;
-    longint used_total;
     int low;
     int lost_window;
     int missing;
     int delivered;
-    int uncounted;
+    int resends;
     bit seen;
     string where;
-    where = stop_first ? "rail fault in stopping" : "rail fault in on";
-    first_peer = stop_first ? 1510 : 1500;
+    where = mode == STALL_STOPPING ? "rail fault in stopping" :
+            mode == STALL_HELD_RESETS ? "rail fault with peer resets held" : "rail fault in on";
+    first_peer = mode == STALL_STOPPING ? 1510 : mode == STALL_HELD_RESETS ? 1550 : 1500;
     held = first_peer + 1;
+    other = first_peer + 4;
     map_rail_peers(first_peer);
+    if (mode == STALL_HELD_RESETS) begin
+      call_number = other;
+      call_write = 1;
+      call_slice = 1;
+      call_local = 120;
+      call_data = $urandom;
+      call(CALL_PEER, "");
+    end
 
     // chains
     lane_mode = LANES_READY;
@@ -1698,6 +1795,8 @@ module rob_tb;
       send(first_peer, peer_next[first_peer] + 16'(offset), KIND_NORMAL);
     end
     send(first_peer + 2, peer_next[first_peer + 2] + 16'd5, KIND_NORMAL);
+    send(first_peer + 3, peer_next[first_peer + 3] + 16'd7, KIND_NORMAL);
+    send(first_peer + 3, peer_next[first_peer + 3] + 16'd8, KIND_NORMAL);
     traffic_settle($sformatf("%s, chains", where));
 
     // the stall
@@ -1712,32 +1811,67 @@ module rob_tb;
     peer_next[held] = base + 16'd41;
     cycles(150);
     model.window_begin();
-    for (int offset = 1; offset <= 16; offset++) begin
+    resends = mode == STALL_HELD_RESETS ? INPUT_PLACES - 1 : 16;
+    for (int offset = 1; offset <= resends; offset++) begin
       send(held, base + 16'(offset), KIND_NORMAL);
     end
-    low = 0;
-    for (int waited = 0; waited < 3000 && low < 40; waited++) begin
-      cycles(1);
-      low = arr_ready === 1'b1 ? 0 : low + 1;
+    if (mode == STALL_HELD_RESETS) begin
+      cycles(40);
+      if (arr_ready !== 1'b1) begin
+        fail($sformatf("%s: %0d resends stopped the arrivals", where, resends));
+      end
+      call_number = held;
+      call_write = 0;
+      call_slice = 0;
+      call_local = 0;
+      call_data = 0;
+      call(CALL_PEER, "");
+      cycles(20);
+      if (arr_ready !== 1'b1) begin
+        fail($sformatf("%s: the reset op of the drained peer stopped the arrivals", where));
+      end
+    end else begin
+      low = 0;
+      for (int waited = 0; waited < 3000 && low < 40; waited++) begin
+        cycles(1);
+        low = arr_ready === 1'b1 ? 0 : low + 1;
+      end
+      if (low < 40) begin
+        fail($sformatf("%s: the resends of the drained peer did not stop the arrivals", where));
+      end
     end
-    if (low < 40) begin
-      fail($sformatf("%s: the resends of the drained peer did not stop the arrivals", where));
-    end
-    if (stop_first) begin
+    if (mode == STALL_STOPPING) begin
       reg_write(REG_CTRL, 32'h0, where);
       reg_expect(REG_STATUS, 32'h33, 32'h73, $sformatf("%s: stopping behind the held drain", where));
     end
-    used_total = 0;
     for (int slice = 0; slice < SLICES; slice++) begin
       reg_read(REG_USED_SLOTS + 12'(slice * 4), used[slice]);
-      used_total += longint'(used[slice]);
     end
-    if (used[0] !== 32'(model.used[0]) || used[2] !== 32'(model.used[2]) || used[3] !== 32'd0 ||
+    if (used[0] !== 32'(model.used[0]) || used[2] !== 32'(model.used[2]) || used[3] !== 32'(model.used[3]) ||
         used[1] < 32'd2 || used[1] > 32'd41) begin
       fail($sformatf("%s: USED_SLOTS read %0d %0d %0d %0d before the fault", where, used[0], used[1], used[2], used[3]));
     end
 
-    // the fault
+    // the fault; the reset op of the second peer write waits in the distributor, which stops the arrivals
+    if (mode == STALL_HELD_RESETS) begin
+      call_number = other;
+      call_write = 1;
+      call_slice = 2;
+      call_local = 121;
+      call_data = $urandom;
+      call(CALL_PEER, "");
+      for (int index = 0; index < 3; index++) begin
+        send_in_order(1954 + index, 1);
+      end
+      low = 0;
+      for (int waited = 0; waited < 2000 && low < 30; waited++) begin
+        cycles(1);
+        low = arr_ready === 1'b1 ? 0 : low + 1;
+      end
+      if (low < 30) begin
+        fail($sformatf("%s: the reset op for slice 1 did not stop the arrivals", where));
+      end
+    end
     rail_fail(where, seen);
     cycles(10);
     model.fault_window = 0;
@@ -1747,12 +1881,16 @@ module rob_tb;
       return;
     end
     reg_expect(REG_STATUS, 32'h50, '1, $sformatf("%s: STATUS after the fault", where));
-    reg_expect(REG_CTRL, stop_first ? 32'h0 : 32'h1, '1, $sformatf("%s: CTRL after the fault", where));
+    reg_expect(REG_CTRL, mode == STALL_STOPPING ? 32'h0 : 32'h1, '1, $sformatf("%s: CTRL after the fault", where));
 
     // bits 5:0 ignore writes, and RAIL_FAULT ignores a 0
-    reg_write(REG_STATUS, 32'hFFFF_FFBF, where);
+    if (mode != STALL_HELD_RESETS) begin
+      reg_write(REG_STATUS, 32'hFFFF_FFBF, where);
+    end
     rail_recover();
-    expect_held_off(1000, 32'h50, $sformatf("%s: off while RAIL_FAULT is set", where));
+    if (mode != STALL_HELD_RESETS) begin
+      expect_held_off(1000, 32'h50, $sformatf("%s: off while RAIL_FAULT is set", where));
+    end
 
     // the bypass goes on, and so do ordered headers, which now count in ORDERED_OFF
     for (int index = 0; index < 6; index++) begin
@@ -1761,7 +1899,7 @@ module rob_tb;
     end
     map_rail_peers(first_peer);
     reg_write(REG_STATUS, 32'h40, where);
-    if (stop_first) begin
+    if (mode == STALL_STOPPING) begin
       expect_held_off(600, 32'h10, $sformatf("%s: off with RAIL_FAULT cleared and SLICES_ON low", where));
       reg_write(REG_CTRL, 32'h1, where);
     end
@@ -1792,27 +1930,27 @@ module rob_tb;
       fail($sformatf("%s: %0d headers owed by the slices were lost, %0d of them outside the stalled drain",
                      where, missing, missing - (41 - delivered)));
     end
-    uncounted = (41 - delivered) - (int'(used[1]) - 1);
-    $display("INFO %s: of the drain of 41, %0d left through the merge, %0d were still in the chain and %0d were lost uncounted",
-             where, delivered, int'(used[1]) - 1, uncounted);
-    $display("INFO %s: LOST adds %0d used slots and %0d ops in or held for slice 1", where, used_total, lost_window);
+    $display("INFO %s: of the drain of 41, %0d left through the merge, %0d were still in the chain and %0d in the output queue or release pipeline",
+             where, delivered, int'(used[1]) - 1, (41 - delivered) - (int'(used[1]) - 1));
+    $display("INFO %s: %0d resends were in slice 1 or held for it", where, lost_window);
     if (delivered < 5) begin
       fail($sformatf("%s: only %0d headers of the drain left, where the merge queue of slice 1 held 5", where, delivered));
     end
-    if (uncounted < 0 || uncounted > UNCOUNTED_PER_SLICE) begin
-      fail($sformatf("%s: %0d headers lost uncounted in slice 1, at most %0d may be", where, uncounted, UNCOUNTED_PER_SLICE));
+    if (41 - delivered <= int'(used[1]) - 1) begin
+      fail($sformatf("%s: the output queue and release pipeline of slice 1 held nothing at the fault", where));
     end
-    if (lost_window < 9) begin
-      fail($sformatf("%s: only %0d resends were in slice 1 or held for it", where, lost_window));
+    if (mode == STALL_HELD_RESETS ? lost_window != resends : lost_window < 9) begin
+      fail($sformatf("%s: %0d resends were in slice 1 or held for it", where, lost_window));
     end
-    model.lost = used_total + longint'(lost_window);
+    fault_counters(where, lost_window, 1);
     model.purge_maybe();
     directed_mode = 0;
-    call(CALL_COUNTERS, where);
 
     // ordered traffic again, with the rewritten entries
-    ordered_blocks(first_peer, 4, 2);
-    traffic_settle($sformatf("%s, traffic after", where));
+    if (mode != STALL_HELD_RESETS) begin
+      ordered_blocks(first_peer, 4, 2);
+      traffic_settle($sformatf("%s, traffic after", where));
+    end
   endtask
 
   // The slices clear their tables for 128 cycles after the reset hold, with the data clamp still closed.
@@ -1901,14 +2039,8 @@ module rob_tb;
     model.in_service = 1;
     regulator_rise_ns = 300;
     traffic_settle(where);
-    missing = model.fault_missing();
-    reg_read(REG_LOST, data);
-    if (missing < int'(data) || missing > int'(data) + SLICES * UNCOUNTED_PER_SLICE) begin
-      fail($sformatf("%s: %0d headers of the slices lost with LOST at %0d", where, missing, data));
-    end
-    model.lost = longint'(data);
+    fault_counters(where, 0, 1);
     model.purge_maybe();
-    call(CALL_COUNTERS, where);
     ordered_blocks(1530, 4, 2);
     traffic_settle($sformatf("%s, traffic after", where));
   endtask
@@ -1965,21 +2097,17 @@ module rob_tb;
       model.rail_fault();
       reg_expect(REG_STATUS, 32'h50, '1, $sformatf("%s: STATUS after the fault", where));
       traffic_settle(where);
-      missing = model.fault_missing();
-      reg_read(REG_LOST, data);
-      $display("INFO %s: %0d headers of the slices lost, LOST %0d", where, missing, data);
-      if (missing < int'(data) || missing > int'(data) + SLICES * UNCOUNTED_PER_SLICE) begin
-        fail($sformatf("%s: %0d headers of the slices lost with LOST at %0d", where, missing, data));
-      end
-      model.lost = longint'(data);
+      fault_counters(where, 0, 1);
       model.purge_maybe();
-      call(CALL_COUNTERS, where);
       rail_recover();
       map_rail_peers(1540);
       bring_up_after_fault(where);
     end
     traffic_settle("pulses");
   endtask
+
+  // LOST takes a fault's count at the second edge after the fault edge
+  localparam int LOST_CLEAR_EDGES = 2;
 
   // A write of 1 to RAIL_FAULT in the cycle of a fault leaves it set. An APB request reaches the registers
   // at a fixed core_clk edge after an apb_clk falling edge of a given phase to core_clk. That edge is found
@@ -1996,6 +2124,9 @@ module rob_tb;
     bit seen_same;
     int offset;
     int waited;
+    longint amount;
+    longint expected;
+    longint lost_kept;
     string where;
     where = "RAIL_FAULT clear against a fault";
     call(CALL_POWER_DOWN, where);
@@ -2068,14 +2199,615 @@ module rob_tb;
       fail($sformatf("%s: no fault fell in the cycle of a clear", where));
     end
     call(CALL_COUNTERS, where);
+
+    // A write to LOST that acts at the edge that adds a fault's count keeps the count, one that acts an edge
+    // earlier comes before it, and one an edge later clears it. Each fault loses a chain of another length,
+    // and LOST still holds the count of the fault before, so a clear that is lost shows too.
+    where = "LOST clear against its increment";
+    seen_same = 0;
+    call_number = 1597;
+    call_write = 1;
+    call_slice = 2;
+    call_local = 230;
+    call_data = 16'd700;
+    call(CALL_PEER, "");
+    lost_kept = 0;
+    for (int edges = LOST_CLEAR_EDGES - 1; edges <= LOST_CLEAR_EDGES + 1; edges++) begin
+      lane_mode = LANES_READY;
+      for (int offset = 0; offset < edges; offset++) begin
+        send(1597, 16'd702 + 16'(offset * 2), KIND_NORMAL);
+      end
+      traffic_settle(where);
+      amount = model.chained();
+      waited = 0;
+      do begin
+        @(negedge apb_clk);
+        phase = $realtime - core_rise_ns;
+        waited++;
+      end while ((phase > reference_phase + 0.002 || phase < reference_phase - 0.002) && waited < 2000);
+      first = core_edges;
+      vddr_en_fell_at = -1;
+      fork
+        reg_transfer(1, REG_LOST, 32'hFFFF_FFFF, 1, data, error, ended);
+        begin
+          while (core_edges < first + request_edge - longint'(edges) - FAULT_EDGES) begin
+            @(negedge core_clk);
+          end
+          rail_force_low = 1;
+        end
+      join
+      while (vddr_en_fell_at < 0 && core_edges - first < 2000) begin
+        cycles(1);
+      end
+      model.rail_fault();
+      offset = int'(first + request_edge - vddr_en_fell_at);
+      cycles(10);
+      reg_read(REG_LOST, data);
+      expected = offset <= LOST_CLEAR_EDGES ? longint'(amount) : 0;
+      $display("INFO %s: clear %0d edges after the fault edge, LOST %0d with %0d before and %0d lost", where,
+               offset, data, lost_kept, amount);
+      if (waited >= 2000 || !ended || error || vddr_en_fell_at < 0) begin
+        fail($sformatf("%s: the race was not set up (%0d apb_clk edges, ended %0d, pslverr %0d)", where, waited, ended, error));
+      end
+      if (offset == LOST_CLEAR_EDGES) begin
+        seen_same = 1;
+      end
+      if (longint'(data) != expected) begin
+        fail($sformatf("%s: a clear %0d edges after the fault edge leaves LOST at %0d, expected %0d (%0d before, %0d lost)",
+                       where, offset, data, expected, lost_kept, amount));
+      end
+      lost_kept = longint'(data);
+      model.fault_chained = 0;
+      model.purge_maybe();
+      rail_recover();
+      bring_up_after_fault(where);
+    end
+    if (!seen_same) begin
+      fail($sformatf("%s: no clear fell in the cycle of the increment", where));
+    end
+    model.lost = lost_kept;
+    call(CALL_COUNTERS, where);
+  endtask
+
+  // Four headers back to back, each for another slice: one in order, one late, a copy of the tail of a
+  // chain and one for a slice whose slots are all taken. The rail then fails at a sweep of edges, so that
+  // each header meets the fault edge in every stage from the arrival register to its release or drop. A
+  // header whose lookup comes after the fault edge goes to the bypass. One that the distributor loads onto a
+  // slice's bus at the fault edge, or that a slice still holds, is counted in LOST. One that its slice has
+  // released or dropped is not.
+  localparam int ROLE_IN_ORDER = 0;
+  localparam int ROLE_LATE = 1;
+  localparam int ROLE_DUPLICATE = 2;
+  localparam int ROLE_FULL = 3;
+  localparam int ROLES = 4;
+
+  // handshake at edge 0, lookup at 1, distributor register at 2
+  localparam int BUS_EDGE = 2;
+  localparam int SEND_STEP = 2;
+  localparam int SWEEP_STEPS = 13;
+
+  localparam int STAGE_BYPASS = 0;
+  localparam int STAGE_LOST = 1;
+  localparam int STAGE_DONE = 2;
+
+  function automatic string stage_name(input int stage);
+    if (stage == STAGE_BYPASS) begin
+      return "in the bypass";
+    end else if (stage == STAGE_LOST) begin
+      return "in LOST";
+    end
+    return "released or dropped";
+  endfunction
+
+  task automatic rail_fault_send();
+    int role_peer[ROLES][SLICES];
+    int slice_of[ROLES];
+    logic [63:0] tag[ROLES];
+    int stage[ROLES][24];
+    longint drop_total[16];
+    int register_of[ROLES];
+    int chain_length;
+    int peer;
+    int to_slices;
+    int lost_roles;
+    int missing;
+    int offset;
+    logic [15:0] start;
+    logic [31:0] data;
+    string where;
+    regulator_rise_ns = 40;
+    regulator_fall_ns = 40;
+    for (int role = 0; role < ROLES; role++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        role_peer[role][slice] = 1560 + role * 4 + slice;
+        call_number = role_peer[role][slice];
+        call_write = 1;
+        call_slice = slice;
+        call_local = 200 + role;
+        call_data = $urandom;
+        call(CALL_PEER, "");
+      end
+      for (int index = 0; index < 24; index++) begin
+        stage[role][index] = -1;
+      end
+    end
+    for (int index = 0; index < 16; index++) begin
+      drop_total[index] = 0;
+    end
+    model.exact_slots = 1;
+    track_edges = 1;
+
+    for (int step = 1; step < SWEEP_STEPS; step++) begin
+      where = $sformatf("rail fault %0d steps after four sends", step);
+
+      // the role of each slice moves on at every step
+      for (int role = 0; role < ROLES; role++) begin
+        slice_of[role] = (role + step) % SLICES;
+      end
+      register_of[ROLE_IN_ORDER] = -1;
+      register_of[ROLE_LATE] = slice_of[ROLE_LATE];
+      register_of[ROLE_DUPLICATE] = 4 + slice_of[ROLE_DUPLICATE];
+      register_of[ROLE_FULL] = 8 + slice_of[ROLE_FULL];
+      lane_mode = LANES_READY;
+      chain_length = 1 + step % 3;
+      peer = role_peer[ROLE_DUPLICATE][slice_of[ROLE_DUPLICATE]];
+      start = model.table_entry[peer][27:12];
+      for (int index = 2; index <= chain_length + 1; index++) begin
+        send(peer, start + 16'(index), KIND_NORMAL);
+      end
+      peer = role_peer[ROLE_FULL][slice_of[ROLE_FULL]];
+      start = model.table_entry[peer][27:12];
+      for (int index = 2; index <= SLOTS; index++) begin
+        send(peer, start + 16'(index), KIND_NORMAL);
+      end
+      traffic_settle($sformatf("%s, chains", where));
+      if (model.used[slice_of[ROLE_FULL]] != SLOTS) begin
+        fail($sformatf("%s: the bench left %0d slots of slice %0d in use", where, model.used[slice_of[ROLE_FULL]],
+                       slice_of[ROLE_FULL]));
+      end
+
+      // the four sends and the fault
+      model.window_begin();
+      vddr_en_fell_at = -1;
+      for (int index = 0; index <= SEND_STEP + ROLES || index <= step + FAULT_EDGES; index++) begin
+        @(negedge core_clk);
+        #0.1;
+        if (index == SEND_STEP) begin
+          for (int role = 0; role < ROLES; role++) begin
+            peer = role_peer[role][slice_of[role]];
+            start = model.table_entry[peer][27:12];
+            case (role)
+              ROLE_IN_ORDER: send(peer, start, KIND_NORMAL);
+              ROLE_LATE: send(peer, start - 16'd20000, KIND_NORMAL);
+              ROLE_DUPLICATE: send(peer, start + 16'(chain_length + 1), KIND_NORMAL);
+              default: send(peer, start + 16'd400, KIND_NORMAL);
+            endcase
+            tag[role] = send_header[send_header.size() - 1][63:0];
+          end
+        end
+        if (index == step) begin
+          if (pwr_vddr_en !== 1'b1) begin
+            fail($sformatf("%s: the rail fault was injected with pwr_vddr_en low", where));
+          end
+          rail_force_low = 1;
+        end
+      end
+      while (send_header.size() > 0 || arr_valid) begin
+        cycles(1);
+      end
+      cycles(4);
+      model.fault_window = 0;
+      if (vddr_en_fell_at < 0) begin
+        fail($sformatf("%s: the fault was not seen", where));
+        rail_force_low = 0;
+        break;
+      end
+      model.rail_fault();
+      traffic_settle(where);
+
+      // the split between slices and bypass, and what became of each header sent to a slice
+      reg_read(REG_ORDERED_OFF, data);
+      to_slices = ROLES - int'(longint'(data) - model.ordered_off);
+      missing = model.window_check(longint'(data));
+      lost_roles = 0;
+      for (int role = 0; role < ROLES; role++) begin
+        int result;
+        offset = int'(vddr_en_fell_at - accept_edge_of[tag[role]]);
+        if (role >= to_slices) begin
+          result = STAGE_BYPASS;
+        end else if (role == ROLE_IN_ORDER) begin
+          result = model.unsure_released.exists(tag[role]) ? STAGE_DONE : STAGE_LOST;
+        end else begin
+          longint delta;
+          reg_read(12'h030 + 12'(register_of[role] * 4), data);
+          delta = longint'(data) - drop_total[register_of[role]];
+          drop_total[register_of[role]] = longint'(data);
+          if (delta != 0 && delta != 1) begin
+            fail($sformatf("%s: the drop register of role %0d in slice %0d grew by %0d", where, role, slice_of[role], delta));
+          end
+          if (model.unsure_released.exists(tag[role])) begin
+            fail($sformatf("%s: the header of role %0d for slice %0d was released", where, role, slice_of[role]));
+          end
+          result = delta == 1 ? STAGE_DONE : STAGE_LOST;
+        end
+        if (result == STAGE_LOST) begin
+          lost_roles++;
+        end
+        if (offset >= -4 && offset < 20) begin
+          stage[role][offset + 4] = result;
+        end
+        $display("INFO %s: role %0d in slice %0d met the fault edge %0d edges after its handshake: %s", where, role,
+                 slice_of[role], offset, stage_name(result));
+      end
+      if (missing != to_slices - (to_slices > 0 && model.unsure_released.exists(tag[ROLE_IN_ORDER]) ? 1 : 0)) begin
+        fail($sformatf("%s: %0d headers of the window never left, of %0d sent to the slices", where, missing, to_slices));
+      end
+      reg_read(REG_LOST, data);
+      if (longint'(data) != model.fault_chained + longint'(lost_roles)) begin
+        fail($sformatf("%s: LOST reads %0d, expected %0d buffered and %0d of the four headers", where, data,
+                       model.fault_chained, lost_roles));
+      end
+      if (data != 0) begin
+        reg_write(REG_LOST, 0, where);
+      end
+      model.fault_chained = 0;
+      model.purge_maybe();
+      rail_recover();
+      bring_up_after_fault(where);
+    end
+
+    // each header went to the bypass while its lookup was still to come, was in LOST from the edge that loaded
+    // it onto a bus, and left its slice once released or dropped
+    for (int role = 0; role < ROLES; role++) begin
+      int last;
+      last = STAGE_BYPASS;
+      for (int index = 0; index < 24; index++) begin
+        offset = index - 4;
+        if (stage[role][index] < 0) begin
+          continue;
+        end
+        if (offset < BUS_EDGE && stage[role][index] != STAGE_BYPASS ||
+            offset == BUS_EDGE && stage[role][index] != STAGE_LOST || stage[role][index] < last) begin
+          fail($sformatf("role %0d: a fault edge %0d edges after the handshake left the header %s", role, offset,
+                         stage_name(stage[role][index])));
+        end
+        last = stage[role][index];
+      end
+      if (stage[role][BUS_EDGE + 4] != STAGE_LOST || last != STAGE_DONE) begin
+        fail($sformatf("role %0d: the sweep did not reach the bus register and the release or drop", role));
+      end
+    end
+    for (int index = 0; index < 16; index++) begin
+      reg_read(12'h030 + 12'(index * 4), data);
+      if (longint'(data) != drop_total[index]) begin
+        fail($sformatf("rail fault sweep: DROP register %0d reads %0d, expected %0d", index, data, drop_total[index]));
+      end
+      if (data != 0) begin
+        reg_write(12'h030 + 12'(index * 4), 0, "rail fault sweep");
+      end
+    end
+    model.exact_slots = 0;
+    track_edges = 0;
+    accept_edge_of.delete();
+    regulator_rise_ns = 300;
+    regulator_fall_ns = 400;
+    call(CALL_COUNTERS, "rail fault sweep");
+  endtask
+
+  // A peer reset frees a chain of six without releasing it, and DROP_FLUSH counts each header. A rail fault
+  // at each edge from the start of the peer-table access until the flush has ended leaves each header in
+  // DROP_FLUSH or in LOST, and the peer-reset op in neither. The access starts where arr_ready falls, a fixed
+  // number of edges after the APB write begins at a given phase, which a reset without a fault shows.
+  localparam int FLUSH_CHAIN = 6;
+  localparam int FLUSH_EDGES = 16;
+  localparam int FLUSH_ORDER[FLUSH_CHAIN] = '{3, 7, 5, 2, 6, 4};
+
+  longint arr_ready_fell_at = -1;
+
+  always @(negedge arr_ready) begin
+    arr_ready_fell_at = core_edges;
+  end
+
+  task automatic rail_fault_flush();
+    int flush_peer[SLICES];
+    int flushed[FLUSH_EDGES + 1];
+    int slice;
+    int peer;
+    int access_edges;
+    int target;
+    int attempts;
+    int edges;
+    int waited;
+    real phase;
+    longint start_edge;
+    logic [15:0] start;
+    logic [27:0] value;
+    logic [31:0] data;
+    logic [31:0] lost;
+    bit error;
+    bit ended;
+    bit partial;
+    string where;
+    regulator_rise_ns = 40;
+    regulator_fall_ns = 40;
+    for (slice = 0; slice < SLICES; slice++) begin
+      flush_peer[slice] = 1580 + slice;
+      call_number = flush_peer[slice];
+      call_write = 1;
+      call_slice = slice;
+      call_local = 210;
+      call_data = $urandom;
+      call(CALL_PEER, "");
+    end
+    for (int index = 0; index <= FLUSH_EDGES; index++) begin
+      flushed[index] = -1;
+    end
+    access_edges = 0;
+    target = 0;
+    attempts = 0;
+    while (target <= FLUSH_EDGES && attempts < FLUSH_EDGES + 6) begin
+      where = target == 0 ? "peer reset with a chain" : $sformatf("rail fault %0d edges into a peer reset", target);
+      slice = attempts % SLICES;
+      peer = flush_peer[slice];
+      start = model.table_entry[peer][27:12];
+      lane_mode = LANES_READY;
+      foreach (FLUSH_ORDER[index]) begin
+        send(peer, start + 16'(FLUSH_ORDER[index]), KIND_NORMAL);
+      end
+      traffic_settle($sformatf("%s, chain", where));
+      reg_write(REG_PEER_INDEX, 32'(peer), where);
+
+      // the same location with a new initial sequence, so one reset op goes out; the write starts at a phase
+      // of apb_clk that keeps its crossings away from core_clk edges
+      value = peer_entry(1, slice, 210, start + 16'd1000);
+      if (target < FAULT_EDGES) begin
+        waited = 0;
+        do begin
+          @(negedge apb_clk);
+          phase = $realtime - core_rise_ns;
+          waited++;
+        end while ((phase < 0.15 || phase > 0.45) && waited < 2000);
+      end
+      start_edge = core_edges;
+      arr_ready_fell_at = -1;
+      vddr_en_fell_at = -1;
+      fork
+        begin
+          reg_transfer(1, REG_PEER_DATA, 32'(value), target < FAULT_EDGES, data, error, ended);
+          model.peer_write(peer, value);
+          peer_next[peer] = start + 16'd1000;
+        end
+        if (target > 0) begin
+          // a fault that the access must not see first is placed from the calibration, a later one from
+          // the edge at which arr_ready falls
+          if (target < FAULT_EDGES) begin
+            while (core_edges < start_edge + access_edges + target - FAULT_EDGES) begin
+              @(negedge core_clk);
+            end
+          end else begin
+            while ((arr_ready_fell_at < 0 || core_edges < arr_ready_fell_at + target - FAULT_EDGES) &&
+                   core_edges - start_edge < 2000) begin
+              @(negedge core_clk);
+            end
+          end
+          rail_force_low = 1;
+          while (vddr_en_fell_at < 0 && core_edges - start_edge < 2000) begin
+            cycles(1);
+          end
+          model.rail_fault();
+        end
+      join
+      if (!ended || error) begin
+        fail($sformatf("%s: the peer write ended %0d with pslverr %0d", where, ended, error));
+      end
+      if (arr_ready_fell_at < 0) begin
+        fail($sformatf("%s: arr_ready did not fall for the peer-table access", where));
+        break;
+      end
+      traffic_settle(where);
+
+      // each header of the chain once, in DROP_FLUSH or in LOST
+      reg_read(12'h060 + 12'(slice * 4), data);
+      reg_read(REG_LOST, lost);
+      edges = int'(vddr_en_fell_at - arr_ready_fell_at);
+      $display("INFO %s: the fault came %0d edges after arr_ready fell, DROP_FLUSH%0d %0d, LOST %0d", where,
+               vddr_en_fell_at < 0 ? 0 : edges, slice, data, lost);
+      if (target == 0) begin
+        access_edges = int'(arr_ready_fell_at - start_edge);
+        if (data != FLUSH_CHAIN || lost != 0) begin
+          fail($sformatf("%s: DROP_FLUSH%0d reads %0d and LOST %0d, expected %0d and 0", where, slice, data, lost, FLUSH_CHAIN));
+        end
+        target++;
+      end else begin
+        if (vddr_en_fell_at < 0) begin
+          fail($sformatf("%s: the fault was not seen", where));
+        end else if (data + lost != FLUSH_CHAIN) begin
+          fail($sformatf("%s: DROP_FLUSH%0d reads %0d and LOST %0d, where the chain held %0d", where, slice, data, lost,
+                         FLUSH_CHAIN));
+        end
+        if (edges >= 1 && edges <= FLUSH_EDGES) begin
+          flushed[edges] = int'(data);
+        end
+        if (edges == target) begin
+          target++;
+        end else begin
+          access_edges += target - edges;
+        end
+      end
+      if (data != 0) begin
+        reg_write(12'h060 + 12'(slice * 4), 0, where);
+      end
+      if (lost != 0) begin
+        reg_write(REG_LOST, 0, where);
+      end
+      model.clear_counters();
+      model.fault_chained = 0;
+      model.purge_maybe();
+      if (vddr_en_fell_at >= 0) begin
+        rail_recover();
+        bring_up_after_fault(where);
+      end
+      attempts++;
+    end
+
+    // the reset op is dropped up to the edge that puts it on the bus, and the flush then counts more headers
+    // the later the fault comes
+    partial = 0;
+    for (int index = 1; index <= FLUSH_EDGES; index++) begin
+      if (flushed[index] < 0) begin
+        fail($sformatf("peer reset: no fault came %0d edges into the access", index));
+      end else if (index <= BUS_EDGE && flushed[index] != 0 || index > 1 && flushed[index] < flushed[index - 1]) begin
+        fail($sformatf("peer reset: a fault %0d edges into the access left %0d headers in DROP_FLUSH", index, flushed[index]));
+      end
+      partial |= flushed[index] > 0 && flushed[index] < FLUSH_CHAIN;
+    end
+    if (!partial || flushed[FLUSH_EDGES] != FLUSH_CHAIN) begin
+      fail("peer reset: the faults did not cover the flush from its start to its end");
+    end
+    regulator_rise_ns = 300;
+    regulator_fall_ns = 400;
+    call(CALL_COUNTERS, "peer resets against rail faults");
+  endtask
+
+  // A stop ends a fixed number of edges after the CTRL write that clears SLICES_ON while the slices are idle,
+  // which a stop without a fault shows. Faults are then placed one edge before, at and one edge after the end
+  // of stops started at the same phase. The chains left in the slices are counted in LOST once, whether the
+  // stop or the fault ends it, and RAIL_FAULT is set only by a fault that comes before the slices are off.
+  task automatic rail_fault_at_stop();
+    real reference_phase;
+    real phase;
+    longint first;
+    longint stop_edge;
+    longint expected;
+    int waited;
+    int offset;
+    logic [15:0] start;
+    logic [31:0] data;
+    bit error;
+    bit ended;
+    bit seen_same;
+    string where;
+    regulator_rise_ns = 40;
+    regulator_fall_ns = 40;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      call_number = 1590 + slice;
+      call_write = 1;
+      call_slice = slice;
+      call_local = 225;
+      call_data = $urandom;
+      call(CALL_PEER, "");
+    end
+    do begin
+      @(negedge apb_clk);
+      reference_phase = $realtime - core_rise_ns;
+    end while (reference_phase < 0.05 || reference_phase > 0.25);
+    stop_edge = 0;
+    seen_same = 0;
+    for (int attempt = -2; attempt <= 1; attempt++) begin
+      where = attempt == -2 ? "stop with chains" : $sformatf("rail fault %0d edges from the end of a stop", attempt);
+
+      // chains of two to five headers
+      lane_mode = LANES_READY;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        start = model.table_entry[1590 + slice][27:12];
+        for (int index = 0; index < slice + 2; index++) begin
+          send(1590 + slice, start + 16'(2 * index + 2), KIND_NORMAL);
+        end
+      end
+      traffic_settle($sformatf("%s, chains", where));
+      expected = model.chained();
+
+      waited = 0;
+      do begin
+        @(negedge apb_clk);
+        phase = $realtime - core_rise_ns;
+        waited++;
+      end while ((phase > reference_phase + 0.002 || phase < reference_phase - 0.002) && waited < 2000);
+      first = core_edges;
+      vddr_en_fell_at = -1;
+      fork
+        reg_transfer(1, REG_CTRL, 32'h0, 1, data, error, ended);
+        if (attempt > -2) begin
+          while (core_edges < first + stop_edge + longint'(attempt) - FAULT_EDGES) begin
+            @(negedge core_clk);
+          end
+          rail_force_low = 1;
+        end
+      join
+      while (vddr_en_fell_at < 0 && core_edges - first < 2000) begin
+        cycles(1);
+      end
+      if (attempt == -2) begin
+        stop_edge = vddr_en_fell_at - first;
+      end
+      offset = int'(vddr_en_fell_at - first - stop_edge);
+      reg_read(REG_STATUS, data);
+      $display("INFO %s: pwr_vddr_en fell %0d edges from the end of the stop, RAIL_FAULT %0d", where, offset, data[6]);
+      if (waited >= 2000 || !ended || error || vddr_en_fell_at < 0) begin
+        fail($sformatf("%s: the stop was not set up (%0d apb_clk edges, ended %0d, pslverr %0d)", where, waited, ended, error));
+      end
+      if (offset != (attempt < 0 ? attempt + (attempt == -2 ? 2 : 0) : 0) ||
+          data[6] !== (attempt == -1 || attempt == 0)) begin
+        fail($sformatf("%s: pwr_vddr_en fell %0d edges from the end of the stop with RAIL_FAULT %0d", where, offset, data[6]));
+      end
+      if (attempt == 0 && data[6] && offset == 0) begin
+        seen_same = 1;
+      end
+
+      // counted once
+      if (data[6]) begin
+        model.rail_fault();
+        expected = model.fault_chained;
+      end else begin
+        model.power_off();
+      end
+      cycles(10);
+      reg_read(REG_LOST, data);
+      if (longint'(data) != expected) begin
+        fail($sformatf("%s: LOST reads %0d, where the slices held %0d headers in chains", where, data, expected));
+      end
+      if (data != 0) begin
+        reg_write(REG_LOST, 0, where);
+      end
+      model.lost = 0;
+      model.fault_chained = 0;
+      model.purge_maybe();
+      rail_recover();
+      reg_read(REG_STATUS, data);
+      if (data[6]) begin
+        reg_write(REG_STATUS, 32'h40, where);
+      end
+      reg_write(REG_CTRL, 32'h1, where);
+      status_wait(32'h7, 32'h47, where);
+      model.in_service = 1;
+    end
+    if (!seen_same) begin
+      fail("no rail fault came at the edge that ends a stop");
+    end
+    regulator_rise_ns = 300;
+    regulator_fall_ns = 400;
+    call(CALL_COUNTERS, "rail faults at the end of a stop");
   endtask
 
   // one case alone with +rail=NAME, else all in turn
   task automatic rail_cases(input string only);
-    for (int stop_first = 0; stop_first < 2; stop_first++) begin
-      if (only == "" || only == (stop_first ? "stopping" : "on")) begin
-        rail_fault_stalled(stop_first);
-      end
+    if (only == "" || only == "on") begin
+      rail_fault_stalled(STALL_ON);
+    end
+    if (only == "" || only == "stopping") begin
+      rail_fault_stalled(STALL_STOPPING);
+    end
+    if (only == "" || only == "held_resets") begin
+      rail_fault_stalled(STALL_HELD_RESETS);
+    end
+    if (only == "" || only == "send") begin
+      rail_fault_send();
+    end
+    if (only == "" || only == "flush") begin
+      rail_fault_flush();
+    end
+    if (only == "" || only == "stop_edge") begin
+      rail_fault_at_stop();
     end
     if (only == "" || only == "initializing") begin
       rail_fault_initializing();
@@ -2108,6 +2840,7 @@ module rob_tb;
   endtask
 
   task automatic test_power_cycles();
+    int chain_lengths[SLICES] = '{1, 2, 5, 9};
     logic [31:0] data;
     bit seen_restoring;
     bit seen_initializing;
@@ -2121,10 +2854,10 @@ module rob_tb;
       configure_peer(504 + slice, 1, slice, 40 + slice, 16'($urandom));
     end
 
-    // chains that the rail cycle will lose
+    // chains of several lengths that the rail cycle will lose, the longer ones built by walks
     for (int slice = 0; slice < SLICES; slice++) begin
-      for (int offset = 1; offset <= 4; offset++) begin
-        send(500 + slice, peer_next[500 + slice] + 16'(offset), KIND_NORMAL);
+      for (int index = 0; index < chain_lengths[slice]; index++) begin
+        send(500 + slice, peer_next[500 + slice] + 16'(slice < 2 ? index + 1 : chain_lengths[slice] - index), KIND_NORMAL);
       end
       send_in_order(504 + slice, 10);
       send_in_order(1950 + slice, 10);
@@ -2421,6 +3154,7 @@ module rob_tb;
       fail($sformatf("MBIST with a rail fault in the slices' march ends with %h, expected 1E03", data[12:0]));
     end
     reg_expect(REG_STATUS, 32'h50, '1, "STATUS after a rail fault during MBIST");
+    reg_expect(REG_LOST, 32'h0, '1, "LOST after a rail fault during MBIST, with no header accepted");
     rail_recover();
 
     // headers accepted up to the MBIST start leave before the bypass macros are tested
@@ -2785,8 +3519,21 @@ module rob_tb;
     end
     case (state)
       0: begin
+        call_number = 720;
+        call_write = 1;
+        call_slice = 2;
+        call_local = 50;
+        call_data = 16'd3000;
+        call(CALL_PEER, "");
+        lane_mode = LANES_READY;
+        send(720, 16'd3002, KIND_NORMAL);
+        send(720, 16'd3005, KIND_NORMAL);
+        send(720, 16'd3003, KIND_NORMAL);
+        traffic_settle("chain before a rail fault");
         rail_fail("rail fault before rst_n", seen);
         reg_expect(REG_STATUS, 32'h50, '1, "STATUS after a rail fault, before rst_n");
+        fault_counters("rail fault before rst_n", 0, 1);
+        model.purge_maybe();
       end
       1: begin
         reg_expect(REG_STATUS, 32'h11, 32'h73, "restoring before rst_n");

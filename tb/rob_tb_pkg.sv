@@ -53,6 +53,7 @@ package rob_tb_pkg;
     bit maybe;
     longint accepted;
     int location;
+    bit faulted;
   } expect_t;
 
   typedef logic [63:0] tag_queue_t[$];
@@ -101,6 +102,7 @@ package rob_tb_pkg;
     logic [63:0] window_tag[$];
     int window_peer[$];
     logic [63:0] fault_tag[$];
+    longint fault_chained;
 
     longint release_serial;
     longint accepted_total;
@@ -116,6 +118,7 @@ package rob_tb_pkg;
       exact_slots = 0;
       maybe_mode = 0;
       fault_window = 0;
+      fault_chained = 0;
       outstanding = 0;
       errors = 0;
       shown = 0;
@@ -185,6 +188,7 @@ package rob_tb_pkg;
       item.maybe = maybe_mode | maybe;
       item.accepted = cycle;
       item.location = location;
+      item.faulted = 0;
       if (location >= 0) begin
         recent_release[location * 65536 + int'(hdr[79:64])] = 0;
       end
@@ -395,13 +399,18 @@ package rob_tb_pkg;
       clear_all();
     endfunction
 
-    // rail switched off: LOST counts slots in use, so a non-empty chain adds its reserved slot
-    function void power_off();
+    function longint chained();
+      longint count;
+      count = 0;
       for (int location = 0; location < PEERS; location++) begin
-        if (chain[location].size() > 0) begin
-          lost += chain[location].size() + 1;
-        end
+        count += chain[location].size();
       end
+      return count;
+    endfunction
+
+    // a stop waits for idle slices, so LOST gets exactly the buffered headers
+    function void power_off();
+      lost += chained();
       clear_slices();
       in_service = 0;
     endfunction
@@ -413,18 +422,36 @@ package rob_tb_pkg;
       fault_window = 1;
     endfunction
 
-    // rail fault seen: every header still owed by a slice may be lost from here on
+    // rail fault seen: every header still owed by a slice may be lost from here on, and so are the
+    // buffered ones
     function void rail_fault();
       fault_tag.delete();
       foreach (book[tag]) begin
         if (book[tag].route < SLICES && !book[tag].maybe) begin
           book[tag].maybe = 1;
+          book[tag].faulted = 1;
           outstanding--;
           fault_tag.push_back(tag);
         end
       end
+      fault_chained = chained();
       clear_slices();
       in_service = 0;
+    endfunction
+
+    // what the slices should have been holding at the fault, with the drops that the model predicts
+    // since the counters were last cleared; LOST and the DROP registers together must account for it
+    function longint fault_owed();
+      return longint'(fault_missing()) + fault_chained;
+    endfunction
+
+    function longint predicted_drops();
+      longint total;
+      total = 0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        total += drop_late[slice] + drop_dup[slice] + drop_late_or_dup[slice] + drop_full[slice] + drop_flush[slice];
+      end
+      return total;
     endfunction
 
     // headers owed by a slice at the fault that never left
@@ -527,6 +554,11 @@ package rob_tb_pkg;
           fail($sformatf("cycle %0d lane %0d peer %0d seq %0d left ahead of seq %0d (source %0d)",
                          cycle, lane, hdr[90:80], hdr[79:64], book[ahead].hdr[79:64], route));
           outstanding--;
+        end else if (book[ahead].faulted) begin
+          // a slice releases one peer in order, so a rail fault takes the end of its sequence, never a header
+          // ahead of one that left
+          fail($sformatf("cycle %0d lane %0d peer %0d seq %0d left after the rail fault had taken seq %0d ahead of it",
+                         cycle, lane, hdr[90:80], hdr[79:64], book[ahead].hdr[79:64]));
         end
         book.delete(ahead);
       end
