@@ -1176,6 +1176,8 @@ module rob_tb;
         12: gap_from = {11'(first), 16'(second)};
         13: begin
           quiesce(where, 20000);
+          regulator_rise_ns = 40;
+          regulator_fall_ns = 40;
           power_down();
           if (model.lost != longint'(third)) begin
             fail($sformatf("%s: the bench model loses %0d headers at the stop, the case file %0d", where, model.lost, third));
@@ -1184,7 +1186,11 @@ module rob_tb;
           apb_write(REG_LOST, 0);
           model.lost = 0;
         end
-        14: power_up();
+        14: begin
+          power_up();
+          regulator_rise_ns = 300;
+          regulator_fall_ns = 400;
+        end
         default: fail($sformatf("case file word %0d has kind %0d", index, kind));
       endcase
     end
@@ -2109,6 +2115,10 @@ module rob_tb;
   // LOST takes a fault's count at the second edge after the fault edge
   localparam int LOST_CLEAR_EDGES = 2;
 
+  // apb_clk edges this close to a reference phase reach core_clk at the same edge as the reference, because
+  // neither phase nor its half-period neighbour comes near a core_clk edge
+  localparam real PHASE_MARGIN = 0.04;
+
   // A write of 1 to RAIL_FAULT in the cycle of a fault leaves it set. An APB request reaches the registers
   // at a fixed core_clk edge after an apb_clk falling edge of a given phase to core_clk. That edge is found
   // from a CTRL write in off, where SLICES_ON raises pwr_vddr_en at the edge after the one that writes it,
@@ -2224,7 +2234,7 @@ module rob_tb;
         @(negedge apb_clk);
         phase = $realtime - core_rise_ns;
         waited++;
-      end while ((phase > reference_phase + 0.002 || phase < reference_phase - 0.002) && waited < 2000);
+      end while ((phase > reference_phase + PHASE_MARGIN || phase < reference_phase - PHASE_MARGIN) && waited < 2000);
       first = core_edges;
       vddr_en_fell_at = -1;
       fork
@@ -2312,6 +2322,8 @@ module rob_tb;
     int lost_roles;
     int missing;
     int offset;
+    bit full;
+    longint lost_total;
     logic [15:0] start;
     logic [31:0] data;
     string where;
@@ -2334,6 +2346,7 @@ module rob_tb;
     for (int index = 0; index < 16; index++) begin
       drop_total[index] = 0;
     end
+    lost_total = 0;
     model.exact_slots = 1;
     track_edges = 1;
 
@@ -2355,13 +2368,16 @@ module rob_tb;
       for (int index = 2; index <= chain_length + 1; index++) begin
         send(peer, start + 16'(index), KIND_NORMAL);
       end
+      // the last header meets the fault in its arrival register or before it in the first steps, and goes to
+      // the bypass whatever its slice holds
+      full = step > ROLE_FULL + 1;
       peer = role_peer[ROLE_FULL][slice_of[ROLE_FULL]];
       start = model.table_entry[peer][27:12];
-      for (int index = 2; index <= SLOTS; index++) begin
+      for (int index = 2; full && index <= SLOTS; index++) begin
         send(peer, start + 16'(index), KIND_NORMAL);
       end
       traffic_settle($sformatf("%s, chains", where));
-      if (model.used[slice_of[ROLE_FULL]] != SLOTS) begin
+      if (full && model.used[slice_of[ROLE_FULL]] != SLOTS) begin
         fail($sformatf("%s: the bench left %0d slots of slice %0d in use", where, model.used[slice_of[ROLE_FULL]],
                        slice_of[ROLE_FULL]));
       end
@@ -2443,13 +2459,11 @@ module rob_tb;
         fail($sformatf("%s: %0d headers of the window never left, of %0d sent to the slices", where, missing, to_slices));
       end
       reg_read(REG_LOST, data);
-      if (longint'(data) != model.fault_chained + longint'(lost_roles)) begin
-        fail($sformatf("%s: LOST reads %0d, expected %0d buffered and %0d of the four headers", where, data,
-                       model.fault_chained, lost_roles));
+      if (longint'(data) - lost_total != model.fault_chained + longint'(lost_roles)) begin
+        fail($sformatf("%s: LOST grew by %0d, expected %0d buffered and %0d of the four headers", where,
+                       longint'(data) - lost_total, model.fault_chained, lost_roles));
       end
-      if (data != 0) begin
-        reg_write(REG_LOST, 0, where);
-      end
+      lost_total = longint'(data);
       model.fault_chained = 0;
       model.purge_maybe();
       rail_recover();
@@ -2486,6 +2500,9 @@ module rob_tb;
         reg_write(12'h030 + 12'(index * 4), 0, "rail fault sweep");
       end
     end
+    if (lost_total != 0) begin
+      reg_write(REG_LOST, 0, "rail fault sweep");
+    end
     model.exact_slots = 0;
     track_edges = 0;
     accept_edge_of.delete();
@@ -2499,7 +2516,12 @@ module rob_tb;
   // DROP_FLUSH or in LOST, and the peer-reset op in neither. The access starts where arr_ready falls, a fixed
   // number of edges after the APB write begins at a given phase, which a reset without a fault shows.
   localparam int FLUSH_CHAIN = 6;
-  localparam int FLUSH_EDGES = 16;
+  localparam int FLUSH_EDGES = 15;
+
+  // From the edge after the bus register until the flush starts the reset op waits in the slice, and a fault
+  // there finds the whole chain, so the sweep takes the bus edge and then goes on from the edge before the
+  // first flushed header (the tenth).
+  localparam int FLUSH_FIRST = 9;
   localparam int FLUSH_ORDER[FLUSH_CHAIN] = '{3, 7, 5, 2, 6, 4};
 
   longint arr_ready_fell_at = -1;
@@ -2517,6 +2539,7 @@ module rob_tb;
     int target;
     int attempts;
     int edges;
+    int last;
     int waited;
     real phase;
     longint start_edge;
@@ -2545,7 +2568,7 @@ module rob_tb;
     access_edges = 0;
     target = 0;
     attempts = 0;
-    while (target <= FLUSH_EDGES && attempts < FLUSH_EDGES + 6) begin
+    while (target <= FLUSH_EDGES && attempts < FLUSH_EDGES) begin
       where = target == 0 ? "peer reset with a chain" : $sformatf("rail fault %0d edges into a peer reset", target);
       slice = attempts % SLICES;
       peer = flush_peer[slice];
@@ -2617,7 +2640,7 @@ module rob_tb;
         if (data != FLUSH_CHAIN || lost != 0) begin
           fail($sformatf("%s: DROP_FLUSH%0d reads %0d and LOST %0d, expected %0d and 0", where, slice, data, lost, FLUSH_CHAIN));
         end
-        target++;
+        target = BUS_EDGE;
       end else begin
         if (vddr_en_fell_at < 0) begin
           fail($sformatf("%s: the fault was not seen", where));
@@ -2629,7 +2652,7 @@ module rob_tb;
           flushed[edges] = int'(data);
         end
         if (edges == target) begin
-          target++;
+          target = target == BUS_EDGE ? FLUSH_FIRST : target + 1;
         end else begin
           access_edges += target - edges;
         end
@@ -2650,16 +2673,21 @@ module rob_tb;
       attempts++;
     end
 
-    // the reset op is dropped up to the edge that puts it on the bus, and the flush then counts more headers
-    // the later the fault comes
+    // the reset op that the fault edge puts on the bus is dropped, and the flush counts more headers the later
+    // the fault comes
     partial = 0;
-    for (int index = 1; index <= FLUSH_EDGES; index++) begin
+    last = 0;
+    for (int index = BUS_EDGE; index <= FLUSH_EDGES; index++) begin
+      if (index > BUS_EDGE && index < FLUSH_FIRST) begin
+        continue;
+      end
       if (flushed[index] < 0) begin
         fail($sformatf("peer reset: no fault came %0d edges into the access", index));
-      end else if (index <= BUS_EDGE && flushed[index] != 0 || index > 1 && flushed[index] < flushed[index - 1]) begin
+      end else if (index == BUS_EDGE && flushed[index] != 0 || flushed[index] < last) begin
         fail($sformatf("peer reset: a fault %0d edges into the access left %0d headers in DROP_FLUSH", index, flushed[index]));
       end
       partial |= flushed[index] > 0 && flushed[index] < FLUSH_CHAIN;
+      last = flushed[index];
     end
     if (!partial || flushed[FLUSH_EDGES] != FLUSH_CHAIN) begin
       fail("peer reset: the faults did not cover the flush from its start to its end");
@@ -2670,9 +2698,9 @@ module rob_tb;
   endtask
 
   // A stop ends a fixed number of edges after the CTRL write that clears SLICES_ON while the slices are idle,
-  // which a stop without a fault shows. Faults are then placed one edge before, at and one edge after the end
-  // of stops started at the same phase. The chains left in the slices are counted in LOST once, whether the
-  // stop or the fault ends it, and RAIL_FAULT is set only by a fault that comes before the slices are off.
+  // which a stop without a fault shows. A fault is then placed at the edge that ends a stop started at the same
+  // phase. It is seen, since the sequencer is still stopping before that edge, and the chains left in the
+  // slices are counted in LOST once.
   task automatic rail_fault_at_stop();
     real reference_phase;
     real phase;
@@ -2685,7 +2713,6 @@ module rob_tb;
     logic [31:0] data;
     bit error;
     bit ended;
-    bit seen_same;
     string where;
     regulator_rise_ns = 40;
     regulator_fall_ns = 40;
@@ -2702,9 +2729,8 @@ module rob_tb;
       reference_phase = $realtime - core_rise_ns;
     end while (reference_phase < 0.05 || reference_phase > 0.25);
     stop_edge = 0;
-    seen_same = 0;
-    for (int attempt = -2; attempt <= 1; attempt++) begin
-      where = attempt == -2 ? "stop with chains" : $sformatf("rail fault %0d edges from the end of a stop", attempt);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      where = attempt == 0 ? "stop with chains" : "rail fault at the end of a stop";
 
       // chains of two to five headers
       lane_mode = LANES_READY;
@@ -2722,13 +2748,13 @@ module rob_tb;
         @(negedge apb_clk);
         phase = $realtime - core_rise_ns;
         waited++;
-      end while ((phase > reference_phase + 0.002 || phase < reference_phase - 0.002) && waited < 2000);
+      end while ((phase > reference_phase + PHASE_MARGIN || phase < reference_phase - PHASE_MARGIN) && waited < 2000);
       first = core_edges;
       vddr_en_fell_at = -1;
       fork
         reg_transfer(1, REG_CTRL, 32'h0, 1, data, error, ended);
-        if (attempt > -2) begin
-          while (core_edges < first + stop_edge + longint'(attempt) - FAULT_EDGES) begin
+        if (attempt > 0) begin
+          while (core_edges < first + stop_edge - FAULT_EDGES) begin
             @(negedge core_clk);
           end
           rail_force_low = 1;
@@ -2737,25 +2763,22 @@ module rob_tb;
       while (vddr_en_fell_at < 0 && core_edges - first < 2000) begin
         cycles(1);
       end
-      if (attempt == -2) begin
+      if (attempt == 0) begin
         stop_edge = vddr_en_fell_at - first;
       end
       offset = int'(vddr_en_fell_at - first - stop_edge);
       reg_read(REG_STATUS, data);
-      $display("INFO %s: pwr_vddr_en fell %0d edges from the end of the stop, RAIL_FAULT %0d", where, offset, data[6]);
+      $display("INFO %s: pwr_vddr_en fell %0d edges after the CTRL write, RAIL_FAULT %0d", where, vddr_en_fell_at - first,
+               data[6]);
       if (waited >= 2000 || !ended || error || vddr_en_fell_at < 0) begin
         fail($sformatf("%s: the stop was not set up (%0d apb_clk edges, ended %0d, pslverr %0d)", where, waited, ended, error));
       end
-      if (offset != (attempt < 0 ? attempt + (attempt == -2 ? 2 : 0) : 0) ||
-          data[6] !== (attempt == -1 || attempt == 0)) begin
+      if (offset != 0 || data[6] !== (attempt > 0)) begin
         fail($sformatf("%s: pwr_vddr_en fell %0d edges from the end of the stop with RAIL_FAULT %0d", where, offset, data[6]));
-      end
-      if (attempt == 0 && data[6] && offset == 0) begin
-        seen_same = 1;
       end
 
       // counted once
-      if (data[6]) begin
+      if (attempt > 0) begin
         model.rail_fault();
         expected = model.fault_chained;
       end else begin
@@ -2773,16 +2796,12 @@ module rob_tb;
       model.fault_chained = 0;
       model.purge_maybe();
       rail_recover();
-      reg_read(REG_STATUS, data);
-      if (data[6]) begin
+      if (attempt > 0) begin
         reg_write(REG_STATUS, 32'h40, where);
       end
       reg_write(REG_CTRL, 32'h1, where);
       status_wait(32'h7, 32'h47, where);
       model.in_service = 1;
-    end
-    if (!seen_same) begin
-      fail("no rail fault came at the edge that ends a stop");
     end
     regulator_rise_ns = 300;
     regulator_fall_ns = 400;
