@@ -1999,9 +1999,7 @@ module rob_tb;
   // slices. A low pwr_vddr_good in restoring, in the reset hold or in that wait, only starts the hold again:
   // no fault, and the rail stays requested.
   task automatic rail_low_in_restoring();
-    logic [31:0] data;
     int falls;
-    int missing;
     bit seen;
     string where;
     where = "pwr_vddr_good low in restoring";
@@ -2057,9 +2055,7 @@ module rob_tb;
   task automatic rail_pulses();
     real width[5] = '{0.3, 0.3, 1.112, 1.112, 3.336};
     real phase[5] = '{0.1, 0.4, 0.2, 0.45, 0.3};
-    logic [31:0] data;
     int falls;
-    int missing;
     longint start;
     bit seen;
     string where;
@@ -2512,15 +2508,15 @@ module rob_tb;
   endtask
 
   // A peer reset frees a chain of six without releasing it, and DROP_FLUSH counts each header. A rail fault
-  // at each edge from the start of the peer-table access until the flush has ended leaves each header in
+  // at the edge that puts the reset op on the bus, or at any edge of the flush, leaves each header in
   // DROP_FLUSH or in LOST, and the peer-reset op in neither. The access starts where arr_ready falls, a fixed
   // number of edges after the APB write begins at a given phase, which a reset without a fault shows.
   localparam int FLUSH_CHAIN = 6;
   localparam int FLUSH_EDGES = 15;
 
   // From the edge after the bus register until the flush starts the reset op waits in the slice, and a fault
-  // there finds the whole chain, so the sweep takes the bus edge and then goes on from the edge before the
-  // first flushed header (the tenth).
+  // there finds the whole chain, so the sweep takes the bus edge and then goes on from the ninth edge, the
+  // last before the first header is flushed.
   localparam int FLUSH_FIRST = 9;
   localparam int FLUSH_ORDER[FLUSH_CHAIN] = '{3, 7, 5, 2, 6, 4};
 
