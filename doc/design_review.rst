@@ -86,8 +86,9 @@ yet.
      - Nothing is sent to a slice out of service and its peer-reset ops are dropped. The stop waits until no slice-bound
        item or credit is outstanding. Per-slice flow-control state resets with slice_rst_n. Headers still buffered at
        power-down are counted in LOST.
-     - ``+test=power`` (SLICES_ON cleared with ordered traffic and both lanes held, peer writes while off and while
-       initializing), scripts/isolation_sim.py (rail cycled under traffic)
+     - ``+test=power`` (SLICES_ON cleared with ordered traffic and both lanes held, LOST 17 for the chains left in
+       the slices, peer writes while off and while initializing), ``+test=directed`` case 29 (a stop with chains in
+       every slice, LOST 24), scripts/isolation_sim.py (rail cycled under traffic)
    * - L4
      - serious
      - Unmapping peer 7 (slice 1, local 5, chain {103, 104}) by writing zeros reset slice 0 local 0, which belongs to
@@ -292,8 +293,9 @@ changed chain by scripts/scan_shift.py on the ECO's netlist.
        counts every header inside the slices (specification, section Lost headers).
      - ``+test=power +rail=on`` and ``+rail=stopping`` (slice 1 drains 41 headers behind held lanes with its merge
        queue full and resends held in the distributor when the rail fails. The drain's delivered headers are checked
-       for a gap and LOST for the headers lost). scripts/rail_fault_sim.py, case on (both lanes held, so that the
-       merge queues are full at the fault)
+       for a gap, and LOST must read 52, which counts the headers of the drain that never left, the chains of the
+       other slices and the resends), ``+rail=held_resets`` (the same with peer-reset ops queued and held, LOST 49).
+       scripts/rail_fault_sim.py, case on (both lanes held, so that the merge queues are full at the fault)
    * - E2
      - serious
      - pwr_vddr_good falls at the pin at 0 ns and reaches the first synchronizer stage at 0.90 ns, inside the
@@ -317,7 +319,8 @@ changed chain by scripts/scan_shift.py on the ECO's netlist.
      - RAIL_FAULT is write-1-to-clear. The sequencer leaves off only while SLICES_ON is 1 and RAIL_FAULT is 0.
      - ``+test=power +rail=stopping`` (STATUS and CTRL read after the fault, writes to bits 5:0 and a 0 in bit 6
        ignored, off held while RAIL_FAULT is set and again after the clear with SLICES_ON at 0, then a bring-up),
-       ``+test=power +rail=race`` (a clearing write against a fault in neighbouring cycles).
+       ``+test=power +rail=race`` (a clearing write against a fault in neighbouring cycles, and a LOST clear 1, 2 and
+       3 edges after the fault edge).
        scripts/rail_fault_sim.py, case stopping
    * - E4
      - moderate
@@ -325,7 +328,7 @@ changed chain by scripts/scan_shift.py on the ECO's netlist.
        through the closed clamp, so (slice_done_q or not_run) never reaches 1111 and done never rises until rst_n.
      - On a fault, rob_mbist reports every slice as not run, drops every slice run request and lets the run end.
      - ``+test=tap_mbist`` (a rail fault in the slices' march: the run reaches done with the MBIST register at
-       0x1E03, and STATUS reads 0x50)
+       0x1E03, STATUS reads 0x50 and LOST 0)
 
 Review of release 2.0
 ---------------------
@@ -363,9 +366,12 @@ front, so a release at the fault edge is not counted twice.
        load.
      - LOST adds every header op in the hold places and in the bus registers at the fault edge. Peer-reset ops are
        not counted.
-     - the top testbench's stop and rail fault cases, with a fault in each cycle of a send to a slice. At every stop
-       and fault the bench checks that every header bound for a slice is released, counted in a DROP register or
-       counted in LOST, exactly once
+     - ``+test=power +rail=send`` (four headers back to back for four slices, the fault swept over 12 edges: a
+       fault at the edge that loads a header onto the slice bus leaves it in LOST), and the exact LOST check at
+       every stop and fault: LOST plus the 16 DROP registers equal the headers that the slices owed
+       (``+test=power`` and its ``+rail`` cases, ``+test=directed`` case 29, ``+test=resets``,
+       ``+test=tap_mbist``). Release 1.1's RTL fails the power, directed and resets runs, and release 2.0's
+       without the bus term fails ``+rail=send`` (Test cases, section LOST in the testbench)
    * - R2
      - moderate
      - The restated detection time would stay near 5.2 ns, not 4.6 ns. scripts/clamp_paths.py timed the
@@ -376,7 +382,8 @@ front, so a release at the fault edge is not counted twice.
        its farthest clamp. The clamps and the local clamp registers are placed beside the pins by script, and
        in_credit has its own register.
      - scripts/clamp_paths.py on the final netlist of the top, and scripts/rail_fault_sim.py with slice outputs
-       driven unknown at the restated bound (specification, section Detection time)
+       driven unknown at the restated bound (specification, section Detection time), 4.733 ns at SS with the
+       script's clamp term of 0.40 ns. Not run yet, since both need release 2.0's routed top
    * - R3
      - moderate
      - Release 1.0's top flow ended at hold +5.5 ps (+0.7 ps with the corrected slice views), and release 1.1's
@@ -384,5 +391,5 @@ front, so a release at the fault edge is not counted twice.
        sign-off, checks and views add 2 to 2.3 h, so a plain rebuild gives neither the margin nor six hours.
      - The route and timing ECO stages take a larger hold margin. The layout checks and the views run beside the
        top's sign-off, and the duration of ``make signoff`` is stated from a measured clean run.
-     - the top's sign-off hold figure (integration notes, first table) and the release build's run record with its
-       stage times
+     - the release build's run record, with its stage times and the top's sign-off hold figure. Not run yet, since
+       it needs the release build of release 2.0
