@@ -61,10 +61,11 @@ Run                             Failure on release 1.0's RTL
 ``+test=resets``                a fault before rst_n is not seen; the reset checks themselves pass on release 1.0
 =============================== ======================================================================================
 
-The same bench (eco/tb.patch has not changed since) passes every run on the patched RTL in each sign-off's bench check
-(``signoff_eco_4``: bench 17 of 17). Five mutated copies of an earlier version of the patched RTL were each caught:
-the merge queues reset with the slice reset again, LOST without the held ops, a clear that wins over a fault in the
-same cycle, restoring that does not wait for the merge, and MBIST without the not-run bits.
+The same bench passed every run on the patched RTL in each of the ECO's sign-offs (``signoff_eco_4``: bench 17 of
+17). Five mutated copies of an earlier version of the patched RTL were each caught: the merge queues reset with the
+slice reset again, LOST without the held ops, a clear that wins over a fault in the same cycle, restoring that does
+not wait for the merge, and MBIST without the not-run bits. Release 2.0's bench keeps these cases and checks LOST
+exactly at every stop and rail fault, and release 1.1's RTL fails it (Test cases, section LOST in the testbench).
 
 What failed on the way
 ----------------------
@@ -287,10 +288,11 @@ Not run or not checked
   the same final DEF and netlist and signed them under the release bars.
 * The bench cannot see which clamp is closed, since the RTL slices' outputs are never unknown; the clamps under
   rst_n are covered by the four-state simulation of the netlist only.
-* LOST at a fault leaves out the headers in a slice's output queue and release pipeline: the bench measured 3 in
-  each stalled slice of its fault cases and bounds them at 6. In the four-state netlist simulation, whose traffic
-  differs, at least 12 and 8 ordered headers of two faults were lost without being counted; that simulation only
-  reports LOST and does not judge it.
+* Release 1.1's LOST at a fault left out the headers in a slice's output queue and release pipeline. Its bench
+  measured 3 in each stalled slice of its fault cases and allowed up to 6. In the four-state netlist simulation,
+  whose traffic differs, at least 12 and 8 ordered headers of two faults were lost without being counted, and that
+  simulation only reported LOST and did not judge it. Release 2.0 counts these headers (specification, section Lost
+  headers).
 * The fault simulation's bound adds no aperture width (10 ps) to pin bound and three periods.
 * The corrected top views (section The top's views) model the func mode only, and their hold rows ask up to 1.8 ps
   less hold than the timed top; the cause of that difference has not been traced.
