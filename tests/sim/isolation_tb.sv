@@ -79,11 +79,30 @@ module isolation_tb;
   );
 
   // regulator: good 200 ns after the request rises, low 50 ns after it falls
+  // Each change of the request cancels the ones before it, so that a glitch of the request from a random
+  // start does not leave good high with the request low.
+  int request_changes = 0;
+  int rise_token = 0;
+  int fall_token = 0;
+
   always @(pwr_vddr_en) begin
+    request_changes++;
     if (pwr_vddr_en === 1'b1) begin
-      pwr_vddr_good <= #200 1'b1;
+      rise_token <= #200 request_changes;
     end else begin
-      pwr_vddr_good <= #50 1'b0;
+      fall_token <= #50 request_changes;
+    end
+  end
+
+  always @(rise_token) begin
+    if (rise_token == request_changes && pwr_vddr_en === 1'b1) begin
+      pwr_vddr_good = 1'b1;
+    end
+  end
+
+  always @(fall_token) begin
+    if (fall_token == request_changes) begin
+      pwr_vddr_good = 1'b0;
     end
   end
 
