@@ -47,12 +47,14 @@ if { $corner == "slow" } {
   }
 }
 
+# The model is written beside the view and read back, so that a session
+# that stops leaves no uncorrected view behind for make to take as built.
 set library $views_dir/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $library
+write_timing_model -library_name ${design}_$corner -cell_name $design $library.model
 report_clock_latency -digits 1 > $views_dir/views_$corner.rpt
 
 # checks and clocked arcs of the model
-set channel [open $library]
+set channel [open $library.model]
 set lines [split [read $channel] "\n"]
 close $channel
 set clock_of_port {}
@@ -362,4 +364,5 @@ if { $ranged != [dict size $capacitance_range] } {
 set channel [open $library w]
 puts -nonewline $channel [join $result "\n"]
 close $channel
+file delete $library.model
 puts "views $corner: $replaced check tables, $added early clock-to-output arcs, clock edge 0 to $clock_slew ps"
