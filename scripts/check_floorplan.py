@@ -9,7 +9,7 @@ import subprocess
 import sys
 import tempfile
 
-from scan_shift import ROOT, TOP_LEVEL, level_folder
+from scan_shift import ROOT, level_folder
 
 # slice outline
 ASPECT = 1.6
@@ -256,11 +256,6 @@ def check_chains(report, design, chains, minimum):
     return stitched, lengths, members
 
 
-def frozen_scan_flops(netlist):
-    with open(netlist) as handle:
-        return {name.lstrip("\\") for name in re.findall(r"^\s*SDFH\w+\s+(\\\S+|\S+)\s*\(", handle.read(), re.M)}
-
-
 def utilization(design):
     groups = {kind: [0, 0.0] for kind in ("cell", "tap", "macro", "fill")}
     for inst in design["insts"].values():
@@ -407,7 +402,7 @@ def check_channels(report, design, settings, slices, row):
                  f"{north_core:.3f} um to the core edge (at least {north_minimum:.2f} for the bypass macros)")
 
 
-def check_top(report, design, settings, counts, abstract, outline, frozen):
+def check_top(report, design, settings, counts, abstract, outline):
     die = design["die"]
     insts = design["insts"]
     slices = sorted((insts[f"u_slice{s}"]["box"], f"u_slice{s}") for s in range(4))
@@ -445,16 +440,7 @@ def check_top(report, design, settings, counts, abstract, outline, frozen):
                          f"{name}: {count['VDDR']} VDDR and {count['VSS']} VSS sites, {count['VDD']} VDD")
 
     stitched, lengths, members = check_chains(report, design, [16, 17, 18, 19], 1)
-    if frozen is None:
-        report.check(max(lengths[:3]) - min(lengths[:3]) <= 1, f"core_clk chains {lengths[:3]} balanced")
-    else:
-        # An ECO stitches its new flops into chains that the flow balanced, so the balance is that of the frozen
-        # flops, and the new ones are listed per chain as the scan table must show them. The database escapes the
-        # brackets that the netlist's names hold.
-        kept = [sum(flop.replace("\\", "") in frozen for flop in flops) for flops in members]
-        added = [length - count for length, count in zip(lengths, kept)]
-        report.check(max(kept[:3]) - min(kept[:3]) <= 1,
-                     f"core_clk chains {kept[:3]} of frozen flops balanced; the ECO adds {added} to chains 16 to 19")
+    report.check(max(lengths[:3]) - min(lengths[:3]) <= 1, f"core_clk chains {lengths[:3]} balanced")
     for number in range(16):
         slice_net = design["pins"][f"scan_out[{number}]"][0]["net"]
         report.check(slice_net != "-", f"scan_out[{number}] driven from its slice")
@@ -479,7 +465,7 @@ def main():
                         help="check the routed database, final.odb, and its utilization")
     parser.add_argument("--odb", help="database to check (default: the level's placed.odb, or final.odb with --final)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"),
-                        help="build folder (default: build); the top's level folder is the one of TOP_LEVEL")
+                        help="build folder (default: build)")
     parser.add_argument("--slice-abstract", help="slice LEF for the top's bump rule (default: the build's rob_slice.lef)")
     args = parser.parse_args()
 
@@ -493,11 +479,7 @@ def main():
     print(f"{args.level}: {odb}")
     design = dump(odb)
 
-    # An ECO keeps the frozen top's outline and bumps, so their records come from the frozen top's floorplan.
     floorplan = build
-    if args.level == "rob_top" and TOP_LEVEL != "rob_top":
-        floorplan = os.path.join(args.build, "rob_top")
-        print(f"{args.level}: outline and bump counts of the frozen top in {floorplan}")
 
     report = Report()
     check_common(report, design, settings, limit_layer)
@@ -509,12 +491,7 @@ def main():
         outline = load(report, os.path.join(floorplan, "outline.json"), read_json)
         lef = args.slice_abstract or os.path.join(args.build, "rob_slice", "rob_slice.lef")
         abstract = load(report, lef, read_abstract)
-        frozen = None
-        if TOP_LEVEL != "rob_top":
-            netlist = os.path.join(floorplan, "final.v")
-            frozen = frozen_scan_flops(netlist) if os.path.exists(netlist) else set()
-            report.check(bool(frozen), f"{len(frozen)} scan flops of the frozen top in {netlist}")
-        check_top(report, design, settings, counts, abstract, outline, frozen)
+        check_top(report, design, settings, counts, abstract, outline)
     print(f"{args.level}: {report.failures} failed")
     return 1 if report.failures else 0
 

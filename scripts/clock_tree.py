@@ -39,8 +39,7 @@ def main():
     parser.add_argument("--spef", action="append", default=[], metavar="LEVEL=PATH",
                         help="read this SPEF for a level at every corner instead of the extracted one")
     parser.add_argument("--views", default=BUILD,
-                        help="folder holding LEVEL/final.v, LEVEL/final_CORNER.spef and the slice's timing views, "
-                             "the top's under the name in TOP_LEVEL")
+                        help="folder holding LEVEL/final.v, LEVEL/final_CORNER.spef and the slice's timing views")
     parser.add_argument("--work", default=os.path.join(WORK, "clock_tree"))
     args = parser.parse_args()
     overrides = dict(item.split("=", 1) for item in args.spef)

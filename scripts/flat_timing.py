@@ -60,8 +60,7 @@ def main():
     parser.add_argument("--trial", action="store_true",
                         help="time the placed or synthesized netlists without parasitics (no sign-off figure)")
     parser.add_argument("--views", default=BUILD,
-                        help="folder holding LEVEL/final.v and LEVEL/final_CORNER.spef of both levels, "
-                             "the top's under the name in TOP_LEVEL")
+                        help="folder holding LEVEL/final.v and LEVEL/final_CORNER.spef of both levels")
     parser.add_argument("--work", default=os.path.join(WORK, "flat_timing"))
     args = parser.parse_args()
 

@@ -87,7 +87,7 @@ def main():
                                                  "sign-off workload's power.")
     parser.add_argument("--slice", default=signoff_dir("rob_slice"), help="sign-off output folder of rob_slice")
     parser.add_argument("--top", default=signoff_dir("rob_top"),
-                        help="sign-off output folder of the top (default: the one of TOP_LEVEL)")
+                        help="sign-off output folder of the top")
     args = parser.parse_args()
 
     failures = []

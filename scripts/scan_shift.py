@@ -14,10 +14,8 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
 THREADS = int(os.environ.get("CHECK_THREADS", "4"))
 
-# The top under check is release 1.0's or an ECO of it with its own build and sign-off folders (TOP_LEVEL=rob_top_eco).
-# The slice is always the one in build/rob_slice, and the top's module keeps the name rob_top.
-TOP_LEVEL = os.environ.get("TOP_LEVEL", "rob_top")
-WORK = os.environ.get("CHECKS_WORK") or os.path.join(BUILD, "checks", *([] if TOP_LEVEL == "rob_top" else [TOP_LEVEL]))
+TOP_LEVEL = "rob_top"
+WORK = os.environ.get("CHECKS_WORK") or os.path.join(BUILD, "checks")
 
 SLICES = 4
 SLICE_CHAINS = 4
@@ -32,7 +30,7 @@ class CheckError(Exception):
 
 
 def level_folder(level):
-    return TOP_LEVEL if level == "rob_top" else level
+    return level
 
 
 def level_dir(level):
@@ -44,9 +42,7 @@ def signoff_dir(level):
 
 
 def rtl_dir():
-    """The top's RTL: the frozen tree, or the patched copy that an ECO's make rule writes."""
-    default = os.path.join(ROOT, "rtl") if TOP_LEVEL == "rob_top" else os.path.join(BUILD, "eco", "src", "rtl")
-    return os.environ.get("TOP_RTL", default)
+    return os.environ.get("TOP_RTL", os.path.join(ROOT, "rtl"))
 
 
 def top_sdc():

@@ -12,62 +12,53 @@ IEEE 1149.1 TAP on the always-on rail VDD.
 The picture shows the routed top of release 1.1, the ECO's final DEF (equal in `release_3` and in the build that
 `signoff_eco_3` judged): the four slices with their eight macros each, the peer table on the west edge, the three
 bypass macros in the north strip, and the cell density of the slices and of the top. It is drawn by
-`scripts/layout_overview.py` from the final DEFs. runs/top_overview.png shows release 1.0's top in the same way.
-
-Release 1.1 adds rail protection to the top as a functional ECO on the routed top of release 1.0: the clamps close
-with rst_n, with core_clk running or stopped, and a rail that fails while the slices are initializing, on or
-stopping is seen as a rail fault that takes the slices out of service and is reported in STATUS.
+`scripts/layout_overview.py` from the final DEFs. Release 2.0 keeps this outline, pin plan and floorplan.
 
 The specification is [doc/plan.rst](doc/plan.rst), ports and registers are in [doc/interface.rst](doc/interface.rst),
 integration notes in [doc/integration.rst](doc/integration.rst) and the design review in
 [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-## Release 1.0
+## Release 2.0 (in progress)
 
-Release 1.0 was built by one `make signoff` on a clean clone of commit 00fb485 (run `release_1`), which rebuilt
-both levels to GDS and repeated the fourth pass exactly. Its own sign-off calls stopped on a flag error, and the
-first top sign-off failed IR drop on a power setting of that commit, so both levels were signed on the same build at
-commit 60dbf64, which changes no stage input. It adds that setting (3d7cd23), the record, the hand-off views,
-testbench cases and documents. Both levels give SIGNOFF PASS under the release bars (`signoff run --release`):
-`signoff_slice_11` and, signed alone after it, `signoff_top_8`.
-[runs/release_1.rst](runs/release_1.rst) records the build, the sign-offs and the checks.
+Release 2.0 makes LOST exact, gives each slice its own clamp registers and lays the top out anew from its RTL
+(doc/plan.rst, sections Lost headers and Isolation). The slice stays release 1.0's: its RTL, scripts and database
+do not change. Main holds:
 
-The release was then repeated by the make target alone: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-commit 212fbb4 with an empty build folder (run `release_2`) rebuilt both levels to the same final DEF and netlists as
-`release_1`, and its own sign-off calls gave SIGNOFF PASS at both levels (`signoff_slice_12`, `signoff_top_9`),
-followed by `make checks` and `make views` (runs/release_2.rst). Commit e92d374 then puts the V1 keep-outs into
-the flow. Both levels routed with them give the same final databases as the release build (runs/v1s2.rst), and the
-clean `make signoff` of release 1.1 (`release_3`) rebuilt both levels with them to the same final DEF and netlists
-again. The commits after e92d374 up to c75bdfc change only documents and records; release 1.1's commits follow.
+- release 1.1's rail protection change folded into rtl/top and tb (commit 1926da3 applies the two patches and
+  nothing else);
+- LOST counted in headers (eb082df): rob_power keeps the number of headers inside each slice and, at the first
+  cycle of slice reset, adds the four counts, the header ops held in the distributor and those loaded onto the slice
+  bus at that edge. Every accepted header is released, counted in a DROP register or counted in LOST, exactly once;
+- three clamp registers in each slice's rob_iso, each with its own reset_sync_n and test_mode gate, placed beside the
+  slice's pins by flow/scripts/place_clamps.tcl;
+- the testbench and model checking LOST exactly at every stop and rail fault (tests/cases/README.rst, section LOST
+  in the testbench); on release 1.1's RTL the power, directed and resets runs fail;
+- the main flow with what release 1.1 built in its ECO flow: the corrected slice views, the top's stream-out with
+  one definition of each cell, one view script for both levels, and the rail fault simulation, clamp path and GDS
+  cell checks in `make checks`. The ECO stages, eco/ and signoff/rob_top_eco.toml have left main.
 
-## Release 1.1
+RELEASE20_STATUS
 
-The rail protection change (doc/plan.rst, section Rail faults) is made as an ECO, with the frozen RTL and flow left as
-they are: eco/rtl.patch and eco/tb.patch are applied to a copy under build/eco/src, the added logic
-(eco/rail_protection_logic.v, synthesized alone) is stitched into the frozen top's final database by
-flow/eco/rail_eco.tcl through the map flow/eco/rail_map.txt, and repair, fill and stream-out follow
-(runs/eco_rail.rst). The ECO has its own sign-off configuration, signoff/rob_top_eco.toml, with release 1.0's locked
-limits, a [frozen] table and goals on the cells it adds and the nets it routes again. Its top is timed with
-corrected slice timing views (flow/eco/views_slice.tcl), and its GDS keeps one definition of each cell
-(flow/eco/stream.py).
+## Releases 1.0 and 1.1
 
-`make signoff` builds both frozen levels, the ECO, signs the slice and the ECO's top, runs `make checks` on the
-ECO's netlists (with the clamp path check) and hands off the ECO's top with corrected views of both levels
-(flow/eco/views_top.tcl). Release 1.0's top keeps a sign-off target of its own, `make signoff-top-1.0`, whose
-verdict is release 1.0's (`signoff_top_9`); run at 111dc85 on `release_3`'s build it gave SIGNOFF PASS again under
-the release bars, with the same figures (`signoff_top_10`).
+Release 1.0 was built by one `make signoff` on a clean clone of commit 00fb485 (run `release_1`) and signed at
+60dbf64 (`signoff_slice_11`, `signoff_top_8`, runs/release_1.rst). `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of commit 212fbb4 (run `release_2`) rebuilt both levels to the same final DEF and netlists and signed them by
+its own calls (`signoff_slice_12`, `signoff_top_9`, runs/release_2.rst).
 
-Release 1.1 is commit 111dc85. Its databases were built by `make signoff SIGNOFF_FLAGS=--release` on a clean clone
-of commit 84e6f77 with an empty build folder and HOME (run `release_3`, 7 h 38 min), which gave SIGNOFF PASS at
-rob_slice (`signoff_slice_13`) and at the ECO's top (`signoff_eco_4`, 31 checks under the release bars), passed every
-check of `make checks` on the ECO's netlists and both floorplan checks, and handed off 29 views. Both frozen levels
-came out with the same final DEF and netlists as `release_2`, and the ECO with those that `signoff_eco_3` judged.
-The commits from 84e6f77 to 111dc85 add the clamp path check, the clamp path of 1.45 ns in the fault simulation, the
-ECO's false path in the hand-off constraints and the corrected top views, and change no stage input. `make signoff
-SIGNOFF_FLAGS=--release` at 111dc85 in the same build folder (run `release_3b`) rebuilt no stage, gave SIGNOFF PASS
-again at both levels (`signoff_slice_14`, `signoff_eco_5`), passed every check with the clamp path check, and handed
-off the corrected views; that hand-off is release 1.1's. [runs/release_3.rst](runs/release_3.rst) records both runs.
-The commits after 111dc85 change only documents and records.
+Release 1.1 is commit 111dc85. It adds rail protection to the top as a functional ECO on the routed top of release
+1.0 (runs/eco_rail.rst). `make signoff SIGNOFF_FLAGS=--release` on a clean clone of 84e6f77 (run `release_3`, 7 h
+38 min) gave SIGNOFF PASS at rob_slice (`signoff_slice_13`) and at the ECO's top (`signoff_eco_4`, 31 checks), and
+the same target at 111dc85 on that build (`release_3b`) rebuilt no stage and handed off release 1.1's views
+(runs/release_3.rst).
+
+Both are rebuilt from their commits with an empty build folder:
+
+| Release | Commit | Command | What it gives |
+|---|---|---|---|
+| 1.0 | 212fbb4 | `make signoff SIGNOFF_FLAGS=--release` | both levels of release 1.0, signed, with `make checks` and `make views` (about 5 h 20 min) |
+| 1.1 | 111dc85 | `make signoff SIGNOFF_FLAGS=--release` | both frozen levels, the ECO on the top, the slice and the ECO's top signed, checks and the hand-off views (about 7 h 40 min) |
+| 1.0's top | 111dc85 | `make signoff-top-1.0 SIGNOFF_FLAGS=--release` after the line above | release 1.0's top signed again (`signoff_top_10`) |
 
 ## Targets and results
 
@@ -175,14 +166,13 @@ Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs the Deb
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off on the sources with mutants at both levels and for the ECO's patched sources, the slice through placement with its early sign-off and floorplan check, the top's and the ECO's synthesis with their early sign-off, and the ECO's stitch map |
-| `make slice-place`, `make top-place` | synthesis, floorplan and grid, scan, placement of a level |
-| `make slice-final`, `make top-final` | clock tree, routing, ECO, fill and GDS |
-| `make checks` | the project's own scripts (scan flush, four-state reset, isolation, flat timing, clock tree, Vt share, macro power, IR sum across the levels); with `TOP_LEVEL=rob_top_eco` also the rail fault simulation, the clamp paths and the GDS cell check |
-| `make views` | the hand-off views of both levels from their final databases, under build/handoff/ with MANIFEST.tsv |
-| `make signoff` | release 1.1: both frozen levels from a clean checkout to GDS, the ECO on the top, the `signoff` command on the slice and the ECO's top, `make checks TOP_LEVEL=rob_top_eco` and `make views` of both levels with the ECO's top and the corrected views (about 7 h 40 min from a clean checkout); `SIGNOFF_FLAGS=--release` applies the release bars, and `--record` belongs in a run of its own |
-| `make signoff-top-1.0`, `make signoff-1.0` | release 1.0's sign-off of its top alone, or of both frozen levels with its checks and views |
-| `make eco-src`, `make eco-synth`, `make eco-final` | the patched RTL and bench under build/eco/src, its resynthesized top, and the ECO stages (stitch and route, repair, fill and stream-out) into build/rob_top_eco |
+| `make ci` | the test command: sign-off on the sources with mutants at both levels, the slice through placement with its early sign-off and floorplan check, and the top's synthesis with its early sign-off |
+| `make slice-place`, `make top-place` | synthesis, floorplan and grid, scan, placement of a level (the top's clamps placed by flow/scripts/place_clamps.tcl) |
+| `make slice-final`, `make top-final` | clock tree, routing, timing ECO, fill and GDS (the top's stream keeps one definition of each cell) |
+| `make slice-views` | the routed slice's abstract and corrected timing views, one corner a session, with which the top is timed |
+| `make checks` | the project's own scripts on the final databases: scan flush, four-state reset, isolation, flat timing, clock tree, Vt share, rail fault simulation, clamp paths, GDS cells, macro power and the IR sum across the levels |
+| `make views` | the hand-off views of both levels from their final databases, by one script, under build/handoff/ with MANIFEST.tsv |
+| `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on the slice (beside the top's build) and on the top (beside the layout checks and `make views`), then the report checks and both floorplan checks; `SIGNOFF_FLAGS=--release` applies the release bars, and `--record` belongs in a run of its own |
 | `make model` | the Murphi models of per-peer sequencing and of the slice pipeline |
 
 `build/` may be a link to a folder elsewhere; every stage writes there and reads only committed files besides.
