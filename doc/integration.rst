@@ -9,15 +9,18 @@ because the top is built from the slice's abstract and timed with its Liberty.
 Release 2.0 lays rob_top out anew from its RTL, which holds release 1.1's rail protection change, a count of the
 headers lost at a stop or a rail fault (LOST) and clamp registers beside each slice's clamps. The top keeps release
 1.1's outline, pins, pin order, floorplan, power grid and bump sites, so its footprint in the chip does not change.
-The slice's database is release 1.0's, and its Liberty views are those written again for release 1.1 by a corrected
-script (section Hand-off views).
+The slice's database is release 1.0's. Its Liberty views are written by the main flow's view script and equal
+release 1.1's corrected views (section Hand-off views).
 
 Release 1.1 changed rob_top by one functional ECO made on the routed top of release 1.0 (build ``release_1``, whose
 databases equal the fourth full pass's), which kept the top's outline, pins, pin order and every placed cell. Release
 1.1 is commit 111dc85. Its databases were built and signed from a clean checkout by ``make signoff`` (run
-``release_3``), and its hand-off comes from the same target at 111dc85 on that build (run ``release_3b``). The flat
-figures come from the project's flat timing script on each release's two final netlists, with the slices as netlists
-inside the top, in every mode at SS and FF.
+``release_3``), and its hand-off comes from the same target at 111dc85 on that build (run ``release_3b``). The ECO
+flow that made it (eco/, flow/eco/, flow/eco.mk and the ECO's own sign-off configuration) is kept at that commit and
+is no longer part of the repository. What it added is now done by the main flow: the corrected slice views, a top
+GDS with one definition of each cell, one script for the hand-off views of both levels, and the clamp path and rail
+fault checks. The flat figures come from the project's flat timing script on each release's two final netlists,
+with the slices as netlists inside the top, in every mode at SS and FF.
 
 ============= ================= ============== ============== ============== ======================================
 Level         Run               Verdict        Setup          Hold           Die (um)
@@ -29,11 +32,12 @@ flat (1.0)    flat timing       pass           +9.4 ps        +1.4 ps        \
 flat (1.1)    flat timing       pass           +9.4 ps        +9.0 ps        \
 ============= ================= ============== ============== ============== ======================================
 
-Setup and hold are the worst slack over every mode at the slow and fast corners. Release 2.0's top keeps at least
+Setup and hold are the worst slack over every mode at the slow and fast corners. Release 2.0's top must keep at least
 release 1.1's margins: setup +12.0 ps and hold +9.6 ps at the top, flat hold +9.0 ps at FF, port skew under 55.5 ps
-and the top's IR drop within its 2.0% share. The figures in the later sections are
-release 1.0's, from ``signoff_top_8`` (equal to ``signoff_top_9``'s), except where release 1.1 is named. The interface
-specification gives the ports and registers in full. This document repeats what chip integration needs from it.
+and the top's IR drop within its 2.0% share. This document holds no measured figure of release 2.0's top yet. The
+figures in the later sections are release 1.0's, from ``signoff_top_8`` (equal to ``signoff_top_9``'s), except where
+release 1.1 is named. The interface specification gives the ports and registers in full. This document repeats what
+chip integration needs from it.
 
 Outline and pins
 ----------------
@@ -63,14 +67,20 @@ the top. Inside the top the slice's VDD pin is connected to VDDR.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of both levels from their final databases (final.odb, final.gds and the
-final stage's parasitics) into build/handoff/, one folder per level, and ``make signoff`` runs it last. build/ is
-not part of the repository, so the views are rebuilt from a checkout with ``make signoff``, which takes every level
-from RTL to GDS first. In release 1.1, ``make signoff`` writes the top's views from the ECO's final database
-(build/rob_top_eco) with the corrected views of both levels. ``make views`` alone hands off release 1.0's top and
-views. To hand off release 1.1 it needs TOP_BUILD=build/rob_top_eco, TOP_LIB_DIR=build/rob_top_views and
-SLICE_LIB_DIR=build/rob_slice_views, as ``make signoff`` gives it. For LEVEL =
-rob_top and rob_slice, the folder build/handoff/LEVEL/ holds the files below.
+``make views`` (flow/views.mk) writes the hand-off views of both levels from their final databases (final.odb,
+final.gds and the final stage's parasitics) into build/handoff/, one folder per level, and ``make signoff`` runs it
+beside the top's sign-off. It needs no setting of build or view folders. build/ is not part of the repository, so
+the views are rebuilt from a checkout with ``make signoff``, which takes every level from RTL to GDS first. It also
+runs ``make checks``, the project's own scripts on the final databases of rob_top and its slices: scan flush,
+four-state reset, isolation simulation, flat timing, clock tree, Vt share, rail fault simulation, clamp paths, GDS
+cells, macro power and the IR sum over both levels.
+
+The Liberty views and abstracts of both levels come from one script, flow/scripts/views.tcl, one corner a session.
+``make slice-views`` writes the slice's views and its routed abstract into build/rob_slice from the routed slice.
+The top is placed with that abstract and timed with those views at every stage from its floorplan on, and the same
+files are handed off. The top's views are written into build/rob_top from the top's final database, with the
+slice's views of the same corner. For LEVEL = rob_top and rob_slice, the folder build/handoff/LEVEL/ holds the files
+below.
 
 =========== ================================= ====================================== =================================
 View        File                              Corner or mode                         Content
@@ -93,9 +103,9 @@ power       rob.upf                           \                                 
 =========== ================================= ====================================== =================================
 
 build/handoff/MANIFEST.tsv lists every file with its level, view, corner or mode, the run folder and git commit that
-made it (for the corrected Liberty views, the level's run folder, not the folder they were written in), whether it is
-an estimate, its size and its SHA-256. scripts/handoff_manifest.py writes it, and fails when a view is missing or
-empty or when the top's GDS does not place the slice's own layout four times.
+made it (the level's own build folder, build/rob_slice or build/rob_top, for every view), whether it is an estimate,
+its size and its SHA-256. scripts/handoff_manifest.py writes it, and fails when a view is missing or empty or when the
+top's GDS does not place the slice's own layout four times.
 
 ============ ================= ============= ===========
 Corner       Kit libraries     Supply        Temperature
@@ -110,29 +120,51 @@ constraints without set_driving_cell, so that a driving cell on core_clk is not 
 Liberty views time the slices through the slice's Liberty of the same corner. Times are in ps and capacitances in
 fF in the Liberty views and the SDC files alike, as in the kit's libraries.
 
-Release 1.1 hands off Liberty views of both levels that are written differently (flow/eco/views_slice.tcl and
-flow/eco/views_top.tcl). Release 1.0's views kept the constraints' 5 fF output load in every clock-to-output arc, gave
-early paths the latest arrival at each output (up to 373 ps too late at the top's arr_ready at SS), and measured input
-checks without the derates (up to 52 ps too little hold at the top's scan inputs at SS). The release 1.1 views are
-written without port loads, drivers or budgets, carry an early arc beside each late one, and hold input checks
-measured with the level's derates over the input transition. At the top they match the timed routed top within 1.8 ps
-at 5 fF and within 3.1 ps at 20 fF (20 fF at SS and FF only). A user of the top's views must time them as follows:
+Release 1.0's views kept the constraints' 5 fF output load in every clock-to-output arc, gave early paths the latest
+arrival at each output (up to 373 ps too late at the top's arr_ready at SS), and measured input checks without the
+derates (up to 52 ps too little hold at the top's scan inputs at SS). Release 1.1 corrected this in two scripts of its
+ECO flow, which are now the one script of the main flow. The views are written without port loads, drivers or
+budgets, carry an early arc beside each late one, and hold input checks measured with the level's derates over the
+input transition. On release 1.1's top they matched the timed routed top within 1.8 ps at 5 fF and within 3.1 ps at
+20 fF (20 fF at SS and FF only). The slice's views from the main flow equal release 1.1's.
+
+The hold rows of release 1.1's top views asked up to 1.8 ps less hold than the timed top. The cause is the input
+capacitance. write_timing_model gives each input one capacitance, the largest of its net, and a driver outside the
+block sees it on early paths too, whereas the routed top loads that driver with its cells' smallest pin capacitance
+(arr_hdr[10]: 0.684 fF in the model against 0.539 fF on early paths). Data therefore arrives later at the view's pin,
+and the view asks too little hold. The top's views now carry rise_capacitance_range and fall_capacitance_range on
+every input beside the model's one value. On release 1.1's top, with a BUFx4 on the data inputs, the SS hold rows of
+view minus timed went from -1.76 to -0.42 ps to -1.14 to -0.01 ps, and the setup rows stayed at +0.04 to +1.36 ps.
+The remaining difference, up to 1.1 ps at scan_in[14], tdi, tms and scan_in[12], grows with the wire of the port's
+net, whose resistance a Liberty view cannot hold. The slice's views keep the one capacitance, since flat timing
+checks every path into the slice. Release 2.0's top has not been given views yet.
+
+A user of the top's views must time them as follows:
 
 * Clocks are propagated. With an ideal clock the timer takes the view's clock tree delay off its arcs.
 * A clock port's edge lies between 0 ps (early) and 68, 44 and 32 ps (late) at SS, TT and FF, the edge that a BUFx4
-  gives. A slower edge adds up to 6.4 ps to core_clk outputs, 14.4 ps to apb_clk outputs and 17.2 ps to tdo at SS.
+  gives. On release 1.1's top a slower edge added up to 6.4 ps to core_clk outputs, 14.4 ps to apb_clk outputs and
+  17.2 ps to tdo at SS.
+* Each input's capacitance range must be read, with its lower end on early paths.
 * The output arcs carry no derate, so the chip applies its own. The check tables already hold the top's derates and
   take no further check derate.
 * The resets, pwr_vddr_good, scan_en and test_mode keep the setup checks that the timing model writes (rst_n at
-  -470.8 ps to core_clk at SS), not the 1.0 ns bound of the crossing. The test_mode arc to pwr_vddr_en is late only.
+  -470.8 ps to core_clk at SS in release 1.1), not the 1.0 ns bound of the crossing. The test_mode arc to pwr_vddr_en
+  is late only.
 
 The SDC files are written by the timer after it has read the mode's constraints on the final database with its
 parasitics. They stand alone. The committed constraints source a Tcl file of the sign-off installation, which places
 each port budget against the register nearest the mean clock arrival, whereas the written files hold the result
-with that register named and refer to no other file. The top's files name u_regs/counter[5][17] for core_clk,
-u_apb/apb_reset_previous for apb_clk and u_tap/state[7] for tck, and the slice's files name u_mbist/element[1],
-each chosen over the slow and fast corners together. Each file was read back in a fresh timer session with only
-itself, the netlist and the slow libraries.
+with that register named and refer to no other file. The register is chosen again in every build, over the slow and
+fast corners together. In release 1.0's hand-off the top's files name u_regs/counter[5][17] for core_clk,
+u_apb/apb_reset_previous for apb_clk and u_tap/state[7] for tck, and the slice's files name u_mbist/element[1]. Each
+file is read back in a fresh timer session with only itself, the netlist and the slow libraries.
+
+The top's constraints hold one timing exception inside core_clk in every mode. The paths from the reset
+synchronizer's release through the twelve clamp gates (u_iso0 to u_iso3, pins u_data_clamp_gate/Y,
+u_status_clamp_gate/Y and u_credit_clamp_gate/Y) are false. The synchronizer's output rises at the edge at which every
+clamp register loads its reset value again, so no clamp opens on it. An assertion in rob_iso checks that every clamp
+register is set in the cycle after the release.
 
 The kit's SRAM macros (fakeram7_2048x39 and fakeregfile_32x46 at the top, fakeregfile_128x64 in the slice) have a
 typical Liberty view only. They are timed at the slow and fast corners from that view with a 10% derate, which the
@@ -155,8 +187,11 @@ VSS     0 V     common ground
 The workload's power at the typical corner is 105.9 mW (``signoff_top_8``, an estimate), of which the four slices
 draw 4 x 22.11 mW, about 88.4 mW on VDDR, and the rest, about 17.4 mW, is on VDD.
 
-flow/rob.upf describes the domains for both levels. OpenROAD reads only the domains and the data isolation strategy.
-The supplies, the power states and the status isolation are written for tools that know the supply commands.
+flow/rob.upf describes the domains for both levels, and the flow reads it at floorplan. It holds twelve isolation
+strategies, one for each slice's data, status and credit clamps (iso_slice0_data to iso_slice3_credit), each with
+its own isolation signal in that slice's rob_iso. OpenROAD reads only the two domains, because its set_isolation
+takes one signal for a whole domain and no -elements. The supplies, the power states and the isolation strategies
+are written for tools that read the supply commands.
 
 =========== =================================== ============== ======================================================
 Domain      Elements                            Primary supply States
@@ -555,15 +590,19 @@ The regulator must behave as follows.
 * It lowers pwr_vddr_good at least the detection time before VDDR leaves its range, whether the rail fails or is
   switched off on request. The detection time is given in the specification, section Detection time. It is the pin
   bound of 1.0 ns to the synchronizer (the crossing's max delay), three core_clk periods (3.333 ns) for the
-  synchronizer and the sequencer, and the clamp-enable term, which is timed at SS from the synchronizer's clock edge
-  through the clamp register of each slice to its farthest clamp. The block sees the fall only while core_clk runs. A
-  low pulse of pwr_vddr_good shorter than a core_clk cycle may be missed, and one that is seen in initializing, on or
-  stopping is taken as a rail fault.
+  synchronizer and the sequencer, and the clamp term. For each clamp register the clamp term is its late clock arrival
+  less the early clock arrival at the rail status synchronizer (without the common path's pessimism), plus its path to
+  its farthest clamp. scripts/clamp_paths.py holds the term of every slice to 0.40 ns at SS on the final layout, so
+  the detection time is at most 4.733 ns (1.0 + 3 x 1.111 + 0.40 ns), and scripts/rail_fault_sim.py drives the slice
+  outputs unknown at that bound. The block sees the fall only while core_clk runs. A low pulse of pwr_vddr_good
+  shorter than a core_clk cycle may be missed, and one that is seen in initializing, on or stopping is taken as a rail
+  fault.
 
 rst_n lowers pwr_vddr_en and closes every clamp through the reset synchronizer's asynchronous reset, without a clock
-edge (section Resets). Its path to the farthest clamp holds no core_clk period and is shorter than the detection
-time, so a regulator that keeps VDDR within range for the detection time after pwr_vddr_en falls also covers rst_n,
-with core_clk running or stopped.
+edge (section Resets). Its path to the farthest clamp holds no core_clk period, and scripts/clamp_paths.py holds it to
+1.05 ns at SS, which is shorter than the detection time, so a regulator that keeps VDDR within range for the
+detection time after pwr_vddr_en falls also covers rst_n, with core_clk running or stopped. These three bounds are
+budgets for release 2.0's top, whose final layout has not been measured against them yet.
 
 pwr_vddr_good may change at any time and needs no relation to any clock. While test_mode is high, pwr_vddr_en is high
 whatever the state, so the regulator supplies VDDR through scan.
@@ -710,13 +749,16 @@ The following was not run or not checked on the signed-off databases.
 * Mutants. The sign-off's own draw of mutants passes at both levels. A review draw (seed 2) at the top catches 24 of
   30, under the 85% bar, and its survivors change nothing at the top ports (tests/cases/README.rst).
 * Rail faults. The four-state fault simulation runs on netlists without delays, so it checks the order of events
-  against the detection bound, and the bound itself rests on the timed paths of scripts/clamp_paths.py.
+  against the detection bound, and the bound itself rests on the clamp term that scripts/clamp_paths.py bounds
+  (section VDDR sequencing). Neither has run on release 2.0's final layout.
 * Clamp timing. The sign-off does not follow the reset synchronizer's clear arc, so rst_n's path to the clamps is
   timed only by scripts/clamp_paths.py. The fault simulation's detection bound adds no aperture width to the pin bound
   and three periods.
-* Top views of release 1.1. They model the func mode only, and their hold rows ask up to 1.8 ps less hold than the
-  timed top. The cause of that difference has not been traced.
+* Top views. They model the func mode only. With the capacitance ranges, the hold rows of release 1.1's top views
+  ask up to 1.1 ps less hold than the timed top at inputs on long port nets, because a Liberty view holds no wire
+  resistance (section Hand-off views). Release 2.0's top has no views yet.
 * Top GDS of release 1.0. Its stream-out merged the slice's GDS into the top's, and the standard cells and vias used
   inside the slice got their shapes twice, in cells of the same name (187 cells, for example AO221x1_ASAP7_75t_R with
-  260 shapes for 130). Release 1.1's stream-out (flow/eco/stream.py) keeps one definition of each cell, and
-  scripts/gds_cells.py compares every cell of the ECO's GDS with the kit's or the slice's own.
+  260 shapes for 130). Release 1.1's stream-out kept one definition of each cell, and the main flow now streams the
+  top the same way (flow/scripts/stream.tcl and stream.py). scripts/gds_cells.py compares every cell of the top's GDS
+  with the kit's or the slice's own, and passed on release 1.1's GDS.
