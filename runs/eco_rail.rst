@@ -1,14 +1,20 @@
 Rail protection ECO on the routed top
 =====================================
 
-Release 1.1 changes rob_top's behaviour as a functional ECO on the routed top of release 1.0 (doc/plan.rst, section
+Release 1.1 changed rob_top's behaviour as a functional ECO on the routed top of release 1.0 (doc/plan.rst, section
 Rail faults): the clamps close with rst_n, a rail fault in initializing, on or stopping takes the sequencer to off and
 sets RAIL_FAULT, the merge keeps its slice queues over a fault, LOST counts the ops lost with the slices, and MBIST
-ends a run whose slices failed with the rail. The frozen RTL and flow are untouched; eco/rtl.patch is the RTL change,
-eco/tb.patch the bench's, and the ECO's stages start from build/rob_top/final.odb as make rebuilds it. The runs below
-ran in one build folder that held release 1.0's databases: the ECO and its sign-off at commits 9189529 to fdcaeb9, the
-flat timing at 233eca2, the clamp path check and the fault simulation at 1.45 ns at 7f5418d, and the top views at
-9b9a7de. The clean release build is recorded in runs/release_3.rst.
+ends a run whose slices failed with the rail. The frozen RTL and flow were left untouched. eco/rtl.patch was the RTL
+change and eco/tb.patch the bench's, and the ECO's stages started from build/rob_top/final.odb as make rebuilt it. The
+runs below ran in one build folder that held release 1.0's databases: the ECO and its sign-off at commits 9189529 to
+fdcaeb9, the flat timing at 233eca2, the clamp path check and the fault simulation at 1.45 ns at 7f5418d, and the top
+views at 9b9a7de. The clean release build is recorded in runs/release_3.rst.
+
+The ECO flow has since left the repository. eco/, flow/eco/, flow/eco.mk, flow/constraints/rob_top_eco.sdc,
+signoff/rob_top_eco.toml and designs/rob_top_eco.json, with every file under them that this record names, are kept
+at commit 111dc85 (release 1.1). The two patches were applied to rtl/top and tb in commit 1926da3, and the corrected
+views, the stream-out with one definition of each cell and the reset false path moved into the main flow
+(flow/scripts/views.tcl, flow/scripts/stream.tcl and stream.py, flow/constraints/rob_top.sdc).
 
 How the change is made
 ----------------------
