@@ -14,10 +14,8 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
 THREADS = int(os.environ.get("CHECK_THREADS", "4"))
 
-# The top under check is release 1.0's or an ECO of it with its own build and sign-off folders (TOP_LEVEL=rob_top_eco).
-# The slice is always the one in build/rob_slice, and the top's module keeps the name rob_top.
-TOP_LEVEL = os.environ.get("TOP_LEVEL", "rob_top")
-WORK = os.environ.get("CHECKS_WORK") or os.path.join(BUILD, "checks", *([] if TOP_LEVEL == "rob_top" else [TOP_LEVEL]))
+TOP_LEVEL = "rob_top"
+WORK = os.environ.get("CHECKS_WORK") or os.path.join(BUILD, "checks")
 
 SLICES = 4
 SLICE_CHAINS = 4
@@ -32,7 +30,7 @@ class CheckError(Exception):
 
 
 def level_folder(level):
-    return TOP_LEVEL if level == "rob_top" else level
+    return level
 
 
 def level_dir(level):
@@ -44,9 +42,7 @@ def signoff_dir(level):
 
 
 def rtl_dir():
-    """The top's RTL: the frozen tree, or the patched copy that an ECO's make rule writes."""
-    default = os.path.join(ROOT, "rtl") if TOP_LEVEL == "rob_top" else os.path.join(BUILD, "eco", "src", "rtl")
-    return os.environ.get("TOP_RTL", default)
+    return os.environ.get("TOP_RTL", os.path.join(ROOT, "rtl"))
 
 
 def top_sdc():
@@ -492,10 +488,14 @@ def check_top(args, work, slice_chains, slice_netlist):
         return failures
 
     models = cell_models(work, [netlist, slice_netlist])
-    # iverilog drops escaped names given with -D, so the probes go in through an include file
+    # Each probe is high while any slice's clamp of its kind is closed. iverilog drops escaped names given with -D,
+    # so the probes go in through an include file.
+    data_enables = [probe(netlist, f"u_iso{s}.u_{clamp}_clamp_gate", "Y") for s in range(SLICES)
+                    for clamp in ("data", "credit")]
+    status_enables = [probe(netlist, f"u_iso{s}.u_status_clamp_gate", "Y") for s in range(SLICES)]
     with open(os.path.join(work, "probes.svh"), "w") as handle:
-        handle.write(f"`define DATA_CLAMP {probe(netlist, 'u_power.u_data_clamp_gate', 'Y')}\n")
-        handle.write(f"`define STATUS_CLAMP {probe(netlist, 'u_power.u_status_clamp_gate', 'Y')}\n")
+        handle.write("`define DATA_CLAMP (" + " | ".join(data_enables) + ")\n")
+        handle.write("`define STATUS_CLAMP (" + " | ".join(status_enables) + ")\n")
     plusargs = [f"+length{chain}={chains.get(chain, (0, 0))[0]}" for chain in range(TOP_CHAINS)]
     plusargs += [f"+invert{chain}={chains.get(chain, (0, 0))[1]}" for chain in range(TOP_CHAINS)]
     try:
