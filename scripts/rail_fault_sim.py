@@ -16,7 +16,7 @@ from xcheck import netlists, rtl_files
 # scripts/clamp_paths.py holds the final layout to.
 PIN_NS = 1.0
 CORE_PERIOD_NS = 1.111
-CLAMP_TERM_NS = 0.40
+CLAMP_TERM_NS = 0.52
 RESET_PATH_NS = 1.05
 
 # A pin change that arrives this close ahead of an edge is taken to resolve to the old value.
