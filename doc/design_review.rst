@@ -382,8 +382,8 @@ front, so a release at the fault edge is not counted twice.
        its farthest clamp. The clamps and the local clamp registers are placed beside the pins by script, and
        in_credit has its own register.
      - scripts/clamp_paths.py on the final netlist of the top, and scripts/rail_fault_sim.py with slice outputs
-       driven unknown at the restated bound (specification, section Detection time), 4.733 ns at SS with the
-       script's clamp term of 0.40 ns. Not run yet, since both need release 2.0's routed top
+       driven unknown at the restated bound (specification, section Detection time), 4.853 ns at SS with the
+       clamp term of 0.52 ns that the first layout of the new top measured (0.513 ns, runs/release_2_0.rst)
    * - R3
      - moderate
      - Release 1.0's top flow ended at hold +5.5 ps (+0.7 ps with the corrected slice views), and release 1.1's

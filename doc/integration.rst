@@ -592,8 +592,8 @@ The regulator must behave as follows.
   bound of 1.0 ns to the synchronizer (the crossing's max delay), three core_clk periods (3.333 ns) for the
   synchronizer and the sequencer, and the clamp term. For each clamp register the clamp term is its late clock arrival
   less the early clock arrival at the rail status synchronizer (without the common path's pessimism), plus its path to
-  its farthest clamp. scripts/clamp_paths.py holds the term of every slice to 0.40 ns at SS on the final layout, so
-  the detection time is at most 4.733 ns (1.0 + 3 x 1.111 + 0.40 ns), and scripts/rail_fault_sim.py drives the slice
+  its farthest clamp. scripts/clamp_paths.py holds the term of every slice to 0.52 ns at SS on the final layout, so
+  the detection time is at most 4.853 ns (1.0 + 3 x 1.111 + 0.52 ns), and scripts/rail_fault_sim.py drives the slice
   outputs unknown at that bound. The block sees the fall only while core_clk runs. A low pulse of pwr_vddr_good
   shorter than a core_clk cycle may be missed, and one that is seen in initializing, on or stopping is taken as a rail
   fault.

@@ -750,7 +750,9 @@ it at SS over all twelve clamp registers, on the final netlist with its extracte
 
 Release 1.1 timed this term from the core_clk pin through one pair of clamp registers in rob_power, which drove all
 492 clamps up to 500 um away: 1.442 ns at SS, of which 0.57 ns was the registers' clock insertion, and a detection time
-of 5.78 ns. With the clamp registers beside the slice pins, the detection time is expected near 4.7 ns at SS.
+of 5.78 ns. On the first layout of release 2.0's top (run ``route_top_6``) the worst term is slice 0's data clamp
+register at 0.513 ns (0.108 ns of insertion over the synchronizer's and 0.405 ns to its farthest clamp). t_enable is
+therefore stated as 0.52 ns and t_detect as 4.853 ns at SS, which scripts/clamp_paths.py holds every final layout to.
 
 The regulator must lower pwr_vddr_good at least t_detect before VDDR leaves its range, and core_clk must be running. A
 low pulse of pwr_vddr_good shorter than a core_clk cycle may be missed. One that is seen is a fault.

@@ -101,6 +101,20 @@ Window Lower-left corner (um) Share under macros
 None of the sixty screened draws (seeds 16 to 75) holds either of them. Their standard cells, wires and the macro
 pins in them have not been through the deck.
 
+On 27 December seeds 76 to 199 were drawn in the same way, one core each at a low priority beside the new top's
+build, and read with the clips' windows. Seed 167 alone holds (8, 6), in a clip with 1,147 shapes of which 96.95%
+touch that window (53.3% touch the next one, (8, 5)). Its deck ran in 970 s and passed with no marker outside the
+stock rules (21,850 markers in 14 rules):
+
+.. code-block:: text
+
+   signoff run signoff/rob_slice.toml --only drc --seed 167 --out /var/cache/dziggetai-rob/s9/slice_deck_167 -j 3
+   PASS  drc          3 of 3 items passed, 970 s
+
+The slice has now been checked in 125 of its 126 windows by eighteen decks. (8, 5) is still undrawn, although every
+seed from 0 to 199 has now been drawn, and its standard cells and wires have not been through the deck as a window of
+their own.
+
 Top
 ---
 

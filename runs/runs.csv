@@ -117,3 +117,10 @@ signoff_slice_14,rob_slice,sign-off --release by make signoff at 111dc85 on rele
 signoff_eco_5,rob_top_eco,sign-off --release by make signoff at 111dc85 on release_3's build (PASS),12.0,0.0,9.6,,0,4279.6,31426,release_3.rst
 release_3b,rob_top_eco,make signoff --release at 111dc85 on release_3's build (no stage rebuilt; PASS at both levels),12.0,0.0,9.6,,0,4279.6,31426,release_3.rst
 signoff_top_10,rob_top,sign-off --release by make signoff-top-1.0 at 111dc85 on release_3's build (PASS),30.0,0.0,5.5,,0,4238.5,,release_3.rst
+route_top_6,rob_top,detailed placement (release 2.0 RTL; clamps placed by script),6.5,0.0,3.1,,,3657.1,25977,release_2_0.rst
+route_top_6,rob_top,clock tree and port balance (latest port register +59.0 ps of the mean),-10.3,-21.5,-33.7,,,3988.7,29294,release_2_0.rst
+route_top_6,rob_top,global route with hold repaired to 22 ps,8.8,0.0,21.3,0,,4420.9,32354,release_2_0.rst
+route_top_6,rob_top,detailed route,21.1,0.0,-4.8,,0,4420.9,32354,release_2_0.rst
+route_top_6,rob_top,timing ECO (175 hold buffers) and final,20.2,0.0,13.5,,0,,,release_2_0.rst
+ci_16,all,.ci/run on a clean clone of 7c43c44 with an empty HOME (7 of 7 passed in 14 min 30 s),,,,,,,,release_2_0.rst
+mutants_top_1,rob_top,signoff --only mutants bench coverage on the release 2.0 RTL (28 of 30 and 20 of 20; lines 98.65% and branches 97.38%),,,,,,,,release_2_0.rst

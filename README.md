@@ -7,12 +7,13 @@ is built in ASAP7 at 900 MHz as a top level (`rob_top`) holding four copies of o
 512 peers each) on the switchable rail VDDR, with clamps, an APB3 register slave, MBIST on every macro and an
 IEEE 1149.1 TAP on the always-on rail VDD.
 
-<img src="runs/top_eco_overview.png" width="640" alt="rob_top of release 1.1: four slices in a row with their macros and cells, the peer table on the west edge, the bypass macros in the north strip">
+<img src="runs/top_2_0_overview.png" width="640" alt="rob_top of release 2.0, first layout: four slices in a row with their macros and cells, the peer table on the west edge, the bypass macros in the north strip">
 
-The picture shows the routed top of release 1.1, the ECO's final DEF (equal in `release_3` and in the build that
-`signoff_eco_3` judged): the four slices with their eight macros each, the peer table on the west edge, the three
-bypass macros in the north strip, and the cell density of the slices and of the top. It is drawn by
-`scripts/layout_overview.py` from the final DEFs. Release 2.0 keeps this outline, pin plan and floorplan.
+The picture shows the first layout of release 2.0's top (run `route_top_6`, not signed off): the four slices with
+their eight macros each, the peer table on the west edge, the three bypass macros in the north strip, and the cell
+density of the slices and of the top, drawn by `scripts/layout_overview.py` from the final DEFs. It keeps release
+1.1's outline, pins and floorplan. runs/top_eco_overview.png and runs/top_overview.png show the tops of releases 1.1
+and 1.0 in the same way.
 
 The specification is [doc/plan.rst](doc/plan.rst), ports and registers are in [doc/interface.rst](doc/interface.rst),
 integration notes in [doc/integration.rst](doc/integration.rst) and the design review in
@@ -37,7 +38,17 @@ do not change. Main holds:
   one definition of each cell, one view script for both levels, and the rail fault simulation, clamp path and GDS
   cell checks in `make checks`. The ECO stages, eco/ and signoff/rob_top_eco.toml have left main.
 
-RELEASE20_STATUS
+The new top has been laid out once by the main flow in a working build (run `route_top_6`, runs/release_2_0.rst):
+its outline and 428 pins equal release 1.1's final DEF (scripts/pin_compare.py), the clamps lie within 42.1 um of
+their slice pins and every clamp register within 15.1 um of its farthest clamp, and the flow ends at setup +20.2 ps
+and hold +13.5 ps. Its clamp term is 0.513 ns at SS (scripts/clamp_paths.py), so the detection time is stated as
+4.853 ns (1.0 + 3 x 1.111 + 0.52 ns) where release 1.1 stated 5.78 ns. The sign-off of that build
+(`signoff_top_11`) fails two groups: hold at FF is -8.2 ps on 40 paths from the scan input ports (the sign-off
+times port budgets from each corner's own reference register, and the flow's timing ECO from one), and 27 pins in
+u_merge are over the 0.32 ns slew limit at FF. Setup is +20.2 ps in every mode, and lock, equivalence, the bench,
+coverage, gate-level simulation, LVS, crossings, placement, power, grid, macros, parasitics, corners, clocks and
+the constraints pass. Release 2.0 therefore has no signed top yet, and releases 1.0 and 1.1 below remain the
+signed ones.
 
 ## Releases 1.0 and 1.1
 
@@ -62,10 +73,22 @@ Both are rebuilt from their commits with an empty build folder:
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `release_2` and its sign-offs ran at commit 212fbb4,
-`signoff_eco_3` at commit fdcaeb9 on the ECO built at 2634c7f (the commits between change only constraints that the
-ECO's stages read and the RTL's count width, runs/eco_rail.rst), `release_3` and its sign-offs at 84e6f77, and
-`release_3b` and its sign-offs at 111dc85 on `release_3`'s build. The RTL is frozen at c8e21cb.
+Release 2.0's rows come from the working build of the new top's first layout (`route_top_6`, stage scripts merged
+at 8411faa), its sign-off `signoff_top_11` at 8411faa and the checks of 212d935 on it, and from `mutants_top_1` on
+the RTL of eb082df; they are not signed. The other figures are those of releases 1.0 and 1.1 and come from the runs
+named in the last column; `release_2` and its sign-offs ran at commit 212fbb4, `signoff_eco_3` at commit fdcaeb9 on
+the ECO built at 2634c7f, `release_3` and its sign-offs at 84e6f77, and `release_3b` and its sign-offs at 111dc85 on
+`release_3`'s build.
+
+| Item (release 2.0, first layout) | Target | Measured | Run |
+|---|---|---|---|
+| Top setup / hold, every mode, SS and FF | +12.0 / +9.6 ps (release 1.1's) | +20.2 ps / -8.2 ps (hold at FF on 40 scan input paths; +16.6 ps at SS) | `signoff_top_11` |
+| Top slew at FF | 0.32 ns | 0.334 ns on 27 pins in u_merge (missed) | `signoff_top_11` |
+| Top outline and pins | equal to release 1.1's | DIEAREA and 428 pins equal | `scripts/pin_compare.py` on `route_top_6` |
+| Clamp to its slice pin, clamp register to its farthest clamp | beside the pins | 42.1 um, 15.1 um (release 1.1: 447 um, 401 um) | `route_top_6` |
+| Clamp term, detection time at SS | stated from the timed paths | 0.513 ns (stated 0.52), 4.853 ns (release 1.1: 1.442 ns, 5.78 ns) | `scripts/clamp_paths.py` on `route_top_6` |
+| rst_n to the farthest clamp | timed | 0.992 ns at SS | same |
+| Mutants, coverage at the top | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 98.65%, branches 97.38% | `mutants_top_1` |
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -87,7 +110,7 @@ ECO's stages read and the RTL's count width, runs/eco_rail.rst), `release_3` and
 | Macro power | each macro at least its estimate | every macro at or over it; peer table 2.536 mW (1.886 Liberty + 0.65 added) against 2.5 mW | `scripts/macro_power.py` on `signoff_top_9`, `signoff_slice_12` |
 | Placed cells | about 110,000 (requirement); about 155,000 (specification, one engine) | 4 x 31,089 + 30,844 = 155,200 | `release_2` |
 | SRAM macros | 40 (requirement); 36 (specification, one engine) | 36 | RTL default |
-| Slice DRC coverage | every window | 124 of 126 windows drawn over 17 seeds, no marker outside the stock rules | runs/drc_coverage.rst |
+| Slice DRC coverage | every window | 125 of 126 windows checked by 18 decks, no marker outside the stock rules; (8, 5) drawn by none of seeds 0 to 199 | runs/drc_coverage.rst |
 | Top DRC coverage | every window | 723 of 924 windows drawn (392 of the 448 outside the slices) over 4 seeds on release 1.0's top and 17 on the ECO's, no marker outside the stock rules; every window that the ECO changed drawn on its GDS | runs/drc_coverage.rst |
 | Mutants caught | 85% all, 70% control | top 28 of 30, 20 of 20; slice 28 of 30, 20 of 20 | `signoff_top_9`, `signoff_slice_12` |
 | Line and branch coverage | 90% | passed at both levels | same |
@@ -110,53 +133,45 @@ and of a review draw (seed 2), has a new case or its reasoning in tests/cases/RE
 
 ## What is closed and what is open
 
-Closed: the specification, review table and protocol models; the RTL at full size with its testbench, frozen at
-c8e21cb; both levels built by one clean `make signoff SIGNOFF_FLAGS=--release` and signed by its own calls with
-SIGNOFF PASS under the release bars (`release_2`), with the slice at its 56% outline and die-area goal, and the top's
-port skew within 55.5 ps at every corner; flat timing of both levels in every mode at SS and FF; the floorplan check
-on both final databases; the IR sum over the levels; the scan shift, four-state reset, isolation (a VDDR power cycle
-in mid-traffic on the final netlists), clock tree, Vt share and macro power scripts; the hand-off views of both levels
-with their manifest (`make views`); the V1 keep-outs at the ICG*DC clock pins in the route and ECO stages, with both
-levels routed through them to unchanged databases (runs/v1s2.rst). For release 1.1: the rail protection change with
-its bench cases (each seen to fail on release 1.0's RTL, runs/eco_rail.rst), the ECO on the routed top, built from a
-clean checkout by one `make signoff SIGNOFF_FLAGS=--release` and signed by its own calls with SIGNOFF PASS under the
-release bars at the slice and the ECO's top, with every check, both floorplan checks and the hand-off views passing
-(`release_3`, and `release_3b` at 111dc85), corrected timing views of the slice and of the top (release 1.0's views of
-both levels held the constraints' output load twice and late-only clock-to-output arcs), a top GDS with one definition
-of each cell, hand-off constraints with the ECO's false path, and the clamp path check (runs/eco_rail.rst).
+Closed for release 2.0 in main: the RTL (LOST in headers, local clamp registers) with its testbench and model, whose
+exact LOST cases fail on release 1.1's RTL; mutants 28 of 30 and 20 of 20 and coverage at the top on the new RTL;
+the constraints, UPF and the project's clamp and rail checks for the twelve clamp enables; the main flow with the
+corrected slice views, the one-definition stream-out and one view script (release 1.1's top views' hold difference
+traced to the inputs' single capacitance and corrected with capacitance ranges, runs/release_2_0.rst); the clamps
+placed beside the slice pins by script; CI on the new sources.
+
+Closed for releases 1.0 and 1.1, each at its own commit: both levels built by one clean `make signoff
+SIGNOFF_FLAGS=--release` and signed by its own calls under the release bars (`release_2`, `release_3`), with every
+project check, both floorplan checks and the hand-off views.
 
 Open, each with its figure and record:
 
-- a rail fault loses the headers that a slice has already released into its output queue or release pipeline
-  without counting them in LOST, since the frozen slice has no port that counts them: 3 in each stalled slice of the
-  bench's fault cases, against its bound of 6. The detection time is 5.78 ns at SS, over the plan's estimate of
-  about 4.6 ns, because the clamp register is clocked 0.57 ns after the pin.
+- release 2.0 is not signed yet. The first layout's sign-off (`signoff_top_11`) misses hold at FF by 8.2 ps on 40
+  scan input paths and the slew limit at FF on 27 pins in u_merge (runs/release_2_0.rst), and its drc, ir,
+  routing and mutants groups had not ended when it was recorded. The timing ECO must time the port budgets at FF
+  from the reference register that the sign-off uses and repair the slews there; then the top is built again.
+- the rail fault simulation at the restated bound of 4.853 ns, the flat timing, the scan flush, the four-state and
+  isolation simulations and the other project checks have not run on the new top's final netlist; the clamp path
+  check passes on it (0.513 ns against 0.52 ns) and the GDS cell check too.
+- global_place.tcl and eco.tcl, which the slice shares, gained branches that only the top takes. The slice's stages
+  have not run with them, so its database is not yet shown to come out unchanged.
+- no clean `make signoff` of release 2.0 has run, so its duration and stage times are not measured. release_3's
+  stage times give about 5 h 15 min before the larger hold margins of the route and timing ECO stages.
+- DRC coverage of the new top has not been screened. The slice's window (8, 5), mostly under a g_match macro, was
+  drawn by none of seeds 0 to 199; seed 167 drew (8, 6), whose deck passed (runs/drc_coverage.rst).
 - rst_n's path through the reset synchronizer's clear to the clamps is timed only by the project's
-  scripts/clamp_paths.py (1.046 ns at SS against the stated 1.05 ns), since the sign-off's timing does not follow a
-  clear arc.
-- the make rule of the ECO's route stage does not list the corrected slice views, which the stage's own timing
-  report reads, so a build whose route ran before them keeps an older report (hold +8.1 ps where `release_3` reads
-  +1.4 ps before repair). The routed database does not depend on them (runs/release_3.rst).
-- flow/eco/views_top.tcl repeats about 56 lines of flow/eco/views_slice.tcl. They are not shared, because a change
-  to views_slice.tcl rewrites the slice views and so rebuilds the ECO's repair in every existing build.
+  scripts/clamp_paths.py, since the sign-off's timing does not follow a clear arc.
 - the one-peer pattern in blocks of 32 is accepted at 92.2%, under one header per cycle, because each block's
   in-order header waits for the previous block's drain to write back (runs/bench_rates.rst). When one slice holds
   an op in the distributor's shared hold places, arrivals stop for the whole unit, the bypass included (201 cycles
   in the measured case); the specification states this.
-- release 1.0's margin of flat hold at FF, +1.4 ps on paths from the slices' outputs into the top's late registers.
-  The slice branch is still aimed on the placement estimate, so the slices' registers sit after the top's. Release
-  1.0's slice views gave those paths about 12 ps more hold than flat timing; the corrected views give +0.7 ps on the
-  frozen top (own sta sessions; release 1.0's top was not signed again with them). The ECO's repair, timed with the
-  corrected views, leaves these paths at +10.8 ps flat on the ECO's top, whose worst flat hold is +9.0 ps.
+- the top views model the func mode only. With capacitance ranges they still ask up to 1.1 ps less hold than the
+  timed top on scan_in[14], tdi, tms and scan_in[12], from the input wires' resistance, which Liberty cannot hold
+  (measured on release 1.1's top).
 - release 1.0's hand-off Liberty views of both levels keep their faults (early clock-to-output arcs up to 373 ps
-  late at the top at SS, input hold checks up to 52 ps short); only release 1.1's views are corrected. The corrected
-  top views model the func mode only and ask up to 1.8 ps less hold than the timed top (runs/eco_rail.rst).
-- DRC coverage: 2 of the slice's 126 windows, both mostly under a g_match macro, and 201 of the top's 924 (56 of
-  them outside the slices) have never been drawn (runs/drc_coverage.rst).
-- the review draw of mutants (seed 2) at the top catches 24 of 30, under 85%; the six survivors change nothing at the
-  top ports (tests/cases/README.rst).
-- release 1.0's top GDS holds the shapes of the standard cells and vias used inside the slice twice (187 of 217
-  cells); release 1.1's stream-out keeps one definition of each, which scripts/gds_cells.py checks.
+  late at the top at SS, input hold checks up to 52 ps short); release 1.1's and 2.0's views are corrected.
+- the review draw of mutants (seed 2) at the top caught 24 of 30 on release 1.0's RTL and has not been drawn on
+  release 2.0's; the six survivors changed nothing at the top ports (tests/cases/README.rst).
 
 ## Building
 
