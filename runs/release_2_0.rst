@@ -130,9 +130,9 @@ Sign-off of the first layout
               40 of 9784 endpoints miss, by 0.136 ns in all
 
 The same two misses appear in all four modes. Every mode's worst setup is +20.2 ps at SS (+257.9 ps at FF, +519.1
-and +748.4 ps in scan_shift), and hold is +16.6 ps at SS and -8.2 ps at FF. The drc, ir, routing, mutants and later
-groups were still running when this record was written, so the run's verdict is FAIL on the two groups above, and
-its other figures are not recorded here.
+and +748.4 ps in scan_shift), and hold is +16.6 ps at SS and -8.2 ps at FF. The mutants (2 of 2) and routing (6 of 6)
+groups passed later. The drc, ir and later groups were still running when this record was written, so the run's
+verdict is FAIL on the two groups above, and its other figures are not recorded here.
 
 The hold misses are input paths from the scan ports at FF. The sign-off times the input budgets at each corner from
 the register nearest the mean clock arrival at that corner (u_regs/counter[0][2] at 0.326 ns at FF), while the
@@ -157,9 +157,19 @@ scripts/clamp_paths.py (with the bound of 0.52 ns of 212d935):
    clamp_paths: PASS
 
 The first run, with the budget of 0.40 ns that the check had before this layout existed, failed on the same figures.
-scripts/gds_cells.py passed on the streamed GDS. The rail fault simulation at the bound of 4.853 ns was compiled and
-running when this record was written; the other project checks (scan flush, four-state reset, isolation, flat
-timing, clock tree, Vt share, macro power, IR sum) have not been run on this build.
+scripts/gds_cells.py passed on the streamed GDS. scripts/rail_fault_sim.py on the final netlists, with the slice
+outputs unknown from the bound of 4.853 ns on, passed 22 of 22 cases (a fault in each power state at five phases of
+core_clk, the VDDR power cycle in mid-traffic and rst_n with core_clk stopped) in about 45 minutes:
+
+.. code-block:: text
+
+   case on phase 0.800: clamps closed 4.022 ns after good fell, 0.831 ns before the bound; LOST 8 ORDERED_OFF 4,
+   ordered accepted 24 released 26; pass
+   11683 headers sent, 11647 released, 3560 while the rail was lost; bypass 11179 of 11179; ordered 468 of 504
+   rail_fault_sim: PASS
+
+The other project checks (scan flush, four-state reset, isolation, flat timing, clock tree, Vt share, macro power,
+IR sum) have not been run on this build.
 
 Before and after
 ----------------

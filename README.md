@@ -88,6 +88,7 @@ the ECO built at 2634c7f, `release_3` and its sign-offs at 84e6f77, and `release
 | Clamp to its slice pin, clamp register to its farthest clamp | beside the pins | 42.1 um, 15.1 um (release 1.1: 447 um, 401 um) | `route_top_6` |
 | Clamp term, detection time at SS | stated from the timed paths | 0.513 ns (stated 0.52), 4.853 ns (release 1.1: 1.442 ns, 5.78 ns) | `scripts/clamp_paths.py` on `route_top_6` |
 | rst_n to the farthest clamp | timed | 0.992 ns at SS | same |
+| Rail fault simulation at the restated bound | every case | 22 of 22 at 4.853 ns on the final netlists | `scripts/rail_fault_sim.py` on `route_top_6` |
 | Mutants, coverage at the top | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 98.65%, branches 97.38% | `mutants_top_1` |
 
 | Item | Target | Measured | Run |
@@ -147,12 +148,12 @@ project check, both floorplan checks and the hand-off views.
 Open, each with its figure and record:
 
 - release 2.0 is not signed yet. The first layout's sign-off (`signoff_top_11`) misses hold at FF by 8.2 ps on 40
-  scan input paths and the slew limit at FF on 27 pins in u_merge (runs/release_2_0.rst), and its drc, ir,
-  routing and mutants groups had not ended when it was recorded. The timing ECO must time the port budgets at FF
+  scan input paths and the slew limit at FF on 27 pins in u_merge (runs/release_2_0.rst); its mutants and routing
+  groups pass, and its drc and ir groups had not ended when it was recorded. The timing ECO must time the port budgets at FF
   from the reference register that the sign-off uses and repair the slews there; then the top is built again.
-- the rail fault simulation at the restated bound of 4.853 ns, the flat timing, the scan flush, the four-state and
-  isolation simulations and the other project checks have not run on the new top's final netlist; the clamp path
-  check passes on it (0.513 ns against 0.52 ns) and the GDS cell check too.
+- the flat timing, the scan flush, the four-state and isolation simulations and the other project checks have not
+  run on the new top's final netlist. The clamp path check (0.513 ns against 0.52 ns), the GDS cell check and the
+  rail fault simulation at the restated bound of 4.853 ns (22 of 22 cases) pass on it.
 - global_place.tcl and eco.tcl, which the slice shares, gained branches that only the top takes. The slice's stages
   have not run with them, so its database is not yet shown to come out unchanged.
 - no clean `make signoff` of release 2.0 has run, so its duration and stage times are not measured. release_3's
