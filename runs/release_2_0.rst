@@ -130,9 +130,24 @@ Sign-off of the first layout
               40 of 9784 endpoints miss, by 0.136 ns in all
 
 The same two misses appear in all four modes. Every mode's worst setup is +20.2 ps at SS (+257.9 ps at FF, +519.1
-and +748.4 ps in scan_shift), and hold is +16.6 ps at SS and -8.2 ps at FF. The mutants (2 of 2) and routing (6 of 6)
-groups passed later. The drc, ir and later groups were still running when this record was written, so the run's
-verdict is FAIL on the two groups above, and its other figures are not recorded here.
+and +748.4 ps in scan_shift), and hold is +16.6 ps at SS and -8.2 ps at FF. The run ended at 07:35 with SIGNOFF FAIL, 25
+groups passed (mutants, routing, drc, exceptions and goals among them) and three more failed:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed
+         fail drop/VSS: 2.0876 % (at most 2), 14.6 mV at wire5087 (37.098, 112.86)
+   FAIL  levels       0 of 1 items passed
+         fail rob_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       17 of 23 items passed
+         fail power_mw: 17.841, recorded as 105.88 (within 2.12)
+   SIGNOFF FAIL rob_top (not signed off): 25 passed; failed: ir, slack, electrical, levels, record
+
+The working build holds no sign-off of the slice, so levels fails and the slices' power is not counted (17.8 mW
+where release 1.0 recorded 105.9 mW); the VSS drop of 2.09% at the wire buffer wire5087, west of u_slice0, was
+therefore taken without the slices' current and must be measured again beside the slice's own sign-off. record
+compares the release 1.0 figures that signoff/rob_top.toml was recorded with (cell area 4,433.7 against 4,238.5 um2,
+5,476 excepted endpoints against 1,296), so the new top needs a run with ``--record`` once it is signed.
 
 The hold misses are input paths from the scan ports at FF. The sign-off times the input budgets at each corner from
 the register nearest the mean clock arrival at that corner (u_regs/counter[0][2] at 0.326 ns at FF), while the

@@ -124,6 +124,6 @@ route_top_6,rob_top,detailed route,21.1,0.0,-4.8,,0,4420.9,32354,release_2_0.rst
 route_top_6,rob_top,timing ECO (175 hold buffers) and final,20.2,0.0,13.5,,0,,,release_2_0.rst
 ci_16,all,.ci/run on a clean clone of 7c43c44 with an empty HOME (7 of 7 passed in 14 min 30 s),,,,,,,,release_2_0.rst
 mutants_top_1,rob_top,signoff --only mutants bench coverage on the release 2.0 RTL (28 of 30 and 20 of 20; lines 98.65% and branches 97.38%),,,,,,,,release_2_0.rst
-signoff_top_11,rob_top,sign-off of route_top_6 at 8411faa (FAIL: hold at FF on 40 scan input paths and slew at FF on 27 pins; drc and ir not ended when recorded),20.2,0.0,-8.2,,,,,release_2_0.rst
+signoff_top_11,rob_top,sign-off of route_top_6 at 8411faa (FAIL: hold at FF on 40 scan input paths; slew at FF on 27 pins; IR VSS 2.09% without slice power; levels; record),20.2,0.0,-8.2,,,,,release_2_0.rst
 checks_top_11,rob_top,clamp_paths (0.5133 ns against 0.52 ns; rst_n 0.9924 ns) gds_cells and rail_fault_sim (22 of 22 at 4.853 ns) on route_top_6: PASS,,,,,,,,release_2_0.rst
 slice_deck_167,rob_slice,drc --seed 167 on the release slice GDS (PASS; window (8 6) drawn),,,,,0,,,drc_coverage.rst

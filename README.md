@@ -43,12 +43,14 @@ its outline and 428 pins equal release 1.1's final DEF (scripts/pin_compare.py),
 their slice pins and every clamp register within 15.1 um of its farthest clamp, and the flow ends at setup +20.2 ps
 and hold +13.5 ps. Its clamp term is 0.513 ns at SS (scripts/clamp_paths.py), so the detection time is stated as
 4.853 ns (1.0 + 3 x 1.111 + 0.52 ns) where release 1.1 stated 5.78 ns. The sign-off of that build
-(`signoff_top_11`) fails two groups: hold at FF is -8.2 ps on 40 paths from the scan input ports (the sign-off
-times port budgets from each corner's own reference register, and the flow's timing ECO from one), and 27 pins in
-u_merge are over the 0.32 ns slew limit at FF. Setup is +20.2 ps in every mode, and lock, equivalence, the bench,
-coverage, gate-level simulation, LVS, crossings, placement, power, grid, macros, parasitics, corners, clocks and
-the constraints pass. Release 2.0 therefore has no signed top yet, and releases 1.0 and 1.1 below remain the
-signed ones.
+(`signoff_top_11`) fails: hold at FF is -8.2 ps on 40 paths from the scan input ports (the sign-off times port
+budgets from each corner's own reference register, and the flow's timing ECO from one), 27 pins in u_merge are over
+the 0.32 ns slew limit at FF, the VSS drop is 2.09% at a wire buffer west of u_slice0 (taken without the slices'
+power, since the working build holds no slice sign-off, which also fails levels), and record still holds release
+1.0's figures. Setup is +20.2 ps in every mode, and 25 groups pass, among them lock, equivalence, the bench,
+coverage, mutants, gate-level simulation, LVS, DRC, routing, crossings, placement, grid, macros, parasitics,
+corners, clocks and the constraints. Release 2.0 therefore has no signed top yet, and releases 1.0 and 1.1 below
+remain the signed ones.
 
 ## Releases 1.0 and 1.1
 
@@ -84,6 +86,7 @@ the ECO built at 2634c7f, `release_3` and its sign-offs at 84e6f77, and `release
 |---|---|---|---|
 | Top setup / hold, every mode, SS and FF | +12.0 / +9.6 ps (release 1.1's) | +20.2 ps / -8.2 ps (hold at FF on 40 scan input paths; +16.6 ps at SS) | `signoff_top_11` |
 | Top slew at FF | 0.32 ns | 0.334 ns on 27 pins in u_merge (missed) | `signoff_top_11` |
+| Top IR drop | 2% per rail | VSS 2.09% at wire5087 (missed), taken without the slices' power | `signoff_top_11` |
 | Top outline and pins | equal to release 1.1's | DIEAREA and 428 pins equal | `scripts/pin_compare.py` on `route_top_6` |
 | Clamp to its slice pin, clamp register to its farthest clamp | beside the pins | 42.1 um, 15.1 um (release 1.1: 447 um, 401 um) | `route_top_6` |
 | Clamp term, detection time at SS | stated from the timed paths | 0.513 ns (stated 0.52), 4.853 ns (release 1.1: 1.442 ns, 5.78 ns) | `scripts/clamp_paths.py` on `route_top_6` |
@@ -148,8 +151,8 @@ project check, both floorplan checks and the hand-off views.
 Open, each with its figure and record:
 
 - release 2.0 is not signed yet. The first layout's sign-off (`signoff_top_11`) misses hold at FF by 8.2 ps on 40
-  scan input paths and the slew limit at FF on 27 pins in u_merge (runs/release_2_0.rst); its mutants and routing
-  groups pass, and its drc and ir groups had not ended when it was recorded. The timing ECO must time the port budgets at FF
+  scan input paths, the slew limit at FF on 27 pins in u_merge and the VSS drop (2.09% without the slices' power),
+  and record needs a `--record` run once the top is signed (runs/release_2_0.rst). The timing ECO must time the port budgets at FF
   from the reference register that the sign-off uses and repair the slews there; then the top is built again.
 - the flat timing, the scan flush, the four-state and isolation simulations and the other project checks have not
   run on the new top's final netlist. The clamp path check (0.513 ns against 0.52 ns), the GDS cell check and the
