@@ -64,3 +64,8 @@ export HOLD_SLACK_MARGIN  = 16
 export HOLD_SLACK_FLOOR   = 10
 export SETUP_SLACK_FLOOR  = 15
 export SETUP_SLACK_MARGIN = 0
+# The timing ECO reads the constraints again after the extracted parasitics,
+# so that port budgets count from the extracted clock arrivals as in the
+# sign-off, and repeats its slew and load repair up to four rounds.
+export ECO_CONSTRAINTS_AFTER_PARASITICS = 1
+export ECO_ELECTRICAL_ROUNDS = 4

@@ -6,6 +6,27 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $level_dir/routed.spef
 }
 
+# The sign-off counts each port budget from the mean clock arrival of the
+# extracted layout, while the constraints above were read before the
+# parasitics, so that the budgets counted from the estimated arrivals. A
+# level that sets ECO_CONSTRAINTS_AFTER_PARASITICS reads them again here,
+# then the parasitics again (a load set after them is timed wrongly until
+# they are read anew), and frees the test pins as the load step does.
+if { [info exists ::env(ECO_CONSTRAINTS_AFTER_PARASITICS)] && $::env(ECO_CONSTRAINTS_AFTER_PARASITICS) } {
+  source $::env(PROJECT_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $level_dir/routed.spef
+  }
+  set test_pins [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_pins
+  set_input_delay -clock core_clk 0 $test_pins
+  set_multicycle_path -setup 9 -from $test_pins
+  set_multicycle_path -hold 8 -from $test_pins
+  set_false_path -hold -from $test_pins
+  puts "eco: constraints read again after the parasitics"
+}
+
 # Scan enable changes only while the shift clock is stopped, so its hold
 # check at the capture edge is not a real one. It is left out here, where the
 # flow's own load step leaves the port free.
@@ -85,18 +106,26 @@ proc drive_strength { name } {
   }
   return 0
 }
-utl::teeStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set violators [utl::teeStringEnd]
-set drivers {}
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $violators] {
-  set net [get_nets -quiet -of_objects [get_pins $pin]]
-  if { $net == "" } {
-    continue
+# Drivers whose net breaks a slew or load limit, as {cell net}.
+proc electrical_drivers {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set violators [utl::teeStringEnd]
+  set drivers {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $violators] {
+    set pins [get_pins -quiet $pin]
+    if { $pins == "" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pins]
+    if { $net == "" } {
+      continue
+    }
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+    }
   }
-  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-  }
+  return $drivers
 }
 set masters {}
 foreach library [[ord::get_db] getLibs] {
@@ -104,13 +133,12 @@ foreach library [[ord::get_db] getLibs] {
     lappend masters [$master getName]
   }
 }
-foreach name [dict keys $drivers] {
-  set cell [get_cells $name]
-  set master [get_property $cell ref_name]
+# the next stronger cell of the same kind and threshold, or none
+proc stronger { master } {
+  global masters
   if { [string match TIE* $master] \
     || ![regexp {^(\w+?)x[0-9]+(?:f|DC)?(_ASAP7_75t_\w+)$} $master -> kind flavour] } {
-    puts "eco: no stronger cell than $master for $name"
-    continue
+    return ""
   }
   set best ""
   foreach candidate [lsearch -all -inline -regexp $masters "^${kind}x\[0-9\]+f?${flavour}\$"] {
@@ -120,12 +148,78 @@ foreach name [dict keys $drivers] {
       set best $candidate
     }
   }
-  if { $best == "" } {
-    puts "eco: no stronger cell than $master for $name"
-    continue
-  }
-  replace_cell $cell [lindex [get_lib_cells */$best] 0]
+  return $best
 }
+# The loads of a driver that has no stronger cell are split: the half
+# farthest from it is given a buffer of the driver's threshold at their
+# centre.
+proc split_loads { name net_name } {
+  global block
+  set flavour R
+  regexp {_ASAP7_75t_(\w+)$} [get_property [get_cells $name] ref_name] -> flavour
+  set origin [[$block findInst $name] getLocation]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if { $inst == "NULL" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend loads [list [expr { abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1]) }] $pin $x $y]
+  }
+  if { [llength $loads] < 2 } {
+    puts "eco: $name drives $net_name with no stronger cell and [llength $loads] load; left"
+    return 0
+  }
+  set loads [lsort -real -decreasing -index 0 $loads]
+  set far [lrange $loads 0 [expr { [llength $loads] / 2 - 1 }]]
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    set sum_x [expr { $sum_x + [lindex $load 2] }]
+    set sum_y [expr { $sum_y + [lindex $load 3] }]
+  }
+  set units [$block getDbUnitsPerMicron]
+  set x [expr { double($sum_x) / [llength $far] / $units }]
+  set y [expr { double($sum_y) / [llength $far] / $units }]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$flavour] 0] \
+    -net $net_name -load_pins [lmap load $far { lindex $load 1 }] -location [list $x $y]
+  puts "eco: $net_name split, [llength $far] of [llength $loads] loads behind a buffer at ($x, $y)"
+  return 1
+}
+# Each round steps every driver over a limit up by one drive, or splits its
+# loads when it has no stronger cell. A level sets ECO_ELECTRICAL_ROUNDS for
+# more than one round.
+set rounds [expr { [info exists ::env(ECO_ELECTRICAL_ROUNDS)] ? $::env(ECO_ELECTRICAL_ROUNDS) : 1 }]
+for { set round 1 } { $round <= $rounds } { incr round } {
+  set drivers [electrical_drivers]
+  if { [dict size $drivers] == 0 } {
+    break
+  }
+  set changes 0
+  dict for {name net_name} $drivers {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set best [stronger $master]
+    if { $best != "" } {
+      replace_cell $cell [lindex [get_lib_cells */$best] 0]
+      incr changes
+    } elseif { $rounds > 1 } {
+      if { [catch { split_loads $name $net_name } split] } {
+        puts "eco: the loads of $name were not split: $split"
+      } else {
+        incr changes $split
+      }
+    } else {
+      puts "eco: no stronger cell than $master for $name"
+    }
+  }
+  puts "eco: electrical round $round, [dict size $drivers] drivers over a limit, $changes changed"
+  if { $changes == 0 } {
+    break
+  }
+}
+puts "eco: [dict size [electrical_drivers]] drivers over a slew or load limit after the electrical repair"
 
 if { $setup < $setup_floor } {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
