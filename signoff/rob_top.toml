@@ -66,17 +66,33 @@ gds = "build/rob_slice/final.gds"
 lib = { slow = "build/rob_slice/rob_slice_slow.lib", fast = "build/rob_slice/rob_slice_fast.lib", typical = "build/rob_slice/rob_slice_typical.lib" }
 
 # resets and the rail status
+# test_mode bypasses no synchronizer, so the resets keep this structure in every mode
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "apb_rst_n"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it clears"
+from = ["rst_n"]
+to = ["u_reset/u_sync/*", "u_power/u_good_sync/*", "u_mbist/u_request_sync/*", "u_apb/u_request_write_at_core/*",
+      "u_apb/u_response_read_at_core/*"]
+reason = "rst_n clears these core_clk synchronizers at once and is released through their two flops; the logic that reads them is in reset from the next core_clk edge"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "apb_rst_n"]
-modes = ["slices_off", "scan_shift", "mbist"]
-reason = "test_mode bypasses no synchronizer, so the resets keep their functional structure in the test and power modes"
+from = ["rst_n"]
+to = ["u_apb/u_core_reset_at_apb/*"]
+stages = 3
+reason = "the APB side's copy of rst_n falls without an apb_clk edge, and rst_n clears no other apb_clk flop, so a third apb_clk flop takes the copy before any logic reads it"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb/u_apb_reset_sync/*", "u_apb/u_request_read_at_apb/*", "u_apb/u_response_write_at_apb/*"]
+reason = "apb_rst_n clears these apb_clk synchronizers at once and is released through their two flops; the logic that reads them is in reset from the next apb_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb/u_apb_reset_at_core/*"]
+stages = 3
+reason = "the core side's copy of apb_rst_n falls without a core_clk edge, and apb_rst_n clears no other core_clk flop, so a third core_clk flop takes the copy before any logic reads it"
 
 [[crossing]]
 scheme = "other"
@@ -87,7 +103,15 @@ reason = "IEEE 1149.1 resets the TAP controller directly; trst_n is released wit
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]
-reason = "the TAP reset reaches the core clock and the status capture only through two-flop synchronizers"
+to = ["u_tap/u_status_sync/*"]
+reason = "trst_n clears the status capture's synchronizer with the rest of the TAP and is released through its two tck flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_mbist/u_tap_reset_sync/*"]
+stages = 3
+reason = "the core side's copy of trst_n falls without a core_clk edge, and trst_n clears no other core_clk flop, so a third core_clk flop takes the copy before rob_mbist reads it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -114,7 +138,7 @@ reason = "the top bit of a two-bit Gray pointer equals that of its binary count,
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb/request_storage*", "u_apb/response_storage*"]
-reason = "FIFO words are written a cycle before their pointer moves and read only once the synchronized pointer shows them"
+reason = "a FIFO word is written at the edge that moves its write pointer and is read only once that pointer has passed both synchronizer flops of the reading clock; the writer reuses the entry only after the read pointer has crossed back"
 
 # mbist between the tap and the core
 [[crossing]]
