@@ -3284,7 +3284,7 @@ module rob_tb;
     if (!ended) begin
       fail("APB write in flight at rst_n never ended");
     end
-    if (ended && !error && transfer_end_ns > asserted_ns + 3.0 * APB_PERIOD) begin
+    if (ended && !error && transfer_end_ns > asserted_ns + 2.0 * APB_PERIOD) begin
       fail("APB write ended without an error during rst_n");
     end
     waited = 0;
@@ -3325,24 +3325,32 @@ module rob_tb;
     quiesce("after rst_n with both lanes waiting", 20000);
     check_counters("after rst_n with both lanes waiting");
 
-    // an APB write during rst_n fails and does nothing; a read in the first cycle after works
-    @(negedge apb_clk);
-    rst_n = 0;
-    asserted_ns = $realtime;
-    apb_cycles(4);
-    apb_transfer(1, REG_CTRL, 32'h1, 1, data, error, ended);
-    if (!ended || !error) begin
-      fail($sformatf("CTRL write during rst_n: ended %0d, pslverr %0d", ended, error));
-    end
-    while ($realtime - asserted_ns < CORE_RESET_NS - 0.01) begin
+    // An APB write during rst_n fails and does nothing. After the release, a write whose setup phase is
+    // sampled at the first apb_clk edge fails the same way, one at the second may, and later ones complete.
+    for (int release_edge = 1; release_edge <= 3; release_edge++) begin
       @(negedge apb_clk);
+      rst_n = 0;
+      asserted_ns = $realtime;
+      apb_cycles(4);
+      apb_transfer(1, REG_CTRL, 32'h1, 1, data, error, ended);
+      if (!ended || !error) begin
+        fail($sformatf("CTRL write during rst_n: ended %0d, pslverr %0d", ended, error));
+      end
+      while ($realtime - asserted_ns < CORE_RESET_NS - 0.01) begin
+        @(negedge apb_clk);
+      end
+      rst_n = 1;
+      apb_cycles(release_edge - 1);
+      value = 32'(16'h40 + release_edge);
+      apb_transfer(1, REG_PEER_INDEX, value, 1, data, error, ended);
+      apb_read(REG_PEER_INDEX, data);
+      if (!ended || (error ? data !== 32'h0 : data !== value) || (release_edge == 1 && !error) || (release_edge == 3 && error)) begin
+        fail($sformatf("PEER_INDEX write sampled at apb_clk edge %0d after rst_n: ended %0d, pslverr %0d, then reads %h",
+                       release_edge, ended, error, data));
+      end
+      $display("INFO APB write sampled at apb_clk edge %0d after rst_n: pslverr %0d", release_edge, error);
+      apb_expect(REG_CTRL, 32'h0, '1, "CTRL written during rst_n");
     end
-    rst_n = 1;
-    apb_transfer(0, REG_ID, 0, 1, data, error, ended);
-    if (!ended || error || data !== ID_VALUE) begin
-      fail($sformatf("ID read in the first cycle after rst_n: %h, pslverr %0d", data, error));
-    end
-    apb_expect(REG_CTRL, 32'h0, '1, "CTRL written during rst_n");
 
     // the peer table refuses PEER_DATA while it is being cleared
     apb_expect(REG_STATUS, 32'h0, 32'h10, "STATUS while the peer table is cleared");
@@ -3431,6 +3439,20 @@ module rob_tb;
     quiesce("after all three resets", 20000);
     check_counters("after all three resets");
 
+    // a transfer whose apb_pready is already high when rst_n asserts ends with its own response
+    fork
+      apb_transfer(0, REG_ID, 0, 0, data, error, ended);
+      begin
+        @(posedge apb_pready);
+        #0.1;
+        pulse_core_reset();
+      end
+    join
+    if (!ended || error || data !== ID_VALUE) begin
+      fail($sformatf("ID read answered as rst_n asserted: ended %0d, pslverr %0d, %h", ended, error, data));
+    end
+    apb_cycles(2);
+
     // rst_n at minimum length in each cycle of an APB write crossing
     for (int offset = 0; offset < 16; offset++) begin
       value = 32'(offset + 1);
@@ -3450,11 +3472,14 @@ module rob_tb;
           released_ns = $realtime;
         end
       join
+
+      // a transfer sampled in the first two apb_clk edges after the release may still end with apb_pslverr
+      apb_cycles(2);
       apb_read(REG_PEER_INDEX, data);
       if (!ended) begin
         fail($sformatf("offset %0d: APB write never ended", offset));
       end else if (error ? data !== 32'h0 :
-                   transfer_end_ns < asserted_ns + 3.0 * APB_PERIOD ? data !== 32'h0 :
+                   transfer_end_ns < asserted_ns + 2.0 * APB_PERIOD ? data !== 32'h0 :
                    transfer_end_ns > released_ns ? data !== value : 1'b1) begin
         fail($sformatf("offset %0d: PEER_INDEX write from %0.1f ns ended at %0.1f ns with pslverr %0d around rst_n (%0.1f to %0.1f ns), then reads %h",
                        offset, transfer_start_ns, transfer_end_ns, error, asserted_ns, released_ns, data));
@@ -3600,8 +3625,10 @@ module rob_tb;
       @(negedge apb_clk);
     end
     rst_n = 1;
+
+    // sampled at the first apb_clk edge after the release, so it ends with apb_pslverr
     reg_transfer(0, REG_ID, 0, 1, data, error, ended);
-    if (!ended || error || data !== ID_VALUE) begin
+    if (!ended || !error || data !== 32'h0) begin
       fail($sformatf("%s: ID read in the first cycle after rst_n returned %h, pslverr %0d", where, data, error));
     end
     reg_expect(REG_STATUS, 32'h0, '1, $sformatf("%s: STATUS after rst_n", where));

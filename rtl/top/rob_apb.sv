@@ -38,6 +38,8 @@ module rob_apb (
   logic core_reset_at_apb_n;
   logic apb_reset_at_core_n;
   logic apb_reset;
+  logic core_reset_at_apb;
+  logic apb_reset_at_core;
 
   rob_sync u_apb_reset_sync (
     .clk      (apb_clk),
@@ -62,6 +64,16 @@ module rob_apb (
 
   always_ff @(posedge apb_clk) begin
     apb_reset <= !apb_reset_sync_n;
+  end
+
+  // The other domain's reset clears these copies without a clock edge, and nothing else here is reset with it.
+  // Each copy is registered before any logic reads it, so that no flop can take a mix of old and new state.
+  always_ff @(posedge apb_clk) begin
+    core_reset_at_apb <= !core_reset_at_apb_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    apb_reset_at_core <= !apb_reset_at_core_n;
   end
 
   // apb side pointers and link state
@@ -142,7 +154,7 @@ module rob_apb (
 
   // Either reset stops both sides. A side zeroes its own pointers only after it sees the other side stopped,
   // and runs again only after it sees the other side zeroed, so neither side ever reads a pointer mid-reset.
-  assign apb_reason = apb_reset | !core_reset_at_apb_n;
+  assign apb_reason = apb_reset | core_reset_at_apb;
 
   // the link flops take their reset from the reason, so both state machines start defined
   always_ff @(posedge apb_clk) begin
@@ -179,7 +191,7 @@ module rob_apb (
 
   assign apb_active = (apb_link == LINK_RUN) & !apb_reason & (core_link_at_apb == LINK_RUN || core_link_at_apb == LINK_WAIT);
 
-  assign core_reason = core_reset | !apb_reset_at_core_n;
+  assign core_reason = core_reset | apb_reset_at_core;
 
   // the link flops take their reset from the reason, so both state machines start defined
   always_ff @(posedge core_clk) begin
@@ -286,7 +298,7 @@ module rob_apb (
   // epoch flips at the start of every apb reset and survives it
   always_ff @(posedge apb_clk) begin
     apb_reset_previous <= apb_reset;
-    if (!core_reset_at_apb_n) begin
+    if (core_reset_at_apb) begin
       epoch <= 1'b0;
     end else if (apb_reset && !apb_reset_previous) begin
       epoch <= !epoch;
@@ -313,7 +325,7 @@ module rob_apb (
     end else begin
       case (bus_state)
         BUS_IDLE: begin
-          if (bus_select && bus_enable && !core_reset_at_apb_n) begin
+          if (bus_select && bus_enable && core_reset_at_apb) begin
             bus_state   <= BUS_RESPOND;
             pready_q    <= 1'b1;
             apb_pslverr <= 1'b1;
@@ -323,7 +335,7 @@ module rob_apb (
           end
         end
         BUS_WAIT: begin
-          if (!core_reset_at_apb_n) begin
+          if (core_reset_at_apb) begin
             bus_state   <= BUS_RESPOND;
             pready_q    <= 1'b1;
             apb_pslverr <= 1'b1;

@@ -79,7 +79,10 @@ module rob_mbist (
     .sync_out (tap_running)
   );
 
-  assign stop = !tap_running;
+  // trst_n clears the synchronizer without a core_clk edge, so its output is registered before the run logic reads it
+  always_ff @(posedge clk) begin
+    stop <= !tap_running;
+  end
 
   // a request still loaded in the tap after a core reset must not start a run, so the previous value resets to 1
   always_ff @(posedge clk) begin
