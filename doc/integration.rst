@@ -391,11 +391,11 @@ rst_n       200 ns    clears the top, the slices (through slice_rst_n), core_clk
                       rob_power returns to off, and the peer table is
                       cleared after the release. APB transfers during
                       it end with apb_pslverr and no effect.
-apb_rst_n   100 ns    clears the APB side and, through a synchronizer,  apb_clk, core_clk   50 ns, 2 x
+apb_rst_n   100 ns    clears the APB side and, through a synchronizer,  apb_clk, core_clk   34.4 ns, 2.9 x
                       the core side of the APB FIFOs. No register
                       changes. An access that the core had started
                       completes, but its response is discarded.
-trst_n      100 ns    returns the TAP to Test-Logic-Reset with IDCODE   core_clk, to stop   3.3 ns, 30 x
+trst_n      100 ns    returns the TAP to Test-Logic-Reset with IDCODE   core_clk, to stop   4.4 ns, 22 x
                       selected and stops any MBIST run. The unit still  MBIST
                       refuses arrivals until rst_n.
 =========== ========= ================================================= =================== ================
@@ -415,10 +415,11 @@ At power-up the resets are applied in this order.
 4. Release the three resets in any order, trst_n with tms high.
 
 Afterwards each reset may be asserted alone at any time. No port accepts a transfer while the logic behind it is in
-reset or initializing. After rst_n, arr_ready stays low until the peer table has been cleared, and an APB transfer
-that starts within two apb_clk edges of the release ends with apb_pslverr and no effect. After apb_rst_n, a transfer
-that starts in the first apb_clk cycle is held with apb_pready low until the APB side leaves reset and then
-completes. After trst_n, the TAP follows tms from the next rising edge of tck.
+reset or initializing. After rst_n, arr_ready stays low until the peer table has been cleared. An APB transfer whose
+setup phase is sampled while rst_n is asserted or at the first apb_clk edge after the release ends with apb_pslverr
+and no effect. One sampled at the second edge either ends so or is held and then completes normally, and later ones
+complete normally. After apb_rst_n, a transfer that starts in the first apb_clk cycle is held with apb_pready low until
+the APB side leaves reset and then completes. After trst_n, the TAP follows tms from the next rising edge of tck.
 
 Registers
 ---------

@@ -171,7 +171,9 @@ Reset       Minimum length      Effect when asserted alone
 rst_n       200 ns              clears the top and the slices, both sides of both APB FIFOs and every
                                 register, RAIL_FAULT included; rob_power returns to off (clamps closed,
                                 slices in reset, rail off); the peer table is cleared afterwards. APB
-                                transfers during it end with apb_pslverr and no effect.
+                                transfers during it end with apb_pslverr and no effect. One whose
+                                apb_pready is already high when rst_n asserts, or rises at the next
+                                apb_clk edge, ends with that response.
 apb_rst_n   100 ns              clears the APB side and, through a synchronizer, the core side of the APB
                                 FIFOs; no register changes. An access that the core had started completes
                                 but its response is discarded.

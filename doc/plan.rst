@@ -516,23 +516,38 @@ answers the APB side with apb_pslverr while it sees the core reset.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-Each reset must last until every flop that it clears has seen it and both link states of the APB crossing have
-reached WAIT. The figures below take the worst phase, with the reset asserted just after an edge of each clock. A state
-change crosses a two-flop synchronizer in at most two edges of the receiving clock.
+Each reset must last until every flop that it clears holds its reset value. In the APB crossing that means both link
+states in STOP, the pointers of both sides at zero, and each side's synchronized copies of the other side's pointers
+showing zero. A side stays in STOP while it sees a reset, so ZERO, WAIT and RUN follow the release. The copy of a reset
+in the other clock domain (rst_n at apb_clk, apb_rst_n and trst_n at core_clk) passes a two-flop synchronizer and then
+one register of that clock before any logic reads it, which costs one edge of that clock. A change crosses a two-flop
+synchronizer in at most two edges of the receiving clock. The figures take the worst phase of the reset against each
+clock.
 
 =========== ======================================================================= ======== ======== ======
 Reset       Longest chain while asserted                                            Needed   Minimum  Margin
 =========== ======================================================================= ======== ======== ======
-rst_n       APB side to STOP at its first edge (10 ns); core side to STOP after      40 ns    200 ns   5 x
-            its reset register (2.2 ns); core STOP seen at apb_clk, APB side
-            zeroes (30 ns); core side zeroes (13.3 ns), which the APB side sees
-            and goes to WAIT (40 ns). Every core_clk flop is reset by 4.4 ns.
-apb_rst_n   APB reset register (10 ns), APB side to STOP (20 ns) and to ZERO after  50 ns    100 ns   2 x
-            seeing the core's STOP (30 ns); core side to ZERO (23.3 ns), which the
-            APB side sees two edges later and goes to WAIT (50 ns)
-trst_n      TAP flops and the core side's copy of trst_n reset at once; rob_mbist    3.3 ns   100 ns   30 x
-            stops and drops mbist_run at the next core_clk edge; each slice
-            captures it and stops within two more edges
+rst_n       The APB side's copy is registered at its first apb_clk edge, and the    40 ns    200 ns   5 x
+            APB side is in STOP at the second (20 ns). The core side is in STOP
+            after its reset register (2.2 ns). The APB side sees that STOP within
+            two of its edges and zeroes its pointers at the next (32.2 ns). The
+            core side sees the APB side's STOP and zeroes its pointers (23.3 ns),
+            and the APB side's copies show them zeroed two apb_clk edges later
+            (40 ns). rst_n clears the core side's copies of the APB pointers
+            directly. Every core_clk flop is reset by 4.4 ns.
+apb_rst_n   The APB reset register is set at the first apb_clk edge, and the APB    34.4 ns  100 ns   2.9 x
+            side is in STOP at the second (20 ns). The core side's copy is
+            registered at the first core_clk edge, and the core side is in STOP at
+            the second (2.2 ns). The APB side sees that STOP within two of its
+            edges and zeroes its pointers at the next (32.2 ns). The core side sees
+            the APB side's STOP and zeroes its pointers (23.3 ns). Its copies show
+            the APB pointers zeroed two core_clk edges after the APB side zeroes
+            them (34.4 ns). apb_rst_n clears the APB side's copies of the core
+            pointers directly.
+trst_n      The TAP flops and the core side's copy of trst_n are reset at once. The 4.4 ns   100 ns   22 x
+            copy is registered at the next core_clk edge, rob_mbist stops and drops
+            mbist_run at the edge after (2.2 ns), and each slice captures it and
+            stops within two more edges.
 =========== ======================================================================= ======== ======== ======
 
 These hold for any phase of the reset against every clock. rst_n covers 20 apb_clk edges and trst_n two and a half tck
@@ -542,9 +557,10 @@ release.
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* After rst_n, arr_ready stays low until the peer table is cleared. An APB transfer that starts before the APB side's
-  copy of rst_n has released (within two apb_clk edges of the release) ends with apb_pslverr and no effect. Register
-  accesses after that complete normally, and PEER_DATA accesses end with apb_pslverr until the table is cleared.
+* After rst_n, arr_ready stays low until the peer table is cleared. An APB transfer whose setup phase is sampled while
+  rst_n is asserted or at the first apb_clk edge after the release ends with apb_pslverr and no effect. One sampled at
+  the second edge either ends so or is held and then completes normally, and later register accesses complete
+  normally. PEER_DATA accesses end with apb_pslverr until the table is cleared.
 * After apb_rst_n, a transfer that starts in the first apb_clk cycle is held with apb_pready low until the APB side
   leaves reset, and then completes normally.
 * After trst_n, the TAP is in Test-Logic-Reset with IDCODE selected and follows tms from the next rising edge of tck.
