@@ -172,6 +172,7 @@ module rob_tb;
   // arrival driver and release monitor, both on the falling edge
   logic [95:0] send_header[$];
   int send_kind[$];
+  int send_idle[$];
   int arr_kind = KIND_NORMAL;
   bit arr_taken = 0;
   bit arrival_hold = 0;
@@ -291,12 +292,16 @@ module rob_tb;
     int route1;
     cycle++;
 
-    // next header once the last one was taken
+    // next header once the last one was taken, after its own idle cycles
     if (arr_taken || !arr_valid) begin
       arr_taken = 0;
-      if (send_header.size() > 0 && !arrival_hold && (arrival_gap_pct == 0 || $urandom_range(99) >= arrival_gap_pct)) begin
+      if (send_header.size() > 0 && send_idle[0] > 0) begin
+        send_idle[0]--;
+        arr_valid = 0;
+      end else if (send_header.size() > 0 && !arrival_hold && (arrival_gap_pct == 0 || $urandom_range(99) >= arrival_gap_pct)) begin
         arr_hdr = send_header.pop_front();
         arr_kind = send_kind.pop_front();
+        void'(send_idle.pop_front());
         arr_valid = 1;
       end else begin
         arr_valid = 0;
@@ -610,12 +615,13 @@ module rob_tb;
   logic [15:0] plan[int][$];
   int mixer_peers[$];
 
-  function automatic void send(input int peer, input logic [15:0] seq, input int kind);
+  function automatic void send(input int peer, input logic [15:0] seq, input int kind, input int idle = 0);
     logic [63:0] match;
     match = {$urandom, tag_next};
     tag_next++;
     send_header.push_back(make_header(peer[10:0], seq, match, 5'($urandom)));
     send_kind.push_back(kind);
+    send_idle.push_back(idle);
     queued_for[peer]++;
   endfunction
 
@@ -919,17 +925,29 @@ module rob_tb;
     check_counters(where);
   endtask
 
+  // a run can hold several tests, each from its own core reset, and only the last one ends it
+  string test_part = "";
+  int tests_after = 0;
+  longint accepted_before = 0;
+  longint released_before = 0;
+
   task automatic finish_run(input int least_accepted);
     int total;
-    if (model.accepted_total < least_accepted) begin
-      fail($sformatf("the run accepted only %0d headers, expected at least %0d", model.accepted_total, least_accepted));
+    if (model.accepted_total - accepted_before < least_accepted) begin
+      fail($sformatf("%s accepted only %0d headers, expected at least %0d", test_part,
+                     model.accepted_total - accepted_before, least_accepted));
     end
-    if (least_accepted > 0 && model.released_total == 0) begin
-      fail("the run released nothing");
+    if (least_accepted > 0 && model.released_total == released_before) begin
+      fail($sformatf("%s released nothing", test_part));
     end
     total = errors + model.errors;
     $display("INFO %s: %0d headers accepted (%0d ordered, %0d bypass), %0d released, %0d cycles",
-             test_name, model.accepted_total, model.ordered_accepted, model.bypass_accepted, model.released_total, cycle);
+             test_part, model.accepted_total, model.ordered_accepted, model.bypass_accepted, model.released_total, cycle);
+    if (tests_after > 0) begin
+      accepted_before = model.accepted_total;
+      released_before = model.released_total;
+      return;
+    end
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -4069,7 +4087,273 @@ module rob_tb;
     finish_run(1213);
   endtask
 
+  // Early-buffer limit. A chain peer fills 254 or 255 slots of its slice, the unit stays idle for the gap and
+  // one early header follows, then one more with every slot in use.
+  localparam int SLOT_NEW_CHAIN = 0;
+  localparam int SLOT_APPEND = 1;
+  localparam int SLOT_WALK = 2;
+  localparam int SLOT_PEER = 1400;
+  localparam int SLOT_HOLE = 128;
+
+  logic [31:0] full_seen[SLICES];
+  int slot_cases = 0;
+  int slot_misses = 0;
+
+  function automatic string slot_op_name(input int op);
+    if (op == SLOT_NEW_CHAIN) begin
+      return "new chain";
+    end else if (op == SLOT_APPEND) begin
+      return "append";
+    end
+    return "walk";
+  endfunction
+
+  function automatic logic [15:0] model_expected(input int peer);
+    int location;
+    location = model.location_of(model.table_entry[peer]);
+    return model.entry_valid[location] ? model.entry_expected[location] : model.table_entry[peer][27:12];
+  endfunction
+
+  // An early header takes its slots in its loop cycle, a few cycles after the handshake, and the walk that
+  // may follow changes no count.
+  task automatic wait_sent();
+    while (send_header.size() > 0 || arr_valid) begin
+      cycles(1);
+    end
+    cycles(30);
+  endtask
+
+  task automatic wait_released(input int limit);
+    int waited;
+    int quiet;
+    wait_sent();
+    waited = 0;
+    quiet = 0;
+    while (waited < limit && quiet < 40) begin
+      cycles(1);
+      waited++;
+      if (model.pending() == 0 && cycle - last_release_cycle > 2) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+  endtask
+
+  // Reads USED_SLOTS and DROP_FULL of each slice of the case and notes what differs. DROP_FULL is left
+  // unread where dropped is negative, and its growth is then counted at the next read.
+  task automatic read_slot_state(input string step, input bit [SLICES-1:0] slices, input int used,
+                                 input int dropped, inout string missed[SLICES]);
+    logic [31:0] slots;
+    logic [31:0] full;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!slices[slice]) begin
+        continue;
+      end
+      apb_read(REG_USED_SLOTS + 12'(slice * 4), slots);
+      full = full_seen[slice];
+      if (dropped >= 0) begin
+        apb_read(REG_DROP_FULL + 12'(slice * 4), full);
+      end
+      if (slots !== 32'(used) || (dropped >= 0 && full - full_seen[slice] !== 32'(dropped))) begin
+        missed[slice] = $sformatf("%s, %s USED_SLOTS %0d", missed[slice], step, slots);
+        if (dropped >= 0) begin
+          missed[slice] = $sformatf("%s and DROP_FULL +%0d, expected %0d and +%0d", missed[slice],
+                                    full - full_seen[slice], used, dropped);
+        end else begin
+          missed[slice] = $sformatf("%s, expected %0d", missed[slice], used);
+        end
+      end
+      if (model.used[slice] != used) begin
+        fail($sformatf("%s: the bench model holds %0d slots in slice %0d, the case %0d", step, model.used[slice],
+                       slice, used));
+      end
+      full_seen[slice] = full;
+    end
+  endtask
+
+  task automatic slot_limit_case(input int used_before, input int op, input int gap, input int spacing,
+                                 input bit [SLICES-1:0] slices);
+    int peer;
+    int count;
+    int dropped;
+    int after_op;
+    logic [15:0] base[SLICES];
+    int tail[SLICES];
+    string missed[SLICES];
+    string where;
+    string text;
+    bit any_missed;
+    where = $sformatf("%s at %0d used slots after %0d idle cycles", slot_op_name(op), used_before, gap);
+    if (spacing > 1) begin
+      where = $sformatf("%s, filled at one header every %0d cycles", where, spacing);
+    end
+    lane_mode = LANES_READY;
+    burst_stalls = 0;
+    dropped = op == SLOT_NEW_CHAIN && used_before == SLOTS - 1;
+    after_op = dropped ? used_before : used_before + (op == SLOT_NEW_CHAIN ? 2 : 1);
+
+    // fill, gap and op, one slice after the other
+    for (int slice = 0; slice < SLICES; slice++) begin
+      missed[slice] = "";
+      if (!slices[slice]) begin
+        continue;
+      end
+      peer = SLOT_PEER + slice * 4;
+      base[slice] = peer_next[peer];
+      count = 0;
+      for (int offset = 1; count < used_before - 1; offset++) begin
+        if (op == SLOT_WALK && (offset == SLOT_HOLE || offset == SLOT_HOLE + 2)) begin
+          continue;
+        end
+        send(peer, base[slice] + 16'(offset), KIND_BURST, spacing - 1);
+        tail[slice] = offset;
+        count++;
+      end
+      if (op == SLOT_NEW_CHAIN) begin
+        send(peer + 1, peer_next[peer + 1] + 16'd1, KIND_BURST, gap);
+      end else if (op == SLOT_APPEND) begin
+        tail[slice]++;
+        send(peer, base[slice] + 16'(tail[slice]), KIND_BURST, gap);
+      end else begin
+        send(peer, base[slice] + 16'(SLOT_HOLE), KIND_BURST, gap);
+      end
+    end
+    wait_sent();
+    if (burst_stalls != 0) begin
+      fail($sformatf("%s: arr_ready fell %0d times in the fill or the op", where, burst_stalls));
+    end
+    read_slot_state("after the op", slices, after_op, dropped, missed);
+
+    // every slot in use, then one more of the same kind
+    if (after_op < SLOTS) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (slices[slice]) begin
+          tail[slice]++;
+          send(SLOT_PEER + slice * 4, base[slice] + 16'(tail[slice]), KIND_NORMAL);
+        end
+      end
+      wait_sent();
+      read_slot_state("after one more append", slices, SLOTS, -1, missed);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      peer = SLOT_PEER + slice * 4;
+      if (!slices[slice]) begin
+        continue;
+      end else if (op == SLOT_NEW_CHAIN) begin
+        send(peer + 2, peer_next[peer + 2] + 16'd1, KIND_NORMAL);
+      end else if (op == SLOT_APPEND) begin
+        send(peer, base[slice] + 16'(tail[slice] + 1), KIND_NORMAL);
+      end else begin
+        send(peer, base[slice] + 16'(SLOT_HOLE + 2), KIND_NORMAL);
+      end
+    end
+    wait_sent();
+    read_slot_state("at the limit", slices, SLOTS, 1, missed);
+
+    // release in sequence order once the missing headers arrive
+    for (int slice = 0; slice < SLICES; slice++) begin
+      peer = SLOT_PEER + slice * 4;
+      if (slices[slice] && missed[slice] == "") begin
+        send(peer, base[slice], KIND_NORMAL);
+        if (op == SLOT_NEW_CHAIN) begin
+          send(peer + 1, peer_next[peer + 1], KIND_NORMAL);
+          send(peer + 2, peer_next[peer + 2], KIND_NORMAL);
+        end
+      end
+    end
+    wait_released(3000);
+    if (op == SLOT_WALK) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (slices[slice] && missed[slice] == "") begin
+          send(SLOT_PEER + slice * 4, base[slice] + 16'(SLOT_HOLE + 2), KIND_NORMAL);
+        end
+      end
+      wait_released(3000);
+    end
+
+    // A slice that missed keeps headers, which a rewrite of its peers flushes. Its later failures are
+    // counted with the first.
+    any_missed = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!slices[slice]) begin
+        continue;
+      end
+      slot_cases++;
+      if (model.owed_by(slice) > 0) begin
+        missed[slice] = $sformatf("%s, %0d headers never released", missed[slice], model.owed_by(slice));
+      end
+      if (missed[slice] != "") begin
+        text = $sformatf("%s, slice %0d: %s", where, slice, missed[slice].substr(2, missed[slice].len() - 1));
+        fail(text);
+        if (shown >= 40) begin
+          $display("INFO missed: %s", text);
+        end
+        model.excuse_slice(slice);
+        slot_misses++;
+        any_missed = 1;
+      end
+      for (int role = 0; role < 3; role++) begin
+        peer = SLOT_PEER + slice * 4 + role;
+        if (missed[slice] != "") begin
+          configure_peer(peer, 1, slice, 60 + role, 16'($urandom));
+        end
+        peer_next[peer] = model_expected(peer);
+      end
+    end
+    if (any_missed) begin
+      wait_slices_idle(where);
+    end
+  endtask
+
+  // A flush frees one slot a cycle, so a slice can stay busy for about 260 cycles after a peer reset.
+  task automatic wait_slices_idle(input string where);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, data);
+      polls++;
+    end while (!data[3] && polls < 20);
+    if (!data[3]) begin
+      fail($sformatf("%s: STATUS reads %h, still not idle", where, data));
+    end
+  endtask
+
+  // Each case runs in one slice, which moves on every two gaps and with each op, so that every slice meets
+  // every op at both counts and gaps of both parities. +every_slice runs each case in all four slices.
+  task automatic test_free_slots();
+    bit every;
+    int variant;
+    bit [SLICES-1:0] slices;
+    every = $test$plusargs("every_slice");
+    deadline_ns = $realtime + (every ? 600000.0 : 200000.0);
+    start_unit(1);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int role = 0; role < 3; role++) begin
+        configure_peer(SLOT_PEER + slice * 4 + role, 1, slice, 60 + role, 16'($urandom));
+      end
+      full_seen[slice] = '0;
+    end
+    model.exact_slots = 1;
+    cycles(20);
+    for (int used = SLOTS - 2; used < SLOTS; used++) begin
+      for (int op = SLOT_NEW_CHAIN; op <= SLOT_WALK; op++) begin
+        for (variant = 0; variant < 11; variant++) begin
+          slices = every ? '1 : SLICES'(1 << ((variant / 2 + op + used) % SLICES));
+          slot_limit_case(used, op, variant < 9 ? variant : 150, variant < 10 ? 1 : 3, slices);
+        end
+      end
+    end
+    model.exact_slots = 0;
+    $display("INFO free slots: %0d of %0d cases missed", slot_misses, slot_cases);
+    settle_and_check("free slots");
+    finish_run(every ? 60000 : 15000);
+  endtask
+
   initial begin
+    string parts[$];
+    int first;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "directed";
     end
@@ -4081,23 +4365,38 @@ module rob_tb;
       peer_next[peer] = '0;
     end
     $display("INFO test %s seed %0d core_clk period %0.3f ns", test_name, seed, core_period);
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "directed": test_directed();
-      "random": test_random();
-      "peers": test_peers();
-      "power": test_power();
-      "tap_mbist": test_tap_mbist();
-      "resets": test_resets();
-      "apb_resets": test_apb_resets();
-      "blocks": test_blocks();
-      "held_slice": test_held_slice();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        finish_run(0);
+
+    // tests named with commas between them run one after the other
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        parts.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
       end
-    endcase
+    end
+    foreach (parts[index]) begin
+      test_part = parts[index];
+      tests_after = parts.size() - 1 - index;
+      case (test_part)
+        "workload": test_workload();
+        "latency": test_latency();
+        "directed": test_directed();
+        "random": test_random();
+        "peers": test_peers();
+        "power": test_power();
+        "tap_mbist": test_tap_mbist();
+        "resets": test_resets();
+        "apb_resets": test_apb_resets();
+        "blocks": test_blocks();
+        "held_slice": test_held_slice();
+        "free_slots": test_free_slots();
+        default: begin
+          tests_after = 0;
+          fail($sformatf("unknown test %s", test_part));
+          finish_run(0);
+        end
+      endcase
+    end
   end
 
 endmodule

@@ -301,7 +301,7 @@ package rob_tb_pkg;
       if (free < need + (exact_slots ? 0 : 24)) begin
         if (!exact_slots) begin
           fail($sformatf("bench traffic came within reach of the slot limit in slice %0d (used %0d)", slice, used[slice]));
-        end else if (duplicate || free == 1) begin
+        end else if (duplicate) begin
           fail($sformatf("directed case leaves the outcome open (slice %0d used %0d, duplicate %0d)", slice, used[slice], duplicate));
         end
       end
@@ -364,6 +364,27 @@ package rob_tb_pkg;
         book[tag].maybe = 1;
       end
       outstanding = 0;
+    endfunction
+
+    function int owed_by(int route);
+      int count;
+      count = 0;
+      foreach (book[tag]) begin
+        if (book[tag].route == route && !book[tag].maybe) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // a slice that has already failed a check owes nothing more
+    function void excuse_slice(int slice);
+      foreach (book[tag]) begin
+        if (book[tag].route == slice && !book[tag].maybe) begin
+          book[tag].maybe = 1;
+          outstanding--;
+        end
+      end
     endfunction
 
     function void purge_maybe();
