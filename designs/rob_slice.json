@@ -34,7 +34,7 @@
       "+test=tap_mbist",
       "+test=resets",
       "+test=apb_resets",
-      "+test=blocks",
+      "+test=blocks,free_slots",
       "+test=held_slice"
     ]
   },

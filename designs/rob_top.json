@@ -36,7 +36,7 @@
       "+test=tap_mbist",
       "+test=resets",
       "+test=apb_resets",
-      "+test=blocks",
+      "+test=blocks,free_slots",
       "+test=held_slice"
     ]
   },
