@@ -256,6 +256,29 @@ above is recorded for them yet. C1 departs from the architecture.
      - A copy of the tail header is counted in DROP_DUP before the drain writes back and in DROP_LATE after it.
      - Only the sum of the two counts is defined for such copies.
      - The testbench's scoreboard checks the sum in every run
+   * - C8
+     - Found at the ports. The bank loop saw only the allocator's pair of its own cycle, so an early header was
+       dropped as full while the last free slots sat in the other pair or a spare (a new chain at 254 slots used, an
+       append or a walk at 255 after an odd gap). The allocator now refills the idle pair from its own leftovers,
+       the cycle's frees and the spares, in that order, and carries the offered pair's slots over when fewer than two
+       are known, so every free slot is offered in every cycle.
+     - An early header is dropped as full only when the slice lacks the slots it needs (two for a new chain, one for
+       an append or a walk). The allocator gains two flops and one gate level on the slot valids into the loop.
+     - ``+test=blocks,free_slots``: 66 cases at 254 and 255 slots used, with gaps of 0 to 8 and 150 cycles and a fill
+       at one header every third cycle, each followed by a drop as full at 256. 32 of them fail on the previous
+       allocator
+   * - C9
+     - Found at the ports. The copies of rst_n in the APB domain, of apb_rst_n in the core domain and of trst_n in
+       rob_mbist fell with their reset through the synchronizer's asynchronous clear and reached next-state logic of
+       their own clock unregistered, so one edge could capture a mix (an APB transfer hung, or a PEER_DATA write was
+       made twice). Each copy now passes a register of its own clock before any logic reads it.
+     - Each of these resets takes one more edge of the other clock. The minimum lengths keep their margins
+       (specification, section Minimum lengths), and the first APB transfer after rst_n follows section First access
+       after a reset.
+     - The sign-off's crossing check, with the entries of rst_n, apb_rst_n and trst_n narrowed to their own
+       synchronizers and a three-stage copy in the other domain, fails on the previous RTL (20 of 23 items) and passes
+       on this one. ``+test=resets`` sweeps the setup edge of the first transfer after the release and checks a
+       transfer answered as rst_n asserts
 
 Review of the rail protection change
 ------------------------------------
