@@ -400,7 +400,10 @@ trst_n      100 ns    returns the TAP to Test-Logic-Reset with IDCODE   core_clk
                       refuses arrivals until rst_n.
 =========== ========= ================================================= =================== ================
 
-The minimum lengths hold for any phase of the reset against every clock. tms must be high when trst_n is released, so
+The minimum lengths hold for any phase of the reset against every clock. Each clock may run slower than its rated
+frequency. The minimum lengths are for the rated periods, and at a slower clock a reset must last as many of that
+clock's edges (rst_n at least 180 core_clk and 20 apb_clk edges). At a slower core_clk the detection time (section
+VDDR sequencing) holds three of its periods in place of 3.333 ns. tms must be high when trst_n is released, so
 that the TAP stays in Test-Logic-Reset whatever the phase of the release against tck. arr_ready, rel0_valid,
 rel1_valid and pwr_vddr_en fall with rst_n itself, without a clock edge. Every clamp closes with rst_n as well, with
 core_clk running or stopped, once the path from rst_n to the farthest clamp has settled (specification, section
@@ -436,7 +439,9 @@ Offset Name           Kind Content
 0x004  CTRL           RW   bit 0 SLICES_ON, request the slices in service
 0x008  STATUS         W1C  bits 1:0 power state (0 off, 1 restoring, 2 initializing, 3 on or stopping), bit 2 all
                            slices report init_done, bit 3 all slices idle, bit 4 peer table cleared, bit 5 slices
-                           stopping, bit 6 RAIL_FAULT (a rail fault was seen, write 1 to clear)
+                           stopping, bit 6 RAIL_FAULT (a rail fault was seen, write 1 to clear). Bits 2 and 3 are
+                           taken after the status clamp, one core_clk cycle behind the slices, so they read 0 in off
+                           and restoring and may still read 1 in the first cycle of off
 0x00C  MBIST          RO   bit 0 started, bit 1 done, bit 2 any fail, bit 4 top macros fail, bits 8:5 fail of slice s,
                            bits 12:9 slice s not run
 0x010  PEER_INDEX     RW   bits 10:0 peer number for PEER_DATA
@@ -452,11 +457,11 @@ Offset Name           Kind Content
                            stopped or the rail failed
 ====== ============== ==== ==========================================================================================
 
-RC counters are 32 bits wide, wrap, and are cleared by a write of any value. A PEER_DATA write is a read of the old
-entry and a write of the new one. When the slices are in service it also sends a peer-reset op to the old location if
-it was ordered, and to the new one if it is ordered and different, which clears the expected sequence there and
-discards the peer's buffered headers (DROP_FLUSH). PEER_DATA accesses end with apb_pslverr while the table is being
-cleared and after MBIST has started.
+RC counters are 32 bits wide, wrap, and are cleared by a write of any value and not by a read. A PEER_DATA write is a
+read of the old entry and a write of the new one. When the slices are in service it also sends a peer-reset op to the
+old location if it was ordered, and to the new one if it is ordered and the old entry was not ordered at the same
+location, which clears the expected sequence there and discards the peer's buffered headers (DROP_FLUSH). PEER_DATA
+accesses end with apb_pslverr while the table is being cleared and after MBIST has started.
 
 Software sequences
 ------------------
@@ -473,8 +478,8 @@ Bring-up after core reset
 4. Set CTRL.SLICES_ON and poll STATUS until bits 1:0 read 3 and bit 2 is set. Ordered headers go to the slices from
    then on. The VDDR power-up behind this step is given in the section VDDR sequencing.
 
-Headers may arrive from step 2 on. Until step 4 completes, ordered headers pass through the bypass and are counted in
-ORDERED_OFF.
+Headers may arrive from step 2 on. Ordered headers that the distributor takes before the unit is on pass through the
+bypass and are counted in ORDERED_OFF.
 
 Taking the slices out of service
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

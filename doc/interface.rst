@@ -70,11 +70,15 @@ A transfer takes place on a rising edge of core_clk at which valid and ready are
 Once raised, valid and the header are held until the transfer. arr_ready is low while rst_n is asserted, while the peer
 table is being cleared after a core reset (2,048 core_clk cycles), during each APB peer-table access, and from the
 start of MBIST until the next core reset. Around a peer-table access the arrival register is drained first, so that
-earlier headers see the old entry, and arr_ready stays low for up to four cycles per write.
+earlier headers see the old entry. On an unloaded unit a write keeps arr_ready low for five cycles and a read for four,
+or six and five when a header is accepted in the cycle before arr_ready falls. The stall lasts longer while the
+distributor holds an op or the bypass buffer has no room.
 
 Each accepted header is looked up in the peer table by its peer field. A header of an ordered peer whose slice is in
 service goes to that slice. Every other header goes to the in-order bypass and is released in acceptance order
-relative to other bypass headers.
+relative to other bypass headers. The route is decided when the distributor takes the header from the lookup stage. A
+header that still waits in the arrival registers when the slices enter or leave service goes where the new state sends
+it.
 
 For an ordered peer, let d = seq minus expected, modulo 2^16.
 
@@ -128,7 +132,9 @@ Offset Name           Kind Content
 0x008  STATUS         W1C  bits 1:0 power state (0 off, 1 restoring, 2 initializing, 3 on); bit 2 all
                            slices report init_done; bit 3 all slices idle; bit 4 peer table cleared;
                            bit 5 slices stopping; bit 6 RAIL_FAULT, a rail fault was seen (write 1 to
-                           clear)
+                           clear). Bits 2 and 3 are taken after the status clamp, one core_clk cycle
+                           behind the slices, so they read 0 in off and restoring and may still read 1
+                           in the first cycle of off
 0x00C  MBIST          RO   bit 0 started; bit 1 done; bit 2 any fail; bit 4 top macros fail;
                            bits 8:5 slice s fail; bits 12:9 slice s not run
 0x010  PEER_INDEX     RW   bits 10:0 peer number for PEER_DATA
@@ -144,9 +150,9 @@ Offset Name           Kind Content
                            stopped or the rail failed (section Lost headers)
 ====== ============== ==== ==========================================================================
 
-RC counters are 32 bits wide, wrap, and are cleared by a write of any value. When a clear and an increment fall in the
-same core_clk cycle, the counter holds that cycle's increment afterwards. An access to any other offset ends with
-apb_pslverr and has no effect, and so does a write to an RO register.
+RC counters are 32 bits wide, wrap, and are cleared by a write of any value and not by a read. When a clear and an
+increment fall in the same core_clk cycle, the counter holds that cycle's increment afterwards. An access to any other
+offset ends with apb_pslverr and has no effect, and so does a write to an RO register.
 
 A write to STATUS ends without apb_pslverr. It clears RAIL_FAULT when bit 6 of the written value is 1, and bits 5:0
 ignore it. RAIL_FAULT is set by a rail fault and cleared by core reset. When a fault and a clearing write fall in the
@@ -154,10 +160,10 @@ same core_clk cycle, RAIL_FAULT stays set.
 
 A PEER_DATA write is a read of the old entry and a write of the new one, each taking the peer-table port for one
 arrival cycle. Headers accepted before the write are looked up in the old entry, later ones in the new. When the old
-entry was ordered, a peer-reset op is sent to the old slice and local index. When the new entry is ordered and names a
-different location, a peer-reset op is sent there too. A peer-reset op clears the expected-sequence entry and frees the
-peer's buffered headers without releasing them (DROP_FLUSH). Ops for a slice that is out of service are not sent. The
-write ends on APB once both ops have been queued for their slices.
+entry was ordered, a peer-reset op is sent to the old slice and local index. When the new entry is ordered and the old
+entry was not ordered at the same slice and local index, a peer-reset op is sent to the new location too. A peer-reset
+op clears the expected-sequence entry and frees the peer's buffered headers without releasing them (DROP_FLUSH). Ops for
+a slice that is out of service are not sent. The write ends on APB once both ops have been queued for their slices.
 
 A PEER_DATA read returns the entry as stored. PEER_DATA accesses end with apb_pslverr and no effect while the table is
 being cleared and after MBIST has started.
@@ -191,10 +197,12 @@ rob_power leaves core reset in off. Setting CTRL.SLICES_ON starts the return to 
 synchronized pwr_vddr_good is low, the sequencer waits for pwr_vddr_good to rise, holds the slices in reset for 16
 cycles and until the merge holds no slice header, opens the status clamp, waits for every slice's init_done, opens the
 data clamp and sends ordered headers to the slices again (STATUS power state 3). Clearing SLICES_ON stops ordered
-traffic to the slices at once (later ordered headers go to the bypass and count in ORDERED_OFF), waits until nothing
-is held for or in a slice, closes every clamp, asserts the slices' reset and lowers pwr_vddr_en. The headers still
-buffered in the slices are then added to LOST (section Lost headers). A rail cycle loses every expected sequence, so
-software rewrites the ordered peers' entries before ordered traffic resumes.
+traffic to the slices at once (ordered headers that the distributor takes from then on go to the bypass and count in
+ORDERED_OFF), waits until nothing is held for or in a slice, closes every clamp, asserts the slices' reset and lowers
+pwr_vddr_en. The headers still buffered in the slices are then added to LOST (section Lost headers). Headers that the
+merge has already taken may still wait for a lane at the closing edge, and they leave in order afterwards. Headers
+sent to the bypass have no order against headers of the same peer still in a slice or in the merge. A rail cycle loses
+every expected sequence, so software rewrites the ordered peers' entries before ordered traffic resumes.
 
 Rail faults
 ~~~~~~~~~~~
@@ -271,7 +279,8 @@ BYPASS          1111   bypass; also every code not listed
 MBIST starts on a rising edge of the synchronized request and runs March C- on the top's four macros and, when the
 slices are in service, on every slice's eight. From its start the unit refuses arrivals and PEER_DATA accesses until the
 next core reset, because the tables have been overwritten. Software starts MBIST only on an idle unit. What becomes of
-headers still inside the slices when it starts is not defined.
+headers still inside the slices when it starts is not defined. A run stopped by trst_n never reaches done, so MBIST
+bit 0 (started) reads 1 and bit 1 (done) reads 0 until the next core reset or until a run started after it ends.
 
 A rail fault during a run, from its start until done, ends the slices' part of it. MBIST bits 12:9 then read 1111 and
 bits 8:5 read 0, the top's macros are still tested, and the run reaches done.
@@ -287,7 +296,9 @@ slice.
 Port            Dir   Width  Function
 =============== ===== ====== ================================================================================
 core_clk        in    1      clock
-slice_rst_n     in    1      synchronous reset, active low, from rob_power
+slice_rst_n     in    1      synchronous reset, active low, from rob_power, held low for at least two
+                             core_clk cycles. It is taken through a flop, so the slice answers one cycle
+                             later.
 in_valid        in    1      op valid
 in_op           in    1      0 header, 1 peer reset
 in_hdr          in    96     header
@@ -298,7 +309,8 @@ out_valid       out   1      header released
 out_hdr         out   96     released header
 out_credit      in    1      one merge-queue place freed (5 places after reset)
 init_done       out   1      tables cleared after slice_rst_n
-idle            out   1      no op queued or in flight, no engine busy, output queue empty
+idle            out   1      no op queued or in flight, no engine busy, output queue empty. Rises in the
+                             cycle after init_done on an empty slice.
 used_slots      out   9      slots in use, reserved ones included
 drop_late       out   2      late headers dropped in this cycle
 drop_dup        out   2      duplicates dropped in this cycle

@@ -401,16 +401,19 @@ engine, walks are served one at a time per slice.
 Throughput
 ~~~~~~~~~~
 
-These rates were measured on the slice alone with ENGINES = 1 and its output credits returned every cycle.
+These rates were measured on the slice alone, and ENGINES = 1, 2 and 3 give the same figures. Ops were sent as the
+distributor sends them, only while its input credit counter for the slice was above 0, and each output credit was
+returned two cycles after its out_valid, as the merge returns it with both lanes ready. Cycles are counted from the one
+in which the first op of the pattern is sent to the one in which the last is sent, both included.
 
-=========================================== ============================
-Pattern                                     Accepted
-=========================================== ============================
-four peers, blocks of 16, first header last 2,560 in 2,560 cycles (100%)
-one peer, blocks of 32, first header last   640 in 691 cycles (92.6%)
-200 appends after a gap                     100%
-300 in-order headers of one peer            100%
-=========================================== ============================
+========================================================= ============================
+Pattern                                                   Accepted
+========================================================= ============================
+four peers in four banks, blocks of 16, first header last 2,560 in 2,560 cycles (100%)
+one peer, blocks of 32, first header last                 640 in 693 cycles (92.4%)
+200 appends after a gap                                   100%
+300 in-order headers of one peer                          100%
+========================================================= ============================
 
 One peer in blocks stays below full rate because each block's in-order header must wait for the previous drain's
 write-back (rule 3). Four cycles pass between the last header of one drain and the first header of the next: the
@@ -592,13 +595,13 @@ queues are empty and no out_credit pulse is on its way. Only a rail fault can le
 stop waits for them to drain.
 
 When SLICES_ON is cleared in state on, the unit enters stopping, which STATUS shows as state 3 with bit 5 set. The
-distributor sends nothing more to the slices, and ordered headers go to the bypass and are counted in ORDERED_OFF. The
-stop conditions are: the distributor holds nothing for a slice, every slice reports idle, and the merge queue and credit
-counters of every slice are back at their reset values. Once they have held for five consecutive cycles, which covers
-status flops one stage behind, rob_power closes every clamp, asserts slice_rst_n and lowers pwr_vddr_en in one cycle,
-and adds the headers still buffered in the slices to LOST (section Lost headers). A slice reports idle when its input
-queue is empty, nothing is in a loop, the engines are idle, the release queue, record write queue and output queue are
-empty and all 5 output credits are home.
+distributor sends the slices only the ops that it already holds for them, and ordered headers that it takes from then
+on go to the bypass and are counted in ORDERED_OFF. The stop conditions are: the distributor holds nothing for a slice,
+every slice reports idle, and the merge queue and credit counters of every slice are back at their reset values. Once
+they have held for five consecutive cycles, which covers status flops one stage behind, rob_power closes every clamp,
+asserts slice_rst_n and lowers pwr_vddr_en in one cycle, and adds the headers still buffered in the slices to LOST
+(section Lost headers). A slice reports idle when its input queue is empty, nothing is in a loop, the engines are idle,
+the release queue, record write queue and output queue are empty and all 5 output credits are home.
 
 Isolation
 ~~~~~~~~~
