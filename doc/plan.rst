@@ -418,8 +418,8 @@ one peer, blocks of 32, first header last                 640 in 693 cycles (92.
 One peer in blocks stays below full rate because each block's in-order header must wait for the previous drain's
 write-back (rule 3). Four cycles pass between the last header of one drain and the first header of the next: the
 write-back's loop cycle, the in-order header's loop cycle, its hand-over and the read of the new head. A block of 32
-then takes 35 cycles (91.4%), and the input queue absorbs part of this. Two or more peers per slice hide the four
-cycles.
+then takes 35 cycles (91.4%), and the input queue absorbs part of this. Peers in different banks hide the four
+cycles, as the four-bank row shows. Peers that share a bank hide only part of them.
 
 The unit's rates are measured by the testbench. On commit 692daf8, signoff run --only design,bench gave these figures:
 
