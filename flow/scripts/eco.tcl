@@ -221,8 +221,13 @@ for { set round 1 } { $round <= $rounds } { incr round } {
 }
 puts "eco: [dict size [electrical_drivers]] drivers over a slew or load limit after the electrical repair"
 
+# Setup repair on the routed top stopped with RSZ-0074 on a net whose global
+# route had fewer pins than the net. The stage then goes on to hold repair,
+# and the routed setup stands in its report.
 if { $setup < $setup_floor } {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if { [catch { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 } message] } {
+    puts "eco: setup repair stopped: $message"
+  }
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
