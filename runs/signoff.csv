@@ -7,18 +7,18 @@ rob_slice,bench_held_slice_stall_cycles,201
 rob_slice,bench_in_rate_pct,100
 rob_slice,bench_inorder_latency_cycles,9
 rob_slice,bench_out_peak,2
-rob_slice,cell_area_um2,4044.65
+rob_slice,cell_area_um2,4065.88
 rob_slice,core_area_um2,11223.6
 rob_slice,die_area_um2,11698.5
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,5
-rob_slice,hold_slack_ns,0.008978
+rob_slice,hold_slack_ns,0.011135
 rob_slice,period_ns,1.111
-rob_slice,power_mw,22.109
-rob_slice,setup_slack_ns,0.009392
-rob_slice,synth_cells,29291
-rob_slice,timed_endpoints,25827
-rob_slice,wire_length_um,230250
+rob_slice,power_mw,22.1435
+rob_slice,setup_slack_ns,0.030927
+rob_slice,synth_cells,29610
+rob_slice,timed_endpoints,25839
+rob_slice,wire_length_um,227832
 rob_top,bench_block_rate_pct,92.22
 rob_top,bench_cycles,25432
 rob_top,bench_held_slice_bypass_rate_pct,0
