@@ -21,6 +21,7 @@
       "tb/rob_tb.sv"
     ],
     "inc": [],
+    "defines": ["ROB_TB_STUCK_CELLS"],
     "data": ["tests/cases/directed.mem"],
     "instance": "dut.u_slice0",
     "plusargs": [

@@ -24,6 +24,7 @@
     "top": "rob_tb",
     "files": ["tb/rob_tb_pkg.sv", "tb/rob_tb_regulator.sv", "tb/rob_tb.sv"],
     "inc": [],
+    "defines": ["ROB_TB_STUCK_CELLS"],
     "data": ["tests/cases/directed.mem"],
     "plusargs": [
       "+test=workload",

@@ -12,7 +12,12 @@ module fakeram7_2048x39 (
   // a write also returns the old word
   always @(posedge clk) begin
     if (ce_in) begin
+      // testbench stuck cells
+`ifdef ROB_TB_STUCK_CELLS
+      rd_out <= 39'(rob_tb_pkg::read_stuck(rob_tb_pkg::stuck_2048x39, int'(addr_in), 64'(mem[addr_in])));
+`else
       rd_out <= mem[addr_in];
+`endif
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end

@@ -15,7 +15,12 @@ module fakeregfile_32x46 (
   // read before write: a read and a write of one word on one edge return the old word
   always @(posedge rclk) begin
     if (ren_in) begin
+      // testbench stuck cells
+`ifdef ROB_TB_STUCK_CELLS
+      rdata_out <= 46'(rob_tb_pkg::read_stuck(rob_tb_pkg::stuck_32x46, int'(raddr_in), 64'(mem[raddr_in])));
+`else
       rdata_out <= mem[raddr_in];
+`endif
     end
   end
 

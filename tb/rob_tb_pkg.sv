@@ -59,6 +59,27 @@ package rob_tb_pkg;
   typedef logic [63:0] tag_queue_t[$];
   typedef logic [95:0] header_queue_t[$];
 
+  // stuck cells in the macro models
+  // The bench build defines ROB_TB_STUCK_CELLS, and each macro model then passes its read word through
+  // read_stuck with the stuck cell of its own type, so a fault is injected without reaching into the design.
+  typedef struct {
+    bit active;
+    int word;
+    int position;
+    bit value;
+  } stuck_cell_t;
+
+  stuck_cell_t stuck_32x46 = '{0, 0, 0, 0};
+  stuck_cell_t stuck_2048x39 = '{0, 0, 0, 0};
+  stuck_cell_t stuck_128x64 = '{0, 0, 0, 0};
+
+  function automatic logic [63:0] read_stuck(stuck_cell_t stuck, int word, logic [63:0] data);
+    if (stuck.active && word == stuck.word) begin
+      data[stuck.position] = stuck.value;
+    end
+    return data;
+  endfunction
+
   // Transaction-level view of the unit: what each accepted header becomes, and
   // in which order each (peer, source) pair must release its headers.
   class rob_scoreboard;
