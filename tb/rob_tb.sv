@@ -3022,6 +3022,45 @@ module rob_tb;
     quiesce($sformatf("header offered %0d edges before arr_ready fell at the MBIST start", stage), 400);
   endtask
 
+  // a run started with MBIST_RUN and followed through MBIST_STATUS until done
+  task automatic mbist_status_run(output logic [63:0] status);
+    int polls;
+    tap_load(IR_BYPASS);
+    tap_load(IR_MBIST_RUN);
+    tap_load(IR_MBIST_STATUS);
+    polls = 0;
+    forever begin
+      tap_shift_dr(13, 64'h0, status);
+      if (status[1]) begin
+        break;
+      end
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("MBIST_STATUS never showed done, last %h", status[12:0]));
+        break;
+      end
+      tap_idle(20);
+    end
+  endtask
+
+  // The caller sets the stuck cell, which a model applies in every instance of its macro type, because
+  // the models cannot tell their instances apart. It is freed once done is seen, before any traffic.
+  task automatic mbist_stuck_run(input string what, input logic [12:0] expected);
+    logic [63:0] status;
+    int waited;
+    pulse_core_reset();
+    wait_arrival_ready(TABLE_CLEAR_CYCLES + 400, waited);
+    call(CALL_POWER_UP, what);
+    mbist_status_run(status);
+    stuck_32x46.active = 0;
+    stuck_2048x39.active = 0;
+    stuck_128x64.active = 0;
+    if (status[12:0] !== expected) begin
+      fail($sformatf("MBIST with %s: MBIST_STATUS reads %h, expected %h", what, status[12:0], expected));
+    end
+    reg_expect(REG_MBIST, 32'(expected), 32'h1FFF, $sformatf("MBIST register after a run with %s", what));
+  endtask
+
   task automatic test_tap_mbist();
     logic [31:0] data;
     logic [63:0] status;
@@ -3030,7 +3069,7 @@ module rob_tb;
     int waited;
     bit error;
     bit ended;
-    deadline_ns = 260000.0;
+    deadline_ns = 360000.0;
 
     // power-up with tck parked at 0
     tck_running = 0;
@@ -3125,22 +3164,7 @@ module rob_tb;
     quiesce("after MBIST", 4000);
 
     // second run through MBIST_STATUS, slices out of service
-    tap_load(IR_BYPASS);
-    tap_load(IR_MBIST_RUN);
-    tap_load(IR_MBIST_STATUS);
-    waited = 0;
-    forever begin
-      tap_shift_dr(13, 64'h0, status);
-      if (status[1]) begin
-        break;
-      end
-      waited++;
-      if (waited > 200) begin
-        fail($sformatf("MBIST_STATUS never showed done, last %h", status[12:0]));
-        break;
-      end
-      tap_idle(20);
-    end
+    mbist_status_run(status);
     if (status[12:0] !== 13'h1E03) begin
       fail($sformatf("MBIST with the slices off ends with %h, expected 1E03", status[12:0]));
     end
@@ -3170,6 +3194,48 @@ module rob_tb;
     end
     reg_expect(REG_STATUS, 32'h50, '1, "STATUS after a rail fault during MBIST");
     reg_expect(REG_LOST, 32'h0, '1, "LOST after a rail fault during MBIST, with no header accepted");
+    rail_recover();
+
+    // stuck cells, slices in service: the top's macros set bit 4, the slices' set bits 8:5
+    stuck_32x46 = '{1, 17, 40, 1'b1};
+    mbist_stuck_run("a bypass cell stuck at 1", 13'h0017);
+    stuck_32x46 = '{1, 6, 3, 1'b0};
+    mbist_stuck_run("a bypass cell stuck at 0", 13'h0017);
+    stuck_128x64 = '{1, 93, 61, 1'b1};
+    mbist_stuck_run("a slice cell stuck at 1", 13'h01E7);
+
+    // a rail fault after the slices have reported a fail masks it, and the top's march still finds its own
+    pulse_core_reset();
+    wait_arrival_ready(TABLE_CLEAR_CYCLES + 400, waited);
+    call(CALL_POWER_UP, "MBIST with stuck cells and a late rail fault");
+    stuck_2048x39 = '{1, 40, 7, 1'b1};
+    stuck_128x64 = '{1, 5, 0, 1'b0};
+    tap_load(IR_BYPASS);
+    tap_load(IR_MBIST_RUN);
+    waited = 0;
+    do begin
+      reg_read(REG_MBIST, data);
+      waited++;
+    end while (!data[0] && waited < 50);
+    cycles(3000);
+    rail_fail("rail fault after the slices' march", error);
+    waited = 0;
+    do begin
+      apb_cycles(50);
+      reg_read(REG_MBIST, data);
+      waited++;
+    end while (!data[1] && waited < 200);
+    stuck_2048x39.active = 0;
+    stuck_128x64.active = 0;
+    if (data[12:0] !== 13'h1E17) begin
+      fail($sformatf("MBIST with stuck cells and a late rail fault ends with %h, expected 1E17", data[12:0]));
+    end
+    tap_load(IR_MBIST_STATUS);
+    tap_shift_dr(13, 64'h0, status);
+    if (status[12:0] !== 13'h1E17) begin
+      fail($sformatf("MBIST_STATUS after stuck cells and a late rail fault reads %h, expected 1E17", status[12:0]));
+    end
+    reg_expect(REG_STATUS, 32'h50, '1, "STATUS after a late rail fault during MBIST");
     rail_recover();
 
     // headers accepted up to the MBIST start leave before the bypass macros are tested
