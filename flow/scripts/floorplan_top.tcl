@@ -118,6 +118,15 @@ foreach slice {0 1 2} {
   set east_box [[$block findInst u_slice[expr { $slice + 1 }]] getBBox]
   lappend channels [list [$west_box xMax] [$east_box xMin]]
 }
+# The switched mesh's halo, half a channel, also lies west of slice 0 and
+# east of slice 3, where the always-on straps stop. Cells there drew their
+# current along the M1 rails from the halo's edge: a wire buffer west of
+# slice 0 gave the top's worst VSS drop (2.09%), so those rows go as well.
+set half_channel [um [expr { $channel / 2 }]]
+set first_box [[$block findInst u_slice0] getBBox]
+set last_box [[$block findInst u_slice3] getBBox]
+lappend channels [list [expr { [$first_box xMin] - $half_channel }] [$first_box xMin]]
+lappend channels [list [$last_box xMax] [expr { [$last_box xMax] + $half_channel }]]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 foreach row [$block getRows] {
