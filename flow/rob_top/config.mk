@@ -66,6 +66,8 @@ export SETUP_SLACK_FLOOR  = 15
 export SETUP_SLACK_MARGIN = 0
 # The timing ECO reads the constraints again after the extracted parasitics,
 # so that port budgets count from the extracted clock arrivals as in the
-# sign-off, and repeats its slew and load repair up to four rounds.
+# sign-off, and repeats its slew and load repair up to four rounds, to a
+# slew limit of 290 ps, before and after hold repair.
 export ECO_CONSTRAINTS_AFTER_PARASITICS = 1
 export ECO_ELECTRICAL_ROUNDS = 4
+export ECO_MAX_TRANSITION = 290

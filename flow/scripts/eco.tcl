@@ -27,6 +27,12 @@ if { [info exists ::env(ECO_CONSTRAINTS_AFTER_PARASITICS)] && $::env(ECO_CONSTRA
   puts "eco: constraints read again after the parasitics"
 }
 
+# The sign-off's extraction read slews up to 6 ps over the limit where the
+# flow's read under it, so a level may repair to a tighter limit (ps).
+if { [info exists ::env(ECO_MAX_TRANSITION)] } {
+  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+}
+
 # Scan enable changes only while the shift clock is stopped, so its hold
 # check at the capture edge is not a real one. It is left out here, where the
 # flow's own load step leaves the port free.
@@ -189,37 +195,41 @@ proc split_loads { name net_name } {
 }
 # Each round steps every driver over a limit up by one drive, or splits its
 # loads when it has no stronger cell. A level sets ECO_ELECTRICAL_ROUNDS for
-# more than one round.
-set rounds [expr { [info exists ::env(ECO_ELECTRICAL_ROUNDS)] ? $::env(ECO_ELECTRICAL_ROUNDS) : 1 }]
-for { set round 1 } { $round <= $rounds } { incr round } {
-  set drivers [electrical_drivers]
-  if { [dict size $drivers] == 0 } {
-    break
-  }
-  set changes 0
-  dict for {name net_name} $drivers {
-    set cell [get_cells $name]
-    set master [get_property $cell ref_name]
-    set best [stronger $master]
-    if { $best != "" } {
-      replace_cell $cell [lindex [get_lib_cells */$best] 0]
-      incr changes
-    } elseif { $rounds > 1 } {
-      if { [catch { split_loads $name $net_name } split] } {
-        puts "eco: the loads of $name were not split: $split"
+# more than one round, and the repair then runs again after hold repair,
+# whose buffers add load.
+proc repair_electrical { rounds } {
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set drivers [electrical_drivers]
+    if { [dict size $drivers] == 0 } {
+      break
+    }
+    set changes 0
+    dict for {name net_name} $drivers {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      set best [stronger $master]
+      if { $best != "" } {
+        replace_cell $cell [lindex [get_lib_cells */$best] 0]
+        incr changes
+      } elseif { $rounds > 1 } {
+        if { [catch { split_loads $name $net_name } split] } {
+          puts "eco: the loads of $name were not split: $split"
+        } else {
+          incr changes $split
+        }
       } else {
-        incr changes $split
+        puts "eco: no stronger cell than $master for $name"
       }
-    } else {
-      puts "eco: no stronger cell than $master for $name"
+    }
+    puts "eco: electrical round $round, [dict size $drivers] drivers over a limit, $changes changed"
+    if { $changes == 0 } {
+      break
     }
   }
-  puts "eco: electrical round $round, [dict size $drivers] drivers over a limit, $changes changed"
-  if { $changes == 0 } {
-    break
-  }
+  puts "eco: [dict size [electrical_drivers]] drivers over a slew or load limit after the electrical repair"
 }
-puts "eco: [dict size [electrical_drivers]] drivers over a slew or load limit after the electrical repair"
+set rounds [expr { [info exists ::env(ECO_ELECTRICAL_ROUNDS)] ? $::env(ECO_ELECTRICAL_ROUNDS) : 1 }]
+repair_electrical $rounds
 
 # Setup repair on the routed top stopped with RSZ-0074 on a net whose global
 # route had fewer pins than the net. The stage then goes on to hold repair,
@@ -230,6 +240,9 @@ if { $setup < $setup_floor } {
   }
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+if { $rounds > 1 } {
+  repair_electrical $rounds
+}
 
 set changed $moved
 foreach inst $moved {
