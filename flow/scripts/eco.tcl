@@ -156,47 +156,11 @@ proc stronger { master } {
   }
   return $best
 }
-# The loads of a driver that has no stronger cell are split: the half
-# farthest from it is given a buffer of the driver's threshold at their
-# centre.
-proc split_loads { name net_name } {
-  global block
-  set flavour R
-  regexp {_ASAP7_75t_(\w+)$} [get_property [get_cells $name] ref_name] -> flavour
-  set origin [[$block findInst $name] getLocation]
-  set loads {}
-  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if { $inst == "NULL" } {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    lappend loads [list [expr { abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1]) }] $pin $x $y]
-  }
-  if { [llength $loads] < 2 } {
-    puts "eco: $name drives $net_name with no stronger cell and [llength $loads] load; left"
-    return 0
-  }
-  set loads [lsort -real -decreasing -index 0 $loads]
-  set far [lrange $loads 0 [expr { [llength $loads] / 2 - 1 }]]
-  set sum_x 0
-  set sum_y 0
-  foreach load $far {
-    set sum_x [expr { $sum_x + [lindex $load 2] }]
-    set sum_y [expr { $sum_y + [lindex $load 3] }]
-  }
-  set units [$block getDbUnitsPerMicron]
-  set x [expr { double($sum_x) / [llength $far] / $units }]
-  set y [expr { double($sum_y) / [llength $far] / $units }]
-  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$flavour] 0] \
-    -net $net_name -load_pins [lmap load $far { lindex $load 1 }] -location [list $x $y]
-  puts "eco: $net_name split, [llength $far] of [llength $loads] loads behind a buffer at ($x, $y)"
-  return 1
-}
-# Each round steps every driver over a limit up by one drive, or splits its
-# loads when it has no stronger cell. A level sets ECO_ELECTRICAL_ROUNDS for
-# more than one round, and the repair then runs again after hold repair,
-# whose buffers add load.
+# Each round steps every driver over a limit up by one drive. A level sets
+# ECO_ELECTRICAL_ROUNDS for more than one round, and the repair then runs
+# again after hold repair, whose buffers add load. Loads are not split here:
+# insert_buffer stopped with a segmentation fault on the top's hierarchical
+# database.
 proc repair_electrical { rounds } {
   for { set round 1 } { $round <= $rounds } { incr round } {
     set drivers [electrical_drivers]
@@ -211,12 +175,6 @@ proc repair_electrical { rounds } {
       if { $best != "" } {
         replace_cell $cell [lindex [get_lib_cells */$best] 0]
         incr changes
-      } elseif { $rounds > 1 } {
-        if { [catch { split_loads $name $net_name } split] } {
-          puts "eco: the loads of $name were not split: $split"
-        } else {
-          incr changes $split
-        }
       } else {
         puts "eco: no stronger cell than $master for $name"
       }
