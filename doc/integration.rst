@@ -622,27 +622,23 @@ and ends on a top flop beside its scan_out pin, after the slice's data clamp. sc
 chain through the final netlists and then shifts 0011 and all-zero patterns through it in a gate-level simulation
 with the rail modelled.
 
-The top's chains are stitched from the top's own netlist. Release 2.0 adds the header counts and the twelve clamp
-registers of the rob_iso instances to it and removes release 1.1's LOST copies and the two clamp registers of
-rob_power, so chains 16 to 19 change length. The slice's own chains do not change. The figures below are release
-1.1's, traced on the ECO's final netlist in ``make checks`` of the release build (``release_3``).
+The top's chains are stitched from the top's own netlist, and each slice's four chains hold 969 flops. The figures
+below were traced on the final netlists of the working build ``rel4`` in ``make checks``.
 
 ================== ============ ========= ======= ========== ==========================================================
 Chains             Ports        Clock     Flops   Inverting  Content
 ================== ============ ========= ======= ========== ==========================================================
-4s and 4s + 1      scan_in and  core_clk  971     yes        a top flop, chain 0 or 1 of slice s (969 flops), a top
-(s = 0 to 3)       scan_out of                                flop
+4s + k             scan_in and  core_clk  971     yes        a top flop, chain k of slice s (969 flops), a top flop
+(s, k = 0 to 3)    scan_out of
                    the same
                    index
-4s + 2 and 4s + 3  as above     core_clk  970     no         a top flop, chain 2 or 3 of slice s (968 flops), a top
-(s = 0 to 3)                                                  flop
-16                 as above     core_clk  1,425   yes        the top's core_clk flops
-17, 18             as above     core_clk  1,404   no         the top's core_clk flops
-19                 as above     apb_clk   182     no         the top's apb_clk flops
+16                 as above     core_clk  1,422   no         the top's core_clk flops
+17, 18             as above     core_clk  1,421   yes        the top's core_clk flops
+19                 as above     apb_clk   183     yes        the top's apb_clk flops
 ================== ============ ========= ======= ========== ==========================================================
 
-A chain inverts when it has an odd number of flops, because the scan flops chain through QN. The top has 4,447 scan
-flops in release 1.1 and each slice 3,874. The TAP's flops (on tck) and every synchronizer flop
+A chain inverts when it has an odd number of flops, because the scan flops chain through QN. The top has 4,479 scan
+flops and each slice 3,876. The TAP's flops (on tck) and every synchronizer flop
 are not on a chain. The scan connections are made in the layout, so the RTL ties scan_out low, and the sign-off's
 equivalence checks compare the netlists with scan_en and test_mode at 0 and leave scan_out out. The chains are verified
 by the shift simulation alone.

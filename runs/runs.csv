@@ -127,3 +127,18 @@ mutants_top_1,rob_top,signoff --only mutants bench coverage on the release 2.0 R
 signoff_top_11,rob_top,sign-off of route_top_6 at 8411faa (FAIL: hold at FF on 40 scan input paths; slew at FF on 27 pins; IR VSS 2.09% without slice power; levels; record),20.2,0.0,-8.2,,,,,release_2_0.rst
 checks_top_11,rob_top,clamp_paths (0.5133 ns against 0.52 ns; rst_n 0.9924 ns) gds_cells and rail_fault_sim (22 of 22 at 4.853 ns) on route_top_6: PASS,,,,,,,,release_2_0.rst
 slice_deck_167,rob_slice,drc --seed 167 on the release slice GDS (PASS; window (8 6) drawn),,,,,0,,,drc_coverage.rst
+ci_17,all,.ci/run on a clean clone of 2a30eb4 with an empty HOME (7 of 7 passed in 6 min 52 s),,,,,,,,free_slots_and_reset_copies.rst
+route_top_7,rob_top,global route (previous RTL at 2a30eb4; rows cut west of slice 0 and east of slice 3),-15.6,-15.6,20.3,0,,4481.4,33160,free_slots_and_reset_copies.rst
+route_top_7,rob_top,detailed route (three 144 um clock hops through a channel; timing ECO stopped with RSZ-0074),-106.5,-1164.0,-82.3,,,4481.4,33160,free_slots_and_reset_copies.rst
+route_slice_8,rob_slice,detailed route (mended allocator at 6108bb8),30.9,0.0,11.1,,0,4065.9,31374,free_slots_and_reset_copies.rst
+signoff_slice_15,rob_slice,sign-off --record at bf43ada on route_slice_8 (PASS),30.9,0.0,11.1,,0,4065.9,,free_slots_and_reset_copies.rst
+signoff_slice_16,rob_slice,sign-off --release at f5637e5 on route_slice_8 (PASS; 29 checks),30.9,0.0,11.1,,0,4065.9,,free_slots_and_reset_copies.rst
+signoff_slice_17,rob_slice,sign-off --release at b531358 on route_slice_8 after the memory-fault cases (PASS; 29 checks),30.9,0.0,11.1,,0,4065.9,,free_slots_and_reset_copies.rst
+route_top_8,rob_top,global route (mended RTL at a087b2c),3.7,0.0,20.1,0,,4527.8,33504,free_slots_and_reset_copies.rst
+route_top_8,rob_top,detailed route,3.7,0.0,-37.3,,0,4527.8,33504,free_slots_and_reset_copies.rst
+route_top_8,rob_top,timing ECO (72 hold buffers) and final (flow's own report),0.1,0.0,13.0,,0,,,free_slots_and_reset_copies.rst
+route_top_9,rob_top,global route (mended RTL at ec2abab with the rows kept; stopped in detailed route),5.7,0.0,21.6,0,,4527.6,33772,free_slots_and_reset_copies.rst
+signoff_top_12,rob_top,sign-off --record of route_top_8 at b531358 (FAIL: port skew 69.3 ps at SS; slew 0.3258 ns on 14 pins at FF),0.055,0.0,11.2,,0,4553.0,,free_slots_and_reset_copies.rst
+checks_top_12,all,make checks on route_top_8 at b531358 (clamp_paths FAIL at 0.5381 ns; slice utilization 57.01%; the other eleven PASS),,,,,,,,free_slots_and_reset_copies.rst
+route_top_8b,rob_top,timing ECO of route_top_8 again at a861c5b (slews to 290 ps; place4033 BUFx8 to BUFx24) and final,1.1,0.0,13.0,,0,,,free_slots_and_reset_copies.rst
+signoff_top_13,rob_top,sign-off of route_top_8b at a861c5b (FAIL: port skew 68.4 ps at SS; record holds release 1.0's top),1.1,0.0,12.5,,0,4553.2,33847,free_slots_and_reset_copies.rst

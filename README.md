@@ -7,13 +7,13 @@ is built in ASAP7 at 900 MHz as a top level (`rob_top`) holding four copies of o
 512 peers each) on the switchable rail VDDR, with clamps, an APB3 register slave, MBIST on every macro and an
 IEEE 1149.1 TAP on the always-on rail VDD.
 
-<img src="runs/top_2_0_overview.png" width="640" alt="rob_top of release 2.0, first layout: four slices in a row with their macros and cells, the peer table on the west edge, the bypass macros in the north strip">
+<img src="runs/top_2_0_overview.png" width="640" alt="rob_top of release 2.0, working build rel4: four slices in a row with their macros and cells, the peer table on the west edge, the bypass macros in the north strip">
 
-The picture shows the first layout of release 2.0's top (run `route_top_6`, not signed off): the four slices with
-their eight macros each, the peer table on the west edge, the three bypass macros in the north strip, and the cell
-density of the slices and of the top, drawn by `scripts/layout_overview.py` from the final DEFs. It keeps release
-1.1's outline, pins and floorplan. runs/top_eco_overview.png and runs/top_overview.png show the tops of releases 1.1
-and 1.0 in the same way.
+The picture shows release 2.0's top as laid out by the main flow in the working build `rel4` (runs
+`route_slice_8` and `route_top_8`, not signed off): the four slices with their eight macros each, the peer table on
+the west edge, the three bypass macros in the north strip, and the cell density of the slices and of the top, drawn
+by `scripts/layout_overview.py` from the final DEFs. It keeps release 1.1's outline, pins and floorplan.
+runs/top_eco_overview.png and runs/top_overview.png show the tops of releases 1.1 and 1.0 in the same way.
 
 The specification is [doc/plan.rst](doc/plan.rst), ports and registers are in [doc/interface.rst](doc/interface.rst),
 integration notes in [doc/integration.rst](doc/integration.rst) and the design review in
@@ -21,9 +21,9 @@ integration notes in [doc/integration.rst](doc/integration.rst) and the design r
 
 ## Release 2.0 (in progress)
 
-Release 2.0 makes LOST exact, gives each slice its own clamp registers and lays the top out anew from its RTL
-(doc/plan.rst, sections Lost headers and Isolation). The slice stays release 1.0's: its RTL, scripts and database
-do not change. Main holds:
+Release 2.0 makes LOST exact, gives each slice its own clamp registers, lays the top out anew from its RTL
+(doc/plan.rst, sections Lost headers and Isolation), and mends two faults found at the ports (doc/design_review.rst,
+rows C8 and C9). Main holds:
 
 - release 1.1's rail protection change folded into rtl/top and tb (commit 1926da3 applies the two patches and
   nothing else);
@@ -32,25 +32,28 @@ do not change. Main holds:
   bus at that edge. Every accepted header is released, counted in a DROP register or counted in LOST, exactly once;
 - three clamp registers in each slice's rob_iso, each with its own reset_sync_n and test_mode gate, placed beside the
   slice's pins by flow/scripts/place_clamps.tcl;
-- the testbench and model checking LOST exactly at every stop and rail fault (tests/cases/README.rst, section LOST
-  in the testbench); on release 1.1's RTL the power, directed and resets runs fail;
-- the main flow with what release 1.1 built in its ECO flow: the corrected slice views, the top's stream-out with
-  one definition of each cell, one view script for both levels, and the rail fault simulation, clamp path and GDS
-  cell checks in `make checks`. The ECO stages, eco/ and signoff/rob_top_eco.toml have left main.
+- the slot allocator offering every free slot to the bank loop (84772b7), so that an early header is dropped as
+  full only when the slice lacks the slots it needs. The testbench's early-buffer limit test (66 cases at 254 and 255
+  slots used) fails 32 cases on the previous allocator and passes on this one;
+- each reset copy that another clock domain reads (rst_n at apb_clk, apb_rst_n and trst_n at core_clk) registered
+  before its logic (36b1a56), with the crossing entries narrowed so that the sign-off's crossing check fails on the
+  previous RTL and passes on this one;
+- the testbench and model checking LOST exactly at every stop and rail fault, and stuck memory cells injected into
+  MBIST runs (tests/cases/README.rst);
+- the main flow with what release 1.1 built in its ECO flow (the corrected slice views, the top's stream-out with one
+  definition of each cell, one view script for both levels, and the rail fault simulation, clamp path and GDS cell
+  checks in `make checks`). The top's timing ECO reads the constraints again after the parasitics and repairs slews,
+  and the top's floorplan has no rows in the switched mesh's halo beside slices 0 and 3.
 
-The new top has been laid out once by the main flow in a working build (run `route_top_6`, runs/release_2_0.rst):
-its outline and 428 pins equal release 1.1's final DEF (scripts/pin_compare.py), the clamps lie within 42.1 um of
-their slice pins and every clamp register within 15.1 um of its farthest clamp, and the flow ends at setup +20.2 ps
-and hold +13.5 ps. Its clamp term is 0.513 ns at SS (scripts/clamp_paths.py), so the detection time is stated as
-4.853 ns (1.0 + 3 x 1.111 + 0.52 ns) where release 1.1 stated 5.78 ns. The sign-off of that build
-(`signoff_top_11`) fails: hold at FF is -8.2 ps on 40 paths from the scan input ports (the sign-off times port
-budgets from each corner's own reference register, and the flow's timing ECO from one), 27 pins in u_merge are over
-the 0.32 ns slew limit at FF, the VSS drop is 2.09% at a wire buffer west of u_slice0 (taken without the slices'
-power, since the working build holds no slice sign-off, which also fails levels), and record still holds release
-1.0's figures. Setup is +20.2 ps in every mode, and 25 groups pass, among them lock, equivalence, the bench,
-coverage, mutants, gate-level simulation, LVS, DRC, routing, crossings, placement, grid, macros, parasitics,
-corners, clocks and the constraints. Release 2.0 therefore has no signed top yet, and releases 1.0 and 1.1 below
-remain the signed ones.
+Both levels of the mended RTL were laid out once in the working build `rel4` (runs/free_slots_and_reset_copies.rst).
+The slice is signed under the release bars at b531358 (`signoff_slice_17`, SIGNOFF PASS, setup +30.9 ps, hold
++11.1 ps). The top's outline and 428 pins equal release 1.1's. Its timing ECO was run again as main gives it at
+a861c5b on a copy of that build (`rel6`), and that top's sign-off (`signoff_top_13`, a861c5b) ends with SIGNOFF
+FAIL on two checks: port skew at core_clk is 68.4 ps at SS against 55.55 ps, and record still holds release 1.0's
+top. Setup is +1.1 ps and hold +12.5 ps, every slew is within 0.32 ns, the IR drop passes in every rail (VSS 1.68%),
+and 28 checks pass, among them the bench, mutants, gate-level simulation, LVS, DRC, crossings and levels. Release
+2.0 therefore has no signed top yet, and releases 1.0 and 1.1 below remain the signed ones. No clean `make signoff`
+of release 2.0 has run.
 
 ## Releases 1.0 and 1.1
 
@@ -75,24 +78,33 @@ Both are rebuilt from their commits with an empty build folder:
 
 ## Targets and results
 
-Release 2.0's rows come from the working build of the new top's first layout (`route_top_6`, stage scripts merged
-at 8411faa), its sign-off `signoff_top_11` at 8411faa and the checks of 212d935 on it, and from `mutants_top_1` on
-the RTL of eb082df; they are not signed. The other figures are those of releases 1.0 and 1.1 and come from the runs
-named in the last column; `release_2` and its sign-offs ran at commit 212fbb4, `signoff_eco_3` at commit fdcaeb9 on
-the ECO built at 2634c7f, `release_3` and its sign-offs at 84e6f77, and `release_3b` and its sign-offs at 111dc85 on
-`release_3`'s build.
+Release 2.0's rows come from the working build `rel4` of the mended RTL (slice by `make slice-views` at 6108bb8,
+top by `make top-final` at a087b2c, runs/free_slots_and_reset_copies.rst) with its sign-offs and checks at b531358,
+and from its copy `rel6`, whose top took the timing ECO and final stage of a861c5b, with its sign-off and checks
+there; the top is not signed. The other
+figures are those of releases 1.0 and 1.1 and come from the runs named in the last column; `release_2` and its
+sign-offs ran at commit 212fbb4, `signoff_eco_3` at commit fdcaeb9 on the ECO built at 2634c7f, `release_3` and its
+sign-offs at 84e6f77, and `release_3b` and its sign-offs at 111dc85 on `release_3`'s build.
 
-| Item (release 2.0, first layout) | Target | Measured | Run |
+| Item (release 2.0, working build) | Target | Measured | Run |
 |---|---|---|---|
-| Top setup / hold, every mode, SS and FF | +12.0 / +9.6 ps (release 1.1's) | +20.2 ps / -8.2 ps (hold at FF on 40 scan input paths; +16.6 ps at SS) | `signoff_top_11` |
-| Top slew at FF | 0.32 ns | 0.334 ns on 27 pins in u_merge (missed) | `signoff_top_11` |
-| Top IR drop | 2% per rail | VSS 2.09% at wire5087 (missed), taken without the slices' power | `signoff_top_11` |
-| Top outline and pins | equal to release 1.1's | DIEAREA and 428 pins equal | `scripts/pin_compare.py` on `route_top_6` |
-| Clamp to its slice pin, clamp register to its farthest clamp | beside the pins | 42.1 um, 15.1 um (release 1.1: 447 um, 401 um) | `route_top_6` |
-| Clamp term, detection time at SS | stated from the timed paths | 0.513 ns (stated 0.52), 4.853 ns (release 1.1: 1.442 ns, 5.78 ns) | `scripts/clamp_paths.py` on `route_top_6` |
-| rst_n to the farthest clamp | timed | 0.992 ns at SS | same |
-| Rail fault simulation at the restated bound | every case | 22 of 22 at 4.853 ns on the final netlists | `scripts/rail_fault_sim.py` on `route_top_6` |
-| Mutants, coverage at the top | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 98.65%, branches 97.38% | `mutants_top_1` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks; setup +30.9 ps, hold +11.1 ps, 22.14 mW | `signoff_slice_17` |
+| Top setup / hold, every mode, SS and FF | +12.0 / +9.6 ps (release 1.1's) | +1.1 ps (missed, u_distributor/credit_count to u_iso2/status_clamp_q) / +12.5 ps (FF) | `signoff_top_13` |
+| Top port skew, core_clk | 55.5 ps | 68.4 ps at SS, 174 of 441 port registers over (missed) | `signoff_top_13` |
+| Top slew | 0.32 ns | 0.3197 ns at SS, 0.2304 ns at FF (`signoff_top_12`, before the ECO's slew limit of 290 ps: 0.3258 ns on 14 pins at FF) | `signoff_top_13` |
+| Top IR drop | 2% per rail | VSS 1.68%, VDDR 1.49%, VDD 1.27% at 106.6 mW | `signoff_top_13` |
+| Flat setup / hold, every mode, SS and FF | +9.0 ps hold at FF (release 1.1's) | setup +0.1 ps (SS), hold +11.1 ps (FF) | `scripts/flat_timing.py` on `rel4` |
+| Top outline and pins | equal to release 1.1's | DIEAREA and 428 pins equal | `scripts/pin_compare.py` on `rel4` |
+| Free slots offered to the bank loop | a drop as full only without free slots | 66 of 66 cases pass; 32 fail on the previous allocator | `+test=blocks,free_slots`, `signoff_slice_17` |
+| Reset copies in the other clock domain | registered before any logic | crossing check 21 of 21 on the final netlist; 20 of 23 on the previous RTL | `signoff_top_13` |
+| Scan chains | every flop shifted | slice 4 x 969, top 4,479 flops on 20 chains; shift PASS | `scripts/scan_shift.py` on `rel4` |
+| Clamp term, detection time at SS | 0.52 ns and 4.853 ns (stated) | 0.538 ns (missed, slice 0's credit clamp register on the late west branch), 4.871 ns | `scripts/clamp_paths.py` on `rel4` |
+| rst_n to the farthest clamp | at most 1.05 ns at SS | 0.931 ns | same |
+| Rail fault simulation at the stated bound | every case | 22 of 22 at 4.853 ns on the final netlists | `scripts/rail_fault_sim.py` on `rel4` |
+| Slice final utilization | 55 to 57% | 57.01% (missed by 0.01 point; 4,065.9 um2 of cells) | `scripts/check_floorplan.py --final` on `rel4` |
+| Other project checks | all pass | scan flush, four-state reset, isolation, clock tree, Vt share (unit SLVT 20.3%), GDS cells, macro power, IR sum (VSS 2.26% at 1.25 x): pass | `make checks` on `rel4` |
+| Hand-off views | every view | 29 views, manifest PASS | `make views` on `rel4` |
+| Mutants, coverage at the top | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 98.81%, branches 97.45% | `signoff_top_13` |
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -137,12 +149,14 @@ and of a review draw (seed 2), has a new case or its reasoning in tests/cases/RE
 
 ## What is closed and what is open
 
-Closed for release 2.0 in main: the RTL (LOST in headers, local clamp registers) with its testbench and model, whose
-exact LOST cases fail on release 1.1's RTL; mutants 28 of 30 and 20 of 20 and coverage at the top on the new RTL;
-the constraints, UPF and the project's clamp and rail checks for the twelve clamp enables; the main flow with the
-corrected slice views, the one-definition stream-out and one view script (release 1.1's top views' hold difference
-traced to the inputs' single capacitance and corrected with capacitance ranges, runs/release_2_0.rst); the clamps
-placed beside the slice pins by script; CI on the new sources.
+Closed for release 2.0 in main: the RTL (LOST in headers, local clamp registers, every free slot offered to the bank
+loop, reset copies registered in the other clock domain) with its testbench and model, whose new cases fail on the
+previous RTL; the crossing entries narrowed to the resets' own synchronizers; mutants and coverage at the top; the
+constraints, UPF and the project's clamp and rail checks for the twelve clamp enables; the main flow with the
+corrected slice views, the one-definition stream-out and one view script; the clamps placed beside the slice pins by
+script; the slice laid out and signed under the release bars (`signoff_slice_17`); the documents' corrections of the
+PEER_DATA stall, stopping, route decisions, register rules, slice ports, slice rates and the reset rules; CI on the
+new sources.
 
 Closed for releases 1.0 and 1.1, each at its own commit: both levels built by one clean `make signoff
 SIGNOFF_FLAGS=--release` and signed by its own calls under the release bars (`release_2`, `release_3`), with every
@@ -150,17 +164,28 @@ project check, both floorplan checks and the hand-off views.
 
 Open, each with its figure and record:
 
-- release 2.0 is not signed yet. The first layout's sign-off (`signoff_top_11`) misses hold at FF by 8.2 ps on 40
-  scan input paths, the slew limit at FF on 27 pins in u_merge and the VSS drop (2.09% without the slices' power),
-  and record needs a `--record` run once the top is signed (runs/release_2_0.rst). The timing ECO must time the port budgets at FF
-  from the reference register that the sign-off uses and repair the slews there; then the top is built again.
-- the flat timing, the scan flush, the four-state and isolation simulations and the other project checks have not
-  run on the new top's final netlist. The clamp path check (0.513 ns against 0.52 ns), the GDS cell check and the
-  rail fault simulation at the restated bound of 4.853 ns (22 of 22 cases) pass on it.
-- global_place.tcl and eco.tcl, which the slice shares, gained branches that only the top takes. The slice's stages
-  have not run with them, so its database is not yet shown to come out unchanged.
-- no clean `make signoff` of release 2.0 has run, so its duration and stage times are not measured. release_3's
-  stage times give about 5 h 15 min before the larger hold margins of the route and timing ECO stages.
+- release 2.0's top is not signed. `signoff_top_13` misses port skew at core_clk (68.4 ps at SS against 55.55 ps,
+  174 of 441 port registers over), and setup is +1.1 ps where release 1.1 had +12.0 ps. The tree's west branch
+  reaches the south strip through a 144 um hop along the channel between slices 0 and 1, which makes the arrival
+  registers late and the distributor's credit registers 360 ps later than the clamp registers they feed
+  (runs/free_slots_and_reset_copies.rst). The tree's topology at the channels has to change before the top is built
+  again, and the top then needs a `--record` run before a `--release` one.
+- no clean `make signoff` of release 2.0 has run, so its duration and stage times are not measured. The working
+  build's stages took 35 min for the slice and 83 min for the top on 8 routing threads, and the top's sign-off 31 min.
+- the top's runs/signoff.csv rows still hold release 1.0's figures, since the top has no signed run to record.
+- on the working build the clamp term is 0.538 ns against the stated 0.52 ns (detection time 4.871 ns against the
+  stated 4.853 ns), because slice 0's credit clamp register hangs on the same late branch, and the slice's final
+  utilization is 57.01% against its band of 55 to 57%, from the allocator's added cells on the unchanged outline.
+- the slice's mutant draw passes its bars at 27 of 30 and 19 of 20, but two survivors are new with the allocator's
+  change and have no case yet: #28 (the first of the known slots never picked) and #91 (a loop-side free never
+  placed in an empty spare). Earlier coverage runs showed that a loop-side free landing in an empty spare is not
+  reached by the bench.
+- the throughput table of the specification (section Throughput) was measured with a harness that is not in the
+  repository, so it cannot be rerun from it; the testbench's blocks run gives 92.2% at the top.
+- `scripts/xcheck.py --rtl` cannot compile the slice RTL in Icarus (rob_slot_alloc and rob_slice_in), so its
+  planted-fault demonstration fails to compile rather than on the fault. The netlist checks are unaffected.
+- the review draw of mutants (seed 2) at the top catches 25 of 30, under its bar of 26; the five survivors are listed
+  in tests/cases/README.rst.
 - DRC coverage of the new top has not been screened. The slice's window (8, 5), mostly under a g_match macro, was
   drawn by none of seeds 0 to 199; seed 167 drew (8, 6), whose deck passed (runs/drc_coverage.rst).
 - rst_n's path through the reset synchronizer's clear to the clamps is timed only by the project's
@@ -174,8 +199,6 @@ Open, each with its figure and record:
   (measured on release 1.1's top).
 - release 1.0's hand-off Liberty views of both levels keep their faults (early clock-to-output arcs up to 373 ps
   late at the top at SS, input hold checks up to 52 ps short); release 1.1's and 2.0's views are corrected.
-- the review draw of mutants (seed 2) at the top caught 24 of 30 on release 1.0's RTL and has not been drawn on
-  release 2.0's; the six survivors changed nothing at the top ports (tests/cases/README.rst).
 
 ## Building
 
