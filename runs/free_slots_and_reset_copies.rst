@@ -98,7 +98,8 @@ Run                     Commit     Result
 ======================= ========== ===================================================================
 ``signoff_slice_15``    bf43ada    --record: SIGNOFF PASS, 28 checks, 17 min 37 s; setup +30.9 ps,
                                    hold +11.1 ps, 22.14 mW; figures written to runs/signoff.csv
-``signoff_slice_16``    f5637e5    --release: SIGNOFF PASS, 29 checks with record, 21 min 36 s
+``signoff_slice_16``    f5637e5    --release: SIGNOFF PASS, 29 checks with record, 21 min 36 s (started
+                                   on b3d3b95, the same tree before its message was corrected)
 ``signoff_slice_17``    b531358    --release after the memory-fault cases: SIGNOFF PASS
 ======================= ========== ===================================================================
 
