@@ -35,7 +35,7 @@
       "+test=tap_mbist",
       "+test=resets",
       "+test=apb_resets",
-      "+test=blocks,free_slots",
+      "+test=blocks,free_slots,slot_offers",
       "+test=held_slice"
     ]
   },

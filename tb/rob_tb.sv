@@ -4444,6 +4444,136 @@ module rob_tb;
     finish_run(every ? 60000 : 15000);
   endtask
 
+  // Slot offers near the limit. Every free slot must be offered to the bank loop in the cycle after it is
+  // known, so these cases leave no slot to spare. A burst at one header per cycle, one append and then new
+  // chains on distinct peers, takes every slot but one or two, and it is run once for each number of free
+  // slots from 12 down to 3. Then two drains of one-header chains free slots in the same cycles, a release
+  // engine free and a write-back free of the other chain's reserved slot, and a slice that has lost a slot
+  // on the way drops one header too early when it is filled to the limit.
+  localparam int OFFER_PEER = 1440;
+  localparam int OFFER_CHAINS = 5;
+  localparam int OFFER_HOLE = 7;
+
+  int offer_tail = 0;
+  string offer_missed[SLICES];
+
+  function automatic void offer_append();
+    offer_tail++;
+    send(OFFER_PEER, peer_next[OFFER_PEER] + 16'(offer_tail), KIND_BURST);
+  endfunction
+
+  task automatic offer_burst(input int slice, input int free, input bit append_last);
+    int chains;
+    chains = (free - 1) / 2;
+    if (chains > OFFER_CHAINS) begin
+      chains = OFFER_CHAINS;
+    end
+    if (!append_last) begin
+      offer_append();
+    end
+    for (int index = 1; index <= chains; index++) begin
+      send(OFFER_PEER + index, peer_next[OFFER_PEER + index] + 16'd1, KIND_BURST);
+    end
+    if (append_last) begin
+      offer_append();
+    end
+    wait_sent();
+    if (burst_stalls != 0) begin
+      fail($sformatf("slot offers with %0d free: arr_ready fell %0d times in the burst", free, burst_stalls));
+      burst_stalls = 0;
+    end
+    read_slot_state($sformatf("burst with %0d free", free), SLICES'(1 << slice), SLOTS - free + 1 + chains * 2, 0,
+                    offer_missed);
+
+    // the new chains leave, the append stays
+    for (int index = 1; index <= chains; index++) begin
+      send(OFFER_PEER + index, peer_next[OFFER_PEER + index], KIND_NORMAL);
+      peer_next[OFFER_PEER + index] = peer_next[OFFER_PEER + index] + 16'd2;
+    end
+    wait_released(1000);
+  endtask
+
+  task automatic test_slot_offers();
+    int slice;
+    int first;
+    int second;
+    deadline_ns = $realtime + 60000.0;
+    start_unit(1);
+    slice = 2;
+    first = OFFER_PEER + OFFER_CHAINS + 1;
+    second = first + 1;
+    for (int index = 0; index <= OFFER_CHAINS + 2; index++) begin
+      configure_peer(OFFER_PEER + index, 1, slice, 100 + index, 16'($urandom));
+    end
+    foreach (offer_missed[index]) begin
+      offer_missed[index] = "";
+    end
+    full_seen[slice] = '0;
+    model.exact_slots = 1;
+    lane_mode = LANES_READY;
+    burst_stalls = 0;
+    cycles(20);
+
+    // filler chain with a hole, then bursts from 12 free slots down to 3
+    offer_tail = 0;
+    while (offer_tail < SLOTS - 12) begin
+      if (offer_tail + 1 == OFFER_HOLE) begin
+        offer_tail++;
+      end
+      offer_append();
+    end
+    wait_sent();
+    for (int free = 12; free >= 3; free--) begin
+      offer_burst(slice, free, free % 2);
+    end
+
+    // the filler's head leaves, so 248 slots stay in use, and the two chains bring it to 252
+    send(OFFER_PEER, peer_next[OFFER_PEER], KIND_NORMAL);
+    peer_next[OFFER_PEER] = peer_next[OFFER_PEER] + 16'(OFFER_HOLE);
+    offer_tail -= OFFER_HOLE;
+    wait_released(1000);
+    send(first, peer_next[first] + 16'd1, KIND_NORMAL);
+    send(second, peer_next[second] + 16'd1, KIND_NORMAL);
+    wait_sent();
+
+    // both drains at 0 to 7 cycles apart, at 252 and then 253 slots in use
+    for (int lag = 0; lag < 16; lag++) begin
+      send(first, peer_next[first], KIND_NORMAL);
+      send(second, peer_next[second], KIND_NORMAL, lag % 8);
+      peer_next[first] = peer_next[first] + 16'd2;
+      peer_next[second] = peer_next[second] + 16'd2;
+      wait_released(1000);
+      if (lag == 7) begin
+        offer_append();
+      end
+      send(first, peer_next[first] + 16'd1, KIND_NORMAL);
+      send(second, peer_next[second] + 16'd1, KIND_NORMAL);
+      wait_sent();
+    end
+    read_slot_state("after the drains", SLICES'(1 << slice), SLOTS - 3, 0, offer_missed);
+
+    // up to the limit, then one more
+    repeat (4) begin
+      offer_append();
+      wait_sent();
+    end
+    read_slot_state("at the limit", SLICES'(1 << slice), SLOTS, 1, offer_missed);
+    if (offer_missed[slice] != "") begin
+      fail($sformatf("slot offers, slice %0d: %s", slice, offer_missed[slice].substr(2, offer_missed[slice].len() - 1)));
+    end
+
+    send(OFFER_PEER, peer_next[OFFER_PEER], KIND_NORMAL);
+    send(first, peer_next[first], KIND_NORMAL);
+    send(second, peer_next[second], KIND_NORMAL);
+    wait_released(2000);
+    model.exact_slots = 0;
+    for (int index = 0; index <= OFFER_CHAINS + 2; index++) begin
+      peer_next[OFFER_PEER + index] = model_expected(OFFER_PEER + index);
+    end
+    settle_and_check("slot offers");
+    finish_run(300);
+  endtask
+
   initial begin
     string parts[$];
     int first;
@@ -4483,6 +4613,7 @@ module rob_tb;
         "blocks": test_blocks();
         "held_slice": test_held_slice();
         "free_slots": test_free_slots();
+        "slot_offers": test_slot_offers();
         default: begin
           tests_after = 0;
           fail($sformatf("unknown test %s", test_part));
