@@ -4445,50 +4445,52 @@ module rob_tb;
   endtask
 
   // Slot offers near the limit. Every free slot must be offered to the bank loop in the cycle after it is
-  // known, so these cases leave no slot to spare. A burst at one header per cycle, one append and then new
-  // chains on distinct peers, takes every slot but one or two, and it is run once for each number of free
-  // slots from 12 down to 3. Then two drains of one-header chains free slots in the same cycles, a release
-  // engine free and a write-back free of the other chain's reserved slot, and a slice that has lost a slot
-  // on the way drops one header too early when it is filled to the limit.
+  // known. A burst at one header per cycle of appends and new chains on distinct peers takes six slots, with
+  // six to nine free, so no header may be dropped. Then two drains of one-header chains free slots 0 to 7
+  // cycles apart with three free, a release engine free of one beside the write-back free of the other's
+  // reserved slot, and a slice that has lost a slot on the way drops a header too early at the limit.
   localparam int OFFER_PEER = 1440;
-  localparam int OFFER_CHAINS = 5;
-  localparam int OFFER_HOLE = 7;
+  localparam int OFFER_PEERS = 7;
 
   int offer_tail = 0;
   string offer_missed[SLICES];
 
-  function automatic void offer_append();
+  function automatic void offer_append(input int kind);
     offer_tail++;
-    send(OFFER_PEER, peer_next[OFFER_PEER] + 16'(offer_tail), KIND_BURST);
+    send(OFFER_PEER, peer_next[OFFER_PEER] + 16'(offer_tail), kind);
   endfunction
 
-  task automatic offer_burst(input int slice, input int free, input bit append_last);
-    int chains;
-    chains = (free - 1) / 2;
-    if (chains > OFFER_CHAINS) begin
-      chains = OFFER_CHAINS;
+  function automatic void offer_release(input int peer, input int length, input int idle = 0);
+    send(peer, peer_next[peer], KIND_NORMAL, idle);
+    peer_next[peer] = peer_next[peer] + 16'(length);
+  endfunction
+
+  // appends to peers 1 and 2, new chains of peers 3 and 4
+  task automatic offer_burst(input int slice, input int free, input bit chain_first);
+    int used;
+    used = SLOTS - free;
+    for (int index = 1; index <= 2; index++) begin
+      send(OFFER_PEER + index, peer_next[OFFER_PEER + index] + 16'd1, KIND_NORMAL);
     end
-    if (!append_last) begin
-      offer_append();
-    end
-    for (int index = 1; index <= chains; index++) begin
-      send(OFFER_PEER + index, peer_next[OFFER_PEER + index] + 16'd1, KIND_BURST);
-    end
-    if (append_last) begin
-      offer_append();
+    wait_sent();
+    for (int index = 1; index <= 2; index++) begin
+      if (chain_first) begin
+        send(OFFER_PEER + 2 + index, peer_next[OFFER_PEER + 2 + index] + 16'd1, KIND_BURST);
+      end
+      send(OFFER_PEER + index, peer_next[OFFER_PEER + index] + 16'd2, KIND_BURST);
+      if (!chain_first) begin
+        send(OFFER_PEER + 2 + index, peer_next[OFFER_PEER + 2 + index] + 16'd1, KIND_BURST);
+      end
     end
     wait_sent();
     if (burst_stalls != 0) begin
       fail($sformatf("slot offers with %0d free: arr_ready fell %0d times in the burst", free, burst_stalls));
       burst_stalls = 0;
     end
-    read_slot_state($sformatf("burst with %0d free", free), SLICES'(1 << slice), SLOTS - free + 1 + chains * 2, 0,
-                    offer_missed);
-
-    // the new chains leave, the append stays
-    for (int index = 1; index <= chains; index++) begin
-      send(OFFER_PEER + index, peer_next[OFFER_PEER + index], KIND_NORMAL);
-      peer_next[OFFER_PEER + index] = peer_next[OFFER_PEER + index] + 16'd2;
+    read_slot_state($sformatf("burst with %0d free", free), SLICES'(1 << slice), used + 6, 0, offer_missed);
+    for (int index = 1; index <= 2; index++) begin
+      offer_release(OFFER_PEER + index, 3);
+      offer_release(OFFER_PEER + 2 + index, 2);
     end
     wait_released(1000);
   endtask
@@ -4500,9 +4502,9 @@ module rob_tb;
     deadline_ns = $realtime + 60000.0;
     start_unit(1);
     slice = 2;
-    first = OFFER_PEER + OFFER_CHAINS + 1;
-    second = first + 1;
-    for (int index = 0; index <= OFFER_CHAINS + 2; index++) begin
+    first = OFFER_PEER + 5;
+    second = OFFER_PEER + 6;
+    for (int index = 0; index < OFFER_PEERS; index++) begin
       configure_peer(OFFER_PEER + index, 1, slice, 100 + index, 16'($urandom));
     end
     foreach (offer_missed[index]) begin
@@ -4514,38 +4516,29 @@ module rob_tb;
     burst_stalls = 0;
     cycles(20);
 
-    // filler chain with a hole, then bursts from 12 free slots down to 3
+    // 243 slots in the filler chain, one more after each pair of bursts
     offer_tail = 0;
-    while (offer_tail < SLOTS - 12) begin
-      if (offer_tail + 1 == OFFER_HOLE) begin
-        offer_tail++;
-      end
-      offer_append();
+    while (offer_tail < SLOTS - 14) begin
+      offer_append(KIND_BURST);
     end
     wait_sent();
-    for (int free = 12; free >= 3; free--) begin
-      offer_burst(slice, free, free % 2);
+    for (int free = 9; free >= 6; free--) begin
+      offer_burst(slice, free, 0);
+      offer_burst(slice, free, 1);
+      offer_append(KIND_NORMAL);
+      wait_sent();
     end
 
-    // the filler's head leaves, so 248 slots stay in use, and the two chains bring it to 252
-    send(OFFER_PEER, peer_next[OFFER_PEER], KIND_NORMAL);
-    peer_next[OFFER_PEER] = peer_next[OFFER_PEER] + 16'(OFFER_HOLE);
-    offer_tail -= OFFER_HOLE;
-    wait_released(1000);
+    // two one-header chains and three free slots, then both drains at every lag and in both cycle parities
     send(first, peer_next[first] + 16'd1, KIND_NORMAL);
     send(second, peer_next[second] + 16'd1, KIND_NORMAL);
+    offer_append(KIND_NORMAL);
+    offer_append(KIND_NORMAL);
     wait_sent();
-
-    // both drains at 0 to 7 cycles apart, at 252 and then 253 slots in use
     for (int lag = 0; lag < 16; lag++) begin
-      send(first, peer_next[first], KIND_NORMAL);
-      send(second, peer_next[second], KIND_NORMAL, lag % 8);
-      peer_next[first] = peer_next[first] + 16'd2;
-      peer_next[second] = peer_next[second] + 16'd2;
+      offer_release(first, 2, lag / 8);
+      offer_release(second, 2, lag % 8);
       wait_released(1000);
-      if (lag == 7) begin
-        offer_append();
-      end
       send(first, peer_next[first] + 16'd1, KIND_NORMAL);
       send(second, peer_next[second] + 16'd1, KIND_NORMAL);
       wait_sent();
@@ -4554,7 +4547,7 @@ module rob_tb;
 
     // up to the limit, then one more
     repeat (4) begin
-      offer_append();
+      offer_append(KIND_NORMAL);
       wait_sent();
     end
     read_slot_state("at the limit", SLICES'(1 << slice), SLOTS, 1, offer_missed);
@@ -4562,12 +4555,12 @@ module rob_tb;
       fail($sformatf("slot offers, slice %0d: %s", slice, offer_missed[slice].substr(2, offer_missed[slice].len() - 1)));
     end
 
-    send(OFFER_PEER, peer_next[OFFER_PEER], KIND_NORMAL);
-    send(first, peer_next[first], KIND_NORMAL);
-    send(second, peer_next[second], KIND_NORMAL);
+    offer_release(OFFER_PEER, 0);
+    offer_release(first, 0);
+    offer_release(second, 0);
     wait_released(2000);
     model.exact_slots = 0;
-    for (int index = 0; index <= OFFER_CHAINS + 2; index++) begin
+    for (int index = 0; index < OFFER_PEERS; index++) begin
       peer_next[OFFER_PEER + index] = model_expected(OFFER_PEER + index);
     end
     settle_and_check("slot offers");
