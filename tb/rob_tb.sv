@@ -4444,6 +4444,129 @@ module rob_tb;
     finish_run(every ? 60000 : 15000);
   endtask
 
+  // Slot offers near the limit. Every free slot must be offered to the bank loop in the cycle after it is
+  // known. A burst at one header per cycle of appends and new chains on distinct peers takes six slots, with
+  // six to nine free, so no header may be dropped. Then two drains of one-header chains free slots 0 to 7
+  // cycles apart with three free, a release engine free of one beside the write-back free of the other's
+  // reserved slot, and a slice that has lost a slot on the way drops a header too early at the limit.
+  localparam int OFFER_PEER = 1440;
+  localparam int OFFER_PEERS = 7;
+
+  int offer_tail = 0;
+  string offer_missed[SLICES];
+
+  function automatic void offer_append(input int kind);
+    offer_tail++;
+    send(OFFER_PEER, peer_next[OFFER_PEER] + 16'(offer_tail), kind);
+  endfunction
+
+  function automatic void offer_release(input int peer, input int length, input int idle = 0);
+    send(peer, peer_next[peer], KIND_NORMAL, idle);
+    peer_next[peer] = peer_next[peer] + 16'(length);
+  endfunction
+
+  // appends to peers 1 and 2, new chains of peers 3 and 4
+  task automatic offer_burst(input int slice, input int free, input bit chain_first);
+    int used;
+    used = SLOTS - free;
+    for (int index = 1; index <= 2; index++) begin
+      send(OFFER_PEER + index, peer_next[OFFER_PEER + index] + 16'd1, KIND_NORMAL);
+    end
+    wait_sent();
+    for (int index = 1; index <= 2; index++) begin
+      if (chain_first) begin
+        send(OFFER_PEER + 2 + index, peer_next[OFFER_PEER + 2 + index] + 16'd1, KIND_BURST);
+      end
+      send(OFFER_PEER + index, peer_next[OFFER_PEER + index] + 16'd2, KIND_BURST);
+      if (!chain_first) begin
+        send(OFFER_PEER + 2 + index, peer_next[OFFER_PEER + 2 + index] + 16'd1, KIND_BURST);
+      end
+    end
+    wait_sent();
+    if (burst_stalls != 0) begin
+      fail($sformatf("slot offers with %0d free: arr_ready fell %0d times in the burst", free, burst_stalls));
+      burst_stalls = 0;
+    end
+    read_slot_state($sformatf("burst with %0d free", free), SLICES'(1 << slice), used + 6, 0, offer_missed);
+    for (int index = 1; index <= 2; index++) begin
+      offer_release(OFFER_PEER + index, 3);
+      offer_release(OFFER_PEER + 2 + index, 2);
+    end
+    wait_released(1000);
+  endtask
+
+  task automatic test_slot_offers();
+    int slice;
+    int first;
+    int second;
+    deadline_ns = $realtime + 60000.0;
+    start_unit(1);
+    slice = 2;
+    first = OFFER_PEER + 5;
+    second = OFFER_PEER + 6;
+    for (int index = 0; index < OFFER_PEERS; index++) begin
+      configure_peer(OFFER_PEER + index, 1, slice, 100 + index, 16'($urandom));
+    end
+    foreach (offer_missed[index]) begin
+      offer_missed[index] = "";
+    end
+    full_seen[slice] = '0;
+    model.exact_slots = 1;
+    lane_mode = LANES_READY;
+    burst_stalls = 0;
+    cycles(20);
+
+    // 243 slots in the filler chain, one more after each pair of bursts
+    offer_tail = 0;
+    while (offer_tail < SLOTS - 14) begin
+      offer_append(KIND_BURST);
+    end
+    wait_sent();
+    for (int free = 9; free >= 6; free--) begin
+      offer_burst(slice, free, 0);
+      offer_burst(slice, free, 1);
+      offer_append(KIND_NORMAL);
+      wait_sent();
+    end
+
+    // two one-header chains and three free slots, then both drains at every lag and in both cycle parities
+    send(first, peer_next[first] + 16'd1, KIND_NORMAL);
+    send(second, peer_next[second] + 16'd1, KIND_NORMAL);
+    offer_append(KIND_NORMAL);
+    offer_append(KIND_NORMAL);
+    wait_sent();
+    for (int lag = 0; lag < 16; lag++) begin
+      offer_release(first, 2, lag / 8);
+      offer_release(second, 2, lag % 8);
+      wait_released(1000);
+      send(first, peer_next[first] + 16'd1, KIND_NORMAL);
+      send(second, peer_next[second] + 16'd1, KIND_NORMAL);
+      wait_sent();
+    end
+    read_slot_state("after the drains", SLICES'(1 << slice), SLOTS - 3, 0, offer_missed);
+
+    // up to the limit, then one more
+    repeat (4) begin
+      offer_append(KIND_NORMAL);
+      wait_sent();
+    end
+    read_slot_state("at the limit", SLICES'(1 << slice), SLOTS, 1, offer_missed);
+    if (offer_missed[slice] != "") begin
+      fail($sformatf("slot offers, slice %0d: %s", slice, offer_missed[slice].substr(2, offer_missed[slice].len() - 1)));
+    end
+
+    offer_release(OFFER_PEER, 0);
+    offer_release(first, 0);
+    offer_release(second, 0);
+    wait_released(2000);
+    model.exact_slots = 0;
+    for (int index = 0; index < OFFER_PEERS; index++) begin
+      peer_next[OFFER_PEER + index] = model_expected(OFFER_PEER + index);
+    end
+    settle_and_check("slot offers");
+    finish_run(300);
+  endtask
+
   initial begin
     string parts[$];
     int first;
@@ -4483,6 +4606,7 @@ module rob_tb;
         "blocks": test_blocks();
         "held_slice": test_held_slice();
         "free_slots": test_free_slots();
+        "slot_offers": test_slot_offers();
         default: begin
           tests_after = 0;
           fail($sformatf("unknown test %s", test_part));
