@@ -56,6 +56,13 @@ The memory models now take one stuck cell from the testbench, with a define that
 cell followed by a rail fault (3f785e9, 01b1e8d). The mutant is caught, and the top's draw reads 28 of 30 and 20 of
 20 as before.
 
+Two slice mutants of the new allocator code survived the slice's draw (27 of 30 and 19 of 20 in
+``signoff_slice_15`` to ``17``): #28, where the first of the known slots is never picked, and #91, where a free from
+the loop side never goes to an empty spare. The testbench's slot-offer cases (b7a0e43, a48f071), run after the
+early-buffer limit test, send bursts of new chains and appends at one header per cycle near the limit and two
+one-header drains 0 to 7 cycles apart at 252 and 253 used slots, then fill to the limit with DROP_FULL checked
+exactly. Both mutants are caught, and the survivors are the two of release 1.0.
+
 Layout
 ------
 
@@ -100,7 +107,9 @@ Run                     Commit     Result
                                    hold +11.1 ps, 22.14 mW; figures written to runs/signoff.csv
 ``signoff_slice_16``    f5637e5    --release: SIGNOFF PASS, 29 checks with record, 21 min 36 s (started
                                    on b3d3b95, the same tree before its message was corrected)
-``signoff_slice_17``    b531358    --release after the memory-fault cases: SIGNOFF PASS
+``signoff_slice_17``    b531358    --release after the memory-fault cases: SIGNOFF PASS, 30 min 25 s
+``signoff_slice_18``    2dc4edd    --release after the slot-offer cases: SIGNOFF PASS, 29 checks, 17 min 22 s;
+                                   mutants 28 of 30 and 20 of 20, lines 98.75%, branches 98.09%
 ======================= ========== ===================================================================
 
 Top sign-off
@@ -200,6 +209,12 @@ band, from the allocator's added cells on the unchanged outline.
 
 ``make views`` at b531358 handed off 29 views with their manifest (handoff_manifest PASS, 15 min 15 s).
 
+CI
+--
+
+.ci/run on clean clones with an empty HOME passed 7 of 7 steps at 2a30eb4 (6 min 52 s), ddc1e6f (10 min 48 s) and
+2dc4edd (13 min 0 s).
+
 What was not run
 ----------------
 
@@ -208,5 +223,3 @@ What was not run
 - The top's runs/signoff.csv rows were not committed, because the top is not signed.
 - DRC screening of the new top's windows beyond the sign-off's own draw has not run.
 - The throughput figures of the specification's section Throughput come from a harness outside the repository.
-- Two slice mutants in the new allocator code survive the sign-off's draw (#28, the first known slot never picked,
-  and #91, a loop-side free never placed in an empty spare), which still passes its bars at 27 of 30 and 19 of 20.

@@ -46,8 +46,8 @@ rows C8 and C9). Main holds:
   and the top's floorplan has no rows in the switched mesh's halo beside slices 0 and 3.
 
 Both levels of the mended RTL were laid out once in the working build `rel4` (runs/free_slots_and_reset_copies.rst).
-The slice is signed under the release bars at b531358 (`signoff_slice_17`, SIGNOFF PASS, setup +30.9 ps, hold
-+11.1 ps). The top's outline and 428 pins equal release 1.1's. Its timing ECO was run again as main gives it at
+The slice is signed under the release bars at 2dc4edd (`signoff_slice_18`, SIGNOFF PASS, setup +30.9 ps, hold
++11.1 ps, mutants 28 of 30 and 20 of 20). The top's outline and 428 pins equal release 1.1's. Its timing ECO was run again as main gives it at
 a861c5b on a copy of that build (`rel6`), and that top's sign-off (`signoff_top_13`, a861c5b) ends with SIGNOFF
 FAIL on two checks: port skew at core_clk is 68.4 ps at SS against 55.55 ps, and record still holds release 1.0's
 top. Setup is +1.1 ps and hold +12.5 ps, every slew is within 0.32 ns, the IR drop passes in every rail (VSS 1.68%),
@@ -80,22 +80,22 @@ Both are rebuilt from their commits with an empty build folder:
 
 Release 2.0's rows come from the working build `rel4` of the mended RTL (slice by `make slice-views` at 6108bb8,
 top by `make top-final` at a087b2c, runs/free_slots_and_reset_copies.rst) with its sign-offs and checks at b531358,
-and from its copy `rel6`, whose top took the timing ECO and final stage of a861c5b, with its sign-off and checks
-there; the top is not signed. The other
+and from its copy `rel6`, whose top took the timing ECO and final stage of a861c5b, with its sign-off there; the
+slice's last sign-off ran at 2dc4edd. The project checks are those of `rel4`. The top is not signed. The other
 figures are those of releases 1.0 and 1.1 and come from the runs named in the last column; `release_2` and its
 sign-offs ran at commit 212fbb4, `signoff_eco_3` at commit fdcaeb9 on the ECO built at 2634c7f, `release_3` and its
 sign-offs at 84e6f77, and `release_3b` and its sign-offs at 111dc85 on `release_3`'s build.
 
 | Item (release 2.0, working build) | Target | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks; setup +30.9 ps, hold +11.1 ps, 22.14 mW | `signoff_slice_17` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks; setup +30.9 ps, hold +11.1 ps, 22.14 mW; mutants 28 of 30, 20 of 20; lines 98.75%, branches 98.09% | `signoff_slice_18` |
 | Top setup / hold, every mode, SS and FF | +12.0 / +9.6 ps (release 1.1's) | +1.1 ps (missed, u_distributor/credit_count to u_iso2/status_clamp_q) / +12.5 ps (FF) | `signoff_top_13` |
 | Top port skew, core_clk | 55.5 ps | 68.4 ps at SS, 174 of 441 port registers over (missed) | `signoff_top_13` |
 | Top slew | 0.32 ns | 0.3197 ns at SS, 0.2304 ns at FF (`signoff_top_12`, before the ECO's slew limit of 290 ps: 0.3258 ns on 14 pins at FF) | `signoff_top_13` |
 | Top IR drop | 2% per rail | VSS 1.68%, VDDR 1.49%, VDD 1.27% at 106.6 mW | `signoff_top_13` |
 | Flat setup / hold, every mode, SS and FF | +9.0 ps hold at FF (release 1.1's) | setup +0.1 ps (SS), hold +11.1 ps (FF) | `scripts/flat_timing.py` on `rel4` |
 | Top outline and pins | equal to release 1.1's | DIEAREA and 428 pins equal | `scripts/pin_compare.py` on `rel4` |
-| Free slots offered to the bank loop | a drop as full only without free slots | 66 of 66 cases pass; 32 fail on the previous allocator | `+test=blocks,free_slots`, `signoff_slice_17` |
+| Free slots offered to the bank loop | a drop as full only without free slots | 66 of 66 cases pass; 32 fail on the previous allocator | `+test=blocks,free_slots,slot_offers`, `signoff_slice_18` |
 | Reset copies in the other clock domain | registered before any logic | crossing check 21 of 21 on the final netlist; 20 of 23 on the previous RTL | `signoff_top_13` |
 | Scan chains | every flop shifted | slice 4 x 969, top 4,479 flops on 20 chains; shift PASS | `scripts/scan_shift.py` on `rel4` |
 | Clamp term, detection time at SS | 0.52 ns and 4.853 ns (stated) | 0.538 ns (missed, slice 0's credit clamp register on the late west branch), 4.871 ns | `scripts/clamp_paths.py` on `rel4` |
@@ -154,7 +154,7 @@ loop, reset copies registered in the other clock domain) with its testbench and 
 previous RTL; the crossing entries narrowed to the resets' own synchronizers; mutants and coverage at the top; the
 constraints, UPF and the project's clamp and rail checks for the twelve clamp enables; the main flow with the
 corrected slice views, the one-definition stream-out and one view script; the clamps placed beside the slice pins by
-script; the slice laid out and signed under the release bars (`signoff_slice_17`); the documents' corrections of the
+script; the slice laid out and signed under the release bars (`signoff_slice_18`); the documents' corrections of the
 PEER_DATA stall, stopping, route decisions, register rules, slice ports, slice rates and the reset rules; CI on the
 new sources.
 
@@ -176,10 +176,6 @@ Open, each with its figure and record:
 - on the working build the clamp term is 0.538 ns against the stated 0.52 ns (detection time 4.871 ns against the
   stated 4.853 ns), because slice 0's credit clamp register hangs on the same late branch, and the slice's final
   utilization is 57.01% against its band of 55 to 57%, from the allocator's added cells on the unchanged outline.
-- the slice's mutant draw passes its bars at 27 of 30 and 19 of 20, but two survivors are new with the allocator's
-  change and have no case yet: #28 (the first of the known slots never picked) and #91 (a loop-side free never
-  placed in an empty spare). Earlier coverage runs showed that a loop-side free landing in an empty spare is not
-  reached by the bench.
 - the throughput table of the specification (section Throughput) was measured with a harness that is not in the
   repository, so it cannot be rerun from it; the testbench's blocks run gives 92.2% at the top.
 - `scripts/xcheck.py --rtl` cannot compile the slice RTL in Icarus (rob_slot_alloc and rob_slice_in), so its
