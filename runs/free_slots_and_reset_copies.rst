@@ -207,6 +207,9 @@ west branch, 0.133 ns after the synchronizer. The detection time would be 4.871 
 kept, since the tree has to change before the top is built again. The slice's utilization is 0.01 point over its
 band, from the allocator's added cells on the unchanged outline.
 
+``make checks`` on ``rel6`` at a861c5b gave the same verdicts: clamp_paths fails at 0.5379 ns, the slice's
+utilization at 57.01%, and the other checks pass, with flat setup +1.1 ps at SS and hold +20.2 ps at SS.
+
 ``make views`` at b531358 handed off 29 views with their manifest (handoff_manifest PASS, 15 min 15 s).
 
 CI

@@ -145,3 +145,4 @@ signoff_top_13,rob_top,sign-off of route_top_8b at a861c5b (FAIL: port skew 68.4
 signoff_slice_18,rob_slice,sign-off --release at 2dc4edd on route_slice_8 after the slot-offer cases (PASS; mutants 28 of 30 and 20 of 20),30.9,0.0,11.1,,0,4065.9,,free_slots_and_reset_copies.rst
 ci_18,all,.ci/run on a clean clone of ddc1e6f with an empty HOME (7 of 7 passed in 10 min 48 s),,,,,,,,free_slots_and_reset_copies.rst
 ci_19,all,.ci/run on a clean clone of 2dc4edd with an empty HOME (7 of 7 passed in 13 min 0 s),,,,,,,,free_slots_and_reset_copies.rst
+checks_top_13,all,make checks on route_top_8b at a861c5b (clamp_paths FAIL at 0.5379 ns; slice utilization 57.01%; the other eleven PASS; flat setup +1.1 ps),,,,,,,,free_slots_and_reset_copies.rst

@@ -81,7 +81,8 @@ Both are rebuilt from their commits with an empty build folder:
 Release 2.0's rows come from the working build `rel4` of the mended RTL (slice by `make slice-views` at 6108bb8,
 top by `make top-final` at a087b2c, runs/free_slots_and_reset_copies.rst) with its sign-offs and checks at b531358,
 and from its copy `rel6`, whose top took the timing ECO and final stage of a861c5b, with its sign-off there; the
-slice's last sign-off ran at 2dc4edd. The project checks are those of `rel4`. The top is not signed. The other
+slice's last sign-off ran at 2dc4edd. `make checks` ran on both builds with the same verdicts, and the check rows
+give `rel4`'s figures (`rel6`: clamp term 0.5379 ns, flat setup +1.1 ps). The top is not signed. The other
 figures are those of releases 1.0 and 1.1 and come from the runs named in the last column; `release_2` and its
 sign-offs ran at commit 212fbb4, `signoff_eco_3` at commit fdcaeb9 on the ECO built at 2634c7f, `release_3` and its
 sign-offs at 84e6f77, and `release_3b` and its sign-offs at 111dc85 on `release_3`'s build.
