@@ -35,7 +35,8 @@ $(BUILD)/%/final.gds: $(BUILD)/%/eco.odb $(call sums,flow/scripts/final.tcl)
 # The top's tree is balanced to the latency of the routed slice, and its port
 # registers are then brought near their mean arrival.
 $(BUILD)/rob_top/cts.odb: $(BUILD)/rob_top/placed.odb $(BUILD)/rob_slice/rob_slice_typical.lib \
-		$(call sums,flow/scripts/cts.tcl flow/scripts/slice_clock.tcl flow/scripts/port_clock.tcl)
+		$(call sums,flow/scripts/cts.tcl flow/scripts/region_clock.tcl flow/scripts/slice_clock.tcl \
+		flow/scripts/port_clock.tcl)
 	$(call route_stage,rob_top,cts)
 	$(call route_stage,rob_top,port_clock) || { rm -f $@; exit 1; }
 

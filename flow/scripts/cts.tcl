@@ -51,8 +51,23 @@ puts "cts: [llength $slice_pins] slice clock pins held off the tree"
 
 # tree
 repair_clock_inverters
-clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets
+set cts_args {-buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets}
+if { [llength $slice_pins] > 0 } {
+  # The top's registers lie in strips around the slice row. Built as one
+  # tree, the tree builder put its branch points inside the slice row, where
+  # the top has no rows, so they were legalized to the ends of the channels,
+  # and the west branch ran three 144 um hops along the channel between
+  # slices 0 and 1; after routing, the west column's registers were clocked
+  # on average 230 ps after the north strip's, and the arrival registers
+  # 68 ps after the mean. Each region gets a tree of its own (region_clock.tcl), fed from
+  # a root buffer at the core_clk port by a trunk inside the strips, and the
+  # regions' trees are balanced at their taps once built.
+  source [file dirname [info script]]/region_clock.tcl
+  clock_tree_synthesis {*}$cts_args \
+    -clk_nets [concat $region_tap_nets [lmap port {apb_clk tck} { [[$block findBTerm $port] getNet] getName }]]
+} else {
+  clock_tree_synthesis {*}$cts_args
+}
 
 # memory gates onto the register tree
 proc tree_root { net } {
@@ -110,8 +125,9 @@ foreach pair $gates {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# slice branch
+# regions' balance and slice branch
 if { [llength $slice_pins] > 0 } {
+  balance_regions
   source [file dirname [info script]]/slice_clock.tcl
 }
 

@@ -318,17 +318,20 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_ports "$taps early taps for late port registers" $pins_all
 
-# Early port registers get delay buffers on their leaf, round by round, until
-# none is more than the band below the mean. One BUFx2 on a leaf adds about
-# 24 ps at the slow corner.
-set step 24.0
+# Port registers more than 35 ps early get delay buffers on their leaf,
+# round by round. One BUFx2 adds 24 ps at the slow corner on a light leaf and
+# up to 55 ps on one of 16 registers, which took port registers of the
+# region-tree top from 30 ps early to 38 ps late at a step of 24 ps; the step
+# is taken as 40 ps.
+set step 40.0
+set early_band 35.0
 set added 0
 for { set round 1 } { $round <= 5 } { incr round } {
   set target [register_mean]
   set leaves {}
   foreach item [arrivals $pins_all] {
     lassign $item pin arrival
-    if { $arrival < $target - $band } {
+    if { $arrival < $target - $early_band } {
       dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }

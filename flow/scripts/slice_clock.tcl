@@ -105,11 +105,11 @@ foreach pin $pins x $pin_x index {0 1 2 3} {
 estimate_parasitics -placement
 
 # The top's tree is delayed at its root until its registers' mean less the
-# insertion reaches the latest slice pin, and earlier pins then take delay
-# at their leaf.
-set root [get_cells -quiet clkbuf_0_core_clk]
+# insertion reaches the latest slice pin, and pins that are still more than
+# half a root delay early then take delay at their leaf.
+set root [get_cells -quiet core_clk_root]
 if { $root == "" } {
-  error "slice clock: the top's tree has no root buffer clkbuf_0_core_clk"
+  error "slice clock: the top's tree has no root buffer core_clk_root"
 }
 set root_box [[sta::sta_to_db_inst $root] getBBox]
 set root_location [list [expr { double([$root_box xMin]) / $units }] [expr { double([$root_box yMin]) / $units }]]
@@ -140,7 +140,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
   set target [expr { [register_mean max] - $insertion }]
   set inserted 0
   foreach pin $pins x $pin_x arrival [pin_arrivals $pins max] {
-    if { $target - $arrival < 16.0 } {
+    if { $target - $arrival < max(16.0, $step / 2.0) } {
       continue
     }
     insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_R \
