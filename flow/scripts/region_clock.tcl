@@ -1,8 +1,10 @@
 # The top's core_clk registers are split into regions around the slice row:
-# the north strip, cut in three pieces of equal length (N0 to N2 from west
-# to east), the south strip (S) and the column west of the row (W). A
+# the north and south strips, each cut in three pieces of equal length (N0 to
+# N2 and S0 to S2 from west to east), and the column west of the row (W). A
 # register beside the row's east end or in a channel between two slices goes
-# to the nearer strip (the east column holds three registers). Each region's
+# to the nearer strip (the east column holds three registers). S1 and S2 hold
+# one clamp register each, of slices 2 and 3; as part of one south tree they
+# hung on a leaf 130 um away, with 133 ps of clock slew at TT. Each region's
 # registers hang on a tap buffer of its own, at the middle of their bounding
 # box and inside the strip, and the tree builder takes each tap's net as a
 # root. A root buffer beside the core_clk port feeds the taps through trunks
@@ -12,7 +14,8 @@
 # With the north strip as one region, its 3,407 registers were clocked at
 # 416 ps at the slow corner and the west column's at 220 ps; cut in three,
 # the five regions' trees ranged from 224 to 404 ps before balancing
-# (placement estimates on the release 2.0 top).
+# (placement estimates on the release 2.0 top, before the south strip was
+# cut).
 #
 # Sourced by cts.tcl once the memory gates and the slice pins are off the
 # clock net. It sets region_tap_nets and region_of (register name to
@@ -43,8 +46,8 @@ if { $row_x0 == "" } {
   error "region clock: no slice instance"
 }
 
-# The north strip, 410 um long, is cut in three pieces of equal length.
-proc north_piece { x } {
+# Each strip, 410 um long, is cut in three pieces of equal length.
+proc strip_piece { x } {
   global row_x0 row_x1
   return [expr { max(0, min(2, int(3.0 * ($x - $row_x0) / ($row_x1 - $row_x0)))) }]
 }
@@ -52,15 +55,15 @@ proc north_piece { x } {
 proc region_of_point { x y } {
   global row_x0 row_y0 row_x1 row_y1
   if { $y >= $row_y1 } {
-    return N[north_piece $x]
+    return N[strip_piece $x]
   } elseif { $y <= $row_y0 } {
-    return S
+    return S[strip_piece $x]
   } elseif { $x <= $row_x0 } {
     return W
   } elseif { $y > ($row_y0 + $row_y1) / 2 } {
-    return N[north_piece $x]
+    return N[strip_piece $x]
   }
-  return S
+  return S[strip_piece $x]
 }
 
 # registers by strip
@@ -119,7 +122,7 @@ dict for {region sinks} $region_sinks {
   # inside the strip, which holds rows
   if { [string match N* $region] } {
     set tap_y [expr { max($tap_y, $row_y1 + 4 * $units) }]
-  } elseif { $region == "S" } {
+  } elseif { [string match S* $region] } {
     set tap_y [expr { min($tap_y, $row_y0 - 4 * $units) }]
   }
   set tap_net [odb::dbNet_create $block core_clk_tap_net_$region]
@@ -133,7 +136,7 @@ dict for {region sinks} $region_sinks {
   switch -glob $region {
     N*    { set corners [list [list $root_x $root_y] [list $tap_x $root_y] [list $tap_x $tap_y]] }
     W     { set corners [list [list $root_x $root_y] [list $column_x $root_y] [list $column_x $tap_y] [list $tap_x $tap_y]] }
-    S     { set corners [list [list $root_x $root_y] [list $column_x $root_y] [list $column_x $tap_y] [list $tap_x $tap_y]] }
+    S*    { set corners [list [list $root_x $root_y] [list $column_x $root_y] [list $column_x $tap_y] [list $tap_x $tap_y]] }
   }
   set length 0
   for { set i 1 } { $i < [llength $corners] } { incr i } {
