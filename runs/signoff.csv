@@ -27,19 +27,19 @@ rob_top,bench_held_slice_stall_cycles,201
 rob_top,bench_in_rate_pct,100
 rob_top,bench_inorder_latency_cycles,9
 rob_top,bench_out_peak,2
-rob_top,cell_area_um2,4238.49
+rob_top,cell_area_um2,4262.1
 rob_top,core_area_um2,90232.7
 rob_top,die_area_um2,91606.3
-rob_top,excepted_endpoints,1296
-rob_top,exceptions,16
-rob_top,hold_slack_ns,0.005454
+rob_top,excepted_endpoints,5476
+rob_top,exceptions,17
+rob_top,hold_slack_ns,0.008296
 rob_top,max_delays_ns,1
 rob_top,period_ns,1.111
-rob_top,power_mw,105.881
-rob_top,setup_slack_ns,0.030032
-rob_top,synth_cells,24366
-rob_top,timed_endpoints,39932
-rob_top,wire_length_um,333735
+rob_top,power_mw,105.695
+rob_top,setup_slack_ns,0.031179
+rob_top,synth_cells,25895
+rob_top,timed_endpoints,40348
+rob_top,wire_length_um,344676
 rob_top_eco,bench_block_rate_pct,92.22
 rob_top_eco,bench_cycles,25432
 rob_top_eco,bench_held_slice_bypass_rate_pct,0
