@@ -7,10 +7,11 @@ included, is on the always-on rail VDD. The chip sees only rob_top. The rob_slic
 because the top is built from the slice's abstract and timed with its Liberty.
 
 Release 2.0 lays rob_top out anew from its RTL, which holds release 1.1's rail protection change, a count of the
-headers lost at a stop or a rail fault (LOST) and clamp registers beside each slice's clamps. The top keeps release
-1.1's outline, pins, pin order, floorplan, power grid and bump sites, so its footprint in the chip does not change.
-The slice's database is release 1.0's. Its Liberty views are written by the main flow's view script and equal
-release 1.1's corrected views (section Hand-off views).
+headers lost at a stop or a rail fault (LOST), clamp registers beside each slice's clamps and registered reset copies
+in the other clock domain. The top keeps release 1.1's outline, pins, pin order, floorplan, power grid and bump
+sites, so its footprint in the chip does not change. The slice is laid out anew as well, on release 1.0's outline,
+since its slot allocator now offers every free slot. Its Liberty views are written by the main flow's view script
+(section Hand-off views).
 
 Release 1.1 changed rob_top by one functional ECO made on the routed top of release 1.0 (build ``release_1``, whose
 databases equal the fourth full pass's), which kept the top's outline, pins, pin order and every placed cell. Release
@@ -28,16 +29,23 @@ Level         Run               Verdict        Setup          Hold           Die
 rob_slice     signoff_slice_13  SIGNOFF PASS   +9.4 ps        +9.0 ps        85.968 x 136.08
 rob_top 1.0   signoff_top_9     SIGNOFF PASS   +30.0 ps       +5.5 ps        419.904 x 218.16
 rob_top 1.1   signoff_eco_4     SIGNOFF PASS   +12.0 ps       +9.6 ps        419.904 x 218.16
+rob_slice 2.0 signoff_slice_19  SIGNOFF PASS   +30.9 ps       +11.1 ps       85.968 x 136.08
+rob_top 2.0   signoff_top_16    SIGNOFF PASS   +31.2 ps       +8.3 ps        419.904 x 218.16
 flat (1.0)    flat timing       pass           +9.4 ps        +1.4 ps        \
 flat (1.1)    flat timing       pass           +9.4 ps        +9.0 ps        \
+flat (2.0)    flat timing       pass           +30.9 ps       +11.1 ps       \
 ============= ================= ============== ============== ============== ======================================
 
-Setup and hold are the worst slack over every mode at the slow and fast corners. Release 2.0's top must keep at least
-release 1.1's margins: setup +12.0 ps and hold +9.6 ps at the top, flat hold +9.0 ps at FF, port skew under 55.5 ps
-and the top's IR drop within its 2.0% share. This document holds no measured figure of release 2.0's top yet. The
-figures in the later sections are release 1.0's, from ``signoff_top_8`` (equal to ``signoff_top_9``'s), except where
-release 1.1 is named. The interface specification gives the ports and registers in full. This document repeats what
-chip integration needs from it.
+Setup and hold are the worst slack over every mode at the slow and fast corners. Release 2.0's top was to keep at
+least release 1.1's margins: setup +12.0 ps and hold +9.6 ps at the top, flat hold +9.0 ps at FF, port skew under
+55.5 ps and the top's IR drop within its 2.0% share. It keeps the setup margin, the port skew (22.1 ps at SS, 42.9
+ps at FF) and the IR share (VSS 1.69%), and misses the hold margin by 1.3 ps: its worst hold is +8.3 ps at FF, from
+the distributor into slice 0, since at FF the slices' clock pins are reached later against the top's registers than
+at SS. Flat timing, with the slices as netlists, reads hold +11.1 ps at FF over all paths and +14.1 ps on paths into
+the slices. The section Clock latency gives release 2.0's figures; the figures in the other later sections are
+release 1.0's, from ``signoff_top_8`` (equal to ``signoff_top_9``'s), except where release 1.1 is named. The
+interface specification gives the ports and registers in full. This document repeats what chip integration needs
+from it.
 
 Outline and pins
 ----------------
@@ -126,7 +134,8 @@ derates (up to 52 ps too little hold at the top's scan inputs at SS). Release 1.
 ECO flow, which are now the one script of the main flow. The views are written without port loads, drivers or
 budgets, carry an early arc beside each late one, and hold input checks measured with the level's derates over the
 input transition. On release 1.1's top they matched the timed routed top within 1.8 ps at 5 fF and within 3.1 ps at
-20 fF (20 fF at SS and FF only). The slice's views from the main flow equal release 1.1's.
+20 fF (20 fF at SS and FF only). On release 1.1's slice database the main flow's view script wrote views equal to
+release 1.1's.
 
 The hold rows of release 1.1's top views asked up to 1.8 ps less hold than the timed top. The cause is the input
 capacitance. write_timing_model gives each input one capacitance, the largest of its net, and a driver outside the
@@ -289,8 +298,8 @@ tck          40 ns                         as core_clk       asynchronous       
 ============ ============================= ================= =================== ===============================
 
 The hold uncertainty applies at the fast corner too. Timing carries 5% on-chip variation on cells and nets, early and
-late, and 10% on the SRAM macros. Clock pin slew is at most 60 ps at the typical corner (47.9 ps at
-u_merge/rel1_hdr[55] in ``signoff_top_8``).
+late, and 10% on the SRAM macros. Clock pin slew is at most 60 ps at the typical corner (32.2 ps at
+u_merge/skid_hdr[42] in release 2.0's ``signoff_top_16``).
 
 Every crossing between the three clocks is a dual-clock FIFO with Gray pointers, a synchronized level or data held
 behind a synchronized flag, constrained with set_max_delay of 1.0 ns and set_false_path -hold. The chip needs no
@@ -301,32 +310,38 @@ Clock latency
 
 The constraints define each clock at its port with no source latency, and every port budget counts from one figure,
 the mean arrival of that clock at the top's own registers. The constraints name the register nearest that mean at
-every corner as the reference of each budget. The clock stage balances the port registers of core_clk to the same
-mean (flow/scripts/port_clock.tcl), and the slices' branch is aimed at that mean less the slice's insertion delay
-(flow/scripts/slice_clock.tcl), so that the slices' registers are clocked with the top's. The chip must therefore
-treat each clock pin of the block as a sink with the insertion delay below, and deliver the clock to that pin this
-much earlier than to its own registers that exchange data with the block.
+every corner as the reference of each budget. The clock stage builds one tree for each region of the top's registers
+(three pieces of the north strip, three of the south strip and the west column, flow/scripts/region_clock.tcl), fed
+from a root buffer at the core_clk port and balanced at their taps. It then brings the port registers of core_clk to
+the same mean (flow/scripts/port_clock.tcl), and aims the slices' branch at that mean less the slice's insertion
+delay (flow/scripts/slice_clock.tcl), so that the slices' registers are clocked with the top's at SS. The chip must
+therefore treat each clock pin of the block as a sink with the insertion delay below, and deliver the clock to that
+pin this much earlier than to its own registers that exchange data with the block. The figures are release 2.0's.
 
 =========== =========== =========== =========== ====================================================
 Clock       SS          TT          FF          Run
 =========== =========== =========== =========== ====================================================
-core_clk    518.0 ps    396.1 ps    327.7 ps    ``signoff_top_8``, mean over the top's registers
-apb_clk     109.0 ps    80.3 ps     65.0 ps     ``signoff_top_8``
-tck         81.9 ps     60.0 ps     48.3 ps     ``signoff_top_8``
+core_clk    512.6 ps    382.4 ps    308.5 ps    ``signoff_top_16``, mean over the top's registers
+apb_clk     77.6 ps     57.9 ps     47.5 ps     ``signoff_top_16``
+tck         70.3 ps     52.2 ps     42.5 ps     ``signoff_top_16``
 =========== =========== =========== =========== ====================================================
 
-The core_clk port registers (441 of them) lie within 42.4 ps (SS), 39.2 ps (TT) and 37.0 ps (FF) of that mean in
-``signoff_top_8``, none over the 55.5 ps limit. The latest is u_apb/request_word[9] at every corner, at 560.3 ps at
-SS. The apb_clk port registers lie within 5.8 ps and the tck port registers within 14.7 ps at SS. A probe session on
-the routed database of ``route_top_5``, before its timing ECO, read the mean as 512.5 ps (SS) and 323.5 ps (FF).
+The core_clk port registers (441 of them) lie within 22.1 ps (SS), 36.0 ps (TT) and 42.9 ps (FF) of that mean in
+``signoff_top_16``, none over the 55.5 ps limit. The latest is u_merge/rel0_hdr[87] at SS, at 534.6 ps, and
+u_merge/rel0_hdr[54] at TT and FF. The apb_clk port registers lie within 5.9 ps and the tck port registers within
+13.2 ps at SS. Release 1.0's top had 518.0 ps (SS) and 327.7 ps (FF) of mean latency and 42.4 ps of port skew at SS
+(``signoff_top_8``).
 
-The top's Liberty views carry min_clock_tree_path and max_clock_tree_path arcs on core_clk (401.1 and 744.4 ps
-rising at slow, 251.7 and 509.0 ps at fast). They bound the earliest and latest register of the tree and are not
-the reference, so a clock tree tool that balances on them must be given the mean above instead.
+The top's Liberty views carry min_clock_tree_path and max_clock_tree_path arcs on core_clk. In release 2.0's views
+they read 314.6 and 589.7 ps rising at slow, but 343.5 and 276.5 ps at typical and 270.9 and 240.3 ps at fast, the
+max under the min, where the routed top's registers are clocked at 302.3 to 375.3 ps at FF (scripts/clock_tree.py).
+write_timing_model wrote them, and the cause was not found. They are not the reference in any case: a clock tree tool
+that balances the chip against this block must be given the mean above.
 
-Inside the top the slice clock pins are reached at 370.6 to 379.4 ps (SS) and 254.9 to 258.9 ps (FF), as
-scripts/clock_tree.py measured on the signed databases. The slice's own insertion delay, taken midway between the
-rising min and max clock tree paths of its Liberty views, is 188.2 ps (SS), 144.7 ps (TT) and 119.8 ps (FF).
+Inside the top the slice clock pins are reached at 353.2 to 355.2 ps (SS) and 248.0 to 252.8 ps (FF), as
+scripts/clock_tree.py measured on the final databases of ``route_top_12``. The slice's own insertion delay, taken
+midway between the rising min and max clock tree paths of its Liberty views, is 197.0 ps (SS), 150.2 ps (TT) and
+123.2 ps (FF).
 
 Port timing
 -----------

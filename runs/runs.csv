@@ -101,7 +101,7 @@ signoff_slice_12,rob_slice,sign-off --release by make signoff at 212fbb4 (PASS),
 signoff_top_9,rob_top,sign-off --release by make signoff at 212fbb4 after the slice's (PASS),30.0,0.0,5.5,,0,4238.5,,release_2.rst
 eco_route_1,rob_top_eco,ECO stitch and route from release 1.0's final database (LOST summed in one cycle),-469.3,-42547.9,-6.9,,0,4272.3,31397,eco_rail.rst
 eco_route_2,rob_top_eco,ECO stitch and route (LOST over two cycles; before the ECO's constraints),-187.5,-80415.0,8.1,,0,4277.7,31400,eco_rail.rst
-eco_repair,rob_top_eco,repair on extracted parasitics with the ECO's constraints and corrected slice views (11 swaps, 26 hold buffers) and its route,-82.3,-10322.9,1.4,,0,,,eco_rail.rst
+eco_repair,rob_top_eco,repair on extracted parasitics with the ECO's constraints and corrected slice views (11 swaps and 26 hold buffers) and its route,-82.3,-10322.9,1.4,,0,,,eco_rail.rst
 eco_final,rob_top_eco,fill extraction and stream-out (flow report),12.0,0.0,9.6,,0,4279.6,31426,eco_rail.rst
 signoff_eco_1,rob_top_eco,sign-off --record (stopped: equiv failed on dropped_q[4:5]),,,,,,,,eco_rail.rst
 signoff_eco_2,rob_top_eco,sign-off --record (stopped: an exception matched no path),12.0,0.0,9.6,,,,,eco_rail.rst
@@ -146,3 +146,19 @@ signoff_slice_18,rob_slice,sign-off --release at 2dc4edd on route_slice_8 after 
 ci_18,all,.ci/run on a clean clone of ddc1e6f with an empty HOME (7 of 7 passed in 10 min 48 s),,,,,,,,free_slots_and_reset_copies.rst
 ci_19,all,.ci/run on a clean clone of 2dc4edd with an empty HOME (7 of 7 passed in 13 min 0 s),,,,,,,,free_slots_and_reset_copies.rst
 checks_top_13,all,make checks on route_top_8b at a861c5b (clamp_paths FAIL at 0.5379 ns; slice utilization 57.01%; the other eleven PASS; flat setup +1.1 ps),,,,,,,,free_slots_and_reset_copies.rst
+route_top_10,rob_top,clock tree (working build rel7 on rel4's placement; regions N S W; port registers -21.5 to +30.5 ps at global route; stopped in global route),-39.8,-41.9,-63.6,,,3871.0,27601,top_clock_regions.rst
+route_top_11,rob_top,clock tree (working build rel8; regions N0-N2 S W; port registers -30.5 to +15.1 ps at global route),-32.4,-108.3,-22.1,,,3886.4,27775,top_clock_regions.rst
+route_top_11,rob_top,global route,-11.9,-11.9,22.0,0,,4257.0,30023,top_clock_regions.rst
+route_top_11,rob_top,detailed route,1.6,0.0,-2.6,,0,4257.0,30023,top_clock_regions.rst
+route_top_11,rob_top,timing ECO and final (flow's own report),15.2,0.0,6.3,,0,,,top_clock_regions.rst
+signoff_top_14,rob_top,sign-off --record of route_top_11 at e935d69 (FAIL: clock slew 133.2 ps at TT on two clamp registers; levels without the build's own slice run; port skew 35.8 ps at SS passes; figures not committed),15.2,0.0,6.3,,0,4261.2,25895,top_clock_regions.rst
+release_4,all,make signoff --release in the checkout of e935d69 with an empty build folder (slice final DEF byte-equal to rel4's; stopped in the top's timing ECO after signoff_top_14),,,,,,,,top_clock_regions.rst
+signoff_slice_19,rob_slice,sign-off --release in release_4 at e935d69 (PASS; 29 checks),30.9,0.0,11.1,,0,4065.9,29610,top_clock_regions.rst
+route_top_12,rob_top,clock tree (28b6ff8 in release_4's build; regions N0-N2 S0-S2 W; port registers -8.3 to +5.3 ps at global route),-50.7,-337.6,-32.7,,,3886.3,27733,top_clock_regions.rst
+route_top_12,rob_top,global route,12.5,0.0,16.7,0,,4254.7,29950,top_clock_regions.rst
+route_top_12,rob_top,detailed route,31.2,0.0,-0.5,,0,4254.7,29950,top_clock_regions.rst
+route_top_12,rob_top,timing ECO (102 hold buffers) and final (flow's own report),31.2,0.0,8.3,,0,,,top_clock_regions.rst
+signoff_top_15,rob_top,sign-off --record --only of the timing; layout and power checks of route_top_12 at 28b6ff8 (15 checks PASS; figures committed at ef25f5d),31.2,0.0,8.3,,0,4262.1,25895,top_clock_regions.rst
+signoff_top_16,rob_top,sign-off --release of route_top_12 at ef25f5d (PASS; 30 checks; record 23 of 23; port skew 22.1 ps at SS; 43 min 50 s),31.2,0.0,8.3,,0,4262.1,25895,top_clock_regions.rst
+checks_top_14,all,make checks on route_top_12 at 28b6ff8 (every check PASS; clamp term 0.4741 ns; flat setup +30.9 ps and hold +11.1 ps; slice utilization 57.01% in the floorplan check),,,,,,,,top_clock_regions.rst
+views_4,all,make views on route_top_12 at e04fac2 (the top's three views; 29 views; manifest PASS),,,,,,,,top_clock_regions.rst

@@ -7,19 +7,19 @@ is built in ASAP7 at 900 MHz as a top level (`rob_top`) holding four copies of o
 512 peers each) on the switchable rail VDDR, with clamps, an APB3 register slave, MBIST on every macro and an
 IEEE 1149.1 TAP on the always-on rail VDD.
 
-<img src="runs/top_2_0_overview.png" width="640" alt="rob_top of release 2.0, working build rel4: four slices in a row with their macros and cells, the peer table on the west edge, the bypass macros in the north strip">
+<img src="runs/top_2_0_overview.png" width="640" alt="rob_top of release 2.0: four slices in a row with their macros and cells, the peer table on the west edge, the bypass macros in the north strip">
 
-The picture shows release 2.0's top as laid out by the main flow in the working build `rel4` (runs
-`route_slice_8` and `route_top_8`, not signed off): the four slices with their eight macros each, the peer table on
-the west edge, the three bypass macros in the north strip, and the cell density of the slices and of the top, drawn
-by `scripts/layout_overview.py` from the final DEFs. It keeps release 1.1's outline, pins and floorplan.
+The picture shows release 2.0's top as signed (build of `release_4` with the top from `route_top_12`, commit
+28b6ff8): the four slices with their eight macros each, the peer table on the west edge, the three bypass macros in
+the north strip, and the cell density of the slices and of the top, drawn by `scripts/layout_overview.py` from the
+final DEFs. It keeps release 1.1's outline, pins and floorplan.
 runs/top_eco_overview.png and runs/top_overview.png show the tops of releases 1.1 and 1.0 in the same way.
 
 The specification is [doc/plan.rst](doc/plan.rst), ports and registers are in [doc/interface.rst](doc/interface.rst),
 integration notes in [doc/integration.rst](doc/integration.rst) and the design review in
 [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-## Release 2.0 (in progress)
+## Release 2.0
 
 Release 2.0 makes LOST exact, gives each slice its own clamp registers, lays the top out anew from its RTL
 (doc/plan.rst, sections Lost headers and Isolation), and mends two faults found at the ports (doc/design_review.rst,
@@ -43,17 +43,24 @@ rows C8 and C9). Main holds:
 - the main flow with what release 1.1 built in its ECO flow (the corrected slice views, the top's stream-out with one
   definition of each cell, one view script for both levels, and the rail fault simulation, clamp path and GDS cell
   checks in `make checks`). The top's timing ECO reads the constraints again after the parasitics and repairs slews,
-  and the top's floorplan has no rows in the switched mesh's halo beside slices 0 and 3.
+  and the top's floorplan has no rows in the switched mesh's halo beside slices 0 and 3;
+- the top's clock stage building one tree for each region of the top's registers (three pieces of the north strip,
+  three of the south strip and the west column, flow/scripts/region_clock.tcl), fed from a root buffer at the
+  core_clk port and balanced at their taps (e935d69, 28b6ff8, runs/top_clock_regions.rst). As one tree, its branch
+  points fell in the slice row and the west branch ran three 144 um hops through a channel, which put the arrival
+  registers 68.4 ps after the mean.
 
-Both levels of the mended RTL were laid out once in the working build `rel4` (runs/free_slots_and_reset_copies.rst).
-The slice is signed under the release bars at 2dc4edd (`signoff_slice_18`, SIGNOFF PASS, setup +30.9 ps, hold
-+11.1 ps, mutants 28 of 30 and 20 of 20). The top's outline and 428 pins equal release 1.1's. Its timing ECO was run again as main gives it at
-a861c5b on a copy of that build (`rel6`), and that top's sign-off (`signoff_top_13`, a861c5b) ends with SIGNOFF
-FAIL on two checks: port skew at core_clk is 68.4 ps at SS against 55.55 ps, and record still holds release 1.0's
-top. Setup is +1.1 ps and hold +12.5 ps, every slew is within 0.32 ns, the IR drop passes in every rail (VSS 1.68%),
-and 28 checks pass, among them the bench, mutants, gate-level simulation, LVS, DRC, crossings and levels. Release
-2.0 therefore has no signed top yet, and releases 1.0 and 1.1 below remain the signed ones. No clean `make signoff`
-of release 2.0 has run.
+Both levels of release 2.0 are laid out and signed under the release bars. `make signoff SIGNOFF_FLAGS=--release` in
+the checkout of e935d69 with an empty build folder (`release_4`) laid the slice out to the same final DEF as the
+working build `rel4` and signed it (`signoff_slice_19`, SIGNOFF PASS, 29 checks, setup +30.9 ps, hold +11.1 ps).
+That run was stopped in the top's timing ECO, once a working build (`signoff_top_14`) had shown 133 ps of clock slew
+at two clamp registers of the south tree. In the same build folder `make top-final` at 28b6ff8 laid the top out
+again from its clock stage (`route_top_12`), `signoff_top_15` recorded its figures, and `signoff_top_16` signed it
+at ef25f5d: SIGNOFF PASS under the release bars (30 checks), setup +31.2 ps, hold +8.3 ps (1.3 ps under release
+1.1's), port skew 22.1 ps at SS and 42.9 ps at FF against 55.55 ps, IR VSS 1.69%, 105.7 mW. `make checks` passed on
+that build, the clamp term included (0.474 ns against the stated 0.52 ns), and `make views` handed off 29 views; of
+the floorplan checks only the slice's utilization misses (57.01%). No single clean `make signoff` of these sources
+has run, since the top was redone from its clock stage at 28b6ff8 on the clean run's placement.
 
 ## Releases 1.0 and 1.1
 
@@ -78,34 +85,33 @@ Both are rebuilt from their commits with an empty build folder:
 
 ## Targets and results
 
-Release 2.0's rows come from the working build `rel4` of the mended RTL (slice by `make slice-views` at 6108bb8,
-top by `make top-final` at a087b2c, runs/free_slots_and_reset_copies.rst) with its sign-offs and checks at b531358,
-and from its copy `rel6`, whose top took the timing ECO and final stage of a861c5b, with its sign-off there; the
-slice's last sign-off ran at 2dc4edd. `make checks` ran on both builds with the same verdicts, and the check rows
-give `rel4`'s figures (`rel6`: clamp term 0.5379 ns, flat setup +1.1 ps). The top is not signed. The other
+Release 2.0's rows come from the build of `release_4` (the slice and the top's placement at e935d69, the top from its
+clock stage on at 28b6ff8 as `route_top_12`), its sign-offs `signoff_slice_19` (e935d69), `signoff_top_15` and
+`signoff_top_16` (ef25f5d), and `make checks` and `make views` on it (runs/top_clock_regions.rst). The other
 figures are those of releases 1.0 and 1.1 and come from the runs named in the last column; `release_2` and its
 sign-offs ran at commit 212fbb4, `signoff_eco_3` at commit fdcaeb9 on the ECO built at 2634c7f, `release_3` and its
 sign-offs at 84e6f77, and `release_3b` and its sign-offs at 111dc85 on `release_3`'s build.
 
-| Item (release 2.0, working build) | Target | Measured | Run |
+| Item (release 2.0) | Target | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks; setup +30.9 ps, hold +11.1 ps, 22.14 mW; mutants 28 of 30, 20 of 20; lines 98.75%, branches 98.09% | `signoff_slice_18` |
-| Top setup / hold, every mode, SS and FF | +12.0 / +9.6 ps (release 1.1's) | +1.1 ps (missed, u_distributor/credit_count to u_iso2/status_clamp_q) / +12.5 ps (FF) | `signoff_top_13` |
-| Top port skew, core_clk | 55.5 ps | 68.4 ps at SS, 174 of 441 port registers over (missed) | `signoff_top_13` |
-| Top slew | 0.32 ns | 0.3197 ns at SS, 0.2304 ns at FF (`signoff_top_12`, before the ECO's slew limit of 290 ps: 0.3258 ns on 14 pins at FF) | `signoff_top_13` |
-| Top IR drop | 2% per rail | VSS 1.68%, VDDR 1.49%, VDD 1.27% at 106.6 mW | `signoff_top_13` |
-| Flat setup / hold, every mode, SS and FF | +9.0 ps hold at FF (release 1.1's) | setup +0.1 ps (SS), hold +11.1 ps (FF) | `scripts/flat_timing.py` on `rel4` |
-| Top outline and pins | equal to release 1.1's | DIEAREA and 428 pins equal | `scripts/pin_compare.py` on `rel4` |
-| Free slots offered to the bank loop | a drop as full only without free slots | 66 of 66 cases pass; 32 fail on the previous allocator | `+test=blocks,free_slots,slot_offers`, `signoff_slice_18` |
-| Reset copies in the other clock domain | registered before any logic | crossing check 21 of 21 on the final netlist; 20 of 23 on the previous RTL | `signoff_top_13` |
-| Scan chains | every flop shifted | slice 4 x 969, top 4,479 flops on 20 chains; shift PASS | `scripts/scan_shift.py` on `rel4` |
-| Clamp term, detection time at SS | 0.52 ns and 4.853 ns (stated) | 0.538 ns (missed, slice 0's credit clamp register on the late west branch), 4.871 ns | `scripts/clamp_paths.py` on `rel4` |
-| rst_n to the farthest clamp | at most 1.05 ns at SS | 0.931 ns | same |
-| Rail fault simulation at the stated bound | every case | 22 of 22 at 4.853 ns on the final netlists | `scripts/rail_fault_sim.py` on `rel4` |
-| Slice final utilization | 55 to 57% | 57.01% (missed by 0.01 point; 4,065.9 um2 of cells) | `scripts/check_floorplan.py --final` on `rel4` |
-| Other project checks | all pass | scan flush, four-state reset, isolation, clock tree, Vt share (unit SLVT 20.3%), GDS cells, macro power, IR sum (VSS 2.26% at 1.25 x): pass | `make checks` on `rel4` |
-| Hand-off views | every view | 29 views, manifest PASS | `make views` on `rel4` |
-| Mutants, coverage at the top | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 98.81%, branches 97.45% | `signoff_top_13` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks; setup +30.9 ps, hold +11.1 ps, 22.14 mW; mutants 28 of 30, 20 of 20 (`signoff_slice_18`, same GDS) | `signoff_slice_19` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks, record 23 of 23 | `signoff_top_16` |
+| Top setup / hold, every mode, SS and FF | +12.0 / +9.6 ps (release 1.1's) | +31.2 ps / +8.3 ps at FF (hold missed by 1.3 ps, u_distributor into u_slice0) | `signoff_top_16` |
+| Top port skew, core_clk | 55.5 ps | 22.1 ps (SS), 36.0 ps (TT), 42.9 ps (FF), none of 441 port registers over | `signoff_top_16` |
+| Top slew | 0.32 ns; clock pins 60 ps at TT | 0.2661 ns at FF; clock pins 32.2 ps | `signoff_top_16` |
+| Top IR drop | 2% per rail | VSS 1.69%, VDDR 1.49%, VDD 1.27% at 105.7 mW | `signoff_top_16` |
+| Flat setup / hold, every mode, SS and FF | +9.0 ps hold at FF (release 1.1's) | setup +30.9 ps (SS), hold +11.1 ps (FF) | `scripts/flat_timing.py` on `route_top_12` |
+| Top outline and pins | equal to release 1.1's | DIEAREA and 428 pins equal | `scripts/pin_compare.py` on `route_top_12` |
+| Free slots offered to the bank loop | a drop as full only without free slots | 66 of 66 cases pass; 32 fail on the previous allocator | `+test=blocks,free_slots,slot_offers`, `signoff_slice_19` |
+| Reset copies in the other clock domain | registered before any logic | crossing check 21 of 21 on the final netlist; 20 of 23 on the previous RTL | `signoff_top_16` |
+| Scan chains | every flop shifted | slice 4 x 969, top 4,479 flops on 20 chains; shift PASS | `scripts/scan_shift.py` on `route_top_12` |
+| Clamp term, detection time at SS | 0.52 ns and 4.853 ns (stated) | 0.4741 ns (u_iso1/data_clamp_q to its farthest clamp), 4.807 ns | `scripts/clamp_paths.py` on `route_top_12` |
+| rst_n to the farthest clamp | at most 1.05 ns at SS | 0.9145 ns | same |
+| Rail fault simulation at the stated bound | every case | 22 of 22 at 4.853 ns on the final netlists | `scripts/rail_fault_sim.py` on `route_top_12` |
+| Slice final utilization | 55 to 57% | 57.01% (missed by 0.01 point; 4,065.9 um2 of cells) | `scripts/check_floorplan.py --final` on `release_4` |
+| Other project checks | all pass | four-state reset, isolation, clock tree, Vt share (unit SLVT 20.8%), GDS cells, macro power, IR sum (VSS 2.26% at 1.25 x): pass; both floorplan checks but the slice's utilization above | `make checks` on `route_top_12` |
+| Hand-off views | every view | 29 views, manifest PASS; the top's TT and FF views give core_clk a max_clock_tree_path under its min_clock_tree_path (cause not found) | `make views` on `route_top_12` |
+| Mutants, coverage at the top | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 99.05%, branches 97.96% | `signoff_top_16` |
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -154,10 +160,11 @@ Closed for release 2.0 in main: the RTL (LOST in headers, local clamp registers,
 loop, reset copies registered in the other clock domain) with its testbench and model, whose new cases fail on the
 previous RTL; the crossing entries narrowed to the resets' own synchronizers; mutants and coverage at the top; the
 constraints, UPF and the project's clamp and rail checks for the twelve clamp enables; the main flow with the
-corrected slice views, the one-definition stream-out and one view script; the clamps placed beside the slice pins by
-script; the slice laid out and signed under the release bars (`signoff_slice_18`); the documents' corrections of the
-PEER_DATA stall, stopping, route decisions, register rules, slice ports, slice rates and the reset rules; CI on the
-new sources.
+corrected slice views, the one-definition stream-out, one view script and the top's clock tree by region; the clamps
+placed beside the slice pins by script; both levels laid out and signed under the release bars (`signoff_slice_19`,
+`signoff_top_16`) with the top's figures recorded (`signoff_top_15`), `make checks` and `make views` on them; the
+documents' corrections of the PEER_DATA stall, stopping, route decisions, register rules, slice ports, slice rates
+and the reset rules; CI on the new sources.
 
 Closed for releases 1.0 and 1.1, each at its own commit: both levels built by one clean `make signoff
 SIGNOFF_FLAGS=--release` and signed by its own calls under the release bars (`release_2`, `release_3`), with every
@@ -165,18 +172,18 @@ project check, both floorplan checks and the hand-off views.
 
 Open, each with its figure and record:
 
-- release 2.0's top is not signed. `signoff_top_13` misses port skew at core_clk (68.4 ps at SS against 55.55 ps,
-  174 of 441 port registers over), and setup is +1.1 ps where release 1.1 had +12.0 ps. The tree's west branch
-  reaches the south strip through a 144 um hop along the channel between slices 0 and 1, which makes the arrival
-  registers late and the distributor's credit registers 360 ps later than the clamp registers they feed
-  (runs/free_slots_and_reset_copies.rst). The tree's topology at the channels has to change before the top is built
-  again, and the top then needs a `--record` run before a `--release` one.
-- no clean `make signoff` of release 2.0 has run, so its duration and stage times are not measured. The working
-  build's stages took 35 min for the slice and 83 min for the top on 8 routing threads, and the top's sign-off 31 min.
-- the top's runs/signoff.csv rows still hold release 1.0's figures, since the top has no signed run to record.
-- on the working build the clamp term is 0.538 ns against the stated 0.52 ns (detection time 4.871 ns against the
-  stated 4.853 ns), because slice 0's credit clamp register hangs on the same late branch, and the slice's final
-  utilization is 57.01% against its band of 55 to 57%, from the allocator's added cells on the unchanged outline.
+- no single clean `make signoff` of release 2.0 has run. `release_4` (e935d69) built and signed the slice and placed
+  the top, and the top was redone from its clock stage at 28b6ff8 in the same build folder, then signed by separate
+  calls (runs/top_clock_regions.rst). `release_4`'s slice took 38 min and the top's clock stage to GDS 72 min on 8
+  routing threads; the top's sign-off under the release bars 43 min 50 s on 6 jobs.
+- the top's hold is +8.3 ps at FF, 1.3 ps under release 1.1's +9.6 ps, on paths from the distributor into slice 0:
+  the slice branch is aimed at the top's mean at SS, and at FF the slices' pins are reached later against the top's
+  registers. Flat timing, with the slices as netlists, reads +14.1 ps on paths into the slices and +11.1 ps over all.
+- the top's typical and fast Liberty views give core_clk a max_clock_tree_path under its min_clock_tree_path (240.3
+  against 270.9 ps rising at FF), from write_timing_model; the cause was not found. The integration notes give the
+  mean latency as the reference.
+- the slice's final utilization is 57.01% against its band of 55 to 57%, from the allocator's added cells on the
+  unchanged outline.
 - the throughput table of the specification (section Throughput) was measured with a harness that is not in the
   repository, so it cannot be rerun from it; the testbench's blocks run gives 92.2% at the top.
 - `scripts/xcheck.py --rtl` cannot compile the slice RTL in Icarus (rob_slot_alloc and rob_slice_in), so its
