@@ -162,3 +162,4 @@ signoff_top_15,rob_top,sign-off --record --only of the timing; layout and power 
 signoff_top_16,rob_top,sign-off --release of route_top_12 at ef25f5d (PASS; 30 checks; record 23 of 23; port skew 22.1 ps at SS; 43 min 50 s),31.2,0.0,8.3,,0,4262.1,25895,top_clock_regions.rst
 checks_top_14,all,make checks on route_top_12 at 28b6ff8 (every check PASS; clamp term 0.4741 ns; flat setup +30.9 ps and hold +11.1 ps; slice utilization 57.01% in the floorplan check),,,,,,,,top_clock_regions.rst
 views_4,all,make views on route_top_12 at e04fac2 (the top's three views; 29 views; manifest PASS),,,,,,,,top_clock_regions.rst
+ci_20,all,.ci/run on a clean clone of 3bb63e6 with an empty HOME (7 of 7 passed in 9 min 39 s),,,,,,,,top_clock_regions.rst

@@ -185,6 +185,11 @@ are clocked at 302.3 to 375.3 ps at FF (scripts/clock_tree.py). write_timing_mod
 was not found. The working build of the one-tree top had 266.0 and 545.4 ps at FF. The integration notes name the
 mean latency, not these arcs, as the reference for the chip's tree.
 
+CI
+--
+
+.ci/run on a clean clone of 3bb63e6 with an empty HOME passed 7 of 7 steps in 9 min 39 s.
+
 What was not run
 ----------------
 
