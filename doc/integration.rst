@@ -405,7 +405,10 @@ rst_n       200 ns    clears the top, the slices (through slice_rst_n), core_clk
                       both sides of both APB FIFOs and every register.
                       rob_power returns to off, and the peer table is
                       cleared after the release. APB transfers during
-                      it end with apb_pslverr and no effect.
+                      it end with apb_pslverr and no effect. One whose
+                      apb_pready is already high when rst_n asserts,
+                      or rises at the next apb_clk edge, ends with
+                      that response.
 apb_rst_n   100 ns    clears the APB side and, through a synchronizer,  apb_clk, core_clk   34.4 ns, 2.9 x
                       the core side of the APB FIFOs. No register
                       changes. An access that the core had started
