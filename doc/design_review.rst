@@ -119,8 +119,8 @@ yet.
      - init_done and idle have their own clamp, opened after slice_rst_n has been held for its 16 cycles. Data and
        handshake outputs stay clamped until every slice reports init_done.
      - ``+test=power``, scripts/isolation_sim.py (four-state, slice outputs unknown while the rail is off). The RTL
-       run passes with 1,500 bypass headers in 1,500 cycles while off, and the final netlists of both releases
-       pass with no unknown sample (``release_3``: 1,811 headers released while the rail was off)
+       run passes with 3,956 headers released, 1,811 of them while the rail was off, and the final netlists of both
+       releases pass with no unknown sample (``release_3``: 1,811 headers released while the rail was off)
    * - B1
      - serious
      - Slices 80 um wide at a 90 um pitch on a 50 um bump grid. For every offset at least one slice has one column of

@@ -5,7 +5,7 @@ import re
 import sys
 
 from scan_shift import ROOT, WORK, CheckError, bench_path, cell_models, icarus
-from xcheck import netlists
+from xcheck import icarus_rtl, netlists
 
 
 def open_clamps(netlist, work):
@@ -41,6 +41,8 @@ def main():
                 raise CheckError("the fault is planted in a netlist, not the RTL")
             files = [open_clamps(files[0], work)] + files[1:]
         models = cell_models(work, [] if args.rtl else files)
+        if args.rtl:
+            files = icarus_rtl(files, models, work)
         output = icarus([bench_path("isolation_tb")], files, models, work, "isolation", defines=["RANDOM_START"],
                         timeout=5400)
         print(output.strip())

@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-from scan_shift import ROOT, WORK, CheckError, bench_path, cell_models, icarus, require, level_dir, rtl_dir
+from scan_shift import ROOT, WORK, CheckError, bench_path, cell_models, icarus, require, level_dir, rtl_dir, run
 
 
 def rtl_files(folders=("common", "slice", "top")):
@@ -15,6 +15,33 @@ def rtl_files(folders=("common", "slice", "top")):
             raise CheckError(f"no RTL folder {os.path.relpath(folder_path, ROOT)}")
         files += sorted(os.path.join(folder_path, name) for name in os.listdir(folder_path) if name.endswith(".sv"))
     return files
+
+
+def icarus_rtl(files, models, work):
+    log = os.path.join(work, "rtl_compile.log")
+    try:
+        run(["iverilog", "-g2012", "-o", os.devnull, "-s", "rob_top"] + files + models, log, 900)
+        return files
+    except CheckError:
+        with open(log) as handle:
+            rejected = set(re.findall(r"^(\S+\.sv):\d+: error:", handle.read(), re.M))
+        if not rejected:
+            raise
+
+    # Icarus 13 takes a variable index only in the last dimension of a packed array, so each file that it rejects
+    # is elaborated by yosys-slang and written back as Verilog processes. The if statements stay, so an X condition
+    # still takes the else branch. A write at an X index makes the whole packed vector X where the RTL would skip
+    # the write, and the assertions lose their $error texts.
+    converted = []
+    for path in files:
+        if path in rejected:
+            module = os.path.splitext(os.path.basename(path))[0]
+            verilog = os.path.join(work, f"{module}.v")
+            script = f"read_slang --no-proc --top {module} {path}; bwmuxmap; write_verilog -noattr {verilog}"
+            run(["yosys", "-q", "-p", script], os.path.join(work, f"{module}_yosys.log"), 300)
+            path = verilog
+        converted.append(path)
+    return converted
 
 
 def netlists(use_rtl):
@@ -40,8 +67,10 @@ def main():
     failures = []
     try:
         files, stage = netlists(args.rtl)
-        print(f"rob_top: {stage} " + ", ".join(os.path.relpath(path, ROOT) for path in files))
         models = cell_models(work, files) if not args.rtl else cell_models(work, [])
+        if args.rtl:
+            files = icarus_rtl(files, models, work)
+        print(f"rob_top: {stage} " + ", ".join(os.path.relpath(path, ROOT) for path in files))
         plusargs = ["+skip_trst"] if args.plant_fault else []
         output = icarus([bench_path("xcheck_tb")], files, models, work, "xcheck", plusargs=plusargs)
         print(output.strip())

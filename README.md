@@ -186,8 +186,11 @@ Open, each with its figure and record:
   unchanged outline.
 - the throughput table of the specification (section Throughput) was measured with a harness that is not in the
   repository, so it cannot be rerun from it; the testbench's blocks run gives 92.2% at the top.
-- `scripts/xcheck.py --rtl` cannot compile the slice RTL in Icarus (rob_slot_alloc and rob_slice_in), so its
-  planted-fault demonstration fails to compile rather than on the fault. The netlist checks are unaffected.
+- `scripts/xcheck.py --rtl` and `scripts/isolation_sim.py --rtl` simulate rob_slot_alloc and rob_slice_in as the
+  Verilog processes that Yosys (read_slang) writes from them, because Icarus 13 takes a variable index only in the
+  last dimension of a packed array. A write at an unknown index then makes the whole vector unknown, where the RTL
+  skips the write. The reset check keeps the slices in reset behind closed clamps, so it does not reach these two
+  modules; the isolation run sends traffic through them.
 - the review draw of mutants (seed 2) at the top catches 25 of 30, under its bar of 26; the five survivors are listed
   in tests/cases/README.rst.
 - DRC coverage of the new top has not been screened. The slice's window (8, 5), mostly under a g_match macro, was
