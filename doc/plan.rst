@@ -404,7 +404,11 @@ Throughput
 These rates were measured on the slice alone, and ENGINES = 1, 2 and 3 give the same figures. Ops were sent as the
 distributor sends them, only while its input credit counter for the slice was above 0, and each output credit was
 returned two cycles after its out_valid, as the merge returns it with both lanes ready. Cycles are counted from the one
-in which the first op of the pattern is sent to the one in which the last is sent, both included.
+in which the first op of the pattern is sent to the one in which the last is sent, both included. The
+distributor's counter takes an in_credit pulse at the edge that ends its cycle, and out_credit is high in the second
+cycle after out_valid. The four peers of the first row have local indices 8 to 11 and receive their blocks of 16 in
+turn. The appends follow a chain opened by one early header, and the gap is filled after the measurement.
+scripts/slice_rates.py measures these rates on the RTL and fails when one falls below the table.
 
 ========================================================= ============================
 Pattern                                                   Accepted

@@ -1,8 +1,9 @@
-# Layout checks read the final databases and netlists, and report checks
-# read the sign-off reports as well.
+# Source checks need only the RTL, layout checks read the final databases
+# and netlists, and report checks read the sign-off reports as well.
+SOURCE_CHECKS := slice_rates
 LAYOUT_CHECKS := scan_shift xcheck isolation_sim flat_timing clock_tree vt_share rail_fault_sim clamp_paths gds_cells
 REPORT_CHECKS := macro_power ir_budget
-CHECKS        ?= $(LAYOUT_CHECKS) $(REPORT_CHECKS)
+CHECKS        ?= $(SOURCE_CHECKS) $(LAYOUT_CHECKS) $(REPORT_CHECKS)
 CHECKS_DIR    := $(BUILD)/checks
 
 .PHONY: checks $(CHECKS:%=check-%) check-floorplan-final

@@ -2,7 +2,7 @@ CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CI_DIR     := $(BUILD)/ci
 CI_CHECKS  := lock,design,bench,coverage,mutants
 CI_SIGNOFF := signoff run -j 5
-CI_STEPS   := signoff-slice signoff-top place-slice early-slice floorplan-slice synth-top early-top
+CI_STEPS   := signoff-slice signoff-top place-slice early-slice floorplan-slice synth-top early-top slice-rates
 
 # Each step logs to build/ci/STEP.log and leaves STEP.pass behind only when it passed.
 ci_step = @echo "ci: $(1) started"; \
@@ -50,3 +50,7 @@ $(CI_DIR)/synth-top.pass:
 
 $(CI_DIR)/early-top.pass: $(CI_DIR)/synth-top.pass
 	$(call ci_step,early-top,$(CI_SIGNOFF) signoff/rob_top.toml --early $(BUILD)/rob_top/synth.v --out $(CI_DIR)/early_top)
+
+# the slice's acceptance rates on the RTL
+$(CI_DIR)/slice-rates.pass:
+	$(call ci_step,slice-rates,env CHECK_THREADS=2 CHECKS_WORK=$(CI_DIR)/checks python3 scripts/slice_rates.py)

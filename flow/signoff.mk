@@ -16,7 +16,7 @@ signoff:
 	$(MAKE) --no-print-directory top-final || status=1; \
 	wait $$slice || status=1; \
 	tail -n 40 $(BUILD)/logs/signoff_rob_slice.log; \
-	$(MAKE) --no-print-directory checks CHECKS="$(LAYOUT_CHECKS)" > $(BUILD)/logs/layout_checks.log 2>&1 & layout=$$!; \
+	$(MAKE) --no-print-directory checks CHECKS="$(SOURCE_CHECKS) $(LAYOUT_CHECKS)" > $(BUILD)/logs/layout_checks.log 2>&1 & layout=$$!; \
 	$(MAKE) --no-print-directory views > $(BUILD)/logs/views.log 2>&1 & views=$$!; \
 	signoff run signoff/rob_top.toml --out $(BUILD)/signoff/rob_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$layout || status=1; \

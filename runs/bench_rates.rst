@@ -26,7 +26,7 @@ header then releases itself and hands the chain to the release engine.
    INFO blocks: 640 headers accepted in 694 cycles with arr_valid high
    FIGURE block_rate_pct 92.22
 
-The slice alone took 691 cycles for the same headers, so the unit adds three cycles over the 20 blocks. The cause is
+The slice alone takes 693 cycles for the same headers (scripts/slice_rates.py), one fewer than the unit. The cause is
 the one given for the slice. Each block's in-order header finds its peer still owned by the previous block's drain,
 so it waits for that drain's write-back (hazard rule 3), and the headers behind it fill the input queue until the
 slice returns no credit. Two or more peers per slice hide the wait (specification, section Throughput).

@@ -184,8 +184,6 @@ Open, each with its figure and record:
   mean latency as the reference.
 - the slice's final utilization is 57.01% against its band of 55 to 57%, from the allocator's added cells on the
   unchanged outline.
-- the throughput table of the specification (section Throughput) was measured with a harness that is not in the
-  repository, so it cannot be rerun from it; the testbench's blocks run gives 92.2% at the top.
 - `scripts/xcheck.py --rtl` and `scripts/isolation_sim.py --rtl` simulate rob_slot_alloc and rob_slice_in as the
   Verilog processes that Yosys (read_slang) writes from them, because Icarus 13 takes a variable index only in the
   last dimension of a packed array. A write at an unknown index then makes the whole vector unknown, where the RTL
@@ -215,11 +213,11 @@ Verilator, Icarus Verilog, KLayout and Python 3. `make model` also needs the Deb
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off on the sources with mutants at both levels, the slice through placement with its early sign-off and floorplan check, and the top's synthesis with its early sign-off |
+| `make ci` | the test command: sign-off on the sources with mutants at both levels, the slice through placement with its early sign-off and floorplan check, the top's synthesis with its early sign-off, and the slice's acceptance rates on the RTL |
 | `make slice-place`, `make top-place` | synthesis, floorplan and grid, scan, placement of a level (the top's clamps placed by flow/scripts/place_clamps.tcl) |
 | `make slice-final`, `make top-final` | clock tree, routing, timing ECO, fill and GDS (the top's stream keeps one definition of each cell) |
 | `make slice-views` | the routed slice's abstract and corrected timing views, one corner a session, with which the top is timed |
-| `make checks` | the project's own scripts on the final databases: scan flush, four-state reset, isolation, flat timing, clock tree, Vt share, rail fault simulation, clamp paths, GDS cells, macro power and the IR sum across the levels |
+| `make checks` | the slice's acceptance rates on the RTL against the specification's throughput table (scripts/slice_rates.py), and the project's own scripts on the final databases: scan flush, four-state reset, isolation, flat timing, clock tree, Vt share, rail fault simulation, clamp paths, GDS cells, macro power and the IR sum across the levels |
 | `make views` | the hand-off views of both levels from their final databases, by one script, under build/handoff/ with MANIFEST.tsv |
 | `make signoff` | both levels from a clean checkout to GDS, the `signoff` command on the slice (beside the top's build) and on the top (beside the layout checks and `make views`), then the report checks and both floorplan checks; `SIGNOFF_FLAGS=--release` applies the release bars, and `--record` belongs in a run of its own |
 | `make model` | the Murphi models of per-peer sequencing and of the slice pipeline |
