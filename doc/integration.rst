@@ -332,11 +332,12 @@ u_merge/rel0_hdr[54] at TT and FF. The apb_clk port registers lie within 5.9 ps 
 13.2 ps at SS. Release 1.0's top had 518.0 ps (SS) and 327.7 ps (FF) of mean latency and 42.4 ps of port skew at SS
 (``signoff_top_8``).
 
-The top's Liberty views carry min_clock_tree_path and max_clock_tree_path arcs on core_clk. In release 2.0's views
-they read 314.6 and 589.7 ps rising at slow, but 343.5 and 276.5 ps at typical and 270.9 and 240.3 ps at fast, the
-max under the min, where the routed top's registers are clocked at 302.3 to 375.3 ps at FF (scripts/clock_tree.py).
-write_timing_model wrote them, and the cause was not found. They are not the reference in any case: a clock tree tool
-that balances the chip against this block must be given the mean above.
+The top's Liberty views carry min_clock_tree_path and max_clock_tree_path arcs on each clock port, the latency of
+its earliest and latest sink without derates and without the port's driving cell. A slice's sink counts with the
+slice's own tree from its view. For core_clk rising they read 467.0 to 589.7 ps at slow, 343.5 to 458.6 ps at typical
+and 270.9 to 388.4 ps at fast (``views_5``). write_timing_model writes only the arrival at a slice's pin for these
+bounds, so flow/scripts/top_views.tcl writes both again from the latency report. A clock tree tool that balances the
+chip against this block should still be given the mean above.
 
 Inside the top the slice clock pins are reached at 353.2 to 355.2 ps (SS) and 248.0 to 252.8 ps (FF), as
 scripts/clock_tree.py measured on the final databases of ``route_top_12``. The slice's own insertion delay, taken

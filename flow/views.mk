@@ -54,7 +54,8 @@ $(HANDOFF)/rob_slice/rob_slice.lef: $(BUILD)/rob_slice/rob_slice_typical.lib
 	$(call fetch,$(BUILD)/rob_slice/rob_slice.lef)
 
 # The top's views come from the same script, one corner a session, timed
-# with the slice's views of the same corner. The top's configuration has no
+# with the slice's views of the same corner, and their clock tree paths are
+# then written again with the slices' own trees. The top's configuration has no
 # typical corner, so its list is given here and expanded by the flow's own
 # make. The slow session also writes the abstract, and the typical view
 # comes last, since the hand-off fetches every corner once it exists.
@@ -63,15 +64,16 @@ TOP_CLOCK_SLEW_slow    := 68
 TOP_CLOCK_SLEW_typical := 44
 TOP_CLOCK_SLEW_fast    := 32
 
-top_view = $(call handoff_stage,rob_top,views) CORNERS=$(1) RUN_LOG_NAME_STEM=views_$(1) \
+top_view = $(call handoff_stage,rob_top,top_views) CORNERS=$(1) RUN_LOG_NAME_STEM=views_$(1) \
 	VIEWS_DIR=$(BUILD)/rob_top VIEW_CLOCK_SLEW=$(TOP_CLOCK_SLEW_$(1)) VIEW_SLEWS='0 10 20 40 80 160 320' \
 	VIEW_LOAD_STEP=5 VIEW_CAPACITANCE_RANGE=1 VIEW_ABSTRACT=$(BUILD)/rob_top/rob_top.lef \
 	PROJECT_SDC=$(BUILD)/rob_top/handoff_constraints.sdc \
 	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(BUILD)/rob_slice/rob_slice_typical.lib'
 
 $(BUILD)/rob_top/rob_top_%.lib: $(BUILD)/rob_top/final.gds $(BUILD)/rob_slice/rob_slice_typical.lib \
-		$(BUILD)/rob_top/handoff_constraints.sdc $(call sums,flow/scripts/views.tcl flow/scripts/load.tcl)
-	$(call top_view,$*)
+		$(BUILD)/rob_top/handoff_constraints.sdc $(call sums,flow/scripts/views.tcl flow/scripts/top_views.tcl \
+		flow/scripts/load.tcl)
+	$(call top_view,$*) || { rm -f $@; exit 1; }
 
 $(BUILD)/rob_top/rob_top_fast.lib: $(BUILD)/rob_top/rob_top_slow.lib
 $(BUILD)/rob_top/rob_top_typical.lib: $(BUILD)/rob_top/rob_top_fast.lib

@@ -163,3 +163,4 @@ signoff_top_16,rob_top,sign-off --release of route_top_12 at ef25f5d (PASS; 30 c
 checks_top_14,all,make checks on route_top_12 at 28b6ff8 (every check PASS; clamp term 0.4741 ns; flat setup +30.9 ps and hold +11.1 ps; slice utilization 57.01% in the floorplan check),,,,,,,,top_clock_regions.rst
 views_4,all,make views on route_top_12 at e04fac2 (the top's three views; 29 views; manifest PASS),,,,,,,,top_clock_regions.rst
 ci_20,all,.ci/run on a clean clone of 3bb63e6 with an empty HOME (7 of 7 passed in 9 min 39 s),,,,,,,,top_clock_regions.rst
+views_5,rob_top,make views on route_top_12 with top_views.tcl (the top's three views written again; clock tree paths with the slices' trees; 29 views; manifest PASS),,,,,,,,view_clock_tree.rst

@@ -110,7 +110,7 @@ sign-offs at 84e6f77, and `release_3b` and its sign-offs at 111dc85 on `release_
 | Rail fault simulation at the stated bound | every case | 22 of 22 at 4.853 ns on the final netlists | `scripts/rail_fault_sim.py` on `route_top_12` |
 | Slice final utilization | 55 to 57% | 57.01% (missed by 0.01 point; 4,065.9 um2 of cells) | `scripts/check_floorplan.py --final` on `release_4` |
 | Other project checks | all pass | four-state reset, isolation, clock tree, Vt share (unit SLVT 20.8%), GDS cells, macro power, IR sum (VSS 2.26% at 1.25 x): pass; both floorplan checks but the slice's utilization above | `make checks` on `route_top_12` |
-| Hand-off views | every view | 29 views, manifest PASS; the top's TT and FF views give core_clk a max_clock_tree_path under its min_clock_tree_path (cause not found) | `make views` on `route_top_12` |
+| Hand-off views | every view | 29 views, manifest PASS; the top's clock tree paths with the slices' own trees (core_clk 270.9 to 388.4 ps rising at FF) | `make views` on `route_top_12` (`views_5`, runs/view_clock_tree.rst) |
 | Mutants, coverage at the top | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 99.05%, branches 97.96% | `signoff_top_16` |
 
 | Item | Target | Measured | Run |
@@ -179,9 +179,6 @@ Open, each with its figure and record:
 - the top's hold is +8.3 ps at FF, 1.3 ps under release 1.1's +9.6 ps, on paths from the distributor into slice 0:
   the slice branch is aimed at the top's mean at SS, and at FF the slices' pins are reached later against the top's
   registers. Flat timing, with the slices as netlists, reads +14.1 ps on paths into the slices and +11.1 ps over all.
-- the top's typical and fast Liberty views give core_clk a max_clock_tree_path under its min_clock_tree_path (240.3
-  against 270.9 ps rising at FF), from write_timing_model; the cause was not found. The integration notes give the
-  mean latency as the reference.
 - the slice's final utilization is 57.01% against its band of 55 to 57%, from the allocator's added cells on the
   unchanged outline.
 - `scripts/xcheck.py --rtl` and `scripts/isolation_sim.py --rtl` simulate rob_slot_alloc and rob_slice_in as the
