@@ -74,14 +74,14 @@ registers. Late ones (over the mean by more than 10 ps) move in groups of at mos
 latest tree net that still lands them 5 to 35 ps before the mean, within 160 um. Early ones get BUFx2 on their leaf.
 Repair now runs ahead of the balance, so that the balance is the one that is routed.
 
-============================ ========================== ==========================
+============================ =========================== ==========================
 At the clock stage, SS       third pass (placement est.) this pass (global route)
-============================ ========================== ==========================
-top registers' mean          not measured                576.4 ps
-port registers after tree    588 to 705 ps               -57.5 to +79.5 ps
-port registers after stage   667 to 725 ps               -25.9 to +52.5 ps
-taps, delay buffers          none, 65 BUFx2              23 taps, 29 BUFx2
-============================ ========================== ==========================
+============================ =========================== ==========================
+top registers' mean          not measured                 576.4 ps
+port registers after tree    588 to 705 ps                -57.5 to +79.5 ps
+port registers after stage   667 to 725 ps                -25.9 to +52.5 ps
+taps, delay buffers          none, 65 BUFx2               23 taps, 29 BUFx2
+============================ =========================== ==========================
 
 After the route stage's own global route and repair, the port registers read -23.1 to +41.0 ps against a mean of
 545.4 ps at SS and -26.2 to +37.4 ps against 341.1 ps at FF, with no port register over 55.5 ps; the slice pins

@@ -36,15 +36,15 @@ Each working build copied the placed top of ``rel4`` (a087b2c, whose top RTL and
 its slice, and ran the top's clock stage onward. Their checksum files for the changed scripts were set to the new
 content, so that make did not lay the slice out again; the slice's path through cts.tcl is unchanged.
 
-================= ============ ====================================================================================
-Build             Regions      Result
-================= ============ ====================================================================================
-``rel7``          N, S, W      Regions at 417, 400 and 220 ps before balancing (placement estimate); port registers
-(``route_top_10``)             -21.5 to +30.5 ps of the mean at global route. Stopped in global route.
-``rel8``          N0-N2, S, W  Regions at 224 to 404 ps before balancing and 388 to 404 ps after it; port registers
-(``route_top_11``)             -30.5 to +15.1 ps at global route. Routed at setup +1.6, hold -2.6 ps; after the
-                               timing ECO and the final stage the flow read +15.2 / +6.3 ps.
-================= ============ ====================================================================================
+================== ============ ====================================================================================
+Build              Regions      Result
+================== ============ ====================================================================================
+``rel7``           N, S, W      Regions at 417, 400 and 220 ps before balancing (placement estimate); port registers
+(``route_top_10``)              -21.5 to +30.5 ps of the mean at global route. Stopped in global route.
+``rel8``           N0-N2, S, W  Regions at 224 to 404 ps before balancing and 388 to 404 ps after it; port registers
+(``route_top_11``)              -30.5 to +15.1 ps at global route. Routed at setup +1.6, hold -2.6 ps; after the
+                                timing ECO and the final stage the flow read +15.2 / +6.3 ps.
+================== ============ ====================================================================================
 
 In ``rel7``, port_clock.tcl's delay buffers on leaves of early port registers took some from 30 ps early to 38 ps
 late, since a BUFx2 on a leaf of 16 registers adds up to 55 ps; its step was raised to 40 ps, and it now acts on
