@@ -181,9 +181,9 @@ manifest passed with 29 views (handoff_manifest PASS).
 
 The top's typical and fast views give core_clk a max_clock_tree_path under its min_clock_tree_path (rising: 276.5
 against 343.5 ps at TT, 240.3 against 270.9 ps at FF; at SS 314.6 and 589.7 ps), where the routed top's registers
-are clocked at 302.3 to 375.3 ps at FF (scripts/clock_tree.py). write_timing_model wrote these arcs. The cause and the
-fix are given in runs/view_clock_tree.rst. The working build of the one-tree top had 266.0 and 545.4 ps at FF. The integration notes name the
-mean latency, not these arcs, as the reference for the chip's tree.
+are clocked at 302.3 to 375.3 ps at FF (scripts/clock_tree.py). write_timing_model wrote these arcs. The cause and
+the fix are given in runs/view_clock_tree.rst. The working build of the one-tree top had 266.0 and 545.4 ps at FF.
+The integration notes name the mean latency, not these arcs, as the reference for the chip's tree.
 
 CI
 --
