@@ -164,3 +164,9 @@ checks_top_14,all,make checks on route_top_12 at 28b6ff8 (every check PASS; clam
 views_4,all,make views on route_top_12 at e04fac2 (the top's three views; 29 views; manifest PASS),,,,,,,,top_clock_regions.rst
 ci_20,all,.ci/run on a clean clone of 3bb63e6 with an empty HOME (7 of 7 passed in 9 min 39 s),,,,,,,,top_clock_regions.rst
 views_5,rob_top,make views on route_top_12 with top_views.tcl (the top's three views written again; clock tree paths with the slices' trees; 29 views; manifest PASS),,,,,,,,view_clock_tree.rst
+release_5,all,make signoff --release in a clean clone of 261a8ce with an empty build folder (both levels SIGNOFF PASS; make checks PASS; ends with status 2 on the slice's final utilization 57.01%; 3 h 59 min),,,,,,,,release_5.rst
+signoff_slice_20,rob_slice,sign-off --release in release_5 at 261a8ce (PASS; 29 checks),30.9,0.0,11.1,,0,4065.9,29610,release_5.rst
+signoff_top_17,rob_top,sign-off --release in release_5 at 261a8ce (PASS; 30 checks; record 23 of 23; port skew 42.9 ps at FF),31.2,0.0,8.3,,0,4262.1,25895,release_5.rst
+checks_release_5,all,make checks in release_5 at 261a8ce (every check PASS; clamp term 0.4741 ns; flat setup +30.9 ps and hold +11.1 ps; slice utilization 57.01% in the floorplan check),,,,,,,,release_5.rst
+views_6,all,make views on release_5's build at bda7d86 (the top's three views written again with top_views.tcl; 29 views; manifest PASS),,,,,,,,release_5.rst
+drc_top_seeds_2,rob_top,signoff --only drc seeds 2 7 4 3 5 on route_top_12's GDS (each PASS; 441 of 924 windows with seed 0),,,,,0,,,release_5.rst

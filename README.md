@@ -12,7 +12,8 @@ IEEE 1149.1 TAP on the always-on rail VDD.
 The picture shows release 2.0's top as signed (build of `release_4` with the top from `route_top_12`, commit
 28b6ff8): the four slices with their eight macros each, the peer table on the west edge, the three bypass macros in
 the north strip, and the cell density of the slices and of the top, drawn by `scripts/layout_overview.py` from the
-final DEFs. It keeps release 1.1's outline, pins and floorplan.
+final DEFs. `release_5` placed every cell and macro in the same place. It keeps release 1.1's outline, pins and
+floorplan.
 runs/top_eco_overview.png and runs/top_overview.png show the tops of releases 1.1 and 1.0 in the same way.
 
 The specification is [doc/plan.rst](doc/plan.rst), ports and registers are in [doc/interface.rst](doc/interface.rst),
@@ -50,17 +51,17 @@ rows C8 and C9). Main holds:
   points fell in the slice row and the west branch ran three 144 um hops through a channel, which put the arrival
   registers 68.4 ps after the mean.
 
-Both levels of release 2.0 are laid out and signed under the release bars. `make signoff SIGNOFF_FLAGS=--release` in
-the checkout of e935d69 with an empty build folder (`release_4`) laid the slice out to the same final DEF as the
-working build `rel4` and signed it (`signoff_slice_19`, SIGNOFF PASS, 29 checks, setup +30.9 ps, hold +11.1 ps).
-That run was stopped in the top's timing ECO, once a working build (`signoff_top_14`) had shown 133 ps of clock slew
-at two clamp registers of the south tree. In the same build folder `make top-final` at 28b6ff8 laid the top out
-again from its clock stage (`route_top_12`), `signoff_top_15` recorded its figures, and `signoff_top_16` signed it
-at ef25f5d: SIGNOFF PASS under the release bars (30 checks), setup +31.2 ps, hold +8.3 ps (1.3 ps under release
-1.1's), port skew 22.1 ps at SS and 42.9 ps at FF against 55.55 ps, IR VSS 1.69%, 105.7 mW. `make checks` passed on
-that build, the clamp term included (0.474 ns against the stated 0.52 ns), and `make views` handed off 29 views; of
-the floorplan checks only the slice's utilization misses (57.01%). No single clean `make signoff` of these sources
-has run, since the top was redone from its clock stage at 28b6ff8 on the clean run's placement.
+Both levels of release 2.0 are built and signed by one `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+261a8ce with an empty build folder (`release_5`, 3 h 59 min, runs/release_5.rst): SIGNOFF PASS at the slice
+(`signoff_slice_20`, 29 checks, setup +30.9 ps, hold +11.1 ps) and at the top (`signoff_top_17`, 30 checks, record
+23 of 23): setup +31.2 ps, hold +8.3 ps (1.3 ps under release 1.1's), port skew 22.1 ps at SS and 42.9 ps at FF
+against 55.55 ps, IR VSS 1.69%, 105.7 mW. Every project check of `make checks` passed there, the clamp term included
+(0.474 ns against the stated 0.52 ns), and `make views` handed off 29 views. The run still ends with status 2,
+because the slice's final utilization, 57.01%, misses the floorplan check's band of 55 to 57%. The slice's final DEF
+is that of `release_4` (e935d69), and the top's netlist that of `route_top_12` (28b6ff8 in `release_4`'s build),
+signed by `signoff_top_16`; only the wires of a few nets differ, since the detailed router is not bit-exact on eight
+threads. On that build at bda7d86, `make views` wrote the top's views again with the slices' own clock trees in
+their clock tree paths (`views_6`, runs/view_clock_tree.rst).
 
 ## Releases 1.0 and 1.1
 
@@ -87,7 +88,9 @@ Both are rebuilt from their commits with an empty build folder:
 
 Release 2.0's rows come from the build of `release_4` (the slice and the top's placement at e935d69, the top from its
 clock stage on at 28b6ff8 as `route_top_12`), its sign-offs `signoff_slice_19` (e935d69), `signoff_top_15` and
-`signoff_top_16` (ef25f5d), and `make checks` and `make views` on it (runs/top_clock_regions.rst). The other
+`signoff_top_16` (ef25f5d), and `make checks` and `make views` on it (runs/top_clock_regions.rst). The clean run
+`release_5` at 261a8ce gave the same figures in every row that its sign-offs and checks measure (runs/release_5.rst),
+and the views row is `views_6` on its build at bda7d86. The other
 figures are those of releases 1.0 and 1.1 and come from the runs named in the last column; `release_2` and its
 sign-offs ran at commit 212fbb4, `signoff_eco_3` at commit fdcaeb9 on the ECO built at 2634c7f, `release_3` and its
 sign-offs at 84e6f77, and `release_3b` and its sign-offs at 111dc85 on `release_3`'s build.
@@ -112,6 +115,7 @@ sign-offs at 84e6f77, and `release_3b` and its sign-offs at 111dc85 on `release_
 | Other project checks | all pass | four-state reset, isolation, clock tree, Vt share (unit SLVT 20.8%), GDS cells, macro power, IR sum (VSS 2.26% at 1.25 x): pass; both floorplan checks but the slice's utilization above | `make checks` on `route_top_12` |
 | Hand-off views | every view | 29 views, manifest PASS; the top's clock tree paths with the slices' own trees (core_clk 270.9 to 388.4 ps rising at FF) | `make views` on `route_top_12` (`views_5`, runs/view_clock_tree.rst) |
 | Mutants, coverage at the top | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 99.05%, branches 97.96% | `signoff_top_16` |
+| Slice acceptance rates on the RTL | the specification's throughput table | 2,560 in 2,560, 640 in 693, 200 in 200 and 300 in 300 cycles at ENGINES 1, 2 and 3 | `scripts/slice_rates.py` (`make checks`, CI) |
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -162,7 +166,10 @@ previous RTL; the crossing entries narrowed to the resets' own synchronizers; mu
 constraints, UPF and the project's clamp and rail checks for the twelve clamp enables; the main flow with the
 corrected slice views, the one-definition stream-out, one view script and the top's clock tree by region; the clamps
 placed beside the slice pins by script; both levels laid out and signed under the release bars (`signoff_slice_19`,
-`signoff_top_16`) with the top's figures recorded (`signoff_top_15`), `make checks` and `make views` on them; the
+`signoff_top_16`) with the top's figures recorded (`signoff_top_15`), `make checks` and `make views` on them, and
+both built and signed again by one clean `make signoff` (`release_5`); the top's views with the slices' own clock
+trees; the slice's rates measured on the RTL by a harness in the repository; four-state RTL runs under Icarus; the
+mutant comparison that answers the survivors; the
 documents' corrections of the PEER_DATA stall, stopping, route decisions, register rules, slice ports, slice rates
 and the reset rules; CI on the new sources.
 
@@ -172,10 +179,6 @@ project check, both floorplan checks and the hand-off views.
 
 Open, each with its figure and record:
 
-- no single clean `make signoff` of release 2.0 has run. `release_4` (e935d69) built and signed the slice and placed
-  the top, and the top was redone from its clock stage at 28b6ff8 in the same build folder, then signed by separate
-  calls (runs/top_clock_regions.rst). `release_4`'s slice took 38 min and the top's clock stage to GDS 72 min on 8
-  routing threads; the top's sign-off under the release bars 43 min 50 s on 6 jobs.
 - the top's hold is +8.3 ps at FF, 1.3 ps under release 1.1's +9.6 ps, on paths from the distributor into slice 0:
   the slice branch is aimed at the top's mean at SS, and at FF the slices' pins are reached later against the top's
   registers. Flat timing, with the slices as netlists, reads +14.1 ps on paths into the slices and +11.1 ps over all.
@@ -190,8 +193,10 @@ Open, each with its figure and record:
   draw meets. None of its eight survivors changes a top port in the twelve bench runs, compared beside the unchanged
   unit by tests/mutants/compare.py, so no testbench case can catch them; each is answered by reasoning in
   tests/cases/README.rst.
-- DRC coverage of the new top has not been screened. The slice's window (8, 5), mostly under a g_match macro, was
-  drawn by none of seeds 0 to 199; seed 167 drew (8, 6), whose deck passed (runs/drc_coverage.rst).
+- the region-tree top's DRC draw covers 441 of its 924 windows over seeds 0, 2, 3, 4, 5 and 7, all without a marker
+  outside the stock rules, and 269 of the 448 outside the slices (runs/release_5.rst). The slice's window (8, 5),
+  mostly under a g_match macro, was drawn by none of seeds 0 to 199; seed 167 drew (8, 6), whose deck passed
+  (runs/drc_coverage.rst).
 - rst_n's path through the reset synchronizer's clear to the clamps is timed only by the project's
   scripts/clamp_paths.py, since the sign-off's timing does not follow a clear arc.
 - the one-peer pattern in blocks of 32 is accepted at 92.2%, under one header per cycle, because each block's
