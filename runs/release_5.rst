@@ -118,3 +118,9 @@ kept outside the checkout: in every clip the best window holds at least 96.9% of
 ``drc_violations`` 0. After the six draws 441 of the 924 windows have been checked, 269 of the 448 whose centre lies
 outside the slices, and 483 have never been drawn on this top. ``signoff_top_17`` drew seed 0 on release_5's GDS and
 passed with 167,969 stock markers.
+
+CI
+--
+
+.ci/run on a clean clone of bda7d86 with an empty HOME passed 8 of 8 steps, the new slice-rates step included, in
+11 min 38 s.

@@ -170,3 +170,4 @@ signoff_top_17,rob_top,sign-off --release in release_5 at 261a8ce (PASS; 30 chec
 checks_release_5,all,make checks in release_5 at 261a8ce (every check PASS; clamp term 0.4741 ns; flat setup +30.9 ps and hold +11.1 ps; slice utilization 57.01% in the floorplan check),,,,,,,,release_5.rst
 views_6,all,make views on release_5's build at bda7d86 (the top's three views written again with top_views.tcl; 29 views; manifest PASS),,,,,,,,release_5.rst
 drc_top_seeds_2,rob_top,signoff --only drc seeds 2 7 4 3 5 on route_top_12's GDS (each PASS; 441 of 924 windows with seed 0),,,,,0,,,release_5.rst
+ci_21,all,.ci/run on a clean clone of bda7d86 with an empty HOME (8 of 8 passed in 11 min 38 s),,,,,,,,release_5.rst
