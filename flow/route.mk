@@ -35,9 +35,6 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/routed.odb $(call sums,flow/scripts/eco.tcl flow/
 		echo "eco: try $$try stopped on a pin without access point; running the stage again"; \
 	done; exit 1
 
-# the top's ECO also reads its list of cells to mirror or move
-$(BUILD)/rob_top/eco.odb: $(call sums,flow/rob_top/eco_cells.tcl)
-
 $(BUILD)/%/final.gds: $(BUILD)/%/eco.odb $(call sums,flow/scripts/final.tcl)
 	$(call route_stage,$*,final)
 

@@ -50,3 +50,9 @@ export PLACE_DENSITY      = 0.62
 # margins in ps, the platform's time unit
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+# The flat design must keep release 1.1's hold of +9.0 ps at FF, and the
+# slice's paths into its macros lose up to 9 ps of hold from global route to
+# the extracted layout. A routed hold under 12 ps is therefore repaired by the
+# timing ECO to 14 ps.
+export HOLD_SLACK_FLOOR      = 12
+export ECO_HOLD_SLACK_MARGIN = 14

@@ -39,7 +39,9 @@ if { [info exists ::env(ECO_MAX_TRANSITION)] } {
 set_false_path -hold -from [get_ports scan_en]
 
 set block [ord::get_db_block]
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# A level may repair hold in this stage to a margin of its own.
+set hold_margin [expr { [info exists ::env(ECO_HOLD_SLACK_MARGIN)] ? $::env(ECO_HOLD_SLACK_MARGIN) \
+  : $::env(HOLD_SLACK_MARGIN) }]
 # A level may name the slack that it must keep. A routed hold under its
 # floor is repaired up to the margin even where no path fails, and hold
 # repair takes no path under the setup floor.

@@ -208,8 +208,11 @@ report_ports "global route, [llength $pins_all] port registers" $pins_all
 set band 20.0
 
 # Late port registers are moved onto a leaf buffer of their own, fed from
-# the tree net nearest to them whose arrival leaves room for the leaf. In
-# the west region no existing leaf is early enough.
+# a tree net near them whose arrival leaves room for the leaf. In the west
+# region no existing leaf is early enough. A tap reaches at most 50 um, and
+# each tree net feeds at most one tap: five taps hung 120 to 160 um from one
+# BUFx12 net put their registers 55 ps after the mean here, and 72 ps at FF
+# once extracted, since the wire's delay does not shrink with the corner.
 set tree_nets {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -248,10 +251,17 @@ dict for {key loads} $groups {
   }
 }
 set groups $split
+# the latest arrival of each group on its own leaf, read before any change
+set latest {}
+dict for {key loads} $groups {
+  dict set latest $key [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
+}
 # odb edits are made inside the incremental calls, so that the router knows
 # the new nets when the placer moves their cells
 global_route -start_incremental
 set taps 0
+set used {}
+set made {}
 set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 dict for {key loads} $groups {
   set x 0
@@ -271,7 +281,7 @@ dict for {key loads} $groups {
     lassign $candidate net arrival net_x net_y
     set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
     set landing [expr { $arrival + $leaf_delay + 0.2 * $distance / $units }]
-    if { $landing > $mean - 5.0 || $distance > 160 * $units } {
+    if { $landing > $mean - 5.0 || $distance > 50 * $units || [dict exists $used [$net getName]] } {
       continue
     }
     if { $landing < $mean - 35.0 } {
@@ -298,18 +308,23 @@ dict for {key loads} $groups {
     puts "port clock: no tree net near [llength $loads] late registers at $key is early enough"
     continue
   }
+  dict set used [$best getName] 1
+  set before [dict get $latest $key]
   set leaf [odb::dbInst_create $block $master port_clock_tap_$taps]
   set leaf_net [odb::dbNet_create $block port_clock_tap_net_$taps]
   $leaf_net setSigType CLOCK
   [$leaf findITerm A] connect $best
   [$leaf findITerm Y] connect $leaf_net
+  set originals {}
   foreach pin $loads {
     set iterm [sta::sta_to_db_pin $pin]
+    lappend originals [$iterm getNet]
     $iterm disconnect
     $iterm connect $leaf_net
   }
   $leaf setLocation $x $y
   $leaf setPlacementStatus PLACED
+  lappend made [list $leaf $leaf_net $loads $originals $before]
   incr taps
 }
 global_connect
@@ -317,6 +332,47 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_ports "$taps early taps for late port registers" $pins_all
+
+# A tap is kept only where it brings its registers nearer the mean than
+# their own leaf did; otherwise it is taken out again and the registers go
+# back to their own leaf. Within 50 um the only tree nets near some late
+# registers were 59 to 89 ps under the mean, and the delay buffers below
+# then left those registers 26 ps after the mean, against 16 ps on their own
+# leaves.
+set mean_after [register_mean]
+set undone 0
+set undo {}
+foreach item $made {
+  lassign $item leaf leaf_net loads originals before
+  set after [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
+  set early [tcl::mathfunc::min {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
+  set reach [expr { max(abs($after - $mean_after), abs($early - $mean_after)) }]
+  puts [format "port clock: [$leaf getName], %d registers from %+.1f to %+.1f ps of the mean, %+.1f ps before" \
+    [llength $loads] [expr { $early - $mean_after }] [expr { $after - $mean_after }] [expr { $before - $mean }]]
+  if { $reach >= abs($before - $mean) } {
+    lappend undo $item
+  }
+}
+if { [llength $undo] > 0 } {
+  global_route -start_incremental
+  foreach item $undo {
+    lassign $item leaf leaf_net loads originals before
+    foreach pin $loads net $originals {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+    incr undone
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  incr taps -$undone
+  report_ports "$undone taps taken out, $taps kept" $pins_all
+}
 
 # Port registers more than 35 ps early get delay buffers on their leaf,
 # round by round. One BUFx2 adds 24 ps at the slow corner on a light leaf and
@@ -370,11 +426,29 @@ for { set round 1 } { $round <= 5 } { incr round } {
   report_ports "round $round, [dict size $leaves] leaves delayed" $pins_all
 }
 
+# The slice branch's third trunk buffer stands at the east end of an empty
+# row segment against the u_slice0 halo, where its current along the M1 rail
+# made the top's worst VSS drop (2.006% in an earlier layout of this
+# floorplan). It goes 8.532 um west, to the middle of the segment beside the
+# rail's via stacks, here, so that routing and every timing repair after it
+# see it where it stands. Its name ends in the design's instance count, so it
+# is found by its stem.
+set trunk [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] slice_clock_trunk_2*]
+if { [llength $trunk] != 1 } {
+  error "port clock: [llength $trunk] cells named slice_clock_trunk_2*"
+}
 global_route -start_incremental
+set inst [$block findInst [lindex $trunk 0]]
+lassign [$inst getLocation] x y
+$inst setLocation [expr { $x - round(8.532 * $units) }] $y
 detailed_placement
 optimize_mirroring
 global_route -end_incremental
 estimate_parasitics -global_routing
+lassign [$inst getLocation] moved_x moved_y
+puts [format "port clock: [$inst getName] moved from %.3f, %.3f to %.3f, %.3f um" \
+  [expr { double($x) / $units }] [expr { double($y) / $units }] \
+  [expr { double($moved_x) / $units }] [expr { double($moved_y) / $units }]]
 check_placement -verbose
 report_ports "$taps taps and $added delay buffers" $pins_all
 report_stage cts

@@ -26,6 +26,28 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-$top 0.20
 
+# The channels between the top's slices have no rows, so a net that crosses
+# one has no buffer along it. The router took one such net 139 um along a
+# channel on M3, and its slew came out at 0.353 ns against 0.32 ns with the
+# largest driver, where the same crossing on M5 kept under the limit. M3
+# therefore has no capacity along the channels.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set slices {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "rob_slice" } {
+    set box [$inst getBBox]
+    lappend slices [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set slices [lsort -integer -index 0 $slices]
+foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] {
+  set channel [list [expr { double([lindex $left 2]) / $units }] [expr { double([lindex $left 1]) / $units }] \
+    [expr { double([lindex $right 0]) / $units }] [expr { double([lindex $left 3]) / $units }]]
+  set_global_routing_region_adjustment $channel -layer M3 -adjustment 1.0
+  puts "route: no M3 capacity in the channel [join $channel {, }] um"
+}
+
 # global route
 pin_access
 if { [catch { global_route -congestion_iterations 100 -verbose \

@@ -1,3 +1,8 @@
+# Not read by the flow. Up to commit 82b1599 the top's timing ECO
+# (flow/scripts/eco.tcl) read this file as flow/rob_top/eco_cells.tcl and
+# moved the buffer after routing; the top's clock stage
+# (flow/scripts/port_clock.tcl) now moves it before routing.
+#
 # This trunk buffer of the slice clock branch sat at the east end of an
 # empty row segment, against the u_slice0 halo, and its own current along
 # the M1 rail made the top's worst VSS drop (14.0 mV, 2.006%). It is moved
