@@ -414,5 +414,6 @@ front, so a release at the fault edge is not counted twice.
        sign-off, checks and views add 2 to 2.3 h, so a plain rebuild gives neither the margin nor six hours.
      - The route and timing ECO stages take a larger hold margin. The layout checks and the views run beside the
        top's sign-off, and the duration of ``make signoff`` is stated from a measured clean run.
-     - the release build's run record, with its stage times and the top's sign-off hold figure. Not run yet, since
-       it needs the release build of release 2.0
+     - the release build's run record, with its stage times and the top's sign-off hold figure: ``release_7b``
+       (runs/release_7.rst) ran ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone in 3 h 47 min, with the
+       top's final database at 2 h 22 min; the top's sign-off hold is +8.65 ps at FF, 0.95 ps under release 1.1's

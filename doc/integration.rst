@@ -29,20 +29,21 @@ Level         Run               Verdict        Setup          Hold           Die
 rob_slice     signoff_slice_13  SIGNOFF PASS   +9.4 ps        +9.0 ps        85.968 x 136.08
 rob_top 1.0   signoff_top_9     SIGNOFF PASS   +30.0 ps       +5.5 ps        419.904 x 218.16
 rob_top 1.1   signoff_eco_4     SIGNOFF PASS   +12.0 ps       +9.6 ps        419.904 x 218.16
-rob_slice 2.0 signoff_slice_19  SIGNOFF PASS   +30.9 ps       +11.1 ps       85.968 x 136.08
-rob_top 2.0   signoff_top_16    SIGNOFF PASS   +31.2 ps       +8.3 ps        419.904 x 218.16
+rob_slice 2.0 signoff_slice_24  SIGNOFF PASS   +26.2 ps       +14.0 ps       85.968 x 136.08
+rob_top 2.0   signoff_top_20    SIGNOFF PASS   +19.2 ps       +8.65 ps       419.904 x 218.16
 flat (1.0)    flat timing       pass           +9.4 ps        +1.4 ps        \
 flat (1.1)    flat timing       pass           +9.4 ps        +9.0 ps        \
-flat (2.0)    flat timing       pass           +30.9 ps       +11.1 ps       \
+flat (2.0)    flat timing       pass           +19.3 ps       +13.7 ps       \
 ============= ================= ============== ============== ============== ======================================
 
 Setup and hold are the worst slack over every mode at the slow and fast corners. Release 2.0's top was to keep at
 least release 1.1's margins: setup +12.0 ps and hold +9.6 ps at the top, flat hold +9.0 ps at FF, port skew under
-55.5 ps and the top's IR drop within its 2.0% share. It keeps the setup margin, the port skew (22.1 ps at SS, 42.9
-ps at FF) and the IR share (VSS 1.69%), and misses the hold margin by 1.3 ps: its worst hold is +8.3 ps at FF, from
+55.5 ps and the top's IR drop within its 2.0% share. It keeps the setup margin, the port skew (24.9 ps at SS, 16.3
+ps at FF) and the IR share (VSS 1.68%), and misses the hold margin by 0.95 ps: its worst hold is +8.65 ps at FF, from
 the distributor into slice 0, since at FF the slices' clock pins are reached later against the top's registers than
-at SS. Flat timing, with the slices as netlists, reads hold +11.1 ps at FF over all paths and +14.1 ps on paths into
-the slices. The section Clock latency gives release 2.0's figures; the figures in the other later sections are
+at SS. Flat timing, with the slices as netlists, reads hold +13.7 ps at FF over all paths and on paths into the
+slices. Release 2.0's figures come from the build of ``release_7b`` (commit f307d2c), which ``make signoff`` builds
+and signs from a clean checkout. The section Clock latency gives release 2.0's figures; the figures in the other later sections are
 release 1.0's, from ``signoff_top_8`` (equal to ``signoff_top_9``'s), except where release 1.1 is named. The
 interface specification gives the ports and registers in full. This document repeats what chip integration needs
 from it.
@@ -298,8 +299,8 @@ tck          40 ns                         as core_clk       asynchronous       
 ============ ============================= ================= =================== ===============================
 
 The hold uncertainty applies at the fast corner too. Timing carries 5% on-chip variation on cells and nets, early and
-late, and 10% on the SRAM macros. Clock pin slew is at most 60 ps at the typical corner (32.2 ps at
-u_merge/skid_hdr[42] in release 2.0's ``signoff_top_16``).
+late, and 10% on the SRAM macros. Clock pin slew is at most 60 ps at the typical corner (55.5 ps at
+u_iso3/status_clamp_q in release 2.0's ``signoff_top_20``).
 
 Every crossing between the three clocks is a dual-clock FIFO with Gray pointers, a synchronized level or data held
 behind a synchronized flag, constrained with set_max_delay of 1.0 ns and set_false_path -hold. The chip needs no
@@ -321,28 +322,28 @@ pin this much earlier than to its own registers that exchange data with the bloc
 =========== =========== =========== =========== ====================================================
 Clock       SS          TT          FF          Run
 =========== =========== =========== =========== ====================================================
-core_clk    512.6 ps    382.4 ps    308.5 ps    ``signoff_top_16``, mean over the top's registers
-apb_clk     77.6 ps     57.9 ps     47.5 ps     ``signoff_top_16``
-tck         70.3 ps     52.2 ps     42.5 ps     ``signoff_top_16``
+core_clk    510.1 ps    380.5 ps    307.0 ps    ``signoff_top_20``, mean over the top's registers
+apb_clk     77.4 ps     57.4 ps     46.7 ps     ``signoff_top_20``
+tck         70.7 ps     52.4 ps     42.8 ps     ``signoff_top_20``
 =========== =========== =========== =========== ====================================================
 
-The core_clk port registers (441 of them) lie within 22.1 ps (SS), 36.0 ps (TT) and 42.9 ps (FF) of that mean in
-``signoff_top_16``, none over the 55.5 ps limit. The latest is u_merge/rel0_hdr[87] at SS, at 534.6 ps, and
-u_merge/rel0_hdr[54] at TT and FF. The apb_clk port registers lie within 5.9 ps and the tck port registers within
-13.2 ps at SS. Release 1.0's top had 518.0 ps (SS) and 327.7 ps (FF) of mean latency and 42.4 ps of port skew at SS
+The core_clk port registers (441 of them) lie within 24.9 ps (SS), 16.8 ps (TT) and 16.3 ps (FF) of that mean in
+``signoff_top_20``, none over the 55.5 ps limit. The farthest at SS is u_merge/rel1_hdr[21], early at 485.2 ps, and at
+TT and FF u_merge/rel0_hdr[45], late at 397.2 ps and 323.3 ps. The apb_clk port registers lie within 5.5 ps and the
+tck port registers within 13.5 ps. Release 1.0's top had 518.0 ps (SS) and 327.7 ps (FF) of mean latency and 42.4 ps of port skew at SS
 (``signoff_top_8``).
 
 The top's Liberty views carry min_clock_tree_path and max_clock_tree_path arcs on each clock port, the latency of
 its earliest and latest sink without derates and without the port's driving cell. A slice's sink counts with the
-slice's own tree from its view. For core_clk rising they read 467.0 to 589.7 ps at slow, 343.5 to 458.6 ps at typical
-and 270.9 to 388.4 ps at fast (``views_5``). write_timing_model writes only the arrival at a slice's pin for these
+slice's own tree from its view. For core_clk rising they read 460.9 to 616.8 ps at slow, 340.9 to 488.7 ps at typical
+and 268.5 to 415.1 ps at fast (``make views`` in ``release_7b``). write_timing_model writes only the arrival at a slice's pin for these
 bounds, so flow/scripts/top_views.tcl writes both again from the latency report. A clock tree tool that balances the
 chip against this block should still be given the mean above.
 
-Inside the top the slice clock pins are reached at 353.2 to 355.2 ps (SS) and 248.0 to 252.8 ps (FF), as
-scripts/clock_tree.py measured on the final databases of ``route_top_12``. The slice's own insertion delay, taken
-midway between the rising min and max clock tree paths of its Liberty views, is 197.0 ps (SS), 150.2 ps (TT) and
-123.2 ps (FF).
+Inside the top the slice clock pins are reached at 378.1 to 395.6 ps (SS) and 265.3 to 283.2 ps (FF), slices 0 and
+1 earlier than 2 and 3, as scripts/clock_tree.py measured on the final databases of ``release_7b``. The slice's own
+insertion delay, taken midway between the rising min and max clock tree paths of its Liberty views, is 196.4 ps
+(SS), 149.6 ps (TT) and 122.6 ps (FF).
 
 Port timing
 -----------
@@ -771,13 +772,13 @@ The following was not run or not checked on the signed-off databases.
   30, under the 85% bar, and its survivors change nothing at the top ports (tests/cases/README.rst).
 * Rail faults. The four-state fault simulation runs on netlists without delays, so it checks the order of events
   against the detection bound, and the bound itself rests on the clamp term that scripts/clamp_paths.py bounds
-  (section VDDR sequencing). Neither has run on release 2.0's final layout.
+  (section VDDR sequencing). Both ran on release 2.0's final layout in ``release_7b``.
 * Clamp timing. The sign-off does not follow the reset synchronizer's clear arc, so rst_n's path to the clamps is
   timed only by scripts/clamp_paths.py. The fault simulation's detection bound adds no aperture width to the pin bound
   and three periods.
 * Top views. They model the func mode only. With the capacitance ranges, the hold rows of release 1.1's top views
   ask up to 1.1 ps less hold than the timed top at inputs on long port nets, because a Liberty view holds no wire
-  resistance (section Hand-off views). Release 2.0's top has no views yet.
+  resistance (section Hand-off views). That comparison has not been made on release 2.0's top views.
 * Top GDS of release 1.0. Its stream-out merged the slice's GDS into the top's, and the standard cells and vias used
   inside the slice got their shapes twice, in cells of the same name (187 cells, for example AO221x1_ASAP7_75t_R with
   260 shapes for 130). Release 1.1's stream-out kept one definition of each cell, and the main flow now streams the

@@ -858,7 +858,7 @@ memories give their memory wrappers reaches the six macros through 384 OR2 gates
 input tied high. After the outline is derived, the floorplan stage removes every gate whose output a tie cell decides
 without inversion (an OR with an input at 1, an AND with an input at 0, a buffer; one that drives a port is kept):
 396 gates, about 34.6 um2, by flow/scripts/constants.tcl. The outline, pins and macro places do not change. Release
-2.0's routed slice is at 56.70% (``release_6``).
+2.0's routed slice is at 56.71% (``release_7b``).
 
 ======================== ======================= ==========================================
 Item                     First estimate, two     Synthesis, one engine

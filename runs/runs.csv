@@ -182,3 +182,19 @@ signoff_slice_22,rob_slice,sign-off --release in release_6d at e164f3f (PASS; 29
 signoff_top_18,rob_top,sign-off --release in release_6d at e164f3f (FAIL: port skew 61.4 ps TT and 67.0 ps FF; slew 0.3526 ns at u_distributor/wire6436/A),16.7,0.0,1.8,,0,4287.6,,release_6.rst
 checks_release_6,all,make checks in release_6d at e164f3f (every check PASS; both floorplan checks PASS; slice utilization 56.70%; make signoff status 2 on the top's sign-off),,,,,,,,release_6.rst
 ci_22,all,.ci/run on a clean clone of e164f3f with an empty HOME (8 of 8 passed in 9 min 37 s),,,,,,,,release_6.rst
+try_7a,rob_top,clock stage to final on release_6's placed top (taps within 50 um; timing ECO 123 cells; 0 markers; final with the constraints read after the parasitics),23.5,,15.8,,0,,,release_7.rst
+try_7b,rob_top,clock stage of 92264fc on release_6's placed top (six taps all taken out; port registers -3.5 to +16.4 ps at global route),,,,,,,,release_7.rst
+try_7c,rob_slice,timing ECO on release_6's routed slice (19 buffers; two DRT-1231 stops; 0 markers),26.2,,14.0,,0,,,release_7.rst
+release_7,rob_slice,global route (clean clone of 92264fc),6.4,0.0,15.1,0,,4030.5,30995,release_7.rst
+release_7,rob_slice,timing ECO and final (19 cells; two fresh-session retries; 0 markers),26.2,0.0,14.0,,0,,,release_7.rst
+signoff_slice_23,rob_slice,sign-off --release in release_7 at 92264fc (PASS; 29 checks; record 22 of 22),26.2,0.0,14.0,,0,4031.9,29610,release_7.rst
+release_7,rob_top,clock stage (4 of 10 taps kept; port registers -26.7 to +23.3 ps; no later figure recorded),,,,,,,,release_7.rst
+ci_23,all,.ci/run on a clean clone of 92264fc with an empty HOME (8 of 8 passed in 10 min 55 s),,,,,,,,release_7.rst
+release_7b,rob_slice,global route (clean clone of f307d2c),6.4,0.0,15.1,0,,4030.5,30995,release_7.rst
+release_7b,rob_slice,detailed route,26.1,0.0,5.8,,0,4030.5,30995,release_7.rst
+release_7b,rob_slice,timing ECO and final (two fresh-session retries on DRT-1231; 0 markers),26.2,0.0,14.0,,0,,,release_7.rst
+signoff_slice_24,rob_slice,sign-off --release in release_7b at f307d2c (PASS; 29 checks; record 22 of 22),26.2,0.0,14.0,,0,4031.9,29610,release_7.rst
+release_7b,rob_top,global route (4 of 10 port taps kept; port registers -26.7 to +23.3 ps),7.5,0.0,20.9,0,,4265.1,30048,release_7.rst
+release_7b,rob_top,detailed route (the route stage's own report),8.2,0.0,-15.7,,0,4265.1,30048,release_7.rst
+release_7b,rob_top,timing ECO and final (201 cells; no DRT-1231 stop; 0 markers; the flow's own report),8.5,0.0,8.7,,0,,,release_7.rst
+signoff_top_20,rob_top,sign-off --release in release_7b at f307d2c (PASS; 30 checks; record 23 of 23; port skew 24.9 ps at SS and 16.3 ps at FF),19.2,0.0,8.65,,0,4279.7,25895,release_7.rst

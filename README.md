@@ -9,11 +9,10 @@ IEEE 1149.1 TAP on the always-on rail VDD.
 
 <img src="runs/top_2_0_overview.png" width="640" alt="rob_top of release 2.0: four slices in a row with their macros and cells, the peer table on the west edge, the bypass macros in the north strip">
 
-The picture shows release 2.0's top as signed (build of `release_4` with the top from `route_top_12`, commit
-28b6ff8): the four slices with their eight macros each, the peer table on the west edge, the three bypass macros in
-the north strip, and the cell density of the slices and of the top, drawn by `scripts/layout_overview.py` from the
-final DEFs. `release_5` placed every cell and macro in the same place. It keeps release 1.1's outline, pins and
-floorplan.
+The picture shows release 2.0's top as signed (build of `release_7b`, commit f307d2c): the four slices with their
+eight macros each, the peer table on the west edge, the three bypass macros in the north strip, and the cell density
+of the slices and of the top, drawn by `scripts/layout_overview.py` from the final DEFs. It keeps release 1.1's
+outline, pins and floorplan.
 runs/top_eco_overview.png and runs/top_overview.png show the tops of releases 1.1 and 1.0 in the same way.
 
 The specification is [doc/plan.rst](doc/plan.rst), ports and registers are in [doc/interface.rst](doc/interface.rst),
@@ -49,19 +48,33 @@ rows C8 and C9). Main holds:
   three of the south strip and the west column, flow/scripts/region_clock.tcl), fed from a root buffer at the
   core_clk port and balanced at their taps (e935d69, 28b6ff8, runs/top_clock_regions.rst). As one tree, its branch
   points fell in the slice row and the west branch ran three 144 um hops through a channel, which put the arrival
-  registers 68.4 ps after the mean.
+  registers 68.4 ps after the mean;
+- the slice's floorplan stage removing the gates whose output a tie cell decides (flow/scripts/constants.tcl;
+  doc/plan.rst, section Floorplan), which brings the slice's final utilization into its band of 55 to 57%;
+- the port stage of the top's clock (flow/scripts/port_clock.tcl) with taps that reach at most 50 um, at most one on
+  each tree net, each taken out again where it does not bring its registers nearer the mean than their own leaf; the
+  same script moves the slice branch's third trunk buffer 8.532 um west before routing (92264fc,
+  runs/release_7.rst). No M3 global-routing capacity along the channels between the slices (flow/scripts/route.tcl),
+  and a hold floor of 12 ps in the slice's timing ECO, repaired to 14 ps;
+- the timing ECO ending its session at a pin without access point (DRT-1231) and make running the stage again in a
+  fresh session, at most four tries, which routes that pin's net with the ECO's nets (e164f3f).
+
+The list of cells that the top's timing ECO moved, flow/retired/rob_top_eco_cells.tcl, is kept outside the build and
+CI: the flow no longer reads it, and it ran in the top's timing ECO at commits up to 82b1599.
+
+### Present state (`release_7b`, commit f307d2c)
 
 Both levels of release 2.0 are built and signed by one `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
-261a8ce with an empty build folder (`release_5`, 3 h 59 min, runs/release_5.rst): SIGNOFF PASS at the slice
-(`signoff_slice_20`, 29 checks, setup +30.9 ps, hold +11.1 ps) and at the top (`signoff_top_17`, 30 checks, record
-23 of 23): setup +31.2 ps, hold +8.3 ps (1.3 ps under release 1.1's), port skew 22.1 ps at SS and 42.9 ps at FF
-against 55.55 ps, IR VSS 1.69%, 105.7 mW. Every project check of `make checks` passed there, the clamp term included
-(0.474 ns against the stated 0.52 ns), and `make views` handed off 29 views. That run ended with status 2,
-because the slice's final utilization, 57.01%, misses the floorplan check's band of 55 to 57%. The slice's final DEF
-is that of `release_4` (e935d69), and the top's netlist that of `route_top_12` (28b6ff8 in `release_4`'s build),
-signed by `signoff_top_16`; only the wires of a few nets differ, since the detailed router is not bit-exact on eight
-threads. On that build at bda7d86, `make views` wrote the top's views again with the slices' own clock trees in
-their clock tree paths (`views_6`, runs/view_clock_tree.rst).
+f307d2c with an empty build folder (`release_7b`, 3 h 47 min, runs/release_7.rst), which ended with status 0. The
+commits after f307d2c change only documents and run records. It gave:
+
+- the slice: SIGNOFF PASS under the release bars (`signoff_slice_24`, 29 checks, record 22 of 22), setup +26.2 ps,
+  hold +14.0 ps, 22.12 mW, final utilization 56.71% in its band of 55 to 57%;
+- the top: SIGNOFF PASS under the release bars (`signoff_top_20`, 30 checks, record 23 of 23), setup +19.2 ps, hold
+  +8.65 ps at FF (0.95 ps under release 1.1's), core_clk port skew 24.9 ps at SS, 16.8 ps at TT and 16.3 ps at FF
+  against 55.55 ps, worst slew 0.2653 ns, IR VSS 1.68%, 105.6 mW;
+- every project check of `make checks` and both floorplan checks passed, the clamp term included (0.4750 ns against
+  the stated 0.52 ns), and `make views` handed off 29 views (manifest PASS).
 
 ## Releases 1.0 and 1.1
 
@@ -76,62 +89,43 @@ Release 1.1 is commit 111dc85. It adds rail protection to the top as a functiona
 the same target at 111dc85 on that build (`release_3b`) rebuilt no stage and handed off release 1.1's views
 (runs/release_3.rst).
 
-Both are rebuilt from their commits with an empty build folder:
+Each release is rebuilt from its commit with an empty build folder:
 
 | Release | Commit | Command | What it gives |
 |---|---|---|---|
+| 2.0 | f307d2c | `make signoff SIGNOFF_FLAGS=--release` | both levels of release 2.0, signed, with `make checks` and `make views` (3 h 47 min, `release_7b`) |
 | 1.0 | 212fbb4 | `make signoff SIGNOFF_FLAGS=--release` | both levels of release 1.0, signed, with `make checks` and `make views` (about 5 h 20 min) |
 | 1.1 | 111dc85 | `make signoff SIGNOFF_FLAGS=--release` | both frozen levels, the ECO on the top, the slice and the ECO's top signed, checks and the hand-off views (about 7 h 40 min) |
 | 1.0's top | 111dc85 | `make signoff-top-1.0 SIGNOFF_FLAGS=--release` after the line above | release 1.0's top signed again (`signoff_top_10`) |
 
-### Present state (`release_6`, commit e164f3f)
-
-The slice's floorplan stage now removes the gates whose output a tie cell decides (flow/scripts/constants.tcl;
-doc/plan.rst, section Floorplan). `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 52bf8a2, continued in
-the same build at e164f3f after two fixes to the timing ECO's routing (`release_6`, runs/release_6.rst), gave:
-
-- the slice: final utilization 56.70%, inside its band of 55 to 57%; SIGNOFF PASS under the release bars
-  (`signoff_slice_22`, 29 checks, setup +26.1 ps, hold +5.8 ps, 22.12 mW);
-- the top, rebuilt from its floorplan on the new slice views: **SIGNOFF FAIL** (`signoff_top_18`), 28 checks passed,
-  `clocks` and `electrical` failed: core_clk port skew 61.4 ps at TT and 67.0 ps at FF against 55.55 ps
-  (u_merge/rel0_hdr[31] late), and a slew of 0.3526 ns against 0.32 ns at u_distributor/wire6436/A. Setup +16.7 ps,
-  hold +1.8 ps, 105.6 mW, IR 1.69%;
-- every project check and both floorplan checks passed, and `make views` handed off 29 views.
-
-`make signoff` therefore still ends with status 2, now because of the top's sign-off. Release 2.0 as signed
-(`release_5` below) is the build of 261a8ce; the rows below come from it unless they name `release_6`.
-
 ## Targets and results
 
-Release 2.0's rows come from the build of `release_4` (the slice and the top's placement at e935d69, the top from its
-clock stage on at 28b6ff8 as `route_top_12`), its sign-offs `signoff_slice_19` (e935d69), `signoff_top_15` and
-`signoff_top_16` (ef25f5d), and `make checks` and `make views` on it (runs/top_clock_regions.rst). The clean run
-`release_5` at 261a8ce gave the same figures in every row that its sign-offs and checks measure (runs/release_5.rst),
-and the views row is `views_6` on its build at bda7d86. The other
-figures are those of releases 1.0 and 1.1 and come from the runs named in the last column; `release_2` and its
-sign-offs ran at commit 212fbb4, `signoff_eco_3` at commit fdcaeb9 on the ECO built at 2634c7f, `release_3` and its
-sign-offs at 84e6f77, and `release_3b` and its sign-offs at 111dc85 on `release_3`'s build.
+Release 2.0's rows come from `release_7b` at f307d2c: its sign-offs `signoff_slice_24` and `signoff_top_20`, and the
+`make checks` and `make views` that it ran (runs/release_7.rst), unless they name another run. The other figures are
+those of releases 1.0 and 1.1 and come from the runs named in the last column; `release_2` and its sign-offs ran at
+commit 212fbb4, `signoff_eco_3` at commit fdcaeb9 on the ECO built at 2634c7f, `release_3` and its sign-offs at
+84e6f77, and `release_3b` and its sign-offs at 111dc85 on `release_3`'s build.
 
 | Item (release 2.0) | Target | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks; setup +30.9 ps, hold +11.1 ps, 22.14 mW; mutants 28 of 30, 20 of 20 (`signoff_slice_18`, same GDS) | `signoff_slice_19` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks, record 23 of 23 | `signoff_top_16` |
-| Top setup / hold, every mode, SS and FF | +12.0 / +9.6 ps (release 1.1's) | +31.2 ps / +8.3 ps at FF (hold missed by 1.3 ps, u_distributor into u_slice0) | `signoff_top_16` |
-| Top port skew, core_clk | 55.5 ps | 22.1 ps (SS), 36.0 ps (TT), 42.9 ps (FF), none of 441 port registers over | `signoff_top_16` |
-| Top slew | 0.32 ns; clock pins 60 ps at TT | 0.2661 ns at FF; clock pins 32.2 ps | `signoff_top_16` |
-| Top IR drop | 2% per rail | VSS 1.69%, VDDR 1.49%, VDD 1.27% at 105.7 mW | `signoff_top_16` |
-| Flat setup / hold, every mode, SS and FF | +9.0 ps hold at FF (release 1.1's) | setup +30.9 ps (SS), hold +11.1 ps (FF) | `scripts/flat_timing.py` on `route_top_12` |
-| Top outline and pins | equal to release 1.1's | DIEAREA and 428 pins equal | `scripts/pin_compare.py` on `route_top_12` |
-| Free slots offered to the bank loop | a drop as full only without free slots | 66 of 66 cases pass; 32 fail on the previous allocator | `+test=blocks,free_slots,slot_offers`, `signoff_slice_19` |
-| Reset copies in the other clock domain | registered before any logic | crossing check 21 of 21 on the final netlist; 20 of 23 on the previous RTL | `signoff_top_16` |
-| Scan chains | every flop shifted | slice 4 x 969, top 4,479 flops on 20 chains; shift PASS | `scripts/scan_shift.py` on `route_top_12` |
-| Clamp term, detection time at SS | 0.52 ns and 4.853 ns (stated) | 0.4741 ns (u_iso1/data_clamp_q to its farthest clamp), 4.807 ns | `scripts/clamp_paths.py` on `route_top_12` |
-| rst_n to the farthest clamp | at most 1.05 ns at SS | 0.9145 ns | same |
-| Rail fault simulation at the stated bound | every case | 22 of 22 at 4.853 ns on the final netlists | `scripts/rail_fault_sim.py` on `route_top_12` |
-| Slice final utilization | 55 to 57% | 56.70% (4,030.5 um2 of cells); 57.01% in `release_4` and `release_5` (missed by 0.01 point) | `scripts/check_floorplan.py --final` in `release_6` |
-| Other project checks | all pass | four-state reset, isolation, clock tree, Vt share (unit SLVT 20.8%), GDS cells, macro power, IR sum (VSS 2.26% at 1.25 x): pass; both floorplan checks but the slice's utilization above | `make checks` on `route_top_12` |
-| Hand-off views | every view | 29 views, manifest PASS; the top's clock tree paths with the slices' own trees (core_clk 270.9 to 388.4 ps rising at FF) | `make views` on `route_top_12` (`views_5`, runs/view_clock_tree.rst) |
-| Mutants, coverage at the top | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 99.05%, branches 97.96% | `signoff_top_16` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks, record 22 of 22; setup +26.2 ps, hold +14.0 ps, 22.12 mW; mutants 28 of 30, 20 of 20 | `signoff_slice_24` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks, record 23 of 23 | `signoff_top_20` |
+| Top setup / hold, every mode, SS and FF | +12.0 / +9.6 ps (release 1.1's) | +19.2 ps (SS) / +8.65 ps at FF (hold missed by 0.95 ps, u_distributor/bus_hdr[69] into u_slice0) | `signoff_top_20` |
+| Top port skew, core_clk | 55.5 ps | 24.9 ps (SS), 16.8 ps (TT), 16.3 ps (FF), none of 441 port registers over | `signoff_top_20` |
+| Top slew | 0.32 ns; clock pins 60 ps at TT | 0.2653 ns at FF; clock pins 55.5 ps | `signoff_top_20` |
+| Top IR drop | 2% per rail | VSS 1.68%, VDDR 1.49%, VDD 1.27% at 105.6 mW | `signoff_top_20` |
+| Flat setup / hold, every mode, SS and FF | +9.0 ps hold at FF (release 1.1's) | setup +19.3 ps (SS), hold +13.7 ps (FF) | `scripts/flat_timing.py` in `release_7b` |
+| Top outline and pins | equal to release 1.1's | DIEAREA and 428 pins equal | `scripts/pin_compare.py` on `route_top_12`; the top's floorplan scripts are unchanged from 28b6ff8 to f307d2c, and the comparison was not run in `release_7b` |
+| Free slots offered to the bank loop | a drop as full only without free slots | 66 of 66 cases pass; 32 fail on the previous allocator (tests/cases/README.rst) | `+test=blocks,free_slots,slot_offers`, `signoff_slice_24` |
+| Reset copies in the other clock domain | registered before any logic | crossing check 21 of 21 on the final netlist; 20 of 23 on the previous RTL (runs/free_slots_and_reset_copies.rst) | `signoff_top_20` |
+| Scan chains | every flop shifted | slice 4 x 969, top 4,479 flops on 20 chains; shift PASS | `scripts/scan_shift.py` in `release_7b` |
+| Clamp term, detection time at SS | 0.52 ns and 4.853 ns (stated) | 0.4750 ns (u_iso1/data_clamp_q to its farthest clamp), 4.808 ns | `scripts/clamp_paths.py` in `release_7b` |
+| rst_n to the farthest clamp | at most 1.05 ns at SS | 0.8871 ns | same |
+| Rail fault simulation at the stated bound | every case | 22 of 22 at 4.853 ns on the final netlists | `scripts/rail_fault_sim.py` in `release_7b` |
+| Slice final utilization | 55 to 57% | 56.71% (4,031.9 um2 of cells) | `scripts/check_floorplan.py --final` in `release_7b` |
+| Other project checks | all pass | four-state reset, isolation, clock tree, Vt share (unit SLVT 20.0%), GDS cells, macro power, IR sum (VSS 2.26% at 1.25 x): pass; both floorplan checks pass | `make checks` in `release_7b` |
+| Hand-off views | every view | 29 views, manifest PASS; the top's clock tree paths with the slices' own trees (core_clk 268.5 to 415.1 ps rising at FF) | `make views` in `release_7b` |
+| Mutants, coverage at the top | 85% all, 70% control, 90% | 28 of 30, 20 of 20; lines 99.05%, branches 97.96% | `signoff_top_20` |
 | Slice acceptance rates on the RTL | the specification's throughput table | 2,560 in 2,560, 640 in 693, 200 in 200 and 300 in 300 cycles at ENGINES 1, 2 and 3 | `scripts/slice_rates.py` (`make checks`, CI) |
 
 | Item | Target | Measured | Run |
@@ -182,10 +176,11 @@ loop, reset copies registered in the other clock domain) with its testbench and 
 previous RTL; the crossing entries narrowed to the resets' own synchronizers; mutants and coverage at the top; the
 constraints, UPF and the project's clamp and rail checks for the twelve clamp enables; the main flow with the
 corrected slice views, the one-definition stream-out, one view script and the top's clock tree by region; the clamps
-placed beside the slice pins by script; both levels laid out and signed under the release bars (`signoff_slice_19`,
-`signoff_top_16`) with the top's figures recorded (`signoff_top_15`), `make checks` and `make views` on them, and
-both built and signed again by one clean `make signoff` (`release_5`); the top's views with the slices' own clock
-trees; the slice's rates measured on the RTL by a harness in the repository; four-state RTL runs under Icarus; the
+placed beside the slice pins by script; the slice's tie-decided gates removed, which brings its final utilization
+into its band; the port stage's taps, the slice trunk buffer's place and the channel routing that mend the top's
+port skew, slew and hold; both levels built and signed under the release bars by one clean `make signoff` that ends
+with status 0 (`release_7b`: `signoff_slice_24`, `signoff_top_20`), with `make checks`, both floorplan checks and
+`make views`; the top's views with the slices' own clock trees; the slice's rates measured on the RTL by a harness in the repository; four-state RTL runs under Icarus; the
 mutant comparison that answers the survivors; the
 documents' corrections of the PEER_DATA stall, stopping, route decisions, register rules, slice ports, slice rates
 and the reset rules; CI on the new sources.
@@ -196,14 +191,12 @@ project check, both floorplan checks and the hand-off views.
 
 Open, each with its figure and record:
 
-- the top's hold is +8.3 ps at FF, 1.3 ps under release 1.1's +9.6 ps, on paths from the distributor into slice 0:
-  the slice branch is aimed at the top's mean at SS, and at FF the slices' pins are reached later against the top's
-  registers. Flat timing, with the slices as netlists, reads +14.1 ps on paths into the slices and +11.1 ps over all.
-- the top rebuilt on the present slice (`release_6`) fails its sign-off on core_clk port skew (61.4 ps at TT, 67.0
-  ps at FF, against 55.55 ps) and on one slew (0.3526 ns against 0.32 ns at u_distributor/wire6436/A, whose driver is
-  already the largest buffer), so `make signoff` ends with status 2. Its hold is +1.8 ps. The cause of the late
-  u_merge port registers was not measured (runs/release_6.rst). The slice's utilization (57.01% in `release_5`) is
-  56.70% there.
+- the top's hold is +8.65 ps at FF (`signoff_top_20`), 0.95 ps under release 1.1's +9.6 ps, on
+  u_distributor/bus_hdr[69] into u_slice0/in_hdr[69]: the slice branch is aimed at the top's mean at SS, and at FF
+  the slices' pins are reached later against the top's registers. The same path reads +16.7 ps on the routed top; on
+  the final top the slice trunk's third stage arrives 4.7 ps later though the timing ECO kept its wires, most likely
+  from the coupling of the ECO's new wires, which was not measured (runs/release_7.rst, section Hold on the worst
+  path). Flat timing, with the slices as netlists, reads +13.7 ps at FF, on paths into the slices and over all.
 - `scripts/xcheck.py --rtl` and `scripts/isolation_sim.py --rtl` simulate rob_slot_alloc and rob_slice_in as the
   Verilog processes that Yosys (read_slang) writes from them, because Icarus 13 takes a variable index only in the
   last dimension of a packed array. A write at an unknown index then makes the whole vector unknown, where the RTL
@@ -213,10 +206,11 @@ Open, each with its figure and record:
   draw meets. None of its eight survivors changes a top port in the twelve bench runs, compared beside the unchanged
   unit by tests/mutants/compare.py, so no testbench case can catch them; each is answered by reasoning in
   tests/cases/README.rst.
-- the region-tree top's DRC draw covers 441 of its 924 windows over seeds 0, 2, 3, 4, 5 and 7, all without a marker
-  outside the stock rules, and 269 of the 448 outside the slices (runs/release_5.rst). The slice's window (8, 5),
-  mostly under a g_match macro, was drawn by none of seeds 0 to 199; seed 167 drew (8, 6), whose deck passed
-  (runs/drc_coverage.rst).
+- DRC of the present layouts ran on the sign-offs' own draws only: 185 of the top's 924 windows
+  (`signoff_top_20`) and 36 of the slice's 126 (`signoff_slice_24`), each without a marker outside the stock rules;
+  no further seed has run on them. The earlier region-tree top of `route_top_12` was drawn on 441 of its windows
+  over seeds 0, 2, 3, 4, 5 and 7 (runs/release_5.rst). On release 1.0's slice, window (8, 5), mostly under a g_match
+  macro, was drawn by none of seeds 0 to 199 (runs/drc_coverage.rst).
 - rst_n's path through the reset synchronizer's clear to the clamps is timed only by the project's
   scripts/clamp_paths.py, since the sign-off's timing does not follow a clear arc.
 - the one-peer pattern in blocks of 32 is accepted at 92.2%, under one header per cycle, because each block's
