@@ -98,17 +98,18 @@ The clock stage read the port registers at -11.0 to +22.6 ps of the mean at glob
 (16, 16, 16 and 4 registers, from +16 ps to 0 to +7 ps) and took out six (1 to 16 registers each, which landed 43 to
 193 ps early), then moved the trunk buffer: -26.7 to +23.3 ps, no delay buffer.
 
-Its later steps were not written into this record before the machine that held its build folder was replaced, and
-their logs went with it, so this record gives no figure of ``release_7`` after the top's clock stage.
+Its later steps ran, but their logs went with the machine that held its build folder, which was replaced before
+this record took their figures. Of them, only a probe on its worst hold path was noted (section Hold on the worst
+path); this record gives no other figure of ``release_7`` after the top's clock stage.
 
 ``release_7b`` ran the same target in a clone of f307d2c (the flow of 92264fc; f307d2c adds only this record's first
 part) with an empty build folder, from 00:25 UTC on 30 December, with the same thread counts. Every stage that both
 runs recorded gave the same figures.
 
-Slice: global route setup +6.4 ps, hold +15.1 ps; routed setup +26.1 ps, hold +5.8 ps (final utilization 56.71%). The
-timing ECO stopped twice on DRT-1231 (u_release/place_expected[1][0] and u_alloc/free_map[161], both at SE) and
-routed to 0 markers in the third session; the router changed 30 other nets, 6 of them clock nets (core_clk, the tree's
-root net and its four nets below). Final, as the flow reads it: setup +26.2 ps, hold +14.0 ps.
+Slice: global route setup +6.4 ps, hold +15.1 ps; routed setup +26.1 ps, hold +5.8 ps. The timing ECO stopped twice
+on DRT-1231 (u_release/place_expected[1][0] and u_alloc/free_map[161], both at SE) and routed to 0 markers in the
+third session; the router changed 30 other nets, 6 of them clock nets (core_clk, the tree's root net and its four
+nets below). Final, as the flow reads it: setup +26.2 ps, hold +14.0 ps.
 
 Top: placed setup +10.4 ps, 26,261 cells. The clock stage read the port registers at -11.0 to +22.6 ps of the mean
 at global route, made the same ten taps as ``release_7``, kept four and took out six (-26.9 to +23.0 ps), and moved
@@ -229,11 +230,13 @@ The top's worst hold path, u_distributor/bus_hdr[69] into u_slice0/in_hdr[69], r
 +8.7 ps on the final one. A probe on ``release_7``'s build (an OpenROAD session with the flow's extraction, not
 committed) took the 8.0 ps apart: the slice branch's third trunk stage arrives 4.7 ps later, though the timing ECO
 kept slice_clock_trunk_net_25101's wires, the data wire is 1.8 ps faster and the hold time 1.1 ps larger; the other
-0.4 ps was not taken apart. The trunk's
-later arrival is most likely coupling from the ECO's new wires beside it; that was not measured. The path stays
-0.95 ps under release 1.1's +9.6 ps.
+0.4 ps was not taken apart. The trunk's later arrival is most likely coupling from the ECO's new wires beside it;
+that was not measured. In ``release_7b`` the sign-off reads the path at +8.65 ps, 0.95 ps under release 1.1's +9.6 ps.
 
 CI
 --
 
 .ci/run on a clean clone of 92264fc with an empty HOME passed 8 of 8 steps in 10 min 55 s (``ci_23``).
+
+.ci/run on a clean clone of 2420a8c (this record's second part) with an empty HOME passed 8 of 8 steps in 9 min 49 s
+(``ci_24``).

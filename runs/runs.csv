@@ -198,3 +198,4 @@ release_7b,rob_top,global route (4 of 10 port taps kept; port registers -26.7 to
 release_7b,rob_top,detailed route (the route stage's own report),8.2,0.0,-15.7,,0,4265.1,30048,release_7.rst
 release_7b,rob_top,timing ECO and final (201 cells; no DRT-1231 stop; 0 markers; the flow's own report),8.5,0.0,8.7,,0,,,release_7.rst
 signoff_top_20,rob_top,sign-off --release in release_7b at f307d2c (PASS; 30 checks; record 23 of 23; port skew 24.9 ps at SS and 16.3 ps at FF),19.2,0.0,8.65,,0,4279.7,25895,release_7.rst
+ci_24,all,.ci/run on a clean clone of 2420a8c with an empty HOME (8 of 8 passed in 9 min 49 s),,,,,,,,release_7.rst
